@@ -1,0 +1,174 @@
+Fanning-FBC interface guide
+===========================
+
+Fanning-FBC has five interfaces: the pixel port from render output on the
+west edge, two texture ports on the east edge, an AXI4 master to the L2 on
+the north edge, and APB and the power handshake on the south edge. This
+guide gives what you see at each of them. The tile format, the pipelines
+and the power sequences are in the block plan (doc/plan.rst).
+
+Ports
+-----
+
+=====================  =====  ======  =======  ==================================================
+port                   dir    width   clock    meaning
+=====================  =====  ======  =======  ==================================================
+``clk``                in     1                1.067 GHz
+``pclk``               in     1                100 MHz, asynchronous to ``clk``
+``rst_n``              in     1                reset of ``clk`` logic and ARESETn, active low
+``presetn``            in     1                reset of the APB logic, active low
+``scan_en``            in     1                scan shift enable
+``scan_mode``          in     1                test mode: clamps open, encode clock on
+``scan_in``            in     8                scan chain inputs
+``scan_out``           out    8                scan chain outputs
+``pix_valid``          in     1       clk      a beat is offered
+``pix_ready``          out    1       clk      the beat is taken when both are 1
+``pix_data``           in     128     clk      four pixels, leftmost in bits 31:0
+``pix_tile``           in     16      clk      tile index, held for all 64 beats
+``texN_req_valid``     in     1       clk      a request is offered (N is 0 or 1)
+``texN_req_ready``     out    1       clk      the request is taken when both are 1
+``texN_req_tile``      in     16      clk      tile index
+``texN_req_sub``       in     2       clk      sub-block
+``texN_pix_valid``     out    1       clk      a pixel is offered
+``texN_pix_ready``     in     1       clk      the pixel is taken when both are 1
+``texN_pix_data``      out    32      clk      RGBA8 pixel
+``axi_*``              both           clk      AXI4 master, below
+``apb_*``              both           pclk     APB slave, below
+``pwr_req``            in     1       clk      1 asks for the encode domain off
+``pwr_ack``            out    1       clk      1 when the encode domain is clamped and stopped
+=====================  =====  ======  =======  ==================================================
+
+Every port is timed to ``clk`` or ``pclk`` as given and is driven and loaded
+as a ``BUFx2_ASAP7_75t_R`` and 5 fF.
+
+Pixel port
+~~~~~~~~~~
+
+A tile is 64 beats in raster order (doc/plan.rst, Tile format).
+``pix_tile`` is read at the first beat of each tile. Beats are counted from
+the end of ``rst_n``, so the first beat after reset, and every 64th beat
+after it, starts a tile.
+
+``pix_ready`` is 0 while the encode domain is off, clamped or in reset,
+before the configuration has crossed after either reset, and between
+tiles while CTRL.ENABLE is 0 or a power-down is pending. It never falls
+inside a tile for those reasons; inside a tile it falls only while the lane
+that the next beat needs has no free staging bank.
+
+Texture ports
+~~~~~~~~~~~~~
+
+Each port takes requests for one 8x8 sub-block and returns its 64 pixels
+in raster order of the sub-block, one per handshake, in request order.
+Ports 0 and 1 are independent. ``texN_req_ready`` is 0 during reset, while
+the tag RAM is cleared after ``rst_n``, before the configuration has
+crossed, while CTRL.ENABLE is 0, and while eight requests are in flight on
+that port.
+
+A request for a tile whose rewrite has not completed returns 64 pixels of
+unspecified value. A request taken after STATUS.ENC_BUSY was read as 0,
+with the read started after the tile's last beat was taken, returns the
+tile's new pixels.
+
+AXI4 master
+~~~~~~~~~~~
+
+The master has 40-bit addresses, 128-bit data and 4-bit IDs. It issues
+only INCR bursts of 16-byte beats (AxSIZE 4) and never sets AxLOCK; AxCACHE
+is 0011 and AxPROT 000.
+
+========  ======  ============  ==================================================
+channel   ID      length        use
+========  ======  ============  ==================================================
+AW, W     0       1 beat        body word
+AW, W     1       1 beat        header, after all of the tile's body B responses
+AR        0       1 to 4 beats  decoder lane 0 body reads
+AR        1       1 to 4 beats  decoder lane 1 body reads
+AR        2       1 beat        header cache fill
+========  ======  ============  ==================================================
+
+The master keeps AXI4 ordering only per ID: you may reorder responses of
+different IDs and interleave read data of different IDs. A write's W beat
+is never offered before its AW. A response with SLVERR or DECERR sets the
+matching sticky bit in STATUS, and the transfer is taken as done.
+
+APB slave
+~~~~~~~~~
+
+APB3 with 12-bit addresses and 32-bit data. PREADY is 1 in the cycle after
+PSEL and PENABLE rise, except while ``presetn`` holds the logic in reset,
+when it is 0. An access to an address not listed below reads 0, writes
+nothing and answers PSLVERR = 1.
+
+Registers
+---------
+
+==========  ================  ======  ===============================================================
+offset      register          access  fields
+==========  ================  ======  ===============================================================
+``0x000``   CTRL              RW      bit 0 ENABLE (reset 0): the pixel and texture ports may accept
+``0x004``   CMD               W       bit 0 INVALIDATE: clear every header cache tag; bit 1
+                                      CLEAR_ERRORS: clear the sticky bits; reads 0
+``0x008``   STATUS            R       bit 0 ENC_BUSY, bit 1 INVALIDATE_BUSY, bit 2 CLEAR_BUSY,
+                                      bit 3 ENC_ON, bit 4 BODY_WRITE_ERR, bit 5 HDR_WRITE_ERR,
+                                      bit 6 FILL_ERR, bit 7 FETCH_ERR, bit 8 CFG_SYNCED
+``0x010``   BODY_BASE_LO      RW      bits 31:10 of ``body_base``; bits 9:0 read 0
+``0x014``   BODY_BASE_HI      RW      bits 7:0 are bits 39:32 of ``body_base``
+``0x018``   HDR_BASE_LO       RW      bits 31:4 of ``hdr_base``; bits 3:0 read 0
+``0x01C``   HDR_BASE_HI       RW      bits 7:0 are bits 39:32 of ``hdr_base``
+``0x020``   ID                R       ``0x46424301``
+==========  ================  ======  ===============================================================
+
+Every register resets to 0 by ``presetn`` except ID. ``rst_n`` resets none
+of them, but clears the sticky bits, which live on ``clk``.
+
+STATUS bits:
+
+- ENC_BUSY is 1 from a tile's first beat until its header's B response,
+  while any tile is in progress.
+- INVALIDATE_BUSY and CLEAR_BUSY are 1 from the CMD write until the ``clk``
+  side has done the command.
+- ENC_ON is 1 while the encode domain runs unclamped.
+- The four error bits are sticky. BODY_WRITE_ERR and HDR_WRITE_ERR come from
+  B responses, FILL_ERR and FETCH_ERR from R responses of header fills and
+  body reads.
+- CFG_SYNCED is 1 once the ``clk`` side holds a copy of the registers made
+  after the last reset of either domain.
+
+STATUS is a copy made on ``clk`` and carried over the crossing. A read that
+starts at least 200 ns after an event shows it.
+
+Requests that meet
+------------------
+
+================================================  ==========================================================
+case                                              outcome
+================================================  ==========================================================
+write to a base register while CTRL.ENABLE is 1   ignored, PSLVERR = 1; clear ENABLE first
+write to CTRL.ENABLE = 0 inside a tile            the tile finishes; the next tile waits for ENABLE = 1
+``presetn`` alone inside a tile                   as ENABLE = 0: the tile finishes at its captured bases
+``rst_n`` alone                                   every tile in progress is lost, the tag RAM is cleared,
+                                                  outstanding AXI4 transfers are abandoned (ARESETn)
+``pwr_req`` rising inside a tile                  the tile finishes, then the domain drains and is clamped
+``pwr_req`` falling before ``pwr_ack`` rises      power-down is abandoned and encoding resumes
+``rst_n`` while the encode domain is off          the domain stays off and ``pwr_ack`` stays 1
+header write and a pending fill, same address     the fill's data goes to the lane and is not cached
+miss to a header whose write is outstanding       the miss waits for that write's B response
+CMD.INVALIDATE with fills pending                 those fills are not cached
+fill with SLVERR or DECERR                        data to the lane, not cached, FILL_ERR set
+header write B with an error                      a matching entry is invalidated, HDR_WRITE_ERR set
+body read with an error                           the data is used as returned, FETCH_ERR set
+texture read of a tile being rewritten            64 pixels of unspecified value
+corrupt header                                    end offsets above 16 read as 16, zeros past each
+                                                  end offset; 64 pixels
+both texture ports, same tile                     each port returns the tile; the order between ports is free
+both lanes missing in one cache entry             each fill is handled alone; the last to return is cached
+================================================  ==========================================================
+
+Power handshake
+---------------
+
+``pwr_ack`` is 1 after ``rst_n`` (the off state). Lower ``pwr_req`` only with
+VDD_ENC stable, and raise it only while ``pwr_ack`` is 0. The sequences are
+in the block plan (doc/plan.rst, Power sequencing). ``pwr_req`` is sampled
+on ``clk`` and must be held until ``pwr_ack`` follows.

@@ -1,0 +1,563 @@
+Fanning-FBC block plan
+======================
+
+Fanning-FBC is the lossless framebuffer compressor and decompressor of one
+render-output slice of a mobile GPU. Render output writes 16x16 RGBA8 tiles
+into it, and it stores each tile in memory as a compressed body and a
+128-bit header. Texture reads ask it for 8x8 sub-blocks, and it returns the
+original pixels. The block is built in ASAP7 for 1.067 GHz at the SS corner
+(0.63 V, 100 C). It holds about 51,000 cells and 12 SRAM macros, and its
+encoder sits in a power domain that the SoC switches off while render
+output idles.
+
+This plan is the block's specification. The ports, registers and ordering
+rules that a user sees are in the interface guide (doc/interface.rst).
+
+Levels and domains
+------------------
+
+============  =========  ==================  =====================================================
+level         module     supply              contents
+============  =========  ==================  =====================================================
+top           ``fbc``    VDD, always on      pixel-port buffers, clamps, power controller, APB
+                                             registers, configuration crossing, AXI4 master, body
+                                             and header writers, header cache, two decoder lanes
+partition     ``fbc_enc`` VDD_ENC, switched  pixel input register and steering, encoder lanes,
+                                             staging SRAMs, output arbiter
+============  =========  ==================  =====================================================
+
+``fbc_enc`` is hardened on its own and placed in the west of the top as a
+macro with its own region, grid and abstract. Every output of the
+partition crosses into VDD through an AND2 clamp in ``fbc_iso_clamp``. The
+partition keeps no state across a power cycle and has no asynchronous
+state. ``ENC_LANES`` in ``fbc_pkg`` is 4.
+
+Clocks and resets
+-----------------
+
+=========  =======  ==============  ===============================================
+clock      port     period          registers
+=========  =======  ==============  ===============================================
+``clk``    clk      0.937 ns        everything but the APB registers
+``pclk``   pclk     10 ns           APB slave, register file, its side of crossings
+scan       both     10 ns           every scan flop while ``scan_en`` is 1
+=========  =======  ==============  ===============================================
+
+``pclk`` is asynchronous to ``clk``. The encode domain's clock is ``clk``
+after the always-on clock gate in ``fbc_pwr_ctrl``.
+
+Both resets are active low and asynchronous at their pins. Each is
+synchronized by a ``fbc_reset_sync`` of two flops into its own clock, and
+every flop of the block is reset synchronously or not at all, because the
+ASAP7 scan flops have no asynchronous reset.
+
+===========  ================  ======================================================
+reset        minimum length    effect
+===========  ================  ======================================================
+``rst_n``    16 ``clk`` cycles every ``clk`` register, the AXI4 port (it is ARESETn),
+                               the partition; the tag RAM is then cleared
+``presetn``  4 ``pclk`` cycles the APB register file and the ``pclk`` side of the
+                               crossings
+===========  ================  ======================================================
+
+``rst_n`` alone leaves the APB registers as they are. ``presetn`` alone
+leaves the ``clk`` logic running. In both cases the configuration crossing
+keeps transferring the register set, so the ``clk`` copy equals the APB
+registers again within one transfer (at most 120 ns) after the reset ends,
+and the pixel and texture ports stay not ready until that transfer has
+completed. Because ``presetn`` clears CTRL.ENABLE, the ports then stay not
+ready until software sets it again. A tile that was in progress when
+``presetn`` was asserted still finishes at the bases that were captured at
+its first beat.
+
+The minimum lengths cover the reset synchronizer (two cycles), the
+partition reset pipeline (two cycles) and the handshake of the crossing,
+which needs no reset on the far side because it is a four-phase handshake
+that resumes from any state of its partner.
+
+Modes
+-----
+
+================  =========================================  ==========================================
+mode              meaning                                    held in timing
+================  =========================================  ==========================================
+``func``          encode and decode running                  ``scan_en`` = 0, ``scan_mode`` = 0
+``func_encoff``   encode domain off, clamps on, decode       as ``func``, clamp enable register = 1
+``scan_shift``    shift at 100 MHz on both clocks            ``scan_en`` = 1, ``scan_mode`` = 1
+================  =========================================  ==========================================
+
+The partition has the modes ``func`` and ``scan_shift``. ``scan_mode``
+opens the clamps and forces the encode clock gate on, so both domains shift
+and capture together.
+
+Tile format
+-----------
+
+Pixels and tiles
+~~~~~~~~~~~~~~~~
+
+A pixel is 32 bits: R in bits 7:0, G in 15:8, B in 23:16 and A in 31:24.
+A tile is 16x16 pixels, sent over the pixel port as 64 beats of 128 bits in
+raster order. Beat ``b`` holds row ``b/4`` and columns ``4*(b%4)`` to
+``4*(b%4)+3``, with the leftmost pixel in bits 31:0. Sub-block ``s`` (0 to
+3) is the 8x8 quarter at row ``8*(s/2)`` and column ``8*(s%2)``, so beat
+``b`` belongs to sub-block ``2*(b/32) + (b%4)/2``. Inside a sub-block, pixel
+``p`` (0 to 63) sits at row ``p/8`` and column ``p%8``.
+
+Memory layout
+~~~~~~~~~~~~~
+
+Tile ``t`` has a 1 KiB body slot at ``body_base + 1024*t`` and a 16-byte
+header at ``hdr_base + 16*t``. Addresses are 40 bits, ``body_base`` is a
+multiple of 1024 and ``hdr_base`` a multiple of 16. In the body slot,
+substream ``c`` (0 Y, 1 Co, 2 Cg, 3 A) of sub-block ``s`` has a fixed 64-byte
+slot at offset ``256*s + 64*c``. A raw sub-block fills its 256 bytes at
+``256*s`` with its 64 pixels in order, pixel ``p`` at byte ``4*p``.
+
+Header
+~~~~~~
+
+The header is one 128-bit little-endian word.
+
+===========================  =========================================================
+bits                         field
+===========================  =========================================================
+``5*(4*s+c)+4 : 5*(4*s+c)``  end offset of substream ``c`` of sub-block ``s``, in
+                             4-byte units, 0 to 16
+``80+s``                     mode of sub-block ``s``: 0 coded, 1 raw
+127:84                       zero
+===========================  =========================================================
+
+A raw sub-block has all four of its end offsets at 16. A decoder takes any
+end offset above 16 as 16 and reads zeros past the end offset of a
+substream, so a corrupt header still gives 64 pixels.
+
+Substream coding
+~~~~~~~~~~~~~~~~
+
+Each channel of a coded sub-block is one bit stream, packed from bit 0 of
+byte 0 upward. Fields are written least significant bit first.
+
+1. The pixel is transformed by YCoCg-R, with integer arithmetic and
+   arithmetic right shifts:
+   ``Co = R - B``, ``t = B + (Co >> 1)``, ``Cg = G - t``, ``Y = t + (Cg >> 1)``.
+   Y and A are 8 bits unsigned. Co and Cg are 9 bits two's complement, from
+   -255 to 255. The inverse is ``t = Y - (Cg >> 1)``, ``G = Cg + t``,
+   ``B = t - (Co >> 1)``, ``R = B + Co``.
+2. Each sample ``x`` of the channel is predicted from its left neighbour
+   ``a``, its upper neighbour ``b`` and its upper-left neighbour ``c`` in the
+   same sub-block. Pixel 0 is predicted as 0, the rest of row 0 as ``a``, and
+   the rest of column 0 as ``b``. Every other sample uses the median edge
+   predictor: ``min(a,b)`` if ``c >= max(a,b)``, ``max(a,b)`` if
+   ``c <= min(a,b)``, else ``a + b - c``. Co and Cg are compared as signed
+   values.
+3. The residual ``e = x - pred`` is reduced modulo ``2^B`` into the range
+   ``-2^(B-1)`` to ``2^(B-1)-1``, where ``B`` is 8 for Y and A and 9 for Co
+   and Cg. It is folded to ``m = 2e`` for ``e >= 0`` and ``m = -2e-1``
+   otherwise, so ``m`` is from 0 to ``2^B - 1``. The decoder reverses this
+   and adds modulo ``2^B``; Co and Cg are then sign-extended from 9 bits.
+4. Each row of the sub-block is one group of eight samples. The group's
+   Rice parameter ``k`` (0 to 7) is written as a 3-bit field immediately
+   before the group's first code.
+5. A sample with ``q = m >> k`` below 8 is coded as ``q`` zeros, a one, and
+   the low ``k`` bits of ``m``, which is ``q + 1 + k`` bits. A sample with
+   ``q`` of 8 or more is coded as eight zeros followed by ``m`` in ``B``
+   bits, which is ``8 + B`` bits.
+6. ``k`` is the value from 0 to 7 that gives the fewest bits for the group;
+   of equal ones the smallest is taken.
+
+A substream is therefore ``8*3`` bits of parameters plus its codes, between
+88 and 680 bits. Its end offset is ``ceil(bits/32)``. If any of the four
+substreams of a sub-block is longer than 512 bits, the sub-block is stored
+raw instead, and all of its end offsets are 16.
+
+Because the parameter comes right before the first code of its group, the
+channel decoder finds it at a known place: in a group's first cycle it
+reads ``k`` from the first three bits of its window and the code after
+them, and shifts by ``3 + length``. It therefore advances one sample a cycle
+across every group and sub-block boundary.
+
+Body writes
+~~~~~~~~~~~
+
+Every body write is one 16-byte beat to a 16-byte aligned address in the
+substream's slot. Word ``w`` of substream ``c`` of sub-block ``s`` goes to
+``256*s + 64*c + 16*w``. Its strobes cover the bytes below ``4*end``, so a
+coded substream writes ``ceil(end/4)`` words and never a byte past its end
+offset. A raw sub-block writes 16 words with all strobes set. Padding bits
+within a written byte are zero. Body writes use AWID 0 and header writes
+AWID 1, so the L2 keeps the order of all body writes.
+
+If a sub-block turns out raw, some of its coded words may already have
+been written. The lane writes no further coded word of that sub-block, and
+its raw words enter the compressed-data bus only after every coded word of
+the sub-block has left it. With one AWID for the body, the raw words are
+therefore written after the coded ones, and memory ends with the raw data.
+
+A tile's body needs at most 64 beats (four raw sub-blocks). A tile of
+``n`` body beats needs ``n + 1`` write cycles with its header, so the
+64-cycle tile rate holds for tiles of at most 63 body beats.
+
+Encode path
+-----------
+
+Steering and staging
+~~~~~~~~~~~~~~~~~~~~
+
+The pixel input register in ``fbc_enc`` takes a beat whenever ``pix_valid``
+and ``pix_ready`` are both 1. At a tile's first beat it captures
+``pix_tile``, computes the tile's body address ``body_base + 1024*t`` and
+header address ``hdr_base + 16*t`` from the configuration, and gives the tile
+a 2-bit sequence tag. Beat ``b`` is steered to lane ``s`` of its sub-block.
+
+Each lane has two ``fakeram7_128x64`` staging banks and fills one with a
+sub-block while it codes the other. A write buffer turns the two beats of a
+sub-block row into four 64-bit writes; word ``w`` of the bank holds pixels
+``2w`` (bits 31:0) and ``2w+1``. ``pix_ready`` falls when the lane that the
+next beat needs has no free bank, or at a tile boundary while
+``tile_hold`` is 1.
+
+Lane pipeline
+~~~~~~~~~~~~~
+
+The lane reads one word every second cycle and codes one pixel a cycle.
+The stages are the bank read (two cycles through the wrapper's output
+register), YCoCg-R, prediction with a one-row line buffer per channel, and
+the residual fold. Then each of the four ``fbc_enc_channel`` units adds the
+code length of the residual for all eight values of ``k`` into eight
+accumulators while it stores the group's residuals, picks ``k`` at the end
+of the row, and codes the stored group in the next eight cycles while the
+next group arrives. Its packer gathers codes into 128-bit words, and each
+full word goes to the arbiter with its slot address and strobes.
+
+A coded sub-block takes 64 cycles in a lane. A raw one also re-reads its
+32 words from the staging bank, which takes 32 more cycles, so 96 in all.
+
+Compressed-data bus
+~~~~~~~~~~~~~~~~~~~
+
+``fbc_enc_arbiter`` serves the 16 packers and four raw paths, one word a
+cycle, round-robin among lanes. Each word carries its 40-bit address
+(bits 39:4), data, strobes, the tile's header address and sequence tag,
+and on the last word of a finished substream (or of a raw sub-block) its
+end offset and mode. At the top the bus passes the clamps into a register
+that loads only with the clamped valid, and ``fbc_body_writer`` turns each
+word into one AXI4 write.
+
+Header writer
+~~~~~~~~~~~~~
+
+``fbc_hdr_writer`` collects the end offsets and modes of a tile from the
+last words, by sequence tag, up to four tiles at once. Tiles complete in
+order, because each lane codes its sub-blocks in order. When all 16
+substreams of a tile are known and every body write accepted before the
+last of them has its B response, the header is written. Its B response
+updates the header cache. The tile is then complete, and STATUS.ENC_BUSY
+falls once no other tile is in progress.
+
+Decode path
+-----------
+
+Requests and fetch
+~~~~~~~~~~~~~~~~~~
+
+Each ``fbc_dec_lane`` takes requests (``tile``, ``sub``), in order, and
+captures the bases at acceptance. It looks the header up in the shared
+``fbc_hdr_cache`` and then reads each substream's used bytes as one burst
+of ``ceil(end/4)`` beats (none for an end offset of 0), or four 4-beat bursts
+for a raw sub-block, into a slot of its ``fakeram_256x64`` fetch buffer. The
+buffer has eight 256-byte slots, so up to eight requests are in flight. In
+a slot, substream ``c`` sits at words ``8c`` to ``8c+7``; raw data fills
+words 0 to 31 in pixel order.
+
+The buffer's one port serves reads first: a channel's two-word prefetch, or
+the raw path. It writes R data otherwise. The AXI master keeps a four-beat
+R buffer for each lane, so a lane whose port is busy never holds the R
+channel from the other lane.
+
+Channel decoders
+~~~~~~~~~~~~~~~~
+
+Four ``fbc_dec_channel`` units, one per channel, decode in lockstep, one
+sample a cycle. Each holds a bit window fed by its prefetch and closes two
+one-cycle loops. The unpacker counts the leading zeros of the window (up
+to eight) and shifts by the code length (``lz + 1 + k``, or ``8 + B`` for an
+escape, plus 3 in a group's first cycle) before the next code. The
+reconstruction adds the residual to the prediction from the sample that it
+reconstructed the cycle before. ``fbc_inv_ycocg`` turns the four samples
+into RGBA8. A raw sub-block bypasses the decoders and returns two pixels
+from each word.
+
+A lane returns one pixel a cycle for coded sub-blocks, and for raw
+sub-blocks on one lane. Raw sub-blocks on both lanes at once need every
+cycle of both buffer ports and take more than 64 cycles each; the bench's
+raw run reports the figure.
+
+Header cache and coherence
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The cache is direct mapped on the header address. Entry ``addr[11:4]``
+holds the header in ``fakeram_256x128`` and the tag ``addr[39:12]`` with a
+valid bit (bit 28) in ``fakeram7_256x32``. It serves lookups from both lanes
+in turn.
+
+- After ``rst_n``, and after CMD.INVALIDATE, the cache writes all 256 tags
+  invalid (256 cycles). The texture ports are not ready during the first;
+  lookups wait during the second.
+- A miss reads the header over AXI4 (ARID 2). A fill that returns SLVERR or
+  DECERR gives the lane its data but is not installed, and sets
+  STATUS.FILL_ERR.
+- The cache is written only by fills and by the block's own header writes.
+  A header write's B response with OKAY updates a matching entry, and one
+  with an error invalidates it.
+- A miss to a header whose write is outstanding waits for that write's B
+  response.
+- A fill to an address that a header write was issued to while the fill was
+  pending returns its data to the lane but is not installed. So is a fill
+  that was pending when CMD.INVALIDATE was given.
+
+A texture read of a tile whose rewrite is in progress returns 64 pixels
+and never hangs, but their values are unspecified. A texture read issued
+after STATUS.ENC_BUSY has been seen at 0 following the tile's last beat
+returns the new pixels. For a surface that another slice has written, give
+CMD.INVALIDATE and wait for STATUS.INVALIDATE_BUSY to fall first.
+
+Power sequencing
+----------------
+
+``fbc_pwr_ctrl`` owns the clamp enable register, the encode clock gate, the
+partition reset and ``pwr_ack``. ``rst_n`` puts it in the off state (clamps
+on, encode clock stopped, partition in reset, ``pwr_ack`` = 1), so the block
+never opens the clamps onto a partition that may be unpowered. It leaves
+the off state only by the power-up sequence, when ``pwr_req`` is 0.
+
+Power-up, from ``pwr_req`` falling with ``pwr_ack`` = 1:
+
+1. The encode clock runs, and the partition is held in reset for 16 cycles.
+2. The clamps open while reset still holds, for 4 cycles.
+3. Reset is released, ``pwr_ack`` falls and the pixel port may become ready.
+
+Power-down, from ``pwr_req`` rising with ``pwr_ack`` = 0:
+
+1. The pixel port finishes the tile in progress and then holds ``pix_ready``
+   low.
+2. The lanes drain, and every body and header write is answered. The
+   partition's idle output is read while the clamps are still open.
+3. The clamp register is set, then the partition is put in reset and its
+   clock gated off, then ``pwr_ack`` rises.
+
+If ``pwr_req`` falls again before step 3, the controller returns to running.
+The SoC changes ``pwr_req`` only while ``pwr_ack`` equals it. ``pix_ready`` is
+low whenever the partition is off, clamped or in reset. Decoding runs
+throughout.
+
+Configuration crossing
+----------------------
+
+The APB registers live on ``pclk``. ``fbc_cfg_crossing`` copies the whole
+register set to ``clk`` with a four-phase request/acknowledge handshake,
+over and over: the ``pclk`` side loads a held copy, raises its request, and
+the ``clk`` side takes the held copy and acknowledges. One round takes two
+synchronizer delays each way, under 120 ns. Status (busy bits and sticky
+errors) crosses back to ``pclk`` in the same way. Commands (CMD) travel as
+toggle bits in the register set, and their busy bits read 1 until the
+``clk`` side returns the matching toggle.
+
+Unit interfaces
+---------------
+
+Signals listed here are the boundaries between units built separately.
+All are on ``clk``; ``rst_n`` below means the synchronized reset of the
+unit's domain.
+
+Partition ``fbc_enc``
+~~~~~~~~~~~~~~~~~~~~~
+
+=========================  =====  ==========================================================
+signal                     dir    meaning
+=========================  =====  ==========================================================
+``clk``                    in     the gated encode clock
+``rst_n``                  in     synchronous reset from ``fbc_pwr_ctrl``, active low
+``scan_en``                in     scan shift enable, also the clock gates' test enable
+``scan_in[3:0]``           in     partition chains
+``scan_out[3:0]``          out    partition chains (tied 0 before stitching)
+``pix_valid``              in     pixel port
+``pix_ready``              out    pixel port, registered
+``pix_data[127:0]``        in     pixel port
+``pix_tile[15:0]``         in     pixel port
+``tile_hold``              in     1: start no new tile
+``cfg_body_base[39:10]``   in     configuration copy
+``cfg_hdr_base[39:4]``     in     configuration copy
+``cd_valid``               out    compressed-data bus word, registered
+``cd_ready``               in     top accepts the word
+``cd_addr[39:4]``          out    body word address
+``cd_data[127:0]``         out    word
+``cd_strb[15:0]``          out    byte strobes
+``cd_hdr_addr[39:4]``      out    the tile's header address
+``cd_tag[1:0]``            out    the tile's sequence tag
+``cd_last``                out    last word of a substream, or of a raw sub-block
+``cd_raw``                 out    with ``cd_last``: the sub-block is raw
+``cd_end[4:0]``            out    with ``cd_last``: end offset (16 for raw)
+``idle``                   out    no beat, tile or word held anywhere, registered
+=========================  =====  ==========================================================
+
+``cd_addr[9:8]`` gives the sub-block and ``cd_addr[7:6]`` the substream of a
+coded word. Every output is a register with a synchronous reset.
+
+Decoder lane ``fbc_dec_lane``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+===================================  =====  ===================================================
+signal                               dir    meaning
+===================================  =====  ===================================================
+``clk``, ``rst_n``, ``scan_en``       in
+``port_enable``                      in     1: the texture port may accept requests
+``tex_req_valid/ready``,             in/out texture request port
+``tex_req_tile[15:0]``,
+``tex_req_sub[1:0]``
+``tex_pix_valid/ready``,             out/in texture pixel port
+``tex_pix_data[31:0]``
+``cfg_body_base[39:10]``,            in     configuration copy, captured per request
+``cfg_hdr_base[39:4]``
+``hdr_req_valid/ready``,             out/in header lookup
+``hdr_req_addr[39:4]``
+``hdr_rsp_valid``,                   in     header, in request order, always accepted
+``hdr_rsp_data[127:0]``
+``ar_valid/ready``, ``ar_addr[39:4]``, out/in body read; the master adds ARID, size and burst
+``ar_len[1:0]``
+``r_valid/ready``, ``r_data[127:0]``, in/out body data from the lane's R buffer
+``r_resp[1:0]``, ``r_last``
+``fetch_error``                      out    one-cycle pulse on an R error
+``idle``                             out    no request held
+===================================  =====  ===================================================
+
+Floorplan
+---------
+
+The outline is a 2:1 rectangle. The partition takes the west, the top's
+logic the east, and a top-owned corridor along the south edge under the
+partition carries the clock root, the encode clock gate and the clamp
+enable to the west channel.
+
+=====================  ==========================  ===================================================
+region                 place (um, first estimate)  contents
+=====================  ==========================  ===================================================
+west channel           x 0 to 4                    pixel-port buffers, the ``pix_ready`` clamp
+south corridor         x 0 to 136, y 0 to 4        clock pin and root, encode clock gate, clamp
+                                                   enable route
+``fbc_enc``            x 4 to 136, y 4 to top      four lane stripes, lane 0 at the north; each
+                                                   stripe has its staging pair at the west with pins
+                                                   east, then the datapath, then its packers at the
+                                                   east edge
+clamp column           x 136 to 140                clamps, first registers of the compressed-data bus
+east region            x 140 to 236                AXI4 master and writers under the north edge,
+                                                   header cache macros in the middle, decoder lane 0
+                                                   north-east and lane 1 south-east beside their
+                                                   fetch buffers, APB and power control at the south
+=====================  ==========================  ===================================================
+
+Sizes
+~~~~~
+
+At 0.15 um2 a cell and 10% more for the clock tree and repair, 51,000
+cells take about 8,500 um2. The 12 macros take 6,049 um2. At 54%
+utilization the core is ``(8,500 + 6,049) / 0.54 = 26,900`` um2, which is
+232 x 116 um on a 2:1 outline, and about 236 x 118 um with room for repair
+and hold buffers. The outline is fixed at RTL freeze from the routed area
+of each region, so that both regions, not only the die, sit near 54%.
+
+Pins
+~~~~
+
+Pins lie over the top's own area, because the partition's abstract blocks
+M1 to M7. The pixel port is on the west edge inside the west channel, the
+texture ports on the east edge, the AXI4 port on the north edge east of
+the partition, and APB, power handshake, resets and scan on the south edge
+east of the partition. The ``clk`` pin sits on the south edge near
+x = 116 um, so the far-west staging banks and the far north-east registers
+are about equally far from it.
+
+Power grid
+~~~~~~~~~~
+
+Signals route on M1 to M7. The partition's grid uses M1 and M2 rails, M5
+and M6 straps and M7 straps, which are its VDD_ENC and VSS pins. The top
+adds M8 and M9 over the whole die. VDD_ENC straps lie only over the
+partition, and VDD reaches the west channel on M8. Bumps sit on a 40 um
+grid, alternating power and ground, with VDD_ENC bumps only over the
+partition. Each bump is taken as a 16 um pad, and the feed points for
+sign-off are the M9 points under each pad.
+
+The limit of 3% at 1.25 times the power of full-rate encode plus decode is
+2.4% at the workload's power, because static drop scales with current. It
+is split as 0.5% inside the partition and 1.9% at the top. SRAM power for
+IR is taken as 1.5 mW per ``fakeram7_128x64``, 3.0 mW for the
+``fakeram_256x128``, 2.0 mW per ``fakeram_256x64`` and 1.2 mW for the
+``fakeram7_256x32``.
+
+Clock tree
+~~~~~~~~~~
+
+Insertion delay is at most 350 ps from the ``clk`` pin to every register
+and SRAM clock pin in both domains, at SS. The farthest sinks are about
+230 um from the pin, and a repeated M5 line costs about 0.6 ps/um, so the
+wire alone takes about 140 ps. The tree uses SLVT buffers and gates and
+routes on M5 to M7 at double width and spacing. SRAM clock pins are taken
+off the macro tree and hung on the register tree up to 40 ps early, so
+their 50 ps input hold needs few delay cells. Clock gates
+(``fbc_clock_gate``, an ICG with its test enable on ``scan_en``) sit at each
+pipeline group, and each gate's enable is forced on while its domain is in
+reset.
+
+Timing budgets
+~~~~~~~~~~~~~~
+
+Registers bound every interface: port inputs and outputs, SRAM outputs,
+the partition's outputs before the clamps, and the top's side right after
+them. The one-cycle loops of ``fbc_dec_channel`` are the critical paths. No
+multicycle path is planned. Setup is checked at SS with 5% OCV and 28 ps of
+uncertainty, hold at SS and FF with 8 ps. At most 28% of cells are SLVT.
+
+======================  ==========  ===================================================
+interface               budget      inside the block (937 ps less budget and 28 ps)
+======================  ==========  ===================================================
+pixel port (west)       375 ps      534 ps
+texture ports (east)    420 ps      489 ps
+AXI4 (north)            515 ps      394 ps
+power handshake         330 ps      579 ps
+APB (``pclk``)          5 ns        4,972 ps
+======================  ==========  ===================================================
+
+Scan
+----
+
+Every flop is a scan flop (SDFH), swapped from DFFHQN by the flow after
+the floorplan and stitched by location after global placement. Each chain
+lies in one domain and on one clock: chains 0 to 3 in the partition, 4 to
+6 on ``clk`` at the top and 7 on ``pclk``. No chain ends on a synchronizer's
+first stage.
+
+Verification
+------------
+
+The Python model in ``model/`` encodes and decodes the format bit-exactly,
+and ``model/gen_cases.py`` writes the bench's vectors into ``tests/cases/``.
+The bench (``tb/fbc_tb.sv``) holds an AXI4 memory with random latency,
+back-pressure and error responses. It checks every header and body byte
+against the model and every returned pixel against the original.
+
+Vector files
+~~~~~~~~~~~~
+
+Each case set ``NAME`` has these files, one hexadecimal value a line:
+
+=====================  ===================================================
+file                   contents
+=====================  ===================================================
+``NAME_count.hex``     the number of tiles ``N``
+``NAME_tile.hex``      ``N`` tile indices
+``NAME_pix.hex``       ``64*N`` beats of 128 bits, tile after tile
+``NAME_hdr.hex``       ``N`` headers of 128 bits
+``NAME_body.hex``      ``64*N`` words of 128 bits: the body slot, 16 bytes a line
+``NAME_strb.hex``      ``64*N`` masks of 16 bits: the bytes that the block writes
+=====================  ===================================================
