@@ -1,0 +1,182 @@
+Design review
+=============
+
+The plan was reviewed before design work by engineers who had no part in
+it and worked only from the requirements and the plan. They worked
+concrete cases through it and reported only faults that they could show.
+A second review of the plan added the cases S1 to S5. The table keeps the
+failing case, its severity, the fix now in the block plan or the interface
+guide, and the bench run or flow run that covers it. Bench runs are named
+by their ``+test=`` argument (tb/README.rst).
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 10 40 30 15
+
+   * - item
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R1
+     - serious
+     - Both decoder lanes at 2:1 compression need about 18 R beats per 64
+       cycles. With the fetch-buffer port strictly alternating, a lane stores
+       one beat in four cycles, and an L2 that returns each burst whole holds
+       the shared R channel at that rate, so each lane takes about 72 cycles
+       a sub-block. A sub-block whose first rows cost 12 bits a sample stalls
+       even alone.
+     - The fetch buffer's port is given by demand with a two-word prefetch
+       per channel, the AXI4 master keeps a four-beat R buffer per lane, and
+       bursts are at most four beats. Raw sub-blocks on both lanes at once
+       are stated as slower.
+     - ``workload`` (subblock_cycles with both lanes busy and an L2 that
+       never interleaves IDs), ``frontload``
+   * - R2
+     - serious
+     - A lane misses on tile T and issues the fill. The header writer then
+       writes T's new header, whose B returns before the fill's R. The
+       update finds no entry, and the fill installs the old header, so later
+       reads decode the new body with old offsets.
+     - A fill to an address that a header write was issued to while the fill
+       was pending is not installed.
+     - ``race``
+   * - R3
+     - serious
+     - At power-up every partition flop is unknown. Output registers without
+       reset, or registers behind a clock gate whose enable is unknown in
+       reset, stay unknown when the clamps open, and the top's boundary
+       registers capture them.
+     - Every partition output is a register with a synchronous reset, every
+       clock gate's enable is forced on in reset, and the top's registers
+       after the clamps load only with the clamped valid.
+     - the four-state isolation simulation and the X-after-reset simulation
+       (both still to be written), ``power``
+   * - R4
+     - serious
+     - ``rst_n`` alone returns the ``clk`` copy of the configuration to its
+       reset values while APB still reads the programmed ones, so the next
+       tile goes to the wrong address. An AXI4 burst cut by ``rst_n`` leaves
+       the L2 waiting for W beats.
+     - The crossing transfers the register set continuously, the ports stay
+       not ready until a transfer after either reset has completed, and
+       ``rst_n`` is ARESETn.
+     - ``resets``
+   * - R5
+     - serious
+     - The tag RAM's valid bits are not cleared by any reset, so the first
+       texture request after power-on can hit on garbage.
+     - After ``rst_n`` the cache writes 256 invalid tags, and the texture
+       ports are not ready until it has.
+     - ``resets`` (first request after reset), the X-after-reset simulation
+   * - R6
+     - serious
+     - The ``pix_ready`` clamp in the west channel takes its enable from the
+       east, but the partition spans the full height and its abstract blocks
+       M1 to M7, and M8 and M9 carry power only, so the net has no route.
+     - A top-owned corridor along the south edge under the partition carries
+       the clamp enable and the clock root.
+     - top-level routing of the clamp enable, and the floorplan check in CI
+       that holds the corridor
+   * - R7
+     - serious
+     - With the clock pin near the partition's south-east corner, the far-west
+       staging SRAM is 225 um away, and the insertion delay comes to 330 to
+       370 ps against the cap of 350 ps.
+     - The clock pin is near the middle of the south edge, the tree uses
+       SLVT buffers and gates, the encode clock gate sits beside the pin, SRAM
+       clocks are up to 40 ps early, and the split is set from a trial.
+     - the clock-tree trial at first placement, then the insertion-delay
+       script at both levels and flat
+   * - R8
+     - minor
+     - ``pwr_ack`` was defined as clamped and idle, but the partition's idle
+       output reads 0 once clamped.
+     - Idle is read before the clamps are set.
+     - ``power``
+   * - R9
+     - minor
+     - A fill answered with SLVERR is cached, and a header write with an error
+       response still updates the cache.
+     - Error fills are not installed, and an error B invalidates a matching
+       entry.
+     - ``errors``
+   * - R10
+     - minor
+     - A header with a small end offset makes a channel wait for bits never
+       fetched, and one above 16 spills into another slot.
+     - Offsets above 16 are read as 16 and zeros are read past the end offset.
+     - ``corrupt``
+   * - R11
+     - minor
+     - Sixteen 64-byte substreams are 64 body writes plus the header, which
+       is 65 write cycles a tile.
+     - The 64-cycle rate is stated for tiles of at most 63 body beats.
+     - ``stress`` (tile rate of the 64-beat raw tiles)
+   * - R12
+     - minor
+     - Both regions sit above 54% at the estimate, and hold buffers at the
+       SRAM inputs would add about 3%.
+     - The outline is sized per region at RTL freeze from the routed area,
+       and early SRAM clocks cut the hold buffers.
+     - the RTL-freeze sizing run, the hold-buffer count in the run table
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 10 40 30 15
+
+   * - item
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - S1
+     - serious
+     - Another slice rewrites a tile whose header this block has cached. The
+       tag still matches, so the block decodes the new body with the old
+       header, and nothing but ``rst_n`` clears the entry.
+     - CMD.INVALIDATE clears all 256 tags, keeps pending fills from being
+       installed, and reports completion in STATUS.INVALIDATE_BUSY. Software
+       gives it before reading a surface that another agent wrote.
+     - ``race``
+   * - S2
+     - serious
+     - Coded words of a sub-block that then turns raw are still outstanding
+       when its raw words are written to the same addresses. With different
+       IDs, or a coded word that wins the bus after a raw one, memory ends
+       with a coded word among the pixels.
+     - No coded word of a raw sub-block enters the bus after its first raw
+       word, and every body write uses AWID 0.
+     - ``stress`` (raw and mixed tiles with an L2 that reorders across IDs)
+   * - S3
+     - serious
+     - ``rst_n`` while the encode rail is off either opens the clamps onto an
+       unpowered partition or starts a power-down that waits for an idle
+       output that is clamped low, so ``pwr_ack`` never rises.
+     - The power controller resets to the off state (clamps on, clock
+       stopped, ``pwr_ack`` = 1) and leaves it only by the power-up sequence.
+     - ``power``
+   * - S4
+     - serious
+     - ``presetn`` alone in mid-tile returns the bases to their reset values,
+       the crossing copies them, and the rest of the tile and the tiles after
+       it are written over unrelated memory.
+     - The bases are captured per tile and per texture request, and
+       CTRL.ENABLE, reset to 0, keeps both ports from starting new work until
+       software has programmed the bases.
+     - ``resets``
+   * - S5
+     - serious
+     - Software cannot tell when a rewritten tile may be read, because the
+       rewrite ends at the header's B response, which no port or register
+       shows.
+     - STATUS.ENC_BUSY is 1 from a tile's first beat until its header's B
+       response, and reading a tile after it has been seen at 0 returns the
+       new pixels.
+     - ``race``
