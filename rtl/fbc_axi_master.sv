@@ -1,0 +1,368 @@
+// AXI4 master
+module fbc_axi_master
+  import fbc_pkg::*;
+(
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+
+  input  logic         body_wr_valid,
+  output logic         body_wr_ready,
+  input  logic [39:4]  body_wr_addr,
+  input  logic [127:0] body_wr_data,
+  input  logic [15:0]  body_wr_strb,
+  output logic         body_b_valid,
+  output logic         body_b_error,
+
+  input  logic         hdr_wr_valid,
+  output logic         hdr_wr_ready,
+  input  logic [39:4]  hdr_wr_addr,
+  input  logic [127:0] hdr_wr_data,
+  output logic         hdr_b_valid,
+  output logic         hdr_b_error,
+
+  input  logic [1:0]         lane_ar_valid,
+  output logic [1:0]         lane_ar_ready,
+  input  logic [1:0][39:4]   lane_ar_addr,
+  input  logic [1:0][1:0]    lane_ar_len,
+  output logic [1:0]         lane_r_valid,
+  input  logic [1:0]         lane_r_ready,
+  output logic [1:0][127:0]  lane_r_data,
+  output logic [1:0][1:0]    lane_r_resp,
+  output logic [1:0]         lane_r_last,
+
+  input  logic         fill_ar_valid,
+  output logic         fill_ar_ready,
+  input  logic [39:4]  fill_ar_addr,
+  output logic         fill_r_valid,
+  output logic [127:0] fill_r_data,
+  output logic [1:0]   fill_r_resp,
+
+  output logic [3:0]   axi_awid,
+  output logic [39:0]  axi_awaddr,
+  output logic [7:0]   axi_awlen,
+  output logic [2:0]   axi_awsize,
+  output logic [1:0]   axi_awburst,
+  output logic         axi_awlock,
+  output logic [3:0]   axi_awcache,
+  output logic [2:0]   axi_awprot,
+  output logic         axi_awvalid,
+  input  logic         axi_awready,
+  output logic [127:0] axi_wdata,
+  output logic [15:0]  axi_wstrb,
+  output logic         axi_wlast,
+  output logic         axi_wvalid,
+  input  logic         axi_wready,
+  input  logic [3:0]   axi_bid,
+  input  logic [1:0]   axi_bresp,
+  input  logic         axi_bvalid,
+  output logic         axi_bready,
+  output logic [3:0]   axi_arid,
+  output logic [39:0]  axi_araddr,
+  output logic [7:0]   axi_arlen,
+  output logic [2:0]   axi_arsize,
+  output logic [1:0]   axi_arburst,
+  output logic         axi_arlock,
+  output logic [3:0]   axi_arcache,
+  output logic [2:0]   axi_arprot,
+  output logic         axi_arvalid,
+  input  logic         axi_arready,
+  input  logic [3:0]   axi_rid,
+  input  logic [127:0] axi_rdata,
+  input  logic [1:0]   axi_rresp,
+  input  logic         axi_rlast,
+  input  logic         axi_rvalid,
+  output logic         axi_rready
+);
+
+  localparam int READ_SOURCES = 3;
+  localparam int R_DEPTH = 4;
+
+  function automatic logic [1:0] next_source(input logic [1:0] from, input logic [1:0] step);
+    logic [2:0] sum;
+    sum = {1'b0, from} + {1'b0, step};
+    return (sum >= 3'(READ_SOURCES)) ? 2'(sum - 3'(READ_SOURCES)) : sum[1:0];
+  endfunction
+
+  // Write channels
+  logic         aw_valid_q;
+  logic         w_valid_q;
+  logic         aw_id_q;
+  logic [39:4]  aw_addr_q;
+  logic [127:0] w_data_q;
+  logic [15:0]  w_strb_q;
+  logic         write_room;
+  logic         write_load;
+  logic         grant_hdr;
+  logic         prefer_hdr_q;
+  logic         write_clk;
+
+  // Keep each write's AW and W together, so W is never offered before AW
+  assign write_room = (~aw_valid_q | axi_awready) & (~w_valid_q | axi_wready);
+  assign grant_hdr = hdr_wr_valid & (~body_wr_valid | prefer_hdr_q);
+  assign write_load = write_room & (body_wr_valid | hdr_wr_valid);
+  assign body_wr_ready = write_room & ~grant_hdr;
+  assign hdr_wr_ready = write_room & grant_hdr;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      aw_valid_q <= 1'b0;
+      w_valid_q <= 1'b0;
+      prefer_hdr_q <= 1'b0;
+    end else begin
+      aw_valid_q <= write_load | (aw_valid_q & ~axi_awready);
+      w_valid_q <= write_load | (w_valid_q & ~axi_wready);
+      if (write_load) begin
+        prefer_hdr_q <= ~grant_hdr;
+      end
+    end
+  end
+
+  fbc_clock_gate u_write_clock_gate (
+    .clk(clk),
+    .enable(write_load | ~rst_n),
+    .test_enable(scan_en),
+    .gated_clk(write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    aw_id_q <= grant_hdr;
+    aw_addr_q <= grant_hdr ? hdr_wr_addr : body_wr_addr;
+    w_data_q <= grant_hdr ? hdr_wr_data : body_wr_data;
+    w_strb_q <= grant_hdr ? 16'hFFFF : body_wr_strb;
+  end
+
+  assign axi_awvalid = aw_valid_q;
+  assign axi_awid = aw_id_q ? AXI_ID_HDR : AXI_ID_BODY;
+  assign axi_awaddr = {aw_addr_q, 4'd0};
+  assign axi_awlen = 8'd0;
+  assign axi_awsize = AXI_SIZE_16B;
+  assign axi_awburst = AXI_BURST_INCR;
+  assign axi_awlock = 1'b0;
+  assign axi_awcache = AXI_CACHE;
+  assign axi_awprot = AXI_PROT;
+  assign axi_wvalid = w_valid_q;
+  assign axi_wdata = w_data_q;
+  assign axi_wstrb = w_strb_q;
+  assign axi_wlast = 1'b1;
+
+  // Write responses, always taken
+  logic       bready_q;
+  logic       b_valid_q;
+  logic [3:0] b_id_q;
+  logic       b_error_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bready_q <= 1'b0;
+      b_valid_q <= 1'b0;
+      b_id_q <= '0;
+      b_error_q <= 1'b0;
+    end else begin
+      bready_q <= 1'b1;
+      b_valid_q <= axi_bvalid & bready_q;
+      b_id_q <= axi_bid;
+      b_error_q <= axi_bresp != AXI_RESP_OKAY;
+    end
+  end
+
+  assign axi_bready = bready_q;
+  assign body_b_valid = b_valid_q & (b_id_q == AXI_ID_BODY);
+  assign hdr_b_valid = b_valid_q & (b_id_q == AXI_ID_HDR);
+  assign body_b_error = b_error_q;
+  assign hdr_b_error = b_error_q;
+
+  // Read requests, one registered slot per source so each ready is a flop
+  logic [READ_SOURCES-1:0]       source_valid_q;
+  logic [READ_SOURCES-1:0][39:4] source_addr_q;
+  logic [READ_SOURCES-1:0][1:0]  source_len_q;
+  logic [READ_SOURCES-1:0]       source_push;
+  logic [READ_SOURCES-1:0][39:4] source_addr;
+  logic [READ_SOURCES-1:0][1:0]  source_len;
+  logic [READ_SOURCES-1:0]       grant;
+  logic [1:0]                    last_grant_q;
+  logic                          ar_valid_q;
+  logic [1:0]                    ar_id_q;
+  logic [39:4]                   ar_addr_q;
+  logic [1:0]                    ar_len_q;
+  logic                          ar_load;
+
+  assign source_push[0] = lane_ar_valid[0] & ~source_valid_q[0];
+  assign source_push[1] = lane_ar_valid[1] & ~source_valid_q[1];
+  assign source_push[2] = fill_ar_valid & ~source_valid_q[2];
+  assign source_addr = {fill_ar_addr, lane_ar_addr[1], lane_ar_addr[0]};
+  assign source_len = {2'd0, lane_ar_len[1], lane_ar_len[0]};
+  assign lane_ar_ready = ~source_valid_q[1:0];
+  assign fill_ar_ready = ~source_valid_q[2];
+
+  // Grant round-robin, starting after the last source served
+  always_comb begin
+    grant = '0;
+    for (int step = 1; step <= READ_SOURCES; step++) begin
+      logic [1:0] source;
+      source = next_source(last_grant_q, 2'(step));
+      if (grant == '0 && source_valid_q[source]) begin
+        grant[source] = 1'b1;
+      end
+    end
+  end
+
+  assign ar_load = (~ar_valid_q | axi_arready) & (source_valid_q != '0);
+
+  for (genvar source = 0; source < READ_SOURCES; source++) begin : g_source
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        source_valid_q[source] <= 1'b0;
+      end else if (source_push[source]) begin
+        source_valid_q[source] <= 1'b1;
+      end else if (ar_load && grant[source]) begin
+        source_valid_q[source] <= 1'b0;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (source_push[source]) begin
+        source_addr_q[source] <= source_addr[source];
+        source_len_q[source] <= source_len[source];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ar_valid_q <= 1'b0;
+      last_grant_q <= 2'd2;
+    end else begin
+      ar_valid_q <= ar_load | (ar_valid_q & ~axi_arready);
+      if (ar_load) begin
+        last_grant_q <= grant[1] ? 2'd1 : (grant[2] ? 2'd2 : 2'd0);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ar_load) begin
+      ar_id_q <= grant[1] ? 2'd1 : (grant[2] ? 2'd2 : 2'd0);
+      ar_addr_q <= grant[1] ? source_addr_q[1] : (grant[2] ? source_addr_q[2] : source_addr_q[0]);
+      ar_len_q <= grant[1] ? source_len_q[1] : (grant[2] ? source_len_q[2] : source_len_q[0]);
+    end
+  end
+
+  assign axi_arvalid = ar_valid_q;
+  assign axi_arid = {2'd0, ar_id_q};
+  assign axi_araddr = {ar_addr_q, 4'd0};
+  assign axi_arlen = {6'd0, ar_len_q};
+  assign axi_arsize = AXI_SIZE_16B;
+  assign axi_arburst = AXI_BURST_INCR;
+  assign axi_arlock = 1'b0;
+  assign axi_arcache = AXI_CACHE;
+  assign axi_arprot = AXI_PROT;
+
+  // Read data input register
+  logic         rready_q;
+  logic         r_valid_q;
+  logic [3:0]   r_id_q;
+  logic [127:0] r_data_q;
+  logic [1:0]   r_resp_q;
+  logic         r_last_q;
+  logic         r_take;
+  logic         r_clk;
+  logic [1:0]   lane_push;
+  logic [1:0]   lane_room;
+
+  assign r_take = axi_rvalid & rready_q;
+
+  fbc_clock_gate u_r_clock_gate (
+    .clk(clk),
+    .enable(r_take | ~rst_n),
+    .test_enable(scan_en),
+    .gated_clk(r_clk)
+  );
+
+  always_ff @(posedge r_clk) begin
+    r_id_q <= axi_rid;
+    r_data_q <= axi_rdata;
+    r_resp_q <= axi_rresp;
+    r_last_q <= axi_rlast;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      r_valid_q <= 1'b0;
+      rready_q <= 1'b0;
+    end else begin
+      r_valid_q <= r_take;
+      rready_q <= &lane_room;
+    end
+  end
+
+  assign axi_rready = rready_q;
+  assign fill_r_valid = r_valid_q & (r_id_q == AXI_ID_FILL);
+  assign fill_r_data = r_data_q;
+  assign fill_r_resp = r_resp_q;
+
+  // Per-lane R buffers. The ready promises room for the beat in the input
+  // register and one more that may be taken before it can fall, so it
+  // stays high only while two entries will be free.
+  for (genvar lane = 0; lane < 2; lane++) begin : g_lane
+    logic [R_DEPTH-1:0][127:0] data_q;
+    logic [R_DEPTH-1:0][1:0]   resp_q;
+    logic [R_DEPTH-1:0]        last_q;
+    logic [1:0]                write_ptr_q;
+    logic [1:0]                read_ptr_q;
+    logic [2:0]                count_q;
+    logic [2:0]                count_next;
+    logic                      pop;
+
+    assign lane_push[lane] = r_valid_q & (r_id_q == 4'(lane));
+    assign pop = lane_r_valid[lane] & lane_r_ready[lane];
+    assign count_next = count_q + {2'd0, lane_push[lane]} - {2'd0, pop};
+    assign lane_room[lane] = count_next <= 3'(R_DEPTH - 2);
+
+    for (genvar entry = 0; entry < R_DEPTH; entry++) begin : g_entry
+      logic         entry_clk;
+      logic [127:0] entry_data_q;
+      logic [1:0]   entry_resp_q;
+      logic         entry_last_q;
+
+      fbc_clock_gate u_clock_gate (
+        .clk(clk),
+        .enable((lane_push[lane] && write_ptr_q == 2'(entry)) || !rst_n),
+        .test_enable(scan_en),
+        .gated_clk(entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        entry_data_q <= r_data_q;
+        entry_resp_q <= r_resp_q;
+        entry_last_q <= r_last_q;
+      end
+
+      assign data_q[entry] = entry_data_q;
+      assign resp_q[entry] = entry_resp_q;
+      assign last_q[entry] = entry_last_q;
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        write_ptr_q <= '0;
+        read_ptr_q <= '0;
+        count_q <= '0;
+      end else begin
+        if (lane_push[lane]) begin
+          write_ptr_q <= write_ptr_q + 2'd1;
+        end
+        if (pop) begin
+          read_ptr_q <= read_ptr_q + 2'd1;
+        end
+        count_q <= count_next;
+      end
+    end
+
+    assign lane_r_valid[lane] = count_q != '0;
+    assign lane_r_data[lane] = data_q[read_ptr_q];
+    assign lane_r_resp[lane] = resp_q[read_ptr_q];
+    assign lane_r_last[lane] = last_q[read_ptr_q];
+  end
+
+endmodule
