@@ -87,16 +87,7 @@ module fbc_body_writer (
     );
 
     always_ff @(posedge slot_clk) begin
-      slot_word_q <= '{
-        addr: cd_addr,
-        data: cd_data,
-        strb: cd_strb,
-        hdr_addr: cd_hdr_addr,
-        tag: cd_tag,
-        last: cd_last,
-        raw: cd_raw,
-        last_end: cd_end
-      };
+      slot_word_q <= {cd_addr, cd_data, cd_strb, cd_hdr_addr, cd_tag, cd_last, cd_raw, cd_end};
     end
 
     assign word_q[slot] = slot_word_q;

@@ -197,9 +197,11 @@ module fbc_hdr_writer
     assign entry_addr[entry] = addr_q[entry];
   end
 
-  // Advance the issue, response and update pointers in tile order
+  // Advance the issue, response and update pointers in tile order. They
+  // restart with the partition's tags, which is safe because power-down
+  // waits until every entry is free.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || !enc_rst_n) begin
       issue_tag_q <= '0;
       b_tag_q <= '0;
       update_tag_q <= '0;
