@@ -1,0 +1,329 @@
+// Encoder channel coder and packer
+
+module fbc_enc_channel #(
+  parameter int WIDTH = 8
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             scan_en,
+  input  logic             step,
+  input  logic             sample_valid,
+  input  logic             sample_first,
+  input  logic [WIDTH-1:0] sample_residual,
+  input  logic             choose,
+  input  logic             code_valid,
+  input  logic             code_first,
+  input  logic             pack_valid,
+  input  logic             pack_flush,
+  input  logic             pack_ending,
+  input  logic             pack_raw,
+  input  logic [3:0]       pack_id,
+  input  logic             decide_valid,
+  input  logic             decide_raw,
+  output logic             stall,
+  output logic             overflow,
+  output logic             holding,
+  output logic             word_valid,
+  output logic             word_urgent,
+  output logic [127:0]     word_data,
+  output logic [1:0]       word_index,
+  output logic [2:0]       word_dwords,
+  output logic             word_last,
+  output logic [3:0]       word_id,
+  input  logic             word_grant
+);
+
+  localparam int DELAY = 9;
+  localparam int CODE_WIDTH = 20;
+  localparam logic [4:0] ESCAPE_LENGTH = 5'(8 + WIDTH);
+
+  // Code length of a residual for one parameter
+  function automatic logic [4:0] code_length(input logic [WIDTH-1:0] residual, input int k);
+    logic [WIDTH-1:0] quotient;
+    quotient = residual >> k;
+    if (quotient[WIDTH-1:3] != '0) begin
+      return ESCAPE_LENGTH;
+    end
+    return {2'b00, quotient[2:0]} + 5'(k + 1);
+  endfunction
+
+  // Cost accumulators, one per parameter
+  logic       cost_clk;
+  logic [7:0] cost [8];
+
+  fbc_clock_gate u_cost_gate (
+    .clk(clk),
+    .enable((step & sample_valid) | ~rst_n),
+    .test_enable(scan_en),
+    .gated_clk(cost_clk)
+  );
+
+  for (genvar k = 0; k < 8; k++) begin : g_cost
+    logic [7:0] length;
+    assign length = {3'b000, code_length(sample_residual, k)};
+    always_ff @(posedge cost_clk) begin
+      if (sample_first) begin
+        cost[k] <= length;
+      end else begin
+        cost[k] <= cost[k] + length;
+      end
+    end
+  end
+
+  // Pick the cheapest parameter, the lower one on a tie
+  logic [7:0] pair_cost [4];
+  logic [2:0] pair_k [4];
+  logic [7:0] quad_cost [2];
+  logic [2:0] quad_k [2];
+  logic [2:0] best_k;
+
+  for (genvar i = 0; i < 4; i++) begin : g_pair
+    logic upper;
+    assign upper = cost[2 * i + 1] < cost[2 * i];
+    assign pair_cost[i] = upper ? cost[2 * i + 1] : cost[2 * i];
+    assign pair_k[i] = upper ? 3'(2 * i + 1) : 3'(2 * i);
+  end
+
+  for (genvar i = 0; i < 2; i++) begin : g_quad
+    logic upper;
+    assign upper = pair_cost[2 * i + 1] < pair_cost[2 * i];
+    assign quad_cost[i] = upper ? pair_cost[2 * i + 1] : pair_cost[2 * i];
+    assign quad_k[i] = upper ? pair_k[2 * i + 1] : pair_k[2 * i];
+  end
+
+  assign best_k = (quad_cost[1] < quad_cost[0]) ? quad_k[1] : quad_k[0];
+
+  // Hold the group's parameter while its codes go out
+  logic [2:0] group_k;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      group_k <= 3'd0;
+    end else if (step && choose) begin
+      group_k <= best_k;
+    end
+  end
+
+  // Delay each residual until its group's parameter is known
+  logic             delay_clk;
+  logic [WIDTH-1:0] delay [DELAY];
+
+  fbc_clock_gate u_delay_gate (
+    .clk(clk),
+    .enable(step | ~rst_n),
+    .test_enable(scan_en),
+    .gated_clk(delay_clk)
+  );
+
+  always_ff @(posedge delay_clk) begin
+    delay[0] <= sample_residual;
+    for (int i = 1; i < DELAY; i++) begin
+      delay[i] <= delay[i - 1];
+    end
+  end
+
+  // Form the Rice or escape code, with the parameter in front of a group
+  logic [WIDTH-1:0]      residual;
+  logic [WIDTH-1:0]      quotient;
+  logic                  escape;
+  logic [6:0]            remainder;
+  logic [14:0]           rice_code;
+  logic [16:0]           body_code;
+  logic [4:0]            body_length;
+  logic [CODE_WIDTH-1:0] code;
+  logic [4:0]            length;
+
+  assign residual = delay[DELAY - 1];
+  assign quotient = residual >> group_k;
+  assign escape = quotient[WIDTH-1:3] != '0;
+  assign remainder = residual[6:0] & ~(7'h7F << group_k);
+  assign rice_code = {7'd0, remainder, 1'b1} << quotient[2:0];
+  assign body_code = escape ? 17'({residual, 8'd0}) : {2'b00, rice_code};
+  assign body_length = escape ? ESCAPE_LENGTH : {2'b00, quotient[2:0]} + {2'b00, group_k} + 5'd1;
+  assign code = code_first ? {body_code, group_k} : {3'b000, body_code};
+  assign length = code_first ? body_length + 5'd3 : body_length;
+
+  // Register the code
+  logic                  code_clk;
+  logic [CODE_WIDTH-1:0] code_q;
+  logic [4:0]            length_q;
+
+  fbc_clock_gate u_code_gate (
+    .clk(clk),
+    .enable((step & code_valid) | ~rst_n),
+    .test_enable(scan_en),
+    .gated_clk(code_clk)
+  );
+
+  always_ff @(posedge code_clk) begin
+    code_q <= code;
+    length_q <= length;
+  end
+
+  // Packer state
+  logic [31:0] bits;
+  logic [4:0]  bit_count;
+  logic [31:0] spare;
+  logic        spare_valid;
+  logic [2:0]  fill;
+  logic [1:0]  word;
+  logic        overflow_q;
+  logic        word_full;
+  logic        word_wait;
+  logic        word_last_q;
+  logic [1:0]  word_index_q;
+  logic [2:0]  word_dwords_q;
+  logic [3:0]  word_id_q;
+
+  // Merge the code above the held bits; a flush starts the next
+  // sub-block's code at bit 0.
+  logic        code_step;
+  logic        flush_step;
+  logic [31:0] base_bits;
+  logic [4:0]  base_count;
+  logic [50:0] merged;
+  logic [5:0]  total;
+  logic        held_spill;
+  logic        spill;
+
+  assign code_step = step & pack_valid;
+  assign flush_step = step & pack_flush;
+  assign base_bits = pack_flush ? 32'd0 : bits;
+  assign base_count = pack_flush ? 5'd0 : bit_count;
+  assign merged = {19'd0, base_bits} | ({31'd0, code_q} << base_count);
+  assign total = {1'b0, base_count} + {1'b0, length_q};
+  assign held_spill = ({1'b0, bit_count} + {1'b0, length_q}) >= 6'd32;
+  assign spill = code_step & total[5];
+
+  // A full dword goes straight into the word, or into the spare register
+  // while the word waits for the bus. The spare drains as soon as the word
+  // is taken, so the lane runs on for 63 bits before it has to stop.
+  logic        drain;
+  logic        direct;
+  logic        to_spare;
+  logic        flush_chunk;
+  logic        chunk_write;
+  logic [31:0] chunk;
+  logic [2:0]  next_fill;
+  logic        next_spare_valid;
+  logic [4:0]  next_count;
+  logic        crossing;
+  logic        close_last;
+  logic        close_word;
+  logic [2:0]  last_dwords;
+
+  assign drain = spare_valid & ~word_full;
+  assign direct = spill & ~word_full & ~spare_valid;
+  assign to_spare = spill & ~direct;
+  assign flush_chunk = flush_step & (bit_count != 5'd0);
+  assign chunk_write = ~pack_raw & (drain | direct | flush_chunk);
+  assign chunk = spare_valid ? spare : (pack_flush ? bits : merged[31:0]);
+  assign next_fill = fill + {2'b00, drain | direct};
+  assign next_spare_valid = ~pack_raw & (to_spare | (spare_valid & ~drain));
+  assign next_count = code_step ? total[4:0] : bit_count;
+  assign crossing = ~flush_step & (next_fill == 3'd4) & (next_spare_valid | (next_count != 5'd0));
+  assign close_last = flush_step & ~pack_raw;
+  assign close_word = crossing & (word != 2'd3) & ~pack_raw;
+  assign last_dwords = fill + {2'b00, bit_count != 5'd0};
+
+  for (genvar i = 0; i < 4; i++) begin : g_slot
+    logic        slot_clk;
+    logic [31:0] slot;
+    fbc_clock_gate u_slot_gate (
+      .clk(clk),
+      .enable((chunk_write & (fill[1:0] == 2'(i))) | ~rst_n),
+      .test_enable(scan_en),
+      .gated_clk(slot_clk)
+    );
+    always_ff @(posedge slot_clk) begin
+      slot <= chunk;
+    end
+    assign word_data[32 * i +: 32] = slot;
+  end
+
+  always_ff @(posedge clk) begin
+    if (to_spare) begin
+      spare <= merged[31:0];
+    end
+  end
+
+  // Advance the packer
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bits <= 32'd0;
+      bit_count <= 5'd0;
+      spare_valid <= 1'b0;
+      fill <= 3'd0;
+      word <= 2'd0;
+      overflow_q <= 1'b0;
+    end else begin
+      if (code_step) begin
+        bits <= spill ? {13'd0, merged[50:32]} : merged[31:0];
+        bit_count <= total[4:0];
+      end else if (flush_step) begin
+        bits <= 32'd0;
+        bit_count <= 5'd0;
+      end
+      spare_valid <= next_spare_valid;
+      if (flush_step) begin
+        fill <= 3'd0;
+        word <= 2'd0;
+      end else if (crossing) begin
+        fill <= 3'd0;
+        word <= word + 2'd1;
+      end else begin
+        fill <= next_fill;
+      end
+      if (flush_step) begin
+        overflow_q <= 1'b0;
+      end else if (crossing && word == 2'd3) begin
+        overflow_q <= 1'b1;
+      end
+    end
+  end
+
+  // Close words and hand them to the arbiter. A last word waits one cycle
+  // for the lane's raw decision, because another channel can overflow on
+  // the sub-block's final code.
+  logic cancel;
+
+  assign cancel = word_full & ~word_last_q & pack_raw;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      word_full <= 1'b0;
+      word_wait <= 1'b0;
+      word_last_q <= 1'b0;
+    end else if (close_last || close_word) begin
+      word_full <= 1'b1;
+      word_wait <= close_last;
+      word_last_q <= close_last;
+    end else if (word_grant || cancel) begin
+      word_full <= 1'b0;
+    end else if (word_wait && decide_valid) begin
+      word_wait <= 1'b0;
+      word_full <= ~decide_raw;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (close_last || close_word) begin
+      word_index_q <= word;
+      word_dwords_q <= close_last ? last_dwords : 3'd4;
+      word_id_q <= pack_id;
+    end
+  end
+
+  // Stop the lane while a waiting word blocks a flush or a third dword
+  assign stall = ~pack_raw & ((pack_flush & (word_full | spare_valid)) | (pack_valid & held_spill & word_full & spare_valid));
+
+  assign overflow = overflow_q;
+  assign holding = word_full | spare_valid;
+  assign word_valid = word_full & ~word_wait & ~cancel;
+  assign word_urgent = spare_valid | pack_ending;
+  assign word_index = word_index_q;
+  assign word_dwords = word_dwords_q;
+  assign word_last = word_last_q;
+  assign word_id = word_id_q;
+
+endmodule
