@@ -292,23 +292,23 @@ module fbc
   logic         last_raw;
   logic [4:0]   last_end;
   logic [39:4]  last_hdr_addr;
-  logic [6:0]   body_outstanding;
+  logic [6:0]   body_pending;
   logic         hdr_wr_valid;
   logic         hdr_wr_ready;
   logic [39:4]  hdr_wr_addr;
-  logic [127:0] hdr_wr_data;
+  logic [HEADER_BITS-1:0] hdr_wr_data;
   logic         hdr_b_valid;
   logic         hdr_b_error;
   logic         hdr_write_err;
-  logic [TILES_IN_FLIGHT-1:0]       write_issued;
-  logic [TILES_IN_FLIGHT-1:0][39:4] write_addr;
-  logic         issue_event;
-  logic [39:4]  issue_event_addr;
+  logic [TILES_IN_FLIGHT-1:0]                      write_issued;
+  logic [TILES_IN_FLIGHT-1:0][MATCH_KEY_WIDTH-1:0] write_key;
+  logic                                            issue_event;
+  logic [MATCH_KEY_WIDTH-1:0]                      issue_event_key;
   logic         update_valid;
   logic         update_ready;
   logic         update_error;
   logic [39:4]  update_addr;
-  logic [127:0] update_data;
+  logic [HEADER_BITS-1:0] update_data;
 
   fbc_body_writer u_body_writer (
     .clk(clk),
@@ -338,13 +338,14 @@ module fbc
     .last_raw(last_raw),
     .last_end(last_end),
     .last_hdr_addr(last_hdr_addr),
-    .outstanding(body_outstanding),
+    .pending(body_pending),
     .busy(body_busy)
   );
 
   fbc_hdr_writer u_hdr_writer (
     .clk(clk),
     .rst_n(clk_rst_n),
+    .scan_en(scan_en),
     .enc_rst_n(enc_rst_n),
     .pix_valid(pix_valid),
     .pix_ready(pix_ready),
@@ -355,7 +356,7 @@ module fbc
     .last_raw(last_raw),
     .last_end(last_end),
     .last_hdr_addr(last_hdr_addr),
-    .body_outstanding(body_outstanding),
+    .body_pending(body_pending),
     .body_b_valid(body_b_valid),
     .wr_valid(hdr_wr_valid),
     .wr_ready(hdr_wr_ready),
@@ -365,9 +366,9 @@ module fbc
     .b_error(hdr_b_error),
     .hdr_write_err(hdr_write_err),
     .issued(write_issued),
-    .entry_addr(write_addr),
+    .issued_key(write_key),
     .issue_event(issue_event),
-    .issue_event_addr(issue_event_addr),
+    .issue_event_key(issue_event_key),
     .update_valid(update_valid),
     .update_ready(update_ready),
     .update_error(update_error),
@@ -386,13 +387,14 @@ module fbc
   logic [1:0]        lookup_ready;
   logic [1:0][39:4]  lookup_addr;
   logic [1:0]        lookup_rsp_valid;
-  logic [1:0][127:0] lookup_rsp_data;
+  logic [1:0][HEADER_BITS-1:0] lookup_rsp_data;
   logic              fill_ar_valid;
   logic              fill_ar_ready;
   logic [39:4]       fill_ar_addr;
-  logic              fill_r_valid;
-  logic [127:0]      fill_r_data;
-  logic [1:0]        fill_r_resp;
+  logic                   fill_r_capture;
+  logic [HEADER_BITS-1:0] fill_r_data;
+  logic                   fill_r_valid;
+  logic [1:0]             fill_r_resp;
 
   fbc_hdr_cache u_hdr_cache (
     .clk(clk),
@@ -410,13 +412,14 @@ module fbc
     .fill_ar_valid(fill_ar_valid),
     .fill_ar_ready(fill_ar_ready),
     .fill_ar_addr(fill_ar_addr),
-    .fill_r_valid(fill_r_valid),
+    .fill_r_capture(fill_r_capture),
     .fill_r_data(fill_r_data),
+    .fill_r_valid(fill_r_valid),
     .fill_r_resp(fill_r_resp),
     .write_issued(write_issued),
-    .write_addr(write_addr),
+    .write_key(write_key),
     .issue_event(issue_event),
-    .issue_event_addr(issue_event_addr),
+    .issue_event_key(issue_event_key),
     .update_valid(update_valid),
     .update_ready(update_ready),
     .update_error(update_error),
@@ -470,7 +473,7 @@ module fbc
     .hdr_req_ready(lookup_ready[0]),
     .hdr_req_addr(lookup_addr[0]),
     .hdr_rsp_valid(lookup_rsp_valid[0]),
-    .hdr_rsp_data(lookup_rsp_data[0]),
+    .hdr_rsp_data({{(128 - HEADER_BITS){1'b0}}, lookup_rsp_data[0]}),
     .ar_valid(lane_ar_valid[0]),
     .ar_ready(lane_ar_ready[0]),
     .ar_addr(lane_ar_addr[0]),
@@ -502,7 +505,7 @@ module fbc
     .hdr_req_ready(lookup_ready[1]),
     .hdr_req_addr(lookup_addr[1]),
     .hdr_rsp_valid(lookup_rsp_valid[1]),
-    .hdr_rsp_data(lookup_rsp_data[1]),
+    .hdr_rsp_data({{(128 - HEADER_BITS){1'b0}}, lookup_rsp_data[1]}),
     .ar_valid(lane_ar_valid[1]),
     .ar_ready(lane_ar_ready[1]),
     .ar_addr(lane_ar_addr[1]),
@@ -546,8 +549,9 @@ module fbc
     .fill_ar_valid(fill_ar_valid),
     .fill_ar_ready(fill_ar_ready),
     .fill_ar_addr(fill_ar_addr),
-    .fill_r_valid(fill_r_valid),
+    .fill_r_capture(fill_r_capture),
     .fill_r_data(fill_r_data),
+    .fill_r_valid(fill_r_valid),
     .fill_r_resp(fill_r_resp),
     .axi_awid(axi_awid),
     .axi_awaddr(axi_awaddr),

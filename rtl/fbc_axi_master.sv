@@ -14,10 +14,10 @@ module fbc_axi_master
   output logic         body_b_valid,
   output logic         body_b_error,
 
-  input  logic         hdr_wr_valid,
-  output logic         hdr_wr_ready,
-  input  logic [39:4]  hdr_wr_addr,
-  input  logic [127:0] hdr_wr_data,
+  input  logic                   hdr_wr_valid,
+  output logic                   hdr_wr_ready,
+  input  logic [39:4]            hdr_wr_addr,
+  input  logic [HEADER_BITS-1:0] hdr_wr_data,
   output logic         hdr_b_valid,
   output logic         hdr_b_error,
 
@@ -34,9 +34,10 @@ module fbc_axi_master
   input  logic         fill_ar_valid,
   output logic         fill_ar_ready,
   input  logic [39:4]  fill_ar_addr,
-  output logic         fill_r_valid,
-  output logic [127:0] fill_r_data,
-  output logic [1:0]   fill_r_resp,
+  output logic                   fill_r_capture,
+  output logic [HEADER_BITS-1:0] fill_r_data,
+  output logic                   fill_r_valid,
+  output logic [1:0]             fill_r_resp,
 
   output logic [3:0]   axi_awid,
   output logic [39:0]  axi_awaddr,
@@ -128,7 +129,7 @@ module fbc_axi_master
   always_ff @(posedge write_clk) begin
     aw_id_q <= grant_hdr;
     aw_addr_q <= grant_hdr ? hdr_wr_addr : body_wr_addr;
-    w_data_q <= grant_hdr ? hdr_wr_data : body_wr_data;
+    w_data_q <= grant_hdr ? {{(128 - HEADER_BITS){1'b0}}, hdr_wr_data} : body_wr_data;
     w_strb_q <= grant_hdr ? 16'hFFFF : body_wr_strb;
   end
 
@@ -258,52 +259,38 @@ module fbc_axi_master
   assign axi_arcache = AXI_CACHE;
   assign axi_arprot = AXI_PROT;
 
-  // Read data input register
-  logic         rready_q;
-  logic         r_valid_q;
-  logic [3:0]   r_id_q;
-  logic [127:0] r_data_q;
-  logic [1:0]   r_resp_q;
-  logic         r_last_q;
-  logic         r_take;
-  logic         r_clk;
-  logic [1:0]   lane_push;
-  logic [1:0]   lane_room;
+  // Read data, written straight from the port into the lane buffers. The
+  // ready promises room for a beat in every lane, because the beat's ID is
+  // not known when the ready is set.
+  logic       rready_q;
+  logic       r_take;
+  logic [1:0] lane_room;
+  logic       fill_valid_q;
+  logic [1:0] fill_resp_q;
 
   assign r_take = axi_rvalid & rready_q;
 
-  fbc_clock_gate u_r_clock_gate (
-    .clk(clk),
-    .enable(r_take | ~rst_n),
-    .test_enable(scan_en),
-    .gated_clk(r_clk)
-  );
-
-  always_ff @(posedge r_clk) begin
-    r_id_q <= axi_rid;
-    r_data_q <= axi_rdata;
-    r_resp_q <= axi_rresp;
-    r_last_q <= axi_rlast;
-  end
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      r_valid_q <= 1'b0;
       rready_q <= 1'b0;
+      fill_valid_q <= 1'b0;
+      fill_resp_q <= '0;
     end else begin
-      r_valid_q <= r_take;
       rready_q <= &lane_room;
+      fill_valid_q <= r_take & (axi_rid == AXI_ID_FILL);
+      fill_resp_q <= axi_rresp;
     end
   end
 
   assign axi_rready = rready_q;
-  assign fill_r_valid = r_valid_q & (r_id_q == AXI_ID_FILL);
-  assign fill_r_data = r_data_q;
-  assign fill_r_resp = r_resp_q;
 
-  // Per-lane R buffers. The ready promises room for the beat in the input
-  // register and one more that may be taken before it can fall, so it
-  // stays high only while two entries will be free.
+  // Hand fill data to the header cache as it is taken; the response follows a cycle later
+  assign fill_r_capture = r_take & (axi_rid == AXI_ID_FILL);
+  assign fill_r_data = axi_rdata[HEADER_BITS-1:0];
+  assign fill_r_valid = fill_valid_q;
+  assign fill_r_resp = fill_resp_q;
+
+  // Per-lane R buffers
   for (genvar lane = 0; lane < 2; lane++) begin : g_lane
     logic [R_DEPTH-1:0][127:0] data_q;
     logic [R_DEPTH-1:0][1:0]   resp_q;
@@ -311,13 +298,14 @@ module fbc_axi_master
     logic [1:0]                write_ptr_q;
     logic [1:0]                read_ptr_q;
     logic [2:0]                count_q;
-    logic [2:0]                count_next;
+    logic [2:0]                bound;
+    logic                      push;
     logic                      pop;
 
-    assign lane_push[lane] = r_valid_q & (r_id_q == 4'(lane));
+    assign push = r_take & (axi_rid == 4'(lane));
     assign pop = lane_r_valid[lane] & lane_r_ready[lane];
-    assign count_next = count_q + {2'd0, lane_push[lane]} - {2'd0, pop};
-    assign lane_room[lane] = count_next <= 3'(R_DEPTH - 2);
+    assign bound = count_q + {2'd0, rready_q} - {2'd0, pop};
+    assign lane_room[lane] = bound <= 3'(R_DEPTH - 1);
 
     for (genvar entry = 0; entry < R_DEPTH; entry++) begin : g_entry
       logic         entry_clk;
@@ -327,15 +315,15 @@ module fbc_axi_master
 
       fbc_clock_gate u_clock_gate (
         .clk(clk),
-        .enable((lane_push[lane] && write_ptr_q == 2'(entry)) || !rst_n),
+        .enable((push && write_ptr_q == 2'(entry)) || !rst_n),
         .test_enable(scan_en),
         .gated_clk(entry_clk)
       );
 
       always_ff @(posedge entry_clk) begin
-        entry_data_q <= r_data_q;
-        entry_resp_q <= r_resp_q;
-        entry_last_q <= r_last_q;
+        entry_data_q <= axi_rdata;
+        entry_resp_q <= axi_rresp;
+        entry_last_q <= axi_rlast;
       end
 
       assign data_q[entry] = entry_data_q;
@@ -349,13 +337,13 @@ module fbc_axi_master
         read_ptr_q <= '0;
         count_q <= '0;
       end else begin
-        if (lane_push[lane]) begin
+        if (push) begin
           write_ptr_q <= write_ptr_q + 2'd1;
         end
         if (pop) begin
           read_ptr_q <= read_ptr_q + 2'd1;
         end
-        count_q <= count_next;
+        count_q <= count_q + {2'd0, push} - {2'd0, pop};
       end
     end
 

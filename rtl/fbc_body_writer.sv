@@ -31,53 +31,46 @@ module fbc_body_writer (
   output logic         last_raw,
   output logic [4:0]   last_end,
   output logic [39:4]  last_hdr_addr,
-  output logic [6:0]   outstanding,
+  output logic [6:0]   pending,
   output logic         busy
 );
 
   localparam int DEPTH = 2;
   localparam int MAX_OUTSTANDING = 64;
 
-  typedef struct packed {
-    logic [39:4]  addr;
-    logic [127:0] data;
-    logic [15:0]  strb;
-    logic [39:4]  hdr_addr;
-    logic [1:0]   tag;
-    logic         last;
-    logic         raw;
-    logic [4:0]   last_end;
-  } word_t;
-
-  word_t      word_q [DEPTH];
-  word_t      head;
-  logic       write_ptr_q;
-  logic       read_ptr_q;
-  logic [1:0] count_q;
-  logic [1:0] count_next;
-  logic       cd_ready_q;
-  logic       push;
-  logic       pop;
-  logic [6:0] outstanding_q;
-  logic       body_write_err_q;
-  logic       last_valid_q;
-  logic [1:0] last_tag_q;
-  logic [3:0] last_stream_q;
-  logic       last_raw_q;
-  logic [4:0] last_end_q;
+  logic [DEPTH-1:0][39:4]  slot_addr;
+  logic [DEPTH-1:0][127:0] slot_data;
+  logic [DEPTH-1:0][15:0]  slot_strb;
+  logic        write_ptr_q;
+  logic        read_ptr_q;
+  logic [1:0]  count_q;
+  logic [1:0]  count_next;
+  logic        cd_ready_q;
+  logic        push;
+  logic        pop;
+  logic [6:0]  outstanding_q;
+  logic [6:0]  pending_q;
+  logic        body_write_err_q;
+  logic        last_valid_q;
+  logic        last_clk;
+  logic [1:0]  last_tag_q;
+  logic [3:0]  last_stream_q;
+  logic        last_raw_q;
+  logic [4:0]  last_end_q;
   logic [39:4] last_hdr_addr_q;
 
   // Accept a word only when the clamped valid is 1, so nothing from an
   // unpowered partition is ever loaded
   assign push = cd_valid & cd_ready_q;
-  assign head = word_q[read_ptr_q];
   assign wr_valid = (count_q != '0) && (outstanding_q != 7'(MAX_OUTSTANDING));
   assign pop = wr_valid & wr_ready;
 
   // Store the words behind their own clock gates
   for (genvar slot = 0; slot < DEPTH; slot++) begin : g_slot
-    logic  slot_clk;
-    word_t slot_word_q;
+    logic         slot_clk;
+    logic [39:4]  addr_q;
+    logic [127:0] data_q;
+    logic [15:0]  strb_q;
 
     fbc_clock_gate u_clock_gate (
       .clk(clk),
@@ -87,10 +80,14 @@ module fbc_body_writer (
     );
 
     always_ff @(posedge slot_clk) begin
-      slot_word_q <= {cd_addr, cd_data, cd_strb, cd_hdr_addr, cd_tag, cd_last, cd_raw, cd_end};
+      addr_q <= cd_addr;
+      data_q <= cd_data;
+      strb_q <= cd_strb;
     end
 
-    assign word_q[slot] = slot_word_q;
+    assign slot_addr[slot] = addr_q;
+    assign slot_data[slot] = data_q;
+    assign slot_strb[slot] = strb_q;
   end
 
   // Keep the pointers and the registered ready, which promises room for
@@ -115,42 +112,47 @@ module fbc_body_writer (
     end
   end
 
-  // Count writes without a response
+  // Count writes issued and writes accepted, each until its response
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       outstanding_q <= '0;
+      pending_q <= '0;
       body_write_err_q <= 1'b0;
     end else begin
       outstanding_q <= outstanding_q + {6'd0, pop} - {6'd0, b_valid};
+      pending_q <= pending_q + {6'd0, push} - {6'd0, b_valid};
       body_write_err_q <= b_valid & b_error;
     end
   end
 
-  // Pass each last word to the header writer as it is issued
+  // Pass each last word to the header writer as it is accepted
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       last_valid_q <= 1'b0;
-      last_tag_q <= '0;
-      last_stream_q <= '0;
-      last_raw_q <= 1'b0;
-      last_end_q <= '0;
-      last_hdr_addr_q <= '0;
     end else begin
-      last_valid_q <= pop & head.last;
-      if (pop && head.last) begin
-        last_tag_q <= head.tag;
-        last_stream_q <= head.addr[9:6];
-        last_raw_q <= head.raw;
-        last_end_q <= head.last_end;
-        last_hdr_addr_q <= head.hdr_addr;
-      end
+      last_valid_q <= push & cd_last;
     end
   end
 
+  fbc_clock_gate u_last_clock_gate (
+    .clk(clk),
+    .enable((push && cd_last) || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk(last_clk)
+  );
+
+  always_ff @(posedge last_clk) begin
+    last_tag_q <= cd_tag;
+    last_stream_q <= cd_addr[9:6];
+    last_raw_q <= cd_raw;
+    last_end_q <= cd_end;
+    last_hdr_addr_q <= cd_hdr_addr;
+  end
+
   assign cd_ready = cd_ready_q;
-  assign wr_addr = head.addr;
-  assign wr_data = head.data;
-  assign wr_strb = head.strb;
+  assign wr_addr = slot_addr[read_ptr_q];
+  assign wr_data = slot_data[read_ptr_q];
+  assign wr_strb = slot_strb[read_ptr_q];
   assign body_write_err = body_write_err_q;
   assign last_valid = last_valid_q;
   assign last_tag = last_tag_q;
@@ -158,7 +160,7 @@ module fbc_body_writer (
   assign last_raw = last_raw_q;
   assign last_end = last_end_q;
   assign last_hdr_addr = last_hdr_addr_q;
-  assign outstanding = outstanding_q;
-  assign busy = (count_q != '0) || (outstanding_q != '0) || last_valid_q;
+  assign pending = pending_q;
+  assign busy = (pending_q != '0) || last_valid_q;
 
 endmodule

@@ -14,25 +14,26 @@ module fbc_hdr_cache
   input  logic [1:0]         lookup_valid,
   output logic [1:0]         lookup_ready,
   input  logic [1:0][39:4]   lookup_addr,
-  output logic [1:0]         rsp_valid,
-  output logic [1:0][127:0]  rsp_data,
+  output logic [1:0]                   rsp_valid,
+  output logic [1:0][HEADER_BITS-1:0]  rsp_data,
 
   output logic         fill_ar_valid,
   input  logic         fill_ar_ready,
   output logic [39:4]  fill_ar_addr,
-  input  logic         fill_r_valid,
-  input  logic [127:0] fill_r_data,
-  input  logic [1:0]   fill_r_resp,
+  input  logic                   fill_r_capture,
+  input  logic [HEADER_BITS-1:0] fill_r_data,
+  input  logic                   fill_r_valid,
+  input  logic [1:0]             fill_r_resp,
 
-  input  logic [TILES_IN_FLIGHT-1:0]       write_issued,
-  input  logic [TILES_IN_FLIGHT-1:0][39:4] write_addr,
-  input  logic         issue_event,
-  input  logic [39:4]  issue_event_addr,
-  input  logic         update_valid,
-  output logic         update_ready,
-  input  logic         update_error,
-  input  logic [39:4]  update_addr,
-  input  logic [127:0] update_data
+  input  logic [TILES_IN_FLIGHT-1:0]                      write_issued,
+  input  logic [TILES_IN_FLIGHT-1:0][MATCH_KEY_WIDTH-1:0] write_key,
+  input  logic                                            issue_event,
+  input  logic [MATCH_KEY_WIDTH-1:0]                      issue_event_key,
+  input  logic                   update_valid,
+  output logic                   update_ready,
+  input  logic                   update_error,
+  input  logic [39:4]            update_addr,
+  input  logic [HEADER_BITS-1:0] update_data
 );
 
   localparam int TAG_VALID = 28;
@@ -65,7 +66,7 @@ module fbc_hdr_cache
   logic [1:0]        no_install_q;
   logic [1:0][39:4]  lane_addr_q;
   logic [1:0]        rsp_valid_q;
-  logic [1:0][127:0] rsp_data_q;
+  logic [1:0][HEADER_BITS-1:0] rsp_data_q;
 
   state_t      state_q;
   op_t         op_q;
@@ -87,12 +88,19 @@ module fbc_hdr_cache
   logic        data_from_update_q;
   logic        data_lane_q;
   logic [31:0] tag_rdata;
+  logic [HEADER_BITS-1:0] header_wdata;
+  logic [HEADER_BITS-1:0] header_rdata;
+
+  // Only the header fields are kept; the unused top bits of the memory
+  // are written as zero and never read
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [127:0] data_rdata;
-  logic [127:0] data_wdata;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   logic [1:0]  fill_order_q;
   logic [1:0]  fill_count_q;
   logic        fill_lane;
+  logic        capture_lane;
   logic        fill_ar_lane;
   logic        fill_issue;
   logic        fill_return;
@@ -122,20 +130,23 @@ module fbc_hdr_cache
     .rdata(tag_rdata)
   );
 
-  assign data_wdata = data_from_update_q ? update_data : rsp_data_q[data_lane_q];
+  assign header_wdata = data_from_update_q ? update_data : rsp_data_q[data_lane_q];
+  assign header_rdata = data_rdata[HEADER_BITS-1:0];
 
   fbc_sram_256x128 u_data_ram (
     .clk(clk),
     .ce(data_ce_q),
     .we(data_we_q),
     .addr(ram_addr_q),
-    .wdata(data_wdata),
+    .wdata({{(128 - HEADER_BITS){1'b0}}, header_wdata}),
     .rdata(data_rdata)
   );
 
-  // Compare pending fills with header writes issued to the same address
+  // Compare pending fills with header writes issued to the same address.
+  // Only bits 15:4 are compared; a false match merely skips an install or
+  // delays a miss until the next header update.
   for (genvar lane = 0; lane < 2; lane++) begin : g_event
-    assign event_match[lane] = issue_event && (issue_event_addr == lane_addr_q[lane]);
+    assign event_match[lane] = issue_event && (issue_event_key == lane_addr_q[lane][4 +: MATCH_KEY_WIDTH]);
   end
 
   // Pick the next operation: clear, then header update, then install, then lookup
@@ -157,7 +168,7 @@ module fbc_hdr_cache
   always_comb begin
     write_outstanding = 1'b0;
     for (int entry = 0; entry < TILES_IN_FLIGHT; entry++) begin
-      write_outstanding = write_outstanding | (write_issued[entry] && (write_addr[entry] == op_addr));
+      write_outstanding = write_outstanding | (write_issued[entry] && (write_key[entry] == op_addr[4 +: MATCH_KEY_WIDTH]));
     end
   end
 
@@ -172,6 +183,7 @@ module fbc_hdr_cache
   assign fill_ar_addr = lane_addr_q[fill_ar_lane];
   assign fill_issue = fill_ar_valid & fill_ar_ready;
   assign fill_lane = fill_order_q[0];
+  assign capture_lane = fill_return ? fill_order_q[1] : fill_order_q[0];
   assign fill_return = fill_r_valid & (fill_count_q != '0);
   assign fill_ok = fill_r_resp == AXI_RESP_OKAY;
 
@@ -202,9 +214,10 @@ module fbc_hdr_cache
     logic check_here;
     logic fill_here;
     logic install_here;
-    logic rsp_load;
-    logic rsp_clk;
-    logic [127:0] lane_rsp_data_q;
+    logic                   capture_here;
+    logic                   rsp_load;
+    logic                   rsp_clk;
+    logic [HEADER_BITS-1:0] lane_rsp_data_q;
 
     assign take = lookup_valid[lane] & (lane_state_q[lane] == LANE_IDLE);
     assign check_here = (state_q == CHECK) && (op_q == OP_LOOKUP) && (op_lane_q == 1'(lane));
@@ -280,8 +293,10 @@ module fbc_hdr_cache
       end
     end
 
-    // Hold the response, which is also the data that an install writes
-    assign rsp_load = (check_here & hit) | fill_here;
+    // Hold the response, which is also the data that an install writes.
+    // Fill data is taken as it arrives, a cycle before its response code.
+    assign capture_here = fill_r_capture && (capture_lane == 1'(lane));
+    assign rsp_load = (check_here & hit) | capture_here;
 
     fbc_clock_gate u_rsp_clock_gate (
       .clk(clk),
@@ -291,7 +306,7 @@ module fbc_hdr_cache
     );
 
     always_ff @(posedge rsp_clk) begin
-      lane_rsp_data_q <= fill_here ? fill_r_data : data_rdata;
+      lane_rsp_data_q <= capture_here ? fill_r_data : header_rdata;
     end
 
     assign rsp_data_q[lane] = lane_rsp_data_q;

@@ -38,6 +38,12 @@ package fbc_pkg;
   localparam int POWER_RESET_CYCLES = 16;
   localparam int CLAMP_OPEN_CYCLES = 4;
 
+  // Header fields in use: 16 end offsets of 5 bits and 4 mode bits
+  localparam int HEADER_BITS = 84;
+
+  // Address bits 15:4 that the header cache compares with header writes
+  localparam int MATCH_KEY_WIDTH = 12;
+
   // Header cache
   localparam int CACHE_ENTRIES = 256;
   localparam int CACHE_INDEX_WIDTH = 8;
