@@ -33,7 +33,7 @@ module fbc_enc_channel #(
   input  logic             word_grant
 );
 
-  localparam int DELAY = 9;
+  localparam int DELAY = 10;
   localparam int CODE_WIDTH = 20;
   localparam logic [4:0] ESCAPE_LENGTH = 5'(8 + WIDTH);
 
@@ -70,12 +70,16 @@ module fbc_enc_channel #(
     end
   end
 
-  // Pick the cheapest parameter, the lower one on a tie
+  // Pick the cheapest parameter, the lower one on a tie. The first two
+  // levels of the tree are registered, so the choice takes two steps.
   logic [7:0] pair_cost [4];
   logic [2:0] pair_k [4];
   logic [7:0] quad_cost [2];
   logic [2:0] quad_k [2];
-  logic [2:0] best_k;
+  logic [7:0] quad_cost_q [2];
+  logic [2:0] quad_k_q [2];
+  logic       choose_late;
+  logic [2:0] group_k;
 
   for (genvar i = 0; i < 4; i++) begin : g_pair
     logic upper;
@@ -91,16 +95,28 @@ module fbc_enc_channel #(
     assign quad_k[i] = upper ? pair_k[2 * i + 1] : pair_k[2 * i];
   end
 
-  assign best_k = (quad_cost[1] < quad_cost[0]) ? quad_k[1] : quad_k[0];
+  // Load without waiting for step: the costs hold while the lane stalls
+  always_ff @(posedge clk) begin
+    if (choose) begin
+      quad_cost_q[0] <= quad_cost[0];
+      quad_cost_q[1] <= quad_cost[1];
+      quad_k_q[0] <= quad_k[0];
+      quad_k_q[1] <= quad_k[1];
+    end
+  end
 
-  // Hold the group's parameter while its codes go out
-  logic [2:0] group_k;
-
+  // Hold the group's parameter while its codes go out. It must change only
+  // on a step, because the previous group's last code is formed in the
+  // same step.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      choose_late <= 1'b0;
       group_k <= 3'd0;
-    end else if (step && choose) begin
-      group_k <= best_k;
+    end else if (step) begin
+      choose_late <= choose;
+      if (choose_late) begin
+        group_k <= (quad_cost_q[1] < quad_cost_q[0]) ? quad_k_q[1] : quad_k_q[0];
+      end
     end
   end
 
@@ -175,54 +191,79 @@ module fbc_enc_channel #(
   logic [2:0]  word_dwords_q;
   logic [3:0]  word_id_q;
 
-  // Merge the code above the held bits; a flush starts the next
-  // sub-block's code at bit 0.
-  logic        code_step;
-  logic        flush_step;
-  logic [31:0] base_bits;
-  logic [4:0]  base_count;
+  // Merge the code above the held bits. A flush starts the next
+  // sub-block's code at bit 0, which is picked after the merge, because
+  // the flush flag reaches every bit.
   logic [50:0] merged;
-  logic [5:0]  total;
+  logic [4:0]  held_total;
+  logic [4:0]  total;
   logic        held_spill;
-  logic        spill;
+  logic [4:0]  next_count;
+  logic [4:0]  next_length;
 
-  assign code_step = step & pack_valid;
-  assign flush_step = step & pack_flush;
-  assign base_bits = pack_flush ? 32'd0 : bits;
-  assign base_count = pack_flush ? 5'd0 : bit_count;
-  assign merged = {19'd0, base_bits} | ({31'd0, code_q} << base_count);
-  assign total = {1'b0, base_count} + {1'b0, length_q};
-  assign held_spill = ({1'b0, bit_count} + {1'b0, length_q}) >= 6'd32;
-  assign spill = code_step & total[5];
+  assign merged = {19'd0, bits} | ({31'd0, code_q} << bit_count);
+  assign held_total = bit_count + length_q;
+  assign total = pack_flush ? length_q : held_total;
+
+  // Work out a step ahead whether the next code spills a dword, so the
+  // stall below comes from registers
+  assign next_count = pack_valid ? total : (pack_flush ? 5'd0 : bit_count);
+  assign next_length = code_valid ? length : length_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      held_spill <= 1'b0;
+    end else if (step) begin
+      held_spill <= ({1'b0, next_count} + {1'b0, next_length}) >= 6'd32;
+    end
+  end
 
   // A full dword goes straight into the word, or into the spare register
   // while the word waits for the bus. The spare drains as soon as the word
-  // is taken, so the lane runs on for 63 bits before it has to stop.
+  // is taken, so the lane runs on for 63 bits before it has to stop. The
+  // next state is formed with and without a step and picked by step last,
+  // because step is the lane's latest signal.
   logic        drain;
+  logic        spill;
   logic        direct;
   logic        to_spare;
   logic        flush_chunk;
   logic        chunk_write;
   logic [31:0] chunk;
+  logic [2:0]  step_fill;
+  logic        step_spare_valid;
+  logic        step_crossing;
+  logic [2:0]  idle_fill;
+  logic        idle_spare_valid;
+  logic        idle_crossing;
   logic [2:0]  next_fill;
   logic        next_spare_valid;
-  logic [4:0]  next_count;
   logic        crossing;
   logic        close_last;
   logic        close_word;
   logic [2:0]  last_dwords;
 
   assign drain = spare_valid & ~word_full;
+  assign spill = pack_valid & ~pack_flush & held_spill;
   assign direct = spill & ~word_full & ~spare_valid;
   assign to_spare = spill & ~direct;
-  assign flush_chunk = flush_step & (bit_count != 5'd0);
-  assign chunk_write = ~pack_raw & (drain | direct | flush_chunk);
+  assign flush_chunk = pack_flush & (bit_count != 5'd0);
+
+  assign step_fill = fill + {2'b00, drain | direct};
+  assign step_spare_valid = ~pack_raw & (to_spare | (spare_valid & ~drain));
+  assign step_crossing = ~pack_flush & (step_fill == 3'd4)
+                       & (step_spare_valid | (pack_valid ? (total != 5'd0) : (bit_count != 5'd0)));
+  assign idle_fill = fill + {2'b00, drain};
+  assign idle_spare_valid = ~pack_raw & spare_valid & ~drain;
+  assign idle_crossing = (idle_fill == 3'd4) & (idle_spare_valid | (bit_count != 5'd0));
+
+  assign next_fill = step ? step_fill : idle_fill;
+  assign next_spare_valid = step ? step_spare_valid : idle_spare_valid;
+  assign crossing = step ? step_crossing : idle_crossing;
+
+  assign chunk_write = ~pack_raw & (drain | (step & (direct | flush_chunk)));
   assign chunk = spare_valid ? spare : (pack_flush ? bits : merged[31:0]);
-  assign next_fill = fill + {2'b00, drain | direct};
-  assign next_spare_valid = ~pack_raw & (to_spare | (spare_valid & ~drain));
-  assign next_count = code_step ? total[4:0] : bit_count;
-  assign crossing = ~flush_step & (next_fill == 3'd4) & (next_spare_valid | (next_count != 5'd0));
-  assign close_last = flush_step & ~pack_raw;
+  assign close_last = step & pack_flush & ~pack_raw;
   assign close_word = crossing & (word != 2'd3) & ~pack_raw;
   assign last_dwords = fill + {2'b00, bit_count != 5'd0};
 
@@ -241,31 +282,52 @@ module fbc_enc_channel #(
     assign word_data[32 * i +: 32] = slot;
   end
 
-  always_ff @(posedge clk) begin
-    if (to_spare) begin
-      spare <= merged[31:0];
+  // Gate the held bits and the spare, so step drives clock gates rather
+  // than a mux on every bit
+  logic bits_clk;
+  logic spare_clk;
+
+  fbc_clock_gate u_bits_gate (
+    .clk(clk),
+    .enable((step & (pack_valid | pack_flush)) | ~rst_n),
+    .test_enable(scan_en),
+    .gated_clk(bits_clk)
+  );
+
+  fbc_clock_gate u_spare_gate (
+    .clk(clk),
+    .enable((step & to_spare) | ~rst_n),
+    .test_enable(scan_en),
+    .gated_clk(spare_clk)
+  );
+
+  always_ff @(posedge bits_clk) begin
+    if (!rst_n || !pack_valid) begin
+      bits <= 32'd0;
+      bit_count <= 5'd0;
+    end else if (pack_flush) begin
+      bits <= {12'd0, code_q};
+      bit_count <= total;
+    end else begin
+      bits <= spill ? {13'd0, merged[50:32]} : merged[31:0];
+      bit_count <= total;
     end
+  end
+
+  always_ff @(posedge spare_clk) begin
+    spare <= merged[31:0];
   end
 
   // Advance the packer
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      bits <= 32'd0;
-      bit_count <= 5'd0;
       spare_valid <= 1'b0;
       fill <= 3'd0;
       word <= 2'd0;
       overflow_q <= 1'b0;
     end else begin
-      if (code_step) begin
-        bits <= spill ? {13'd0, merged[50:32]} : merged[31:0];
-        bit_count <= total[4:0];
-      end else if (flush_step) begin
-        bits <= 32'd0;
-        bit_count <= 5'd0;
-      end
       spare_valid <= next_spare_valid;
-      if (flush_step) begin
+      if (step && pack_flush) begin
         fill <= 3'd0;
         word <= 2'd0;
       end else if (crossing) begin
@@ -274,7 +336,7 @@ module fbc_enc_channel #(
       end else begin
         fill <= next_fill;
       end
-      if (flush_step) begin
+      if (step && pack_flush) begin
         overflow_q <= 1'b0;
       end else if (crossing && word == 2'd3) begin
         overflow_q <= 1'b1;

@@ -50,13 +50,24 @@ module fbc_enc_lane (
   assign read_start = (~read_active | (read_count == 6'd63)) & bank_full[code_bank];
   assign code_read = step & read_active & ~read_count[0];
 
-  always_ff @(posedge clk) begin
+  // Gate the lane's step registers, so step drives clock gates rather than
+  // a mux on every bit
+  logic step_clk;
+
+  fbc_clock_gate u_step_gate (
+    .clk(clk),
+    .enable(step | ~rst_n),
+    .test_enable(scan_en),
+    .gated_clk(step_clk)
+  );
+
+  always_ff @(posedge step_clk) begin
     if (!rst_n) begin
       read_active <= 1'b0;
       read_bank <= 1'b0;
       read_count <= 6'd0;
       code_bank <= 1'b0;
-    end else if (step) begin
+    end else begin
       if (read_start) begin
         read_active <= 1'b1;
         read_bank <= code_bank;
@@ -272,23 +283,21 @@ module fbc_enc_lane (
   logic       token2_bank;
   logic [4:0] token2_word;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge step_clk) begin
     if (!rst_n) begin
       token1_valid <= 1'b0;
       token2_valid <= 1'b0;
-    end else if (step) begin
+    end else begin
       token1_valid <= code_read;
       token2_valid <= token1_valid;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (step) begin
-      token1_bank <= read_bank;
-      token1_word <= read_count[5:1];
-      token2_bank <= token1_bank;
-      token2_word <= token1_word;
-    end
+  always_ff @(posedge step_clk) begin
+    token1_bank <= read_bank;
+    token1_word <= read_count[5:1];
+    token2_bank <= token1_bank;
+    token2_word <= token1_word;
   end
 
   // Pixel register, the odd pixel of a word one step after the even one
@@ -301,10 +310,10 @@ module fbc_enc_lane (
 
   assign code_rdata = bank_rdata[token2_bank];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge step_clk) begin
     if (!rst_n) begin
       pixel_valid <= 1'b0;
-    end else if (step) begin
+    end else begin
       pixel_valid <= token2_valid | (pixel_valid & ~pixel_index[0]);
     end
   end
@@ -348,10 +357,10 @@ module fbc_enc_lane (
   logic [5:0] sample_index;
   logic [9:0] sample [4];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge step_clk) begin
     if (!rst_n) begin
       sample_valid <= 1'b0;
-    end else if (step) begin
+    end else begin
       sample_valid <= pixel_valid;
     end
   end
@@ -411,59 +420,59 @@ module fbc_enc_lane (
   logic [7:0] residual_alpha;
   logic [8:0] folded [4];
 
+  // Compare and subtract side by side, then pick the residual, so the
+  // median never feeds a second comparison or the subtraction.
   for (genvar c = 0; c < 4; c++) begin : g_predict
     localparam int BITS = (c == 1 || c == 2) ? 9 : 8;
     logic signed [9:0] left;
     logic signed [9:0] up;
     logic signed [9:0] corner;
-    logic signed [9:0] low;
-    logic signed [9:0] high;
-    logic [BITS-1:0]   gradient;
-    logic [BITS-1:0]   median;
-    logic [BITS-1:0]   predicted;
+    logic              left_below;
+    logic              corner_high;
+    logic              corner_low;
+    logic [BITS-1:0]   current;
+    logic [BITS-1:0]   from_left;
+    logic [BITS-1:0]   from_up;
+    logic [BITS-1:0]   from_gradient;
     logic [BITS-1:0]   error;
 
     assign left = line[c][0];
     assign up = line[c][7];
     assign corner = line[c][8];
-    assign low = (left < up) ? left : up;
-    assign high = (left < up) ? up : left;
+    assign left_below = left < up;
+    assign corner_high = (corner >= left) & (corner >= up);
+    assign corner_low = (corner <= left) & (corner <= up);
 
-    // Wrap a + b - c to the channel width, because it is only taken when
-    // c lies between a and b
-    assign gradient = BITS'(left + up - corner);
-
-    always_comb begin
-      if (corner >= high) begin
-        median = low[BITS-1:0];
-      end else if (corner <= low) begin
-        median = high[BITS-1:0];
-      end else begin
-        median = gradient;
-      end
-    end
+    // Residuals modulo 2^B against each candidate prediction
+    assign current = sample[c][BITS-1:0];
+    assign from_left = current - left[BITS-1:0];
+    assign from_up = current - up[BITS-1:0];
+    assign from_gradient = current - left[BITS-1:0] - up[BITS-1:0] + corner[BITS-1:0];
 
     always_comb begin
       if (sample_index == 6'd0) begin
-        predicted = '0;
+        error = current;
       end else if (sample_index[5:3] == 3'd0) begin
-        predicted = left[BITS-1:0];
+        error = from_left;
       end else if (sample_index[2:0] == 3'd0) begin
-        predicted = up[BITS-1:0];
+        error = from_up;
+      end else if (corner_high) begin
+        error = left_below ? from_left : from_up;
+      end else if (corner_low) begin
+        error = left_below ? from_up : from_left;
       end else begin
-        predicted = median;
+        error = from_gradient;
       end
     end
 
     // Fold e to 2e for e >= 0 and to -2e-1 below
-    assign error = sample[c][BITS-1:0] - predicted;
     assign folded[c] = 9'({error[BITS-2:0], 1'b0} ^ {BITS{error[BITS-1]}});
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge step_clk) begin
     if (!rst_n) begin
       residual_valid <= 1'b0;
-    end else if (step) begin
+    end else begin
       residual_valid <= sample_valid;
     end
   end
@@ -484,7 +493,7 @@ module fbc_enc_lane (
   end
 
   // Channel control, delayed along with the residuals
-  localparam int PACK_DELAY = 10;
+  localparam int PACK_DELAY = 11;
 
   logic                  group_first;
   logic                  group_last;
@@ -500,23 +509,21 @@ module fbc_enc_lane (
   assign group_last = residual_index[2:0] == 3'd7;
   assign block_last = residual_index == 6'd63;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge step_clk) begin
     if (!rst_n) begin
       choose <= 1'b0;
       line_valid <= '0;
       flush <= 1'b0;
-    end else if (step) begin
+    end else begin
       choose <= residual_valid & group_last;
       line_valid <= {line_valid[PACK_DELAY-1:1], residual_valid};
       flush <= line_valid[PACK_DELAY] & line_block_last[PACK_DELAY];
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (step) begin
-      line_first <= {line_first[PACK_DELAY-1:1], group_first};
-      line_block_last <= {line_block_last[PACK_DELAY-1:1], block_last};
-    end
+  always_ff @(posedge step_clk) begin
+    line_first <= {line_first[PACK_DELAY-1:1], group_first};
+    line_block_last <= {line_block_last[PACK_DELAY-1:1], block_last};
   end
 
   // Ask for the bus ahead of a flush, which cannot pass a waiting word
@@ -617,11 +624,20 @@ module fbc_enc_lane (
   assign word_dwords[RAW] = 3'd4;
   assign word_last[RAW] = raw_word_index == 4'd15;
 
-  // Step the pipeline while it holds work and no packer is blocked
+  // Step the pipeline while it holds work and no packer is blocked. The
+  // busy flag is registered, so it lags by a cycle: the pipeline takes one
+  // empty step after it drains and starts a cycle after a bank fills.
   logic pipe_busy;
 
-  assign pipe_busy = read_active | bank_full[code_bank] | token1_valid | token2_valid | pixel_valid
-                   | sample_valid | residual_valid | choose | (line_valid != '0) | flush;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pipe_busy <= 1'b0;
+    end else begin
+      pipe_busy <= read_active | bank_full[code_bank] | token1_valid | token2_valid | pixel_valid
+                 | sample_valid | residual_valid | choose | (line_valid != '0) | flush;
+    end
+  end
+
   assign step = pipe_busy & (channel_stall == 4'd0);
 
   assign idle = (bank_busy == 2'b00) & ~pipe_busy & (channel_holding == 4'd0) & ~raw_word_valid;
