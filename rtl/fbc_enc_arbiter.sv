@@ -88,34 +88,39 @@ module fbc_enc_arbiter (
     end
   end
 
-  // Select the granted word
+  // Select the granted word: mask every source by its pick, then OR them
+  localparam int SOURCES = 5 * LANES;
+
+  logic [127:0] source_data [SOURCES];
+  logic [12:0]  source_fields [SOURCES];
   logic [127:0] data;
+  logic [12:0]  fields;
   logic [5:0]   offset;
   logic [1:0]   tag;
   logic [2:0]   dwords;
   logic         last;
   logic         raw;
 
-  always_comb begin
-    data = '0;
-    offset = '0;
-    tag = '0;
-    dwords = '0;
-    last = 1'b0;
-    raw = 1'b0;
-    for (int l = 0; l < LANES; l++) begin
-      for (int s = 0; s < 5; s++) begin
-        if (lane_pick[l] && source_pick[l][s]) begin
-          data = data | word_data[l][s];
-          offset = offset | word_offset[l][s];
-          tag = tag | word_tag[l][s];
-          dwords = dwords | word_dwords[l][s];
-          last = last | word_last[l][s];
-          raw = raw | (s == RAW);
-        end
-      end
+  for (genvar l = 0; l < LANES; l++) begin : g_lane_select
+    for (genvar s = 0; s < 5; s++) begin : g_source_select
+      logic picked;
+      assign picked = lane_pick[l] & source_pick[l][s];
+      assign source_data[5 * l + s] = picked ? word_data[l][s] : 128'd0;
+      assign source_fields[5 * l + s] = picked ? {word_offset[l][s], word_tag[l][s], word_dwords[l][s],
+                                                  word_last[l][s], s == RAW} : 13'd0;
     end
   end
+
+  always_comb begin
+    data = '0;
+    fields = '0;
+    for (int i = 0; i < SOURCES; i++) begin
+      data = data | source_data[i];
+      fields = fields | source_fields[i];
+    end
+  end
+
+  assign {offset, tag, dwords, last, raw} = fields;
 
   // Strobe the used dwords and clear the rest of the word
   logic [3:0]   dword_used;
