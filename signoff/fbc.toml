@@ -1,0 +1,115 @@
+# Fanning-FBC top level
+include = "signoff/fbc.limits.toml"
+design = "design.json"
+
+# The partition's views; an early run may point this at a trial view
+[vars]
+enc_views = "build/fbc_enc/views"
+
+[files]
+synth = "build/fbc/1_synth.v"
+odb = "build/fbc/6_final.odb"
+gds = "build/fbc/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/fbc_func.sdc"]
+
+[[mode]]
+name = "func_encoff"
+sdc = ["constraints/fbc_func_encoff.sdc"]
+
+[[mode]]
+name = "scan_shift"
+sdc = ["constraints/fbc_scan_shift.sdc"]
+
+# SRAMs
+[[macro]]
+name = "fakeram_256x128"
+model = ["sram/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["sram/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["sram/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["sram/fakeram7_128x64.sv"]
+
+# Encode partition
+[[macro]]
+name = "fbc_enc"
+lef = "$enc_views/fbc_enc.lef"
+gds = "build/fbc_enc/6_final.gds"
+lib = { slow = "$enc_views/fbc_enc_ss.lib", typical = "$enc_views/fbc_enc_tt.lib", fast = "$enc_views/fbc_enc_ff.lib" }
+
+# Port budgets in scan shift, for which the specification gives none.
+# The functional ones are kept, and the tester gets 30% of the period.
+[[timing.port]]
+name = "pix_*"
+modes = ["scan_shift"]
+input_ns = [0.0, 0.375]
+output_ns = [0.0, 0.375]
+
+[[timing.port]]
+name = "tex*"
+modes = ["scan_shift"]
+input_ns = [0.0, 0.420]
+output_ns = [0.0, 0.420]
+
+[[timing.port]]
+name = "axi_*"
+modes = ["scan_shift"]
+input_ns = [0.0, 0.515]
+output_ns = [0.0, 0.515]
+
+[[timing.port]]
+name = "apb_*"
+modes = ["scan_shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "pwr_*"
+modes = ["scan_shift"]
+input_ns = [0.0, 0.330]
+output_ns = [0.0, 0.330]
+
+[[timing.port]]
+name = "scan_in*"
+input_pct = [0.0, 30.0]
+
+[[timing.port]]
+name = "scan_out*"
+output_pct = [0.0, 30.0]
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps every flop for a scan flop after the floorplan and stitches the chains after global placement"
+
+# Crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+reason = "both resets are asserted asynchronously at their pins and released through the two flops of their own fbc_reset_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg.req_q", "u_cfg.fresh_q", "u_cfg.ack_q"]
+reason = "the four-phase handshake of the configuration crossing: request and fresh flag into clk, acknowledge into pclk, each through fbc_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg.held_*"]
+reason = "the held register set is loaded only while request and acknowledge are both low, and clk takes it only when the synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg.status_held_q"]
+reason = "the held status changes only as the clk side acknowledges, and pclk takes it only when the synchronized acknowledge arrives"
