@@ -66,6 +66,19 @@ def test_residuals():
     check(fbc.wrap_signed(256, 9) == -256 and fbc.wrap_signed(-255, 8) == 1, "wrap values")
 
 
+def test_prediction():
+    print("MED prediction and edge rules")
+    cases = ((10, 20, 30, 10), (10, 20, 5, 20), (10, 20, 15, 15), (20, 10, 12, 18),
+             (-100, 50, -20, -30), (-5, -9, -5, -9), (-5, -9, -200, -5))
+    for a, b, c, expected in cases:
+        samples = [c, b, 0, 0, 0, 0, 0, 0, a]
+        check(fbc.predict(samples, 9) == expected, "a=%d b=%d c=%d gives %d" % (a, b, c, expected))
+    samples = list(range(100, 164))
+    check(fbc.predict(samples, 0) == 0, "pixel 0 predicts 0")
+    check(fbc.predict(samples, 5) == 104, "row 0 predicts from the left")
+    check(fbc.predict(samples, 16) == 108, "column 0 predicts from above")
+
+
 def test_layout():
     print("beat order and sub-block mapping")
     tile = [[row << 8 | col for col in range(16)] for row in range(16)]
@@ -316,6 +329,10 @@ def test_corrupt():
         ok &= fbc.decode_subblock(header, code.body, 0) == pixels
     check(ok, "end offsets 17 to 31 read as 16")
 
+    # zero Y slot read past bit 512 with garbage in the Co slot behind it
+    body = bytes(64) + bytes(rng.randrange(1, 256) for _ in range(960))
+    check(fbc.decode_subblock(31, body, 0) == [0] * 64, "end offset 31 never reads the next slot")
+
     # unused header bits
     check(fbc.decode_tile(code.header | rng.getrandbits(44) << 84, code.body) == tile, "bits 127:84 ignored")
 
@@ -339,6 +356,14 @@ def test_corrupt():
     header = code.header | 1 << 80 | 0x7 << 0
     raw_pixels = [int.from_bytes(code.body[4 * p:4 * p + 4], "little") for p in range(64)]
     check(fbc.decode_subblock(header, code.body, 0) == raw_pixels, "raw mode reads the 256 bytes as pixels")
+
+    # q = 7 at k = 7 gives m = 901, which no encoder writes
+    body = bytearray(1024)
+    body[0:2] = bytes([0x07, 0x2C])
+    check(fbc.decode_subblock(1, bytes(body), 0) == [0x003D3D3D] * 64, "Y from m = 901 is 61")
+    body = bytearray(1024)
+    body[64:66] = bytes([0x07, 0x2C])
+    check(fbc.decode_subblock(1 << 5, bytes(body), 0) == [0x00E2001F] * 64, "Co from m = 901 is 61, B wraps")
 
     # random headers and bodies
     trials = 3000
@@ -401,6 +426,7 @@ def test_cases():
 def main():
     test_transform()
     test_residuals()
+    test_prediction()
     test_layout()
     test_constant()
     test_one_pixel()
