@@ -1,0 +1,122 @@
+# Fanning-FBC implementation flow
+
+BUILD := build
+PERIOD_PS := 937
+OPENROAD := openroad -no_init -exit -threads 4
+YOSYS := yosys -q
+
+RTL := $(sort $(wildcard rtl/*.sv))
+FLOW_LIB := flow/lib/platform.tcl flow/lib/setup.tcl
+
+# A level's flow constraints and the common file that they source
+sdc_files = $(wildcard constraints/$(1)_flow.sdc constraints/$(1)_common.sdc)
+SDC_fbc_enc := constraints/fbc_enc_flow.sdc
+SDC_fbc := constraints/fbc_flow.sdc
+BLACK_BOXES_fbc := fbc_enc
+
+.PHONY: all synth floorplan place cts views check ci-flow clean FORCE
+.DELETE_ON_ERROR:
+
+all: cts views check
+
+# Stamp a stage with the hash of its inputs' content
+# The stamp is rewritten only when the hash changes, so a stage is redone for
+# new content and never for a new date alone.
+define stamp
+	@mkdir -p $(@D)/logs
+	@new=$$(cat $(filter-out FORCE,$^) | sha256sum | cut -c1-64); \
+	if [ ! -f $@ ] || [ "$$(cat $@)" != "$$new" ]; then echo $$new > $@; fi
+endef
+
+# Run one OpenROAD stage and show its log's end if it fails
+define run_openroad
+	@echo "== $(1) $(2)"
+	@LEVEL=$(1) SDC=$(SDC_$(1)) $(OPENROAD) $(3) > $(BUILD)/$(1)/logs/$(2).log 2>&1 \
+	  || { tail -25 $(BUILD)/$(1)/logs/$(2).log; exit 1; }
+	@if [ -f $(BUILD)/$(1)/$(2).rpt ]; then head -7 $(BUILD)/$(1)/$(2).rpt; fi
+endef
+
+# Synthesis of a level
+define synth_rules
+$(BUILD)/$(1)/1_synth.hash: flow/synth.tcl flow/lib/platform.tcl $(RTL) FORCE
+	$$(stamp)
+
+$(BUILD)/$(1)/1_synth.v: $(BUILD)/$(1)/1_synth.hash
+	@echo "== $(1) 1_synth"
+	@LEVEL=$(1) PERIOD_PS=$(PERIOD_PS) BLACK_BOXES="$(BLACK_BOXES_$(1))" \
+	  $(YOSYS) -c flow/synth.tcl -l $(BUILD)/$(1)/logs/1_synth.log > /dev/null 2>&1 \
+	  || { tail -25 $(BUILD)/$(1)/logs/1_synth.log; exit 1; }
+	@grep -E "cells$$$$" $(BUILD)/$(1)/synth_stat.txt | tail -1
+endef
+
+# One OpenROAD stage: level, stage, script, upstream stage, upstream file, other inputs
+define stage_rules
+$(BUILD)/$(1)/$(2).hash: $(3) $(FLOW_LIB) flow/$(1)/setup.tcl $(call sdc_files,$(1)) $(BUILD)/$(1)/$(4).hash $(6) FORCE
+	$$(stamp)
+
+$(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).hash | $(5)
+	$$(call run_openroad,$(1),$(2),$(3))
+endef
+
+# The stages of a level
+define level_rules
+$(eval $(call synth_rules,$(1)))
+$(eval $(call stage_rules,$(1),2_1_floorplan,flow/$(1)/floorplan.tcl,1_synth,$(BUILD)/$(1)/1_synth.v,flow/lib/floorplan.tcl $(2)))
+$(eval $(call stage_rules,$(1),2_2_pdn,flow/$(1)/pdn.tcl,2_1_floorplan,$(BUILD)/$(1)/2_1_floorplan.odb,))
+$(eval $(call stage_rules,$(1),2_3_scan,flow/scan/swap.tcl,2_2_pdn,$(BUILD)/$(1)/2_2_pdn.odb,))
+$(eval $(call stage_rules,$(1),3_1_global_place,flow/lib/global_place.tcl,2_3_scan,$(BUILD)/$(1)/2_3_scan.odb,))
+$(eval $(call stage_rules,$(1),3_2_stitch,flow/scan/stitch.tcl,3_1_global_place,$(BUILD)/$(1)/3_1_global_place.odb,))
+$(eval $(call stage_rules,$(1),3_place,flow/lib/place.tcl,3_2_stitch,$(BUILD)/$(1)/3_2_stitch.odb,))
+$(eval $(call stage_rules,$(1),4_cts,flow/$(1)/clock.tcl,3_place,$(BUILD)/$(1)/3_place.odb,flow/lib/clock.tcl))
+
+.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-cts $(1)-check
+$(1)-synth: $(BUILD)/$(1)/1_synth.v
+$(1)-floorplan: $(BUILD)/$(1)/2_3_scan.odb
+$(1)-place: $(BUILD)/$(1)/3_place.odb
+$(1)-cts: $(BUILD)/$(1)/4_cts.odb
+$(1)-check: $(BUILD)/$(1)/3_place.odb
+	@echo "== $(1) floorplan check"
+	@LEVEL=$(1) SDC=$(SDC_$(1)) STAGE=3_place $(OPENROAD) scripts/check_floorplan.tcl \
+	  > $(BUILD)/$(1)/logs/check_floorplan.log 2>&1 \
+	  || { grep -E "FAIL|Error" $(BUILD)/$(1)/logs/check_floorplan.log; exit 1; }
+	@grep -E "^(PASS|FAIL)" $(BUILD)/$(1)/logs/check_floorplan.log | tail -1
+endef
+
+# The partition's views, from its placed database, for the top
+$(BUILD)/fbc_enc/views.hash: flow/lib/views.tcl $(FLOW_LIB) flow/fbc_enc/setup.tcl constraints/fbc_enc_views.sdc $(BUILD)/fbc_enc/3_place.hash FORCE
+	$(stamp)
+
+$(BUILD)/fbc_enc/views/fbc_enc.lef: $(BUILD)/fbc_enc/views.hash | $(BUILD)/fbc_enc/3_place.odb
+	@echo "== fbc_enc views"
+	@mkdir -p $(@D)
+	@for corner in ss ff; do \
+	  CORNER=$$corner LEVEL=fbc_enc SDC=$(SDC_fbc_enc) $(OPENROAD) flow/lib/views.tcl \
+	    > $(BUILD)/fbc_enc/logs/views_$$corner.log 2>&1 \
+	    || { tail -25 $(BUILD)/fbc_enc/logs/views_$$corner.log; exit 1; }; \
+	done
+	@ls $(@D)
+
+$(eval $(call level_rules,fbc_enc,))
+$(eval $(call level_rules,fbc,$(BUILD)/fbc_enc/views.hash))
+$(BUILD)/fbc/2_1_floorplan.odb: | $(BUILD)/fbc_enc/views/fbc_enc.lef
+
+# Both levels by stage
+synth: fbc_enc-synth fbc-synth
+floorplan: fbc_enc-floorplan fbc-floorplan
+place: fbc_enc-place fbc-place
+cts: fbc_enc-cts fbc-cts
+views: $(BUILD)/fbc_enc/views/fbc_enc.lef
+check: fbc_enc-check fbc-check
+
+# Partition through global placement and stitching, held to the constraint and supply checks
+ci-flow: $(BUILD)/fbc_enc/3_2_stitch.odb
+	@echo "== fbc_enc flow checks"
+	@LEVEL=fbc_enc SDC=$(SDC_fbc_enc) STAGE=3_2_stitch $(OPENROAD) flow/lib/checks.tcl \
+	  > $(BUILD)/fbc_enc/logs/checks.log 2>&1 \
+	  || { grep -E "FAIL|Error" $(BUILD)/fbc_enc/logs/checks.log; exit 1; }
+	@grep -E "^(PASS|FAIL)" $(BUILD)/fbc_enc/logs/checks.log
+
+clean:
+	rm -rf $(BUILD)/fbc_enc $(BUILD)/fbc
+
+FORCE:

@@ -1,0 +1,84 @@
+# Clock tree procedures
+
+# Take the banks' clock pins off the tree, which would otherwise put them on a macro tree of their own
+proc detach_bank_clocks {masters} {
+  set banks {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] in $masters} {
+      set pin [$inst findITerm clk]
+      lappend banks $inst [$pin getNet]
+      $pin disconnect
+    }
+  }
+  return $banks
+}
+
+# Hang each bank on the input of the nearest buffer that clocks flops on its own clock net
+# Arriving one buffer before the registers takes most of the 50 ps input hold off the data pins.
+proc hang_bank_clocks {banks} {
+  foreach {inst root_net} $banks {
+    lassign [$inst getLocation] bank_x bank_y
+    set nearest ""
+    set best_distance 1e12
+    set pending [list $root_net]
+    while {[llength $pending] > 0} {
+      set net [lindex $pending 0]
+      set pending [lrange $pending 1 end]
+      foreach pin [$net getITerms] {
+        set load [$pin getInst]
+        if {![$pin isInputSignal] || ![string match BUF* [[$load getMaster] getName]]} {
+          continue
+        }
+        set output [[$load findITerm Y] getNet]
+        if {$output eq "NULL"} {
+          continue
+        }
+        lappend pending $output
+        set drives_flops 0
+        foreach sink [$output getITerms] {
+          if {[string match SDFH* [[[$sink getInst] getMaster] getName]]} {
+            set drives_flops 1
+          }
+        }
+        if {!$drives_flops} {
+          continue
+        }
+        lassign [$load getLocation] x y
+        set distance [expr {abs($x - $bank_x) + abs($y - $bank_y)}]
+        if {$distance < $best_distance} {
+          set best_distance $distance
+          set nearest $net
+        }
+      }
+    }
+    if {$nearest eq ""} {
+      set nearest $root_net
+    }
+    [$inst findITerm clk] connect $nearest
+    puts "clock: [$inst getName] on [$nearest getName]"
+  }
+}
+
+# Write the insertion delay at ss to every register and to each bank
+proc report_insertion {banks stage} {
+  global out_dir
+  set report $out_dir/${stage}_latency.txt
+  set handle [open $report w]
+  set arrivals {}
+  foreach pin [all_registers -clock_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {[string is double -strict $arrival]} {
+      lappend arrivals $arrival
+    }
+  }
+  set arrivals [lsort -real $arrivals]
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  puts $handle [format "clock pins %d: insertion min %.1f mean %.1f max %.1f ps" [llength $arrivals] [lindex $arrivals 0] $mean [lindex $arrivals end]]
+  foreach {inst root_net} $banks {
+    set arrival [get_property [get_pins "[$inst getName]/clk"] arrival_max_rise]
+    lassign [$inst getLocation] x y
+    puts $handle [format "%-40s x %6.1f y %6.1f insertion %6.1f ps" [$inst getName] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] $arrival]
+  }
+  close $handle
+  puts [exec cat $report]
+}

@@ -1,0 +1,88 @@
+# Synthesis
+yosys -import
+source flow/lib/platform.tcl
+
+set top $::env(LEVEL)
+set out_dir $build_root/$top
+set period_ps $::env(PERIOD_PS)
+set black_boxes [expr {[info exists ::env(BLACK_BOXES)] ? $::env(BLACK_BOXES) : {}}]
+file mkdir $out_dir $build_root/lib
+
+# Unpack the slow corner, which ABC maps against
+set slow_libs {}
+foreach lib [cell_libs ss] {
+  set plain $build_root/lib/[file rootname [file tail $lib]]
+  if {[file extension $lib] ne ".gz"} {
+    set plain $build_root/lib/[file tail $lib]
+  }
+  if {![file exists $plain]} {
+    exec zcat -f $lib > $plain.tmp
+    file rename -force $plain.tmp $plain
+  }
+  lappend slow_libs $plain
+}
+
+# Map to LVT only, and leave SLVT to timing repair, because ABC picks flavours
+# of equal area at random and would exceed the SLVT share.
+set liberty_args {}
+foreach lib [lsearch -all -inline $slow_libs *_LVT_*] {
+  lappend liberty_args -liberty $lib
+}
+set dont_use_args {}
+foreach pattern $dont_use_cells {
+  lappend dont_use_args -dont_use $pattern
+}
+
+# Read cells and macros as black boxes
+foreach lib [concat $slow_libs $sram_libs] {
+  read_liberty -lib -overwrite $lib
+}
+
+# Elaborate
+set rtl_files [concat rtl/fbc_pkg.sv [lsort [lsearch -all -inline -not [glob rtl/*.sv] rtl/fbc_pkg.sv]]]
+set slang_args [list -D SYNTHESIS --top $top --ignore-assertions]
+foreach module $black_boxes {
+  lappend slang_args --blackboxed-module $module
+}
+read_slang {*}$slang_args {*}$rtl_files
+setattr -unset init
+hierarchy -check -top $top
+
+# Generic synthesis without ABC or adder cells
+synth -top $top -flatten -noabc -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+opt -purge
+
+# Name flops after their registers so equivalence can match them
+splitnets
+yosys rename -wire
+opt_clean -purge
+
+# Map flops to the LVT DFFHQN the scan swap expects
+dfflibmap -liberty [lindex $slow_libs [lsearch $slow_libs *SEQ_LVT*]] {*}$dont_use_args
+opt
+
+# Map logic for delay at the clock period
+setundef -zero
+set constraints $out_dir/abc.constr
+set handle [open $constraints w]
+puts $handle "set_driving_cell $min_buffer"
+puts $handle "set_load 3.898"
+close $handle
+abc -D $period_ps -constr $constraints -script $::env(FLOW_HOME)/scripts/abc_speed.script {*}$liberty_args {*}$dont_use_args
+splitnets
+opt_clean -purge
+
+# Tie constants and buffer feedthroughs
+hilomap -singleton -hicell $tie_high H -locell $tie_low L
+insbuf -buf $min_buffer A Y
+opt_clean -purge
+
+# Report and write
+tee -o $out_dir/synth_check.txt check -mapped
+set stat_args {}
+foreach lib [concat $slow_libs $sram_libs] {
+  lappend stat_args -liberty $lib
+}
+tee -o $out_dir/synth_stat.txt stat {*}$stat_args
+write_verilog -noattr -noexpr -nohex -nodec $out_dir/1_synth.v.tmp
+file rename -force $out_dir/1_synth.v.tmp $out_dir/1_synth.v
