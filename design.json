@@ -38,15 +38,24 @@
   ],
   "bench": {
     "top": "fbc_tb",
-    "files": ["tb/fbc_tb.sv"],
+    "files": [
+      "tb/fbc_tb_apb.sv",
+      "tb/fbc_tb_axi_mem.sv",
+      "tb/fbc_tb_pix.sv",
+      "tb/fbc_tb_tex.sv",
+      "tb/fbc_tb.sv"
+    ],
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload", "+test=stress", "+test=frontload", "+test=race", "+test=power",
+      "+test=resets", "+test=crossing", "+test=errors", "+test=corrupt", "+test=apb"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/fbc_model.py",
-  "macros": ["fakeram7_128x64", "fakeram_256x128", "fakeram7_256x32", "fakeram_256x64"],
+  "macros": ["fakeram7_128x64", "fakeram_256x128", "fakeram7_256x32", "fakeram_256x64", "fbc_enc"],
   "platform": "asap7",
   "flow": {"config": "Makefile", "sdc": ["constraints/fbc_func.sdc"]},
   "goal": {"figure": "bench_tile_cycles", "claimed": null},

@@ -36,12 +36,19 @@
       "rtl/fbc_dec_channel.sv",
       "rtl/fbc_dec_lane.sv",
       "rtl/fbc.sv",
+      "tb/fbc_tb_apb.sv",
+      "tb/fbc_tb_axi_mem.sv",
+      "tb/fbc_tb_pix.sv",
+      "tb/fbc_tb_tex.sv",
       "tb/fbc_tb.sv"
     ],
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload", "+test=stress", "+test=frontload", "+test=race", "+test=power",
+      "+test=resets", "+test=crossing", "+test=errors", "+test=corrupt", "+test=apb"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/fbc_model.py",
