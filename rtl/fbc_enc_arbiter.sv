@@ -92,22 +92,31 @@ module fbc_enc_arbiter (
   localparam int SOURCES = 5 * LANES;
 
   logic [127:0] source_data [SOURCES];
-  logic [12:0]  source_fields [SOURCES];
+  logic [17:0]  source_fields [SOURCES];
   logic [127:0] data;
-  logic [12:0]  fields;
+  logic [17:0]  fields;
   logic [5:0]   offset;
   logic [1:0]   tag;
   logic [2:0]   dwords;
   logic         last;
   logic         raw;
+  logic [4:0]   end_offset;
 
+  // The end offset of a last word is formed per source, beside the
+  // round robin rather than after it
   for (genvar l = 0; l < LANES; l++) begin : g_lane_select
     for (genvar s = 0; s < 5; s++) begin : g_source_select
-      logic picked;
+      logic       picked;
+      logic [4:0] source_end;
+      if (s == RAW) begin : g_raw_end
+        assign source_end = word_last[l][s] ? 5'd16 : 5'd0;
+      end else begin : g_coded_end
+        assign source_end = word_last[l][s] ? {1'b0, word_offset[l][s][1:0], 2'b00} + {2'b00, word_dwords[l][s]} : 5'd0;
+      end
       assign picked = lane_pick[l] & source_pick[l][s];
       assign source_data[5 * l + s] = picked ? word_data[l][s] : 128'd0;
       assign source_fields[5 * l + s] = picked ? {word_offset[l][s], word_tag[l][s], word_dwords[l][s],
-                                                  word_last[l][s], s == RAW} : 13'd0;
+                                                  word_last[l][s], s == RAW, source_end} : 18'd0;
     end
   end
 
@@ -120,21 +129,18 @@ module fbc_enc_arbiter (
     end
   end
 
-  assign {offset, tag, dwords, last, raw} = fields;
+  assign {offset, tag, dwords, last, raw, end_offset} = fields;
 
   // Strobe the used dwords and clear the rest of the word
   logic [3:0]   dword_used;
   logic [15:0]  strobes;
   logic [127:0] masked_data;
-  logic [4:0]   end_offset;
 
   for (genvar i = 0; i < 4; i++) begin : g_dword
     assign dword_used[i] = dwords > 3'(i);
     assign strobes[4 * i +: 4] = {4{dword_used[i]}};
     assign masked_data[32 * i +: 32] = dword_used[i] ? data[32 * i +: 32] : 32'd0;
   end
-
-  assign end_offset = raw ? 5'd16 : {1'b0, offset[1:0], 2'b00} + {2'b00, dwords};
 
   // Output register
   logic bus_clk;
@@ -172,7 +178,7 @@ module fbc_enc_arbiter (
       cd_tag <= tag;
       cd_last <= last;
       cd_raw <= raw;
-      cd_end <= last ? end_offset : 5'd0;
+      cd_end <= end_offset;
     end
   end
 

@@ -17,6 +17,7 @@ module fbc_enc_channel #(
   input  logic             pack_flush,
   input  logic             pack_ending,
   input  logic             pack_raw,
+  input  logic             raw_seen,
   input  logic [3:0]       pack_id,
   input  logic             decide_valid,
   input  logic             decide_raw,
@@ -346,10 +347,13 @@ module fbc_enc_channel #(
 
   // Close words and hand them to the arbiter. A last word waits one cycle
   // for the lane's raw decision, because another channel can overflow on
-  // the sub-block's final code.
+  // the sub-block's final code. A waiting word of a raw sub-block is
+  // dropped once the lane has registered the overflow, or at the raw
+  // decision when the overflow came with the final code, which keeps the
+  // request free of the channels' combined overflow.
   logic cancel;
 
-  assign cancel = word_full & ~word_last_q & pack_raw;
+  assign cancel = word_full & ~word_last_q & (raw_seen | (decide_valid & decide_raw));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -595,6 +595,7 @@ module fbc_enc_lane (
       .pack_flush(flush),
       .pack_ending(ending),
       .pack_raw(pack_raw),
+      .raw_seen(raw_seen),
       .pack_id(pack_id),
       .decide_valid(decide_valid),
       .decide_raw(decide_raw),
