@@ -130,7 +130,8 @@ bits                         field
 
 A raw sub-block has all four of its end offsets at 16. A decoder takes any
 end offset above 16 as 16 and reads zeros past the end offset of a
-substream, so a corrupt header still gives 64 pixels.
+substream, so a corrupt header still gives 64 pixels. It ignores bits
+127:84, and for a raw sub-block it ignores the end offsets.
 
 Substream coding
 ~~~~~~~~~~~~~~~~
@@ -156,18 +157,25 @@ byte 0 upward. Fields are written least significant bit first.
    and Cg. It is folded to ``m = 2e`` for ``e >= 0`` and ``m = -2e-1``
    otherwise, so ``m`` is from 0 to ``2^B - 1``. The decoder reverses this
    and adds modulo ``2^B``; Co and Cg are then sign-extended from 9 bits.
+   A corrupt stream can give ``m`` up to 1023 (``q`` of 7 and ``k`` of 7); the
+   decoder unfolds all of it before the modular add. The inverse transform
+   keeps the low 8 bits of R, G and B.
 4. Each row of the sub-block is one group of eight samples. The group's
    Rice parameter ``k`` (0 to 7) is written as a 3-bit field immediately
    before the group's first code.
 5. A sample with ``q = m >> k`` below 8 is coded as ``q`` zeros, a one, and
-   the low ``k`` bits of ``m``, which is ``q + 1 + k`` bits. A sample with
+   the low ``k`` bits of ``m``, which is ``q + 1 + k`` bits. Because the
+   stream is packed from the lowest bit, the zeros of the prefix are counted
+   from the low end of the decoder's window. A sample with
    ``q`` of 8 or more is coded as eight zeros followed by ``m`` in ``B``
    bits, which is ``8 + B`` bits.
 6. ``k`` is the value from 0 to 7 that gives the fewest bits for the group;
    of equal ones the smallest is taken.
 
-A substream is therefore ``8*3`` bits of parameters plus its codes, between
-88 and 680 bits. Its end offset is ``ceil(bits/32)``. If any of the four
+A substream is therefore ``8*3`` bits of parameters plus its codes. The
+cheapest ``k`` never costs more than ``k`` = 7, so a substream is 88 to 600
+bits for Y and A and 88 to 728 bits for Co and Cg, and at most 11.375 bits
+a sample. Its end offset is ``ceil(bits/32)``. If any of the four
 substreams of a sub-block is longer than 512 bits, the sub-block is stored
 raw instead, and all of its end offsets are 16.
 
@@ -184,8 +192,8 @@ Every body write is one 16-byte beat to a 16-byte aligned address in the
 substream's slot. Word ``w`` of substream ``c`` of sub-block ``s`` goes to
 ``256*s + 64*c + 16*w``. Its strobes cover the bytes below ``4*end``, so a
 coded substream writes ``ceil(end/4)`` words and never a byte past its end
-offset. A raw sub-block writes 16 words with all strobes set. Padding bits
-within a written byte are zero. Body writes use AWID 0 and header writes
+offset. A raw sub-block writes 16 words with all strobes set. Every
+strobed bit past the end of the stream is zero, up to ``4*end`` bytes. Body writes use AWID 0 and header writes
 AWID 1, so the L2 keeps the order of all body writes.
 
 If a sub-block turns out raw, some of its coded words may already have
@@ -194,9 +202,12 @@ its raw words enter the compressed-data bus only after every coded word of
 the sub-block has left it. With one AWID for the body, the raw words are
 therefore written after the coded ones, and memory ends with the raw data.
 
-A tile's body needs at most 64 beats (four raw sub-blocks). A tile of
-``n`` body beats needs ``n + 1`` write cycles with its header, so the
-64-cycle tile rate holds for tiles of at most 63 body beats.
+A tile's body ends with at most 64 beats of data (four raw sub-blocks). A
+coded tile of ``n`` body beats needs ``n + 1`` write cycles with its header,
+so the 64-cycle tile rate holds for coded tiles of at most 63 body beats. A
+sub-block of noise passes 512 bits late, after up to 14 coded words have
+been written, so a raw tile can take about 120 body writes and runs slower
+than the rate. The bench counts the final memory image, not the writes.
 
 Encode path
 -----------
