@@ -180,8 +180,11 @@ module fbc_enc_channel #(
   // Packer state
   logic [31:0] bits;
   logic [4:0]  bit_count;
-  logic [31:0] spare;
+  logic [31:0] spare_head;
+  logic [31:0] spare_tail;
+  logic [1:0]  spare_count;
   logic        spare_valid;
+  logic        spare_full;
   logic [2:0]  fill;
   logic [1:0]  word;
   logic        overflow_q;
@@ -219,9 +222,9 @@ module fbc_enc_channel #(
     end
   end
 
-  // A full dword goes straight into the word, or into the spare register
-  // while the word waits for the bus. The spare drains as soon as the word
-  // is taken, so the lane runs on for 63 bits before it has to stop. The
+  // A full dword goes straight into the word, or into a two-dword spare
+  // queue while the word waits for the bus. The queue drains as soon as the
+  // word is taken, so the lane runs on for 95 bits before it has to stop. The
   // next state is formed with and without a step and picked by step last,
   // because step is the lane's latest signal.
   logic        drain;
@@ -232,18 +235,20 @@ module fbc_enc_channel #(
   logic        chunk_write;
   logic [31:0] chunk;
   logic [2:0]  step_fill;
-  logic        step_spare_valid;
+  logic [1:0]  step_spare_count;
   logic        step_crossing;
   logic [2:0]  idle_fill;
-  logic        idle_spare_valid;
+  logic [1:0]  idle_spare_count;
   logic        idle_crossing;
   logic [2:0]  next_fill;
-  logic        next_spare_valid;
+  logic [1:0]  next_spare_count;
   logic        crossing;
   logic        close_last;
   logic        close_word;
   logic [2:0]  last_dwords;
 
+  assign spare_valid = spare_count != 2'd0;
+  assign spare_full = spare_count[1];
   assign drain = spare_valid & ~word_full;
   assign spill = pack_valid & ~pack_flush & held_spill;
   assign direct = spill & ~word_full & ~spare_valid;
@@ -251,19 +256,19 @@ module fbc_enc_channel #(
   assign flush_chunk = pack_flush & (bit_count != 5'd0);
 
   assign step_fill = fill + {2'b00, drain | direct};
-  assign step_spare_valid = ~pack_raw & (to_spare | (spare_valid & ~drain));
+  assign step_spare_count = pack_raw ? 2'd0 : spare_count + {1'b0, to_spare} - {1'b0, drain};
   assign step_crossing = ~pack_flush & (step_fill == 3'd4)
-                       & (step_spare_valid | (pack_valid ? (total != 5'd0) : (bit_count != 5'd0)));
+                       & ((step_spare_count != 2'd0) | (pack_valid ? (total != 5'd0) : (bit_count != 5'd0)));
   assign idle_fill = fill + {2'b00, drain};
-  assign idle_spare_valid = ~pack_raw & spare_valid & ~drain;
-  assign idle_crossing = (idle_fill == 3'd4) & (idle_spare_valid | (bit_count != 5'd0));
+  assign idle_spare_count = pack_raw ? 2'd0 : spare_count - {1'b0, drain};
+  assign idle_crossing = (idle_fill == 3'd4) & ((idle_spare_count != 2'd0) | (bit_count != 5'd0));
 
   assign next_fill = step ? step_fill : idle_fill;
-  assign next_spare_valid = step ? step_spare_valid : idle_spare_valid;
+  assign next_spare_count = step ? step_spare_count : idle_spare_count;
   assign crossing = step ? step_crossing : idle_crossing;
 
   assign chunk_write = ~pack_raw & (drain | (step & (direct | flush_chunk)));
-  assign chunk = spare_valid ? spare : (pack_flush ? bits : merged[31:0]);
+  assign chunk = spare_valid ? spare_head : (pack_flush ? bits : merged[31:0]);
   assign close_last = step & pack_flush & ~pack_raw;
   assign close_word = crossing & (word != 2'd3) & ~pack_raw;
   assign last_dwords = fill + {2'b00, bit_count != 5'd0};
@@ -283,10 +288,16 @@ module fbc_enc_channel #(
     assign word_data[32 * i +: 32] = slot;
   end
 
-  // Gate the held bits and the spare, so step drives clock gates rather
+  // Gate the held bits and the spares, so step drives clock gates rather
   // than a mux on every bit
   logic bits_clk;
-  logic spare_clk;
+  logic head_clk;
+  logic tail_clk;
+  logic head_load;
+  logic tail_load;
+
+  assign head_load = (drain & (spare_full | (step & to_spare))) | (~drain & step & to_spare & ~spare_valid);
+  assign tail_load = step & to_spare & (drain ? spare_full : (spare_count == 2'd1));
 
   fbc_clock_gate u_bits_gate (
     .clk(clk),
@@ -295,11 +306,18 @@ module fbc_enc_channel #(
     .gated_clk(bits_clk)
   );
 
-  fbc_clock_gate u_spare_gate (
+  fbc_clock_gate u_head_gate (
     .clk(clk),
-    .enable((step & to_spare) | ~rst_n),
+    .enable(head_load | ~rst_n),
     .test_enable(scan_en),
-    .gated_clk(spare_clk)
+    .gated_clk(head_clk)
+  );
+
+  fbc_clock_gate u_tail_gate (
+    .clk(clk),
+    .enable(tail_load | ~rst_n),
+    .test_enable(scan_en),
+    .gated_clk(tail_clk)
   );
 
   always_ff @(posedge bits_clk) begin
@@ -315,19 +333,23 @@ module fbc_enc_channel #(
     end
   end
 
-  always_ff @(posedge spare_clk) begin
-    spare <= merged[31:0];
+  always_ff @(posedge head_clk) begin
+    spare_head <= (drain && spare_full) ? spare_tail : merged[31:0];
+  end
+
+  always_ff @(posedge tail_clk) begin
+    spare_tail <= merged[31:0];
   end
 
   // Advance the packer
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      spare_valid <= 1'b0;
+      spare_count <= 2'd0;
       fill <= 3'd0;
       word <= 2'd0;
       overflow_q <= 1'b0;
     end else begin
-      spare_valid <= next_spare_valid;
+      spare_count <= next_spare_count;
       if (step && pack_flush) begin
         fill <= 3'd0;
         word <= 2'd0;
@@ -381,7 +403,7 @@ module fbc_enc_channel #(
   end
 
   // Stop the lane while a waiting word blocks a flush or a third dword
-  assign stall = ~pack_raw & ((pack_flush & (word_full | spare_valid)) | (pack_valid & held_spill & word_full & spare_valid));
+  assign stall = ~pack_raw & ((pack_flush & (word_full | spare_valid)) | (pack_valid & held_spill & word_full & spare_full));
 
   assign overflow = overflow_q;
   assign holding = word_full | spare_valid;
