@@ -93,6 +93,18 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps every flop for a scan flop after the floorplan and stitches the chains after global placement"
 
+# AXI4 fields that the master never varies
+[[allow]]
+what = "constant_output"
+names = ["axi_awlen", "axi_awsize", "axi_awburst", "axi_awlock", "axi_awcache", "axi_awprot",
+         "axi_awaddr[0]", "axi_awaddr[1]", "axi_awaddr[2]", "axi_awaddr[3]",
+         "axi_awid[1]", "axi_awid[2]", "axi_awid[3]", "axi_wlast",
+         "axi_arlen[2]", "axi_arlen[3]", "axi_arlen[4]", "axi_arlen[5]", "axi_arlen[6]", "axi_arlen[7]",
+         "axi_arsize", "axi_arburst", "axi_arlock", "axi_arcache", "axi_arprot",
+         "axi_araddr[0]", "axi_araddr[1]", "axi_araddr[2]", "axi_araddr[3]",
+         "axi_arid[2]", "axi_arid[3]"]
+reason = "the master writes single 16-byte beats and reads bursts of one to four, always INCR at 16-byte aligned addresses, with fixed AxCACHE and AxPROT, no lock, and IDs 0 to 2"
+
 # Crossings
 [[crossing]]
 scheme = "reset"
