@@ -166,10 +166,20 @@ module fbc_enc (
   logic [39:10] body_sum;
   logic [39:4]  hdr_sum;
 
+  // Register the configuration before the address adders, because it
+  // arrives late from the top. It only changes between tiles.
+  logic [39:10] body_base;
+  logic [39:4]  hdr_base;
+
+  always_ff @(posedge clk) begin
+    body_base <= cfg_body_base;
+    hdr_base <= cfg_hdr_base;
+  end
+
   assign tile_start = take & (beat == 6'd0);
   assign beat_tag = (beat == 6'd0) ? tile_tag + 2'd1 : tile_tag;
-  assign body_sum = cfg_body_base + {14'd0, in_tile};
-  assign hdr_sum = cfg_hdr_base + {20'd0, in_tile};
+  assign body_sum = body_base + {14'd0, in_tile};
+  assign hdr_sum = hdr_base + {20'd0, in_tile};
 
   // Start at the last tag so the first tile after reset gets tag 0
   always_ff @(posedge clk) begin

@@ -371,8 +371,9 @@ module fbc_enc_channel #(
   // for the lane's raw decision, because another channel can overflow on
   // the sub-block's final code. A waiting word of a raw sub-block is
   // dropped once the lane has registered the overflow, or at the raw
-  // decision when the overflow came with the final code, which keeps the
-  // request free of the channels' combined overflow.
+  // decision when the overflow came with the final code. The request is
+  // taken from registers only, so a word can still leave in the cycle it
+  // is dropped, which is before any raw word of its sub-block.
   logic cancel;
 
   assign cancel = word_full & ~word_last_q & (raw_seen | (decide_valid & decide_raw));
@@ -407,7 +408,7 @@ module fbc_enc_channel #(
 
   assign overflow = overflow_q;
   assign holding = word_full | spare_valid;
-  assign word_valid = word_full & ~word_wait & ~cancel;
+  assign word_valid = word_full & ~word_wait;
   assign word_urgent = spare_valid | pack_ending;
   assign word_index = word_index_q;
   assign word_dwords = word_dwords_q;

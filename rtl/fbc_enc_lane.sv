@@ -26,7 +26,9 @@ module fbc_enc_lane (
   localparam int RAW = 4;
 
   // Bank bookkeeping: busy from the first fill write until the sub-block
-  // is coded or its raw words are read out
+  // is coded or its raw words are read out. The fill bank moves on at the
+  // sub-block's last write, so the write port does not wait for the
+  // start decode.
   logic [1:0] bank_busy;
   logic [1:0] bank_full;
   logic [1:0] bank_raw;
@@ -37,7 +39,7 @@ module fbc_enc_lane (
   logic       write_bank;
 
   assign fill_free = ~bank_busy[fill_bank];
-  assign write_bank = fill_start ? fill_bank : ~fill_bank;
+  assign write_bank = fill_bank;
 
   // Read sequencer for coding, one word every second step
   logic       step;
@@ -243,7 +245,7 @@ module fbc_enc_lane (
       bank_raw <= 2'b00;
       fill_bank <= 1'b0;
     end else begin
-      if (fill_start) begin
+      if (fill_valid && fill_last) begin
         fill_bank <= ~fill_bank;
       end
       for (int b = 0; b < 2; b++) begin
@@ -414,6 +416,7 @@ module fbc_enc_lane (
   logic       residual_clk;
   logic       residual_valid;
   logic [5:0] residual_index;
+  logic       residual_first;
   logic [7:0] residual_luma;
   logic [8:0] residual_orange;
   logic [8:0] residual_green;
@@ -486,6 +489,7 @@ module fbc_enc_lane (
 
   always_ff @(posedge residual_clk) begin
     residual_index <= sample_index;
+    residual_first <= sample_index[2:0] == 3'd0;
     residual_luma <= folded[0][7:0];
     residual_orange <= folded[1];
     residual_green <= folded[2];
@@ -505,7 +509,9 @@ module fbc_enc_lane (
   logic                  flush;
   logic                  ending;
 
-  assign group_first = residual_index[2:0] == 3'd0;
+  // Decode the group's first sample a stage early, because it selects
+  // every cost accumulator
+  assign group_first = residual_first;
   assign group_last = residual_index[2:0] == 3'd7;
   assign block_last = residual_index == 6'd63;
 
