@@ -213,11 +213,23 @@ module fbc_enc_lane (
     assign bank_reread[b] = raw_issue & (raw_bank == 1'(b));
   end
 
+  // Pick each bank's address by its role, which comes from registers: a
+  // bank that is read for coding or raw words is never filled.
+  logic [1:0] bank_coding;
+  logic [1:0] bank_rereading;
+  logic [4:0] bank_addr [2];
+
+  for (genvar b = 0; b < 2; b++) begin : g_bank_addr
+    assign bank_coding[b] = read_active & (read_bank == 1'(b));
+    assign bank_rereading[b] = raw_active & (raw_bank == 1'(b));
+    assign bank_addr[b] = bank_coding[b] ? read_count[5:1] : (bank_rereading[b] ? raw_read_ptr[4:0] : fill_addr);
+  end
+
   fbc_sram_128x64 u_bank0 (
     .clk(clk),
     .ce(bank_fill[0] | bank_code[0] | bank_reread[0]),
     .we(bank_fill[0]),
-    .addr({2'b00, bank_fill[0] ? fill_addr : (bank_code[0] ? read_count[5:1] : raw_read_ptr[4:0])}),
+    .addr({2'b00, bank_addr[0]}),
     .wdata(fill_data),
     .rdata(bank_rdata[0])
   );
@@ -226,7 +238,7 @@ module fbc_enc_lane (
     .clk(clk),
     .ce(bank_fill[1] | bank_code[1] | bank_reread[1]),
     .we(bank_fill[1]),
-    .addr({2'b00, bank_fill[1] ? fill_addr : (bank_code[1] ? read_count[5:1] : raw_read_ptr[4:0])}),
+    .addr({2'b00, bank_addr[1]}),
     .wdata(fill_data),
     .rdata(bank_rdata[1])
   );
@@ -532,8 +544,15 @@ module fbc_enc_lane (
     line_block_last <= {line_block_last[PACK_DELAY-1:1], block_last};
   end
 
-  // Ask for the bus ahead of a flush, which cannot pass a waiting word
-  assign ending = flush | ((line_valid[PACK_DELAY:PACK_DELAY-4] & line_block_last[PACK_DELAY:PACK_DELAY-4]) != 5'd0);
+  // Ask for the bus ahead of a flush, which cannot pass a waiting word.
+  // The hint is registered, since it only steers the arbiter's priority.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ending <= 1'b0;
+    end else begin
+      ending <= flush | ((line_valid[PACK_DELAY:PACK_DELAY-4] & line_block_last[PACK_DELAY:PACK_DELAY-4]) != 5'd0);
+    end
+  end
 
   // Raw decision of the sub-block in the packers, taken at its flush
   logic [3:0] channel_stall;
