@@ -15,6 +15,7 @@ module fbc_enc_channel #(
   input  logic             code_first,
   input  logic             pack_valid,
   input  logic             pack_flush,
+  input  logic             pack_flush_data,
   input  logic             pack_ending,
   input  logic             pack_raw,
   input  logic             raw_seen,
@@ -207,11 +208,11 @@ module fbc_enc_channel #(
 
   assign merged = {19'd0, bits} | ({31'd0, code_q} << bit_count);
   assign held_total = bit_count + length_q;
-  assign total = pack_flush ? length_q : held_total;
+  assign total = pack_flush_data ? length_q : held_total;
 
   // Work out a step ahead whether the next code spills a dword, so the
   // stall below comes from registers
-  assign next_count = pack_valid ? total : (pack_flush ? 5'd0 : bit_count);
+  assign next_count = pack_valid ? total : (pack_flush_data ? 5'd0 : bit_count);
   assign next_length = code_valid ? length : length_q;
 
   always_ff @(posedge clk) begin
@@ -268,7 +269,7 @@ module fbc_enc_channel #(
   assign crossing = step ? step_crossing : idle_crossing;
 
   assign chunk_write = ~pack_raw & (drain | (step & (direct | flush_chunk)));
-  assign chunk = spare_valid ? spare_head : (pack_flush ? bits : merged[31:0]);
+  assign chunk = spare_valid ? spare_head : (pack_flush_data ? bits : merged[31:0]);
   assign close_last = step & pack_flush & ~pack_raw;
   assign close_word = crossing & (word != 2'd3) & ~pack_raw;
   assign last_dwords = fill + {2'b00, bit_count != 5'd0};
@@ -324,7 +325,7 @@ module fbc_enc_channel #(
     if (!rst_n || !pack_valid) begin
       bits <= 32'd0;
       bit_count <= 5'd0;
-    end else if (pack_flush) begin
+    end else if (pack_flush_data) begin
       bits <= {12'd0, code_q};
       bit_count <= total;
     end else begin

@@ -539,9 +539,15 @@ module fbc_enc_lane (
     end
   end
 
+  // Keep a second flush flag for the packers' data selects, so the flag
+  // that steers the stall and the word closing drives few loads. It has no
+  // reset and holds zero from the second reset cycle on.
+  logic flush_data;
+
   always_ff @(posedge step_clk) begin
     line_first <= {line_first[PACK_DELAY-1:1], group_first};
     line_block_last <= {line_block_last[PACK_DELAY-1:1], block_last};
+    flush_data <= line_valid[PACK_DELAY] & line_block_last[PACK_DELAY];
   end
 
   // Ask for the bus ahead of a flush, which cannot pass a waiting word.
@@ -618,6 +624,7 @@ module fbc_enc_lane (
       .code_first(line_first[PACK_DELAY-1]),
       .pack_valid(line_valid[PACK_DELAY]),
       .pack_flush(flush),
+      .pack_flush_data(flush_data),
       .pack_ending(ending),
       .pack_raw(pack_raw),
       .raw_seen(raw_seen),
