@@ -51,9 +51,11 @@ after it, starts a tile.
 
 ``pix_ready`` is 0 while the encode domain is off, clamped or in reset,
 before the configuration has crossed after either reset, and between
-tiles while CTRL.ENABLE is 0 or a power-down is pending. It never falls
-inside a tile for those reasons; inside a tile it falls only while the lane
-that the next beat needs has no free staging bank.
+tiles while CTRL.ENABLE is 0 or a power-down is pending. A tile that has
+started is always taken to its end. Inside a tile ``pix_ready`` can fall
+for a cycle at any time, and for longer while the lane that the next beat
+needs has no free staging bank, so the source must hold each beat until it
+is taken.
 
 Texture ports
 ~~~~~~~~~~~~~
