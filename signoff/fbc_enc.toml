@@ -19,6 +19,19 @@ sdc = ["constraints/fbc_enc_scan_shift.sdc"]
 name = "fakeram7_128x64"
 model = ["sram/fakeram7_128x64.sv"]
 
+# The top's SRAMs, which the bench needs around the partition
+[[macro]]
+name = "fakeram_256x128"
+model = ["sram/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["sram/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["sram/fakeram_256x64.sv"]
+
 # Port budgets of the partition, split from the top's timing plan
 [[timing.port]]
 name = "pix_*"                     # top adds 60 ps in the west channel
