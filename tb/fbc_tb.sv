@@ -1,0 +1,1828 @@
+// Fanning-FBC testbench
+`timescale 1ns/1ps
+
+module fbc_tb;
+
+  localparam int MAX_CASES = 256;
+  localparam int RESET_GRACE = 5;
+  localparam int POWER_UP_MIN = 20;
+  localparam int POWER_UP_MAX = 28;
+
+  localparam logic [11:0] CTRL = 12'h000;
+  localparam logic [11:0] CMD = 12'h004;
+  localparam logic [11:0] STATUS = 12'h008;
+  localparam logic [11:0] BODY_BASE_LO = 12'h010;
+  localparam logic [11:0] BODY_BASE_HI = 12'h014;
+  localparam logic [11:0] HDR_BASE_LO = 12'h018;
+  localparam logic [11:0] HDR_BASE_HI = 12'h01C;
+  localparam logic [11:0] ID = 12'h020;
+  localparam logic [31:0] ID_VALUE = 32'h4642_4301;
+
+  localparam logic [31:0] ENC_BUSY = 32'h001;
+  localparam logic [31:0] INVALIDATE_BUSY = 32'h002;
+  localparam logic [31:0] CLEAR_BUSY = 32'h004;
+  localparam logic [31:0] ENC_ON = 32'h008;
+  localparam logic [31:0] BODY_WRITE_ERR = 32'h010;
+  localparam logic [31:0] HDR_WRITE_ERR = 32'h020;
+  localparam logic [31:0] FILL_ERR = 32'h040;
+  localparam logic [31:0] FETCH_ERR = 32'h080;
+  localparam logic [31:0] CFG_SYNCED = 32'h100;
+  localparam logic [31:0] ERRORS = 32'h0F0;
+
+  localparam logic [39:0] BODY_A = 40'h12_3456_0000;
+  localparam logic [39:0] HDR_A = 40'h9A_7654_3210;
+  localparam logic [39:0] BODY_B = 40'h03_F0C0_0400;
+  localparam logic [39:0] HDR_B = 40'h5C_0000_0FF0;
+
+  localparam int WORKLOAD = 0;
+  localparam int MIXED = 1;
+  localparam int RAW = 2;
+  localparam int FRONTLOAD = 3;
+  localparam int EDGE = 4;
+  localparam int DECODE = 5;
+
+  // Clocks and resets
+  logic clk = 0;
+  logic pclk = 0;
+  logic rst_n = 0;
+  logic presetn = 0;
+  real period_ns;
+  int seed;
+  string test;
+
+  // Ports of the block
+  logic         pix_valid;
+  logic         pix_ready;
+  logic [127:0] pix_data;
+  logic [15:0]  pix_tile;
+
+  logic         tex0_req_valid;
+  logic         tex0_req_ready;
+  logic [15:0]  tex0_req_tile;
+  logic [1:0]   tex0_req_sub;
+  logic         tex0_pix_valid;
+  logic         tex0_pix_ready;
+  logic [31:0]  tex0_pix_data;
+  logic         tex1_req_valid;
+  logic         tex1_req_ready;
+  logic [15:0]  tex1_req_tile;
+  logic [1:0]   tex1_req_sub;
+  logic         tex1_pix_valid;
+  logic         tex1_pix_ready;
+  logic [31:0]  tex1_pix_data;
+
+  logic         axi_awvalid;
+  logic         axi_awready;
+  logic [3:0]   axi_awid;
+  logic [39:0]  axi_awaddr;
+  logic [7:0]   axi_awlen;
+  logic [2:0]   axi_awsize;
+  logic [1:0]   axi_awburst;
+  logic         axi_awlock;
+  logic [3:0]   axi_awcache;
+  logic [2:0]   axi_awprot;
+  logic         axi_wvalid;
+  logic         axi_wready;
+  logic [127:0] axi_wdata;
+  logic [15:0]  axi_wstrb;
+  logic         axi_wlast;
+  logic         axi_bvalid;
+  logic         axi_bready;
+  logic [3:0]   axi_bid;
+  logic [1:0]   axi_bresp;
+  logic         axi_arvalid;
+  logic         axi_arready;
+  logic [3:0]   axi_arid;
+  logic [39:0]  axi_araddr;
+  logic [7:0]   axi_arlen;
+  logic [2:0]   axi_arsize;
+  logic [1:0]   axi_arburst;
+  logic         axi_arlock;
+  logic [3:0]   axi_arcache;
+  logic [2:0]   axi_arprot;
+  logic         axi_rvalid;
+  logic         axi_rready;
+  logic [3:0]   axi_rid;
+  logic [127:0] axi_rdata;
+  logic [1:0]   axi_rresp;
+  logic         axi_rlast;
+
+  logic         apb_psel;
+  logic         apb_penable;
+  logic         apb_pwrite;
+  logic [11:0]  apb_paddr;
+  logic [31:0]  apb_pwdata;
+  logic [31:0]  apb_prdata;
+  logic         apb_pready;
+  logic         apb_pslverr;
+
+  logic         pwr_req = 1;
+  logic         pwr_ack;
+  logic [7:0]   scan_out;
+
+  logic closed = 1;
+
+  fbc dut (
+    .clk            (clk),
+    .pclk           (pclk),
+    .rst_n          (rst_n),
+    .presetn        (presetn),
+    .scan_en        (1'b0),
+    .scan_mode      (1'b0),
+    .scan_in        (8'h00),
+    .scan_out       (scan_out),
+    .pix_valid      (pix_valid),
+    .pix_ready      (pix_ready),
+    .pix_data       (pix_data),
+    .pix_tile       (pix_tile),
+    .tex0_req_valid (tex0_req_valid),
+    .tex0_req_ready (tex0_req_ready),
+    .tex0_req_tile  (tex0_req_tile),
+    .tex0_req_sub   (tex0_req_sub),
+    .tex0_pix_valid (tex0_pix_valid),
+    .tex0_pix_ready (tex0_pix_ready),
+    .tex0_pix_data  (tex0_pix_data),
+    .tex1_req_valid (tex1_req_valid),
+    .tex1_req_ready (tex1_req_ready),
+    .tex1_req_tile  (tex1_req_tile),
+    .tex1_req_sub   (tex1_req_sub),
+    .tex1_pix_valid (tex1_pix_valid),
+    .tex1_pix_ready (tex1_pix_ready),
+    .tex1_pix_data  (tex1_pix_data),
+    .axi_awvalid    (axi_awvalid),
+    .axi_awready    (axi_awready),
+    .axi_awid       (axi_awid),
+    .axi_awaddr     (axi_awaddr),
+    .axi_awlen      (axi_awlen),
+    .axi_awsize     (axi_awsize),
+    .axi_awburst    (axi_awburst),
+    .axi_awlock     (axi_awlock),
+    .axi_awcache    (axi_awcache),
+    .axi_awprot     (axi_awprot),
+    .axi_wvalid     (axi_wvalid),
+    .axi_wready     (axi_wready),
+    .axi_wdata      (axi_wdata),
+    .axi_wstrb      (axi_wstrb),
+    .axi_wlast      (axi_wlast),
+    .axi_bvalid     (axi_bvalid),
+    .axi_bready     (axi_bready),
+    .axi_bid        (axi_bid),
+    .axi_bresp      (axi_bresp),
+    .axi_arvalid    (axi_arvalid),
+    .axi_arready    (axi_arready),
+    .axi_arid       (axi_arid),
+    .axi_araddr     (axi_araddr),
+    .axi_arlen      (axi_arlen),
+    .axi_arsize     (axi_arsize),
+    .axi_arburst    (axi_arburst),
+    .axi_arlock     (axi_arlock),
+    .axi_arcache    (axi_arcache),
+    .axi_arprot     (axi_arprot),
+    .axi_rvalid     (axi_rvalid),
+    .axi_rready     (axi_rready),
+    .axi_rid        (axi_rid),
+    .axi_rdata      (axi_rdata),
+    .axi_rresp      (axi_rresp),
+    .axi_rlast      (axi_rlast),
+    .apb_psel       (apb_psel),
+    .apb_penable    (apb_penable),
+    .apb_pwrite     (apb_pwrite),
+    .apb_paddr      (apb_paddr),
+    .apb_pwdata     (apb_pwdata),
+    .apb_prdata     (apb_prdata),
+    .apb_pready     (apb_pready),
+    .apb_pslverr    (apb_pslverr),
+    .pwr_req        (pwr_req),
+    .pwr_ack        (pwr_ack)
+  );
+
+  fbc_tb_pix u_pix (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .closed    (closed),
+    .pwr_req   (pwr_req),
+    .pwr_ack   (pwr_ack),
+    .pix_valid (pix_valid),
+    .pix_ready (pix_ready),
+    .pix_data  (pix_data),
+    .pix_tile  (pix_tile)
+  );
+
+  fbc_tb_tex #(.PORT(0)) u_tex0 (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .closed    (closed),
+    .req_valid (tex0_req_valid),
+    .req_ready (tex0_req_ready),
+    .req_tile  (tex0_req_tile),
+    .req_sub   (tex0_req_sub),
+    .pix_valid (tex0_pix_valid),
+    .pix_ready (tex0_pix_ready),
+    .pix_data  (tex0_pix_data),
+    .arvalid   (axi_arvalid),
+    .arready   (axi_arready),
+    .arid      (axi_arid),
+    .araddr    (axi_araddr),
+    .arlen     (axi_arlen)
+  );
+
+  fbc_tb_tex #(.PORT(1)) u_tex1 (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .closed    (closed),
+    .req_valid (tex1_req_valid),
+    .req_ready (tex1_req_ready),
+    .req_tile  (tex1_req_tile),
+    .req_sub   (tex1_req_sub),
+    .pix_valid (tex1_pix_valid),
+    .pix_ready (tex1_pix_ready),
+    .pix_data  (tex1_pix_data),
+    .arvalid   (axi_arvalid),
+    .arready   (axi_arready),
+    .arid      (axi_arid),
+    .araddr    (axi_araddr),
+    .arlen     (axi_arlen)
+  );
+
+  fbc_tb_axi_mem u_mem (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .awvalid (axi_awvalid),
+    .awready (axi_awready),
+    .awid    (axi_awid),
+    .awaddr  (axi_awaddr),
+    .awlen   (axi_awlen),
+    .awsize  (axi_awsize),
+    .awburst (axi_awburst),
+    .awlock  (axi_awlock),
+    .awcache (axi_awcache),
+    .awprot  (axi_awprot),
+    .wvalid  (axi_wvalid),
+    .wready  (axi_wready),
+    .wdata   (axi_wdata),
+    .wstrb   (axi_wstrb),
+    .wlast   (axi_wlast),
+    .bvalid  (axi_bvalid),
+    .bready  (axi_bready),
+    .bid     (axi_bid),
+    .bresp   (axi_bresp),
+    .arvalid (axi_arvalid),
+    .arready (axi_arready),
+    .arid    (axi_arid),
+    .araddr  (axi_araddr),
+    .arlen   (axi_arlen),
+    .arsize  (axi_arsize),
+    .arburst (axi_arburst),
+    .arlock  (axi_arlock),
+    .arcache (axi_arcache),
+    .arprot  (axi_arprot),
+    .rvalid  (axi_rvalid),
+    .rready  (axi_rready),
+    .rid     (axi_rid),
+    .rdata   (axi_rdata),
+    .rresp   (axi_rresp),
+    .rlast   (axi_rlast)
+  );
+
+  fbc_tb_apb u_apb (
+    .pclk    (pclk),
+    .presetn (presetn),
+    .psel    (apb_psel),
+    .penable (apb_penable),
+    .pwrite  (apb_pwrite),
+    .paddr   (apb_paddr),
+    .pwdata  (apb_pwdata),
+    .prdata  (apb_prdata),
+    .pready  (apb_pready),
+    .pslverr (apb_pslverr)
+  );
+
+  // Failure reporting
+  int errors = 0;
+
+  function automatic void fail(input string msg);
+    errors++;
+    $display("BENCH FAIL %0.1f ns %s", $realtime, msg);
+    if (errors >= 5) begin
+      $display("BENCH FAIL stopping after %0d failures", errors);
+      $finish;
+    end
+  endfunction
+
+  // Generate the clocks; pclk gets a random phase against clk
+  int unsigned rng;
+
+  function automatic int unsigned random();
+    rng ^= rng << 13;
+    rng ^= rng >> 17;
+    rng ^= rng << 5;
+    return rng;
+  endfunction
+
+  function automatic int between(input int low, input int high);
+    if (high <= low)
+      return low;
+    return low + int'(random() % (high - low + 1));
+  endfunction
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 0.937;
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    rng = 32'h2545_F491 ^ (seed * 32'h9E37_79B9);
+    void'(random());
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  initial begin
+    real phase;
+    phase = 0.1 + (random() % 9700) / 1000.0;
+    #(phase);
+    forever #5.0 pclk = ~pclk;
+  end
+
+  longint unsigned cycle = 0;
+
+  always @(posedge clk)
+    cycle <= cycle + 1;
+
+  // Test vectors, all sets in one table of cases
+  logic [127:0] vec_pix [0:MAX_CASES*64-1];
+  logic [127:0] vec_body [0:MAX_CASES*64-1];
+  logic [15:0] vec_strb [0:MAX_CASES*64-1];
+  logic [127:0] vec_hdr [0:MAX_CASES-1];
+  logic [15:0] vec_tile [0:MAX_CASES-1];
+  int set_first [6];
+  int set_count [6];
+  string set_name [6] = '{"workload", "mixed", "raw", "frontload", "edge", "decode"};
+
+  task automatic load_vectors();
+    logic [31:0] count [0:0];
+    int first;
+    string path;
+    first = 0;
+    for (int s = 0; s < 6; s++) begin
+      path = {"tests/cases/", set_name[s]};
+      count[0] = 0;
+      $readmemh({path, "_count.hex"}, count);
+      if (count[0] == 0 || first + int'(count[0]) > MAX_CASES) begin
+        fail($sformatf("vectors: bad count %0d in %s_count.hex", count[0], path));
+        count[0] = 0;
+      end
+      set_first[s] = first;
+      set_count[s] = int'(count[0]);
+      if (count[0] != 0) begin
+        $readmemh({path, "_tile.hex"}, vec_tile, first, first + set_count[s] - 1);
+        $readmemh({path, "_hdr.hex"}, vec_hdr, first, first + set_count[s] - 1);
+        $readmemh({path, "_pix.hex"}, vec_pix, 64 * first, 64 * (first + set_count[s]) - 1);
+        $readmemh({path, "_body.hex"}, vec_body, 64 * first, 64 * (first + set_count[s]) - 1);
+        $readmemh({path, "_strb.hex"}, vec_strb, 64 * first, 64 * (first + set_count[s]) - 1);
+      end
+      $display("vectors: %s has %0d tiles from %0d", set_name[s], set_count[s], vec_tile[first]);
+      first += set_count[s];
+    end
+  endtask
+
+  function automatic int case_of(input int set, input int index);
+    return set_first[set] + index;
+  endfunction
+
+  function automatic void tile_beats(input int k, output logic [127:0] beats [64]);
+    for (int b = 0; b < 64; b++)
+      beats[b] = vec_pix[64 * k + b];
+  endfunction
+
+  // Pixel p of sub-block s sits at row 8*(s/2) + p/8 and column 8*(s%2) + p%8
+  function automatic void sub_pixels(input int k, input int sub, output logic [31:0] pixels [64]);
+    int row;
+    int col;
+    for (int p = 0; p < 64; p++) begin
+      row = 8 * (sub / 2) + p / 8;
+      col = 8 * (sub % 2) + p % 8;
+      pixels[p] = vec_pix[64 * k + 4 * row + col / 4][32 * (col % 4) +: 32];
+    end
+  endfunction
+
+  // Software copy of the registers
+  logic [31:0] reg_ctrl = 0;
+  logic [31:0] reg_body_lo = 0;
+  logic [31:0] reg_body_hi = 0;
+  logic [31:0] reg_hdr_lo = 0;
+  logic [31:0] reg_hdr_hi = 0;
+  realtime closed_from = 0;
+
+  function automatic logic [39:0] body_base();
+    return {reg_body_hi[7:0], reg_body_lo[31:10], 10'd0};
+  endfunction
+
+  function automatic logic [39:0] hdr_base();
+    return {reg_hdr_hi[7:0], reg_hdr_lo[31:4], 4'd0};
+  endfunction
+
+  function automatic logic [35:0] hdr_word(input int tile);
+    return hdr_base()[39:4] + 36'(tile);
+  endfunction
+
+  function automatic logic [35:0] slot_word(input int tile);
+    return body_base()[39:4] + 36'(64 * tile);
+  endfunction
+
+  function automatic bit mapped(input logic [11:0] addr);
+    return addr inside {CTRL, CMD, STATUS, BODY_BASE_LO, BODY_BASE_HI, HDR_BASE_LO, HDR_BASE_HI, ID};
+  endfunction
+
+  function automatic bit base_reg(input logic [11:0] addr);
+    return addr inside {BODY_BASE_LO, BODY_BASE_HI, HDR_BASE_LO, HDR_BASE_HI};
+  endfunction
+
+  // Write a register and keep the software copy; the expected PSLVERR follows the register map
+  task automatic apb_write(input logic [11:0] addr, input logic [31:0] data);
+    logic [31:0] rdata;
+    logic error;
+    bit refused;
+    refused = !mapped(addr) || addr == STATUS || addr == ID || (base_reg(addr) && reg_ctrl[0]);
+    if (addr == CTRL && data[0])
+      reg_ctrl = 32'd1;
+    u_apb.transfer(1'b1, addr, data, rdata, error);
+    if (addr == STATUS || addr == ID)
+      refused = error;
+    if (error !== refused)
+      fail($sformatf("apb: write %h to %h answered PSLVERR %b, expected %b", data, addr, error, refused));
+    if (!refused)
+      case (addr)
+        CTRL: begin
+          if (reg_ctrl[0] && !data[0])
+            closed_from = $realtime + 300.0;
+          reg_ctrl = {31'd0, data[0]};
+        end
+        BODY_BASE_LO: reg_body_lo = data & 32'hFFFF_FC00;
+        BODY_BASE_HI: reg_body_hi = data & 32'h0000_00FF;
+        HDR_BASE_LO: reg_hdr_lo = data & 32'hFFFF_FFF0;
+        HDR_BASE_HI: reg_hdr_hi = data & 32'h0000_00FF;
+        default: ;
+      endcase
+  endtask
+
+  // Read a register and compare it with the software copy
+  task automatic apb_read(input logic [11:0] addr, output logic [31:0] data);
+    logic error;
+    logic [31:0] expected;
+    u_apb.transfer(1'b0, addr, 32'd0, data, error);
+    if (error !== !mapped(addr))
+      fail($sformatf("apb: read of %h answered PSLVERR %b", addr, error));
+    case (addr)
+      CTRL: expected = reg_ctrl;
+      CMD: expected = 0;
+      BODY_BASE_LO: expected = reg_body_lo;
+      BODY_BASE_HI: expected = reg_body_hi;
+      HDR_BASE_LO: expected = reg_hdr_lo;
+      HDR_BASE_HI: expected = reg_hdr_hi;
+      ID: expected = ID_VALUE;
+      STATUS: expected = data & 32'h0000_01FF;
+      default: expected = 0;
+    endcase
+    if (data !== expected)
+      fail($sformatf("apb: register %h reads %h, expected %h", addr, data, expected));
+  endtask
+
+  task automatic check_registers();
+    logic [31:0] data;
+    apb_read(CTRL, data);
+    apb_read(CMD, data);
+    apb_read(BODY_BASE_LO, data);
+    apb_read(BODY_BASE_HI, data);
+    apb_read(HDR_BASE_LO, data);
+    apb_read(HDR_BASE_HI, data);
+    apb_read(ID, data);
+  endtask
+
+  task automatic read_status(output logic [31:0] status);
+    apb_read(STATUS, status);
+  endtask
+
+  task automatic expect_status(input logic [31:0] mask, input logic [31:0] value, input string what);
+    logic [31:0] status;
+    read_status(status);
+    if ((status & mask) !== value)
+      fail($sformatf("%s: STATUS %h, expected %h under mask %h", what, status, value, mask));
+  endtask
+
+  task automatic wait_status(input logic [31:0] mask, input logic [31:0] value, input int timeout_ns, input string what);
+    logic [31:0] status;
+    realtime limit;
+    limit = $realtime + timeout_ns;
+    read_status(status);
+    while ((status & mask) !== value) begin
+      if ($realtime > limit) begin
+        fail($sformatf("%s: STATUS %h after %0d ns, waiting for %h under mask %h", what, status, timeout_ns, value, mask));
+        return;
+      end
+      read_status(status);
+    end
+  endtask
+
+  task automatic program_bases(input logic [39:0] body, input logic [39:0] hdr);
+    apb_write(BODY_BASE_LO, {body[31:10], 10'd0});
+    apb_write(BODY_BASE_HI, {24'd0, body[39:32]});
+    apb_write(HDR_BASE_LO, {hdr[31:4], 4'd0});
+    apb_write(HDR_BASE_HI, {24'd0, hdr[39:32]});
+  endtask
+
+  task automatic set_enable(input bit enable);
+    apb_write(CTRL, {31'd0, enable});
+  endtask
+
+  task automatic command(input logic [31:0] bits);
+    apb_write(CMD, bits);
+  endtask
+
+  // Encode scoreboard: tiles by index, in progress from their first beat to their header write
+  int queued_case [int];
+  int tile_case [int];
+  bit tile_stable [int];
+  int prog_case [int];
+  int hdr_owner [logic [35:0]];
+  int slot_owner [logic [29:0]];
+  logic [35:0] prog_hdr [int];
+  logic [29:0] prog_slot [int];
+  int prog_order [$];
+  int written_tiles [$];
+  int lost_tiles [$];
+  int headers_checked = 0;
+  int body_writes = 0;
+  bit reset_seen = 0;
+
+  function automatic void start_tile(input int tile);
+    logic [35:0] hdr;
+    logic [29:0] slot;
+    if (!queued_case.exists(tile)) begin
+      fail($sformatf("bench: tile %0d started but was never queued", tile));
+      return;
+    end
+    if (prog_case.exists(tile)) begin
+      fail($sformatf("bench: tile %0d started while still in progress", tile));
+      return;
+    end
+    hdr = hdr_word(tile);
+    slot = body_base()[39:10] + 30'(tile);
+    prog_case[tile] = queued_case[tile];
+    prog_hdr[tile] = hdr;
+    prog_slot[tile] = slot;
+    hdr_owner[hdr] = tile;
+    slot_owner[slot] = tile;
+    prog_order.push_back(tile);
+    u_mem.slot_of_hdr[hdr] = slot;
+  endfunction
+
+  function automatic void end_tile(input int tile);
+    hdr_owner.delete(prog_hdr[tile]);
+    slot_owner.delete(prog_slot[tile]);
+    u_mem.slot_of_hdr.delete(prog_hdr[tile]);
+    prog_case.delete(tile);
+    prog_hdr.delete(tile);
+    prog_slot.delete(tile);
+    foreach (prog_order[i])
+      if (prog_order[i] == tile) begin
+        prog_order.delete(i);
+        break;
+      end
+  endfunction
+
+  function automatic void body_write(input logic [35:0] addr, input logic [15:0] strb);
+    int tile;
+    int k;
+    int w;
+    body_writes++;
+    if (!slot_owner.exists(addr[35:6])) begin
+      fail($sformatf("encode: body write to %h outside every tile in progress", {addr, 4'h0}));
+      return;
+    end
+    tile = slot_owner[addr[35:6]];
+    k = prog_case[tile];
+    w = int'(addr[5:0]);
+    if ((strb & ~vec_strb[64 * k + w]) != 0)
+      fail($sformatf("encode: tile %0d word %0d written with strobes %h, the model writes %h", tile, w, strb, vec_strb[64 * k + w]));
+  endfunction
+
+  // Compare a finished tile with the model: header, every strobed byte, and no other byte
+  function automatic void header_write(input logic [35:0] addr, input logic [127:0] data, input logic [15:0] strb);
+    int tile;
+    int k;
+    logic [35:0] slot;
+    logic [127:0] word;
+    logic [15:0] marks;
+    logic [15:0] strobes;
+    int bad;
+    if (!hdr_owner.exists(addr)) begin
+      fail($sformatf("encode: header write to %h of no tile in progress", {addr, 4'h0}));
+      return;
+    end
+    tile = hdr_owner[addr];
+    k = prog_case[tile];
+    if (prog_order[0] != tile)
+      fail($sformatf("encode: tile %0d completed before tile %0d", tile, prog_order[0]));
+    if (strb !== 16'hFFFF)
+      fail($sformatf("encode: tile %0d header written with strobes %h", tile, strb));
+    if (data !== vec_hdr[k])
+      fail($sformatf("encode: tile %0d header %h, expected %h", tile, data, vec_hdr[k]));
+    slot = {prog_slot[tile], 6'd0};
+    bad = 0;
+    for (int w = 0; w < 64; w++) begin
+      word = u_mem.peek(slot + 36'(w));
+      marks = u_mem.peek_written(slot + 36'(w));
+      strobes = vec_strb[64 * k + w];
+      for (int b = 0; b < 16; b++) begin
+        if (strobes[b] && (!marks[b] || word[8 * b +: 8] !== vec_body[64 * k + w][8 * b +: 8]))
+          bad++;
+        if (!strobes[b] && marks[b])
+          bad++;
+      end
+      if (bad != 0) begin
+        fail($sformatf("encode: tile %0d body word %0d is %h written %h, expected %h strobes %h", tile, w, word, marks, vec_body[64 * k + w], strobes));
+        break;
+      end
+    end
+    headers_checked++;
+    tile_case[tile] = k;
+    written_tiles.push_back(tile);
+    end_tile(tile);
+  endfunction
+
+  // Follow starts and writes between clock edges
+  always @(negedge clk) begin
+    while (u_pix.new_starts.size() > 0)
+      start_tile(int'(u_pix.new_starts.pop_front()));
+    while (u_mem.log_addr.size() > 0) begin
+      if (u_mem.log_id[0] == 4'd0)
+        body_write(u_mem.log_addr[0], u_mem.log_strb[0]);
+      else
+        header_write(u_mem.log_addr[0], u_mem.log_data[0], u_mem.log_strb[0]);
+      void'(u_mem.log_addr.pop_front());
+      void'(u_mem.log_data.pop_front());
+      void'(u_mem.log_strb.pop_front());
+      void'(u_mem.log_id.pop_front());
+      void'(u_mem.log_resp.pop_front());
+    end
+
+    // Lose every tile in progress at rst_n; the pixel source resends the one it was sending
+    if (!rst_n && u_pix.reset_cycles == 1 && !reset_seen) begin
+      reset_seen = 1;
+      while (prog_order.size() > 0) begin
+        int tile;
+        tile = prog_order[0];
+        u_mem.clear({prog_slot[tile], 6'd0}, 64);
+        tile_stable[tile] = 0;
+        if (!(u_pix.rewound && tile == int'(u_pix.rewound_tile)))
+          lost_tiles.push_back(tile);
+        end_tile(tile);
+      end
+    end
+    if (rst_n)
+      reset_seen = 0;
+
+    closed = !reg_ctrl[0] && $realtime >= closed_from;
+  end
+
+  // Check the power handshake in every cycle
+  int power_reset_cycles = 0;
+  int up_cycles = 0;
+  int req_recent = 0;
+  logic ack_before = 1;
+  int last_power_up = 0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      power_reset_cycles++;
+      up_cycles = 0;
+      if (power_reset_cycles >= RESET_GRACE && pwr_ack !== 1'b1)
+        fail("power: pwr_ack low during rst_n");
+    end else begin
+      power_reset_cycles = 0;
+      up_cycles = pwr_req ? 0 : up_cycles + 1;
+      req_recent = pwr_req ? 4 : (req_recent > 0 ? req_recent - 1 : 0);
+      if (ack_before && !pwr_ack) begin
+        last_power_up = up_cycles;
+        if (up_cycles < POWER_UP_MIN)
+          fail($sformatf("power: pwr_ack fell %0d cycles into power-up", up_cycles));
+      end
+      if (pwr_ack && up_cycles > POWER_UP_MAX)
+        fail($sformatf("power: pwr_ack still high %0d cycles into power-up", up_cycles));
+      if (!ack_before && pwr_ack) begin
+        if (req_recent == 0)
+          fail("power: pwr_ack rose without pwr_req");
+        if (!u_mem.write_idle())
+          fail("power: pwr_ack rose with writes unanswered");
+        if (u_pix.in_tile() || prog_order.size() != 0)
+          fail("power: pwr_ack rose with a tile unfinished");
+      end
+    end
+    ack_before = pwr_ack;
+  end
+
+  // Resets and the power request
+  task automatic hold_rst(input int cycles);
+    rst_n = 0;
+    #(period_ns * cycles);
+    rst_n = 1;
+  endtask
+
+  task automatic hold_presetn(input int cycles);
+    presetn = 0;
+    reg_ctrl = 0;
+    reg_body_lo = 0;
+    reg_body_hi = 0;
+    reg_hdr_lo = 0;
+    reg_hdr_hi = 0;
+    #(10.0 * cycles);
+    presetn = 1;
+    closed_from = $realtime + 150.0;
+  endtask
+
+  task automatic wait_clk(input int cycles);
+    repeat (cycles) @(posedge clk);
+  endtask
+
+  task automatic power_up();
+    longint unsigned limit;
+    @(posedge clk);
+    pwr_req <= 0;
+    limit = cycle + 2000;
+    while (pwr_ack !== 1'b0) begin
+      if (cycle > limit) begin
+        fail("power: no power-up");
+        return;
+      end
+      @(posedge clk);
+    end
+  endtask
+
+  task automatic power_down(input int timeout);
+    longint unsigned limit;
+    @(posedge clk);
+    pwr_req <= 1;
+    limit = cycle + longint'(timeout);
+    while (pwr_ack !== 1'b1) begin
+      if (cycle > limit) begin
+        fail("power: no power-down");
+        return;
+      end
+      @(posedge clk);
+    end
+  endtask
+
+  // Start from reset with both domains reset, configure, and power the encoder up
+  task automatic bring_up(input logic [39:0] body, input logic [39:0] hdr);
+    logic [31:0] data;
+    pwr_req = 1;
+    fork
+      hold_rst(16);
+      hold_presetn(4);
+    join
+    wait_clk(8);
+    if (pwr_ack !== 1'b1)
+      fail("power: pwr_ack low after reset with pwr_req high");
+    apb_read(ID, data);
+    program_bases(body, hdr);
+    set_enable(1);
+    check_registers();
+    power_up();
+    wait_status(ENC_ON | CFG_SYNCED | ERRORS, ENC_ON | CFG_SYNCED, 2000, "bring-up");
+    $display("bring-up: done at cycle %0d, power-up took %0d cycles", cycle, last_power_up);
+  endtask
+
+  // Queue a tile for encoding; its slot is cleared so that stray bytes show
+  task automatic encode(input int tile, input int k);
+    logic [127:0] beats [64];
+    queued_case[tile] = k;
+    tile_stable[tile] = 0;
+    u_mem.clear(slot_word(tile), 64);
+    tile_beats(k, beats);
+    u_pix.push(16'(tile), beats);
+  endtask
+
+  // Place a tile in memory as another agent would
+  task automatic preload(input int tile, input int k);
+    u_mem.poke(hdr_word(tile), vec_hdr[k], 16'hFFFF);
+    for (int w = 0; w < 64; w++)
+      u_mem.poke(slot_word(tile) + 36'(w), vec_body[64 * k + w], vec_strb[64 * k + w]);
+    tile_case[tile] = k;
+    tile_stable[tile] = 1;
+  endtask
+
+  task automatic preload_set(input int set);
+    for (int i = 0; i < set_count[set]; i++)
+      preload(int'(vec_tile[case_of(set, i)]), case_of(set, i));
+  endtask
+
+  // Ask a port for a sub-block; pixels and reads are checked when the tile is known
+  task automatic request(input int port, input int tile, input int sub);
+    logic [31:0] pixels [64];
+    bit known;
+    known = tile_stable.exists(tile) && tile_stable[tile];
+    if (known)
+      sub_pixels(tile_case[tile], sub, pixels);
+    else
+      pixels = '{default: 32'd0};
+    if (port == 0)
+      u_tex0.push(16'(tile), 2'(sub), known, known, u_mem.peek(hdr_word(tile)), slot_word(tile) + 36'(16 * sub), pixels);
+    else
+      u_tex1.push(16'(tile), 2'(sub), known, known, u_mem.peek(hdr_word(tile)), slot_word(tile) + 36'(16 * sub), pixels);
+  endtask
+
+  // Ask for a sub-block whose pixels are free but whose reads follow its header in memory
+  task automatic request_reads_only(input int port, input int tile, input int sub);
+    logic [31:0] pixels [64];
+    pixels = '{default: 32'd0};
+    if (port == 0)
+      u_tex0.push(16'(tile), 2'(sub), 1'b0, 1'b1, u_mem.peek(hdr_word(tile)), slot_word(tile) + 36'(16 * sub), pixels);
+    else
+      u_tex1.push(16'(tile), 2'(sub), 1'b0, 1'b1, u_mem.peek(hdr_word(tile)), slot_word(tile) + 36'(16 * sub), pixels);
+  endtask
+
+  task automatic wait_tex_idle(input int timeout, input string what);
+    longint unsigned limit;
+    limit = cycle + longint'(timeout);
+    while (!u_tex0.idle() || !u_tex1.idle()) begin
+      if (cycle > limit) begin
+        fail($sformatf("%s: texture requests not returned after %0d cycles (port 0 %0d waiting %0d in flight, port 1 %0d waiting %0d in flight)",
+                       what, timeout, u_tex0.queued(), u_tex0.in_flight(), u_tex1.queued(), u_tex1.in_flight()));
+        return;
+      end
+      @(posedge clk);
+    end
+  endtask
+
+  // Wait until every queued tile has its header, then for STATUS.ENC_BUSY to read 0
+  task automatic wait_encode_idle(input int timeout, input string what);
+    longint unsigned limit;
+    limit = cycle + longint'(timeout);
+    while (u_pix.queued() > 0 || prog_order.size() > 0 || !u_mem.write_idle()) begin
+      if (cycle > limit) begin
+        fail($sformatf("%s: encoding not finished after %0d cycles (%0d tiles queued, %0d in progress)", what, timeout, u_pix.queued(), prog_order.size()));
+        return;
+      end
+      @(posedge clk);
+    end
+    wait_status(ENC_BUSY, 0, 2000, what);
+    while (written_tiles.size() > 0)
+      tile_stable[written_tiles.pop_front()] = 1;
+  endtask
+
+  task automatic wait_pix_beat(input int tiles, input int beat, input int timeout, input string what);
+    longint unsigned limit;
+    limit = cycle + longint'(timeout);
+    while (u_pix.started < tiles || (u_pix.started == tiles && u_pix.beat < beat)) begin
+      if (cycle > limit) begin
+        fail($sformatf("%s: pixel port reached tile %0d beat %0d only", what, u_pix.started, u_pix.beat));
+        return;
+      end
+      @(posedge clk);
+    end
+  endtask
+
+  // Keep a port busy with a list of sub-blocks
+  bit streaming = 0;
+
+  task automatic stream(input int port, input int first, input int count, input int step);
+    int n;
+    int tiles;
+    int index;
+    tiles = set_count[DECODE];
+    n = 0;
+    while (streaming && (count == 0 || n < count)) begin
+      if ((port == 0 ? u_tex0.queued() : u_tex1.queued()) < 2) begin
+        index = (first + n * step) % (4 * tiles);
+        request(port, int'(vec_tile[case_of(DECODE, index / 4)]), index % 4);
+        n++;
+      end else
+        @(posedge clk);
+    end
+  endtask
+
+  function automatic real mean_spacing(input longint unsigned times [$], input int first, input int last);
+    if (last <= first || last >= times.size())
+      return 0.0;
+    return real'(times[last] - times[first]) / real'(last - first);
+  endfunction
+
+  // Sustained workload with both decoder lanes busy
+  task automatic test_workload();
+    real tile_cycles;
+    real sub0;
+    real sub1;
+    real subblock_cycles;
+    int tile0;
+    int done0;
+    int done1;
+
+    bring_up(BODY_A, HDR_A);
+    preload_set(DECODE);
+    u_mem.b_lat_min = 30;
+    u_mem.b_lat_max = 36;
+    u_mem.r_lat_min = 40;
+    u_mem.r_lat_max = 46;
+
+    tile0 = u_pix.started;
+    done0 = u_tex0.completed;
+    done1 = u_tex1.completed;
+    for (int i = 0; i < set_count[WORKLOAD]; i++)
+      encode(int'(vec_tile[case_of(WORKLOAD, i)]), case_of(WORKLOAD, i));
+    $display("workload: %0d tiles queued at cycle %0d", set_count[WORKLOAD], cycle);
+    streaming = 1;
+    fork
+      stream(0, 0, 48, 1);
+      stream(1, 48, 48, 3);
+    join_none
+    wait_clk(1000);
+    expect_status(ENC_BUSY | ENC_ON | ERRORS, ENC_BUSY | ENC_ON, "workload");
+    wait_encode_idle(20000, "workload");
+    wait_tex_idle(20000, "workload");
+    streaming = 0;
+    $display("workload: encode and decode done at cycle %0d, %0d headers checked, %0d body writes", cycle, headers_checked, body_writes);
+
+    tile_cycles = mean_spacing(u_pix.start_cycle, tile0 + 8, tile0 + set_count[WORKLOAD] - 1);
+    sub0 = mean_spacing(u_tex0.done_cycle, done0 + 8, done0 + 47);
+    sub1 = mean_spacing(u_tex1.done_cycle, done1 + 8, done1 + 47);
+    subblock_cycles = sub0 > sub1 ? sub0 : sub1;
+    $display("workload: sub-block cycles lane 0 %0.2f lane 1 %0.2f", sub0, sub1);
+    $display("FIGURE tile_cycles %0.2f", tile_cycles);
+    $display("FIGURE subblock_cycles %0.2f", subblock_cycles);
+    if (tile_cycles > 64.0 || tile_cycles == 0.0)
+      fail($sformatf("workload: tile_cycles %0.2f above 64", tile_cycles));
+    if (subblock_cycles > 64.0 || subblock_cycles == 0.0)
+      fail($sformatf("workload: subblock_cycles %0.2f above 64", subblock_cycles));
+
+    // Read back some of the tiles that the block wrote
+    for (int i = 0; i < 8; i++)
+      for (int s = 0; s < 4; s++)
+        request(s % 2, int'(vec_tile[case_of(WORKLOAD, 5 * i)]), s);
+    wait_tex_idle(20000, "workload read-back");
+    expect_status(ERRORS | ENC_BUSY, 0, "workload end");
+  endtask
+
+  // Ask for a sub-block with nothing checked but the pixel count
+  task automatic request_free(input int port, input int tile, input int sub);
+    logic [31:0] pixels [64];
+    pixels = '{default: 32'd0};
+    if (port == 0)
+      u_tex0.push(16'(tile), 2'(sub), 1'b0, 1'b0, '0, '0, pixels);
+    else
+      u_tex1.push(16'(tile), 2'(sub), 1'b0, 1'b0, '0, '0, pixels);
+  endtask
+
+  // Place a tile at other bases, leaving the current ones as they are
+  task automatic preload_set_at(input int set, input logic [39:0] body, input logic [39:0] hdr);
+    logic [31:0] saved [4];
+    saved = '{reg_body_lo, reg_body_hi, reg_hdr_lo, reg_hdr_hi};
+    reg_body_lo = {body[31:10], 10'd0};
+    reg_body_hi = {24'd0, body[39:32]};
+    reg_hdr_lo = {hdr[31:4], 4'd0};
+    reg_hdr_hi = {24'd0, hdr[39:32]};
+    preload_set(set);
+    {reg_body_lo, reg_body_hi, reg_hdr_lo, reg_hdr_hi} = {saved[0], saved[1], saved[2], saved[3]};
+  endtask
+
+  // Rewrite a tile in memory as another slice would, behind the cache
+  task automatic overwrite(input int tile, input int k);
+    u_mem.clear(slot_word(tile), 64);
+    preload(tile, k);
+    tile_stable[tile] = 0;
+  endtask
+
+  function automatic int fills_of(input int tile);
+    return u_mem.fills(hdr_word(tile));
+  endfunction
+
+  task automatic wait_fills(input int tile, input int count, input int timeout, input string what);
+    longint unsigned limit;
+    limit = cycle + longint'(timeout);
+    while (fills_of(tile) < count) begin
+      if (cycle > limit) begin
+        fail($sformatf("%s: no header fill of tile %0d", what, tile));
+        return;
+      end
+      @(posedge clk);
+    end
+  endtask
+
+  task automatic wait_ns(input real ns);
+    #(ns);
+  endtask
+
+  task automatic requeue_lost();
+    int tile;
+    while (lost_tiles.size() > 0) begin
+      tile = lost_tiles.pop_front();
+      encode(tile, queued_case[tile]);
+    end
+  endtask
+
+  task automatic wait_ack(input logic value, input int timeout, input string what);
+    longint unsigned limit;
+    limit = cycle + longint'(timeout);
+    while (pwr_ack !== value) begin
+      if (cycle > limit) begin
+        fail($sformatf("%s: pwr_ack not %b after %0d cycles", what, value, timeout));
+        return;
+      end
+      @(posedge clk);
+    end
+  endtask
+
+  task automatic l2_steady();
+    u_mem.aw_ready_pct = 100;
+    u_mem.w_ready_pct = 100;
+    u_mem.ar_ready_pct = 100;
+    u_mem.b_lat_min = 30;
+    u_mem.b_lat_max = 36;
+    u_mem.r_lat_min = 40;
+    u_mem.r_lat_max = 46;
+    u_mem.reorder = 0;
+    u_mem.interleave = 0;
+  endtask
+
+  task automatic l2_random(input int ready_pct, input int latency);
+    u_mem.aw_ready_pct = ready_pct;
+    u_mem.w_ready_pct = ready_pct;
+    u_mem.ar_ready_pct = ready_pct;
+    u_mem.b_lat_min = 1;
+    u_mem.b_lat_max = latency;
+    u_mem.r_lat_min = 1;
+    u_mem.r_lat_max = latency;
+    u_mem.reorder = 1;
+    u_mem.interleave = 1;
+  endtask
+
+  // Mixed, edge and raw tiles under random gaps, back-pressure, latency and reordering
+  task automatic test_stress();
+    logic [39:0] body;
+    logic [39:0] hdr;
+    int tile0;
+    int tile;
+    real raw_cycles;
+
+    body = {4'(between(1, 14)), 26'(random()), 10'd0};
+    hdr = {4'(between(1, 14)), 32'(random()), 4'd0};
+    if (body[39:36] == hdr[39:36])
+      hdr[39:36] = body[39:36] ^ 4'h8;
+    bring_up(body, hdr);
+    preload_set(DECODE);
+    l2_random(70, 150);
+    u_pix.gap_pct = 25;
+    u_tex0.stall_pct = 30;
+    u_tex1.stall_pct = 30;
+    u_tex0.req_gap_pct = 20;
+    u_tex1.req_gap_pct = 20;
+
+    for (int i = 0; i < set_count[MIXED]; i++)
+      encode(int'(vec_tile[case_of(MIXED, i)]), case_of(MIXED, i));
+    for (int i = 0; i < set_count[EDGE]; i++)
+      encode(int'(vec_tile[case_of(EDGE, i)]), case_of(EDGE, i));
+    $display("stress: %0d mixed and edge tiles queued", set_count[MIXED] + set_count[EDGE]);
+    streaming = 1;
+    fork
+      stream(0, between(0, 95), 40, 5);
+      stream(1, between(0, 95), 40, 7);
+    join_none
+    wait_clk(800);
+    expect_status(ENC_BUSY | ENC_ON, ENC_BUSY | ENC_ON, "stress");
+    wait_encode_idle(100000, "stress");
+    wait_tex_idle(100000, "stress");
+    streaming = 0;
+    $display("stress: mixed and edge done at cycle %0d, %0d headers checked", cycle, headers_checked);
+
+    // Raw tiles at full rate, for the rate of 64-beat tiles
+    u_pix.gap_pct = 0;
+    u_mem.aw_ready_pct = 100;
+    u_mem.w_ready_pct = 100;
+    tile0 = u_pix.started;
+    for (int i = 0; i < set_count[RAW]; i++)
+      encode(int'(vec_tile[case_of(RAW, i)]), case_of(RAW, i));
+    wait_encode_idle(100000, "stress raw");
+    raw_cycles = mean_spacing(u_pix.start_cycle, tile0 + 1, tile0 + set_count[RAW] - 1);
+    $display("stress: raw tile_cycles %0.2f", raw_cycles);
+
+    // Read back every sub-block that the block wrote
+    l2_random(70, 150);
+    for (int set = MIXED; set <= EDGE; set++) begin
+      if (set == FRONTLOAD)
+        continue;
+      for (int i = 0; i < set_count[set]; i++) begin
+        tile = int'(vec_tile[case_of(set, i)]);
+        for (int s = 0; s < 4; s++)
+          request(between(0, 1), tile, s);
+      end
+    end
+    $display("stress: reading back %0d sub-blocks", u_tex0.queued() + u_tex1.queued());
+    wait_tex_idle(200000, "stress read-back");
+    expect_status(ERRORS | ENC_BUSY, 0, "stress end");
+  endtask
+
+  // Coded tiles of 64 body beats, read back on both lanes
+  task automatic test_frontload();
+    int tile0;
+    int done0;
+    int done1;
+    int raw_blocks;
+    int tile;
+    real sub0;
+    real sub1;
+
+    bring_up(BODY_B, HDR_B);
+    l2_steady();
+    tile0 = u_pix.started;
+    raw_blocks = 0;
+    for (int i = 0; i < set_count[FRONTLOAD]; i++) begin
+      encode(int'(vec_tile[case_of(FRONTLOAD, i)]), case_of(FRONTLOAD, i));
+      raw_blocks += $countones(vec_hdr[case_of(FRONTLOAD, i)][83:80]);
+    end
+    wait_encode_idle(50000, "frontload");
+    $display("frontload: tile_cycles %0.2f", mean_spacing(u_pix.start_cycle, tile0 + 1, tile0 + set_count[FRONTLOAD] - 1));
+
+    done0 = u_tex0.completed;
+    done1 = u_tex1.completed;
+    for (int pass = 0; pass < 2; pass++)
+      for (int i = 0; i < 4 * set_count[FRONTLOAD]; i++) begin
+        tile = int'(vec_tile[case_of(FRONTLOAD, i / 4)]);
+        request(0, tile, i % 4);
+        tile = int'(vec_tile[case_of(FRONTLOAD, set_count[FRONTLOAD] - 1 - i / 4)]);
+        request(1, tile, 3 - i % 4);
+      end
+    wait_tex_idle(50000, "frontload");
+    sub0 = mean_spacing(u_tex0.done_cycle, done0 + 8, done0 + 8 * set_count[FRONTLOAD] - 1);
+    sub1 = mean_spacing(u_tex1.done_cycle, done1 + 8, done1 + 8 * set_count[FRONTLOAD] - 1);
+    $display("frontload: subblock_cycles lane 0 %0.2f lane 1 %0.2f", sub0, sub1);
+    if (raw_blocks == 0 && (sub0 > 64.0 || sub1 > 64.0 || sub0 == 0.0 || sub1 == 0.0))
+      fail($sformatf("frontload: coded sub-blocks take %0.2f and %0.2f cycles, above 64", sub0, sub1));
+    expect_status(ERRORS | ENC_BUSY, 0, "frontload end");
+  endtask
+
+  // Header writes that meet fills, and invalidation
+  task automatic test_race();
+    int tile;
+    int prior;
+    int count;
+
+    bring_up(BODY_A, HDR_A);
+    preload_set(DECODE);
+    l2_random(90, 60);
+
+    // A header write and its B overtake a pending fill
+    tile = 1005;
+    u_mem.hold_r[2] = 1;
+    tile_stable[tile] = 0;
+    prior = fills_of(tile);
+    request(0, tile, 0);
+    wait_fills(tile, prior + 1, 3000, "race");
+    count = u_mem.hdr_b_done(hdr_word(tile));
+    encode(tile, case_of(MIXED, 2));
+    while (u_mem.hdr_b_done(hdr_word(tile)) == count && errors == 0)
+      @(posedge clk);
+    u_mem.hold_r[2] = 0;
+    wait_tex_idle(5000, "race");
+    wait_encode_idle(5000, "race");
+    prior = fills_of(tile);
+    for (int s = 0; s < 4; s++) begin
+      request(0, tile, s);
+      request(1, tile, 3 - s);
+    end
+    wait_tex_idle(5000, "race");
+    if (fills_of(tile) == prior)
+      fail("race: rewritten tile hit in the cache after its overtaken fill");
+    $display("race: header write over a pending fill done at cycle %0d", cycle);
+
+    // A miss waits for the header write in flight
+    tile = 1006;
+    u_mem.hold_b[1] = 1;
+    count = u_mem.hdr_aw_count.exists(hdr_word(tile)) ? u_mem.hdr_aw_count[hdr_word(tile)] : 0;
+    encode(tile, case_of(MIXED, 3));
+    while (!(u_mem.hdr_aw_count.exists(hdr_word(tile)) && u_mem.hdr_aw_count[hdr_word(tile)] > count) && errors == 0)
+      @(posedge clk);
+    prior = fills_of(tile);
+    request(1, tile, 0);
+    for (int i = 0; i < 400; i++) begin
+      @(posedge clk);
+      if (fills_of(tile) != prior) begin
+        fail("race: header fill issued while the header write is unanswered");
+        break;
+      end
+    end
+    u_mem.hold_b[1] = 0;
+    wait_tex_idle(5000, "race");
+    wait_encode_idle(5000, "race");
+    if (fills_of(tile) != prior + 1)
+      fail($sformatf("race: %0d fills after the header write, expected 1", fills_of(tile) - prior));
+    request(0, tile, 1);
+    request(1, tile, 2);
+    wait_tex_idle(5000, "race");
+    if (fills_of(tile) != prior + 1)
+      fail("race: header filled after its write did not stay cached");
+    $display("race: miss behind a header write done at cycle %0d", cycle);
+
+    // Both lanes miss on one entry
+    tile = 1007;
+    request(0, tile, 1);
+    request(1, tile, 2);
+    wait_tex_idle(5000, "race");
+
+    // Another slice rewrites a cached tile; only CMD.INVALIDATE makes it visible
+    tile = 1010;
+    request(0, tile, 0);
+    wait_tex_idle(5000, "race");
+    prior = fills_of(tile);
+    overwrite(tile, case_of(WORKLOAD, 5));
+    request(0, tile, 1);
+    wait_tex_idle(5000, "race");
+    if (fills_of(tile) != prior)
+      fail("race: cached header lost without an invalidate");
+    command(32'h1);
+    expect_status(INVALIDATE_BUSY, INVALIDATE_BUSY, "race invalidate");
+    wait_status(INVALIDATE_BUSY, 0, 3000, "race invalidate");
+    tile_stable[tile] = 1;
+    for (int s = 0; s < 4; s++)
+      request(1, tile, s);
+    wait_tex_idle(5000, "race");
+    if (fills_of(tile) == prior)
+      fail("race: tile hit in the cache after CMD.INVALIDATE");
+    $display("race: invalidate after a rewrite done at cycle %0d", cycle);
+
+    // A fill pending at CMD.INVALIDATE is not installed
+    tile = 1012;
+    u_mem.hold_r[2] = 1;
+    tile_stable[tile] = 0;
+    prior = fills_of(tile);
+    request(0, tile, 0);
+    wait_fills(tile, prior + 1, 3000, "race");
+    overwrite(tile, case_of(WORKLOAD, 6));
+    command(32'h1);
+    wait_clk(700);
+    u_mem.hold_r[2] = 0;
+    wait_status(INVALIDATE_BUSY, 0, 3000, "race invalidate");
+    wait_tex_idle(5000, "race");
+    tile_stable[tile] = 1;
+    prior = fills_of(tile);
+    request(0, tile, 1);
+    request(1, tile, 2);
+    wait_tex_idle(5000, "race");
+    if (fills_of(tile) == prior)
+      fail("race: fill pending at CMD.INVALIDATE was installed");
+
+    // Lookups wait while the tags are cleared
+    command(32'h1);
+    for (int i = 0; i < 8; i++)
+      request(i % 2, 1000 + i, i % 4);
+    wait_status(INVALIDATE_BUSY, 0, 3000, "race invalidate");
+    wait_tex_idle(5000, "race");
+    expect_status(ERRORS | ENC_BUSY | INVALIDATE_BUSY, 0, "race end");
+  endtask
+
+  // Power-down in a tile, abandon, and rst_n while off
+  task automatic test_power();
+    int started;
+    int done;
+
+    bring_up(BODY_A, HDR_A);
+    preload_set(DECODE);
+    l2_steady();
+    streaming = 1;
+    fork
+      stream(0, 0, 0, 1);
+      stream(1, 50, 0, 5);
+    join_none
+
+    // Power-down requested inside a tile
+    started = u_pix.started;
+    for (int i = 0; i < 4; i++)
+      encode(int'(vec_tile[case_of(WORKLOAD, i)]), case_of(WORKLOAD, i));
+    wait_pix_beat(started + 2, 20, 5000, "power");
+    u_mem.b_lat_min = 200;
+    u_mem.b_lat_max = 260;
+    power_down(20000);
+    if (u_pix.started != started + 2)
+      fail($sformatf("power: %0d tiles started before the power-down, expected 2", u_pix.started - started));
+    $display("power: off at cycle %0d", cycle);
+    l2_steady();
+    wait_ns(200);
+    expect_status(ENC_ON | ENC_BUSY, 0, "power off");
+    done = u_tex0.completed + u_tex1.completed;
+    wait_clk(1500);
+    if (u_tex0.completed + u_tex1.completed < done + 20)
+      fail("power: decoding stalled while the encoder is off");
+    power_up();
+    $display("power: on at cycle %0d after %0d cycles", cycle, last_power_up);
+    wait_ns(200);
+    expect_status(ENC_ON, ENC_ON, "power on");
+    wait_encode_idle(10000, "power");
+
+    // Power-down abandoned prior pwr_ack rises
+    started = u_pix.started;
+    for (int i = 4; i < 7; i++)
+      encode(int'(vec_tile[case_of(WORKLOAD, i)]), case_of(WORKLOAD, i));
+    wait_pix_beat(started + 1, 10, 5000, "power abandon");
+    u_mem.hold_b = 4'b0011;
+    @(posedge clk);
+    pwr_req <= 1;
+    wait_clk(400);
+    if (pwr_ack !== 1'b0)
+      fail("power: pwr_ack rose with writes unanswered");
+    if (u_pix.started != started + 1)
+      fail("power: a tile started after the power-down request");
+    @(posedge clk);
+    pwr_req <= 0;
+    wait_clk(20);
+    u_mem.hold_b = 4'b0000;
+    wait_encode_idle(10000, "power abandon");
+    if (u_pix.started != started + 3)
+      fail("power: encoding did not resume after the abandoned power-down");
+    $display("power: abandoned power-down done at cycle %0d", cycle);
+
+    // rst_n while the encoder is off keeps it off
+    power_down(20000);
+    hold_rst(16);
+    encode(int'(vec_tile[case_of(WORKLOAD, 7)]), case_of(WORKLOAD, 7));
+    started = u_pix.started;
+    wait_clk(800);
+    if (pwr_ack !== 1'b1 || u_pix.started != started)
+      fail("power: encoder left the off state after rst_n with pwr_req high");
+    expect_status(ENC_ON | ERRORS, 0, "power reset while off");
+    power_up();
+    wait_encode_idle(10000, "power after reset");
+    streaming = 0;
+    wait_tex_idle(20000, "power");
+    expect_status(ERRORS | ENC_BUSY | ENC_ON, ENC_ON, "power end");
+  endtask
+
+  // Random traffic on every port for a while
+  task automatic traffic(input int cycles);
+    int set;
+    streaming = 1;
+    fork
+      stream(0, between(0, 95), 0, 5);
+      stream(1, between(0, 95), 0, 7);
+    join_none
+    for (int i = 0; i < 3; i++) begin
+      set = between(0, 1) == 0 ? WORKLOAD : MIXED;
+      encode(between(2000, 2999), case_of(set, between(0, set_count[set] - 1)));
+    end
+    wait_clk(cycles);
+    streaming = 0;
+  endtask
+
+  // Pulse the chosen resets at their minimum lengths, a few ns apart
+  task automatic reset_pulse(input bit clk_reset, input bit apb_reset);
+    real offset;
+    offset = (random() % 5000) / 1000.0;
+    fork
+      if (clk_reset) begin
+        #(offset);
+        hold_rst(16);
+      end
+      if (apb_reset) begin
+        #((random() % 5000) / 1000.0);
+        hold_presetn(4);
+      end
+    join
+  endtask
+
+  // Each reset alone in mid-traffic, with an access in the first cycle after it
+  task automatic test_resets();
+    int prior;
+    int started;
+    int accepted;
+    logic [31:0] data;
+    logic [39:0] body;
+    logic [39:0] hdr;
+
+    bring_up(BODY_A, HDR_A);
+    preload_set(DECODE);
+    preload_set_at(DECODE, BODY_B, HDR_B);
+    l2_random(80, 80);
+    request(0, 1000, 0);
+    wait_tex_idle(5000, "resets");
+
+    // rst_n alone inside a tile and with sub-blocks in flight
+    started = u_pix.started;
+    for (int i = 0; i < 4; i++)
+      encode(int'(vec_tile[case_of(WORKLOAD, i)]), case_of(WORKLOAD, i));
+    streaming = 1;
+    fork
+      stream(0, 4, 0, 1);
+      stream(1, 40, 0, 3);
+    join_none
+    wait_pix_beat(started + 2, 30, 5000, "resets");
+    while ((u_tex0.received == 0 || u_tex1.received == 0) && errors == 0)
+      @(posedge clk);
+    streaming = 0;
+    prior = fills_of(1000);
+    fork
+      hold_rst(16);
+      begin
+        wait_clk(10);
+        u_tex0.flush();
+        u_tex1.flush();
+        request(0, 1000, 1);
+        request(1, 1001, 2);
+      end
+    join
+    wait_tex_idle(5000, "resets");
+    if (fills_of(1000) != prior + 1)
+      fail("resets: first request after rst_n hit in the cache");
+    requeue_lost();
+    wait_encode_idle(20000, "resets");
+    $display("resets: rst_n alone done at cycle %0d", cycle);
+
+    // presetn alone inside a tile
+    started = u_pix.started;
+    encode(int'(vec_tile[case_of(WORKLOAD, 4)]), case_of(WORKLOAD, 4));
+    wait_pix_beat(started + 1, 20, 5000, "resets");
+    hold_presetn(4);
+    apb_read(CTRL, data);
+    check_registers();
+    encode(int'(vec_tile[case_of(WORKLOAD, 5)]), case_of(WORKLOAD, 5));
+    accepted = u_tex0.accepted;
+    request_free(0, 1002, 0);
+    wait_ns(2000);
+    if (u_pix.started != started + 1 || u_tex0.accepted != accepted)
+      fail("resets: new work taken after presetn before CTRL.ENABLE was set");
+    if (prog_order.size() != 0)
+      fail("resets: tile in progress at presetn did not finish");
+    program_bases(BODY_B, HDR_B);
+    set_enable(1);
+    wait_encode_idle(20000, "resets");
+    wait_tex_idle(5000, "resets");
+    request(1, 1003, 3);
+    wait_tex_idle(5000, "resets");
+    $display("resets: presetn alone done at cycle %0d", cycle);
+
+    // Minimum-length resets from random states, alone and together
+    for (int i = 0; i < 6; i++) begin
+      traffic(between(200, 1500));
+      if (i % 3 != 0) begin
+        u_tex0.flush();
+        u_tex1.flush();
+      end
+      reset_pulse(i % 3 != 1, i % 3 != 0);
+      if (i % 3 != 0) begin
+        apb_read(CTRL, data);
+        body = between(0, 1) ? BODY_A : BODY_B;
+        hdr = body == BODY_A ? HDR_A : HDR_B;
+        program_bases(body, hdr);
+        set_enable(1);
+      end
+      check_registers();
+      requeue_lost();
+      wait_encode_idle(30000, "resets random");
+      wait_tex_idle(30000, "resets random");
+      encode(between(2000, 2999), case_of(WORKLOAD, between(0, set_count[WORKLOAD] - 1)));
+      request(i % 2, 1000 + between(0, 23), between(0, 3));
+      wait_encode_idle(30000, "resets random");
+      wait_tex_idle(30000, "resets random");
+      $display("resets: random state %0d (%s) done at cycle %0d", i, i % 3 == 0 ? "rst_n" : i % 3 == 1 ? "presetn" : "both", cycle);
+    end
+    expect_status(ERRORS | ENC_BUSY, 0, "resets end");
+  endtask
+
+  // Resets that start in each part of a configuration transfer
+  task automatic test_crossing();
+    int kind;
+    logic [31:0] data;
+    logic [39:0] body;
+    logic [39:0] hdr;
+
+    bring_up(BODY_A, HDR_A);
+    preload_set(DECODE);
+    preload_set_at(DECODE, BODY_B, HDR_B);
+    l2_steady();
+    for (int i = 0; i < 28; i++) begin
+      kind = i < 12 ? 1 : i < 24 ? 0 : 2;
+      body = i % 2 ? BODY_A : BODY_B;
+      hdr = i % 2 ? HDR_A : HDR_B;
+      set_enable(0);
+      program_bases(body, hdr);
+      set_enable(1);
+      wait_ns((i % 12) * 10.3 + (random() % 1000) / 1000.0);
+      if (kind == 0)
+        hold_rst(16);
+      else if (kind == 1)
+        hold_presetn(4);
+      else
+        reset_pulse(1, 1);
+      if (kind != 0) begin
+        apb_read(CTRL, data);
+        program_bases(body, hdr);
+        set_enable(1);
+      end
+      check_registers();
+      wait_ack(1'b0, 2000, "crossing");
+      encode(3000 + i, case_of(WORKLOAD, i));
+      request(i % 2, 1000 + i % 24, i % 4);
+      wait_encode_idle(20000, "crossing");
+      wait_tex_idle(20000, "crossing");
+      $display("crossing: %s at %0.1f ns into the transfer done at cycle %0d", kind == 0 ? "rst_n" : kind == 1 ? "presetn" : "both", (i % 12) * 10.3, cycle);
+    end
+    expect_status(ERRORS | ENC_BUSY, 0, "crossing end");
+  endtask
+
+  // AXI4 error responses and the sticky bits
+  task automatic test_errors();
+    int tile;
+    int prior;
+
+    bring_up(BODY_A, HDR_A);
+    preload_set(DECODE);
+    l2_random(90, 40);
+
+    // Body write answered SLVERR
+    tile = 5;
+    u_mem.write_error[slot_word(tile)] = 2'b10;
+    encode(tile, case_of(WORKLOAD, 5));
+    wait_encode_idle(10000, "errors");
+    wait_ns(200);
+    expect_status(ERRORS, BODY_WRITE_ERR, "errors body write");
+
+    // Header write answered DECERR invalidates the cached entry
+    tile = 1003;
+    request(0, tile, 0);
+    wait_tex_idle(5000, "errors");
+    u_mem.write_error[hdr_word(tile)] = 2'b11;
+    encode(tile, case_of(WORKLOAD, 7));
+    wait_encode_idle(10000, "errors");
+    u_mem.write_error.delete(hdr_word(tile));
+    prior = fills_of(tile);
+    for (int s = 0; s < 4; s++)
+      request(0, tile, s);
+    wait_tex_idle(5000, "errors");
+    if (fills_of(tile) == prior)
+      fail("errors: entry stayed cached after a header write error");
+    wait_ns(200);
+    expect_status(ERRORS, BODY_WRITE_ERR | HDR_WRITE_ERR, "errors header write");
+
+    // Header write answered OKAY updates the entry
+    encode(tile, case_of(WORKLOAD, 8));
+    wait_encode_idle(10000, "errors");
+    prior = fills_of(tile);
+    for (int s = 0; s < 4; s++)
+      request(1, tile, s);
+    wait_tex_idle(5000, "errors");
+    if (fills_of(tile) != prior)
+      fail("errors: header write did not update the cached entry");
+
+    // A fill answered SLVERR is used but not cached
+    tile = 1015;
+    u_mem.read_error[hdr_word(tile)] = 2'b10;
+    prior = fills_of(tile);
+    request(0, tile, 0);
+    wait_tex_idle(5000, "errors");
+    request(0, tile, 1);
+    wait_tex_idle(5000, "errors");
+    if (fills_of(tile) != prior + 2)
+      fail($sformatf("errors: %0d fills for two reads after a failed fill, expected 2", fills_of(tile) - prior));
+    u_mem.read_error.delete(hdr_word(tile));
+    request(0, tile, 2);
+    wait_tex_idle(5000, "errors");
+    request(0, tile, 3);
+    wait_tex_idle(5000, "errors");
+    if (fills_of(tile) != prior + 3)
+      fail($sformatf("errors: %0d fills, expected 3 after a good fill", fills_of(tile) - prior));
+    wait_ns(200);
+    expect_status(ERRORS, BODY_WRITE_ERR | HDR_WRITE_ERR | FILL_ERR, "errors fill");
+
+    // Body read answered DECERR
+    tile = 1016;
+    u_mem.read_error[slot_word(tile)] = 2'b11;
+    request(1, tile, 0);
+    wait_tex_idle(5000, "errors");
+    u_mem.read_error.delete(slot_word(tile));
+    wait_ns(200);
+    expect_status(ERRORS, ERRORS, "errors body read");
+
+    // presetn keeps the sticky bits, CMD.CLEAR_ERRORS clears them
+    hold_presetn(4);
+    program_bases(BODY_A, HDR_A);
+    set_enable(1);
+    wait_ns(200);
+    expect_status(ERRORS, ERRORS, "errors after presetn");
+    command(32'h2);
+    expect_status(CLEAR_BUSY, CLEAR_BUSY, "errors clear");
+    wait_status(CLEAR_BUSY, 0, 3000, "errors clear");
+    expect_status(ERRORS, 0, "errors cleared");
+    $display("errors: first round done at cycle %0d", cycle);
+
+    // The other error codes, then rst_n clears the bits
+    u_mem.write_error[slot_word(6) + 4] = 2'b11;
+    u_mem.write_error[hdr_word(7)] = 2'b10;
+    encode(6, case_of(WORKLOAD, 6));
+    encode(7, case_of(WORKLOAD, 9));
+    u_mem.read_error[hdr_word(1017)] = 2'b11;
+    u_mem.read_error[slot_word(1018) + 16] = 2'b10;
+    request(0, 1017, 2);
+    request(1, 1018, 1);
+    wait_encode_idle(10000, "errors");
+    wait_tex_idle(5000, "errors");
+    wait_ns(200);
+    expect_status(ERRORS, ERRORS, "errors second round");
+    u_mem.write_error.delete();
+    u_mem.read_error.delete();
+    hold_rst(16);
+    wait_ack(1'b0, 2000, "errors");
+    wait_ns(200);
+    expect_status(ERRORS, 0, "errors after rst_n");
+    encode(8, case_of(WORKLOAD, 10));
+    request(0, 1019, 0);
+    wait_encode_idle(10000, "errors");
+    wait_tex_idle(5000, "errors");
+    expect_status(ERRORS | ENC_BUSY, 0, "errors end");
+  endtask
+
+  // Corrupt headers still give 64 pixels a request
+  task automatic test_corrupt();
+    logic [127:0] header;
+    logic [4:0] end_offset;
+    int tile;
+
+    bring_up(BODY_B, HDR_B);
+    preload_set(DECODE);
+    l2_random(80, 60);
+    u_tex0.stall_pct = 20;
+    u_tex1.stall_pct = 20;
+
+    for (int i = 0; i < 16; i++) begin
+      tile = 1100 + i;
+      header = vec_hdr[case_of(DECODE, i)];
+      case (i % 4)
+        0: header = {random(), random(), random(), random()};
+        1: for (int f = 0; f < 16; f++) begin
+             end_offset = header[5 * f +: 5];
+             header[5 * f +: 5] = end_offset >> (f % 3);
+           end
+        2: for (int f = 0; f < 16; f++)
+             if (f % 2 == i % 3)
+               header[5 * f +: 5] = 5'(between(17, 31));
+        default: header[127:80] = {random(), 16'(random())};
+      endcase
+      u_mem.poke(hdr_word(tile), header, 16'hFFFF);
+      for (int w = 0; w < 64; w++)
+        u_mem.poke(slot_word(tile) + 36'(w), {random(), random(), random(), random()}, 16'hFFFF);
+      tile_stable[tile] = 0;
+    end
+
+    // Alternate corrupt and good sub-blocks, so a wrong pixel count shows
+    for (int i = 0; i < 48; i++) begin
+      request_reads_only(i % 2, 1100 + between(0, 15), between(0, 3));
+      request(i % 2, 1000 + between(0, 23), between(0, 3));
+    end
+    wait_tex_idle(100000, "corrupt");
+    wait_clk(300);
+    expect_status(ERRORS, 0, "corrupt end");
+  endtask
+
+  // Register map, reset values and APB answers
+  task automatic test_apb();
+    logic [11:0] unmapped [10] = '{12'h00C, 12'h024, 12'h028, 12'h030, 12'h040, 12'h100, 12'h200, 12'h400, 12'h800, 12'hFFC};
+    logic [31:0] patterns [4] = '{32'hFFFF_FFFF, 32'hA5A5_A5A5, 32'h5A5A_5A5A, 32'h0000_0000};
+    logic [11:0] registers [5] = '{CTRL, BODY_BASE_LO, BODY_BASE_HI, HDR_BASE_LO, HDR_BASE_HI};
+    logic [31:0] data;
+    int started;
+    int accepted;
+
+    // Reset values
+    pwr_req = 1;
+    fork
+      hold_rst(16);
+      hold_presetn(4);
+    join
+    check_registers();
+    wait_status(CFG_SYNCED, CFG_SYNCED, 2000, "apb");
+    expect_status(32'hFFFF_FFFF, CFG_SYNCED, "apb reset");
+
+    // Unmapped addresses read 0, write nothing and answer PSLVERR
+    foreach (unmapped[i]) begin
+      apb_read(unmapped[i], data);
+      apb_write(unmapped[i], random());
+    end
+    apb_write(STATUS, 32'hFFFF_FFFF);
+    apb_write(ID, 32'h0);
+    check_registers();
+
+    // Writable bits of every register
+    foreach (patterns[p]) begin
+      foreach (registers[r])
+        apb_write(registers[r], patterns[p] ^ (32'h1111_1111 * r));
+      check_registers();
+      apb_write(CTRL, 0);
+    end
+    apb_write(CMD, 32'hFFFF_FFFC);
+    apb_read(CMD, data);
+
+    // Base writes are refused while enabled
+    program_bases(BODY_A, HDR_A);
+    set_enable(1);
+    apb_write(BODY_BASE_LO, 32'h7777_7400);
+    apb_write(HDR_BASE_HI, 32'h0000_0033);
+    check_registers();
+
+    power_up();
+    wait_ns(200);
+    expect_status(32'hFFFF_FFFF, ENC_ON | CFG_SYNCED, "apb powered");
+    preload_set(DECODE);
+
+    // Register traffic while tiles are encoded
+    for (int i = 0; i < 12; i++)
+      encode(int'(vec_tile[case_of(WORKLOAD, i)]), case_of(WORKLOAD, i));
+    streaming = 1;
+    fork
+      stream(0, 0, 0, 1);
+      stream(1, 50, 0, 5);
+    join_none
+    wait_clk(300);
+    expect_status(ENC_BUSY | ENC_ON, ENC_BUSY | ENC_ON, "apb encoding");
+    for (int i = 0; i < 10; i++) begin
+      case (i % 5)
+        0: set_enable(1);
+        1: command(32'h2);
+        2: apb_write(BODY_BASE_HI, 32'h0000_0055);
+        3: check_registers();
+        default: apb_write(unmapped[i], random());
+      endcase
+    end
+    wait_encode_idle(20000, "apb");
+    streaming = 0;
+    wait_tex_idle(20000, "apb");
+
+    // CTRL.ENABLE cleared inside a tile
+    started = u_pix.started;
+    encode(int'(vec_tile[case_of(WORKLOAD, 12)]), case_of(WORKLOAD, 12));
+    encode(int'(vec_tile[case_of(WORKLOAD, 13)]), case_of(WORKLOAD, 13));
+    wait_pix_beat(started + 1, 20, 5000, "apb");
+    set_enable(0);
+    accepted = u_tex1.accepted;
+    wait_ns(400);
+    request_free(1, 1001, 0);
+    wait_ns(1500);
+    if (u_pix.started != started + 1 || prog_order.size() != 0)
+      fail("apb: tile handling wrong after CTRL.ENABLE was cleared inside a tile");
+    if (u_tex1.accepted != accepted)
+      fail("apb: texture request taken while CTRL.ENABLE is 0");
+    program_bases(BODY_B, HDR_B);
+    set_enable(1);
+    wait_encode_idle(20000, "apb");
+    wait_tex_idle(20000, "apb");
+
+    // Command busy bits
+    command(32'h1);
+    expect_status(INVALIDATE_BUSY, INVALIDATE_BUSY, "apb invalidate");
+    wait_status(INVALIDATE_BUSY, 0, 3000, "apb invalidate");
+    command(32'h3);
+    expect_status(INVALIDATE_BUSY | CLEAR_BUSY, INVALIDATE_BUSY | CLEAR_BUSY, "apb commands");
+    wait_status(INVALIDATE_BUSY | CLEAR_BUSY, 0, 3000, "apb commands");
+    expect_status(32'hFFFF_FFFF, ENC_ON | CFG_SYNCED, "apb end");
+  endtask
+
+  // Main sequence
+  initial begin
+    real timeout_us;
+    if (!$value$plusargs("test=%s", test))
+      test = "workload";
+    u_mem.rng = 32'h1234_5678 ^ (seed * 32'h0101_0101);
+    u_pix.rng = 32'h85EB_CA6B ^ (seed * 32'h0303_0303);
+    u_tex0.rng = 32'h9E37_79B9 ^ (seed * 32'h0505_0505);
+    u_tex1.rng = 32'h7F4A_7C15 ^ (seed * 32'h0909_0909);
+    u_apb.rng = 32'hC2B2_AE35 ^ (seed * 32'h1111_1111);
+    $display("bench: test %s seed %0d clk %0.3f ns", test, seed, period_ns);
+    load_vectors();
+
+    case (test)
+      "workload": test_workload();
+      "stress": test_stress();
+      "frontload": test_frontload();
+      "race": test_race();
+      "power": test_power();
+      "resets": test_resets();
+      "crossing": test_crossing();
+      "errors": test_errors();
+      "corrupt": test_corrupt();
+      "apb": test_apb();
+      default: fail($sformatf("bench: unknown test %s", test));
+    endcase
+
+    wait_clk(100);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d failures", errors);
+    $finish;
+  end
+
+  // Stop a run that hangs
+  initial begin
+    real limit_us;
+    if (!$value$plusargs("timeout_us=%f", limit_us))
+      limit_us = 400.0;
+    #(limit_us * 1000.0);
+    fail("bench: watchdog expired");
+    $display("BENCH FAIL watchdog");
+    $finish;
+  end
+
+endmodule
