@@ -64,7 +64,7 @@ iverilog -g2012 -o "$out_dir/isolation.vvp" -s isolation_tb -I "$out_dir" \
 
 # Simulate, with a time limit so that a hang fails
 echo "== isolation: simulate"
-timeout 3600 vvp -n "$out_dir/isolation.vvp" 2>&1 | tee "$log"
+timeout 3600 stdbuf -oL vvp -n "$out_dir/isolation.vvp" 2>&1 | tee "$log"
 status=${PIPESTATUS[0]}
 echo "isolation: $(($(date +%s) - start)) s in all"
 [ "$status" -eq 0 ] || fail "simulator exited with $status"

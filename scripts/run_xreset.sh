@@ -43,7 +43,7 @@ iverilog -g2012 -o "$out_dir/xreset.vvp" -s xreset_tb \
 
 # Simulate, with a time limit so that a hang fails
 echo "== xreset: simulate"
-timeout 1200 vvp -n "$out_dir/xreset.vvp" "${plusargs[@]}" 2>&1 | tee "$log"
+timeout 1200 stdbuf -oL vvp -n "$out_dir/xreset.vvp" "${plusargs[@]}" 2>&1 | tee "$log"
 status=${PIPESTATUS[0]}
 echo "xreset: $(($(date +%s) - start)) s for compile and simulation"
 [ "$status" -eq 0 ] || fail "simulator exited with $status"

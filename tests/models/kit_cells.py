@@ -15,6 +15,8 @@ MODEL_FILES = (
 )
 
 BLOCK = re.compile(r"^(module|primitive)\s+(\w+).*?^end\1\b", re.S | re.M)
+FLOP_OUTPUT = re.compile(r"^(\s*buf) (\((?:QN?), int_fwire_IQN?\);)", re.M)
+CLOCK_TO_Q = "0.010"
 
 
 def main():
@@ -31,8 +33,15 @@ def main():
             text = handle.read()
         for match in BLOCK.finditer(text):
             kind, cell = match.group(1), match.group(2)
+            body = match.group(0)
+
+            # Delay flop outputs by 10 ps, because the models have no delays and
+            # a flop behind more clock buffers would otherwise take its
+            # neighbour's new value in the same time step.
+            if kind == "module" and "altos_dff" in body:
+                body = FLOP_OUTPUT.sub(rf"\1 #({CLOCK_TO_Q}) \2", body)
             target = primitives if kind == "primitive" else modules
-            target.setdefault(cell, match.group(0))
+            target.setdefault(cell, body)
     if not modules:
         sys.exit(f"no cell models found in {model_dir}")
 
