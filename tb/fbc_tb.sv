@@ -362,6 +362,7 @@ module fbc_tb;
     int first;
     string path;
     first = 0;
+    /* verilator unroll_disable */
     for (int s = 0; s < 6; s++) begin
       path = {"tests/cases/", set_name[s]};
       count[0] = 0;
@@ -388,36 +389,21 @@ module fbc_tb;
     return set_first[set] + index;
   endfunction
 
-  function automatic void tile_beats(input int k, output logic [127:0] beats [64]);
-    for (int b = 0; b < 64; b++)
-      beats[b] = vec_pix[64 * k + b];
-  endfunction
-
   // Pixel p of sub-block s sits at row 8*(s/2) + p/8 and column 8*(s%2) + p%8
-  function automatic void sub_pixels(input int k, input int sub, output logic [31:0] pixels [64]);
+  function automatic logic [31:0] sub_pixel(input int k, input int sub, input int p);
     int row;
     int col;
-    for (int p = 0; p < 64; p++) begin
-      row = 8 * (sub / 2) + p / 8;
-      col = 8 * (sub % 2) + p % 8;
-      pixels[p] = vec_pix[64 * k + 4 * row + col / 4][32 * (col % 4) +: 32];
-    end
+    row = 8 * (sub / 2) + p / 8;
+    col = 8 * (sub % 2) + p % 8;
+    return vec_pix[64 * k + 4 * row + col / 4][32 * (col % 4) +: 32];
   endfunction
 
-  // Software copy of the registers
-  logic [31:0] reg_ctrl = 0;
-  logic [31:0] reg_body_lo = 0;
-  logic [31:0] reg_body_hi = 0;
-  logic [31:0] reg_hdr_lo = 0;
-  logic [31:0] reg_hdr_hi = 0;
-  realtime closed_from = 0;
-
   function automatic logic [39:0] body_base();
-    return {reg_body_hi[7:0], reg_body_lo[31:10], 10'd0};
+    return {u_apb.reg_body_hi[7:0], u_apb.reg_body_lo[31:10], 10'd0};
   endfunction
 
   function automatic logic [39:0] hdr_base();
-    return {reg_hdr_hi[7:0], reg_hdr_lo[31:4], 4'd0};
+    return {u_apb.reg_hdr_hi[7:0], u_apb.reg_hdr_lo[31:4], 4'd0};
   endfunction
 
   function automatic logic [35:0] hdr_word(input int tile);
@@ -428,73 +414,30 @@ module fbc_tb;
     return body_base()[39:4] + 36'(64 * tile);
   endfunction
 
-  function automatic bit mapped(input logic [11:0] addr);
-    return addr inside {CTRL, CMD, STATUS, BODY_BASE_LO, BODY_BASE_HI, HDR_BASE_LO, HDR_BASE_HI, ID};
-  endfunction
-
-  function automatic bit base_reg(input logic [11:0] addr);
-    return addr inside {BODY_BASE_LO, BODY_BASE_HI, HDR_BASE_LO, HDR_BASE_HI};
-  endfunction
-
-  // Write a register and keep the software copy; the expected PSLVERR follows the register map
-  task automatic apb_write(input logic [11:0] addr, input logic [31:0] data);
-    logic [31:0] rdata;
-    logic error;
-    bit refused;
-    refused = !mapped(addr) || addr == STATUS || addr == ID || (base_reg(addr) && reg_ctrl[0]);
-    if (addr == CTRL && data[0])
-      reg_ctrl = 32'd1;
-    u_apb.transfer(1'b1, addr, data, rdata, error);
-    if (addr == STATUS || addr == ID)
-      refused = error;
-    if (error !== refused)
-      fail($sformatf("apb: write %h to %h answered PSLVERR %b, expected %b", data, addr, error, refused));
-    if (!refused)
-      case (addr)
-        CTRL: begin
-          if (reg_ctrl[0] && !data[0])
-            closed_from = $realtime + 300.0;
-          reg_ctrl = {31'd0, data[0]};
-        end
-        BODY_BASE_LO: reg_body_lo = data & 32'hFFFF_FC00;
-        BODY_BASE_HI: reg_body_hi = data & 32'h0000_00FF;
-        HDR_BASE_LO: reg_hdr_lo = data & 32'hFFFF_FFF0;
-        HDR_BASE_HI: reg_hdr_hi = data & 32'h0000_00FF;
-        default: ;
-      endcase
+  // Register access through the APB model, which checks every answer
+  task automatic apb_op(input logic write, input logic [11:0] addr, input logic [31:0] data, output logic [31:0] rdata);
+    int ticket;
+    ticket = u_apb.submit(write, addr, data);
+    while (u_apb.finished <= ticket)
+      @(posedge pclk);
+    rdata = u_apb.result(ticket);
   endtask
 
-  // Read a register and compare it with the software copy
+  task automatic apb_write(input logic [11:0] addr, input logic [31:0] data);
+    logic [31:0] rdata;
+    apb_op(1'b1, addr, data, rdata);
+  endtask
+
   task automatic apb_read(input logic [11:0] addr, output logic [31:0] data);
-    logic error;
-    logic [31:0] expected;
-    u_apb.transfer(1'b0, addr, 32'd0, data, error);
-    if (error !== !mapped(addr))
-      fail($sformatf("apb: read of %h answered PSLVERR %b", addr, error));
-    case (addr)
-      CTRL: expected = reg_ctrl;
-      CMD: expected = 0;
-      BODY_BASE_LO: expected = reg_body_lo;
-      BODY_BASE_HI: expected = reg_body_hi;
-      HDR_BASE_LO: expected = reg_hdr_lo;
-      HDR_BASE_HI: expected = reg_hdr_hi;
-      ID: expected = ID_VALUE;
-      STATUS: expected = data & 32'h0000_01FF;
-      default: expected = 0;
-    endcase
-    if (data !== expected)
-      fail($sformatf("apb: register %h reads %h, expected %h", addr, data, expected));
+    apb_op(1'b0, addr, 32'd0, data);
   endtask
 
   task automatic check_registers();
+    logic [11:0] readable [7] = '{CTRL, CMD, BODY_BASE_LO, BODY_BASE_HI, HDR_BASE_LO, HDR_BASE_HI, ID};
     logic [31:0] data;
-    apb_read(CTRL, data);
-    apb_read(CMD, data);
-    apb_read(BODY_BASE_LO, data);
-    apb_read(BODY_BASE_HI, data);
-    apb_read(HDR_BASE_LO, data);
-    apb_read(HDR_BASE_HI, data);
-    apb_read(ID, data);
+    /* verilator unroll_disable */
+    foreach (readable[i])
+      apb_read(readable[i], data);
   endtask
 
   task automatic read_status(output logic [31:0] status);
@@ -512,21 +455,24 @@ module fbc_tb;
     logic [31:0] status;
     realtime limit;
     limit = $realtime + timeout_ns;
-    read_status(status);
-    while ((status & mask) !== value) begin
+    forever begin
+      read_status(status);
+      if ((status & mask) === value)
+        return;
       if ($realtime > limit) begin
         fail($sformatf("%s: STATUS %h after %0d ns, waiting for %h under mask %h", what, status, timeout_ns, value, mask));
         return;
       end
-      read_status(status);
     end
   endtask
 
   task automatic program_bases(input logic [39:0] body, input logic [39:0] hdr);
-    apb_write(BODY_BASE_LO, {body[31:10], 10'd0});
-    apb_write(BODY_BASE_HI, {24'd0, body[39:32]});
-    apb_write(HDR_BASE_LO, {hdr[31:4], 4'd0});
-    apb_write(HDR_BASE_HI, {24'd0, hdr[39:32]});
+    logic [11:0] addr [4] = '{BODY_BASE_LO, BODY_BASE_HI, HDR_BASE_LO, HDR_BASE_HI};
+    logic [31:0] data [4];
+    data = '{{body[31:10], 10'd0}, {24'd0, body[39:32]}, {hdr[31:4], 4'd0}, {24'd0, hdr[39:32]}};
+    /* verilator unroll_disable */
+    foreach (addr[i])
+      apb_write(addr[i], data[i]);
   endtask
 
   task automatic set_enable(input bit enable);
@@ -582,6 +528,7 @@ module fbc_tb;
     prog_case.delete(tile);
     prog_hdr.delete(tile);
     prog_slot.delete(tile);
+    /* verilator unroll_disable */
     foreach (prog_order[i])
       if (prog_order[i] == tile) begin
         prog_order.delete(i);
@@ -628,10 +575,12 @@ module fbc_tb;
       fail($sformatf("encode: tile %0d header %h, expected %h", tile, data, vec_hdr[k]));
     slot = {prog_slot[tile], 6'd0};
     bad = 0;
+    /* verilator unroll_disable */
     for (int w = 0; w < 64; w++) begin
       word = u_mem.peek(slot + 36'(w));
       marks = u_mem.peek_written(slot + 36'(w));
       strobes = vec_strb[64 * k + w];
+      /* verilator unroll_disable */
       for (int b = 0; b < 16; b++) begin
         if (strobes[b] && (!marks[b] || word[8 * b +: 8] !== vec_body[64 * k + w][8 * b +: 8]))
           bad++;
@@ -681,7 +630,7 @@ module fbc_tb;
     if (rst_n)
       reset_seen = 0;
 
-    closed = !reg_ctrl[0] && $realtime >= closed_from;
+    closed = !u_apb.reg_ctrl[0] && $realtime >= u_apb.closed_from;
   end
 
   // Check the power handshake in every cycle
@@ -729,14 +678,8 @@ module fbc_tb;
 
   task automatic hold_presetn(input int cycles);
     presetn = 0;
-    reg_ctrl = 0;
-    reg_body_lo = 0;
-    reg_body_hi = 0;
-    reg_hdr_lo = 0;
-    reg_hdr_hi = 0;
     #(10.0 * cycles);
     presetn = 1;
-    closed_from = $realtime + 150.0;
   endtask
 
   task automatic wait_clk(input int cycles);
@@ -793,17 +736,19 @@ module fbc_tb;
 
   // Queue a tile for encoding; its slot is cleared so that stray bytes show
   task automatic encode(input int tile, input int k);
-    logic [127:0] beats [64];
     queued_case[tile] = k;
     tile_stable[tile] = 0;
     u_mem.clear(slot_word(tile), 64);
-    tile_beats(k, beats);
-    u_pix.push(16'(tile), beats);
+    u_pix.push_tile(16'(tile));
+    /* verilator unroll_disable */
+    for (int b = 0; b < 64; b++)
+      u_pix.push_beat(vec_pix[64 * k + b]);
   endtask
 
   // Place a tile in memory as another agent would
   task automatic preload(input int tile, input int k);
     u_mem.poke(hdr_word(tile), vec_hdr[k], 16'hFFFF);
+    /* verilator unroll_disable */
     for (int w = 0; w < 64; w++)
       u_mem.poke(slot_word(tile) + 36'(w), vec_body[64 * k + w], vec_strb[64 * k + w]);
     tile_case[tile] = k;
@@ -811,33 +756,47 @@ module fbc_tb;
   endtask
 
   task automatic preload_set(input int set);
+    /* verilator unroll_disable */
     for (int i = 0; i < set_count[set]; i++)
       preload(int'(vec_tile[case_of(set, i)]), case_of(set, i));
   endtask
 
-  // Ask a port for a sub-block; pixels and reads are checked when the tile is known
+  // Queue a request on a port with the checks that apply
+  task automatic ask(input int port, input int tile, input int sub, input bit check_pixels, input bit check_reads);
+    logic [127:0] header;
+    logic [35:0] slot;
+    logic [31:0] pixel;
+    header = u_mem.peek(hdr_word(tile));
+    slot = slot_word(tile) + 36'(16 * sub);
+    if (port == 0)
+      u_tex0.push(16'(tile), 2'(sub), check_pixels, check_reads, header, slot);
+    else
+      u_tex1.push(16'(tile), 2'(sub), check_pixels, check_reads, header, slot);
+    /* verilator unroll_disable */
+    for (int p = 0; p < 64; p++) begin
+      pixel = check_pixels ? sub_pixel(tile_case[tile], sub, p) : 32'd0;
+      if (port == 0)
+        u_tex0.push_pixel(pixel);
+      else
+        u_tex1.push_pixel(pixel);
+    end
+  endtask
+
+  // Ask for a sub-block; pixels and reads are checked when the tile is known
   task automatic request(input int port, input int tile, input int sub);
-    logic [31:0] pixels [64];
     bit known;
     known = tile_stable.exists(tile) && tile_stable[tile];
-    if (known)
-      sub_pixels(tile_case[tile], sub, pixels);
-    else
-      pixels = '{default: 32'd0};
-    if (port == 0)
-      u_tex0.push(16'(tile), 2'(sub), known, known, u_mem.peek(hdr_word(tile)), slot_word(tile) + 36'(16 * sub), pixels);
-    else
-      u_tex1.push(16'(tile), 2'(sub), known, known, u_mem.peek(hdr_word(tile)), slot_word(tile) + 36'(16 * sub), pixels);
+    ask(port, tile, sub, known, known);
   endtask
 
   // Ask for a sub-block whose pixels are free but whose reads follow its header in memory
   task automatic request_reads_only(input int port, input int tile, input int sub);
-    logic [31:0] pixels [64];
-    pixels = '{default: 32'd0};
-    if (port == 0)
-      u_tex0.push(16'(tile), 2'(sub), 1'b0, 1'b1, u_mem.peek(hdr_word(tile)), slot_word(tile) + 36'(16 * sub), pixels);
-    else
-      u_tex1.push(16'(tile), 2'(sub), 1'b0, 1'b1, u_mem.peek(hdr_word(tile)), slot_word(tile) + 36'(16 * sub), pixels);
+    ask(port, tile, sub, 1'b0, 1'b1);
+  endtask
+
+  // Ask for a sub-block with nothing checked but the pixel count
+  task automatic request_free(input int port, input int tile, input int sub);
+    ask(port, tile, sub, 1'b0, 1'b0);
   endtask
 
   task automatic wait_tex_idle(input int timeout, input string what);
@@ -926,6 +885,7 @@ module fbc_tb;
     tile0 = u_pix.started;
     done0 = u_tex0.completed;
     done1 = u_tex1.completed;
+    /* verilator unroll_disable */
     for (int i = 0; i < set_count[WORKLOAD]; i++)
       encode(int'(vec_tile[case_of(WORKLOAD, i)]), case_of(WORKLOAD, i));
     $display("workload: %0d tiles queued at cycle %0d", set_count[WORKLOAD], cycle);
@@ -954,6 +914,7 @@ module fbc_tb;
       fail($sformatf("workload: subblock_cycles %0.2f above 64", subblock_cycles));
 
     // Read back some of the tiles that the block wrote
+    /* verilator unroll_disable */
     for (int i = 0; i < 8; i++)
       for (int s = 0; s < 4; s++)
         request(s % 2, int'(vec_tile[case_of(WORKLOAD, 5 * i)]), s);
@@ -961,26 +922,19 @@ module fbc_tb;
     expect_status(ERRORS | ENC_BUSY, 0, "workload end");
   endtask
 
-  // Ask for a sub-block with nothing checked but the pixel count
-  task automatic request_free(input int port, input int tile, input int sub);
-    logic [31:0] pixels [64];
-    pixels = '{default: 32'd0};
-    if (port == 0)
-      u_tex0.push(16'(tile), 2'(sub), 1'b0, 1'b0, '0, '0, pixels);
-    else
-      u_tex1.push(16'(tile), 2'(sub), 1'b0, 1'b0, '0, '0, pixels);
-  endtask
-
   // Place a tile at other bases, leaving the current ones as they are
   task automatic preload_set_at(input int set, input logic [39:0] body, input logic [39:0] hdr);
     logic [31:0] saved [4];
-    saved = '{reg_body_lo, reg_body_hi, reg_hdr_lo, reg_hdr_hi};
-    reg_body_lo = {body[31:10], 10'd0};
-    reg_body_hi = {24'd0, body[39:32]};
-    reg_hdr_lo = {hdr[31:4], 4'd0};
-    reg_hdr_hi = {24'd0, hdr[39:32]};
+    saved = '{u_apb.reg_body_lo, u_apb.reg_body_hi, u_apb.reg_hdr_lo, u_apb.reg_hdr_hi};
+    u_apb.reg_body_lo = {body[31:10], 10'd0};
+    u_apb.reg_body_hi = {24'd0, body[39:32]};
+    u_apb.reg_hdr_lo = {hdr[31:4], 4'd0};
+    u_apb.reg_hdr_hi = {24'd0, hdr[39:32]};
     preload_set(set);
-    {reg_body_lo, reg_body_hi, reg_hdr_lo, reg_hdr_hi} = {saved[0], saved[1], saved[2], saved[3]};
+    u_apb.reg_body_lo = saved[0];
+    u_apb.reg_body_hi = saved[1];
+    u_apb.reg_hdr_lo = saved[2];
+    u_apb.reg_hdr_hi = saved[3];
   endtask
 
   // Rewrite a tile in memory as another slice would, behind the cache
@@ -1075,8 +1029,10 @@ module fbc_tb;
     u_tex0.req_gap_pct = 20;
     u_tex1.req_gap_pct = 20;
 
+    /* verilator unroll_disable */
     for (int i = 0; i < set_count[MIXED]; i++)
       encode(int'(vec_tile[case_of(MIXED, i)]), case_of(MIXED, i));
+    /* verilator unroll_disable */
     for (int i = 0; i < set_count[EDGE]; i++)
       encode(int'(vec_tile[case_of(EDGE, i)]), case_of(EDGE, i));
     $display("stress: %0d mixed and edge tiles queued", set_count[MIXED] + set_count[EDGE]);
@@ -1097,6 +1053,7 @@ module fbc_tb;
     u_mem.aw_ready_pct = 100;
     u_mem.w_ready_pct = 100;
     tile0 = u_pix.started;
+    /* verilator unroll_disable */
     for (int i = 0; i < set_count[RAW]; i++)
       encode(int'(vec_tile[case_of(RAW, i)]), case_of(RAW, i));
     wait_encode_idle(100000, "stress raw");
@@ -1105,11 +1062,14 @@ module fbc_tb;
 
     // Read back every sub-block that the block wrote
     l2_random(70, 150);
+    /* verilator unroll_disable */
     for (int set = MIXED; set <= EDGE; set++) begin
       if (set == FRONTLOAD)
         continue;
+      /* verilator unroll_disable */
       for (int i = 0; i < set_count[set]; i++) begin
         tile = int'(vec_tile[case_of(set, i)]);
+        /* verilator unroll_disable */
         for (int s = 0; s < 4; s++)
           request(between(0, 1), tile, s);
       end
@@ -1133,6 +1093,7 @@ module fbc_tb;
     l2_steady();
     tile0 = u_pix.started;
     raw_blocks = 0;
+    /* verilator unroll_disable */
     for (int i = 0; i < set_count[FRONTLOAD]; i++) begin
       encode(int'(vec_tile[case_of(FRONTLOAD, i)]), case_of(FRONTLOAD, i));
       raw_blocks += $countones(vec_hdr[case_of(FRONTLOAD, i)][83:80]);
@@ -1142,6 +1103,7 @@ module fbc_tb;
 
     done0 = u_tex0.completed;
     done1 = u_tex1.completed;
+    /* verilator unroll_disable */
     for (int pass = 0; pass < 2; pass++)
       for (int i = 0; i < 4 * set_count[FRONTLOAD]; i++) begin
         tile = int'(vec_tile[case_of(FRONTLOAD, i / 4)]);
@@ -1183,6 +1145,7 @@ module fbc_tb;
     wait_tex_idle(5000, "race");
     wait_encode_idle(5000, "race");
     prior = fills_of(tile);
+    /* verilator unroll_disable */
     for (int s = 0; s < 4; s++) begin
       request(0, tile, s);
       request(1, tile, 3 - s);
@@ -1201,6 +1164,7 @@ module fbc_tb;
       @(posedge clk);
     prior = fills_of(tile);
     request(1, tile, 0);
+    /* verilator unroll_disable */
     for (int i = 0; i < 400; i++) begin
       @(posedge clk);
       if (fills_of(tile) != prior) begin
@@ -1240,6 +1204,7 @@ module fbc_tb;
     expect_status(INVALIDATE_BUSY, INVALIDATE_BUSY, "race invalidate");
     wait_status(INVALIDATE_BUSY, 0, 3000, "race invalidate");
     tile_stable[tile] = 1;
+    /* verilator unroll_disable */
     for (int s = 0; s < 4; s++)
       request(1, tile, s);
     wait_tex_idle(5000, "race");
@@ -1270,6 +1235,7 @@ module fbc_tb;
 
     // Lookups wait while the tags are cleared
     command(32'h1);
+    /* verilator unroll_disable */
     for (int i = 0; i < 8; i++)
       request(i % 2, 1000 + i, i % 4);
     wait_status(INVALIDATE_BUSY, 0, 3000, "race invalidate");
@@ -1293,6 +1259,7 @@ module fbc_tb;
 
     // Power-down requested inside a tile
     started = u_pix.started;
+    /* verilator unroll_disable */
     for (int i = 0; i < 4; i++)
       encode(int'(vec_tile[case_of(WORKLOAD, i)]), case_of(WORKLOAD, i));
     wait_pix_beat(started + 2, 20, 5000, "power");
@@ -1317,6 +1284,7 @@ module fbc_tb;
 
     // Power-down abandoned prior pwr_ack rises
     started = u_pix.started;
+    /* verilator unroll_disable */
     for (int i = 4; i < 7; i++)
       encode(int'(vec_tile[case_of(WORKLOAD, i)]), case_of(WORKLOAD, i));
     wait_pix_beat(started + 1, 10, 5000, "power abandon");
@@ -1361,6 +1329,7 @@ module fbc_tb;
       stream(0, between(0, 95), 0, 5);
       stream(1, between(0, 95), 0, 7);
     join_none
+    /* verilator unroll_disable */
     for (int i = 0; i < 3; i++) begin
       set = between(0, 1) == 0 ? WORKLOAD : MIXED;
       encode(between(2000, 2999), case_of(set, between(0, set_count[set] - 1)));
@@ -1403,6 +1372,7 @@ module fbc_tb;
 
     // rst_n alone inside a tile and with sub-blocks in flight
     started = u_pix.started;
+    /* verilator unroll_disable */
     for (int i = 0; i < 4; i++)
       encode(int'(vec_tile[case_of(WORKLOAD, i)]), case_of(WORKLOAD, i));
     streaming = 1;
@@ -1456,6 +1426,7 @@ module fbc_tb;
     $display("resets: presetn alone done at cycle %0d", cycle);
 
     // Minimum-length resets from random states, alone and together
+    /* verilator unroll_disable */
     for (int i = 0; i < 6; i++) begin
       traffic(between(200, 1500));
       if (i % 3 != 0) begin
@@ -1494,6 +1465,7 @@ module fbc_tb;
     preload_set(DECODE);
     preload_set_at(DECODE, BODY_B, HDR_B);
     l2_steady();
+    /* verilator unroll_disable */
     for (int i = 0; i < 28; i++) begin
       kind = i < 12 ? 1 : i < 24 ? 0 : 2;
       body = i % 2 ? BODY_A : BODY_B;
@@ -1550,6 +1522,7 @@ module fbc_tb;
     wait_encode_idle(10000, "errors");
     u_mem.write_error.delete(hdr_word(tile));
     prior = fills_of(tile);
+    /* verilator unroll_disable */
     for (int s = 0; s < 4; s++)
       request(0, tile, s);
     wait_tex_idle(5000, "errors");
@@ -1562,6 +1535,7 @@ module fbc_tb;
     encode(tile, case_of(WORKLOAD, 8));
     wait_encode_idle(10000, "errors");
     prior = fills_of(tile);
+    /* verilator unroll_disable */
     for (int s = 0; s < 4; s++)
       request(1, tile, s);
     wait_tex_idle(5000, "errors");
@@ -1647,6 +1621,7 @@ module fbc_tb;
     u_tex0.stall_pct = 20;
     u_tex1.stall_pct = 20;
 
+    /* verilator unroll_disable */
     for (int i = 0; i < 16; i++) begin
       tile = 1100 + i;
       header = vec_hdr[case_of(DECODE, i)];
@@ -1662,12 +1637,14 @@ module fbc_tb;
         default: header[127:80] = {random(), 16'(random())};
       endcase
       u_mem.poke(hdr_word(tile), header, 16'hFFFF);
+      /* verilator unroll_disable */
       for (int w = 0; w < 64; w++)
         u_mem.poke(slot_word(tile) + 36'(w), {random(), random(), random(), random()}, 16'hFFFF);
       tile_stable[tile] = 0;
     end
 
     // Alternate corrupt and good sub-blocks, so a wrong pixel count shows
+    /* verilator unroll_disable */
     for (int i = 0; i < 48; i++) begin
       request_reads_only(i % 2, 1100 + between(0, 15), between(0, 3));
       request(i % 2, 1000 + between(0, 23), between(0, 3));
@@ -1697,6 +1674,7 @@ module fbc_tb;
     expect_status(32'hFFFF_FFFF, CFG_SYNCED, "apb reset");
 
     // Unmapped addresses read 0, write nothing and answer PSLVERR
+    /* verilator unroll_disable */
     foreach (unmapped[i]) begin
       apb_read(unmapped[i], data);
       apb_write(unmapped[i], random());
@@ -1706,7 +1684,9 @@ module fbc_tb;
     check_registers();
 
     // Writable bits of every register
+    /* verilator unroll_disable */
     foreach (patterns[p]) begin
+      /* verilator unroll_disable */
       foreach (registers[r])
         apb_write(registers[r], patterns[p] ^ (32'h1111_1111 * r));
       check_registers();
@@ -1728,6 +1708,7 @@ module fbc_tb;
     preload_set(DECODE);
 
     // Register traffic while tiles are encoded
+    /* verilator unroll_disable */
     for (int i = 0; i < 12; i++)
       encode(int'(vec_tile[case_of(WORKLOAD, i)]), case_of(WORKLOAD, i));
     streaming = 1;
@@ -1737,6 +1718,7 @@ module fbc_tb;
     join_none
     wait_clk(300);
     expect_status(ENC_BUSY | ENC_ON, ENC_BUSY | ENC_ON, "apb encoding");
+    /* verilator unroll_disable */
     for (int i = 0; i < 10; i++) begin
       case (i % 5)
         0: set_enable(1);

@@ -160,6 +160,7 @@ module fbc_tb_axi_mem (
   function automatic void poke(input logic [35:0] addr, input logic [127:0] data, input logic [15:0] strb);
     logic [127:0] word;
     word = peek(addr);
+    /* verilator unroll_disable */
     for (int i = 0; i < 16; i++)
       if (strb[i])
         word[8*i +: 8] = data[8*i +: 8];
@@ -167,6 +168,7 @@ module fbc_tb_axi_mem (
   endfunction
 
   function automatic void clear(input logic [35:0] addr, input int words);
+    /* verilator unroll_disable */
     for (int i = 0; i < words; i++) begin
       mem.delete(addr + 36'(i));
       written.delete(addr + 36'(i));
@@ -239,6 +241,7 @@ module fbc_tb_axi_mem (
     int ready [$];
     logic [3:0] seen;
     seen = '0;
+    /* verilator unroll_disable */
     for (int i = 0; i < b_list.size(); i++) begin
       if (!seen[b_list[i].id[1:0]] && b_list[i].due <= cycle && !hold_b[b_list[i].id[1:0]])
         ready.push_back(i);
@@ -255,6 +258,7 @@ module fbc_tb_axi_mem (
     int ready [$];
     logic [3:0] seen;
     seen = '0;
+    /* verilator unroll_disable */
     for (int i = 0; i < r_list.size(); i++) begin
       if (!seen[r_list[i].id[1:0]] && r_list[i].due <= cycle && !hold_r[r_list[i].id[1:0]])
         ready.push_back(i);
@@ -392,6 +396,7 @@ module fbc_tb_axi_mem (
         r.beat = 0;
         r.due = cycle + longint'(between(r_lat_min, r_lat_max));
         // Read memory now, so that a read overtaken by a write returns the old data
+        /* verilator unroll_disable */
         for (int i = 0; i <= r.len; i++) begin
           r.data[128*i +: 128] = peek(r.addr + 36'(i));
           r.resp[2*i +: 2] = read_error.exists(r.addr + 36'(i)) ? read_error[r.addr + 36'(i)] : 2'b00;

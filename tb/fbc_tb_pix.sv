@@ -47,10 +47,12 @@ module fbc_tb_pix (
     return rng;
   endfunction
 
-  function automatic void push(input logic [15:0] tile, input logic [127:0] beats [64]);
+  function automatic void push_tile(input logic [15:0] tile);
     tile_q.push_back(tile);
-    for (int i = 0; i < 64; i++)
-      beat_q.push_back(beats[i]);
+  endfunction
+
+  function automatic void push_beat(input logic [127:0] data);
+    beat_q.push_back(data);
   endfunction
 
   function automatic int queued();
@@ -123,6 +125,7 @@ module fbc_tb_pix (
           finished = finished + 1;
           end_cycle.push_back(cycle);
           void'(tile_q.pop_front());
+          /* verilator unroll_disable */
           for (int i = 0; i < 64; i++)
             void'(beat_q.pop_front());
         end

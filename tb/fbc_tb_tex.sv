@@ -41,11 +41,12 @@ module fbc_tb_tex #(
     bit check_reads;
     logic [127:0] header;
     logic [35:0] slot;
-    logic [31:0] pixels [64];
   } request_t;
 
   request_t waiting [$];
   request_t flight [$];
+  logic [31:0] waiting_pixels [$];
+  logic [31:0] flight_pixels [$];
   int flight_serial [$];
   int received;
   int serial;
@@ -77,8 +78,9 @@ module fbc_tb_tex #(
     return (random() % 100) < pct;
   endfunction
 
+  // Queue a request, then its 64 expected pixels
   function automatic void push(input logic [15:0] tile, input logic [1:0] sub, input bit check_pixels, input bit check_reads,
-                               input logic [127:0] header, input logic [35:0] slot, input logic [31:0] pixels [64]);
+                               input logic [127:0] header, input logic [35:0] slot);
     request_t r;
     r.tile = tile;
     r.sub = sub;
@@ -86,8 +88,11 @@ module fbc_tb_tex #(
     r.check_reads = check_reads;
     r.header = header;
     r.slot = slot;
-    r.pixels = pixels;
     waiting.push_back(r);
+  endfunction
+
+  function automatic void push_pixel(input logic [31:0] pixel);
+    waiting_pixels.push_back(pixel);
   endfunction
 
   function automatic int queued();
@@ -104,18 +109,21 @@ module fbc_tb_tex #(
 
   function automatic void flush();
     waiting.delete();
+    waiting_pixels.delete();
   endfunction
 
   // List the body reads that the header asks for
   function automatic void expect_reads(input request_t r, input int id);
     int end_offset;
     if (r.header[80 + r.sub]) begin
+      /* verilator unroll_disable */
       for (int i = 0; i < 4; i++) begin
         read_serial.push_back(id);
         read_addr.push_back(r.slot + 36'(4 * i));
         read_len.push_back(3);
       end
     end else begin
+      /* verilator unroll_disable */
       for (int c = 0; c < 4; c++) begin
         end_offset = int'(r.header[5 * (4 * r.sub + c) +: 5]);
         if (end_offset > 16)
@@ -130,6 +138,7 @@ module fbc_tb_tex #(
   endfunction
 
   function automatic void check_read(input logic [35:0] addr, input int len);
+    /* verilator unroll_disable */
     for (int i = 0; i < read_addr.size(); i++)
       if (read_addr[i] == addr && read_len[i] == len) begin
         read_serial.delete(i);
@@ -137,6 +146,7 @@ module fbc_tb_tex #(
         read_len.delete(i);
         return;
       end
+    /* verilator unroll_disable */
     for (int i = 0; i < flight.size(); i++)
       if (!flight[i].check_reads && addr >= flight[i].slot && addr < flight[i].slot + 36'd16)
         return;
@@ -170,6 +180,7 @@ module fbc_tb_tex #(
       if (reset_cycles == 1) begin
         flight.delete();
         flight_serial.delete();
+        flight_pixels.delete();
         read_serial.delete();
         read_addr.delete();
         read_len.delete();
@@ -207,6 +218,9 @@ module fbc_tb_tex #(
         request_t r;
         r = waiting.pop_front();
         flight.push_back(r);
+        /* verilator unroll_disable */
+        for (int i = 0; i < 64; i++)
+          flight_pixels.push_back(waiting_pixels.pop_front());
         flight_serial.push_back(serial);
         if (r.check_reads)
           expect_reads(r, serial);
@@ -226,15 +240,19 @@ module fbc_tb_tex #(
       if (pix_valid && flight.size() == 0)
         fbc_tb.fail($sformatf("tex%0d: pixel offered with no request in flight", PORT));
       else if (pix_valid && pix_ready) begin
-        if (flight[0].check_pixels && pix_data !== flight[0].pixels[received])
-          fbc_tb.fail($sformatf("tex%0d: tile %0d sub %0d pixel %0d is %h, expected %h", PORT, flight[0].tile, flight[0].sub, received, pix_data, flight[0].pixels[received]));
+        if (flight[0].check_pixels && pix_data !== flight_pixels[received])
+          fbc_tb.fail($sformatf("tex%0d: tile %0d sub %0d pixel %0d is %h, expected %h", PORT, flight[0].tile, flight[0].sub, received, pix_data, flight_pixels[received]));
         received = received + 1;
         if (received == 64) begin
+          /* verilator unroll_disable */
           for (int i = 0; i < read_serial.size(); i++)
             if (read_serial[i] == flight_serial[0])
               fbc_tb.fail($sformatf("tex%0d: tile %0d sub %0d returned without reading %h len %0d", PORT, flight[0].tile, flight[0].sub, {read_addr[i], 4'h0}, read_len[i]));
           void'(flight.pop_front());
           void'(flight_serial.pop_front());
+          /* verilator unroll_disable */
+          for (int i = 0; i < 64; i++)
+            void'(flight_pixels.pop_front());
           received = 0;
           completed = completed + 1;
           done_cycle.push_back(cycle);
