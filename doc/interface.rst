@@ -97,9 +97,9 @@ matching sticky bit in STATUS, and the transfer is taken as done.
 APB slave
 ~~~~~~~~~
 
-APB3 with 12-bit addresses and 32-bit data. PREADY is 1 in the cycle after
-PSEL and PENABLE rise, except while ``presetn`` holds the logic in reset,
-when it is 0. An access to an address not listed below reads 0, writes
+APB3 with 12-bit addresses and 32-bit data. Every access has exactly one
+wait state: PREADY is 0 in the first cycle of the access phase and 1 in the
+second. While ``presetn`` holds the logic in reset, PREADY is 0. An access to an address not listed below reads 0, writes
 nothing and answers PSLVERR = 1.
 
 Registers
