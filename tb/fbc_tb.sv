@@ -762,16 +762,16 @@ module fbc_tb;
   endtask
 
   // Queue a request on a port with the checks that apply
-  task automatic ask(input int port, input int tile, input int sub, input bit check_pixels, input bit check_reads);
+  task automatic ask(input int port, input int tile, input int sub, input bit check_pixels, input bit check_reads, input bit any_slot);
     logic [127:0] header;
     logic [35:0] slot;
     logic [31:0] pixel;
     header = u_mem.peek(hdr_word(tile));
     slot = slot_word(tile) + 36'(16 * sub);
     if (port == 0)
-      u_tex0.push(16'(tile), 2'(sub), check_pixels, check_reads, header, slot);
+      u_tex0.push(16'(tile), 2'(sub), check_pixels, check_reads, any_slot, header, slot);
     else
-      u_tex1.push(16'(tile), 2'(sub), check_pixels, check_reads, header, slot);
+      u_tex1.push(16'(tile), 2'(sub), check_pixels, check_reads, any_slot, header, slot);
     /* verilator unroll_disable */
     for (int p = 0; p < 64; p++) begin
       pixel = check_pixels ? sub_pixel(tile_case[tile], sub, p) : 32'd0;
@@ -786,17 +786,17 @@ module fbc_tb;
   task automatic request(input int port, input int tile, input int sub);
     bit known;
     known = tile_stable.exists(tile) && tile_stable[tile];
-    ask(port, tile, sub, known, known);
+    ask(port, tile, sub, known, known, 1'b0);
   endtask
 
   // Ask for a sub-block whose pixels are free but whose reads follow its header in memory
   task automatic request_reads_only(input int port, input int tile, input int sub);
-    ask(port, tile, sub, 1'b0, 1'b1);
+    ask(port, tile, sub, 1'b0, 1'b1, 1'b0);
   endtask
 
-  // Ask for a sub-block with nothing checked but the pixel count
+  // Ask for a sub-block with nothing checked but the pixel count, for bases that are about to change
   task automatic request_free(input int port, input int tile, input int sub);
-    ask(port, tile, sub, 1'b0, 1'b0);
+    ask(port, tile, sub, 1'b0, 1'b0, 1'b1);
   endtask
 
   task automatic wait_tex_idle(input int timeout, input string what);
@@ -1050,8 +1050,7 @@ module fbc_tb;
 
     // Raw tiles at full rate, for the rate of 64-beat tiles
     u_pix.gap_pct = 0;
-    u_mem.aw_ready_pct = 100;
-    u_mem.w_ready_pct = 100;
+    l2_steady();
     tile0 = u_pix.started;
     /* verilator unroll_disable */
     for (int i = 0; i < set_count[RAW]; i++)
@@ -1139,8 +1138,14 @@ module fbc_tb;
     wait_fills(tile, prior + 1, 3000, "race");
     count = u_mem.hdr_b_done(hdr_word(tile));
     encode(tile, case_of(MIXED, 2));
-    while (u_mem.hdr_b_done(hdr_word(tile)) == count && errors == 0)
+    /* verilator unroll_disable */
+    for (int i = 0; u_mem.hdr_b_done(hdr_word(tile)) == count; i++) begin
+      if (i == 5000) begin
+        fail("race: no header write for the rewritten tile");
+        break;
+      end
       @(posedge clk);
+    end
     u_mem.hold_r[2] = 0;
     wait_tex_idle(5000, "race");
     wait_encode_idle(5000, "race");
@@ -1160,8 +1165,14 @@ module fbc_tb;
     u_mem.hold_b[1] = 1;
     count = u_mem.hdr_aw_count.exists(hdr_word(tile)) ? u_mem.hdr_aw_count[hdr_word(tile)] : 0;
     encode(tile, case_of(MIXED, 3));
-    while (!(u_mem.hdr_aw_count.exists(hdr_word(tile)) && u_mem.hdr_aw_count[hdr_word(tile)] > count) && errors == 0)
+    /* verilator unroll_disable */
+    for (int i = 0; !(u_mem.hdr_aw_count.exists(hdr_word(tile)) && u_mem.hdr_aw_count[hdr_word(tile)] > count); i++) begin
+      if (i == 5000) begin
+        fail("race: no header write for the rewritten tile");
+        break;
+      end
       @(posedge clk);
+    end
     prior = fills_of(tile);
     request(1, tile, 0);
     /* verilator unroll_disable */
@@ -1381,8 +1392,14 @@ module fbc_tb;
       stream(1, 40, 0, 3);
     join_none
     wait_pix_beat(started + 2, 30, 5000, "resets");
-    while ((u_tex0.received == 0 || u_tex1.received == 0) && errors == 0)
+    /* verilator unroll_disable */
+    for (int i = 0; u_tex0.received == 0 || u_tex1.received == 0; i++) begin
+      if (i == 5000) begin
+        fail("resets: no pixels on the texture ports");
+        break;
+      end
       @(posedge clk);
+    end
     streaming = 0;
     prior = fills_of(1000);
     fork
@@ -1406,9 +1423,11 @@ module fbc_tb;
     started = u_pix.started;
     encode(int'(vec_tile[case_of(WORKLOAD, 4)]), case_of(WORKLOAD, 4));
     wait_pix_beat(started + 1, 20, 5000, "resets");
+    u_pix.pause = 1;
     hold_presetn(4);
     apb_read(CTRL, data);
     check_registers();
+    u_pix.pause = 0;
     encode(int'(vec_tile[case_of(WORKLOAD, 5)]), case_of(WORKLOAD, 5));
     accepted = u_tex0.accepted;
     request_free(0, 1002, 0);
@@ -1737,13 +1756,15 @@ module fbc_tb;
     encode(int'(vec_tile[case_of(WORKLOAD, 12)]), case_of(WORKLOAD, 12));
     encode(int'(vec_tile[case_of(WORKLOAD, 13)]), case_of(WORKLOAD, 13));
     wait_pix_beat(started + 1, 20, 5000, "apb");
+    u_pix.pause = 1;
     set_enable(0);
     accepted = u_tex1.accepted;
     wait_ns(400);
+    u_pix.pause = 0;
     request_free(1, 1001, 0);
     wait_ns(1500);
     if (u_pix.started != started + 1 || prog_order.size() != 0)
-      fail("apb: tile handling wrong after CTRL.ENABLE was cleared inside a tile");
+      fail($sformatf("apb: %0d tiles started and %0d unfinished after CTRL.ENABLE was cleared inside a tile, expected 1 and 0", u_pix.started - started, prog_order.size()));
     if (u_tex1.accepted != accepted)
       fail("apb: texture request taken while CTRL.ENABLE is 0");
     program_bases(BODY_B, HDR_B);
@@ -1771,6 +1792,7 @@ module fbc_tb;
     u_tex0.rng = 32'h9E37_79B9 ^ (seed * 32'h0505_0505);
     u_tex1.rng = 32'h7F4A_7C15 ^ (seed * 32'h0909_0909);
     u_apb.rng = 32'hC2B2_AE35 ^ (seed * 32'h1111_1111);
+    u_mem.trace = $test$plusargs("trace");
     $display("bench: test %s seed %0d clk %0.3f ns", test, seed, period_ns);
     load_vectors();
 

@@ -30,7 +30,7 @@ module fbc_tb_apb (
 
   // Settings, written by the test
   int unsigned rng = 32'hC2B2_AE35;
-  int wait_states = 0;
+  int wait_states = 1;
 
   // Software copy of the registers
   logic [31:0] reg_ctrl = 0;

@@ -57,6 +57,7 @@ module fbc_tb_axi_mem (
   int b_lat_max = 40;
   int r_lat_min = 30;
   int r_lat_max = 50;
+  bit trace = 0;
   bit reorder = 0;
   bit interleave = 0;
   logic [3:0] hold_b = '0;
@@ -387,6 +388,15 @@ module fbc_tb_axi_mem (
         w_strb_q.push_back(wstrb);
       end
       commit_writes();
+
+      if (trace && awvalid && awready)
+        $display("axi %0d: AW id %0d addr %h", cycle, awid, awaddr);
+      if (trace && arvalid && arready)
+        $display("axi %0d: AR id %0d addr %h len %0d", cycle, arid, araddr, arlen);
+      if (trace && rvalid && rready)
+        $display("axi %0d: R id %0d data %h resp %0d last %b", cycle, rid, rdata, rresp, rlast);
+      if (trace && bvalid && bready)
+        $display("axi %0d: B id %0d resp %0d", cycle, bid, bresp);
 
       if (arvalid && arready) begin
         rburst_t r;

@@ -20,6 +20,7 @@ module fbc_tb_pix (
   // Settings, written by the test
   int unsigned rng = 32'h85EB_CA6B;
   int gap_pct = 0;
+  bit pause = 0;
 
   // Tiles waiting, 64 beats each; the head tile is rewound by a reset
   logic [15:0] tile_q [$];
@@ -133,7 +134,7 @@ module fbc_tb_pix (
 
       // Offer the next beat, holding it until taken
       if (!(pix_valid && !pix_ready)) begin
-        if (tile_q.size() > 0 && !((random() % 100) < gap_pct)) begin
+        if (tile_q.size() > 0 && !pause && !((random() % 100) < gap_pct)) begin
           pix_valid <= 1;
           pix_data <= beat_q[beat];
           pix_tile <= tile_q[0];

@@ -39,6 +39,7 @@ module fbc_tb_tex #(
     logic [1:0] sub;
     bit check_pixels;
     bit check_reads;
+    bit any_slot;
     logic [127:0] header;
     logic [35:0] slot;
   } request_t;
@@ -80,8 +81,9 @@ module fbc_tb_tex #(
 
   // Queue a request, then its 64 expected pixels
   function automatic void push(input logic [15:0] tile, input logic [1:0] sub, input bit check_pixels, input bit check_reads,
-                               input logic [127:0] header, input logic [35:0] slot);
+                               input bit any_slot, input logic [127:0] header, input logic [35:0] slot);
     request_t r;
+    r.any_slot = any_slot;
     r.tile = tile;
     r.sub = sub;
     r.check_pixels = check_pixels;
@@ -148,7 +150,7 @@ module fbc_tb_tex #(
       end
     /* verilator unroll_disable */
     for (int i = 0; i < flight.size(); i++)
-      if (!flight[i].check_reads && addr >= flight[i].slot && addr < flight[i].slot + 36'd16)
+      if (!flight[i].check_reads && (flight[i].any_slot || (addr >= flight[i].slot && addr < flight[i].slot + 36'd16)))
         return;
     fbc_tb.fail($sformatf("tex%0d: body read %h len %0d belongs to no request in flight", PORT, {addr, 4'h0}, len));
   endfunction
