@@ -5,8 +5,9 @@ module fbc_tb;
 
   localparam int MAX_CASES = 256;
   localparam int RESET_GRACE = 5;
+  localparam int RESET_SYNC = 3;
   localparam int POWER_UP_MIN = 20;
-  localparam int POWER_UP_MAX = 28;
+  localparam int POWER_UP_MAX = 24;
 
   localparam logic [11:0] CTRL = 12'h000;
   localparam logic [11:0] CMD = 12'h004;
@@ -633,17 +634,19 @@ module fbc_tb;
     closed = !u_apb.reg_ctrl[0] && $realtime >= u_apb.closed_from;
   end
 
-  // Check the power handshake in every cycle
+  // Check the power handshake in every cycle; a power-up after rst_n also waits for the reset synchronizer
   int power_reset_cycles = 0;
   int up_cycles = 0;
   int req_recent = 0;
   logic ack_before = 1;
+  bit up_from_reset = 0;
   int last_power_up = 0;
 
   always @(posedge clk) begin
     if (!rst_n) begin
       power_reset_cycles++;
       up_cycles = 0;
+      up_from_reset = 1;
       if (power_reset_cycles >= RESET_GRACE && pwr_ack !== 1'b1)
         fail("power: pwr_ack low during rst_n");
     end else begin
@@ -654,8 +657,9 @@ module fbc_tb;
         last_power_up = up_cycles;
         if (up_cycles < POWER_UP_MIN)
           fail($sformatf("power: pwr_ack fell %0d cycles into power-up", up_cycles));
+        up_from_reset = 0;
       end
-      if (pwr_ack && up_cycles > POWER_UP_MAX)
+      if (pwr_ack && up_cycles > POWER_UP_MAX + (up_from_reset ? RESET_SYNC : 0))
         fail($sformatf("power: pwr_ack still high %0d cycles into power-up", up_cycles));
       if (!ack_before && pwr_ack) begin
         if (req_recent == 0)
