@@ -1353,6 +1353,8 @@ module fbc_tb;
     streaming = 0;
   endtask
 
+  string reset_names [3] = '{"rst_n", "presetn", "both"};
+
   // Pulse the chosen resets at their minimum lengths, a few ns apart
   task automatic reset_pulse(input bit clk_reset, input bit apb_reset);
     real offset;
@@ -1472,7 +1474,7 @@ module fbc_tb;
       request(i % 2, 1000 + between(0, 23), between(0, 3));
       wait_encode_idle(30000, "resets random");
       wait_tex_idle(30000, "resets random");
-      $display("resets: random state %0d (%s) done at cycle %0d", i, i % 3 == 0 ? "rst_n" : i % 3 == 1 ? "presetn" : "both", cycle);
+      $display("resets: random state %0d (%s) done at cycle %0d", i, reset_names[i % 3], cycle);
     end
     expect_status(ERRORS | ENC_BUSY, 0, "resets end");
   endtask
@@ -1514,7 +1516,7 @@ module fbc_tb;
       request(i % 2, 1000 + i % 24, i % 4);
       wait_encode_idle(20000, "crossing");
       wait_tex_idle(20000, "crossing");
-      $display("crossing: %s at %0.1f ns into the transfer done at cycle %0d", kind == 0 ? "rst_n" : kind == 1 ? "presetn" : "both", (i % 12) * 10.3, cycle);
+      $display("crossing: %s at %0.1f ns into the transfer done at cycle %0d", reset_names[kind], (i % 12) * 10.3, cycle);
     end
     expect_status(ERRORS | ENC_BUSY, 0, "crossing end");
   endtask
@@ -1797,6 +1799,8 @@ module fbc_tb;
     u_tex1.rng = 32'h7F4A_7C15 ^ (seed * 32'h0909_0909);
     u_apb.rng = 32'hC2B2_AE35 ^ (seed * 32'h1111_1111);
     u_mem.trace = $test$plusargs("trace");
+    u_tex0.trace = u_mem.trace;
+    u_tex1.trace = u_mem.trace;
     $display("bench: test %s seed %0d clk %0.3f ns", test, seed, period_ns);
     load_vectors();
 

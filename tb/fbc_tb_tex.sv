@@ -32,6 +32,7 @@ module fbc_tb_tex #(
   int unsigned rng = 32'h9E37_79B9;
   int req_gap_pct = 0;
   int stall_pct = 0;
+  bit trace = 0;
 
   // Requests waiting to be offered
   typedef struct {
@@ -109,9 +110,19 @@ module fbc_tb_tex #(
     return waiting.size() == 0 && flight.size() == 0;
   endfunction
 
+  // Drop waiting requests, but keep one that is being offered, since a valid request is never withdrawn.
+  // The bases may change before it is taken, so its reads go unchecked.
   function automatic void flush();
-    waiting.delete();
-    waiting_pixels.delete();
+    int keep;
+    keep = req_valid ? 1 : 0;
+    while (waiting.size() > keep)
+      void'(waiting.pop_back());
+    while (waiting_pixels.size() > 64 * keep)
+      void'(waiting_pixels.pop_back());
+    if (keep == 1) begin
+      waiting[0].check_reads = 0;
+      waiting[0].any_slot = 1;
+    end
   endfunction
 
   // List the body reads that the header asks for
@@ -152,7 +163,9 @@ module fbc_tb_tex #(
     for (int i = 0; i < flight.size(); i++)
       if (!flight[i].check_reads && (flight[i].any_slot || (addr >= flight[i].slot && addr < flight[i].slot + 36'd16)))
         return;
-    fbc_tb.fail($sformatf("tex%0d: body read %h len %0d belongs to no request in flight", PORT, {addr, 4'h0}, len));
+    fbc_tb.fail($sformatf("tex%0d: body read %h len %0d belongs to no request in flight (%0d in flight, first tile %0d sub %0d slot %h)",
+                          PORT, {addr, 4'h0}, len, flight.size(), flight.size() > 0 ? flight[0].tile : 16'd0, flight.size() > 0 ? flight[0].sub : 2'd0,
+                          flight.size() > 0 ? {flight[0].slot, 4'h0} : 40'd0));
   endfunction
 
   initial begin
@@ -218,7 +231,11 @@ module fbc_tb_tex #(
       // Take a request
       if (req_valid && req_ready) begin
         request_t r;
+        if (waiting.size() == 0)
+          $fatal(1, "tex%0d: request taken with none waiting", PORT);
         r = waiting.pop_front();
+        if (trace)
+          $display("tex%0d %0d: request tile %0d sub %0d slot %h", PORT, cycle, r.tile, r.sub, {r.slot, 4'h0});
         flight.push_back(r);
         /* verilator unroll_disable */
         for (int i = 0; i < 64; i++)
@@ -246,6 +263,8 @@ module fbc_tb_tex #(
           fbc_tb.fail($sformatf("tex%0d: tile %0d sub %0d pixel %0d is %h, expected %h", PORT, flight[0].tile, flight[0].sub, received, pix_data, flight_pixels[received]));
         received = received + 1;
         if (received == 64) begin
+          if (trace)
+            $display("tex%0d %0d: returned tile %0d sub %0d", PORT, cycle, flight[0].tile, flight[0].sub);
           /* verilator unroll_disable */
           for (int i = 0; i < read_serial.size(); i++)
             if (read_serial[i] == flight_serial[0])
