@@ -85,4 +85,17 @@ foreach lib [concat $slow_libs $sram_libs] {
 }
 tee -o $out_dir/synth_stat.txt stat {*}$stat_args
 write_verilog -noattr -noexpr -nohex -nodec $out_dir/1_synth.v.tmp
-file rename -force $out_dir/1_synth.v.tmp $out_dir/1_synth.v
+
+# Drop the parameters that elaboration leaves on black-box instances, which
+# the OpenROAD netlist reader does not accept. A hardened block takes no
+# parameter override.
+set handle [open $out_dir/1_synth.v.tmp]
+set netlist [read $handle]
+close $handle
+foreach module $black_boxes {
+  regsub -all "\n(\\s*)$module #\\(.*?\\n\\s*\\) (\[^ \]+) \\(" $netlist "\n\\1$module \\2 (" netlist
+}
+set handle [open $out_dir/1_synth.v w]
+puts -nonewline $handle $netlist
+close $handle
+file delete $out_dir/1_synth.v.tmp

@@ -12,6 +12,7 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
 set_propagated_clock [all_clocks]
 hang_bank_clocks $banks
 estimate_parasitics -placement
+report_insertion $banks 4_cts_tree
 
 # Source the constraints again, so port delays count from the built tree
 set ::clock_tree_built 1

@@ -35,4 +35,5 @@ set scan_groups {clk {0 1 2 3}}
 # Placement and repair
 # The first synthesis fills 70% of the free area, so the density target sits above it.
 set place_density 0.80
-set hold_margin_ps 10
+# Flat timing reads hold inside the block a few ps worse than the block alone, so the block keeps 6 ps.
+set hold_margin_ps 6

@@ -53,6 +53,9 @@ proc open_stage {stage} {
   read_sdc $sdc_file
   set_parasitics
   set_dont_use $dont_use_cells
+
+  # Free the HB delay cells, which the platform's xp pattern bars, for hold repair
+  unset_dont_use [get_lib_cells */HB*xp67*]
 }
 
 # Connect new cells' supplies, and write the database through a temporary file

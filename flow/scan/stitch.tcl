@@ -56,21 +56,42 @@ proc drive_port {name net} {
   }
 }
 
-# Order flops along columns, down one and up the next
+# Order flops by clock net, and each net's flops along columns, down one and up the next
+# Neighbours on one gated net share a leaf of the tree, so the shift paths
+# between them need little hold repair.
 proc serpentine {flops} {
   global column_width
-  set keyed {}
+  set groups {}
   foreach inst $flops {
     lassign [$inst getLocation] x y
-    set column [expr {$x / $column_width}]
-    set along [expr {$column % 2 ? -$y : $y}]
-    lappend keyed [list $column $along $inst]
+    dict lappend groups [[[$inst findITerm CLK] getNet] getName] [list $x $y $inst]
+  }
+  set ranked {}
+  dict for {net members} $groups {
+    set count [llength $members]
+    set x [expr {[tcl::mathop::+ {*}[lmap item $members {lindex $item 0}]] / $count}]
+    set y [expr {[tcl::mathop::+ {*}[lmap item $members {lindex $item 1}]] / $count}]
+    lappend ranked [list {*}[serpentine_key $x $y] $net]
   }
   set ordered {}
-  foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
-    lappend ordered [lindex $item 2]
+  foreach group [lsort -integer -index 0 [lsort -integer -index 1 $ranked]] {
+    set keyed {}
+    foreach item [dict get $groups [lindex $group 2]] {
+      lassign $item x y inst
+      lappend keyed [list {*}[serpentine_key $x $y] $inst]
+    }
+    foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+      lappend ordered [lindex $item 2]
+    }
   }
   return $ordered
+}
+
+# Return the column of a point and its position along the column's direction
+proc serpentine_key {x y} {
+  global column_width
+  set column [expr {int($x) / $column_width}]
+  return [list $column [expr {$column % 2 ? -int($y) : int($y)}]]
 }
 
 # Build each clock's chains from south to north bands of equal length
