@@ -1731,6 +1731,7 @@ module fbc_tb;
     wait_ns(200);
     expect_status(32'hFFFF_FFFF, ENC_ON | CFG_SYNCED, "apb powered");
     preload_set(DECODE);
+    preload_set_at(DECODE, BODY_B, HDR_B);
 
     // Register traffic while tiles are encoded
     /* verilator unroll_disable */
@@ -1785,6 +1786,16 @@ module fbc_tb;
     command(32'h3);
     expect_status(INVALIDATE_BUSY | CLEAR_BUSY, INVALIDATE_BUSY | CLEAR_BUSY, "apb commands");
     wait_status(INVALIDATE_BUSY | CLEAR_BUSY, 0, 3000, "apb commands");
+
+    // Commands given again while still busy
+    command(32'h1);
+    command(32'h1);
+    command(32'h2);
+    command(32'h2);
+    expect_status(INVALIDATE_BUSY | CLEAR_BUSY, INVALIDATE_BUSY | CLEAR_BUSY, "apb repeated commands");
+    wait_status(INVALIDATE_BUSY | CLEAR_BUSY, 0, 3000, "apb repeated commands");
+    request(0, 1000, 0);
+    wait_tex_idle(5000, "apb");
     expect_status(32'hFFFF_FFFF, ENC_ON | CFG_SYNCED, "apb end");
   endtask
 
