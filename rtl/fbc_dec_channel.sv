@@ -45,18 +45,23 @@ module fbc_dec_channel #(
   localparam int SPAN = 63 + WINDOW;
   localparam int STREAM = 2 * WINDOW;
 
-  localparam logic [1:0] NEXT_FREE = 2'd0;
-  localparam logic [1:0] NEXT_PENDING = 2'd1;
-  localparam logic [1:0] NEXT_VALID = 2'd2;
-  localparam logic [1:0] NEXT_DISCARD = 2'd3;
+  localparam logic [1:0] WORD_FREE = 2'd0;
+  localparam logic [1:0] WORD_PENDING = 2'd1;
+  localparam logic [1:0] WORD_VALID = 2'd2;
+  localparam logic [1:0] WORD_DISCARD = 2'd3;
 
-  // Word under the window and the prefetched word behind it
+  // Word under the window, and two prefetched words queued behind it; an owner
+  // bit of 1 marks a word of the stream after this one
   logic [63:0] current_word;
   logic        current_valid;
   logic [63:0] next_word;
   logic [1:0]  next_state;
   logic        next_owner;
+  logic [63:0] spare_word;
+  logic [1:0]  spare_state;
+  logic        spare_owner;
   logic        next_ours;
+  logic        next_theirs;
 
   // Bit window
   logic              loaded;
@@ -65,7 +70,8 @@ module fbc_dec_channel #(
   logic [8:0]        remaining;
   logic [2:0]        rice_k;
 
-  assign next_ours = (next_state == NEXT_VALID) & ~next_owner;
+  assign next_ours = (next_state == WORD_VALID) & ~next_owner;
+  assign next_theirs = (next_state == WORD_VALID) & next_owner;
 
   // Select the stream that the fetch pointer works on
   logic       fetch_next;
@@ -87,8 +93,8 @@ module fbc_dec_channel #(
   assign target_words = target_raw ? 4'd0 : 4'((target_end + 5'd1) >> 1);
   assign cur_words = cur_raw ? 4'd0 : 4'((cur_end + 5'd1) >> 1);
 
-  // Ask for the next word while the prefetch register is free
-  assign fetch_request = target_known & (fetch_count < target_words) & (next_state == NEXT_FREE);
+  // Ask for the next word while the tail of the queue is free
+  assign fetch_request = target_known & (fetch_count < target_words) & (spare_state == WORD_FREE);
   assign fetch_word = fetch_count[2:0];
 
   // Advance the fetch pointer, moving on to the next stream once this one is fetched
@@ -111,18 +117,120 @@ module fbc_dec_channel #(
     end
   end
 
-  // Take returned words into the prefetch register
+  // Queue the prefetched words: a fill lands in the oldest pending entry, a move takes
+  // the head, and a switch drops the old stream's words. The tail moves up into a free
+  // head a cycle later, which no code can notice because a word under the window
+  // always has the look-ahead bits of that cycle.
+  logic move;
+  logic fill_head;
+  logic compact;
+  logic [1:0] next_state_new;
+  logic       next_owner_new;
+  logic [1:0] spare_state_new;
+  logic       spare_owner_new;
+
+  function automatic logic [1:0] drop_word(input logic [1:0] state);
+    case (state)
+      WORD_VALID: drop_word = WORD_FREE;
+      WORD_PENDING: drop_word = WORD_DISCARD;
+      default: drop_word = state;
+    endcase
+  endfunction
+
+  function automatic logic [1:0] fill_word(input logic [1:0] state);
+    fill_word = state == WORD_PENDING ? WORD_VALID : WORD_FREE;
+  endfunction
+
+  assign fill_head = (next_state == WORD_PENDING) | (next_state == WORD_DISCARD);
+  assign compact = (next_state == WORD_FREE) & (spare_state != WORD_FREE);
+
+  always_comb begin
+    logic [1:0] head;
+    logic [1:0] tail;
+    logic       head_owner;
+    logic       tail_owner;
+    head = next_state;
+    tail = spare_state;
+    head_owner = next_owner;
+    tail_owner = spare_owner;
+    if (compact) begin
+      head = tail;
+      head_owner = tail_owner;
+      tail = WORD_FREE;
+    end
+    if (fill_valid && (fill_head || compact)) begin
+      head = fill_word(head);
+    end else if (fill_valid) begin
+      tail = fill_word(tail);
+    end
+    if (move) begin
+      head = WORD_FREE;
+    end
+    if (fetch_grant) begin
+      tail = WORD_PENDING;
+      tail_owner = fetch_next;
+    end
+    if (advance_head) begin
+      if (!head_owner) begin
+        head = drop_word(head);
+      end
+      if (!tail_owner) begin
+        tail = drop_word(tail);
+      end
+      head_owner = 1'b0;
+      tail_owner = 1'b0;
+    end
+    next_state_new = head;
+    next_owner_new = head_owner;
+    spare_state_new = tail;
+    spare_owner_new = tail_owner;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      next_state <= WORD_FREE;
+      next_owner <= 1'b0;
+      spare_state <= WORD_FREE;
+      spare_owner <= 1'b0;
+    end else begin
+      next_state <= next_state_new;
+      next_owner <= next_owner_new;
+      spare_state <= spare_state_new;
+      spare_owner <= spare_owner_new;
+    end
+  end
+
+  // Load the head from a fill or from the tail, and the tail from a fill
+  logic next_load;
   logic next_clk;
+  logic spare_clk;
+
+  assign next_load = (fill_valid & fill_head) | compact;
 
   fbc_clock_gate u_next_gate (
     .clk(clk),
-    .enable(fill_valid | ~rst_n),
+    .enable(next_load | ~rst_n),
     .test_enable(scan_en),
     .gated_clk(next_clk)
   );
 
   always_ff @(posedge next_clk) begin
-    next_word <= fill_data;
+    if (fill_valid) begin
+      next_word <= fill_data;
+    end else begin
+      next_word <= spare_word;
+    end
+  end
+
+  fbc_clock_gate u_spare_gate (
+    .clk(clk),
+    .enable((fill_valid & ~fill_head) | ~rst_n),
+    .test_enable(scan_en),
+    .gated_clk(spare_clk)
+  );
+
+  always_ff @(posedge spare_clk) begin
+    spare_word <= fill_data;
   end
 
   // Look ahead past the window, zero past the end offset
@@ -178,7 +286,7 @@ module fbc_dec_channel #(
   logic [WINDOW+2:0]  stream_4;
   logic [WINDOW:0]    stream_2;
   logic [WINDOW-1:0]  window_shifted;
-  logic [6:0]         position_shifted;
+  logic [5:0]         position_shifted;
   logic [8:0]         remaining_shifted;
   logic               crossing;
 
@@ -188,11 +296,31 @@ module fbc_dec_channel #(
   assign stream_4 = length[2] ? stream_8[WINDOW+6:4] : stream_8[WINDOW+2:0];
   assign stream_2 = length[1] ? stream_4[WINDOW+2:2] : stream_4[WINDOW:0];
   assign window_shifted = length[0] ? stream_2[WINDOW:1] : stream_2[WINDOW-1:0];
-  assign position_shifted = {1'b0, position} + 7'(length);
+  assign position_shifted = position + 6'(length);
   assign remaining_shifted = remaining > 9'(length) ? remaining - 9'(length) : 9'd0;
-  assign crossing = decode & ~advance_head & position_shifted[6];
 
-  // Start a stream from the prefetch register, at once on a switch or later when its word arrives
+  // Find a crossing into the next word from the leading zeros alone, since the length sum
+  // comes too late for the clock gate of the current word
+  logic [6:0] reach_plain;
+  logic       reach_escape;
+  logic [6:0] short_by;
+  logic       reach;
+
+  assign reach_plain = {1'b0, position} + (first ? 7'd4 : 7'd1) + 7'(code_k);
+  assign reach_escape = ({1'b0, position} + (first ? 7'd11 : 7'd8) + 7'(ESCAPE_BITS)) > 7'd63;
+  assign short_by = 7'd64 - reach_plain;
+
+  always_comb begin
+    if (escape) begin
+      reach = reach_escape;
+    end else begin
+      reach = reach_plain[6] | ((short_by[6:3] == 4'd0) & ({1'b0, zeros} >= short_by[3:0]));
+    end
+  end
+
+  assign crossing = decode & ~advance_head & reach;
+
+  // Start a stream at once on a switch, or later when its first word arrives
   logic              start_ready;
   logic              switch_ready;
   logic              start_now;
@@ -202,13 +330,14 @@ module fbc_dec_channel #(
   logic [8:0]        remaining_start;
   logic              load_window;
 
-  assign switch_ready = next_known & ~next_raw & ((next_end == 5'd0) | ((next_state == NEXT_VALID) & next_owner));
+  assign switch_ready = next_known & ~next_raw & ((next_end == 5'd0) | next_theirs);
   assign start_ready = cur_known & ~cur_raw & ((cur_end == 5'd0) | next_ours);
   assign start_now = ~loaded & ~advance_head & start_ready;
   assign start_end = advance_head ? next_end : cur_end;
   assign start_empty = start_end == 5'd0;
-  assign window_start = start_empty ? '0 : next_word[WINDOW-1:0];
   assign load_window = decode | advance_head | start_now;
+
+  assign window_start = start_empty ? '0 : next_word[WINDOW-1:0];
 
   // An end of 16 wraps to 0 in the 9-bit product, which the subtraction wraps back
   assign remaining_start = start_empty ? 9'd0 : {start_end[3:0], 5'd0} - 9'(WINDOW);
@@ -230,7 +359,7 @@ module fbc_dec_channel #(
       remaining <= remaining_start;
     end else begin
       window <= window_shifted;
-      position <= position_shifted[5:0];
+      position <= position_shifted;
       remaining <= remaining_shifted;
     end
   end
@@ -245,12 +374,11 @@ module fbc_dec_channel #(
     end
   end
 
-  // Move the prefetched word under the window when the window crosses into it, when the
+  // Move the head word under the window when the window crosses into it, when the
   // current word is missing, or when a stream starts
-  logic move;
   logic current_clk;
 
-  assign move = (advance_head & switch_ready & ~start_empty)
+  assign move = (advance_head & next_theirs & next_known & ~next_raw & ~start_empty)
               | (~advance_head & next_ours & (crossing | ~current_valid | start_now));
 
   fbc_clock_gate u_current_gate (
@@ -264,39 +392,13 @@ module fbc_dec_channel #(
     current_word <= next_word;
   end
 
-  // Track both words: allocate, fill, move, and drop what the old stream left behind
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       current_valid <= 1'b0;
-      next_state <= NEXT_FREE;
-      next_owner <= 1'b0;
-    end else begin
-      logic [1:0] state;
-      logic       owner;
-      state = next_state;
-      owner = next_owner;
-      if (fetch_grant) begin
-        state = NEXT_PENDING;
-        owner = fetch_next;
-      end
-      if (fill_valid) begin
-        state = state == NEXT_PENDING ? NEXT_VALID : NEXT_FREE;
-      end
-      if (move) begin
-        state = NEXT_FREE;
-      end else if (advance_head && !owner && state == NEXT_VALID) begin
-        state = NEXT_FREE;
-      end else if (advance_head && !owner && state == NEXT_PENDING) begin
-        state = NEXT_DISCARD;
-      end
-      next_state <= state;
-      next_owner <= owner & ~advance_head;
-
-      if (move) begin
-        current_valid <= 1'b1;
-      end else if (advance_head || crossing) begin
-        current_valid <= 1'b0;
-      end
+    end else if (move) begin
+      current_valid <= 1'b1;
+    end else if (advance_head || crossing) begin
+      current_valid <= 1'b0;
     end
   end
 
