@@ -1479,9 +1479,11 @@ module fbc_tb;
     expect_status(ERRORS | ENC_BUSY, 0, "resets end");
   endtask
 
-  // Resets that start in each part of a configuration transfer
+  // Resets that start in each part of a configuration transfer. presetn steps by about one pclk cycle
+  // over a whole transfer, rst_n by about three clk cycles over one round of the handshake.
   task automatic test_crossing();
     int kind;
+    real offset;
     logic [31:0] data;
     logic [39:0] body;
     logic [39:0] hdr;
@@ -1491,14 +1493,24 @@ module fbc_tb;
     preload_set_at(DECODE, BODY_B, HDR_B);
     l2_steady();
     /* verilator unroll_disable */
-    for (int i = 0; i < 28; i++) begin
-      kind = i < 12 ? 1 : i < 24 ? 0 : 2;
+    for (int i = 0; i < 40; i++) begin
+      if (i < 12) begin
+        kind = 1;
+        offset = i * 10.3;
+      end else if (i < 36) begin
+        kind = 0;
+        offset = (i - 12) * 2.9;
+      end else begin
+        kind = 2;
+        offset = (i - 36) * 31.0;
+      end
+      offset += (random() % 1000) / 1000.0;
       body = i % 2 ? BODY_A : BODY_B;
       hdr = i % 2 ? HDR_A : HDR_B;
       set_enable(0);
       program_bases(body, hdr);
       set_enable(1);
-      wait_ns((i % 12) * 10.3 + (random() % 1000) / 1000.0);
+      wait_ns(offset);
       if (kind == 0)
         hold_rst(16);
       else if (kind == 1)
@@ -1516,7 +1528,7 @@ module fbc_tb;
       request(i % 2, 1000 + i % 24, i % 4);
       wait_encode_idle(20000, "crossing");
       wait_tex_idle(20000, "crossing");
-      $display("crossing: %s at %0.1f ns into the transfer done at cycle %0d", reset_names[kind], (i % 12) * 10.3, cycle);
+      $display("crossing: %s at %0.1f ns after the configuration write done at cycle %0d", reset_names[kind], offset, cycle);
     end
     expect_status(ERRORS | ENC_BUSY, 0, "crossing end");
   endtask
