@@ -1386,6 +1386,8 @@ module fbc_tb;
     l2_random(80, 80);
     request(0, 1000, 0);
     wait_tex_idle(5000, "resets");
+    if (fills_of(1000) != 1)
+      fail("resets: first request after power-on did not miss in the cache");
 
     // rst_n alone inside a tile and with sub-blocks in flight
     started = u_pix.started;
