@@ -310,7 +310,7 @@ module fbc_tb;
     end
   endfunction
 
-  // Generate the clocks; pclk gets a random phase against clk
+  // Random numbers of the test sequence
   int unsigned rng;
 
   function automatic int unsigned random();
@@ -325,23 +325,6 @@ module fbc_tb;
       return low;
     return low + int'(random() % (high - low + 1));
   endfunction
-
-  initial begin
-    if (!$value$plusargs("period_ns=%f", period_ns))
-      period_ns = 0.937;
-    if (!$value$plusargs("seed=%d", seed))
-      seed = 1;
-    rng = 32'h2545_F491 ^ (seed * 32'h9E37_79B9);
-    void'(random());
-    forever #(period_ns / 2.0) clk = ~clk;
-  end
-
-  initial begin
-    real phase;
-    phase = 0.1 + (random() % 9700) / 1000.0;
-    #(phase);
-    forever #5.0 pclk = ~pclk;
-  end
 
   longint unsigned cycle = 0;
 
@@ -1813,11 +1796,24 @@ module fbc_tb;
     expect_status(32'hFFFF_FFFF, ENC_ON | CFG_SYNCED, "apb end");
   endtask
 
-  // Main sequence
+  // Main sequence; pclk starts at a random phase against clk
   initial begin
-    real timeout_us;
+    real phase;
     if (!$value$plusargs("test=%s", test))
       test = "workload";
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 0.937;
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    rng = 32'h2545_F491 ^ (seed * 32'h9E37_79B9);
+    phase = 0.1 + (random() % 9700) / 1000.0;
+    fork
+      forever #(period_ns / 2.0) clk = ~clk;
+      begin
+        #(phase);
+        forever #5.0 pclk = ~pclk;
+      end
+    join_none
     u_mem.rng = 32'h1234_5678 ^ (seed * 32'h0101_0101);
     u_pix.rng = 32'h85EB_CA6B ^ (seed * 32'h0303_0303);
     u_tex0.rng = 32'h9E37_79B9 ^ (seed * 32'h0505_0505);
