@@ -14,7 +14,7 @@ SDC_fbc_enc := constraints/fbc_enc_flow.sdc
 SDC_fbc := constraints/fbc_flow.sdc
 BLACK_BOXES_fbc := fbc_enc
 
-.PHONY: all synth floorplan place cts views check ci-flow clean FORCE
+.PHONY: all synth floorplan place cts views check images ci-flow clean FORCE
 .DELETE_ON_ERROR:
 
 all: cts views check
@@ -107,6 +107,14 @@ place: fbc_enc-place fbc-place
 cts: fbc_enc-cts fbc-cts
 views: $(BUILD)/fbc_enc/views/fbc_enc.lef
 check: fbc_enc-check fbc-check
+
+# Layout pictures of the placed levels, the top's east of x = 100 um
+images: $(BUILD)/fbc_enc/3_place.odb $(BUILD)/fbc/3_place.odb
+	@LEVEL=fbc_enc STAGE=3_place IMAGE=$(BUILD)/fbc_enc/3_place.png QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) flow/lib/image.tcl > $(BUILD)/fbc_enc/logs/image.log 2>&1
+	@LEVEL=fbc STAGE=3_place AREA="100 0 236.088 117.99" IMAGE=$(BUILD)/fbc/3_place.png QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) flow/lib/image.tcl > $(BUILD)/fbc/logs/image.log 2>&1
+	@ls $(BUILD)/*/3_place.png
 
 # Partition through global placement and stitching, held to the constraint and supply checks
 ci-flow: $(BUILD)/fbc_enc/3_2_stitch.odb

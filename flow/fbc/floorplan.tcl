@@ -109,7 +109,9 @@ fix_cell $ready_clamp {*}[lmap value $ready_clamp_location {ord::microns_to_dbu 
 
 # Place the other clamps in the clamp column, each on the row of its partition pin, east of the endcaps
 set endcap_width [[[ord::get_db] findMaster $tap_cell] getWidth]
+set site_dbu [ord::microns_to_dbu $site_width]
 set column_x [expr {[[$partition getBBox] xMax] + [ord::microns_to_dbu $halo] + $endcap_width}]
+set column_x [expr {($column_x + $site_dbu - 1) / $site_dbu * $site_dbu}]
 set column_end [ord::microns_to_dbu [lindex $clamp_column 2]]
 set row_dbu [ord::microns_to_dbu $row_height]
 set next_x {}

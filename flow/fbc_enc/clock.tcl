@@ -4,6 +4,7 @@ source flow/lib/clock.tcl
 source flow/fbc_enc/setup.tcl
 open_stage 3_place
 estimate_parasitics -placement
+use_slvt_clock_gates
 set banks [detach_bank_clocks $bank_master]
 
 # Build the tree from SLVT buffers, then hang the banks on it

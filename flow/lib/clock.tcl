@@ -82,3 +82,19 @@ proc report_insertion {banks stage} {
   close $handle
   puts [exec cat $report]
 }
+
+# Move every clock gate to its SLVT twin of the same footprint
+# The RTL instantiates RVT gates and the flow keeps ICG cells from repair,
+# so the tree's SLVT rule is applied here.
+proc use_slvt_clock_gates {} {
+  set db [ord::get_db]
+  set swapped 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [[$inst getMaster] getName]
+    if {[regexp {^(ICG\w+)_ASAP7_75t_(L|R)$} $name -> base flavour]} {
+      $inst swapMaster [$db findMaster ${base}_ASAP7_75t_SL]
+      incr swapped
+    }
+  }
+  puts "clock: $swapped clock gates moved to SLVT"
+}

@@ -1,0 +1,34 @@
+# Top clock tree
+source flow/lib/setup.tcl
+source flow/lib/clock.tcl
+source flow/fbc/setup.tcl
+open_stage 3_place
+estimate_parasitics -placement
+use_slvt_clock_gates
+set banks [detach_bank_clocks $sram_masters]
+
+# Build the tree from SLVT buffers, then hang the banks on it
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+  -sink_clustering_enable -repair_clock_nets
+set_propagated_clock [all_clocks]
+hang_bank_clocks $banks
+estimate_parasitics -placement
+report_insertion $banks 4_cts_tree
+
+# Source the constraints again, so port delays count from the built tree
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+
+# Repair setup at ss and hold at ff
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin_ps
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+report_clock_latency -digits 1
+report_insertion $banks 4_cts
+report_stage 4_cts
+
+save_stage 4_cts

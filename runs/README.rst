@@ -1,0 +1,66 @@
+Implementation runs
+===================
+
+Each run of the flow that decided something is listed below, and the
+records beside this file give its cause, fix and figures. Runs are made
+with ``make`` from the repository's root, and every database lands under
+``build/<level>/``. A stage is redone when the content of its inputs
+changes, so a run starts from the first stage whose script, constraints,
+RTL or upstream database differ.
+
+Timing is at SS (setup, with 5% OCV and 28 ps of uncertainty) and FF
+(hold, 8 ps), with parasitics estimated from placement. Before the clock
+tree, clocks are ideal and hold means little. No run has been routed, so
+no overflow or DRC figure exists yet.
+
+Runs
+----
+
+=======  =========  =========================  ========  ==========  ========  ========  =========================
+run      level      stage reached              WNS (ps)  TNS (ps)    hold      area      record
+                                                                     (ps)      (um2)
+=======  =========  =========================  ========  ==========  ========  ========  =========================
+enc-1    fbc_enc    placed                     -134.9    -13,521     -5.1      11,083    fbc_enc_placement
+enc-2    fbc_enc    placed                     -0.4      -1.6        -3.6      11,004    fbc_enc_placement
+enc-2    fbc_enc    clock tree, failed in      --        --          --        --        fbc_enc_clock_trial
+                    legalisation after 6,077
+                    hold buffers
+enc-3    fbc_enc    placed                     +6.7      0           -5.8      11,388    fbc_enc_placement
+enc-4    fbc_enc    placed                     -0.4      -0.4        -3.3      11,390    fbc_enc_placement
+enc-4    fbc_enc    clock tree, 419 hold       -36.6     -474        +1.6      12,104    fbc_enc_clock_trial
+                    buffers
+enc-4    fbc_enc    clock tree, SLVT gates,    -32.0     -304        +1.9      12,102    fbc_enc_clock_trial
+                    361 hold buffers
+top-1    fbc        placed                     -98.5     -2,838      -4.4      8,867     fbc_placement
+top-1    fbc        clock tree, stopped in     --        --          --        --        this page
+                    setup repair
+=======  =========  =========================  ========  ==========  ========  ========  =========================
+
+The partition's area counts its cells and banks, over a core of 14,972
+um2. The top's counts its own cells and macros, over the 12,685 um2 of
+core outside the partition. Overflow and DRC count are blank for every
+run, because none was routed.
+
+The top's clock tree run was stopped. After the tree, with the flow
+constraints read again for the built tree, 13,465 endpoints failed by up
+to 10.8 ns, all of them paths from ``scan_en`` into the SE pins of
+``pclk`` flops such as ``u_cfg.held_enable_q``, which met at placement.
+Timing repair cannot mend a constraint, so the run was ended and the
+top's constraints for ``scan_en`` into the ``pclk`` domain are to be
+looked at before the top's tree is built again.
+
+Run times
+---------
+
+On four threads, run enc-4 took 1.5 minutes of synthesis, 1 minute from
+floorplan to scan swap, 7 minutes of global placement and 1 minute of
+stitching, repair and legalisation. Its clock tree took 3.5 minutes. The
+top took 1 minute of synthesis, 1 minute to the scan swap, 3 minutes of
+global placement and 1 minute to legal placement.
+
+Layout pictures
+---------------
+
+``fbc_enc_place.png`` shows the placed partition (run enc-4) and
+``fbc_place.png`` the top east of x = 100 um (run top-1), where cells are
+still large enough to be drawn. ``make images`` draws them again.
