@@ -18,7 +18,7 @@ module isolation_tb;
   localparam int OFF_CYCLES = 3000;
   localparam int AFTER_CYCLES = 1500;
   localparam int MIN_OFF_DECODES = 8;
-  localparam int WAIT_LIMIT = 20000;
+  localparam int WAIT_LIMIT = 10000;
   localparam int FIFO = 16;
   localparam int SCRAMBLE_CYCLES = 32;
 
@@ -427,7 +427,7 @@ module isolation_tb;
       repeat (20) @(negedge pclk);
       apb_transfer(1'b0, 12'h008, 32'd0, status);
       reads++;
-    end while ((status & mask) !== value && reads < 200);
+    end while ((status & mask) !== value && reads < 100);
     if ((status & mask) !== value) begin
       error($sformatf("STATUS %h never showed %s", status, what));
     end
@@ -728,7 +728,7 @@ module isolation_tb;
 
   // Watchdog
   initial begin
-    #200000;
+    #30000;
     $display("isolation: %t ERROR time limit reached in phase %s", $realtime, phase.name());
     $display("isolation: FAIL");
     $finish;
