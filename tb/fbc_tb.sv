@@ -786,6 +786,27 @@ module fbc_tb;
     ask(port, tile, sub, 1'b0, 1'b0, 1'b1);
   endtask
 
+  // Check that the offered tile and requests are taken within a time after the ports may open
+  task automatic expect_open(input bit pixel, input bit port0, input bit port1, input real limit_ns, input string what);
+    int started;
+    int accepted0;
+    int accepted1;
+    realtime limit;
+    started = u_pix.started;
+    accepted0 = u_tex0.accepted;
+    accepted1 = u_tex1.accepted;
+    limit = $realtime + limit_ns;
+    while ((pixel && u_pix.started == started) || (port0 && u_tex0.accepted == accepted0) || (port1 && u_tex1.accepted == accepted1)) begin
+      if ($realtime > limit) begin
+        fail($sformatf("%s: ports not open %0.0f ns later (pixel %0d, texture %0d %0d)", what, limit_ns,
+                       u_pix.started - started, u_tex0.accepted - accepted0, u_tex1.accepted - accepted1));
+        return;
+      end
+      @(posedge clk);
+    end
+    $display("%s: ports open after %0.1f ns", what, $realtime - (limit - limit_ns));
+  endtask
+
   task automatic wait_tex_idle(input int timeout, input string what);
     longint unsigned limit;
     limit = cycle + longint'(timeout);
@@ -1062,6 +1083,15 @@ module fbc_tb;
     end
     $display("stress: reading back %0d sub-blocks", u_tex0.queued() + u_tex1.queued());
     wait_tex_idle(200000, "stress read-back");
+
+    // Decode behind a slow and uneven L2
+    l2_random(40, 400);
+    u_tex0.stall_pct = 40;
+    u_tex1.stall_pct = 40;
+    /* verilator unroll_disable */
+    for (int i = 0; i < 48; i++)
+      request(i % 2, 1000 + between(0, 23), between(0, 3));
+    wait_tex_idle(200000, "stress slow L2");
     expect_status(ERRORS | ENC_BUSY, 0, "stress end");
   endtask
 
@@ -1116,42 +1146,47 @@ module fbc_tb;
     preload_set(DECODE);
     l2_random(90, 60);
 
-    // A header write and its B overtake a pending fill
-    tile = 1005;
-    u_mem.hold_r[2] = 1;
-    tile_stable[tile] = 0;
-    prior = fills_of(tile);
-    request(0, tile, 0);
-    wait_fills(tile, prior + 1, 3000, "race");
-    count = u_mem.hdr_b_done(hdr_word(tile));
-    encode(tile, case_of(MIXED, 2));
+    // A header write and its B overtake a pending fill, on each lane
     /* verilator unroll_disable */
-    for (int i = 0; u_mem.hdr_b_done(hdr_word(tile)) == count; i++) begin
-      if (i == 5000) begin
-        fail("race: no header write for the rewritten tile");
-        break;
+    for (int port = 0; port < 2; port++) begin
+      tile = 1004 + port;
+      u_mem.hold_r[2] = 1;
+      tile_stable[tile] = 0;
+      prior = fills_of(tile);
+      request(port, tile, 0);
+      wait_fills(tile, prior + 1, 3000, "race");
+      count = u_mem.hdr_b_done(hdr_word(tile));
+      encode(tile, case_of(MIXED, 2 + port));
+      /* verilator unroll_disable */
+      for (int i = 0; u_mem.hdr_b_done(hdr_word(tile)) == count; i++) begin
+        if (i == 5000) begin
+          fail("race: no header write for the rewritten tile");
+          break;
+        end
+        @(posedge clk);
       end
-      @(posedge clk);
+      u_mem.hold_r[2] = 0;
+      wait_tex_idle(5000, "race");
+      wait_encode_idle(5000, "race");
+      prior = fills_of(tile);
+      request(port, tile, 1);
+      wait_tex_idle(5000, "race");
+      if (fills_of(tile) == prior)
+        fail($sformatf("race: rewritten tile hit in the cache after its overtaken fill on lane %0d", port));
+      /* verilator unroll_disable */
+      for (int s = 0; s < 4; s++) begin
+        request(0, tile, s);
+        request(1, tile, 3 - s);
+      end
+      wait_tex_idle(5000, "race");
     end
-    u_mem.hold_r[2] = 0;
-    wait_tex_idle(5000, "race");
-    wait_encode_idle(5000, "race");
-    prior = fills_of(tile);
-    /* verilator unroll_disable */
-    for (int s = 0; s < 4; s++) begin
-      request(0, tile, s);
-      request(1, tile, 3 - s);
-    end
-    wait_tex_idle(5000, "race");
-    if (fills_of(tile) == prior)
-      fail("race: rewritten tile hit in the cache after its overtaken fill");
     $display("race: header write over a pending fill done at cycle %0d", cycle);
 
     // A miss waits for the header write in flight
     tile = 1006;
     u_mem.hold_b[1] = 1;
     count = u_mem.hdr_aw_count.exists(hdr_word(tile)) ? u_mem.hdr_aw_count[hdr_word(tile)] : 0;
-    encode(tile, case_of(MIXED, 3));
+    encode(tile, case_of(MIXED, 4));
     /* verilator unroll_disable */
     for (int i = 0; !(u_mem.hdr_aw_count.exists(hdr_word(tile)) && u_mem.hdr_aw_count[hdr_word(tile)] > count); i++) begin
       if (i == 5000) begin
@@ -1403,6 +1438,7 @@ module fbc_tb;
         request(1, 1001, 2);
       end
     join
+    expect_open(1, 1, 1, 300.0, "resets after rst_n");
     wait_tex_idle(5000, "resets");
     if (fills_of(1000) != prior + 1)
       fail("resets: first request after rst_n hit in the cache");
@@ -1429,6 +1465,7 @@ module fbc_tb;
       fail("resets: tile in progress at presetn did not finish");
     program_bases(BODY_B, HDR_B);
     set_enable(1);
+    expect_open(1, 1, 0, 300.0, "resets after presetn");
     wait_encode_idle(20000, "resets");
     wait_tex_idle(5000, "resets");
     request(1, 1003, 3);
@@ -1634,28 +1671,33 @@ module fbc_tb;
   // Corrupt headers still give 64 pixels a request
   task automatic test_corrupt();
     logic [127:0] header;
-    logic [4:0] end_offset;
     int tile;
 
     bring_up(BODY_B, HDR_B);
     preload_set(DECODE);
-    l2_random(80, 60);
+    l2_random(60, 200);
     u_tex0.stall_pct = 20;
     u_tex1.stall_pct = 20;
 
+    // Noise, offsets too small with one empty substream a sub-block, offsets above 16, and garbage modes
     /* verilator unroll_disable */
     for (int i = 0; i < 16; i++) begin
       tile = 1100 + i;
       header = vec_hdr[case_of(DECODE, i)];
       case (i % 4)
         0: header = {random(), random(), random(), random()};
-        1: for (int f = 0; f < 16; f++) begin
-             end_offset = header[5 * f +: 5];
-             header[5 * f +: 5] = end_offset >> (f % 3);
-           end
-        2: for (int f = 0; f < 16; f++)
-             if (f % 2 == i % 3)
-               header[5 * f +: 5] = 5'(between(17, 31));
+        1: begin
+          header[83:80] = 4'd0;
+          /* verilator unroll_disable */
+          for (int f = 0; f < 16; f++)
+            header[5 * f +: 5] = 5'((f + i / 4) % 4);
+        end
+        2: begin
+          /* verilator unroll_disable */
+          for (int f = 0; f < 16; f++)
+            if (f % 2 == (i / 4) % 2)
+              header[5 * f +: 5] = 5'(between(17, 31));
+        end
         default: header[127:80] = {random(), 16'(random())};
       endcase
       u_mem.poke(hdr_word(tile), header, 16'hFFFF);
@@ -1665,13 +1707,16 @@ module fbc_tb;
       tile_stable[tile] = 0;
     end
 
-    // Alternate corrupt and good sub-blocks, so a wrong pixel count shows
+    // Every corrupt sub-block on both ports, each followed by a good one, so a wrong pixel count shows
     /* verilator unroll_disable */
-    for (int i = 0; i < 48; i++) begin
-      request_reads_only(i % 2, 1100 + between(0, 15), between(0, 3));
-      request(i % 2, 1000 + between(0, 23), between(0, 3));
+    for (int i = 0; i < 64; i++) begin
+      /* verilator unroll_disable */
+      for (int port = 0; port < 2; port++) begin
+        request_reads_only(port, 1100 + i / 4, port == 0 ? i % 4 : 3 - i % 4);
+        request(port, 1000 + between(0, 23), between(0, 3));
+      end
     end
-    wait_tex_idle(100000, "corrupt");
+    wait_tex_idle(200000, "corrupt");
     wait_clk(300);
     expect_status(ERRORS, 0, "corrupt end");
   endtask
@@ -1773,6 +1818,7 @@ module fbc_tb;
       fail("apb: texture request taken while CTRL.ENABLE is 0");
     program_bases(BODY_B, HDR_B);
     set_enable(1);
+    expect_open(1, 0, 1, 300.0, "apb after CTRL.ENABLE");
     wait_encode_idle(20000, "apb");
     wait_tex_idle(20000, "apb");
 
