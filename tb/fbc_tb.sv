@@ -595,7 +595,6 @@ module fbc_tb;
       void'(u_mem.log_data.pop_front());
       void'(u_mem.log_strb.pop_front());
       void'(u_mem.log_id.pop_front());
-      void'(u_mem.log_resp.pop_front());
     end
 
     // Lose every tile in progress at rst_n; the pixel source resends the one it was sending

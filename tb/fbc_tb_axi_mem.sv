@@ -71,20 +71,17 @@ module fbc_tb_axi_mem (
 
   // Records read by the bench
   longint unsigned cycle;
-  int ar_count [4];
   int fill_count [logic [35:0]];
   int hdr_b_count [logic [35:0]];
   int hdr_aw_count [logic [35:0]];
   int body_outstanding [logic [29:0]];
   int hdr_outstanding [logic [35:0]];
   logic [29:0] slot_of_hdr [logic [35:0]];
-  int writes_open;
 
   logic [35:0] log_addr [$];
   logic [127:0] log_data [$];
   logic [15:0] log_strb [$];
   logic [3:0] log_id [$];
-  logic [1:0] log_resp [$];
 
   // Write and read transactions in flight
   typedef struct {
@@ -214,7 +211,6 @@ module fbc_tb_axi_mem (
       log_data.push_back(w_data_q[0]);
       log_strb.push_back(w_strb_q[0]);
       log_id.push_back(b.id);
-      log_resp.push_back(resp);
       void'(w_data_q.pop_front());
       void'(w_strb_q.pop_front());
       b_list.push_back(b);
@@ -232,7 +228,6 @@ module fbc_tb_axi_mem (
     hdr_outstanding.delete();
     r_current = -1;
     b_current = -1;
-    writes_open = 0;
     aw_taken = 0;
     w_taken = 0;
   endfunction
@@ -374,7 +369,6 @@ module fbc_tb_axi_mem (
         aw_taken = aw_taken + 1;
         aw_id_q.push_back(awid);
         aw_addr_q.push_back(awaddr[39:4]);
-        writes_open = writes_open + 1;
         if (awid == 4'd0)
           body_outstanding[awaddr[39:10]] = body_outstanding.exists(awaddr[39:10]) ? body_outstanding[awaddr[39:10]] + 1 : 1;
         else begin
@@ -412,7 +406,6 @@ module fbc_tb_axi_mem (
           r.resp[2*i +: 2] = read_error.exists(r.addr + 36'(i)) ? read_error[r.addr + 36'(i)] : 2'b00;
         end
         r_list.push_back(r);
-        ar_count[arid[1:0]] = ar_count[arid[1:0]] + 1;
         if (arid == 4'd2)
           fill_count[r.addr] = fills(r.addr) + 1;
       end
@@ -423,7 +416,6 @@ module fbc_tb_axi_mem (
         b = b_list[b_current];
         b_list.delete(b_current);
         b_current = -1;
-        writes_open = writes_open - 1;
         if (b.id == 4'd0)
           body_outstanding[b.addr[35:6]] = body_outstanding[b.addr[35:6]] - 1;
         else begin

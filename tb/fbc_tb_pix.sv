@@ -30,10 +30,7 @@ module fbc_tb_pix (
   // Records read by the bench
   longint unsigned cycle;
   int started;
-  int finished;
-  logic [15:0] start_tile [$];
   longint unsigned start_cycle [$];
-  longint unsigned end_cycle [$];
   logic [15:0] new_starts [$];
   bit rewound;
   logic [15:0] rewound_tile;
@@ -71,7 +68,6 @@ module fbc_tb_pix (
     beat = 0;
     cycle = 0;
     started = 0;
-    finished = 0;
     reset_cycles = 0;
     req_cycles = 0;
     rewound = 0;
@@ -116,15 +112,12 @@ module fbc_tb_pix (
       if (pix_valid && pix_ready) begin
         if (beat == 0) begin
           started = started + 1;
-          start_tile.push_back(tile_q[0]);
           start_cycle.push_back(cycle);
           new_starts.push_back(tile_q[0]);
         end
         beat = beat + 1;
         if (beat == 64) begin
           beat = 0;
-          finished = finished + 1;
-          end_cycle.push_back(cycle);
           void'(tile_q.pop_front());
           /* verilator unroll_disable */
           for (int i = 0; i < 64; i++)
