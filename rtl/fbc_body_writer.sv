@@ -50,6 +50,9 @@ module fbc_body_writer (
   logic        pop;
   logic [6:0]  outstanding_q;
   logic [6:0]  pending_q;
+  logic [6:0]  pending_held;
+  logic        pop_q;
+  logic [6:0]  pending_pushed;
   logic        body_write_err_q;
   logic        last_valid_q;
   logic        last_clk;
@@ -62,7 +65,7 @@ module fbc_body_writer (
   // Accept a word only when the clamped valid is 1, so nothing from an
   // unpowered partition is ever loaded
   assign push = cd_valid & cd_ready_q;
-  assign wr_valid = (count_q != '0) && (outstanding_q != 7'(MAX_OUTSTANDING));
+  assign wr_valid = (count_q != '0) && (outstanding_q < 7'(MAX_OUTSTANDING));
   assign pop = wr_valid & wr_ready;
 
   // Store the words behind their own clock gates
@@ -112,15 +115,24 @@ module fbc_body_writer (
     end
   end
 
-  // Count writes issued and writes accepted, each until its response
+  // Count writes issued and writes accepted, each until its response.
+  // The issued count takes each write a cycle late, so the AXI4 ready only
+  // drives a flop; it only caps the writes in flight, and one more than the
+  // cap does no harm. The accepted count is stepped by a final mux, because
+  // the clamped valid arrives late.
+  assign pending_held = b_valid ? pending_q - 7'd1 : pending_q;
+  assign pending_pushed = b_valid ? pending_q : pending_q + 7'd1;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      pop_q <= 1'b0;
       outstanding_q <= '0;
       pending_q <= '0;
       body_write_err_q <= 1'b0;
     end else begin
-      outstanding_q <= outstanding_q + {6'd0, pop} - {6'd0, b_valid};
-      pending_q <= pending_q + {6'd0, push} - {6'd0, b_valid};
+      pop_q <= pop;
+      outstanding_q <= outstanding_q + {6'd0, pop_q} - {6'd0, b_valid};
+      pending_q <= push ? pending_pushed : pending_held;
       body_write_err_q <= b_valid & b_error;
     end
   end
