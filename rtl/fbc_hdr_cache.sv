@@ -115,6 +115,8 @@ module fbc_hdr_cache
   logic [1:0]  lookup_wanted;
   logic [1:0]  event_match;
   logic [39:4] op_addr;
+  logic [39:4] install_addr;
+  logic [7:0]  lookup_index;
   logic        hit;
   logic        write_outstanding;
   logic        update_match;
@@ -159,6 +161,8 @@ module fbc_hdr_cache
   assign pick_install = ~pick_update & (install_ready != '0);
   assign lookup_lane = lookup_wanted[1] & (~lookup_wanted[0] | ~rr_lane_q);
   assign pick_lookup = ~pick_update & ~pick_install & (lookup_wanted != '0);
+  assign install_addr = lane_addr_q[install_lane];
+  assign lookup_index = lookup_lane ? lane_addr_q[1][11:4] : lane_addr_q[0][11:4];
 
   // Decide a lookup from the tag read two cycles after it was presented
   assign op_addr = lane_addr_q[op_lane_q];
@@ -270,7 +274,11 @@ module fbc_hdr_cache
 
           LANE_FILL_R: begin
             if (fill_here) begin
-              lane_state_q[lane] <= (fill_ok && !no_install_q[lane] && !event_match[lane] && !invalidate_start) ? LANE_INSTALL : LANE_IDLE;
+              if (fill_ok && !no_install_q[lane] && !event_match[lane] && !invalidate_start) begin
+                lane_state_q[lane] <= LANE_INSTALL;
+              end else begin
+                lane_state_q[lane] <= LANE_IDLE;
+              end
             end
           end
 
@@ -371,8 +379,8 @@ module fbc_hdr_cache
               tag_we_q <= 1'b1;
               data_we_q <= 1'b1;
             end
-            ram_addr_q <= lane_addr_q[install_lane][11:4];
-            tag_wdata_q <= {3'd0, 1'b1, lane_addr_q[install_lane][39:12]};
+            ram_addr_q <= install_addr[11:4];
+            tag_wdata_q <= {3'd0, 1'b1, install_addr[39:12]};
             data_from_update_q <= 1'b0;
             data_lane_q <= install_lane;
           end else if (pick_lookup) begin
@@ -383,7 +391,7 @@ module fbc_hdr_cache
             tag_ce_q <= 1'b1;
             data_ce_q <= 1'b1;
             tag_we_q <= 1'b0;
-            ram_addr_q <= lane_addr_q[lookup_lane][11:4];
+            ram_addr_q <= lookup_index;
           end
         end
 
@@ -392,7 +400,11 @@ module fbc_hdr_cache
           data_ce_q <= 1'b0;
           tag_we_q <= 1'b0;
           data_we_q <= 1'b0;
-          state_q <= (op_q == OP_INSTALL) ? IDLE : WAIT;
+          if (op_q == OP_INSTALL) begin
+            state_q <= IDLE;
+          end else begin
+            state_q <= WAIT;
+          end
         end
 
         WAIT: begin

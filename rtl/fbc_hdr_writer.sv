@@ -249,7 +249,7 @@ module fbc_hdr_writer
     end
 
     assign issued[entry] = state_q[entry] == ISSUED;
-    assign issued_key[entry] = addr_q[entry][4 +: MATCH_KEY_WIDTH];
+    assign issued_key[entry] = entry_addr_q[4 +: MATCH_KEY_WIDTH];
   end
 
   // Advance the issue, response and update pointers in tile order. They
@@ -280,7 +280,7 @@ module fbc_hdr_writer
   end
 
   assign issue_event = issue_event_q;
-  assign issue_event_key = addr_q[issue_event_tag_q][4 +: MATCH_KEY_WIDTH];
+  assign issue_event_key = issued_key[issue_event_tag_q];
   assign hdr_write_err = hdr_write_err_q;
 
   always_comb begin
