@@ -284,7 +284,7 @@ module fbc_axi_master
 
   assign axi_rready = rready_q;
 
-  // Hand fill data to the header cache as it is taken; the response follows a cycle later
+  // Hand fill data to the header cache as it is taken, and its response a cycle later
   assign fill_r_capture = r_take & (axi_rid == AXI_ID_FILL);
   assign fill_r_data = axi_rdata[HEADER_BITS-1:0];
   assign fill_r_valid = fill_valid_q;

@@ -117,7 +117,7 @@ module fbc_body_writer (
 
   // Count writes issued and writes accepted, each until its response.
   // The issued count takes each write a cycle late, so the AXI4 ready only
-  // drives a flop; it only caps the writes in flight, and one more than the
+  // drives a flop. It only caps the writes in flight, and one more than the
   // cap does no harm. The accepted count is stepped by a final mux, because
   // the clamped valid arrives late.
   assign pending_held = b_valid ? pending_q - 7'd1 : pending_q;

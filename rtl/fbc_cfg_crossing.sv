@@ -92,8 +92,8 @@ module fbc_cfg_crossing (
     end
   end
 
-  // Load the held copy as the request rises; it has no reset, so presetn
-  // never changes it while the clk side may be taking it
+  // Load the held copy as the request rises. It has no reset, so presetn
+  // never changes it while the clk side may be taking it.
   always_ff @(posedge pclk) begin
     if (!req_q && !ack_sync) begin
       held_enable_q <= reg_enable;
@@ -179,7 +179,7 @@ module fbc_cfg_crossing (
   end
 
   // Pick the toggle history. A fresh copy starts from the reset value of
-  // the pclk toggles; the first copy after rst_n takes the toggles as they
+  // the pclk toggles. The first copy after rst_n takes the toggles as they
   // are and does not act on them.
   assign history_load = first_q | held_fresh_q;
   assign invalidate_base = held_fresh_q ? 1'b0 : (first_q ? held_invalidate_q : invalidate_seen_q);
@@ -212,7 +212,7 @@ module fbc_cfg_crossing (
 
   assign invalidate_start = invalidate_start_q;
 
-  // Collect the sticky errors; a new error wins over a clear in the same cycle
+  // Collect the sticky errors, letting a new error win over a clear
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       errors_q <= '0;

@@ -91,8 +91,8 @@ module fbc_hdr_cache
   logic [HEADER_BITS-1:0] header_wdata;
   logic [HEADER_BITS-1:0] header_rdata;
 
-  // Only the header fields are kept; the unused top bits of the memory
-  // are written as zero and never read
+  // Keep only the header fields. The unused top bits of the memory are
+  // written as zero and never read.
   /* verilator lint_off UNUSEDSIGNAL */
   logic [127:0] data_rdata;
   /* verilator lint_on UNUSEDSIGNAL */
@@ -145,8 +145,8 @@ module fbc_hdr_cache
   );
 
   // Compare pending fills with header writes issued to the same address.
-  // Only bits 15:4 are compared; a false match merely skips an install or
-  // delays a miss until the next header update.
+  // Only bits 15:4 are compared, because a false match merely skips an
+  // install or delays a miss until the next header update.
   for (genvar lane = 0; lane < 2; lane++) begin : g_event
     assign event_match[lane] = issue_event && (issue_event_key == lane_addr_q[lane][4 +: MATCH_KEY_WIDTH]);
   end
