@@ -1896,7 +1896,7 @@ module fbc_tb;
   initial begin
     real limit_us;
     if (!$value$plusargs("timeout_us=%f", limit_us))
-      limit_us = 400.0;
+      limit_us = 150.0;
     #(limit_us * 1000.0);
     fail("bench: watchdog expired");
     $display("BENCH FAIL watchdog");
