@@ -54,7 +54,7 @@ ASAP7 scan flops have no asynchronous reset.
 ===========  ================  ======================================================
 reset        minimum length    effect
 ===========  ================  ======================================================
-``rst_n``    16 ``clk`` cycles every ``clk`` register, the AXI4 port (it is ARESETn),
+``rst_n``    64 ``clk`` cycles every ``clk`` register, the AXI4 port (it is ARESETn),
                                the partition; the tag RAM is then cleared
 ``presetn``  4 ``pclk`` cycles the APB register file and the ``pclk`` side of the
                                crossings
@@ -73,7 +73,13 @@ its first beat.
 The minimum lengths cover the reset synchronizer (two cycles), the
 partition reset pipeline (two cycles) and the handshake of the crossing,
 which needs no reset on the far side because it is a four-phase handshake
-that resumes from any state of its partner.
+that resumes from any state of its partner. At power-on both resets are
+asserted together, and the ``pclk`` side holds an unknown request until
+``presetn`` has reached it, which takes up to three ``pclk`` cycles (30 ns).
+``rst_n`` is therefore held for 64 ``clk`` cycles (60 ns), so the ``clk``
+side never leaves reset while its partner's request is still unknown. A
+shorter ``rst_n`` at power-on lets the ``clk`` side copy a random register
+set.
 
 Modes
 -----

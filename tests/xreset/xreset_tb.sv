@@ -3,7 +3,7 @@
 
 module xreset_tb;
 
-  localparam int RESET_CLK_CYCLES = 16;
+  localparam int RESET_CLK_CYCLES = 64;
   localparam int RESET_PCLK_CYCLES = 4;
   localparam int TAG_CLEAR_CYCLES = 256;
   localparam int POWER_UP_LIMIT = 40;
@@ -270,7 +270,7 @@ module xreset_tb;
     apb_penable = 1'b0;
   endtask
 
-  // Reset, clk side: 16 cycles from time zero unless +rst_n_cycles asks for more
+  // Reset, clk side: 64 cycles from time zero unless +rst_n_cycles asks for more
   int rst_n_cycles = RESET_CLK_CYCLES;
 
   initial begin
