@@ -259,34 +259,90 @@ module fbc_axi_master
   assign axi_arcache = AXI_CACHE;
   assign axi_arprot = AXI_PROT;
 
-  // Read data, written straight from the port into the lane buffers. The
-  // ready promises room for a beat in every lane, because the beat's ID is
-  // not known when the ready is set.
-  logic       rready_q;
-  logic       r_take;
-  logic [1:0] lane_room;
-  logic       fill_valid_q;
-  logic [1:0] fill_resp_q;
+  // Read data input register. The ready is set for the beat that will sit
+  // in it next cycle: with a beat taken now it follows that beat's lane, so
+  // a full lane holds the channel only for its own beats.
+  logic         rready_q;
+  logic         r_take;
+  logic         r_valid_q;
+  logic [3:0]   r_id_q;
+  logic [127:0] r_data_q;
+  logic [1:0]   r_resp_q;
+  logic         r_last_q;
+  logic         r_clk;
+  logic         r_move;
+  logic         r_stays;
+  logic [1:0]   lane_push;
+  logic [1:0]   lane_room;
+  logic [1:0]   next_room;
+  logic         taken_room;
+  logic         held_room;
+  logic         fill_valid_q;
+  logic [1:0]   fill_resp_q;
 
   assign r_take = axi_rvalid & rready_q;
 
+  fbc_clock_gate u_r_clock_gate (
+    .clk(clk),
+    .enable(r_take | ~rst_n),
+    .test_enable(scan_en),
+    .gated_clk(r_clk)
+  );
+
+  always_ff @(posedge r_clk) begin
+    r_id_q <= axi_rid;
+    r_data_q <= axi_rdata;
+    r_resp_q <= axi_rresp;
+    r_last_q <= axi_rlast;
+  end
+
+  // Move the beat on when its lane has room; fill beats and beats of other IDs always move
+  assign lane_push[0] = r_valid_q & (r_id_q == AXI_ID_LANE0) & lane_room[0];
+  assign lane_push[1] = r_valid_q & (r_id_q == AXI_ID_LANE1) & lane_room[1];
+  assign r_move = r_valid_q & ~(((r_id_q == AXI_ID_LANE0) & ~lane_room[0]) | ((r_id_q == AXI_ID_LANE1) & ~lane_room[1]));
+  assign r_stays = r_valid_q & ~r_move;
+
+  // Room a lane will have next cycle, leaving out this cycle's pop
+  always_comb begin
+    taken_room = 1'b1;
+    if (axi_rid == AXI_ID_LANE0) begin
+      taken_room = next_room[0];
+    end else if (axi_rid == AXI_ID_LANE1) begin
+      taken_room = next_room[1];
+    end
+    held_room = 1'b1;
+    if (r_id_q == AXI_ID_LANE0) begin
+      held_room = next_room[0];
+    end else if (r_id_q == AXI_ID_LANE1) begin
+      held_room = next_room[1];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      r_valid_q <= 1'b0;
       rready_q <= 1'b0;
       fill_valid_q <= 1'b0;
       fill_resp_q <= '0;
     end else begin
-      rready_q <= &lane_room;
-      fill_valid_q <= r_take & (axi_rid == AXI_ID_FILL);
-      fill_resp_q <= axi_rresp;
+      r_valid_q <= r_take | r_stays;
+      if (r_take) begin
+        rready_q <= taken_room;
+      end else if (r_stays) begin
+        rready_q <= held_room;
+      end else begin
+        rready_q <= 1'b1;
+      end
+      fill_valid_q <= r_valid_q & (r_id_q == AXI_ID_FILL);
+      fill_resp_q <= r_resp_q;
     end
   end
 
   assign axi_rready = rready_q;
 
-  // Hand fill data to the header cache as it is taken, and its response a cycle later
-  assign fill_r_capture = r_take & (axi_rid == AXI_ID_FILL);
-  assign fill_r_data = axi_rdata[HEADER_BITS-1:0];
+  // Hand fill data to the header cache, and its response a cycle later
+  assign fill_r_capture = r_valid_q & (r_id_q == AXI_ID_FILL);
+  assign fill_r_data = r_data_q[HEADER_BITS-1:0];
   assign fill_r_valid = fill_valid_q;
   assign fill_r_resp = fill_resp_q;
 
@@ -298,14 +354,11 @@ module fbc_axi_master
     logic [1:0]                write_ptr_q;
     logic [1:0]                read_ptr_q;
     logic [2:0]                count_q;
-    logic [2:0]                bound;
-    logic                      push;
     logic                      pop;
 
-    assign push = r_take & (axi_rid == 4'(lane));
     assign pop = lane_r_valid[lane] & lane_r_ready[lane];
-    assign bound = count_q + {2'd0, rready_q} - {2'd0, pop};
-    assign lane_room[lane] = bound <= 3'(R_DEPTH - 1);
+    assign lane_room[lane] = count_q != 3'(R_DEPTH);
+    assign next_room[lane] = (count_q + {2'd0, lane_push[lane]}) != 3'(R_DEPTH);
 
     for (genvar entry = 0; entry < R_DEPTH; entry++) begin : g_entry
       logic         entry_clk;
@@ -315,15 +368,15 @@ module fbc_axi_master
 
       fbc_clock_gate u_clock_gate (
         .clk(clk),
-        .enable((push && write_ptr_q == 2'(entry)) || !rst_n),
+        .enable((lane_push[lane] && write_ptr_q == 2'(entry)) || !rst_n),
         .test_enable(scan_en),
         .gated_clk(entry_clk)
       );
 
       always_ff @(posedge entry_clk) begin
-        entry_data_q <= axi_rdata;
-        entry_resp_q <= axi_rresp;
-        entry_last_q <= axi_rlast;
+        entry_data_q <= r_data_q;
+        entry_resp_q <= r_resp_q;
+        entry_last_q <= r_last_q;
       end
 
       assign data_q[entry] = entry_data_q;
@@ -337,13 +390,13 @@ module fbc_axi_master
         read_ptr_q <= '0;
         count_q <= '0;
       end else begin
-        if (push) begin
+        if (lane_push[lane]) begin
           write_ptr_q <= write_ptr_q + 2'd1;
         end
         if (pop) begin
           read_ptr_q <= read_ptr_q + 2'd1;
         end
-        count_q <= count_q + {2'd0, push} - {2'd0, pop};
+        count_q <= count_q + {2'd0, lane_push[lane]} - {2'd0, pop};
       end
     end
 

@@ -27,7 +27,7 @@ module fbc_cfg_crossing (
   output logic         invalidate_start
 );
 
-  localparam int STATUS_BITS = 9;
+  localparam int STATUS_BITS = 8;
 
   // pclk side
   logic                   req_q;
@@ -114,12 +114,24 @@ module fbc_cfg_crossing (
     end
   end
 
-  assign status_enc_busy = status_copy_q[0];
-  assign status_enc_on = status_copy_q[1];
-  assign status_errors = status_copy_q[5:2];
-  assign status_cfg_synced = status_copy_q[6];
-  assign status_invalidate_done = status_copy_q[7];
-  assign status_clear_done = status_copy_q[8];
+  assign status_enc_on = status_copy_q[0];
+  assign status_errors = status_copy_q[4:1];
+  assign status_cfg_synced = status_copy_q[5];
+  assign status_invalidate_done = status_copy_q[6];
+  assign status_clear_done = status_copy_q[7];
+
+  // Synchronize ENC_BUSY on its own. A held copy can be a whole round old,
+  // longer than a tile, so a read just after a tile's last beat could
+  // otherwise miss the tile.
+  fbc_sync #(
+    .WIDTH(1),
+    .RESET_VALUE(1'b0)
+  ) u_busy_sync (
+    .clk(pclk),
+    .rst_n(pclk_rst_n),
+    .async_in(enc_busy_q),
+    .sync_out(status_enc_busy)
+  );
 
   // Synchronize the request and the fresh flag
   fbc_sync #(
@@ -234,7 +246,7 @@ module fbc_cfg_crossing (
     end
   end
 
-  assign status_now = {clear_done_q, invalidate_done_q, synced_q, errors_q, enc_on_q, enc_busy_q};
+  assign status_now = {clear_done_q, invalidate_done_q, synced_q, errors_q, enc_on_q};
 
   // Leave the held status without reset, so rst_n never changes it while
   // the pclk side may be taking it
