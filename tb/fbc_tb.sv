@@ -304,7 +304,7 @@ module fbc_tb;
   function automatic void fail(input string msg);
     errors++;
     $display("BENCH FAIL %0.1f ns %s", $realtime, msg);
-    if (errors >= 5) begin
+    if (errors >= 10) begin
       $display("BENCH FAIL stopping after %0d failures", errors);
       $finish;
     end
@@ -1272,6 +1272,40 @@ module fbc_tb;
       request(i % 2, 1000 + i, i % 4);
     wait_status(INVALIDATE_BUSY, 0, 3000, "race invalidate");
     wait_tex_idle(5000, "race");
+
+    // ENC_BUSY read as 0 after a tile's last beat makes its new pixels visible at once. The tile start steps
+    // by 2 ns over a round of the status crossing, because a stale STATUS shows only in a narrow window.
+    /* verilator unroll_disable */
+    for (int i = 0; i < 32; i++) begin
+      int k;
+      tile = 1008 + i % 16;
+      k = i < 16 ? case_of(MIXED, i) : case_of(WORKLOAD, i);
+      request(0, tile, 0);
+      wait_tex_idle(5000, "race");
+      count = u_mem.hdr_b_done(hdr_word(tile));
+      prior = u_pix.started;
+      wait_ns(i * 2.0);
+      encode(tile, k);
+      /* verilator unroll_disable */
+      for (int j = 0; u_pix.started == prior || u_pix.in_tile(); j++) begin
+        if (j == 5000) begin
+          fail("race: rewritten tile not taken");
+          break;
+        end
+        @(posedge clk);
+      end
+      wait_status(ENC_BUSY, 0, 5000, "race busy");
+      if (u_mem.hdr_b_done(hdr_word(tile)) == count)
+        fail($sformatf("race: STATUS.ENC_BUSY read 0 after the last beat of tile %0d but before its header's B response", tile));
+      tile_case[tile] = k;
+      tile_stable[tile] = 1;
+      /* verilator unroll_disable */
+      for (int s = 0; s < 4; s++)
+        request(s % 2, tile, s);
+      wait_tex_idle(5000, "race");
+      wait_encode_idle(5000, "race");
+    end
+    $display("race: ENC_BUSY after a rewrite done at cycle %0d", cycle);
     expect_status(ERRORS | ENC_BUSY | INVALIDATE_BUSY, 0, "race end");
   endtask
 
@@ -1841,9 +1875,23 @@ module fbc_tb;
     expect_status(32'hFFFF_FFFF, ENC_ON | CFG_SYNCED, "apb end");
   endtask
 
+  // Clocks, started once the main sequence has read the period and seed
+  bit clocks_on = 0;
+  real pclk_phase;
+
+  initial begin
+    wait (clocks_on);
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  initial begin
+    wait (clocks_on);
+    #(pclk_phase);
+    forever #5.0 pclk = ~pclk;
+  end
+
   // Main sequence; pclk starts at a random phase against clk
   initial begin
-    real phase;
     if (!$value$plusargs("test=%s", test))
       test = "workload";
     if (!$value$plusargs("period_ns=%f", period_ns))
@@ -1851,14 +1899,8 @@ module fbc_tb;
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     rng = 32'h2545_F491 ^ (seed * 32'h9E37_79B9);
-    phase = 0.1 + (random() % 9700) / 1000.0;
-    fork
-      forever #(period_ns / 2.0) clk = ~clk;
-      begin
-        #(phase);
-        forever #5.0 pclk = ~pclk;
-      end
-    join_none
+    pclk_phase = 0.1 + (random() % 9700) / 1000.0;
+    clocks_on = 1;
     u_mem.rng = 32'h1234_5678 ^ (seed * 32'h0101_0101);
     u_pix.rng = 32'h85EB_CA6B ^ (seed * 32'h0303_0303);
     u_tex0.rng = 32'h9E37_79B9 ^ (seed * 32'h0505_0505);

@@ -51,6 +51,7 @@ module fbc_tb_tex #(
   logic [31:0] flight_pixels [$];
   int flight_serial [$];
   int received;
+  bit mismatched;
   int serial;
 
   // Expected body reads of requests in flight
@@ -178,6 +179,7 @@ module fbc_tb_tex #(
     run_cycles = 0;
     held_pixel = 0;
     received = 0;
+    mismatched = 0;
     serial = 0;
     accepted = 0;
     completed = 0;
@@ -259,8 +261,10 @@ module fbc_tb_tex #(
       if (pix_valid && flight.size() == 0)
         fbc_tb.fail($sformatf("tex%0d: pixel offered with no request in flight", PORT));
       else if (pix_valid && pix_ready) begin
-        if (flight[0].check_pixels && pix_data !== flight_pixels[received])
+        if (flight[0].check_pixels && pix_data !== flight_pixels[received] && !mismatched) begin
           fbc_tb.fail($sformatf("tex%0d: tile %0d sub %0d pixel %0d is %h, expected %h", PORT, flight[0].tile, flight[0].sub, received, pix_data, flight_pixels[received]));
+          mismatched = 1;
+        end
         received = received + 1;
         if (received == 64) begin
           if (trace)
@@ -275,6 +279,7 @@ module fbc_tb_tex #(
           for (int i = 0; i < 64; i++)
             void'(flight_pixels.pop_front());
           received = 0;
+          mismatched = 0;
           completed = completed + 1;
           done_cycle.push_back(cycle);
         end
