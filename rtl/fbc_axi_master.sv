@@ -302,7 +302,7 @@ module fbc_axi_master
   assign r_move = r_valid_q & ~(((r_id_q == AXI_ID_LANE0) & ~lane_room[0]) | ((r_id_q == AXI_ID_LANE1) & ~lane_room[1]));
   assign r_stays = r_valid_q & ~r_move;
 
-  // Room a lane will have next cycle, leaving out this cycle's pop
+  // Room a lane will have next cycle
   always_comb begin
     taken_room = 1'b1;
     if (axi_rid == AXI_ID_LANE0) begin
@@ -357,8 +357,8 @@ module fbc_axi_master
     logic                      pop;
 
     assign pop = lane_r_valid[lane] & lane_r_ready[lane];
-    assign lane_room[lane] = count_q != 3'(R_DEPTH);
-    assign next_room[lane] = (count_q + {2'd0, lane_push[lane]}) != 3'(R_DEPTH);
+    assign lane_room[lane] = (count_q != 3'(R_DEPTH)) | pop;
+    assign next_room[lane] = (count_q + {2'd0, lane_push[lane]} - {2'd0, pop}) != 3'(R_DEPTH);
 
     for (genvar entry = 0; entry < R_DEPTH; entry++) begin : g_entry
       logic         entry_clk;
