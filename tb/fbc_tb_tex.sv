@@ -51,6 +51,7 @@ module fbc_tb_tex #(
   logic [31:0] flight_pixels [$];
   int flight_serial [$];
   int received;
+  bit offering;
   bit mismatched;
   int serial;
 
@@ -112,10 +113,11 @@ module fbc_tb_tex #(
   endfunction
 
   // Drop waiting requests, but keep one that is being offered, since a valid request is never withdrawn.
-  // The bases may change before it is taken, so its reads go unchecked.
+  // The bases may change before it is taken, so its reads go unchecked. The offer is read from a copy
+  // that is set with the valid's update, so a call in the same step as a clock edge sees its new value.
   function automatic void flush();
     int keep;
-    keep = req_valid ? 1 : 0;
+    keep = offering ? 1 : 0;
     while (waiting.size() > keep)
       void'(waiting.pop_back());
     while (waiting_pixels.size() > 64 * keep)
@@ -179,6 +181,7 @@ module fbc_tb_tex #(
     run_cycles = 0;
     held_pixel = 0;
     received = 0;
+    offering = 0;
     mismatched = 0;
     serial = 0;
     accepted = 0;
@@ -210,10 +213,12 @@ module fbc_tb_tex #(
           fbc_tb.fail($sformatf("tex%0d: pixel valid during reset", PORT));
       end
       if (reset_cycles > RESET_GRACE + 2 && waiting.size() > 0) begin
+        offering = 1;
         req_valid <= 1;
         req_tile <= waiting[0].tile;
         req_sub <= waiting[0].sub;
       end else
+        offering = 0;
         req_valid <= 0;
       pix_ready <= chance(50);
     end else begin
@@ -288,10 +293,12 @@ module fbc_tb_tex #(
       // Offer the next request, holding it until taken
       if (!(req_valid && !req_ready)) begin
         if (waiting.size() > 0 && !chance(req_gap_pct)) begin
+          offering = 1;
           req_valid <= 1;
           req_tile <= waiting[0].tile;
           req_sub <= waiting[0].sub;
         end else begin
+          offering = 0;
           req_valid <= 0;
           req_tile <= 16'(random());
           req_sub <= 2'(random());
