@@ -66,6 +66,27 @@ module fbc_dec_lane (
     taken_body_base <= cfg_body_base;
   end
 
+  // Add the bases once, a cycle ahead of allocation, so that no adder drives
+  // the eight slot registers
+  logic         staged;
+  logic [1:0]   staged_sub;
+  logic [35:0]  staged_hdr_addr;
+  logic [29:0]  staged_body_addr;
+  logic         stage_clk;
+
+  fbc_clock_gate u_stage_gate (
+    .clk(clk),
+    .enable(taken | ~rst_n),
+    .test_enable(scan_en),
+    .gated_clk(stage_clk)
+  );
+
+  always_ff @(posedge stage_clk) begin
+    staged_sub <= taken_sub;
+    staged_hdr_addr <= taken_hdr_base + 36'(taken_tile);
+    staged_body_addr <= taken_body_base + 30'(taken_tile);
+  end
+
   // Slot store: addresses at allocation, end offsets and mode at the header
   logic [SLOTS-1:0][35:0]     slot_hdr_addr;
   logic [SLOTS-1:0][29:0]     slot_body_addr;
@@ -108,7 +129,7 @@ module fbc_dec_lane (
     logic [3:0][4:0] ends;
     logic            raw;
 
-    assign alloc_here = taken & (alloc_ptr == 3'(s));
+    assign alloc_here = staged & (alloc_ptr == 3'(s));
     assign header_here = hdr_rsp_valid & (hrsp_ptr == 3'(s));
 
     fbc_clock_gate u_alloc_gate (
@@ -126,9 +147,9 @@ module fbc_dec_lane (
     );
 
     always_ff @(posedge alloc_clk) begin
-      hdr_addr <= taken_hdr_base + 36'(taken_tile);
-      body_addr <= taken_body_base + 30'(taken_tile);
-      sub <= taken_sub;
+      hdr_addr <= staged_hdr_addr;
+      body_addr <= staged_body_addr;
+      sub <= staged_sub;
     end
 
     always_ff @(posedge header_clk) begin
@@ -147,19 +168,21 @@ module fbc_dec_lane (
   // the request offered now as taken so that ready can come from a register
   logic [3:0] held;
 
-  assign held = occupancy + 4'(taken);
+  assign held = occupancy + 4'(taken) + 4'(staged);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       taken <= 1'b0;
+      staged <= 1'b0;
       tex_req_ready <= 1'b0;
       alloc_ptr <= '0;
       occupancy <= '0;
     end else begin
       taken <= accept;
+      staged <= taken;
       tex_req_ready <= port_enable & ((held + 4'(tex_req_ready) - 4'(retire)) < 4'(SLOTS));
-      alloc_ptr <= alloc_ptr + 3'(taken);
-      occupancy <= occupancy + 4'(taken) - 4'(retire);
+      alloc_ptr <= alloc_ptr + 3'(staged);
+      occupancy <= occupancy + 4'(staged) - 4'(retire);
     end
   end
 
@@ -181,7 +204,7 @@ module fbc_dec_lane (
         hdr_req_valid <= 1'b0;
       end
       hreq_ptr <= hreq_ptr + 3'(hreq_issue);
-      hreq_count <= hreq_count + 4'(taken) - 4'(hreq_issue);
+      hreq_count <= hreq_count + 4'(staged) - 4'(hreq_issue);
       hrsp_ptr <= hrsp_ptr + 3'(hdr_rsp_valid);
     end
   end
@@ -756,7 +779,7 @@ module fbc_dec_lane (
     if (!rst_n) begin
       idle <= 1'b0;
     end else begin
-      idle <= ~accept & ~taken & (occupancy == 4'd0);
+      idle <= ~accept & ~taken & ~staged & (occupancy == 4'd0);
     end
   end
 
