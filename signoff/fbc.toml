@@ -113,8 +113,8 @@ reason = "both resets are asserted asynchronously at their pins and released thr
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_cfg.req_q", "u_cfg.fresh_q", "u_cfg.ack_q"]
-reason = "the four-phase handshake of the configuration crossing: request and fresh flag into clk, acknowledge into pclk, each through fbc_sync"
+from = ["u_cfg.req_q", "u_cfg.fresh_q", "u_cfg.ack_q", "u_cfg.enc_busy_q"]
+reason = "the four-phase handshake of the configuration crossing: request and fresh flag into clk, acknowledge into pclk, each through fbc_sync; ENC_BUSY, a level from a clk register, through its own fbc_sync into pclk"
 
 [[crossing]]
 scheme = "qualified"
