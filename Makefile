@@ -82,15 +82,18 @@ $(1)-check: $(BUILD)/$(1)/3_place.odb
 	@grep -E "^(PASS|FAIL)" $(BUILD)/$(1)/logs/check_floorplan.log | tail -1
 endef
 
-# The partition's views, from its placed database, for the top
-$(BUILD)/fbc_enc/views.hash: flow/lib/views.tcl $(FLOW_LIB) flow/fbc_enc/setup.tcl constraints/fbc_enc_views.sdc $(BUILD)/fbc_enc/3_place.hash FORCE
+# The partition's views, from its clock tree database, for the top
+# Views of the placed database would carry its unbuffered clock net, a
+# 915 ps clock tree path and 1.3 pF on the clock pin, which the top's tree
+# builder then balances against.
+$(BUILD)/fbc_enc/views.hash: flow/lib/views.tcl $(FLOW_LIB) flow/fbc_enc/setup.tcl constraints/fbc_enc_views.sdc $(BUILD)/fbc_enc/4_cts.hash FORCE
 	$(stamp)
 
-$(BUILD)/fbc_enc/views/fbc_enc.lef: $(BUILD)/fbc_enc/views.hash | $(BUILD)/fbc_enc/3_place.odb
+$(BUILD)/fbc_enc/views/fbc_enc.lef: $(BUILD)/fbc_enc/views.hash | $(BUILD)/fbc_enc/4_cts.odb
 	@echo "== fbc_enc views"
 	@mkdir -p $(@D)
 	@for corner in ss ff; do \
-	  CORNER=$$corner LEVEL=fbc_enc SDC=$(SDC_fbc_enc) $(OPENROAD) flow/lib/views.tcl \
+	  CORNER=$$corner STAGE=4_cts LEVEL=fbc_enc SDC=$(SDC_fbc_enc) $(OPENROAD) flow/lib/views.tcl \
 	    > $(BUILD)/fbc_enc/logs/views_$$corner.log 2>&1 \
 	    || { tail -25 $(BUILD)/fbc_enc/logs/views_$$corner.log; exit 1; }; \
 	done

@@ -16,38 +16,34 @@ no overflow or DRC figure exists yet.
 Runs
 ----
 
-=======  =========  =========================  ========  ==========  ========  ========  =========================
-run      level      stage reached              WNS (ps)  TNS (ps)    hold      area      record
-                                                                     (ps)      (um2)
-=======  =========  =========================  ========  ==========  ========  ========  =========================
-enc-1    fbc_enc    placed                     -134.9    -13,521     -5.1      11,083    fbc_enc_placement
-enc-2    fbc_enc    placed                     -0.4      -1.6        -3.6      11,004    fbc_enc_placement
-enc-2    fbc_enc    clock tree, failed in      --        --          --        --        fbc_enc_clock_trial
+=======  =========  ===========================  ========  ==========  ========  ========  ======================
+run      level      stage reached                WNS (ps)  TNS (ps)    hold      area      record
+                                                                       (ps)      (um2)
+=======  =========  ===========================  ========  ==========  ========  ========  ======================
+enc-1    fbc_enc    placed                       -134.9    -13,521     -5.1      11,083    fbc_enc_placement
+enc-2    fbc_enc    placed                       -0.4      -1.6        -3.6      11,004    fbc_enc_placement
+enc-2    fbc_enc    clock tree, failed in        --        --          --        --        fbc_enc_clock_trial
                     legalisation after 6,077
                     hold buffers
-enc-3    fbc_enc    placed                     +6.7      0           -5.8      11,388    fbc_enc_placement
-enc-4    fbc_enc    placed                     -0.4      -0.4        -3.3      11,390    fbc_enc_placement
-enc-4    fbc_enc    clock tree, 419 hold       -36.6     -474        +1.6      12,104    fbc_enc_clock_trial
+enc-3    fbc_enc    placed                       +6.7      0           -5.8      11,388    fbc_enc_placement
+enc-4    fbc_enc    placed                       -0.4      -0.4        -3.3      11,390    fbc_enc_placement
+enc-4    fbc_enc    clock tree, 419 hold         -36.6     -474        +1.6      12,104    fbc_enc_clock_trial
                     buffers
-enc-4    fbc_enc    clock tree, SLVT gates,    -32.0     -304        +1.9      12,102    fbc_enc_clock_trial
+enc-4    fbc_enc    clock tree, SLVT gates,      -32.0     -304        +1.9      12,102    fbc_enc_clock_trial
                     361 hold buffers
-top-1    fbc        placed                     -98.5     -2,838      -4.4      8,867     fbc_placement
-top-1    fbc        clock tree, stopped in     --        --          --        --        this page
+top-1    fbc        placed                       -98.5     -2,838      -4.4      8,867     fbc_placement
+top-1    fbc        clock tree, stopped in       --        --          --        --        fbc_clock_trial
                     setup repair
-=======  =========  =========================  ========  ==========  ========  ========  =========================
+top-2    fbc        placed                       -85.0     -2,847      -4.4      8,867     fbc_placement
+top-3    fbc        placed                       -4.9      -40.4       -8.9      8,829     fbc_placement
+top-3    fbc        clock tree, 43 hold buffers  -87.0     -13,858     -49.7     --        fbc_clock_trial
+=======  =========  ===========================  ========  ==========  ========  ========  ======================
 
 The partition's area counts its cells and banks, over a core of 14,972
 um2. The top's counts its own cells and macros, over the 12,685 um2 of
-core outside the partition. Overflow and DRC count are blank for every
-run, because none was routed.
-
-The top's clock tree run was stopped. After the tree, with the flow
-constraints read again for the built tree, 13,465 endpoints failed by up
-to 10.8 ns, all of them paths from ``scan_en`` into the SE pins of
-``pclk`` flops such as ``u_cfg.held_enable_q``, which met at placement.
-Timing repair cannot mend a constraint, so the run was ended and the
-top's constraints for ``scan_en`` into the ``pclk`` domain are to be
-looked at before the top's tree is built again.
+core outside the partition. Overflow and DRC count are left out of the
+table, because no run was routed. Runs enc-4 and top-3 are the current
+ones, and their insertion delays are in the clock tree trials.
 
 Run times
 ---------
@@ -55,12 +51,13 @@ Run times
 On four threads, run enc-4 took 1.5 minutes of synthesis, 1 minute from
 floorplan to scan swap, 7 minutes of global placement and 1 minute of
 stitching, repair and legalisation. Its clock tree took 3.5 minutes. The
-top took 1 minute of synthesis, 1 minute to the scan swap, 3 minutes of
-global placement and 1 minute to legal placement.
+top took 1 minute of synthesis, 1 minute to the scan swap, 3 to 4 minutes
+of global placement, 1 minute to legal placement and 2.5 minutes for its
+clock tree.
 
 Layout pictures
 ---------------
 
 ``fbc_enc_place.png`` shows the placed partition (run enc-4) and
-``fbc_place.png`` the top east of x = 100 um (run top-1), where cells are
+``fbc_place.png`` the top east of x = 100 um (run top-3), where cells are
 still large enough to be drawn. ``make images`` draws them again.

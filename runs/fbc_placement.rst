@@ -3,10 +3,8 @@ Top placement with the partition's abstract
 
 The top was placed at the planned outline (236.088 x 117.99 um) with
 ``make fbc-place``. The partition is the macro ``u_enc`` at (4.05, 4.05),
-read from the abstract and timing views that ``flow/lib/views.tcl`` wrote
-from its placed database (run 4 of the partition). The views carry ideal
-clocks, so paths into and out of the partition are estimates until they
-are written from the clock tree stage. Timing is at SS with the flow
+read from the abstract and timing views that ``flow/lib/views.tcl`` writes
+from the partition's clock tree database. Timing is at SS with the flow
 constraints, 5% OCV, 28 ps of setup uncertainty and ideal clocks.
 
 Floorplan as placed
@@ -27,45 +25,61 @@ across the partition's east edge, because pdngen keeps the two grids
 apart. ``check_power_grid`` passes on VDD, VDD_ENC and VSS, and no VDD
 shape touches a VDD_ENC shape on M7 to M9.
 
-Results
--------
+Decoder logic in the west channel
+---------------------------------
 
-=================  ===========  =========================================
-figure             value        note
-=================  ===========  =========================================
-instances          40,194       after repair, taps included
-scan flops         8,231        chains 4 to 6 on ``clk``, 7 on ``pclk``
-WNS / TNS at SS    -98.5 ps     -2,838 ps, 50 failing endpoints
-hold at FF         -4.4 ps      ideal clocks
-top area           69.9%        12,685 um2 outside the partition
-east region        72.8%        11,270 um2
-clamp column       53.1%
-south corridor     47.3%
-west channel       38.5%
-=================  ===========  =========================================
+The first two placements missed setup by 98.5 and 85.0 ps, 48 of the
+failing endpoints being the header address registers of decoder lane 0's
+request slots. The path had two nets of 20 to 27 fF that cost 87 and
+112 ps in the gates after them::
 
-Worst paths
------------
-
-48 of the 50 failing endpoints are the header address registers of the
-request slots in decoder lane 0, from ``u_dec0.taken_tile[4]`` to
-``u_dec0.g_slot[2].hdr_addr[33]`` (-98.5 ps). The path is the header
-address adder (``hdr_base + 16 * tile``) mapped as a chain of OR and
-AO cells, and a 26.8 fF net from ``place2396`` that costs 114 ps in the
-next gate::
-
-     23.2  307.5 v place2396/Y (BUFx12f_ASAP7_75t_SL)
-    114.5  422.0 v _43278_/Y (AO221x2_ASAP7_75t_SL)
+     22.3  344.6 v place2390/Y (BUFx12f_ASAP7_75t_SL)
+    111.8  456.3 v _43278_/Y (AO221x1_ASAP7_75t_SL)
     ...
-                  -98.5   slack (VIOLATED)
+                  -85.0   slack (VIOLATED)
 
-The other two are ``axi_awready`` into ``u_body_writer.outstanding_q``
-(-2.8 ps) and ``axi_rid`` into ``lookup_rsp_data`` (-0.7 ps). Computing
-the header address once per request, before the slot is chosen, would
-take the adder out of the slot path.
+``_43278_`` of the lane's address adder stood at (0.97, 17.82), in the
+west channel at the far side of the die from the lane. The global placer
+had spread the east region's overflow into the empty channel and corridor.
+In top-2 they held 282 flops of ``u_dec0``, 216 of ``u_dec1``, 50 of
+``u_hdr_writer`` and 40 of ``u_hdr_cache``, with their logic. The
+floorplan now puts partial blockages over both, at 15% density, which
+leave room for the port buffers and for repair on the nets that pass
+through. They guide the global placer only and are removed before
+legalisation, since the detailed placer takes any blockage as full and
+could not place the pixel port buffers under it.
+
+=========================  ============  ============  ============
+figure                     top-1         top-2         top-3
+=========================  ============  ============  ============
+partition views from       placement     clock tree    clock tree
+channel blockages          no            no            yes
+WNS / TNS at SS (ps)       -98.5 /       -85.0 /       -4.9 / -40.4
+                           -2,838        -2,847
+failing endpoints          50            56            9
+hold at FF (ps)            -4.4          -4.4          -8.9
+west channel               38.5%         38.6%         2.8%
+south corridor             47.3%         46.9%         1.3%
+clamp column               53.1%         53.7%         55.7%
+east region                72.8%         72.8%         75.8%
+top area                   69.9%         69.9%         69.6%
+=========================  ============  ============  ============
+
+The top area is the 12,685 um2 of core outside the partition, and its
+figure counts the top's own cells and macros. After top-3 the channel
+holds the 145 pixel port buffers and the ``pix_ready`` clamp, and the
+corridor the encode clock gate and a few repair buffers.
+
+Worst paths of top-3
+--------------------
+
+Eight endpoints are still the slot header addresses of decoder lane 0,
+from ``u_dec0.taken_tile[4]`` to ``u_dec0.g_slot[2].hdr_addr[35]``
+(-4.9 ps), through the address adder (``hdr_base + 16 * tile``), which ABC
+mapped as a chain of OR and AO cells. The ninth is ``axi_awready`` into
+``u_body_writer.outstanding_q`` (-1.9 ps).
 
 Not checked
 -----------
 
-Global routing was not run. Timing into and out of the partition rests
-on its ideal-clock views.
+Global routing was not run.

@@ -143,4 +143,15 @@ if {$clock_gate eq "NULL"} {
 }
 fix_cell $clock_gate {*}[lmap value $clock_gate_location {ord::microns_to_dbu $value}]
 
+# Keep the channel and the corridor for what the plan puts there
+# The global placer spreads the full east region's overflow into any empty
+# bin, and without a limit it filled both with decoder logic. The partial
+# blockages leave room for the port buffers and for repair buffers on the
+# nets that run through them.
+foreach region [list $west_channel [list [lindex $west_channel 2] 0 {*}[lrange $south_corridor 2 3]]] {
+  lassign [lmap value $region {ord::microns_to_dbu $value}] x1 y1 x2 y2
+  set blockage [odb::dbBlockage_create $block $x1 $y1 $x2 $y2]
+  $blockage setMaxDensity $channel_density
+}
+
 save_stage 2_1_floorplan

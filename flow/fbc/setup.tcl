@@ -28,6 +28,9 @@ set fetch_x 219.348
 set fetch_y {75.600 0.270}
 set fetch_master fakeram_256x64
 
+# Cell density allowed in the west channel and the south corridor, in percent
+set channel_density 15
+
 # Encode clock gate beside the clock pin, and the pix_ready clamp beside its pin
 set clock_pin_x 116.000
 set clock_gate_location {115.560 1.350}

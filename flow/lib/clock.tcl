@@ -59,7 +59,7 @@ proc hang_bank_clocks {banks} {
   }
 }
 
-# Write the insertion delay at ss to every register and to each bank
+# Write the insertion delay at ss to every clocked register and to each bank
 proc report_insertion {banks stage} {
   global out_dir
   set report $out_dir/${stage}_latency.txt
@@ -67,7 +67,7 @@ proc report_insertion {banks stage} {
   set arrivals {}
   foreach pin [all_registers -clock_pins] {
     set arrival [get_property $pin arrival_max_rise]
-    if {[string is double -strict $arrival]} {
+    if {[string is double -strict $arrival] && abs($arrival) < 1e6} {
       lappend arrivals $arrival
     }
   }

@@ -1,0 +1,65 @@
+Clock tree trial on the placed top
+==================================
+
+After the partition's trial, the top's tree was built on its placement
+(top-3) with ``make fbc-cts``, in the same way: SLVT clock gates and
+buffers, the four SRAMs taken off the tree and hung one buffer early,
+the constraints read again for the built tree, then setup and hold
+repair. The partition is the macro of its clock tree views.
+
+First attempt
+-------------
+
+The first attempt (on top-1) used views written from the partition's
+placed database. Its clock pin carried 1.3 pF and a 915 ps clock tree
+path, the unbuffered net of its 11,781 sinks. The tree builder balanced
+the top's registers against it with 1,256 delay buffers, so that the
+clock arrival at the port registers reached about 11 ns and 13,465
+endpoints, the ``scan_en`` paths into the ``pclk`` flops first, failed by
+up to 10.8 ns::
+
+    16.8  941.0 ^ delaybuf_2146_clk/Y (BUFx16f_ASAP7_75t_SL)
+    ...
+         -10777.7   slack (VIOLATED)
+
+The run was stopped, and the views are now written from the partition's
+clock tree database, whose model gives the clock pin 4.7 fF and a clock
+tree path of 112 to 188 ps at SS.
+
+Results
+-------
+
+=======================================  ===================
+figure                                   top-3 tree
+=======================================  ===================
+delay buffers inserted for balancing     225
+top registers, min / mean / max (ps)     104 / 453 / 501
+partition clock pin ``u_enc/clk``        263 ps
+fetch buffers, lane 0 / lane 1           468 / 452 ps
+header cache data / tags                 501 / 460 ps
+hold buffers                             43, then stopped
+setup WNS / TNS after repair             -87.0 / -13,858 ps
+hold WNS after repair                    -49.7 ps
+=======================================  ===================
+
+The top's registers arrive at 453 ps on average, against the 350 ps cap.
+The tree builder delays the top's register tree to meet the latency of the
+partition's pin and of the subtrees behind the 187 top clock gates, and
+225 delay buffers do that. The partition's registers then see 263 ps at
+its pin plus 112 to 188 ps inside by its model, or 230 to 310 ps by the
+partition's own trial, so up to about 570 ps.
+
+The failing setup paths after the tree are port paths, such as
+``axi_rid`` into ``lookup_rsp_data`` (-94 ps, 168 endpoints), because the
+ports' budgets count from the mean arrival at their registers. Hold repair
+stopped at the header cache data bank's write data (-53.6 ps at
+``wd_in[54]``) with ``RSZ-0064``.
+
+What remains open
+-----------------
+
+The insertion cap of 350 ps is not met at either level. The tree needs a
+trunk from the ``clk`` pin that reaches the partition's pin and the east
+region's clusters in equal time, the clock gates' subtrees kept shallow
+so that the builder does not add delay buffers, and a strong SLVT buffer
+after the encode clock gate. None of this was tried yet.
