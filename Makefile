@@ -17,7 +17,7 @@ BLACK_BOXES_fbc := fbc_enc
 .PHONY: all synth floorplan place cts views check images ci-flow clean FORCE
 .DELETE_ON_ERROR:
 
-all: cts views check
+all: cts views
 
 # Stamp a stage with the hash of its inputs' content
 # The stamp is rewritten only when the hash changes, so a stage is redone for
