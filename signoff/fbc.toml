@@ -125,3 +125,9 @@ reason = "the held register set is loaded only while request and acknowledge are
 scheme = "qualified"
 from = ["u_cfg.status_held_q"]
 reason = "the held status changes only as the clk side acknowledges, and pclk takes it only when the synchronized acknowledge arrives"
+
+# Sub-block rate in every run that measures one, the frontload run's near
+# 64-byte substreams on both lanes included
+[[goal]]
+figure = "bench_max_subblock_cycles"
+max = 64

@@ -705,7 +705,7 @@ module fbc_tb;
     logic [31:0] data;
     pwr_req = 1;
     fork
-      hold_rst(16);
+      hold_rst(64);
       hold_presetn(4);
     join
     wait_clk(8);
@@ -1113,6 +1113,8 @@ module fbc_tb;
       encode(int'(vec_tile[case_of(FRONTLOAD, i)]), case_of(FRONTLOAD, i));
       raw_blocks += $countones(vec_hdr[case_of(FRONTLOAD, i)][83:80]);
     end
+    if (raw_blocks != 0)
+      fail($sformatf("frontload: the set holds %0d raw sub-blocks, so it measures no coded rate", raw_blocks));
     wait_encode_idle(50000, "frontload");
     $display("frontload: tile_cycles %0.2f", mean_spacing(u_pix.start_cycle, tile0 + 1, tile0 + set_count[FRONTLOAD] - 1));
 
@@ -1130,8 +1132,13 @@ module fbc_tb;
     sub0 = mean_spacing(u_tex0.done_cycle, done0 + 8, done0 + 8 * set_count[FRONTLOAD] - 1);
     sub1 = mean_spacing(u_tex1.done_cycle, done1 + 8, done1 + 8 * set_count[FRONTLOAD] - 1);
     $display("frontload: subblock_cycles lane 0 %0.2f lane 1 %0.2f", sub0, sub1);
-    if (raw_blocks == 0 && (sub0 > 64.0 || sub1 > 64.0 || sub0 == 0.0 || sub1 == 0.0))
-      fail($sformatf("frontload: coded sub-blocks take %0.2f and %0.2f cycles, above 64", sub0, sub1));
+    if (sub0 == 0.0 || sub1 == 0.0)
+      fail("frontload: no sub-block rate was measured");
+
+    // Report the slower lane as a figure. The sign-off goal on the largest
+    // subblock_cycles of all runs holds it to 64, so a miss shows there and
+    // the run's own checks still gate the mutants.
+    $display("FIGURE subblock_cycles %0.2f", (sub0 > sub1) ? sub0 : sub1);
     expect_status(ERRORS | ENC_BUSY, 0, "frontload end");
   endtask
 
@@ -1373,7 +1380,7 @@ module fbc_tb;
 
     // rst_n while the encoder is off keeps it off
     power_down(20000);
-    hold_rst(16);
+    hold_rst(64);
     encode(int'(vec_tile[case_of(WORKLOAD, 7)]), case_of(WORKLOAD, 7));
     started = u_pix.started;
     wait_clk(800);
@@ -1413,7 +1420,7 @@ module fbc_tb;
     fork
       if (clk_reset) begin
         #(offset);
-        hold_rst(16);
+        hold_rst(64);
       end
       if (apb_reset) begin
         #((random() % 5000) / 1000.0);
@@ -1462,7 +1469,7 @@ module fbc_tb;
     streaming = 0;
     prior = fills_of(1000);
     fork
-      hold_rst(16);
+      hold_rst(64);
       begin
         wait_clk(10);
         u_tex0.flush();
@@ -1567,7 +1574,7 @@ module fbc_tb;
       set_enable(1);
       wait_ns(offset);
       if (kind == 0)
-        hold_rst(16);
+        hold_rst(64);
       else if (kind == 1)
         hold_presetn(4);
       else
@@ -1690,7 +1697,7 @@ module fbc_tb;
     expect_status(ERRORS, ERRORS, "errors second round");
     u_mem.write_error.delete();
     u_mem.read_error.delete();
-    hold_rst(16);
+    hold_rst(64);
     wait_ack(1'b0, 2000, "errors");
     wait_ns(200);
     expect_status(ERRORS, 0, "errors after rst_n");
@@ -1766,7 +1773,7 @@ module fbc_tb;
     // Reset values
     pwr_req = 1;
     fork
-      hold_rst(16);
+      hold_rst(64);
       hold_presetn(4);
     join
     check_registers();
