@@ -14,7 +14,7 @@ SDC_fbc_enc := constraints/fbc_enc_flow.sdc
 SDC_fbc := constraints/fbc_flow.sdc
 BLACK_BOXES_fbc := fbc_enc
 
-.PHONY: all synth floorplan place cts views check images ci-flow clean FORCE
+.PHONY: all synth floorplan place cts views check images ci-flow ci clean FORCE
 .DELETE_ON_ERROR:
 
 all: cts views
@@ -92,7 +92,7 @@ $(BUILD)/fbc_enc/views.hash: flow/lib/views.tcl $(FLOW_LIB) flow/fbc_enc/setup.t
 $(BUILD)/fbc_enc/views/fbc_enc.lef: $(BUILD)/fbc_enc/views.hash | $(BUILD)/fbc_enc/4_cts.odb
 	@echo "== fbc_enc views"
 	@mkdir -p $(@D)
-	@for corner in ss ff; do \
+	@for corner in ss ff tt; do \
 	  CORNER=$$corner STAGE=4_cts LEVEL=fbc_enc SDC=$(SDC_fbc_enc) $(OPENROAD) flow/lib/views.tcl \
 	    > $(BUILD)/fbc_enc/logs/views_$$corner.log 2>&1 \
 	    || { tail -25 $(BUILD)/fbc_enc/logs/views_$$corner.log; exit 1; }; \
@@ -131,3 +131,16 @@ clean:
 	rm -rf $(BUILD)/fbc_enc $(BUILD)/fbc
 
 FORCE:
+
+# Continuous integration: function and sign-off configuration at both levels,
+# the partition's flow through placement with its checks, and early sign-off
+# on the placed partition and the top's netlist
+SIGNOFF := signoff run -j 4
+
+ci:
+	$(SIGNOFF) signoff/fbc_enc.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci-fbc_enc
+	$(SIGNOFF) signoff/fbc.toml --only lock,design,bench,coverage,mutants,goals --out $(BUILD)/signoff/ci-fbc
+	$(MAKE) ci-flow fbc_enc-check
+	$(SIGNOFF) signoff/fbc_enc.toml --early $(BUILD)/fbc_enc/3_2_stitch.odb --out $(BUILD)/signoff/ci-fbc_enc.early
+	$(MAKE) views fbc-synth
+	$(SIGNOFF) signoff/fbc.toml --early $(BUILD)/fbc/1_synth.v --out $(BUILD)/signoff/ci-fbc.early
