@@ -34,7 +34,8 @@ First review
        bursts are at most four beats. Raw sub-blocks on both lanes at once
        are stated as slower.
      - ``workload`` (subblock_cycles with both lanes busy and an L2 that
-       never interleaves IDs), ``frontload``
+       never interleaves IDs), ``frontload``, which still misses 64 cycles
+       with near 64-byte substreams on both lanes
    * - R2
      - serious
      - A lane misses on tile T and issues the fill. The header writer then
@@ -53,8 +54,8 @@ First review
      - Every partition output is a register with a synchronous reset, every
        clock gate's enable is forced on in reset, and the top's registers
        after the clamps load only with the clamped valid.
-     - the four-state isolation simulation and the X-after-reset simulation
-       (both still to be written), ``power``
+     - the isolation check and the X-after-reset check
+       (``scripts/run_isolation.sh``, ``scripts/run_xreset.sh``), ``power``
    * - R4
      - serious
      - ``rst_n`` alone returns the ``clk`` copy of the configuration to its
@@ -71,7 +72,7 @@ First review
        texture request after power-on can hit on garbage.
      - After ``rst_n`` the cache writes 256 invalid tags, and the texture
        ports are not ready until it has.
-     - ``resets`` (first request after reset), the X-after-reset simulation
+     - ``resets`` (first request after reset), the X-after-reset check
    * - R6
      - serious
      - The ``pix_ready`` clamp in the west channel takes its enable from the
@@ -79,8 +80,8 @@ First review
        M1 to M7, and M8 and M9 carry power only, so the net has no route.
      - A top-owned corridor along the south edge under the partition carries
        the clamp enable and the clock root.
-     - top-level routing of the clamp enable, and the floorplan check in CI
-       that holds the corridor
+     - the floorplan check in CI, which holds the corridor; the top-level
+       routing of the clamp enable is still to be run
    * - R7
      - serious
      - With the clock pin near the partition's south-east corner, the far-west
