@@ -307,8 +307,12 @@ from each word.
 
 A lane returns one pixel a cycle for coded sub-blocks, and for raw
 sub-blocks on one lane. Raw sub-blocks on both lanes at once need every
-cycle of both buffer ports and take more than 64 cycles each; the bench's
-raw run reports the figure.
+cycle of both buffer ports and take more than 64 cycles each. So do coded
+sub-blocks whose substreams are all near 64 bytes: each lane then writes
+about 30 words and reads about 30 in 64 cycles, and with an L2 that returns
+bursts whole, a beat for a lane whose R buffer is full holds the R channel
+from the other lane. The bench's frontload run measures 92 cycles a
+sub-block in that case, against the goal of 64, which is still open.
 
 Header cache and coherence
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -544,6 +548,13 @@ AXI4 (north)            515 ps      394 ps
 power handshake         330 ps      579 ps
 APB (``pclk``)          5 ns        4,972 ps
 ======================  ==========  ===================================================
+
+The partition's own ports are budgeted from the top's side. Its pixel
+inputs and ``pix_ready`` get 435 ps outside it, the top's 375 ps plus 60 ps
+for the west channel's buffers and clamp. Its inputs from top registers
+(configuration, ``tile_hold``, ``rst_n``, ``cd_ready``) get 375 ps. Its
+registered outputs (the compressed-data bus and ``idle``) get 656 ps, which
+leaves 70% of the cycle to the clamps and the top's first registers.
 
 Scan
 ----
