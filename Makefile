@@ -117,7 +117,8 @@ images: $(BUILD)/fbc_enc/3_place.odb $(BUILD)/fbc/3_place.odb
 	  $(OPENROAD) flow/lib/image.tcl > $(BUILD)/fbc_enc/logs/image.log 2>&1
 	@LEVEL=fbc STAGE=3_place AREA="100 0 236.088 117.99" IMAGE=$(BUILD)/fbc/3_place.png QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) flow/lib/image.tcl > $(BUILD)/fbc/logs/image.log 2>&1
-	@ls $(BUILD)/*/3_place.png
+	@convert $(BUILD)/fbc_enc/3_place.png -resize 360x $(BUILD)/fbc_enc/3_place_small.png
+	@ls $(BUILD)/*/3_place*.png
 
 # Partition through global placement and stitching, held to the constraint and supply checks
 ci-flow: $(BUILD)/fbc_enc/3_2_stitch.odb

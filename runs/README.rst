@@ -58,6 +58,8 @@ clock tree.
 Layout pictures
 ---------------
 
-``fbc_enc_place.png`` shows the placed partition (run enc-4) and
+The pictures are copies of what ``make images`` writes under ``build/``.
+``layout_small.png``, the README's picture, is the partition's picture at
+360 pixels wide. ``fbc_enc_place.png`` shows the placed partition (run enc-4) and
 ``fbc_place.png`` the top east of x = 100 um (run top-3), where cells are
 still large enough to be drawn. ``make images`` draws them again.
