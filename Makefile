@@ -14,7 +14,7 @@ SDC_fbc_enc := constraints/fbc_enc_flow.sdc
 SDC_fbc := constraints/fbc_flow.sdc
 BLACK_BOXES_fbc := fbc_enc
 
-.PHONY: all synth floorplan place cts views check images ci-flow ci clean FORCE
+.PHONY: all synth floorplan place cts views check images slvt ci-flow ci clean FORCE
 .DELETE_ON_ERROR:
 
 all: cts views
@@ -145,3 +145,9 @@ ci:
 	$(SIGNOFF) signoff/fbc_enc.toml --early $(BUILD)/fbc_enc/3_2_stitch.odb --out $(BUILD)/signoff/ci-fbc_enc.early
 	$(MAKE) views fbc-synth
 	$(SIGNOFF) signoff/fbc.toml --early $(BUILD)/fbc/1_synth.v --out $(BUILD)/signoff/ci-fbc.early
+
+# SLVT share of each level's latest clock tree database
+slvt: $(BUILD)/fbc_enc/4_cts.odb $(BUILD)/fbc/4_cts.odb
+	@for level in fbc_enc fbc; do \
+	  DB=$(BUILD)/$$level/4_cts.odb $(OPENROAD) scripts/check_slvt.tcl | grep -E "^(slvt|PASS|FAIL)" || exit 1; \
+	done
