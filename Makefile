@@ -149,5 +149,8 @@ ci:
 # SLVT share of each level's latest clock tree database
 slvt: $(BUILD)/fbc_enc/4_cts.odb $(BUILD)/fbc/4_cts.odb
 	@for level in fbc_enc fbc; do \
-	  DB=$(BUILD)/$$level/4_cts.odb $(OPENROAD) scripts/check_slvt.tcl | grep -E "^(slvt|PASS|FAIL)" || exit 1; \
+	  DB=$(BUILD)/$$level/4_cts.odb $(OPENROAD) scripts/check_slvt.tcl > $(BUILD)/$$level/logs/slvt.log 2>&1; \
+	  status=$$?; \
+	  grep -E "^(slvt|PASS|FAIL)" $(BUILD)/$$level/logs/slvt.log; \
+	  [ $$status -eq 0 ] || exit 1; \
 	done
