@@ -37,12 +37,15 @@ top-1    fbc        clock tree, stopped in       --        --          --       
 top-2    fbc        placed                       -85.0     -2,847      -4.4      8,867     fbc_placement
 top-3    fbc        placed                       -4.9      -40.4       -8.9      8,829     fbc_placement
 top-3    fbc        clock tree, 43 hold buffers  -87.0     -13,858     -49.7     --        fbc_clock_trial
+top-4    fbc        placed                       -10.2     -12.2       -12.2     9,235     fbc_placement
+top-4    fbc        clock tree, 1,814 hold       -141.6    -6,506      -0.1      --        fbc_clock_trial
+                    buffers
 =======  =========  ===========================  ========  ==========  ========  ========  ======================
 
 The partition's area counts its cells and banks, over a core of 14,972
 um2. The top's counts its own cells and macros, over the 12,685 um2 of
 core outside the partition. Overflow and DRC count are left out of the
-table, because no run was routed. Runs enc-4 and top-3 are the current
+table, because no run was routed. Runs enc-4 and top-4 are the current
 ones, and their insertion delays are in the clock tree trials.
 
 Run times
@@ -61,5 +64,5 @@ Layout pictures
 The pictures are copies of what ``make images`` writes under ``build/``.
 ``layout_small.png``, the README's picture, is the partition's picture at
 360 pixels wide. ``fbc_enc_place.png`` shows the placed partition (run enc-4) and
-``fbc_place.png`` the top east of x = 100 um (run top-3), where cells are
+``fbc_place.png`` the top east of x = 100 um (run top-4), where cells are
 still large enough to be drawn. ``make images`` draws them again.

@@ -1,8 +1,8 @@
 Clock tree trial on the placed top
 ==================================
 
-After the partition's trial, the top's tree was built on its placement
-(top-3) with ``make fbc-cts``, in the same way: SLVT clock gates and
+After the partition's trial, the top's tree was built on its placements
+top-3 and top-4 with ``make fbc-cts``, in the same way: SLVT clock gates and
 buffers, the four SRAMs taken off the tree and hung one buffer early,
 the constraints read again for the built tree, then setup and hold
 repair. The partition is the macro of its clock tree views.
@@ -29,31 +29,35 @@ tree path of 112 to 188 ps at SS.
 Results
 -------
 
-=======================================  ===================
-figure                                   top-3 tree
-=======================================  ===================
-delay buffers inserted for balancing     225
-top registers, min / mean / max (ps)     104 / 453 / 501
-partition clock pin ``u_enc/clk``        263 ps
-fetch buffers, lane 0 / lane 1           468 / 452 ps
-header cache data / tags                 501 / 460 ps
-hold buffers                             43, then stopped
-setup WNS / TNS after repair             -87.0 / -13,858 ps
-hold WNS after repair                    -49.7 ps
-=======================================  ===================
+=======================================  ==================  ==================
+figure                                   top-3 tree          top-4 tree
+=======================================  ==================  ==================
+delay buffers inserted for balancing     225                 67
+top registers, min / mean / max (ps)     104 / 453 / 501     90 / 457 / 501
+partition clock pin ``u_enc/clk``        263                 266
+fetch buffers, lane 0 / lane 1 (ps)      468 / 452           465 / 445
+header cache data / tags (ps)            501 / 460           501 / 461
+hold buffers                             43, then stopped    1,814
+setup WNS / TNS after repair (ps)        -87.0 / -13,858     -141.6 / -6,506
+hold WNS after repair (ps)               -49.7               -0.1
+=======================================  ==================  ==================
 
 The top's registers arrive at 453 ps on average, against the 350 ps cap.
 The tree builder delays the top's register tree to meet the latency of the
-partition's pin and of the subtrees behind the 187 top clock gates, and
-225 delay buffers do that. The partition's registers then see 263 ps at
+partition's pin and of the subtrees behind the top's clock gates, and
+the delay buffers do that. The partition's registers then see 263 ps at
 its pin plus 112 to 188 ps inside by its model, or 230 to 310 ps by the
 partition's own trial, so up to about 570 ps.
 
-The failing setup paths after the tree are port paths, such as
+In top-3 the failing setup paths after the tree were port paths, such as
 ``axi_rid`` into ``lookup_rsp_data`` (-94 ps, 168 endpoints), because the
-ports' budgets count from the mean arrival at their registers. Hold repair
-stopped at the header cache data bank's write data (-53.6 ps at
-``wd_in[54]``) with ``RSZ-0064``.
+ports' budgets count from the mean arrival at their registers, and hold
+repair stopped at the header cache data bank's write data (-53.6 ps at
+``wd_in[54]``) with ``RSZ-0064``. In top-4 hold was repaired, and the worst
+setup paths end at the SRAMs that hang one buffer early: the AXI4
+master's ``read_ptr_q`` into the lane 0 fetch buffer (-141.6 ps, 28
+endpoints) and the header writer's ``serve_update_q`` into the header
+cache data bank (-126.0 ps, 29 endpoints).
 
 What remains open
 -----------------

@@ -49,35 +49,45 @@ through. They guide the global placer only and are removed before
 legalisation, since the detailed placer takes any blockage as full and
 could not place the pixel port buffers under it.
 
-=========================  ============  ============  ============
-figure                     top-1         top-2         top-3
-=========================  ============  ============  ============
-partition views from       placement     clock tree    clock tree
-channel blockages          no            no            yes
-WNS / TNS at SS (ps)       -98.5 /       -85.0 /       -4.9 / -40.4
-                           -2,838        -2,847
-failing endpoints          50            56            9
-hold at FF (ps)            -4.4          -4.4          -8.9
-west channel               38.5%         38.6%         2.8%
-south corridor             47.3%         46.9%         1.3%
-clamp column               53.1%         53.7%         55.7%
-east region                72.8%         72.8%         75.8%
-top area                   69.9%         69.9%         69.6%
-=========================  ============  ============  ============
+=========================  ==========  ==========  ==========  ==========
+figure                     top-1       top-2       top-3       top-4
+=========================  ==========  ==========  ==========  ==========
+top RTL (cells)            37,249      37,249      37,249      40,485
+partition views from       placement   clock tree  clock tree  clock tree
+channel blockages          no          no          yes         yes
+WNS at SS (ps)             -98.5       -85.0       -4.9        -10.2
+TNS at SS (ps)             -2,838      -2,847      -40.4       -12.2
+failing endpoints          50          56          9           4
+hold at FF (ps)            -4.4        -4.4        -8.9        -12.2
+west channel               38.5%       38.6%       2.8%        2.8%
+south corridor             47.3%       46.9%       1.3%        0.2%
+clamp column               53.1%       53.7%       55.7%       54.7%
+east region                72.8%       72.8%       75.8%       79.6%
+top area                   69.9%       69.9%       69.6%       72.8%
+=========================  ==========  ==========  ==========  ==========
 
 The top area is the 12,685 um2 of core outside the partition, and its
 figure counts the top's own cells and macros. After top-3 the channel
 holds the 145 pixel port buffers and the ``pix_ready`` clamp, and the
 corridor the encode clock gate and a few repair buffers.
 
-Worst paths of top-3
---------------------
+Worst paths
+-----------
 
-Eight endpoints are still the slot header addresses of decoder lane 0,
-from ``u_dec0.taken_tile[4]`` to ``u_dec0.g_slot[2].hdr_addr[35]``
+In top-3, eight endpoints were still the slot header addresses of decoder
+lane 0, from ``u_dec0.taken_tile[4]`` to ``u_dec0.g_slot[2].hdr_addr[35]``
 (-4.9 ps), through the address adder (``hdr_base + 16 * tile``), which ABC
-mapped as a chain of OR and AO cells. The ninth is ``axi_awready`` into
-``u_body_writer.outstanding_q`` (-1.9 ps).
+mapped as a chain of OR and AO cells. The decoder lane now adds the bases
+once in a stage ahead of slot allocation, and top-4 was built from that
+RTL. Its four failing endpoints are port to port paths:
+
+- ``scan_mode`` to ``pix_ready`` (-10.2 ps), through the clamp enable
+  logic in the east region, 150 um of the south corridor and the
+  ``pix_ready`` clamp in the west channel. ``scan_mode`` is held by case
+  analysis in every sign-off mode and left free only in the flow
+  constraints.
+- ``axi_arready`` to ``axi_araddr`` (-0.9 ps, 3 endpoints), through the
+  AXI4 master's read address channel.
 
 Not checked
 -----------

@@ -22,7 +22,7 @@ total                     51,000      90,882       18,428       329         12,2
 The cell area leaves the SRAM macros out. Both levels run well over the
 plan, the partition by 56% and the top by 123%. Later syntheses of the
 changing RTL stayed close to these figures (``fbc_enc`` 53,521 to 56,527,
-``fbc`` 37,249 to 37,993).
+``fbc`` 37,249 to 40,485).
 
 The flops explain most of it. In the partition each ``fbc_enc_channel``
 holds about 390 flops (the four group slots take 128, the delay line 76 and
