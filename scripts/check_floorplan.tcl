@@ -10,9 +10,26 @@ set failures 0
 set utilization_limit 58.0
 set halo 1.0
 
+# Read this level's listed misses from signoff/pending, keyed floorplan.LEVEL.ITEM
+set pending [dict create]
+set opened [dict create]
+if {[file exists signoff/pending]} {
+  set handle [open signoff/pending]
+  foreach line [split [read $handle] "\n"] {
+    if {[regexp "^floorplan\\.${level}\\.(\\S+)\\s+(.*)$" $line -> key reason]} {
+      dict set pending $key $reason
+    }
+  }
+  close $handle
+}
+
 proc verdict {name bad detail} {
-  global failures
-  if {$bad} {
+  global failures pending opened
+  set key [string map {" " _} $name]
+  if {$bad && [dict exists $pending $key]} {
+    puts "OPEN $name: $detail \[listed: [dict get $pending $key]\]"
+    dict set opened $key 1
+  } elseif {$bad} {
     puts "FAIL $name: $detail"
     incr failures
   } else {
@@ -302,8 +319,20 @@ foreach inst $cells {
 }
 verdict "chain coverage" [expr {$unchained > 0}] "$unchained scan flops on no chain"
 
+# Fail on a listed miss that no longer fails, so the list stays true
+foreach key [dict keys $pending] {
+  if {![dict exists $opened $key]} {
+    puts "FAIL pending floorplan.$level.$key: listed, but nothing fails under it"
+    incr failures
+  }
+}
+
 if {$failures > 0} {
   puts "FAIL: $failures floorplan checks failed on $level $stage"
   exit 1
+}
+if {[dict size $opened] > 0} {
+  puts "OPEN: floorplan checks on $level $stage pass but for [dict size $opened] listed misses"
+  exit 0
 }
 puts "PASS: floorplan checks on $level $stage"
