@@ -1378,6 +1378,17 @@ module fbc_tb;
       fail("power: encoding did not resume after the abandoned power-down");
     $display("power: abandoned power-down done at cycle %0d", cycle);
 
+    // Power-down requested just before the last beat of a small tile
+    started = u_pix.started;
+    done = headers_checked;
+    encode(2100, case_of(WORKLOAD, 22));
+    wait_pix_beat(started + 1, 56, 5000, "power tile end");
+    power_down(20000);
+    if (headers_checked != done + 1)
+      fail("power: domain clamped before the last tile's header was written");
+    power_up();
+    $display("power: power-down at a tile end done at cycle %0d", cycle);
+
     // rst_n while the encoder is off keeps it off
     power_down(20000);
     hold_rst(64);
