@@ -47,11 +47,17 @@ $(BUILD)/$(1)/1_synth.v: $(BUILD)/$(1)/1_synth.hash
 	  $(YOSYS) -c flow/synth.tcl -l $(BUILD)/$(1)/logs/1_synth.log > /dev/null 2>&1 \
 	  || { tail -25 $(BUILD)/$(1)/logs/1_synth.log; exit 1; }
 	@grep -E "cells$$$$" $(BUILD)/$(1)/synth_stat.txt | tail -1
+
+# Stamp the netlist by its content, so a change of RTL that leaves a level's
+# netlist as it was redoes no later stage
+$(BUILD)/$(1)/1_synth.sum: $(BUILD)/$(1)/1_synth.v
+	@new=$$$$(sha256sum < $$< | cut -c1-64); \
+	if [ ! -f $$@ ] || [ "$$$$(cat $$@)" != "$$$$new" ]; then echo $$$$new > $$@; fi
 endef
 
-# One OpenROAD stage: level, stage, script, upstream stage, upstream file, other inputs
+# One OpenROAD stage: level, stage, script, upstream stamp, upstream file, other inputs
 define stage_rules
-$(BUILD)/$(1)/$(2).hash: $(3) $(FLOW_LIB) flow/$(1)/setup.tcl $(call sdc_files,$(1)) $(BUILD)/$(1)/$(4).hash $(6) FORCE
+$(BUILD)/$(1)/$(2).hash: $(3) $(FLOW_LIB) flow/$(1)/setup.tcl $(call sdc_files,$(1)) $(BUILD)/$(1)/$(4) $(6) FORCE
 	$$(stamp)
 
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).hash | $(5)
@@ -61,13 +67,13 @@ endef
 # The stages of a level
 define level_rules
 $(eval $(call synth_rules,$(1)))
-$(eval $(call stage_rules,$(1),2_1_floorplan,flow/$(1)/floorplan.tcl,1_synth,$(BUILD)/$(1)/1_synth.v,flow/lib/floorplan.tcl $(2)))
-$(eval $(call stage_rules,$(1),2_2_pdn,flow/$(1)/pdn.tcl,2_1_floorplan,$(BUILD)/$(1)/2_1_floorplan.odb,))
-$(eval $(call stage_rules,$(1),2_3_scan,flow/scan/swap.tcl,2_2_pdn,$(BUILD)/$(1)/2_2_pdn.odb,))
-$(eval $(call stage_rules,$(1),3_1_global_place,flow/lib/global_place.tcl,2_3_scan,$(BUILD)/$(1)/2_3_scan.odb,))
-$(eval $(call stage_rules,$(1),3_2_stitch,flow/scan/stitch.tcl,3_1_global_place,$(BUILD)/$(1)/3_1_global_place.odb,))
-$(eval $(call stage_rules,$(1),3_place,flow/lib/place.tcl,3_2_stitch,$(BUILD)/$(1)/3_2_stitch.odb,))
-$(eval $(call stage_rules,$(1),4_cts,flow/$(1)/clock.tcl,3_place,$(BUILD)/$(1)/3_place.odb,flow/lib/clock.tcl))
+$(eval $(call stage_rules,$(1),2_1_floorplan,flow/$(1)/floorplan.tcl,1_synth.sum,$(BUILD)/$(1)/1_synth.v,flow/lib/floorplan.tcl $(2)))
+$(eval $(call stage_rules,$(1),2_2_pdn,flow/$(1)/pdn.tcl,2_1_floorplan.hash,$(BUILD)/$(1)/2_1_floorplan.odb,))
+$(eval $(call stage_rules,$(1),2_3_scan,flow/scan/swap.tcl,2_2_pdn.hash,$(BUILD)/$(1)/2_2_pdn.odb,))
+$(eval $(call stage_rules,$(1),3_1_global_place,flow/lib/global_place.tcl,2_3_scan.hash,$(BUILD)/$(1)/2_3_scan.odb,))
+$(eval $(call stage_rules,$(1),3_2_stitch,flow/scan/stitch.tcl,3_1_global_place.hash,$(BUILD)/$(1)/3_1_global_place.odb,))
+$(eval $(call stage_rules,$(1),3_place,flow/lib/place.tcl,3_2_stitch.hash,$(BUILD)/$(1)/3_2_stitch.odb,))
+$(eval $(call stage_rules,$(1),4_cts,flow/$(1)/clock.tcl,3_place.hash,$(BUILD)/$(1)/3_place.odb,flow/lib/clock.tcl))
 
 .PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-cts $(1)-check
 $(1)-synth: $(BUILD)/$(1)/1_synth.v

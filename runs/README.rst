@@ -6,7 +6,10 @@ records beside this file give its cause, fix and figures. Runs are made
 with ``make`` from the repository's root, and every database lands under
 ``build/<level>/``. A stage is redone when the content of its inputs
 changes, so a run starts from the first stage whose script, constraints,
-RTL or upstream database differ.
+RTL or upstream database differ. The stages after synthesis follow the
+netlist's content, so an RTL change that leaves a level's netlist as it
+was redoes only the synthesis (a comment added to ``fbc_dec_lane.sv``
+redid both syntheses in 3 minutes and nothing else).
 
 Timing is at SS (setup, with 5% OCV and 28 ps of uncertainty) and FF
 (hold, 8 ps), with parasitics estimated from placement. Before the clock
