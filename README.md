@@ -25,15 +25,15 @@ rests on typical-only models and is an estimate.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock | 0.937 ns (1.067 GHz) at SS, 5% OCV, 28 ps | placed WNS -0.4 ps (`fbc_enc`), -4.9 ps (`fbc`) | enc-4, top-3 |
+| clock | 0.937 ns (1.067 GHz) at SS, 5% OCV, 28 ps | placed WNS -0.4 ps (`fbc_enc`), -10.2 ps (`fbc`) | enc-4, top-4 |
 | hold | 8 ps at SS and FF | not judged before routing | |
-| clock insertion | at most 350 ps in both domains | partition alone 270 to 385 ps from its own pin; top registers 453 ps mean | enc-4 and top-3 clock trials |
-| SLVT share | at most 28% of cells | not measured | |
+| clock insertion | at most 350 ps in both domains | partition alone 270 to 385 ps from its own pin; top registers over 350 ps | enc-4, top-3 and top-4 clock trials |
+| SLVT share | at most 28% of cells | 4.7% of the partition after its clock tree; top not measured | enc-4 clock trial, `make slvt` |
 | static IR drop | 3% at 1.25x workload power (0.5% partition, 1.9% top at the workload) | not measured | |
 | tile rate | at most 64 cycles (coded tiles of up to 63 body beats) | 64.00 | bench `workload` |
 | sub-block rate | at most 64 cycles a lane, both lanes busy | 64.00 (workload), 92.15 (frontload, open) | bench `workload`, `frontload` |
-| size | about 51,000 cells, 12 macros | 56,445 + 40,489 cells, 12 macros | first synthesis, `runs/first_synthesis.rst` |
-| utilization | 54% per region, 2:1 outline | 76% partition, 70% top, at the planned 236 x 118 um | enc-4, top-3 |
+| size | about 51,000 cells, 12 macros | 56,445 + 40,485 cells, 12 macros | latest synthesis; first in `runs/first_synthesis.rst` |
+| utilization | 54% per region, 2:1 outline | 76% partition, 73% top, at the planned 236 x 118 um (open) | enc-4, top-4 |
 
 ## Status
 
@@ -55,8 +55,15 @@ Open:
   (`signoff/pending`). With near 64-byte substreams on both decoder lanes and
   an L2 that returns bursts whole, each lane's fetch-buffer port has no spare
   cycle and a lane with a full R buffer holds the R channel.
-- Three mutants survive in the last draw (a clamp bit, the fetch buffer's read
-  register, the cache's data enable) and still need sharper tests.
+- The mutant bars are met at both levels, with 3 survivors in the top's draw
+  and 8 in the partition's. Nine of them change nothing at any port, or only
+  an order or timing that the plan leaves free (`tb/README.rst` gives each
+  reason). One, a packer alignment in `fbc_enc_channel`, can probably be
+  seen, but no run reaches it yet; it needs vectors built for it.
+- Utilization is 76% in the partition and 73% in the top at the planned
+  outline. The outline is to be sized at RTL freeze from the routed area,
+  and the floorplan check lists the partition's figures in
+  `signoff/pending` until then.
 - Clock insertion is over 350 ps at both levels; the tree needs its own
   trunk.
 - Routing, GDS, hand-off views, the whole sign-off runs, flat timing, IR
