@@ -43,13 +43,16 @@ top-3    fbc        clock tree, 43 hold buffers  -87.0     -13,858     -49.7    
 top-4    fbc        placed                       -10.2     -12.2       -12.2     9,235     fbc_placement
 top-4    fbc        clock tree, 1,814 hold       -141.6    -6,506      -0.1      --        fbc_clock_trial
                     buffers
+top-5    fbc        clock tree, encode gate on   -132.6    -4,248      +3.9      --        fbc_clock_trial
+                    the pin's net, 827 hold
+                    buffers
 =======  =========  ===========================  ========  ==========  ========  ========  ======================
 
 The partition's area counts its cells and banks, over a core of 14,972
 um2. The top's counts its own cells and macros, over the 12,685 um2 of
 core outside the partition. Overflow and DRC count are left out of the
-table, because no run was routed. Runs enc-4 and top-4 are the current
-ones, and their insertion delays are in the clock tree trials.
+table, because no run was routed. Runs enc-4 and top-5 (placed as top-4) are the
+current ones, and their insertion delays are in the clock tree trials.
 
 Run times
 ---------

@@ -29,25 +29,40 @@ tree path of 112 to 188 ps at SS.
 Results
 -------
 
-=======================================  ==================  ==================
-figure                                   top-3 tree          top-4 tree
-=======================================  ==================  ==================
-delay buffers inserted for balancing     225                 67
-top registers, min / mean / max (ps)     104 / 453 / 501     90 / 457 / 501
-partition clock pin ``u_enc/clk``        263                 266
-fetch buffers, lane 0 / lane 1 (ps)      468 / 452           465 / 445
-header cache data / tags (ps)            501 / 460           501 / 461
-hold buffers                             43, then stopped    1,814
-setup WNS / TNS after repair (ps)        -87.0 / -13,858     -141.6 / -6,506
-hold WNS after repair (ps)               -49.7               -0.1
-=======================================  ==================  ==================
+=======================================  ================  ================  ================
+figure                                   top-3 tree        top-4 tree        top-5 tree
+=======================================  ================  ================  ================
+encode clock gate on                     gates' tree       gates' tree       clock pin's net
+delay buffers inserted for balancing     225               67                37
+top registers, min / mean / max (ps)     104 / 453 / 501   90 / 457 / 501    90 / 335 / 383
+partition clock pin ``u_enc/clk`` (ps)   263               266               128
+fetch buffers, lane 0 / lane 1 (ps)      468 / 452         465 / 445         347 / 328
+header cache data / tags (ps)            501 / 460         501 / 461         383 / 343
+hold buffers                             43, then stopped  1,814             827
+setup WNS / TNS after repair (ps)        -87.0 / -13,858   -141.6 / -6,506   -132.6 / -4,248
+hold WNS after repair (ps)               -49.7             -0.1              +3.9
+=======================================  ================  ================  ================
 
-The top's registers arrive at 453 ps on average, against the 350 ps cap.
-The tree builder delays the top's register tree to meet the latency of the
-partition's pin and of the subtrees behind the top's clock gates, and
-the delay buffers do that. The partition's registers then see 263 ps at
-its pin plus 112 to 188 ps inside by its model, or 230 to 310 ps by the
-partition's own trial, so up to about 570 ps.
+In top-3 and top-4 the top's registers arrive at about 455 ps on
+average, against the 350 ps cap. The encode clock gate, although fixed
+beside the ``clk`` pin, was a leaf of the tree that the builder makes for
+all 190 clock gates, three buffers deep, so the partition's pin saw the
+clock at 266 ps. The builder then delayed the top's register tree by a
+chain of 12 delay buffers (239 ps) to match the partition behind that
+pin::
+
+     85.0   85.0 ^ clk (in)
+     33.4  118.3 ^ delaybuf_55_clk/Y (BUFx16f_ASAP7_75t_SL)
+    ...
+     18.8  324.0 ^ delaybuf_66_clk/Y (BUFx16f_ASAP7_75t_SL)
+     17.2  341.2 ^ clkbuf_regs_0_clk/Y (BUFx16f_ASAP7_75t_SL)
+
+For top-5 the clock stage takes the encode clock gate off the tree before
+it is built and hangs it on the clock pin's net afterwards. The
+partition's pin now sees the clock at 128 ps, the register tree is not
+delayed, and the top's registers arrive at 335 ps on average. The
+partition's registers see 128 ps at its pin plus 230 to 310 ps inside by
+the partition's own trial, so 360 to 440 ps.
 
 In top-3 the failing setup paths after the tree were port paths, such as
 ``axi_rid`` into ``lookup_rsp_data`` (-94 ps, 168 endpoints), because the
@@ -62,8 +77,10 @@ cache data bank (-126.0 ps, 29 endpoints).
 What remains open
 -----------------
 
-The insertion cap of 350 ps is not met at either level. The tree needs a
-trunk from the ``clk`` pin that reaches the partition's pin and the east
-region's clusters in equal time, the clock gates' subtrees kept shallow
-so that the builder does not add delay buffers, and a strong SLVT buffer
-after the encode clock gate. None of this was tried yet.
+The insertion cap of 350 ps is met on average by the top's registers but
+not by its slowest ones (383 ps at the header cache data bank) nor by the
+partition's. The partition's own tree (230 to 310 ps) is the larger part,
+with its level-4 nets and the delay buffers before its clock gates. The
+SRAMs that hang one buffer early now carry the worst setup paths after
+the tree. A trunk from the ``clk`` pin and a strong SLVT buffer after the
+encode clock gate were not tried.

@@ -182,7 +182,7 @@ if {$level eq "fbc"} {
   }
   verdict "corridor and channel" [expr {$blocked > 0}] "$blocked macros in the south corridor or west channel"
 
-  set gate [$block findInst {u_pwr.u_enc_clock_gate.u_icg}]
+  set gate [$block findInst $encode_clock_gate]
   lassign [$gate getLocation] gate_x gate_y
   set gate_in [inside [microns $gate_x] [microns $gate_y] $south_corridor]
   set gate_distance [expr {abs([microns $gate_x] - $clock_pin_x)}]

@@ -7,11 +7,19 @@ estimate_parasitics -placement
 use_slvt_clock_gates
 set banks [detach_bank_clocks $sram_masters]
 
+# Take the encode clock gate off the tree, to hang it on the clock pin's net after
+# Beside the pin, it would otherwise wait for the leaves of the gates' tree,
+# and the register tree would be delayed to match the partition behind it.
+set block [ord::get_db_block]
+set encode_gate_clock [[$block findInst $encode_clock_gate] findITerm CLK]
+$encode_gate_clock disconnect
+
 # Build the tree from SLVT buffers, then hang the banks on it
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -repair_clock_nets
 set_propagated_clock [all_clocks]
 hang_bank_clocks $banks
+$encode_gate_clock connect [[$block findBTerm clk] getNet]
 estimate_parasitics -placement
 report_insertion $banks 4_cts_tree
 

@@ -137,7 +137,7 @@ foreach inst [$block getInsts] {
 puts "clamps: $placed in the clamp column, [$ready_clamp getName] in the west channel"
 
 # Place the encode clock gate beside the clock pin
-set clock_gate [$block findInst {u_pwr.u_enc_clock_gate.u_icg}]
+set clock_gate [$block findInst $encode_clock_gate]
 if {$clock_gate eq "NULL"} {
   error "no encode clock gate"
 }

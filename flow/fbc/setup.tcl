@@ -33,6 +33,7 @@ set channel_density 15
 
 # Encode clock gate beside the clock pin, and the pix_ready clamp beside its pin
 set clock_pin_x 116.000
+set encode_clock_gate u_pwr.u_enc_clock_gate.u_icg
 set clock_gate_location {115.560 1.350}
 set ready_clamp_location {1.620 67.230}
 
