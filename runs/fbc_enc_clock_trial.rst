@@ -79,6 +79,9 @@ in the corridor, comes on top, so the 350 ps cap is not met yet at the
 slowest registers. The split between the levels is open until the top's
 tree is built on the final views.
 
+A repeat of trial 3 with ``clock_tree_synthesis -balance_levels`` gave
+the same tree to the picosecond, so it was not kept.
+
 Not checked
 -----------
 
