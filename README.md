@@ -18,7 +18,7 @@ west, the four lane stripes east of them.
 
 ## Targets and results
 
-Figures come from commit `1ab6344` and the runs named in the last column
+Figures come from commit `2733d5c` and the runs named in the last column
 (`runs/README.rst` lists them). Nothing is routed yet, so timing is from
 placement with estimated parasitics and ideal clocks, and every SRAM figure
 rests on typical-only models and is an estimate.
@@ -27,7 +27,7 @@ rests on typical-only models and is an estimate.
 |---|---|---|---|
 | clock | 0.937 ns (1.067 GHz) at SS, 5% OCV, 28 ps | placed WNS -0.4 ps (`fbc_enc`), -10.2 ps (`fbc`) | enc-4, top-4 |
 | hold | 8 ps at SS and FF | not judged before routing | |
-| clock insertion | at most 350 ps in both domains | partition alone 270 to 385 ps from its own pin; top registers over 350 ps | enc-4, top-3 and top-4 clock trials |
+| clock insertion | at most 350 ps in both domains | top registers 335 ps mean, 383 ps max; partition registers 360 to 440 ps from the top's pin, estimated from both trials | enc-4 and top-4 clock trials |
 | SLVT share | at most 28% of cells | 4.7% of the partition after its clock tree; top not measured | enc-4 clock trial, `make slvt` |
 | static IR drop | 3% at 1.25x workload power (0.5% partition, 1.9% top at the workload) | not measured | |
 | tile rate | at most 64 cycles (coded tiles of up to 63 body beats) | 64.00 | bench `workload` |
