@@ -18,7 +18,7 @@ west, the four lane stripes east of them.
 
 ## Targets and results
 
-Figures come from commit `2733d5c` and the runs named in the last column
+Figures come from commit `2733d5c` (the RTL is unchanged since `89c7a5f`, and a clean build of it repeats run enc-4) and the runs named in the last column
 (`runs/README.rst` lists them). Nothing is routed yet, so timing is from
 placement with estimated parasitics and ideal clocks, and every SRAM figure
 rests on typical-only models and is an estimate.
