@@ -14,10 +14,10 @@ SDC_fbc_enc := constraints/fbc_enc_flow.sdc
 SDC_fbc := constraints/fbc_flow.sdc
 BLACK_BOXES_fbc := fbc_enc
 
-.PHONY: all synth floorplan place cts views check images slvt ci-flow ci clean FORCE
+.PHONY: all synth floorplan place cts route gds views check images slvt ci-flow ci clean FORCE
 .DELETE_ON_ERROR:
 
-all: cts views
+all: gds views
 
 # Stamp a stage with the hash of its inputs' content
 # The stamp is rewritten only when the hash changes, so a stage is redone for
@@ -74,12 +74,26 @@ $(eval $(call stage_rules,$(1),3_1_global_place,flow/lib/global_place.tcl,2_3_sc
 $(eval $(call stage_rules,$(1),3_2_stitch,flow/scan/stitch.tcl,3_1_global_place.hash,$(BUILD)/$(1)/3_1_global_place.odb,))
 $(eval $(call stage_rules,$(1),3_place,flow/lib/place.tcl,3_2_stitch.hash,$(BUILD)/$(1)/3_2_stitch.odb,))
 $(eval $(call stage_rules,$(1),4_cts,flow/$(1)/clock.tcl,3_place.hash,$(BUILD)/$(1)/3_place.odb,flow/lib/clock.tcl))
+$(eval $(call stage_rules,$(1),5_1_grt,flow/lib/global_route.tcl,4_cts.hash,$(BUILD)/$(1)/4_cts.odb,))
+$(eval $(call stage_rules,$(1),5_2_route,flow/lib/route.tcl,5_1_grt.hash,$(BUILD)/$(1)/5_1_grt.odb,))
+$(eval $(call stage_rules,$(1),5_3_eco,flow/lib/eco.tcl,5_2_route.hash,$(BUILD)/$(1)/5_2_route.odb,))
+$(eval $(call stage_rules,$(1),6_final,flow/lib/final.tcl,5_3_eco.hash,$(BUILD)/$(1)/5_3_eco.odb,))
 
-.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-cts $(1)-check
+# Stream the final level, with the blocks' layouts in it
+$(BUILD)/$(1)/6_gds.hash: flow/lib/stream.sh $(BUILD)/$(1)/6_final.hash $(3) FORCE
+	$$(stamp)
+
+$(BUILD)/$(1)/6_final.gds: $(BUILD)/$(1)/6_gds.hash | $(BUILD)/$(1)/6_final.odb $(4)
+	@flow/lib/stream.sh $(1) $(5)
+
+.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-cts $(1)-route $(1)-final $(1)-gds $(1)-check
 $(1)-synth: $(BUILD)/$(1)/1_synth.v
 $(1)-floorplan: $(BUILD)/$(1)/2_3_scan.odb
 $(1)-place: $(BUILD)/$(1)/3_place.odb
 $(1)-cts: $(BUILD)/$(1)/4_cts.odb
+$(1)-route: $(BUILD)/$(1)/5_2_route.odb
+$(1)-final: $(BUILD)/$(1)/6_final.odb
+$(1)-gds: $(BUILD)/$(1)/6_final.gds
 $(1)-check: $(BUILD)/$(1)/3_place.odb
 	@echo "== $(1) floorplan check"
 	@LEVEL=$(1) SDC=$(SDC_$(1)) STAGE=3_place $(OPENROAD) scripts/check_floorplan.tcl \
@@ -88,25 +102,42 @@ $(1)-check: $(BUILD)/$(1)/3_place.odb
 	@grep -E "^(PASS|FAIL)" $(BUILD)/$(1)/logs/check_floorplan.log | tail -1
 endef
 
-# The partition's views, from its clock tree database, for the top
-# Views of the placed database would carry its unbuffered clock net, a
-# 915 ps clock tree path and 1.3 pF on the clock pin, which the top's tree
-# builder then balances against.
-$(BUILD)/fbc_enc/views.hash: flow/lib/views.tcl $(FLOW_LIB) flow/fbc_enc/setup.tcl constraints/fbc_enc_views.sdc $(BUILD)/fbc_enc/4_cts.hash FORCE
+# The partition's views for the top, one corner a session
+# The final database gives them; VIEWS_STAGE=4_cts lets the top start from
+# the clock tree database before the partition is routed. Views of a placed
+# database would carry its unbuffered clock net, which the top's tree builder
+# then balances against.
+VIEWS_STAGE := 6_final
+
+$(BUILD)/fbc_enc/views.hash: flow/lib/views.tcl $(FLOW_LIB) flow/fbc_enc/setup.tcl constraints/fbc_enc_views.sdc $(BUILD)/fbc_enc/$(VIEWS_STAGE).hash FORCE
 	$(stamp)
 
-$(BUILD)/fbc_enc/views/fbc_enc.lef: $(BUILD)/fbc_enc/views.hash | $(BUILD)/fbc_enc/4_cts.odb
-	@echo "== fbc_enc views"
+$(BUILD)/fbc_enc/views/fbc_enc.lef: $(BUILD)/fbc_enc/views.hash | $(BUILD)/fbc_enc/$(VIEWS_STAGE).odb
+	@echo "== fbc_enc views from $(VIEWS_STAGE)"
 	@mkdir -p $(@D)
 	@for corner in ss ff tt; do \
-	  CORNER=$$corner STAGE=4_cts LEVEL=fbc_enc SDC=$(SDC_fbc_enc) $(OPENROAD) flow/lib/views.tcl \
+	  CORNER=$$corner STAGE=$(VIEWS_STAGE) LEVEL=fbc_enc SDC=$(SDC_fbc_enc) $(OPENROAD) flow/lib/views.tcl \
 	    > $(BUILD)/fbc_enc/logs/views_$$corner.log 2>&1 \
 	    || { tail -25 $(BUILD)/fbc_enc/logs/views_$$corner.log; exit 1; }; \
 	done
 	@ls $(@D)
 
-$(eval $(call level_rules,fbc_enc,))
-$(eval $(call level_rules,fbc,$(BUILD)/fbc_enc/views.hash))
+# The top's own views for the chip, one corner a session, from its final database
+$(BUILD)/fbc/views.hash: flow/lib/views.tcl $(FLOW_LIB) flow/fbc/setup.tcl constraints/fbc_views.sdc $(BUILD)/fbc/6_final.hash FORCE
+	$(stamp)
+
+$(BUILD)/fbc/views/fbc.lef: $(BUILD)/fbc/views.hash | $(BUILD)/fbc/6_final.odb
+	@echo "== fbc views from 6_final"
+	@mkdir -p $(@D)
+	@for corner in ss ff tt; do \
+	  CORNER=$$corner STAGE=6_final LEVEL=fbc SDC=$(SDC_fbc) $(OPENROAD) flow/lib/views.tcl \
+	    > $(BUILD)/fbc/logs/views_$$corner.log 2>&1 \
+	    || { tail -25 $(BUILD)/fbc/logs/views_$$corner.log; exit 1; }; \
+	done
+	@ls $(@D)
+
+$(eval $(call level_rules,fbc_enc,,,,))
+$(eval $(call level_rules,fbc,$(BUILD)/fbc_enc/views.hash,$(BUILD)/fbc_enc/6_gds.hash,$(BUILD)/fbc_enc/6_final.gds,$(BUILD)/fbc_enc/views/fbc_enc.lef $(BUILD)/fbc_enc/6_final.gds))
 $(BUILD)/fbc/2_1_floorplan.odb: | $(BUILD)/fbc_enc/views/fbc_enc.lef
 
 # Both levels by stage
@@ -114,6 +145,8 @@ synth: fbc_enc-synth fbc-synth
 floorplan: fbc_enc-floorplan fbc-floorplan
 place: fbc_enc-place fbc-place
 cts: fbc_enc-cts fbc-cts
+route: fbc_enc-route fbc-route
+gds: fbc_enc-gds fbc-gds
 views: $(BUILD)/fbc_enc/views/fbc_enc.lef
 check: fbc_enc-check fbc-check
 
@@ -121,7 +154,7 @@ check: fbc_enc-check fbc-check
 images: $(BUILD)/fbc_enc/3_place.odb $(BUILD)/fbc/3_place.odb
 	@LEVEL=fbc_enc STAGE=3_place IMAGE=$(BUILD)/fbc_enc/3_place.png QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) flow/lib/image.tcl > $(BUILD)/fbc_enc/logs/image.log 2>&1
-	@LEVEL=fbc STAGE=3_place AREA="100 0 236.088 117.99" IMAGE=$(BUILD)/fbc/3_place.png QT_QPA_PLATFORM=offscreen \
+	@LEVEL=fbc STAGE=3_place AREA="130 0 290.52 145.26" IMAGE=$(BUILD)/fbc/3_place.png QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) flow/lib/image.tcl > $(BUILD)/fbc/logs/image.log 2>&1
 	@convert $(BUILD)/fbc_enc/3_place.png -resize 360x $(BUILD)/fbc_enc/3_place_small.png
 	@ls $(BUILD)/*/3_place*.png
@@ -133,6 +166,30 @@ ci-flow: $(BUILD)/fbc_enc/3_2_stitch.odb
 	  > $(BUILD)/fbc_enc/logs/checks.log 2>&1 \
 	  || { grep -E "FAIL|Error" $(BUILD)/fbc_enc/logs/checks.log; exit 1; }
 	@grep -E "^(PASS|FAIL)" $(BUILD)/fbc_enc/logs/checks.log
+
+# Hand-off views of each level: GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode and UPF
+HANDOFF := $(BUILD)/handoff
+.PHONY: handoff
+handoff: gds $(BUILD)/fbc_enc/views/fbc_enc.lef $(BUILD)/fbc/views/fbc.lef
+	@for level in fbc_enc fbc; do \
+	  dir=$(HANDOFF)/$$level; \
+	  rm -rf $$dir; mkdir -p $$dir; \
+	  cp $(BUILD)/$$level/6_final.gds $(BUILD)/$$level/6_final.v $(BUILD)/$$level/6_final.spef $$dir/; \
+	  cp $(BUILD)/$$level/views/$$level.lef $(BUILD)/$$level/views/$${level}_*.lib $$dir/; \
+	  cp constraints/$${level}_*.sdc $$dir/; \
+	  rm -f $$dir/$${level}_flow.sdc; \
+	done
+	@cp upf/fbc.upf $(HANDOFF)/fbc/
+	@find $(HANDOFF) -type f | sort
+
+# Every level from its sources to GDS, both sign-off runs whole, then the project's own checks
+.PHONY: signoff
+signoff: handoff
+	@status=0; \
+	signoff run -j 8 signoff/fbc_enc.toml --out $(BUILD)/signoff/fbc_enc || status=1; \
+	signoff run -j 8 signoff/fbc.toml --out $(BUILD)/signoff/fbc || status=1; \
+	scripts/run_checks.sh || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)/fbc_enc $(BUILD)/fbc

@@ -5,47 +5,47 @@ set partition_power_net VDD_ENC
 set ground_net VSS
 
 # Outline, with one row left free at the north and south edges for the outer rails
-set die_width 236.088
-set die_height 117.990
-set core_area {0.000 0.270 236.088 117.720}
+set die_width 290.520
+set die_height 145.260
+set core_area {0.000 0.270 290.520 144.990}
 
 # Regions from west to east
-set west_channel {0.000 0.000 4.050 117.990}
-set south_corridor {0.000 0.000 136.080 4.050}
-set clamp_column {136.080 0.000 140.130 117.990}
-set east_region {140.130 0.000 236.088 117.990}
+set west_channel {0.000 0.000 4.050 145.260}
+set south_corridor {0.000 0.000 167.562 4.050}
+set clamp_column {167.562 0.000 171.612 145.260}
+set east_region {171.612 0.000 290.520 145.260}
 
 # Partition, its pins facing the channel, the corridor and the clamp column
 set partition_master fbc_enc
 set partition_origin {4.050 4.050}
 
 # Header cache in the middle, the data bank's pins facing the tag bank's across the controller
-set cache_data {fakeram_256x128 142.020 16.740 MY}
-set cache_tags {fakeram7_256x32 168.750 37.800 R0}
+set cache_data {fakeram_256x128 173.502 30.510 MY}
+set cache_tags {fakeram7_256x32 200.232 51.570 R0}
 
 # Fetch buffers at the east edge, pins facing west to their decoder lanes
-set fetch_x 219.348
-set fetch_y {75.600 0.270}
+set fetch_x 273.780
+set fetch_y {102.870 0.270}
 set fetch_master fakeram_256x64
 
 # Cell density allowed in the west channel and the south corridor, in percent
 set channel_density 15
 
 # Encode clock gate beside the clock pin, and the pix_ready clamp beside its pin
-set clock_pin_x 116.000
+set clock_pin_x 150.000
 set encode_clock_gate u_pwr.u_enc_clock_gate.u_icg
-set clock_gate_location {115.560 1.350}
-set ready_clamp_location {1.620 67.230}
+set clock_gate_location {149.580 1.350}
+set ready_clamp_location {1.620 81.000}
 
 # Pins by edge: name patterns, span along the edge in um, layers in turn
 set pin_plan {
-  west  {pix_valid pix_tile* pix_data* pix_ready}        {54.650 67.450} {M4 M6}
-  east  {tex1_*}                                         {43.500 57.500} {M4 M6}
-  east  {tex0_*}                                         {60.500 74.500} {M4 M6}
-  north {axi_aw* axi_w* axi_b* axi_ar* axi_r*}           {141.000 218.000} {M5 M7}
-  south {clk}                                            {116.000 116.000} {M5}
-  south {rst_n presetn pclk pwr_req pwr_ack scan_en scan_mode scan_in* scan_out*} {141.000 160.000} {M5 M7}
-  south {apb_*}                                          {162.000 216.000} {M5 M7}
+  west  {pix_valid pix_tile* pix_data* pix_ready}        {68.250 81.050} {M4 M6}
+  east  {tex1_*}                                         {53.500 70.800} {M4 M6}
+  east  {tex0_*}                                         {74.500 91.800} {M4 M6}
+  north {axi_aw* axi_w* axi_b* axi_ar* axi_r*}           {173.000 268.000} {M5 M7}
+  south {clk}                                            {150.000 150.000} {M5}
+  south {rst_n presetn pclk pwr_req pwr_ack scan_en scan_mode scan_in* scan_out*} {173.000 195.000} {M5 M7}
+  south {apb_*}                                          {197.000 266.000} {M5 M7}
 }
 
 # Bumps on a 40 um grid, 16 um pads, power and ground in turn
@@ -56,8 +56,8 @@ set bump_size 16.0
 set scan_groups {clk {4 5 6} pclk {7}}
 
 # Placement and repair
-# The first synthesis fills about 70% of the free area, so the density target sits above it.
-set place_density 0.80
+# Cells and macros fill about half the east region, so the density target sits above it.
+set place_density 0.65
 set hold_margin_ps 6
 
 # Partition timing views

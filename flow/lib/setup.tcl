@@ -33,6 +33,12 @@ proc read_block_views {name} {
 set signal_layers {M2 M7}
 set clock_layers {M5 M7}
 
+# Keep a quarter of each layer's tracks free in global routing, as the platform does
+set routing_adjustment 0.25
+
+# Detailed routing threads, pinned so that a run repeats exactly
+set route_threads 8
+
 # Set parasitics for estimation
 proc set_parasitics {} {
   global platform_dir

@@ -1,0 +1,74 @@
+# Timing ECO on the routed database
+source flow/lib/setup.tcl
+source flow/$level/setup.tcl
+open_stage 5_2_route
+set_propagated_clock [all_clocks]
+
+# Time the routed level on extracted parasitics
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+set setup_before [worst_slack -max]
+set hold_before [worst_slack -min]
+puts [format "eco: before, setup %.1f ps, hold %.1f ps" $setup_before $hold_before]
+
+# Repair only where the routed level misses, and keep the database as it is otherwise
+if {$setup_before < 0 || $hold_before < 0} {
+  set block [ord::get_db_block]
+
+  # Lock the placed cells, so that only new and resized cells move
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [[$inst getMaster] getName]
+  }
+
+  # Repair hold first, then setup, on the extracted parasitics
+  global_route -start_incremental
+  repair_timing -hold -hold_margin $hold_margin_ps
+  repair_timing -setup -repair_tns 100
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+
+  # Take the wires off every net of a new or resized cell, and route them again
+  set touched {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
+      continue
+    }
+    foreach pin [$inst getITerms] {
+      set net [$pin getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  foreach net [dict values $touched] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "eco: [dict size $touched] nets rerouted"
+  global_route -end_incremental
+  set_thread_count $route_threads
+  detailed_route -output_drc $out_dir/5_3_eco_drc.rpt \
+    -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers 1] \
+    -or_seed 1 -verbose 1
+  set markers [detailed_route_num_drvs]
+  if {$markers > 0} {
+    save_stage 5_3_eco_failed
+    error "eco: detailed route left $markers markers"
+  }
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+}
+puts [format "eco: after, setup %.1f ps, hold %.1f ps" [worst_slack -max] [worst_slack -min]]
+report_stage 5_3_eco
+
+save_stage 5_3_eco

@@ -1,0 +1,37 @@
+# Global routing and repair
+source flow/lib/setup.tcl
+source flow/$level/setup.tcl
+open_stage 4_cts
+set_propagated_clock [all_clocks]
+
+# Route signals on M2 to M7 and the clock on M5 to M7, leaving M8 and M9 to the supplies
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set_global_routing_layer_adjustment [join $signal_layers -] $routing_adjustment
+if {[catch {global_route -congestion_iterations 50 -congestion_report_file $out_dir/5_1_grt_congestion.rpt} message]} {
+  save_stage 5_1_grt_failed
+  error "global route: $message"
+}
+
+# Repair slew and capacitance on the routed estimates, then setup and hold
+estimate_parasitics -global_routing
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $out_dir/5_1_grt_congestion_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin_ps
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $out_dir/5_1_grt_congestion_timing.rpt
+
+# Check antennas, of which the ASAP7 technology file states no rule
+check_placement -verbose
+check_antennas -report_file $out_dir/5_1_grt_antennas.rpt
+
+estimate_parasitics -global_routing
+report_stage 5_1_grt
+write_guides $out_dir/5_1_grt.guide
+
+save_stage 5_1_grt
