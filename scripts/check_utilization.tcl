@@ -115,7 +115,7 @@ proc counted_boxes {block skip_master} {
         continue
       }
       default {
-        fail_input "[$block getName]: [$inst getName] is a $name of class $type, which the check can't count"
+        fail_input "[$block getName]: [$inst getName] is an instance of $name, whose class $type the check can't count"
       }
     }
     lappend boxes [box_microns $block [$inst getBBox]]
