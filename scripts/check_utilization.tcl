@@ -225,8 +225,10 @@ proc verdict {key bad detail} {
 }
 
 # Judge the partition's placement
-verdict fbc.partition_placement [expr {$placement_error > 0.001}] \
-  "u_enc at {$placed_box}, settings and the partition's die give {$planned_box}"
+# The flat figures move the partition's cells without turning them, so u_enc must be R0.
+set orientation [$partition_inst getOrient]
+verdict fbc.partition_placement [expr {$placement_error > 0.001 || $orientation ne "R0"}] \
+  "[$partition_inst getName] $orientation at {$placed_box}, settings and the partition's die give R0 at {$planned_box}"
 
 # Judge each region and write the table
 file mkdir $report_dir
