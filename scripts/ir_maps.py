@@ -180,7 +180,10 @@ def read_voltages(path):
             raise MapError(f"{path}:{number}: can't read {row}") from None
     if not values:
         raise MapError(f"{path} holds no figures")
-    return np.array(values)
+    values = np.array(values)
+    if not np.isfinite(values).all():
+        raise MapError(f"{path} holds {(~np.isfinite(values)).any(axis=1).sum()} lines that are not finite numbers")
+    return values
 
 
 def fill_gaps(values, known, passes):
@@ -189,11 +192,10 @@ def fill_gaps(values, known, passes):
     for _ in range(passes):
         if known.all():
             break
-        total = np.zeros_like(values)
-        count = np.zeros_like(values)
-        for axis, step in ((0, 1), (0, -1), (1, 1), (1, -1)):
-            total += np.roll(np.where(known, values, 0.0), step, axis=axis)
-            count += np.roll(known, step, axis=axis)
+        padded = np.pad(np.where(known, values, 0.0), 1)
+        weights = np.pad(known.astype(float), 1)
+        total = padded[:-2, 1:-1] + padded[2:, 1:-1] + padded[1:-1, :-2] + padded[1:-1, 2:]
+        count = weights[:-2, 1:-1] + weights[2:, 1:-1] + weights[1:-1, :-2] + weights[1:-1, 2:]
         grow = ~known & (count > 0)
         values[grow] = total[grow] / count[grow]
         known |= grow
