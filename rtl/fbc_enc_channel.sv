@@ -63,8 +63,12 @@ module fbc_enc_channel #(
   for (genvar k = 0; k < 8; k++) begin : g_cost
     logic [7:0] length;
     assign length = {3'b000, code_length(sample_residual, k)};
+    // Reset the costs, because the mapped first-sample load does not mask
+    // the old cost in four-state simulation, which then reaches group_k
     always_ff @(posedge cost_clk) begin
-      if (sample_first) begin
+      if (!rst_n) begin
+        cost[k] <= 8'd0;
+      end else if (sample_first) begin
         cost[k] <= length;
       end else begin
         cost[k] <= cost[k] + length;
