@@ -520,10 +520,16 @@ module fbc_dec_channel #(
     .gated_clk(recon_clk)
   );
 
+  // Reset the line, because the mapped predictor does not mask the unused
+  // above and corner samples of the first rows in four-state simulation
   always_ff @(posedge recon_clk) begin
-    line[0] <= value;
-    for (int i = 1; i < 9; i++) begin
-      line[i] <= line[i - 1];
+    if (!rst_n) begin
+      line <= '0;
+    end else begin
+      line[0] <= value;
+      for (int i = 1; i < 9; i++) begin
+        line[i] <= line[i - 1];
+      end
     end
   end
 
