@@ -150,14 +150,16 @@ gds: fbc_enc-gds fbc-gds
 views: $(BUILD)/fbc_enc/views/fbc_enc.lef
 check: fbc_enc-check fbc-check
 
-# Layout pictures of the placed levels, the top's east of x = 100 um
-images: $(BUILD)/fbc_enc/3_place.odb $(BUILD)/fbc/3_place.odb
-	@LEVEL=fbc_enc STAGE=3_place IMAGE=$(BUILD)/fbc_enc/3_place.png QT_QPA_PLATFORM=offscreen \
-	  $(OPENROAD) flow/lib/image.tcl > $(BUILD)/fbc_enc/logs/image.log 2>&1
-	@LEVEL=fbc STAGE=3_place AREA="130 0 290.52 145.26" IMAGE=$(BUILD)/fbc/3_place.png QT_QPA_PLATFORM=offscreen \
-	  $(OPENROAD) flow/lib/image.tcl > $(BUILD)/fbc/logs/image.log 2>&1
-	@convert $(BUILD)/fbc_enc/3_place.png -resize 360x $(BUILD)/fbc_enc/3_place_small.png
-	@ls $(BUILD)/*/3_place*.png
+# Layout pictures of a stage of both levels, the final one unless IMAGE_STAGE names another
+IMAGE_STAGE := 6_final
+images: $(BUILD)/fbc_enc/$(IMAGE_STAGE).odb $(BUILD)/fbc/$(IMAGE_STAGE).odb
+	@for level in fbc_enc fbc; do \
+	  LEVEL=$$level STAGE=$(IMAGE_STAGE) IMAGE=$(BUILD)/$$level/$(IMAGE_STAGE).png QT_QPA_PLATFORM=offscreen \
+	    $(OPENROAD) flow/lib/image.tcl > $(BUILD)/$$level/logs/image.log 2>&1 \
+	    || { tail -5 $(BUILD)/$$level/logs/image.log; exit 1; }; \
+	done
+	@convert $(BUILD)/fbc/$(IMAGE_STAGE).png -resize 480x $(BUILD)/fbc/$(IMAGE_STAGE)_small.png
+	@ls $(BUILD)/*/$(IMAGE_STAGE)*.png
 
 # Partition through global placement and stitching, held to the constraint and supply checks
 ci-flow: $(BUILD)/fbc_enc/3_2_stitch.odb

@@ -4,8 +4,9 @@ source flow/$level/setup.tcl
 open_stage 5_2_route
 set_propagated_clock [all_clocks]
 
-# Time the routed level on extracted parasitics
+# Time the routed level on extracted parasitics, with the port budgets counted again on them
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+read_sdc $sdc_file
 set setup_before [worst_slack -max]
 set hold_before [worst_slack -min]
 puts [format "eco: before, setup %.1f ps, hold %.1f ps" $setup_before $hold_before]

@@ -12,8 +12,11 @@ if {[catch {global_route -congestion_iterations 50 -congestion_report_file $out_
   error "global route: $message"
 }
 
-# Repair slew and capacitance on the routed estimates, then setup and hold
+# Count the port budgets again on the routed estimates
 estimate_parasitics -global_routing
+read_sdc $sdc_file
+
+# Repair slew and capacitance, then setup and hold
 repair_design
 global_route -start_incremental
 detailed_placement

@@ -56,6 +56,9 @@ proc set_parasitics {} {
 proc open_stage {stage} {
   global out_dir sdc_file dont_use_cells
   read_db $out_dir/$stage.odb
+
+  # Count port budgets from the built tree once there is one, as the clock stage does
+  set ::clock_tree_built [regexp {^[56]_|^4_cts} $stage]
   read_sdc $sdc_file
   set_parasitics
   set_dont_use $dont_use_cells
