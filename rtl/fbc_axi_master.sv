@@ -77,7 +77,8 @@ module fbc_axi_master
 );
 
   localparam int READ_SOURCES = 3;
-  localparam int R_DEPTH = 4;
+  localparam int R_DEPTH = 6;
+  localparam int R_CREDIT = 24;
 
   function automatic logic [1:0] next_source(input logic [1:0] from, input logic [1:0] step);
     logic [2:0] sum;
@@ -187,6 +188,9 @@ module fbc_axi_master
   logic [39:4]                   ar_addr_q;
   logic [1:0]                    ar_len_q;
   logic                          ar_load;
+  logic [READ_SOURCES-1:0]       eligible;
+  logic [1:0][4:0]               lane_owed_q;
+  logic [1:0]                    lane_pop;
 
   assign source_push[0] = lane_ar_valid[0] & ~source_valid_q[0];
   assign source_push[1] = lane_ar_valid[1] & ~source_valid_q[1];
@@ -196,19 +200,44 @@ module fbc_axi_master
   assign lane_ar_ready = ~source_valid_q[1:0];
   assign fill_ar_ready = ~source_valid_q[2];
 
+  // Hold a lane's AR while its owed beats, counted from the AR until each
+  // leaves the R buffer, would pass the credit. An L2 that answers in order
+  // would otherwise queue several sub-blocks of one lane ahead of the other's.
+  always_comb begin
+    eligible = source_valid_q;
+    for (int lane = 0; lane < 2; lane++) begin
+      if (6'(lane_owed_q[lane]) + 6'(source_len_q[lane]) >= 6'(R_CREDIT)) begin
+        eligible[lane] = 1'b0;
+      end
+    end
+  end
+
+  // Count the owed beats
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lane_owed_q <= '0;
+    end else begin
+      for (int lane = 0; lane < 2; lane++) begin
+        lane_owed_q[lane] <= lane_owed_q[lane]
+                           + ((ar_load && grant[lane]) ? 5'(source_len_q[lane]) + 5'd1 : 5'd0)
+                           - 5'(lane_pop[lane]);
+      end
+    end
+  end
+
   // Grant round-robin, starting after the last source served
   always_comb begin
     grant = '0;
     for (int step = 1; step <= READ_SOURCES; step++) begin
       logic [1:0] source;
       source = next_source(last_grant_q, 2'(step));
-      if (grant == '0 && source_valid_q[source]) begin
+      if (grant == '0 && eligible[source]) begin
         grant[source] = 1'b1;
       end
     end
   end
 
-  assign ar_load = (~ar_valid_q | axi_arready) & (source_valid_q != '0);
+  assign ar_load = (~ar_valid_q | axi_arready) & (eligible != '0);
 
   for (genvar source = 0; source < READ_SOURCES; source++) begin : g_source
     always_ff @(posedge clk) begin
@@ -351,14 +380,15 @@ module fbc_axi_master
     logic [R_DEPTH-1:0][127:0] data_q;
     logic [R_DEPTH-1:0][1:0]   resp_q;
     logic [R_DEPTH-1:0]        last_q;
-    logic [1:0]                write_ptr_q;
-    logic [1:0]                read_ptr_q;
-    logic [2:0]                count_q;
+    logic [2:0]                write_ptr_q;
+    logic [2:0]                read_ptr_q;
+    logic [3:0]                count_q;
     logic                      pop;
 
     assign pop = lane_r_valid[lane] & lane_r_ready[lane];
-    assign lane_room[lane] = (count_q != 3'(R_DEPTH)) | pop;
-    assign next_room[lane] = (count_q + {2'd0, lane_push[lane]} - {2'd0, pop}) != 3'(R_DEPTH);
+    assign lane_pop[lane] = pop;
+    assign lane_room[lane] = (count_q != 4'(R_DEPTH)) | pop;
+    assign next_room[lane] = (count_q + {3'd0, lane_push[lane]} - {3'd0, pop}) != 4'(R_DEPTH);
 
     for (genvar entry = 0; entry < R_DEPTH; entry++) begin : g_entry
       logic         entry_clk;
@@ -368,7 +398,7 @@ module fbc_axi_master
 
       fbc_clock_gate u_clock_gate (
         .clk(clk),
-        .enable((lane_push[lane] && write_ptr_q == 2'(entry)) || !rst_n),
+        .enable((lane_push[lane] && write_ptr_q == 3'(entry)) || !rst_n),
         .test_enable(scan_en),
         .gated_clk(entry_clk)
       );
@@ -391,12 +421,12 @@ module fbc_axi_master
         count_q <= '0;
       end else begin
         if (lane_push[lane]) begin
-          write_ptr_q <= write_ptr_q + 2'd1;
+          write_ptr_q <= (write_ptr_q == 3'(R_DEPTH - 1)) ? 3'd0 : write_ptr_q + 3'd1;
         end
         if (pop) begin
-          read_ptr_q <= read_ptr_q + 2'd1;
+          read_ptr_q <= (read_ptr_q == 3'(R_DEPTH - 1)) ? 3'd0 : read_ptr_q + 3'd1;
         end
-        count_q <= count_q + {2'd0, lane_push[lane]} - {2'd0, pop};
+        count_q <= count_q + {3'd0, lane_push[lane]} - {3'd0, pop};
       end
     end
 
