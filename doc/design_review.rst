@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before design work by engineers who had no part in
 it and worked only from the requirements and the plan. They worked
 concrete cases through it and reported only faults that they could show.
-A second review of the plan added the cases S1 to S5. The table keeps the
+A second review of the plan added the cases S1 to S5, and the bench's
+frontload run found B1 in the built design. The table keeps the
 failing case, its severity, the fix now in the block plan or the interface
 guide, and the bench run or flow run that covers it. Bench runs are named
 by their ``+test=`` argument (tb/README.rst).
@@ -34,8 +35,7 @@ First review
        bursts are at most four beats. Raw sub-blocks on both lanes at once
        are stated as slower.
      - ``workload`` (subblock_cycles with both lanes busy and an L2 that
-       never interleaves IDs), ``frontload``, which still misses 64 cycles
-       with near 64-byte substreams on both lanes
+       never interleaves IDs), and ``frontload`` after the fix of B1
    * - R2
      - serious
      - A lane misses on tile T and issues the fill. The header writer then
@@ -181,3 +181,31 @@ Second review
        response, and reading a tile after it has been seen at 0 returns the
        new pixels.
      - ``race``
+
+Found by the bench
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 10 40 30 15
+
+   * - item
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - B1
+     - serious
+     - Both lanes decode coded sub-blocks whose substreams are near 64
+       bytes, and the L2 answers every ID in order with bursts whole. Each
+       lane issues the reads of all its headed slots at once, so the R
+       channel returns one lane's data for several sub-blocks in a row. A
+       beat for that lane's full four-beat R buffer holds the channel, the
+       other lane's port idles and its decoder waits, and the starved lane
+       then frees no slot and issues no AR. The lanes take turns in long
+       runs at 92 cycles a sub-block, with the fetch-buffer port idle for 32
+       cycles of each.
+     - The master issues a lane's AR only while the lane owes at most 24
+       beats with it, counted until each beat leaves the R buffer, and the
+       R buffer holds six beats a lane.
+     - ``frontload`` (subblock_cycles of the slower lane, at most 64)

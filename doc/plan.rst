@@ -288,9 +288,19 @@ a slot, substream ``c`` sits at words ``8c`` to ``8c+7``; raw data fills
 words 0 to 31 in pixel order.
 
 The buffer's one port serves reads first: a channel's two-word prefetch, or
-the raw path. It writes R data otherwise. The AXI master keeps a four-beat
-R buffer for each lane, so a lane whose port is busy never holds the R
-channel from the other lane.
+the raw path. It writes R data otherwise. The AXI master keeps a six-beat
+R buffer for each lane, where a lane's beats wait while its port is busy
+reading.
+
+The master issues a lane's AR only while the lane owes at most 24 beats
+with that burst. A beat is owed from its AR until it leaves the R buffer.
+The L2 may answer all IDs in order and return each burst whole, so without
+this cap one lane can queue several sub-blocks of reads ahead of the
+other's. A beat for a full R buffer then holds the R channel, the other
+lane's port idles, and its decoder waits for words that are not yet
+written. At one sub-block in 64 cycles a lane takes at most 16 beats, one
+every four cycles, so 24 beats cover a round trip of about 96 cycles from
+the AR to the fetch buffer. The bench's L2 answers after 40 to 46 cycles.
 
 Channel decoders
 ~~~~~~~~~~~~~~~~
@@ -306,13 +316,11 @@ into RGBA8. A raw sub-block bypasses the decoders and returns two pixels
 from each word.
 
 A lane returns one pixel a cycle for coded sub-blocks, and for raw
-sub-blocks on one lane. Raw sub-blocks on both lanes at once need every
-cycle of both buffer ports and take more than 64 cycles each. So do coded
-sub-blocks whose substreams are all near 64 bytes: each lane then writes
-about 30 words and reads about 30 in 64 cycles, and with an L2 that returns
-bursts whole, a beat for a lane whose R buffer is full holds the R channel
-from the other lane. The bench's frontload run measures 92 cycles a
-sub-block in that case, against the goal of 64, which is still open.
+sub-blocks on one lane. This holds with both lanes busy on substreams that
+are all near 64 bytes, where each lane writes about 30 words and reads
+about 30 in 64 cycles, which leaves the port about four spare cycles a
+sub-block. Raw sub-blocks on both lanes at once need every cycle of both
+buffer ports and take more than 64 cycles each.
 
 Header cache and coherence
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
