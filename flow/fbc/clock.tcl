@@ -20,6 +20,7 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
 set_propagated_clock [all_clocks]
 hang_bank_clocks $banks
 $encode_gate_clock connect [[$block findBTerm clk] getNet]
+buffer_clock_pin clk $clock_pin_buffer
 estimate_parasitics -placement
 report_insertion $banks 4_cts_tree
 

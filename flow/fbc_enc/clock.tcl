@@ -12,6 +12,7 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -repair_clock_nets
 set_propagated_clock [all_clocks]
 hang_bank_clocks $banks
+buffer_clock_pin clk $clock_pin_buffer
 estimate_parasitics -placement
 report_insertion $banks 4_cts_tree
 

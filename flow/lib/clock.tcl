@@ -98,3 +98,20 @@ proc use_slvt_clock_gates {} {
   }
   puts "clock: $swapped clock gates moved to SLVT"
 }
+
+# Buffer the clock pin's net with one SLVT buffer beside the pin
+# The port's BUFx2 would otherwise drive the wire to the tree's first
+# buffers and the encode clock gate, about 120 ps at SS on the top.
+set clock_pin_buffer BUFx6f_ASAP7_75t_SL
+proc buffer_clock_pin {port cell} {
+  set block [ord::get_db_block]
+  set pin [$block findBTerm $port]
+  set box [$pin getBBox]
+  set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+  set net [$pin getNet]
+  set loads [llength [$net getITerms]]
+  insert_buffer -net [$net getName] -buffer_cell $cell -buffer_name ${port}_pin_buffer \
+    -net_name ${port}_pin_buffered -location [list $x [expr {max($y, 1.0)}]]
+  puts "clock: $cell at the $port pin ($x, $y) drives its $loads loads"
+}
