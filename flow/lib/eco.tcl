@@ -58,9 +58,9 @@ if {$setup_before < 0 || $hold_before < 0} {
   }
   puts "eco: [dict size $touched] nets rerouted"
   global_route -end_incremental
+  set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
   set_thread_count $route_threads
   detailed_route -output_drc $out_dir/5_3_eco_drc.rpt \
-    -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers 1] \
     -or_seed 1 -verbose 1
   set markers [detailed_route_num_drvs]
   if {$markers > 0} {

@@ -4,10 +4,10 @@ source flow/$level/setup.tcl
 open_stage 5_1_grt
 set_propagated_clock [all_clocks]
 
-# Route with the thread count pinned, so that a run repeats exactly
+# Route on the global router's layers, with the thread count pinned so that a run repeats exactly
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_thread_count $route_threads
 detailed_route -output_drc $out_dir/5_2_route_drc.rpt -output_maze $out_dir/5_2_route_maze.log \
-  -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers 1] \
   -or_seed 1 -save_guide_updates -verbose 1 -drc_report_iter_step 5
 
 # Stop on markers or open nets, keeping the database for inspection
