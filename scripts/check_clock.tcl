@@ -86,13 +86,15 @@ if {[info exists ::env(FLAT_SESSION)]} {
       puts $handle [format "%-10s %7d %6d %9.1f %9.1f %9.1f %6d" {*}$line]
     }
 
-    # List the latest sinks and each SRAM
-    puts $handle "\nLatest sinks\n"
+    # List the ten latest sinks of each domain, then every SRAM
     set sorted [lsort -real -decreasing -index 0 $sinks]
-    foreach sink [lrange $sorted 0 9] {
-      lassign $sink arrival domain name cell
-      puts "result worst [format %.1f $arrival] $domain $name"
-      puts $handle [format "%9.1f ps  %-10s %s (%s)" $arrival $domain $name $cell]
+    foreach domain {top partition} {
+      puts $handle "\nLatest sinks, $domain\n"
+      foreach sink [lrange [lsearch -all -inline -index 1 $sorted $domain] 0 9] {
+        lassign $sink arrival - name cell
+        puts "result worst [format %.1f $arrival] $domain $name"
+        puts $handle [format "%9.1f ps  %s (%s)" $arrival $name $cell]
+      }
     }
     puts $handle "\nSRAM clock pins\n"
     foreach sink $sorted {
