@@ -85,6 +85,7 @@ if {[info exists ::env(FLAT_SESSION)]} {
       puts "result insertion $line"
       puts $handle [format "%-10s %7d %6d %9.1f %9.1f %9.1f %6d" {*}$line]
     }
+    puts $handle "\n$other_clocks register clock pins on other clocks are not judged."
 
     # List the ten latest sinks of each domain, then every SRAM
     set sorted [lsort -real -decreasing -index 0 $sinks]
@@ -242,6 +243,7 @@ foreach result $results {
     lappend failures "insertion: $name has no clk arrival"
   }
   puts "clock: [tagged_lines $log {result source}] ps at the clk pin, taken off every sink"
+  puts "clock: [tagged_lines $log {result sinks_elsewhere}] register clock pins on other clocks, not judged"
   set rows [tagged_lines $log "result insertion"]
   foreach domain {top partition} {
     set row [lsearch -inline $rows "$domain *"]
