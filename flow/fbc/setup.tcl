@@ -10,22 +10,24 @@ set die_height 145.260
 set core_area {0.000 0.270 290.520 144.990}
 
 # Regions from west to east
-set west_channel {0.000 0.000 4.050 145.260}
-set south_corridor {0.000 0.000 167.562 4.050}
-set clamp_column {167.562 0.000 171.612 145.260}
+set west_channel {0.000 0.000 4.032 145.260}
+set south_corridor {0.000 0.000 167.544 4.032}
+set clamp_column {167.544 0.000 171.612 145.260}
 set east_region {171.612 0.000 290.520 145.260}
 
 # Partition, its pins facing the channel, the corridor and the clamp column
+# Macro corners lie on multiples of 0.048 um, so that their pins stay on the
+# M4 and M5 tracks, as the partition's own are.
 set partition_master fbc_enc
-set partition_origin {4.050 4.050}
+set partition_origin {4.032 4.032}
 
 # Header cache in the middle, the data bank's pins facing the tag bank's across the controller
-set cache_data {fakeram_256x128 173.502 30.510 MY}
-set cache_tags {fakeram7_256x32 200.232 51.570 R0}
+set cache_data {fakeram_256x128 173.664 30.240 MY}
+set cache_tags {fakeram7_256x32 200.448 51.840 R0}
 
 # Fetch buffers at the east edge, pins facing west to their decoder lanes
-set fetch_x 273.780
-set fetch_y {102.870 0.270}
+set fetch_x 273.456
+set fetch_y {101.520 2.160}
 set fetch_master fakeram_256x64
 
 # Cell density allowed in the west channel and the south corridor, in percent

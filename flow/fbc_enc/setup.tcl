@@ -3,17 +3,20 @@
 set power_net VDD_ENC
 set ground_net VSS
 
-# Outline, placed at (4.050, 4.050) in the top
+# Outline, placed at (4.032, 4.032) in the top
 # The rows stop one row short of the north and south edges, so that the
 # outer supply rails and their vias lie inside the outline.
 set die_width 163.512
 set die_height 141.210
 set core_area {0.000 0.270 163.512 140.940}
-set top_origin {4.050 4.050}
+set top_origin {4.032 4.032}
 
 # Staging banks, one row a lane from north to south, bank 0 west of bank 1
-set bank_x {0.000 26.730}
-set bank_y {119.340 84.240 35.370 0.270}
+# Corners lie on multiples of 0.048 um in y and x, so that the M4 pins meet
+# the M4 tracks and the M5 tracks cross them. Off the tracks, detailed
+# routing found no path into the pins (DRT-0255).
+set bank_x {0.000 26.784}
+set bank_y {118.800 84.240 36.720 2.160}
 set bank_master fakeram7_128x64
 
 # Lane stripes from north to south, for the floorplan check
