@@ -469,31 +469,55 @@ partition carries the clock root, the encode clock gate and the clamp
 enable to the west channel.
 
 =====================  ==========================  ===================================================
-region                 place (um, first estimate)  contents
+region                 place (um)                  contents
 =====================  ==========================  ===================================================
-west channel           x 0 to 4                    pixel-port buffers, the ``pix_ready`` clamp
-south corridor         x 0 to 136, y 0 to 4        clock pin and root, encode clock gate, clamp
-                                                   enable route
-``fbc_enc``            x 4 to 136, y 4 to top      four lane stripes, lane 0 at the north; each
-                                                   stripe has its staging pair at the west with pins
+west channel           x 0 to 4.032                pixel-port buffers, the ``pix_ready`` clamp
+south corridor         x 0 to 167.544,             clock pin and root, encode clock gate, clamp
+                       y 0 to 4.032                enable route
+``fbc_enc``            x 4.032 to 167.544,         four lane stripes, lane 0 at the north; each
+                       y 4.032 to 145.242          stripe has its staging pair at the west with pins
                                                    east, then the datapath, then its packers at the
                                                    east edge
-clamp column           x 136 to 140                clamps, first registers of the compressed-data bus
-east region            x 140 to 236                AXI4 master and writers under the north edge,
+clamp column           x 167.544 to 171.612        clamps, first registers of the compressed-data bus
+east region            x 171.612 to 290.52         AXI4 master and writers under the north edge,
                                                    header cache macros in the middle, decoder lane 0
                                                    north-east and lane 1 south-east beside their
                                                    fetch buffers, APB and power control at the south
 =====================  ==========================  ===================================================
 
+Every macro corner, the partition's included, lies on a multiple of
+0.048 um, so that the macros' M4 pins meet the M4 tracks and the M5 tracks
+cross them. Detailed routing finds no path into pins that lie off the
+tracks.
+
 Sizes
 ~~~~~
 
-At 0.15 um2 a cell and 10% more for the clock tree and repair, 51,000
-cells take about 8,500 um2. The 12 macros take 6,049 um2. At 54%
-utilization the core is ``(8,500 + 6,049) / 0.54 = 26,900`` um2, which is
-232 x 116 um on a 2:1 outline, and about 236 x 118 um with room for repair
-and hold buffers. The outline is fixed at RTL freeze from the routed area
-of each region, so that both regions, not only the die, sit near 54%.
+The first estimate was 51,000 cells at 0.15 um2 each, plus 10% for the
+clock tree and repair, about 8,500 um2, with 6,049 um2 of macros. At 54%
+the core would be 26,900 um2, about 236 x 118 um with room for hold
+buffers. The design came out larger, and the outline was sized at RTL
+freeze from the area that the clock-tree stage of each level measured
+(runs enc-4 and top-5 in the run records), with 3% more for routing
+repair:
+
+=====================  ===============  ===============  =================  ==================
+region                 cells and        with 3% for      area at 54%        outline
+                       macros (um2)     routing (um2)    (um2)              (um)
+=====================  ===============  ===============  =================  ==================
+``fbc_enc``            12,102           12,465           23,083             163.512 x 141.21
+top, outside it        10,019           10,320           19,110             channels, column
+                                                                            and east region
+die                                                                         290.52 x 145.26
+=====================  ===============  ===============  =================  ==================
+
+The partition takes the die's height less the corridor, and its width
+follows from its area, ``23,083 / 141.21 = 163.5`` um. The two areas and the
+channels, corridor and column (about 1,800 um2) give about 42,000 um2 of
+core. On a 2:1 outline that is ``sqrt(42,000 / 2) = 145`` um high and
+290 um wide, which the row height (0.27 um) and the placement site
+(0.054 um) round to 290.52 x 145.26 um. The measured figures at each stage
+are in the run records.
 
 Pins
 ~~~~
@@ -502,9 +526,11 @@ Pins lie over the top's own area, because the partition's abstract blocks
 M1 to M7. The pixel port is on the west edge inside the west channel, the
 texture ports on the east edge, the AXI4 port on the north edge east of
 the partition, and APB, power handshake, resets and scan on the south edge
-east of the partition. The ``clk`` pin sits on the south edge near
-x = 116 um, so the far-west staging banks and the far north-east registers
-are about equally far from it.
+east of the partition. Pins on the west and east edges use M4, and those
+on the north and south edges M5, because the M6 and M7 straps reach the
+outline. The ``clk`` pin sits on the south edge at x = 150 um, so the
+far-west staging banks and the far north-east registers are about equally
+far from it, and the partition's clock pin lies just above it.
 
 Power grid
 ~~~~~~~~~~
@@ -531,7 +557,10 @@ Insertion delay is at most 350 ps from the ``clk`` pin to every register
 and SRAM clock pin in both domains, at SS. The farthest sinks are about
 230 um from the pin, and a repeated M5 line costs about 0.6 ps/um, so the
 wire alone takes about 140 ps. The tree uses SLVT buffers and gates and
-routes on M5 to M7 at double width and spacing. SRAM clock pins are taken
+routes on M5 to M7 at double width and spacing. At both levels a BUFx6f
+SLVT buffer beside the ``clk`` pin drives the tree's root and, at the top,
+the encode clock gate, because the port's BUFx2 alone took about 120 ps
+to drive that wire. SRAM clock pins are taken
 off the macro tree and hung on the register tree up to 40 ps early, so
 their 50 ps input hold needs few delay cells. Clock gates
 (``fbc_clock_gate``, an ICG with its test enable on ``scan_en``) sit at each
