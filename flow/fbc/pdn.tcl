@@ -82,16 +82,27 @@ if {$bridges == 0} {
   error "VSS is not joined across the domain edge"
 }
 
-foreach net [list $power_net $partition_power_net $ground_net] {
-  check_power_grid -net $net
-}
 
-# Write the bump feed points: the M9 points of each pad's net under the pad
+# Write the bump feed points, and make each pad's part of an M9 strap a pin of its net
 # Bumps sit on the 40 um grid and alternate between power and ground. Over the
-# partition the power bumps are VDD_ENC.
+# partition the power bumps are VDD_ENC. The drop analysis needs each net
+# to have pins, and without them VDD_ENC had none once the partition no
+# longer reached the die's edge (PSM-0025).
 set partition_box [[$block findInst u_enc] getBBox]
 set handle [open $out_dir/bumps.txt w]
 set half [expr {$bump_size / 2}]
+set m9 [[ord::get_db_tech] findLayer M9]
+set pins {}
+foreach name [list $power_net $partition_power_net $ground_net] {
+  set net [$block findNet $name]
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    set bterm [odb::dbBTerm_create $net $name]
+  }
+  $bterm setSigType [$net getSigType]
+  $bterm setIoType INOUT
+  dict set pins $name [odb::dbBPin_create $bterm]
+}
 for {set column 0} {($column + 0.5) * $bump_pitch < $die_width} {incr column} {
   for {set row 0} {($row + 0.5) * $bump_pitch < $die_height} {incr row} {
     set x [expr {($column + 0.5) * $bump_pitch}]
@@ -106,6 +117,9 @@ for {set column 0} {($column + 0.5) * $bump_pitch < $die_width} {incr column} {
         set strap_x [ord::dbu_to_microns [expr {([$wire xMin] + [$wire xMax]) / 2}]]
         if {abs($strap_x - $x) <= $half} {
           puts $handle [format "%s M9 %.3f %.3f" $net $strap_x $y]
+          set bottom [expr {max([$wire yMin], [ord::microns_to_dbu [expr {$y - $half}]])}]
+          set top [expr {min([$wire yMax], [ord::microns_to_dbu [expr {$y + $half}]])}]
+          odb::dbBox_create [dict get $pins $net] $m9 [$wire xMin] $bottom [$wire xMax] $top
         }
       }
     }
@@ -113,5 +127,9 @@ for {set column 0} {($column + 0.5) * $bump_pitch < $die_width} {incr column} {
 }
 close $handle
 puts "bumps: feed points in $out_dir/bumps.txt"
+dict for {name bpin} $pins {
+  $bpin setPlacementStatus FIRM
+  check_power_grid -net $name
+}
 
 save_stage 2_2_pdn
