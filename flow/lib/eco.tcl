@@ -7,8 +7,22 @@ set_propagated_clock [all_clocks]
 # Time the routed level on extracted parasitics, with the port budgets counted again on them
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 read_sdc $sdc_file
-set setup_before [worst_slack -max]
-set hold_before [worst_slack -min]
+
+# Judge setup with scan_en held at 0 and hold with it free
+# The flow constraints leave scan_en free for the shift paths' hold, but its
+# setup at the functional period means nothing: shift runs at 10 ns, which
+# the sign-off scan_shift mode times.
+proc eco_slack {side} {
+  if {$side eq "max"} {
+    set_case_analysis 0 [get_ports scan_en]
+    set slack [worst_slack -max]
+    unset_case_analysis [get_ports scan_en]
+    return $slack
+  }
+  return [worst_slack -min]
+}
+set setup_before [eco_slack max]
+set hold_before [eco_slack min]
 puts [format "eco: before, setup %.1f ps, hold %.1f ps" $setup_before $hold_before]
 
 # Repair only where the routed level misses, and keep the database as it is otherwise
@@ -31,7 +45,9 @@ if {$setup_before < 0 || $hold_before < 0} {
   # Repair hold first, then setup, on the extracted parasitics
   global_route -start_incremental
   repair_timing -hold -hold_margin $hold_margin_ps
+  set_case_analysis 0 [get_ports scan_en]
   repair_timing -setup -repair_tns 100
+  unset_case_analysis [get_ports scan_en]
   detailed_placement
   foreach inst $locked {
     $inst setPlacementStatus PLACED
@@ -69,7 +85,7 @@ if {$setup_before < 0 || $hold_before < 0} {
   }
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 }
-puts [format "eco: after, setup %.1f ps, hold %.1f ps" [worst_slack -max] [worst_slack -min]]
+puts [format "eco: after, setup %.1f ps, hold %.1f ps" [eco_slack max] [eco_slack min]]
 report_stage 5_3_eco
 
 save_stage 5_3_eco
