@@ -200,7 +200,9 @@ FORCE:
 
 # Continuous integration: function and sign-off configuration at both levels,
 # the partition's flow through placement with its checks, and early sign-off
-# on the placed partition and the top's netlist
+# on the placed partition and the top's netlist. The top's early run reads
+# the partition's views of its placed database, which serve its checks of
+# constraints and taps, so CI builds no clock tree or routing.
 SIGNOFF := signoff run -j 4
 
 ci:
@@ -208,7 +210,7 @@ ci:
 	$(SIGNOFF) signoff/fbc.toml --only lock,design,bench,coverage,mutants,goals --out $(BUILD)/signoff/ci-fbc
 	$(MAKE) ci-flow fbc_enc-check
 	$(SIGNOFF) signoff/fbc_enc.toml --early $(BUILD)/fbc_enc/3_2_stitch.odb --out $(BUILD)/signoff/ci-fbc_enc.early
-	$(MAKE) views fbc-synth
+	$(MAKE) views fbc-synth VIEWS_STAGE=3_place
 	$(SIGNOFF) signoff/fbc.toml --early $(BUILD)/fbc/1_synth.v --out $(BUILD)/signoff/ci-fbc.early
 
 # SLVT share of each level's latest clock tree database
