@@ -1,0 +1,83 @@
+Partition to GDS at the frozen outline
+=======================================
+
+These runs took ``fbc_enc`` from the outline sized for 54% through the
+clock tree, global and detailed routing to the final database and GDS.
+Runs enc-5 to enc-7 were made with ``make fbc_enc-route`` and the later
+stages, on four threads up to global routing and eight for detailed
+routing.
+
+Outline
+-------
+
+Run enc-5 placed the netlist of the earlier RTL (56,445 cells) in the new
+outline of 163.512 x 141.21 um. It placed with setup met (+0.3 ps) and
+11,450 um2 of cells and banks, 49.4% of the core by the floorplan check,
+with the lanes at 43.3%, 53.1%, 54.2% and 46.9%. The utilization rows of
+``signoff/pending`` were removed. After its clock tree it held 12,167
+um2 (53%), setup +0.5 ps and hold +3.1 ps.
+
+Global routing with ideal clocks
+--------------------------------
+
+The first global routing of enc-5 read the constraints as the placement
+stages do, with ideal clocks, so the port budgets left out the tree's
+insertion while the registers saw it::
+
+    final |  2 | 1770 | 200 | 3 | 10 | +0.2% | -290.083 | -55616.2 | ... | 230 | cd_valid
+    [INFO RSZ-0046] Found 12621 endpoints with hold violations.
+    0 | 0 | 0 | 0 | +0.0% | -323.616 | -1099648.000 | ...cost[1][1]$_DFF_P_/SE
+
+The run was stopped. Every stage after the clock tree now sets
+``clock_tree_built`` before it reads the constraints, and reads them again
+once its parasitics are estimated or extracted, as the clock stage does.
+
+Pins on the supply straps
+-------------------------
+
+A sign-off routing check of the earlier clock tree database found 32
+shorts between the partition's M6 ``pix_*`` pins on the west edge and the
+VDD_ENC and VSS straps, which reach the outline. Edge pins now use M4 on
+the west and east edges and M5 on the north and south edges.
+
+RTL freeze and the clock pin buffer
+-----------------------------------
+
+Run enc-6 is the frozen RTL: the synchronous resets that the isolation
+check asked for (the encoder channel's cost accumulators and the decoder
+channel's sample line) took the partition to 57,232 cells. A BUFx6f SLVT
+buffer beside the clock pin now drives the tree's root, which took the
+partition's insertion from 324 / 360 / 424 ps (min / mean / max, enc-5) to
+251 / 286 / 333 ps. Global routing reached setup -0.4 ps and hold +6.0 ps
+with no overflow.
+
+Detailed routing stopped six minutes in::
+
+    [ERROR DRT-0255] Maze Route cannot find path of net g_lane\[3\].u_lane.u_bank0.macro_rdata\[0\]
+      in worker of routeBox ( 15960 0 ) ( 19950 3990 ).
+
+Every failing net ended at a staging bank of lanes 0, 2 or 3. The banks'
+pins are 24 nm squares on M4 at their edge, and only the bank of lane 1,
+at y = 84.24 um, had its corner on a multiple of the M4 track pitch
+(0.048 um). Every macro corner now lies on a multiple of 0.048 um in both
+directions (banks at y = 118.80, 84.24, 36.72 and 2.16 um, bank 1 at
+x = 26.784 um).
+
+Results
+-------
+
+=======  ===================  ========  ========  ========  =========  ==========  ========
+run      stage                setup     TNS       hold      overflow   DRC         area
+                              (ps)      (ps)      (ps)                 markers     (um2)
+=======  ===================  ========  ========  ========  =========  ==========  ========
+enc-5    placed               +0.3      0         -3.9      --         --          11,450
+enc-5    clock tree           +0.5      0         +3.1      --         --          12,167
+enc-5    global route         stopped: ideal clocks in the constraints
+enc-6    placed               +2.0      0         -4.4      --         --          11,449
+enc-6    clock tree           -2.7      -2.7      +5.2      --         --          12,236
+enc-6    global route         -0.4      -1.1      +6.0      0          --          12,252
+enc-6    detailed route       stopped: DRT-0255 at off-track bank pins
+enc-7    placed               +2.2      0         -3.4      --         --          11,531
+enc-7    clock tree           -2.1      -3.3      +3.6      --         --          12,235
+enc-7    global route         -1.2      -1.3      +5.7      0          --          12,263
+=======  ===================  ========  ========  ========  =========  ==========  ========

@@ -1,0 +1,71 @@
+Top to GDS at the frozen outline
+================================
+
+These runs took the top through placement, its clock tree, global and
+detailed routing to the final database and GDS, on the partition's views
+from its clock tree database (``make fbc-route VIEWS_STAGE=4_cts``), so
+that the top could start while the partition was still routing.
+
+Clock pin buffer
+----------------
+
+Run top-6 placed the earlier RTL in the new outline and built the clock
+tree as before. The top's register and SRAM clock pins arrived at 104 /
+363 / 422 ps (min / mean / max). The latest sink's path showed the port's
+BUFx2 driving the wire to the first tree buffers and the encode clock gate,
+which took 152 ps to the output of the first buffer, and a chain of four
+delay buffers that balance the register tree against the gated branches::
+
+    delaybuf_37_clk/Y   BUFx16f_ASAP7_75t_SL  out 152.1  at 168.7  14.8
+    delaybuf_38_clk/Y   BUFx16f_ASAP7_75t_SL  out 177.1
+    ...
+    clkbuf_regs_0_clk/Y BUFx16f_ASAP7_75t_SL  out 244.2
+
+On the same database, a BUFx6f SLVT buffer beside the pin that drives the
+whole pin net brought the insertion to 74 / 290 / 348 ps, and a BUFx16f to
+73 / 286 / 343 ps. The BUFx6f was kept at both levels.
+
+scan_mode in the flow constraints
+---------------------------------
+
+Run top-7 (the frozen RTL, 42,830 cells) met hold after its tree and global
+route, but global routing reported setup -201.2 ps on ``scan_mode`` through
+the ``pix_ready`` clamp to its port, a port-to-port path through the clamps
+that no mode has, because every mode holds ``scan_mode`` constant. The flow
+constraints now hold ``scan_mode`` at 0, as ``func`` does. ``scan_en`` stays
+free for the shift paths' hold.
+
+Its detailed routing stopped at once::
+
+    [ERROR DRT-0073] No access point for u_enc/cd_addr[10] (fbc_enc).
+
+The partition sat at (4.05, 4.05) um, so its pins, on its own tracks, lay
+18 nm off the top's. The partition now sits at (4.032, 4.032) um, and the
+top's macros also have their corners on multiples of 0.048 um.
+
+Supply pins at the bumps
+------------------------
+
+At the new origin the grid stage stopped with ``[ERROR PSM-0025] VDD_ENC
+does not contain any terminals``. Only at y = 4.05 um, where the
+partition's M7 pins reached the die's north edge, did the check find a
+terminal on VDD_ENC (tried at y = 3.78, 3.954, 3.984, 4.032, 4.08, 4.128,
+4.32 and 4.59 um). The grid stage now makes each pad's part of an M9 strap
+a pin of its net, so every supply net has pins where the bumps land.
+
+Results
+-------
+
+=======  ===================  ========  ========  ========  =========  ==========  ========
+run      stage                setup     TNS       hold      overflow   DRC         area
+                              (ps)      (ps)      (ps)                 markers     (um2)
+=======  ===================  ========  ========  ========  =========  ==========  ========
+top-6    placed               -6.5      --        -10.3     --         --          9,375
+top-6    clock tree           -8.7      --        +2.7      --         --          10,077
+top-7    placed               -10.8     -10.8     -10.3     --         --          9,766
+top-7    clock tree           -22.4     -68.0     +5.5      --         --          10,515
+top-7    global route         -201.2    -385.5    +5.8      0          --          10,540
+top-7    detailed route       stopped: DRT-0073 at the partition's off-track pins
+=======  ===================  ========  ========  ========  =========  ==========  ========
+
+The top's area counts its own cells and macros, without the partition.
