@@ -519,6 +519,18 @@ core. On a 2:1 outline that is ``sqrt(42,000 / 2) = 145`` um high and
 (0.054 um) round to 290.52 x 145.26 um. The measured figures at each stage
 are in the run records.
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen as of commit ``d89d687``. Its last changes each came from
+a failing test: synchronous resets on the encoder channel's cost
+accumulators and the decoder channel's sample line, which the four-state
+isolation check of the synthesized netlists found carrying unknowns into
+``cd_valid`` and into returned pixels, and the decoder's read cap with the
+six-beat R buffer, which the frontload run needed to reach 64 cycles a
+sub-block. Any later change of ``rtl/`` needs a reason from a report, a
+review or a failing test, and is recorded with it.
+
 Pins
 ~~~~
 
