@@ -30,6 +30,7 @@ if {$setup_before < 0 || $hold_before < 0} {
   set block [ord::get_db_block]
 
   # Lock the placed cells, so that only new and resized cells move
+  set hold_delay_cell HB1xp67_ASAP7_75t_R
   set locked {}
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED"} {
@@ -45,6 +46,24 @@ if {$setup_before < 0 || $hold_before < 0} {
   # Repair hold first, then setup, on the extracted parasitics
   global_route -start_incremental
   repair_timing -hold -hold_margin $hold_margin_ps
+
+  # Delay the data pins of the endpoints that hold repair leaves (RSZ-0064)
+  set added 0
+  for {set round 0} {$round < 3} {incr round} {
+    set pins {}
+    foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max 0] {
+      lappend pins [get_property $path endpoint]
+    }
+    if {[llength $pins] == 0} {
+      break
+    }
+    foreach pin $pins {
+      insert_buffer -load_pins $pin -buffer_cell $hold_delay_cell \
+        -buffer_name eco_hold_$added -net_name eco_hold_net_$added
+      incr added
+    }
+  }
+  puts "eco: $added hold delay cells on the endpoints that repair left"
   set_case_analysis 0 [get_ports scan_en]
   repair_timing -setup -repair_tns 100
   unset_case_analysis [get_ports scan_en]
@@ -73,7 +92,7 @@ if {$setup_before < 0 || $hold_before < 0} {
     }
   }
   puts "eco: [dict size $touched] nets rerouted"
-  global_route -end_incremental
+  global_route -end_incremental -allow_congestion
   set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
   set_thread_count $route_threads
   detailed_route -output_drc $out_dir/5_3_eco_drc.rpt \
