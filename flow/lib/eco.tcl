@@ -1,11 +1,16 @@
 # Timing ECO on the routed database
 source flow/lib/setup.tcl
 source flow/$level/setup.tcl
+
+# Extract the routed level in a session of its own
+exec env STAGE=5_2_route openroad -no_init -exit -threads 4 flow/lib/extract.tcl >@ stdout 2>@ stderr
+
+# Time it on those parasitics, with the port budgets counted again on them
 open_stage 5_2_route
 set_propagated_clock [all_clocks]
-
-# Time the routed level on extracted parasitics, with the port budgets counted again on them
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+foreach corner $corners {
+  read_spef -corner $corner $out_dir/5_2_route.spef
+}
 read_sdc $sdc_file
 
 # Judge setup with scan_en held at 0 and hold with it free
@@ -102,7 +107,11 @@ if {$setup_before < 0 || $hold_before < 0} {
     save_stage 5_3_eco_failed
     error "eco: detailed route left $markers markers"
   }
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  save_stage 5_3_eco
+  exec env STAGE=5_3_eco openroad -no_init -exit -threads 4 flow/lib/extract.tcl >@ stdout 2>@ stderr
+  foreach corner $corners {
+    read_spef -corner $corner $out_dir/5_3_eco.spef
+  }
 }
 puts [format "eco: after, setup %.1f ps, hold %.1f ps" [eco_slack max] [eco_slack min]]
 report_stage 5_3_eco
