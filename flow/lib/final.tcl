@@ -19,5 +19,10 @@ write_sdc -no_timestamp $out_dir/6_final.sdc
 # Extract the parasitics at the platform's typical rules, and time the level on them
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $out_dir/6_final.spef
+
+# Time both corners on the SPEF, since extraction in the session annotates one
+foreach corner $corners {
+  read_spef -corner $corner $out_dir/6_final.spef
+}
 read_sdc $sdc_file
 report_stage 6_final
