@@ -8,8 +8,8 @@ read_db build/$level/$stage.odb
 set area [expr {[info exists ::env(AREA)] ? [list -area $::env(AREA)] : {}}]
 set routed [string match {[56]_*} $stage]
 save_image -width [expr {$routed ? 1400 : 800}] {*}$area \
-  -display_option {Nets/Signal} $routed \
-  -display_option {Nets/Clock} $routed \
+  -display_option [list Nets/Signal $routed] \
+  -display_option [list Nets/Clock $routed] \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   $::env(IMAGE)
