@@ -37,12 +37,12 @@ set channel_density 15
 set clock_pin_x 150.000
 set encode_clock_gate u_pwr.u_enc_clock_gate.u_icg
 set clock_gate_location {149.580 1.350}
-set ready_clamp_location {1.620 89.910}
+set ready_clamp_location {1.620 86.940}
 
 # Pins by edge: name patterns, span along the edge in um, layers in turn
 # Edge pins stay off M6 and M7, whose straps reach the outline.
 set pin_plan {
-  west  {pix_valid pix_tile* pix_data* pix_ready}        {59.050 90.050} {M4}
+  west  {pix_valid pix_tile* pix_data* pix_ready}        {63.532 87.032} {M4}
   east  {tex1_*}                                         {53.500 70.800} {M4}
   east  {tex0_*}                                         {74.500 91.800} {M4}
   north {axi_aw* axi_w* axi_b* axi_ar* axi_r*}           {173.000 268.000} {M5}

@@ -23,9 +23,10 @@ set bank_master fakeram7_128x64
 set lane_stripes {{105.908 141.210} {70.605 105.908} {35.303 70.605} {0.000 35.303}}
 
 # Pins by edge: name patterns, span along the edge in um, layers in turn
-# Edge pins stay off M6 and M7, whose straps reach the outline.
+# Edge pins stay off M6 and M7, whose straps reach the outline. The west
+# pins lie between the banks of lanes 1 and 2, which reach the west edge.
 set pin_plan {
-  west  {pix_valid pix_tile* pix_data* pix_ready}       {55.000 86.000} {M4}
+  west  {pix_valid pix_tile* pix_data* pix_ready}       {59.500 83.000} {M4}
   east  {cd_valid cd_ready cd_last cd_raw cd_end* cd_tag* cd_strb* cd_addr* cd_hdr_addr* cd_data* idle} {24.800 116.400} {M4}
   south {scan_in* scan_out* scan_en}                    {104.000 110.000} {M5}
   south {rst_n tile_hold cfg_body_base*}                {112.000 144.500} {M5}
