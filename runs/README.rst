@@ -12,9 +12,12 @@ was redoes only the synthesis (a comment added to ``fbc_dec_lane.sv``
 redid both syntheses in 3 minutes and nothing else).
 
 Timing is at SS (setup, with 5% OCV and 28 ps of uncertainty) and FF
-(hold, 8 ps), with parasitics estimated from placement. Before the clock
-tree, clocks are ideal and hold means little. No run has been routed, so
-no overflow or DRC figure exists yet.
+(hold, 8 ps), with parasitics estimated from placement up to global
+routing and extracted after detailed routing. Before the clock tree,
+clocks are ideal and hold means little. Runs enc-5 onward use the outline
+sized at RTL freeze, and enc-6 and top-7 onward the frozen RTL; they were
+built in a second work tree of the same commits, and their databases are
+not kept in the repository.
 
 Runs
 ----
@@ -46,11 +49,22 @@ top-4    fbc        clock tree, 1,814 hold       -141.6    -6,506      -0.1     
 top-5    fbc        clock tree, encode gate on   -132.6    -4,248      +3.9      --        fbc_clock_trial
                     the pin's net, 827 hold
                     buffers
+enc-5    fbc_enc    clock tree (new outline)     +0.5      0           +3.1      12,167    fbc_enc_route
+enc-6    fbc_enc    global route, detailed       -0.4      -1.1        +6.0      12,252    fbc_enc_route
+                    route stopped (DRT-0255)
+enc-7    fbc_enc    detailed route, 5 markers,   -18.5     --          -1.2      12,263    fbc_enc_route
+                    ECO stopped (RSZ-0074)
+top-6    fbc        clock tree (new outline)     -8.7      --          +2.7      10,077    fbc_route
+top-7    fbc        global route, detailed       -201.2    -385.5      +5.8      10,540    fbc_route
+                    route stopped (DRT-0073)
+top-8    fbc        final, 0 markers, 0          +3.5      0           +0.5      10,464    fbc_route
+                    overflow
 =======  =========  ===========================  ========  ==========  ========  ========  ======================
 
 The partition's area counts its cells and banks, over a core of 14,972
-um2. The top's counts its own cells and macros, over the 12,685 um2 of
-core outside the partition. Overflow and DRC count are left out of the
+um2 up to enc-4 and 23,001 um2 from enc-5. The top's counts its own cells
+and macros, over the 12,685 um2 of core outside the partition up to top-5
+and 18,955 um2 from top-6. Overflow and DRC count are left out of the
 table, because no run was routed. Runs enc-4 and top-5 (placed as top-4) are the
 current ones, and their insertion delays are in the clock tree trials.
 
@@ -68,6 +82,8 @@ Layout pictures
 ---------------
 
 The pictures are copies of what ``make images`` writes under ``build/``.
+``fbc_route.png`` shows the routed top of run top-8, with the partition as
+its abstract, and ``layout_small.png`` is that picture at 480 pixels wide.
 ``layout_small.png``, the README's picture, is the partition's picture at
 360 pixels wide. ``fbc_enc_place.png`` shows the placed partition (run enc-4) and
 ``fbc_place.png`` the top east of x = 100 um (run top-4), where cells are

@@ -80,4 +80,45 @@ enc-6    detailed route       stopped: DRT-0255 at off-track bank pins
 enc-7    placed               +2.2      0         -3.4      --         --          11,531
 enc-7    clock tree           -2.1      -3.3      +3.6      --         --          12,235
 enc-7    global route         -1.2      -1.3      +5.7      0          --          12,263
+enc-7    detailed route       -18.5     --        -1.2      --         5           12,263
+enc-7    ECO                  stopped: RSZ-0074 in setup repair
 =======  ===================  ========  ========  ========  =========  ==========  ========
+
+The detailed-route figures of enc-7 are those that the ECO stage read from
+the routed database's SPEF, at SS for setup and FF for hold.
+
+Detailed routing of enc-7
+-------------------------
+
+Run enc-7's clock tree reached 258 / 288 / 362 ps of insertion at its
+registers and banks, with the pin buffer. Detailed routing took 2 h 30 min
+on eight threads, the first 27 minutes for the initial route, which left
+23,533 violations, mostly on M2 (6,690 end-of-line keep-outs, 4,059
+rechecks, 1,893 shorts). It converged to five and stopped there::
+
+    [INFO DRT-0199]   Number of violations = 5.
+    Viol/Layer          M4
+    Metal Spacing        1
+    Short                4
+
+    violation type: Short
+        srcs: inst:g_lane\[2\].u_lane.u_bank0.u_macro net:pix_tile[1]
+        bbox = (0.0840, 55.4400) - (0.1310, 55.4640) on Layer M4
+
+All five lie at the west edge, where the ``pix_*`` pins (55 to 86 um) met
+the obstructions of the banks of lanes 1 and 2, which sit at x = 0. The
+west pins now lie from 59.5 to 83 um, between those banks, and the top's
+west pins beside them. That fix is committed but has not been routed.
+
+The routing stage stops on markers, so the five-marker database was taken
+on by hand as ``5_2_route.odb`` for a first pass. The ECO stage then read
+setup -18.5 ps (29 endpoints, ``cd_data[121]`` first) and hold -1.2 ps from
+its SPEF, inserted 46 hold buffers, and stopped in setup repair::
+
+    [ERROR RSZ-0074] Failed to build tree from global routes for pin
+      'g_lane\[3\].u_lane.g_channel\[1\].u_channel.spare_full$_SDFF_PN0_/QN'
+      and net '_01684_' at grid (108585, 48735): found route to 1 pins, expected 3
+
+The partition therefore has no final database or GDS yet, and no sign-off
+run of it was made. Setup repair in the ECO needs the parasitics of the
+routed nets rather than rebuilt global routes, which is still to do.

@@ -66,6 +66,40 @@ top-7    placed               -10.8     -10.8     -10.3     --         --       
 top-7    clock tree           -22.4     -68.0     +5.5      --         --          10,515
 top-7    global route         -201.2    -385.5    +5.8      0          --          10,540
 top-7    detailed route       stopped: DRT-0073 at the partition's off-track pins
+top-8    placed               -0.6      -4.3      -10.4     --         --          9,753
+top-8    clock tree           -56.4     -170.1    +5.7      --         --          10,447
+top-8    global route         -44.3     -109.9    +6.0      0          --          10,464
+top-8    detailed route       +3.5      0         +0.5      --         0           10,464
+top-8    final                +3.5      0         +0.5      --         0           10,464
 =======  ===================  ========  ========  ========  =========  ==========  ========
+
+Run top-8
+---------
+
+Run top-8 is the frozen RTL with the partition's clock tree views, its
+macros and the partition on the track grid, and the supply pins at the
+bumps. The worst setup paths after the tree and global routing were
+``scan_en`` into the partition's scan enable (-56.4 and -44.3 ps), timed at
+the functional period by the flow constraints, where the sign-off
+``scan_shift`` mode times them at 10 ns. The tree took 700 hold buffers and
+global routing 102 more. The top's register and SRAM clock pins arrived at
+58 / 305 / 355 ps after the tree.
+
+Detailed routing took 77 minutes on eight threads and ended with no
+marker and no antenna violation. On its SPEF, read for both corners, the
+ECO stage found setup +3.5 ps (with ``scan_en`` held at 0) and hold +0.5
+ps, so it changed nothing. Two attempts before that failed and were fixed
+in the stage: extraction in the session that then routes dropped the
+router's patches (550,655 violations in the ECO's detailed route of 458
+nets), and extraction in the session annotated one corner only, which
+read hold -21.6 ps.
+
+On the final database the SLVT share is 5.6% (2,557 of 45,790 cells), the
+scan shift simulation passes through all chains (628 s), and the
+floorplan check finds the east region at 59.2% of its 17,208 um2, over the
+58% limit, with the top's whole core outside the partition at 54.6%. The
+top has no GDS yet, because the stream merges the partition's GDS, and no
+sign-off run of it was made. Its final report still shows -40.2 ps on the
+``scan_en`` path of the flow constraints.
 
 The top's area counts its own cells and macros, without the partition.
