@@ -11,29 +11,31 @@ built in ASAP7 for 1.067 GHz at SS (0.63 V, 100 C), and its encoder sits in
 a partition (`fbc_enc`) on a switched supply, VDD_ENC, clamped into the
 always-on top (`fbc`).
 
-![placed partition](runs/layout_small.png)
+![routed top](runs/layout_small.png)
 
-The placed encode partition (run enc-4): the eight staging banks at the
-west, the four lane stripes east of them.
+The routed top (run top-8): the encode partition `fbc_enc` as its abstract
+in the west, the header cache banks in the middle and the two fetch
+buffers at the east edge.
 
 ## Targets and results
 
-Figures come from commit `2733d5c` (the RTL is unchanged since `89c7a5f`, and a clean build of it repeats run enc-4) and the runs named in the last column
-(`runs/README.rst` lists them). Nothing is routed yet, so timing is from
-placement with estimated parasitics and ideal clocks, and every SRAM figure
-rests on typical-only models and is an estimate.
+The RTL is frozen at commit `d89d687`. Figures come from the runs named in
+the last column (`runs/README.rst`), made from commits up to `951e3b9`.
+Neither level has a final GDS or a sign-off run yet, so nothing here is
+signed off, and every SRAM figure rests on typical-only models and is an
+estimate.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock | 0.937 ns (1.067 GHz) at SS, 5% OCV, 28 ps | placed WNS -0.4 ps (`fbc_enc`), -10.2 ps (`fbc`) | enc-4, top-4 |
-| hold | 8 ps at SS and FF | not judged before routing | |
-| clock insertion | at most 350 ps in both domains | top registers 335 ps mean, 383 ps max; partition registers 360 to 440 ps from the top's pin, estimated from both trials | enc-4 and top-4 clock trials |
-| SLVT share | at most 28% of cells | 4.7% of the partition after its clock tree; top not measured | enc-4 clock trial, `make slvt` |
-| static IR drop | 3% at 1.25x workload power (0.5% partition, 1.9% top at the workload) | not measured | |
-| tile rate | at most 64 cycles (coded tiles of up to 63 body beats) | 64.00 | bench `workload` |
-| sub-block rate | at most 64 cycles a lane, both lanes busy | 64.00 (workload), 92.15 (frontload, open) | bench `workload`, `frontload` |
-| size | about 51,000 cells, 12 macros | 56,445 + 40,485 cells, 12 macros | latest synthesis; first in `runs/first_synthesis.rst` |
-| utilization | 54% per region, 2:1 outline | 76% partition, 73% top, at the planned 236 x 118 um (open) | enc-4, top-4 |
+| clock | 0.937 ns (1.067 GHz) at SS, 5% OCV, 28 ps | top routed: setup +3.5 ps; partition routed: -18.5 ps (ECO stopped) | top-8, enc-7 |
+| hold | 8 ps at SS and FF | top +0.5 ps; partition -1.2 ps before its ECO | top-8, enc-7 |
+| clock insertion | at most 350 ps in both domains | top's own sinks 58 / 305 / 355 ps; partition's from its own pin 258 / 288 / 362 ps (min / mean / max, after each tree); flat figure not yet measured | top-8, enc-7 |
+| SLVT share | at most 28% of cells | 5.6% of the routed top | top-8 |
+| static IR drop | 3% at 1.25x workload power | not measured | |
+| tile rate | at most 64 cycles | 64.00 | bench `workload` |
+| sub-block rate | at most 64 cycles a lane | 64.00 (workload and frontload) | bench `workload`, `frontload` |
+| size | about 51,000 cells, 12 macros | 57,232 + 42,830 cells, 12 macros | synthesis of the frozen RTL |
+| utilization | 54% per region, 2:1 outline | partition 53% after its tree; top 54.6% outside the partition, east region 59.2% (open) | enc-7, top-8 |
 
 ## Status
 
@@ -41,44 +43,46 @@ Closed:
 
 - the block plan, the interface guide and the design review table
   (`doc/`), the reference model and its vectors (`model/`, `tests/cases/`);
-- the full RTL with all 12 macros and `ENC_LANES` = 4, and the self-checking
-  bench (`tb/`), whose ten runs pass, with 99% line and branch coverage and
-  the mutant bars met;
-- constraints for every mode of both levels, the power intent (`upf/`), and
-  both sign-off configurations with the locked limits;
-- the flow through placement at both levels with scan flops, chains and clock
-  gates, and a clock-tree trial at each level.
+- the full RTL with all 12 macros and `ENC_LANES` = 4, frozen; the bench's
+  ten runs pass, with the mutant bars met;
+- constraints for every mode of both levels, the power intent (`upf/`),
+  and both sign-off configurations with the locked limits and the bump
+  feed points;
+- the outline sized at RTL freeze (290.52 x 145.26 um, partition
+  163.512 x 141.21 um, derived in `doc/plan.rst`);
+- the flow through global and detailed routing, the ECO stage, fill,
+  extraction, streaming, the hand-off views (`make handoff`) and
+  `make signoff`, which runs both sign-off runs whole and then
+  `scripts/run_checks.sh`;
+- the top routed with no marker and timing met on its SPEF; its scan
+  shift simulation passes through every chain;
+- the project's checks: X after reset and isolation (both pass on the
+  synthesized netlists of the frozen RTL), scan shift, SLVT share,
+  floorplan, utilization by region, flat timing, flat clock insertion and
+  the IR maps, each seen to fail on a bad input (`tests/README.rst`).
 
 Open:
 
-- The frontload run's sub-block rate is 92 cycles, against 64
-  (`signoff/pending`). With near 64-byte substreams on both decoder lanes and
-  an L2 that returns bursts whole, each lane's fetch-buffer port has no spare
-  cycle and a lane with a full R buffer holds the R channel.
-- The mutant bars are met at both levels, with 3 survivors in the top's draw
-  and 8 in the partition's. Nine of them change nothing at any port, or only
-  an order or timing that the plan leaves free (`tb/README.rst` gives each
-  reason). One, a packer alignment in `fbc_enc_channel`, can probably be
-  seen, but no run reaches it yet; it needs vectors built for it.
-- Utilization is 76% in the partition and 73% in the top at the planned
-  outline. The outline is to be sized at RTL freeze from the routed area,
-  and the floorplan check lists the partition's figures in
-  `signoff/pending` until then.
-- Clock insertion is over 350 ps at both levels; the tree needs its own
-  trunk.
-- Routing, GDS, hand-off views, the whole sign-off runs, flat timing, IR
-  maps, and the SLVT and insertion scripts are not done.
-- The X-after-reset check passes on the RTL with `rst_n` at its minimum of 64
-  cycles. At 16 cycles it found the `clk` side of the configuration crossing
-  leaving reset before `presetn` had reached the `pclk` side, which set the
-  64-cycle minimum. The isolation check passes on the RTL and fails on the
-  partition's synthesized netlist, where an accumulator without reset turns
-  unknown during the first encode, for a cause not yet found
-  (`tests/README.rst`).
-- Both levels run well over the planned size. Four lanes were kept, because
-  three would miss the 64-cycle tile rate (about 86 cycles), while the
-  partition's 56,445 cells lie within the specification's size bar for that
-  level.
+- The partition's detailed routing (run enc-7) ended with 5 markers where
+  the west pins met two banks' obstructions. The pin span is fixed in the
+  flow but not routed again. Its ECO stage stopped in setup repair
+  (RSZ-0074), so the partition has no final database or GDS, and the top
+  no GDS, since the stream merges the partition's.
+- No whole sign-off run has been made at either level, so the flat timing,
+  flat insertion and IR map scripts have run only on earlier development
+  databases.
+- The top's east region is at 59.2% after routing, listed in
+  `signoff/pending`; the outline gave the top 54% with its sparse
+  channels counted in.
+- Clock insertion exceeds 350 ps at the partition's latest sinks (362 ps
+  from its own pin, before the top's share), so the flat figure will be
+  over the cap.
+- The frontload rate meets 64 cycles with a thin margin (`tb/README.rst`).
+- Three mutants survive at the top and eight in the partition, explained
+  in `tb/README.rst`; one, a packer alignment, is probably observable but
+  unreached.
+- Both levels are over the planned size. Four lanes were kept, because
+  three would miss the 64-cycle tile rate.
 
 ## Using the repository
 
@@ -89,7 +93,9 @@ placement and scan stitching with its own checks, `signoff run --early` on
 the partition's placed database and on the top's synthesized netlist, and
 the floorplan check.
 
-`make` builds both levels through the clock tree and the partition's views.
+`make` builds both levels to GDS, `make handoff` collects the hand-off
+views under `build/handoff/`, and `make signoff` rebuilds everything and
+runs both sign-off runs and the project's checks.
 Point `build/` at a scratch folder first; every stage saves a database under
 `build/<level>/`, and a stage is redone only when the content of its inputs
 changes.
