@@ -37,6 +37,13 @@ set pin_plan {
 # Scan chains by clock
 set scan_groups {clk {0 1 2 3}}
 
+# Global routing
+# Detailed routing of run enc-7 began with 23,533 violations, mostly on M2,
+# and took 2.5 hours. Half of M2 and a third of M3 are kept free, so that
+# global routing lifts wires off the cell pins' layers.
+dict set routing_adjustment M2 0.5
+dict set routing_adjustment M3 0.35
+
 # Placement and repair
 # Cells and banks fill about half the core, so the density target sits above it.
 set place_density 0.65

@@ -6,7 +6,9 @@ set_propagated_clock [all_clocks]
 
 # Route signals on M2 to M7 and the clock on M5 to M7, leaving M8 and M9 to the supplies
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-set_global_routing_layer_adjustment [join $signal_layers -] $routing_adjustment
+dict for {layer adjustment} $routing_adjustment {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 if {[catch {global_route -congestion_iterations 50 -congestion_report_file $out_dir/5_1_grt_congestion.rpt} message]} {
   save_stage 5_1_grt_failed
   error "global route: $message"

@@ -33,8 +33,8 @@ proc read_block_views {name} {
 set signal_layers {M2 M7}
 set clock_layers {M5 M7}
 
-# Keep a quarter of each layer's tracks free in global routing, as the platform does
-set routing_adjustment 0.25
+# Keep a quarter of each layer's tracks free in global routing, by layer
+set routing_adjustment {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
 
 # Detailed routing threads, pinned so that a run repeats exactly
 set route_threads 8

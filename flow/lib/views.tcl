@@ -10,7 +10,11 @@ file mkdir $views_dir
 read_db $out_dir/$stage.odb
 read_sdc constraints/${level}_views.sdc
 set_parasitics
-estimate_parasitics -placement
+if {$stage eq "6_final"} {
+  read_spef $out_dir/6_final.spef
+} else {
+  estimate_parasitics -placement
+}
 if {[string match 4_* $stage] || [string match 5_* $stage] || [string match 6_* $stage]} {
   set_propagated_clock [all_clocks]
 }
