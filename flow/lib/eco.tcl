@@ -48,8 +48,17 @@ if {$setup_before < 0 || $hold_before < 0} {
     dict set before [$inst getName] [[$inst getMaster] getName]
   }
 
-  # Repair hold first, then setup, on the extracted parasitics
+  # Repair setup by sizing alone, then hold, on the extracted parasitics
+  # Buffering and cloning rebuild each net's tree from global routes, which a
+  # routed database has only for the nets that the ECO itself touches, and
+  # setup repair stopped there (RSZ-0074). The margin covers the rerouting
+  # of the resized cells' nets.
+  set eco_setup_margin_ps 4
   global_route -start_incremental
+  set_case_analysis 0 [get_ports scan_en]
+  repair_timing -setup -setup_margin $eco_setup_margin_ps \
+    -skip_buffering -skip_gate_cloning -skip_buffer_removal -repair_tns 100
+  unset_case_analysis [get_ports scan_en]
   repair_timing -hold -hold_margin $hold_margin_ps
 
   # Delay the data pins of the endpoints that hold repair leaves (RSZ-0064)
@@ -69,9 +78,7 @@ if {$setup_before < 0 || $hold_before < 0} {
     }
   }
   puts "eco: $added hold delay cells on the endpoints that repair left"
-  set_case_analysis 0 [get_ports scan_en]
-  repair_timing -setup -repair_tns 100
-  unset_case_analysis [get_ports scan_en]
+  puts [format "eco: repaired, setup %.1f ps, hold %.1f ps" [eco_slack max] [eco_slack min]]
   detailed_placement
   foreach inst $locked {
     $inst setPlacementStatus PLACED
