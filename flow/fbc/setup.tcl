@@ -33,6 +33,10 @@ set fetch_master fakeram_256x64
 # Cell density allowed in the west channel and the south corridor, in percent
 set channel_density 15
 
+# Port buffers placed beside their pins in the west channel
+set channel_ports pix_*
+set channel_buffer_x 1.000
+
 # Encode clock gate beside the clock pin, and the pix_ready clamp beside its pin
 set clock_pin_x 150.000
 set encode_clock_gate u_pwr.u_enc_clock_gate.u_icg
