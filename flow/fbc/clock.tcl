@@ -3,6 +3,29 @@ source flow/lib/setup.tcl
 source flow/lib/clock.tcl
 source flow/fbc/setup.tcl
 open_stage 3_place
+
+# Move the west port buffers beside their pins
+# Held apart by the channel's density limit in global placement, they spread
+# over 70 um of the 4 um channel, and their wires to the partition's pins
+# overflowed it in global routing (GRT-0116).
+set block [ord::get_db_block]
+set moved 0
+foreach bterm [$block getBTerms] {
+  if {![string match $channel_ports [$bterm getName]]} {
+    continue
+  }
+  set box [$bterm getBBox]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  foreach iterm [[$bterm getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {![[$inst getMaster] isBlock] && ![$inst isFixed]} {
+      $inst setLocation [ord::microns_to_dbu $channel_buffer_x] $pin_y
+      incr moved
+    }
+  }
+}
+detailed_placement
+puts "clock: $moved west port buffers beside their pins"
 estimate_parasitics -placement
 use_slvt_clock_gates
 set banks [detach_bank_clocks $sram_masters]
@@ -10,7 +33,6 @@ set banks [detach_bank_clocks $sram_masters]
 # Take the encode clock gate off the tree, to hang it on the clock pin's net after
 # Beside the pin, it would otherwise wait for the leaves of the gates' tree,
 # and the register tree would be delayed to match the partition behind it.
-set block [ord::get_db_block]
 set encode_gate_clock [[$block findInst $encode_clock_gate] findITerm CLK]
 $encode_gate_clock disconnect
 
