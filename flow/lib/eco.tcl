@@ -26,100 +26,89 @@ proc eco_slack {side} {
   }
   return [worst_slack -min]
 }
+# Setup slack, in ps, that a cell keeps after it is made slower for hold
+set eco_setup_spare_ps 30
+
 set setup_before [eco_slack max]
 set hold_before [eco_slack min]
 puts [format "eco: before, setup %.1f ps, hold %.1f ps" $setup_before $hold_before]
 
-# Repair only where the routed level misses, and keep the database as it is otherwise
-if {$setup_before < 0 || $hold_before < 0} {
-  set block [ord::get_db_block]
+# Swap cells on the failing paths to another threshold flavour of the same layout
+# The flavours share every shape but the threshold implant, so the routed
+# wires stay as they are. Resized and added cells needed new routing, and
+# the detailed route of those stopped on an untouched pin (DRT-1231).
+proc swap_flavour {cell order} {
+  set name [get_property $cell ref_name]
+  if {![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} $name -> base flavour]} {
+    return 0
+  }
+  set next [lindex $order [expr {[lsearch $order $flavour] + 1}]]
+  if {$next eq ""} {
+    return 0
+  }
+  set target [get_lib_cells -quiet */$base$next]
+  if {[llength $target] == 0} {
+    return 0
+  }
+  replace_cell $cell [lindex $target 0]
+  return 1
+}
 
-  # Lock the placed cells, so that only new and resized cells move
-  set hold_delay_cell HB1xp67_ASAP7_75t_R
-  set locked {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
+# Output pins of the cells along a path, from its end back to its start
+proc path_outputs {path} {
+  set outputs {}
+  foreach point [lreverse [get_property $path points]] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] eq "output"} {
+      lappend outputs $pin
     }
   }
-  set before [dict create]
-  foreach inst [$block getInsts] {
-    dict set before [$inst getName] [[$inst getMaster] getName]
-  }
+  return $outputs
+}
 
-  # Repair setup by sizing alone, then hold, on the extracted parasitics
-  # Buffering and cloning rebuild each net's tree from global routes, which a
-  # routed database has only for the nets that the ECO itself touches, and
-  # setup repair stopped there (RSZ-0074). The margin covers the rerouting
-  # of the resized cells' nets.
-  set eco_setup_margin_ps 4
-  global_route -start_incremental
+# Speed up every cell on each setup path that misses, SLVT last
+set speed_ups 0
+for {set round 0} {$round < 6 && [eco_slack max] < 0} {incr round} {
   set_case_analysis 0 [get_ports scan_en]
-  repair_timing -setup -setup_margin $eco_setup_margin_ps \
-    -skip_buffering -skip_gate_cloning -skip_buffer_removal -repair_tns 100
+  set cells {}
+  foreach path [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 -slack_max 0] {
+    foreach pin [path_outputs $path] {
+      dict set cells [get_full_name [get_cells -of_objects $pin]] 1
+    }
+  }
+  foreach cell [dict keys $cells] {
+    incr speed_ups [swap_flavour [get_cells $cell] {R L SL}]
+  }
   unset_case_analysis [get_ports scan_en]
-  repair_timing -hold -hold_margin $hold_margin_ps
+}
+puts [format "eco: %d cells made faster, setup %.1f ps" $speed_ups [eco_slack max]]
 
-  # Delay the data pins of the endpoints that hold repair leaves (RSZ-0064)
-  set added 0
-  for {set round 0} {$round < 3} {incr round} {
-    set pins {}
-    foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max 0] {
-      lappend pins [get_property $path endpoint]
-    }
-    if {[llength $pins] == 0} {
-      break
-    }
-    foreach pin $pins {
-      insert_buffer -load_pins $pin -buffer_cell $hold_delay_cell \
-        -buffer_name eco_hold_$added -net_name eco_hold_net_$added
-      incr added
-    }
+# Slow down one cell with setup slack to spare on each hold path that misses
+# Hold is judged with scan_en free and the spare setup slack with it held at 0.
+set slow_downs 0
+for {set round 0} {$round < 6 && [eco_slack min] < 0} {incr round} {
+  set candidates {}
+  foreach path [find_timing_paths -path_delay min -group_path_count 500 -endpoint_path_count 1 -slack_max 0] {
+    lappend candidates [lmap pin [path_outputs $path] {get_full_name $pin}]
   }
-  puts "eco: $added hold delay cells on the endpoints that repair left"
-  puts [format "eco: repaired, setup %.1f ps, hold %.1f ps" [eco_slack max] [eco_slack min]]
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-
-  # Take the wires off every net of a new or resized cell, and route them again
-  set touched {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
-      continue
-    }
-    foreach pin [$inst getITerms] {
-      set net [$pin getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set touched [$net getName] $net
+  set_case_analysis 0 [get_ports scan_en]
+  set cells {}
+  foreach outputs $candidates {
+    foreach pin $outputs {
+      set spare [get_property [get_pins $pin] slack_max]
+      if {![string is double -strict $spare] || $spare > $eco_setup_spare_ps} {
+        dict set cells [get_full_name [get_cells -of_objects [get_pins $pin]]] 1
+        break
       }
     }
   }
-  foreach net [dict values $touched] {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
+  foreach cell [dict keys $cells] {
+    incr slow_downs [swap_flavour [get_cells $cell] {SL L R}]
   }
-  puts "eco: [dict size $touched] nets rerouted"
-  global_route -end_incremental -allow_congestion
-  set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-  set_thread_count $route_threads
-  detailed_route -output_drc $out_dir/5_3_eco_drc.rpt \
-    -or_seed 1 -verbose 1
-  set markers [detailed_route_num_drvs]
-  if {$markers > 0} {
-    save_stage 5_3_eco_failed
-    error "eco: detailed route left $markers markers"
-  }
-  save_stage 5_3_eco
-  exec env STAGE=5_3_eco openroad -no_init -exit -threads 4 flow/lib/extract.tcl >@ stdout 2>@ stderr
-  foreach corner $corners {
-    read_spef -corner $corner $out_dir/5_3_eco.spef
-  }
+  unset_case_analysis [get_ports scan_en]
 }
+puts [format "eco: %d cells made slower, hold %.1f ps" $slow_downs [eco_slack min]]
+
 puts [format "eco: after, setup %.1f ps, hold %.1f ps" [eco_slack max] [eco_slack min]]
 report_stage 5_3_eco
 
