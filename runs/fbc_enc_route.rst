@@ -82,6 +82,11 @@ enc-7    clock tree           -2.1      -3.3      +3.6      --         --       
 enc-7    global route         -1.2      -1.3      +5.7      0          --          12,263
 enc-7    detailed route       -18.5     --        -1.2      --         5           12,263
 enc-7    ECO                  stopped: RSZ-0074 in setup repair
+enc-8    placed               +5.8      0         -3.5      --         --          11,522
+enc-8    clock tree           -2.5      -2.5      +4.5      --         --          12,232
+enc-8    global route         -14.4     -17.9     +5.6      0          --          12,265
+enc-8    detailed route       -37.9     --        -1.4      --         0           12,265
+enc-8    ECO (Vt swaps)       +1.8      0         +0.4      --         0           12,265
 =======  ===================  ========  ========  ========  =========  ==========  ========
 
 The detailed-route figures of enc-7 are those that the ECO stage read from
@@ -122,3 +127,33 @@ its SPEF, inserted 46 hold buffers, and stopped in setup repair::
 The partition therefore has no final database or GDS yet, and no sign-off
 run of it was made. Setup repair in the ECO needs the parasitics of the
 routed nets rather than rebuilt global routes, which is still to do.
+
+Run enc-8
+---------
+
+Run enc-8 is the frozen RTL with the west pins between the banks of lanes
+1 and 2. Global routing kept half of M2 and a third of M3 free, in place of
+a quarter of every layer, so that fewer wires crowd the cells' pin layer.
+It routed with no overflow at setup -14.4 ps. Detailed routing then took
+1 h 38 min on eight threads (2 h 30 min in enc-7) and ended with no marker
+and no antenna violation, at a peak of 24.8 GB. The tree gave 243 / 296 /
+359 ps of insertion at the registers and banks (min / mean / max). The
+stage logs up to detailed routing were overwritten by a later make run
+that only refreshed the stamps, so the figures above come from the stage
+reports and from the routing log as it was read at the end of the run.
+
+The first ECO read setup -37.9 ps (45 endpoints) and hold -1.4 ps on the
+routed SPEF. Setup repair by sizing and threshold swaps (64 cells, of which
+18 were made larger), hold repair and two delay cells reached +5.3 ps and
++6.1 ps, and 275 nets were rerouted. Detailed routing of them began with
+2,358 violations over the whole block and stopped in its second pass::
+
+    [ERROR DRT-1231] Pin g_lane\[3\].u_lane.g_channel\[1\].u_channel.delay\[9\]\[8\]$_DFF_P_/SI
+      does not have access point
+
+The ECO now changes only threshold flavours, which share every shape, so
+the routed wires stay as they are and nothing is routed again. It made 192
+cells on the failing setup paths faster and three cells on the failing
+hold paths slower, where each kept 30 ps of setup slack, and read setup
++1.8 ps and hold +0.4 ps on the same SPEF. An ECO that needs new cells
+remains open, since the DRT-1231 stop was not cured.

@@ -27,12 +27,12 @@ python3 "$FLOW_HOME/util/generate_klayout_tech.py" --template "$platform/KLayout
 # Merge the DEF with the cells' layouts
 # The SRAM macros have an abstract only, so their cells stay empty.
 GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name="$level" -rd in_def="$out_dir/6_final.def" \
-  -rd in_files="${gds_files[*]}" -rd seal_file="" -rd out_file="$out_dir/6_final.gds.tmp" \
+  -rd in_files="${gds_files[*]}" -rd seal_file="" -rd out_file="$out_dir/6_final.tmp.gds" \
   -rd tech_file="$out_dir/klayout.lyt" -rd layer_map="" -r "$FLOW_HOME/util/def2stream.py" \
   > "$out_dir/logs/6_stream.log" 2>&1 || { tail -20 "$out_dir/logs/6_stream.log"; exit 1; }
 if grep -q "ERROR" "$out_dir/logs/6_stream.log"; then
   grep "ERROR" "$out_dir/logs/6_stream.log" | head -20
   exit 1
 fi
-mv "$out_dir/6_final.gds.tmp" "$out_dir/6_final.gds"
+mv "$out_dir/6_final.tmp.gds" "$out_dir/6_final.gds"
 ls -l "$out_dir/6_final.gds"
