@@ -59,14 +59,20 @@ top-7    fbc        global route, detailed       -201.2    -385.5      +5.8     
                     route stopped (DRT-0073)
 top-8    fbc        final, 0 markers, 0          +3.5      0           +0.5      10,464    fbc_route
                     overflow
+enc-8    fbc_enc    final and GDS, 0 markers,    +1.8      0           +0.4      12,265    fbc_enc_route
+                    0 overflow, Vt-swap ECO
+top-9    fbc        global route stopped         --        --          --        --        fbc_route
+                    (GRT-0116)
+top-10   fbc        final and GDS, 0 markers,    +4.2      0           -5.8      10,508    fbc_route
+                    0 overflow, Vt-swap ECO
 =======  =========  ===========================  ========  ==========  ========  ========  ======================
 
 The partition's area counts its cells and banks, over a core of 14,972
 um2 up to enc-4 and 23,001 um2 from enc-5. The top's counts its own cells
 and macros, over the 12,685 um2 of core outside the partition up to top-5
-and 18,955 um2 from top-6. Overflow and DRC count are left out of the
-table, because no run was routed. Runs enc-4 and top-5 (placed as top-4) are the
-current ones, and their insertion delays are in the clock tree trials.
+and 18,955 um2 from top-6. Overflow and DRC count stand in the stage
+column and in the records. Runs enc-8 and top-10 are the current ones, and
+their sign-off results are in ``signoff.rst``.
 
 Run times
 ---------

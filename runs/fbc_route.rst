@@ -71,6 +71,11 @@ top-8    clock tree           -56.4     -170.1    +5.7      --         --       
 top-8    global route         -44.3     -109.9    +6.0      0          --          10,464
 top-8    detailed route       +3.5      0         +0.5      --         0           10,464
 top-8    final                +3.5      0         +0.5      --         0           10,464
+top-9    global route         stopped: GRT-0116 in the west channel
+top-10   placed               +8.4      0         -10.6     --         --          9,763
+top-10   clock tree           -39.5     -104.6    +0.5      --         --          10,478
+top-10   global route         -38.4     -114.3    +5.7      0          --          10,508
+top-10   ECO (Vt swaps)       +4.2      0         -5.8      --         0           10,508
 =======  ===================  ========  ========  ========  =========  ==========  ========
 
 Run top-8
@@ -103,3 +108,35 @@ sign-off run of it was made. Its final report still shows -40.2 ps on the
 ``scan_en`` path of the flow constraints.
 
 The top's area counts its own cells and macros, without the partition.
+
+Runs top-9 and top-10
+---------------------
+
+Both runs follow the partition's new west pins (63.5 to 87.0 um at the
+top) and were built on the partition's clock tree views of run enc-8.
+Global routing of top-9 stopped::
+
+    [ERROR GRT-0116] Global routing finished with congestion.
+
+All 297 congested cells lay at x < 20 um and y = 50 to 80 um, over the
+west channel and the partition's edge, where the partition gives no
+capacity. The global placer had spread the ``pix_*`` port buffers along
+the channel, held apart by its 15% density limit, so that ``pix_data[10]``
+was buffered at y = 18 um for a pin at y = 67 um, and 146 wires ran up the
+4 um channel. The clock stage of the top now moves each west port buffer
+beside its pin and legalises before the tree is built (146 buffers moved),
+and run top-10 routed globally with no overflow.
+
+Detailed routing of top-10 took 56 minutes on eight threads (peak 19.0 GB)
+and ended with no marker. Its ECO stage read setup +4.2 ps (with
+``scan_en`` held at 0) and hold -9.7 ps on the routed SPEF. The ECO swaps threshold flavours
+only, since cells that it adds need new routing (see the partition's
+record). Making 38 cells slower took hold to -5.8 ps, and the rest lies at
+the inputs of the header cache's data bank, whose 50 ps input hold needs
+delay cells. Top insertion after the tree was 58 / 309 / 379 ps at the
+top's own register and SRAM clock pins (355 ps at most in top-8).
+
+Run top-10 mixes two sets of partition views: every stage up to the ECO
+read the clock tree views, and the final stage read the final ones, which
+were written while the ECO ran (it had read its views at its start). A ``make`` from a clean checkout builds the top on the final views
+throughout, which has not been run.

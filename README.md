@@ -13,29 +13,29 @@ always-on top (`fbc`).
 
 ![routed top](runs/layout_small.png)
 
-The routed top (run top-8): the encode partition `fbc_enc` as its abstract
-in the west, the header cache banks in the middle and the two fetch
-buffers at the east edge.
+The routed top (run top-10): the encode partition `fbc_enc` as its
+abstract in the west, the header cache banks in the middle and the two
+fetch buffers at the east edge.
 
 ## Targets and results
 
-The RTL is frozen at commit `d89d687`. Figures come from the runs named in
-the last column (`runs/README.rst`), made from commits up to `951e3b9`.
-Neither level has a final GDS or a sign-off run yet, so nothing here is
-signed off, and every SRAM figure rests on typical-only models and is an
-estimate.
+The RTL is frozen at commit `d89d687`. Both levels are routed to GDS
+(runs enc-8 and top-10 in `runs/README.rst`, made from commits up to
+`a35fc34`), and each had one whole sign-off run (`runs/signoff.rst`).
+Neither run passes, so the design is not signed off. Every SRAM figure
+rests on typical-only models and is an estimate.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock | 0.937 ns (1.067 GHz) at SS, 5% OCV, 28 ps | top routed: setup +3.5 ps; partition routed: -18.5 ps (ECO stopped) | top-8, enc-7 |
-| hold | 8 ps at SS and FF | top +0.5 ps; partition -1.2 ps before its ECO | top-8, enc-7 |
-| clock insertion | at most 350 ps in both domains | top's own sinks 58 / 305 / 355 ps; partition's from its own pin 258 / 288 / 362 ps (min / mean / max, after each tree); flat figure not yet measured | top-8, enc-7 |
-| SLVT share | at most 28% of cells | 5.6% of the routed top | top-8 |
-| static IR drop | 3% at 1.25x workload power | not measured | |
+| clock | 0.937 ns (1.067 GHz) at SS, 5% OCV, 28 ps | setup met at both levels in sign-off; flow SPEF: partition +1.8 ps, top +4.2 ps | enc-8, top-10 |
+| hold | 8 ps at SS and FF | partition -0.9 ps (7 port inputs), top -5.8 ps (27 inputs of the header cache's data bank), both at FF | enc-8, top-10 |
+| clock insertion | at most 350 ps in both domains | top's own sinks 58 / 309 / 379 ps; partition's from its own pin 243 / 296 / 359 ps (min / mean / max, after each tree) | top-10, enc-8 |
+| SLVT share | at most 28% of cells | see `runs/signoff.rst` | enc-8, top-10 |
+| static IR drop | 3% at 1.25x workload power | partition passes its share in sign-off; top in `runs/signoff.rst` | enc-8, top-10 |
 | tile rate | at most 64 cycles | 64.00 | bench `workload` |
 | sub-block rate | at most 64 cycles a lane | 64.00 (workload and frontload) | bench `workload`, `frontload` |
 | size | about 51,000 cells, 12 macros | 57,232 + 42,830 cells, 12 macros | synthesis of the frozen RTL |
-| utilization | 54% per region, 2:1 outline | partition 53% after its tree; top 54.6% outside the partition, east region 59.2% (open) | enc-7, top-8 |
+| utilization | 54% per region, 2:1 outline | partition 53%; top 54.6% outside the partition, east region 59.2% in top-8 (open) | enc-8, top-8 |
 
 ## Status
 
@@ -50,33 +50,36 @@ Closed:
   feed points;
 - the outline sized at RTL freeze (290.52 x 145.26 um, partition
   163.512 x 141.21 um, derived in `doc/plan.rst`);
-- the flow through global and detailed routing, the ECO stage, fill,
-  extraction, streaming, the hand-off views (`make handoff`) and
-  `make signoff`, which runs both sign-off runs whole and then
-  `scripts/run_checks.sh`;
-- the top routed with no marker and timing met on its SPEF; its scan
-  shift simulation passes through every chain;
-- the project's checks: X after reset and isolation (both pass on the
-  synthesized netlists of the frozen RTL), scan shift, SLVT share,
-  floorplan, utilization by region, flat timing, flat clock insertion and
-  the IR maps, each seen to fail on a bad input (`tests/README.rst`).
+- the flow through global and detailed routing, a threshold-swap ECO on
+  the routed database, fill, extraction, streaming, the hand-off views
+  (`make handoff`) and `make signoff`, which runs both sign-off runs whole
+  and then `scripts/run_checks.sh`;
+- both levels routed with no marker and streamed to GDS; the partition
+  passes LVS in sign-off;
+- the project's checks: X after reset and isolation, scan shift, SLVT
+  share, floorplan, utilization by region, flat timing, flat clock
+  insertion and the IR maps, each seen to fail on a bad input
+  (`tests/README.rst`).
 
-Open:
+Open (each stands in `signoff/pending` with its figure):
 
-- The partition's detailed routing (run enc-7) ended with 5 markers where
-  the west pins met two banks' obstructions. The pin span is fixed in the
-  flow but not routed again. Its ECO stage stopped in setup repair
-  (RSZ-0074), so the partition has no final database or GDS, and the top
-  no GDS, since the stream merges the partition's.
-- No whole sign-off run has been made at either level, so the flat timing,
-  flat insertion and IR map scripts have run only on earlier development
-  databases.
-- The top's east region is at 59.2% after routing, listed in
-  `signoff/pending`; the outline gave the top 54% with its sparse
-  channels counted in.
-- Clock insertion exceeds 350 ps at the partition's latest sinks (362 ps
-  from its own pin, before the top's share), so the flat figure will be
-  over the cap.
+- Hold: the partition misses by 0.9 ps at seven port inputs, the top by
+  5.8 ps at the header cache's data bank, whose 50 ps input hold needs
+  delay cells. The ECO swaps threshold flavours only, because its detailed
+  route of resized and added cells stopped with DRT-1231 on an untouched
+  pin.
+- Slew: 37 partition pins and 145 top pins over 0.32 ns, most of the top's
+  on the scan enable's net into the AXI master's registers; the clock slew
+  reaches 92 ps at ten partition clock pins at TT, against 60 ps.
+- The scan inputs reach their first flop with no port buffer, at both
+  levels.
+- Clock insertion exceeds 350 ps: 379 ps at the top's latest sinks and 359
+  ps in the partition from its own pin, before the top's share.
+- The top's east region is at 59.2% (run top-8); the outline gave the top
+  54% with its sparse channels counted in.
+- Run top-10 was built on the partition's clock tree views up to its ECO,
+  and its final stage read the final ones; a clean `make`, which uses the
+  final views throughout, has not been run.
 - The frontload rate meets 64 cycles with a thin margin (`tb/README.rst`).
 - Three mutants survive at the top and eight in the partition, explained
   in `tb/README.rst`; one, a packer alignment, is probably observable but
