@@ -84,6 +84,8 @@ if {$bridges == 0} {
 
 
 # Write the bump feed points, and make each pad's part of an M9 strap a pin of its net
+# A feed point lies in the middle of that part, since the straps end short of
+# the die's north edge, under the top row of pads.
 # Bumps sit on the 40 um grid and alternate between power and ground. Over the
 # partition the power bumps are VDD_ENC. The drop analysis needs each net
 # to have pins, and without them VDD_ENC had none once the partition no
@@ -116,9 +118,10 @@ for {set column 0} {($column + 0.5) * $bump_pitch < $die_width} {incr column} {
         }
         set strap_x [ord::dbu_to_microns [expr {([$wire xMin] + [$wire xMax]) / 2}]]
         if {abs($strap_x - $x) <= $half} {
-          puts $handle [format "%s M9 %.3f %.3f" $net $strap_x $y]
           set bottom [expr {max([$wire yMin], [ord::microns_to_dbu [expr {$y - $half}]])}]
           set top [expr {min([$wire yMax], [ord::microns_to_dbu [expr {$y + $half}]])}]
+          set feed_y [ord::dbu_to_microns [expr {($bottom + $top) / 2}]]
+          puts $handle [format "%s M9 %.3f %.3f" $net $strap_x $feed_y]
           odb::dbBox_create [dict get $pins $net] $m9 [$wire xMin] $bottom [$wire xMax] $top
         }
       }
