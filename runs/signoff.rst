@@ -47,3 +47,62 @@ without a partner, all in the encoder channels' cost accumulators and
 their parameter registers. It has not been diagnosed. Equivalence of the
 synthesized and final netlists and the gate-level simulation passed on the
 same netlist.
+
+Top (run top-10)
+----------------
+
+The run ended::
+
+    SIGNOFF FAIL fbc (not signed off): 23 passed; failed: gatesim, ir, slack, clocks, electrical, levels
+
+DRC, LVS, equivalence, the register comparison, the bench, coverage,
+mutants, routing, the grid and the goals passed. The DRC deck ran on 90 of
+the die's 450 windows, and 87,414 markers in the 17 rules that stock
+blocks break too were not judged. The check ``levels`` fails because the
+partition's own run does not pass.
+
+==============  ==========================================  ==================
+check           figure                                      limit
+==============  ==========================================  ==================
+setup           +4.2 ps                                     0
+hold            -5.8 ps at FF, 27 of 19,003 endpoints       0
+IR drop         VDD 1.60%, VDD_ENC 1.83%, VSS 1.54% (rerun)  1.9% each
+slew            145 pins over at SS, worst 0.663 ns         0.32 ns
+clock slew      86.8 ps at TT, 46 of 9,156 pins             60 ps
+power           34.4 mW at the workload's activity          --
+==============  ==========================================  ==================
+
+The failing items::
+
+    fail hold/func/FF: -0.005751 ns (at least 0), u_hdr_writer.g_entry[3].g_stream[4].end_q[3]$_DFF_P_/QN
+      to u_hdr_cache.u_data_ram.u_macro/wd_in[23]; 27 of 19003 endpoints miss, by 0.07763 ns in all
+    fail slew/func/SS: 145 pins over; worst u_axi.g_lane[0].data_q[664]$_DFF_P_/SE 0.6629 ns (at most 0.32)
+    fail port_buffers: 2 ports meet logic with no buffer or pad between: scan_in[5], scan_in[6]
+    fail slew/func/TT: 86.827 ps (at most 60), u_body_writer.g_slot[1].data_q[31]$_DFF_P_/CLK; 46 of 9156 pins over
+    fail final/test=power: fails from seed1, seed2, seed3, ones: BENCH FAIL 4353.7 ns
+      pix: new tile taken while a power-down is pending
+    fail fbc_enc: no run of its own has judged this GDS
+
+The drop check stopped on its feed points::
+
+    drop/VDD: power.sources: ['M9', 226.0, 140.0] lies on no wire of VDD
+    drop/VDD_ENC: power.sources: ['M9', 62.032, 140.0] lies on no wire of VDD_ENC
+    drop/VSS: 1.5086 % (at most 1.9), 10.6 mV at u_dec1.u_buffer.u_macro (281.816, 22.944)
+
+The M9 straps end at y = 137.4 to 141.4 um, below the top row of pads at
+y = 140 um. Each feed point now lies in the middle of its pad's part of the
+strap. The grid is unchanged by this, so the corrected list was taken from
+the final database of top-10 with the grid stage's rule, and the drop
+check was run again on its own.
+
+The drop check alone (``signoff run signoff/fbc.toml --only ir``) then
+passed::
+
+    drop/VDD 1.6014 % (at most 1.9), 11.2 mV at u_dec1.u_buffer.u_macro (281.816, 23.328)
+    drop/VSS 1.5429 % (at most 1.9), 10.8 mV at u_dec1.u_buffer.u_macro (281.816, 22.944)
+    drop/VDD_ENC 1.8329 % (at most 1.9), 12.8 mV at u_enc (120.212, 74.515)
+
+With the partition's own 0.35% (VDD_ENC) and 0.44% (VSS), the sums are
+2.18% and 1.99%, inside the 2.4% that the 3% limit gives at the
+workload's power. SRAM power for the drop is the specification's, and the
+SRAM figures are estimates.

@@ -31,7 +31,7 @@ rests on typical-only models and is an estimate.
 | hold | 8 ps at SS and FF | partition -0.9 ps (7 port inputs), top -5.8 ps (27 inputs of the header cache's data bank), both at FF | enc-8, top-10 |
 | clock insertion | at most 350 ps in both domains | top's own sinks 58 / 309 / 379 ps; partition's from its own pin 243 / 296 / 359 ps (min / mean / max, after each tree) | top-10, enc-8 |
 | SLVT share | at most 28% of cells | see `runs/signoff.rst` | enc-8, top-10 |
-| static IR drop | 3% at 1.25x workload power | partition passes its share in sign-off; top in `runs/signoff.rst` | enc-8, top-10 |
+| static IR drop | 3% at 1.25x workload power (2.4% at the workload) | VDD 1.60%; VDD_ENC 0.35% + 1.83%; VSS 0.44% + 1.54% (partition + top), each level within its share | enc-8, top-10 |
 | tile rate | at most 64 cycles | 64.00 | bench `workload` |
 | sub-block rate | at most 64 cycles a lane | 64.00 (workload and frontload) | bench `workload`, `frontload` |
 | size | about 51,000 cells, 12 macros | 57,232 + 42,830 cells, 12 macros | synthesis of the frozen RTL |
