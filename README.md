@@ -30,12 +30,12 @@ rests on typical-only models and is an estimate.
 | clock | 0.937 ns (1.067 GHz) at SS, 5% OCV, 28 ps | setup met at both levels in sign-off; flow SPEF: partition +1.8 ps, top +4.2 ps | enc-8, top-10 |
 | hold | 8 ps at SS and FF | partition -0.9 ps (7 port inputs), top -5.8 ps (27 inputs of the header cache's data bank), both at FF | enc-8, top-10 |
 | clock insertion | at most 350 ps in both domains | top's own sinks 58 / 309 / 379 ps; partition's from its own pin 243 / 296 / 359 ps (min / mean / max, after each tree) | top-10, enc-8 |
-| SLVT share | at most 28% of cells | see `runs/signoff.rst` | enc-8, top-10 |
+| SLVT share | at most 28% of cells | partition 5.2%, top 5.5% | enc-8, top-10 |
 | static IR drop | 3% at 1.25x workload power (2.4% at the workload) | VDD 1.60%; VDD_ENC 0.35% + 1.83%; VSS 0.44% + 1.54% (partition + top), each level within its share | enc-8, top-10 |
 | tile rate | at most 64 cycles | 64.00 | bench `workload` |
 | sub-block rate | at most 64 cycles a lane | 64.00 (workload and frontload) | bench `workload`, `frontload` |
 | size | about 51,000 cells, 12 macros | 57,232 + 42,830 cells, 12 macros | synthesis of the frozen RTL |
-| utilization | 54% per region, 2:1 outline | partition 53%; top 54.6% outside the partition, east region 59.2% in top-8 (open) | enc-8, top-8 |
+| utilization | 54% per region, 2:1 outline | partition 52.9% (lanes 45.5 to 59.8%); whole die 53.7% flat; top's east region 59.5% (open) | enc-8, top-10 |
 
 ## Status
 
@@ -73,9 +73,23 @@ Open (each stands in `signoff/pending` with its figure):
   reaches 92 ps at ten partition clock pins at TT, against 60 ps.
 - The scan inputs reach their first flop with no port buffer, at both
   levels.
+- The top's gate-level simulation of the final netlist fails the `power`
+  test on every seed (a new tile taken while a power-down is pending),
+  where the RTL and the synthesized netlist pass; not yet diagnosed.
+- The partition's register comparison against the RTL finds 320 of 12,105
+  registers differing, all in the encoder channels' cost accumulators,
+  while equivalence and gate-level simulation of the same netlist pass;
+  not yet diagnosed.
+- The isolation simulation on the final netlists sees `scan_out` unknown
+  during power-up, because the partition's chains end on flops without
+  reset; no VDD flop turns unknown.
+- Flat timing reads setup -18.2 ps on nine `pclk` to `clk` crossing
+  paths, where the top's sign-off run reads +4.2 ps; not yet diagnosed.
+- The partition's lanes 1 and 2 are at 59.8% and 59.3% of their stripes
+  after routing, against 58%, with the partition at 53.3%.
 - Clock insertion exceeds 350 ps: 379 ps at the top's latest sinks and 359
   ps in the partition from its own pin, before the top's share.
-- The top's east region is at 59.2% (run top-8); the outline gave the top
+- The top's east region is at 59.5% (run top-10); the outline gave the top
   54% with its sparse channels counted in.
 - Run top-10 was built on the partition's clock tree views up to its ECO,
   and its final stage read the final ones; a clean `make`, which uses the
