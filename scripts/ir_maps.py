@@ -149,6 +149,9 @@ def run_supply(folder):
         raise MapError(f"{path} does not read") from None
     figures = dict(report.get("figures") or {})
     figures.update((report.get("checks") or {}).get("ir", {}).get("figures") or {})
+
+    # Take the value of a check's figure, which the report gives with its recording
+    figures = {name: value.get("value") if isinstance(value, dict) else value for name, value in figures.items()}
     millivolts = figures.get("ir_drop_mv")
     percent = figures.get("ir_drop_pct")
     if not millivolts or not percent:

@@ -29,9 +29,9 @@ rests on typical-only models and is an estimate.
 |---|---|---|---|
 | clock | 0.937 ns (1.067 GHz) at SS, 5% OCV, 28 ps | setup met at both levels in sign-off; flow SPEF: partition +1.8 ps, top +4.2 ps | enc-8, top-10 |
 | hold | 8 ps at SS and FF | partition -0.9 ps (7 port inputs), top -5.8 ps (27 inputs of the header cache's data bank), both at FF | enc-8, top-10 |
-| clock insertion | at most 350 ps in both domains | top's own sinks 58 / 309 / 379 ps; partition's from its own pin 243 / 296 / 359 ps (min / mean / max, after each tree) | top-10, enc-8 |
+| clock insertion | at most 350 ps in both domains | flat from the `clk` pin at SS: top 243 / 282 / 341 ps, partition 269 / 322 / 389 ps (min / mean / max); 527 partition sinks over 350 ps | top-10, enc-8 |
 | SLVT share | at most 28% of cells | partition 5.2%, top 5.5% | enc-8, top-10 |
-| static IR drop | 3% at 1.25x workload power (2.4% at the workload) | VDD 1.60%; VDD_ENC 0.35% + 1.83%; VSS 0.44% + 1.54% (partition + top), each level within its share | enc-8, top-10 |
+| static IR drop | 3% at 1.25x workload power (2.4% at the workload) | VDD 1.60%; VDD_ENC 0.35% + 1.83%; VSS 0.44% + 1.54% (partition + top), each level within its share; maps in `runs/ir_*.png` | enc-8, top-10 |
 | tile rate | at most 64 cycles | 64.00 | bench `workload` |
 | sub-block rate | at most 64 cycles a lane | 64.00 (workload and frontload) | bench `workload`, `frontload` |
 | size | about 51,000 cells, 12 macros | 57,232 + 42,830 cells, 12 macros | synthesis of the frozen RTL |
@@ -87,8 +87,8 @@ Open (each stands in `signoff/pending` with its figure):
   paths, where the top's sign-off run reads +4.2 ps; not yet diagnosed.
 - The partition's lanes 1 and 2 are at 59.8% and 59.3% of their stripes
   after routing, against 58%, with the partition at 53.3%.
-- Clock insertion exceeds 350 ps: 379 ps at the top's latest sinks and 359
-  ps in the partition from its own pin, before the top's share.
+- Clock insertion exceeds 350 ps: flat, 389 ps at the partition's latest
+  sinks, 527 of them over the cap; the top's own sinks reach 341 ps.
 - The top's east region is at 59.5% (run top-10); the outline gave the top
   54% with its sparse channels counted in.
 - Run top-10 was built on the partition's clock tree views up to its ECO,
