@@ -106,3 +106,44 @@ With the partition's own 0.35% (VDD_ENC) and 0.44% (VSS), the sums are
 2.18% and 1.99%, inside the 2.4% that the 3% limit gives at the
 workload's power. SRAM power for the drop is the specification's, and the
 SRAM figures are estimates.
+
+Project checks
+--------------
+
+``scripts/run_checks.sh`` ran on the final databases and on these runs'
+folders, before the rows below stood in ``signoff/pending``::
+
+    xreset                   PASS         3 s
+    xreset_final             PASS        55 s
+    isolation_final          FAIL       289 s
+    scan_shift_fbc_enc       PASS       581 s
+    scan_shift_fbc           PASS       836 s
+    slvt_fbc_enc             PASS         4 s
+    floorplan_fbc_enc        FAIL        36 s
+    slvt_fbc                 PASS         3 s
+    floorplan_fbc            PASS        31 s
+    utilization              FAIL        10 s
+    flat_timing              FAIL       299 s
+    clock_insertion          FAIL       146 s
+    ir_maps                  FAIL         0 s
+
+The SLVT share is 5.2% in the partition (3,075 of 59,604 cells) and 5.5% at
+the top (2,566 of 46,299). The IR map script stopped on the drop check's
+figures, which the report now nests with their recording; once mended, it
+drew all five maps from the drop check's second run. Flat timing read::
+
+    flat: func        ss setup worst    -18.2 ps, total      -55.3 ps, 9 violating endpoints
+    flat: func        ff hold  worst     -5.8 ps, total      -77.6 ps, 27 violating endpoints
+    flat: scan_shift  ss setup worst    667.2 ps, total        0.0 ps, 0 violating endpoints
+    flat: scan_shift  ff hold  worst      6.7 ps, total        0.0 ps, 0 violating endpoints
+
+and flat insertion at SS::
+
+    clock: top        8969 sinks (4 SRAMs), insertion min 242.7 mean 282.1 max 341.0 ps
+    clock: partition 11781 sinks (8 SRAMs), insertion min 269.1 mean 322.4 max 389.2 ps
+
+The isolation simulation kept every VDD flop known through the off-on
+cycle, with 95 sub-blocks decoded while off, but saw ``scan_out`` unknown
+in 2,588 checks during power-up. The whole set was not run again after the
+rows were added; the utilization check alone was, and reports its three
+listed misses as open.

@@ -21,7 +21,8 @@ fetch buffers at the east edge.
 
 The RTL is frozen at commit `d89d687`. Both levels are routed to GDS
 (runs enc-8 and top-10 in `runs/README.rst`, made from commits up to
-`a35fc34`), and each had one whole sign-off run (`runs/signoff.rst`).
+`a35fc34`), and each had one whole sign-off run (`runs/signoff.rst`), with
+the drop check run again at `2fb03b4` on corrected feed points.
 Neither run passes, so the design is not signed off. Every SRAM figure
 rests on typical-only models and is an estimate.
 
