@@ -55,8 +55,10 @@ Closed:
   the routed database, fill, extraction, streaming, the hand-off views
   (`make handoff`) and `make signoff`, which runs both sign-off runs whole
   and then `scripts/run_checks.sh`;
-- both levels routed with no marker and streamed to GDS; the partition
-  passes LVS in sign-off;
+- both levels routed with no marker and streamed to GDS; in sign-off both
+  pass DRC (on sampled windows), LVS, equivalence, routing, the grid, the
+  bench, coverage and mutants, and the static drop of every rail is inside
+  its share;
 - the project's checks: X after reset and isolation, scan shift, SLVT
   share, floorplan, utilization by region, flat timing, flat clock
   insertion and the IR maps, each seen to fail on a bad input
