@@ -84,13 +84,19 @@ top took 1 minute of synthesis, 1 minute to the scan swap, 3 to 4 minutes
 of global placement, 1 minute to legal placement and 2.5 minutes for its
 clock tree.
 
+On eight threads for detailed routing and four elsewhere, run enc-8 took
+8 minutes to placement, 3 minutes for its tree, 17 minutes of global
+routing and 1 h 38 min of detailed routing; run top-10 took 56 minutes of
+detailed routing. Each sign-off run took about 30 minutes with six jobs.
+
 Layout pictures
 ---------------
 
-The pictures are copies of what ``make images`` writes under ``build/``.
-``fbc_route.png`` shows the routed top of run top-8, with the partition as
-its abstract, and ``layout_small.png`` is that picture at 480 pixels wide.
-``layout_small.png``, the README's picture, is the partition's picture at
-360 pixels wide. ``fbc_enc_place.png`` shows the placed partition (run enc-4) and
-``fbc_place.png`` the top east of x = 100 um (run top-4), where cells are
-still large enough to be drawn. ``make images`` draws them again.
+The pictures are copies of what ``flow/lib/image.tcl`` draws from a final
+database, reduced in size. ``fbc_route.png`` shows the routed top of run
+top-10, with the partition as its abstract, and ``layout_small.png``, the
+README's picture, is the same at 480 pixels wide. ``fbc_enc_route.png``
+shows the routed partition of run enc-8. ``fbc_enc_place.png`` shows the
+placed partition (run enc-4) and ``fbc_place.png`` the top east of
+x = 100 um (run top-4). The ``ir_*.png`` maps are the IR map script's
+drawings from the drop checks of runs enc-8 and top-10.
