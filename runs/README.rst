@@ -85,9 +85,10 @@ of global placement, 1 minute to legal placement and 2.5 minutes for its
 clock tree.
 
 On eight threads for detailed routing and four elsewhere, run enc-8 took
-8 minutes to placement, 3 minutes for its tree, 17 minutes of global
+11 minutes to placement, 3 minutes for its tree, 17 minutes of global
 routing and 1 h 38 min of detailed routing; run top-10 took 56 minutes of
-detailed routing. Each sign-off run took about 30 minutes with six jobs.
+detailed routing. The sign-off runs took 21 minutes (partition) and 31
+minutes (top) with six jobs.
 
 Layout pictures
 ---------------
