@@ -391,11 +391,34 @@ proc check_annotation {} {
   }
 }
 
+# Return the cell pins that the partition's clock port drives
+proc partition_clock_loads {} {
+  global partition
+  set loads {}
+  foreach pin [get_pins -quiet -of_objects [get_nets -quiet $partition/clk]] {
+    if {![get_property $pin is_hierarchical] && [get_property $pin direction] eq "input"} {
+      lappend loads $pin
+    }
+  }
+  if {![llength $loads]} {
+    fail "flat: $partition/clk drives no cell"
+  }
+  return $loads
+}
+
 # Constrain the session for one mode, with the tree built
+# The SDC counts port budgets from the mean clock arrival of the top's
+# registers, and the top's sign-off takes that mean with the partition as
+# an abstract. The partition's clock is held off while the SDC is read, so
+# its registers do not move the reference pin.
 proc read_mode {mode} {
+  global partition
   set ::clock_tree_built 1
-  puts "flat: reading constraints/fbc_$mode.sdc"
+  set clock_loads [partition_clock_loads]
+  set_disable_timing $clock_loads
+  puts "flat: reading constraints/fbc_$mode.sdc, $partition clock held off at [llength $clock_loads] pins"
   read_sdc constraints/fbc_$mode.sdc
+  unset_disable_timing $clock_loads
   set_propagated_clock [all_clocks]
   set extra [setting FLAT_EXTRA_SDC ""]
   if {$extra ne ""} {
