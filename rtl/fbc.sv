@@ -593,7 +593,20 @@ module fbc
   // Sticky error sources
   assign error_pulses = {fetch_error[0] | fetch_error[1], fill_err, hdr_write_err, body_write_err};
 
+  // Pass the partition's chains to the scan outputs only in test mode
+  // Its chains end on flops without reset, which are unknown from the
+  // clamps' opening at power-up until their first load.
+  logic [3:0] test_scan_out;
+
+  fbc_iso_clamp #(
+    .WIDTH(4)
+  ) u_scan_gate (
+    .pass(scan_mode),
+    .partition_out(clamped_scan_out),
+    .clamped_out(test_scan_out)
+  );
+
   // Scan chains 4 to 7 are stitched by the flow, so the RTL leaves them open
-  assign scan_out = {4'd0, clamped_scan_out};
+  assign scan_out = {4'd0, test_scan_out};
 
 endmodule
