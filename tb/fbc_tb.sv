@@ -672,10 +672,17 @@ module fbc_tb;
     repeat (cycles) @(posedge clk);
   endtask
 
+  // Change pwr_req at the falling edge. Verilator runs a nonblocking
+  // assignment here as a blocking one, and a change at the rising edge then
+  // reaches some flops and monitors in that cycle and others in the next.
+  task automatic drive_pwr_req(input logic value);
+    @(negedge clk);
+    pwr_req = value;
+  endtask
+
   task automatic power_up();
     longint unsigned limit;
-    @(posedge clk);
-    pwr_req <= 0;
+    drive_pwr_req(0);
     limit = cycle + 2000;
     while (pwr_ack !== 1'b0) begin
       if (cycle > limit) begin
@@ -688,8 +695,7 @@ module fbc_tb;
 
   task automatic power_down(input int timeout);
     longint unsigned limit;
-    @(posedge clk);
-    pwr_req <= 1;
+    drive_pwr_req(1);
     limit = cycle + longint'(timeout);
     while (pwr_ack !== 1'b1) begin
       if (cycle > limit) begin
@@ -1362,15 +1368,13 @@ module fbc_tb;
       encode(int'(vec_tile[case_of(WORKLOAD, i)]), case_of(WORKLOAD, i));
     wait_pix_beat(started + 1, 10, 5000, "power abandon");
     u_mem.hold_b = 4'b0011;
-    @(posedge clk);
-    pwr_req <= 1;
+    drive_pwr_req(1);
     wait_clk(400);
     if (pwr_ack !== 1'b0)
       fail("power: pwr_ack rose with writes unanswered");
     if (u_pix.started != started + 1)
       fail("power: a tile started after the power-down request");
-    @(posedge clk);
-    pwr_req <= 0;
+    drive_pwr_req(0);
     wait_clk(20);
     u_mem.hold_b = 4'b0000;
     wait_encode_idle(10000, "power abandon");
@@ -1914,8 +1918,9 @@ module fbc_tb;
       test = "workload";
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 0.937;
+    // Take the seed from the simulator's own when none is given, so that its seed runs differ
     if (!$value$plusargs("seed=%d", seed))
-      seed = 1;
+      seed = int'($urandom_range(1000, 1));
     rng = 32'h2545_F491 ^ (seed * 32'h9E37_79B9);
     pclk_phase = 0.1 + (random() % 9700) / 1000.0;
     clocks_on = 1;

@@ -171,14 +171,20 @@ module fbc_tb_apb (
         addr = op_addr.pop_front();
         data = op_data.pop_front();
         relaxed = after_reset || !presetn;
-        psel <= 1;
-        penable <= 0;
-        pwrite <= write;
-        paddr <= addr;
-        pwdata <= write ? data : random();
+
+        // Drive at the falling edge, since Verilator runs a nonblocking
+        // assignment in this block as a blocking one, and a change at the
+        // rising edge reaches some flops in that cycle and others in the next
+        @(negedge pclk);
+        psel = 1;
+        penable = 0;
+        pwrite = write;
+        paddr = addr;
+        pwdata = write ? data : random();
 
         @(posedge pclk);
-        penable <= 1;
+        @(negedge pclk);
+        penable = 1;
 
         waits = 0;
         @(posedge pclk);
@@ -200,11 +206,12 @@ module fbc_tb_apb (
         results[finished] = prdata;
         finished++;
 
-        psel <= 0;
-        penable <= 0;
-        paddr <= 12'(random());
-        pwdata <= random();
-        pwrite <= 1'(random());
+        @(negedge pclk);
+        psel = 0;
+        penable = 0;
+        paddr = 12'(random());
+        pwdata = random();
+        pwrite = 1'(random());
       end
     end
   end
