@@ -40,6 +40,7 @@ $encode_gate_clock disconnect
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -repair_clock_nets
 set_propagated_clock [all_clocks]
+move_leaf_buffers $leaf_move_um
 hang_bank_clocks $banks
 $encode_gate_clock connect [[$block findBTerm clk] getNet]
 buffer_clock_pin clk $clock_pin_buffer

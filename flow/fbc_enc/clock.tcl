@@ -11,6 +11,7 @@ set banks [detach_bank_clocks $bank_master]
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -repair_clock_nets
 set_propagated_clock [all_clocks]
+move_leaf_buffers $leaf_move_um
 hang_bank_clocks $banks
 buffer_clock_pin clk $clock_pin_buffer
 estimate_parasitics -placement

@@ -115,3 +115,50 @@ proc buffer_clock_pin {port cell} {
     -net_name ${port}_pin_buffered -location [list $x [expr {max($y, 1.0)}]]
   puts "clock: $cell at the $port pin ($x, $y) drives its $loads loads"
 }
+
+# Move each leaf buffer of the tree, with its dummy loads, to the middle of its registers
+# The tree leaves some leaf buffers on their branch's point, up to 60 um
+# from the registers that they clock, and that wire took the clock slew at
+# TT to 87 ps in run top-10.
+set leaf_move_um 10
+proc move_leaf_buffers {distance_um} {
+  set moved 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match clkbuf* [$inst getName]]} {
+      continue
+    }
+    set loads {}
+    set dummies {}
+    set leaf 1
+    foreach load [[[$inst findITerm Y] getNet] getITerms] {
+      if {[string match SDFH* [[[$load getInst] getMaster] getName]]} {
+        lappend loads $load
+      } elseif {[string match clkload* [[$load getInst] getName]]} {
+        lappend dummies [$load getInst]
+      } elseif {[$load getInst] ne $inst} {
+        set leaf 0
+      }
+    }
+    if {!$leaf || [llength $loads] == 0} {
+      continue
+    }
+    set sum_x 0
+    set sum_y 0
+    foreach load $loads {
+      lassign [[$load getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set mid_x [expr {$sum_x / [llength $loads]}]
+    set mid_y [expr {$sum_y / [llength $loads]}]
+    lassign [$inst getLocation] x y
+    if {abs($x - $mid_x) + abs($y - $mid_y) > [ord::microns_to_dbu $distance_um]} {
+      foreach cell [concat $inst $dummies] {
+        $cell setLocation $mid_x $mid_y
+      }
+      incr moved
+    }
+  }
+  detailed_placement
+  puts "clock: $moved leaf buffers moved to their registers"
+}
