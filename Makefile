@@ -76,7 +76,7 @@ $(eval $(call stage_rules,$(1),3_place,flow/lib/place.tcl,3_2_stitch.hash,$(BUIL
 $(eval $(call stage_rules,$(1),4_cts,flow/$(1)/clock.tcl,3_place.hash,$(BUILD)/$(1)/3_place.odb,flow/lib/clock.tcl))
 $(eval $(call stage_rules,$(1),5_1_grt,flow/lib/global_route.tcl,4_cts.hash,$(BUILD)/$(1)/4_cts.odb,))
 $(eval $(call stage_rules,$(1),5_2_route,flow/lib/route.tcl,5_1_grt.hash,$(BUILD)/$(1)/5_1_grt.odb,))
-$(eval $(call stage_rules,$(1),5_3_eco,flow/lib/eco.tcl,5_2_route.hash,$(BUILD)/$(1)/5_2_route.odb,))
+$(eval $(call stage_rules,$(1),5_3_eco,flow/lib/eco.tcl,5_2_route.hash,$(BUILD)/$(1)/5_2_route.odb,flow/lib/eco_route.tcl flow/lib/eco_timing.tcl))
 $(eval $(call stage_rules,$(1),6_final,flow/lib/final.tcl,5_3_eco.hash,$(BUILD)/$(1)/5_3_eco.odb,))
 
 # Stream the final level, with the blocks' layouts in it

@@ -1,4 +1,4 @@
-# Timing ECO on the routed database
+# Timing and electrical ECO on the routed database
 source flow/lib/setup.tcl
 source flow/$level/setup.tcl
 
@@ -13,19 +13,8 @@ foreach corner $corners {
 }
 read_sdc $sdc_file
 
-# Judge setup with scan_en held at 0 and hold with it free
-# The flow constraints leave scan_en free for the shift paths' hold, but its
-# setup at the functional period means nothing: shift runs at 10 ns, which
-# the sign-off scan_shift mode times.
-proc eco_slack {side} {
-  if {$side eq "max"} {
-    set_case_analysis 0 [get_ports scan_en]
-    set slack [worst_slack -max]
-    unset_case_analysis [get_ports scan_en]
-    return $slack
-  }
-  return [worst_slack -min]
-}
+source flow/lib/eco_timing.tcl
+
 # Setup slack, in ps, that a cell keeps after it is made slower for hold
 set eco_setup_spare_ps 30
 
@@ -35,8 +24,7 @@ puts [format "eco: before, setup %.1f ps, hold %.1f ps" $setup_before $hold_befo
 
 # Swap cells on the failing paths to another threshold flavour of the same layout
 # The flavours share every shape but the threshold implant, so the routed
-# wires stay as they are. Resized and added cells needed new routing, and
-# the detailed route of those stopped on an untouched pin (DRT-1231).
+# wires stay as they are.
 proc swap_flavour {cell order} {
   set name [get_property $cell ref_name]
   if {![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} $name -> base flavour]} {
@@ -109,7 +97,141 @@ for {set round 0} {$round < 6 && [eco_slack min] < 0} {incr round} {
 }
 puts [format "eco: %d cells made slower, hold %.1f ps" $slow_downs [eco_slack min]]
 
-puts [format "eco: after, setup %.1f ps, hold %.1f ps" [eco_slack max] [eco_slack min]]
-report_stage 5_3_eco
+# Record each cell's footprint, its master without the threshold flavour
+set block [ord::get_db_block]
+proc footprint {inst} {
+  regsub {_ASAP7_75t_(SL|L|R)$} [[$inst getMaster] getName] {} name
+  return $name
+}
+set footprints [dict create]
+foreach inst [$block getInsts] {
+  dict set footprints [$inst getName] [footprint $inst]
+}
 
-save_stage 5_3_eco
+puts "eco: [count_slew_misses $slew_limit_ns] input pins over $slew_limit_ns ns of slew"
+
+global_route -start_incremental
+
+# Buffer each input port that meets logic directly
+# Scan chains are stitched after the port buffers are placed, so each
+# chain's first flop hangs on its scan_in port.
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$bterm getSigType] ne "SIGNAL"} {
+    continue
+  }
+  if {[$bterm getName] in $clock_ports} {
+    continue
+  }
+  set bare 0
+  foreach iterm [$net getITerms] {
+    if {![regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
+      set bare 1
+    }
+  }
+  if {!$bare} {
+    continue
+  }
+  set box [$bterm getBBox]
+  set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+  insert_buffer -net [$net getName] -buffer_cell $min_buffer -buffer_name eco_port_buffer_$port_buffers \
+    -net_name eco_port_net_$port_buffers -location [list $x [expr {max($y, 1.0)}]]
+  puts "eco: port buffer on [$bterm getName]"
+  incr port_buffers
+}
+
+# Repair slew and capacitance on the extracted parasitics
+# New nets have no parasitics until they are routed, hence the margin.
+repair_design -slew_margin $slew_margin_pct -cap_margin $slew_margin_pct
+puts "eco: [count_slew_misses $slew_limit_ns] input pins over $slew_limit_ns ns of slew after repair"
+
+# Repair hold with delay cells, keeping setup
+repair_timing -hold -hold_margin $hold_margin_ps
+
+# Delay the data pins of the endpoints that hold repair leaves (RSZ-0064)
+set hold_delay_cell HB1xp67_ASAP7_75t_R
+set added 0
+for {set round 0} {$round < 3} {incr round} {
+  set pins {}
+  foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max 0] {
+    lappend pins [get_property $path endpoint]
+  }
+  if {[llength $pins] == 0} {
+    break
+  }
+  foreach pin $pins {
+    insert_buffer -load_pins $pin -buffer_cell $hold_delay_cell \
+      -buffer_name eco_hold_$added -net_name eco_hold_net_$added
+    incr added
+  }
+}
+puts "eco: $added hold delay cells on the endpoints that repair left"
+puts [format "eco: edited, setup %.1f ps, hold %.1f ps" [eco_slack max] [eco_slack min]]
+
+# Legalize new and resized cells around the others, which stay where they are
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $footprints $name] || [dict get $footprints $name] ne [footprint $inst]} {
+    lappend changed $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+check_placement -verbose
+puts "eco: [llength $changed] new or resized cells"
+
+# Take the wires off every net of a new or resized cell, and route them again
+set touched [dict create]
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [dict values $touched] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "eco: [dict size $touched] nets to route again"
+global_route -end_incremental -allow_congestion
+save_stage 5_3_eco_edit
+
+# Route in a session of its own, again after each pin that it finds without access
+# The router can stop on an untouched pin beside a new cell (DRT-1231). Taking
+# the wires off that cell's nets as well lets the next try route it.
+set cleared {}
+for {set try 1} {1} {incr try} {
+  set log $out_dir/logs/5_3_eco_route_$try.log
+  set status [catch {exec env CLEAR=[join $cleared " "] \
+    openroad -no_init -exit -threads 4 flow/lib/eco_route.tcl > $log 2>@1}]
+  if {$status == 0} {
+    break
+  }
+  set text [exec cat $log]
+  if {$try >= 4 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $text -> pin]} {
+    puts [exec tail -20 $log]
+    error "eco: detailed route failed, see $log"
+  }
+  regsub {/[^/]*$} $pin {} inst
+  puts "eco: try $try stopped on $pin, routing the nets of $inst again"
+  lappend cleared $inst
+}
+catch {puts [exec grep -E "^eco route:" $log]}
