@@ -84,3 +84,53 @@ with its level-4 nets and the delay buffers before its clock gates. The
 SRAMs that hang one buffer early now carry the worst setup paths after
 the tree. A trunk from the ``clk`` pin and a strong SLVT buffer after the
 encode clock gate were not tried.
+
+Leaf buffers and clock-pin slew
+-------------------------------
+
+Sign-off's clock check holds every register's clock pin to 60 ps of slew
+at TT. Run top-10 failed it at 46 pins (86.8 ps) and run enc-8 at ten
+(92.4 ps). The worst leaf at the top drove 14 registers of the body
+writer's slot 1 from a ``BUFx16f`` at y = 56 um, while the registers lie
+between y = 100 and 121 um in the clamp column. The leaf buffer's own
+output slew was 10 ps, and the 60 um wire to its registers made the rest.
+The tree leaves such buffers at their branch point.
+
+The trials below rebuilt the top's tree on the placed database of top-10
+and the partition's on that of enc-8, with ``flow/fbc/clock.tcl`` and
+``flow/fbc_enc/clock.tcl`` run by hand, and read the slew at TT with
+placement parasitics (the routed figures of top-10 were 1.3 times these):
+
+=========  =========================================  ==========  ===========  =============
+level      tree                                       pins over   worst slew   max insertion
+                                                      60 ps       at TT (ps)   at SS (ps)
+=========  =========================================  ==========  ===========  =============
+top        as in top-10                               22          67.2         --
+top        clusters of 10 sinks, 25 um across          22          67.2         378.9 (bank)
+top        leaf buffers moved to their registers      0           22.6         378.8 (bank)
+fbc_enc    as in enc-8                                5           117.4        359.3
+fbc_enc    leaf buffers moved to their registers      2           76.5         359.3
+fbc_enc    as above, clusters of 10 sinks, 30 um      2           76.5         356.0
+fbc_enc    as above, ``-no_insertion_delay``          2           76.5         361.4
+=========  =========================================  ==========  ===========  =============
+
+The flow now moves each leaf buffer, with the tree's dummy loads on its
+net, to the mean position of its registers when it stands more than 10 um
+away, and legalizes it there (69 buffers at the top, 61 in the
+partition). Smaller clusters changed nothing, because the far leaves
+were not the cluster's but the branch point's.
+
+Two partition pins stay over in the estimate, ``in_tile[2]`` and
+``in_tile[7]``. Their leaf also clocks four ``in_data`` registers at the
+west edge, 124 um away, so its mean position helps neither group. Such a
+leaf would need splitting, which the flow does not do yet.
+
+The partition's latest registers are the staging banks' output registers
+of lanes 0 to 2, at 356 to 361 ps in every trial. Their path starts with
+four delay buffers (88 ps) between the pin buffer and the register tree's
+root, which the tree builder adds to balance the ungated registers against
+the subtrees behind the 202 clock gates, and ends with 88 ps into a leaf
+buffer behind a level-4 buffer that drives 25 loads at 70 ps of slew.
+Without insertion-delay balancing the gated subtrees themselves reach
+361 ps, so the cap needs a shorter path through the gates' tree, not less
+balancing. That is still open.
