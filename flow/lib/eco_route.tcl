@@ -7,11 +7,10 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
 # Take the wires off the nets of each cell that an earlier try found a pin of without access
-foreach name $::env(CLEAR) {
+# Names are split on spaces, since reading them as a list would drop the
+# backslashes before their brackets.
+foreach name [split [string trim $::env(CLEAR)] " "] {
   set inst [$block findInst $name]
-  if {$inst eq "NULL"} {
-    set inst [$block findInst [string map {\\ {}} $name]]
-  }
   if {$inst eq "NULL"} {
     error "eco route: no instance $name"
   }
