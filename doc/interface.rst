@@ -20,7 +20,7 @@ port                   dir    width   clock    meaning
 ``scan_en``            in     1                scan shift enable
 ``scan_mode``          in     1                test mode: clamps open, encode clock on
 ``scan_in``            in     8                scan chain inputs
-``scan_out``           out    8                scan chain outputs
+``scan_out``           out    8                scan chain outputs, bits 3:0 held at 0 unless ``scan_mode`` is 1
 ``pix_valid``          in     1       clk      a beat is offered
 ``pix_ready``          out    1       clk      the beat is taken when both are 1
 ``pix_data``           in     128     clk      four pixels, leftmost in bits 31:0
