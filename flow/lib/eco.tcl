@@ -225,13 +225,15 @@ for {set try 1} {1} {incr try} {
   if {$status == 0} {
     break
   }
-  set text [exec cat $log]
-  if {$try >= 4 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $text -> pin]} {
+  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [exec cat $log]]
+  if {$try >= 4 || [llength $pins] == 0} {
     puts [exec tail -20 $log]
     error "eco: detailed route failed, see $log"
   }
-  regsub {/[^/]*$} $pin {} inst
-  puts "eco: try $try stopped on $pin, routing the nets of $inst again"
-  lappend cleared $inst
+  foreach {match pin} $pins {
+    regsub {/[^/]*$} $pin {} inst
+    puts "eco: try $try stopped on $pin, routing the nets of $inst again"
+    lappend cleared $inst
+  }
 }
 catch {puts [exec grep -E "^eco route:" $log]}
