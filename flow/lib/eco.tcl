@@ -97,6 +97,19 @@ for {set round 0} {$round < 6 && [eco_slack min] < 0} {incr round} {
 }
 puts [format "eco: %d cells made slower, hold %.1f ps" $slow_downs [eco_slack min]]
 
+# Keep to threshold swaps until routing of added cells is cured
+# The detailed route of added cells stopped on flop pins without access
+# (DRT-1231) in every try of runs enc-9 and top-11, on other untouched
+# pins each time, so the cells below are not added for now.
+set eco_add_cells 0
+if {!$eco_add_cells} {
+  puts "eco: [count_slew_misses $slew_limit_ns] input pins over $slew_limit_ns ns of slew, no cells added"
+  puts [format "eco: after, setup %.1f ps, hold %.1f ps" [eco_slack max] [eco_slack min]]
+  report_stage 5_3_eco
+  save_stage 5_3_eco
+  exit
+}
+
 # Record each cell's footprint, its master without the threshold flavour
 set block [ord::get_db_block]
 proc footprint {inst} {
