@@ -157,3 +157,64 @@ cells on the failing setup paths faster and three cells on the failing
 hold paths slower, where each kept 30 ps of setup slack, and read setup
 +1.8 ps and hold +0.4 ps on the same SPEF. An ECO that needs new cells
 remains open, since the DRT-1231 stop was not cured.
+
+ECO with added cells on enc-8
+-----------------------------
+
+The ECO stage was extended to add cells after the threshold swaps: a port
+buffer on each input that meets logic directly, ``repair_design`` for slew
+and capacitance on the extracted parasitics, hold repair with delay cells,
+legalisation around the locked cells, and detailed routing of the touched
+nets in a session of its own. On enc-8's routed database it found 38 slew
+violations (9 cells resized, 28 buffers), inserted 35 hold buffers, and
+buffered 230 input ports, because it took the hold delay cells that
+already stood on those ports for logic (since corrected). Detailed
+routing of the 561 touched nets took 25 minutes for its first pass, over
+the whole block, and ended it with 2,004 violations, 1,249 after the
+second, and then stopped in the third on the pin of the first attempt::
+
+    [ERROR DRT-1231] Pin g_lane\[3\].u_lane.g_channel\[1\].u_channel.delay\[9\]\[8\]$_DFF_P_/SI
+      does not have access point
+
+No cell near that flop was new or moved. The trial was stopped there, to
+free its 23 GB for run enc-9.
+
+Run enc-9
+---------
+
+Run enc-9 is a new synthesis, in which register arrays are mapped a word
+at a time so that each flop keeps its RTL name (56,964 cells), with the
+clock stage moving each leaf buffer to its registers and the extended ECO
+stage. It was made with ``make fbc_enc-gds views`` from commit ``e931cac``,
+with the ECO files of ``2040ad9``.
+
+=======  ===================  ========  ========  ========  =========  ==========  ========
+run      stage                setup     TNS       hold      overflow   DRC         area
+                              (ps)      (ps)      (ps)                 markers     (um2)
+=======  ===================  ========  ========  ========  =========  ==========  ========
+enc-9    placed               -1.1      -4.4      -3.7      --         --          11,500
+enc-9    clock tree           +0.4      0         +4.4      --         --          12,209
+enc-9    global route         -4.3      -12.3     +5.2      0          --          12,260
+enc-9    detailed route       -23.0     --        -0.9      --         0           12,260
+enc-9    ECO (Vt swaps)       +11.5     0         +0.2      --         0           12,260
+=======  ===================  ========  ========  ========  =========  ==========  ========
+
+The tree moved 50 leaf buffers to their registers and gave 264 / 300 /
+341 ps of insertion at SS from the partition's pin (359 ps at most in
+enc-8). Detailed routing took 2 h 4 min on eight threads, beside the
+top's, and ended with no marker at a peak of 24.6 GB.
+
+The ECO read setup -23.0 ps and hold -0.9 ps on the routed SPEF, 45 input
+pins over 0.32 ns of slew, and two bare scan inputs. Threshold swaps (143
+cells faster, one slower) reached setup +11.5 ps and hold +0.2 ps. Its
+additions (two port buffers, slew and hold repair, 102 new or resized
+cells and 211 nets) then went to detailed routing, which stopped in its
+first pass on another untouched flop pin::
+
+    [ERROR DRT-1231] Pin g_lane\[2\].u_lane.g_channel\[1\].u_channel.g_slot\[0\].slot\[17\]$_DFF_P_/SE
+      does not have access point
+
+The second try, with that flop's nets taken up, was stopped when the top's
+tries had also failed on new pins each time (see ``fbc_route.rst``). The
+stage now keeps to the swaps, and the slew misses and the bare scan
+inputs stay open.
