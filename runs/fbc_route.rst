@@ -140,3 +140,49 @@ Run top-10 mixes two sets of partition views: every stage up to the ECO
 read the clock tree views, and the final stage read the final ones, which
 were written while the ECO ran (it had read its views at its start). A ``make`` from a clean checkout builds the top on the final views
 throughout, which has not been run.
+
+Run top-11
+----------
+
+Run top-11 is the top with the partition's scan outputs gated by
+``scan_mode``, the new synthesis (42,842 cells), the leaf-buffer move and
+the extended ECO stage, built with ``make fbc-gds`` from commit
+``c401631`` (ECO files of ``2040ad9``) on the final views of run enc-8,
+since enc-9's were not ready.
+
+=======  ===================  ========  ========  ========  =========  ==========
+run      stage                setup     TNS       hold      overflow   DRC
+                              (ps)      (ps)      (ps)                 markers
+=======  ===================  ========  ========  ========  =========  ==========
+top-11   placed               -2.8      -51.9     -10.3     --         --
+top-11   clock tree           -12.2     -16.3     +6.1      --         --
+top-11   global route         -9.3      -14.1     +5.5      0          --
+top-11   detailed route       +7.5      --        -1.3      --         0
+top-11   ECO (Vt swaps)       +7.5      0         0.0       --         0
+=======  ===================  ========  ========  ========  =========  ==========
+
+The clock stage moved 146 west port buffers and 55 leaf buffers, and the
+tree gave 58 / 296 / 367 ps at SS at the top's own clock pins, the
+latest being the header cache's data bank. Detailed routing took 65
+minutes (peak 19.3 GB) beside the partition's and ended with no marker.
+
+On the routed SPEF, the ECO found 134 input pins over 0.32 ns of slew and
+made one cell slower for hold. Its additions (buffers on ``scan_in[5]``,
+``scan_in[6]`` and ``scan_mode``, slew repair that left 89 pins over on
+the estimate, 42 new or resized cells and 81 nets) went to detailed
+routing twice, and each try stopped in its third pass on flop pins that
+no edit had touched::
+
+    [ERROR DRT-1231] Pin u_pwr.state_q\[1\]$_DFF_P_/SI does not have access point
+    [ERROR DRT-1231] Pin u_dec1.taken_hdr_base\[10\]$_DFF_P_/D does not have access point
+
+and, with the nets of both flops taken up::
+
+    [ERROR DRT-1231] Pin u_dec0.g_channel\[3\].u_channel.spare_word\[25\]$_DFF_P_/SI
+      does not have access point
+
+The second try was run by hand, with both cells named, since the stage's
+loop then took up only the first pin of a try (since corrected). As every
+try stops on other pins after 30 to 40 minutes, the stage keeps to the
+threshold swaps, and the slew misses and the bare scan inputs stay open.
+Repair before detailed routing, with margin, is the next step for both.
