@@ -65,14 +65,22 @@ top-9    fbc        global route stopped         --        --          --       
                     (GRT-0116)
 top-10   fbc        final and GDS, 0 markers,    +4.2      0           -5.8      10,508    fbc_route
                     0 overflow, Vt-swap ECO
+enc-9    fbc_enc    final and GDS, 0 markers,    +11.5     0           +0.2      12,260    fbc_enc_route
+                    0 overflow, Vt-swap ECO
+                    (cell ECO stopped, DRT-1231)
+top-11   fbc        final and GDS, 0 markers,    +7.5      0           0.0       10,465    fbc_route
+                    0 overflow, Vt-swap ECO
+                    (cell ECO stopped, DRT-1231)
 =======  =========  ===========================  ========  ==========  ========  ========  ======================
 
 The partition's area counts its cells and banks, over a core of 14,972
 um2 up to enc-4 and 23,001 um2 from enc-5. The top's counts its own cells
 and macros, over the 12,685 um2 of core outside the partition up to top-5
 and 18,955 um2 from top-6. Overflow and DRC count stand in the stage
-column and in the records. Runs enc-8 and top-10 are the current ones, and
-their sign-off results are in ``signoff.rst``.
+column and in the records. Runs enc-9 and top-11 are the current ones,
+and their sign-off results are in ``signoff.rst`` with those of enc-8 and
+top-10. Run top-11 was built on the final views of enc-8, because enc-9's
+came later.
 
 Run times
 ---------
@@ -88,7 +96,9 @@ On eight threads for detailed routing and four elsewhere, run enc-8 took
 11 minutes to placement, 3 minutes for its tree, 17 minutes of global
 routing and 1 h 38 min of detailed routing; run top-10 took 56 minutes of
 detailed routing. The sign-off runs took 21 minutes (partition) and 31
-minutes (top) with six jobs.
+minutes (top) with six jobs. Runs enc-9 and top-11 routed side by side on
+eight threads each, in 2 h 4 min and 65 minutes, and each try to route
+the ECO's added cells took 17 to 40 minutes before it stopped.
 
 Layout pictures
 ---------------
