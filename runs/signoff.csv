@@ -1,30 +1,30 @@
 name,figure,value
 fbc,bench_subblock_cycles,64
 fbc,bench_tile_cycles,64
-fbc,cell_area_um2,7229.77
+fbc,cell_area_um2,7186.1
 fbc,core_area_um2,42044.1
 fbc,die_area_um2,42200.9
 fbc,excepted_endpoints,546
 fbc,exceptions,13
-fbc,hold_slack_ns,-0.005751
+fbc,hold_slack_ns,3.2e-05
 fbc,max_delays_ns,0.937
 fbc,period_ns,0.937
-fbc,power_mw,34.3505
-fbc,setup_slack_ns,0.004242
-fbc,synth_cells,42825
-fbc,timed_endpoints,57610
-fbc,wire_length_um,277377
+fbc,power_mw,34.1314
+fbc,setup_slack_ns,0.00747
+fbc,synth_cells,42837
+fbc,timed_endpoints,57570
+fbc,wire_length_um,277791
 fbc_enc,bench_subblock_cycles,64
 fbc_enc,bench_tile_cycles,64
-fbc_enc,cell_area_um2,9288.79
+fbc_enc,cell_area_um2,9283.76
 fbc_enc,core_area_um2,23001.2
 fbc_enc,die_area_um2,23089.5
 fbc_enc,excepted_endpoints,0
 fbc_enc,exceptions,2
-fbc_enc,hold_slack_ns,-0.000917
+fbc_enc,hold_slack_ns,0.000192
 fbc_enc,period_ns,0.937
-fbc_enc,power_mw,57.4109
-fbc_enc,setup_slack_ns,0.001787
-fbc_enc,synth_cells,57224
-fbc_enc,timed_endpoints,49096
-fbc_enc,wire_length_um,408509
+fbc_enc,power_mw,57.3143
+fbc_enc,setup_slack_ns,0.011478
+fbc_enc,synth_cells,56956
+fbc_enc,timed_endpoints,49080
+fbc_enc,wire_length_um,416644
