@@ -48,12 +48,6 @@ read_slang {*}$slang_args {*}$rtl_files
 setattr -unset init
 hierarchy -check -top $top
 
-# Map register arrays to flops a word at a time. Widened memories would
-# give a flop the name of another word (cost[1][0] holding cost[4][0]),
-# and the comparison with the RTL pairs registers by name.
-yosys proc
-yosys memory -nowiden
-
 # Generic synthesis without ABC or adder cells
 synth -top $top -flatten -noabc -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 opt -purge
