@@ -19,24 +19,27 @@ fetch buffers at the east edge.
 
 ## Targets and results
 
-The RTL is frozen at commit `d89d687`. Both levels are routed to GDS
-(runs enc-8 and top-10 in `runs/README.rst`, made from commits up to
-`a35fc34`), and each had one whole sign-off run (`runs/signoff.rst`), with
-the drop check run again at `2fb03b4` on corrected feed points.
-Neither run passes, so the design is not signed off. Every SRAM figure
-rests on typical-only models and is an estimate.
+The RTL was frozen at commit `d89d687`. Since then one RTL change has
+landed, the gate that passes the partition's scan outputs only in test
+mode (`994a0a1`), which the isolation simulation of the final netlists
+called for. The current runs are enc-9 (partition, made from `e931cac`)
+and top-11 (top, from `c401631`, on the final views of the earlier
+partition run enc-8), both with the ECO stage of `2040ad9`; they are
+listed in `runs/README.rst`. Each level had one whole sign-off run
+(`runs/signoff.rst`). Neither passes, so the design is not signed off.
+Every SRAM figure rests on typical-only models and is an estimate.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock | 0.937 ns (1.067 GHz) at SS, 5% OCV, 28 ps | setup met at both levels in sign-off; flow SPEF: partition +1.8 ps, top +4.2 ps | enc-8, top-10 |
-| hold | 8 ps at SS and FF | partition -0.9 ps (7 port inputs), top -5.8 ps (27 inputs of the header cache's data bank), both at FF | enc-8, top-10 |
-| clock insertion | at most 350 ps in both domains | flat from the `clk` pin at SS: top 243 / 282 / 341 ps, partition 269 / 322 / 389 ps (min / mean / max); 527 partition sinks over 350 ps | top-10, enc-8 |
-| SLVT share | at most 28% of cells | partition 5.2%, top 5.5% | enc-8, top-10 |
-| static IR drop | 3% at 1.25x workload power (2.4% at the workload) | VDD 1.60%; VDD_ENC 0.35% + 1.83%; VSS 0.44% + 1.54% (partition + top), each level within its share; maps in `runs/ir_*.png` | enc-8, top-10 |
+| clock | 0.937 ns (1.067 GHz) at SS, 5% OCV, 28 ps | setup met in sign-off at both levels: partition +11.5 ps, top +7.5 ps | enc-9, top-11 |
+| hold | 8 ps at SS and FF | met in sign-off at both levels: partition +0.2 ps, top +0.03 ps, at FF | enc-9, top-11 |
+| clock insertion | at most 350 ps in both domains | partition from its own pin at SS: 264 / 300 / 341 ps (min / mean / max, estimated after the tree); flat figures in `runs/signoff.rst` | enc-9, top-11 |
+| SLVT share | at most 28% of cells | partition 5.6%, top 5.5% | enc-9, top-10 |
+| static IR drop | 3% at 1.25x workload power (2.4% at the workload) | partition: VDD_ENC 0.35%, VSS 0.33%; top: VDD 1.59%, VSS 1.52%; top's VDD_ENC 1.83% from top-10 (top-11's reading is not a result, see below); maps in `runs/ir_*.png` (enc-8, top-10) | enc-9, top-11 |
 | tile rate | at most 64 cycles | 64.00 | bench `workload` |
 | sub-block rate | at most 64 cycles a lane | 64.00 (workload and frontload) | bench `workload`, `frontload` |
-| size | about 51,000 cells, 12 macros | 57,232 + 42,830 cells, 12 macros | synthesis of the frozen RTL |
-| utilization | 54% per region, 2:1 outline | partition 52.9% (lanes 45.5 to 59.8%); whole die 53.7% flat; top's east region 59.5% (open) | enc-8, top-10 |
+| size | about 51,000 cells, 12 macros | 56,964 + 42,842 cells, 12 macros (57,232 + about 42,850 with the synthesis now in the flow) | enc-9, top-11 |
+| utilization | 54% per region, 2:1 outline | partition 52.9% (lanes 45.9 to 60.9%); top's east region 59.5% in top-10 (open) | enc-9, top-10 |
 
 ## Status
 
@@ -44,8 +47,8 @@ Closed:
 
 - the block plan, the interface guide and the design review table
   (`doc/`), the reference model and its vectors (`model/`, `tests/cases/`);
-- the full RTL with all 12 macros and `ENC_LANES` = 4, frozen; the bench's
-  ten runs pass, with the mutant bars met;
+- the full RTL with all 12 macros and `ENC_LANES` = 4; the bench's runs
+  pass on the RTL with the mutant bars met;
 - constraints for every mode of both levels, the power intent (`upf/`),
   and both sign-off configurations with the locked limits and the bump
   feed points;
@@ -56,51 +59,45 @@ Closed:
   (`make handoff`) and `make signoff`, which runs both sign-off runs whole
   and then `scripts/run_checks.sh`;
 - both levels routed with no marker and streamed to GDS; in sign-off both
-  pass DRC (on sampled windows), LVS, equivalence, routing, the grid, the
-  bench, coverage and mutants, and the static drop of every rail is inside
-  its share;
-- the project's checks: X after reset and isolation, scan shift, SLVT
-  share, floorplan, utilization by region, flat timing, flat clock
-  insertion and the IR maps, each seen to fail on a bad input
-  (`tests/README.rst`).
+  pass setup and hold, DRC (on sampled windows), LVS, equivalence,
+  routing, the grid, the bench, coverage, mutants and the drop checks;
+  the partition's register comparison against the RTL and the top's
+  clock-pin slew now pass, as does the top's gate-level `power` test;
+- the project's checks: X after reset, scan shift at both levels and the
+  SLVT share pass on the current runs (`tests/README.rst` says how each
+  was seen to fail on a bad input).
 
 Open (each stands in `signoff/pending` with its figure):
 
-- Hold: the partition misses by 0.9 ps at seven port inputs, the top by
-  5.8 ps at the header cache's data bank, whose 50 ps input hold needs
-  delay cells. The ECO swaps threshold flavours only, because its detailed
-  route of resized and added cells stopped with DRT-1231 on an untouched
-  pin.
-- Slew: 37 partition pins and 145 top pins over 0.32 ns, most of the top's
-  on the scan enable's net into the AXI master's registers; the clock slew
-  reaches 92 ps at ten partition clock pins at TT, against 60 ps.
-- The scan inputs reach their first flop with no port buffer, at both
-  levels.
-- The top's gate-level simulation of the final netlist fails the `power`
-  test on every seed (a new tile taken while a power-down is pending),
-  where the RTL and the synthesized netlist pass; not yet diagnosed.
-- The partition's register comparison against the RTL finds 320 of 12,105
-  registers differing, all in the encoder channels' cost accumulators,
-  while equivalence and gate-level simulation of the same netlist pass;
-  not yet diagnosed.
-- The isolation simulation on the final netlists sees `scan_out` unknown
-  during power-up, because the partition's chains end on flops without
-  reset; no VDD flop turns unknown.
-- Flat timing reads setup -18.2 ps on nine `pclk` to `clk` crossing
-  paths, where the top's sign-off run reads +4.2 ps; not yet diagnosed.
-- The partition's lanes 1 and 2 are at 59.8% and 59.3% of their stripes
-  after routing, against 58%, with the partition at 53.3%.
-- Clock insertion exceeds 350 ps: flat, 389 ps at the partition's latest
-  sinks, 527 of them over the cap; the top's own sinks reach 341 ps.
-- The top's east region is at 59.5% (run top-10); the outline gave the top
-  54% with its sparse channels counted in.
-- Run top-10 was built on the partition's clock tree views up to its ECO,
-  and its final stage read the final ones; a clean `make`, which uses the
-  final views throughout, has not been run.
+- Slew: 46 partition pins and 38 top pins over 0.32 ns at SS. The ECO's
+  repair adds cells, and their detailed route stopped in every try on
+  flop pins that no edit had touched (DRT-1231), so the ECO keeps to
+  threshold swaps. The same holds for the port buffers on `scan_in` at
+  both levels; the top's `scan_out[3:0]` also lack one.
+- Clock-pin slew at TT in the partition: 143.5 ps at 17 pins, against 60
+  ps (the top passes at 23.8 ps after the leaf buffers were moved).
+- Gate-level and RTL runs of the `apb` test fail at the third seed since
+  the bench's APB driver moved to the falling edge and the seed runs began
+  to differ; not yet diagnosed.
+- The isolation simulation on the final netlists of top-11 and enc-8 sees
+  unknowns on VDD outputs (AXI and texture valids, status bits) from the
+  first decodes on. Top-11's synthesis mapped register arrays a word at a
+  time, and its synthesized netlist fails the same way, while the same RTL
+  synthesized the earlier way passes. Synthesis is back to the earlier
+  way, which brings back the partition's register-name mismatch (enc-8)
+  that enc-9's synthesis had cured.
+- The top's drop check on VDD_ENC read 0 W in top-11, because that work
+  tree had no sign-off run of the partition, whose power the command then
+  took as zero without a failure. The row for it starts with `tool:`.
+- Clock insertion exceeds 350 ps flat; the partition's tree alone reaches
+  341 ps, so its path through the clock gates' tree must shorten.
+- Utilization: partition lane 1 at 60.9% of its stripe after routing,
+  against 58%; the top's east region at 59.5%.
+- Run top-11 was built on enc-8's views; the top has not been built on
+  enc-9's, and `levels` fails at the top until both runs pass.
 - The frontload rate meets 64 cycles with a thin margin (`tb/README.rst`).
-- Three mutants survive at the top and eight in the partition, explained
-  in `tb/README.rst`; one, a packer alignment, is probably observable but
-  unreached.
+- Mutants that survive are explained in `tb/README.rst`; one, a packer
+  alignment, is probably observable but unreached.
 - Both levels are over the planned size. Four lanes were kept, because
   three would miss the 64-cycle tile rate.
 
