@@ -61,8 +61,8 @@ Closed:
 - both levels routed with no marker and streamed to GDS; in sign-off both
   pass setup and hold, DRC (on sampled windows), LVS, equivalence,
   routing, the grid, the bench, coverage, mutants and the drop checks;
-  the partition's register comparison against the RTL and the top's
-  clock-pin slew now pass, as does the top's gate-level `power` test;
+  the top's clock-pin slew now passes, as does its gate-level `power`
+  test, and enc-9's register comparison against the RTL passed;
 - the project's checks: X after reset, scan shift at both levels and the
   SLVT share pass on the current runs (`tests/README.rst` says how each
   was seen to fail on a bad input).
