@@ -218,3 +218,8 @@ The second try, with that flop's nets taken up, was stopped when the top's
 tries had also failed on new pins each time (see ``fbc_route.rst``). The
 stage now keeps to the swaps, and the slew misses and the bare scan
 inputs stay open.
+
+The word-at-a-time synthesis that enc-9 and top-11 used was taken back
+afterwards. With it, the top's netlists carried unknowns to VDD outputs in
+the isolation simulation, which the same RTL synthesized the earlier way
+does not (see ``signoff.rst``).
