@@ -1,5 +1,102 @@
-Sign-off runs of enc-8 and top-10
-=================================
+Sign-off runs
+=============
+
+Runs enc-9 and top-11
+---------------------
+
+Each level's final database and GDS had one whole sign-off run, with
+``signoff run -j 6 signoff/NAME.toml --record`` from the work tree of its
+run (commits in the README), and ``runs/signoff.csv`` now holds the
+figures that these runs recorded. Neither passes::
+
+    SIGNOFF FAIL fbc_enc (not signed off): 22 passed; failed: gatesim, rtl, slack; open: clocks, electrical
+    SIGNOFF FAIL fbc (not signed off): 24 passed; failed: gatesim, slack, clocks; open: electrical, levels
+
+Setup and hold now pass at both levels, the partition's register
+comparison passes on the new synthesis, and the top's clock-pin slew and
+its gate-level ``power`` test pass. The groups ``rtl``, ``slack`` and
+``clocks`` fail only because rows of ``signoff/pending`` for those fixed
+items were still present in the runs' work trees ("nothing fails under the
+pending row"); they are removed now.
+
+==============  ==============================  ==============================
+check           enc-9                           top-11
+==============  ==============================  ==============================
+setup           +11.5 ps                        +7.5 ps
+hold (FF)       +0.2 ps                         +0.03 ps
+slew, data      46 pins over at SS, 0.401 ns    38 pins over at SS, 0.460 ns
+clock slew TT   143.5 ps, 17 pins over          23.8 ps
+IR drop         VDD_ENC 0.35%, VSS 0.33%        VDD 1.59%, VSS 1.52%, VDD_ENC
+                                                not a result (see below)
+power           57.3 mW                         34.1 mW
+DRC windows     51 of 255                       90 of 450
+==============  ==============================  ==============================
+
+The new failures::
+
+    fail synth/test=apb: fails from seed3: BENCH FAIL 8858.0 ns apb after CTRL.ENABLE:
+      ports not open 300 ns later (pixel 0, texture 0 0)
+    fail port_buffers: 6 ports meet logic with no buffer or pad between: scan_in[5],
+      scan_in[6], scan_out[0], scan_out[1], scan_out[2] and 1 more
+
+The ``apb`` failure is the bench's seed 905, which the third seed run now
+draws. The RTL build fails it too; the bench before its APB driver moved
+to the falling edge of ``pclk`` passes it with the ports open after 36.6
+ns. The cause is open. The top's scan outputs 0 to 3 now come from the
+test-mode gates without a port buffer.
+
+The top's drop check on VDD_ENC read a total power of 0 W and passed at
+0%. The command takes a hardened block's power from that block's own run,
+and the work tree of top-11 held none, so it counted zero rather than
+failing. The figure of top-10 (1.83%) is the latest one that rests on the
+partition's power.
+
+Project checks
+~~~~~~~~~~~~~~
+
+On enc-9: scan shift through the partition's four chains passes (426 s),
+SLVT is 5.6% (3,320 of 59,591 cells), and the floorplan check finds lane 1
+at 60.9% of its stripe (the partition at 52.9%). On top-11 with enc-8's
+final netlist, ``scripts/run_checks.sh`` gave::
+
+    xreset                   PASS         3 s
+    xreset_final             PASS        55 s
+    isolation_final          FAIL      1188 s
+    scan_shift_fbc           PASS      1067 s
+    slvt_fbc                 PASS         3 s   (2,513 of 45,932 cells, 5.5%)
+    floorplan_fbc            PASS        35 s   but for the east region, 59.3%
+    utilization              PASS        14 s   but for the listed regions
+
+The partition checks in that tree ran on enc-8 and are not repeated
+here. The isolation simulation saw unknowns on VDD outputs from the first
+decodes on::
+
+    isolation:   459.130 ns ERROR    control output axi_arvalid is unknown in phase WARM
+    isolation:  2540.000 ns ERROR APB read of 008 returned 000001XX
+    isolation: 25117.222 ns ERROR    control output pwr_ack is unknown in phase POWER_DOWN
+
+The synthesized netlists of top-11 and enc-8 fail the same way, with or
+without ``-nordff`` on the early ``memory`` pass, and the same RTL
+synthesized the earlier way, without ``proc; memory -nowiden`` ahead of
+``synth``, passes in 174 s. Synthesis was taken back to the earlier way.
+
+Flat timing and flat insertion read the final netlists of top-11 and
+enc-8, with enc-8's sign-off folder, after the first attempt stopped for
+want of a partition run in that tree::
+
+    flat: func        ss setup worst      1.7 ps, total        0.0 ps, 0 violating endpoints
+    flat: func        ff hold  worst    -13.6 ps, total      -35.1 ps, 3 violating endpoints
+    flat: scan_shift  ff hold  worst      6.2 ps, total        0.0 ps, 0 violating endpoints
+    clock: top        8963 sinks (4 SRAMs), insertion min 238.2 mean 266.8 max 345.8 ps
+    clock: partition 11781 sinks (8 SRAMs), insertion min 269.5 mean 322.9 max 389.6 ps
+
+The three hold misses are ``pix_tile[5]``, ``[6]`` and ``[8]`` into the
+partition's ``in_tile`` registers, which the top's run with the
+partition's FF view reads as met. The drop maps were not drawn again,
+since the top's VDD_ENC figure of top-11 is not a result.
+
+Runs enc-8 and top-10
+---------------------
 
 Each level's final database and GDS had one whole sign-off run, with
 ``signoff run -j 6 signoff/NAME.toml --record`` from a work tree of the
