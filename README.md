@@ -33,13 +33,13 @@ Every SRAM figure rests on typical-only models and is an estimate.
 |---|---|---|---|
 | clock | 0.937 ns (1.067 GHz) at SS, 5% OCV, 28 ps | setup met in sign-off at both levels: partition +11.5 ps, top +7.5 ps | enc-9, top-11 |
 | hold | 8 ps at SS and FF | met in sign-off at both levels: partition +0.2 ps, top +0.03 ps, at FF | enc-9, top-11 |
-| clock insertion | at most 350 ps in both domains | partition from its own pin at SS: 264 / 300 / 341 ps (min / mean / max, estimated after the tree); flat figures in `runs/signoff.rst` | enc-9, top-11 |
-| SLVT share | at most 28% of cells | partition 5.6%, top 5.5% | enc-9, top-10 |
+| clock insertion | at most 350 ps in both domains | flat from the `clk` pin at SS: top 238 / 267 / 346 ps, partition (enc-8) 270 / 323 / 390 ps (min / mean / max); enc-9's tree reaches 341 ps from the partition's own pin | top-11 with enc-8, enc-9 |
+| SLVT share | at most 28% of cells | partition 5.6%, top 5.5% | enc-9, top-11 |
 | static IR drop | 3% at 1.25x workload power (2.4% at the workload) | partition: VDD_ENC 0.35%, VSS 0.33%; top: VDD 1.59%, VSS 1.52%; top's VDD_ENC 1.83% from top-10 (top-11's reading is not a result, see below); maps in `runs/ir_*.png` (enc-8, top-10) | enc-9, top-11 |
 | tile rate | at most 64 cycles | 64.00 | bench `workload` |
 | sub-block rate | at most 64 cycles a lane | 64.00 (workload and frontload) | bench `workload`, `frontload` |
 | size | about 51,000 cells, 12 macros | 56,964 + 42,842 cells, 12 macros (57,232 + about 42,850 with the synthesis now in the flow) | enc-9, top-11 |
-| utilization | 54% per region, 2:1 outline | partition 52.9% (lanes 45.9 to 60.9%); top's east region 59.5% in top-10 (open) | enc-9, top-10 |
+| utilization | 54% per region, 2:1 outline | partition 52.9% (lanes 45.9 to 60.9%); top's east region 59.3% (open) | enc-9, top-11 |
 
 ## Status
 
@@ -92,7 +92,9 @@ Open (each stands in `signoff/pending` with its figure):
 - Clock insertion exceeds 350 ps flat; the partition's tree alone reaches
   341 ps, so its path through the clock gates' tree must shorten.
 - Utilization: partition lane 1 at 60.9% of its stripe after routing,
-  against 58%; the top's east region at 59.5%.
+  against 58%; the top's east region at 59.3%.
+- Flat timing misses hold by 13.6 ps at three pixel-port inputs into the
+  partition, which the partition's FF view reads as met.
 - Run top-11 was built on enc-8's views; the top has not been built on
   enc-9's, and `levels` fails at the top until both runs pass.
 - The frontload rate meets 64 cycles with a thin margin (`tb/README.rst`).
