@@ -48,6 +48,16 @@ read_slang {*}$slang_args {*}$rtl_files
 setattr -unset init
 hierarchy -check -top $top
 
+# Map the partition's register arrays to flops a word at a time. Widened
+# arrays give a flop the name of another word (cost[1][0] holding
+# cost[4][0]), and the comparison with the RTL pairs registers by name. The
+# top keeps the widening, since its netlist mapped this way carried
+# unknowns into the isolation simulation.
+if {$top eq "fbc_enc"} {
+  yosys proc
+  yosys memory -nowiden
+}
+
 # Generic synthesis without ABC or adder cells
 synth -top $top -flatten -noabc -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 opt -purge
