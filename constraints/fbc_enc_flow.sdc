@@ -10,3 +10,10 @@ source [file join [file dirname [info script]] fbc_enc_common.sdc]
 # scan_en is left free here, unlike in the sign-off modes, so that repair
 # also sees the shift paths and fixes their hold.
 budget_inputs $outside [get_ports scan_en] $scan_budget
+
+# Pixel input hold margin
+# Flat timing of runs top-11 and enc-8 read hold at pix_tile up to 13.6 ps
+# worse than the partition alone, because the top counts the budget from its
+# own registers' mean clock arrival, which the partition's registers follow
+# by about 55 ps at FF. The flow repairs these inputs against 25 ps less.
+set_input_delay {*}$outside -min -25 [get_ports -filter "direction == input" pix_*]

@@ -45,7 +45,11 @@ dict set routing_adjustment M2 0.5
 dict set routing_adjustment M3 0.35
 
 # Placement and repair
-# Cells and banks fill about half the core, so the density target sits above it.
-set place_density 0.65
+# Cells and banks fill about half the core. At a density target of 0.65 the
+# placer packed the middle lanes to 55% and left the outer ones at 45%, and
+# repair and the tree then took lane 1 to 60.9% (run enc-9), where global
+# routing detoured a leaf clock net by 35 um. A target near the mean spreads
+# the middle lanes outward.
+set place_density 0.55
 # Flat timing reads hold inside the block a few ps worse than the block alone, so the block keeps 6 ps.
 set hold_margin_ps 6

@@ -125,41 +125,8 @@ puts "eco: [count_slew_misses $slew_limit_ns] input pins over $slew_limit_ns ns 
 
 global_route -start_incremental
 
-# Buffer each input port that meets logic directly
-# Scan chains are stitched after the port buffers are placed, so each
-# chain's first flop hangs on its scan_in port.
-set clock_ports {}
-foreach clock [all_clocks] {
-  foreach source [get_property $clock sources] {
-    lappend clock_ports [get_full_name $source]
-  }
-}
-set port_buffers 0
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$bterm getSigType] ne "SIGNAL"} {
-    continue
-  }
-  if {[$bterm getName] in $clock_ports} {
-    continue
-  }
-  set bare 0
-  foreach iterm [$net getITerms] {
-    if {![regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
-      set bare 1
-    }
-  }
-  if {!$bare} {
-    continue
-  }
-  set box [$bterm getBBox]
-  set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
-  set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
-  insert_buffer -net [$net getName] -buffer_cell $min_buffer -buffer_name eco_port_buffer_$port_buffers \
-    -net_name eco_port_net_$port_buffers -location [list $x [expr {max($y, 1.0)}]]
-  puts "eco: port buffer on [$bterm getName]"
-  incr port_buffers
-}
+# Buffer each port that meets logic directly
+puts "eco: [buffer_bare_ports eco_port_buffer] port buffers added"
 
 # Repair slew and capacitance on the extracted parasitics
 # New nets have no parasitics until they are routed, hence the margin.

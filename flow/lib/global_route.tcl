@@ -19,7 +19,11 @@ estimate_parasitics -global_routing
 read_sdc $sdc_file
 
 # Repair slew and capacitance, then setup and hold
-repair_design
+# Extracted slews after detailed routing came out up to 25% above these
+# estimates (0.401 ns against 0.32 in run enc-9), and cells added after
+# routing could not be routed, so the repair keeps a margin here.
+set slew_margin_pct 30
+repair_design -slew_margin $slew_margin_pct -cap_margin 20
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $out_dir/5_1_grt_congestion_design.rpt

@@ -4,6 +4,9 @@ source flow/$level/setup.tcl
 open_stage 3_2_stitch
 estimate_parasitics -placement
 
+# Buffer the scan ports that stitching joined and the gated outputs
+puts "place: [buffer_bare_ports port_buffer] port buffers added"
+
 # Repair slew, capacitance, fanout and long wires
 repair_design
 

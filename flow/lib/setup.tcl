@@ -94,3 +94,50 @@ proc report_stage {stage} {
   tee -file $report -append -quiet {report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 1}
   tee -file $report -append -quiet {report_checks -path_delay min -group_path_count 3 -digits 1}
 }
+
+# Buffer each port whose net meets logic directly, with the buffer at the port
+# Scan chains are stitched after buffer_ports, so their scan_in ports reach
+# the first flop directly, and buffer_ports leaves alone the outputs that
+# case analysis holds constant in the flow, such as the top's gated scan_out.
+proc buffer_bare_ports {prefix} {
+  global min_buffer
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  set block [ord::get_db_block]
+  set count 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getSigType] ne "SIGNAL" || [$bterm getName] in $clock_ports} {
+      continue
+    }
+    set direction [$bterm getIoType]
+    if {$direction ni {INPUT OUTPUT}} {
+      continue
+    }
+    set bare 0
+    foreach iterm [$net getITerms] {
+      set buffer [regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]
+      if {$direction eq "INPUT" && !$buffer} {
+        set bare 1
+      }
+      if {$direction eq "OUTPUT" && (!$buffer || [llength [$net getITerms]] > 1)} {
+        set bare 1
+      }
+    }
+    if {!$bare} {
+      continue
+    }
+    set box [$bterm getBBox]
+    set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+    insert_buffer -net [$net getName] -buffer_cell $min_buffer -buffer_name ${prefix}_$count \
+      -net_name ${prefix}_net_$count -location [list $x [expr {max($y, 1.0)}]]
+    puts "port buffer on [$bterm getName]"
+    incr count
+  }
+  return $count
+}
