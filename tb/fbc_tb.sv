@@ -791,25 +791,36 @@ module fbc_tb;
     ask(port, tile, sub, 1'b0, 1'b0, 1'b1);
   endtask
 
-  // Check that the offered tile and requests are taken within a time after the ports may open
-  task automatic expect_open(input bit pixel, input bit port0, input bit port1, input real limit_ns, input string what);
+  // Tiles started and requests taken up to a moment
+  typedef struct {
     int started;
     int accepted0;
     int accepted1;
+    realtime at;
+  } port_mark_t;
+
+  function automatic port_mark_t mark_ports();
+    port_mark_t mark;
+    mark.started = u_pix.started;
+    mark.accepted0 = u_tex0.accepted;
+    mark.accepted1 = u_tex1.accepted;
+    mark.at = $realtime;
+    return mark;
+  endfunction
+
+  // Check that the offered tile and requests are taken within a time of the mark
+  task automatic expect_open(input port_mark_t mark, input bit pixel, input bit port0, input bit port1, input real limit_ns, input string what);
     realtime limit;
-    started = u_pix.started;
-    accepted0 = u_tex0.accepted;
-    accepted1 = u_tex1.accepted;
-    limit = $realtime + limit_ns;
-    while ((pixel && u_pix.started == started) || (port0 && u_tex0.accepted == accepted0) || (port1 && u_tex1.accepted == accepted1)) begin
+    limit = mark.at + limit_ns;
+    while ((pixel && u_pix.started == mark.started) || (port0 && u_tex0.accepted == mark.accepted0) || (port1 && u_tex1.accepted == mark.accepted1)) begin
       if ($realtime > limit) begin
         fail($sformatf("%s: ports not open %0.0f ns later (pixel %0d, texture %0d %0d)", what, limit_ns,
-                       u_pix.started - started, u_tex0.accepted - accepted0, u_tex1.accepted - accepted1));
+                       u_pix.started - mark.started, u_tex0.accepted - mark.accepted0, u_tex1.accepted - mark.accepted1));
         return;
       end
       @(posedge clk);
     end
-    $display("%s: ports open after %0.1f ns", what, $realtime - (limit - limit_ns));
+    $display("%s: ports open after %0.1f ns", what, $realtime - mark.at);
   endtask
 
   task automatic wait_tex_idle(input int timeout, input string what);
@@ -1449,6 +1460,7 @@ module fbc_tb;
     int prior;
     int started;
     int accepted;
+    port_mark_t mark;
     logic [31:0] data;
     logic [39:0] body;
     logic [39:0] hdr;
@@ -1493,7 +1505,7 @@ module fbc_tb;
         request(1, 1001, 2);
       end
     join
-    expect_open(1, 1, 1, 300.0, "resets after rst_n");
+    expect_open(mark_ports(), 1, 1, 1, 300.0, "resets after rst_n");
     wait_tex_idle(5000, "resets");
     if (fills_of(1000) != prior + 1)
       fail("resets: first request after rst_n hit in the cache");
@@ -1519,8 +1531,9 @@ module fbc_tb;
     if (prog_order.size() != 0)
       fail("resets: tile in progress at presetn did not finish");
     program_bases(BODY_B, HDR_B);
+    mark = mark_ports();
     set_enable(1);
-    expect_open(1, 1, 0, 300.0, "resets after presetn");
+    expect_open(mark, 1, 1, 0, 300.0, "resets after presetn");
     wait_encode_idle(20000, "resets");
     wait_tex_idle(5000, "resets");
     request(1, 1003, 3);
@@ -1784,6 +1797,7 @@ module fbc_tb;
     logic [31:0] data;
     int started;
     int accepted;
+    port_mark_t mark;
 
     // Reset values
     pwr_req = 1;
@@ -1872,8 +1886,12 @@ module fbc_tb;
     if (u_tex1.accepted != accepted)
       fail("apb: texture request taken while CTRL.ENABLE is 0");
     program_bases(BODY_B, HDR_B);
+
+    // Mark the ports before the write, since a crossing round that starts
+    // with it can open them before set_enable returns
+    mark = mark_ports();
     set_enable(1);
-    expect_open(1, 0, 1, 300.0, "apb after CTRL.ENABLE");
+    expect_open(mark, 1, 0, 1, 300.0, "apb after CTRL.ENABLE");
     wait_encode_idle(20000, "apb");
     wait_tex_idle(20000, "apb");
 
