@@ -142,6 +142,7 @@ proc move_leaf_buffers {distance_um} {
     if {!$leaf || [llength $loads] == 0} {
       continue
     }
+    dict set parents [[[$inst findITerm A] getNet] getName] 1
     set sum_x 0
     set sum_y 0
     foreach load $loads {
@@ -159,6 +160,65 @@ proc move_leaf_buffers {distance_um} {
       incr moved
     }
   }
-  detailed_placement
   puts "clock: $moved leaf buffers moved to their registers"
+
+  # Move the branch buffers above them to the middle of their loads, level by level
+  # The tree builder can leave a branch buffer far from all of its leaves,
+  # and it then drives their whole distance on one net. In run enc-10's
+  # first tree, one at y = 58 um fed seven leaves near y = 5 um and two
+  # banks, and its far leaf saw 317 ps of slew and 437 ps of insertion.
+  set block [ord::get_db_block]
+  for {set level 0} {$level < 4 && [info exists parents]} {incr level} {
+    set next [dict create]
+    set branches 0
+    foreach name [dict keys $parents] {
+      set net [$block findNet $name]
+      set driver ""
+      foreach pin [$net getITerms] {
+        if {[$pin isOutputSignal]} {
+          set driver [$pin getInst]
+        }
+      }
+      if {$driver eq "" || ![regexp {^clkbuf_[1-9]} [$driver getName]]} {
+        continue
+      }
+      set sum_x 0
+      set sum_y 0
+      set count 0
+      set dummies {}
+      foreach load [$net getITerms] {
+        set cell [$load getInst]
+        if {$cell eq $driver} {
+          continue
+        }
+        if {[string match clkload* [$cell getName]]} {
+          lappend dummies $cell
+          continue
+        }
+        lassign [$cell getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+        incr count
+      }
+      if {$count == 0} {
+        continue
+      }
+      set mid_x [expr {$sum_x / $count}]
+      set mid_y [expr {$sum_y / $count}]
+      lassign [$driver getLocation] x y
+      if {abs($x - $mid_x) + abs($y - $mid_y) > [ord::microns_to_dbu $distance_um]} {
+        foreach cell [concat $driver $dummies] {
+          $cell setLocation $mid_x $mid_y
+        }
+        dict set next [[[$driver findITerm A] getNet] getName] 1
+        incr branches
+      }
+    }
+    puts "clock: $branches branch buffers [expr {$level + 1}] levels above the leaves moved to their loads"
+    set parents $next
+    if {[dict size $parents] == 0} {
+      break
+    }
+  }
+  detailed_placement
 }
