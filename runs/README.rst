@@ -71,6 +71,9 @@ enc-9    fbc_enc    final and GDS, 0 markers,    +11.5     0           +0.2     
 top-11   fbc        final and GDS, 0 markers,    +7.5      0           0.0       10,465    fbc_route
                     0 overflow, Vt-swap ECO
                     (cell ECO stopped, DRT-1231)
+top-12   fbc        final and GDS on enc-9's     +2.2      0           +4.4      10,585    fbc_route
+                    views, 0 markers, 0
+                    overflow, no ECO edit
 =======  =========  ===========================  ========  ==========  ========  ========  ======================
 
 The partition's area counts its cells and banks, over a core of 14,972

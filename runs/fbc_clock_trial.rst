@@ -134,3 +134,48 @@ buffer behind a level-4 buffer that drives 25 loads at 70 ps of slew.
 Without insertion-delay balancing the gated subtrees themselves reach
 361 ps, so the cap needs a shorter path through the gates' tree, not less
 balancing. That is still open.
+
+Branch buffers far from their leaves
+------------------------------------
+
+Run enc-10 placed the partition at a density target of 0.55, which spread
+the middle lanes outward (lane 1 at 52.2% instead of 55.4% when placed).
+Its first tree reached 260 / 312 / 437.7 ps (min / mean / max) at SS from
+the partition's pin, against 264 / 300 / 341 ps in enc-9. The latest
+registers were lane 3's bank output registers at the south-west corner.
+Their leaf buffer sat beside them, but its parent, a level-5 ``BUFx16f``
+at y = 58 um, fed seven leaves between y = 1 and 10 um and lane 3's two
+banks, so the far leaf saw this on its input::
+
+    clkbuf_leaf_223_clk_regs A arr 387.1 slew 317.1  Y arr 437.2 slew 36.2
+    clkbuf_5_1__f_clk_regs   A arr 262.4 slew 14.5   Y arr 282.2 slew 21.1
+    Net clknet_5_1__leaf_clk_regs  wire 19.9 fF, pins 55.0 fF, 9 loads
+
+The tree builder places a branch buffer at its branch point, not among its
+loads. The clock stage now moves each branch buffer to the middle of its
+loads after the leaf moves, level by level, up to four levels above the
+leaves. On the same placement this moved 27, 7 and 1 buffers at the first
+three levels and gave the figures below (tree only, placement parasitics,
+before timing repair):
+
+=================================  ===========  ============  ===========
+tree on enc-10's placement         min (ps)     mean (ps)     max (ps)
+=================================  ===========  ============  ===========
+leaf moves only                    260.1        311.8         437.7
+leaf and branch moves              263.9        312.0         363.6
+=================================  ===========  ============  ===========
+
+The latest registers are then lane 0's bank output registers in the
+north-west corner, 22 ps later than in enc-9, since the lower density
+leaves their lane's logic further from the pin.
+
+A separate trial on enc-9's placement looked at the gated subtrees. The
+tree builder moves each clock gate to the middle of its registers'
+bounding box, so the input stage's gate went from (31.4, 66.7) to (72.3,
+57.2) um, because ten of its 140 registers lie at the east edge, and its
+west registers then hang 70 um from it. Moving the 23 registers that lay
+more than 40 um from their leaf to a nearer leaf of the same gate lowered
+the maximum by 3 ps only (341.2 to 338.3 ps), and held clock gates at their
+placed spots made it worse (377.8 ps). Neither is in the flow. The gated
+subtrees still need a shorter path, with the input gate's registers split
+between a west and an east branch.

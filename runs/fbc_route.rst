@@ -186,3 +186,53 @@ loop then took up only the first pin of a try (since corrected). As every
 try stops on other pins after 30 to 40 minutes, the stage keeps to the
 threshold swaps, and the slew misses and the bare scan inputs stay open.
 Repair before detailed routing, with margin, is the next step for both.
+
+Run top-12
+----------
+
+Run top-12 is the top built again on the final views and GDS of run
+enc-9, to try the repairs that moved ahead of detailed routing: a buffer
+on every port that meets logic directly, placed after the chains are
+stitched, and slew repair at global routing with a 30% margin. It was made
+with ``make fbc-gds`` from commit ``c347d82`` (43,525 cells after
+synthesis, since the top keeps the earlier array mapping).
+
+=======  ===================  ========  ========  ========  =========  ==========
+run      stage                setup     TNS       hold      overflow   DRC
+                              (ps)      (ps)      (ps)                 markers
+=======  ===================  ========  ========  ========  =========  ==========
+top-12   placed               +1.5      0         -11.6     --         --
+top-12   clock tree           -16.0     -42.7     +6.0      --         --
+top-12   global route         -12.7     -28.2     +6.3      0          --
+top-12   detailed route       +2.2      --        +4.4      --         0
+top-12   ECO (Vt swaps)       +2.2      0         +4.4      --         0
+=======  ===================  ========  ========  ========  =========  ==========
+
+Placement buffered nine ports: ``scan_in[4]`` to ``scan_in[7]``,
+``scan_mode``, and ``scan_out[0]`` to ``scan_out[3]``, which the scan
+output gates drive. Global routing's repair found 40 slew violations
+against 0.224 ns (0.32 ns less 30%), resized 18 cells and added 51
+buffers. Detailed routing took 71 minutes on eight threads (peak 19.6 GB)
+and ended with no marker. The ECO made no swap. Its own count on the
+routed SPEF still read 13 input pins over 0.32 ns, but the sign-off run
+found none::
+
+    electrical slew/func/SS pass 0 pins over; worst _48027_/A 0.2801 ns (at most 0.32)
+    electrical port_buffers pass 0 ports meet logic with no buffer or pad between
+    slack setup/func/SS pass 0.002926 ns (at least 0)
+    slack hold/func/FF pass 0.004362 ns (at least 0)
+    clocks slew/func/TT pass 24.391 ps (at most 60); 0 of 9156 pins over
+
+=============================  ==============  ==============
+sign-off item                  top-11          top-12
+=============================  ==============  ==============
+slew over 0.32 ns at SS        38 pins         0 (0.280 ns)
+bare ports                     6               0
+setup at SS                    +7.5 ps         +2.9 ps
+hold at FF                     +0.03 ps        +4.4 ps
+=============================  ==============  ==============
+
+Every check of the whole sign-off run passed but ``levels``, since enc-9's
+own run failed, and four pending rows that no longer failed. The tree
+here is the one of ``c347d82``, before branch buffers were moved to their
+loads; a top with that change has not been built.

@@ -1,19 +1,19 @@
 name,figure,value
 fbc,bench_subblock_cycles,64
 fbc,bench_tile_cycles,64
-fbc,cell_area_um2,7186.1
+fbc,cell_area_um2,7305.85
 fbc,core_area_um2,42044.1
 fbc,die_area_um2,42200.9
 fbc,excepted_endpoints,546
 fbc,exceptions,13
-fbc,hold_slack_ns,3.2e-05
+fbc,hold_slack_ns,0.004362
 fbc,max_delays_ns,0.937
 fbc,period_ns,0.937
-fbc,power_mw,34.1314
-fbc,setup_slack_ns,0.00747
-fbc,synth_cells,42837
-fbc,timed_endpoints,57570
-fbc,wire_length_um,277791
+fbc,power_mw,91.6932
+fbc,setup_slack_ns,0.002926
+fbc,synth_cells,43525
+fbc,timed_endpoints,57606
+fbc,wire_length_um,284430
 fbc_enc,bench_subblock_cycles,64
 fbc_enc,bench_tile_cycles,64
 fbc_enc,cell_area_um2,9283.76
