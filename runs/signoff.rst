@@ -1,6 +1,68 @@
 Sign-off runs
 =============
 
+Run top-12
+----------
+
+The top of run top-12, built on enc-9's final views, had one whole
+sign-off run with ``signoff run signoff/fbc.toml --record`` from its work
+tree (commit ``c347d82``), with enc-9's sign-off folder in the tree::
+
+    SIGNOFF FAIL fbc (not signed off): 26 passed; failed: gatesim, electrical; open: levels
+
+Every check passed. The groups ``gatesim`` and ``electrical`` failed only
+on four pending rows that no longer failed (the top's slew, its port
+buffers and the two ``apb`` rows), and ``levels`` stays open because
+enc-9's own run failed. The bench fix for the ``apb`` race (commit
+``c347d82``, see ``tb/README.rst``) passed all three seed runs on both
+netlists.
+
+==============  ==============================  ==============================
+check           top-11                          top-12
+==============  ==============================  ==============================
+setup           +7.5 ps                         +2.9 ps
+hold (FF)       +0.03 ps                        +4.4 ps
+slew, data      38 pins over at SS, 0.460 ns    none over, worst 0.280 ns
+port buffers    6 bare ports                    none
+clock slew TT   23.8 ps                         24.4 ps
+IR drop         VDD 1.59%, VSS 1.52%, VDD_ENC   VDD 1.60%, VSS 1.54%,
+                not a result                    VDD_ENC 1.83%
+power           34.1 mW (partition as 0)        91.7 mW
+==============  ==============================  ==============================
+
+The VDD_ENC row of top-11 was listed with a reason starting 'tool:',
+because the command had taken the partition's power as zero. It was tried
+again on top-11's databases with no partition run in the work tree: the
+command then took the partition's power from the recorded figures
+(``note: each fbc_enc counts with the 57.41 mW of its own run``) and read
+1.8329%. Top-12 read 1.8299% with enc-9's run in the tree, so the row is
+removed.
+
+``scripts/run_checks.sh`` on top-12 with enc-9's final netlists and
+databases gave::
+
+    xreset                   PASS         4 s
+    xreset_final             PASS        49 s
+    isolation_final          PASS       355 s
+    slvt_fbc_enc             PASS         4 s
+    floorplan_fbc_enc        OPEN        42 s   lane 1 at 60.9% (enc-9)
+    slvt_fbc                 PASS         3 s
+    floorplan_fbc            PASS        36 s   but for the east region, 60.0%
+    utilization              PASS        12 s   but for the listed regions
+    flat_timing              PASS       324 s
+    clock_insertion          OPEN       165 s
+    ir_maps                  PASS         6 s
+
+The two scan shift checks failed at first because the tree held no
+``scan_chains.txt`` of the partition. With enc-9's file in place they
+passed when run alone (fbc_enc 497 s, fbc 857 s). Since isolation and
+flat timing passed, their rows left ``signoff/pending``. Flat timing read
+setup +2.2 ps and hold +0.2 ps at FF in both functional modes, and flat
+insertion::
+
+    clock: top        8969 sinks (4 SRAMs), insertion min 239.4 mean 276.1 max 321.8 ps
+    clock: partition 11777 sinks (8 SRAMs), insertion min 294.9 mean 328.9 max 386.4 ps
+
 Runs enc-9 and top-11
 ---------------------
 
