@@ -568,8 +568,14 @@ Clock tree
 Insertion delay is at most 350 ps from the ``clk`` pin to every register
 and SRAM clock pin in both domains, at SS. The farthest sinks are about
 230 um from the pin, and a repeated M5 line costs about 0.6 ps/um, so the
-wire alone takes about 140 ps. The tree uses SLVT buffers and gates and
-routes on M5 to M7 at double width and spacing. At both levels a BUFx6f
+wire alone takes about 140 ps. The tree uses SLVT buffers and gates. Its
+upper levels route on M5 to M7, and the tree builder gives the first
+levels of each tree its own non-default rule; the leaf nets use the
+signal layers at default width. After the tree is built, each leaf buffer
+is moved to the middle of its registers and each branch buffer above it to
+the middle of its loads, because the builder leaves them at their branch
+points, up to 60 um away, which cost clock-pin slew at TT and insertion.
+At both levels a BUFx6f
 SLVT buffer beside the ``clk`` pin drives the tree's root and, at the top,
 the encode clock gate, because the port's BUFx2 alone took about 120 ps
 to drive that wire. SRAM clock pins are taken
