@@ -74,16 +74,18 @@ top-11   fbc        final and GDS, 0 markers,    +7.5      0           0.0      
 top-12   fbc        final and GDS on enc-9's     +2.2      0           +4.4      10,585    fbc_route
                     views, 0 markers, 0
                     overflow, no ECO edit
+enc-10   fbc_enc    final and GDS, 0 markers,    +16.3     0           +2.5      12,317    fbc_enc_route
+                    0 overflow, Vt-swap ECO
 =======  =========  ===========================  ========  ==========  ========  ========  ======================
 
 The partition's area counts its cells and banks, over a core of 14,972
 um2 up to enc-4 and 23,001 um2 from enc-5. The top's counts its own cells
 and macros, over the 12,685 um2 of core outside the partition up to top-5
 and 18,955 um2 from top-6. Overflow and DRC count stand in the stage
-column and in the records. Runs enc-9 and top-11 are the current ones,
-and their sign-off results are in ``signoff.rst`` with those of enc-8 and
-top-10. Run top-11 was built on the final views of enc-8, because enc-9's
-came later.
+column and in the records. Runs enc-10 and top-12 are the current ones,
+and their sign-off results are in ``signoff.rst`` with the earlier ones.
+Run top-12 was built on the final views of enc-9, because enc-10's came
+later; a top on enc-10's views has not been signed off.
 
 Run times
 ---------
@@ -101,7 +103,10 @@ routing and 1 h 38 min of detailed routing; run top-10 took 56 minutes of
 detailed routing. The sign-off runs took 21 minutes (partition) and 31
 minutes (top) with six jobs. Runs enc-9 and top-11 routed side by side on
 eight threads each, in 2 h 4 min and 65 minutes, and each try to route
-the ECO's added cells took 17 to 40 minutes before it stopped.
+the ECO's added cells took 17 to 40 minutes before it stopped. Run enc-10's
+clock stage took 50 minutes, most of it in setup repair, and its detailed
+routing 1 h 53 min beside the top's last stages (top-12 routed in 71
+minutes).
 
 Layout pictures
 ---------------

@@ -223,3 +223,54 @@ The word-at-a-time synthesis that enc-9 and top-11 used was taken back
 afterwards. With it, the top's netlists carried unknowns to VDD outputs in
 the isolation simulation, which the same RTL synthesized the earlier way
 does not (see ``signoff.rst``).
+
+Run enc-10
+----------
+
+Run enc-10 moves the repairs that enc-9's ECO could not route ahead of
+detailed routing, and spreads the placement. Its changes, from commits
+``4f7137f`` to ``de6ca4d``:
+
+- synthesis maps the partition's register arrays a word at a time again
+  (56,964 cells), so that its flops keep their RTL names, while the top
+  keeps the earlier mapping, with which the isolation simulation passes
+  (the synthesized netlists of both levels passed it, 168 s);
+- placement buffers every port that meets logic directly after the chains
+  are stitched (``scan_in[0]`` to ``scan_in[3]``);
+- global routing repairs slew against 0.224 ns, 30% under the limit;
+- the pixel inputs' hold is repaired against 25 ps less minimum input
+  delay, for the flat hold misses of top-11;
+- the density target is 0.55 instead of 0.65, for lane 1's utilization
+  and the leaf clock net that global routing detoured around it;
+- the clock stage moves branch buffers to their loads
+  (``fbc_clock_trial.rst``).
+
+=======  ===================  ========  ========  ========  =========  ==========  ========
+run      stage                setup     TNS       hold      overflow   DRC         area
+                              (ps)      (ps)      (ps)                 markers     (um2)
+=======  ===================  ========  ========  ========  =========  ==========  ========
+enc-10   placed               +0.5      0         -9.2      --         --          11,519
+enc-10   clock tree           -0.9      -1.4      +5.8      --         --          12,256
+enc-10   global route         -18.3     -36.9     +5.9      0          --          12,317
+enc-10   detailed route       -5.2      --        +2.5      --         0           12,317
+enc-10   ECO (Vt swaps)       +16.3     0         +2.5      --         0           12,317
+=======  ===================  ========  ========  ========  =========  ==========  ========
+
+The lanes were placed at 47.8, 52.2, 49.5 and 49.3% (43.9, 55.4, 53.5
+and 45.5% in enc-9) and ended at 50.0, 57.5, 53.3 and 51.8% after
+routing, so every stripe is now under 58%. The first clock tree on this
+placement reached 437.7 ps, and its setup repair had not ended after 18
+and 30 minutes in two tries (the first was ended by a stop command meant
+for a trial session). The stage was run again with the branch buffer
+moves, which gave 263.9 / 312.0 / 363.6 ps, and took 50 minutes, most of
+it in setup repair (4 minutes in enc-9). Global routing's repair found 84 slew violations, resized 24 cells
+and added 132 buffers in 72 nets. The worst setup paths after routing run
+from a lane's ``ending`` register through the arbiter to ``cd_data`` and
+``cd_hdr_addr``, 14 ps worse at global routing than in enc-9. Detailed
+routing took 1 h 53 min on eight threads beside the top's last stages and
+ended with no marker at a peak of 25.0 GB. The ECO made 34 cells faster
+and read no data pin over 0.32 ns of slew.
+
+For comparison, the same commit with the density target left at 0.65 was
+taken to global routing in a second work tree and stopped there: setup
+-22.3 ps and TNS -420.8 ps, against -18.3 and -36.9 ps here.

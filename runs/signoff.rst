@@ -1,6 +1,45 @@
 Sign-off runs
 =============
 
+Run enc-10
+----------
+
+The partition of run enc-10 had one whole sign-off run with
+``signoff run -j 6 signoff/fbc_enc.toml --record`` from its work tree at
+commit ``5554299``, whose pending list no longer held the rows that enc-10
+was built to clear::
+
+    SIGNOFF FAIL fbc_enc (not signed off): 26 passed; failed: clocks
+    fail slew/func/TT: 151.39 ps (at most 60), in_tile[3]$_DFF_P_/CLK; 1 of 11769 pins over
+
+Every other check passed, among them the register comparison with the RTL
+(11,870 of 11,902 registers proved, the rest without a partner, as the
+check allows), the ``apb`` seed runs on the RTL and both netlists, slew
+and capacitance at every corner, the port buffers, DRC, LVS and the drop.
+The one miss is a register of the input stage, whose clock gate clocks
+registers at both the west and the east edge. It now stands in
+``signoff/pending``.
+
+==============  ==============================  ==============================
+check           enc-9                           enc-10
+==============  ==============================  ==============================
+setup (SS)      +11.5 ps                        +13.9 ps
+hold (FF)       +0.2 ps                         +2.4 ps
+slew, data      46 pins over at SS, 0.401 ns    none over, worst 0.272 ns
+port buffers    2 bare ports                    none
+clock slew TT   143.5 ps, 17 pins over          151.4 ps, 1 pin over
+port skew SS    29.9 ps                         42.8 ps (at most 46.9)
+registers       320 of 12,105 differ (enc-8)    pass
+IR drop         VDD_ENC 0.35%, VSS 0.33%        VDD_ENC 0.35%, VSS 0.34%
+power           57.3 mW                         57.6 mW
+==============  ==============================  ==============================
+
+In the same tree the scan shift through the four chains passed (473 s),
+SLVT is 5.5% (3,318 of 60,074 cells), and the floorplan check of the final
+database passes with the lanes at 50.0, 57.5, 53.3 and 51.8%. The checks
+that need the top (isolation, flat timing, flat insertion) wait for a top
+built on enc-10's views.
+
 Run top-12
 ----------
 
