@@ -22,24 +22,25 @@ fetch buffers at the east edge.
 The RTL was frozen at commit `d89d687`. Since then one RTL change has
 landed, the gate that passes the partition's scan outputs only in test
 mode (`994a0a1`), which the isolation simulation of the final netlists
-called for. The current runs are enc-9 (partition, made from `e931cac`)
-and top-11 (top, from `c401631`, on the final views of the earlier
-partition run enc-8), both with the ECO stage of `2040ad9`; they are
-listed in `runs/README.rst`. Each level had one whole sign-off run
-(`runs/signoff.rst`). Neither passes, so the design is not signed off.
-Every SRAM figure rests on typical-only models and is an estimate.
+called for. The current runs are enc-10 (partition, made from `de6ca4d`)
+and top-12 (top, from `c347d82`, on the final views of the earlier
+partition run enc-9); they are listed in `runs/README.rst`, and each had
+one whole sign-off run (`runs/signoff.rst`). The partition passes every
+sign-off check but one clock pin's slew at TT, and the top passes every
+check but `levels`, so the design is not signed off. Every SRAM figure
+rests on typical-only models and is an estimate.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock | 0.937 ns (1.067 GHz) at SS, 5% OCV, 28 ps | setup met in sign-off at both levels: partition +11.5 ps, top +7.5 ps | enc-9, top-11 |
-| hold | 8 ps at SS and FF | met in sign-off at both levels: partition +0.2 ps, top +0.03 ps, at FF | enc-9, top-11 |
-| clock insertion | at most 350 ps in both domains | flat from the `clk` pin at SS: top 238 / 267 / 346 ps, partition (enc-8) 270 / 323 / 390 ps (min / mean / max); enc-9's tree reaches 341 ps from the partition's own pin | top-11 with enc-8, enc-9 |
-| SLVT share | at most 28% of cells | partition 5.6%, top 5.5% | enc-9, top-11 |
-| static IR drop | 3% at 1.25x workload power (2.4% at the workload) | partition: VDD_ENC 0.35%, VSS 0.33%; top: VDD 1.59%, VSS 1.52%; top's VDD_ENC 1.83% from top-10 (top-11's reading is not a result, see below); maps in `runs/ir_*.png` (enc-8, top-10) | enc-9, top-11 |
+| clock | 0.937 ns (1.067 GHz) at SS, 5% OCV, 28 ps | setup met in sign-off at both levels: partition +13.9 ps, top +2.9 ps | enc-10, top-12 |
+| hold | 8 ps at SS and FF | met in sign-off at both levels: partition +2.4 ps, top +4.4 ps, at FF | enc-10, top-12 |
+| clock insertion | at most 350 ps in both domains | flat from the `clk` pin at SS: top 239 / 276 / 322 ps, partition (enc-9) 295 / 329 / 386 ps (min / mean / max); enc-10's tree reaches 364 ps from the partition's own pin | top-12 with enc-9, enc-10 |
+| SLVT share | at most 28% of cells | partition 5.5%, top 5.4% | enc-10, top-12 |
+| static IR drop | 3% at 1.25x workload power (2.4% at the workload) | partition: VDD_ENC 0.35%, VSS 0.34%; top: VDD 1.60%, VSS 1.54%, VDD_ENC 1.83%; maps in `runs/ir_*.png` | enc-10, top-12 |
 | tile rate | at most 64 cycles | 64.00 | bench `workload` |
 | sub-block rate | at most 64 cycles a lane | 64.00 (workload and frontload) | bench `workload`, `frontload` |
-| size | about 51,000 cells, 12 macros | 56,964 + 42,842 cells, 12 macros (57,232 + about 42,850 with the synthesis now in the flow) | enc-9, top-11 |
-| utilization | 54% per region, 2:1 outline | partition 52.9% (lanes 45.9 to 60.9%); top's east region 59.3% (open) | enc-9, top-11 |
+| size | about 51,000 cells, 12 macros | 56,964 + 43,525 cells, 12 macros | enc-10, top-12 |
+| utilization | 54% per region, 2:1 outline | partition 53.2% (lanes 50.0 to 57.5%); top's east region 60.0% (open) | enc-10, top-12 |
 
 ## Status
 
@@ -58,45 +59,29 @@ Closed:
   the routed database, fill, extraction, streaming, the hand-off views
   (`make handoff`) and `make signoff`, which runs both sign-off runs whole
   and then `scripts/run_checks.sh`;
-- both levels routed with no marker and streamed to GDS; in sign-off both
-  pass setup and hold, DRC (on sampled windows), LVS, equivalence,
-  routing, the grid, the bench, coverage, mutants and the drop checks;
-  the top's clock-pin slew now passes, as does its gate-level `power`
-  test, and enc-9's register comparison against the RTL passed;
-- the project's checks: X after reset, scan shift at both levels and the
-  SLVT share pass on the current runs (`tests/README.rst` says how each
-  was seen to fail on a bad input).
+- both levels routed with no marker and streamed to GDS; in the sign-off
+  runs of enc-10 and top-12 every check passes but the two below: setup,
+  hold, slew, capacitance, port buffers, DRC (on sampled windows), LVS,
+  equivalence, the register comparison with the RTL, routing, the grid,
+  the bench, the gate-level runs, coverage, mutants and the drop checks;
+- the project's checks: X after reset, the isolation simulation and flat
+  timing (top-12 with enc-9's final netlists), scan shift at both levels,
+  the SLVT share and the partition's floorplan check pass
+  (`tests/README.rst` says how each was seen to fail on a bad input).
 
 Open (each stands in `signoff/pending` with its figure):
 
-- Slew: 46 partition pins and 38 top pins over 0.32 ns at SS. The ECO's
-  repair adds cells, and their detailed route stopped in every try on
-  flop pins that no edit had touched (DRT-1231), so the ECO keeps to
-  threshold swaps. The same holds for the port buffers on `scan_in` at
-  both levels; the top's `scan_out[3:0]` also lack one.
-- Clock-pin slew at TT in the partition: 143.5 ps at 17 pins, against 60
-  ps (the top passes at 23.8 ps after the leaf buffers were moved).
-- Gate-level and RTL runs of the `apb` test fail at the third seed since
-  the bench's APB driver moved to the falling edge and the seed runs began
-  to differ; not yet diagnosed.
-- The isolation simulation on the final netlists of top-11 and enc-8 sees
-  unknowns on VDD outputs (AXI and texture valids, status bits) from the
-  first decodes on. Top-11's synthesis mapped register arrays a word at a
-  time, and its synthesized netlist fails the same way, while the same RTL
-  synthesized the earlier way passes. Synthesis is back to the earlier
-  way, which brings back the partition's register-name mismatch (enc-8)
-  that enc-9's synthesis had cured.
-- The top's drop check on VDD_ENC read 0 W in top-11, because that work
-  tree had no sign-off run of the partition, whose power the command then
-  took as zero without a failure. The row for it starts with `tool:`.
-- Clock insertion exceeds 350 ps flat; the partition's tree alone reaches
-  341 ps, so its path through the clock gates' tree must shorten.
-- Utilization: partition lane 1 at 60.9% of its stripe after routing,
-  against 58%; the top's east region at 59.3%.
-- Flat timing misses hold by 13.6 ps at three pixel-port inputs into the
-  partition, which the partition's FF view reads as met.
-- Run top-11 was built on enc-8's views; the top has not been built on
-  enc-9's, and `levels` fails at the top until both runs pass.
+- Clock-pin slew at TT in the partition: 151.4 ps at one register
+  (`in_tile[3]`), against 60 ps. The input stage's clock gate clocks
+  registers at both edges of the partition, and the tree builder hangs a
+  few on a far leaf.
+- Clock insertion exceeds 350 ps flat (386 ps at the partition's latest
+  sinks with enc-9); the partition's tree alone reaches 364 ps in enc-10,
+  so its path through the clock gates' tree must shorten.
+- The top's east region is at 60.0% after routing, against 54% and the
+  check's 58%. It needs about 11 um more width, so a wider outline.
+- The top has not been signed off on enc-10's views, and `levels` fails
+  at the top until the partition's own run passes.
 - The frontload rate meets 64 cycles with a thin margin (`tb/README.rst`).
 - Mutants that survive are explained in `tb/README.rst`; one, a packer
   alignment, is probably observable but unreached.
