@@ -213,14 +213,18 @@ module fbc_axi_master
   end
 
   // Count the owed beats
+  // Both sums are formed ahead of ar_load, which comes late from axi_arready,
+  // so that it only selects between them.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       lane_owed_q <= '0;
     end else begin
       for (int lane = 0; lane < 2; lane++) begin
-        lane_owed_q[lane] <= lane_owed_q[lane]
-                           + ((ar_load && grant[lane]) ? 5'(source_len_q[lane]) + 5'd1 : 5'd0)
-                           - 5'(lane_pop[lane]);
+        if (ar_load && grant[lane]) begin
+          lane_owed_q[lane] <= lane_owed_q[lane] + 5'(source_len_q[lane]) + 5'd1 - 5'(lane_pop[lane]);
+        end else begin
+          lane_owed_q[lane] <= lane_owed_q[lane] - 5'(lane_pop[lane]);
+        end
       end
     end
   end
