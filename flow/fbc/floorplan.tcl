@@ -154,4 +154,12 @@ foreach region [list $west_channel [list [lindex $west_channel 2] 0 {*}[lrange $
   $blockage setMaxDensity $channel_density
 }
 
+# Give each load of a constant a tie cell of its own
+# Synthesis leaves one tie cell per value, and the one TIELO then drove the
+# 92 buffers of the constant AXI outputs at 0.38 ns of slew (run top-13),
+# which slew repair did not split.
+foreach tie [list $tie_low/L $tie_high/H] {
+  repair_tie_fanout -separation 0.5 [get_lib_pins */$tie]
+}
+
 save_stage 2_1_floorplan
