@@ -97,12 +97,104 @@ for {set round 0} {$round < 6 && [eco_slack min] < 0} {incr round} {
 }
 puts [format "eco: %d cells made slower, hold %.1f ps" $slow_downs [eco_slack min]]
 
-# Keep to threshold swaps until routing of added cells is cured
+# Move each register that lies far from its clock leaf to the nearest leaf of the same tree
+# The tree builder can give a gate's leaf one register across the block, such
+# as in_tile[3], clocked at the east edge from a leaf 125 um away at the west
+# (151 ps of slew at TT in run enc-10). Leaves below one gate carry the same
+# clock, so only the two nets change and no cell is added.
+set far_register_um 40
+proc rehang_far_registers {distance_um} {
+  set block [ord::get_db_block]
+  set limit [ord::microns_to_dbu $distance_um]
+
+  # Group the leaf buffers by the gate or root net above their chain
+  set leaves {}
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf* [$inst getName]]} {
+      continue
+    }
+    set output [[$inst findITerm Y] getNet]
+    if {$output eq "NULL"} {
+      continue
+    }
+    set drives_flops 0
+    foreach load [$output getITerms] {
+      if {[string match SDFH* [[[$load getInst] getMaster] getName]]} {
+        set drives_flops 1
+      }
+    }
+    if {!$drives_flops} {
+      continue
+    }
+    set net [[$inst findITerm A] getNet]
+    while {1} {
+      set driver ""
+      foreach pin [$net getITerms] {
+        if {[$pin isOutputSignal]} {
+          set driver [$pin getInst]
+        }
+      }
+      if {$driver eq "" || ![string match clkbuf* [$driver getName]]} {
+        break
+      }
+      set net [[$driver findITerm A] getNet]
+    }
+    dict lappend leaves [$net getName] $inst
+  }
+
+  # Reconnect each far register to a leaf at under half its distance
+  set touched [dict create]
+  dict for {root group} $leaves {
+    foreach inst $group {
+      lassign [$inst getLocation] x y
+      set leaf_net [[$inst findITerm Y] getNet]
+      foreach load [$leaf_net getITerms] {
+        set register [$load getInst]
+        if {![string match SDFH* [[$register getMaster] getName]]} {
+          continue
+        }
+        lassign [$register getLocation] register_x register_y
+        set distance [expr {abs($x - $register_x) + abs($y - $register_y)}]
+        if {$distance <= $limit} {
+          continue
+        }
+        set nearest ""
+        set best [expr {$distance / 2}]
+        foreach other $group {
+          lassign [$other getLocation] other_x other_y
+          set other_distance [expr {abs($other_x - $register_x) + abs($other_y - $register_y)}]
+          if {$other_distance < $best} {
+            set best $other_distance
+            set nearest $other
+          }
+        }
+        if {$nearest eq ""} {
+          continue
+        }
+        set near_net [[$nearest findITerm Y] getNet]
+        $load disconnect
+        $load connect $near_net
+        dict set touched [$leaf_net getName] $leaf_net
+        dict set touched [$near_net getName] $near_net
+        puts [format "eco: %s moved from %s (%.1f um) to %s (%.1f um)" [$register getName] \
+          [$inst getName] [ord::dbu_to_microns $distance] [$nearest getName] [ord::dbu_to_microns $best]]
+      }
+    }
+  }
+  return $touched
+}
+
+set block [ord::get_db_block]
+global_route -start_incremental
+set touched [rehang_far_registers $far_register_um]
+puts "eco: [dict size $touched] clock nets changed"
+
+# Keep to threshold swaps and clock net changes until routing of added cells is cured
 # The detailed route of added cells stopped on flop pins without access
 # (DRT-1231) in every try of runs enc-9 and top-11, on other untouched
 # pins each time, so the cells below are not added for now.
 set eco_add_cells 0
-if {!$eco_add_cells} {
+if {!$eco_add_cells && [dict size $touched] == 0} {
   puts "eco: [count_slew_misses $slew_limit_ns] input pins over $slew_limit_ns ns of slew, no cells added"
   puts [format "eco: after, setup %.1f ps, hold %.1f ps" [eco_slack max] [eco_slack min]]
   report_stage 5_3_eco
@@ -110,73 +202,73 @@ if {!$eco_add_cells} {
   exit
 }
 
-# Record each cell's footprint, its master without the threshold flavour
-set block [ord::get_db_block]
-proc footprint {inst} {
-  regsub {_ASAP7_75t_(SL|L|R)$} [[$inst getMaster] getName] {} name
-  return $name
-}
-set footprints [dict create]
-foreach inst [$block getInsts] {
-  dict set footprints [$inst getName] [footprint $inst]
-}
-
-puts "eco: [count_slew_misses $slew_limit_ns] input pins over $slew_limit_ns ns of slew"
-
-global_route -start_incremental
-
-# Buffer each port that meets logic directly
-puts "eco: [buffer_bare_ports eco_port_buffer] port buffers added"
-
-# Repair slew and capacitance on the extracted parasitics
-# New nets have no parasitics until they are routed, hence the margin.
-repair_design -slew_margin $slew_margin_pct -cap_margin $slew_margin_pct
-puts "eco: [count_slew_misses $slew_limit_ns] input pins over $slew_limit_ns ns of slew after repair"
-
-# Repair hold with delay cells, keeping setup
-repair_timing -hold -hold_margin $hold_margin_ps
-
-# Delay the data pins of the endpoints that hold repair leaves (RSZ-0064)
-set hold_delay_cell HB1xp67_ASAP7_75t_R
-set added 0
-for {set round 0} {$round < 3} {incr round} {
-  set pins {}
-  foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max 0] {
-    lappend pins [get_property $path endpoint]
-  }
-  if {[llength $pins] == 0} {
-    break
-  }
-  foreach pin $pins {
-    insert_buffer -load_pins $pin -buffer_cell $hold_delay_cell \
-      -buffer_name eco_hold_$added -net_name eco_hold_net_$added
-    incr added
-  }
-}
-puts "eco: $added hold delay cells on the endpoints that repair left"
-puts [format "eco: edited, setup %.1f ps, hold %.1f ps" [eco_slack max] [eco_slack min]]
-
-# Legalize new and resized cells around the others, which stay where they are
+# Add cells for slew, port buffers and hold, and legalize them
 set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $footprints $name] || [dict get $footprints $name] ne [footprint $inst]} {
-    lappend changed $inst
-  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
+if {$eco_add_cells} {
+  # Record each cell's footprint, its master without the threshold flavour
+  proc footprint {inst} {
+    regsub {_ASAP7_75t_(SL|L|R)$} [[$inst getMaster] getName] {} name
+    return $name
   }
-}
-detailed_placement
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
+  set footprints [dict create]
+  foreach inst [$block getInsts] {
+    dict set footprints [$inst getName] [footprint $inst]
   }
-}
-check_placement -verbose
-puts "eco: [llength $changed] new or resized cells"
 
-# Take the wires off every net of a new or resized cell, and route them again
-set touched [dict create]
+  puts "eco: [count_slew_misses $slew_limit_ns] input pins over $slew_limit_ns ns of slew"
+
+  # Buffer each port that meets logic directly
+  puts "eco: [buffer_bare_ports eco_port_buffer] port buffers added"
+
+  # Repair slew and capacitance on the extracted parasitics
+  # New nets have no parasitics until they are routed, hence the margin.
+  repair_design -slew_margin $slew_margin_pct -cap_margin $slew_margin_pct
+  puts "eco: [count_slew_misses $slew_limit_ns] input pins over $slew_limit_ns ns of slew after repair"
+
+  # Repair hold with delay cells, keeping setup
+  repair_timing -hold -hold_margin $hold_margin_ps
+
+  # Delay the data pins of the endpoints that hold repair leaves (RSZ-0064)
+  set hold_delay_cell HB1xp67_ASAP7_75t_R
+  set added 0
+  for {set round 0} {$round < 3} {incr round} {
+    set pins {}
+    foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max 0] {
+      lappend pins [get_property $path endpoint]
+    }
+    if {[llength $pins] == 0} {
+      break
+    }
+    foreach pin $pins {
+      insert_buffer -load_pins $pin -buffer_cell $hold_delay_cell \
+        -buffer_name eco_hold_$added -net_name eco_hold_net_$added
+      incr added
+    }
+  }
+  puts "eco: $added hold delay cells on the endpoints that repair left"
+  puts [format "eco: edited, setup %.1f ps, hold %.1f ps" [eco_slack max] [eco_slack min]]
+
+  # Legalize new and resized cells around the others, which stay where they are
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $footprints $name] || [dict get $footprints $name] ne [footprint $inst]} {
+      lappend changed $inst
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  check_placement -verbose
+  puts "eco: [llength $changed] new or resized cells"
+}
+
+# Take the wires off every changed clock net and every net of a new or resized cell, and route them again
 foreach inst $changed {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
