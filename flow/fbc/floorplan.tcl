@@ -158,8 +158,15 @@ foreach region [list $west_channel [list [lindex $west_channel 2] 0 {*}[lrange $
 # Synthesis leaves one tie cell per value, and the one TIELO then drove the
 # 92 buffers of the constant AXI outputs at 0.38 ns of slew (run top-13),
 # which slew repair did not split.
+# The repair puts each one beside its load, over the banks for their tied
+# inputs, so they are left to global placement like the other cells.
 foreach tie [list $tie_low/L $tie_high/H] {
   repair_tie_fanout -separation 0.5 [get_lib_pins */$tie]
+}
+foreach inst [$block getInsts] {
+  if {[string match TIE* [[$inst getMaster] getName]]} {
+    $inst setPlacementStatus NONE
+  }
 }
 
 save_stage 2_1_floorplan
