@@ -71,6 +71,30 @@ for {set round 0} {$round < 6 && [eco_slack max] < 0} {incr round} {
 }
 puts [format "eco: %d cells made faster, setup %.1f ps" $speed_ups [eco_slack max]]
 
+# Speed up the driver of each net that reaches a pin over the slew limit
+# A faster flavour drives harder on the same wires, as the scan enable
+# buffers need that left 80 SE pins at up to 0.339 ns in run top-13.
+set slew_drivers [dict create]
+for {set round 0} {$round < 3} {incr round} {
+  set drivers [dict create]
+  foreach pin [slew_miss_pins $slew_limit_ns] {
+    foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
+      dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+    }
+  }
+  set swapped 0
+  foreach cell [dict keys $drivers] {
+    if {[swap_flavour [get_cells $cell] {R L SL}]} {
+      dict set slew_drivers $cell 1
+      incr swapped
+    }
+  }
+  if {$swapped == 0} {
+    break
+  }
+}
+puts "eco: [dict size $slew_drivers] drivers made faster for slew, [count_slew_misses $slew_limit_ns] input pins over $slew_limit_ns ns"
+
 # Slow down one cell with setup slack to spare on each hold path that misses
 # Hold is judged with scan_en free and the spare setup slack with it held at 0.
 set slow_downs 0
@@ -84,8 +108,12 @@ for {set round 0} {$round < 6 && [eco_slack min] < 0} {incr round} {
   foreach outputs $candidates {
     foreach pin $outputs {
       set spare [get_property [get_pins $pin] slack_max]
+      set cell [get_full_name [get_cells -of_objects [get_pins $pin]]]
+      if {[dict exists $slew_drivers $cell]} {
+        continue
+      }
       if {![string is double -strict $spare] || $spare > $eco_setup_spare_ps} {
-        dict set cells [get_full_name [get_cells -of_objects [get_pins $pin]]] 1
+        dict set cells $cell 1
         break
       }
     }

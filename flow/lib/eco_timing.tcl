@@ -18,14 +18,18 @@ proc eco_slack {side} {
 set slew_limit_ns 0.320
 set slew_margin_pct 20
 
-# Count the input pins whose slew is over the limit at any corner
-proc count_slew_misses {limit} {
-  set misses 0
+# List the input pins whose slew is over the limit at any corner
+proc slew_miss_pins {limit} {
+  set misses {}
   foreach pin [get_pins -hierarchical -filter "direction==input" *] {
     set slew [get_property $pin slew_max]
     if {[string is double -strict $slew] && $slew > $limit * 1000.0} {
-      incr misses
+      lappend misses $pin
     }
   }
   return $misses
+}
+
+proc count_slew_misses {limit} {
+  return [llength [slew_miss_pins $limit]]
 }
