@@ -531,6 +531,22 @@ six-beat R buffer, which the frontload run needed to reach 64 cycles a
 sub-block. Any later change of ``rtl/`` needs a reason from a report, a
 review or a failing test, and is recorded with it.
 
+Two changes have landed since:
+
+=============  ==================================================  ==========================================
+commit         change                                              reason
+=============  ==================================================  ==========================================
+``994a0a1``    the partition's scan outputs pass only in test      the isolation simulation of the final
+               mode                                                netlists
+``52a5cf6``    the AXI master forms both owed-beat sums ahead of   sign-off of run top-13 missed setup by
+               ``ar_load``, which only selects between them        4.9 ps from ``axi_arready`` to
+                                                                   ``lane_owed_q[9]`` through ten gates
+=============  ==================================================  ==========================================
+
+The second keeps the module's function. Yosys's ``equiv_simple`` proved
+the new module equal to the old one, with the clock gate cell as a black
+box, and the bench passes on it.
+
 Pins
 ~~~~
 

@@ -236,3 +236,55 @@ Every check of the whole sign-off run passed but ``levels``, since enc-9's
 own run failed, and four pending rows that no longer failed. The tree
 here is the one of ``c347d82``, before branch buffers were moved to their
 loads; a top with that change has not been built.
+
+Run top-13
+----------
+
+Run top-13 is the top built on the final views and GDS of run enc-10 with
+``make fbc-gds`` from commit ``5554299``, the first top with the branch
+buffer moves. It reached final and GDS with no marker, and its ECO made 22
+cells faster but left setup at -4.9 ps. A sign-off run of the timing and
+clock groups alone (``--only timing,clocks``) failed twice::
+
+    fail setup/func/SS: -0.004896 ns (at least 0), axi_arready to u_axi.lane_owed_q[9]$_SDFF_PN0_/D; 1 of 19005 endpoints miss
+    fail slew/func/SS: 56 pins over; worst _74993_/A 0.3845 ns (at most 0.32), _74982_/A 0.3845 ns (at most 0.32)
+
+The setup path ran from ``axi_arready`` through ten gates to the owed-beat
+count of the AXI master, because the count added the new burst's length
+after ``ar_load``, which ``axi_arready`` decides. The RTL now forms both
+sums first and lets ``ar_load`` select between them (``52a5cf6``). On the
+synthesized netlist the worst path from ``axi_arready`` went from
+-14.1 ps to +98.2 ps at SS with ideal clocks.
+
+Of the slew misses, 23 were the inputs of the buffers of constant AXI
+outputs (``axi_arsize``, ``axi_arcache`` and the rest). Synthesis gives
+each constant value one tie cell, so one ``TIELOx1`` drove 92 of them
+across the north edge (the worst, ``_74993_``, traced to it). The top's
+floorplan now gives every load of a constant a tie cell of its own
+(``5726910``, ``519685d``). The other 33 were scan enable pins of decoder
+lane 1's channel 2, up to 0.339 ns; the one traced hangs on a ``BUFx5``
+with 80 loads. The ECO now swaps the driver of such a net to a faster
+flavour (``2deb8b5``), which on top-13's routed database took the ECO's
+own count from 119 to 85 pins. The run was not taken further.
+
+Run top-14
+----------
+
+Run top-14 tried those changes from commit ``6c9b658`` and the tie fix of
+``519685d``, on enc-10's views again, up to global routing only:
+
+=======  ===================  ========  ========  ========  =========
+run      stage                setup     TNS       hold      overflow
+                              (ps)      (ps)      (ps)
+=======  ===================  ========  ========  ========  =========
+top-13   clock tree           -15.6     --        +6.0      --
+top-13   global route         -20.1     --        +6.0      0
+top-14   placed               -0.1      -0.1      -10.5     --
+top-14   clock tree           -0.4      -0.4      +5.9      --
+top-14   global route         +0.2      0         -0.2      0
+=======  ===================  ========  ========  ========  =========
+
+The floorplan placed 96 ``TIELOx1`` and 9 ``TIEHIx1`` cells
+(RSZ-0042). The first try placed them beside their loads, where those of
+the banks' tied inputs lay over the banks, and the grid stage's connection
+check stopped on them (PSM-0069); they are now left to global placement.
