@@ -127,10 +127,14 @@ puts [format "eco: %d cells made slower, hold %.1f ps" $slow_downs [eco_slack mi
 
 # Move each register that lies far from its clock leaf to the nearest leaf of the same tree
 # The tree builder can give a gate's leaf one register across the block, such
-# as in_tile[3], clocked at the east edge from a leaf 125 um away at the west
+# as in_tile[3], clocked at the east edge from a leaf 159 um away at the west
 # (151 ps of slew at TT in run enc-10). Leaves below one gate carry the same
-# clock, so only the two nets change and no cell is added.
-set far_register_um 40
+# clock, so only the two nets change and no cell is added. The wire's slew
+# grows with the square of its length, so 60 ps at TT is reached near 100 um.
+# Registers nearer than that stay, since a move shifts their clock: at 40 um,
+# two pixel input registers moved 69 um arrived early enough to miss hold at
+# the banks by 17.6 ps (run enc-11's first try).
+set far_register_um 100
 proc rehang_far_registers {distance_um} {
   set block [ord::get_db_block]
   set limit [ord::microns_to_dbu $distance_um]
