@@ -12,8 +12,9 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -repair_clock_nets
 set_propagated_clock [all_clocks]
 move_leaf_buffers $leaf_move_um
-hang_bank_clocks $banks
 buffer_clock_pin clk $clock_pin_buffer
+trim_delay_buffers
+hang_bank_clocks $banks
 estimate_parasitics -placement
 report_insertion $banks 4_cts_tree
 

@@ -222,3 +222,94 @@ proc move_leaf_buffers {distance_um} {
   }
   detailed_placement
 }
+
+# Remove the tree's delay buffers wherever every register below them stays at or after the earliest register
+# The tree builder balances the gated subtrees on its own delay model,
+# which left most gates' registers about 40 ps after the deepest subtree's
+# in run enc-10. A removal that would take any register below it earlier
+# than the earliest register in the block is not made, so skew does not
+# grow. Buffers nearest the root go first, one level a round.
+proc trim_delay_buffers {} {
+  set floor 1e9
+  estimate_parasitics -placement
+  foreach pin [all_registers -clock_pins] {
+    if {![string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      set floor [expr {min($floor, [get_property $pin arrival_max_rise])}]
+    }
+  }
+  set removed 0
+  while {1} {
+    set candidates {}
+    foreach inst [get_cells delaybuf*] {
+      lappend candidates [list $inst [get_property [get_pins -of_objects $inst -filter direction==input] arrival_max_rise]]
+    }
+    set below_chosen [dict create]
+    set chosen {}
+    foreach candidate [lsort -real -index 1 $candidates] {
+      lassign $candidate inst input_arrival
+      set name [get_full_name $inst]
+      if {[dict exists $below_chosen $name]} {
+        continue
+      }
+      lassign [clock_fanout [sta::sta_to_db_inst $inst]] registers delays
+      if {[llength $registers] == 0} {
+        continue
+      }
+      set step [expr {[get_property [get_pins -of_objects $inst -filter direction==output] arrival_max_rise] - $input_arrival}]
+      set earliest 1e9
+      foreach pin $registers {
+        set earliest [expr {min($earliest, [get_property [get_pins $pin] arrival_max_rise])}]
+      }
+      if {$earliest - $step < $floor} {
+        continue
+      }
+      lappend chosen $name
+      foreach delay $delays {
+        dict set below_chosen $delay 1
+      }
+    }
+    if {[llength $chosen] == 0} {
+      break
+    }
+    remove_buffers {*}$chosen
+    incr removed [llength $chosen]
+    estimate_parasitics -placement
+  }
+  puts [format "clock: %d delay buffers removed, earliest register at %.1f ps" $removed $floor]
+}
+
+# Register clock pins and delay buffers below a tree cell
+proc clock_fanout {inst} {
+  set registers {}
+  set delays {}
+  set pending [list [[$inst findITerm Y] getNet]]
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach pin [$net getITerms] {
+      if {![$pin isInputSignal]} {
+        continue
+      }
+      set load [$pin getInst]
+      set master [[$load getMaster] getName]
+      if {[string match clkload* [$load getName]] || [string match fakeram* $master]} {
+        continue
+      }
+      if {[string match BUF* $master]} {
+        if {[string match delaybuf* [$load getName]]} {
+          lappend delays [$load getName]
+        }
+        set output [[$load findITerm Y] getNet]
+      } elseif {[string match ICG* $master]} {
+        set output [[$load findITerm GCLK] getNet]
+      } else {
+        lappend registers "[$load getName]/[[$pin getMTerm] getName]"
+        continue
+      }
+      if {$output ne "NULL"} {
+        lappend pending $output
+      }
+    }
+  }
+  return [list $registers $delays]
+}
