@@ -6,11 +6,13 @@ open_stage 3_place
 estimate_parasitics -placement
 use_slvt_clock_gates
 set banks [detach_bank_clocks $bank_master]
+set far_registers [detach_far_registers $far_register_um]
 
-# Build the tree from SLVT buffers, then hang the banks on it
+# Build the tree from SLVT buffers, then hang the far registers and the banks on it
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -repair_clock_nets
 set_propagated_clock [all_clocks]
+hang_far_registers $far_registers $far_group_um $far_repeat_um
 move_leaf_buffers $leaf_move_um
 buffer_clock_pin clk $clock_pin_buffer
 trim_delay_buffers

@@ -223,6 +223,132 @@ proc move_leaf_buffers {distance_um} {
   detailed_placement
 }
 
+# Take the registers that lie far from the median of their gate's registers off the gated net
+# The tree builder spans a gate's subtree over the bounding box of all its
+# registers and moves the gate to its middle. In run enc-10 nine of
+# u_in_gate's 144 registers lay 130 um east of the rest, which gave that
+# subtree four levels, and the delay buffers that balance the gates against
+# it padded every other gate. Returns each gate with its detached pins.
+set far_register_um 50
+proc detach_far_registers {distance_um} {
+  set limit [ord::microns_to_dbu $distance_um]
+  set detached {}
+  set count 0
+  foreach gate [[ord::get_db_block] getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]]} {
+      continue
+    }
+    set sinks {}
+    foreach pin [[[$gate findITerm GCLK] getNet] getITerms] {
+      if {[$pin isInputSignal]} {
+        lappend sinks $pin
+      }
+    }
+    set xs {}
+    set ys {}
+    foreach pin $sinks {
+      lassign [[$pin getInst] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set middle [expr {[llength $sinks] / 2}]
+    set median_x [lindex [lsort -integer $xs] $middle]
+    set median_y [lindex [lsort -integer $ys] $middle]
+    set far {}
+    foreach pin $sinks {
+      lassign [[$pin getInst] getLocation] x y
+      if {abs($x - $median_x) + abs($y - $median_y) > $limit} {
+        lappend far $pin
+      }
+    }
+    if {[llength $far] == 0 || 2 * [llength $far] > [llength $sinks]} {
+      continue
+    }
+    foreach pin $far {
+      $pin disconnect
+    }
+    lappend detached $gate $far
+    incr count [llength $far]
+  }
+  puts "clock: $count registers over $distance_um um from their gate's median taken off the gated nets"
+  return $detached
+}
+
+# Hang the detached registers in groups, each on a buffer of its own fed from the gate's first buffer
+# The gate itself (ICGx1) is too weak for the long wire, and repeaters
+# keep each hop under 100 um.
+set far_group_um 20
+set far_repeat_um 100
+proc hang_far_registers {detached group_um repeat_um} {
+  global clock_buffers clock_root_buffer
+  set block [ord::get_db_block]
+  set leaf_master [[ord::get_db] findMaster [lindex $clock_buffers end]]
+  set repeater_master [[ord::get_db] findMaster $clock_root_buffer]
+  set buffers 0
+  foreach {gate pins} $detached {
+    set source [[$gate findITerm GCLK] getNet]
+    foreach pin [$source getITerms] {
+      set load [$pin getInst]
+      if {[$pin isInputSignal] && [string match BUF* [[$load getMaster] getName]]} {
+        set source [[$load findITerm Y] getNet]
+        break
+      }
+    }
+    lassign [$gate getLocation] gate_x gate_y
+
+    # Group the registers around the first one left, at most 16 a group
+    while {[llength $pins] > 0} {
+      lassign [[[lindex $pins 0] getInst] getLocation] seed_x seed_y
+      set group {}
+      set rest {}
+      foreach pin $pins {
+        lassign [[$pin getInst] getLocation] x y
+        if {[llength $group] < 16 && abs($x - $seed_x) + abs($y - $seed_y) <= [ord::microns_to_dbu $group_um]} {
+          lappend group $pin
+        } else {
+          lappend rest $pin
+        }
+      }
+      set pins $rest
+      set sum_x 0
+      set sum_y 0
+      foreach pin $group {
+        lassign [[$pin getInst] getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+      }
+      set group_x [expr {$sum_x / [llength $group]}]
+      set group_y [expr {$sum_y / [llength $group]}]
+
+      # Chain repeaters from the gate to the group, the last buffer among the registers
+      set distance [expr {abs($group_x - $gate_x) + abs($group_y - $gate_y)}]
+      set repeaters [expr {int($distance / [ord::microns_to_dbu $repeat_um])}]
+      set input $source
+      for {set stage 1} {$stage <= $repeaters + 1} {incr stage} {
+        set master [expr {$stage > $repeaters ? $leaf_master : $repeater_master}]
+        set buffer [odb::dbInst_create $block $master clkbuf_far_$buffers]
+        set fraction [expr {double($stage) / ($repeaters + 1)}]
+        $buffer setLocation [expr {int($gate_x + ($group_x - $gate_x) * $fraction)}] \
+          [expr {int($gate_y + ($group_y - $gate_y) * $fraction)}]
+        $buffer setPlacementStatus PLACED
+        set output [odb::dbNet_create $block clknet_far_$buffers]
+        $output setSigType CLOCK
+        [$buffer findITerm A] connect $input
+        [$buffer findITerm Y] connect $output
+        set input $output
+        incr buffers
+      }
+      foreach pin $group {
+        $pin connect $input
+      }
+      puts [format "clock: %d registers of %s hung at (%.1f, %.1f) behind %d repeaters" [llength $group] \
+        [$gate getName] [ord::dbu_to_microns $group_x] [ord::dbu_to_microns $group_y] $repeaters]
+    }
+  }
+  global_connect
+  puts "clock: $buffers buffers for far registers"
+}
+
 # Remove the tree's delay buffers wherever every register below them stays at or after the earliest register
 # The tree builder balances the gated subtrees on its own delay model,
 # which left most gates' registers about 40 ps after the deepest subtree's
