@@ -351,8 +351,8 @@ proc hang_far_registers {detached group_um repeat_um} {
 
 # Remove the tree's delay buffers wherever every register below them stays at or after the earliest register
 # The tree builder balances the gated subtrees on its own delay model,
-# which left most gates' registers about 40 ps after the deepest subtree's
-# in run enc-10. A removal that would take any register below it earlier
+# which left most gated registers 30 to 40 ps later than those of the
+# deepest subtrees in run enc-10. A removal that would take any register below it earlier
 # than the earliest register in the block is not made, so skew does not
 # grow. Buffers nearest the root go first, one level a round.
 proc trim_delay_buffers {} {
