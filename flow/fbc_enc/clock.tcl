@@ -6,7 +6,7 @@ open_stage 3_place
 estimate_parasitics -placement
 use_slvt_clock_gates
 set banks [detach_bank_clocks $bank_master]
-set far_registers [detach_far_registers $far_register_um]
+set far_registers [detach_far_registers $far_from_gate_um]
 
 # Build the tree from SLVT buffers, then hang the far registers and the banks on it
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \

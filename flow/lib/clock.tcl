@@ -229,7 +229,7 @@ proc move_leaf_buffers {distance_um} {
 # u_in_gate's 144 registers lay 130 um east of the rest, which gave that
 # subtree four levels, and the delay buffers that balance the gates against
 # it padded every other gate. Returns each gate with its detached pins.
-set far_register_um 50
+set far_from_gate_um 50
 proc detach_far_registers {distance_um} {
   set limit [ord::microns_to_dbu $distance_um]
   set detached {}
