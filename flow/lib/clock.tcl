@@ -225,7 +225,7 @@ proc move_leaf_buffers {distance_um} {
 
 # Take the registers that lie far from the median of their gate's registers off the gated net
 # The tree builder spans a gate's subtree over the bounding box of all its
-# registers and moves the gate to its middle. In run enc-10 nine of
+# registers and moves the gate to its middle. In run enc-10 eight of
 # u_in_gate's 144 registers lay 130 um east of the rest, which gave that
 # subtree four levels, and the delay buffers that balance the gates against
 # it padded every other gate. Returns each gate with its detached pins.
