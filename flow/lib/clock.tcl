@@ -289,7 +289,7 @@ proc hang_far_registers {detached group_um repeat_um} {
     set source [[$gate findITerm GCLK] getNet]
     foreach pin [$source getITerms] {
       set load [$pin getInst]
-      if {[$pin isInputSignal] && [string match BUF* [[$load getMaster] getName]]} {
+      if {[$pin isInputSignal] && [string match BUF* [[$load getMaster] getName]] && ![string match clkload* [$load getName]]} {
         set source [[$load findITerm Y] getNet]
         break
       }
