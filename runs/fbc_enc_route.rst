@@ -274,3 +274,44 @@ and read no data pin over 0.32 ns of slew.
 For comparison, the same commit with the density target left at 0.65 was
 taken to global routing in a second work tree and stopped there: setup
 -22.3 ps and TNS -420.8 ps, against -18.3 and -36.9 ps here.
+
+Run enc-11
+----------
+
+Run enc-11 is run enc-10's routed database with the ECO stage run again,
+for the one clock pin whose slew failed sign-off. That register,
+``in_tile[3]``, sits at the east edge of the partition, but the tree
+builder clocked it from a leaf of the input stage's gate at the west edge,
+159 um away (151.4 ps at TT, against 60 ps). The gate has a leaf 1.1 um
+from the register. The ECO now moves each register far from its leaf to
+the nearest leaf of the same gate's tree at under half the distance, and
+routes the changed clock nets again in its own detailed routing session.
+No cell is added, so the function and the scan chains stay as they are.
+
+The first try (commit ``6c9b658``) moved every register more than 40 um
+from its leaf::
+
+    eco: in_data\[0\]$_DFF_P_ moved from clkbuf_4_3__f_in_clk (69.1 um) to clkbuf_4_11__f_in_clk (1.2 um)
+    eco: in_data\[3\]$_DFF_P_ moved from clkbuf_4_3__f_in_clk (68.5 um) to clkbuf_4_11__f_in_clk (0.4 um)
+    eco: in_tile\[8\]$_DFF_P_ moved from clkbuf_4_3__f_in_clk (98.5 um) to clkbuf_4_2__f_in_clk (4.3 um)
+    eco: in_tile\[3\]$_DFF_P_ moved from clkbuf_4_12__f_in_clk (159.0 um) to clkbuf_4_2__f_in_clk (1.1 um)
+    eco route: 0 markers
+    eco route: after, setup -8.4 ps, hold -17.6 ps
+
+Detailed routing of the four nets took 1 h 13 min on eight threads (peak
+24.8 GB), because the router checks the whole block again. Its first pass
+read 1,246 spacing violations on M1 and M2, of which 33 were left after
+the third and none after the eighth. The routed block then missed hold by
+17.6 ps from ``in_data[3]`` and ``in_data[0]`` to the banks, and setup by
+8.4 ps from ``pix_data[3]`` to ``in_data[3]``. Both registers now took
+their clock 24 ps earlier at FF (178.7 to 154.6 ps), which the ports'
+budgets and the banks' 50 ps input hold do not allow. On that database
+the TT clock slew read no register over 60 ps (``in_tile[3]`` went from
+149.9 to 7.9 ps at FF), and the seven pins over it were the banks' clock
+pins, which the sign-off run of enc-10 did not count either.
+
+A register's wire slew grows with the square of the wire's length, so
+151 ps at 159 um means 60 ps near 100 um, and ``in_tile[8]`` at 98.5 um
+was under the limit in enc-10. The second try (commit ``a8b53fc``) moves
+only registers more than 100 um from their leaf, which is ``in_tile[3]``
+alone.
