@@ -299,16 +299,16 @@ from its leaf::
     eco route: after, setup -8.4 ps, hold -17.6 ps
 
 Detailed routing of the four nets took 1 h 13 min on eight threads (peak
-24.8 GB), because the router checks the whole block again. Its first pass
-read 1,246 spacing violations on M1 and M2, of which 33 were left after
-the third and none after the eighth. The routed block then missed hold by
-17.6 ps from ``in_data[3]`` and ``in_data[0]`` to the banks, and setup by
-8.4 ps from ``pix_data[3]`` to ``in_data[3]``. Both registers now took
-their clock 24 ps earlier at FF (178.7 to 154.6 ps), which the ports'
-budgets and the banks' 50 ps input hold do not allow. On that database
-the TT clock slew read no register over 60 ps (``in_tile[3]`` went from
-149.9 to 7.9 ps at FF), and the seven pins over it were the banks' clock
-pins, which the sign-off run of enc-10 did not count either.
+24.8 GB), because each of the router's passes covers the whole block. Its
+first pass read 1,246 spacing violations on M1 and M2, the next two left
+1,223, the fourth 33 and the eighth none. The routed block then missed
+hold by 17.6 ps from ``in_data[3]`` and ``in_data[0]`` to the banks, and
+setup by 8.4 ps from ``pix_data[3]`` to ``in_data[3]``. Both registers now
+took their clock 24 ps earlier at FF (178.7 to 154.6 ps), which the ports'
+budgets and the banks' 50 ps input hold do not allow. On that database the
+TT clock slew read no register over 60 ps (``in_tile[3]`` went from 149.9
+to 7.9 ps at FF), and the seven pins over it were the banks' clock pins,
+which the sign-off run of enc-10 did not count either.
 
 A register's wire slew grows with the square of the wire's length, so
 151 ps at 159 um means 60 ps near 100 um, and ``in_tile[8]`` at 98.5 um
