@@ -472,14 +472,14 @@ enable to the west channel.
 region                 place (um)                  contents
 =====================  ==========================  ===================================================
 west channel           x 0 to 4.032                pixel-port buffers, the ``pix_ready`` clamp
-south corridor         x 0 to 167.544,             clock pin and root, encode clock gate, clamp
+south corridor         x 0 to 162.090,             clock pin and root, encode clock gate, clamp
                        y 0 to 4.032                enable route
-``fbc_enc``            x 4.032 to 167.544,         four lane stripes, lane 0 at the north; each
-                       y 4.032 to 145.242          stripe has its staging pair at the west with pins
+``fbc_enc``            x 4.032 to 162.090,         four lane stripes, lane 0 at the north; each
+                       y 4.032 to 147.942          stripe has its staging pair at the west with pins
                                                    east, then the datapath, then its packers at the
                                                    east edge
-clamp column           x 167.544 to 171.612        clamps, first registers of the compressed-data bus
-east region            x 171.612 to 290.52         AXI4 master and writers under the north edge,
+clamp column           x 162.090 to 166.158        clamps, first registers of the compressed-data bus
+east region            x 166.158 to 295.92         AXI4 master and writers under the north edge,
                                                    header cache macros in the middle, decoder lane 0
                                                    north-east and lane 1 south-east beside their
                                                    fetch buffers, APB and power control at the south
@@ -496,28 +496,39 @@ Sizes
 The first estimate was 51,000 cells at 0.15 um2 each, plus 10% for the
 clock tree and repair, about 8,500 um2, with 6,049 um2 of macros. At 54%
 the core would be 26,900 um2, about 236 x 118 um with room for hold
-buffers. The design came out larger, and the outline was sized at RTL
-freeze from the area that the clock-tree stage of each level measured
-(runs enc-4 and top-5 in the run records), with 3% more for routing
-repair:
+buffers. The design came out larger. At RTL freeze the outline was sized
+from the area that the clock-tree stage of each level measured (runs enc-4
+and top-5), with 3% more for routing repair, which gave a die of
+290.52 x 145.26 um and a partition of 163.512 x 141.21 um.
 
-=====================  ===============  ===============  =================  ==================
-region                 cells and        with 3% for      area at 54%        outline
-                       macros (um2)     routing (um2)    (um2)              (um)
-=====================  ===============  ===============  =================  ==================
-``fbc_enc``            12,102           12,465           23,083             163.512 x 141.21
-top, outside it        10,019           10,320           19,110             channels, column
-                                                                            and east region
-die                                                                         290.52 x 145.26
-=====================  ===============  ===============  =================  ==================
+That sizing gave the top 54% over all of its area outside the partition,
+the channel, corridor and column included, which hold few cells. The east
+region came out at 60.0% after routing (run top-12, with the top at 54.6%
+outside the partition), while the partition held 53.2% (run enc-10). The
+outline is therefore sized again from the routed area of each region,
+standard cells and macros without fill, tap and decap:
 
-The partition takes the die's height less the corridor, and its width
-follows from its area, ``23,083 / 141.21 = 163.5`` um. The two areas and the
-channels, corridor and column (about 1,800 um2) give about 42,000 um2 of
-core. On a 2:1 outline that is ``sqrt(42,000 / 2) = 145`` um high and
-290 um wide, which the row height (0.27 um) and the placement site
-(0.054 um) round to 290.52 x 145.26 um. The measured figures at each stage
-are in the run records.
+=====================  ===============  ===============  ==================
+region                 routed area      area at 54%      size (um)
+                       (um2)            (um2)
+=====================  ===============  ===============  ==================
+``fbc_enc``            12,237           22,661           158.058 x 143.91
+east region            10,325           19,120           129.762 x 147.96
+=====================  ===============  ===============  ==================
+
+The partition's figure is 53.2% of its 23,001 um2 core in run enc-10, and
+the east region's is 60.0% of its 17,208 um2 in run top-12. For a die of
+height ``H`` on a 2:1 outline, the partition's core is ``H - 4.59`` um high
+(the corridor and one row at each edge) and the east region's ``H - 0.54``
+um. The widths then add up as::
+
+    2H = 4.032 + 22,661 / (H - 4.59) + 4.068 + 19,120 / (H - 0.54)
+
+where 4.032 and 4.068 um are the west channel and the clamp column. The
+sum holds at ``H`` = 147.95 um, which the row height (0.27 um) rounds to
+147.96 um, and the placement site (0.054 um) gives a width of 295.92 um.
+The partition's width, 158.058 um, is its area at 54% over its 143.37 um
+core, on the site grid, and the east region takes the rest.
 
 RTL freeze
 ~~~~~~~~~~

@@ -6,9 +6,9 @@ set ground_net VSS
 # Outline, placed at (4.032, 4.032) in the top
 # The rows stop one row short of the north and south edges, so that the
 # outer supply rails and their vias lie inside the outline.
-set die_width 163.512
-set die_height 141.210
-set core_area {0.000 0.270 163.512 140.940}
+set die_width 158.058
+set die_height 143.910
+set core_area {0.000 0.270 158.058 143.640}
 set top_origin {4.032 4.032}
 
 # Staging banks, one row a lane from north to south, bank 0 west of bank 1
@@ -16,11 +16,11 @@ set top_origin {4.032 4.032}
 # the M4 tracks and the M5 tracks cross them. Off the tracks, detailed
 # routing found no path into the pins (DRT-0255).
 set bank_x {0.000 26.784}
-set bank_y {118.800 84.240 36.720 2.160}
+set bank_y {120.960 84.240 36.720 2.160}
 set bank_master fakeram7_128x64
 
 # Lane stripes from north to south, for the floorplan check
-set lane_stripes {{105.908 141.210} {70.605 105.908} {35.303 70.605} {0.000 35.303}}
+set lane_stripes {{107.933 143.910} {71.955 107.933} {35.978 71.955} {0.000 35.978}}
 
 # Pins by edge: name patterns, span along the edge in um, layers in turn
 # Edge pins stay off M6 and M7, whose straps reach the outline. The west
@@ -31,7 +31,7 @@ set pin_plan {
   south {scan_in* scan_out* scan_en}                    {104.000 110.000} {M5}
   south {rst_n tile_hold cfg_body_base*}                {112.000 144.500} {M5}
   south {clk}                                           {145.950 145.950} {M5}
-  south {cfg_hdr_base*}                                 {147.500 162.000} {M5}
+  south {cfg_hdr_base*}                                 {147.500 156.500} {M5}
 }
 
 # Scan chains by clock
