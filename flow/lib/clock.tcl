@@ -223,6 +223,63 @@ proc move_leaf_buffers {distance_um} {
   detailed_placement
 }
 
+# Move the registers far from a gate's median onto a copy of the gate placed among them
+# The copy has the same cell, enable, test enable and clock input, so
+# it gates exactly as the original does. Returns the copy.
+proc split_clock_gate {name suffix distance_um} {
+  set block [ord::get_db_block]
+  set gate [$block findInst $name]
+  set output [[$gate findITerm GCLK] getNet]
+  set sinks {}
+  set xs {}
+  set ys {}
+  foreach pin [$output getITerms] {
+    if {[$pin isInputSignal]} {
+      lappend sinks $pin
+      lassign [[$pin getInst] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  set middle [expr {[llength $sinks] / 2}]
+  set median_x [lindex [lsort -integer $xs] $middle]
+  set median_y [lindex [lsort -integer $ys] $middle]
+  set far {}
+  set sum_x 0
+  set sum_y 0
+  foreach pin $sinks {
+    lassign [[$pin getInst] getLocation] x y
+    if {abs($x - $median_x) + abs($y - $median_y) > [ord::microns_to_dbu $distance_um]} {
+      lappend far $pin
+      incr sum_x $x
+      incr sum_y $y
+    }
+  }
+  if {[llength $far] == 0} {
+    return ""
+  }
+
+  set copy [odb::dbInst_create $block [$gate getMaster] ${name}_$suffix]
+  set copy_net [odb::dbNet_create $block [$output getName]_$suffix]
+  $copy_net setSigType CLOCK
+  foreach terminal {CLK ENA SE} {
+    [$copy findITerm $terminal] connect [[$gate findITerm $terminal] getNet]
+  }
+  [$copy findITerm GCLK] connect $copy_net
+  foreach pin $far {
+    $pin disconnect
+    $pin connect $copy_net
+  }
+  set x [expr {$sum_x / [llength $far]}]
+  set y [expr {$sum_y / [llength $far]}]
+  $copy setLocation $x $y
+  $copy setPlacementStatus PLACED
+  global_connect
+  puts [format "clock: %d registers of %s moved to %s at (%.1f, %.1f)" [llength $far] $name [$copy getName] \
+    [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+  return $copy
+}
+
 # Take the registers that lie far from the median of their gate's registers off the gated net
 # The tree builder spans a gate's subtree over the bounding box of all its
 # registers and moves the gate to its middle. In run enc-10 eight of
