@@ -22,7 +22,8 @@ hang_far_registers $far_registers $far_group_um $far_repeat_um
 move_leaf_buffers $leaf_move_um
 buffer_clock_pin clk $clock_pin_buffer
 trim_delay_buffers
-hang_bank_clocks $banks
+set bank_clock_buffer BUFx8_ASAP7_75t_SL
+hang_bank_clocks $banks $bank_clock_buffer
 estimate_parasitics -placement
 report_insertion $banks 4_cts_tree
 

@@ -15,7 +15,13 @@ proc detach_bank_clocks {masters} {
 
 # Hang each bank on the input of the nearest buffer that clocks flops on its own clock net
 # Arriving one buffer before the registers takes most of the 50 ps input hold off the data pins.
-proc hang_bank_clocks {banks} {
+# With a buffer cell given, each bank gets a buffer of its own at its clock
+# pin instead, fed from one level further up. The bank's 25 fF clock pin
+# and its wire then stay off the leaf buffers' input net, which they made
+# up to 32 ps later in run 12, and the bank arrives about when its
+# registers do.
+proc hang_bank_clocks {banks {buffer_cell ""}} {
+  set count 0
   foreach {inst root_net} $banks {
     lassign [$inst getLocation] bank_x bank_y
     set nearest ""
@@ -54,8 +60,35 @@ proc hang_bank_clocks {banks} {
     if {$nearest eq ""} {
       set nearest $root_net
     }
-    [$inst findITerm clk] connect $nearest
-    puts "clock: [$inst getName] on [$nearest getName]"
+    if {$buffer_cell eq ""} {
+      [$inst findITerm clk] connect $nearest
+      puts "clock: [$inst getName] on [$nearest getName]"
+      continue
+    }
+
+    # Feed the bank's own buffer from the input of the nearest net's driver
+    set source $nearest
+    foreach pin [$nearest getITerms] {
+      set driver [$pin getInst]
+      if {[$pin isOutputSignal] && [string match BUF* [[$driver getMaster] getName]]} {
+        set source [[$driver findITerm A] getNet]
+      }
+    }
+    set block [ord::get_db_block]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $buffer_cell] clkbuf_bank_$count]
+    set box [[$inst findITerm clk] getBBox]
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
+    set output [odb::dbNet_create $block clknet_bank_$count]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $source
+    [$buffer findITerm Y] connect $output
+    [$inst findITerm clk] connect $output
+    incr count
+    puts "clock: [$inst getName] on [$buffer getName] from [$source getName]"
+  }
+  if {$count > 0} {
+    global_connect
   }
 }
 
