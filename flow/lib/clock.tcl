@@ -491,7 +491,82 @@ proc trim_delay_buffers {} {
     incr removed [llength $chosen]
     estimate_parasitics -placement
   }
-  puts [format "clock: %d delay buffers removed, earliest register at %.1f ps" $removed $floor]
+
+  # Try the delay buffers left one at a time, and put back each whose removal takes a register below the floor
+  # The rounds above count a buffer's whole delay as the step, but without
+  # it the buffer above drives its wire, so the registers move less. That
+  # wire also slows the buffer's other loads, so a removal that makes the
+  # latest register outside its own fanout later is undone as well.
+  set block [ord::get_db_block]
+  set candidates {}
+  foreach inst [get_cells -quiet delaybuf*] {
+    lappend candidates [list [get_full_name $inst] [get_property [get_pins -of_objects $inst -filter direction==input] arrival_max_rise]]
+  }
+  set restored 0
+  foreach candidate [lsort -real -index 1 $candidates] {
+    set name [lindex $candidate 0]
+    set inst [$block findInst $name]
+    lassign [clock_fanout $inst] registers delays
+    if {[llength $registers] == 0} {
+      continue
+    }
+    set master [$inst getMaster]
+    lassign [$inst getLocation] x y
+    set loads {}
+    foreach pin [[[$inst findITerm Y] getNet] getITerms] {
+      if {[$pin isInputSignal]} {
+        lappend loads $pin
+      }
+    }
+    set outside [latest_register $registers]
+    remove_buffers $name
+    estimate_parasitics -placement
+    set earliest 1e9
+    foreach pin $registers {
+      set earliest [expr {min($earliest, [get_property [get_pins $pin] arrival_max_rise])}]
+    }
+    if {$earliest >= $floor && [latest_register $registers] <= $outside + 1.0} {
+      incr removed
+      continue
+    }
+
+    # Put the buffer back in front of the same loads
+    set input [[lindex $loads 0] getNet]
+    set buffer [odb::dbInst_create $block $master $name]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set output [odb::dbNet_create $block clknet_$name]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm Y] connect $output
+    foreach pin $loads {
+      $pin disconnect
+      $pin connect $output
+    }
+    global_connect
+    estimate_parasitics -placement
+    incr restored
+  }
+  puts [format "clock: %d delay buffers removed, %d put back, earliest register at %.1f ps" $removed $restored $floor]
+}
+
+# Latest clock arrival at a register, leaving out the given register pins
+proc latest_register {{excluded {}}} {
+  set skip [dict create]
+  foreach pin $excluded {
+    dict set skip [get_full_name [get_pins $pin]] 1
+  }
+  set latest -1e9
+  foreach pin [all_registers -clock_pins] {
+    if {[dict exists $skip [get_full_name $pin]]} {
+      continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    if {[string is double -strict $arrival] && abs($arrival) < 1e6} {
+      set latest [expr {max($latest, $arrival)}]
+    }
+  }
+  return $latest
 }
 
 # Register clock pins and delay buffers below a tree cell
