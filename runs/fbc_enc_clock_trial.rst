@@ -234,3 +234,171 @@ full stage was not run on any other variant. The enable paths of the
 clock gates were not looked at separately. The ECO stage's own move of far
 registers to nearer leaves runs after routing and was not tried on this
 tree.
+
+Shorter tree on run 12's placement
+----------------------------------
+
+The partition's own tree must reach its latest sink within about 305 ps
+at SS from its ``clk`` pin, with placement parasitics, because the top
+adds 25 to 45 ps in front of the pin and routing needs some room under
+the specification's 350 ps. Run 12 is a full run of main at b538c19. On
+its placed database the committed clock stage gives the same figures as
+on enc-10's, 254.6 / 280.0 / 337.3 ps (min / mean / max). The trials below
+rebuilt the tree there and stopped after the insertion report, as above.
+
+Where the time goes
+~~~~~~~~~~~~~~~~~~~
+
+Every path shares a long common part. The pin buffer at the south edge
+drives 130 um of wire to the root buffer in the middle of the block, and
+the root's input sees a 108 ps slew. The root tree reaches the clock
+gates through two levels, and each level-2 ``BUFx12f`` drives 6 to 18 leaf
+buffers up to 87 um away, so the gates see their clock at 181 to 218 ps.
+The earliest register, behind lane 1's sample gate, shows the split::
+
+    clk_pin_buffer4885/Y          30.4
+    clkbuf_0_clk/A                63.5    (slew 107.9)
+    clkbuf_0_clk/Y                97.1
+    clkbuf_2_0_0_clk/Y           135.8
+    clkbuf_leaf_2_clk/Y          179.3
+    u_sample_gate.u_icg/GCLK     205.0
+    current[1] CLK               254.6    (two subtree levels)
+
+Changed on a built tree, a ``BUFx16f`` pin buffer took 1.5 ps off every
+sink, a ``BUFx16f`` repeater halfway to the root made the latest sink 4 ps
+later, and ``BUFx16f`` level-2 and leaf buffers on the root tree moved the
+mean by 3 ps and the maximum not at all. The wire sets this part, and the
+floor stayed where it was. As a stage setting, the ``BUFx16f`` pin buffer
+changed the trim's choices and gave 316.0 ps.
+
+The latest sinks had causes of their own:
+
+- The eight east ``in_tile`` registers (337.3 ps) are clocked from
+  ``u_in_gate`` at the west edge, through two buffers 128 um apart.
+- Lane 0's ``bank_rdata`` registers (335.4 ps) sit behind
+  ``clkbuf_leaf_88_clk_regs``, whose input arrives at 295.1 ps with a
+  126.5 ps slew. Its input net also carries lane 1's two banks, which the
+  stage hangs on the input of the nearest leaf buffer. A bank's clock pin
+  is 25 fF, at the bank's west edge, up to 45 um from the driver. The four
+  nets that carry banks had 48 to 62 ps of slew at their drivers, and the
+  four latest leaf buffers of the register tree (310 to 335 ps) are all on
+  them.
+
+Changes
+~~~~~~~
+
+Three steps were added to the clock stage:
+
+- Before the tree is built, ``u_in_gate``'s nine registers more than
+  50 um from the gate's median (the eight ``in_tile`` registers around
+  (139, 28) um and one at (80, 32) um) move to a copy of the gate,
+  ``u_in_gate.u_icg_east``, placed at their centroid. The copy is the
+  same ``ICGx1_ASAP7_75t_SL`` as the original after the SLVT swap and
+  shares its ``ENA`` and ``SE`` nets. Its ``CLK`` starts on the same
+  clock net, and the tree builder gives it a leaf of its own.
+  ``in_tile`` now ends at 282.7 ps, but the tree builder gave the rebuilt
+  tree a third delay buffer on the ungated register trunk, and lane 0's
+  ``bank_rdata`` registers became the latest at 349.2 ps.
+- Each bank now hangs on a ``BUFx8`` of its own, placed at its clock pin
+  and fed from one level above the nearest leaf buffer, so the banks'
+  pins no longer load the registers' leaf nets.
+- After the trim's rounds, each delay buffer left is removed on trial and
+  timed again. It is put back if a register below it falls under the
+  floor, or if the latest register outside it gets more than 1 ps later.
+  The rounds count a buffer's whole delay, but without it the buffer
+  above drives its wire, so the registers below move less. Of the eight
+  tried, ``delaybuf_35_clk`` on the register trunk stayed out.
+
+Each row adds a step to the row above. Skew, tree cells and the TT count
+are taken as in the section above. The TT count reads the tree's database
+with ``CORNER=tt`` (the TT Liberty of every cell and the banks' typical
+view) on the same placement parasitics, over every register and bank
+clock pin.
+
+=================================  =======  =======  =======  =======  =======  ========
+tree on run 12's placement         min      mean     max      skew     tree     pins over
+                                   (ps)     (ps)     (ps)     (ps)     cells    60 ps, TT
+=================================  =======  =======  =======  =======  =======  ========
+clock stage at b538c19             254.6    280.0    337.3    82.7     2,817    6
+copy of ``u_in_gate``              256.8    288.7    349.2    92.4     2,821    6
+banks on their own buffers         256.8    288.6    317.1    60.3     2,829    0
+trial removal of delay buffers     257.5    287.6    307.7    50.2     2,828    0
+=================================  =======  =======  =======  =======  =======  ========
+
+The worst clock pin slew at TT is now 25.1 ps, and the worst at a clock
+gate's ``CLK`` pin 30.4 ps (27.7 ps before). At SS, each lane's bank
+registers now arrive from 22.6 ps before to 14.9 ps after its banks
+(57.9 ps before to 44.2 ps after at b538c19). The banks no longer arrive
+one buffer ahead of their registers. Hold repair inserted 177 buffers
+instead of 45 (see below), and how many of them serve the banks' data
+pins was not counted.
+
+The maximum, 307.7 ps, is still 2.7 ps over the 305 ps aim, and 196
+clock pins are over 305 ps (866 at b538c19). The latest are lane 2's
+``raw_high`` registers hung far from their gate, behind ``delaybuf_12_clk``
+and an unrepeated 79 um wire from the gate's first buffer (73.6 ps slew
+at ``clkbuf_far_5``), and lane 3's line gate registers at 304 to 307 ps.
+
+These were tried and left out:
+
+- Hanging every gate whose registers end after 300 ps one level earlier,
+  on the input of its leaf buffer, as long as none of its registers came
+  before 230 ps. With an early form of the trial pass, one pass of it
+  gave 311.9 ps, because each moved gate loads a level-2 net and delays
+  the gates left on it. Repeated until no gate moved, it moved 126 gates
+  and gave 407.8 ps.
+- A copy of every gate with far registers (nine gates), with the bank
+  buffers and before the trial pass, gave 317.6 ps against 317.1 ps with
+  the one copy. The tree builder builds a different tree for each netlist.
+- ``-tree_buf BUFx16f_ASAP7_75t_SL`` on the committed stage gave 256.3 /
+  282.0 / 339.7 ps.
+- A first form of the trial pass put buffers back with ``insert_buffer``,
+  which did not find the clock gates' pins by name and left
+  ``delaybuf_8_clk`` out. Its three gates then hung on the bus gate's leaf
+  buffer, and the maximum was 310.9 ps.
+
+Clock stage
+~~~~~~~~~~~
+
+The stage with these steps ran once in full on run 12's placed database
+and took 15.5 minutes on four threads. The first column is run 12's own
+clock stage, which took 8 minutes. Setup is read at SS and hold at FF,
+from the stage's report, and both were read again per corner on the saved
+databases. The placed database already holds 366 HB cells.
+
+=========================  =============  =============
+figure                     b538c19        this stage
+=========================  =============  =============
+setup_wns_ps (SS)          +0.5           +0.1
+setup_tns_ps (SS)          0.0            0.0
+hold_wns_ps (FF)           -0.5           +5.3
+hold_tns_ps (FF)           -0.6           0.0
+area (um2)                 12,261         12,226
+instances                  62,717         62,355
+setup endpoints failing    164            176
+hold endpoints failing     1,104          870
+hold buffers (as logged)   45             177
+HB cells in the database   1,645          1,281
+=========================  =============  =============
+
+Setup repair began from -59.1 ps at ``g_lane[2].u_lane.u_raw_low_gate``'s
+enable, as before (-59.3 ps), and hold repair met its 6 ps margin::
+
+    final |       0 |     177 |            0 |    +0.8% |   6.009 |   0.000 | g_lane[2].u_lane.u_bank1.u_macro/wd_in[37]
+
+Detailed placement after repair moved no cell more than 5.9 um, and
+repair leaves the tree as it is, so the insertion stays at 257.5 / 287.6
+/ 307.7 ps.
+
+Not checked
+~~~~~~~~~~~
+
+The sign-off's equivalence and frozen-register checks were not run on
+the netlist with ``u_in_gate.u_icg_east``. The figures come from
+placement parasitics on the partition alone. Insertion on the routed
+database and flat insertion from the top's pin were not measured, and
+with the top's 45 ps the latest sink would be 2.7 ps over the 350 ps.
+The enable path of the copied gate, which now also runs to the east side
+of the block, was not looked at separately. Each variant ran once on one
+placement, and the tree builder's result moves by several picoseconds
+with small changes of its input.
