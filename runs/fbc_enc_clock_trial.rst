@@ -352,6 +352,9 @@ These were tried and left out:
   the one copy. The tree builder builds a different tree for each netlist.
 - ``-tree_buf BUFx16f_ASAP7_75t_SL`` on the committed stage gave 256.3 /
   282.0 / 339.7 ps.
+- A trim floor of 240 ps instead of the earliest register (256.3 ps)
+  removed 37 delay buffers and gave 243.7 / 276.8 / 330.8 ps, because the
+  rounds do not check the registers outside a removed buffer.
 - A first form of the trial pass put buffers back with ``insert_buffer``,
   which did not find the clock gates' pins by name and left
   ``delaybuf_8_clk`` out. Its three gates then hung on the bus gate's leaf
