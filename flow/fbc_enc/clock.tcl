@@ -6,6 +6,12 @@ open_stage 3_place
 estimate_parasitics -placement
 use_slvt_clock_gates
 set banks [detach_bank_clocks $bank_master]
+
+# Give the pixel input gate's east registers a gate of their own
+# Eight in_tile registers lie 130 um east of the gate's other registers.
+# Hung on the gate's tree they were the latest sinks of run 12's tree, at
+# 337 ps from the pin.
+split_clock_gate u_in_gate.u_icg east $far_from_gate_um
 set far_registers [detach_far_registers $far_from_gate_um]
 
 # Build the tree from SLVT buffers, then hang the far registers and the banks on it
@@ -16,7 +22,8 @@ hang_far_registers $far_registers $far_group_um $far_repeat_um
 move_leaf_buffers $leaf_move_um
 buffer_clock_pin clk $clock_pin_buffer
 trim_delay_buffers
-hang_bank_clocks $banks
+set bank_clock_buffer BUFx8_ASAP7_75t_SL
+hang_bank_clocks $banks $bank_clock_buffer
 estimate_parasitics -placement
 report_insertion $banks 4_cts_tree
 

@@ -15,7 +15,13 @@ proc detach_bank_clocks {masters} {
 
 # Hang each bank on the input of the nearest buffer that clocks flops on its own clock net
 # Arriving one buffer before the registers takes most of the 50 ps input hold off the data pins.
-proc hang_bank_clocks {banks} {
+# With a buffer cell given, each bank gets a buffer of its own at its clock
+# pin instead, fed from one level further up. The bank's 25 fF clock pin
+# and its wire then stay off the leaf buffers' input net, which they made
+# up to 32 ps later in run 12, and the bank arrives about when its
+# registers do.
+proc hang_bank_clocks {banks {buffer_cell ""}} {
+  set count 0
   foreach {inst root_net} $banks {
     lassign [$inst getLocation] bank_x bank_y
     set nearest ""
@@ -54,8 +60,35 @@ proc hang_bank_clocks {banks} {
     if {$nearest eq ""} {
       set nearest $root_net
     }
-    [$inst findITerm clk] connect $nearest
-    puts "clock: [$inst getName] on [$nearest getName]"
+    if {$buffer_cell eq ""} {
+      [$inst findITerm clk] connect $nearest
+      puts "clock: [$inst getName] on [$nearest getName]"
+      continue
+    }
+
+    # Feed the bank's own buffer from the input of the nearest net's driver
+    set source $nearest
+    foreach pin [$nearest getITerms] {
+      set driver [$pin getInst]
+      if {[$pin isOutputSignal] && [string match BUF* [[$driver getMaster] getName]]} {
+        set source [[$driver findITerm A] getNet]
+      }
+    }
+    set block [ord::get_db_block]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $buffer_cell] clkbuf_bank_$count]
+    set box [[$inst findITerm clk] getBBox]
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
+    set output [odb::dbNet_create $block clknet_bank_$count]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $source
+    [$buffer findITerm Y] connect $output
+    [$inst findITerm clk] connect $output
+    incr count
+    puts "clock: [$inst getName] on [$buffer getName] from [$source getName]"
+  }
+  if {$count > 0} {
+    global_connect
   }
 }
 
@@ -221,6 +254,63 @@ proc move_leaf_buffers {distance_um} {
     }
   }
   detailed_placement
+}
+
+# Move the registers far from a gate's median onto a copy of the gate placed among them
+# The copy has the same cell, enable, test enable and clock input, so
+# it gates exactly as the original does. Returns the copy.
+proc split_clock_gate {name suffix distance_um} {
+  set block [ord::get_db_block]
+  set gate [$block findInst $name]
+  set output [[$gate findITerm GCLK] getNet]
+  set sinks {}
+  set xs {}
+  set ys {}
+  foreach pin [$output getITerms] {
+    if {[$pin isInputSignal]} {
+      lappend sinks $pin
+      lassign [[$pin getInst] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  set middle [expr {[llength $sinks] / 2}]
+  set median_x [lindex [lsort -integer $xs] $middle]
+  set median_y [lindex [lsort -integer $ys] $middle]
+  set far {}
+  set sum_x 0
+  set sum_y 0
+  foreach pin $sinks {
+    lassign [[$pin getInst] getLocation] x y
+    if {abs($x - $median_x) + abs($y - $median_y) > [ord::microns_to_dbu $distance_um]} {
+      lappend far $pin
+      incr sum_x $x
+      incr sum_y $y
+    }
+  }
+  if {[llength $far] == 0} {
+    return ""
+  }
+
+  set copy [odb::dbInst_create $block [$gate getMaster] ${name}_$suffix]
+  set copy_net [odb::dbNet_create $block [$output getName]_$suffix]
+  $copy_net setSigType CLOCK
+  foreach terminal {CLK ENA SE} {
+    [$copy findITerm $terminal] connect [[$gate findITerm $terminal] getNet]
+  }
+  [$copy findITerm GCLK] connect $copy_net
+  foreach pin $far {
+    $pin disconnect
+    $pin connect $copy_net
+  }
+  set x [expr {$sum_x / [llength $far]}]
+  set y [expr {$sum_y / [llength $far]}]
+  $copy setLocation $x $y
+  $copy setPlacementStatus PLACED
+  global_connect
+  puts [format "clock: %d registers of %s moved to %s at (%.1f, %.1f)" [llength $far] $name [$copy getName] \
+    [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+  return $copy
 }
 
 # Take the registers that lie far from the median of their gate's registers off the gated net
@@ -401,7 +491,82 @@ proc trim_delay_buffers {} {
     incr removed [llength $chosen]
     estimate_parasitics -placement
   }
-  puts [format "clock: %d delay buffers removed, earliest register at %.1f ps" $removed $floor]
+
+  # Try the delay buffers left one at a time, and put back each whose removal takes a register below the floor
+  # The rounds above count a buffer's whole delay as the step, but without
+  # it the buffer above drives its wire, so the registers move less. That
+  # wire also slows the buffer's other loads, so a removal that makes the
+  # latest register outside its own fanout later is undone as well.
+  set block [ord::get_db_block]
+  set candidates {}
+  foreach inst [get_cells -quiet delaybuf*] {
+    lappend candidates [list [get_full_name $inst] [get_property [get_pins -of_objects $inst -filter direction==input] arrival_max_rise]]
+  }
+  set restored 0
+  foreach candidate [lsort -real -index 1 $candidates] {
+    set name [lindex $candidate 0]
+    set inst [$block findInst $name]
+    lassign [clock_fanout $inst] registers delays
+    if {[llength $registers] == 0} {
+      continue
+    }
+    set master [$inst getMaster]
+    lassign [$inst getLocation] x y
+    set loads {}
+    foreach pin [[[$inst findITerm Y] getNet] getITerms] {
+      if {[$pin isInputSignal]} {
+        lappend loads $pin
+      }
+    }
+    set outside [latest_register $registers]
+    remove_buffers $name
+    estimate_parasitics -placement
+    set earliest 1e9
+    foreach pin $registers {
+      set earliest [expr {min($earliest, [get_property [get_pins $pin] arrival_max_rise])}]
+    }
+    if {$earliest >= $floor && [latest_register $registers] <= $outside + 1.0} {
+      incr removed
+      continue
+    }
+
+    # Put the buffer back in front of the same loads
+    set input [[lindex $loads 0] getNet]
+    set buffer [odb::dbInst_create $block $master $name]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set output [odb::dbNet_create $block clknet_$name]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm Y] connect $output
+    foreach pin $loads {
+      $pin disconnect
+      $pin connect $output
+    }
+    global_connect
+    estimate_parasitics -placement
+    incr restored
+  }
+  puts [format "clock: %d delay buffers removed, %d put back, earliest register at %.1f ps" $removed $restored $floor]
+}
+
+# Latest clock arrival at a register, leaving out the given register pins
+proc latest_register {{excluded {}}} {
+  set skip [dict create]
+  foreach pin $excluded {
+    dict set skip [get_full_name [get_pins $pin]] 1
+  }
+  set latest -1e9
+  foreach pin [all_registers -clock_pins] {
+    if {[dict exists $skip [get_full_name $pin]]} {
+      continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    if {[string is double -strict $arrival] && abs($arrival) < 1e6} {
+      set latest [expr {max($latest, $arrival)}]
+    }
+  }
+  return $latest
 }
 
 # Register clock pins and delay buffers below a tree cell
