@@ -235,16 +235,17 @@ clock gates were not looked at separately. The ECO stage's own move of far
 registers to nearer leaves runs after routing and was not tried on this
 tree.
 
-Shorter tree on run 12's placement
-----------------------------------
+Shorter tree on run enc-12's placement
+--------------------------------------
 
 The partition's own tree must reach its latest sink within about 305 ps
 at SS from its ``clk`` pin, with placement parasitics, because the top
 adds 25 to 45 ps in front of the pin and routing needs some room under
-the specification's 350 ps. Run 12 is a full run of main at b538c19. On
-its placed database the committed clock stage gives the same figures as
-on enc-10's, 254.6 / 280.0 / 337.3 ps (min / mean / max). The trials below
-rebuilt the tree there and stopped after the insertion report, as above.
+the specification's 350 ps. Run enc-12 is main at ``b538c19`` on the
+earlier outline, stopped after its clock stage. On its placed database
+the committed clock stage gives the same figures as on enc-10's,
+254.6 / 280.0 / 337.3 ps (min / mean / max). The trials below rebuilt
+the tree there and stopped after the insertion report, as above.
 
 Where the time goes
 ~~~~~~~~~~~~~~~~~~~
@@ -316,7 +317,7 @@ view) on the same placement parasitics, over every register and bank
 clock pin.
 
 =================================  =======  =======  =======  =======  =======  ========
-tree on run 12's placement         min      mean     max      skew     tree     pins over
+tree on run enc-12's placement         min      mean     max      skew     tree     pins over
                                    (ps)     (ps)     (ps)     (ps)     cells    60 ps, TT
 =================================  =======  =======  =======  =======  =======  ========
 clock stage at b538c19             254.6    280.0    337.3    82.7     2,817    6
@@ -363,8 +364,8 @@ These were tried and left out:
 Clock stage
 ~~~~~~~~~~~
 
-The stage with these steps ran once in full on run 12's placed database
-and took 15.5 minutes on four threads. The first column is run 12's own
+The stage with these steps ran once in full on run enc-12's placed database
+and took 15.5 minutes on four threads. The first column is run enc-12's own
 clock stage, which took 8 minutes. Setup is read at SS and hold at FF,
 from the stage's report, and both were read again per corner on the saved
 databases. The placed database already holds 366 HB cells.
@@ -405,3 +406,29 @@ The enable path of the copied gate, which now also runs to the east side
 of the block, was not looked at separately. Each variant ran once on one
 placement, and the tree builder's result moves by several picoseconds
 with small changes of its input.
+
+On the resized outline
+~~~~~~~~~~~~~~~~~~~~~~
+
+The outline was resized before these steps reached a routed run (see the
+plan's Sizes section), so the stage was tried again on the placed database
+of run enc-13, commit ``c72a626``, whose own clock stage is the one before
+these steps. Both columns use the same placement. The global route of the
+trial ran in a scratch folder and was not taken further.
+
+=====================================  ==============  ==============
+figure                                 enc-13          with the steps
+=====================================  ==============  ==============
+insertion min / mean / max (ps)        261.1 / 294.4   262.4 / 292.6
+                                       / 352.3         / 322.5
+skew (ps)                              91.2            60.1
+clock stage setup / hold (ps)          +0.6 / +4.7     +1.2 / +5.7
+clock stage area (um2)                 12,239          12,195
+global route setup / hold (ps)         -1.3 / +5.5     -0.3 / +6.1
+global route area (um2)                12,287          12,245
+=====================================  ==============  ==============
+
+The steps take 30 ps off the latest sink here as well, but the maximum is
+17.5 ps over the 305 ps aim. On this placement the partition is 5.5 um
+narrower and 2.7 um taller, and lane 0's banks stand 2.2 um further
+north. The clock-pin slew at TT was not measured on this placement.

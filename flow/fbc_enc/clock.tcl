@@ -9,7 +9,7 @@ set banks [detach_bank_clocks $bank_master]
 
 # Give the pixel input gate's east registers a gate of their own
 # Eight in_tile registers lie 130 um east of the gate's other registers.
-# Hung on the gate's tree they were the latest sinks of run 12's tree, at
+# Hung on the gate's tree they were the latest sinks of run enc-12's tree, at
 # 337 ps from the pin.
 split_clock_gate u_in_gate.u_icg east $far_from_gate_um
 set far_registers [detach_far_registers $far_from_gate_um]

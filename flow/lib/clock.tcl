@@ -18,7 +18,7 @@ proc detach_bank_clocks {masters} {
 # With a buffer cell given, each bank gets a buffer of its own at its clock
 # pin instead, fed from one level further up. The bank's 25 fF clock pin
 # and its wire then stay off the leaf buffers' input net, which they made
-# up to 32 ps later in run 12, and the bank arrives about when its
+# up to 32 ps later in run enc-12, and the bank arrives about when its
 # registers do.
 proc hang_bank_clocks {banks {buffer_cell ""}} {
   set count 0
