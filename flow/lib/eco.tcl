@@ -95,12 +95,15 @@ for {set round 0} {$round < 3} {incr round} {
 }
 puts "eco: [dict size $slew_drivers] drivers made faster for slew, [count_slew_misses $slew_limit_ns] input pins over $slew_limit_ns ns"
 
-# Slow down one cell with setup slack to spare on each hold path that misses
+# Slow down one cell with setup slack to spare on each hold path under the margin
 # Hold is judged with scan_en free and the spare setup slack with it held at 0.
+# The margin allows for the sign-off's own extraction, which differs a little
+# from this stage's.
+set eco_hold_margin_ps 2
 set slow_downs 0
-for {set round 0} {$round < 6 && [eco_slack min] < 0} {incr round} {
+for {set round 0} {$round < 6 && [eco_slack min] < $eco_hold_margin_ps} {incr round} {
   set candidates {}
-  foreach path [find_timing_paths -path_delay min -group_path_count 500 -endpoint_path_count 1 -slack_max 0] {
+  foreach path [find_timing_paths -path_delay min -group_path_count 500 -endpoint_path_count 1 -slack_max $eco_hold_margin_ps] {
     lappend candidates [lmap pin [path_outputs $path] {get_full_name $pin}]
   }
   set_case_analysis 0 [get_ports scan_en]
@@ -110,6 +113,13 @@ for {set round 0} {$round < 6 && [eco_slack min] < 0} {incr round} {
       set spare [get_property [get_pins $pin] slack_max]
       set cell [get_full_name [get_cells -of_objects [get_pins $pin]]]
       if {[dict exists $slew_drivers $cell]} {
+        continue
+      }
+
+      # Pass over cells already at the slowest flavour
+      # Chosen, they ended the search on their path with nothing changed, and
+      # run enc-13 kept -1.6 ps of hold behind an RVT buffer at a bank's pin.
+      if {![regexp {_ASAP7_75t_(SL|L)$} [get_property [get_cells $cell] ref_name]]} {
         continue
       }
       if {![string is double -strict $spare] || $spare > $eco_setup_spare_ps} {
