@@ -16,15 +16,15 @@ rules that a user sees are in the interface guide (doc/interface.rst).
 Levels and domains
 ------------------
 
-============  =========  ==================  =====================================================
-level         module     supply              contents
-============  =========  ==================  =====================================================
-top           ``fbc``    VDD, always on      pixel-port buffers, clamps, power controller, APB
-                                             registers, configuration crossing, AXI4 master, body
-                                             and header writers, header cache, two decoder lanes
-partition     ``fbc_enc`` VDD_ENC, switched  pixel input register and steering, encoder lanes,
-                                             staging SRAMs, output arbiter
-============  =========  ==================  =====================================================
+============  ===========  ==================  =====================================================
+level         module       supply              contents
+============  ===========  ==================  =====================================================
+top           ``fbc``      VDD, always on      pixel-port buffers, clamps, power controller, APB
+                                               registers, configuration crossing, AXI4 master, body
+                                               and header writers, header cache, two decoder lanes
+partition     ``fbc_enc``  VDD_ENC, switched   pixel input register and steering, encoder lanes,
+                                               staging SRAMs, output arbiter
+============  ===========  ==================  =====================================================
 
 ``fbc_enc`` is hardened on its own and placed in the west of the top as a
 macro with its own region, grid and abstract. Every output of the
@@ -51,14 +51,14 @@ synchronized by a ``fbc_reset_sync`` of two flops into its own clock, and
 every flop of the block is reset synchronously or not at all, because the
 ASAP7 scan flops have no asynchronous reset.
 
-===========  ================  ======================================================
-reset        minimum length    effect
-===========  ================  ======================================================
-``rst_n``    64 ``clk`` cycles every ``clk`` register, the AXI4 port (it is ARESETn),
-                               the partition; the tag RAM is then cleared
-``presetn``  4 ``pclk`` cycles the APB register file and the ``pclk`` side of the
-                               crossings
-===========  ================  ======================================================
+===========  ==================  ======================================================
+reset        minimum length      effect
+===========  ==================  ======================================================
+``rst_n``    64 ``clk`` cycles   every ``clk`` register, the AXI4 port (it is ARESETn),
+                                 the partition; the tag RAM is then cleared
+``presetn``  4 ``pclk`` cycles   the APB register file and the ``pclk`` side of the
+                                 crossings
+===========  ==================  ======================================================
 
 ``rst_n`` alone leaves the APB registers as they are. ``presetn`` alone
 leaves the ``clk`` logic running. In both cases the configuration crossing
@@ -436,29 +436,29 @@ coded word. Every output is a register with a synchronous reset.
 Decoder lane ``fbc_dec_lane``
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-===================================  =====  ===================================================
-signal                               dir    meaning
-===================================  =====  ===================================================
-``clk``, ``rst_n``, ``scan_en``       in
-``port_enable``                      in     1: the texture port may accept requests
-``tex_req_valid/ready``,             in/out texture request port
+=======================================  ======  ===================================================
+signal                                   dir     meaning
+=======================================  ======  ===================================================
+``clk``, ``rst_n``, ``scan_en``           in
+``port_enable``                          in      1: the texture port may accept requests
+``tex_req_valid/ready``,                 in/out  texture request port
 ``tex_req_tile[15:0]``,
 ``tex_req_sub[1:0]``
-``tex_pix_valid/ready``,             out/in texture pixel port
+``tex_pix_valid/ready``,                 out/in  texture pixel port
 ``tex_pix_data[31:0]``
-``cfg_body_base[39:10]``,            in     configuration copy, captured per request
+``cfg_body_base[39:10]``,                in      configuration copy, captured per request
 ``cfg_hdr_base[39:4]``
-``hdr_req_valid/ready``,             out/in header lookup
+``hdr_req_valid/ready``,                 out/in  header lookup
 ``hdr_req_addr[39:4]``
-``hdr_rsp_valid``,                   in     header, in request order, always accepted
+``hdr_rsp_valid``,                       in      header, in request order, always accepted
 ``hdr_rsp_data[127:0]``
-``ar_valid/ready``, ``ar_addr[39:4]``, out/in body read; the master adds ARID, size and burst
+``ar_valid/ready``, ``ar_addr[39:4]``,   out/in  body read; the master adds ARID, size and burst
 ``ar_len[1:0]``
-``r_valid/ready``, ``r_data[127:0]``, in/out body data from the lane's R buffer
+``r_valid/ready``, ``r_data[127:0]``,    in/out  body data from the lane's R buffer
 ``r_resp[1:0]``, ``r_last``
-``fetch_error``                      out    one-cycle pulse on an R error
-``idle``                             out    no request held
-===================================  =====  ===================================================
+``fetch_error``                          out     one-cycle pulse on an R error
+``idle``                                 out     no request held
+=======================================  ======  ===================================================
 
 Floorplan
 ---------

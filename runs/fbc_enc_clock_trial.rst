@@ -317,7 +317,7 @@ view) on the same placement parasitics, over every register and bank
 clock pin.
 
 =================================  =======  =======  =======  =======  =======  ========
-tree on run enc-12's placement         min      mean     max      skew     tree     pins over
+tree on run enc-12's placement     min      mean     max      skew     tree     pins over
                                    (ps)     (ps)     (ps)     (ps)     cells    60 ps, TT
 =================================  =======  =======  =======  =======  =======  ========
 clock stage at b538c19             254.6    280.0    337.3    82.7     2,817    6

@@ -72,16 +72,16 @@ run      stage                setup     TNS       hold      overflow   DRC      
 =======  ===================  ========  ========  ========  =========  ==========  ========
 enc-5    placed               +0.3      0         -3.9      --         --          11,450
 enc-5    clock tree           +0.5      0         +3.1      --         --          12,167
-enc-5    global route         stopped: ideal clocks in the constraints
+enc-5    global route         --        --        --        --         --          stopped: ideal clocks in the constraints
 enc-6    placed               +2.0      0         -4.4      --         --          11,449
 enc-6    clock tree           -2.7      -2.7      +5.2      --         --          12,236
 enc-6    global route         -0.4      -1.1      +6.0      0          --          12,252
-enc-6    detailed route       stopped: DRT-0255 at off-track bank pins
+enc-6    detailed route       --        --        --        --         --          stopped: DRT-0255 at off-track bank pins
 enc-7    placed               +2.2      0         -3.4      --         --          11,531
 enc-7    clock tree           -2.1      -3.3      +3.6      --         --          12,235
 enc-7    global route         -1.2      -1.3      +5.7      0          --          12,263
 enc-7    detailed route       -18.5     --        -1.2      --         5           12,263
-enc-7    ECO                  stopped: RSZ-0074 in setup repair
+enc-7    ECO                  --        --        --        --         --          stopped: RSZ-0074 in setup repair
 enc-8    placed               +5.8      0         -3.5      --         --          11,522
 enc-8    clock tree           -2.5      -2.5      +4.5      --         --          12,232
 enc-8    global route         -14.4     -17.9     +5.6      0          --          12,265
@@ -315,3 +315,73 @@ A register's wire slew grows with the square of the wire's length, so
 was under the limit in enc-10. The second try (commit ``a8b53fc``) moves
 only registers more than 100 um from their leaf, which is ``in_tile[3]``
 alone.
+
+The second try re-ran the ECO stage on enc-10's routed database and moved
+that register alone::
+
+    eco: in_tile\[3\]$_DFF_P_ moved from clkbuf_4_12__f_in_clk (159.0 um) to clkbuf_4_2__f_in_clk (1.1 um)
+
+Its detailed routing had reached its eighth pass with five violations
+(1,239, 1,223, 1,223, 25, 8, 5 and 5 by pass) when the machine was
+restarted, and its databases were lost with the run. It has no result.
+The partition's clock stage now hangs far registers on buffers of their
+own before routing (run enc-12 onward). In run enc-13 that left no
+register over 100 um from its leaf (``eco: 0 clock nets changed``), and
+the ECO's move stays for what a tree may still leave.
+
+Runs enc-12 and enc-13
+----------------------
+
+Run enc-12 is main at ``b538c19``, with the clock stage that hangs far
+registers on buffers of their own. It was stopped after that stage, when
+the outline was resized from the routed areas of enc-10 and top-12 (the
+plan's Sizes section), and its placed database served the clock trial
+in ``fbc_enc_clock_trial.rst``. Run enc-13 is the same flow on the resized
+outline, commit ``c72a626``, with the partition at 158.058 x 143.91 um.
+
+=======  ===================  ========  ========  ========  ========
+run      stage                setup     TNS       hold      area
+                              (ps)      (ps)      (ps)      (um2)
+=======  ===================  ========  ========  ========  ========
+enc-12   placed               +0.5      0         -9.2      11,519
+enc-12   clock tree           +0.5      0         -0.5      12,261
+enc-13   placed               +3.9      0         -9.2      11,512
+enc-13   clock tree           +0.6      0         +4.7      12,239
+enc-13   global route         -1.3      -1.3      +5.5      12,287
+enc-13   ECO                  +9.8      0         -1.6      12,287
+enc-13   ECO again            +9.8      0         +2.2      12,287
+=======  ===================  ========  ========  ========  ========
+
+Global routing ended with no overflow. Detailed routing took 1 h 41 min
+on eight threads (21.8 GB in use during its last passes), and its passes read 19,441, 2,444,
+1,606, 45, 6, 6 and 0 violations. The ECO made 143 cells faster and
+changed no clock net. Its tree reached 261.1 / 294.4 / 352.3 ps at SS
+from the partition's pin (min / mean / max) with placement parasitics,
+against 254.6 / 280.0 / 337.3 ps in enc-12 on the earlier outline.
+
+The sign-off run of enc-13 failed on one hold path and on the clock slew
+row of ``signoff/pending``, under which nothing failed any more::
+
+    fail hold/func/FF: -0.001627 ns (at least 0), g_lane[3].head_data[31]$_DFF_P_/QN to g_lane[3].u_lane.u_bank0.u_macro/wd_in[31]; 1 of 24308 endpoints miss, by 0.001627 ns in all
+    fail pending/slew/*: nothing fails under the pending row fbc_enc:clocks:slew/*: remove the row
+
+The ECO had read the same -1.6 ps. The path runs from a steering
+register clocked at 147.7 ps at FF to lane 3's bank, clocked at 212.1 ps,
+through a hold buffer, an ``AOI21x1`` (LVT) and a ``BUFx5`` (RVT) at the
+bank's pin, and every cell on it had over 360 ps of setup to spare. The
+ECO's hold step takes the first cell from the path's end with setup to
+spare, which was the RVT buffer, and an RVT cell has no slower flavour,
+so each of its six rounds chose that buffer and changed nothing. The
+step now passes over cells already at RVT and keeps 2 ps of hold
+(``801681c``). On a copy of enc-13's routed database, the step without
+the 2 ps made three cells slower and ended at hold 0.0 ps. The sign-off
+run was stopped before its DRC, IR and gate-level checks reported, the
+row left ``signoff/pending``, and enc-13's ECO stage was run again with
+the ECO script of ``801681c``::
+
+    eco: 5 cells made slower, hold 2.2 ps
+    eco: 0 clock nets changed
+    eco: after, setup 9.8 ps, hold 2.2 ps
+
+That database, through fill, extraction, GDS and views, is run enc-13's
+final one. Nothing else of the run changed.
