@@ -76,6 +76,19 @@ top-12   fbc        final and GDS on enc-9's     +2.2      0           +4.4     
                     overflow, no ECO edit
 enc-10   fbc_enc    final and GDS, 0 markers,    +16.3     0           +2.5      12,317    fbc_enc_route
                     0 overflow, Vt-swap ECO
+enc-11   fbc_enc    ECO on enc-10's routed       -8.4      --          -17.6     12,317    fbc_enc_route
+                    database, clock sinks moved
+                    at 40 um, 0 markers
+enc-11   fbc_enc    ECO again at 100 um, lost    --        --          --        --        fbc_enc_route
+                    in a machine restart
+top-13   fbc        final and GDS on enc-10's    -4.9      --          --        --        fbc_route
+                    views, 0 markers
+top-14   fbc        global route, 0 overflow     +0.2      0           -0.2      --        fbc_route
+enc-12   fbc_enc    clock tree, then stopped     +0.5      0           -0.5      12,261    fbc_enc_route
+                    for the new outline
+enc-13   fbc_enc    final and GDS on the new     +9.8      0           +2.2      12,287    fbc_enc_route
+                    outline, 0 markers, 0
+                    overflow, Vt-swap ECO
 =======  =========  ===========================  ========  ==========  ========  ========  ======================
 
 The partition's area counts its cells and banks, over a core of 14,972

@@ -16,15 +16,15 @@ fbc,timed_endpoints,57606
 fbc,wire_length_um,284430
 fbc_enc,bench_subblock_cycles,64
 fbc_enc,bench_tile_cycles,64
-fbc_enc,cell_area_um2,9340.82
-fbc_enc,core_area_um2,23001.2
-fbc_enc,die_area_um2,23089.5
+fbc_enc,cell_area_um2,9309.17
+fbc_enc,core_area_um2,22660.8
+fbc_enc,die_area_um2,22746.1
 fbc_enc,excepted_endpoints,0
 fbc_enc,exceptions,2
-fbc_enc,hold_slack_ns,0.002363
+fbc_enc,hold_slack_ns,0.002179
 fbc_enc,period_ns,0.937
-fbc_enc,power_mw,57.5548
-fbc_enc,setup_slack_ns,0.013887
+fbc_enc,power_mw,57.1133
+fbc_enc,setup_slack_ns,0.009807
 fbc_enc,synth_cells,56956
 fbc_enc,timed_endpoints,49080
-fbc_enc,wire_length_um,424502
+fbc_enc,wire_length_um,422513

@@ -1,6 +1,41 @@
 Sign-off runs
 =============
 
+Run enc-13
+----------
+
+The partition of run enc-13 (the resized outline) had one whole sign-off
+run with ``signoff run -j 6 signoff/fbc_enc.toml --record`` from its work
+tree at commit ``c72a626``, with the ECO script and ``signoff/pending`` of
+``801681c``::
+
+    SIGNOFF PASS fbc_enc: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+This is the first pass of a level. A run before the ECO stage was
+repeated had failed only on hold, by 1.6 ps, and on the clock slew row
+that no longer failed (see ``fbc_enc_route.rst``).
+
+==============  ==============================  ==============================
+check           enc-10                          enc-13
+==============  ==============================  ==============================
+setup (SS)      +13.9 ps                        +9.8 ps
+hold (FF)       +2.4 ps                         +2.2 ps
+slew, data      none over, worst 0.272 ns       none over, worst 0.277 ns
+clock slew TT   151.4 ps, 1 pin over            51.4 ps, none over
+port skew SS    42.8 ps (at most 46.9)          31.2 ps (at most 46.9)
+IR drop         VDD_ENC 0.35%, VSS 0.34%        VDD_ENC 0.34%, VSS 0.34%
+power           57.6 mW                         57.1 mW
+DRC windows     --                              48 of 240
+core            23,001 um2                      22,661 um2
+==============  ==============================  ==============================
+
+The equivalence of the synthesized and final netlists rests on a full
+proof but for 32 of 36,398 compare points (the lanes' ``bank_sub``
+registers), which 20,000 random cycles cover, as the check reports. The DRC deck ran on 48
+of the die's 240 windows, and 40,003 markers in the 15 rules that stock
+blocks break too were not judged. Every SRAM figure rests on typical-only
+views and is an estimate.
+
 Run enc-10
 ----------
 
