@@ -89,16 +89,22 @@ enc-12   fbc_enc    clock tree, then stopped     +0.5      0           -0.5     
 enc-13   fbc_enc    final and GDS on the new     +9.8      0           +2.2      12,287    fbc_enc_route
                     outline, 0 markers, 0
                     overflow, Vt-swap ECO
+top-15   fbc        placed on enc-13's placed    -0.5      -0.5        -11.1     --        fbc_route
+                    views, new outline
+top-16   fbc        final and GDS on enc-13's    +6.4      0           +2.0      10,540    fbc_route
+                    views, 0 markers, 0
+                    overflow, Vt-swap ECO
 =======  =========  ===========================  ========  ==========  ========  ========  ======================
 
 The partition's area counts its cells and banks, over a core of 14,972
-um2 up to enc-4 and 23,001 um2 from enc-5. The top's counts its own cells
-and macros, over the 12,685 um2 of core outside the partition up to top-5
-and 18,955 um2 from top-6. Overflow and DRC count stand in the stage
-column and in the records. Runs enc-10 and top-12 are the current ones,
-and their sign-off results are in ``signoff.rst`` with the earlier ones.
-Run top-12 was built on the final views of enc-9, because enc-10's came
-later; a top on enc-10's views has not been signed off.
+um2 up to enc-4, 23,001 um2 from enc-5 and 22,661 um2 from enc-13. The
+top's counts its own cells and macros, over the 12,685 um2 of core outside
+the partition up to top-5, 18,955 um2 from top-6 and 20,878 um2 from
+top-15. Overflow and DRC count stand in the stage column and in the
+records. Runs enc-13 and top-16 are the current ones, on the resized
+outline, and their sign-off results are in ``signoff.rst`` with the
+earlier ones. The databases of every run before enc-12 were lost when the
+machine was restarted.
 
 Run times
 ---------
@@ -120,6 +126,12 @@ the ECO's added cells took 17 to 40 minutes before it stopped. Run enc-10's
 clock stage took 50 minutes, most of it in setup repair, and its detailed
 routing 1 h 53 min beside the top's last stages (top-12 routed in 71
 minutes).
+
+Run enc-13 took 9 minutes to placement, 4 minutes for its clock stage, 5
+minutes of global routing, 1 h 41 min of detailed routing and 6 minutes
+from the ECO to its views. Run top-16 took 12 minutes from synthesis to
+global routing, 60 minutes of detailed routing and 6 minutes from the ECO
+to its views. The partition's sign-off run took 17 minutes with six jobs.
 
 Layout pictures
 ---------------

@@ -288,3 +288,49 @@ The floorplan placed 96 ``TIELOx1`` and 9 ``TIEHIx1`` cells
 (RSZ-0042). The first try placed them beside their loads, where those of
 the banks' tied inputs lay over the banks, and the grid stage's connection
 check stopped on them (PSM-0069); they are now left to global placement.
+
+Runs top-15 and top-16
+----------------------
+
+Both runs use the resized outline (commit ``c72a626``), 295.92 x 147.96
+um, whose east region is 129.762 um wide instead of 118.908 um. Run
+top-15 placed the top on the views of enc-13's placed database, to try
+the floorplan before the partition was routed: the east region placed at
+49.8% of its 19,130 um2 and the floorplan check passed. Run top-16 is the
+top built on enc-13's final views and GDS in the same work tree, with the
+ECO script of ``801681c``.
+
+=======  ===================  ========  ========  ========  =========
+run      stage                setup     TNS       hold      overflow
+                              (ps)      (ps)      (ps)
+=======  ===================  ========  ========  ========  =========
+top-15   placed               -0.5      -0.5      -11.1     --
+top-16   placed               +0.2      0         -11.5     --
+top-16   clock tree           -2.9      -7.7      +6.0      --
+top-16   global route         -3.4      -6.3      +6.0      0
+top-16   ECO                  +6.4      0         +2.0      --
+=======  ===================  ========  ========  ========  =========
+
+The stages up to global routing took 12 minutes on four threads.
+Detailed routing took 60 minutes on eight threads (17.3 GB in use during
+its first passes), and its passes read 14,679, 1,578, 844, 14, 2, 2 and
+0 violations. The ECO made 11 cells faster and 10 slower::
+
+    eco: before, setup -1.2 ps, hold -1.2 ps
+    eco: 1 drivers made faster for slew, 21 input pins over 0.320 ns
+    eco: after, setup 6.4 ps, hold 2.0 ps
+
+The 21 pins are scan enable pins of the AXI master's registers, on one
+branch of 65 loads behind a ``BUFx5`` (SLVT after the swap), whose input
+already has 141 ps of slew. They reach 0.303 to 0.325 ns at SS after
+extraction. Global routing's repair, which aims 30% under the limit on
+estimated parasitics, had not split the branch. The top's flow constraints now limit fanout to 32, so
+that repair splits such nets before routing. Placed with that limit on
+the same netlist and views, in a scratch folder, the top had no signal
+net over 32 loads (383 in top-16, up to 135) and 389 more cells, with
+setup -0.9 ps and TNS -8.4 ps after legalisation. It has not been taken
+further.
+
+On the final database the floorplan check finds the east region at
+53.8% of 19,130 um2, against 60.0% of 17,208 um2 in top-12, and the
+top's whole core outside the partition at 49.9%.

@@ -1,19 +1,19 @@
 name,figure,value
 fbc,bench_subblock_cycles,64
 fbc,bench_tile_cycles,64
-fbc,cell_area_um2,7305.85
-fbc,core_area_um2,42044.1
-fbc,die_area_um2,42200.9
+fbc,cell_area_um2,7259.09
+fbc,core_area_um2,43624.5
+fbc,die_area_um2,43784.3
 fbc,excepted_endpoints,546
 fbc,exceptions,13
-fbc,hold_slack_ns,0.004362
+fbc,hold_slack_ns,0.002048
 fbc,max_delays_ns,0.937
 fbc,period_ns,0.937
-fbc,power_mw,91.6932
-fbc,setup_slack_ns,0.002926
-fbc,synth_cells,43525
+fbc,power_mw,91.4315
+fbc,setup_slack_ns,0.00642
+fbc,synth_cells,42901
 fbc,timed_endpoints,57606
-fbc,wire_length_um,284430
+fbc,wire_length_um,276658
 fbc_enc,bench_subblock_cycles,64
 fbc_enc,bench_tile_cycles,64
 fbc_enc,cell_area_um2,9309.17

@@ -36,6 +36,43 @@ of the die's 240 windows, and 40,003 markers in the 15 rules that stock
 blocks break too were not judged. Every SRAM figure rests on typical-only
 views and is an estimate.
 
+Run top-16
+----------
+
+The top of run top-16, built on enc-13's final views and GDS in the same
+work tree, had one whole sign-off run with
+``signoff run -j 8 signoff/fbc.toml --record``, with enc-13's passing run
+in the tree::
+
+    SIGNOFF FAIL fbc (not signed off): 28 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, faults, record
+    fail slew/func/SS: 21 pins over; worst u_axi.g_lane[1].data_q[351]$_DFF_P_/SE 0.3257 ns (at most 0.32), u_axi.g_lane[1].data_q[607]$_DFF_P_/SE 0.3256 ns (at most 0.32)
+
+The same 21 scan enable pins fail in all three modes; the cause and the
+fix for the next run are in ``fbc_route.rst``, and the item stands in
+``signoff/pending``. ``levels`` passes for the first time, since enc-13's
+own run passes on the same GDS and RTL.
+
+==============  ==============================  ==============================
+check           top-12                          top-16
+==============  ==============================  ==============================
+setup (SS)      +2.9 ps                         +6.4 ps
+hold (FF)       +4.4 ps                         +2.0 ps
+slew, data      none over, worst 0.280 ns       21 pins over, worst 0.326 ns
+clock slew TT   24.4 ps                         26.0 ps
+port skew SS    --                              37.3 ps (at most 46.9)
+IR drop         VDD 1.60%, VSS 1.54%,           VDD 1.78%, VSS 1.64%,
+                VDD_ENC 1.83%                   VDD_ENC 1.88%
+power           91.7 mW                         91.4 mW
+DRC windows     --                              90 of 450
+levels          open (enc-9 failed)             pass
+==============  ==============================  ==============================
+
+With the partition's own 0.34% on VDD_ENC and VSS, the drops add up to
+2.22% (VDD_ENC) and 1.98% (VSS), inside the 2.4% that the 3% limit gives
+at the workload's power. The DRC deck ran on 90 of the die's 450 windows,
+and 92,829 markers in the 16 rules that stock blocks break too were not
+judged.
+
 Run enc-10
 ----------
 
