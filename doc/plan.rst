@@ -612,6 +612,16 @@ their 50 ps input hold needs few delay cells. Clock gates
 pipeline group, and each gate's enable is forced on while its domain is in
 reset.
 
+In the partition the tree is also shortened where the builder leaves
+long paths. Registers more than 50 um from the median of their gate's
+registers hang on buffers of their own, the input stage's gate is copied
+beside its eight east ``in_tile`` registers, and delay buffers that no
+register needs are removed. Each bank hangs on a ``BUFx8`` of its own, fed
+one level above its registers' leaf, so that its 25 fF clock pin stays off
+the leaf nets. The banks then arrive within about 25 ps of their
+registers rather than early, and hold repair adds the delay cells that
+their inputs need.
+
 Timing budgets
 ~~~~~~~~~~~~~~
 

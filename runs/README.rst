@@ -67,10 +67,10 @@ top-10   fbc        final and GDS, 0 markers,    +4.2      0           -5.8     
                     0 overflow, Vt-swap ECO
 enc-9    fbc_enc    final and GDS, 0 markers,    +11.5     0           +0.2      12,260    fbc_enc_route
                     0 overflow, Vt-swap ECO
-                    (cell ECO stopped, DRT-1231)
+                    cell ECO stopped (DRT-1231)
 top-11   fbc        final and GDS, 0 markers,    +7.5      0           0.0       10,465    fbc_route
                     0 overflow, Vt-swap ECO
-                    (cell ECO stopped, DRT-1231)
+                    cell ECO stopped (DRT-1231)
 top-12   fbc        final and GDS on enc-9's     +2.2      0           +4.4      10,585    fbc_route
                     views, 0 markers, 0
                     overflow, no ECO edit
@@ -138,9 +138,9 @@ Layout pictures
 
 The pictures are copies of what ``flow/lib/image.tcl`` draws from a final
 database, reduced in size. ``fbc_route.png`` shows the routed top of run
-top-10, with the partition as its abstract, and ``layout_small.png``, the
+top-16, with the partition as its abstract, and ``layout_small.png``, the
 README's picture, is the same at 480 pixels wide. ``fbc_enc_route.png``
-shows the routed partition of run enc-10. ``fbc_enc_place.png`` shows the
+shows the routed partition of run enc-13. ``fbc_enc_place.png`` shows the
 placed partition (run enc-4) and ``fbc_place.png`` the top east of
 x = 100 um (run top-4). The ``ir_*.png`` maps are the IR map script's
-drawings from the drop checks of runs enc-10 and top-12.
+drawings from the drop checks of runs enc-13 and top-16.

@@ -65,13 +65,13 @@ top-6    clock tree           -8.7      --        +2.7      --         --       
 top-7    placed               -10.8     -10.8     -10.3     --         --          9,766
 top-7    clock tree           -22.4     -68.0     +5.5      --         --          10,515
 top-7    global route         -201.2    -385.5    +5.8      0          --          10,540
-top-7    detailed route       stopped: DRT-0073 at the partition's off-track pins
+top-7    detailed route       --        --        --        --         --          stopped: DRT-0073 at the partition's off-track pins
 top-8    placed               -0.6      -4.3      -10.4     --         --          9,753
 top-8    clock tree           -56.4     -170.1    +5.7      --         --          10,447
 top-8    global route         -44.3     -109.9    +6.0      0          --          10,464
 top-8    detailed route       +3.5      0         +0.5      --         0           10,464
 top-8    final                +3.5      0         +0.5      --         0           10,464
-top-9    global route         stopped: GRT-0116 in the west channel
+top-9    global route         --        --        --        --         --          stopped: GRT-0116 in the west channel
 top-10   placed               +8.4      0         -10.6     --         --          9,763
 top-10   clock tree           -39.5     -104.6    +0.5      --         --          10,478
 top-10   global route         -38.4     -114.3    +5.7      0          --          10,508

@@ -73,6 +73,35 @@ at the workload's power. The DRC deck ran on 90 of the die's 450 windows,
 and 92,829 markers in the 16 rules that stock blocks break too were not
 judged.
 
+``scripts/run_checks.sh`` ran in the same work tree after both sign-off
+runs, with the pending list of this commit but the slew row::
+
+    xreset                   PASS         2 s
+    xreset_final             PASS        41 s
+    isolation_final          PASS       218 s
+    scan_shift_fbc_enc       PASS       349 s
+    scan_shift_fbc           PASS       707 s
+    slvt_fbc_enc             PASS         3 s
+    floorplan_fbc_enc        PASS        27 s
+    slvt_fbc                 PASS         3 s
+    floorplan_fbc            PASS        31 s
+    utilization              PASS        10 s
+    flat_timing              PASS       204 s
+    clock_insertion          OPEN       151 s
+    ir_maps                  PASS        14 s
+
+The SLVT share is 5.0% in the partition (2,990 of 59,868 cells) and 5.4%
+at the top (2,527 of 46,464). The partition's lanes are at 51.0, 57.9,
+53.8 and 52.6% and the whole partition at 53.8%; the top's east region is
+at 53.8%. Flat timing read setup +6.4 ps at SS and hold +2.0 ps at FF in
+both functional modes, and flat insertion::
+
+    clock: top        8969 sinks (4 SRAMs), insertion min 237.6 mean 279.0 max 330.8 ps
+    clock: partition 11777 sinks (8 SRAMs), insertion min 282.8 mean 320.6 max 376.6 ps
+    clock: insertion: 572 partition sinks over 350 ps, the latest at 376.6 ps
+
+The latest partition sinks are lane 2's ``raw_word`` registers.
+
 Run enc-10
 ----------
 
@@ -336,7 +365,8 @@ check           figure                                      limit
 ==============  ==========================================  ==================
 setup           +4.2 ps                                     0
 hold            -5.8 ps at FF, 27 of 19,003 endpoints       0
-IR drop         VDD 1.60%, VDD_ENC 1.83%, VSS 1.54% (rerun)  1.9% each
+IR drop         VDD 1.60%, VDD_ENC 1.83%, VSS 1.54%          1.9% each
+                (second run)
 slew            145 pins over at SS, worst 0.663 ns         0.32 ns
 clock slew      86.8 ps at TT, 46 of 9,156 pins             60 ps
 power           34.4 mW at the workload's activity          --

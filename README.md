@@ -13,34 +13,38 @@ always-on top (`fbc`).
 
 ![routed top](runs/layout_small.png)
 
-The routed top (run top-10): the encode partition `fbc_enc` as its
+The routed top (run top-16): the encode partition `fbc_enc` as its
 abstract in the west, the header cache banks in the middle and the two
 fetch buffers at the east edge.
 
 ## Targets and results
 
-The RTL was frozen at commit `d89d687`. Since then one RTL change has
-landed, the gate that passes the partition's scan outputs only in test
-mode (`994a0a1`), which the isolation simulation of the final netlists
-called for. The current runs are enc-10 (partition, made from `de6ca4d`)
-and top-12 (top, from `c347d82`, on the final views of the earlier
-partition run enc-9); they are listed in `runs/README.rst`, and each had
-one whole sign-off run (`runs/signoff.rst`). The partition passes every
-sign-off check but one clock pin's slew at TT, and the top passes every
-check but `levels`, so the design is not signed off. Every SRAM figure
-rests on typical-only models and is an estimate.
+The RTL was frozen at commit `d89d687`. Two RTL changes have landed since,
+each called for by a run: the gate that passes the partition's scan
+outputs only in test mode (`994a0a1`, from the isolation simulation of the
+final netlists) and the AXI master's owed-beat sums formed ahead of their
+select (`52a5cf6`, from a 4.9 ps setup miss in sign-off). The outline was
+then resized from the routed area of each region (`doc/plan.rst`, Sizes).
+
+The current runs are enc-13 (partition) and top-16 (top, on enc-13's final
+views), both built from commit `c72a626` with the ECO script of `801681c`,
+and each had one whole sign-off run (`runs/signoff.rst`). The partition
+gives SIGNOFF PASS. The top fails one sign-off item, the slew at 21 scan
+enable pins, and flat clock insertion is over its target, so the design
+is not signed off. Every SRAM figure rests on typical-only models and is
+an estimate.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock | 0.937 ns (1.067 GHz) at SS, 5% OCV, 28 ps | setup met in sign-off at both levels: partition +13.9 ps, top +2.9 ps | enc-10, top-12 |
-| hold | 8 ps at SS and FF | met in sign-off at both levels: partition +2.4 ps, top +4.4 ps, at FF | enc-10, top-12 |
-| clock insertion | at most 350 ps in both domains | flat from the `clk` pin at SS: top 239 / 276 / 322 ps, partition (enc-9) 295 / 329 / 386 ps (min / mean / max); enc-10's tree reaches 364 ps from the partition's own pin | top-12 with enc-9, enc-10 |
-| SLVT share | at most 28% of cells | partition 5.5%, top 5.4% | enc-10, top-12 |
-| static IR drop | 3% at 1.25x workload power (2.4% at the workload) | partition: VDD_ENC 0.35%, VSS 0.34%; top: VDD 1.60%, VSS 1.54%, VDD_ENC 1.83%; maps in `runs/ir_*.png` | enc-10, top-12 |
+| clock | 0.937 ns (1.067 GHz) at SS, 5% OCV, 28 ps | setup met in sign-off at both levels: partition +9.8 ps, top +6.4 ps | enc-13, top-16 |
+| hold | 8 ps at SS and FF | met in sign-off at both levels: partition +2.2 ps, top +2.0 ps, at FF | enc-13, top-16 |
+| clock insertion | at most 350 ps in both domains | flat from the `clk` pin at SS: top 238 / 279 / 331 ps, partition 283 / 321 / 377 ps (min / mean / max), 572 partition sinks over 350 ps | top-16 with enc-13 |
+| SLVT share | at most 28% of cells | partition 5.0%, top 5.4% | enc-13, top-16 |
+| static IR drop | 3% at 1.25x workload power (2.4% at the workload) | partition: VDD_ENC 0.34%, VSS 0.34%; top: VDD 1.78%, VSS 1.64%, VDD_ENC 1.88%; sums 2.22% (VDD_ENC) and 1.98% (VSS); maps in `runs/ir_*.png` | enc-13, top-16 |
 | tile rate | at most 64 cycles | 64.00 | bench `workload` |
 | sub-block rate | at most 64 cycles a lane | 64.00 (workload and frontload) | bench `workload`, `frontload` |
-| size | about 51,000 cells, 12 macros | 56,964 + 43,525 cells, 12 macros | enc-10, top-12 |
-| utilization | 54% per region, 2:1 outline | partition 53.2% (lanes 50.0 to 57.5%); top's east region 60.0% (open) | enc-10, top-12 |
+| size | about 51,000 cells, 12 macros | 56,956 + 42,901 cells after synthesis, 12 macros | enc-13, top-16 |
+| utilization | 54% per region, 2:1 outline | partition 53.8% (lanes 51.0 to 57.9%), top's east region 53.8%; outline 295.92 x 147.96 um | enc-13, top-16 |
 
 ## Status
 
@@ -53,35 +57,41 @@ Closed:
 - constraints for every mode of both levels, the power intent (`upf/`),
   and both sign-off configurations with the locked limits and the bump
   feed points;
-- the outline sized at RTL freeze (290.52 x 145.26 um, partition
-  163.512 x 141.21 um, derived in `doc/plan.rst`);
+- the outline, sized again from the routed area of each region to
+  295.92 x 147.96 um with the partition at 158.058 x 143.91 um, derived
+  in `doc/plan.rst`;
 - the flow through global and detailed routing, a threshold-swap ECO on
   the routed database, fill, extraction, streaming, the hand-off views
   (`make handoff`) and `make signoff`, which runs both sign-off runs whole
   and then `scripts/run_checks.sh`;
-- both levels routed with no marker and streamed to GDS; in the sign-off
-  runs of enc-10 and top-12 every check passes but the two below: setup,
-  hold, slew, capacitance, port buffers, DRC (on sampled windows), LVS,
-  equivalence, the register comparison with the RTL, routing, the grid,
-  the bench, the gate-level runs, coverage, mutants and the drop checks;
-- the project's checks: X after reset, the isolation simulation and flat
-  timing (top-12 with enc-9's final netlists), scan shift at both levels,
-  the SLVT share and the partition's floorplan check pass
-  (`tests/README.rst` says how each was seen to fail on a bad input).
+- both levels routed with no marker and streamed to GDS; the partition's
+  sign-off run passes every check, and the top's every check but the slew
+  below, among them setup, hold, clock slew, port skew, DRC (on sampled
+  windows), LVS, equivalence, the register comparison with the RTL, the
+  grid and drop, the bench, the gate-level runs, coverage, mutants and
+  `levels`;
+- the project's checks on enc-13 and top-16: X after reset, the isolation
+  simulation of the final netlists, scan shift at both levels, flat timing
+  (setup +6.4 ps at SS, hold +2.0 ps at FF), the SLVT share, both floorplan
+  checks, utilization and the IR maps pass (`tests/README.rst` says how
+  each was seen to fail on a bad input).
 
 Open (each stands in `signoff/pending` with its figure):
 
-- Clock-pin slew at TT in the partition: 151.4 ps at one register
-  (`in_tile[3]`), against 60 ps. The input stage's clock gate clocks
-  registers at both edges of the partition, and the tree builder hangs a
-  few on a far leaf.
-- Clock insertion exceeds 350 ps flat (386 ps at the partition's latest
-  sinks with enc-9); the partition's tree alone reaches 364 ps in enc-10,
-  so its path through the clock gates' tree must shorten.
-- The top's east region is at 60.0% after routing, against 54% and the
-  check's 58%. It needs about 11 um more width, so a wider outline.
-- The top has not been signed off on enc-10's views, and `levels` fails
-  at the top until the partition's own run passes.
+- Slew at the top: 21 scan enable pins of the AXI master reach 0.326 ns
+  at SS, against 0.32 ns, on one branch of 65 loads. The top's flow
+  constraints now limit fanout to 32, which splits such nets before
+  routing in a placement trial, but no routed run has used it yet.
+- Clock insertion exceeds 350 ps flat: 376.6 ps at the partition's
+  latest sinks (572 of 11,777 over), while the top's own sinks reach
+  330.8 ps. The partition's tree reached 352.3 ps from its own pin at its
+  clock stage, and the top adds about 25 to 45 ps in front of that pin.
+- Commit `7f68918` and later change the partition's clock stage (a copy
+  of the input stage's clock gate, a buffer of its own for each bank and
+  a trial removal of delay buffers). On enc-13's placement it takes the
+  partition's tree from 352.3 to 322.5 ps at its latest sink, but it has
+  been run only to global routing, so `make` from the current commit
+  builds a partition that no sign-off run has seen.
 - The frontload rate meets 64 cycles with a thin margin (`tb/README.rst`).
 - Mutants that survive are explained in `tb/README.rst`; one, a packer
   alignment, is probably observable but unreached.
