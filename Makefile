@@ -171,6 +171,12 @@ ci-flow: $(BUILD)/fbc_enc/3_2_stitch.odb
 
 # Hand-off views of each level: GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode and UPF
 HANDOFF := $(BUILD)/handoff
+
+# Constraints of each level's modes and views, without the flow's own
+# The top's pattern would also match the partition's files, so they are left out by name.
+HANDOFF_SDC_fbc_enc := $(filter-out %_flow.sdc,$(wildcard constraints/fbc_enc_*.sdc))
+HANDOFF_SDC_fbc := $(filter-out constraints/fbc_enc_% %_flow.sdc,$(wildcard constraints/fbc_*.sdc))
+
 .PHONY: handoff
 handoff: gds $(BUILD)/fbc_enc/views/fbc_enc.lef $(BUILD)/fbc/views/fbc.lef
 	@for level in fbc_enc fbc; do \
@@ -178,9 +184,9 @@ handoff: gds $(BUILD)/fbc_enc/views/fbc_enc.lef $(BUILD)/fbc/views/fbc.lef
 	  rm -rf $$dir; mkdir -p $$dir; \
 	  cp $(BUILD)/$$level/6_final.gds $(BUILD)/$$level/6_final.v $(BUILD)/$$level/6_final.spef $$dir/; \
 	  cp $(BUILD)/$$level/views/$$level.lef $(BUILD)/$$level/views/$${level}_*.lib $$dir/; \
-	  cp constraints/$${level}_*.sdc $$dir/; \
-	  rm -f $$dir/$${level}_flow.sdc; \
 	done
+	@cp $(HANDOFF_SDC_fbc_enc) $(HANDOFF)/fbc_enc/
+	@cp $(HANDOFF_SDC_fbc) $(HANDOFF)/fbc/
 	@cp upf/fbc.upf $(HANDOFF)/fbc/
 	@find $(HANDOFF) -type f | sort
 
