@@ -76,7 +76,8 @@ Closed:
   checks, utilization and the IR maps pass (`tests/README.rst` says how
   each was seen to fail on a bad input).
 
-Open (each stands in `signoff/pending` with its figure):
+Open (the sign-off and check misses stand in `signoff/pending` with their
+figures):
 
 - Slew at the top: 21 scan enable pins of the AXI master reach 0.326 ns
   at SS, against 0.32 ns, on one branch of 65 loads. The top's flow
@@ -86,12 +87,14 @@ Open (each stands in `signoff/pending` with its figure):
   latest sinks (572 of 11,777 over), while the top's own sinks reach
   330.8 ps. The partition's tree reached 352.3 ps from its own pin at its
   clock stage, and the top adds about 25 to 45 ps in front of that pin.
-- Commit `7f68918` and later change the partition's clock stage (a copy
-  of the input stage's clock gate, a buffer of its own for each bank and
-  a trial removal of delay buffers). On enc-13's placement it takes the
-  partition's tree from 352.3 to 322.5 ps at its latest sink, but it has
-  been run only to global routing, so `make` from the current commit
-  builds a partition that no sign-off run has seen.
+- The current commit differs from the runs' in two steps that no routed
+  run has used. The partition's clock stage (from `7f68918`) copies the
+  input stage's clock gate, gives each bank a buffer of its own and
+  removes delay buffers on trial; on enc-13's placement it takes the
+  partition's tree from 352.3 to 322.5 ps at its latest sink, with setup
+  and hold met at global routing. The top's fanout limit (`97eaeb0`) is
+  the slew fix above. `make` from the current commit therefore builds
+  levels that no sign-off run has seen.
 - The frontload rate meets 64 cycles with a thin margin (`tb/README.rst`).
 - Mutants that survive are explained in `tb/README.rst`; one, a packer
   alignment, is probably observable but unreached.
