@@ -85,3 +85,7 @@ max = 64
 [[goal]]
 figure = "bench_subblock_cycles"   # FIGURE subblock_cycles of the workload run
 max = 64
+
+[[goal]]
+figure = "die_area_um2"            # 2:1 outline at 54% utilization, 295.92 x 147.96 um, fixed at RTL freeze
+max = 43785
