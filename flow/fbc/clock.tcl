@@ -42,8 +42,13 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
 set_propagated_clock [all_clocks]
 move_leaf_buffers $leaf_move_um
 hang_bank_clocks $banks
-$encode_gate_clock connect [[$block findBTerm clk] getNet]
 buffer_clock_pin clk $clock_pin_buffer
+widen_clock_trunk
+
+# Hang the encode clock gate on the port's net, beside the pin buffer
+# Behind the buffer it reached the partition's pin at 52 ps in run top-16,
+# of which the buffer took 25.
+$encode_gate_clock connect [[$block findBTerm clk] getNet]
 estimate_parasitics -placement
 report_insertion $banks 4_cts_tree
 
