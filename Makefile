@@ -190,13 +190,34 @@ handoff: gds $(BUILD)/fbc_enc/views/fbc_enc.lef $(BUILD)/fbc/views/fbc.lef
 	@cp upf/fbc.upf $(HANDOFF)/fbc/
 	@find $(HANDOFF) -type f | sort
 
-# Every level from its sources to GDS, both sign-off runs whole, then the project's own checks
+# Sign-off run of one level, its exit status kept so that every run goes to its end
+SIGNOFF_ARGS :=
+.PHONY: signoff-fbc_enc signoff-fbc
+signoff-fbc_enc: fbc_enc-gds $(BUILD)/fbc_enc/views/fbc_enc.lef
+	@mkdir -p $(BUILD)/signoff
+	@signoff run -j 6 signoff/fbc_enc.toml $(SIGNOFF_ARGS) --out $(BUILD)/signoff/fbc_enc; \
+	echo $$? > $(BUILD)/signoff/fbc_enc.status
+
+signoff-fbc: fbc-gds $(BUILD)/fbc/views/fbc.lef
+	@mkdir -p $(BUILD)/signoff
+	@signoff run -j 8 signoff/fbc.toml $(SIGNOFF_ARGS) --out $(BUILD)/signoff/fbc; \
+	echo $$? > $(BUILD)/signoff/fbc.status
+
+# Every level from its sources to GDS and both sign-off runs whole, the
+# partition's while the top is built, then the project's checks and the
+# hand-off views, which take the checks' drop maps and isolation log
 .PHONY: signoff
-signoff: handoff
+signoff:
+	@rm -f $(BUILD)/signoff/fbc_enc.status $(BUILD)/signoff/fbc.status
+	@$(MAKE) -j 2 signoff-fbc_enc signoff-fbc
 	@status=0; \
-	signoff run -j 8 signoff/fbc_enc.toml --out $(BUILD)/signoff/fbc_enc || status=1; \
-	signoff run -j 8 signoff/fbc.toml --out $(BUILD)/signoff/fbc || status=1; \
+	for level in fbc_enc fbc; do \
+	  verdict=$$(cat $(BUILD)/signoff/$$level.status 2>/dev/null); \
+	  echo "== $$level sign-off exit status $${verdict:-missing}"; \
+	  [ "$$verdict" = 0 ] || status=1; \
+	done; \
 	scripts/run_checks.sh || status=1; \
+	$(MAKE) handoff || status=1; \
 	exit $$status
 
 clean:

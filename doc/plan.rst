@@ -596,21 +596,35 @@ Insertion delay is at most 350 ps from the ``clk`` pin to every register
 and SRAM clock pin in both domains, at SS. The farthest sinks are about
 230 um from the pin, and a repeated M5 line costs about 0.6 ps/um, so the
 wire alone takes about 140 ps. The tree uses SLVT buffers and gates. Its
-upper levels route on M5 to M7, and the tree builder gives the first
-levels of each tree its own non-default rule; the leaf nets use the
-signal layers at default width. After the tree is built, each leaf buffer
+nets route on M5 to M7. Every trunk net, a clock net whose loads are all
+buffers, routes at twice the width and spacing, because the tree
+builder's own rule doubles only the spacing and the trunk is limited by
+its wire resistance (the 130 um from the partition's pin buffer to its
+root took 51 ps in run enc-13). The leaf nets keep the builder's rule. After the tree is built, each leaf buffer
 is moved to the middle of its registers and each branch buffer above it to
 the middle of its loads, because the builder leaves them at their branch
 points, up to 60 um away, which cost clock-pin slew at TT and insertion.
 At both levels a BUFx6f
-SLVT buffer beside the ``clk`` pin drives the tree's root and, at the top,
-the encode clock gate, because the port's BUFx2 alone took about 120 ps
-to drive that wire. SRAM clock pins are taken
+SLVT buffer beside the ``clk`` pin drives the tree's root, because the
+port's BUFx2 alone took about 120 ps to drive that wire. The top's
+encode clock gate stands beside the pin on the port's own net, next to
+that buffer, so that the partition's tree starts one buffer earlier. SRAM clock pins are taken
 off the macro tree and hung on the register tree up to 40 ps early, so
 their 50 ps input hold needs few delay cells. Clock gates
 (``fbc_clock_gate``, an ICG with its test enable on ``scan_en``) sit at each
 pipeline group, and each gate's enable is forced on while its domain is in
 reset.
+
+The 350 ps are split at the partition's ``clk`` pin. The top's share,
+from its ``clk`` pin through the encode clock gate to the partition's pin,
+is at most 35 ps. The partition's share is at most 300 ps from its pin to
+its latest sink, so that 15 ps of the 350 stay for the difference between
+a level's estimate and its extracted tree, which moved by up to 25 ps
+with small changes of the tree builder's input. The top's own sinks are
+held to 335 ps from its pin for the same reason. The partition's timing
+views are written from its routed database with the tree propagated, so
+its clock-to-output and setup arcs carry its insertion, and the top's
+timing sees the partition's registers where they are clocked.
 
 In the partition the tree is also shortened where the builder leaves
 long paths. Registers more than 50 um from the median of their gate's

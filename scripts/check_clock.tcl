@@ -26,8 +26,10 @@ if {[info exists ::env(FLAT_SESSION)]} {
   # SDC's driving cell, is taken off.
   if {$mode eq "func" && $corner eq "ss"} {
     set source [get_property [sta::find_pin clk] arrival_max_rise]
+    set pclk_source [get_property [sta::find_pin pclk] arrival_max_rise]
     puts "result source [format %.1f $source]"
-    set arrivals {top {} partition {}}
+    puts "result pclk_source [format %.1f $pclk_source]"
+    set arrivals {top {} partition {} pclk {}}
     set sinks {}
     set other_clocks 0
     set unclocked {}
@@ -38,7 +40,13 @@ if {[info exists ::env(FLAT_SESSION)]} {
         lappend unclocked $name
         continue
       }
-      if {"clk" ni $clocks} {
+      if {"clk" in $clocks} {
+        set domain [expr {[string match $partition/* $name] ? "partition" : "top"}]
+        set pin_arrival $source
+      } elseif {"pclk" in $clocks} {
+        set domain pclk
+        set pin_arrival $pclk_source
+      } else {
         incr other_clocks
         continue
       }
@@ -47,8 +55,7 @@ if {[info exists ::env(FLAT_SESSION)]} {
         lappend unclocked $name
         continue
       }
-      set arrival [expr {$arrival - $source}]
-      set domain [expr {[string match $partition/* $name] ? "partition" : "top"}]
+      set arrival [expr {$arrival - $pin_arrival}]
       dict lappend arrivals $domain $arrival
       lappend sinks [list $arrival $domain $name [get_property [$pin instance] ref_name]]
     }
@@ -58,7 +65,7 @@ if {[info exists ::env(FLAT_SESSION)]} {
     }
 
     # Summarize each domain
-    puts $handle "Insertion of clk at $corner in $mode, late arrival of the rising edge less [format %.1f $source] ps at the pin\n"
+    puts $handle "Insertion at $corner in $mode, late arrival of the rising edge less its arrival at the pin ([format %.1f $source] ps for clk, [format %.1f $pclk_source] ps for pclk)\n"
     puts $handle [format "%-10s %7s %6s %9s %9s %9s %6s" domain sinks SRAMs "min (ps)" "mean (ps)" "max (ps)" over]
     dict for {domain values} $arrivals {
       if {![llength $values]} {
@@ -89,7 +96,7 @@ if {[info exists ::env(FLAT_SESSION)]} {
 
     # List the ten latest sinks of each domain, then every SRAM
     set sorted [lsort -real -decreasing -index 0 $sinks]
-    foreach domain {top partition} {
+    foreach domain {top partition pclk} {
       puts $handle "\nLatest sinks, $domain\n"
       foreach sink [lrange [lsearch -all -inline -index 1 $sorted $domain] 0 9] {
         lassign $sink arrival - name cell
@@ -245,7 +252,7 @@ foreach result $results {
   puts "clock: [tagged_lines $log {result source}] ps at the clk pin, taken off every sink"
   puts "clock: [tagged_lines $log {result sinks_elsewhere}] register clock pins on other clocks, not judged"
   set rows [tagged_lines $log "result insertion"]
-  foreach domain {top partition} {
+  foreach domain {top partition pclk} {
     set row [lsearch -inline $rows "$domain *"]
     if {$row eq ""} {
       lappend failures "insertion: no figures for the $domain domain"
@@ -253,7 +260,7 @@ foreach result $results {
     }
     lassign $row - sinks srams minimum mean maximum over
     if {$sinks == 0} {
-      lappend failures "insertion: no clk sinks in the $domain domain"
+      lappend failures "insertion: no sinks in the $domain domain"
       continue
     }
     puts [format "clock: %-9s %5d sinks (%d SRAMs), insertion min %.1f mean %.1f max %.1f ps" $domain $sinks $srams $minimum $mean $maximum]
