@@ -15,6 +15,45 @@ read_sdc $sdc_file
 
 source flow/lib/eco_timing.tcl
 
+# Note every cell's master, to list the changes by class at the end
+set eco_masters [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+  dict set eco_masters [$inst getName] [[$inst getMaster] getName]
+}
+set eco_class [dict create]
+set eco_moves {}
+
+# Write each changed cell with its class, and each moved register
+proc write_eco_changes {} {
+  global eco_masters eco_class eco_moves out_dir
+  set rows {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {![dict exists $eco_masters $name]} {
+      lappend rows [list added $name - $master]
+    } elseif {[dict get $eco_masters $name] ne $master} {
+      set key [string map {\\ {}} $name]
+      set class [expr {[dict exists $eco_class $key] ? [dict get $eco_class $key] : "resized"}]
+      lappend rows [list $class $name [dict get $eco_masters $name] $master]
+    }
+  }
+  foreach move $eco_moves {
+    lappend rows [concat clock_move $move]
+  }
+  set handle [open $out_dir/5_3_eco_changes.txt w]
+  puts $handle "# class cell from to, written by flow/lib/eco.tcl"
+  foreach row [lsort -index 0 $rows] {
+    puts $handle [join $row " "]
+  }
+  close $handle
+  set counts [dict create]
+  foreach row $rows {
+    dict incr counts [lindex $row 0]
+  }
+  puts "eco: changes by class: $counts"
+}
+
 # Setup slack, in ps, that a cell keeps after it is made slower for hold
 set eco_setup_spare_ps 30
 
@@ -25,7 +64,7 @@ puts [format "eco: before, setup %.1f ps, hold %.1f ps" $setup_before $hold_befo
 # Swap cells on the failing paths to another threshold flavour of the same layout
 # The flavours share every shape but the threshold implant, so the routed
 # wires stay as they are.
-proc swap_flavour {cell order} {
+proc swap_flavour {cell order class} {
   set name [get_property $cell ref_name]
   if {![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} $name -> base flavour]} {
     return 0
@@ -39,6 +78,7 @@ proc swap_flavour {cell order} {
     return 0
   }
   replace_cell $cell [lindex $target 0]
+  dict set ::eco_class [get_full_name $cell] $class
   return 1
 }
 
@@ -65,7 +105,7 @@ for {set round 0} {$round < 6 && [eco_slack max] < 0} {incr round} {
     }
   }
   foreach cell [dict keys $cells] {
-    incr speed_ups [swap_flavour [get_cells $cell] {R L SL}]
+    incr speed_ups [swap_flavour [get_cells $cell] {R L SL} setup]
   }
   unset_case_analysis [get_ports scan_en]
 }
@@ -84,7 +124,7 @@ for {set round 0} {$round < 3} {incr round} {
   }
   set swapped 0
   foreach cell [dict keys $drivers] {
-    if {[swap_flavour [get_cells $cell] {R L SL}]} {
+    if {[swap_flavour [get_cells $cell] {R L SL} slew]} {
       dict set slew_drivers $cell 1
       incr swapped
     }
@@ -129,7 +169,7 @@ for {set round 0} {$round < 6 && [eco_slack min] < $eco_hold_margin_ps} {incr ro
     }
   }
   foreach cell [dict keys $cells] {
-    incr slow_downs [swap_flavour [get_cells $cell] {SL L R}]
+    incr slow_downs [swap_flavour [get_cells $cell] {SL L R} hold]
   }
   unset_case_analysis [get_ports scan_en]
 }
@@ -220,6 +260,7 @@ proc rehang_far_registers {distance_um} {
         dict set touched [$near_net getName] $near_net
         puts [format "eco: %s moved from %s (%.1f um) to %s (%.1f um)" [$register getName] \
           [$inst getName] [ord::dbu_to_microns $distance] [$nearest getName] [ord::dbu_to_microns $best]]
+        lappend ::eco_moves [list [$register getName] [$inst getName] [$nearest getName]]
       }
     }
   }
@@ -239,6 +280,7 @@ set eco_add_cells 0
 if {!$eco_add_cells && [dict size $touched] == 0} {
   puts "eco: [count_slew_misses $slew_limit_ns] input pins over $slew_limit_ns ns of slew, no cells added"
   puts [format "eco: after, setup %.1f ps, hold %.1f ps" [eco_slack max] [eco_slack min]]
+  write_eco_changes
   report_stage 5_3_eco
   save_stage 5_3_eco
   exit
@@ -326,6 +368,7 @@ foreach net [dict values $touched] {
 }
 puts "eco: [dict size $touched] nets to route again"
 global_route -end_incremental -allow_congestion
+write_eco_changes
 save_stage 5_3_eco_edit
 
 # Route in a session of its own, again after each pin that it finds without access
