@@ -169,26 +169,59 @@ ci-flow: $(BUILD)/fbc_enc/3_2_stitch.odb
 	  || { grep -E "FAIL|Error" $(BUILD)/fbc_enc/logs/checks.log; exit 1; }
 	@grep -E "^(PASS|FAIL)" $(BUILD)/fbc_enc/logs/checks.log
 
-# Hand-off views of each level: GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode and UPF
+# Hand-off views of each level, with the closing run's drop maps and isolation log
+# make signoff collects the hand-off before its checks have run, so the
+# maps and the log are left out then; make handoff after it collects all.
 HANDOFF := $(BUILD)/handoff
+RUN := unnamed
+RC_CORNERS := typical
+HANDOFF_PARTIAL := $(filter signoff,$(MAKECMDGOALS))
 
-# Constraints of each level's modes and views, without the flow's own
-# The top's pattern would also match the partition's files, so they are left out by name.
-HANDOFF_SDC_fbc_enc := $(filter-out %_flow.sdc,$(wildcard constraints/fbc_enc_*.sdc))
-HANDOFF_SDC_fbc := $(filter-out constraints/fbc_enc_% %_flow.sdc,$(wildcard constraints/fbc_*.sdc))
+# Parasitics of the final level at each extraction corner, one session a corner
+define spef_rules
+$(BUILD)/$(1)/spef.hash: flow/lib/extract_corners.tcl flow/lib/platform.tcl $(BUILD)/$(1)/6_final.hash FORCE
+	$$(stamp)
 
-.PHONY: handoff
-handoff: gds $(BUILD)/fbc_enc/views/fbc_enc.lef $(BUILD)/fbc/views/fbc.lef
+$(BUILD)/$(1)/6_final_%.spef: $(BUILD)/$(1)/spef.hash | $(BUILD)/$(1)/6_final.odb
+	@echo "== $(1) parasitics at $$*"
+	@BUILD=$(BUILD) LEVEL=$(1) RC_CORNER=$$* $(OPENROAD) flow/lib/extract_corners.tcl \
+	  > $(BUILD)/$(1)/logs/extract_$$*.log 2>&1 \
+	  || { tail -25 $(BUILD)/$(1)/logs/extract_$$*.log; exit 1; }
+endef
+$(eval $(call spef_rules,fbc_enc))
+$(eval $(call spef_rules,fbc))
+HANDOFF_SPEF := $(foreach level,fbc_enc fbc,$(foreach corner,$(RC_CORNERS),$(BUILD)/$(level)/6_final_$(corner).spef))
+
+# Copy the views, the constraints of every mode and the power intent, and write the manifest
+define handoff_collect
+	@echo "== handoff collect, run $(RUN)"
+	@python3 scripts/handoff.py --build $(BUILD) --out $(HANDOFF) --run "$(RUN)" \
+	  --rc-corners $(RC_CORNERS) $(if $(HANDOFF_PARTIAL),--partial)
+endef
+
+# Read each level's LEF and Liberty back against its netlist, in a session of its own
+define handoff_check
 	@for level in fbc_enc fbc; do \
-	  dir=$(HANDOFF)/$$level; \
-	  rm -rf $$dir; mkdir -p $$dir; \
-	  cp $(BUILD)/$$level/6_final.gds $(BUILD)/$$level/6_final.v $(BUILD)/$$level/6_final.spef $$dir/; \
-	  cp $(BUILD)/$$level/views/$$level.lef $(BUILD)/$$level/views/$${level}_*.lib $$dir/; \
+	  echo "== handoff read-back of $$level"; \
+	  mkdir -p $(BUILD)/$$level/logs; \
+	  LEVEL=$$level VIEWS=$(HANDOFF)/$$level NETLIST=$(HANDOFF)/$$level/$$level.v $(OPENROAD) scripts/check_views.tcl \
+	    > $(BUILD)/$$level/logs/check_views.log 2>&1 \
+	    || { grep -E "^(FAIL|Error)" $(BUILD)/$$level/logs/check_views.log || tail -20 $(BUILD)/$$level/logs/check_views.log; exit 1; }; \
+	  grep -E "^(PASS|OPEN)" $(BUILD)/$$level/logs/check_views.log; \
 	done
-	@cp $(HANDOFF_SDC_fbc_enc) $(HANDOFF)/fbc_enc/
-	@cp $(HANDOFF_SDC_fbc) $(HANDOFF)/fbc/
-	@cp upf/fbc.upf $(HANDOFF)/fbc/
-	@find $(HANDOFF) -type f | sort
+endef
+
+.PHONY: handoff handoff-collect handoff-check
+handoff: gds $(BUILD)/fbc_enc/views/fbc_enc.lef $(BUILD)/fbc/views/fbc.lef $(HANDOFF_SPEF)
+	$(handoff_collect)
+	$(handoff_check)
+
+# Both steps alone, on levels that are already built
+handoff-collect:
+	$(handoff_collect)
+
+handoff-check:
+	$(handoff_check)
 
 # Every level from its sources to GDS, both sign-off runs whole, then the project's own checks
 .PHONY: signoff
