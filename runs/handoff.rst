@@ -1,0 +1,141 @@
+Hand-off of runs enc-13 and top-16
+==================================
+
+The hand-off was collected from the final databases, netlists, GDS, views
+and SPEF of runs enc-13 and top-16, with their sign-off folders and the
+project checks that ran after them, in a scratch build folder that links to
+those files::
+
+    make handoff-collect handoff-check BUILD=<folder> RUN=enc-13/top-16
+
+``make handoff`` itself was not run, because its prerequisites would have
+rebuilt every stage from the current commit. The extraction rule was run
+by hand on the same databases, as the rule runs it (``LEVEL``,
+``RC_CORNER=typical`` and ``BUILD`` set, ``flow/lib/extract_corners.tcl``).
+
+Parasitics
+----------
+
+The platform's rules hold one process model (``DensityModel 0``), so the
+typical SPEF is the only extraction corner, and SS, TT and FF all read it.
+Extraction took 21 s for the partition and 14 s for the top. Both SPEFs
+equal the flow's ``6_final.spef`` line for line but for the date, as does
+the sign-off run's own extraction (its ``SS``, ``TT`` and ``FF`` files are
+one file three times).
+
+Collection and read-back
+------------------------
+
+The collection copied 44 files and wrote the manifest::
+
+    handoff: fbc.gds holds the partition's layout, 657,737 shapes in fbc_enc
+    handoff: fbc VDD map, worst 12.48 mV (1.78%)
+    handoff: fbc VDD_ENC map, worst 13.18 mV (1.88%)
+    handoff: fbc VSS map, worst 11.47 mV (1.64%)
+    handoff: isolation, PASS isolation (netlist)
+    PASS: hand-off collected
+
+Each sign-off report names the GDS that it judged by its SHA-256, and both
+equal the collected files. The isolation log names the netlists that it
+simulated by the first 12 digits of their SHA-256 (``d954cd6b5bb0`` for the
+top, ``10037ecb5728`` for the partition), which are the collected ones.
+
+The read-back of the views against the netlists' ports::
+
+    PASS: fbc_enc LEF and Liberty at ss, tt, ff match the netlist's 452 port bits
+    OPEN fbc insertion (views_insertion_fbc in signoff/pending): ss clk: min 204.7 above max 41.4 ps;
+      tt clk: min 162.1 above max 29.2 ps; ff clk: min 139.8 above max 22.8 ps
+    OPEN: fbc LEF and Liberty at ss, tt, ff match the netlist's 785 port bits, but the insertion arcs are listed
+
+Pins, directions and clocks match at both levels. Every Liberty view
+writes its supplies as plain input pins with no capacitance, not as
+``pg_pin`` groups, and the LEF marks ``clk`` and ``pclk`` as ``USE SIGNAL``.
+
+Clock insertion in the views
+----------------------------
+
+The views are written from the views constraints, which create the clocks
+and set no driving cell, derate or uncertainty, with every clock
+propagated. The clock-to-output arcs hold the tree. The top's ``pix_ready``
+path from ``clamp_open`` at 0.36 fF arrives at 687.8 ps, 283.9 ps of it in
+the clock tree, against 689.4 ps in the SS view at 1.44 fF. The
+partition's ``cd_valid`` arrives at 426.3 ps (251.6 ps of tree), against
+428.7 ps in its SS view.
+
+OpenSTA writes a ``min_clock_tree_path`` and a ``max_clock_tree_path`` arc
+on every clock pin. The late arrival of the rising edge at every register
+and SRAM clock pin, on each level's final database and SPEF with the views
+constraints at SS, gives:
+
+=========  =====  ===========================  ==============  ==============
+level      clock  sinks (earliest, latest)     view min (ps)   view max (ps)
+=========  =====  ===========================  ==============  ==============
+fbc_enc    clk    201.7 early, 304.5 late      201.7           304.5
+fbc        clk    204.7 early, 306.9 late;     204.7           41.4
+                  ``u_enc/clk`` at 41.4
+fbc        pclk   --                           58.1            70.3
+=========  =====  ===========================  ==============  ==============
+
+The partition's arcs are its earliest and latest sinks. At the top, the
+minimum is the earliest of the top's own registers
+(``u_body_writer.g_slot[0].addr_q[36]``), but the maximum is the arrival at
+the partition's clock pin alone, whose own tree the arc leaves out. The top's
+latest own sink is the header cache data bank at 306.9 ps, and the
+partition's latest sink lies 304.5 ps behind ``u_enc/clk`` by its own view,
+about 346 ps from the top's pin. TT and FF show the same fault. The row
+``views_insertion_fbc`` stands in ``signoff/pending``. The views script is an
+input of running stages and was not changed. A fix would add, after
+``write_timing_model``, each hardened block's own ``max_clock_tree_path`` to
+the arrival at its clock pin, take the latest of those and of the level's
+own sinks, and write it into the arc.
+
+Figures for the integration guide
+---------------------------------
+
+Mean clock arrival at the port registers, from the sign-off runs' ``clocks``
+items in ``func`` (with the SDC's driving cell and 5% derate):
+
+=======  ======  ========  ========  ========
+level    clock   SS (ps)   TT (ps)   FF (ps)
+=======  ======  ========  ========  ========
+fbc      clk     257.6     202.2     173.6
+fbc      pclk    92.9      69.5      57.5
+fbc_enc  clk     251.8     198.5     170.9
+=======  ======  ========  ========  ========
+
+Power at the workload (``test=workload``, ``func``, TT): the partition's run
+gives 57.11 mW, all of it on VDD_ENC, and the top's gives 91.43 mW, which
+counts the partition with its own run's figure, so VDD carries 34.32 mW.
+
+The scan chains of the final databases (``scan_chains.txt``):
+
+=======  =====  ======  ==========
+chain    clock  flops   level
+=======  =====  ======  ==========
+0        clk    2,942   fbc_enc
+1        clk    2,942   fbc_enc
+2        clk    2,942   fbc_enc
+3        clk    2,943   fbc_enc
+4        clk    2,988   fbc
+5        clk    2,988   fbc
+6        clk    2,989   fbc
+7        pclk   191     fbc
+=======  =====  ======  ==========
+
+The isolation simulation of the final netlists, through one off-on cycle::
+
+    isolation:  2336.510 ns pwr_req raised
+    isolation:  2360.922 ns rail off, partition state and outputs unknown
+    isolation:  5171.772 ns 95 sub-blocks decoded while off
+    isolation:  5172.809 ns rail on
+    isolation:  5194.728 ns pwr_ack fell
+    isolation: 8062 clk checks, 118 and 118 sub-blocks decoded on ports 0 and 1, 95 while off
+    isolation: 0 outputs seen unknown, 0 VDD flop bits turned unknown, 0 other errors
+
+What was not done
+-----------------
+
+The views were not written again, and no timing of the top through its own
+views was run. The hand-off manifest of this collection records the
+repository's commit at collection, not the commit of the runs, which was
+``c72a626``.
