@@ -3,7 +3,7 @@ source flow/lib/platform.tcl
 
 set level $::env(LEVEL)
 set views [expr {[info exists ::env(VIEWS)] ? $::env(VIEWS) : "build/handoff/$level"}]
-set netlist [expr {[info exists ::env(NETLIST)] ? $::env(NETLIST) : "$views/6_final.v"}]
+set netlist [expr {[info exists ::env(NETLIST)] ? $::env(NETLIST) : "$views/$level.v"}]
 set corners {ss tt ff}
 set failures 0
 set open 0
@@ -182,10 +182,10 @@ foreach corner $corners {
     fail liberty/$corner $problem
   }
   if {[lsort $lib_clocks] ne [lsort $clocks]} {
-    fail liberty/$corner "clock pins [join $lib_clocks {, }], expected [join $clocks {, }]"
+    fail liberty/$corner "clock pins [expr {[llength $lib_clocks] ? [join $lib_clocks {, }] : "none"}], expected [join $clocks {, }]"
   }
   if {[lsort $pg_pins] ne [lsort [dict keys $supplies]]} {
-    fail liberty/$corner "supply pins [join $pg_pins {, }], expected [join [dict keys $supplies] {, }]"
+    fail liberty/$corner "supply pins [expr {[llength $pg_pins] ? [join $pg_pins {, }] : "none"}], expected [join [dict keys $supplies] {, }]"
   }
 
   # Gather each clock's tree path arcs, rise and fall
