@@ -1,0 +1,360 @@
+Fanning-FBC integration guide
+=============================
+
+Fanning-FBC is delivered as one hard block, ``fbc``, for the render-output
+slice. It is built in ASAP7 for 1.067 GHz at SS (0.63 V, 100 C) and is
+placed as a macro of 295.92 x 147.96 um with its own power grid and bumps.
+Inside it, the encode partition ``fbc_enc`` is a hardened block of its own on
+the switched supply VDD_ENC, clamped into the always-on top. The block's
+ports, registers and ordering rules are in the interface guide, and its
+function is in the block plan.
+
+Figures are from the current runs, enc-13 (partition) and top-16 (top, on
+enc-13's views), as the run records give them (Sign-off runs, and Hand-off
+of runs enc-13 and top-16). They will be replaced by the closing run's.
+
+Outline and placement
+---------------------
+
+The block's origin is its lower left corner, and the partition sits at
+(4.032, 4.032) um inside it. You see the partition only through the block's
+pins and supplies.
+
+==============  ============================  ==================================================
+region          place (um)                    contents
+==============  ============================  ==================================================
+west channel    x 0 to 4.032                  pixel-port buffers, the ``pix_ready`` clamp
+south corridor  x 0 to 162.090, y 0 to 4.032  clock pin and root, encode clock gate
+``fbc_enc``     x 4.032 to 162.090,           the encode partition, 158.058 x 143.91 um
+                y 4.032 to 147.942
+clamp column    x 162.090 to 166.158          clamps, first registers of the compressed data
+east region     x 166.158 to 295.92           AXI4 master, writers, header cache, decoder lanes,
+                                              APB and power control
+==============  ============================  ==================================================
+
+Pins lie over the top's own area. Edge pins stay off M6 and M7, because
+the supply straps on those layers reach the outline. The spans below are
+where the flow spreads each group, and ``fbc.lef`` gives every pin's place.
+
+================  ===========================================================  =====  ==================  =====
+interface         ports                                                        edge   span (um)           layer
+================  ===========================================================  =====  ==================  =====
+pixel port        ``pix_valid``, ``pix_ready``, ``pix_data``, ``pix_tile``     west   y 63.532 to 87.032  M4
+texture port 1    ``tex1_*``                                                   east   y 53.5 to 70.8      M4
+texture port 0    ``tex0_*``                                                   east   y 74.5 to 91.8      M4
+AXI4 master       ``axi_*``                                                    north  x 168 to 268        M5
+clock             ``clk``                                                      south  x 150               M5
+control and test  ``rst_n``, ``presetn``, ``pclk``, ``pwr_req``, ``pwr_ack``,  south  x 168 to 190        M5
+                  ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``
+APB slave         ``apb_*``                                                    south  x 192 to 266        M5
+================  ===========================================================  =====  ==================  =====
+
+The abstract blocks M1 to M9 over the whole outline, so none of your
+wiring can cross the block. The layers carry:
+
+=========  ===================================================  ==================================================
+layer      over the top's own area                              over the partition
+=========  ===================================================  ==================================================
+M1, M2     cell rails on VDD and VSS, signals on M2             cell rails on VDD_ENC and VSS, signals on M2
+M3, M4     signals, the west and east pins on M4                signals, SRAM pins on M4
+M5         signals and clock, VDD and VSS straps at 2.16 um,    signals and clock, VDD_ENC and VSS straps
+           the north and south pins
+M6         signals and clock, VDD and VSS straps at 4.32 um     signals and clock, VDD_ENC and VSS straps
+M7         signals and clock, VDD and VSS straps at 8.64 um     signals and clock, VDD_ENC and VSS straps, which are
+                                                                the partition's supply pins
+M8         VDD and VSS straps, 1.6 um at 8 um pitch; one pair   VDD_ENC and VSS straps, bridged in VSS to the top's
+           in the south corridor takes VDD to the west channel
+M9         VDD and VSS straps and their bump pins               VDD_ENC and VSS straps and their bump pins
+=========  ===================================================  ==================================================
+
+Bumps
+~~~~~
+
+The block's supplies come from its own bumps on a 40 um grid, each a 16 um
+pad, with power and ground in turn. There are 28 bumps: 6 on VDD, 8 on
+VDD_ENC and 14 on VSS. VDD_ENC bumps lie only over the partition. The
+centres are at x = 20, 60, ..., 260 um and y = 20, 60, 100, 140 um:
+
+=========  =========  =========  =========  =========  =========  =========  =========
+y \\ x     20         60         100        140        180        220        260
+=========  =========  =========  =========  =========  =========  =========  =========
+140        VSS        VDD_ENC    VSS        VDD_ENC    VSS        VDD        VSS
+100        VDD_ENC    VSS        VDD_ENC    VSS        VDD        VSS        VDD
+60         VSS        VDD_ENC    VSS        VDD_ENC    VSS        VDD        VSS
+20         VDD_ENC    VSS        VDD_ENC    VSS        VDD        VSS        VDD
+=========  =========  =========  =========  =========  =========  =========  =========
+
+In the LEF, the part of each M9 strap that lies under a pad is a pin of its
+net. The M9 straps end short of the north edge, so the pins of the north
+row stop where their straps end.
+
+Supplies and power
+------------------
+
+=======  =======  =======================  =============================  =====================  =========================
+rail     voltage  domain                   switched                       power at the workload  static drop
+=======  =======  =======================  =============================  =====================  =========================
+VDD      0.70 V   top, always on           no                             34.32 mW               1.78% (top-16)
+VDD_ENC  0.70 V   ``fbc_enc`` (``u_enc``)  by the SoC, outside the block  57.11 mW (enc-13)      0.34% inside (enc-13) and
+                                                                                                 1.88% at the top (top-16)
+VSS      0 V      both                     no                             91.43 mW (top-16)      0.34% and 1.64%
+=======  =======  =======================  =============================  =====================  =========================
+
+Power is at TT, in ``func``, on the bench's ``workload`` run. The top's
+91.43 mW counts the partition with its own run's 57.11 mW, which leaves
+34.32 mW on VDD. The drop limit is 3% at 1.25 times the workload's power,
+which is 2.4% at the workload. The sums are 2.22% on VDD_ENC and 1.98% on
+VSS. The top's drop check takes the partition as one load on VDD_ENC, so
+the partition's own map shows the drop inside it.
+
+The block holds no power switch. You switch VDD_ENC and keep VDD on
+whenever the block is in use. Both rails have the same voltage, so no level
+shifter is used. Every partition output passes an AND2 clamp powered from
+VDD, which drives 0 while the clamp enable is low. The partition keeps no
+state across a power cycle. The power intent is in ``fbc.upf``, with the
+states ``run`` (VDD_ENC on) and ``encode_off``.
+
+Power sequence
+~~~~~~~~~~~~~~
+
+``fbc_pwr_ctrl`` owns the clamps, the encode clock gate, the partition reset
+and ``pwr_ack``. ``pwr_req`` is registered once on ``clk`` with no
+synchronizer, so you must drive it from a ``clk`` register within its port
+budget (330 ps), and hold it until ``pwr_ack`` follows. Change ``pwr_req``
+only while ``pwr_ack`` equals it.
+
+To power the encoder up, turn VDD_ENC on, wait until it is stable, then
+lower ``pwr_req``. The block starts the encode clock and holds the partition
+in reset for 16 cycles, opens the clamps for 4 more cycles while the reset
+holds, then releases the reset and lowers ``pwr_ack``. In the isolation
+simulation of the final netlists, ``pwr_ack`` fell 21.9 ns after the rail
+returned, with ``pwr_req`` lowered one cycle after the rail.
+
+To power it down, raise ``pwr_req``. The pixel port finishes the tile in
+progress and then holds ``pix_ready`` low, the lanes drain, and every body
+and header write is answered. The clamps then close, the partition is put
+in reset with its clock gated off, and ``pwr_ack`` rises. Switch VDD_ENC off
+only after that. If you lower ``pwr_req`` before ``pwr_ack`` rises, the
+power-down is abandoned and encoding resumes. Decoding runs throughout.
+
+======================================  ===========  =================  ============  ===========
+state                                   clamps       partition outputs  encode clock  ``pwr_ack``
+======================================  ===========  =================  ============  ===========
+off (``func_encoff``), after ``rst_n``  closed       0                  stopped       1
+power-up, 16 cycles in reset            closed       0                  running       1
+power-up, 4 cycles still in reset       open         passed             running       1
+running (``func``)                      open         passed             running       0
+test (``scan_mode`` = 1)                forced open  passed             forced on     any
+======================================  ===========  =================  ============  ===========
+
+``rst_n`` puts the controller in the off state and, with the encode domain
+off, the domain stays off and ``pwr_ack`` stays 1. The block leaves the off
+state by a power-up as soon as it samples ``pwr_req`` at 0, so keep
+``pwr_req`` at 1 through ``rst_n`` while VDD_ENC is off. ``presetn`` alone
+resets the APB registers and the ``pclk`` side of the crossings only, so the
+power state is kept, and CTRL.ENABLE is cleared.
+
+Clocks and resets
+-----------------
+
+=========  ========  ============================================================
+clock      period    use
+=========  ========  ============================================================
+``clk``    0.937 ns  everything but the APB registers; the encode clock is ``clk``
+                     after the gate in ``fbc_pwr_ctrl``
+``pclk``   10 ns     APB slave, register file, its side of the crossings;
+                     asynchronous to ``clk``
+both       10 ns     scan shift, from the tester
+=========  ========  ============================================================
+
+Each level's tree is built from its own clock pin. Insertion delay is the
+late arrival of the rising edge at every register and SRAM clock pin, flat
+from the ``clk`` pin at SS with the constraints' 5% derate, in runs top-16
+and enc-13:
+
+===========  ========  =====  ========  =========  ========
+domain       sinks     SRAMs  min (ps)  mean (ps)  max (ps)
+===========  ========  =====  ========  =========  ========
+top          8,969     4      237.6     279.0      330.8
+partition    11,777    8      282.8     320.6      376.6
+===========  ========  =====  ========  =========  ========
+
+The port budgets below count from the mean clock arrival at the block's
+port registers, so that is the figure that your tree must balance against.
+The sign-off run top-16 measures it in ``func`` with the mode constraints:
+
+=========  ========  ========  ========
+clock      SS (ps)   TT (ps)   FF (ps)
+=========  ========  ========  ========
+``clk``    257.6     202.2     173.6
+``pclk``   92.9      69.5      57.5
+=========  ========  ========  ========
+
+Deliver each clock to the registers that face the block that much later
+than to the block's pin, or take the difference from the budget. Note that
+the ``max_clock_tree_path`` arc of ``clk`` in the top's Liberty views is
+wrong (41.4 ps at SS, below its minimum of 204.7 ps), because it stops at
+the partition's clock pin. Take the insertion from these tables until the
+views are mended.
+
+Both resets are active low, asserted asynchronously and released through
+two synchronizer flops into their own clock. Assert both together at
+power-on.
+
+===========  =================  ==============================================================
+reset        minimum length     effect
+===========  =================  ==============================================================
+``rst_n``    64 ``clk`` cycles  every ``clk`` register, the AXI4 port (it is ARESETn) and the
+                                partition; tiles in progress are lost and the tag RAM is cleared
+``presetn``  4 ``pclk`` cycles  the APB registers and the ``pclk`` side of the crossings; the
+                                ``clk`` logic keeps running, a tile in progress finishes
+===========  =================  ==============================================================
+
+After either reset the pixel and texture ports stay not ready until the
+configuration has crossed again (at most 120 ns), and after ``presetn``
+until software sets CTRL.ENABLE.
+
+Timing
+------
+
+Every port is driven by a ``BUFx2_ASAP7_75t_R`` and loaded with 5 fF in the
+block's constraints. Budgets are the delay allowed outside the block, from
+the port registers' mean clock arrival, with no hold margin:
+
+=================  =====================  ======  =================  ===================
+interface          ports                  clock   budget outside     left inside
+=================  =====================  ======  =================  ===================
+pixel port         ``pix_*``              clk     375 ps             534 ps
+texture ports      ``tex*``               clk     420 ps             489 ps
+AXI4 master        ``axi_*``              clk     515 ps             394 ps
+power handshake    ``pwr_*``              clk     330 ps             579 ps
+scan chains 0-6    ``scan_in/out[6:0]``   clk     30% of the period  --
+APB slave          ``apb_*``              pclk    5 ns               4,972 ps
+scan chain 7       ``scan_in/out[7]``     pclk    30% of the period  --
+=================  =====================  ======  =================  ===================
+
+Both resets are bounded to 937 ps from their pins to the first stage of
+their synchronizers, with no hold check. Setup is checked with 28 ps of
+uncertainty and hold with 8 ps, with 5% OCV on cells and wires, and 10% on
+the SRAMs. Paths between ``clk`` and
+``pclk`` are bounded to 937 ps without clock latency and have no hold
+check, because the crossings hold their data while a request passes two
+synchronizer stages.
+
+The Liberty views are ``fbc_ss.lib`` (0.63 V, 100 C), ``fbc_tt.lib`` (0.70 V,
+25 C) and ``fbc_ff.lib`` (0.77 V, 0 C). They are written from the final
+database with the clocks alone, with no driving cell, derate or
+uncertainty, and with ``clk`` and ``pclk`` asynchronous. Add your own. Their
+clock-to-output arcs hold the tree's insertion. ``scan_en`` and
+``scan_mode`` are left free, so one view serves every mode, and you select
+the mode with case analysis:
+
+================  =========================================  ==========================================
+mode              meaning                                    held
+================  =========================================  ==========================================
+``func``          encode and decode running                  ``scan_en`` = 0, ``scan_mode`` = 0
+``func_encoff``   encode domain off, clamps closed, decode   as ``func``, clamps held closed
+``scan_shift``    shift at 100 MHz on both clocks            ``scan_en`` = 1, ``scan_mode`` = 1
+================  =========================================  ==========================================
+
+Parasitics are extracted at the platform's one RC corner (typical), which
+serves SS, TT and FF alike. The mode constraints in the hand-off are the
+block's own. They source the sign-off command's port-budget helper to count
+each budget from the mean clock arrival, so outside it you replace that
+offset with the arrivals above.
+
+Test
+----
+
+Every flop is a scan flop, stitched by location. Each chain lies in one
+domain and on one clock, and none ends on a synchronizer's first stage.
+Lengths are from runs enc-13 and top-16:
+
+=======  ===========  ======  ======
+chain    domain       clock   flops
+=======  ===========  ======  ======
+0 to 2   partition    clk     2,942 each
+3        partition    clk     2,943
+4, 5     top          clk     2,988 each
+6        top          clk     2,989
+7        top          pclk    191
+=======  ===========  ======  ======
+
+Shift both clocks at 100 MHz, so the longest chain loads in 29.9 us.
+``scan_en`` selects the scan inputs of every flop and is also the clock
+gates' test enable. ``scan_mode`` opens the clamps and forces the encode
+clock on, so both domains shift and capture together, and VDD_ENC must be
+on in test. ``scan_out[3:0]``, the partition's chains, read 0 unless
+``scan_mode`` is 1. Hold ``scan_mode`` at 0 in functional operation.
+
+Hand-off views
+--------------
+
+``make handoff RUN=<run>`` builds the views and collects them under
+``build/handoff/``, one folder a level. The ``fbc`` folder is what you
+place. The ``fbc_enc`` folder is for flat timing and for looking inside the
+partition. ``MANIFEST`` lists every file with its size, SHA-256, the run and
+the repository's commit, and says which sign-off checks were not collected.
+
+==================================  ===========================================================
+file                                use
+==================================  ===========================================================
+``fbc.lef``                         abstract: size, pins, supply pins on M9, M1 to M9 blocked
+``fbc.gds``                         layout, with the partition's merged in; the SRAM cells are
+                                    empty, because the kit gives them as abstracts only
+``fbc.v``                           final netlist, the partition as a black box ``u_enc``
+``fbc_typical.spef``                parasitics at the typical RC corner
+``fbc_ss.lib``, ``_tt``, ``_ff``    timing views
+``constraints/*.sdc``               the block's mode constraints and the views' own
+``fbc.upf``                         power intent
+``ir/*.png``, ``ir/*.txt``          drop maps of VDD, VDD_ENC and VSS, each with its caption
+``isolation/``                      the isolation simulation, its bench, its log and a summary
+==================================  ===========================================================
+
+The partition's folder holds the same views for ``fbc_enc`` and its maps of
+VDD_ENC and VSS. For a flat sign-off, link ``fbc.v`` with ``fbc_enc.v`` as
+module ``fbc_enc`` and read each level's SPEF, the partition's under
+``u_enc``. ``make handoff`` reads each LEF and Liberty back against its
+netlist's ports and fails on any difference in pins, directions or clocks.
+Every Liberty view lists the supplies as plain input pins, and the LEF
+marks ``clk`` and ``pclk`` as signal pins.
+
+Sign-off state
+--------------
+
+The partition's run enc-13 gives ``SIGNOFF PASS`` (27 checks passed). The
+top's run top-16 gives ``SIGNOFF FAIL``, on the slew at 21 scan enable
+pins. The project's own checks pass on these runs but for flat clock
+insertion. The release is therefore not signed off. Every open item:
+
+=========================  ==========================================================  ==========================
+item                       figure                                                      run
+=========================  ==========================================================  ==========================
+slew at the top            21 scan enable pins of the AXI master at up to 0.3257 ns    top-16
+                           at SS, against 0.32 ns
+clock insertion            376.6 ps flat at the partition's latest sinks (572 of       top-16 with enc-13
+                           11,777 over 350 ps); the top's own sinks reach 330.8 ps
+insertion arcs of the top  ``max_clock_tree_path`` of ``clk`` at 41.4 ps (SS), below   top-16
+views                      its minimum of 204.7 ps; 29.2 and 22.8 ps at TT and FF
+=========================  ==========================================================  ==========================
+
+The current commit also differs from these runs in two flow steps that no
+routed run has used, the partition's new clock stage and the top's fanout
+limit, each meant to clear one of the first two items.
+
+What was not checked in full, or was estimated:
+
+- The SRAM macros have typical views only. Their timing is derated by 10%
+  at every corner, and their power and drop rest on the specification's
+  figures, so every SRAM figure is an estimate.
+- DRC ran on sampled windows, 48 of the partition's 240 and 90 of the
+  top's 450, and 40,003 and 92,829 markers in the rules that stock blocks
+  break too were not judged. The SRAM macros are black boxes there.
+- The kit has no antenna rules, so no antenna check ran.
+- The partition's equivalence rests on a full proof but for 32 of 36,398
+  compare points, which 20,000 random cycles cover.
+- Power comes from activity without cell delays, so glitch power is left
+  out.
+- Parasitics come from one RC corner for all three timing corners.
+- No mode times capture with ``scan_mode`` at 1, and the block has not been
+  timed through its own views in a slice.

@@ -110,9 +110,12 @@ placement and scan stitching with its own checks, `signoff run --early` on
 the partition's placed database and on the top's synthesized netlist, and
 the floorplan check.
 
-`make` builds both levels to GDS, `make handoff` collects the hand-off
-views under `build/handoff/`, and `make signoff` rebuilds everything and
-runs both sign-off runs and the project's checks.
+`make` builds both levels to GDS, `make handoff RUN=<name>` collects the
+hand-off views under `build/handoff/` with a manifest and reads them back
+(`doc/integration.rst` describes them), and `make signoff` rebuilds
+everything and runs both sign-off runs and the project's checks. Since
+`make signoff` collects the hand-off before its checks run, the drop maps
+and the isolation log of that run are collected by `make handoff` after it.
 Point `build/` at a scratch folder first; every stage saves a database under
 `build/<level>/`, and a stage is redone only when the content of its inputs
 changes.
@@ -124,7 +127,7 @@ Icarus Verilog, KLayout and Python 3. The ASAP7 platform is read from
 
 | folder | contents |
 |---|---|
-| `doc/` | block plan, interface guide, design review |
+| `doc/` | block plan, interface guide, design review, integration guide |
 | `rtl/`, `sram/` | RTL, one module per file; the project's models of the SRAM macros |
 | `model/`, `tests/cases/` | reference model, vector generator and vectors |
 | `tb/` | top-level testbench |
