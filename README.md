@@ -112,7 +112,7 @@ the floorplan check.
 
 `make` builds both levels to GDS, `make handoff RUN=<name>` collects the
 hand-off views under `build/handoff/` with a manifest and reads them back
-(`doc/integration.rst` describes them), and `make signoff` rebuilds
+(the integration guide describes them), and `make signoff` rebuilds
 everything and runs both sign-off runs and the project's checks. Since
 `make signoff` collects the hand-off before its checks run, the drop maps
 and the isolation log of that run are collected by `make handoff` after it.
