@@ -105,6 +105,14 @@ def collect_ir(build, level, target, run, verdict, gds_state, drop_items):
             raise Missing(f"no figure for {level} {net} in {checks / 'logs' / 'ir_maps.log'}")
         if not (checks / "ir" / f"{level}_{net}.png").is_file():
             raise Missing(f"no map {checks / 'ir' / f'{level}_{net}.png'}")
+
+        # Take a map whose worst drop differs from the run's own as drawn from another run
+        item = re.search(r"([\d.]+) mV", drop_items.get(f"drop/{net}", ""))
+        if not item:
+            raise Missing(f"the sign-off run gives no drop/{net} in mV")
+        if abs(float(item.group(1)) - float(figures[(level, net)][0])) > 0.06:
+            raise Missing(f"the {level} {net} map shows {figures[(level, net)][0]} mV, and the sign-off run "
+                          f"{item.group(1)} mV, so the map is of another run")
     collected = []
     for net in supply_nets(level):
         picture = checks / "ir" / f"{level}_{net}.png"
@@ -135,9 +143,17 @@ def collect_isolation(build, target, netlists):
     for path in (log, check_log):
         if not path.is_file():
             raise Missing(f"no {path}")
-    collected = [copy(source, target / "isolation" / Path(source).name) for source in ISOLATION_SOURCES]
-    collected.append(copy(log, target / "isolation" / "sim.log"))
-    collected.append(copy(check_log, target / "isolation" / "isolation_final.log"))
+
+    # Match the simulated netlists with the collected ones
+    simulated = []
+    for role, level in (("top", "fbc"), ("partition", "fbc_enc")):
+        match = re.search(rf"^prepare: {role} \S+ \((\w+)\)", check_log.read_text(), re.M)
+        if not match:
+            raise Missing(f"{check_log} does not name the {role}'s netlist")
+        if not netlists[level].startswith(match.group(1)):
+            raise Missing(f"the isolation run simulated the {role} netlist {match.group(1)}, "
+                          f"not the collected {netlists[level][:12]}")
+        simulated.append(f"netlist of the {role}: {match.group(1)}, the collected {level}.v")
 
     # Take the off-on cycle, the decodes and the verdict from the logs
     keep = re.compile(r"resets released|pwr_req raised|rail off|decoded while off|rail on|pwr_ack fell|"
@@ -145,19 +161,10 @@ def collect_isolation(build, target, netlists):
     lines = [line for line in log.read_text().splitlines() if keep.search(line)]
     verdicts = [line for line in check_log.read_text().splitlines() if re.match(r"^(PASS|FAIL) isolation", line)]
     verdict = verdicts[-1] if verdicts else "FAIL isolation: the check's log gives no verdict"
-
-    # Match the simulated netlists with the collected ones
-    for role, level in (("top", "fbc"), ("partition", "fbc_enc")):
-        match = re.search(rf"^prepare: {role} \S+ \((\w+)\)", check_log.read_text(), re.M)
-        if not match:
-            lines.append(f"netlist of the {role}: not named in the log")
-            verdict = f"FAIL isolation: the log does not name the {role}'s netlist"
-        elif not netlists[level].startswith(match.group(1)):
-            lines.append(f"netlist of the {role}: {match.group(1)}, not the collected {netlists[level][:12]}")
-            verdict = f"FAIL isolation: it simulated another {role} netlist than the one collected"
-        else:
-            lines.append(f"netlist of the {role}: {match.group(1)}, the collected {level}.v")
-    lines.append(verdict)
+    lines += simulated + [verdict]
+    collected = [copy(source, target / "isolation" / Path(source).name) for source in ISOLATION_SOURCES]
+    collected.append(copy(log, target / "isolation" / "sim.log"))
+    collected.append(copy(check_log, target / "isolation" / "isolation_final.log"))
     summary = target / "isolation" / "summary.txt"
     summary.write_text("\n".join(lines) + "\n")
     print(f"handoff: isolation, {verdict}")
@@ -178,7 +185,7 @@ def main():
     out = Path(arguments.out) if arguments.out else build / "handoff"
     commit = git("rev-parse", "HEAD")
     changes = [line for line in git("status", "--porcelain").splitlines() if line]
-    state = f"dirty, {len(changes)} paths changed" if changes else "clean"
+    state = f"dirty, {len(changes)} {'path' if len(changes) == 1 else 'paths'} changed" if changes else "clean"
     if out.exists():
         shutil.rmtree(out)
 
