@@ -259,7 +259,7 @@ mode              meaning                                    held
 
 Parasitics are extracted at the platform's one RC corner (typical), which
 serves SS, TT and FF alike. The mode constraints in the hand-off are the
-block's own. They source the sign-off command's port-budget helper to count
+block's own. They source the sign-off command's port-budget procedures to count
 each budget from the mean clock arrival, so outside it you replace that
 offset with the arrivals above.
 
