@@ -170,12 +170,9 @@ ci-flow: $(BUILD)/fbc_enc/3_2_stitch.odb
 	@grep -E "^(PASS|FAIL)" $(BUILD)/fbc_enc/logs/checks.log
 
 # Hand-off views of each level, with the closing run's drop maps and isolation log
-# make signoff collects the hand-off before its checks have run, so the
-# maps and the log are left out then; make handoff after it collects all.
 HANDOFF := $(BUILD)/handoff
 RUN := unnamed
 RC_CORNERS := typical
-HANDOFF_PARTIAL := $(filter signoff,$(MAKECMDGOALS))
 
 # Parasitics of the final level at each extraction corner, one session a corner
 define spef_rules
@@ -196,7 +193,7 @@ HANDOFF_SPEF := $(foreach level,fbc_enc fbc,$(foreach corner,$(RC_CORNERS),$(BUI
 define handoff_collect
 	@echo "== handoff collect, run $(RUN)"
 	@python3 scripts/handoff.py --build $(BUILD) --out $(HANDOFF) --run "$(RUN)" \
-	  --rc-corners $(RC_CORNERS) $(if $(HANDOFF_PARTIAL),--partial)
+	  --rc-corners $(RC_CORNERS)
 endef
 
 # Read each level's LEF and Liberty back against its netlist, in a session of its own

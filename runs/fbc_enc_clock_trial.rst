@@ -432,3 +432,55 @@ The steps take 30 ps off the latest sink here as well, but the maximum is
 17.5 ps over the 305 ps aim. On this placement the partition is 5.5 um
 narrower and 2.7 um taller, and lane 0's banks stand 2.2 um further
 north. The clock-pin slew at TT was not measured on this placement.
+
+Wide trunk on enc-13's extracted tree
+-------------------------------------
+
+Run enc-13's latest flat sink, lane 2's ``raw_word_index[0]`` at 376.6 ps
+from the top's ``clk`` pin, shows where the time goes on the routed and
+extracted design (sign-off parasitics at SS)::
+
+      5.2    5.2 ^ clk (in)
+     25.3   30.5 ^ clk_pin_buffer4108/Y (BUFx6f_ASAP7_75t_SL)
+     21.4   51.9 ^ u_pwr.u_enc_clock_gate.u_icg/GCLK (ICGx1_ASAP7_75t_SL)
+     23.8   75.7 ^ u_enc/clk_pin_buffer4759/Y (BUFx6f_ASAP7_75t_SL)
+     51.2  126.9 ^ u_enc/clkbuf_0_clk/Y (BUFx16f_ASAP7_75t_SL)
+     27.2  154.1 ^ u_enc/delaybuf_42_clk/Y (BUFx16f_ASAP7_75t_SL)
+     31.3  185.4 ^ u_enc/clkbuf_2_3_0_clk/Y (BUFx12f_ASAP7_75t_SL)
+     51.2  236.5 ^ u_enc/clkbuf_leaf_24_clk/Y (BUFx8_ASAP7_75t_SL)
+     24.3  260.9 ^ u_enc/g_lane[2].u_lane.u_raw_high_gate.u_icg/GCLK (ICGx1_ASAP7_75t_SL)
+     30.1  291.0 ^ u_enc/clkbuf_0_g_lane[2].u_lane.raw_high_clk/Y (BUFx16f_ASAP7_75t_SL)
+     84.6  375.6 ^ u_enc/clkbuf_far_2/Y (BUFx12f_ASAP7_75t_SL)
+      1.0  376.6 ^ u_enc/g_lane[2].u_lane.raw_word_index[1]$_DFF_P_/CLK
+
+Two parts are structural. The top's path to the partition's pin runs
+through the pin buffer (25 ps) before the encode clock gate, although
+the gate stands beside the pin. And the stages with long wires (the
+root, the leaf and the far buffer, 187 ps together) are bound by wire
+resistance: the DEF shows the trunk from the partition's pin buffer to
+its root routed at minimum width on M5 and M6 (0.024 and 0.032 um),
+because the tree builder's rule ``CTS_NDR_0`` doubles only the spacing.
+
+The effect of a wider trunk was estimated on enc-13's own extraction:
+the 473 clock nets whose loads are all buffers were given half their
+resistance and 1.15 times their capacitance in the sign-off's SS SPEF,
+and the partition alone was timed with both files in OpenSTA, from the
+flow constraints' ``BUFx2`` at the pin.
+
+=============================  ==============  ==============
+figure                         enc-13 SPEF     trunk 2W in SPEF
+=============================  ==============  ==============
+register and bank pins         11,777          11,777
+insertion min (ps)             234.5           224.7
+insertion mean (ps)            272.2           260.2
+insertion max (ps)             328.3           315.3
+latest sink                    lane 2 raw_word lane 3 bank_rdata
+=============================  ==============  ==============
+
+The clock stages now give every trunk net a rule of twice the width and
+spacing on M5 to M7 (``widen_clock_trunk``), and the top hangs the encode
+clock gate on the port's own net beside the pin buffer. Neither shows in
+the clock stage's own figures, which estimate every clock wire as M5 at
+minimum width. The scaled SPEF is an estimate of the extraction, not a
+routed result, and whether the wider trunk routes without new markers
+was checked only in global routing (below).
