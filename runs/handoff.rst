@@ -83,11 +83,26 @@ the partition's clock pin alone, whose own tree the arc leaves out. The top's
 latest own sink is the header cache data bank at 306.9 ps, and the
 partition's latest sink lies 304.5 ps behind ``u_enc/clk`` by its own view,
 about 346 ps from the top's pin. TT and FF show the same fault. The row
-``views_insertion_fbc`` stands in ``signoff/pending``. The views script is an
-input of running stages and was not changed. A fix would add, after
-``write_timing_model``, each hardened block's own ``max_clock_tree_path`` to
-the arrival at its clock pin, take the latest of those and of the level's
-own sinks, and write it into the arc.
+``views_insertion_fbc`` stood in ``signoff/pending``.
+
+The views script now adds, after ``write_timing_model``, each hardened
+block's own clock tree arcs (from its view at the same corner) to the
+arrival at the block's clock pin, and writes the earliest and latest of
+those and of the level's own sinks into both arcs, rise and fall, with each
+clock edge's own time taken off. Written again from top-16's final database
+with enc-13's views, the top's ``clk`` arcs are:
+
+======  ==============  ==============
+corner  min (ps)        max (ps)
+======  ==============  ==============
+SS      204.7           345.9
+TT      162.1           279.6
+FF      139.8           245.8
+======  ==============  ==============
+
+The SS maximum is the arrival at ``u_enc/clk`` (41.4 ps) plus the
+partition's 304.5 ps. The read-back check then found every arc in order and
+failed on the stale row, which was removed.
 
 Figures for the integration guide
 ---------------------------------
