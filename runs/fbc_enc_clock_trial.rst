@@ -467,15 +467,15 @@ resistance and 1.15 times their capacitance in the sign-off's SS SPEF,
 and the partition alone was timed with both files in OpenSTA, from the
 flow constraints' ``BUFx2`` at the pin.
 
-=============================  ====================  ====================
-figure                         enc-13 SPEF           trunk 2W in SPEF
-=============================  ====================  ====================
-register and bank pins         11,777                11,777
-insertion min (ps)             234.5                 224.7
-insertion mean (ps)            272.2                 260.2
-insertion max (ps)             328.3                 315.3
-latest sink                    lane 2 raw_word_index lane 3 bank_rdata
-=============================  ====================  ====================
+=============================  ======================  ======================
+figure                         enc-13 SPEF             trunk 2W in SPEF
+=============================  ======================  ======================
+register and bank pins         11,777                  11,777
+insertion min (ps)             234.5                   224.7
+insertion mean (ps)            272.2                   260.2
+insertion max (ps)             328.3                   315.3
+latest sink                    lane 2 raw_word_index   lane 3 bank_rdata
+=============================  ======================  ======================
 
 The clock stages now give every trunk net a rule of twice the width and
 spacing on M5 to M7 (``widen_clock_trunk``), and the top hangs the encode
