@@ -1,8 +1,8 @@
 # Scan enable tree
 
 # Tree buffers from the LVT library, weakest first
-# Only cells with a small input stage are listed, so that each buffer
-# loads the level above it lightly. The f cells have twice the input.
+# BUFx4f, BUFx6f and BUFx12f are left out. Their input is about twice that
+# of the next larger cell, and the level above would drive it.
 set scan_enable_cells {BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 
 # Load a buffer may drive for each unit of its strength, in fF
