@@ -13,6 +13,8 @@ sdc_files = $(wildcard constraints/$(1)_flow.sdc constraints/$(1)_common.sdc)
 SDC_fbc_enc := constraints/fbc_enc_flow.sdc
 SDC_fbc := constraints/fbc_flow.sdc
 BLACK_BOXES_fbc := fbc_enc
+CLOCK_LIB_fbc_enc := flow/lib/clock.tcl
+CLOCK_LIB_fbc := flow/lib/clock.tcl flow/lib/scan_enable.tcl
 
 .PHONY: all synth floorplan place cts route gds views check images slvt ci-flow ci clean FORCE
 .DELETE_ON_ERROR:
@@ -73,7 +75,7 @@ $(eval $(call stage_rules,$(1),2_3_scan,flow/scan/swap.tcl,2_2_pdn.hash,$(BUILD)
 $(eval $(call stage_rules,$(1),3_1_global_place,flow/lib/global_place.tcl,2_3_scan.hash,$(BUILD)/$(1)/2_3_scan.odb,))
 $(eval $(call stage_rules,$(1),3_2_stitch,flow/scan/stitch.tcl,3_1_global_place.hash,$(BUILD)/$(1)/3_1_global_place.odb,))
 $(eval $(call stage_rules,$(1),3_place,flow/lib/place.tcl,3_2_stitch.hash,$(BUILD)/$(1)/3_2_stitch.odb,))
-$(eval $(call stage_rules,$(1),4_cts,flow/$(1)/clock.tcl,3_place.hash,$(BUILD)/$(1)/3_place.odb,flow/lib/clock.tcl))
+$(eval $(call stage_rules,$(1),4_cts,flow/$(1)/clock.tcl,3_place.hash,$(BUILD)/$(1)/3_place.odb,$(CLOCK_LIB_$(1))))
 $(eval $(call stage_rules,$(1),5_1_grt,flow/lib/global_route.tcl,4_cts.hash,$(BUILD)/$(1)/4_cts.odb,))
 $(eval $(call stage_rules,$(1),5_2_route,flow/lib/route.tcl,5_1_grt.hash,$(BUILD)/$(1)/5_1_grt.odb,))
 $(eval $(call stage_rules,$(1),5_3_eco,flow/lib/eco.tcl,5_2_route.hash,$(BUILD)/$(1)/5_2_route.odb,flow/lib/eco_route.tcl flow/lib/eco_timing.tcl))

@@ -14,12 +14,6 @@ source [file join [file dirname [info script]] fbc_common.sdc]
 set_input_delay {*}$clk_outside -max $scan_budget [get_ports scan_en]
 set_input_delay {*}$clk_outside -min 0 [get_ports scan_en]
 
-# Fanout limit for repair
-# Slew repair at global routing keeps 30% under the 320 ps limit, but a
-# scan enable branch of 65 loads still reached 325 ps after extraction in
-# run top-16, so nets that large are split before routing.
-set_max_fanout 32 [current_design]
-
 # scan_mode is static in every mode and held at 0 as in func. Left free, it
 # opened port-to-port paths through the clamps, such as scan_mode to
 # pix_ready at -201 ps after global routing, which no mode has.

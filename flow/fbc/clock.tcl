@@ -26,6 +26,12 @@ foreach bterm [$block getBTerms] {
 }
 detailed_placement
 puts "clock: $moved west port buffers beside their pins"
+
+# Replace the repair buffers of scan_en with a tree by location
+# Repair left a branch of 65 loads whose pins reached 0.326 ns of slew in
+# run top-16's sign-off, against the limit of 0.32 ns.
+source flow/lib/scan_enable.tcl
+build_scan_enable_tree scan_en 150
 estimate_parasitics -placement
 use_slvt_clock_gates
 set banks [detach_bank_clocks $sram_masters]
