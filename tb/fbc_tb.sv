@@ -889,6 +889,10 @@ module fbc_tb;
     return real'(times[last] - times[first]) / real'(last - first);
   endfunction
 
+  // Steady L2 read latency, cycles from the AR handshake to RVALID
+  int steady_read_min = 40;
+  int steady_read_max = 46;
+
   // Sustained workload with both decoder lanes busy
   task automatic test_workload();
     real tile_cycles;
@@ -901,10 +905,7 @@ module fbc_tb;
 
     bring_up(BODY_A, HDR_A);
     preload_set(DECODE);
-    u_mem.b_lat_min = 30;
-    u_mem.b_lat_max = 36;
-    u_mem.r_lat_min = 40;
-    u_mem.r_lat_max = 46;
+    l2_steady();
 
     tile0 = u_pix.started;
     done0 = u_tex0.completed;
@@ -1014,8 +1015,8 @@ module fbc_tb;
     u_mem.ar_ready_pct = 100;
     u_mem.b_lat_min = 30;
     u_mem.b_lat_max = 36;
-    u_mem.r_lat_min = 40;
-    u_mem.r_lat_max = 46;
+    u_mem.r_lat_min = steady_read_min;
+    u_mem.r_lat_max = steady_read_max;
     u_mem.reorder = 0;
     u_mem.interleave = 0;
   endtask
@@ -1950,7 +1951,12 @@ module fbc_tb;
     u_mem.trace = $test$plusargs("trace");
     u_tex0.trace = u_mem.trace;
     u_tex1.trace = u_mem.trace;
+    void'($value$plusargs("read_min=%d", steady_read_min));
+    void'($value$plusargs("read_max=%d", steady_read_max));
+    if (steady_read_max < steady_read_min)
+      steady_read_max = steady_read_min;
     $display("bench: test %s seed %0d clk %0.3f ns", test, seed, period_ns);
+    $display("bench: steady L2 reads after %0d to %0d cycles", steady_read_min, steady_read_max);
     load_vectors();
 
     case (test)
