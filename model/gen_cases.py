@@ -372,6 +372,59 @@ def edge_tiles(rng):
     ]
 
 
+# Packer alignment tiles
+
+# Bit positions in a substream where each code ends, the group's k field
+# counted with its first code
+def code_ends(channel, bits):
+    ends = []
+    position = 0
+    for p, m in enumerate(channel.residuals):
+        k = channel.ks[p // fbc.SUB_SIDE]
+        position += fbc.code_length(m, k, bits) + (fbc.K_BITS if p % fbc.SUB_SIDE == 0 else 0)
+        ends.append(position)
+    return ends
+
+
+# With the write path held, a channel stops its lane when its first word
+# waits, both spare dwords are full and its next code completes bit 224.
+# Once the word is taken, one spare dword drains a cycle while one code is
+# packed a step. The fourth dword of the next word is then written three
+# steps later, in the step whose code ends exactly at bit 288, provided an
+# earlier code of those three has reached bit 256 and left a spare dword.
+def spare_alignment(ends):
+    stop = next((p for p, end in enumerate(ends) if end >= 224), None)
+    if stop is None or stop + 3 >= len(ends):
+        return False
+    return ends[stop + 3] == 288 and max(ends[stop + 1], ends[stop + 2]) >= 256
+
+
+# Rows 0 and 1 are flat, so that the first word closes after another lane's
+# words have filled the write path. Rows 2 to 5 mix residuals of 255, which
+# take 16-bit escapes at k = 0, with small ones, and row 5 ends and row 6
+# starts with two escapes each, a run of long codes across bits 224 to 288.
+# Only luma varies, and the draw is repeated until the alignment holds.
+def packer_luma(rng):
+    def draw(count, escape_pct):
+        return [255 if rng.randrange(100) < escape_pct else rng.randrange(3) for _ in range(count)]
+
+    while True:
+        residuals = [0] * 16 + draw(24, 35) + draw(6, 20) + [255] * 4 + [0] * 14
+        pixels = [y_pixel(value) for value in samples_from_residuals(residuals, 0)]
+        code = fbc.encode_subblock(pixels)
+        if not code.raw and spare_alignment(code_ends(code.channels[0], 8)):
+            return pixels
+
+
+# The target sub-block's neighbour in the same half of the tile codes at
+# the same time, and its four heavy channels fill the write path first
+def packer_tile(target, luma, rng):
+    subblocks = [[0xFF808080] * 64 for _ in range(4)]
+    subblocks[target] = luma
+    subblocks[target ^ 1] = frontload_subblock(rng)
+    return tile_from_subblocks(subblocks)
+
+
 # Vector files
 
 def hex_lines(values, digits):
@@ -495,6 +548,17 @@ def main():
     codes, size = write_set("decode", range(1000, 1024), tiles)
     beats, raw, _, _ = report("decode", codes, size)
     require(len(tiles) == 24 and raw == 0 and max(beats) <= RATE_BEATS, "decode tiles")
+    total += size
+
+    # packer
+    rng = random.Random(7)
+    tiles = [packer_tile(target, packer_luma(rng), rng) for _ in range(2) for target in range(4)]
+    codes, size = write_set("packer", range(500, 508), tiles)
+    report("packer", codes, size)
+    for index, code in enumerate(codes):
+        target = code.subblocks[index % 4]
+        require(not any(sub.raw for sub in code.subblocks), "raw packer tile")
+        require(spare_alignment(code_ends(target.channels[0], 8)), "packer alignment")
     total += size
 
     print("total %d bytes in %s" % (total, os.path.normpath(CASES_DIR)))

@@ -41,6 +41,7 @@ module fbc_tb;
   localparam int FRONTLOAD = 3;
   localparam int EDGE = 4;
   localparam int DECODE = 5;
+  localparam int PACKER = 6;
 
   // Clocks and resets
   logic clk = 0;
@@ -337,9 +338,9 @@ module fbc_tb;
   logic [15:0] vec_strb [0:MAX_CASES*64-1];
   logic [127:0] vec_hdr [0:MAX_CASES-1];
   logic [15:0] vec_tile [0:MAX_CASES-1];
-  int set_first [6];
-  int set_count [6];
-  string set_name [6] = '{"workload", "mixed", "raw", "frontload", "edge", "decode"};
+  int set_first [7];
+  int set_count [7];
+  string set_name [7] = '{"workload", "mixed", "raw", "frontload", "edge", "decode", "packer"};
 
   task automatic load_vectors();
     logic [31:0] count [0:0];
@@ -347,7 +348,7 @@ module fbc_tb;
     string path;
     first = 0;
     /* verilator unroll_disable */
-    for (int s = 0; s < 6; s++) begin
+    for (int s = 0; s < 7; s++) begin
       path = {"tests/cases/", set_name[s]};
       count[0] = 0;
       $readmemh({path, "_count.hex"}, count);
@@ -1033,6 +1034,37 @@ module fbc_tb;
     u_mem.interleave = 1;
   endtask
 
+  // Hold the write path while each packer tile goes in, so that its target
+  // lane stops with a luma word waiting and both spare dwords full. After
+  // the release, a spare dword drains into the next word's fourth dword in
+  // the step whose code ends on a dword boundary, and only the spare queue
+  // then closes the word. The tile is checked against the model as usual.
+  task automatic packer_tiles();
+    int started;
+    longint unsigned limit;
+
+    /* verilator unroll_disable */
+    for (int i = 0; i < set_count[PACKER]; i++) begin
+      u_mem.aw_ready_pct = 0;
+      u_mem.w_ready_pct = 0;
+      started = u_pix.started;
+      encode(int'(vec_tile[case_of(PACKER, i)]), case_of(PACKER, i));
+      limit = cycle + 2000;
+      while (u_pix.started == started || u_pix.in_tile()) begin
+        if (cycle > limit) begin
+          fail($sformatf("packer: tile %0d not taken behind the held write path", i));
+          break;
+        end
+        @(posedge clk);
+      end
+      wait_clk(200);
+      u_mem.aw_ready_pct = 100;
+      u_mem.w_ready_pct = 100;
+      wait_encode_idle(5000, "packer");
+    end
+    $display("packer: %0d tiles written through a held write path, %0d headers checked", set_count[PACKER], headers_checked);
+  endtask
+
   // Mixed, edge and raw tiles under random gaps, back-pressure, latency and reordering
   task automatic test_stress();
     logic [39:0] body;
@@ -1083,12 +1115,13 @@ module fbc_tb;
     wait_encode_idle(100000, "stress raw");
     raw_cycles = mean_spacing(u_pix.start_cycle, tile0 + 1, tile0 + set_count[RAW] - 1);
     $display("stress: raw tile_cycles %0.2f", raw_cycles);
+    packer_tiles();
 
     // Read back every sub-block that the block wrote
     l2_random(70, 150);
     /* verilator unroll_disable */
-    for (int set = MIXED; set <= EDGE; set++) begin
-      if (set == FRONTLOAD)
+    for (int set = MIXED; set <= PACKER; set++) begin
+      if (set == FRONTLOAD || set == DECODE)
         continue;
       /* verilator unroll_disable */
       for (int i = 0; i < set_count[set]; i++) begin
