@@ -50,7 +50,8 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload", "+test=stress", "+test=frontload", "+test=race", "+test=power",
-      "+test=resets", "+test=crossing", "+test=errors", "+test=corrupt", "+test=apb"
+      "+test=resets", "+test=crossing", "+test=errors", "+test=corrupt", "+test=apb",
+      "+test=frontload +read_min=10 +read_max=16", "+test=frontload +read_min=54 +read_max=60"
     ]
   },
   "spec": "doc/plan.rst",
