@@ -5,7 +5,7 @@ Fanning-FBC has five interfaces: the pixel port from render output on the
 west edge, two texture ports on the east edge, an AXI4 master to the L2 on
 the north edge, and APB and the power handshake on the south edge. This
 guide gives what you see at each of them. The tile format, the pipelines
-and the power sequences are in the block plan (doc/plan.rst).
+and the power sequences are in the block plan.
 
 Ports
 -----
@@ -44,7 +44,7 @@ as a ``BUFx2_ASAP7_75t_R`` and 5 fF.
 Pixel port
 ~~~~~~~~~~
 
-A tile is 64 beats in raster order (doc/plan.rst, Tile format).
+A tile is 64 beats in raster order (block plan, Tile format).
 ``pix_tile`` is read at the first beat of each tile. Beats are counted from
 the end of ``rst_n``, so the first beat after reset, and every 64th beat
 after it, starts a tile.
@@ -71,6 +71,13 @@ A request for a tile whose rewrite has not completed returns 64 pixels of
 unspecified value. A request taken after STATUS.ENC_BUSY was read as 0,
 with the read started after the tile's last beat was taken, returns the
 tile's new pixels.
+
+Each port returns one pixel a cycle for coded sub-blocks while the L2
+answers reads within 60 cycles, counted from the AR handshake to RVALID and
+including jitter, and while the port misses the header cache on at most
+three requests in four. A port that misses on every request, as when it
+reads one sub-block from each of a run of uncached tiles, keeps that rate
+only up to about 40 cycles.
 
 AXI4 master
 ~~~~~~~~~~~
@@ -177,5 +184,5 @@ Power handshake
 
 ``pwr_ack`` is 1 after ``rst_n`` (the off state). Lower ``pwr_req`` only with
 VDD_ENC stable, and raise it only while ``pwr_ack`` is 0. The sequences are
-in the block plan (doc/plan.rst, Power sequencing). ``pwr_req`` is sampled
+in the block plan (Power sequencing). ``pwr_req`` is sampled
 on ``clk`` and must be held until ``pwr_ack`` follows.

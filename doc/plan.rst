@@ -298,9 +298,7 @@ The L2 may answer all IDs in order and return each burst whole, so without
 this cap one lane can queue several sub-blocks of reads ahead of the
 other's. A beat for a full R buffer then holds the R channel, the other
 lane's port idles, and its decoder waits for words that are not yet
-written. At one sub-block in 64 cycles a lane takes at most 16 beats, one
-every four cycles, so 24 beats cover a round trip of about 96 cycles from
-the AR to the fetch buffer. The bench's L2 answers after 40 to 46 cycles.
+written.
 
 Channel decoders
 ~~~~~~~~~~~~~~~~
@@ -321,6 +319,42 @@ are all near 64 bytes, where each lane writes about 30 words and reads
 about 30 in 64 cycles, which leaves the port about four spare cycles a
 sub-block. Raw sub-blocks on both lanes at once need every cycle of both
 buffer ports and take more than 64 cycles each.
+
+Rate and read latency
+~~~~~~~~~~~~~~~~~~~~~
+
+The rate above holds for L2 read latencies of up to 60 cycles, counted from
+the AR handshake to RVALID of the first beat, jitter included, as long as a
+lane misses the header cache on at most three requests in four. A lane that
+misses on every request keeps it only up to about 40 cycles. No part of the
+lane needs a minimum latency, and the bench checks the range at 10 to 16
+and at 54 to 60 cycles.
+
+The upper end is set by the read cap, not by the fetch buffer, whose eight
+slots would cover several hundred cycles. At one sub-block in 64 cycles a
+lane takes at most 16 beats, one every four cycles. A four-beat burst is
+issued only while the lane owes at most 20 beats, so about 22 are owed on
+average, and each beat may take about 88 cycles from its AR to leaving the
+R buffer. About 8 cycles of that are fixed: the AR register, the R input
+register, the R buffer, two buffer writes a beat and two cycles for each
+earlier beat of the burst. Less that and the waits for the buffer port,
+which serves the channels' reads first, about 70 cycles are left for the
+L2. An L2 that answers in order holds every read behind a late one, so the
+top of a latency spread counts rather than its mean, and 60 cycles keeps a
+margin of four to six.
+
+The header cache takes one miss per lane at a time. A miss costs the read
+latency plus about 12 cycles before the lane's next fill can go out, and
+more while the fill's beat waits behind body bursts. Three misses in four
+requests therefore fit in 256 cycles up to about the latency that the read
+cap allows, but a miss on every request must fit in 64 cycles, which sets
+the shorter limit above.
+
+The R buffer's six beats are needed at every latency. A burst arrives at a
+beat a cycle, and the lane stores at most a beat every two cycles, and only
+while its port is not reading, so each burst lands on what is left of the
+one before. The measured rates are in the testbench notes (Fanning-FBC
+testbench, Read latency).
 
 Header cache and coherence
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
