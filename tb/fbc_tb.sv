@@ -1115,6 +1115,8 @@ module fbc_tb;
     wait_encode_idle(100000, "stress raw");
     raw_cycles = mean_spacing(u_pix.start_cycle, tile0 + 1, tile0 + set_count[RAW] - 1);
     $display("stress: raw tile_cycles %0.2f", raw_cycles);
+
+    // Packer tiles behind a held write path
     packer_tiles();
 
     // Read back every sub-block that the block wrote
