@@ -113,9 +113,10 @@ the floorplan check.
 `make` builds both levels to GDS, `make handoff RUN=<name>` collects the
 hand-off views under `build/handoff/` with a manifest and reads them back
 (the integration guide describes them), and `make signoff` rebuilds
-everything and runs both sign-off runs and the project's checks. Since
-`make signoff` collects the hand-off before its checks run, the drop maps
-and the isolation log of that run are collected by `make handoff` after it.
+everything, runs the partition's sign-off while the top is built, then the
+top's sign-off and the project's checks, and collects the hand-off last,
+with that run's drop maps and isolation log. `SIGNOFF_ARGS=--record`
+writes the runs' figures to `runs/signoff.csv`.
 Point `build/` at a scratch folder first; every stage saves a database under
 `build/<level>/`, and a stage is redone only when the content of its inputs
 changes.
