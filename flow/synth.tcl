@@ -8,7 +8,8 @@ set period_ps $::env(PERIOD_PS)
 set black_boxes [expr {[info exists ::env(BLACK_BOXES)] ? $::env(BLACK_BOXES) : {}}]
 file mkdir $out_dir $build_root/lib
 
-# Unpack the slow corner, which ABC maps against
+# Unpack the slow corner, which ABC maps against. Each run writes a file of
+# its own name first, because both levels can be synthesized at once.
 set slow_libs {}
 foreach lib [cell_libs ss] {
   set plain $build_root/lib/[file rootname [file tail $lib]]
@@ -16,8 +17,8 @@ foreach lib [cell_libs ss] {
     set plain $build_root/lib/[file tail $lib]
   }
   if {![file exists $plain]} {
-    exec zcat -f $lib > $plain.tmp
-    file rename -force $plain.tmp $plain
+    exec zcat -f $lib > $plain.[pid]
+    file rename -force $plain.[pid] $plain
   }
   lappend slow_libs $plain
 }
@@ -46,6 +47,16 @@ foreach module $black_boxes {
 }
 read_slang {*}$slang_args {*}$rtl_files
 setattr -unset init
+
+# Clear the parameters of black-box instances. read_slang copies every
+# localparam and generate index of the black box's body onto its instances
+# (LANES, l and t on u_enc), while a hardened block takes no parameter.
+foreach module $black_boxes {
+  set cells [yosys tee -q -s result.string dump t:$module]
+  foreach {line name} [regexp -all -inline -line {^\s*parameter \\(\S+) } $cells] {
+    setparam -unset $name t:$module
+  }
+}
 hierarchy -check -top $top
 
 # Map the partition's register arrays to flops a word at a time. Widened
@@ -94,18 +105,4 @@ foreach lib [concat $slow_libs $sram_libs] {
   lappend stat_args -liberty $lib
 }
 tee -o $out_dir/synth_stat.txt stat {*}$stat_args
-write_verilog -noattr -noexpr -nohex -nodec $out_dir/1_synth.v.tmp
-
-# Drop the parameters that elaboration leaves on black-box instances, which
-# the OpenROAD netlist reader does not accept. A hardened block takes no
-# parameter override.
-set handle [open $out_dir/1_synth.v.tmp]
-set netlist [read $handle]
-close $handle
-foreach module $black_boxes {
-  regsub -all "\n(\\s*)$module #\\(.*?\\n\\s*\\) (\[^ \]+) \\(" $netlist "\n\\1$module \\2 (" netlist
-}
-set handle [open $out_dir/1_synth.v w]
-puts -nonewline $handle $netlist
-close $handle
-file delete $out_dir/1_synth.v.tmp
+write_verilog -noattr -noexpr -nohex -nodec $out_dir/1_synth.v

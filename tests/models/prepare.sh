@@ -20,33 +20,23 @@ mapfile -t rtl_files < <(python3 -c "import json; print('\n'.join(json.load(open
 # Write the kit models for every flavour
 python3 tests/models/kit_cells.py "$out_dir/kit_cells.v"
 
-# Drop the parameter overrides that yosys leaves on the partition instance,
-# because the partition module has no parameters and iverilog refuses them.
-strip_partition_parameters() {
-  perl -0pe 's/\bfbc_enc\s*#\((?:[^()]|\([^()]*\))*\)\s*(\\?u_enc\b)/fbc_enc $1/g' "$1" > "$2"
-  if grep -q "fbc_enc #(" "$2"; then
-    echo "prepare: could not strip the parameters of u_enc in $1" >&2
+# Fail on a partition instance with parameters. The partition declares none,
+# so a netlist that carries them was written wrongly and is not mended here.
+check_partition_instance() {
+  if perl -0777 -ne 'exit(/\bfbc_enc\s*#/ ? 0 : 1)' "$1"; then
+    echo "prepare: $1 instantiates fbc_enc with parameters, which the partition does not declare:" >&2
+    grep -n -A4 -E "\bfbc_enc\s*#" "$1" | head -6 | sed 's/^/  /' >&2
     exit 1
   fi
 }
 
 # Elaborate rtl/ with read_slang into plain Verilog, keeping the partition a module of its own
 elaborate() {
-  local lib_dir=$FLOW_HOME/platforms/asap7/lib/NLDM
-  local top black_box
+  local top
   for top in fbc fbc_enc; do
-    black_box=""
-    [ "$top" = fbc ] && black_box="--blackboxed-module fbc_enc"
-    yosys -q -l "$out_dir/rtl_$top.log" -p "
-      read_liberty -lib $lib_dir/asap7sc7p5t_SEQ_RVT_TT_nldm_220123.lib
-      read_liberty -lib $lib_dir/asap7sc7p5t_SIMPLE_RVT_TT_nldm_211120.lib.gz
-      read_verilog -lib sram/fakeram7_128x64.sv sram/fakeram7_256x32.sv sram/fakeram_256x128.sv sram/fakeram_256x64.sv
-      read_slang --top $top $black_box ${rtl_files[*]}
-      hierarchy -top $top
-      proc
-      opt_clean
-      write_verilog -noattr $out_dir/rtl_$top.raw.v" > /dev/null
-    strip_partition_parameters "$out_dir/rtl_$top.raw.v" "$out_dir/rtl_$top.v"
+    TOP=$top OUT=$out_dir/rtl_$top.v RTL_FILES="${rtl_files[*]}" FLOW_HOME=$FLOW_HOME \
+      yosys -q -l "$out_dir/rtl_$top.log" -c tests/models/elaborate.tcl > /dev/null
+    check_partition_instance "$out_dir/rtl_$top.v"
     echo "$out_dir/rtl_$top.v" >> "$sources"
   done
 }
@@ -85,8 +75,8 @@ case $kind in
     done
     echo "prepare: top $top_netlist ($(sha256sum < "$top_netlist" | cut -c1-12))"
     echo "prepare: partition $partition_netlist ($(sha256sum < "$partition_netlist" | cut -c1-12))"
-    strip_partition_parameters "$top_netlist" "$out_dir/netlist_fbc.v"
-    echo "$out_dir/netlist_fbc.v" >> "$sources"
+    check_partition_instance "$top_netlist"
+    echo "$top_netlist" >> "$sources"
     echo "$partition_netlist" >> "$sources"
     ;;
 
