@@ -210,13 +210,39 @@ FORCE:
 # the partition's views of its placed database, which serve its checks of
 # constraints and taps, so CI builds no clock tree or routing.
 SIGNOFF := signoff run -j 4
+CI_JOBS := 6
 
+.PHONY: ci-steps ci-function-fbc_enc ci-function-fbc ci-views ci-check ci-early-fbc_enc ci-early-fbc
+
+# Run the independent steps side by side, each step's output printed whole
+# as it ends. A failed step fails make ci once the running steps have ended.
 ci:
+	@$(MAKE) -j $(CI_JOBS) --output-sync=target --no-print-directory ci-steps VIEWS_STAGE=3_place
+
+ci-steps: ci-function-fbc_enc ci-function-fbc ci-flow ci-views ci-check ci-early-fbc_enc ci-early-fbc
+
+# Function at both levels
+# The top's goals are left out, because its locked die area can only be
+# measured on a placed layout, which CI does not build.
+ci-function-fbc_enc:
 	$(SIGNOFF) signoff/fbc_enc.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci-fbc_enc
-	$(SIGNOFF) signoff/fbc.toml --only lock,design,bench,coverage,mutants,goals --out $(BUILD)/signoff/ci-fbc
-	$(MAKE) ci-flow fbc_enc-check
+
+ci-function-fbc:
+	$(SIGNOFF) signoff/fbc.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci-fbc
+
+# Partition's views and floorplan check, after its flow checks
+# Each is a make of its own, so only one OpenROAD session runs at a time.
+ci-views: ci-flow
+	@$(MAKE) --no-print-directory views
+
+ci-check: ci-views
+	@$(MAKE) --no-print-directory fbc_enc-check
+
+# Early sign-off of both levels
+ci-early-fbc_enc: ci-flow
 	$(SIGNOFF) signoff/fbc_enc.toml --early $(BUILD)/fbc_enc/3_2_stitch.odb --out $(BUILD)/signoff/ci-fbc_enc.early
-	$(MAKE) views fbc-synth VIEWS_STAGE=3_place
+
+ci-early-fbc: ci-views $(BUILD)/fbc/1_synth.v
 	$(SIGNOFF) signoff/fbc.toml --early $(BUILD)/fbc/1_synth.v --out $(BUILD)/signoff/ci-fbc.early
 
 # SLVT share of each level's latest clock tree database
