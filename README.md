@@ -108,7 +108,9 @@ runs the sign-off command's `lock`, `design`, `bench`, `coverage` and
 `mutants` checks at both levels, the partition's flow through global
 placement and scan stitching with its own checks, `signoff run --early` on
 the partition's placed database and on the top's synthesized netlist, and
-the floorplan check.
+the floorplan check. From a clean clone it took 21.8 minutes at commit
+`620dcf5`, with its steps side by side and other runs keeping the load
+average at 16 to 24 on the machine's 15 cores.
 
 `make` builds both levels to GDS, `make handoff` collects the hand-off
 views under `build/handoff/`, and `make signoff` rebuilds everything and
