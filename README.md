@@ -104,8 +104,8 @@ figures):
 ## Using the repository
 
 The test command is `make ci`, which `.ci/run` calls with an empty home. It
-runs the sign-off command's `lock`, `design`, `bench`, `coverage` and
-`mutants` checks at both levels, the partition's flow through global
+runs the sign-off command's `lock`, `design`, `bench` and `mutants`
+checks at both levels and `coverage` at the top, the partition's flow through global
 placement and scan stitching with its own checks, `signoff run --early` on
 the partition's placed database and on the top's synthesized netlist, and
 the floorplan check. From a clean clone it took 21.8 minutes at commit
