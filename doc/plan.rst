@@ -576,8 +576,10 @@ Power grid
 
 Signals route on M1 to M7. The partition's grid uses M1 and M2 rails, M5
 and M6 straps and M7 straps, which are its VDD_ENC and VSS pins. The top
-adds M8 and M9 over the whole die. VDD_ENC straps lie only over the
-partition, and VDD reaches the west channel on M8. Bumps sit on a 40 um
+adds M8 and M9 over the whole die, with straps of each net at an 8 um
+pitch. They are 1.6 um wide over the top's own area and 2.0 um wide over
+the partition. VDD_ENC straps lie only over the partition, and VDD
+reaches the west channel on M8. Bumps sit on a 40 um
 grid, alternating power and ground, with VDD_ENC bumps only over the
 partition. Each bump is taken as a 16 um pad, and the feed points for
 sign-off are the M9 points under each pad.
@@ -588,6 +590,60 @@ is split as 0.5% inside the partition and 1.9% at the top. SRAM power for
 IR is taken as 1.5 mW per ``fakeram7_128x64``, 3.0 mW for the
 ``fakeram_256x128``, 2.0 mW per ``fakeram_256x64`` and 1.2 mW for the
 ``fakeram7_256x32``.
+
+Each rail must keep 5% of its budget to spare, so the drop at the top
+must read 1.80% or less. Sign-off takes the partition as one load of
+81.6 mA, tied to the middle and both ends of each of its 18 VDD_ENC M7
+pins. With 1.6 um straps the eight VDD_ENC bumps share that current
+about evenly (8.7 to 11.4 mA each). The table splits the drop by the
+part of the path, as the power lost there over the load current, in mV.
+
+=====================  ===============  ===============
+part of the path       1.6 um straps    2.0 um straps
+=====================  ===============  ===============
+M9 straps              7.31             5.15
+M8 straps              1.51             1.22
+partition's M7 pins    3.78             3.31
+V8 arrays              0.30             0.28
+V7 arrays              0.27             0.25
+total                  13.18            10.20
+=====================  ===============  ===============
+
+M9 is thin (0.401 ohm per square in sign-off), so most of the drop lies
+in it, and the via arrays take under 5%. The partition's M8 and M9 straps
+are therefore 2.0 um wide, the maximum width of both layers, with 2.0 um
+between them (the wide-metal spacing is 1.0 um). They keep the top grid's
+pitch and offsets, so each partition VSS strap still meets a top VSS
+strap at the east edge (17 bridges). With 2.0 um straps over the whole
+die, the grid stage stops because it cannot fill the west channel and the
+south corridor with VSS (PDN-0179), so the top's own straps stay at 1.6 um.
+
+Moving bump sites to VDD_ENC does not serve. With ten of the sixteen
+sites over the partition on VDD_ENC (1.6 um straps), VDD_ENC read 1.63%,
+but VSS at the partition rose from 1.42% to 1.81%, because VSS also
+returns the partition's current. The sites keep alternating.
+
+The drop at the top was measured with the sign-off drop check, at the
+workload's 91.4 mW, on a copy of run top-16's final database whose supply
+shapes were removed and built again by the grid stage. Only the
+partition's M8 and M9 straps, their vias and the bump pins differ from
+the original. The split by layer and the bump trial come from the check's
+own solver script, run alone on such copies with the same power and feed
+points, and the split from its network written out and solved again.
+
+=========  ===================  ===================
+rail       top-16, 1.6 um       regridded, 2.0 um
+=========  ===================  ===================
+VDD        1.78% (12.5 mV)      1.78% (12.5 mV)
+VSS        1.64% (11.5 mV)      1.64% (11.4 mV)
+VDD_ENC    1.88% (13.2 mV)      1.46% (10.2 mV)
+=========  ===================  ===================
+
+VDD and VSS peak at the fetch buffers on the east edge, beyond the last
+bump column, so the wider straps over the partition hardly change them
+(VSS moves from 1.639% to 1.635%). On the same copy the sign-off grid
+check and the router's rule check, which holds the supply wires to the
+technology LEF's widths and spacings, pass.
 
 Clock tree
 ~~~~~~~~~~
