@@ -87,14 +87,17 @@ figures):
   latest sinks (572 of 11,777 over), while the top's own sinks reach
   330.8 ps. The partition's tree reached 352.3 ps from its own pin at its
   clock stage, and the top adds about 25 to 45 ps in front of that pin.
-- The current commit differs from the runs' in two steps that no routed
+- The current commit differs from the runs' in three steps that no routed
   run has used. The partition's clock stage (from `7f68918`) copies the
   input stage's clock gate, gives each bank a buffer of its own and
   removes delay buffers on trial; on enc-13's placement it takes the
   partition's tree from 352.3 to 322.5 ps at its latest sink, with setup
   and hold met at global routing. The top's fanout limit (`97eaeb0`) is
-  the slew fix above. `make` from the current commit therefore builds
-  levels that no sign-off run has seen.
+  the slew fix above. The top's grid stage (`88b2aaa`) widens the
+  partition's M8 and M9 straps to 2.0 um, and on a regridded copy of
+  top-16's database VDD_ENC reads 1.46% at the top rather than 1.88%
+  (Fanning-FBC block plan, Power grid). `make` from the current commit therefore
+  builds levels that no sign-off run has seen.
 - The frontload rate meets 64 cycles with a thin margin (`tb/README.rst`).
 - Mutants that survive are explained in `tb/README.rst`; one, a packer
   alignment, is probably observable but unreached.
