@@ -602,20 +602,22 @@ part of the path, as the power lost there over the load current, in mV.
 part of the path       1.6 um straps    2.0 um straps
 =====================  ===============  ===============
 M9 straps              7.31             5.15
-M8 straps              1.51             1.22
-partition's M7 pins    3.78             3.31
+M8 straps              1.51             1.21
+partition's M7 pins    3.78             3.30
 V8 arrays              0.30             0.28
 V7 arrays              0.27             0.25
-total                  13.18            10.20
+total                  13.18            10.18
 =====================  ===============  ===============
 
 M9 is thin (0.401 ohm per square in sign-off), so most of the drop lies
 in it, and the via arrays take under 5%. The partition's M8 and M9 straps
 are therefore 2.0 um wide, the maximum width of both layers, with 2.0 um
 between them (the wide-metal spacing is 1.0 um). They keep the top grid's
-pitch and offsets, so each partition VSS strap still meets a top VSS
-strap at the east edge (17 bridges). With 2.0 um straps over the whole
-die, the grid stage stops because it cannot fill the west channel and the
+pitch, and each partition VSS strap on M8 shares its north edge with the
+top VSS strap that it meets at the east edge (17 bridges). At the top
+grid's offset, the bridges' edges missed the top straps' by 38 nm, which
+broke the deck's 40 nm minimum edge length (M8.L.1) at three bridges.
+With 2.0 um straps over the whole die, the grid stage stops because it cannot fill the west channel and the
 south corridor with VSS (PDN-0179), so the top's own straps stay at 1.6 um.
 
 Moving bump sites to VDD_ENC does not serve. With ten of the sixteen
@@ -635,15 +637,24 @@ points, and the split from its network written out and solved again.
 rail       top-16, 1.6 um       regridded, 2.0 um
 =========  ===================  ===================
 VDD        1.78% (12.5 mV)      1.78% (12.5 mV)
-VSS        1.64% (11.5 mV)      1.64% (11.4 mV)
-VDD_ENC    1.88% (13.2 mV)      1.46% (10.2 mV)
+VSS        1.64% (11.5 mV)      1.63% (11.4 mV)
+VDD_ENC    1.88% (13.2 mV)      1.45% (10.2 mV)
 =========  ===================  ===================
 
 VDD and VSS peak at the fetch buffers on the east edge, beyond the last
 bump column, so the wider straps over the partition hardly change them
-(VSS moves from 1.639% to 1.635%). On the same copy the sign-off grid
+(VSS moves from 1.639% to 1.632%). On the same copy the sign-off grid
 check and the router's rule check, which holds the supply wires to the
-technology LEF's widths and spacings, pass.
+technology LEF's widths and spacings, pass. The DRC deck ran on the grid
+at the top grid's M8 offset and, beside the rules that stock blocks
+also break, found only those M8.L.1 markers. It has
+not run on the final offset, whose 34 joins on M8 were checked to have
+no edge step under 40 nm.
+
+The figure moves with where the M8 straps cross the M9 straps under the
+feed points. With the partition's M8 straps 0.2 um further north,
+VDD_ENC read 1.56%. The margin to 1.80% covers that, but a grid that
+moves the straps must be measured again.
 
 Clock tree
 ~~~~~~~~~~

@@ -135,6 +135,6 @@ max = 64
 # Bump feed points, written by scripts/bump_sources.py from the grid stage's list
 [power]
 sources.VDD = [["M9", 186.000, 20.000], ["M9", 178.000, 20.000], ["M9", 186.000, 100.000], ["M9", 178.000, 100.000], ["M9", 226.000, 60.000], ["M9", 218.000, 60.000], ["M9", 226.000, 138.835], ["M9", 218.000, 138.835], ["M9", 266.000, 20.000], ["M9", 258.000, 20.000], ["M9", 266.000, 100.000], ["M9", 258.000, 100.000]]
-sources.VDD_ENC = [["M9", 22.032, 20.000], ["M9", 14.032, 20.000], ["M9", 22.032, 100.000], ["M9", 14.032, 100.000], ["M9", 62.032, 60.000], ["M9", 54.032, 60.000], ["M9", 62.032, 138.816], ["M9", 54.032, 138.816], ["M9", 102.032, 20.000], ["M9", 94.032, 20.000], ["M9", 102.032, 100.000], ["M9", 94.032, 100.000], ["M9", 142.032, 60.000], ["M9", 134.032, 60.000], ["M9", 142.032, 138.816], ["M9", 134.032, 138.816]]
-sources.VSS = [["M9", 26.032, 60.000], ["M9", 18.032, 60.000], ["M9", 26.032, 136.816], ["M9", 18.032, 136.816], ["M9", 66.032, 20.000], ["M9", 58.032, 20.000], ["M9", 66.032, 100.000], ["M9", 58.032, 100.000], ["M9", 106.032, 60.000], ["M9", 98.032, 60.000], ["M9", 106.032, 136.816], ["M9", 98.032, 136.816], ["M9", 146.032, 20.000], ["M9", 138.032, 20.000], ["M9", 146.032, 100.000], ["M9", 138.032, 100.000], ["M9", 182.000, 60.000], ["M9", 174.000, 60.000], ["M9", 182.000, 136.835], ["M9", 174.000, 136.835], ["M9", 222.000, 20.000], ["M9", 214.000, 20.000], ["M9", 222.000, 100.000], ["M9", 214.000, 100.000], ["M9", 262.000, 60.000], ["M9", 254.000, 60.000], ["M9", 262.000, 136.835], ["M9", 254.000, 136.835]]
+sources.VDD_ENC = [["M9", 22.032, 20.000], ["M9", 14.032, 20.000], ["M9", 22.032, 100.000], ["M9", 14.032, 100.000], ["M9", 62.032, 60.000], ["M9", 54.032, 60.000], ["M9", 62.032, 138.835], ["M9", 54.032, 138.835], ["M9", 102.032, 20.000], ["M9", 94.032, 20.000], ["M9", 102.032, 100.000], ["M9", 94.032, 100.000], ["M9", 142.032, 60.000], ["M9", 134.032, 60.000], ["M9", 142.032, 138.835], ["M9", 134.032, 138.835]]
+sources.VSS = [["M9", 26.032, 60.000], ["M9", 18.032, 60.000], ["M9", 26.032, 136.835], ["M9", 18.032, 136.835], ["M9", 66.032, 20.000], ["M9", 58.032, 20.000], ["M9", 66.032, 100.000], ["M9", 58.032, 100.000], ["M9", 106.032, 60.000], ["M9", 98.032, 60.000], ["M9", 106.032, 136.835], ["M9", 98.032, 136.835], ["M9", 146.032, 20.000], ["M9", 138.032, 20.000], ["M9", 146.032, 100.000], ["M9", 138.032, 100.000], ["M9", 182.000, 60.000], ["M9", 174.000, 60.000], ["M9", 182.000, 136.835], ["M9", 174.000, 136.835], ["M9", 222.000, 20.000], ["M9", 214.000, 20.000], ["M9", 222.000, 100.000], ["M9", 214.000, 100.000], ["M9", 262.000, 60.000], ["M9", 254.000, 60.000], ["M9", 262.000, 136.835], ["M9", 254.000, 136.835]]
 # End of bump feed points

@@ -33,10 +33,12 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # Over the partition, VDD_ENC and VSS straps on M8 and M9 meet its M7 pins
 # These straps are 2.0 um, the widest that M8 and M9 allow, because the
-# partition's current spreads from its bumps mostly in M9. They keep the top
-# grid's pitch and offsets, so that each VSS strap still faces a top VSS strap.
+# partition's current spreads from its bumps mostly in M9. Each VSS strap on
+# M8 shares its north edge with the top VSS strap that it meets at the east
+# edge, since a bridge whose edge missed that strap's by 38 nm broke the
+# deck's 40 nm minimum edge length (M8.L.1).
 define_pdn_grid -name partition -macro -cells $partition_master -voltage_domains Core -grid_over_boundary -halo {0 0 0 0}
-add_pdn_stripe -grid partition -layer M8 -width 2.0 -spacing 2.0 -pitch 8.0 -offset 4.6 -nets [list $partition_power_net $ground_net]
+add_pdn_stripe -grid partition -layer M8 -width 2.0 -spacing 2.0 -pitch 8.0 -offset 4.638 -nets [list $partition_power_net $ground_net]
 add_pdn_stripe -grid partition -layer M9 -width 2.0 -spacing 2.0 -pitch 8.0 -offset 2.0 -nets [list $partition_power_net $ground_net]
 add_pdn_connect -grid partition -layers {M7 M8} -cut_pitch {0.114 0.114}
 add_pdn_connect -grid partition -layers {M8 M9} -cut_pitch {0.114 0.114}

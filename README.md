@@ -93,11 +93,11 @@ figures):
   removes delay buffers on trial; on enc-13's placement it takes the
   partition's tree from 352.3 to 322.5 ps at its latest sink, with setup
   and hold met at global routing. The top's fanout limit (`97eaeb0`) is
-  the slew fix above. The top's grid stage (`88b2aaa`) widens the
-  partition's M8 and M9 straps to 2.0 um, and on a regridded copy of
-  top-16's database VDD_ENC reads 1.46% at the top rather than 1.88%
-  (Fanning-FBC block plan, Power grid). `make` from the current commit therefore
-  builds levels that no sign-off run has seen.
+  the slew fix above. The top's grid stage widens the partition's M8
+  and M9 straps to 2.0 um, and on a regridded copy of top-16's database
+  VDD_ENC reads 1.45% at the top rather than 1.88% (Fanning-FBC block
+  plan, Power grid). `make` from the current commit therefore builds
+  levels that no sign-off run has seen.
 - The frontload rate meets 64 cycles with a thin margin (`tb/README.rst`).
 - Mutants that survive are explained in `tb/README.rst`; one, a packer
   alignment, is probably observable but unreached.
