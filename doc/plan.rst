@@ -772,6 +772,14 @@ lies in one domain and on one clock: chains 0 to 3 in the partition, 4 to
 6 on ``clk`` at the top and 7 on ``pclk``. No chain ends on a synchronizer's
 first stage.
 
+The top's ``scan_en`` reaches its 9,351 loads through a tree by location,
+built in the clock stage before the clock tree. Its loads are split along
+the longer side into groups of at most 20 within 30 um, each group gets
+an LVT buffer at its centroid, and the groups are grouped again up to the
+port's input buffer, with every slew under 150 ps at SS on placement
+parasitics. The partition's ``scan_en`` is distributed by slew repair,
+which kept its pins under 220 ps at placement in run enc-13.
+
 Verification
 ------------
 
