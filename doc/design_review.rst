@@ -35,7 +35,8 @@ First review
        bursts are at most four beats. Raw sub-blocks on both lanes at once
        are stated as slower.
      - ``workload`` (subblock_cycles with both lanes busy and an L2 that
-       never interleaves IDs), and ``frontload`` after the fix of B1
+       never interleaves IDs), and ``frontload`` after the fix of B1, at
+       L2 read latencies of 40 to 46, 10 to 16 and 54 to 60 cycles
    * - R2
      - serious
      - A lane misses on tile T and issues the fill. The header writer then
@@ -80,8 +81,8 @@ First review
        M1 to M7, and M8 and M9 carry power only, so the net has no route.
      - A top-owned corridor along the south edge under the partition carries
        the clamp enable and the clock root.
-     - the floorplan check in CI, which holds the corridor; the top-level
-       routing of the clamp enable is still to be run
+     - the floorplan check in CI, which holds the corridor, and the top's
+       detailed routing with no marker from run top-8 on
    * - R7
      - serious
      - With the clock pin near the partition's south-east corner, the far-west
@@ -90,8 +91,9 @@ First review
      - The clock pin is near the middle of the south edge, the tree uses
        SLVT buffers and gates, the encode clock gate sits beside the pin, SRAM
        clocks are up to 40 ps early, and the split is set from a trial.
-     - the clock-tree trial at first placement, then the insertion-delay
-       script at both levels and flat
+     - the clock-tree trials (runs/fbc_enc_clock_trial.rst), then the flat
+       insertion check (``scripts/check_clock.tcl``) on each routed pair of
+       levels
    * - R8
      - minor
      - ``pwr_ack`` was defined as clamped and idle, but the partition's idle
@@ -123,7 +125,9 @@ First review
        SRAM inputs would add about 3%.
      - The outline is sized per region at RTL freeze from the routed area,
        and early SRAM clocks cut the hold buffers.
-     - the RTL-freeze sizing run, the hold-buffer count in the run table
+     - the outline resized from the routed areas of runs enc-10 and top-12 (the plan's Sizes
+       section), the region utilization check on every routed pair, the
+       hold-buffer count in the run table
 
 Second review
 -------------
