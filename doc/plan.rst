@@ -697,11 +697,12 @@ Insertion delay is at most 350 ps from the ``clk`` pin to every register
 and SRAM clock pin in both domains, at SS. The farthest sinks are about
 230 um from the pin, and a repeated M5 line costs about 0.6 ps/um, so the
 wire alone takes about 140 ps. The tree uses SLVT buffers and gates. Its
-nets route on M5 to M7. Every trunk net, a clock net whose loads are all
-buffers, routes at twice the width and spacing, because the tree
-builder's own rule doubles only the spacing and the trunk is limited by
-its wire resistance (the 130 um from the partition's pin buffer to its
-root took 51 ps in run enc-13). The leaf nets keep the builder's rule. After the tree is built, each leaf buffer
+nets route on M5 to M7, and the tree builder gives its upper levels a
+rule of twice the spacing at the default width. Wider trunk wires are not
+used, because the kit allows only widths from a table on M2 to M7 (0.024
+and then 0.12 um on M5, 0.032 and then 0.16 um on M6 and M7), and a rule
+of twice the default width left 8,228 markers on M5 that detailed routing
+did not clear (run enc-14's first try). After the tree is built, each leaf buffer
 is moved to the middle of its registers and each branch buffer above it to
 the middle of its loads, because the builder leaves them at their branch
 points, up to 60 um away, which cost clock-pin slew at TT and insertion.

@@ -477,10 +477,20 @@ insertion max (ps)             328.3                   315.3
 latest sink                    lane 2 raw_word_index   lane 3 bank_rdata
 =============================  ======================  ======================
 
-The clock stages now give every trunk net a rule of twice the width and
-spacing on M5 to M7 (``widen_clock_trunk``), and the top hangs the encode
-clock gate on the port's own net beside the pin buffer. Neither shows in
-the clock stage's own figures, which estimate every clock wire as M5 at
-minimum width. The scaled SPEF is an estimate of the extraction, not a
-routed result, and whether the wider trunk routes without new markers
-was checked only in global routing (below).
+Both clock stages then gave every trunk net a rule of twice the width
+and spacing on M5 to M7, and the top hung the encode clock gate on the
+port's own net beside the pin buffer. Global routing of enc-13's clock
+stage database with the rule passed (setup +0.7 ps, hold +6.2 ps), but
+detailed routing of run enc-14 did not converge. After its first
+optimization pass, 8,228 of 11,896 markers were ``Rect Only`` on M5::
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    Rect Only            0      0      0      0      0      0      0   8228      0    165      0      4
+
+The technology LEF gives M2 to M7 a width table (``LEF58_WIDTHTABLE``),
+and 0.048 um is not in M5's (0.024, 0.12, 0.216 um and on) nor 0.064 um in
+M6's and M7's (0.032, 0.16 um and on). The count fell only from 8,431 to
+8,228 in a pass, so the run was stopped after 1 h 40 min of routing, and
+the rule was taken out of both stages. A legal wide trunk would take five
+times the default width, which was not tried. The top keeps the encode
+clock gate on the port's net.

@@ -49,7 +49,6 @@ set_propagated_clock [all_clocks]
 move_leaf_buffers $leaf_move_um
 hang_bank_clocks $banks
 buffer_clock_pin clk $clock_pin_buffer
-widen_clock_trunk
 
 # Hang the encode clock gate on the port's net, beside the pin buffer
 # Behind the buffer it reached the partition's pin at 52 ps in run top-16,

@@ -24,7 +24,6 @@ buffer_clock_pin clk $clock_pin_buffer
 trim_delay_buffers
 set bank_clock_buffer BUFx8_ASAP7_75t_SL
 hang_bank_clocks $banks $bank_clock_buffer
-widen_clock_trunk
 estimate_parasitics -placement
 report_insertion $banks 4_cts_tree
 

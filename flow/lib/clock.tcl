@@ -604,37 +604,3 @@ proc clock_fanout {inst} {
   }
   return [list $registers $delays]
 }
-
-# Route the tree's trunk at twice the width and spacing
-# The tree builder's own rule doubles only the spacing, so the trunk of run
-# enc-13 ran at minimum width on M5 and M6, and the 130 um from the pin
-# buffer to the root took 51 ps. A trunk net is a clock net whose loads are
-# all buffers. Its resistance halves at twice the width, and leaf nets keep
-# the builder's rule, since their wires are short and there are hundreds.
-proc widen_clock_trunk {} {
-  set rule clock_trunk
-  if {[[ord::get_db_block] findNonDefaultRule $rule] eq "NULL"} {
-    create_ndr -name $rule -width {M5 0.048 M6 0.064 M7 0.064} -spacing {M5 0.048 M6 0.064 M7 0.064}
-  }
-  set widened 0
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] ne "CLOCK"} {
-      continue
-    }
-    set loads 0
-    set buffers 0
-    foreach pin [$net getITerms] {
-      if {[$pin isInputSignal]} {
-        incr loads
-        if {[string match BUF* [[[$pin getInst] getMaster] getName]]} {
-          incr buffers
-        }
-      }
-    }
-    if {$loads > 0 && $loads == $buffers} {
-      assign_ndr -ndr $rule -net [$net getName]
-      incr widened
-    }
-  }
-  puts "clock: $widened trunk nets routed at twice the width and spacing"
-}
