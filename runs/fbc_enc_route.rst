@@ -385,3 +385,32 @@ the ECO script of ``801681c``::
 
 That database, through fill, extraction, GDS and views, is run enc-13's
 final one. Nothing else of the run changed.
+
+Run enc-14, first try: a wide trunk that did not route
+------------------------------------------------------
+
+The closing run was started from a clean clone of commit ``c0cda46``,
+whose clock stages gave every trunk net (a clock net whose loads are all
+buffers) a rule of twice the width and spacing on M5 to M7. The clock
+stage reached 262.4 / 292.6 / 322.5 ps at SS from the partition's pin,
+as the trial on enc-13's placement had, with setup +1.2 ps and hold
++5.7 ps, and it widened 476 nets. Global routing ended at setup -0.8 ps
+and hold +6.2 ps with no overflow.
+
+Detailed routing began with 30,552 markers after its first pass, against
+19,441 in enc-13, and kept 11,896 after the second. Most of them were on
+M5::
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    Metal Spacing       20     38      0    264      0     30      0    670      0    187      0     11
+    Rect Only            0      0      0      0      0      0      0   8228      0    165      0      4
+    eolKeepOut           0    771      0    147      0    244      0     30      0      2      0      4
+
+The technology LEF gives M2 to M7 a table of legal widths
+(``LEF58_WIDTHTABLE``). M5 allows 0.024, 0.12, 0.216 um and on, and M6
+and M7 0.032, 0.16 um and on, so the rule's 0.048 and 0.064 um wires were
+illegal wherever they ran, and the router cannot change a rule's width.
+The M5 count fell only from 8,431 to 8,228 in a pass. The run was stopped
+after 1 h 40 min of detailed routing, and the rule was taken out of both
+clock stages (``c590365``). The closing run was started again from that
+commit and redid the clock stage onward.
