@@ -79,28 +79,37 @@ Closed:
 Open (the sign-off and check misses stand in `signoff/pending` with their
 figures):
 
-- Slew at the top: 21 scan enable pins of the AXI master reach 0.326 ns
-  at SS, against 0.32 ns, on one branch of 65 loads. The top's flow
-  constraints now limit fanout to 32, which splits such nets before
-  routing in a placement trial, but no routed run has used it yet.
-- Clock insertion exceeds 350 ps flat: 376.6 ps at the partition's
-  latest sinks (572 of 11,777 over), while the top's own sinks reach
-  330.8 ps. The partition's tree reached 352.3 ps from its own pin at its
-  clock stage, and the top adds about 25 to 45 ps in front of that pin.
-- The current commit differs from the runs' in three steps that no routed
-  run has used. The partition's clock stage (from `7f68918`) copies the
-  input stage's clock gate, gives each bank a buffer of its own and
-  removes delay buffers on trial; on enc-13's placement it takes the
-  partition's tree from 352.3 to 322.5 ps at its latest sink, with setup
-  and hold met at global routing. The top's fanout limit (`97eaeb0`) is
-  the slew fix above. The top's grid stage widens the partition's M8
-  and M9 straps to 2.0 um, and on a regridded copy of top-16's database
-  VDD_ENC reads 1.45% at the top rather than 1.88% (Fanning-FBC block
-  plan, Power grid). `make` from the current commit therefore builds
-  levels that no sign-off run has seen.
-- The frontload rate meets 64 cycles with a thin margin (`tb/README.rst`).
-- Mutants that survive are explained in `tb/README.rst`; one, a packer
-  alignment, is probably observable but unreached.
+- Slew at the top: 21 scan enable pins of the AXI master reached 0.326 ns
+  at SS in top-16, against 0.32 ns, on one branch of 65 loads that slew
+  repair had built. The top's clock stage now replaces those buffers with
+  a scan enable tree by location (at most 20 loads a net, 88 ps of slew
+  on top-16's placement, `runs/scan_enable_tree.rst`), and the flow-wide
+  fanout limit is gone. No routed run has used it yet.
+- Clock insertion exceeded 350 ps flat in top-16 with enc-13: 376.6 ps at
+  the partition's latest sinks, while the top's own sinks reached 330.8 ps.
+  The partition's clock stage (from `7f68918`) takes the partition's tree
+  from 352.3 to 322.5 ps at its clock stage on enc-13's placement, and the
+  top now hangs the encode clock gate on the port's own net, which takes
+  the 25 ps of the pin buffer out of the partition's path. The plan splits
+  the 350 ps at the partition's pin, 35 ps for the top and 300 ps for the
+  partition, with 15 ps kept for extraction. A wider trunk did not route
+  (run enc-14's first try, `runs/fbc_enc_route.rst`) and was taken out.
+- Static drop at the top: VDD_ENC read 1.88% in top-16, over the 1.80%
+  that keeps 5% of the top's 1.9% share. The top's grid stage now widens
+  the partition's M8 and M9 straps to 2.0 um, and on a regridded copy of
+  top-16's database VDD_ENC reads 1.45% (`runs/fbc_grid_trial.rst`). VDD
+  keeps the least room, at 1.78%.
+- `make` from the current commit builds levels that no sign-off run has
+  seen. The closing run (enc-14 and top-17), from a clean clone of the
+  current flow, is under way; its figures replace those above when it
+  ends.
+- The decode rate of one pixel a cycle per lane is stated for L2 read
+  latencies up to 60 cycles and measured at both ends (`tb/README.rst`).
+  A lane that misses the header cache on every request holds it only up
+  to about 40 cycles, which no bench run covers (a listed miss).
+- Mutants that survive are explained in `tb/README.rst`. The packer
+  alignment that survived before is now reached by the `stress` run and
+  caught at the partition.
 - Both levels are over the planned size. Four lanes were kept, because
   three would miss the 64-cycle tile rate.
 
