@@ -334,3 +334,45 @@ further.
 On the final database the floorplan check finds the east region at
 53.8% of 19,130 um2, against 60.0% of 17,208 um2 in top-12, and the
 top's whole core outside the partition at 49.9%.
+
+Top stages of the closing flow on enc-13's views
+------------------------------------------------
+
+Before the closing run, the top's stages from synthesis to global routing
+ran by hand in a scratch clone on enc-13's final views, with the current
+grid (2.0 um partition straps), scan enable tree and clock stage. The grid
+stage, placement and tree built without error, and the scan enable tree
+gave 502 buffers with 87.6 ps of worst slew. Global routing ended at setup
+-22.8 ps. With ``scan_en`` held at 0, as every sign-off mode holds it, the
+worst path was ``clamp_open`` to ``pix_ready`` at -16.7 ps::
+
+     352.6 ^ clamp_open$_SDFFE_PN0P_/CLK (behind delaybuf_41 to delaybuf_45)
+     491.8 v place3280/Y (BUFx24_ASAP7_75t_SL, 65 loads)
+     602.3 v place3279/Y (BUFx24_ASAP7_75t_SL, 41 loads)
+     774.6 v wire5682/Y (BUFx12f_ASAP7_75t_SL)
+     855.1 v u_clamp.g_bit[231].u_and/Y (AND2x4_ASAP7_75t_SL)
+     880.6 v pix_ready (out), required 863.9
+
+The clamp register sits on the ungated register tree, which the tree
+builder had padded with five delay buffers (105 ps) to match the gated
+subtrees. The top's clock stage now removes every delay buffer of its
+tree (46) before the banks are hung, and timing repair takes the skew
+that is left. On the same placement:
+
+==================================  ===============  ===============
+figure                              with padding     without
+==================================  ===============  ===============
+insertion at the clock stage (ps)   398.0            348.8
+  (max, placement parasitics)
+clock stage setup / hold (ps)       -17.4 / +6.0     -3.1 / +6.0
+global route setup / hold (ps)      -22.8 / +6.0     -2.9 / +6.1
+same, scan_en at 0 (ps)             -16.7 / --       -0.1 / +2.6
+area at global route (um2)          33,306           33,220
+==================================  ===============  ===============
+
+The stage's own setup figure is the flow constraints' ``scan_en`` to the
+partition's ``scan_en`` pin, which the flow leaves free for the shift
+paths' hold and which no sign-off mode times at the functional period
+(the partition's clock now arrives about 25 ps earlier, since the encode
+clock gate hangs on the port's net). The partition's pin is the earliest
+clock pin of the top (34.6 ps), so the minimum above is that pin.

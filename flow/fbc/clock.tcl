@@ -47,8 +47,19 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -repair_clock_nets
 set_propagated_clock [all_clocks]
 move_leaf_buffers $leaf_move_um
-hang_bank_clocks $banks
 buffer_clock_pin clk $clock_pin_buffer
+
+# Remove the tree's delay buffers
+# They padded the ungated register tree by five buffers (105 ps) to match
+# the gated subtrees, so clamp_open, on that tree, missed setup to
+# pix_ready by 16.7 ps at global routing. Timing repair takes the skew
+# that is left.
+set delay_buffers [get_cells -quiet delaybuf*]
+puts "clock: [llength $delay_buffers] delay buffers removed"
+if {[llength $delay_buffers] > 0} {
+  remove_buffers {*}[lmap cell $delay_buffers {get_full_name $cell}]
+}
+hang_bank_clocks $banks
 
 # Hang the encode clock gate on the port's net, beside the pin buffer
 # Behind the buffer it reached the partition's pin at 52 ps in run top-16,
