@@ -232,7 +232,7 @@ signoff-fbc_enc: fbc_enc-gds $(BUILD)/fbc_enc/views/fbc_enc.lef
 
 signoff-fbc: fbc-gds $(BUILD)/fbc/views/fbc.lef
 	@mkdir -p $(BUILD)/signoff
-	@signoff run -j 8 signoff/fbc.toml $(SIGNOFF_ARGS) --out $(BUILD)/signoff/fbc; \
+	@signoff run -j 12 signoff/fbc.toml $(SIGNOFF_ARGS) --out $(BUILD)/signoff/fbc; \
 	echo $$? > $(BUILD)/signoff/fbc.status
 
 # Every level from its sources to GDS and both sign-off runs whole, the

@@ -13,36 +13,53 @@ summary=build/checks/summary.txt
 failed=0
 open=0
 
-# Run one check under its key
+# Start one check under its key, in the background
+# The checks read only the final databases and the sign-off runs, and each
+# writes a folder of its own, so they run side by side.
+rm -f "$log_dir"/*.status
+keys=()
 run_check() {
   local key=$1
   shift
-  local log=$log_dir/$key.log
-  local start
-  start=$(date +%s)
   echo "== check $key: $*"
-  "$@" > "$log" 2>&1
-  local status=$?
-  local seconds=$(($(date +%s) - start))
-  local listed=0
-  if grep -qE "^$key[[:space:]]" signoff/pending 2>/dev/null; then
-    listed=1
-  fi
-  local verdict
-  if [ "$status" -eq 0 ] && [ "$listed" -eq 0 ]; then
-    verdict=PASS
-  elif [ "$status" -eq 0 ]; then
-    verdict="FAIL (passes but is listed in signoff/pending)"
-    failed=$((failed + 1))
-  elif [ "$listed" -eq 1 ]; then
-    verdict=OPEN
-    open=$((open + 1))
-  else
-    verdict=FAIL
-    failed=$((failed + 1))
-  fi
-  printf "%-24s %-8s %5d s  %s\n" "$key" "$verdict" "$seconds" "$log" | tee -a "$summary"
-  tail -3 "$log" | sed 's/^/    /'
+  (
+    start=$(date +%s)
+    "$@" > "$log_dir/$key.log" 2>&1
+    status=$?
+    echo "$status $(($(date +%s) - start))" > "$log_dir/$key.status"
+  ) &
+  keys+=("$key")
+}
+
+# Judge each check once every one has ended, in the order they were started
+judge_checks() {
+  wait
+  local key status seconds listed verdict
+  for key in "${keys[@]}"; do
+    status=1
+    seconds=0
+    if [ -s "$log_dir/$key.status" ]; then
+      read -r status seconds < "$log_dir/$key.status"
+    fi
+    listed=0
+    if grep -qE "^$key[[:space:]]" signoff/pending 2>/dev/null; then
+      listed=1
+    fi
+    if [ "$status" -eq 0 ] && [ "$listed" -eq 0 ]; then
+      verdict=PASS
+    elif [ "$status" -eq 0 ]; then
+      verdict="FAIL (passes but is listed in signoff/pending)"
+      failed=$((failed + 1))
+    elif [ "$listed" -eq 1 ]; then
+      verdict=OPEN
+      open=$((open + 1))
+    else
+      verdict=FAIL
+      failed=$((failed + 1))
+    fi
+    printf "%-24s %-8s %5d s  %s\n" "$key" "$verdict" "$seconds" "$log_dir/$key.log" | tee -a "$summary"
+    tail -3 "$log_dir/$key.log" | sed 's/^/    /'
+  done
 }
 
 openroad_check() {
@@ -69,5 +86,6 @@ run_check flat_timing sta -no_init -exit scripts/flat_timing.tcl
 run_check clock_insertion sta -no_init -exit scripts/check_clock.tcl
 run_check ir_maps python3 scripts/ir_maps.py
 
+judge_checks
 echo "checks: $failed failed, $open open"
 [ "$failed" -eq 0 ]
