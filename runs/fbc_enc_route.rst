@@ -414,3 +414,42 @@ The M5 count fell only from 8,431 to 8,228 in a pass. The run was stopped
 after 1 h 40 min of detailed routing, and the rule was taken out of both
 clock stages (``c590365``). The closing run was started again from that
 commit and redid the clock stage onward.
+
+Run enc-14: the closing run's partition
+---------------------------------------
+
+The closing run was started again in the same clone after pulling
+``c590365``, so synthesis (byte-identical netlist) and the stages from the
+clock tree on were redone, and the stages before them were kept by their
+content stamps. Later commits were pulled into the clone while detailed
+routing ran, none of which changed an input of the partition's stages but
+the views script (which changes nothing for a level without a hardened
+block), so the views were written by the commit's own script. The make
+that followed, ``make signoff`` at ``84da694``, redid no partition stage.
+
+=============================  ===============  ===============
+figure                         enc-13           enc-14
+=============================  ===============  ===============
+clock stage insertion (ps)     261.1 / 294.4    262.4 / 292.6
+  min / mean / max             / 352.3          / 322.5
+clock stage setup / hold (ps)  +0.6 / +4.7      +1.2 / +5.7
+global route setup / hold      -1.3 / +5.5      -0.3 / +6.1
+detailed route markers         19,441 -> 0      19,418 -> 0
+  (first pass, last)
+ECO before (ps)                -14.9 / -4.5     -20.1 / -11.7
+ECO cells (setup, hold, slew)  143, 5, 0        347, 20, 1
+final setup / hold (ps)        +9.8 / +2.2      +15.9 / +2.1
+utilization                    53.8%            54.0%
+=============================  ===============  ===============
+
+Detailed routing took 1 h 36 min on eight threads, with 2,503, 1,875, 18
+and 3 markers after the later passes. The ECO's classes come from its new
+change list (``5_3_eco_changes.txt``). It left six input pins over
+0.32 ns, all on one net: the partition's ``scan_en`` input buffer
+(``input214``, a ``BUFx16f``) drives 20 repair buffers spread across the
+block, and the far ones see 0.37 to 0.42 ns. A faster flavour of the
+driver does not exist, and the ECO adds no cells. The same structure
+passed in enc-13 at 0.277 ns, so the repair-built distribution is what
+varies from run to run. The scan enable tree that the top's clock stage
+builds is the fix for the partition too, called after ``split_clock_gate``
+(``scan_enable_tree.rst``); it was not in this run's partition clock stage.

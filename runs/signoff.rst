@@ -1,6 +1,46 @@
 Sign-off runs
 =============
 
+Run enc-14
+----------
+
+The partition of the closing run had one whole sign-off run inside
+``make signoff RUN=enc-14+top-17 SIGNOFF_ARGS=--record`` at commit
+``84da694``, as ``signoff run -j 6 signoff/fbc_enc.toml --record``, while
+the top was built beside it::
+
+    SIGNOFF FAIL fbc_enc (not signed off): 25 passed; failed: electrical; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults, record
+    fail slew/func/SS: 5 pins over; worst place4683/A 0.4149 ns (at most 0.32), place4491/A 0.4094 ns (at most 0.32)
+    fail slew/func/FF: 6 pins over; worst place4683/A 0.4247 ns (at most 0.32), place4491/A 0.4186 ns (at most 0.32)
+
+The same pins fail in both modes and at every corner. They are the inputs
+of repair buffers on the net of the partition's ``scan_en`` input buffer
+(``fbc_enc_route.rst``), and the item stands in ``signoff/pending``. The
+clone has no lock folder beside it, so ``lock`` was not compared in this
+run; ``signoff run --only lock`` passes at both levels in the repository.
+
+==============  ==============================  ==============================
+check           enc-13                          enc-14
+==============  ==============================  ==============================
+setup (SS)      +9.8 ps                         +16.5 ps
+hold (FF)       +2.2 ps                         +2.1 ps
+slew, data      none over, worst 0.277 ns       6 pins over, worst 0.425 ns
+clock slew TT   51.4 ps, none over              49.8 ps, none over
+port skew SS    31.2 ps (at most 46.9)          25.2 ps (at most 46.9)
+IR drop         VDD_ENC 0.34%, VSS 0.34%        VDD_ENC 0.34%, VSS 0.34%
+power           57.1 mW                         57.0 mW
+DRC windows     48 of 240                       48 of 240
+core            22,661 um2                      22,661 um2
+==============  ==============================  ==============================
+
+Equivalence again rests on a full proof but for the 32 ``bank_sub``
+compare points, which 20,000 random cycles cover, now with the copied
+input gate ``u_in_gate.u_icg_east`` in the netlist. The DRC deck ran on 48
+of 240 windows, and 40,578 markers in the 16 rules that stock blocks break
+too were not judged. Mutants: 90% of the drawn mutants and 80% of the
+control mutants were caught, among them the packer mutant that survived
+before.
+
 Run enc-13
 ----------
 
