@@ -94,6 +94,14 @@ top-15   fbc        placed on enc-13's placed    -0.5      -0.5        -11.1    
 top-16   fbc        final and GDS on enc-13's    +6.4      0           +2.0      10,540    fbc_route
                     views, 0 markers, 0
                     overflow, Vt-swap ECO
+enc-14   fbc_enc    detailed route stopped,      -0.8      -2.0        +6.2      12,230    fbc_enc_route
+                    wide trunk rule, 11,896
+                    markers after two passes
+top-17t  fbc        global route on enc-13's     -2.9      -3.3        +6.1      --        fbc_route
+                    views, by hand, no delay
+                    buffers in the tree
+enc-14   fbc_enc    final and GDS, 0 markers,    +15.9     0           +2.1      12,245    fbc_enc_route
+                    0 overflow, Vt-swap ECO
 =======  =========  ===========================  ========  ==========  ========  ========  ======================
 
 The partition's area counts its cells and banks, over a core of 14,972
