@@ -41,6 +41,83 @@ too were not judged. Mutants: 90% of the drawn mutants and 80% of the
 control mutants were caught, among them the packer mutant that survived
 before.
 
+Run top-17
+----------
+
+The top of the closing run, built on enc-14's final views and GDS in the
+same ``make signoff``, had one whole sign-off run as
+``signoff run -j 12 signoff/fbc.toml --record``::
+
+    SIGNOFF FAIL fbc (not signed off): 27 passed; failed: levels; not applicable: lock, frozen, antenna, rebuilt, faults, record
+    fail fbc_enc: build/signoff/fbc_enc/report.json says FAIL
+
+Every check of the top itself passes, among them the slew that failed in
+top-16, the locked die-area goal (43,784.3 um2 against at most 43,785)
+and the drop on all three rails. ``levels`` fails because enc-14's own
+run fails.
+
+==============  ==============================  ==============================
+check           top-16                          top-17
+==============  ==============================  ==============================
+setup (SS)      +6.4 ps                         +24.5 ps
+hold (FF)       +2.0 ps                         +2.9 ps
+slew, data      21 pins over, worst 0.326 ns    none over; worst 0.262 ns SS,
+                                                0.257 ns TT, 0.270 ns FF
+clock slew TT   26.0 ps                         24.9 ps
+port skew SS    37.3 ps (at most 46.9)          35.0 ps (at most 46.9)
+IR drop         VDD 1.78%, VSS 1.64%,           VDD 1.77%, VSS 1.62%,
+                VDD_ENC 1.88%                   VDD_ENC 1.45%
+power           91.4 mW                         90.9 mW
+DRC windows     90 of 450                       90 of 450
+levels          pass                            fail (enc-14 failed)
+==============  ==============================  ==============================
+
+The data-pin slew is the same in ``func``, ``func_encoff`` and
+``scan_shift`` at each corner. With the partition's own 0.34%, the drops
+add up to 1.79% on VDD_ENC and 1.96% on VSS, inside the 2.4% that the 3%
+limit gives at the workload's power, and each top rail keeps at least 5%
+of the top's 1.9% share. The DRC deck ran on 90 of 450 windows, and 92,869
+markers in the 17 rules that stock blocks break too were not judged.
+
+``scripts/run_checks.sh`` then ran in the same ``make signoff``, with the
+checks side by side (8 minutes in all) and the pending list of
+``0e7c985``, which no longer listed the insertion::
+
+    xreset                   PASS         3 s
+    xreset_final             PASS        34 s
+    isolation_final          PASS       184 s
+    scan_shift_fbc_enc       PASS       307 s
+    scan_shift_fbc           PASS       588 s
+    slvt_fbc_enc             PASS         3 s
+    floorplan_fbc_enc        PASS        30 s
+    slvt_fbc                 PASS         3 s
+    floorplan_fbc            PASS        28 s
+    utilization              PASS        11 s
+    flat_timing              PASS       181 s
+    clock_insertion          FAIL       104 s
+    ir_maps                  PASS        10 s
+
+The SLVT share is 5.3% in the partition (3,171 of 59,465 cells) and 5.3%
+at the top (2,459 of 45,980). The partition's lanes are at 50.9, 57.6,
+53.4 and 52.6% and the whole partition at 53.6%; the top's east region is
+at 53.4%. Flat timing read setup +16.7 ps at SS and hold +2.1 ps at FF in
+both functional modes, and hold +0.2 ps at FF in ``scan_shift``. Flat
+insertion::
+
+    clock: top        8969 sinks (4 SRAMs), insertion min 199.6 mean 258.3 max 303.2 ps
+    clock: partition 11777 sinks (8 SRAMs), insertion min 259.9 mean 295.7 max 365.1 ps
+    clock: pclk        191 sinks (0 SRAMs), insertion min 98.2 mean 100.1 max 106.4 ps
+
+Of the partition's sinks, 47 are over 350 ps. The ten latest, the only
+ones the report names, are lane 2's ``raw_word`` and ``raw_high``
+registers, which hang on a far-register buffer. The item is listed in
+``signoff/pending`` again. The top's latest sink, the
+header cache's data bank, came in 27.6 ps earlier than in top-16, with
+the top's delay buffers removed. ``make handoff`` ended the run: it
+collected 44 files with their manifest and read the LEF and Liberty of
+both levels back against the netlists (452 and 785 port bits, PASS). The
+whole ``make signoff`` took 1 h 32 min from the partition's views.
+
 Run enc-13
 ----------
 
