@@ -102,6 +102,9 @@ top-17t  fbc        global route on enc-13's     -2.9      -3.3        +6.1     
                     buffers in the tree
 enc-14   fbc_enc    final and GDS, 0 markers,    +15.9     0           +2.1      12,245    fbc_enc_route
                     0 overflow, Vt-swap ECO
+top-17   fbc        final and GDS on enc-14's    +24.5     0           +2.9      10,473    fbc_route
+                    views, 0 markers, 0
+                    overflow, Vt-swap ECO
 =======  =========  ===========================  ========  ==========  ========  ========  ======================
 
 The partition's area counts its cells and banks, over a core of 14,972
@@ -109,8 +112,8 @@ um2 up to enc-4, 23,001 um2 from enc-5 and 22,661 um2 from enc-13. The
 top's counts its own cells and macros, over the 12,685 um2 of core outside
 the partition up to top-5, 18,955 um2 from top-6 and 20,878 um2 from
 top-15. Overflow and DRC count stand in the stage column and in the
-records. Runs enc-13 and top-16 are the current ones, on the resized
-outline, and their sign-off results are in ``signoff.rst`` with the
+records. Runs enc-14 and top-17, the closing run, are the current ones, and
+their sign-off results are in ``signoff.rst`` with the
 earlier ones. The databases of every run before enc-12 were lost when the
 machine was restarted.
 
@@ -141,14 +144,21 @@ from the ECO to its views. Run top-16 took 12 minutes from synthesis to
 global routing, 60 minutes of detailed routing and 6 minutes from the ECO
 to its views. The partition's sign-off run took 17 minutes with six jobs.
 
+The closing run took, for enc-14's second try, 4 minutes for the clock
+stage, 6 minutes of global routing, 1 h 36 min of detailed routing and 6
+minutes from the ECO to its views. ``make signoff`` then took 1 h 32 min:
+the partition's sign-off (15 minutes) beside top-17's flow (1 h 9 min),
+the top's sign-off with twelve jobs (15 minutes), the project's checks
+side by side (10 minutes) and the hand-off (2 minutes).
+
 Layout pictures
 ---------------
 
 The pictures are copies of what ``flow/lib/image.tcl`` draws from a final
 database, reduced in size. ``fbc_route.png`` shows the routed top of run
-top-16, with the partition as its abstract, and ``layout_small.png``, the
+top-17, with the partition as its abstract, and ``layout_small.png``, the
 README's picture, is the same at 480 pixels wide. ``fbc_enc_route.png``
-shows the routed partition of run enc-13. ``fbc_enc_place.png`` shows the
+shows the routed partition of run enc-14. ``fbc_enc_place.png`` shows the
 placed partition (run enc-4) and ``fbc_place.png`` the top east of
 x = 100 um (run top-4). The ``ir_*.png`` maps are the IR map script's
-drawings from the drop checks of runs enc-13 and top-16.
+drawings from the drop checks of runs enc-14 and top-17.

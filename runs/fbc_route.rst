@@ -376,3 +376,34 @@ paths' hold and which no sign-off mode times at the functional period
 (the partition's clock now arrives about 25 ps earlier, since the encode
 clock gate hangs on the port's net). The partition's pin is the earliest
 clock pin of the top (34.6 ps), so the minimum above is that pin.
+
+Run top-17: the closing run's top
+---------------------------------
+
+Run top-17 was built by ``make signoff`` at ``84da694`` on enc-14's final
+views and GDS, beside the partition's sign-off run. Synthesis to the clock
+stage took 7 minutes, global routing 4, detailed routing 50 minutes on
+eight threads and the ECO, fill and views 4 minutes.
+
+=============================  ===============  ===============
+figure                         top-16           top-17
+=============================  ===============  ===============
+scan enable                    repair buffers   tree, 502 buffers,
+                                                88.9 ps, fanout 20
+tree delay buffers             kept             40 removed
+clock stage insertion max      389.8            338.1
+  (ps, placement parasitics)
+clock stage setup / hold (ps)  -2.9 / +6.0      -5.7 / +6.0
+global route setup / hold      -3.4 / +6.0      -1.0 / +5.4
+detailed route markers         -> 0             14,669 -> 0
+ECO before (ps)                --               -10.4 / +2.9
+ECO cells                      --               17 setup swaps
+final setup / hold (ps)        +6.4 / +2.0      +24.5 / +2.9
+=============================  ===============  ===============
+
+The stage figures before the ECO include the flow constraints' free
+``scan_en`` at the functional period, which no sign-off mode times. The
+top's views now carry the partition's tree in their clock arcs: 164.2 to
+327.4 ps at SS, rise, without derate. The partition's latest sink in the
+flat check, at 365.1 ps with the 5% derate, is the item that keeps the
+flat insertion open.
