@@ -13,7 +13,7 @@ always-on top (`fbc`).
 
 ![routed top](runs/layout_small.png)
 
-The routed top (run top-16): the encode partition `fbc_enc` as its
+The routed top (run top-17): the encode partition `fbc_enc` as its
 abstract in the west, the header cache banks in the middle and the two
 fetch buffers at the east edge.
 
@@ -26,25 +26,26 @@ final netlists) and the AXI master's owed-beat sums formed ahead of their
 select (`52a5cf6`, from a 4.9 ps setup miss in sign-off). The outline was
 then resized from the routed area of each region (`doc/plan.rst`, Sizes).
 
-The current runs are enc-13 (partition) and top-16 (top, on enc-13's final
-views), both built from commit `c72a626` with the ECO script of `801681c`,
-and each had one whole sign-off run (`runs/signoff.rst`). The partition
-gives SIGNOFF PASS. The top fails one sign-off item, the slew at 21 scan
-enable pins, and flat clock insertion is over its target, so the design
-is not signed off. Every SRAM figure rests on typical-only models and is
-an estimate.
+The figures below come from the closing run, enc-14 (partition) and top-17
+(top), built and signed off by one `make signoff` at commit `84da694` in
+one clone (`runs/signoff.rst`, `runs/fbc_enc_route.rst`). The top passes
+every check of its own but fails `levels`, because the partition fails
+one item, the slew at six inputs on its scan enable net, and flat clock
+insertion is over its target at 47 partition sinks. The design is
+therefore not signed off. Every SRAM figure rests on typical-only models
+and is an estimate.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock | 0.937 ns (1.067 GHz) at SS, 5% OCV, 28 ps | setup met in sign-off at both levels: partition +9.8 ps, top +6.4 ps | enc-13, top-16 |
-| hold | 8 ps at SS and FF | met in sign-off at both levels: partition +2.2 ps, top +2.0 ps, at FF | enc-13, top-16 |
-| clock insertion | at most 350 ps in both domains | flat from the `clk` pin at SS: top 238 / 279 / 331 ps, partition 283 / 321 / 377 ps (min / mean / max), 572 partition sinks over 350 ps | top-16 with enc-13 |
-| SLVT share | at most 28% of cells | partition 5.0%, top 5.4% | enc-13, top-16 |
-| static IR drop | 3% at 1.25x workload power (2.4% at the workload) | partition: VDD_ENC 0.34%, VSS 0.34%; top: VDD 1.78%, VSS 1.64%, VDD_ENC 1.88%; sums 2.22% (VDD_ENC) and 1.98% (VSS); maps in `runs/ir_*.png` | enc-13, top-16 |
+| clock | 0.937 ns (1.067 GHz) at SS, 5% OCV, 28 ps | setup met in sign-off at both levels: partition +16.5 ps, top +24.5 ps; flat +16.7 ps | enc-14, top-17 |
+| hold | 8 ps at SS and FF | met in sign-off at both levels: partition +2.1 ps, top +2.9 ps, at FF; flat +2.1 ps (func), +0.2 ps (scan_shift) | enc-14, top-17 |
+| clock insertion | at most 350 ps in both domains | flat from the `clk` pin at SS: top 200 / 258 / 303 ps, partition 260 / 296 / 365 ps (min / mean / max), 47 partition sinks over 350 ps; `pclk` 98 to 106 ps | top-17 with enc-14 |
+| SLVT share | at most 28% of cells | partition 5.3%, top 5.3% | enc-14, top-17 |
+| static IR drop | 3% at 1.25x workload power (2.4% at the workload) | partition: VDD_ENC 0.34%, VSS 0.34%; top: VDD 1.77%, VSS 1.62%, VDD_ENC 1.45%; sums 1.79% (VDD_ENC) and 1.96% (VSS); maps in `runs/ir_*.png` | enc-14, top-17 |
 | tile rate | at most 64 cycles | 64.00 | bench `workload` |
-| sub-block rate | at most 64 cycles a lane | 64.00 (workload and frontload) | bench `workload`, `frontload` |
-| size | about 51,000 cells, 12 macros | 56,956 + 42,901 cells after synthesis, 12 macros | enc-13, top-16 |
-| utilization | 54% per region, 2:1 outline | partition 53.8% (lanes 51.0 to 57.9%), top's east region 53.8%; outline 295.92 x 147.96 um | enc-13, top-16 |
+| sub-block rate | at most 64 cycles a lane | 64.00 (workload, and frontload at L2 latencies of 10 to 16, 40 to 46 and 54 to 60 cycles) | bench `workload`, `frontload` |
+| size | about 51,000 cells, 12 macros | 56,956 + 42,901 cells after synthesis, 12 macros | enc-14, top-17 |
+| utilization | 54% per region, 2:1 outline | partition 53.6% (lanes 50.9 to 57.6%), top's east region 53.4%; outline 295.92 x 147.96 um | enc-14, top-17 |
 
 ## Status
 
@@ -61,48 +62,46 @@ Closed:
   295.92 x 147.96 um with the partition at 158.058 x 143.91 um, derived
   in `doc/plan.rst`;
 - the flow through global and detailed routing, a threshold-swap ECO on
-  the routed database, fill, extraction, streaming, the hand-off views
-  (`make handoff`) and `make signoff`, which runs both sign-off runs whole
-  and then `scripts/run_checks.sh`;
-- both levels routed with no marker and streamed to GDS; the partition's
-  sign-off run passes every check, and the top's every check but the slew
-  below, among them setup, hold, clock slew, port skew, DRC (on sampled
-  windows), LVS, equivalence, the register comparison with the RTL, the
-  grid and drop, the bench, the gate-level runs, coverage, mutants and
-  `levels`;
-- the project's checks on enc-13 and top-16: X after reset, the isolation
+  the routed database that lists its changes by class, fill, extraction,
+  streaming, the hand-off views with their manifest and read-back check
+  (`make handoff`, described in `doc/integration.rst`) and `make signoff`,
+  which runs the partition's sign-off beside the top's build, the top's,
+  the project's checks side by side and then the hand-off;
+- the closing run: both levels routed with no marker and streamed to GDS.
+  The top passes every check of its own, among them setup, hold, the
+  data and clock slew (the scan enable tree cured top-16's miss), port
+  skew, DRC (on sampled windows), LVS, equivalence, the register
+  comparison with the RTL, the grid and the drop on all three rails (each
+  under 1.80%), the die-area goal, the bench, the gate-level runs,
+  coverage and mutants. The partition passes every check but the slew
+  below;
+- the project's checks on enc-14 and top-17: X after reset, the isolation
   simulation of the final netlists, scan shift at both levels, flat timing
-  (setup +6.4 ps at SS, hold +2.0 ps at FF), the SLVT share, both floorplan
-  checks, utilization and the IR maps pass (`tests/README.rst` says how
-  each was seen to fail on a bad input).
+  (setup +16.7 ps at SS, hold +2.1 ps at FF), the SLVT share, both
+  floorplan checks, utilization and the IR maps pass (`tests/README.rst`
+  says how each was seen to fail on a bad input);
+- the top's timing views carry the partition's tree in their clock arcs.
 
 Open (the sign-off and check misses stand in `signoff/pending` with their
 figures):
 
-- Slew at the top: 21 scan enable pins of the AXI master reached 0.326 ns
-  at SS in top-16, against 0.32 ns, on one branch of 65 loads that slew
-  repair had built. The top's clock stage now replaces those buffers with
-  a scan enable tree by location (at most 20 loads a net, 88 ps of slew
-  on top-16's placement, `runs/scan_enable_tree.rst`), and the flow-wide
-  fanout limit is gone. No routed run has used it yet.
-- Clock insertion exceeded 350 ps flat in top-16 with enc-13: 376.6 ps at
-  the partition's latest sinks, while the top's own sinks reached 330.8 ps.
-  The partition's clock stage (from `7f68918`) takes the partition's tree
-  from 352.3 to 322.5 ps at its clock stage on enc-13's placement, and the
-  top now hangs the encode clock gate on the port's own net, which takes
-  the 25 ps of the pin buffer out of the partition's path. The plan splits
-  the 350 ps at the partition's pin, 35 ps for the top and 300 ps for the
-  partition, with 15 ps kept for extraction. A wider trunk did not route
-  (run enc-14's first try, `runs/fbc_enc_route.rst`) and was taken out.
-- Static drop at the top: VDD_ENC read 1.88% in top-16, over the 1.80%
-  that keeps 5% of the top's 1.9% share. The top's grid stage now widens
-  the partition's M8 and M9 straps to 2.0 um, and on a regridded copy of
-  top-16's database VDD_ENC reads 1.45% (`runs/fbc_grid_trial.rst`). VDD
-  keeps the least room, at 1.78%.
-- `make` from the current commit builds levels that no sign-off run has
-  seen. The closing run (enc-14 and top-17), from a clean clone of the
-  current flow, is under way; its figures replace those above when it
-  ends.
+- Slew in the partition: six inputs of repair buffers on the net of the
+  partition's `scan_en` input buffer reach 0.425 ns at FF (0.415 ns at
+  SS), against 0.32 ns, and the top's `levels` check fails with it. The
+  scan enable tree that cured the top's slew is not yet called in the
+  partition's clock stage; on enc-13's placement it gave 132.3 ps
+  (`runs/scan_enable_tree.rst`). Enc-13 passed with the same repair-built
+  structure at 0.277 ns.
+- Clock insertion: 365.1 ps flat at the partition's latest sinks, lane 2's
+  far-hung `raw_word` registers (47 of 11,777 over 350 ps), while the top's
+  own sinks reach 303.2 ps. Top-16 with enc-13 read 376.6 and 330.8 ps. The
+  top now hangs the encode clock gate on the port's net and keeps no delay
+  buffers, and the partition's stage copies the input gate, buffers each
+  bank and trims delay buffers. A trunk at twice the width broke the kit's
+  width table on M5 to M7 (run enc-14's first try) and was taken out. The
+  plan splits the 350 ps at the partition's pin, 35 ps for the top and 300
+  ps for the partition, with 15 ps kept for extraction, and the partition
+  does not meet its share yet.
 - The decode rate of one pixel a cycle per lane is stated for L2 read
   latencies up to 60 cycles and measured at both ends (`tb/README.rst`).
   A lane that misses the header cache on every request holds it only up
@@ -112,6 +111,13 @@ figures):
   caught at the partition.
 - Both levels are over the planned size. Four lanes were kept, because
   three would miss the 64-cycle tile rate.
+- The closing run was made in one clone, started at `c0cda46` and moved
+  to `84da694` between stages, so it is not a single `make signoff` from a
+  clean checkout. The partition's stages that were kept from `c0cda46`
+  (floorplan to placement) have the same inputs at `84da694`, as their
+  content stamps show, and synthesis, the clock stage onward and the views
+  were redone with `84da694`'s files. Commits after `84da694` change only
+  records, documents and `signoff/pending`.
 
 ## Using the repository
 
