@@ -9,9 +9,9 @@ the switched supply VDD_ENC, clamped into the always-on top. The block's
 ports, registers and ordering rules are in the interface guide, and its
 function is in the block plan.
 
-Figures are from the current runs, enc-13 (partition) and top-16 (top, on
-enc-13's views), as the run records give them (Sign-off runs, and Hand-off
-of runs enc-13 and top-16). They will be replaced by the closing run's.
+Figures are from the closing run, enc-14 (partition) and top-17 (top, on
+enc-14's views), as the run records give them (Sign-off runs), except
+where a table names another run.
 
 Outline and placement
 ---------------------
@@ -94,10 +94,10 @@ Supplies and power
 =======  =======  =======================  =============================  =====================  =========================
 rail     voltage  domain                   switched                       power at the workload  static drop
 =======  =======  =======================  =============================  =====================  =========================
-VDD      0.70 V   top, always on           no                             34.32 mW               1.78% (top-16)
-VDD_ENC  0.70 V   ``fbc_enc`` (``u_enc``)  by the SoC, outside the block  57.11 mW (enc-13)      0.34% inside (enc-13) and
-                                                                                                 1.88% at the top (top-16)
-VSS      0 V      both                     no                             91.43 mW (top-16)      0.34% and 1.64%
+VDD      0.70 V   top, always on           no                             33.81 mW               1.77% (top-17)
+VDD_ENC  0.70 V   ``fbc_enc`` (``u_enc``)  by the SoC, outside the block  57.04 mW (enc-14)      0.34% inside (enc-14) and
+                                                                                                 1.45% at the top (top-17)
+VSS      0 V      both                     no                             90.85 mW (top-17)      0.34% and 1.62%
 =======  =======  =======================  =============================  =====================  =========================
 
 Power is at TT, in ``func``, on the bench's ``workload`` run. The top's
@@ -169,33 +169,33 @@ both       10 ns     scan shift, from the tester
 
 Each level's tree is built from its own clock pin. Insertion delay is the
 late arrival of the rising edge at every register and SRAM clock pin, flat
-from the ``clk`` pin at SS with the constraints' 5% derate, in runs top-16
-and enc-13:
+from the ``clk`` pin at SS with the constraints' 5% derate, in runs top-17
+and enc-14:
 
 ===========  ========  =====  ========  =========  ========
 domain       sinks     SRAMs  min (ps)  mean (ps)  max (ps)
 ===========  ========  =====  ========  =========  ========
-top          8,969     4      237.6     279.0      330.8
-partition    11,777    8      282.8     320.6      376.6
+top          8,969     4      199.6     258.3      303.2
+partition    11,777    8      259.9     295.7      365.1
 ===========  ========  =====  ========  =========  ========
 
 The port budgets below count from the mean clock arrival at the block's
 port registers, so that is the figure that your tree must balance against.
-The sign-off run top-16 measures it in ``func`` with the mode constraints:
+The sign-off run top-17 measures it in ``func`` with the mode constraints:
 
 =========  ========  ========  ========
 clock      SS (ps)   TT (ps)   FF (ps)
 =========  ========  ========  ========
-``clk``    257.6     202.2     173.6
-``pclk``   92.9      69.5      57.5
+``clk``    236.9     186.8     160.9
+``pclk``   91.9      67.1      54.0
 =========  ========  ========  ========
 
 Deliver each clock to the registers that face the block that much later
 than to the block's pin, or take the difference from the budget. The
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of ``clk`` in the
 top's Liberty views give the earliest and latest sink of both domains,
-with the partition's own tree included (204.7 and 345.9 ps at SS for run
-top-16 with enc-13).
+with the partition's own tree included (164.2 and 327.4 ps at SS, without
+derate, for run top-17 with enc-14).
 
 Both resets are active low, asserted asynchronously and released through
 two synchronizer flops into their own clock. Assert both together at
@@ -268,7 +268,7 @@ Test
 
 Every flop is a scan flop, stitched by location. Each chain lies in one
 domain and on one clock, and none ends on a synchronizer's first stage.
-Lengths are from runs enc-13 and top-16:
+Lengths are from runs enc-14 and top-17 (the same as in enc-13 and top-16):
 
 =======  ===========  ======  ======
 chain    domain       clock   flops
@@ -322,23 +322,21 @@ marks ``clk`` and ``pclk`` as signal pins.
 Sign-off state
 --------------
 
-The partition's run enc-13 gives ``SIGNOFF PASS`` (27 checks passed). The
-top's run top-16 gives ``SIGNOFF FAIL``, on the slew at 21 scan enable
-pins. The project's own checks pass on these runs but for flat clock
+The partition's run enc-14 gives ``SIGNOFF FAIL`` on one item, the slew
+at six inputs on its scan enable net. The top's run top-17 passes every
+check of its own and fails ``levels``, which follows the partition's
+verdict. The project's own checks pass on these runs but for flat clock
 insertion. The release is therefore not signed off. Every open item:
 
 =========================  ==========================================================  ==========================
 item                       figure                                                      run
 =========================  ==========================================================  ==========================
-slew at the top            21 scan enable pins of the AXI master at up to 0.3257 ns    top-16
-                           at SS, against 0.32 ns
-clock insertion            376.6 ps flat at the partition's latest sinks (572 of       top-16 with enc-13
-                           11,777 over 350 ps); the top's own sinks reach 330.8 ps
+slew in the partition      6 repair-buffer inputs on the ``scan_en`` input buffer's    enc-14
+                           net at up to 0.4247 ns at FF, against 0.32 ns
+levels at the top          fails because enc-14's own sign-off fails                   top-17
+clock insertion            365.1 ps flat at the partition's latest sinks (47 of        top-17 with enc-14
+                           11,777 over 350 ps); the top's own sinks reach 303.2 ps
 =========================  ==========================================================  ==========================
-
-The current commit also differs from these runs in two flow steps that no
-routed run has used, the partition's new clock stage and the top's fanout
-limit, each meant to clear one of the first two items.
 
 What was not checked in full, or was estimated:
 
@@ -346,7 +344,7 @@ What was not checked in full, or was estimated:
   at every corner, and their power and drop rest on the specification's
   figures, so every SRAM figure is an estimate.
 - DRC ran on sampled windows, 48 of the partition's 240 and 90 of the
-  top's 450, and 40,003 and 92,829 markers in the rules that stock blocks
+  top's 450, and 40,578 and 92,869 markers in the rules that stock blocks
   break too were not judged. The SRAM macros are black boxes there.
 - The kit has no antenna rules, so no antenna check ran.
 - The partition's equivalence rests on a full proof but for 32 of 36,398
