@@ -710,7 +710,10 @@ At both levels a BUFx6f
 SLVT buffer beside the ``clk`` pin drives the tree's root, because the
 port's BUFx2 alone took about 120 ps to drive that wire. The top's
 encode clock gate stands beside the pin on the port's own net, next to
-that buffer, so that the partition's tree starts one buffer earlier. SRAM clock pins are taken
+that buffer, so that the partition's tree starts one buffer earlier. The
+top's tree keeps no delay buffers: they padded its ungated registers by
+105 ps to match the gated subtrees, and timing repair takes the skew that
+is left (run top-17). SRAM clock pins are taken
 off the macro tree and hung on the register tree up to 40 ps early, so
 their 50 ps input hold needs few delay cells. Clock gates
 (``fbc_clock_gate``, an ICG with its test enable on ``scan_en``) sit at each

@@ -154,3 +154,23 @@ The views were not written again, and no timing of the top through its own
 views was run. The hand-off manifest of this collection records the
 repository's commit at collection, not the commit of the runs, which was
 ``c72a626``.
+
+Closing run
+-----------
+
+``make signoff RUN=enc-14+top-17`` ended with ``make handoff`` on the
+closing run's databases, after the project's checks::
+
+    handoff: fbc.gds holds the partition's layout, 655,859 shapes in fbc_enc
+    handoff: fbc VDD map, worst 12.39 mV (1.77%)
+    handoff: fbc VDD_ENC map, worst 10.17 mV (1.45%)
+    handoff: fbc VSS map, worst 11.36 mV (1.62%)
+    handoff: isolation, PASS isolation (netlist)
+    handoff: 44 files in build/handoff/MANIFEST, commit 0e7c98574e35 (dirty, 1 path changed)
+    PASS: fbc_enc LEF and Liberty at ss, tt, ff match the netlist's 452 port bits
+    PASS: fbc LEF and Liberty at ss, tt, ff match the netlist's 785 port bits
+
+The dirty path is ``runs/signoff.csv``, which the two sign-off runs had
+just rewritten with ``--record``. The top's views give ``clk`` 164.2 to
+327.4 ps at SS, 132.3 to 269.7 ps at TT and 116.2 to 240.6 ps at FF
+(rise), the partition's tree included.
