@@ -126,9 +126,9 @@ runs the sign-off command's `lock`, `design`, `bench` and `mutants`
 checks at both levels and `coverage` at the top, the partition's flow through global
 placement and scan stitching with its own checks, `signoff run --early` on
 the partition's placed database and on the top's synthesized netlist, and
-the floorplan check. From a clean clone it took 11.8 minutes at commit
-`331fe8e` (707 s, with the closing run's top routing on eight threads
-beside it) and 16.2 minutes at `fa1f3af` under a load average of about 10.
+the floorplan check. From a clean clone it took 13.1 minutes at commit
+`b20abca` (784 s) and 11.8 minutes at `331fe8e`, with the closing run's
+top routing on eight threads beside it.
 
 `make` builds both levels to GDS, `make handoff RUN=<name>` collects the
 hand-off views under `build/handoff/` with a manifest and reads them back
