@@ -13,7 +13,7 @@ sdc_files = $(wildcard constraints/$(1)_flow.sdc constraints/$(1)_common.sdc)
 SDC_fbc_enc := constraints/fbc_enc_flow.sdc
 SDC_fbc := constraints/fbc_flow.sdc
 BLACK_BOXES_fbc := fbc_enc
-CLOCK_LIB_fbc_enc := flow/lib/clock.tcl
+CLOCK_LIB_fbc_enc := flow/lib/clock.tcl flow/lib/scan_enable.tcl
 CLOCK_LIB_fbc := flow/lib/clock.tcl flow/lib/scan_enable.tcl
 
 .PHONY: all synth floorplan place cts route gds views check images slvt ci-flow ci clean FORCE

@@ -7,18 +7,24 @@ estimate_parasitics -placement
 use_slvt_clock_gates
 set banks [detach_bank_clocks $bank_master]
 
-# Give the pixel input gate's east registers a gate of their own
-# Eight in_tile registers lie 130 um east of the gate's other registers.
-# Hung on the gate's tree they were the latest sinks of run enc-12's tree, at
-# 337 ps from the pin.
-split_clock_gate u_in_gate.u_icg east $far_from_gate_um
-set far_registers [detach_far_registers $far_from_gate_um]
+# Give each cluster of a wide gate's registers a gate of its own
+# Run enc-14's latest sinks (365 ps flat) hung on lane 2's raw_high gate,
+# whose registers spread over 90 x 30 um, some of them on repeaters hung
+# from the gate's first buffer. With each gated subtree kept within a box
+# of 60 um half perimeter, the ungated tree brings the clock to every gate.
+split_wide_gates $gate_span_um
 
-# Build the tree from SLVT buffers, then hang the far registers and the banks on it
+# Replace the repair buffers of scan_en with a tree by location
+# Repair left the input buffer driving 6 pins at 0.425 ns of slew at FF in
+# run enc-14's sign-off, against the limit of 0.32 ns. The tree serves the
+# gate copies' test enables too.
+source flow/lib/scan_enable.tcl
+build_scan_enable_tree scan_en 150
+
+# Build the tree from SLVT buffers, then hang the banks on it
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -repair_clock_nets
 set_propagated_clock [all_clocks]
-hang_far_registers $far_registers $far_group_um $far_repeat_um
 move_leaf_buffers $leaf_move_um
 buffer_clock_pin clk $clock_pin_buffer
 trim_delay_buffers

@@ -256,187 +256,107 @@ proc move_leaf_buffers {distance_um} {
   detailed_placement
 }
 
-# Move the registers far from a gate's median onto a copy of the gate placed among them
-# The copy has the same cell, enable, test enable and clock input, so
-# it gates exactly as the original does. Returns the copy.
-proc split_clock_gate {name suffix distance_um} {
+# Split each clock gate whose registers spread wider than span_um into gates of its own for each cluster
+# The tree builder drives a gate's whole subtree from one buffer beside the
+# gate. In run enc-14 lane 2's raw_high gate spread its registers over
+# 90 x 30 um, and that buffer's 56 fF net took its farthest branches to
+# 361 ps flat, against a bulk of 280 to 300 ps. A register cluster is cut in
+# two at the middle of its longer side until its box's half perimeter is
+# within span_um. The largest cluster keeps the gate; each other cluster
+# gets a copy of it (same cell, clock, enable and test enable) at its
+# centroid, so the tree builder reaches it from the ungated tree nearby.
+# Returns the number of copies.
+set gate_span_um 60
+proc split_wide_gates {span_um} {
   set block [ord::get_db_block]
-  set gate [$block findInst $name]
-  set output [[$gate findITerm GCLK] getNet]
-  set sinks {}
-  set xs {}
-  set ys {}
-  foreach pin [$output getITerms] {
-    if {[$pin isInputSignal]} {
-      lappend sinks $pin
-      lassign [[$pin getInst] getLocation] x y
-      lappend xs $x
-      lappend ys $y
+  set span [ord::microns_to_dbu $span_um]
+  set gates {}
+  foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      lappend gates $inst
     }
   }
-  set middle [expr {[llength $sinks] / 2}]
-  set median_x [lindex [lsort -integer $xs] $middle]
-  set median_y [lindex [lsort -integer $ys] $middle]
-  set far {}
-  set sum_x 0
-  set sum_y 0
-  foreach pin $sinks {
-    lassign [[$pin getInst] getLocation] x y
-    if {abs($x - $median_x) + abs($y - $median_y) > [ord::microns_to_dbu $distance_um]} {
-      lappend far $pin
-      incr sum_x $x
-      incr sum_y $y
-    }
-  }
-  if {[llength $far] == 0} {
-    return ""
-  }
-
-  set copy [odb::dbInst_create $block [$gate getMaster] ${name}_$suffix]
-  set copy_net [odb::dbNet_create $block [$output getName]_$suffix]
-  $copy_net setSigType CLOCK
-  foreach terminal {CLK ENA SE} {
-    [$copy findITerm $terminal] connect [[$gate findITerm $terminal] getNet]
-  }
-  [$copy findITerm GCLK] connect $copy_net
-  foreach pin $far {
-    $pin disconnect
-    $pin connect $copy_net
-  }
-  set x [expr {$sum_x / [llength $far]}]
-  set y [expr {$sum_y / [llength $far]}]
-  $copy setLocation $x $y
-  $copy setPlacementStatus PLACED
-  global_connect
-  puts [format "clock: %d registers of %s moved to %s at (%.1f, %.1f)" [llength $far] $name [$copy getName] \
-    [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
-  return $copy
-}
-
-# Take the registers that lie far from the median of their gate's registers off the gated net
-# The tree builder spans a gate's subtree over the bounding box of all its
-# registers and moves the gate to its middle. In run enc-10 eight of
-# u_in_gate's 144 registers lay 130 um east of the rest, which gave that
-# subtree four levels, and the delay buffers that balance the gates against
-# it padded every other gate. Returns each gate with its detached pins.
-set far_from_gate_um 50
-proc detach_far_registers {distance_um} {
-  set limit [ord::microns_to_dbu $distance_um]
-  set detached {}
-  set count 0
-  foreach gate [[ord::get_db_block] getInsts] {
-    if {![string match ICG* [[$gate getMaster] getName]]} {
-      continue
-    }
+  set copies 0
+  set split 0
+  foreach gate $gates {
+    set output [[$gate findITerm GCLK] getNet]
     set sinks {}
-    foreach pin [[[$gate findITerm GCLK] getNet] getITerms] {
+    foreach pin [$output getITerms] {
       if {[$pin isInputSignal]} {
-        lappend sinks $pin
+        lassign [[$pin getInst] getLocation] x y
+        lappend sinks [list $pin $x $y]
       }
     }
-    set xs {}
-    set ys {}
-    foreach pin $sinks {
-      lassign [[$pin getInst] getLocation] x y
-      lappend xs $x
-      lappend ys $y
-    }
-    set middle [expr {[llength $sinks] / 2}]
-    set median_x [lindex [lsort -integer $xs] $middle]
-    set median_y [lindex [lsort -integer $ys] $middle]
-    set far {}
-    foreach pin $sinks {
-      lassign [[$pin getInst] getLocation] x y
-      if {abs($x - $median_x) + abs($y - $median_y) > $limit} {
-        lappend far $pin
-      }
-    }
-    if {[llength $far] == 0 || 2 * [llength $far] > [llength $sinks]} {
+    set clusters [split_gate_clusters $sinks $span]
+    if {[llength $clusters] < 2} {
       continue
     }
-    foreach pin $far {
-      $pin disconnect
-    }
-    lappend detached $gate $far
-    incr count [llength $far]
-  }
-  puts "clock: $count registers over $distance_um um from their gate's median taken off the gated nets"
-  return $detached
-}
-
-# Hang the detached registers in groups, each on a buffer of its own fed from the gate's first buffer
-# The gate itself (ICGx1) is too weak for the long wire, and repeaters
-# keep each hop under 100 um.
-set far_group_um 20
-set far_repeat_um 100
-proc hang_far_registers {detached group_um repeat_um} {
-  global clock_buffers clock_root_buffer
-  set block [ord::get_db_block]
-  set leaf_master [[ord::get_db] findMaster [lindex $clock_buffers end]]
-  set repeater_master [[ord::get_db] findMaster $clock_root_buffer]
-  set buffers 0
-  foreach {gate pins} $detached {
-    set source [[$gate findITerm GCLK] getNet]
-    foreach pin [$source getITerms] {
-      set load [$pin getInst]
-      if {[$pin isInputSignal] && [string match BUF* [[$load getMaster] getName]] && ![string match clkload* [$load getName]]} {
-        set source [[$load findITerm Y] getNet]
-        break
+    incr split
+    set clusters [lsort -decreasing -command {apply {{a b} {expr {[llength $a] - [llength $b]}}}} $clusters]
+    set index 0
+    foreach cluster [lrange $clusters 1 end] {
+      incr index
+      set name [$gate getName]_c$index
+      set copy [odb::dbInst_create $block [$gate getMaster] $name]
+      set copy_net [odb::dbNet_create $block [$output getName]_c$index]
+      $copy_net setSigType CLOCK
+      foreach terminal {CLK ENA SE} {
+        [$copy findITerm $terminal] connect [[$gate findITerm $terminal] getNet]
       }
-    }
-    lassign [$gate getLocation] gate_x gate_y
-
-    # Group the registers around the first one left, at most 16 a group
-    while {[llength $pins] > 0} {
-      lassign [[[lindex $pins 0] getInst] getLocation] seed_x seed_y
-      set group {}
-      set rest {}
-      foreach pin $pins {
-        lassign [[$pin getInst] getLocation] x y
-        if {[llength $group] < 16 && abs($x - $seed_x) + abs($y - $seed_y) <= [ord::microns_to_dbu $group_um]} {
-          lappend group $pin
-        } else {
-          lappend rest $pin
-        }
-      }
-      set pins $rest
+      [$copy findITerm GCLK] connect $copy_net
       set sum_x 0
       set sum_y 0
-      foreach pin $group {
-        lassign [[$pin getInst] getLocation] x y
+      foreach sink $cluster {
+        lassign $sink pin x y
+        $pin disconnect
+        $pin connect $copy_net
         incr sum_x $x
         incr sum_y $y
       }
-      set group_x [expr {$sum_x / [llength $group]}]
-      set group_y [expr {$sum_y / [llength $group]}]
-
-      # Chain repeaters from the gate to the group, the last buffer among the registers
-      set distance [expr {abs($group_x - $gate_x) + abs($group_y - $gate_y)}]
-      set repeaters [expr {int($distance / [ord::microns_to_dbu $repeat_um])}]
-      set input $source
-      for {set stage 1} {$stage <= $repeaters + 1} {incr stage} {
-        set master [expr {$stage > $repeaters ? $leaf_master : $repeater_master}]
-        set buffer [odb::dbInst_create $block $master clkbuf_far_$buffers]
-        set fraction [expr {double($stage) / ($repeaters + 1)}]
-        $buffer setLocation [expr {int($gate_x + ($group_x - $gate_x) * $fraction)}] \
-          [expr {int($gate_y + ($group_y - $gate_y) * $fraction)}]
-        $buffer setPlacementStatus PLACED
-        set output [odb::dbNet_create $block clknet_far_$buffers]
-        $output setSigType CLOCK
-        [$buffer findITerm A] connect $input
-        [$buffer findITerm Y] connect $output
-        set input $output
-        incr buffers
-      }
-      foreach pin $group {
-        $pin connect $input
-      }
-      puts [format "clock: %d registers of %s hung at (%.1f, %.1f) behind %d repeaters" [llength $group] \
-        [$gate getName] [ord::dbu_to_microns $group_x] [ord::dbu_to_microns $group_y] $repeaters]
+      $copy setLocation [expr {$sum_x / [llength $cluster]}] [expr {$sum_y / [llength $cluster]}]
+      $copy setPlacementStatus PLACED
+      incr copies
     }
+    puts [format "clock: %s split into %d gates of %s registers" [$gate getName] [llength $clusters] \
+      [join [lmap cluster $clusters {llength $cluster}] /]]
   }
   global_connect
-  puts "clock: $buffers buffers for far registers"
+  detailed_placement
+  puts "clock: $split gates wider than $span_um um split, $copies copies"
+  return $copies
+}
+
+# Cut a list of {pin x y} in two at the middle of its box's longer side until each box is within span
+proc split_gate_clusters {sinks span} {
+  if {[llength $sinks] < 2} {
+    return [list $sinks]
+  }
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set x0 [tcl::mathfunc::min {*}$xs]
+  set x1 [tcl::mathfunc::max {*}$xs]
+  set y0 [tcl::mathfunc::min {*}$ys]
+  set y1 [tcl::mathfunc::max {*}$ys]
+  if {($x1 - $x0) + ($y1 - $y0) <= $span} {
+    return [list $sinks]
+  }
+  if {$x1 - $x0 >= $y1 - $y0} {
+    set axis 1
+    set middle [expr {($x0 + $x1) / 2}]
+  } else {
+    set axis 2
+    set middle [expr {($y0 + $y1) / 2}]
+  }
+  set low {}
+  set high {}
+  foreach sink $sinks {
+    if {[lindex $sink $axis] <= $middle} {
+      lappend low $sink
+    } else {
+      lappend high $sink
+    }
+  }
+  return [concat [split_gate_clusters $low $span] [split_gate_clusters $high $span]]
 }
 
 # Remove the tree's delay buffers wherever every register below them stays at or after the earliest register
