@@ -732,10 +732,12 @@ its clock-to-output and setup arcs carry its insertion, and the top's
 timing sees the partition's registers where they are clocked.
 
 In the partition the tree is also shortened where the builder leaves
-long paths. Registers more than 50 um from the median of their gate's
-registers hang on buffers of their own, the input stage's gate is copied
-beside its eight east ``in_tile`` registers, and delay buffers that no
-register needs are removed. Each bank hangs on a ``BUFx8`` of its own, fed
+long paths. Each clock gate whose registers spread over a box of more
+than 60 um half perimeter is copied, before the tree is built, once for
+each cluster of its registers within such a box, so that no gated
+subtree crosses the block (60 of the 202 gates, 74 copies, on run
+enc-14's placement; the copies share the gate's cell, clock, enable and
+test enable). Delay buffers that no register needs are removed. Each bank hangs on a ``BUFx8`` of its own, fed
 one level above its registers' leaf, so that its 25 fF clock pin stays off
 the leaf nets. The banks then arrive within about 25 ps of their
 registers rather than early, and hold repair adds the delay cells that
@@ -781,8 +783,10 @@ built in the clock stage before the clock tree. Its loads are split along
 the longer side into groups of at most 20 within 30 um, each group gets
 an LVT buffer at its centroid, and the groups are grouped again up to the
 port's input buffer, with every slew under 150 ps at SS on placement
-parasitics. The partition's ``scan_en`` is distributed by slew repair,
-which kept its pins under 220 ps at placement in run enc-13.
+parasitics. The partition's ``scan_en`` (12,045 loads, with the copied
+gates' test enables) gets the same tree in its clock stage, after the
+gates are copied, because slew repair left its input buffer driving
+inputs at 0.425 ns in run enc-14.
 
 Verification
 ------------

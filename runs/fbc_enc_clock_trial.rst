@@ -494,3 +494,76 @@ M6's and M7's (0.032, 0.16 um and on). The count fell only from 8,431 to
 the rule was taken out of both stages. A legal wide trunk would take five
 times the default width, which was not tried. The top keeps the encode
 clock gate on the port's net.
+
+Gates split by register cluster on enc-14's placement
+-----------------------------------------------------
+
+Run enc-14's latest flat sinks, 47 of them over 350 ps, hang on two kinds
+of long wire. Read on its sign-off parasitics at SS (the flat design of
+enc-14 and top-17, ``report_checks -format full_clock_expanded``), lane 2's
+``raw_word_index[0]`` reaches 364.3 ps through the far-register buffer,
+and ``raw_high[25]`` 356.6 ps through a branch of the same gate's first
+buffer::
+
+     20.3   45.6 ^ u_enc/clk_pin_buffer4759/Y (BUFx6f_ASAP7_75t_SL)
+     45.9   91.5 ^ u_enc/clkbuf_0_clk/Y (BUFx16f_ASAP7_75t_SL)
+     22.3  113.8 ^ u_enc/delaybuf_34_clk/Y (BUFx16f_ASAP7_75t_SL)
+     24.1  137.9 ^ u_enc/clkbuf_2_3_0_clk/Y (BUFx12f_ASAP7_75t_SL)
+     43.8  181.7 ^ u_enc/clkbuf_leaf_24_clk/Y (BUFx8_ASAP7_75t_SL)
+     22.2  222.9 ^ u_enc/clkbuf_0_g_lane[2].u_lane.raw_high_clk/Y (BUFx16f_ASAP7_75t_SL)
+     85.0  307.8 ^ u_enc/clkbuf_far_2/Y (BUFx12f_ASAP7_75t_SL)
+     77.4  300.3 ^ u_enc/clkbuf_3_6_0_g_lane[2].u_lane.raw_high_clk/Y (BUFx12f_ASAP7_75t_SL)
+
+(the first figures are the late clock path, the last line the branch of
+``raw_high[25]``; the gate's ``GCLK`` line is left out). The four lanes'
+``raw_high`` registers lie mixed in the middle of the block, and lane 2's
+spread over 64.7 to 153.6 um in x and 60.8 to 92.6 um in y. The gate's
+first buffer, at (129.2, 77.0) um, drove ten branch buffers across that box
+on a 56.5 fF net, among them ``clkbuf_far_2`` at (64.7, 64.8) um, 77 um
+away. The sinks over 325 ps belong to lane 2's ``raw_high``, lane 1's
+``raw_low``, lane 0's channel 2 ``delay`` and a few slot gates.
+
+The clock stage now cuts each gate's registers in two at the middle of
+their box's longer side until every box has a half perimeter of at most
+60 um, keeps the largest cluster on the gate and gives each other
+cluster a copy of the gate (same cell, ``CLK``, ``ENA`` and ``SE``) at its
+centroid (``split_wide_gates``). It replaces the copy of ``u_in_gate``'s
+east registers and the far registers hung on repeaters from the gate's
+first buffer. The trial ran the committed stage of ``1ad6cd2`` on enc-14's
+placed database, in a scratch clone whose earlier stages were copied from
+enc-14 with their stamps:
+
+=====================================  ==============  ==============
+figure                                 enc-14          gates split
+=====================================  ==============  ==============
+gates split / copies                   1 / 1           60 / 74
+insertion min / mean / max (ps)        262.4 / 292.6   272.3 / 295.2
+                                       / 322.5         / 317.6
+skew (ps)                              60.1            45.3
+delay buffers kept                     10              9
+clock stage setup / hold (ps)          +1.2 / +5.7     +0.1 / +5.8
+clock stage area (um2)                 12,195          12,285
+instances after the clock stage        62,087          62,537
+global route setup / hold (ps)         -0.3 / +6.1     -0.5 / +6.0
+global route area (um2)                12,245          12,310
+=====================================  ==============  ==============
+
+The area and instances include the partition's scan enable tree, which
+the same stage now builds (642 buffers instead of the repair's 373; see
+the scan enable record). The latest sinks are now lane 2's
+``bank_rdata`` registers on the ungated register tree, at 317.6 ps.
+
+Only 5 ps came off the maximum, because the tail was not what set it.
+The 9 delay buffers left pad 8,468 register clock pins, which reach 276.2
+to 317.6 ps, and the 3,309 pins that no delay buffer pads reach 272.3 to
+312.7 ps. Gated and ungated registers alike sit behind about eight
+buffer stages from the pin: the pin buffer, the root, two or three
+levels of the root tree and its leaf, the gate, and two levels of the
+gate's own tree; or, for the ungated registers, the delay buffers and six
+levels of the register tree. At about 25 ps a stage at SS, and more where
+a stage drives a long wire, that depth sets the mean near 295 ps, and
+routing adds about 17 ps to the estimate (enc-14: 322.5 ps estimated,
+339.8 ps extracted from the partition's pin, the flat 365.1 ps less the
+top's 25.3 ps to that pin). The next step is a shallower
+tree, such as a prebuilt trunk to the lanes' centroids that leaves the
+builder only local trees, not more work on the tail.

@@ -57,4 +57,28 @@ Tried and left out:
 - A root at the tree's centroid, driven by the port buffer, saw 166 ps at
   its input, and a root beside the port gave 365 ps at its far loads.
 
-Not checked: no routed run had used the tree when this was written.
+Run top-17 was the first routed run with the tree. Its sign-off gave
+0.262, 0.257 and 0.270 ns as the worst data-pin slew at SS, TT and FF in
+every mode (runs/fbc_route.rst).
+
+In the partition
+----------------
+
+Run enc-14's sign-off then failed on the partition's repair-built
+distribution: the input buffer ``input214`` (``BUFx16f``) drove 20 repair
+buffers across the block, and six of their inputs reached 0.4247 ns at
+FF (``place4683/A`` the worst), against 0.32 ns. Enc-13 had passed with
+the same structure at 0.277 ns, so the margin of that structure depended
+on placement.
+
+From ``1ad6cd2`` the partition's clock stage builds the same tree, right
+after the wide clock gates are split, so that the copies' ``SE`` pins are
+on it. The scratch trial of that stage on enc-14's placed database
+logged (placement parasitics, SS)::
+
+    scan enable: scan_en drives 12045 loads through 373 buffers, fanout up to 79
+    scan enable:   11769 SDFHx1_ASAP7_75t_L/SE
+    scan enable:   276 ICGx1_ASAP7_75t_SL/SE
+    scan enable: scan_en 12045 loads, 642 buffers in 4 levels (373 before), worst fanout 20 (79 before), worst load slew 89.1 ps at g_lane[2].u_lane.g_channel[2].u_channel.cost[7][2]$_SDFFCE_PN0P_/SE, worst buffer input slew 137.1 ps at scan_enable_buffer_634/A
+
+The routed figure comes from the closing run (runs/signoff.rst).
