@@ -567,3 +567,24 @@ routing adds about 17 ps to the estimate (enc-14: 322.5 ps estimated,
 top's 25.3 ps to that pin). The next step is a shallower
 tree, such as a prebuilt trunk to the lanes' centroids that leaves the
 builder only local trees, not more work on the tail.
+
+A trunk at five times the width
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The next legal width, 0.12 um on M5 and 0.16 um on M6 and M7, with the
+0.072 um spacing that the spacing table sets for wide wires, was given
+as a rule to every trunk net (a clock net whose loads are all buffers)
+of the gate-split stage above, in the same scratch clone on enc-14's
+placement. The clock stage gave the rule to 614 nets; its own figures do
+not change, since it estimates every clock wire as M5 at minimum width.
+Global routing passed with no overflow message, at setup +0.5 ps and hold
++6.0 ps (62,935 instances, 12,327 um2), against -0.5 and +6.0 ps without
+the rule.
+
+Detailed routing of the trial ran on four threads beside the closing
+run's partition route. It was stopped 28 minutes in, during its first
+pass, because the two sessions held 43 of the machine's 47 GB (23.2 and
+20.2 GB). At 60% of the first pass it had 8,605 violations, where the
+closing run had 7,417 at the same point, and no routed or extracted
+figure was reached. Whether the wide trunk routes clean, and what it
+takes off the insertion, is not known.
