@@ -588,3 +588,29 @@ pass, because the two sessions held 43 of the machine's 47 GB (23.2 and
 closing run had 7,417 at the same point, and no routed or extracted
 figure was reached. Whether the wide trunk routes clean, and what it
 takes off the insertion, is not known.
+
+In place of a routed figure, the wide trunk was estimated on enc-14's own
+extraction, as the double width was on enc-13's: each of the 476 trunk
+nets of enc-14's final database had its resistance divided by five and
+its capacitance multiplied by a factor, and the partition alone was timed
+in OpenROAD from its final database with that SPEF and the flow
+constraints (``BUFx2`` at the pin, SS, placement of enc-14 unchanged).
+The factor is not known from the kit: coupling to neighbours falls with
+the wider spacing and the plate capacitance grows with the width, so 1.6
+and 2.0 were both tried.
+
+===========================  ===================  ===================  ===================
+figure                       enc-14 SPEF          trunk 5W, C x 1.6    trunk 5W, C x 2.0
+===========================  ===================  ===================  ===================
+insertion min (ps)           230.6                224.7                236.2
+insertion mean (ps)          266.4                262.6                277.8
+insertion max (ps)           335.7                303.5                328.1
+latest sink                  lane 2               lane 2               lane 2
+                             raw_word_index[0]    raw_high[25]         raw_high[25]
+===========================  ===================  ===================  ===================
+
+The estimate moves the maximum by 8 to 32 ps and the mean by -4 to +11
+ps, so the wider trunk mostly shortens the long trunk nets of the tail
+(lane 2's ``raw_high`` subtree), which the gate split also takes away,
+and it does not make the tree shallower. It is an estimate of an
+extraction, not a routed result.
