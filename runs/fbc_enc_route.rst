@@ -453,3 +453,46 @@ passed in enc-13 at 0.277 ns, so the repair-built distribution is what
 varies from run to run. The scan enable tree that the top's clock stage
 builds is the fix for the partition too, called after ``split_clock_gate``
 (``scan_enable_tree.rst``); it was not in this run's partition clock stage.
+
+Run enc-15: the closing run's partition
+---------------------------------------
+
+Run enc-15 is the partition of ``make signoff RUN=enc-15+top-18
+SIGNOFF_ARGS=--record``, started in a fresh clone of commit ``16840d9``
+with ``build/`` empty and not touched until it ended. Its clock stage
+splits every clock gate wider than 60 um into a gate for each cluster of
+its registers and builds the scan enable tree by location
+(``fbc_enc_clock_trial.rst``, ``scan_enable_tree.rst``). The stages up to
+placement have the same inputs as enc-14's and gave the same figures.
+
+=============================  ===============  ===============
+figure                         enc-14           enc-15
+=============================  ===============  ===============
+clock stage insertion (ps)     262.4 / 292.6    272.3 / 295.2
+  min / mean / max             / 322.5          / 317.6
+clock stage setup / hold (ps)  +1.2 / +5.7      +0.1 / +5.8
+global route setup / hold      -0.3 / +6.1      -0.5 / +6.0
+detailed route markers         19,418 -> 0      19,847 -> 0
+  (first pass, last)
+ECO before (ps)                -20.1 / -11.7    -8.4 / -2.7
+ECO cells (setup, hold, slew)  347, 20, 1       29, 10, 0
+final setup / hold (ps)        +15.9 / +2.1     +2.3 / +2.0
+extracted insertion from the   230.6 / 266.4    244.0 / 268.0
+  pin, min / mean / max (ps)   / 335.7          / 294.8
+worst data-pin slew (ns)       0.4247 (FF)      0.2772 (FF)
+=============================  ===============  ===============
+
+Detailed routing took 1 h 37 min on eight threads, with 2,538, 1,550, 51,
+6, 6 and 0 markers after the later passes. The extracted insertion is the
+partition alone, timed in OpenROAD on its final database and extraction
+with the flow constraints (the ``BUFx2`` at the pin, SS). It fell by 40.9
+ps at the maximum, far more than the clock stage's estimate (4.9 ps),
+because enc-14's latest sinks hung on unrepeated wires of 60 to 80 um
+whose extracted delay the placement estimate under-reads. The latest sink
+is now lane 2's ``bank_rdata[112]``. The worst data-pin slew, at
+``place2733/A``, is no longer on the scan enable net.
+
+Setup is thinner than in enc-14: the ECO began 8.4 ps short and stopped
+at +2.3 ps, and the partition's sign-off reads +3.7 ps at
+``cd_strb[8]``'s output budget and +10.3 ps inside (runs/signoff.rst).
+The routed layout is ``fbc_enc_route.png``.
