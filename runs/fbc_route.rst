@@ -407,3 +407,60 @@ top's views now carry the partition's tree in their clock arcs: 164.2 to
 327.4 ps at SS, rise, without derate. The partition's latest sink in the
 flat check, at 365.1 ps with the 5% derate, is the item that keeps the
 flat insertion open.
+
+Run top-18: the closing run's top
+---------------------------------
+
+Run top-18 was built by ``make signoff RUN=enc-15+top-18`` at ``16840d9``,
+in a fresh clone with ``build/`` empty, on enc-15's final views and GDS,
+beside the partition's sign-off run. Synthesis ran at the start of the
+make; the floorplan to the clock stage took 8 minutes, global routing 4,
+detailed routing 1 h 9 min on eight threads (with the machine shared by
+a CI run and OpenSTA sessions for part of it) and the ECO, fill and views
+5 minutes.
+
+=============================  ===============  ===============
+figure                         top-17           top-18
+=============================  ===============  ===============
+clock stage insertion max      338.1            341.4
+  (ps, placement parasitics)
+clock stage setup / hold (ps)  -5.7 / +6.0      -4.2 / +5.5
+global route setup / hold      -1.0 / +5.4      -5.4 / +5.8
+detailed route markers         14,669 -> 0      14,301 -> 0
+ECO before (ps)                -10.4 / +2.9     +15.5 / +1.9
+ECO cells                      17 setup swaps   2 slew, 1 hold swap
+final setup / hold (ps)        +24.5 / +2.9     +15.5 / +2.5
+input pins over 0.32 ns after  0                37
+  the ECO (flow's view)
+=============================  ===============  ===============
+
+The ECO reported 37 input pins over 0.32 ns and, since it adds no cells,
+made their driver's flavour faster and stopped. All 37 are on one net,
+``net3268``: the placement repair buffer ``place3269`` (``BUFx10``, SLVT
+after the ECO) drives 116 loads (53 ``OA211x2``, 51 ``NAND2x1`` and
+others) within 11 x 10 um at (246.7 to 257.5, 109.1 to 119.3) um, from
+``u_dec0``'s channel 0 ``position[4]`` register, the select of the
+channel's shifter. Its slew at ``_50777_/A``, read again on the same
+databases:
+
+==============================================  ==========
+parasitics (SS)                                 slew (ps)
+==============================================  ==========
+placement estimate (top-18's global route db)   169.2
+global routing estimate (same, routed again)    215.6
+extracted, flow's OpenROAD session              313.6
+sign-off, SS / TT / FF                          313.6 /
+                                                315.2 /
+                                                332.7
+==============================================  ==========
+
+Global routing's repair aims at 246 ps (the limit less its 30% margin),
+so the 215.6 ps estimate left the net whole, and extraction read 1.45
+times the estimate on this dense net, more than the 25% that the margin
+was set from (run enc-9). The sign-off fails it at FF only. Top-17 had
+the same structure pass at 0.270 ns. The fix belongs before routing: a
+fanout limit for such nets in the top's repair, or a margin that covers
+the ratio seen here, judged at global route. It was not made in this
+session.
+
+The routed layout is ``fbc_route.png``.
