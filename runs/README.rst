@@ -105,6 +105,17 @@ enc-14   fbc_enc    final and GDS, 0 markers,    +15.9     0           +2.1     
 top-17   fbc        final and GDS on enc-14's    +24.5     0           +2.9      10,473    fbc_route
                     views, 0 markers, 0
                     overflow, Vt-swap ECO
+enc-15t  fbc_enc    clock stage, global route    -0.5      -0.8        +6.0      12,310    fbc_enc_clock_trial
+                    on enc-14's placement, the
+                    gates split by cluster
+enc-15w  fbc_enc    5x trunk rule, detailed      +0.5      0           +6.0      12,327    fbc_enc_clock_trial
+                    route stopped for memory
+enc-15   fbc_enc    final and GDS, 0 markers,    +2.3      0           +2.0      12,310    fbc_enc_route
+                    gates split, scan enable
+                    tree, SIGNOFF PASS
+top-18   fbc        final and GDS on enc-15's    +15.5     0           +2.5      10,475    fbc_route
+                    views, 0 markers, slew
+                    miss at FF on one net
 =======  =========  ===========================  ========  ==========  ========  ========  ======================
 
 The partition's area counts its cells and banks, over a core of 14,972
@@ -112,7 +123,7 @@ um2 up to enc-4, 23,001 um2 from enc-5 and 22,661 um2 from enc-13. The
 top's counts its own cells and macros, over the 12,685 um2 of core outside
 the partition up to top-5, 18,955 um2 from top-6 and 20,878 um2 from
 top-15. Overflow and DRC count stand in the stage column and in the
-records. Runs enc-14 and top-17, the closing run, are the current ones, and
+records. Runs enc-15 and top-18, the closing run, are the current ones, and
 their sign-off results are in ``signoff.rst`` with the
 earlier ones. The databases of every run before enc-12 were lost when the
 machine was restarted.
@@ -151,14 +162,24 @@ the partition's sign-off (15 minutes) beside top-17's flow (1 h 9 min),
 the top's sign-off with twelve jobs (15 minutes), the project's checks
 side by side (10 minutes) and the hand-off (2 minutes).
 
+The closing run enc-15/top-18 was one ``make signoff`` from a fresh clone
+with ``build/`` empty, and took 4 h 14 min (15,223 s) in all. Synthesis
+and the partition's stages to its clock tree took 18 minutes, its global
+routing 6, detailed routing 1 h 37 min on eight threads and the ECO to
+its views 6 minutes. The partition's sign-off (18 minutes) ran beside the
+top's flow (1 h 31 min, of which 1 h 9 min of detailed routing, slowed by
+other sessions on the machine), followed by the top's sign-off (about
+25 minutes), the project's checks (about 14 minutes, the top's scan
+shift run the longest at 13 minutes) and the hand-off.
+
 Layout pictures
 ---------------
 
 The pictures are copies of what ``flow/lib/image.tcl`` draws from a final
 database, reduced in size. ``fbc_route.png`` shows the routed top of run
-top-17, with the partition as its abstract, and ``layout_small.png``, the
+top-18, with the partition as its abstract, and ``layout_small.png``, the
 README's picture, is the same at 480 pixels wide. ``fbc_enc_route.png``
-shows the routed partition of run enc-14. ``fbc_enc_place.png`` shows the
+shows the routed partition of run enc-15. ``fbc_enc_place.png`` shows the
 placed partition (run enc-4) and ``fbc_place.png`` the top east of
 x = 100 um (run top-4). The ``ir_*.png`` maps are the IR map script's
-drawings from the drop checks of runs enc-14 and top-17.
+drawings from the drop checks of runs enc-15 and top-18.
