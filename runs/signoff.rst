@@ -1,6 +1,128 @@
 Sign-off runs
 =============
 
+Run enc-15
+----------
+
+The partition of the closing run had one whole sign-off run inside
+``make signoff RUN=enc-15+top-18 SIGNOFF_ARGS=--record``, made in a fresh
+clone of commit ``16840d9`` with ``build/`` empty, as ``signoff run -j 6
+signoff/fbc_enc.toml --record``, while the top was built beside it::
+
+    SIGNOFF PASS fbc_enc: 26 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults, record
+
+The clone has no lock folder beside it, so ``lock`` was not compared in
+this run; ``signoff run --only lock`` passes at both levels in the
+repository.
+
+==============  ==============================  ==============================
+check           enc-14                          enc-15
+==============  ==============================  ==============================
+setup (SS)      +16.5 ps                        +3.7 ps (output budget of
+                                                ``cd_strb[8]``), +10.3 ps
+                                                inside
+hold (FF)       +2.1 ps                         +2.0 ps
+slew, data      6 pins over, worst 0.425 ns     none over, worst 0.277 ns
+                                                (FF)
+clock slew TT   49.8 ps, none over              41.8 ps, none over
+clock skew      97.6 ps                         49.5 ps
+port skew SS    25.2 ps (at most 46.9)          15.9 ps (at most 46.9)
+IR drop         VDD_ENC 0.34%, VSS 0.34%        VDD_ENC 0.34%, VSS 0.34%
+power           57.0 mW                         57.7 mW
+DRC windows     48 of 240                       48 of 240
+mutants         90% (control 80%)               86.7% (control 80%)
+==============  ==============================  ==============================
+
+Equivalence proved every output, register, clock, reset and macro input
+of the final netlist equal to the synthesized one, with the 74 gate
+copies in it. The DRC deck ran on 48 of 240 windows, and 40,394 markers
+in the 17 rules that stock blocks break too were not judged. Setup is
+thin: the ECO began 8.4 ps short and met it with 29 threshold swaps.
+
+Run top-18
+----------
+
+The top of the closing run, built on enc-15's final views and GDS in the
+same ``make signoff``, had one whole sign-off run as
+``signoff run -j 12 signoff/fbc.toml --record``::
+
+    SIGNOFF FAIL fbc (not signed off): 27 passed; failed: electrical; not applicable: lock, frozen, antenna, rebuilt, faults, record
+    fail slew/func/FF: 37 pins over; worst _50777_/A 0.3327 ns (at most 0.32), _50778_/A1 0.3326 ns (at most 0.32)
+    fail slew/func_encoff/FF: 37 pins over; worst _50777_/A 0.3327 ns (at most 0.32), _50778_/A1 0.3326 ns (at most 0.32)
+    fail slew/scan_shift/FF: 37 pins over; worst _50777_/A 0.3327 ns (at most 0.32), _50778_/A1 0.3326 ns (at most 0.32)
+
+The 37 pins are the loads of one placement repair buffer in ``u_dec0``
+(``fbc_route.rst``, run top-18); the item stands in ``signoff/pending``.
+``levels`` passes, since enc-15 passes.
+
+==============  ==============================  ==============================
+check           top-17                          top-18
+==============  ==============================  ==============================
+setup (SS)      +24.5 ps                        +15.5 ps
+hold (FF)       +2.9 ps                         +2.5 ps
+slew, data      none over; worst 0.262 ns SS,   37 pins over at FF, worst
+                0.257 ns TT, 0.270 ns FF        0.333 ns; 0.314 ns SS,
+                                                0.315 ns TT
+clock slew TT   24.9 ps                         27.7 ps
+port skew SS    35.0 ps (at most 46.9)          36.4 ps (at most 46.9)
+IR drop         VDD 1.77%, VSS 1.62%,           VDD 1.77%, VSS 1.62%,
+                VDD_ENC 1.45%                   VDD_ENC 1.47%
+power           90.9 mW                         91.4 mW
+die area        43,784.3 um2 (goal 43,785)      43,784.3 um2 (goal 43,785)
+DRC windows     90 of 450                       90 of 450
+levels          fail (enc-14 failed)            pass
+==============  ==============================  ==============================
+
+With the partition's own 0.34%, the drops add up to 1.81% on VDD_ENC and
+1.96% on VSS, inside the 2.4% that the 3% limit gives at the workload's
+power, and each top rail keeps at least 5% of the top's 1.9% share. The
+DRC deck ran on 90 of 450 windows, and 92,808 markers in the 18 rules
+that stock blocks break too were not judged. Mutants: 90% caught (control
+100%).
+
+``scripts/run_checks.sh`` then ran in the same ``make signoff``, with the
+pending list of ``16840d9``::
+
+    xreset                   PASS         6 s
+    xreset_final             PASS        71 s
+    isolation_final          PASS       234 s
+    scan_shift_fbc_enc       PASS       397 s
+    scan_shift_fbc           PASS       781 s
+    slvt_fbc_enc             PASS         7 s
+    floorplan_fbc_enc        FAIL        60 s
+    slvt_fbc                 PASS         7 s
+    floorplan_fbc            PASS        58 s
+    utilization              FAIL        22 s
+    flat_timing              FAIL       242 s
+    clock_insertion          FAIL (passes but is listed in signoff/pending)   168 s
+    ir_maps                  PASS        19 s
+
+- Clock insertion passes its check: flat from the ``clk`` pin at SS, the
+  top's sinks reach 199.8 / 259.0 / 306.9 ps (min / mean / max), the
+  partition's 273.5 / 297.4 / 324.3 ps and ``pclk``'s 93.6 / 96.2 / 100.4
+  ps, so the latest sink is 25.7 ps inside the 350 ps. The script reports
+  it as a failure only because ``16840d9``'s pending list still named it;
+  the row was removed afterwards (``dda61cd``), and the check was not run
+  again.
+- Flat timing: setup +10.3 ps at SS and hold +1.8 ps at FF in both
+  functional modes, but hold in ``scan_shift`` at FF misses by 0.5 ps at
+  three top input ports (``axi_bid[1]``, ``axi_bid[3]``, ``axi_bvalid``),
+  where the top's own sign-off reads +2.5 ps. Listed in
+  ``signoff/pending``.
+- Utilization and the partition's floorplan check: lane 1 is at 58.1% of
+  its 5,687 um2 against the plan's band of at most 58% (57.6% in enc-14);
+  the whole partition is at 53.9% and the top's east region at 53.4%.
+  Listed in ``signoff/pending``.
+- The SLVT share is 5.1% in the partition (3,026 of 59,714 cells) and 5.3%
+  at the top (2,462 of 46,063).
+
+``make handoff`` ended the run: it collected 44 files with their manifest
+(marked dirty, since ``--record`` had rewritten ``runs/signoff.csv``) and
+read the LEF and Liberty of both levels back against the netlists (452
+and 785 port bits, PASS). The whole ``make signoff`` took 4 h 14 min
+(15,223 s) and exited with status 2. The release runs were not made,
+since the top does not pass.
+
 Run enc-14
 ----------
 
