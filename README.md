@@ -13,7 +13,7 @@ always-on top (`fbc`).
 
 ![routed top](runs/layout_small.png)
 
-The routed top (run top-17): the encode partition `fbc_enc` as its
+The routed top (run top-18): the encode partition `fbc_enc` as its
 abstract in the west, the header cache banks in the middle and the two
 fetch buffers at the east edge.
 
@@ -26,26 +26,28 @@ final netlists) and the AXI master's owed-beat sums formed ahead of their
 select (`52a5cf6`, from a 4.9 ps setup miss in sign-off). The outline was
 then resized from the routed area of each region (`doc/plan.rst`, Sizes).
 
-The figures below come from the closing run, enc-14 (partition) and top-17
-(top), built and signed off by one `make signoff` at commit `84da694` in
-one clone (`runs/signoff.rst`, `runs/fbc_enc_route.rst`). The top passes
-every check of its own but fails `levels`, because the partition fails
-one item, the slew at six inputs on its scan enable net, and flat clock
-insertion is over its target at 47 partition sinks. The design is
-therefore not signed off. Every SRAM figure rests on typical-only models
-and is an estimate.
+The figures below come from the closing run, enc-15 (partition) and top-18
+(top), built and signed off by one `make signoff` from a fresh clone of
+commit `16840d9` with an empty `build/` (`runs/signoff.rst`,
+`runs/fbc_enc_route.rst`, `runs/fbc_route.rst`). The partition gives
+SIGNOFF PASS. The top gives SIGNOFF FAIL on one item, the slew at FF on
+the 37 loads of one repair buffer in `u_dec0` (0.333 ns against 0.32), and
+three of the project's checks miss (flat scan-shift hold by 0.5 ps, lane 1
+utilization 58.1% against 58%). The design is therefore not signed off.
+Every SRAM figure rests on typical-only models and is an estimate.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock | 0.937 ns (1.067 GHz) at SS, 5% OCV, 28 ps | setup met in sign-off at both levels: partition +16.5 ps, top +24.5 ps; flat +16.7 ps | enc-14, top-17 |
-| hold | 8 ps at SS and FF | met in sign-off at both levels: partition +2.1 ps, top +2.9 ps, at FF; flat +2.1 ps (func), +0.2 ps (scan_shift) | enc-14, top-17 |
-| clock insertion | at most 350 ps in both domains | flat from the `clk` pin at SS: top 200 / 258 / 303 ps, partition 260 / 296 / 365 ps (min / mean / max), 47 partition sinks over 350 ps; `pclk` 98 to 106 ps | top-17 with enc-14 |
-| SLVT share | at most 28% of cells | partition 5.3%, top 5.3% | enc-14, top-17 |
-| static IR drop | 3% at 1.25x workload power (2.4% at the workload) | partition: VDD_ENC 0.34%, VSS 0.34%; top: VDD 1.77%, VSS 1.62%, VDD_ENC 1.45%; sums 1.79% (VDD_ENC) and 1.96% (VSS); maps in `runs/ir_*.png` | enc-14, top-17 |
+| clock | 0.937 ns (1.067 GHz) at SS, 5% OCV, 28 ps | setup met in sign-off at both levels: partition +3.7 ps (an output budget; +10.3 ps inside), top +15.5 ps; flat +10.3 ps | enc-15, top-18 |
+| hold | 8 ps at SS and FF | met in sign-off at both levels: partition +2.0 ps, top +2.5 ps, at FF; flat +1.8 ps (func), -0.5 ps (scan_shift, three top input ports, a listed miss) | enc-15, top-18 |
+| clock insertion | at most 350 ps in both domains | flat from the `clk` pin at SS: top 200 / 259 / 307 ps, partition 274 / 297 / 324 ps (min / mean / max), none over; `pclk` 94 to 100 ps | top-18 with enc-15 |
+| slew | 0.32 ns on data pins | partition 0.277 ns at worst; top 37 pins at FF up to 0.333 ns (0.314 ns at SS), a listed miss | enc-15, top-18 |
+| SLVT share | at most 28% of cells | partition 5.1%, top 5.3% | enc-15, top-18 |
+| static IR drop | 3% at 1.25x workload power (2.4% at the workload) | partition: VDD_ENC 0.34%, VSS 0.34%; top: VDD 1.77%, VSS 1.62%, VDD_ENC 1.47%; sums 1.81% (VDD_ENC) and 1.96% (VSS); maps in `runs/ir_*.png` | enc-15, top-18 |
 | tile rate | at most 64 cycles | 64.00 | bench `workload` |
 | sub-block rate | at most 64 cycles a lane | 64.00 (workload, and frontload at L2 latencies of 10 to 16, 40 to 46 and 54 to 60 cycles) | bench `workload`, `frontload` |
-| size | about 51,000 cells, 12 macros | 56,956 + 42,901 cells after synthesis, 12 macros | enc-14, top-17 |
-| utilization | 54% per region, 2:1 outline | partition 53.6% (lanes 50.9 to 57.6%), top's east region 53.4%; outline 295.92 x 147.96 um | enc-14, top-17 |
+| size | about 51,000 cells, 12 macros | 56,956 + 42,901 cells after synthesis, 12 macros | enc-15, top-18 |
+| utilization | 54% per region, 2:1 outline | partition 53.9% (lanes 51.2 to 58.1%, lane 1 over its 58% band), top's east region 53.4%; die 43,784.3 um2 (goal 43,785), outline 295.92 x 147.96 um | enc-15, top-18 |
 
 ## Status
 
@@ -67,57 +69,54 @@ Closed:
   (`make handoff`, described in `doc/integration.rst`) and `make signoff`,
   which runs the partition's sign-off beside the top's build, the top's,
   the project's checks side by side and then the hand-off;
-- the closing run: both levels routed with no marker and streamed to GDS.
-  The top passes every check of its own, among them setup, hold, the
-  data and clock slew (the scan enable tree cured top-16's miss), port
-  skew, DRC (on sampled windows), LVS, equivalence, the register
-  comparison with the RTL, the grid and the drop on all three rails (each
-  under 1.80%), the die-area goal, the bench, the gate-level runs,
-  coverage and mutants. The partition passes every check but the slew
-  below;
-- the project's checks on enc-14 and top-17: X after reset, the isolation
-  simulation of the final netlists, scan shift at both levels, flat timing
-  (setup +16.7 ps at SS, hold +2.1 ps at FF), the SLVT share, both
-  floorplan checks, utilization and the IR maps pass (`tests/README.rst`
-  says how each was seen to fail on a bad input);
+- the closing run, one `make signoff` from a clean clone: both levels
+  routed with no marker and streamed to GDS. The partition signs off
+  (SIGNOFF PASS). The top passes every check but the slew below, among
+  them setup, hold, clock slew, port skew, DRC (on sampled windows), LVS,
+  equivalence, the register comparison with the RTL, the grid, the drop
+  on all three rails (each under 1.80%), the die-area goal, `levels`, the
+  bench, the gate-level runs, coverage and mutants;
+- clock insertion: the partition's clock stage gives each cluster of a
+  gate wider than 60 um a gate copy of its own, and the flat latest sink
+  came down from 365.1 ps (enc-14) to 324.3 ps, 25.7 ps inside 350 ps
+  (`runs/fbc_enc_clock_trial.rst`); `pclk` reaches 100.4 ps;
+- the partition's scan enable: with the tree by location now built in
+  its clock stage, no scan enable pin is among the worst slews; the
+  partition's worst data-pin slew is 0.277 ns (0.425 ns in enc-14);
+- the project's checks on enc-15 and top-18: X after reset, the isolation
+  simulation of the final netlists, scan shift at both levels, the SLVT
+  share, the top's floorplan check, clock insertion and the IR maps pass
+  (`tests/README.rst` says how each was seen to fail on a bad input);
 - the top's timing views carry the partition's tree in their clock arcs.
 
 Open (the sign-off and check misses stand in `signoff/pending` with their
 figures):
 
-- Slew in the partition: six inputs of repair buffers on the net of the
-  partition's `scan_en` input buffer reach 0.425 ns at FF (0.415 ns at
-  SS), against 0.32 ns, and the top's `levels` check fails with it. The
-  scan enable tree that cured the top's slew is not yet called in the
-  partition's clock stage; on enc-13's placement it gave 132.3 ps
-  (`runs/scan_enable_tree.rst`). Enc-13 passed with the same repair-built
-  structure at 0.277 ns.
-- Clock insertion: 365.1 ps flat at the partition's latest sinks, lane 2's
-  far-hung `raw_word` registers (47 of 11,777 over 350 ps), while the top's
-  own sinks reach 303.2 ps. Top-16 with enc-13 read 376.6 and 330.8 ps. The
-  top now hangs the encode clock gate on the port's net and keeps no delay
-  buffers, and the partition's stage copies the input gate, buffers each
-  bank and trims delay buffers. A trunk at twice the width broke the kit's
-  width table on M5 to M7 (run enc-14's first try) and was taken out. The
-  plan splits the 350 ps at the partition's pin, 35 ps for the top and 300
-  ps for the partition, with 15 ps kept for extraction, and the partition
-  does not meet its share yet.
+- Slew at the top: one placement repair buffer in `u_dec0` (`place3269`,
+  `BUFx10`) drives 116 loads within 11 x 10 um, and 37 of them reach up to
+  0.333 ns at FF (0.314 ns at SS). Global routing estimated 215.6 ps
+  there, under its repair's target, and extraction read 1.45 times that.
+  The fix (a fanout limit for such nets or a larger margin, judged at
+  global routing) is not made yet. Top-17 passed with 0.270 ns.
+- Flat timing: hold in `scan_shift` at FF misses by 0.5 ps at three top
+  input ports (`axi_bid[1]`, `axi_bid[3]`, `axi_bvalid`); the top alone
+  reads +2.5 ps. Functional hold is +1.8 ps flat, a thin margin too.
+- Utilization: lane 1 of the partition is at 58.1% against its 58% band,
+  after the clock stage's 74 gate copies and the scan enable tree, and the
+  partition's floorplan check fails with it.
+- Setup in the partition is thin: +3.7 ps at `cd_strb[8]`'s output budget.
+- The clock insertion row was still in `signoff/pending` at `16840d9`, so
+  the closing run's checks table shows that check as failed although it
+  passed; the row was removed at `dda61cd`.
 - The decode rate of one pixel a cycle per lane is stated for L2 read
   latencies up to 60 cycles and measured at both ends (`tb/README.rst`).
   A lane that misses the header cache on every request holds it only up
   to about 40 cycles, which no bench run covers (a listed miss).
-- Mutants that survive are explained in `tb/README.rst`. The packer
-  alignment that survived before is now reached by the `stress` run and
-  caught at the partition.
+- Mutants that survive are explained in `tb/README.rst`.
 - Both levels are over the planned size. Four lanes were kept, because
   three would miss the 64-cycle tile rate.
-- The closing run was made in one clone, started at `c0cda46` and moved
-  to `84da694` between stages, so it is not a single `make signoff` from a
-  clean checkout. The partition's stages that were kept from `c0cda46`
-  (floorplan to placement) have the same inputs at `84da694`, as their
-  content stamps show, and synthesis, the clock stage onward and the views
-  were redone with `84da694`'s files. Commits after `84da694` change only
-  records, documents and `signoff/pending`.
+- Release 1.0 was not made: the release runs (`signoff run --release`)
+  wait for both levels to pass.
 
 ## Using the repository
 
