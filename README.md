@@ -80,9 +80,9 @@ Closed:
   gate wider than 60 um a gate copy of its own, and the flat latest sink
   came down from 365.1 ps (enc-14) to 324.3 ps, 25.7 ps inside 350 ps
   (`runs/fbc_enc_clock_trial.rst`); `pclk` reaches 100.4 ps;
-- the partition's scan enable: with the tree by location now built in
-  its clock stage, no scan enable pin is among the worst slews; the
-  partition's worst data-pin slew is 0.277 ns (0.425 ns in enc-14);
+- the partition's scan enable: the tree by location is now built in its
+  clock stage, and the partition's worst data-pin slew is 0.277 ns, at a
+  logic repair buffer's input (0.425 ns on the scan enable net in enc-14);
 - the project's checks on enc-15 and top-18: X after reset, the isolation
   simulation of the final netlists, scan shift at both levels, the SLVT
   share, the top's floorplan check, clock insertion and the IR maps pass
