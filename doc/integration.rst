@@ -9,8 +9,9 @@ the switched supply VDD_ENC, clamped into the always-on top. The block's
 ports, registers and ordering rules are in the interface guide, and its
 function is in the block plan.
 
-Figures are from the closing run, enc-14 (partition) and top-17 (top, on
-enc-14's views), as the run records give them (Sign-off runs), except
+Figures are from the closing run, enc-15 (partition) and top-18 (top, on
+enc-15's views), built by one ``make signoff`` from a clean clone of
+commit ``16840d9``, as the run records give them (Sign-off runs), except
 where a table names another run.
 
 Outline and placement
@@ -94,10 +95,10 @@ Supplies and power
 =======  =======  =======================  =============================  =====================  =========================
 rail     voltage  domain                   switched                       power at the workload  static drop
 =======  =======  =======================  =============================  =====================  =========================
-VDD      0.70 V   top, always on           no                             33.81 mW               1.77% (top-17)
-VDD_ENC  0.70 V   ``fbc_enc`` (``u_enc``)  by the SoC, outside the block  57.04 mW (enc-14)      0.34% inside (enc-14) and
-                                                                                                 1.45% at the top (top-17)
-VSS      0 V      both                     no                             90.85 mW (top-17)      0.34% and 1.62%
+VDD      0.70 V   top, always on           no                             33.72 mW               1.77% (top-18)
+VDD_ENC  0.70 V   ``fbc_enc`` (``u_enc``)  by the SoC, outside the block  57.67 mW (enc-15)      0.34% inside (enc-15) and
+                                                                                                 1.47% at the top (top-18)
+VSS      0 V      both                     no                             91.39 mW (top-18)      0.34% and 1.62%
 =======  =======  =======================  =============================  =====================  =========================
 
 Power is at TT, in ``func``, on the bench's ``workload`` run. The top's
@@ -169,33 +170,33 @@ both       10 ns     scan shift, from the tester
 
 Each level's tree is built from its own clock pin. Insertion delay is the
 late arrival of the rising edge at every register and SRAM clock pin, flat
-from the ``clk`` pin at SS with the constraints' 5% derate, in runs top-17
-and enc-14:
+from the ``clk`` pin at SS with the constraints' 5% derate, in runs top-18
+and enc-15:
 
 ===========  ========  =====  ========  =========  ========
 domain       sinks     SRAMs  min (ps)  mean (ps)  max (ps)
 ===========  ========  =====  ========  =========  ========
-top          8,969     4      199.6     258.3      303.2
-partition    11,777    8      259.9     295.7      365.1
+top          8,969     4      199.8     259.0      306.9
+partition    11,777    8      273.5     297.4      324.3
 ===========  ========  =====  ========  =========  ========
 
 The port budgets below count from the mean clock arrival at the block's
 port registers, so that is the figure that your tree must balance against.
-The sign-off run top-17 measures it in ``func`` with the mode constraints:
+The sign-off run top-18 measures it in ``func`` with the mode constraints:
 
 =========  ========  ========  ========
 clock      SS (ps)   TT (ps)   FF (ps)
 =========  ========  ========  ========
-``clk``    236.9     186.8     160.9
-``pclk``   91.9      67.1      54.0
+``clk``    237.5     188.0     162.3
+``pclk``   88.1      64.9      52.8
 =========  ========  ========  ========
 
 Deliver each clock to the registers that face the block that much later
 than to the block's pin, or take the difference from the budget. The
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of ``clk`` in the
 top's Liberty views give the earliest and latest sink of both domains,
-with the partition's own tree included (164.2 and 327.4 ps at SS, without
-derate, for run top-17 with enc-14).
+with the partition's own tree included (163.8 and 288.4 ps at SS, without
+derate, for run top-18 with enc-15).
 
 Both resets are active low, asserted asynchronously and released through
 two synchronizer flops into their own clock. Assert both together at
@@ -268,7 +269,7 @@ Test
 
 Every flop is a scan flop, stitched by location. Each chain lies in one
 domain and on one clock, and none ends on a synchronizer's first stage.
-Lengths are from runs enc-14 and top-17 (the same as in enc-13 and top-16):
+Lengths are from runs enc-15 and top-18 (the same as in enc-13 to top-17):
 
 =======  ===========  ======  ======
 chain    domain       clock   flops
@@ -322,21 +323,26 @@ marks ``clk`` and ``pclk`` as signal pins.
 Sign-off state
 --------------
 
-The partition's run enc-14 gives ``SIGNOFF FAIL`` on one item, the slew
-at six inputs on its scan enable net. The top's run top-17 passes every
-check of its own and fails ``levels``, which follows the partition's
-verdict. The project's own checks pass on these runs but for flat clock
-insertion. The release is therefore not signed off. Every open item:
+The partition's run enc-15 gives ``SIGNOFF PASS``. The top's run top-18
+gives ``SIGNOFF FAIL`` on one item, the slew at FF on one net, and passes
+every other check, ``levels`` among them. Of the project's own checks,
+flat timing and the partition's lane 1 utilization (with the floorplan
+check that judges it) miss; flat clock insertion passes. The release is
+therefore not signed off. Every open item:
 
 =========================  ==========================================================  ==========================
 item                       figure                                                      run
 =========================  ==========================================================  ==========================
-slew in the partition      6 repair-buffer inputs on the ``scan_en`` input buffer's    enc-14
-                           net at up to 0.4247 ns at FF, against 0.32 ns
-levels at the top          fails because enc-14's own sign-off fails                   top-17
-clock insertion            365.1 ps flat at the partition's latest sinks (47 of        top-17 with enc-14
-                           11,777 over 350 ps); the top's own sinks reach 303.2 ps
+slew at the top            37 inputs on one placement repair buffer's net in           top-18
+                           ``u_dec0`` (116 loads within 11 x 10 um) reach 0.3327 ns
+                           at FF against 0.32 ns (0.3136 ns at SS)
+flat hold, scan shift      -0.5 ps at FF at three top input ports (``axi_bid[1]``,     top-18 with enc-15
+                           ``axi_bid[3]``, ``axi_bvalid``); +1.8 ps in ``func``
+lane 1 utilization         58.1% of 5,687 um2 against the plan's 58% band              enc-15
 =========================  ==========================================================  ==========================
+
+Setup margins are thin in the partition: +3.7 ps at ``cd_strb[8]``'s
+output budget and +10.3 ps inside.
 
 What was not checked in full, or was estimated:
 
@@ -344,11 +350,12 @@ What was not checked in full, or was estimated:
   at every corner, and their power and drop rest on the specification's
   figures, so every SRAM figure is an estimate.
 - DRC ran on sampled windows, 48 of the partition's 240 and 90 of the
-  top's 450, and 40,578 and 92,869 markers in the rules that stock blocks
+  top's 450, and 40,394 and 92,808 markers in the rules that stock blocks
   break too were not judged. The SRAM macros are black boxes there.
 - The kit has no antenna rules, so no antenna check ran.
-- The partition's equivalence rests on a full proof but for 32 of 36,398
-  compare points, which 20,000 random cycles cover.
+- Equivalence was proved in full at both levels in the closing run, but
+  with ``scan_en`` at 0 and without the partition's ``scan_out`` outputs,
+  which the scan shift check covers.
 - Power comes from activity without cell delays, so glitch power is left
   out.
 - Parasitics come from one RC corner for all three timing corners.
