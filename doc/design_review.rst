@@ -93,7 +93,8 @@ First review
        clocks are up to 40 ps early, and the split is set from a trial.
      - the clock-tree trials (runs/fbc_enc_clock_trial.rst), then the flat
        insertion check (``scripts/check_clock.tcl``) on each routed pair of
-       levels
+       levels; the closing run enc-15/top-18 reads 324.3 ps at the latest
+       sink
    * - R8
      - minor
      - ``pwr_ack`` was defined as clamped and idle, but the partition's idle
@@ -126,8 +127,9 @@ First review
      - The outline is sized per region at RTL freeze from the routed area,
        and early SRAM clocks cut the hold buffers.
      - the outline resized from the routed areas of runs enc-10 and top-12 (the plan's Sizes
-       section), the region utilization check on every routed pair, the
-       hold-buffer count in the run table
+       section), the region utilization check on every routed pair (lane 1
+       at 58.1% against 58% in enc-15, a listed miss), the hold-buffer count
+       in the run table
 
 Second review
 -------------
