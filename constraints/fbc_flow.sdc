@@ -14,6 +14,14 @@ source [file join [file dirname [info script]] fbc_common.sdc]
 set_input_delay {*}$clk_outside -max $scan_budget [get_ports scan_en]
 set_input_delay {*}$clk_outside -min 0 [get_ports scan_en]
 
+# Fanout limit for repair
+# Slew repair at global routing keeps 30% under the 320 ps limit, but
+# extraction read dense nets far above the estimate: a repair buffer's 116
+# loads within 11 x 10 um reached 0.333 ns at FF in run top-18 against
+# 215.6 ps estimated, and a scan enable branch of 65 loads 0.326 ns in
+# run top-16. Nets over 64 loads are split before routing.
+set_max_fanout 64 [current_design]
+
 # scan_mode is static in every mode and held at 0 as in func. Left free, it
 # opened port-to-port paths through the clamps, such as scan_mode to
 # pix_ready at -201 ps after global routing, which no mode has.
