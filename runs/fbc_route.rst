@@ -464,3 +464,32 @@ the ratio seen here, judged at global route. It was not made in this
 session.
 
 The routed layout is ``fbc_route.png``.
+
+A fanout limit for the top, judged at global routing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's flow constraints now set ``set_max_fanout 64``, so that the
+placement and global routing repairs split nets over 64 loads. The trial
+ran the top's flow from its floorplan to global routing in a scratch
+clone on enc-15's views, with top-18's inputs and the limit added:
+
+==============================  ===============  ===============
+figure                          top-18           with the limit
+==============================  ===============  ===============
+nets over 64 loads at global    44 (up to 135)   0
+  routing
+placement repair buffers        9 in 4 nets      16 in 8 nets
+placement setup / hold (ps)     +1.6 / -11.5     +13.2 / -10.7
+clock stage setup / hold (ps)   -4.2 / +5.5      +0.9 / +6.0
+global route setup / hold (ps)  -5.4 / +5.8      0.0 / +6.0
+global route area (um2)         33,221           33,222
+==============================  ===============  ===============
+
+``net3268`` is now two loads of a buffer tree, and three of the new
+64-load nets read 147 to 163 ps at their worst load on the global
+routing estimate; at the 1.45 ratio seen on ``net3268`` they would come
+to about 240 ps extracted. A limit of 32, tried for the scan enable in
+top-16, would bind the 246 nets over 32 loads that top-16's placement had;
+64 binds the 44 that exceed it here. The trial stopped at global
+routing, so no routed or signed figure exists with the limit, and the
+closing run enc-15/top-18 does not include it.

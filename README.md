@@ -96,8 +96,10 @@ figures):
   `BUFx10`) drives 116 loads within 11 x 10 um, and 37 of them reach up to
   0.333 ns at FF (0.314 ns at SS). Global routing estimated 215.6 ps
   there, under its repair's target, and extraction read 1.45 times that.
-  The fix (a fanout limit for such nets or a larger margin, judged at
-  global routing) is not made yet. Top-17 passed with 0.270 ns.
+  The top's flow constraints now split nets over 64 loads (`ada08c1`);
+  judged at global routing on top-18's inputs it split all 44 such nets
+  with setup 0.0 ps and hold +6.0 ps, but no routed run has it yet.
+  Top-17 passed with 0.270 ns.
 - Flat timing: hold in `scan_shift` at FF misses by 0.5 ps at three top
   input ports (`axi_bid[1]`, `axi_bid[3]`, `axi_bvalid`); the top alone
   reads +2.5 ps. Functional hold is +1.8 ps flat, a thin margin too.
