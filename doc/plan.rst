@@ -788,6 +788,12 @@ gates' test enables) gets the same tree in its clock stage, after the
 gates are copied, because slew repair left its input buffer driving
 inputs at 0.425 ns in run enc-14.
 
+Other nets are left to the flow's repairs, which aim 30% under the
+0.32 ns slew limit at global routing. Dense nets of many loads read
+well above that estimate once extracted (a 116-load net at 1.45 times it
+in run top-18), so the top's flow constraints also split every net of
+more than 64 loads before routing.
+
 Verification
 ------------
 
