@@ -127,10 +127,10 @@ runs the sign-off command's `lock`, `design`, `bench` and `mutants`
 checks at both levels and `coverage` at the top, the partition's flow through global
 placement and scan stitching with its own checks, `signoff run --early` on
 the partition's placed database and on the top's synthesized netlist, and
-the floorplan check. From a clean clone it took 15.3 minutes at commit
-`64e639e` (915 s) and 18.4 minutes at `f784223` (1,105 s), each with the
-closing run's routing or sign-off on the same machine, and 13.1 minutes
-at `b20abca` (784 s).
+the floorplan check. From a clean clone it took 13.9 minutes at commit
+`3826c0d` (836 s), 15.3 minutes at `64e639e` (915 s) and 18.4 minutes at
+`f784223` (1,105 s), the last two with the closing run's routing or
+sign-off on the same machine.
 
 `make` builds both levels to GDS, `make handoff RUN=<name>` collects the
 hand-off views under `build/handoff/` with a manifest and reads them back
