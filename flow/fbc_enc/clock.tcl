@@ -22,8 +22,12 @@ source flow/lib/scan_enable.tcl
 build_scan_enable_tree scan_en 150
 
 # Build the tree from SLVT buffers, then hang the banks on it
+# The builder's dummy loads are left out. They took 122 um2 in run enc-15,
+# 38 um2 of it in lane 1, which ended at 58.1% against the plan's 58%. On
+# that run's placement the tree without them reached its registers 1.5 to
+# 4 ps earlier.
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-  -sink_clustering_enable -repair_clock_nets
+  -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
 set_propagated_clock [all_clocks]
 move_leaf_buffers $leaf_move_um
 buffer_clock_pin clk $clock_pin_buffer
