@@ -14,6 +14,14 @@ source [file join [file dirname [info script]] fbc_common.sdc]
 set_input_delay {*}$clk_outside -max $scan_budget [get_ports scan_en]
 set_input_delay {*}$clk_outside -min 0 [get_ports scan_en]
 
+# Input hold margin
+# The top alone read +2.5 ps of hold at FF from axi_bid[1] into u_axi in
+# run top-18, and flat timing -0.5 ps, because the flat design moves the
+# mean clock arrival that the budgets count from by about 3 ps. The flow
+# repairs the top's own inputs against 10 ps less.
+set_input_delay {*}$clk_outside -min -10 [get_ports -filter "direction == input" {tex* axi_* pwr_*}]
+set_input_delay {*}$clk_outside -min -10 $clk_scan_in
+
 # Fanout limit for repair
 # Slew repair at global routing keeps 30% under the 320 ps limit, but
 # extraction read dense nets far above the estimate: a repair buffer's 116
