@@ -17,3 +17,8 @@ budget_inputs $outside [get_ports scan_en] $scan_budget
 # own registers' mean clock arrival, which the partition's registers follow
 # by about 55 ps at FF. The flow repairs these inputs against 25 ps less.
 set_input_delay {*}$outside -min -25 [get_ports -filter "direction == input" pix_*]
+
+# Compressed-data bus setup margin
+# Run enc-15 signed off with +3.7 ps of setup at cd_strb[8], after the ECO
+# had started 8.4 ps short. The flow repairs the bus against 15 ps more.
+set_output_delay {*}$outside -max [expr {656 + 15}] [get_ports -filter "direction == output" cd_*]
