@@ -614,3 +614,50 @@ ps, so the wider trunk mostly shortens the long trunk nets of the tail
 (lane 2's ``raw_high`` subtree), which the gate split also takes away,
 and it does not make the tree shallower. It is an estimate of an
 extraction, not a routed result.
+
+Without dummy loads on enc-15's placement
+-----------------------------------------
+
+Run enc-15 signed off with lane 1 at 58.1% of its stripe, against the
+plan's band of at most 58%. Its clock cells were read by stripe on the
+final database: 244 um2 of clock buffers and dummy loads lie in lane 1,
+against 123 to 148 um2 in the other lanes. Most of the difference is the
+root and the upper levels of the register tree, which stand near the
+middle of the block. Of the tree's 1,450 buffers below the 276 clock gates,
+each gate's net has at least three ``BUFx16f`` (a root and two branches),
+even for six registers. The dummy loads (``clkload*``, buffers and
+inverters at the leaves that even out the leaf loads) took 122 um2, 38 um2
+of it in lane 1.
+
+Two variants of the clock stage of ``0dd386f`` ran on enc-15's placed
+database in scratch clones, four threads each: ``-tree_buf
+BUFx8_ASAP7_75t_SL`` and ``-dont_use_dummy_load``. A third, the second
+with the flow constraints of ``c0da2c4`` and ``2613baf``, gave the same
+figures as the second. Utilization counts each cell's area by the share of
+its height in the stripe, without fill and taps.
+
+===================================  ============  ============  ============
+figure (clock stage, placement RC)   enc-15        tree_buf      no dummy
+                                                   BUFx8         loads
+===================================  ============  ============  ============
+insertion min / mean / max (ps)      272.3 /       288.9 /       268.2 /
+                                     295.2 /       312.9 /       293.3 /
+                                     317.8         332.2         316.3
+setup / hold after repair (ps)       +0.1 / +5.8   not read      -0.2 / +5.7
+area (um2)                           12,285        not read      12,162
+instances                            62,537        not read      61,494
+lane 1 used (um2)                    3,298.0       3,296.1       3,260.4
+lane 1 utilization                   58.00%        57.96%        57.33%
+lane 1 clock cells (um2)             243.9         242.0         206.3
+===================================  ============  ============  ============
+
+``-tree_buf`` left the gates' ``BUFx16f`` in place and made the tree 15
+ps slower, so it was dropped. Without dummy loads every sink arrives 1.5
+to 4 ps earlier, and lane 1 keeps 0.7 points under the band after the
+clock stage. Enc-15 added 0.14 points in lane 1 from the clock stage to
+its final database. The partition's clock stage now builds the tree
+without dummy loads (``ed1731a``).
+
+Not checked: the variant was not routed or extracted here. Skew after
+routing, the routed insertion and lane 1's final utilization come from
+the next run from a clean checkout.

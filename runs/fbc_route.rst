@@ -493,3 +493,51 @@ top-16, would bind the 246 nets over 32 loads that top-16's placement had;
 64 binds the 44 that exceed it here. The trial stopped at global
 routing, so no routed or signed figure exists with the limit, and the
 closing run enc-15/top-18 does not include it.
+
+Hold at the top's inputs, flat against alone
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Flat timing of top-18 with enc-15 missed hold in ``scan_shift`` at FF by
+0.5 ps, where the top alone passed with +2.5 ps. Both levels' final
+netlists and SS and FF parasitics were read again in OpenSTA with the
+flat check's own loading, and the worst hold path of every input port was
+listed. Only four ports lie under 8 ps, all on the AXI write response,
+and every one ends in ``u_axi``:
+
+==============  ==================  ================
+port            endpoint            flat hold (ps)
+==============  ==================  ================
+axi_bid[1]      b_id_q[1]           -0.5
+axi_bid[3]      b_id_q[3]           -0.4
+axi_bvalid      b_valid_q           0.0
+axi_bid[2]      b_id_q[2]           +0.0
+axi_bresp[1]    body_b_error        +8.6
+==============  ==================  ================
+
+The budget counts from the mean clock arrival at the port registers, and
+its reference pin is ``u_dec0.staged_hdr_addr[3]`` in the top alone and
+``u_dec1.hreq_count[3]`` (132.0 ps at FF) in the flat design, about 3 ps
+apart. The clock stage had repaired these paths to its 6 ps margin on the
+top's own view, and after routing the top alone read +2.5 ps there.
+In ``func`` the worst input lies at +10.8 ps and the flat worst at +1.8
+ps inside the partition.
+
+The top's flow constraints now give its ``clk`` inputs (texture, AXI,
+power handshake and the top's scan inputs) a minimum input delay of -10
+ps, so repair works against 10 ps more. Pixel inputs, which end in the
+partition, keep the partition's own margin. The clock stage of
+``c0da2c4`` on top-18's placed database, in a scratch clone with enc-15's
+views:
+
+=============================  ===============  ===============
+figure (clock stage)           top-18           with the margin
+=============================  ===============  ===============
+hold endpoints found failing   552              559
+hold buffers inserted          280              302
+setup / hold (ps)              -4.2 / +5.5      -4.2 / +6.0
+area (um2)                     33,194           33,204
+=============================  ===============  ===============
+
+The -4.2 ps setup path starts at ``scan_en``, which the flow constraints
+leave free for shift hold, and the ECO judges setup with it held at 0.
+The margin was not routed here.
