@@ -741,7 +741,9 @@ test enable). Delay buffers that no register needs are removed. Each bank hangs 
 one level above its registers' leaf, so that its 25 fF clock pin stays off
 the leaf nets. The banks then arrive within about 25 ps of their
 registers rather than early, and hold repair adds the delay cells that
-their inputs need.
+their inputs need. The partition's tree is built without the builder's
+dummy loads at its leaves, which took 122 um2 in run enc-15, 38 um2 of
+it in lane 1, and did not make the tree faster.
 
 Timing budgets
 ~~~~~~~~~~~~~~
@@ -768,6 +770,14 @@ for the west channel's buffers and clamp. Its inputs from top registers
 (configuration, ``tile_hold``, ``rst_n``, ``cd_ready``) get 375 ps. Its
 registered outputs (the compressed-data bus and ``idle``) get 656 ps, which
 leaves 70% of the cycle to the clamps and the top's first registers.
+
+The flow repairs three groups of ports against more than the sign-off
+constraints ask, because the routed or flat design moved them by a few
+picoseconds. The partition's pixel inputs keep 25 ps of hold margin (flat
+timing of run top-11), its compressed-data outputs 15 ps of setup margin
+(run enc-15 signed off at +3.7 ps there), and the top's own ``clk`` inputs
+10 ps of hold margin (flat timing of run top-18 read 3 ps less than the
+top alone). The hand-off constraints carry none of these margins.
 
 Scan
 ----
