@@ -9,9 +9,9 @@ the switched supply VDD_ENC, clamped into the always-on top. The block's
 ports, registers and ordering rules are in the interface guide, and its
 function is in the block plan.
 
-Figures are from the closing run, enc-15 (partition) and top-18 (top, on
-enc-15's views), built by one ``make signoff`` from a clean clone of
-commit ``16840d9``, as the run records give them (Sign-off runs), except
+Figures are from the closing run, enc-16 (partition) and top-19 (top, on
+enc-16's views), built by one ``make signoff`` from a clean clone of
+commit ``dcfbce2``, as the run records give them (Sign-off runs), except
 where a table names another run.
 
 Outline and placement
@@ -95,17 +95,17 @@ Supplies and power
 =======  =======  =======================  =============================  =====================  =========================
 rail     voltage  domain                   switched                       power at the workload  static drop
 =======  =======  =======================  =============================  =====================  =========================
-VDD      0.70 V   top, always on           no                             33.72 mW               1.77% (top-18)
-VDD_ENC  0.70 V   ``fbc_enc`` (``u_enc``)  by the SoC, outside the block  57.67 mW (enc-15)      0.34% inside (enc-15) and
-                                                                                                 1.47% at the top (top-18)
-VSS      0 V      both                     no                             91.39 mW (top-18)      0.34% and 1.62%
+VDD      0.70 V   top, always on           no                             33.79 mW               1.77% (top-19)
+VDD_ENC  0.70 V   ``fbc_enc`` (``u_enc``)  by the SoC, outside the block  56.35 mW (enc-16)      0.34% inside (enc-16) and
+                                                                                                 1.44% at the top (top-19)
+VSS      0 V      both                     no                             90.14 mW (top-19)      0.34% and 1.62%
 =======  =======  =======================  =============================  =====================  =========================
 
 Power is at TT, in ``func``, on the bench's ``workload`` run. The top's
-91.43 mW counts the partition with its own run's 57.11 mW, which leaves
-34.32 mW on VDD. The drop limit is 3% at 1.25 times the workload's power,
-which is 2.4% at the workload. The sums are 2.22% on VDD_ENC and 1.98% on
-VSS. The top's drop check takes the partition as one load on VDD_ENC, so
+run gives 90.14 mW for the whole block and the partition's own run 56.35
+mW, so VDD is taken as the difference, 33.79 mW. The drop limit is 3% at
+1.25 times the workload's power, which is 2.4% at the workload. The sums
+of both levels' drops are 1.78% on VDD_ENC and 1.96% on VSS. The top's drop check takes the partition as one load on VDD_ENC, so
 the partition's own map shows the drop inside it.
 
 The block holds no power switch. You switch VDD_ENC and keep VDD on
@@ -170,33 +170,33 @@ both       10 ns     scan shift, from the tester
 
 Each level's tree is built from its own clock pin. Insertion delay is the
 late arrival of the rising edge at every register and SRAM clock pin, flat
-from the ``clk`` pin at SS with the constraints' 5% derate, in runs top-18
-and enc-15:
+from the ``clk`` pin at SS with the constraints' 5% derate, in runs top-19
+and enc-16:
 
 ===========  ========  =====  ========  =========  ========
 domain       sinks     SRAMs  min (ps)  mean (ps)  max (ps)
 ===========  ========  =====  ========  =========  ========
-top          8,969     4      199.8     259.0      306.9
-partition    11,777    8      273.5     297.4      324.3
+top          8,969     4      216.0     258.1      315.1
+partition    11,777    8      281.0     308.4      342.4
 ===========  ========  =====  ========  =========  ========
 
 The port budgets below count from the mean clock arrival at the block's
 port registers, so that is the figure that your tree must balance against.
-The sign-off run top-18 measures it in ``func`` with the mode constraints:
+The sign-off run top-19 measures it in ``func`` with the mode constraints:
 
 =========  ========  ========  ========
 clock      SS (ps)   TT (ps)   FF (ps)
 =========  ========  ========  ========
-``clk``    237.5     188.0     162.3
-``pclk``   88.1      64.9      52.8
+``clk``    236.6     186.9     161.2
+``pclk``   90.0      66.0      53.3
 =========  ========  ========  ========
 
 Deliver each clock to the registers that face the block that much later
 than to the block's pin, or take the difference from the budget. The
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of ``clk`` in the
 top's Liberty views give the earliest and latest sink of both domains,
-with the partition's own tree included (163.8 and 288.4 ps at SS, without
-derate, for run top-18 with enc-15).
+with the partition's own tree included (178.3 and 305.7 ps at SS, rising,
+without derate, for run top-19 with enc-16).
 
 Both resets are active low, asserted asynchronously and released through
 two synchronizer flops into their own clock. Assert both together at
@@ -269,7 +269,7 @@ Test
 
 Every flop is a scan flop, stitched by location. Each chain lies in one
 domain and on one clock, and none ends on a synchronizer's first stage.
-Lengths are from runs enc-15 and top-18 (the same as in enc-13 to top-17):
+Lengths are from runs enc-16 and top-19 (the same as in enc-13 to top-18):
 
 =======  ===========  ======  ======
 chain    domain       clock   flops
@@ -323,26 +323,23 @@ marks ``clk`` and ``pclk`` as signal pins.
 Sign-off state
 --------------
 
-The partition's run enc-15 gives ``SIGNOFF PASS``. The top's run top-18
-gives ``SIGNOFF FAIL`` on one item, the slew at FF on one net, and passes
-every other check, ``levels`` among them. Of the project's own checks,
-flat timing and the partition's lane 1 utilization (with the floorplan
-check that judges it) miss; flat clock insertion passes. The release is
-therefore not signed off. Every open item:
+Both levels give ``SIGNOFF PASS``: the partition's run enc-16 and the
+top's run top-19, ``levels`` among its checks. Every project check passes
+on them, flat timing and flat clock insertion included, and
+``signoff/pending`` is empty. RELEASE_STATE
+
+Some margins are thin, and you should know them before you change the
+block's surroundings:
 
 =========================  ==========================================================  ==========================
 item                       figure                                                      run
 =========================  ==========================================================  ==========================
-slew at the top            37 inputs on one placement repair buffer's net in           top-18
-                           ``u_dec0`` (116 loads within 11 x 10 um) reach 0.3327 ns
-                           at FF against 0.32 ns (0.3136 ns at SS)
-flat hold, scan shift      -0.5 ps at FF at three top input ports (``axi_bid[1]``,     top-18 with enc-15
-                           ``axi_bid[3]``, ``axi_bvalid``); +1.8 ps in ``func``
-lane 1 utilization         58.1% of 5,687 um2 against the plan's 58% band              enc-15
+flat clock insertion       342.4 ps at the partition's latest sink, 7.6 ps inside       top-19 with enc-16
+                           the 350 ps
+flat hold                  +2.2 ps at FF in ``func`` and ``func_encoff``               top-19 with enc-16
+port skew at the top       43.4 ps at SS against 46.9 ps                               top-19
+data-pin slew              0.308 ns at FF in the partition against 0.32 ns             enc-16
 =========================  ==========================================================  ==========================
-
-Setup margins are thin in the partition: +3.7 ps at ``cd_strb[8]``'s
-output budget and +10.3 ps inside.
 
 What was not checked in full, or was estimated:
 
@@ -350,7 +347,7 @@ What was not checked in full, or was estimated:
   at every corner, and their power and drop rest on the specification's
   figures, so every SRAM figure is an estimate.
 - DRC ran on sampled windows, 48 of the partition's 240 and 90 of the
-  top's 450, and 40,394 and 92,808 markers in the rules that stock blocks
+  top's 450, and 40,347 and 93,146 markers in the rules that stock blocks
   break too were not judged. The SRAM macros are black boxes there.
 - The kit has no antenna rules, so no antenna check ran.
 - Equivalence was proved in full at both levels in the closing run, but

@@ -116,6 +116,17 @@ enc-15   fbc_enc    final and GDS, 0 markers,    +2.3      0           +2.0     
 top-18   fbc        final and GDS on enc-15's    +15.5     0           +2.5      10,475    fbc_route
                     views, 0 markers, slew
                     miss at FF on one net
+enc-16t  fbc_enc    clock stage on enc-15's      -0.2      -0.2        +5.7      12,162    fbc_enc_clock_trial
+                    placement, no dummy loads
+top-19t  fbc        clock stage on top-18's      -4.2      -15.6       +6.0      --        fbc_route
+                    placement, 10 ps input
+                    hold margin
+enc-16   fbc_enc    final and GDS, 0 markers,    +2.5      0           +2.2      12,204    fbc_enc_route
+                    no dummy loads, SIGNOFF
+                    PASS
+top-19   fbc        final and GDS on enc-16's    +7.5      0           +3.4      10,460    fbc_route
+                    views, 0 markers, SIGNOFF
+                    PASS
 =======  =========  ===========================  ========  ==========  ========  ========  ======================
 
 The partition's area counts its cells and banks, over a core of 14,972
@@ -123,7 +134,7 @@ um2 up to enc-4, 23,001 um2 from enc-5 and 22,661 um2 from enc-13. The
 top's counts its own cells and macros, over the 12,685 um2 of core outside
 the partition up to top-5, 18,955 um2 from top-6 and 20,878 um2 from
 top-15. Overflow and DRC count stand in the stage column and in the
-records. Runs enc-15 and top-18, the closing run, are the current ones, and
+records. Runs enc-16 and top-19, the closing run, are the current ones, and
 their sign-off results are in ``signoff.rst`` with the
 earlier ones. The databases of every run before enc-12 were lost when the
 machine was restarted.
@@ -162,7 +173,17 @@ the partition's sign-off (15 minutes) beside top-17's flow (1 h 9 min),
 the top's sign-off with twelve jobs (15 minutes), the project's checks
 side by side (10 minutes) and the hand-off (2 minutes).
 
-The closing run enc-15/top-18 was one ``make signoff`` from a fresh clone
+The closing run enc-16/top-19 was one ``make signoff`` from a fresh clone
+of ``dcfbce2`` with ``build/`` empty, and took 4 h 41 min (16,890 s) in
+all. Synthesis and the partition's stages to its clock tree took 20
+minutes, its global routing with repair 13, detailed routing 1 h 46 min
+on eight threads and the ECO to its views 7 minutes. The partition's
+sign-off (21 minutes) ran beside the top's flow (1 h 32 min, of which
+1 h 6 min of detailed routing), followed by the top's sign-off (about 27
+minutes), the project's checks (about 14 minutes, the top's scan shift
+run the longest) and the hand-off.
+
+The previous closing run enc-15/top-18 was one ``make signoff`` from a fresh clone
 with ``build/`` empty, and took 4 h 14 min (15,223 s) in all. Synthesis
 and the partition's stages to its clock tree took 18 minutes, its global
 routing 6, detailed routing 1 h 37 min on eight threads and the ECO to
@@ -177,9 +198,9 @@ Layout pictures
 
 The pictures are copies of what ``flow/lib/image.tcl`` draws from a final
 database, reduced in size. ``fbc_route.png`` shows the routed top of run
-top-18, with the partition as its abstract, and ``layout_small.png``, the
+top-19, with the partition as its abstract, and ``layout_small.png``, the
 README's picture, is the same at 480 pixels wide. ``fbc_enc_route.png``
-shows the routed partition of run enc-15. ``fbc_enc_place.png`` shows the
+shows the routed partition of run enc-16. ``fbc_enc_place.png`` shows the
 placed partition (run enc-4) and ``fbc_place.png`` the top east of
 x = 100 um (run top-4). The ``ir_*.png`` maps are the IR map script's
-drawings from the drop checks of runs enc-15 and top-18.
+drawings from the drop checks of runs enc-16 and top-19.

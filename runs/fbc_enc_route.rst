@@ -454,8 +454,8 @@ varies from run to run. The scan enable tree that the top's clock stage
 builds is the fix for the partition too, called after ``split_clock_gate``
 (``scan_enable_tree.rst``); it was not in this run's partition clock stage.
 
-Run enc-15: the closing run's partition
----------------------------------------
+Run enc-15: the previous closing run's partition
+------------------------------------------------
 
 Run enc-15 is the partition of ``make signoff RUN=enc-15+top-18
 SIGNOFF_ARGS=--record``, started in a fresh clone of commit ``16840d9``
@@ -495,4 +495,56 @@ is now lane 2's ``bank_rdata[112]``. The worst data-pin slew, at
 Setup is thinner than in enc-14: the ECO began 8.4 ps short and stopped
 at +2.3 ps, and the partition's sign-off reads +3.7 ps at
 ``cd_strb[8]``'s output budget and +10.3 ps inside (runs/signoff.rst).
+The routed layout is ``fbc_enc_route.png``.
+
+Run enc-16: the closing run's partition
+---------------------------------------
+
+Run enc-16 is the partition of ``make signoff RUN=enc-16+top-19
+SIGNOFF_ARGS=--record``, started in a fresh clone of commit ``dcfbce2``
+with ``build/`` empty and not touched until it ended. Against enc-15 its
+clock stage builds the tree without the builder's dummy loads, and its
+flow constraints repair the compressed-data outputs against 15 ps of
+setup margin (``fbc_enc_clock_trial.rst``). The margin changed the
+timing-driven placement, so the stages from placement on differ from
+enc-15's.
+
+=============================  ===============  ===============
+figure                         enc-15           enc-16
+=============================  ===============  ===============
+gates split / copies           60 / 74          61 / 72
+clock stage insertion (ps)     272.3 / 295.2    280.5 / 303.3
+  min / mean / max             / 317.6          / 334.2
+clock stage setup / hold (ps)  +0.1 / +5.8      +0.6 / +5.6
+global route setup / hold      -0.5 / +6.0      -9.2 / +6.0
+detailed route markers         19,847 -> 0      20,066 -> 0
+  (first pass, last)
+ECO before (ps)                -8.4 / -2.7      -21.1 / -2.0
+ECO cells (setup, hold, slew)  29, 10, 0        83, 16, 0
+final setup / hold (ps)        +2.3 / +2.0      +2.5 / +2.2
+sign-off setup / hold (ps)     +3.7 / +2.0      +8.1 / +2.2
+extracted insertion from the   244.0 / 268.0    251.6 / 279.0
+  pin, min / mean / max (ps)   / 294.8          / 313.0
+worst data-pin slew (ns)       0.2772 (FF)      0.3081 (FF)
+lane 1 utilization             58.1%            57.4%
+=============================  ===============  ===============
+
+Detailed routing took 1 h 46 min on eight threads, with 2,549, 1,572, 101
+and 0 markers after the later passes. Lane 1 is back inside its band, by
+0.6 points. The extracted insertion is read as for enc-15.
+
+The clock tree came out slower than on enc-15's placement, where the same
+stage had given 268.2 / 293.3 / 316.3 ps. The difference is at the top of
+the tree: the builder put four delay buffers (``delaybuf_41`` to ``44``)
+between the pin buffer and the register tree's root, where it had put
+three, so the ungated registers start about 16 ps later. The removal of
+delay buffers keeps each one whose removal would take a register earlier
+than the earliest in the block, and the gated subtrees set that floor at
+280.3 ps here (268.2 ps before). The ungated register tree then holds the
+latest sinks and the launch side of the worst setup path: at global
+routing, ``g_lane[0].u_lane.ending`` is clocked at 317.0 ps on that tree
+and ``cd_data[74]`` at 258.9 ps behind the bus gate, 58 ps of skew
+against the path. The ECO made 83 cells faster to close it.
+
+The worst data-pin slew is ``place2938/A`` at FF, 12 ps under the limit.
 The routed layout is ``fbc_enc_route.png``.

@@ -408,8 +408,8 @@ top's views now carry the partition's tree in their clock arcs: 164.2 to
 flat check, at 365.1 ps with the 5% derate, is the item that keeps the
 flat insertion open.
 
-Run top-18: the closing run's top
----------------------------------
+Run top-18: the previous closing run's top
+------------------------------------------
 
 Run top-18 was built by ``make signoff RUN=enc-15+top-18`` at ``16840d9``,
 in a fresh clone with ``build/`` empty, on enc-15's final views and GDS,
@@ -541,3 +541,44 @@ area (um2)                     33,194           33,204
 The -4.2 ps setup path starts at ``scan_en``, which the flow constraints
 leave free for shift hold, and the ECO judges setup with it held at 0.
 The margin was not routed here.
+
+Run top-19: the closing run's top
+---------------------------------
+
+Run top-19 was built by ``make signoff RUN=enc-16+top-19`` at ``dcfbce2``,
+in a fresh clone with ``build/`` empty, on enc-16's final views and GDS,
+beside the partition's sign-off run. Against top-18 its flow constraints
+split nets over 64 loads before routing and repair the top's own ``clk``
+inputs against 10 ps of hold margin. The floorplan to the clock stage
+took 14 minutes, global routing 5, detailed routing 1 h 6 min on eight
+threads and the ECO, fill and views 5 minutes.
+
+=============================  ===============  ===============
+figure                         top-18           top-19
+=============================  ===============  ===============
+clock stage insertion max      341.4            363.2
+  (ps, placement parasitics)
+clock stage setup / hold (ps)  -4.2 / +5.5      -0.8 / +5.8
+global route setup / hold      -5.4 / +5.8      +0.4 / +6.0
+detailed route markers         14,301 -> 0      14,975 -> 0
+ECO before (ps)                +15.5 / +1.9     -7.8 / +1.3
+ECO cells                      2 slew, 1 hold   16 setup, 1 hold
+                               swap             swaps
+final setup / hold (ps)        +15.5 / +2.5     +7.5 / +3.4
+input pins over 0.32 ns after  37               0
+  the ECO (flow's view)
+largest signal fanout          116              65 (one net)
+sign-off worst data-pin slew   0.333 ns (FF)    0.248 ns (FF)
+=============================  ===============  ===============
+
+The fanout limit removed the cause of top-18's slew miss: no net keeps a
+hundred loads in a small box, and the worst data pin at sign-off is
+``_54611_/A2`` at 0.248 ns, 72 ps under the limit. One net of 65 loads is
+left, one over the flow's limit, which repair did not split. Setup is
+thinner than in top-18 (+7.5 against +15.5 ps), after the ECO began 7.8
+ps short and met it with 16 threshold swaps. The clock stage's maximum
+of 363.2 ps on placement parasitics was not traced to its pin here; the
+extracted flat insertion of the top's own sinks is 315.1 ps at most
+(``signoff.rst``).
+
+The routed layout is ``fbc_route.png``.

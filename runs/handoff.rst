@@ -175,8 +175,8 @@ just rewritten with ``--record``. The top's views give ``clk`` 164.2 to
 327.4 ps at SS, 132.3 to 269.7 ps at TT and 116.2 to 240.6 ps at FF
 (rise), the partition's tree included.
 
-Closing run enc-15/top-18
--------------------------
+Previous closing run enc-15/top-18
+----------------------------------
 
 ``make signoff RUN=enc-15+top-18`` at ``16840d9``, from a clean clone,
 ended with ``make handoff`` on its own databases, after the project's
@@ -201,3 +201,30 @@ turned unknown. The top's views give ``clk`` 163.8 to 288.4 ps at SS,
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, with the
 partition's tree included. The views are from a run whose top fails its
 sign-off on one net's slew, so they are not a signed-off release.
+
+Closing run enc-16/top-19
+-------------------------
+
+``make signoff RUN=enc-16+top-19`` at ``dcfbce2``, from a clean clone,
+ended with ``make handoff`` on its own databases, after the project's
+checks::
+
+    handoff: fbc_enc VDD_ENC map, worst 2.36 mV (0.34%)
+    handoff: fbc_enc VSS map, worst 2.37 mV (0.34%)
+    handoff: fbc.gds holds the partition's layout, 658,426 shapes in fbc_enc
+    handoff: fbc VDD map, worst 12.40 mV (1.77%)
+    handoff: fbc VDD_ENC map, worst 10.05 mV (1.44%)
+    handoff: fbc VSS map, worst 11.35 mV (1.62%)
+    handoff: isolation, PASS isolation (netlist)
+    handoff: 44 files in build/handoff/MANIFEST, commit dcfbce20ef24 (dirty, 1 path changed)
+    PASS: fbc_enc LEF and Liberty at ss, tt, ff match the netlist's 452 port bits
+    PASS: fbc LEF and Liberty at ss, tt, ff match the netlist's 785 port bits
+
+The dirty path is ``runs/signoff.csv``, which ``--record`` had rewritten.
+The isolation simulation decoded 95 sub-blocks while the encode rail was
+off, with 0 outputs seen unknown and 0 always-on flop bits turned
+unknown. The top's views give ``clk`` 178.3 to 305.7 ps at SS, 143.5 to
+243.9 ps at TT and 125.2 to 211.9 ps at FF (rising edge) as their
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, with the
+partition's tree included. Both levels of this run give ``SIGNOFF PASS``,
+so these are the views of a signed-off design.

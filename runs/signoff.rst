@@ -1,10 +1,125 @@
 Sign-off runs
 =============
 
-Run enc-15
+Run enc-16
 ----------
 
 The partition of the closing run had one whole sign-off run inside
+``make signoff RUN=enc-16+top-19 SIGNOFF_ARGS=--record``, made in a fresh
+clone of commit ``dcfbce2`` with ``build/`` empty, as ``signoff run -j 6
+signoff/fbc_enc.toml --record``, while the top was built beside it::
+
+    SIGNOFF PASS fbc_enc: 26 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults, record
+
+The clone has no lock folder beside it, so ``lock`` was not compared in
+this run; ``signoff run --only lock`` passes at both levels in the
+repository.
+
+==============  ==============================  ==============================
+check           enc-15                          enc-16
+==============  ==============================  ==============================
+setup (SS)      +3.7 ps (output budget of       +8.1 ps
+                ``cd_strb[8]``), +10.3 ps
+                inside
+hold (FF)       +2.0 ps                         +2.2 ps
+slew, data      none over, worst 0.277 ns       none over, worst 0.308 ns
+                (FF)                            (FF, ``place2938/A``)
+clock slew TT   41.8 ps, none over              39.9 ps, none over
+clock skew      49.5 ps                         56.0 ps
+port skew SS    15.9 ps (at most 46.9)          24.8 ps (at most 46.9)
+IR drop         VDD_ENC 0.34%, VSS 0.34%        VDD_ENC 0.34%, VSS 0.34%
+power           57.7 mW                         56.4 mW
+DRC windows     48 of 240                       48 of 240
+mutants         86.7% (control 80%)             86.7% (control 80%)
+==============  ==============================  ==============================
+
+Equivalence proved all 228 outputs, 11,769 registers' next states,
+clocks and resets, and 592 macro inputs of the final netlist equal to the
+synthesized one. The DRC deck ran on 48 of 240 windows, and 40,347
+markers in the 15 rules that stock blocks break too were not judged.
+
+Run top-19
+----------
+
+The top of the closing run, built on enc-16's final views and GDS in the
+same ``make signoff``, had one whole sign-off run as
+``signoff run -j 12 signoff/fbc.toml --record``::
+
+    SIGNOFF PASS fbc: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+``levels`` passes, since enc-16 passes, and the four goals pass (tile and
+sub-block rates of 64 cycles, die area 43,784 um2 against 43,785).
+
+==============  ==============================  ==============================
+check           top-18                          top-19
+==============  ==============================  ==============================
+setup (SS)      +15.5 ps                        +7.5 ps
+hold (FF)       +2.5 ps                         +3.4 ps
+slew, data      37 pins over at FF, worst       none over; worst 0.247 ns
+                0.333 ns; 0.314 ns SS,          SS, 0.239 ns TT, 0.248 ns
+                0.315 ns TT                     FF (``_54611_/A2``)
+clock slew TT   27.7 ps                         24.6 ps
+port skew SS    36.4 ps (at most 46.9)          43.4 ps (at most 46.9)
+IR drop         VDD 1.77%, VSS 1.62%,           VDD 1.77%, VSS 1.62%,
+                VDD_ENC 1.47%                   VDD_ENC 1.44%
+power           91.4 mW                         90.1 mW
+die area        43,784.3 um2 (goal 43,785)      43,784.3 um2 (goal 43,785)
+DRC windows     90 of 450                       90 of 450
+levels          pass                            pass
+==============  ==============================  ==============================
+
+With the partition's own 0.34%, the drops add up to 1.78% on VDD_ENC and
+1.96% on VSS, inside the 2.4% that the 3% limit gives at the workload's
+power, and each top rail keeps at least 5% of the top's 1.9% share. The
+DRC deck ran on 90 of 450 windows, and 93,146 markers in the 18 rules
+that stock blocks break too were not judged. Mutants: 90% caught (control
+100%). Equivalence proved all 384 outputs, 9,157 registers, their clocks
+and resets, and 554 macro inputs.
+
+``scripts/run_checks.sh`` then ran in the same ``make signoff``, with the
+empty pending list of ``dcfbce2``::
+
+    xreset                   PASS         3 s
+    xreset_final             PASS        40 s
+    isolation_final          PASS       320 s
+    scan_shift_fbc_enc       PASS       467 s
+    scan_shift_fbc           PASS       815 s
+    slvt_fbc_enc             PASS         5 s
+    floorplan_fbc_enc        PASS        37 s
+    slvt_fbc                 PASS         3 s
+    floorplan_fbc            PASS        32 s
+    utilization              PASS        16 s
+    flat_timing              PASS       285 s
+    clock_insertion          PASS       120 s
+    ir_maps                  PASS        10 s
+    checks: 0 failed, 0 open
+
+- Flat timing: setup +7.5 ps at SS in both functional modes, hold +2.2 ps
+  at FF in them and +5.1 ps in ``scan_shift`` (-0.5 ps in top-18, before
+  the top's 10 ps input margin).
+- Clock insertion, flat from the ``clk`` pin at SS: the top's sinks reach
+  216.0 / 258.1 / 315.1 ps (min / mean / max), the partition's 281.0 /
+  308.4 / 342.4 ps and ``pclk``'s 95.3 / 98.2 / 105.9 ps. The latest sink
+  is 7.6 ps inside the 350 ps, against 25.7 ps in top-18 with enc-15, so
+  it passes without the 15 ps that the plan keeps for the spread of the
+  tree builder (``fbc_enc_route.rst``, run enc-16).
+- Utilization: lane 1 at 57.4% of its 5,687 um2 (58.1% in enc-15), the
+  other lanes at 50.7 to 53.4%, the whole partition at 53.9% and the top's
+  east region at 53.3%.
+- The SLVT share is 4.3% in the partition (2,553 of 58,876 cells) and 5.4%
+  at the top (2,459 of 45,867).
+
+``make handoff`` ended the run: it collected 44 files with their manifest
+(marked dirty, since ``--record`` had rewritten ``runs/signoff.csv``) and
+read the LEF and Liberty of both levels back against the netlists (452
+and 785 port bits, PASS). The whole ``make signoff`` took 4 h 41 min
+(16,890 s) and exited with status 0. Both levels pass and nothing is
+pending, so the release runs followed (below).
+
+Run enc-15
+----------
+
+The partition of the previous closing run had one whole sign-off run inside
 ``make signoff RUN=enc-15+top-18 SIGNOFF_ARGS=--record``, made in a fresh
 clone of commit ``16840d9`` with ``build/`` empty, as ``signoff run -j 6
 signoff/fbc_enc.toml --record``, while the top was built beside it::
@@ -42,7 +157,7 @@ thin: the ECO began 8.4 ps short and met it with 29 threshold swaps.
 Run top-18
 ----------
 
-The top of the closing run, built on enc-15's final views and GDS in the
+The top of the previous closing run, built on enc-15's final views and GDS in the
 same ``make signoff``, had one whole sign-off run as
 ``signoff run -j 12 signoff/fbc.toml --record``::
 
