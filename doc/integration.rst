@@ -326,7 +326,9 @@ Sign-off state
 Both levels give ``SIGNOFF PASS``: the partition's run enc-16 and the
 top's run top-19, ``levels`` among its checks. Every project check passes
 on them, flat timing and flat clock insertion included, and
-``signoff/pending`` is empty. RELEASE_STATE
+``signoff/pending`` is empty. The release runs (``signoff run --release``)
+then passed at both levels on the same build, so this is release 1.0, at
+commit ``dcfbce2``.
 
 Some margins are thin, and you should know them before you change the
 block's surroundings:

@@ -114,7 +114,28 @@ empty pending list of ``dcfbce2``::
 read the LEF and Liberty of both levels back against the netlists (452
 and 785 port bits, PASS). The whole ``make signoff`` took 4 h 41 min
 (16,890 s) and exited with status 0. Both levels pass and nothing is
-pending, so the release runs followed (below).
+pending, so the release runs followed.
+
+Release runs
+~~~~~~~~~~~~
+
+``signoff run --release`` ran at each level on the closing run's build,
+the partition first, in the same clone and after ``make signoff`` had
+ended (the partition's folder was kept aside first, since a run empties
+its folder)::
+
+    signoff run -j 8 signoff/fbc_enc.toml --release --out build/signoff/fbc_enc
+    SIGNOFF PASS fbc_enc: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults
+    signoff run -j 12 signoff/fbc.toml --release --out build/signoff/fbc
+    SIGNOFF PASS fbc: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+They took 19 and 26 minutes. Against the closing run's sign-off, each
+also compared its figures with the ``runs/signoff.csv`` that the closing
+run had written (``record``: 16 and 17 items passed), and the top's
+``levels`` read the partition's release report. Among the notes, the
+partition's RTL comparison rests on 20,000 random cycles for 32 of its
+36,398 compare points (the banks' ``bank_sub`` registers), and 23
+mutants were set aside by rule at each level.
 
 Run enc-15
 ----------

@@ -13,7 +13,7 @@ always-on top (`fbc`).
 
 ![routed top](runs/layout_small.png)
 
-The routed top (run top-18): the encode partition `fbc_enc` as its
+The routed top (run top-19): the encode partition `fbc_enc` as its
 abstract in the west, the header cache banks in the middle and the two
 fetch buffers at the east edge.
 
@@ -26,28 +26,57 @@ final netlists) and the AXI master's owed-beat sums formed ahead of their
 select (`52a5cf6`, from a 4.9 ps setup miss in sign-off). The outline was
 then resized from the routed area of each region (`doc/plan.rst`, Sizes).
 
-The figures below come from the closing run, enc-15 (partition) and top-18
+The figures below come from the closing run, enc-16 (partition) and top-19
 (top), built and signed off by one `make signoff` from a fresh clone of
-commit `16840d9` with an empty `build/` (`runs/signoff.rst`,
-`runs/fbc_enc_route.rst`, `runs/fbc_route.rst`). The partition gives
-SIGNOFF PASS. The top gives SIGNOFF FAIL on one item, the slew at FF on
-the 37 loads of one repair buffer in `u_dec0` (0.333 ns against 0.32), and
-three of the project's checks miss (flat scan-shift hold by 0.5 ps, lane 1
-utilization 58.1% against 58%). The design is therefore not signed off.
+commit `dcfbce2` with an empty `build/` (`runs/signoff.rst`,
+`runs/fbc_enc_route.rst`, `runs/fbc_route.rst`). Both levels give
+SIGNOFF PASS, every project check passes, and `signoff/pending` is empty.
 Every SRAM figure rests on typical-only models and is an estimate.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock | 0.937 ns (1.067 GHz) at SS, 5% OCV, 28 ps | setup met in sign-off at both levels: partition +3.7 ps (an output budget; +10.3 ps inside), top +15.5 ps; flat +10.3 ps | enc-15, top-18 |
-| hold | 8 ps at SS and FF | met in sign-off at both levels: partition +2.0 ps, top +2.5 ps, at FF; flat +1.8 ps (func), -0.5 ps (scan_shift, three top input ports, a listed miss) | enc-15, top-18 |
-| clock insertion | at most 350 ps in both domains | flat from the `clk` pin at SS: top 200 / 259 / 307 ps, partition 274 / 297 / 324 ps (min / mean / max), none over; `pclk` 94 to 100 ps | top-18 with enc-15 |
-| slew | 0.32 ns on data pins | partition 0.277 ns at worst; top 37 pins at FF up to 0.333 ns (0.314 ns at SS), a listed miss | enc-15, top-18 |
-| SLVT share | at most 28% of cells | partition 5.1%, top 5.3% | enc-15, top-18 |
-| static IR drop | 3% at 1.25x workload power (2.4% at the workload) | partition: VDD_ENC 0.34%, VSS 0.34%; top: VDD 1.77%, VSS 1.62%, VDD_ENC 1.47%; sums 1.81% (VDD_ENC) and 1.96% (VSS); maps in `runs/ir_*.png` | enc-15, top-18 |
+| clock | 0.937 ns (1.067 GHz) at SS, 5% OCV, 28 ps | setup met in sign-off: partition +8.1 ps, top +7.5 ps; flat +7.5 ps | enc-16, top-19 |
+| hold | 8 ps at SS and FF | met in sign-off at FF: partition +2.2 ps, top +3.4 ps; flat +2.2 ps (func), +5.1 ps (scan_shift) | enc-16, top-19 |
+| clock insertion | at most 350 ps in both domains | flat from the `clk` pin at SS: top 216 / 258 / 315 ps, partition 281 / 308 / 342 ps (min / mean / max); `pclk` 95 to 106 ps | top-19 with enc-16 |
+| slew | 0.32 ns on data pins | partition 0.308 ns at worst (FF), top 0.248 ns (FF) | enc-16, top-19 |
+| SLVT share | at most 28% of cells | partition 4.3%, top 5.4% | enc-16, top-19 |
+| static IR drop | 3% at 1.25x workload power (2.4% at the workload) | partition: VDD_ENC 0.34%, VSS 0.34%; top: VDD 1.77%, VSS 1.62%, VDD_ENC 1.44%; sums 1.78% (VDD_ENC) and 1.96% (VSS); maps in `runs/ir_*.png` | enc-16, top-19 |
 | tile rate | at most 64 cycles | 64.00 | bench `workload` |
 | sub-block rate | at most 64 cycles a lane | 64.00 (workload, and frontload at L2 latencies of 10 to 16, 40 to 46 and 54 to 60 cycles) | bench `workload`, `frontload` |
-| size | about 51,000 cells, 12 macros | 56,956 + 42,901 cells after synthesis, 12 macros | enc-15, top-18 |
-| utilization | 54% per region, 2:1 outline | partition 53.9% (lanes 51.2 to 58.1%, lane 1 over its 58% band), top's east region 53.4%; die 43,784.3 um2 (goal 43,785), outline 295.92 x 147.96 um | enc-15, top-18 |
+| size | about 51,000 cells, 12 macros | 56,956 + 42,901 cells after synthesis, 12 macros | enc-16, top-19 |
+| utilization | 54% per region, 2:1 outline | partition 53.9% (lanes 50.7 to 57.4%), top's east region 53.3%; die 43,784.3 um2 (goal 43,785), outline 295.92 x 147.96 um | enc-16, top-19 |
+
+## Release 1.0
+
+Release 1.0 is commit `dcfbce2`, the commit of the closing run
+enc-16/top-19. One `make signoff RUN=enc-16+top-19 SIGNOFF_ARGS=--record`
+from a fresh clone of it with an empty `build/` rebuilt both levels to
+GDS, signed them off (SIGNOFF PASS at both), ran every project check
+(all pass) and collected the hand-off views, in 4 h 41 min. Nothing was
+pending at either level, so `signoff run --release` followed at each
+level on the same build:
+
+    SIGNOFF PASS fbc_enc: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults
+    SIGNOFF PASS fbc: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+The release runs compare the figures with `runs/signoff.csv`, which the
+closing run had written (`record` passes). The clone had no lock folder
+beside it, so `lock` was not compared there; `signoff run --only lock`
+passes at both levels in the repository. Records are in
+`runs/signoff.rst` and `runs/handoff.rst`.
+
+Signed off: both levels in every mode (`func`, `func_encoff`,
+`scan_shift`) at SS, TT and FF, with both rails inside their limits, and
+the project's own checks. Not signed off, or estimated: every figure that
+rests on the SRAM macros' typical-only views, DRC on sampled windows (48
+of 240 and 90 of 450), no antenna check (the kit has no antenna rules),
+and the RTL comparison, which rests on random cycles for 32 of 36,398
+compare points of the partition. The thin margins and the clock insertion
+margin are listed under Open below.
+
+To rebuild, point `build/` at an empty scratch folder and run
+`make signoff`; to collect the hand-off views of a build, run
+`make handoff RUN=<name>` (`doc/integration.rst`).
 
 ## Status
 
@@ -69,56 +98,44 @@ Closed:
   (`make handoff`, described in `doc/integration.rst`) and `make signoff`,
   which runs the partition's sign-off beside the top's build, the top's,
   the project's checks side by side and then the hand-off;
-- the closing run, one `make signoff` from a clean clone: both levels
-  routed with no marker and streamed to GDS. The partition signs off
-  (SIGNOFF PASS). The top passes every check but the slew below, among
-  them setup, hold, clock slew, port skew, DRC (on sampled windows), LVS,
-  equivalence, the register comparison with the RTL, the grid, the drop
-  on all three rails (each under 1.80%), the die-area goal, `levels`, the
-  bench, the gate-level runs, coverage and mutants;
-- clock insertion: the partition's clock stage gives each cluster of a
-  gate wider than 60 um a gate copy of its own, and the flat latest sink
-  came down from 365.1 ps (enc-14) to 324.3 ps, 25.7 ps inside 350 ps
-  (`runs/fbc_enc_clock_trial.rst`); `pclk` reaches 100.4 ps;
-- the partition's scan enable: the tree by location is now built in its
-  clock stage, and the partition's worst data-pin slew is 0.277 ns, at a
-  logic repair buffer's input (0.425 ns on the scan enable net in enc-14);
-- the project's checks on enc-15 and top-18: X after reset, the isolation
-  simulation of the final netlists, scan shift at both levels, the SLVT
-  share, the top's floorplan check, clock insertion and the IR maps pass
-  (`tests/README.rst` says how each was seen to fail on a bad input);
-- the top's timing views carry the partition's tree in their clock arcs.
+- closure: the closing run enc-16/top-19, one `make signoff` from a clean
+  clone of `dcfbce2`, gives SIGNOFF PASS at both levels, with both levels
+  routed with no marker, and every project check passes (X after reset,
+  the isolation simulation of the final netlists, scan shift at both
+  levels, SLVT share, floorplan checks, region utilization, flat timing,
+  flat clock insertion, IR maps); `tests/README.rst` says how each check
+  was seen to fail on a bad input;
+- the fixes that the previous closing run called for, each at its cause:
+  the top's nets over 64 loads split before routing (worst top slew
+  0.248 ns, from 0.333 ns), a 10 ps hold margin at the top's own inputs
+  in its flow (flat scan-shift hold +5.1 ps, from -0.5 ps), the
+  partition's tree built without the builder's dummy loads (lane 1 at
+  57.4%, from 58.1%) and a 15 ps setup margin on its compressed-data
+  outputs in its flow (partition setup +8.1 ps, from +3.7 ps);
+- the top's timing views carry the partition's tree in their clock arcs;
+- release 1.0: `signoff run --release` passes at both levels on the
+  closing run's build.
 
-Open (the sign-off and check misses stand in `signoff/pending` with their
-figures):
+Open:
 
-- Slew at the top: one placement repair buffer in `u_dec0` (`place3269`,
-  `BUFx10`) drives 116 loads within 11 x 10 um, and 37 of them reach up to
-  0.333 ns at FF (0.314 ns at SS). Global routing estimated 215.6 ps
-  there, under its repair's target, and extraction read 1.45 times that.
-  The top's flow constraints now split nets over 64 loads (`ada08c1`);
-  judged at global routing on top-18's inputs it split all 44 such nets
-  with setup 0.0 ps and hold +6.0 ps, but no routed run has it yet.
-  Top-17 passed with 0.270 ns.
-- Flat timing: hold in `scan_shift` at FF misses by 0.5 ps at three top
-  input ports (`axi_bid[1]`, `axi_bid[3]`, `axi_bvalid`); the top alone
-  reads +2.5 ps. Functional hold is +1.8 ps flat, a thin margin too.
-- Utilization: lane 1 of the partition is at 58.1% against its 58% band,
-  after the clock stage's 74 gate copies and the scan enable tree, and the
-  partition's floorplan check fails with it.
-- Setup in the partition is thin: +3.7 ps at `cd_strb[8]`'s output budget.
-- The clock insertion row was still in `signoff/pending` at `16840d9`, so
-  the closing run's checks table shows that check as failed although it
-  passed; the row was removed at `dda61cd`.
+- Clock insertion passes at 342.4 ps, 7.6 ps inside the 350 ps, but not
+  with the 15 ps that the plan keeps for the spread of the tree builder,
+  and the partition's share from its own pin is 313.0 ps against the
+  plan's 300 ps. Its clock stage put one more delay buffer (about 16 ps)
+  above the register tree than on enc-15's placement, where the flat
+  maximum was 324.3 ps (`runs/fbc_enc_route.rst`, run enc-16). A
+  shallower tree for the ungated registers is the next step.
+- Thin margins: hold +2.2 ps flat in the functional modes and +2.2 ps in
+  the partition, top port skew 43.4 ps against 46.9 ps, partition slew
+  0.308 ns against 0.32 ns.
 - The decode rate of one pixel a cycle per lane is stated for L2 read
   latencies up to 60 cycles and measured at both ends (`tb/README.rst`).
   A lane that misses the header cache on every request holds it only up
   to about 40 cycles, which no bench run covers (a listed miss).
-- Mutants that survive are explained in `tb/README.rst`.
+- Mutants that survive are explained in `tb/README.rst` (partition 86.7%,
+  top 90%).
 - Both levels are over the planned size. Four lanes were kept, because
   three would miss the 64-cycle tile rate.
-- Release 1.0 was not made: the release runs (`signoff run --release`)
-  wait for both levels to pass.
 
 ## Using the repository
 
@@ -127,10 +144,10 @@ runs the sign-off command's `lock`, `design`, `bench` and `mutants`
 checks at both levels and `coverage` at the top, the partition's flow through global
 placement and scan stitching with its own checks, `signoff run --early` on
 the partition's placed database and on the top's synthesized netlist, and
-the floorplan check. From a clean clone it took 13.9 minutes at commit
-`3826c0d` (836 s), 15.3 minutes at `64e639e` (915 s) and 18.4 minutes at
-`f784223` (1,105 s), the last two with the closing run's routing or
-sign-off on the same machine.
+the floorplan check. From a clean clone it took 13.8 minutes at commit
+`dcfbce2` (826 s, beside the closing run's synthesis and placement) and
+19.1 minutes at `fb15e42` (1,147 s, at low priority beside the top's
+release run).
 
 `make` builds both levels to GDS, `make handoff RUN=<name>` collects the
 hand-off views under `build/handoff/` with a manifest and reads them back
