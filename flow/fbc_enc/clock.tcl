@@ -12,7 +12,9 @@ set banks [detach_bank_clocks $bank_master]
 # whose registers spread over 90 x 30 um, some of them on repeaters hung
 # from the gate's first buffer. With each gated subtree kept within a box
 # of 60 um half perimeter, the ungated tree brings the clock to every gate.
-split_wide_gates $gate_span_um
+# Gates of more than 80 registers are cut too, so that each gate drives its
+# branch buffers itself.
+split_wide_gates $gate_span_um $gate_registers
 
 # Replace the repair buffers of scan_en with a tree by location
 # Repair left the input buffer driving 6 pins at 0.425 ns of slew at FF in
@@ -31,6 +33,9 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
 set_propagated_clock [all_clocks]
 move_leaf_buffers $leaf_move_um
 buffer_clock_pin clk $clock_pin_buffer
+
+# Drive each gated subtree from its gate, then trim the padding that balanced the root buffers
+drop_gate_roots
 trim_delay_buffers
 set bank_clock_buffer BUFx8_ASAP7_75t_SL
 hang_bank_clocks $banks $bank_clock_buffer

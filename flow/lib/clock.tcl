@@ -265,9 +265,11 @@ proc move_leaf_buffers {distance_um} {
 # within span_um. The largest cluster keeps the gate; each other cluster
 # gets a copy of it (same cell, clock, enable and test enable) at its
 # centroid, so the tree builder reaches it from the ungated tree nearby.
-# Returns the number of copies.
+# A cluster of more than max_registers is cut in two as well, so that the
+# gate cell can drive its branch buffers without a root buffer (see
+# drop_gate_roots). Returns the number of copies.
 set gate_span_um 60
-proc split_wide_gates {span_um} {
+proc split_wide_gates {span_um {max_registers 1000000}} {
   set block [ord::get_db_block]
   set span [ord::microns_to_dbu $span_um]
   set gates {}
@@ -287,7 +289,7 @@ proc split_wide_gates {span_um} {
         lappend sinks [list $pin $x $y]
       }
     }
-    set clusters [split_gate_clusters $sinks $span]
+    set clusters [split_gate_clusters $sinks $span $max_registers]
     if {[llength $clusters] < 2} {
       continue
     }
@@ -326,8 +328,8 @@ proc split_wide_gates {span_um} {
   return $copies
 }
 
-# Cut a list of {pin x y} in two at the middle of its box's longer side until each box is within span
-proc split_gate_clusters {sinks span} {
+# Cut a list of {pin x y} in two at the middle of its box's longer side until each box is within span and count
+proc split_gate_clusters {sinks span {max_registers 1000000}} {
   if {[llength $sinks] < 2} {
     return [list $sinks]
   }
@@ -337,7 +339,7 @@ proc split_gate_clusters {sinks span} {
   set x1 [tcl::mathfunc::max {*}$xs]
   set y0 [tcl::mathfunc::min {*}$ys]
   set y1 [tcl::mathfunc::max {*}$ys]
-  if {($x1 - $x0) + ($y1 - $y0) <= $span} {
+  if {($x1 - $x0) + ($y1 - $y0) <= $span && [llength $sinks] <= $max_registers} {
     return [list $sinks]
   }
   if {$x1 - $x0 >= $y1 - $y0} {
@@ -356,7 +358,7 @@ proc split_gate_clusters {sinks span} {
       lappend high $sink
     }
   }
-  return [concat [split_gate_clusters $low $span] [split_gate_clusters $high $span]]
+  return [concat [split_gate_clusters $low $span $max_registers] [split_gate_clusters $high $span $max_registers]]
 }
 
 # Remove the tree's delay buffers wherever every register below them stays at or after the earliest register
@@ -523,4 +525,59 @@ proc clock_fanout {inst} {
     }
   }
   return [list $registers $delays]
+}
+
+# Let each clock gate drive its branch buffers, without the root buffer that the tree builder puts beside it
+# The builder gives every gated net a root buffer about a micron from the
+# gate. In run enc-16 that root added 21 to 23 ps to every gated register,
+# and the trunk's delay buffers then held the ungated registers as late, up
+# to 334 ps at the clock stage. The gate is resized to drive up to two
+# branches (ICGx2), four (ICGx3) or more (ICGx5). Gates are first cut to at
+# most 80 registers, because in a trial lane 1's line gate of 168 registers,
+# with sixteen branches on one ICGx5, reached its registers 8 ps later than
+# with the root and had 124 ps of slew at its output.
+set gate_registers 80
+proc drop_gate_roots {} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set dropped 0
+  foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]]} {
+      continue
+    }
+    set net [[$gate findITerm GCLK] getNet]
+    set loads {}
+    foreach pin [$net getITerms] {
+      if {[$pin isInputSignal]} {
+        lappend loads $pin
+      }
+    }
+    if {[llength $loads] != 1} {
+      continue
+    }
+    set root [[lindex $loads 0] getInst]
+    if {![string match clkbuf_0_* [$root getName]] || ![string match BUF* [[$root getMaster] getName]]} {
+      continue
+    }
+    set root_net [[$root findITerm Y] getNet]
+    set branches {}
+    foreach pin [$root_net getITerms] {
+      if {[$pin isInputSignal]} {
+        lappend branches $pin
+      }
+    }
+    foreach pin $branches {
+      $pin disconnect
+      $pin connect $net
+    }
+    odb::dbInst_destroy $root
+    odb::dbNet_destroy $root_net
+    set size [expr {[llength $branches] <= 2 ? "ICGx2" : ([llength $branches] <= 4 ? "ICGx3" : "ICGx5")}]
+    $gate swapMaster [$db findMaster ${size}_ASAP7_75t_SL]
+    dict incr sizes $size
+    incr dropped
+  }
+  global_connect
+  detailed_placement
+  puts "clock: $dropped gate root buffers removed, gates resized [expr {$dropped ? $sizes : {}}]"
 }
