@@ -737,7 +737,15 @@ than 60 um half perimeter is copied, before the tree is built, once for
 each cluster of its registers within such a box, so that no gated
 subtree crosses the block (60 of the 202 gates, 74 copies, on run
 enc-14's placement; the copies share the gate's cell, clock, enable and
-test enable). Delay buffers that no register needs are removed. Each bank hangs on a ``BUFx8`` of its own, fed
+test enable). A gate of more than 80 registers is cut the same way until
+each part is within 80. Each gate then drives its branch buffers itself,
+resized to ICGx2, ICGx3 or ICGx5 by their count, in place of the root
+buffer that the builder puts beside it. That root added 21 to 23 ps to
+every gated register, and the ungated registers were padded to match.
+On run enc-16's placement the latest register moved from 334.2 to 306.3
+ps at the clock stage (Clock tree trial on the placed partition, Gate
+roots on enc-16's placement). Delay buffers that
+no register needs are removed. Each bank hangs on a ``BUFx8`` of its own, fed
 one level above its registers' leaf, so that its 25 fF clock pin stays off
 the leaf nets. The banks then arrive within about 25 ps of their
 registers rather than early, and hold repair adds the delay cells that

@@ -661,3 +661,69 @@ without dummy loads (``ed1731a``).
 Not checked: the variant was not routed or extracted here. Skew after
 routing, the routed insertion and lane 1's final utilization come from
 the next run from a clean checkout.
+
+Gate roots on enc-16's placement
+--------------------------------
+
+Run enc-16 signed off with 342.4 ps of flat insertion, 7.6 ps inside the
+350 ps cap. Its clock stage was read sink by sink on the final clock
+database (placement RC, SS). The latest registers were ungated: lane 3's
+``bank_rdata`` registers between the south-west banks, at 334.2 ps. Their
+path ran from the pin buffer (31.3 ps) through four of the tree builder's
+delay buffers (``delaybuf_41`` to ``delaybuf_44``, 108 ps) to the register
+tree's root near the middle of the block, and back down to the corner.
+The delay buffers were there to hold the ungated registers at or after
+the earliest gated register (280.3 ps), and ``trim_delay_buffers`` kept
+them for that reason. Every gated register sat behind its gate, a
+``BUFx16f`` root about a micron from the gate, and the branch buffers.
+That root was pure delay, 21 to 23 ps on every gated register::
+
+    clkbuf_leaf_51_clk                      BUFx8    212.9 (137,70)
+    ..u_slot_gate.u_icg_c1                  ICGx1    236.4 (137,69)
+    clkbuf_0_..slot_clk_c1                  BUFx16f  259.0 (138,69)
+    clkbuf_1_0__f_..slot_clk_c1             BUFx16f  280.0 (133,66)
+
+Three variants of the clock stage of ``78a3aa9`` ran on enc-16's placed
+database in scratch clones, four threads each. Trial A removes every
+gate's root buffer and resizes the gate by its branch count (ICGx2 for up
+to two branches, ICGx3 for up to four, ICGx5 above). Trial B does so only
+for gates of up to four branches. Trial C also cuts every gate of more
+than 80 registers in two, by location, until each part is within 80, and
+then removes every root as in trial A. Utilization counts each cell's
+area by the share of its height in lane 1's stripe.
+
+========================================  =========  =========  =========  =========
+figure (clock stage, placement RC, SS)    enc-16     trial A    trial B    trial C
+========================================  =========  =========  =========  =========
+gate roots removed                        0          274        218        297
+gate copies (span and count)              72         72         72         95
+earliest register, trim's floor (ps)      280.3      265.6      265.6      255.7
+delay buffers kept / inserted             13 / 45    11 / 45    12 / 45    8 / 28
+insertion max before repair (ps)          331.8      320.2      316.9      303.9
+insertion max after repair (ps)           334.2      320.2      319.4      306.3
+latest group                              ungated    lane 1     ungated    ungated
+                                                     line gate
+setup WNS after repair (ps)               +0.53      +1.56      +0.16      +0.48
+hold buffers                              828        842        803        893
+worst gate output slew (ps)               44.0       123.6      not read   65.3
+lane 1 utilization                        57.24%     not read   56.59%     56.57%
+========================================  =========  =========  =========  =========
+
+In trial A lane 1's line gate, 168 registers on one ICGx5 with sixteen
+branch buffers, became the latest group at 320.2 ps with 123.6 ps of slew
+at the gate's output, so a single gate cell cannot replace the root of a
+large subtree. Trial B kept those roots and gained 14.8 ps. Trial C cut
+the large gates instead, and the tree builder then also inserted fewer
+delay buffers (28 against 45), since every gated subtree was shallower.
+Its latest register is 27.9 ps earlier than enc-16's at the same stage,
+for 65 more hold buffers and 0.67 points less in lane 1. The partition's
+clock stage now does as trial C (``7b1dc25``). The commit's message gives
+the stage's setup slack as +0.48 ns; it is +0.48 ps.
+
+The ungated tree is now the limit by itself: its registers span 257.0 to
+306.3 ps in trial C. A few ungated registers near the root arrive first
+and hold the remaining trunk padding, and the south-west branch to lane
+3's banks is the latest. A better balance inside that tree was not tried.
+
+Not checked here: the variant was not routed or extracted in a trial. Its
+routed and flat figures come from run enc-17/top-20.
