@@ -127,6 +127,16 @@ enc-16   fbc_enc    final and GDS, 0 markers,    +2.5      0           +2.2     
 top-19   fbc        final and GDS on enc-16's    +7.5      0           +3.4      10,460    fbc_route
                     views, 0 markers, SIGNOFF
                     PASS
+enc-17t  fbc_enc    clock stage on enc-16's      +0.5      0           +6.0      12,123    fbc_enc_clock_trial
+                    placement, gates drive
+                    their branches, 893 hold
+                    buffers
+enc-17   fbc_enc    final and GDS, 0 markers,    +0.5      0           +2.1      12,182    fbc_enc_route
+                    gates drive their
+                    branches, SIGNOFF PASS
+top-20   fbc        final and GDS on enc-17's    +6.3      0           +2.7      10,465    fbc_route
+                    views, 0 markers, SIGNOFF
+                    PASS
 =======  =========  ===========================  ========  ==========  ========  ========  ======================
 
 The partition's area counts its cells and banks, over a core of 14,972
@@ -134,7 +144,7 @@ um2 up to enc-4, 23,001 um2 from enc-5 and 22,661 um2 from enc-13. The
 top's counts its own cells and macros, over the 12,685 um2 of core outside
 the partition up to top-5, 18,955 um2 from top-6 and 20,878 um2 from
 top-15. Overflow and DRC count stand in the stage column and in the
-records. Runs enc-16 and top-19, the closing run, are the current ones, and
+records. Runs enc-17 and top-20, the closing run, are the current ones, and
 their sign-off results are in ``signoff.rst`` with the
 earlier ones. The databases of every run before enc-12 were lost when the
 machine was restarted.
@@ -173,7 +183,17 @@ the partition's sign-off (15 minutes) beside top-17's flow (1 h 9 min),
 the top's sign-off with twelve jobs (15 minutes), the project's checks
 side by side (10 minutes) and the hand-off (2 minutes).
 
-The closing run enc-16/top-19 was one ``make signoff`` from a fresh clone
+The closing run enc-17/top-20 was one ``make signoff`` from a fresh clone
+of ``7b1dc25`` with ``build/`` empty, and took 4 h 8 min (14,860 s) in
+all. Synthesis and the partition's stages to its clock tree took 19
+minutes, its global routing with repair 5, detailed routing 1 h 29 min
+on eight threads and the ECO to its views 8 minutes. The partition's
+sign-off (22 minutes) ran beside the top's flow (1 h 34 min, of which
+1 h 8 min of detailed routing), followed by the top's sign-off (about
+20 minutes), the project's checks (about 12 minutes, the top's scan
+shift run the longest) and the hand-off.
+
+The previous closing run enc-16/top-19 was one ``make signoff`` from a fresh clone
 of ``dcfbce2`` with ``build/`` empty, and took 4 h 41 min (16,890 s) in
 all. Synthesis and the partition's stages to its clock tree took 20
 minutes, its global routing with repair 13, detailed routing 1 h 46 min

@@ -548,3 +548,61 @@ against the path. The ECO made 83 cells faster to close it.
 
 The worst data-pin slew is ``place2938/A`` at FF, 12 ps under the limit.
 The routed layout is ``fbc_enc_route.png``.
+
+Run enc-17: the closing run's partition
+---------------------------------------
+
+Run enc-17 is the partition of ``make signoff RUN=enc-17+top-20
+SIGNOFF_ARGS=--record``, started in a fresh clone of commit ``7b1dc25``
+with ``build/`` empty and not touched until it ended. Its stages up to
+placement are enc-16's. Its clock stage cuts clock gates to 80 registers
+and lets each gate drive its branch buffers without the builder's root
+buffer (``fbc_enc_clock_trial.rst``), and it reproduced the trial's
+figures exactly.
+
+=============================  ===============  ===============
+figure                         enc-16           enc-17
+=============================  ===============  ===============
+gates split / copies           61 / 72          67 / 95
+clock stage insertion (ps)     280.5 / 303.3    256.6 / 281.7
+  min / mean / max             / 334.2          / 306.3
+clock stage setup / hold (ps)  +0.6 / +5.6      +0.5 / +2.6
+global route setup / hold      -9.2 / +6.0      +0.6 / -4.8
+detailed route markers         20,066 -> 0      19,274 -> 0
+  (first pass, last)
+ECO before (ps)                -21.1 / -2.0     -19.9 / -3.3
+ECO swaps (setup, hold, slew)  83, 16, 0        95, 26, 0
+final setup / hold (ps)        +2.5 / +2.2      +0.5 / +2.1
+sign-off setup / hold (ps)     +8.1 / +2.2      +11.1 / +2.1
+extracted insertion from the   251.6 / 279.0    225.9 / 257.0
+  pin, min / mean / max (ps)   / 313.0          / 305.9
+sign-off clock skew (ps)       56.0             72.6
+sign-off port skew SS (ps)     24.8             43.8
+worst data-pin slew (ns)       0.3081 (FF)      0.2956 (FF)
+=============================  ===============  ===============
+
+Detailed routing took 1 h 29 min on eight threads, with 2,523, 1,510, 33,
+1, 1 and 0 markers after the later passes. The ECO's swaps ended on 91
+cells of the setup class and 22 of the hold class.
+
+The bulk of the tree moved 22 ps earlier (mean 257.0 ps), but the latest
+registers moved only 7.1 ps. They are now the compressed-data output
+registers (``cd_data``, ``cd_strb``), behind the bus gate's copy
+``u_arbiter.u_bus_gate.u_icg_c1`` at the east edge. Their leaf buffer
+``clkbuf_leaf_30_clk`` is the farthest of 14 leaves on one BUFx12f net of
+33 fF that spans 60 um in y, and it reached them 75.9 ps after that
+buffer at SS::
+
+     14   33.25   26.89   26.72 1053.89 ^ clkbuf_3_7_0_clk/Y (BUFx12f_ASAP7_75t_SL)
+      4    7.77   25.14   75.90 1129.79 ^ clkbuf_leaf_30_clk/Y (BUFx8_ASAP7_75t_SL)
+      8   19.34   48.90   34.91 1164.70 ^ u_arbiter.u_bus_gate.u_icg_c1/GCLK (ICGx5_ASAP7_75t_SL)
+      9    5.40   13.60   28.63 1193.33 ^ clkbuf_3_5__f_u_arbiter.bus_clk_c1/Y (BUFx16f_ASAP7_75t_SL)
+
+The gate copies give the builder more sinks, and it served them with
+wider leaf nets at that level. The same registers are the latest port
+registers, so the partition's port skew rose to 43.8 ps against its limit
+of 46.85 ps, and at global routing their hold paths from the channel
+slots, which meet the setup-critical path from ``ending`` at one gate,
+were left 4.8 ps short until the ECO closed them. A smaller fanout on
+the gated levels of the tree was not tried. The routed layout is
+``fbc_enc_route.png``.

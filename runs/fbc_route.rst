@@ -582,3 +582,41 @@ extracted flat insertion of the top's own sinks is 315.1 ps at most
 (``signoff.rst``).
 
 The routed layout is ``fbc_route.png``.
+
+Run top-20: the closing run's top
+---------------------------------
+
+Run top-20 was built by ``make signoff RUN=enc-17+top-20`` at ``7b1dc25``,
+in a fresh clone with ``build/`` empty, on enc-17's final views and GDS,
+beside the partition's sign-off run. The top's own flow is top-19's; only
+the partition's views differ, with its tree about 22 ps earlier on
+average. The floorplan to the clock stage took 13 minutes, global routing
+4, detailed routing 1 h 8 min on eight threads and the ECO, fill and
+views 5 minutes.
+
+=============================  ===============  ===============
+figure                         top-19           top-20
+=============================  ===============  ===============
+clock stage insertion max      363.2            334.5
+  (ps, placement parasitics)
+clock stage setup / hold (ps)  -0.8 / +5.8      -3.8 / +5.9
+global route setup / hold      +0.4 / +6.0      +0.5 / +6.2
+detailed route markers         14,975 -> 0      14,742 -> 0
+ECO before (ps)                -7.8 / +1.3      +6.3 / +1.9
+ECO cells                      16 setup and 1   1 hold swap
+                               hold swaps
+final setup / hold (ps)        +7.5 / +3.4      +6.3 / +2.7
+sign-off setup / hold (ps)     +7.5 / +3.4      +6.6 / +2.7
+sign-off worst data-pin slew   0.248 ns (FF)    0.237 ns (SS)
+sign-off port skew SS          43.4 ps          33.6 ps
+flat insertion, top's sinks    315.1            295.1
+  max (ps, extracted)
+=============================  ===============  ===============
+
+The top met setup before its ECO this time, and the ECO only slowed one
+cell for hold. The worst setup path is the AXI read-address register
+behind ``axi_arready``, 6.6 ps inside. The top's own sinks arrive 20 ps
+earlier than in top-19 and its port skew fell by 9.8 ps, though its tree
+builder had the same input apart from the partition's views and the
+placement that followed from them. This was not traced further. The
+routed layout is ``fbc_route.png``.

@@ -1,6 +1,120 @@
 Sign-off runs
 =============
 
+Run enc-17
+----------
+
+The partition of the closing run had one whole sign-off run inside
+``make signoff RUN=enc-17+top-20 SIGNOFF_ARGS=--record``, made in a fresh
+clone of commit ``7b1dc25`` with ``build/`` empty, as ``signoff run -j 6
+signoff/fbc_enc.toml --record``, while the top was built beside it::
+
+    SIGNOFF PASS fbc_enc: 26 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults, record
+
+The clone has no lock folder beside it, so ``lock`` was not compared in
+this run; ``signoff run --only lock`` passes at both levels in the
+repository.
+
+==============  ==============================  ==============================
+check           enc-16                          enc-17
+==============  ==============================  ==============================
+setup (SS)      +8.1 ps                         +11.1 ps
+hold (FF)       +2.2 ps                         +2.1 ps
+slew, data      none over, worst 0.308 ns       none over, worst 0.296 ns
+                (FF, ``place2938/A``)           (FF, ``_71623_/B2``)
+clock slew TT   39.9 ps, none over              24.6 ps, none over
+clock skew      56.0 ps                         72.6 ps
+port skew SS    24.8 ps (at most 46.9)          43.8 ps (at most 46.85),
+                                                ``cd_strb[12]``
+IR drop         VDD_ENC 0.34%, VSS 0.34%        VDD_ENC 0.34%, VSS 0.34%
+power           56.4 mW                         56.5 mW
+DRC windows     48 of 240                       48 of 240
+mutants         86.7% (control 80%)             86.7% (control 80%)
+==============  ==============================  ==============================
+
+The port skew grew with the late leaf of the compressed-data registers
+(``fbc_enc_route.rst``, run enc-17) and is now the partition's thinnest
+margin, 3.1 ps. The DRC deck ran on 48 of 240 windows, and 40,273 markers
+in the 14 rules that stock blocks break too were not judged. The RTL
+comparison again rests on 20,000 random cycles for 32 of 36,398 compare
+points (the ``bank_sub`` registers).
+
+Run top-20
+----------
+
+The top of the closing run, built on enc-17's final views and GDS in the
+same ``make signoff``, had one whole sign-off run as
+``signoff run -j 12 signoff/fbc.toml --record``::
+
+    SIGNOFF PASS fbc: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+``levels`` passes, since enc-17 passes, and the four goals pass (tile and
+sub-block rates of 64 cycles, die area 43,784 um2 against 43,785).
+
+==============  ==============================  ==============================
+check           top-19                          top-20
+==============  ==============================  ==============================
+setup (SS)      +7.5 ps                         +6.6 ps (``axi_arready`` to
+                                                ``axi_araddr[14]``)
+hold (FF)       +3.4 ps                         +2.7 ps
+slew, data      none over; worst 0.247 ns       none over; worst 0.237 ns
+                SS, 0.239 ns TT, 0.248 ns       SS, 0.226 ns TT, 0.230 ns
+                FF (``_54611_/A2``)             FF (``_68129_/A1``)
+clock slew TT   24.6 ps                         22.0 ps
+port skew SS    43.4 ps (at most 46.9)          33.6 ps (at most 46.85)
+IR drop         VDD 1.77%, VSS 1.62%,           VDD 1.77%, VSS 1.62%,
+                VDD_ENC 1.44%                   VDD_ENC 1.44%
+power           90.1 mW                         90.2 mW
+die area        43,784.3 um2 (goal 43,785)      43,784.3 um2 (goal 43,785)
+DRC windows     90 of 450                       90 of 450
+levels          pass                            pass
+==============  ==============================  ==============================
+
+With the partition's own 0.34%, the drops add up to 1.78% on VDD_ENC and
+1.96% on VSS, inside the 2.4% that the 3% limit gives at the workload's
+power. The DRC deck ran on 90 of 450 windows, and 93,062 markers in the
+18 rules that stock blocks break too were not judged. Mutants: 90% caught
+(control 100%). Equivalence proved all 384 outputs, 9,157 registers,
+their clocks and resets, and 554 macro inputs.
+
+``scripts/run_checks.sh`` then ran in the same ``make signoff``, with the
+empty pending list of ``7b1dc25``::
+
+    xreset                   PASS         3 s
+    xreset_final             PASS        40 s
+    isolation_final          PASS       196 s
+    scan_shift_fbc_enc       PASS       353 s
+    scan_shift_fbc           PASS       696 s
+    slvt_fbc_enc             PASS         4 s
+    floorplan_fbc_enc        PASS        33 s
+    slvt_fbc                 PASS         2 s
+    floorplan_fbc            PASS        34 s
+    utilization              PASS        14 s
+    flat_timing              PASS       197 s
+    clock_insertion          PASS       113 s
+    ir_maps                  PASS         8 s
+    checks: 0 failed, 0 open
+
+- Flat timing: setup +6.4 ps at SS in both functional modes, hold +2.1 ps
+  at FF in them and +5.4 ps in ``scan_shift``.
+- Clock insertion, flat from the ``clk`` pin at SS: the top's sinks reach
+  217.4 / 256.7 / 295.1 ps (min / mean / max), the partition's 255.2 /
+  286.3 / 335.1 ps and ``pclk``'s 92.3 / 94.6 / 97.6 ps. The latest sinks
+  are the partition's ``cd_strb`` and ``cd_data`` registers, 14.9 ps inside
+  the 350 ps (7.6 ps in top-19 with enc-16), so the 15 ps that the plan
+  keeps for the spread of the tree builder is missed by 0.1 ps.
+- Utilization: lane 1 at 57.0% of its 5,687 um2 (57.4% in enc-16), the
+  other lanes at 50.7 to 53.3%, the whole partition at 53.4% and the top's
+  east region at 53.4%.
+- The SLVT share is 3.5% in the partition (2,092 of 59,027 cells) and 5.4%
+  at the top (2,478 of 45,928).
+
+``make handoff`` ended the run: it collected 44 files with their manifest
+(marked dirty, since ``--record`` had rewritten ``runs/signoff.csv``) and
+read the LEF and Liberty of both levels back against the netlists (452
+and 785 port bits, PASS). The whole ``make signoff`` took 4 h 8 min
+(14,860 s) and exited with status 0.
+
 Run enc-16
 ----------
 
