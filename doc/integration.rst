@@ -9,9 +9,9 @@ the switched supply VDD_ENC, clamped into the always-on top. The block's
 ports, registers and ordering rules are in the interface guide, and its
 function is in the block plan.
 
-Figures are from the closing run, enc-16 (partition) and top-19 (top, on
-enc-16's views), built by one ``make signoff`` from a clean clone of
-commit ``dcfbce2``, as the run records give them (Sign-off runs), except
+Figures are from the closing run, enc-17 (partition) and top-20 (top, on
+enc-17's views), built by one ``make signoff`` from a clean clone of
+commit ``7b1dc25``, as the run records give them (Sign-off runs), except
 where a table names another run.
 
 Outline and placement
@@ -95,15 +95,15 @@ Supplies and power
 =======  =======  =======================  =============================  =====================  =========================
 rail     voltage  domain                   switched                       power at the workload  static drop
 =======  =======  =======================  =============================  =====================  =========================
-VDD      0.70 V   top, always on           no                             33.79 mW               1.77% (top-19)
-VDD_ENC  0.70 V   ``fbc_enc`` (``u_enc``)  by the SoC, outside the block  56.35 mW (enc-16)      0.34% inside (enc-16) and
-                                                                                                 1.44% at the top (top-19)
-VSS      0 V      both                     no                             90.14 mW (top-19)      0.34% and 1.62%
+VDD      0.70 V   top, always on           no                             33.75 mW               1.77% (top-20)
+VDD_ENC  0.70 V   ``fbc_enc`` (``u_enc``)  by the SoC, outside the block  56.46 mW (enc-17)      0.34% inside (enc-17) and
+                                                                                                 1.44% at the top (top-20)
+VSS      0 V      both                     no                             90.21 mW (top-20)      0.34% and 1.62%
 =======  =======  =======================  =============================  =====================  =========================
 
 Power is at TT, in ``func``, on the bench's ``workload`` run. The top's
-run gives 90.14 mW for the whole block and the partition's own run 56.35
-mW, so VDD is taken as the difference, 33.79 mW. The drop limit is 3% at
+run gives 90.21 mW for the whole block and the partition's own run 56.46
+mW, so VDD is taken as the difference, 33.75 mW. The drop limit is 3% at
 1.25 times the workload's power, which is 2.4% at the workload. The sums
 of both levels' drops are 1.78% on VDD_ENC and 1.96% on VSS. The top's drop check takes the partition as one load on VDD_ENC, so
 the partition's own map shows the drop inside it.
@@ -170,33 +170,33 @@ both       10 ns     scan shift, from the tester
 
 Each level's tree is built from its own clock pin. Insertion delay is the
 late arrival of the rising edge at every register and SRAM clock pin, flat
-from the ``clk`` pin at SS with the constraints' 5% derate, in runs top-19
-and enc-16:
+from the ``clk`` pin at SS with the constraints' 5% derate, in runs top-20
+and enc-17:
 
 ===========  ========  =====  ========  =========  ========
 domain       sinks     SRAMs  min (ps)  mean (ps)  max (ps)
 ===========  ========  =====  ========  =========  ========
-top          8,969     4      216.0     258.1      315.1
-partition    11,777    8      281.0     308.4      342.4
+top          8,969     4      217.4     256.7      295.1
+partition    11,777    8      255.2     286.3      335.1
 ===========  ========  =====  ========  =========  ========
 
 The port budgets below count from the mean clock arrival at the block's
 port registers, so that is the figure that your tree must balance against.
-The sign-off run top-19 measures it in ``func`` with the mode constraints:
+The sign-off run top-20 measures it in ``func`` with the mode constraints:
 
 =========  ========  ========  ========
 clock      SS (ps)   TT (ps)   FF (ps)
 =========  ========  ========  ========
-``clk``    236.6     186.9     161.2
-``pclk``   90.0      66.0      53.3
+``clk``    235.3     185.5     159.6
+``pclk``   86.7      63.9      51.8
 =========  ========  ========  ========
 
 Deliver each clock to the registers that face the block that much later
 than to the block's pin, or take the difference from the budget. The
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of ``clk`` in the
 top's Liberty views give the earliest and latest sink of both domains,
-with the partition's own tree included (178.3 and 305.7 ps at SS, rising,
-without derate, for run top-19 with enc-16).
+with the partition's own tree included (180.3 and 298.8 ps at SS, rising,
+without derate, for run top-20 with enc-17).
 
 Both resets are active low, asserted asynchronously and released through
 two synchronizer flops into their own clock. Assert both together at
@@ -269,7 +269,7 @@ Test
 
 Every flop is a scan flop, stitched by location. Each chain lies in one
 domain and on one clock, and none ends on a synchronizer's first stage.
-Lengths are from runs enc-16 and top-19 (the same as in enc-13 to top-18):
+Lengths are from runs enc-17 and top-20 (the same as in enc-13 to top-19):
 
 =======  ===========  ======  ======
 chain    domain       clock   flops
@@ -336,11 +336,12 @@ block's surroundings:
 =========================  ==========================================================  ==========================
 item                       figure                                                      run
 =========================  ==========================================================  ==========================
-flat clock insertion       342.4 ps at the partition's latest sink, 7.6 ps inside       top-19 with enc-16
+flat clock insertion       335.1 ps at the partition's latest sink, 14.9 ps inside      top-20 with enc-17
                            the 350 ps
-flat hold                  +2.2 ps at FF in ``func`` and ``func_encoff``               top-19 with enc-16
-port skew at the top       43.4 ps at SS against 46.9 ps                               top-19
-data-pin slew              0.308 ns at FF in the partition against 0.32 ns             enc-16
+flat hold                  +2.1 ps at FF in ``func`` and ``func_encoff``               top-20 with enc-17
+port skew in the           43.8 ps at SS against 46.85 ps, at ``cd_strb[12]``          enc-17
+partition
+top setup                  +6.6 ps at SS, ``axi_arready`` to ``axi_araddr[14]``        top-20
 =========================  ==========================================================  ==========================
 
 What was not checked in full, or was estimated:
@@ -349,7 +350,7 @@ What was not checked in full, or was estimated:
   at every corner, and their power and drop rest on the specification's
   figures, so every SRAM figure is an estimate.
 - DRC ran on sampled windows, 48 of the partition's 240 and 90 of the
-  top's 450, and 40,347 and 93,146 markers in the rules that stock blocks
+  top's 450, and 40,273 and 93,062 markers in the rules that stock blocks
   break too were not judged. The SRAM macros are black boxes there.
 - The kit has no antenna rules, so no antenna check ran.
 - Equivalence was proved in full at both levels in the closing run, but

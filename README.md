@@ -13,7 +13,7 @@ always-on top (`fbc`).
 
 ![routed top](runs/layout_small.png)
 
-The routed top (run top-19): the encode partition `fbc_enc` as its
+The routed top (run top-20): the encode partition `fbc_enc` as its
 abstract in the west, the header cache banks in the middle and the two
 fetch buffers at the east edge.
 
@@ -26,25 +26,26 @@ final netlists) and the AXI master's owed-beat sums formed ahead of their
 select (`52a5cf6`, from a 4.9 ps setup miss in sign-off). The outline was
 then resized from the routed area of each region (`doc/plan.rst`, Sizes).
 
-The figures below come from the closing run, enc-16 (partition) and top-19
+The figures below come from the closing run, enc-17 (partition) and top-20
 (top), built and signed off by one `make signoff` from a fresh clone of
-commit `dcfbce2` with an empty `build/` (`runs/signoff.rst`,
-`runs/fbc_enc_route.rst`, `runs/fbc_route.rst`). Both levels give
+commit `7b1dc25` with an empty `build/` (`runs/signoff.rst`,
+`runs/fbc_enc_route.rst`, `runs/fbc_route.rst`). Later commits change only
+records and documents. Both levels give
 SIGNOFF PASS, every project check passes, and `signoff/pending` is empty.
 Every SRAM figure rests on typical-only models and is an estimate.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock | 0.937 ns (1.067 GHz) at SS, 5% OCV, 28 ps | setup met in sign-off: partition +8.1 ps, top +7.5 ps; flat +7.5 ps | enc-16, top-19 |
-| hold | 8 ps at SS and FF | met in sign-off at FF: partition +2.2 ps, top +3.4 ps; flat +2.2 ps (func), +5.1 ps (scan_shift) | enc-16, top-19 |
-| clock insertion | at most 350 ps in both domains | flat from the `clk` pin at SS: top 216 / 258 / 315 ps, partition 281 / 308 / 342 ps (min / mean / max); `pclk` 95 to 106 ps | top-19 with enc-16 |
-| slew | 0.32 ns on data pins | partition 0.308 ns at worst (FF), top 0.248 ns (FF) | enc-16, top-19 |
-| SLVT share | at most 28% of cells | partition 4.3%, top 5.4% | enc-16, top-19 |
-| static IR drop | 3% at 1.25x workload power (2.4% at the workload) | partition: VDD_ENC 0.34%, VSS 0.34%; top: VDD 1.77%, VSS 1.62%, VDD_ENC 1.44%; sums 1.78% (VDD_ENC) and 1.96% (VSS); maps in `runs/ir_*.png` | enc-16, top-19 |
+| clock | 0.937 ns (1.067 GHz) at SS, 5% OCV, 28 ps | setup met in sign-off: partition +11.1 ps, top +6.6 ps; flat +6.4 ps | enc-17, top-20 |
+| hold | 8 ps at SS and FF | met in sign-off at FF: partition +2.1 ps, top +2.7 ps; flat +2.1 ps (func), +5.4 ps (scan_shift) | enc-17, top-20 |
+| clock insertion | at most 350 ps in both domains | flat from the `clk` pin at SS: top 217 / 257 / 295 ps, partition 255 / 286 / 335 ps (min / mean / max); `pclk` 92 to 98 ps | top-20 with enc-17 |
+| slew | 0.32 ns on data pins | partition 0.296 ns at worst (FF), top 0.237 ns (SS) | enc-17, top-20 |
+| SLVT share | at most 28% of cells | partition 3.5%, top 5.4% | enc-17, top-20 |
+| static IR drop | 3% at 1.25x workload power (2.4% at the workload) | partition: VDD_ENC 0.34%, VSS 0.34%; top: VDD 1.77%, VSS 1.62%, VDD_ENC 1.44%; sums 1.78% (VDD_ENC) and 1.96% (VSS); maps in `runs/ir_*.png` | enc-17, top-20 |
 | tile rate | at most 64 cycles | 64.00 | bench `workload` |
 | sub-block rate | at most 64 cycles a lane | 64.00 (workload, and frontload at L2 latencies of 10 to 16, 40 to 46 and 54 to 60 cycles) | bench `workload`, `frontload` |
-| size | about 51,000 cells, 12 macros | 56,956 + 42,901 cells after synthesis, 12 macros | enc-16, top-19 |
-| utilization | 54% per region, 2:1 outline | partition 53.9% (lanes 50.7 to 57.4%), top's east region 53.3%; die 43,784.3 um2 (goal 43,785), outline 295.92 x 147.96 um | enc-16, top-19 |
+| size | about 51,000 cells, 12 macros | 56,956 + 42,901 cells after synthesis, 12 macros | enc-17, top-20 |
+| utilization | 54% per region, 2:1 outline | partition 53.4% (lanes 50.7 to 57.0%), top's east region 53.4%; die 43,784.3 um2 (goal 43,785), outline 295.92 x 147.96 um | enc-17, top-20 |
 
 ## Release 1.0
 
@@ -98,14 +99,19 @@ Closed:
   (`make handoff`, described in `doc/integration.rst`) and `make signoff`,
   which runs the partition's sign-off beside the top's build, the top's,
   the project's checks side by side and then the hand-off;
-- closure: the closing run enc-16/top-19, one `make signoff` from a clean
-  clone of `dcfbce2`, gives SIGNOFF PASS at both levels, with both levels
+- closure: the closing run enc-17/top-20, one `make signoff` from a clean
+  clone of `7b1dc25`, gives SIGNOFF PASS at both levels, with both levels
   routed with no marker, and every project check passes (X after reset,
   the isolation simulation of the final netlists, scan shift at both
   levels, SLVT share, floorplan checks, region utilization, flat timing,
   flat clock insertion, IR maps); `tests/README.rst` says how each check
   was seen to fail on a bad input;
-- the fixes that the previous closing run called for, each at its cause:
+- the partition's clock gates drive their own branch buffers, in place of
+  the tree builder's root buffer, and are cut to 80 registers: the flat
+  insertion of the partition's latest sink fell from 342.4 to 335.1 ps,
+  its mean from 308.4 to 286.3 ps, and the top's port skew from 43.4 to
+  33.6 ps (`runs/fbc_enc_clock_trial.rst`, Gate roots);
+- the fixes that the run before called for, each at its cause:
   the top's nets over 64 loads split before routing (worst top slew
   0.248 ns, from 0.333 ns), a 10 ps hold margin at the top's own inputs
   in its flow (flat scan-shift hold +5.1 ps, from -0.5 ps), the
@@ -118,16 +124,16 @@ Closed:
 
 Open:
 
-- Clock insertion passes at 342.4 ps, 7.6 ps inside the 350 ps, but not
-  with the 15 ps that the plan keeps for the spread of the tree builder,
-  and the partition's share from its own pin is 313.0 ps against the
-  plan's 300 ps. Its clock stage put one more delay buffer (about 16 ps)
-  above the register tree than on enc-15's placement, where the flat
-  maximum was 324.3 ps (`runs/fbc_enc_route.rst`, run enc-16). A
-  shallower tree for the ungated registers is the next step.
-- Thin margins: hold +2.2 ps flat in the functional modes and +2.2 ps in
-  the partition, top port skew 43.4 ps against 46.9 ps, partition slew
-  0.308 ns against 0.32 ns.
+- Clock insertion passes at 335.1 ps, 14.9 ps inside the 350 ps, 0.1 ps
+  short of the 15 ps that the plan keeps for the spread of the tree
+  builder, and the partition's share from its own pin is 305.9 ps against
+  the plan's 300 ps. The latest sinks are the compressed-data output
+  registers, whose leaf buffer is the farthest of 14 on one branch net
+  (`runs/fbc_enc_route.rst`, run enc-17). A smaller fanout on the gated
+  levels of the tree is the next step.
+- Thin margins: partition port skew 43.8 ps against 46.85 ps (the same
+  late registers), hold +2.1 ps flat in the functional modes and in the
+  partition, top setup +6.6 ps.
 - The decode rate of one pixel a cycle per lane is stated for L2 read
   latencies up to 60 cycles and measured at both ends (`tb/README.rst`).
   A lane that misses the header cache on every request holds it only up
