@@ -323,12 +323,12 @@ marks ``clk`` and ``pclk`` as signal pins.
 Sign-off state
 --------------
 
-Both levels give ``SIGNOFF PASS``: the partition's run enc-16 and the
-top's run top-19, ``levels`` among its checks. Every project check passes
+Both levels give ``SIGNOFF PASS``: the partition's run enc-17 and the
+top's run top-20, ``levels`` among its checks. Every project check passes
 on them, flat timing and flat clock insertion included, and
 ``signoff/pending`` is empty. The release runs (``signoff run --release``)
-then passed at both levels on the same build, so this is release 1.0, at
-commit ``dcfbce2``.
+then passed at both levels on the same build, so this is release 1.1, at
+commit ``7b1dc25``.
 
 Some margins are thin, and you should know them before you change the
 block's surroundings:

@@ -47,13 +47,13 @@ Every SRAM figure rests on typical-only models and is an estimate.
 | size | about 51,000 cells, 12 macros | 56,956 + 42,901 cells after synthesis, 12 macros | enc-17, top-20 |
 | utilization | 54% per region, 2:1 outline | partition 53.4% (lanes 50.7 to 57.0%), top's east region 53.4%; die 43,784.3 um2 (goal 43,785), outline 295.92 x 147.96 um | enc-17, top-20 |
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit `dcfbce2`, the commit of the closing run
-enc-16/top-19. One `make signoff RUN=enc-16+top-19 SIGNOFF_ARGS=--record`
+Release 1.1 is commit `7b1dc25`, the commit of the closing run
+enc-17/top-20. One `make signoff RUN=enc-17+top-20 SIGNOFF_ARGS=--record`
 from a fresh clone of it with an empty `build/` rebuilt both levels to
 GDS, signed them off (SIGNOFF PASS at both), ran every project check
-(all pass) and collected the hand-off views, in 4 h 41 min. Nothing was
+(all pass) and collected the hand-off views, in 4 h 8 min. Nothing was
 pending at either level, so `signoff run --release` followed at each
 level on the same build:
 
@@ -64,7 +64,9 @@ The release runs compare the figures with `runs/signoff.csv`, which the
 closing run had written (`record` passes). The clone had no lock folder
 beside it, so `lock` was not compared there; `signoff run --only lock`
 passes at both levels in the repository. Records are in
-`runs/signoff.rst` and `runs/handoff.rst`.
+`runs/signoff.rst` and `runs/handoff.rst`. Release 1.0, commit `dcfbce2`
+(closing run enc-16/top-19), differs from 1.1 only in the partition's
+clock stage.
 
 Signed off: both levels in every mode (`func`, `func_encoff`,
 `scan_shift`) at SS, TT and FF, with both rails inside their limits, and
@@ -119,7 +121,7 @@ Closed:
   57.4%, from 58.1%) and a 15 ps setup margin on its compressed-data
   outputs in its flow (partition setup +8.1 ps, from +3.7 ps);
 - the top's timing views carry the partition's tree in their clock arcs;
-- release 1.0: `signoff run --release` passes at both levels on the
+- release 1.1: `signoff run --release` passes at both levels on the
   closing run's build.
 
 Open:
@@ -150,10 +152,10 @@ runs the sign-off command's `lock`, `design`, `bench` and `mutants`
 checks at both levels and `coverage` at the top, the partition's flow through global
 placement and scan stitching with its own checks, `signoff run --early` on
 the partition's placed database and on the top's synthesized netlist, and
-the floorplan check. From a clean clone it took 13.8 minutes at commit
-`dcfbce2` (826 s, beside the closing run's synthesis and placement) and
-19.1 minutes at `fb15e42` (1,147 s, at low priority beside the top's
-release run).
+the floorplan check. From a clean clone it took 14.5 minutes at commit
+`5b389b7` (872 s, at low priority beside the closing run's partition
+stages), 13.8 minutes at `dcfbce2` (826 s) and 19.1 minutes at `fb15e42`
+(1,147 s, at low priority beside a release run).
 
 `make` builds both levels to GDS, `make handoff RUN=<name>` collects the
 hand-off views under `build/handoff/` with a manifest and reads them back
