@@ -37,6 +37,10 @@ buffer_clock_pin clk $clock_pin_buffer
 # Drive each gated subtree from its gate, then trim the padding that balanced the root buffers
 drop_gate_roots
 trim_delay_buffers
+
+# Give each cluster of a wide leaf-level net its own copy of the net's driver
+split_wide_branches $branch_span_um
+
 set bank_clock_buffer BUFx8_ASAP7_75t_SL
 hang_bank_clocks $banks $bank_clock_buffer
 estimate_parasitics -placement

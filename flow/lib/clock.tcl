@@ -361,6 +361,120 @@ proc split_gate_clusters {sinks span {max_registers 1000000}} {
   return [concat [split_gate_clusters $low $span $max_registers] [split_gate_clusters $high $span $max_registers]]
 }
 
+# Give each cluster of a wide leaf-level net a copy of the net's driver
+# The global router joins a net's pins by a shortest Steiner tree, which
+# need not pass near the driver. In run enc-17 the net clknet_3_7_0_clk fed
+# 14 leaf buffers over 22 x 58 um from a driver at their middle, after the
+# delay buffers between them had been removed. Routed, its south-east
+# leaves hung at the end of a 100 um path round by the north, with 141 ps
+# of slew and 46 ps of wire, and their registers were the latest in the
+# block (305.9 ps). Each net that feeds only leaf buffers and gates is cut
+# into clusters within span_um (half perimeter) as the gates are. The
+# largest cluster keeps the driver, moved to its centroid, and every other
+# cluster gets a copy of the driver at its own centroid, fed from the
+# driver's input, so the depth of the tree does not change. Upper levels
+# are left as the builder balanced them: cutting them as well took the
+# latest register from 304 to 380 ps in a trial. A buffer in series for
+# each far cluster, the other way round, added a level and ended 8 ps later
+# at global routing than these copies.
+set branch_span_um 50
+proc split_wide_branches {span_um} {
+  set block [ord::get_db_block]
+  set span [ord::microns_to_dbu $span_um]
+  set nets {}
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf* [$inst getName]] || ![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set output [[$inst findITerm Y] getNet]
+    set sinks {}
+    foreach pin [$output getITerms] {
+      if {![$pin isInputSignal]} {
+        continue
+      }
+      set load [$pin getInst]
+      set master [[$load getMaster] getName]
+      if {[string match BUF* $master] && ![drives_clock_sinks $load]} {
+        set sinks {}
+        break
+      }
+      if {![string match BUF* $master] && ![string match ICG* $master]} {
+        set sinks {}
+        break
+      }
+      lassign [$load getLocation] x y
+      lappend sinks [list $pin $x $y]
+    }
+    if {[llength $sinks] >= 3} {
+      lappend nets [list $inst $sinks]
+    }
+  }
+  set copies 0
+  set split 0
+  foreach entry $nets {
+    lassign $entry driver sinks
+    set clusters [split_gate_clusters $sinks $span]
+    if {[llength $clusters] < 2} {
+      continue
+    }
+    incr split
+    set clusters [lsort -decreasing -command {apply {{a b} {expr {[llength $a] - [llength $b]}}}} $clusters]
+    set input [[$driver findITerm A] getNet]
+    set output [[$driver findITerm Y] getNet]
+    set index 0
+    foreach cluster $clusters {
+      set sum_x 0
+      set sum_y 0
+      foreach sink $cluster {
+        lassign $sink pin x y
+        incr sum_x $x
+        incr sum_y $y
+      }
+      set mid_x [expr {$sum_x / [llength $cluster]}]
+      set mid_y [expr {$sum_y / [llength $cluster]}]
+      if {$index == 0} {
+        $driver setLocation $mid_x $mid_y
+        incr index
+        continue
+      }
+      set copy [odb::dbInst_create $block [$driver getMaster] [$driver getName]_s$index]
+      set copy_net [odb::dbNet_create $block [$output getName]_s$index]
+      $copy_net setSigType CLOCK
+      [$copy findITerm A] connect $input
+      [$copy findITerm Y] connect $copy_net
+      foreach sink $cluster {
+        set pin [lindex $sink 0]
+        $pin disconnect
+        $pin connect $copy_net
+      }
+      $copy setLocation $mid_x $mid_y
+      $copy setPlacementStatus PLACED
+      incr copies
+      incr index
+    }
+    puts [format "clock: %s split into %d nets of %s buffers" [$driver getName] [llength $clusters] \
+      [join [lmap cluster $clusters {llength $cluster}] /]]
+  }
+  global_connect
+  detailed_placement
+  puts "clock: $split leaf-level nets wider than $span_um um split, $copies driver copies"
+  return $copies
+}
+
+# Whether a buffer drives a register, bank or gate
+proc drives_clock_sinks {inst} {
+  set net [[$inst findITerm Y] getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach pin [$net getITerms] {
+    if {[$pin isInputSignal] && ![string match BUF* [[[$pin getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Remove the tree's delay buffers wherever every register below them stays at or after the earliest register
 # The tree builder balances the gated subtrees on its own delay model,
 # which left most gated registers 30 to 40 ps later than those of the
