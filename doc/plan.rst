@@ -745,7 +745,14 @@ every gated register, and the ungated registers were padded to match.
 On run enc-16's placement the latest register moved from 334.2 to 306.3
 ps at the clock stage (Clock tree trial on the placed partition, Gate
 roots on enc-16's placement). Delay buffers that
-no register needs are removed. Each bank hangs on a ``BUFx8`` of its own, fed
+no register needs are removed. Each net that then feeds only leaf buffers
+and gates over more than 50 um of half perimeter is cut into clusters
+within 50 um, and every cluster but the largest gets a copy of the net's
+driver, fed from the same net as the driver. The global router joins a
+net's pins by a shortest Steiner tree, not from its driver. In run enc-17
+one such net of 14 leaves was routed 160 um long round its driver, and
+its registers were the partition's latest, at 305.9 ps (Clock tree trial
+on the placed partition, Wide leaf-level nets). Each bank hangs on a ``BUFx8`` of its own, fed
 one level above its registers' leaf, so that its 25 fF clock pin stays off
 the leaf nets. The banks then arrive within about 25 ps of their
 registers rather than early, and hold repair adds the delay cells that

@@ -727,3 +727,69 @@ and hold the remaining trunk padding, and the south-west branch to lane
 
 Not checked here: the variant was not routed or extracted in a trial. Its
 routed and flat figures come from run enc-17/top-20.
+
+Wide leaf-level nets on enc-17's placement
+------------------------------------------
+
+Run enc-17 signed off with 335.1 ps of flat insertion, 14.9 ps inside the
+350 ps cap, and the partition's share from its own pin was 305.9 ps. Every
+register later than 285 ps in its extracted tree sat below one net,
+``clknet_3_7_0_clk``, which fed 14 leaf buffers over 22 x 58 um from a
+``BUFx12f`` at their middle (125, 96). The tree builder had given it fewer
+loads; ``trim_delay_buffers`` removed the delay buffers between it and
+the leaves, and their loads joined it. On the routed database (SS, its
+SPEF) the leaves' input arrivals ran up the net's wire in order::
+
+    clkbuf_3_7_0_clk     BUFx12f  (125,96)   out 135.9
+    clkbuf_leaf_35_clk   BUFx8    (133,83)   in 142.1  slew  36.0
+    clkbuf_leaf_19_clk   BUFx8    (128,136)  in 158.1  slew  78.7
+    clkbuf_leaf_21_clk   BUFx8    (150,129)  in 168.0  slew 104.3
+    clkbuf_leaf_24_clk   BUFx8    (142,102)  in 176.9  slew 127.3
+    clkbuf_leaf_30_clk   BUFx8    (147,78)   in 182.0  slew 140.8
+
+The net's 160 um of wire (110 um of it on M5) went north from the driver
+to y = 134 um and came back down the east side to the south-east leaves,
+which lie 15 to 25 um from the driver. The global route's guide has the same shape:
+the router joins the pins by a shortest Steiner tree, which does not
+favour the driver. The placement estimate of the clock stage, on its own
+tree, gave that net 16.9 ps of wire; global routing gave 50.1 ps and the
+extracted net 46.1 ps, with 141 ps of slew at the far leaf. The next
+latest group, outside that net, ended at 277.4 ps.
+
+Three variants of ``split_wide_branches`` ran on enc-17's placed database
+in scratch clones at ``8ec3514``, four threads each. Each cuts a net's
+buffers into clusters within 50 um of half perimeter, as the gates are
+cut. Trial 1 cuts every branch net, deepest first, and gives each cluster
+but the largest a copy of the driver fed from the driver's input. Trial 2
+does so only for nets that feed leaf buffers and gates, after the delay
+buffers are trimmed. Trial 3 cuts the same nets as trial 2 but hangs each
+far cluster on a buffer in series, placed at its centroid. Global routing
+then ran on each trial's clock database with the flow's layers and
+adjustments, and the figures come from its parasitics, before any repair.
+
+==========================================  =========  =========  =========  =========
+figure (SS)                                 enc-17     trial 1    trial 2    trial 3
+==========================================  =========  =========  =========  =========
+nets cut / buffers added                    0          21 / 40    10 / 14    10 / 14
+insertion max, clock stage, before repair   303.9      379.7      309.7      319.2
+latest register at global routing (ps)      332.9      not run    312.5      320.6
+latest group at global routing              cd_data,   not run    lane 3     lane 2
+                                            cd_strb               delay      bank_rdata
+worst clock net wire at global routing      50.1       not run    31.1       32.0
+(ps) and its net                            3_7_0                 1_1_0      pin net
+setup WNS at global routing, no repair      -112.4     not run    -165.0     -174.0
+hold WNS at global routing, no repair       -38.2      not run    -10.3      -5.4
+==========================================  =========  =========  =========  =========
+
+Trial 1 turned the builder's upper levels into wide nets fed from the
+pin buffer, and its latest register came 76 ps later at the clock stage,
+so it was not routed. Trial 3 added a level to each far cluster, and the
+clusters that had not been slow became the latest. Trial 2 took 20.4 ps
+off the latest register at global routing. Its copies load the net above
+them: ``clknet_1_1_0_clk`` went from 4 to 10 loads and took 31.1 ps of
+wire, the worst in that tree. The partition's clock stage now does as
+trial 2 (``4f80c24``).
+
+Not checked here: the setup figures before repair are not comparable with
+the flow's, which repairs at global routing, and the trials were not
+routed. The routed and flat figures come from run enc-18/top-21.
