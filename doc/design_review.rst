@@ -93,8 +93,8 @@ First review
        clocks are up to 40 ps early, and the split is set from a trial.
      - the clock-tree trials (runs/fbc_enc_clock_trial.rst), then the flat
        insertion check (``scripts/check_clock.tcl``) on each routed pair of
-       levels; the closing run enc-17/top-20 reads 335.1 ps at the latest
-       sink, 14.9 ps inside the cap
+       levels; the closing run enc-18/top-21 reads 315.4 ps at the latest
+       sink, 34.6 ps inside the cap
    * - R8
      - minor
      - ``pwr_ack`` was defined as clamped and idle, but the partition's idle
@@ -128,7 +128,7 @@ First review
        and early SRAM clocks cut the hold buffers.
      - the outline resized from the routed areas of runs enc-10 and top-12 (the plan's Sizes
        section), the region utilization check on every routed pair (lane 1
-       at 57.0% against 58% in enc-17, 57.4% in enc-16), the hold-buffer count
+       at 56.6% against 58% in enc-18, 57.0% in enc-17), the hold-buffer count
        in the run table
 
 Second review

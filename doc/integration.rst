@@ -9,10 +9,10 @@ the switched supply VDD_ENC, clamped into the always-on top. The block's
 ports, registers and ordering rules are in the interface guide, and its
 function is in the block plan.
 
-Figures are from the closing run, enc-17 (partition) and top-20 (top, on
-enc-17's views), built by one ``make signoff`` from a clean clone of
-commit ``7b1dc25``, as the run records give them (Sign-off runs), except
-where a table names another run.
+Figures are from the closing run, enc-18 (partition) and top-21 (top, on
+enc-18's views), built by one ``make signoff`` from a clean clone of
+commit ``4f80c24``, as the run records give them (Sign-off runs), except
+where a table or sentence names another run.
 
 Outline and placement
 ---------------------
@@ -95,10 +95,10 @@ Supplies and power
 =======  =======  =======================  =============================  =====================  =========================
 rail     voltage  domain                   switched                       power at the workload  static drop
 =======  =======  =======================  =============================  =====================  =========================
-VDD      0.70 V   top, always on           no                             33.75 mW               1.77% (top-20)
-VDD_ENC  0.70 V   ``fbc_enc`` (``u_enc``)  by the SoC, outside the block  56.46 mW (enc-17)      0.34% inside (enc-17) and
-                                                                                                 1.44% at the top (top-20)
-VSS      0 V      both                     no                             90.21 mW (top-20)      0.34% and 1.62%
+VDD      0.70 V   top, always on           no                             33.75 mW               1.77% (top-21)
+VDD_ENC  0.70 V   ``fbc_enc`` (``u_enc``)  by the SoC, outside the block  56.56 mW (enc-18)      0.34% inside (enc-18) and
+                                                                                                 1.44% at the top (top-21)
+VSS      0 V      both                     no                             90.30 mW (top-21)      0.34% and 1.62%
 =======  =======  =======================  =============================  =====================  =========================
 
 Power is at TT, in ``func``, on the bench's ``workload`` run. The top's
@@ -170,25 +170,25 @@ both       10 ns     scan shift, from the tester
 
 Each level's tree is built from its own clock pin. Insertion delay is the
 late arrival of the rising edge at every register and SRAM clock pin, flat
-from the ``clk`` pin at SS with the constraints' 5% derate, in runs top-20
-and enc-17:
+from the ``clk`` pin at SS with the constraints' 5% derate, in runs top-21
+and enc-18:
 
 ===========  ========  =====  ========  =========  ========
 domain       sinks     SRAMs  min (ps)  mean (ps)  max (ps)
 ===========  ========  =====  ========  =========  ========
-top          8,969     4      217.4     256.7      295.1
-partition    11,777    8      255.2     286.3      335.1
+top          8,969     4      202.5     260.5      315.4
+partition    11,777    8      255.9     288.7      315.2
 ===========  ========  =====  ========  =========  ========
 
 The port budgets below count from the mean clock arrival at the block's
 port registers, so that is the figure that your tree must balance against.
-The sign-off run top-20 measures it in ``func`` with the mode constraints:
+The sign-off run top-21 measures it in ``func`` with the mode constraints:
 
 =========  ========  ========  ========
 clock      SS (ps)   TT (ps)   FF (ps)
 =========  ========  ========  ========
-``clk``    235.3     185.5     159.6
-``pclk``   86.7      63.9      51.8
+``clk``    238.9     189.4     163.7
+``pclk``   89.1      65.5      53.0
 =========  ========  ========  ========
 
 Deliver each clock to the registers that face the block that much later
@@ -323,12 +323,13 @@ marks ``clk`` and ``pclk`` as signal pins.
 Sign-off state
 --------------
 
-Both levels give ``SIGNOFF PASS``: the partition's run enc-17 and the
-top's run top-20, ``levels`` among its checks. Every project check passes
+Both levels give ``SIGNOFF PASS``: the partition's run enc-18 and the
+top's run top-21, ``levels`` among its checks. Every project check passes
 on them, flat timing and flat clock insertion included, and
 ``signoff/pending`` is empty. The release runs (``signoff run --release``)
-then passed at both levels on the same build, so this is release 1.1, at
-commit ``7b1dc25``.
+have not been run on that build. The last release, 1.1, is commit
+``7b1dc25`` (runs enc-17 and top-20), which differs only in the
+partition's clock stage.
 
 Some margins are thin, and you should know them before you change the
 block's surroundings:
@@ -336,12 +337,10 @@ block's surroundings:
 =========================  ==========================================================  ==========================
 item                       figure                                                      run
 =========================  ==========================================================  ==========================
-flat clock insertion       335.1 ps at the partition's latest sink, 14.9 ps inside      top-20 with enc-17
-                           the 350 ps
-flat hold                  +2.1 ps at FF in ``func`` and ``func_encoff``               top-20 with enc-17
-port skew in the           43.8 ps at SS against 46.85 ps, at ``cd_strb[12]``          enc-17
-partition
-top setup                  +6.6 ps at SS, ``axi_arready`` to ``axi_araddr[14]``        top-20
+top setup                  +0.9 ps at SS, ``u_hdr_writer.serve_update_q`` to the       top-21, and flat with enc-18
+                           header cache's data bank
+flat hold                  +2.0 ps at FF in ``func`` and ``func_encoff``               top-21 with enc-18
+port skew at the top       40.1 ps at SS against 46.85 ps, at ``u_body_writer``        top-21
 =========================  ==========================================================  ==========================
 
 What was not checked in full, or was estimated:

@@ -137,6 +137,16 @@ enc-17   fbc_enc    final and GDS, 0 markers,    +0.5      0           +2.1     
 top-20   fbc        final and GDS on enc-17's    +6.3      0           +2.7      10,465    fbc_route
                     views, 0 markers, SIGNOFF
                     PASS
+enc-18t  fbc_enc    clock stage and global       +0.8      0           +5.3      12,127    fbc_enc_clock_trial
+                    route on enc-17's
+                    placement, three ways to
+                    cut wide leaf-level nets
+enc-18   fbc_enc    final and GDS, 0 markers,    +0.6      0           +2.0      12,142    fbc_enc_route
+                    leaf-level nets cut,
+                    SIGNOFF PASS
+top-21   fbc        final and GDS on enc-18's    +0.9      0           +4.2      10,468    fbc_route
+                    views, 0 markers, SIGNOFF
+                    PASS
 =======  =========  ===========================  ========  ==========  ========  ========  ======================
 
 The partition's area counts its cells and banks, over a core of 14,972
@@ -144,7 +154,7 @@ um2 up to enc-4, 23,001 um2 from enc-5 and 22,661 um2 from enc-13. The
 top's counts its own cells and macros, over the 12,685 um2 of core outside
 the partition up to top-5, 18,955 um2 from top-6 and 20,878 um2 from
 top-15. Overflow and DRC count stand in the stage column and in the
-records. Runs enc-17 and top-20, the closing run, are the current ones, and
+records. Runs enc-18 and top-21, the closing run, are the current ones, and
 their sign-off results are in ``signoff.rst`` with the
 earlier ones. The databases of every run before enc-12 were lost when the
 machine was restarted.
@@ -183,7 +193,19 @@ the partition's sign-off (15 minutes) beside top-17's flow (1 h 9 min),
 the top's sign-off with twelve jobs (15 minutes), the project's checks
 side by side (10 minutes) and the hand-off (2 minutes).
 
-The closing run enc-17/top-20 was one ``make signoff`` from a fresh clone
+The closing run enc-18/top-21 was one ``make signoff`` from a fresh clone
+of ``4f80c24`` with ``build/`` empty, and took 4 h 18 min (15,488 s) in
+all. Synthesis and the partition's stages to its clock tree took 14
+minutes, its global routing with repair 3, detailed routing 1 h 56 min
+on eight threads and the ECO to its views 7 minutes. The partition's
+sign-off (18 minutes) ran beside the top's flow (1 h 22 min, of which
+1 h 1 min of detailed routing), followed by the top's sign-off (24
+minutes), the project's checks and the hand-off.
+The enc-18t row is the clock stage that the closing run reproduced; the
+trials of that record each took about 8 minutes for the clock stage and
+5 for global routing on four threads.
+
+The previous closing run enc-17/top-20 was one ``make signoff`` from a fresh clone
 of ``7b1dc25`` with ``build/`` empty, and took 4 h 8 min (14,860 s) in
 all. Synthesis and the partition's stages to its clock tree took 19
 minutes, its global routing with repair 5, detailed routing 1 h 29 min

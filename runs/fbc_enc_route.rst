@@ -606,3 +606,56 @@ slots, which meet the setup-critical path from ``ending`` at one gate,
 were left 4.8 ps short until the ECO closed them. A smaller fanout on
 the gated levels of the tree was not tried. The routed layout is
 ``fbc_enc_route.png``.
+
+Run enc-18: the closing run's partition
+---------------------------------------
+
+Run enc-18 is the partition of ``make signoff RUN=enc-18+top-21
+SIGNOFF_ARGS=--record``, started in a fresh clone of commit ``4f80c24``
+with ``build/`` empty and not touched until it ended. Its stages up to
+placement are enc-17's. Its clock stage then cuts each leaf-level net
+wider than 50 um and gives each cluster a copy of the net's driver
+(``fbc_enc_clock_trial.rst``, Wide leaf-level nets), and it reproduced
+trial 2 of that record exactly.
+
+=============================  ===============  ===============
+figure                         enc-17           enc-18
+=============================  ===============  ===============
+leaf-level nets split /        0 / 0            10 / 14
+  driver copies
+clock stage insertion (ps)     256.6 / 281.7    252.3 / 285.7
+  min / mean / max             / 306.3          / 309.7
+clock stage setup / hold (ps)  +0.5 / +2.6      +0.8 / +5.3
+global route setup / hold      +0.6 / -4.8      +0.1 / +6.0
+detailed route markers         19,274 -> 0      19,034 -> 0
+  (first pass, last)
+ECO before (ps)                -19.9 / -3.3     -15.3 / -0.8
+ECO changes (setup, hold)      91, 22           124, 5
+final setup / hold (ps)        +0.5 / +2.1      +0.6 / +2.0
+sign-off setup / hold (ps)     +11.1 / +2.1     +9.1 / +2.0
+extracted insertion from the   225.9 / 257.0    226.5 / 259.3
+  pin, min / mean / max (ps)   / 305.9          / 285.7
+worst clock net wire (ps)      46.1             26.9
+  and its net                  3_7_0            1_1_0
+sign-off clock skew (ps)       72.6             55.1
+sign-off port skew SS (ps)     43.8             21.4
+worst data-pin slew (ns)       0.2956 (FF)      0.2686 (FF)
+=============================  ===============  ===============
+
+Detailed routing took 1 h 56 min on eight threads, with 2,569, 1,413, 66,
+3, 2, 2 and 0 markers after the later passes. The extracted insertion
+figures were read on the routed database with its SPEF at SS, from the
+partition's own ``clk`` pin, and the same script gives enc-17's figures
+as recorded above.
+
+The partition's latest register moved 20.2 ps earlier, to 285.7 ps, and
+the south-east registers behind ``clknet_3_7_0_clk`` are no longer the
+latest: that net now has ten loads and its copy ``clknet_3_7_0_clk_s1``
+four, and their registers end at 280.1 and 269.7 ps. The latest group is
+now lane 2's ``raw_low`` gate behind ``delaybuf_15_clk`` (50 registers,
+279.7 to 285.7 ps), followed within 5 ps by the ungated tree and lane 3's
+``delay`` gate. The widest clock net is now ``clknet_1_1_0_clk``, which
+feeds ten branch buffers (the builder's four and six copies) over 153 um
+of half perimeter with 26.9 ps of wire. The port skew halved because the
+compressed-data registers now arrive with the rest. The routed layout is
+``fbc_enc_route.png``.

@@ -620,3 +620,41 @@ earlier than in top-19 and its port skew fell by 9.8 ps, though its tree
 builder had the same input apart from the partition's views and the
 placement that followed from them. This was not traced further. The
 routed layout is ``fbc_route.png``.
+
+Run top-21: the closing run's top
+---------------------------------
+
+Run top-21 was built by ``make signoff RUN=enc-18+top-21`` at ``4f80c24``,
+in a fresh clone with ``build/`` empty, on enc-18's final views and GDS,
+beside the partition's sign-off run. The top's own flow is top-20's; only
+the partition's views differ. The floorplan to the clock stage took 10
+minutes, global routing 5, detailed routing 1 h 1 min on eight threads
+and the ECO, fill and views 6 minutes.
+
+=============================  ===============  ===============
+figure                         top-20           top-21
+=============================  ===============  ===============
+clock stage insertion max      334.5            358.4
+  (ps, placement parasitics)
+clock stage setup / hold (ps)  -3.8 / +5.9      -6.6 / +5.9
+global route setup / hold      +0.5 / +6.2      -4.1 / +6.0
+detailed route markers         14,742 -> 0      14,299 -> 0
+ECO before (ps)                +6.3 / +1.9      +0.9 / +4.2
+ECO cells                      1 hold swap      none
+final setup / hold (ps)        +6.3 / +2.7      +0.9 / +4.2
+sign-off setup / hold (ps)     +6.6 / +2.7      +0.9 / +4.2
+sign-off worst data-pin slew   0.237 ns (SS)    0.255 ns (SS)
+sign-off port skew SS          33.6 ps          40.1 ps
+=============================  ===============  ===============
+
+The top's tree came out later than top-20's with the same flow. At the
+clock stage its latest sink was 23.9 ps later and its mean 4.6 ps later,
+while the header cache's data bank stayed where it was (325.2 against
+327.1 ps). The worst setup path now runs from the header writer's
+``serve_update_q`` to that bank's write data, 0.9 ps inside, and the
+port skew grew by 6.5 ps at ``u_body_writer.g_slot[0].addr_q[11]``. The
+partition's view is the only input that changed, and its insertion from
+its pin moved by +0.6 ps at the minimum, +2.3 ps at the mean and -20.2
+ps at the maximum. How the top's tree builder used it was not traced, and
+the global route's -4.1 ps was left to the repair, which met it without
+the ECO. The routed layout is ``fbc_route.png``.

@@ -13,7 +13,7 @@ always-on top (`fbc`).
 
 ![routed top](runs/layout_small.png)
 
-The routed top (run top-20): the encode partition `fbc_enc` as its
+The routed top (run top-21): the encode partition `fbc_enc` as its
 abstract in the west, the header cache banks in the middle and the two
 fetch buffers at the east edge.
 
@@ -26,9 +26,9 @@ final netlists) and the AXI master's owed-beat sums formed ahead of their
 select (`52a5cf6`, from a 4.9 ps setup miss in sign-off). The outline was
 then resized from the routed area of each region (`doc/plan.rst`, Sizes).
 
-The figures below come from the closing run, enc-17 (partition) and top-20
+The figures below come from the closing run, enc-18 (partition) and top-21
 (top), built and signed off by one `make signoff` from a fresh clone of
-commit `7b1dc25` with an empty `build/` (`runs/signoff.rst`,
+commit `4f80c24` with an empty `build/` (`runs/signoff.rst`,
 `runs/fbc_enc_route.rst`, `runs/fbc_route.rst`). Later commits change only
 records and documents. Both levels give
 SIGNOFF PASS, every project check passes, and `signoff/pending` is empty.
@@ -36,16 +36,16 @@ Every SRAM figure rests on typical-only models and is an estimate.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock | 0.937 ns (1.067 GHz) at SS, 5% OCV, 28 ps | setup met in sign-off: partition +11.1 ps, top +6.6 ps; flat +6.4 ps | enc-17, top-20 |
-| hold | 8 ps at SS and FF | met in sign-off at FF: partition +2.1 ps, top +2.7 ps; flat +2.1 ps (func), +5.4 ps (scan_shift) | enc-17, top-20 |
-| clock insertion | at most 350 ps in both domains | flat from the `clk` pin at SS: top 217 / 257 / 295 ps, partition 255 / 286 / 335 ps (min / mean / max); `pclk` 92 to 98 ps | top-20 with enc-17 |
-| slew | 0.32 ns on data pins | partition 0.296 ns at worst (FF), top 0.237 ns (SS) | enc-17, top-20 |
-| SLVT share | at most 28% of cells | partition 3.5%, top 5.4% | enc-17, top-20 |
-| static IR drop | 3% at 1.25x workload power (2.4% at the workload) | partition: VDD_ENC 0.34%, VSS 0.34%; top: VDD 1.77%, VSS 1.62%, VDD_ENC 1.44%; sums 1.78% (VDD_ENC) and 1.96% (VSS); maps in `runs/ir_*.png` | enc-17, top-20 |
+| clock | 0.937 ns (1.067 GHz) at SS, 5% OCV, 28 ps | setup met in sign-off: partition +9.1 ps, top +0.9 ps; flat +0.9 ps | enc-18, top-21 |
+| hold | 8 ps at SS and FF | met in sign-off at FF: partition +2.0 ps, top +4.2 ps; flat +2.0 ps (func), +4.7 ps (scan_shift) | enc-18, top-21 |
+| clock insertion | at most 350 ps in both domains | flat from the `clk` pin at SS: top 203 / 261 / 315 ps, partition 256 / 289 / 315 ps (min / mean / max); `pclk` 95 to 101 ps | top-21 with enc-18 |
+| slew | 0.32 ns on data pins | partition 0.269 ns at worst (FF), top 0.255 ns (SS) | enc-18, top-21 |
+| SLVT share | at most 28% of cells | partition 3.6%, top 5.3% | enc-18, top-21 |
+| static IR drop | 3% at 1.25x workload power (2.4% at the workload) | partition: VDD_ENC 0.34%, VSS 0.34%; top: VDD 1.77%, VSS 1.62%, VDD_ENC 1.44%; sums 1.78% (VDD_ENC) and 1.96% (VSS); maps in `runs/ir_*.png` | enc-18, top-21 |
 | tile rate | at most 64 cycles | 64.00 | bench `workload` |
 | sub-block rate | at most 64 cycles a lane | 64.00 (workload, and frontload at L2 latencies of 10 to 16, 40 to 46 and 54 to 60 cycles) | bench `workload`, `frontload` |
-| size | about 51,000 cells, 12 macros | 56,956 + 42,901 cells after synthesis, 12 macros | enc-17, top-20 |
-| utilization | 54% per region, 2:1 outline | partition 53.4% (lanes 50.7 to 57.0%), top's east region 53.4%; die 43,784.3 um2 (goal 43,785), outline 295.92 x 147.96 um | enc-17, top-20 |
+| size | about 51,000 cells, 12 macros | 56,956 + 42,901 cells after synthesis, 12 macros | enc-18, top-21 |
+| utilization | 54% per region, 2:1 outline | partition 53.2% (lanes 50.7 to 56.6%), top's east region 53.4%; die 43,784.3 um2 (goal 43,785), outline 295.92 x 147.96 um | enc-18, top-21 |
 
 ## Release 1.1
 
@@ -68,14 +68,20 @@ passes at both levels in the repository. Records are in
 (closing run enc-16/top-19), differs from 1.1 only in the partition's
 clock stage.
 
+The later closing run enc-18/top-21, at commit `4f80c24`, differs from
+Release 1.1 only in the partition's clock stage too, and gives SIGNOFF
+PASS at both levels with every project check passing. `signoff run
+--release` has not been run on its build, so `4f80c24` is signed off but
+not released.
+
 Signed off: both levels in every mode (`func`, `func_encoff`,
 `scan_shift`) at SS, TT and FF, with both rails inside their limits, and
 the project's own checks. Not signed off, or estimated: every figure that
 rests on the SRAM macros' typical-only views, DRC on sampled windows (48
 of 240 and 90 of 450), no antenna check (the kit has no antenna rules),
 and the RTL comparison, which rests on random cycles for 32 of 36,398
-compare points of the partition. The thin margins and the clock insertion
-margin are listed under Open below.
+compare points of the partition. The thin margins are listed under Open
+below.
 
 To rebuild, point `build/` at an empty scratch folder and run
 `make signoff`; to collect the hand-off views of a build, run
@@ -101,8 +107,8 @@ Closed:
   (`make handoff`, described in `doc/integration.rst`) and `make signoff`,
   which runs the partition's sign-off beside the top's build, the top's,
   the project's checks side by side and then the hand-off;
-- closure: the closing run enc-17/top-20, one `make signoff` from a clean
-  clone of `7b1dc25`, gives SIGNOFF PASS at both levels, with both levels
+- closure: the closing run enc-18/top-21, one `make signoff` from a clean
+  clone of `4f80c24`, gives SIGNOFF PASS at both levels, with both levels
   routed with no marker, and every project check passes (X after reset,
   the isolation simulation of the final netlists, scan shift at both
   levels, SLVT share, floorplan checks, region utilization, flat timing,
@@ -113,6 +119,13 @@ Closed:
   insertion of the partition's latest sink fell from 342.4 to 335.1 ps,
   its mean from 308.4 to 286.3 ps, and the top's port skew from 43.4 to
   33.6 ps (`runs/fbc_enc_clock_trial.rst`, Gate roots);
+- each leaf-level net of the partition's tree that spans more than 50 um
+  is cut into clusters, each with its own copy of the net's driver, since
+  the router had taken one such net 160 um round its driver: the flat
+  insertion fell from 335.1 to 315.4 ps (34.6 ps inside the 350 ps), the
+  partition's share from its pin from 305.9 to 285.7 ps, and the
+  partition's port skew from 43.8 to 21.4 ps
+  (`runs/fbc_enc_clock_trial.rst`, Wide leaf-level nets);
 - the fixes that the run before called for, each at its cause:
   the top's nets over 64 loads split before routing (worst top slew
   0.248 ns, from 0.333 ns), a 10 ps hold margin at the top's own inputs
@@ -121,27 +134,26 @@ Closed:
   57.4%, from 58.1%) and a 15 ps setup margin on its compressed-data
   outputs in its flow (partition setup +8.1 ps, from +3.7 ps);
 - the top's timing views carry the partition's tree in their clock arcs;
-- release 1.1: `signoff run --release` passes at both levels on the
-  closing run's build.
+- release 1.1 (`7b1dc25`): `signoff run --release` passes at both levels
+  on the build of closing run enc-17/top-20.
 
 Open:
 
-- Clock insertion passes at 335.1 ps, 14.9 ps inside the 350 ps, 0.1 ps
-  short of the 15 ps that the plan keeps for the spread of the tree
-  builder, and the partition's share from its own pin is 305.9 ps against
-  the plan's 300 ps. The latest sinks are the compressed-data output
-  registers, whose leaf buffer is the farthest of 14 on one branch net
-  (`runs/fbc_enc_route.rst`, run enc-17). A smaller fanout on the gated
-  levels of the tree is the next step.
-- Thin margins: partition port skew 43.8 ps against 46.85 ps (the same
-  late registers), hold +2.1 ps flat in the functional modes and in the
-  partition, top setup +6.6 ps.
+- Top setup is met by +0.9 ps (flat +0.9 ps), from the header writer's
+  `serve_update_q` to the header cache's data bank. The top's flow did
+  not change, but its tree came out later on enc-18's views: its latest
+  sink moved from 295.1 to 315.4 ps flat and its port skew from 33.6 to
+  40.1 ps, while the bank's clock stayed where it was
+  (`runs/fbc_route.rst`, run top-21). The cause in the top's tree builder
+  was not traced.
+- Other thin margins: hold +2.0 ps flat in the functional modes and in the
+  partition.
 - The decode rate of one pixel a cycle per lane is stated for L2 read
   latencies up to 60 cycles and measured at both ends (`tb/README.rst`).
   A lane that misses the header cache on every request holds it only up
   to about 40 cycles, which no bench run covers (a listed miss).
-- Mutants that survive are explained in `tb/README.rst` (partition 86.7%,
-  top 90%).
+- Mutants that survive are explained in `tb/README.rst` (partition 90%,
+  top 90%, in run enc-18/top-21).
 - Both levels are over the planned size. Four lanes were kept, because
   three would miss the 64-cycle tile rate.
 
@@ -152,8 +164,9 @@ runs the sign-off command's `lock`, `design`, `bench` and `mutants`
 checks at both levels and `coverage` at the top, the partition's flow through global
 placement and scan stitching with its own checks, `signoff run --early` on
 the partition's placed database and on the top's synthesized netlist, and
-the floorplan check. From a clean clone it took 14.5 minutes at commit
-`5b389b7` (872 s, at low priority beside the closing run's partition
+the floorplan check. From a clean clone it took 10.1 minutes at commit
+`4f80c24` (607 s, at low priority beside the closing run's first stages),
+14.5 minutes at commit `5b389b7` (872 s, at low priority beside the closing run's partition
 stages), 13.8 minutes at `dcfbce2` (826 s) and 19.1 minutes at `fb15e42`
 (1,147 s, at low priority beside a release run).
 
