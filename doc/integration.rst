@@ -326,8 +326,9 @@ Sign-off state
 Both levels give ``SIGNOFF PASS``: the partition's run enc-18 and the
 top's run top-21, ``levels`` among its checks. Every project check passes
 on them, flat timing and flat clock insertion included, and
-``signoff/pending`` is empty. The release runs (``signoff run --release``)
-have not been run on that build. The last release, 1.1, is commit
+``signoff/pending`` is empty. On that build ``signoff run --release``
+passes at the partition, and the top's release run is not recorded, so
+the last release, 1.1, is commit
 ``7b1dc25`` (runs enc-17 and top-20), which differs only in the
 partition's clock stage.
 

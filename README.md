@@ -70,9 +70,10 @@ clock stage.
 
 The later closing run enc-18/top-21, at commit `4f80c24`, differs from
 Release 1.1 only in the partition's clock stage too, and gives SIGNOFF
-PASS at both levels with every project check passing. `signoff run
---release` has not been run on its build, so `4f80c24` is signed off but
-not released.
+PASS at both levels with every project check passing. On its build,
+`signoff run --release` passes at the partition (`SIGNOFF PASS fbc_enc:
+27 passed`); the top's release run is not recorded here, so `4f80c24` is
+signed off but not released.
 
 Signed off: both levels in every mode (`func`, `func_encoff`,
 `scan_shift`) at SS, TT and FF, with both rails inside their limits, and
@@ -164,8 +165,9 @@ runs the sign-off command's `lock`, `design`, `bench` and `mutants`
 checks at both levels and `coverage` at the top, the partition's flow through global
 placement and scan stitching with its own checks, `signoff run --early` on
 the partition's placed database and on the top's synthesized netlist, and
-the floorplan check. From a clean clone it took 10.1 minutes at commit
-`4f80c24` (607 s, at low priority beside the closing run's first stages),
+the floorplan check. From a clean clone it took 18.6 minutes at commit
+`ad96879` (1,114 s, beside a release run), 10.1 minutes at `4f80c24`
+(607 s, at low priority beside the closing run's first stages),
 14.5 minutes at commit `5b389b7` (872 s, at low priority beside the closing run's partition
 stages), 13.8 minutes at `dcfbce2` (826 s) and 19.1 minutes at `fb15e42`
 (1,147 s, at low priority beside a release run).
