@@ -327,10 +327,9 @@ Both levels give ``SIGNOFF PASS``: the partition's run enc-18 and the
 top's run top-21, ``levels`` among its checks. Every project check passes
 on them, flat timing and flat clock insertion included, and
 ``signoff/pending`` is empty. On that build ``signoff run --release``
-passes at the partition, and the top's release run is not recorded, so
-the last release, 1.1, is commit
-``7b1dc25`` (runs enc-17 and top-20), which differs only in the
-partition's clock stage.
+then passed at both levels, so this is release 1.2, at commit
+``4f80c24``. Release 1.1, commit ``7b1dc25`` (runs enc-17 and top-20),
+differs only in the partition's clock stage.
 
 Some margins are thin, and you should know them before you change the
 block's surroundings:

@@ -71,9 +71,9 @@ clock stage.
 The later closing run enc-18/top-21, at commit `4f80c24`, differs from
 Release 1.1 only in the partition's clock stage too, and gives SIGNOFF
 PASS at both levels with every project check passing. On its build,
-`signoff run --release` passes at the partition (`SIGNOFF PASS fbc_enc:
-27 passed`); the top's release run is not recorded here, so `4f80c24` is
-signed off but not released.
+`signoff run --release` then passed at both levels (`SIGNOFF PASS
+fbc_enc: 27 passed`, `SIGNOFF PASS fbc: 29 passed`), so `4f80c24` is
+Release 1.2.
 
 Signed off: both levels in every mode (`func`, `func_encoff`,
 `scan_shift`) at SS, TT and FF, with both rails inside their limits, and
