@@ -135,8 +135,9 @@ Closed:
   57.4%, from 58.1%) and a 15 ps setup margin on its compressed-data
   outputs in its flow (partition setup +8.1 ps, from +3.7 ps);
 - the top's timing views carry the partition's tree in their clock arcs;
-- release 1.1 (`7b1dc25`): `signoff run --release` passes at both levels
-  on the build of closing run enc-17/top-20.
+- releases 1.1 (`7b1dc25`) and 1.2 (`4f80c24`): `signoff run --release`
+  passes at both levels on the builds of closing runs enc-17/top-20 and
+  enc-18/top-21.
 
 Open:
 
