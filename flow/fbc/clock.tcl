@@ -59,7 +59,19 @@ puts "clock: [llength $delay_buffers] delay buffers removed"
 if {[llength $delay_buffers] > 0} {
   remove_buffers {*}[lmap cell $delay_buffers {get_full_name $cell}]
 }
-hang_bank_clocks $banks
+
+# Give each bank a buffer of its own at its clock pin, fed one level up
+# The nearest net is found from a bank's origin, and the top's banks are 42
+# to 84 um tall with their clock pins at the far end. In run top-21 the
+# header cache's data bank hung on a leaf buffers' input net whose driver
+# stood about 100 um from its pin, with 64 ps of wire and 161 ps of slew,
+# and its clock came about 30 ps after its registers'. Hold repair then
+# put 68 delay cells on its inputs, one of them on the worst setup path
+# (+0.9 ps). With its own buffer the bank's clock came 49 ps earlier at
+# global routing, no delay cell was needed at any bank, and the data
+# bank's worst input slack went from 3.9 to 107.8 ps.
+set bank_clock_buffer BUFx8_ASAP7_75t_SL
+hang_bank_clocks $banks $bank_clock_buffer
 
 # Hang the encode clock gate on the port's net, beside the pin buffer
 # Behind the buffer it reached the partition's pin at 52 ps in run top-16,
