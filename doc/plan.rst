@@ -715,7 +715,13 @@ top's tree keeps no delay buffers: they padded its ungated registers by
 105 ps to match the gated subtrees, and timing repair takes the skew that
 is left (run top-17). SRAM clock pins are taken
 off the macro tree and hung on the register tree up to 40 ps early, so
-their 50 ps input hold needs few delay cells. Clock gates
+their 50 ps input hold needs few delay cells. At the top each bank gets a
+``BUFx8`` SLVT buffer of its own at its clock pin, fed one level above the
+leaf net nearest to the bank. The top's banks are 42 to 84 um tall with
+their clock pins at the far end from their origin, and hung directly on a
+leaf net the header cache's data bank was clocked about 30 ps after its
+registers, through 64 ps of wire (Clock tree trial on the placed top,
+Bank clock pins). Clock gates
 (``fbc_clock_gate``, an ICG with its test enable on ``scan_en``) sit at each
 pipeline group, and each gate's enable is forced on while its domain is in
 reset.

@@ -147,6 +147,10 @@ enc-18   fbc_enc    final and GDS, 0 markers,    +0.6      0           +2.0     
 top-21   fbc        final and GDS on enc-18's    +0.9      0           +4.2      10,468    fbc_route
                     views, 0 markers, SIGNOFF
                     PASS
+top-22t  fbc        clock stage and global       -2.9      -2.9        +6.3      10,414    fbc_clock_trial
+                    route on top-21's
+                    placement, each bank on a
+                    buffer of its own
 =======  =========  ===========================  ========  ==========  ========  ========  ======================
 
 The partition's area counts its cells and banks, over a core of 14,972

@@ -179,3 +179,70 @@ the maximum by 3 ps only (341.2 to 338.3 ps), and held clock gates at their
 placed spots made it worse (377.8 ps). Neither is in the flow. The gated
 subtrees still need a shorter path, with the input gate's registers split
 between a west and an east branch.
+
+Bank clock pins
+---------------
+
+Run top-21 met setup by +0.9 ps at sign-off, on paths from the header
+writer's ``serve_update_q`` into the header cache's data bank
+(``wd_in[46]`` and 16 more pins within 20 ps). The top's next worst
+endpoint had +11.5 ps. The capture side of that path shows the bank's
+clock pin at the end of a long wire, and the data side shows a hold
+repair cell::
+
+     11   57.9331    0.0259    0.0264    1.1049 ^ clkbuf_4_0__f_clk_regs/Y (BUFx16f_ASAP7_75t_SL)
+                     0.1609    0.0638    1.1687 ^ u_hdr_cache.u_data_ram.u_macro/clk (fakeram_256x128)
+     ...
+      1    7.9364    0.1480    0.1823    1.1053 v hold4941/Y (HB4xp67_ASAP7_75t_R)
+                     0.1111    0.0029    1.1082 v u_hdr_cache.u_data_ram.u_macro/wd_in[46] (fakeram_256x128)
+                                         0.0009   slack (MET)
+
+The top's clock stage hung each bank directly on the leaf net nearest to
+it, without a buffer of its own. The nearest net is found from the bank's
+origin, but the top's banks are 42 to 84 um tall, with their clock pins at
+the far end. The data bank's origin is at (168.5, 32.4) um and its clock
+pin at (185.2, 116.0) um, and the chosen net's driver stood at (189.6,
+17.0) um. The pin saw 64 ps of wire and 161 ps of slew, and the bank's
+clock came about 30 ps after its registers' instead of early. Hold repair
+then delayed its inputs: 68 delay cells stood in the buffer chains before
+the data bank's inputs and 17 before the tag bank's, against none before
+the fetch buffers', whose clocks were about 40 ps earlier. Run top-20 had
+the same structure, and its worst path into the data bank carried three
+delay cells (345 ps).
+
+Two ways of clocking the banks were tried on top-21's placement, with the
+top's clock stage and then its global routing stage run by ``make`` in a
+copy of the closing run's build (figures from global routing, SS,
+parasitics estimated from the global routes, clock group only):
+
+=======================================  ==============  ===================  ===================
+figure                                   top-21          own buffer, fed one  own buffer, fed from
+                                                         level up             the leaf net
+=======================================  ==============  ===================  ===================
+data bank clock (ps)                     303.2           254.2                302.5
+tag bank clock (ps)                      270.6           248.9                275.1
+fetch buffers' clocks, lane 0 / 1 (ps)   261.2 / 262.8   249.6 / 247.1        271.9 / 274.6
+delay cells before the banks' inputs     85              0                    58
+hold repair cells in the top             1,138           592                  925
+data bank's worst input slack (ps)       +3.9            +107.8               +1.5
+fetch buffers' worst input slack (ps)    +54.0 / +53.3   +43.8 / +54.9        +63.3 / +63.4
+worst setup slack (ps)                   +2.8            +4.1                 +1.5
+stage report WNS / TNS (ps)              -4.1 / -5.4     -2.9 / -2.9          -3.1 / -3.4
+stage report hold WNS (ps)               +6.0            +6.3                 +6.2
+=======================================  ==============  ===================  ===================
+
+A buffer fed from the same leaf net only moves the long wire to the
+buffer's input, so the bank stays as late. Fed one level up, as the
+partition's banks are, the buffer stands at the pin and the upper net's
+strong driver takes the distance, so every bank comes 12 to 49 ps earlier.
+At the clock stage the banks then stood 29 to 42 ps ahead of the mean
+register (294.9 ps), within the plan's 40 ps. The flow now does this at the
+top as well (commit ``fac9069``). The worst top paths at global routing
+are then the decoder's ``position`` into a clock gate's enable and the
+``axi_arready`` port into ``lane_owed_q``, which read +3 to +4 ps at global
+routing in all three builds, as they did in top-21, whose sign-off then
+read +11.5 ps or more on every endpoint outside the data bank.
+
+The nearest net is still found from each bank's origin rather than from
+its clock pin. Changing that also changes the partition's tree, whose
+banks are 21.6 um tall, so it was left for a trial of its own.
