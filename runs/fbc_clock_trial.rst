@@ -244,5 +244,22 @@ routing in all three builds, as they did in top-21, whose sign-off then
 read +11.5 ps or more on every endpoint outside the data bank.
 
 The nearest net is still found from each bank's origin rather than from
-its clock pin. Changing that also changes the partition's tree, whose
-banks are 21.6 um tall, so it was left for a trial of its own.
+its clock pin. A third trial measured from the pin instead, at both
+levels, on top-21's and enc-18's placements (global routing figures as
+above):
+
+========================================  ==============  ==============
+figure                                    from origin     from pin
+========================================  ==============  ==============
+top, header cache data / tag bank (ps)    254.2 / 248.9   241.7 / 239.5
+top, hold repair cells                    592             583
+top, worst setup slack (ps)               +4.1            +4.1
+partition, staging bank clocks (ps)       288.2 to 299.1  280.0 to 287.5
+partition, hold repair cells              937             866
+partition, stage report setup WNS (ps)    +0.1            +0.6
+========================================  ==============  ==============
+
+The partition's column "from origin" is enc-18 as built. Measuring from
+the pin helps a little at both levels, and most in the partition, whose
+tree it changes. It is not in the flow yet, because the closing run
+enc-19/top-22 had already started from ``fac9069``.
