@@ -263,3 +263,38 @@ The partition's column "from origin" is enc-18 as built. Measuring from
 the pin helps a little at both levels, and most in the partition, whose
 tree it changes. It is not in the flow yet, because the closing run
 enc-19/top-22 had already started from ``fac9069``.
+
+Gated subtrees at the top
+-------------------------
+
+With the banks on their own buffers, the top's latest sinks at the clock
+stage are still the body writer's two slot gates, each of about 260
+registers under one gate, its root buffer and two more levels (336 to
+358 ps in top-21's tree, placement parasitics). The partition cuts such
+gates by cluster and lets each gate drive its branch buffers
+(``split_wide_gates`` and ``drop_gate_roots``), and the top did neither.
+A fourth trial added both steps to the top's clock stage, on top-21's
+placement and with the banks' buffers of commit ``fac9069``:
+
+========================================  ==================  ==================
+figure                                    ``fac9069``         gates split, roots
+                                                              dropped
+========================================  ==================  ==================
+gates split / copies added                --                  46 / 62
+gate root buffers removed                 --                  255
+clock stage insertion, mean / max (ps)    294.9 / 358.4       280.7 / 308.0
+clock stage setup / hold (ps)             -6.6 / +6.0         +2.2 / +5.6
+global route setup / hold (ps)            -2.9 / +6.3         +1.7 / +6.3
+worst setup slack, clock group (ps)       +4.1                +2.6
+hold repair cells                         592                 411
+instances at global routing               49,677              49,324
+========================================  ==================  ==================
+
+Each body writer slot gate became five of 26 to 55 registers, and the
+AXI master's entry gates two each. The top's latest sink at the clock
+stage comes 50 ps earlier and its mean 14 ps earlier. Setup at global
+routing is about the same, since repair stops near zero in both. The step
+is not in the flow yet, because the closing run enc-19/top-22 had
+already started from ``fac9069``; it is the next change to the top's
+tree, judged then on the routed and extracted design by the top's port
+skew and flat insertion.
