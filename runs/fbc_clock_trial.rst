@@ -268,7 +268,7 @@ Gated subtrees at the top
 -------------------------
 
 With the banks on their own buffers, the top's latest sinks at the clock
-stage are still the body writer's two slot gates, each of about 260
+stage are still the body writer's two slot gates, each of 180
 registers under one gate, its root buffer and two more levels (336 to
 358 ps in top-21's tree, placement parasitics). The partition cuts such
 gates by cluster and lets each gate drive its branch buffers
