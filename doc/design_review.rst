@@ -93,8 +93,8 @@ First review
        clocks are up to 40 ps early, and the split is set from a trial.
      - the clock-tree trials (runs/fbc_enc_clock_trial.rst), then the flat
        insertion check (``scripts/check_clock.tcl``) on each routed pair of
-       levels; the closing run enc-18/top-21 reads 315.4 ps at the latest
-       sink, 34.6 ps inside the cap
+       levels; the closing run enc-19/top-22 reads 315.1 ps at the latest
+       sink, 34.9 ps inside the cap
    * - R8
      - minor
      - ``pwr_ack`` was defined as clamped and idle, but the partition's idle
@@ -128,8 +128,10 @@ First review
        and early SRAM clocks cut the hold buffers.
      - the outline resized from the routed areas of runs enc-10 and top-12 (the plan's Sizes
        section), the region utilization check on every routed pair (lane 1
-       at 56.6% against 58% in enc-18, 57.0% in enc-17), the hold-buffer count
-       in the run table
+       at 56.6% against 58% in enc-19 and enc-18, 57.0% in enc-17), the
+       hold-buffer count in the run table, and the top's banks on clock
+       buffers of their own, which took its hold repair cells from 1,138 to
+       592 at global routing (runs/fbc_clock_trial.rst, Bank clock pins)
 
 Second review
 -------------

@@ -9,10 +9,11 @@ the switched supply VDD_ENC, clamped into the always-on top. The block's
 ports, registers and ordering rules are in the interface guide, and its
 function is in the block plan.
 
-Figures are from the closing run, enc-18 (partition) and top-21 (top, on
-enc-18's views), built by one ``make signoff`` from a clean clone of
-commit ``4f80c24``, as the run records give them (Sign-off runs), except
-where a table or sentence names another run.
+Figures are from the closing run, enc-19 (partition) and top-22 (top, on
+enc-19's views), built by one ``make signoff`` from a clean clone of
+commit ``fac9069``, as the run records give them (Sign-off runs), except
+where a table or sentence names another run. The partition of enc-19 is
+enc-18's layout, rebuilt byte for byte from the same inputs.
 
 Outline and placement
 ---------------------
@@ -95,14 +96,14 @@ Supplies and power
 =======  =======  =======================  =============================  =====================  =========================
 rail     voltage  domain                   switched                       power at the workload  static drop
 =======  =======  =======================  =============================  =====================  =========================
-VDD      0.70 V   top, always on           no                             33.75 mW               1.77% (top-21)
-VDD_ENC  0.70 V   ``fbc_enc`` (``u_enc``)  by the SoC, outside the block  56.56 mW (enc-18)      0.34% inside (enc-18) and
-                                                                                                 1.44% at the top (top-21)
-VSS      0 V      both                     no                             90.30 mW (top-21)      0.34% and 1.62%
+VDD      0.70 V   top, always on           no                             33.75 mW               1.77% (top-22)
+VDD_ENC  0.70 V   ``fbc_enc`` (``u_enc``)  by the SoC, outside the block  56.56 mW (enc-19)      0.34% inside (enc-19) and
+                                                                                                 1.44% at the top (top-22)
+VSS      0 V      both                     no                             90.30 mW (top-22)      0.34% and 1.62%
 =======  =======  =======================  =============================  =====================  =========================
 
 Power is at TT, in ``func``, on the bench's ``workload`` run. The top's
-run gives 90.21 mW for the whole block and the partition's own run 56.46
+run gives 90.30 mW for the whole block and the partition's own run 56.56
 mW, so VDD is taken as the difference, 33.75 mW. The drop limit is 3% at
 1.25 times the workload's power, which is 2.4% at the workload. The sums
 of both levels' drops are 1.78% on VDD_ENC and 1.96% on VSS. The top's drop check takes the partition as one load on VDD_ENC, so
@@ -170,25 +171,25 @@ both       10 ns     scan shift, from the tester
 
 Each level's tree is built from its own clock pin. Insertion delay is the
 late arrival of the rising edge at every register and SRAM clock pin, flat
-from the ``clk`` pin at SS with the constraints' 5% derate, in runs top-21
-and enc-18:
+from the ``clk`` pin at SS with the constraints' 5% derate, in runs top-22
+and enc-19:
 
 ===========  ========  =====  ========  =========  ========
 domain       sinks     SRAMs  min (ps)  mean (ps)  max (ps)
 ===========  ========  =====  ========  =========  ========
-top          8,969     4      202.5     260.5      315.4
-partition    11,777    8      255.9     288.7      315.2
+top          8,969     4      201.6     259.0      312.4
+partition    11,777    8      255.9     288.7      315.1
 ===========  ========  =====  ========  =========  ========
 
 The port budgets below count from the mean clock arrival at the block's
 port registers, so that is the figure that your tree must balance against.
-The sign-off run top-21 measures it in ``func`` with the mode constraints:
+The sign-off run top-22 measures it in ``func`` with the mode constraints:
 
 =========  ========  ========  ========
 clock      SS (ps)   TT (ps)   FF (ps)
 =========  ========  ========  ========
-``clk``    238.9     189.4     163.7
-``pclk``   89.1      65.5      53.0
+``clk``    237.5     188.0     162.4
+``pclk``   91.0      66.7      54.0
 =========  ========  ========  ========
 
 Deliver each clock to the registers that face the block that much later
@@ -323,8 +324,8 @@ marks ``clk`` and ``pclk`` as signal pins.
 Sign-off state
 --------------
 
-Both levels give ``SIGNOFF PASS``: the partition's run enc-18 and the
-top's run top-21, ``levels`` among its checks. Every project check passes
+Both levels give ``SIGNOFF PASS``: the partition's run enc-19 and the
+top's run top-22, ``levels`` among its checks. Every project check passes
 on them, flat timing and flat clock insertion included, and
 ``signoff/pending`` is empty. On that build ``signoff run --release``
 then passed at both levels, so this is release 1.2, at commit
@@ -337,10 +338,11 @@ block's surroundings:
 =========================  ==========================================================  ==========================
 item                       figure                                                      run
 =========================  ==========================================================  ==========================
-top setup                  +0.9 ps at SS, ``u_hdr_writer.serve_update_q`` to the       top-21, and flat with enc-18
-                           header cache's data bank
-flat hold                  +2.0 ps at FF in ``func`` and ``func_encoff``               top-21 with enc-18
-port skew at the top       40.1 ps at SS against 46.85 ps, at ``u_body_writer``        top-21
+flat setup                 +9.1 ps at SS, the partition's ``g_lane[0]`` ``ending`` to  top-22 with enc-19
+                           ``cd_data[38]``; the top's own worst is +16.6 ps
+flat hold                  +2.0 ps at FF in ``func`` and ``func_encoff``, the ECO's    top-22 with enc-19
+                           own target
+port skew at the top       39.0 ps at SS against 46.85 ps, at ``u_body_writer``        top-22
 =========================  ==========================================================  ==========================
 
 What was not checked in full, or was estimated:
@@ -349,7 +351,7 @@ What was not checked in full, or was estimated:
   at every corner, and their power and drop rest on the specification's
   figures, so every SRAM figure is an estimate.
 - DRC ran on sampled windows, 48 of the partition's 240 and 90 of the
-  top's 450, and 40,273 and 93,062 markers in the rules that stock blocks
+  top's 450, and 39,849 and 93,056 markers in the rules that stock blocks
   break too were not judged. The SRAM macros are black boxes there.
 - The kit has no antenna rules, so no antenna check ran.
 - Equivalence was proved in full at both levels in the closing run, but

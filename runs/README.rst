@@ -151,6 +151,12 @@ top-22t  fbc        clock stage and global       -2.9      -2.9        +6.3     
                     route on top-21's
                     placement, each bank on a
                     buffer of its own
+enc-19   fbc_enc    final and GDS, identical     +0.6      0           +2.0      12,142    fbc_enc_route
+                    to enc-18, SIGNOFF PASS
+top-22   fbc        final and GDS on enc-19's    +16.6     0           +4.5      10,414    fbc_route
+                    views, 0 markers, banks on
+                    their own clock buffers,
+                    SIGNOFF PASS
 =======  =========  ===========================  ========  ==========  ========  ========  ======================
 
 The partition's area counts its cells and banks, over a core of 14,972
@@ -158,7 +164,7 @@ um2 up to enc-4, 23,001 um2 from enc-5 and 22,661 um2 from enc-13. The
 top's counts its own cells and macros, over the 12,685 um2 of core outside
 the partition up to top-5, 18,955 um2 from top-6 and 20,878 um2 from
 top-15. Overflow and DRC count stand in the stage column and in the
-records. Runs enc-18 and top-21, the closing run, are the current ones, and
+records. Runs enc-19 and top-22, the closing run, are the current ones, and
 their sign-off results are in ``signoff.rst`` with the
 earlier ones. The databases of every run before enc-12 were lost when the
 machine was restarted.
@@ -197,7 +203,19 @@ the partition's sign-off (15 minutes) beside top-17's flow (1 h 9 min),
 the top's sign-off with twelve jobs (15 minutes), the project's checks
 side by side (10 minutes) and the hand-off (2 minutes).
 
-The closing run enc-18/top-21 was one ``make signoff`` from a fresh clone
+The closing run enc-19/top-22 was one ``make signoff`` from a fresh clone
+of ``fac9069`` with ``build/`` empty, and took 4 h 3 min (14,571 s) in
+all. Synthesis and the partition's stages to its clock tree took 19
+minutes, its global routing with repair 5, detailed routing 1 h 39 min
+on eight threads and the ECO to its views 6 minutes. The partition's
+sign-off ran beside the top's flow (1 h 23 min, of which 1 h 4 min of
+detailed routing), followed by the top's sign-off (about 20 minutes),
+the project's checks (12 minutes, the top's scan shift run the longest)
+and the hand-off. The top-22t row is the clock stage and global routing
+that the closing run reproduced; in the run they took 2 and 4 minutes on
+four threads.
+
+The previous closing run enc-18/top-21 was one ``make signoff`` from a fresh clone
 of ``4f80c24`` with ``build/`` empty, and took 4 h 18 min (15,488 s) in
 all. Synthesis and the partition's stages to its clock tree took 14
 minutes, its global routing with repair 3, detailed routing 1 h 56 min
@@ -244,9 +262,10 @@ Layout pictures
 
 The pictures are copies of what ``flow/lib/image.tcl`` draws from a final
 database, reduced in size. ``fbc_route.png`` shows the routed top of run
-top-19, with the partition as its abstract, and ``layout_small.png``, the
+top-22, with the partition as its abstract, and ``layout_small.png``, the
 README's picture, is the same at 480 pixels wide. ``fbc_enc_route.png``
-shows the routed partition of run enc-16. ``fbc_enc_place.png`` shows the
+shows the routed partition of run enc-18, whose layout enc-19 repeats.
+``fbc_enc_place.png`` shows the
 placed partition (run enc-4) and ``fbc_place.png`` the top east of
 x = 100 um (run top-4). The ``ir_*.png`` maps are the IR map script's
-drawings from the drop checks of runs enc-16 and top-19.
+drawings from the drop checks of runs enc-19 and top-22.

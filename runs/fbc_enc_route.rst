@@ -659,3 +659,17 @@ feeds ten branch buffers (the builder's four and six copies) over 153 um
 of half perimeter with 26.9 ps of wire. The port skew halved because the
 compressed-data registers now arrive with the rest. The routed layout is
 ``fbc_enc_route.png``.
+
+Run enc-19: the partition of closing run enc-19/top-22
+------------------------------------------------------
+
+Run enc-19 is the partition of ``make signoff RUN=enc-19+top-22
+SIGNOFF_ARGS=--record``, started in a fresh clone of commit ``fac9069``
+with ``build/`` empty and not touched until it ended. Commit ``fac9069``
+changes only the top's clock stage, so every input of the partition's
+stages was enc-18's. Each stage's input hash matched enc-18's, and the
+final DEF and netlist are byte for byte enc-18's, so every figure of
+enc-18's table above holds for enc-19 as well. Detailed routing took
+1 h 39 min on eight threads, with the same markers after each pass
+(19,034 at the first, 0 at the eighth), and the ECO made the same 124 setup
+and 5 hold swaps. The routed layout is ``fbc_enc_route.png``.

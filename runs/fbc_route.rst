@@ -658,3 +658,51 @@ its pin moved by +0.6 ps at the minimum, +2.3 ps at the mean and -20.2
 ps at the maximum. How the top's tree builder used it was not traced, and
 the global route's -4.1 ps was left to the repair, which met it without
 the ECO. The routed layout is ``fbc_route.png``.
+
+Run top-22: the closing run's top
+---------------------------------
+
+Run top-22 was built by ``make signoff RUN=enc-19+top-22`` at ``fac9069``,
+in a fresh clone with ``build/`` empty, on enc-19's final views and GDS,
+which are enc-18's. Its clock stage gives each SRAM bank a ``BUFx8``
+SLVT buffer of its own at its clock pin, fed one level above the nearest
+leaf net, where top-21 hung each bank directly on that leaf net
+(``fbc_clock_trial.rst``, Bank clock pins). The clock stage and global
+routing reproduced that record's trial exactly. The floorplan to the
+clock stage took 10 minutes, global routing 4, detailed routing 1 h 4
+min on eight threads and the ECO, fill and views 5 minutes.
+
+=============================  ===============  ===============
+figure                         top-21           top-22
+=============================  ===============  ===============
+clock stage insertion max      358.4            358.4
+  (ps, placement parasitics)
+header cache data bank clock   325.2            265.8
+  at the clock stage (ps)
+clock stage setup / hold (ps)  -6.6 / +5.9      -6.6 / +6.0
+global route setup / hold      -4.1 / +6.0      -2.9 / +6.3
+hold repair cells at global    1,138            592
+  routing
+detailed route markers         14,299 -> 0      14,229 -> 0
+ECO before (ps)                +0.9 / +4.2      +16.6 / +4.5
+ECO cells                      none             none
+final setup / hold (ps)        +0.9 / +4.2      +16.6 / +4.5
+sign-off setup / hold (ps)     +0.9 / +4.2      +16.6 / +4.5
+data bank's worst input        +0.9             +101.1
+  setup slack, sign-off (ps)
+sign-off worst data-pin slew   0.255 ns (SS)    0.250 ns (SS)
+sign-off port skew SS          40.1 ps          39.0 ps
+sign-off clock slew TT         35.2 ps          31.3 ps
+=============================  ===============  ===============
+
+Detailed routing needed five passes (14,229, 1,660, 842, 26 and 0
+markers). The paths into the header cache's data bank, which set top-21's
++0.9 ps, now have +101.1 ps, since the bank's clock comes early, as the
+plan asks, and hold repair put no delay cell on its inputs. The worst
+setup paths are now the decoder's ``first`` into lane 0's ``stream``
+register (+16.6 ps) and the ``axi_arready`` port into ``axi_araddr``
+(+17.1 ps), both among top-21's next worst (+11.5 and +19.8 ps there).
+The top's own latest sinks, the body writer's slot registers, are where
+they were, and the step that moves them is recorded as a trial
+(``fbc_clock_trial.rst``, Gated subtrees at the top). The routed layout
+is ``fbc_route.png``.

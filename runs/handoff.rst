@@ -256,6 +256,35 @@ unknown. The top's views give ``clk`` 180.3 to 298.8 ps at SS, 144.7 to
 partition's tree included. Both levels of this run give ``SIGNOFF PASS``,
 so these are the views of a signed-off design.
 
+Closing run enc-19/top-22
+-------------------------
+
+``make signoff RUN=enc-19+top-22`` at ``fac9069``, from a clean clone,
+ended with ``make handoff`` on its own databases, after the project's
+checks::
+
+    handoff: fbc_enc VDD_ENC map, worst 2.36 mV (0.34%)
+    handoff: fbc_enc VSS map, worst 2.37 mV (0.34%)
+    handoff: fbc.gds holds the partition's layout, 647,878 shapes in fbc_enc
+    handoff: fbc VDD map, worst 12.40 mV (1.77%)
+    handoff: fbc VDD_ENC map, worst 10.08 mV (1.44%)
+    handoff: fbc VSS map, worst 11.32 mV (1.62%)
+    handoff: isolation, PASS isolation (netlist)
+    handoff: 44 files in build/handoff/MANIFEST, commit fac906910c65 (dirty, 1 path changed)
+    PASS: fbc_enc LEF and Liberty at ss, tt, ff match the netlist's 452 port bits
+    PASS: fbc LEF and Liberty at ss, tt, ff match the netlist's 785 port bits
+
+The dirty path is ``runs/signoff.csv``, which ``--record`` had rewritten.
+The isolation simulation decoded 95 sub-blocks while the encode rail was
+off, with 0 outputs seen unknown and 0 always-on flop bits turned
+unknown. The top's views give ``clk`` 165.9 to 279.7 ps at SS, 135.1 to
+227.6 ps at TT and 119.3 to 202.2 ps at FF (rising edge) as their
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, with the
+partition's tree included. The flat clock check reads the latest sink at
+315.1 ps with the 5% derate, and the two figures were not reconciled sink
+by sink. Both levels of this run give ``SIGNOFF PASS``, so these are the
+views of a signed-off design.
+
 Closing run enc-18/top-21
 -------------------------
 

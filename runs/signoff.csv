@@ -1,19 +1,19 @@
 name,figure,value
 fbc,bench_subblock_cycles,64
 fbc,bench_tile_cycles,64
-fbc,cell_area_um2,7186.83
+fbc,cell_area_um2,7132.45
 fbc,core_area_um2,43624.5
 fbc,die_area_um2,43784.3
 fbc,excepted_endpoints,546
 fbc,exceptions,13
-fbc,hold_slack_ns,0.00424
+fbc,hold_slack_ns,0.004476
 fbc,max_delays_ns,0.937
 fbc,period_ns,0.937
-fbc,power_mw,90.3019
-fbc,setup_slack_ns,0.000861
+fbc,power_mw,90.3029
+fbc,setup_slack_ns,0.01663
 fbc,synth_cells,42901
 fbc,timed_endpoints,57606
-fbc,wire_length_um,277688
+fbc,wire_length_um,277198
 fbc_enc,bench_subblock_cycles,64
 fbc_enc,bench_tile_cycles,64
 fbc_enc,cell_area_um2,9164.75

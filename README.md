@@ -13,7 +13,7 @@ always-on top (`fbc`).
 
 ![routed top](runs/layout_small.png)
 
-The routed top (run top-21): the encode partition `fbc_enc` as its
+The routed top (run top-22): the encode partition `fbc_enc` as its
 abstract in the west, the header cache banks in the middle and the two
 fetch buffers at the east edge.
 
@@ -26,9 +26,9 @@ final netlists) and the AXI master's owed-beat sums formed ahead of their
 select (`52a5cf6`, from a 4.9 ps setup miss in sign-off). The outline was
 then resized from the routed area of each region (`doc/plan.rst`, Sizes).
 
-The figures below come from the closing run, enc-18 (partition) and top-21
+The figures below come from the closing run, enc-19 (partition) and top-22
 (top), built and signed off by one `make signoff` from a fresh clone of
-commit `4f80c24` with an empty `build/` (`runs/signoff.rst`,
+commit `fac9069` with an empty `build/` (`runs/signoff.rst`,
 `runs/fbc_enc_route.rst`, `runs/fbc_route.rst`). Later commits change only
 records and documents. Both levels give
 SIGNOFF PASS, every project check passes, and `signoff/pending` is empty.
@@ -36,16 +36,16 @@ Every SRAM figure rests on typical-only models and is an estimate.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock | 0.937 ns (1.067 GHz) at SS, 5% OCV, 28 ps | setup met in sign-off: partition +9.1 ps, top +0.9 ps; flat +0.9 ps | enc-18, top-21 |
-| hold | 8 ps at SS and FF | met in sign-off at FF: partition +2.0 ps, top +4.2 ps; flat +2.0 ps (func), +4.7 ps (scan_shift) | enc-18, top-21 |
-| clock insertion | at most 350 ps in both domains | flat from the `clk` pin at SS: top 203 / 261 / 315 ps, partition 256 / 289 / 315 ps (min / mean / max); `pclk` 95 to 101 ps | top-21 with enc-18 |
-| slew | 0.32 ns on data pins | partition 0.269 ns at worst (FF), top 0.255 ns (SS) | enc-18, top-21 |
-| SLVT share | at most 28% of cells | partition 3.6%, top 5.3% | enc-18, top-21 |
-| static IR drop | 3% at 1.25x workload power (2.4% at the workload) | partition: VDD_ENC 0.34%, VSS 0.34%; top: VDD 1.77%, VSS 1.62%, VDD_ENC 1.44%; sums 1.78% (VDD_ENC) and 1.96% (VSS); maps in `runs/ir_*.png` | enc-18, top-21 |
+| clock | 0.937 ns (1.067 GHz) at SS, 5% OCV, 28 ps | setup met in sign-off: partition +9.1 ps, top +16.6 ps; flat +9.1 ps | enc-19, top-22 |
+| hold | 8 ps at SS and FF | met in sign-off at FF: partition +2.0 ps, top +4.5 ps; flat +2.0 ps (func), +4.7 ps (scan_shift) | enc-19, top-22 |
+| clock insertion | at most 350 ps in both domains | flat from the `clk` pin at SS: top 202 / 259 / 312 ps, partition 256 / 289 / 315 ps (min / mean / max); `pclk` 96 to 103 ps | top-22 with enc-19 |
+| slew | 0.32 ns on data pins | partition 0.269 ns at worst (FF), top 0.250 ns (SS) | enc-19, top-22 |
+| SLVT share | at most 28% of cells | partition 3.6%, top 5.3% | enc-19, top-22 |
+| static IR drop | 3% at 1.25x workload power (2.4% at the workload) | partition: VDD_ENC 0.34%, VSS 0.34%; top: VDD 1.77%, VSS 1.62%, VDD_ENC 1.44%; sums 1.78% (VDD_ENC) and 1.96% (VSS); maps in `runs/ir_*.png` | enc-19, top-22 |
 | tile rate | at most 64 cycles | 64.00 | bench `workload` |
 | sub-block rate | at most 64 cycles a lane | 64.00 (workload, and frontload at L2 latencies of 10 to 16, 40 to 46 and 54 to 60 cycles) | bench `workload`, `frontload` |
-| size | about 51,000 cells, 12 macros | 56,956 + 42,901 cells after synthesis, 12 macros | enc-18, top-21 |
-| utilization | 54% per region, 2:1 outline | partition 53.2% (lanes 50.7 to 56.6%), top's east region 53.4%; die 43,784.3 um2 (goal 43,785), outline 295.92 x 147.96 um | enc-18, top-21 |
+| size | about 51,000 cells, 12 macros | 56,956 + 42,901 cells after synthesis, 12 macros | enc-19, top-22 |
+| utilization | 54% per region, 2:1 outline | partition 53.2% (lanes 50.7 to 56.6%), top's east region 53.1%; die 43,784.3 um2 (goal 43,785), outline 295.92 x 147.96 um | enc-19, top-22 |
 
 ## Release 1.1
 
@@ -108,8 +108,8 @@ Closed:
   (`make handoff`, described in `doc/integration.rst`) and `make signoff`,
   which runs the partition's sign-off beside the top's build, the top's,
   the project's checks side by side and then the hand-off;
-- closure: the closing run enc-18/top-21, one `make signoff` from a clean
-  clone of `4f80c24`, gives SIGNOFF PASS at both levels, with both levels
+- closure: the closing run enc-19/top-22, one `make signoff` from a clean
+  clone of `fac9069`, gives SIGNOFF PASS at both levels, with both levels
   routed with no marker, and every project check passes (X after reset,
   the isolation simulation of the final netlists, scan shift at both
   levels, SLVT share, floorplan checks, region utilization, flat timing,
@@ -134,6 +134,13 @@ Closed:
   partition's tree built without the builder's dummy loads (lane 1 at
   57.4%, from 58.1%) and a 15 ps setup margin on its compressed-data
   outputs in its flow (partition setup +8.1 ps, from +3.7 ps);
+- each SRAM bank at the top hangs on a clock buffer of its own at its
+  pin, fed one level above its leaf net: the header cache's data bank
+  had hung 64 ps of wire from its driver, about 30 ps after its registers,
+  and hold repair had put 68 delay cells on its inputs, one of them on the
+  worst path; top setup went from +0.9 to +16.6 ps and the data bank's
+  inputs from +0.9 to +101.1 ps (`runs/fbc_clock_trial.rst`, Bank clock
+  pins, and `runs/fbc_route.rst`, run top-22);
 - the top's timing views carry the partition's tree in their clock arcs;
 - releases 1.1 (`7b1dc25`) and 1.2 (`4f80c24`): `signoff run --release`
   passes at both levels on the builds of closing runs enc-17/top-20 and
@@ -141,21 +148,24 @@ Closed:
 
 Open:
 
-- Top setup is met by +0.9 ps (flat +0.9 ps), from the header writer's
-  `serve_update_q` to the header cache's data bank. The top's flow did
-  not change, but its tree came out later on enc-18's views: its latest
-  sink moved from 295.1 to 315.4 ps flat and its port skew from 33.6 to
-  40.1 ps, while the bank's clock stayed where it was
-  (`runs/fbc_route.rst`, run top-21). The cause in the top's tree builder
-  was not traced.
-- Other thin margins: hold +2.0 ps flat in the functional modes and in the
-  partition.
+- Thin margins: hold +2.0 ps flat in the functional modes and in the
+  partition, which is the routed ECO's own hold target, and the top's port
+  skew, 39.0 ps against 46.85 ps.
+- The top's latest sinks are the body writer's two gated subtrees of 180
+  registers each. Cutting the top's gates by cluster and letting them drive
+  their branches, as the partition does, took the top's latest sink at the
+  clock stage from 358.4 to 308.0 ps in a trial on top-21's placement, and
+  measuring each bank's nearest net from its clock pin made the
+  partition's banks 2 to 16 ps earlier with 71 fewer hold repair cells
+  (`runs/fbc_clock_trial.rst`). Neither is in the flow yet.
 - The decode rate of one pixel a cycle per lane is stated for L2 read
   latencies up to 60 cycles and measured at both ends (`tb/README.rst`).
   A lane that misses the header cache on every request holds it only up
   to about 40 cycles, which no bench run covers (a listed miss).
-- Mutants that survive are explained in `tb/README.rst` (partition 90%,
-  top 90%, in run enc-18/top-21).
+- Mutants that survive are explained in `tb/README.rst` (partition 86.7%,
+  top 90%, in run enc-19/top-22). The partition's fourth survivor, a
+  packer slot gate's enable not forced on in reset, had been proved
+  equivalent in enc-18's run.
 - Both levels are over the planned size. Four lanes were kept, because
   three would miss the 64-cycle tile rate.
 
@@ -166,7 +176,9 @@ runs the sign-off command's `lock`, `design`, `bench` and `mutants`
 checks at both levels and `coverage` at the top, the partition's flow through global
 placement and scan stitching with its own checks, `signoff run --early` on
 the partition's placed database and on the top's synthesized netlist, and
-the floorplan check. From a clean clone it took 18.6 minutes at commit
+the floorplan check. From a clean clone it took 15.0 minutes at commit
+`fac9069` (902 s, at low priority beside the closing run's first stages),
+18.6 minutes at commit
 `ad96879` (1,114 s, beside a release run), 10.1 minutes at `4f80c24`
 (607 s, at low priority beside the closing run's first stages),
 14.5 minutes at commit `5b389b7` (872 s, at low priority beside the closing run's partition
