@@ -328,9 +328,10 @@ Both levels give ``SIGNOFF PASS``: the partition's run enc-19 and the
 top's run top-22, ``levels`` among its checks. Every project check passes
 on them, flat timing and flat clock insertion included, and
 ``signoff/pending`` is empty. On that build ``signoff run --release``
-then passed at both levels, so this is release 1.2, at commit
-``4f80c24``. Release 1.1, commit ``7b1dc25`` (runs enc-17 and top-20),
-differs only in the partition's clock stage.
+then passed at both levels, so this is release 1.3, at commit
+``fac9069``. Release 1.2, commit ``4f80c24`` (runs enc-18 and top-21),
+differs only in the top's clock stage, where each SRAM bank now has a
+clock buffer of its own.
 
 Some margins are thin, and you should know them before you change the
 block's surroundings:

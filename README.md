@@ -47,15 +47,15 @@ Every SRAM figure rests on typical-only models and is an estimate.
 | size | about 51,000 cells, 12 macros | 56,956 + 42,901 cells after synthesis, 12 macros | enc-19, top-22 |
 | utilization | 54% per region, 2:1 outline | partition 53.2% (lanes 50.7 to 56.6%), top's east region 53.1%; die 43,784.3 um2 (goal 43,785), outline 295.92 x 147.96 um | enc-19, top-22 |
 
-## Release 1.1
+## Releases
 
-Release 1.1 is commit `7b1dc25`, the commit of the closing run
-enc-17/top-20. One `make signoff RUN=enc-17+top-20 SIGNOFF_ARGS=--record`
+Release 1.3 is commit `fac9069`, the commit of the closing run
+enc-19/top-22. One `make signoff RUN=enc-19+top-22 SIGNOFF_ARGS=--record`
 from a fresh clone of it with an empty `build/` rebuilt both levels to
 GDS, signed them off (SIGNOFF PASS at both), ran every project check
-(all pass) and collected the hand-off views, in 4 h 8 min. Nothing was
+(all pass) and collected the hand-off views, in 4 h 3 min. Nothing was
 pending at either level, so `signoff run --release` followed at each
-level on the same build:
+level on the same build, the partition first:
 
     SIGNOFF PASS fbc_enc: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults
     SIGNOFF PASS fbc: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
@@ -63,17 +63,17 @@ level on the same build:
 The release runs compare the figures with `runs/signoff.csv`, which the
 closing run had written (`record` passes). The clone had no lock folder
 beside it, so `lock` was not compared there; `signoff run --only lock`
-passes at both levels in the repository. Records are in
-`runs/signoff.rst` and `runs/handoff.rst`. Release 1.0, commit `dcfbce2`
-(closing run enc-16/top-19), differs from 1.1 only in the partition's
-clock stage.
+passes at both levels in the repository. A first release run of the top,
+started beside the partition's by a second copy of the release script,
+failed `levels` and `record`, because it read the partition's report
+while the partition's release run was rewriting it. It was run again
+alone, as above. Records are in `runs/signoff.rst` and
+`runs/handoff.rst`.
 
-The later closing run enc-18/top-21, at commit `4f80c24`, differs from
-Release 1.1 only in the partition's clock stage too, and gives SIGNOFF
-PASS at both levels with every project check passing. On its build,
-`signoff run --release` then passed at both levels (`SIGNOFF PASS
-fbc_enc: 27 passed`, `SIGNOFF PASS fbc: 29 passed`), so `4f80c24` is
-Release 1.2.
+Earlier releases are 1.2 (`4f80c24`, closing run enc-18/top-21), 1.1
+(`7b1dc25`, enc-17/top-20) and 1.0 (`dcfbce2`, enc-16/top-19). From 1.0
+to 1.2 only the partition's clock stage changed, and from 1.2 to 1.3
+only the top's.
 
 Signed off: both levels in every mode (`func`, `func_encoff`,
 `scan_shift`) at SS, TT and FF, with both rails inside their limits, and
@@ -142,9 +142,9 @@ Closed:
   inputs from +0.9 to +101.1 ps (`runs/fbc_clock_trial.rst`, Bank clock
   pins, and `runs/fbc_route.rst`, run top-22);
 - the top's timing views carry the partition's tree in their clock arcs;
-- releases 1.1 (`7b1dc25`) and 1.2 (`4f80c24`): `signoff run --release`
-  passes at both levels on the builds of closing runs enc-17/top-20 and
-  enc-18/top-21.
+- releases 1.1 (`7b1dc25`), 1.2 (`4f80c24`) and 1.3 (`fac9069`):
+  `signoff run --release` passes at both levels on the builds of closing
+  runs enc-17/top-20, enc-18/top-21 and enc-19/top-22.
 
 Open:
 
