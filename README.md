@@ -176,7 +176,8 @@ runs the sign-off command's `lock`, `design`, `bench` and `mutants`
 checks at both levels and `coverage` at the top, the partition's flow through global
 placement and scan stitching with its own checks, `signoff run --early` on
 the partition's placed database and on the top's synthesized netlist, and
-the floorplan check. From a clean clone it took 15.0 minutes at commit
+the floorplan check. From a clean clone it took 15.5 minutes at commit
+`e0fd192` (927 s, alone), 15.0 minutes at
 `fac9069` (902 s, at low priority beside the closing run's first stages),
 18.6 minutes at commit
 `ad96879` (1,114 s, beside a release run), 10.1 minutes at `4f80c24`
