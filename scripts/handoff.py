@@ -97,9 +97,24 @@ def ir_figures(log):
     return figures
 
 
+# Take the sum of both levels' drops, which the top's maps show over the partition
+def ir_sums(log):
+    sums = {}
+    if not log.is_file():
+        return sums
+    pattern = re.compile(r"^ok\s+(\S+) (\S+) with (\S+): worst (.+)$")
+    for line in log.read_text().splitlines():
+        match = pattern.match(line)
+        if match:
+            level, net, partition, text = match.groups()
+            sums[(level, net)] = (partition, text)
+    return sums
+
+
 def collect_ir(build, level, target, run, verdict, gds_state, drop_items):
     checks = build / "checks"
     figures = ir_figures(checks / "logs" / "ir_maps.log")
+    sums = ir_sums(checks / "logs" / "ir_maps.log")
     for net in supply_nets(level):
         if (level, net) not in figures:
             raise Missing(f"no figure for {level} {net} in {checks / 'logs' / 'ir_maps.log'}")
@@ -113,21 +128,28 @@ def collect_ir(build, level, target, run, verdict, gds_state, drop_items):
         if abs(float(item.group(1)) - float(figures[(level, net)][0])) > 0.06:
             raise Missing(f"the {level} {net} map shows {figures[(level, net)][0]} mV, and the sign-off run "
                           f"{item.group(1)} mV, so the map is of another run")
+
+        # Take a top map of a partition rail without the sum as one that leaves out the partition
+        if level == "fbc" and net in supply_nets("fbc_enc") and (level, net) not in sums:
+            raise Missing(f"{checks / 'logs' / 'ir_maps.log'} gives no sum of both levels' drops for the {level} {net} map")
     collected = []
     for net in supply_nets(level):
         picture = checks / "ir" / f"{level}_{net}.png"
         millivolts, percent, supply, x, y, nodes = figures[(level, net)]
+        own = f" in {level}'s own solution" if (level, net) in sums else ""
         lines = [
             f"Static IR drop of {net} in {level}, run {run}",
-            f"Worst drop {millivolts} mV ({percent}% of {supply} V) at ({x}, {y}) um, over {int(nodes):,} "
+            f"Worst drop{own} {millivolts} mV ({percent}% of {supply} V) at ({x}, {y}) um, over {int(nodes):,} "
             + ("node" if int(nodes) == 1 else "nodes"),
             f"Sign-off item drop/{net}: {drop_items.get(f'drop/{net}', 'not in the run report')}",
             f"Sign-off run {build / 'signoff' / level}, verdict {verdict}, {gds_state}",
             f"Drawn by scripts/ir_maps.py, log {checks / 'logs' / 'ir_maps.log'}",
         ]
-        if int(nodes) < 100:
-            lines.append(f"The map rests on {int(nodes)} " + ("node" if int(nodes) == 1 else "nodes") + ", because this level's drop check takes the block on "
-                         f"{net} as one load. The drop inside the block is in the block's own map.")
+        if (level, net) in sums:
+            partition, text = sums[(level, net)]
+            lines.insert(2, f"Worst drop of {net} over {partition}, both levels added: {text}")
+            lines.append(f"Over {partition}, the map shows {partition}'s own run, with the drop in {level} at the "
+                         f"nearest of {partition}'s nodes in {level}'s solution added to each node.")
         collected.append(copy(picture, target / "ir" / picture.name))
         caption = target / "ir" / f"{level}_{net}.txt"
         caption.write_text("\n".join(lines) + "\n")
