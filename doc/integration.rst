@@ -105,9 +105,29 @@ VSS      0 V      both                     no                             90.30 
 Power is at TT, in ``func``, on the bench's ``workload`` run. The top's
 run gives 90.30 mW for the whole block and the partition's own run 56.56
 mW, so VDD is taken as the difference, 33.75 mW. The drop limit is 3% at
-1.25 times the workload's power, which is 2.4% at the workload. The sums
-of both levels' drops are 1.78% on VDD_ENC and 1.96% on VSS. The top's drop check takes the partition as one load on VDD_ENC, so
-the partition's own map shows the drop inside it.
+1.25 times the workload's power, which is 2.4% at the workload, and the
+specification gives 1.9% of it to the top and 0.5% to the partition.
+
+Each level's sign-off run solves its own grid. The partition's run feeds
+VDD_ENC and VSS at its M7 supply pins, and the top's run takes the
+partition as one load on each rail, at a single node of ``u_enc``. The two
+drops add, so the top's maps of VDD_ENC and VSS in the hand-off
+(``ir/fbc_VDD_ENC.png`` and ``ir/fbc_VSS.png``) show the partition's own
+run over its outline with the top's drop at ``u_enc`` added to every node.
+Outside the partition, the VSS map shows the top's own nodes. In the
+closing run enc-19/top-22 of release 1.3, the sums are:
+
+=======  =================  ===================  =================  ==========================================
+rail     top, at ``u_enc``  partition, worst     sum, worst         place of the worst sum (um)
+=======  =================  ===================  =================  ==========================================
+VDD_ENC  10.08 mV (1.44%)   2.36 mV (0.34%)      12.44 mV (1.78%)   (39.18, 16.99), staging bank 1 of lane 3
+VSS      7.31 mV (1.04%)    2.37 mV (0.34%)      9.68 mV (1.38%)    (12.39, 135.41), staging bank 0 of lane 0
+=======  =================  ===================  =================  ==========================================
+
+Places are in the block's coordinates, and percentages are of the 0.70 V
+supply. The block's worst VSS drop is still the top's own, 11.32 mV
+(1.62%) at the fetch buffer of decoder lane 1 (287.14, 22.94 um). The
+project's ``ir_maps`` check fails when a sum exceeds 2.4%.
 
 The block holds no power switch. You switch VDD_ENC and keep VDD on
 whenever the block is in use. Both rails have the same voltage, so no level
