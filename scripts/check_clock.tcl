@@ -12,6 +12,115 @@ proc names_of {objects} {
   return $names
 }
 
+# Return the time of a clock's falling edge, for the pin or domain named
+proc clock_fall_edge {name} {
+  set clock [get_clocks [expr {$name eq "pclk" ? "pclk" : "clk"}]]
+  return [sta::time_sta_ui [lindex [$clock waveform] 1]]
+}
+
+# Return the earliest arrivals at a pin's loads, late rise, late fall, early rise and early fall
+proc pin_figures {loads clock} {
+  set figures {}
+  foreach side {max min} {
+    foreach edge {rise fall} {
+      set offset [expr {$edge eq "fall" ? [clock_fall_edge $clock] : 0.0}]
+      lappend figures [format %.2f [expr {[tcl::mathfunc::min {*}[lmap pin $loads {get_property $pin arrival_${side}_$edge}]] - $offset}]]
+    }
+  }
+  return $figures
+}
+
+# Return the largest transitions at a pin's loads in the same order
+proc pin_transitions {loads} {
+  set figures {}
+  foreach side {max min} {
+    foreach edge {rise fall} {
+      lappend figures [format %.2f [tcl::mathfunc::max {*}[lmap pin $loads {get_property $pin slew_${side}_$edge}]]]
+    }
+  }
+  return $figures
+}
+
+# Return the cell pins that a top-level clock port drives
+proc pin_loads {port} {
+  set loads [get_pins -quiet -of_objects [get_nets -quiet $port] -filter "direction == input"]
+  if {![llength $loads]} {
+    fail "clock: $port drives no cell"
+  }
+  return $loads
+}
+
+# Return each domain's sinks, latest arrival (rise, fall) and earliest (rise, fall)
+proc domain_extremes {} {
+  global partition
+  set extremes [dict create]
+  foreach pin [all_registers -clock_pins] {
+    set clocks [names_of [get_property $pin clocks]]
+    if {"clk" in $clocks} {
+      set domain [expr {[string match $partition/* [get_full_name $pin]] ? "partition" : "top"}]
+      set clock clk
+    } elseif {"pclk" in $clocks} {
+      set domain pclk
+      set clock pclk
+    } else {
+      continue
+    }
+    set fall_edge [clock_fall_edge $clock]
+    set values [list [get_property $pin arrival_max_rise] [expr {[get_property $pin arrival_max_fall] - $fall_edge}] \
+      [get_property $pin arrival_min_rise] [expr {[get_property $pin arrival_min_fall] - $fall_edge}]]
+    if {![dict exists $extremes $domain]} {
+      dict set extremes $domain [list 0 -1e9 -1e9 1e9 1e9]
+    }
+    lassign [dict get $extremes $domain] count late_rise late_fall early_rise early_fall
+    dict set extremes $domain [list [incr count] [expr {max($late_rise, [lindex $values 0])}] [expr {max($late_fall, [lindex $values 1])}] \
+      [expr {min($early_rise, [lindex $values 2])}] [expr {min($early_fall, [lindex $values 3])}]]
+  }
+  foreach domain {top partition pclk} {
+    if {![dict exists $extremes $domain]} {
+      fail "clock: no $domain sinks"
+    }
+    dict set extremes $domain [list [lindex [dict get $extremes $domain] 0] {*}[lmap value [lrange [dict get $extremes $domain] 1 end] {format %.2f $value}]]
+  }
+  return $extremes
+}
+
+# Measure the views' clock tree arcs flat, in a session of their own
+# The views constraints are read, with no driving cell or derate, and each
+# clock port gets the transition that the constraints' driving cell gave it
+# in func. Each level's clock port then gets its insertion from the pin:
+# the top's from its ports, the partition's from its pin's loads, which
+# also gives the transition there.
+if {[info exists ::env(FLAT_SESSION)] && [lindex $::env(FLAT_SESSION) 0] eq "arcs"} {
+  set corner [lindex $::env(FLAT_SESSION) 1]
+  load_flat_design $corner
+  read_sdc constraints/fbc_views.sdc
+  foreach {port rise_max fall_max rise_min fall_min} $::env(FLAT_PIN_TRANSITIONS) {
+    set_input_transition -rise -max $rise_max [get_ports $port]
+    set_input_transition -fall -max $fall_max [get_ports $port]
+    set_input_transition -rise -min $rise_min [get_ports $port]
+    set_input_transition -fall -min $fall_min [get_ports $port]
+  }
+  set_propagated_clock [all_clocks]
+  set extremes [domain_extremes]
+  set ports [dict create]
+  foreach port {clk pclk} {
+    set pin [sta::find_pin $port]
+    dict set ports $port [list {0 0 0 0} [lmap property {slew_max_rise slew_max_fall slew_min_rise slew_min_fall} {format %.2f [get_property $pin $property]}]]
+  }
+  dict set ports partition [list [pin_figures [partition_clock_loads] clk] [pin_transitions [partition_clock_loads]]]
+  foreach {level port pin domains} {fbc clk clk {top partition} fbc pclk pclk pclk fbc_enc clk partition partition} {
+    lassign [dict get $ports $pin] arrivals transitions
+    set arc {}
+    foreach position {1 2 3 4} arrival $arrivals {
+      set values [lmap domain $domains {lindex [dict get $extremes $domain] $position}]
+      set value [expr {$position <= 2 ? [tcl::mathfunc::max {*}$values] : [tcl::mathfunc::min {*}$values]}]
+      lappend arc [format %.2f [expr {$value - $arrival}]]
+    }
+    puts "result tree arc $level $port [join $transitions] [join $arc]"
+  }
+  exit 0
+}
+
 # Measure one mode at one corner, in a session of its own
 if {[info exists ::env(FLAT_SESSION)]} {
   lassign $::env(FLAT_SESSION) mode corner
@@ -22,8 +131,9 @@ if {[info exists ::env(FLAT_SESSION)]} {
 
   # Insertion of the rising clk edge at every register and SRAM clock pin
   # The arrival is the late one, with the SDC's 5% derate, as in the flow's
-  # own insertion report. The arrival at the pin itself, the delay of the
-  # SDC's driving cell, is taken off.
+  # own insertion report. OpenSTA gives the port itself no arrival, so the
+  # delay of the SDC's driving cell stays in every figure (13.4 ps for clk
+  # at SS in run top-22); the pin's arrival is reported beside them.
   if {$mode eq "func" && $corner eq "ss"} {
     set source [get_property [sta::find_pin clk] arrival_max_rise]
     set pclk_source [get_property [sta::find_pin pclk] arrival_max_rise]
@@ -65,7 +175,9 @@ if {[info exists ::env(FLAT_SESSION)]} {
     }
 
     # Summarize each domain
-    puts $handle "Insertion at $corner in $mode, late arrival of the rising edge less its arrival at the pin ([format %.1f $source] ps for clk, [format %.1f $pclk_source] ps for pclk)\n"
+    set driver_delays [lmap port {clk pclk} {lindex [pin_figures [pin_loads $port] $port] 0}]
+    puts $handle "Insertion at $corner in $mode, late arrival of the rising edge less its arrival at the port ([format %.1f $source] ps for clk, [format %.1f $pclk_source] ps for pclk)"
+    puts $handle "The SDC's driving cell is included, [format %.1f [lindex $driver_delays 0]] ps at the loads of clk and [format %.1f [lindex $driver_delays 1]] ps at those of pclk.\n"
     puts $handle [format "%-10s %7s %6s %9s %9s %9s %6s" domain sinks SRAMs "min (ps)" "mean (ps)" "max (ps)" over]
     dict for {domain values} $arrivals {
       if {![llength $values]} {
@@ -112,6 +224,24 @@ if {[info exists ::env(FLAT_SESSION)]} {
       }
     }
     puts $handle ""
+
+    # Record each clock pin and each domain's extremes, with derate and without
+    # The derate is set to 1 for the second pass only, since nothing after
+    # it depends on delays.
+    foreach pass {derated underated} {
+      if {$pass eq "underated"} {
+        set_timing_derate -early 1.0
+        set_timing_derate -late 1.0
+      }
+      foreach port {clk pclk} {
+        set pin [sta::find_pin $port]
+        puts "result tree pin $pass $port [join [pin_figures [pin_loads $port] $port]] [join [lmap property {slew_max_rise slew_max_fall slew_min_rise slew_min_fall} {format %.2f [get_property $pin $property]}]]"
+      }
+      puts "result tree pin $pass partition [join [pin_figures [partition_clock_loads] clk]] [join [pin_transitions [partition_clock_loads]]]"
+      dict for {domain figures} [domain_extremes] {
+        puts "result tree domain $pass $domain [join $figures]"
+      }
+    }
   }
 
   # Find the SDC's slew limits on clock paths
@@ -197,11 +327,31 @@ file mkdir $out_dir
 set failures {}
 set results {}
 set sessions {}
+file delete $out_dir/check_clock_tree.txt
 foreach mode $modes {
   lappend sessions [list $mode ss]
   file delete $out_dir/check_clock_${mode}_ss.rpt $out_dir/check_clock_${mode}_ff.rpt
 }
 set results [run_sessions [info script] $sessions]
+
+# Measure the views' arcs with each clock port's transition in func
+set transitions {}
+foreach result $results {
+  lassign $result mode corner status log
+  if {$mode eq "func" && $corner eq "ss"} {
+    foreach line [tagged_lines $log "result tree pin underated"] {
+      if {[lindex $line 0] in {clk pclk}} {
+        lappend transitions [lindex $line 0] {*}[lrange $line 5 8]
+      }
+    }
+  }
+}
+set arc_results {}
+if {[llength $transitions] == 10} {
+  set ::env(FLAT_PIN_TRANSITIONS) $transitions
+  set arc_results [run_sessions [info script] {{arcs ss}}]
+  unset ::env(FLAT_PIN_TRANSITIONS)
+}
 
 # Judge slew at ff too where a mode sets a limit
 set limited {}
@@ -249,7 +399,7 @@ foreach result $results {
   foreach name [tagged_lines $log "result unclocked"] {
     lappend failures "insertion: $name has no clk arrival"
   }
-  puts "clock: [tagged_lines $log {result source}] ps at the clk pin, taken off every sink"
+  puts "clock: [tagged_lines $log {result source}] ps at the clk port taken off every sink, the driving cell's delay left in"
   puts "clock: [tagged_lines $log {result sinks_elsewhere}] register clock pins on other clocks, not judged"
   set rows [tagged_lines $log "result insertion"]
   foreach domain {top partition pclk} {
@@ -270,6 +420,32 @@ foreach result $results {
   }
   foreach line [tagged_lines $log "result worst"] {
     puts "clock: late sink $line"
+  }
+
+  # Write the clock tree figures for the views' read-back
+  set tree_lines [tagged_lines $log "result tree"]
+  set arc_log [lindex $arc_results 0 3]
+  set arc_lines [tagged_lines $arc_log "result tree"]
+  if {[llength $tree_lines] != 12} {
+    lappend failures "insertion: [llength $tree_lines] of 12 clock pin and domain lines in $log"
+  } elseif {[lindex $arc_results 0 2] ne "0" || [llength $arc_lines] != 3} {
+    lappend failures "insertion: no clock tree arcs from the session in [expr {$arc_log eq "" ? "none" : $arc_log}]"
+  } else {
+    set tree [open $out_dir/check_clock_tree.txt w]
+    puts $tree "# Clock tree figures of the flat design at ss, in ps, written by scripts/check_clock.tcl"
+    puts $tree "# pin PASS NAME ARRIVAL(late rise, late fall, early rise, early fall) at the pin's loads, TRANSITION(same order) at the pin, in func"
+    puts $tree "#   (the partition's pin is taken at its loads)"
+    puts $tree "# domain PASS NAME SINKS LATEST(rise, fall) EARLIEST(rise, fall), from the clock's edge in func"
+    puts $tree "# arc LEVEL PORT TRANSITION(late rise, late fall, early rise, early fall) MAX(rise, fall) MIN(rise, fall),"
+    puts $tree "#   from the pin with the views constraints and the func transitions, without derate"
+    foreach line [concat $tree_lines $arc_lines] {
+      puts $tree $line
+      if {[lindex $line 0] eq "arc" || [lindex $line 1] eq "underated"} {
+        puts "clock: tree $line"
+      }
+    }
+    close $tree
+    puts "clock: clock tree figures in $out_dir/check_clock_tree.txt"
   }
 }
 
