@@ -5,6 +5,9 @@ set level $::env(LEVEL)
 set views [expr {[info exists ::env(VIEWS)] ? $::env(VIEWS) : "build/handoff/$level"}]
 set netlist [expr {[info exists ::env(NETLIST)] ? $::env(NETLIST) : "$views/$level.v"}]
 set corners {ss tt ff}
+set flat_tree [expr {[info exists ::env(FLAT_TREE)] ? $::env(FLAT_TREE) : "build/checks/flat/check_clock_tree.txt"}]
+set flat_corner ss
+set tree_tolerance 2.0
 set failures 0
 set open 0
 
@@ -21,6 +24,54 @@ proc some {names} {
     lappend shown "and [expr {[llength $names] - 5}] more"
   }
   return [join $shown ", "]
+}
+
+# Read a clock's tree arcs from a Liberty file's text
+# Returns {max {rise {index values} fall {index values}} min {...}}, a
+# scalar arc as one point, or an empty list if an arc is missing.
+proc tree_arcs {text clock} {
+  set start [string first "pin(\"$clock\")" $text]
+  if {$start < 0} {
+    return {}
+  }
+  set end [string first "pin(" $text [expr {$start + 1}]]
+  set block [string range $text $start [expr {$end < 0 ? "end" : $end - 1}]]
+  set arcs {}
+  foreach kind {max min} {
+    set at [string first "timing_type : ${kind}_clock_tree_path;" $block]
+    if {$at < 0} {
+      return {}
+    }
+    foreach edge {rise fall} {
+      set body [string range $block [string first "cell_$edge\(" $block $at] end]
+      if {[regexp [format {^cell_%s\(scalar\) \{\s*values\("([-\d.e]+)"\);} $edge] $body -> value]} {
+        dict set arcs $kind $edge [list {0} [list $value]]
+      } elseif {[regexp [format {^cell_%s\(\w+\) \{\s*index_1\("([^"]+)"\);\s*values\("([^"]+)"\);} $edge] $body -> index values]} {
+        set index [split [string map {" " ""} $index] ,]
+        set values [split [string map {" " ""} $values] ,]
+        if {[llength $index] != [llength $values] || [llength $index] < 2} {
+          return {}
+        }
+        dict set arcs $kind $edge [list $index $values]
+      } else {
+        return {}
+      }
+    }
+  }
+  return $arcs
+}
+
+# Look a tree arc up at one transition, linear between points and beyond the ends
+proc arc_value {table transition} {
+  lassign $table index values
+  if {[llength $index] == 1} {
+    return [lindex $values 0]
+  }
+  set last [expr {[llength $index] - 2}]
+  for {set point 0} {$point < $last && $transition > [lindex $index [expr {$point + 1}]]} {incr point} {}
+  lassign [lrange $index $point [expr {$point + 1}]] x1 x2
+  lassign [lrange $values $point [expr {$point + 1}]] y1 y2
+  return [expr {$y1 + ($y2 - $y1) * ($transition - $x1) / ($x2 - $x1)}]
 }
 
 # Compare two dicts of pin to direction, and return the differences
@@ -146,6 +197,7 @@ if {[catch {
 # Clock tree path arcs are read from the file, since they are not properties
 # of a Liberty port. The minimum must not exceed the maximum.
 set insertion_problems {}
+set tree_arcs_of [dict create]
 foreach corner $corners {
   set file $views/${level}_$corner.lib
   puts "views: $level reading $file"
@@ -193,27 +245,76 @@ foreach corner $corners {
   set text [read $handle]
   close $handle
   foreach clock $clocks {
-    set start [string first "pin(\"$clock\")" $text]
-    set end [string first "pin(" $text [expr {$start + 1}]]
-    set block [string range $text $start [expr {$end < 0 ? "end" : $end - 1}]]
-    set arcs [dict create]
-    foreach {- kind values} [regexp -all -inline {timing_type : (min|max)_clock_tree_path;[^\}]*cell_rise\(scalar\) \{\s*values\("([\d.]+)"\)} $block] {
-      dict set arcs $kind $values
-    }
-    if {[dict size $arcs] != 2} {
-      fail liberty/$corner "$clock has no min and max clock tree path arcs"
+    set arcs [tree_arcs $text $clock]
+    if {![llength $arcs]} {
+      fail liberty/$corner "$clock has no min and max clock tree path arcs that read"
       continue
     }
-    set min [dict get $arcs min]
-    set max [dict get $arcs max]
-    puts [format "views: %s %s insertion of %s, rise: min %.1f max %.1f ps" $level $corner $clock $min $max]
-    if {$min > $max} {
-      lappend insertion_problems [format "%s %s: min %.1f above max %.1f ps" $corner $clock $min $max]
+    dict set tree_arcs_of $corner $clock $arcs
+    set index [lindex [dict get $arcs max rise] 0]
+    puts [format "views: %s %s insertion of %s, rise at %s ps: min %s, max %s ps" $level $corner $clock [join [lmap point $index {format %g $point}] /] \
+      [join [lmap point $index {format %.1f [arc_value [dict get $arcs min rise] $point]}] /] \
+      [join [lmap point $index {format %.1f [arc_value [dict get $arcs max rise] $point]}] /]]
+    foreach point $index {
+      set min [arc_value [dict get $arcs min rise] $point]
+      set max [arc_value [dict get $arcs max rise] $point]
+      if {$min > $max} {
+        lappend insertion_problems [format "%s %s at %.0f ps: min %.1f above max %.1f ps" $corner $clock $point $min $max]
+      }
     }
   }
   puts "views: $level $corner [dict size $found] signal pins, clocks [join $lib_clocks {, }], supplies [join $pg_pins {, }]"
   if {[llength $plain_supplies]} {
     puts "views: $level $corner writes [join $plain_supplies {, }] as signal pins, not pg_pin groups"
+  }
+}
+
+# Compare the tree arcs with the flat clock check's figures
+# The flat check gives each clock port its insertion from the pin without
+# derate, measured with the views constraints and the transition that the
+# driving cell of the block's constraints leaves at the pin. Each arc is
+# looked up at that transition, the maximum at the late one and the
+# minimum at the early one.
+puts "views: $level tree arcs at $flat_corner against $flat_tree, within $tree_tolerance ps"
+if {![file readable $flat_tree]} {
+  fail tree "no flat clock figures $flat_tree"
+} else {
+  set handle [open $flat_tree]
+  set lines [split [read $handle] "\n"]
+  close $handle
+  set flat_arcs [dict create]
+  foreach line $lines {
+    if {$line eq "" || [string match "#*" $line] || [regexp {^(pin|domain) } $line]} {
+      continue
+    }
+    set words [regexp -all -inline {\S+} $line]
+    set unparsed [lsearch -all -not -regexp [lrange $words 3 end] {^-?\d+(\.\d+)?$}]
+    if {[lindex $words 0] ne "arc" || [llength $words] != 11 || [llength $unparsed]} {
+      fail tree "unparsed line in $flat_tree: $line"
+      continue
+    }
+    dict set flat_arcs [lindex $words 1] [lindex $words 2] [lrange $words 3 end]
+  }
+  foreach clock $clocks {
+    if {![dict exists $flat_arcs $level $clock]} {
+      fail tree "$flat_tree has no figures for $level $clock"
+      continue
+    }
+    # An arc that did not read has failed above
+    if {![dict exists $tree_arcs_of $flat_corner $clock]} {
+      continue
+    }
+    set arcs [dict get $tree_arcs_of $flat_corner $clock]
+    lassign [dict get $flat_arcs $level $clock] late_rise late_fall early_rise early_fall max_rise max_fall min_rise min_fall
+    foreach {kind edge transition flat} [list max rise $late_rise $max_rise max fall $late_fall $max_fall min rise $early_rise $min_rise min fall $early_fall $min_fall] {
+      set view [arc_value [dict get $arcs $kind $edge] $transition]
+      set difference [expr {$view - $flat}]
+      puts [format "views: %s %s %s_clock_tree_path %s at %.1f ps: %.1f ps, flat %.1f ps, difference %+.1f ps" $level $clock $kind $edge $transition $view $flat $difference]
+      if {abs($difference) > $tree_tolerance} {
+        fail tree [format "%s %s_clock_tree_path %s gives %.1f ps at %.1f ps transition, the flat check %.1f ps (%+.1f ps, beyond %.1f)" \
+          $clock $kind $edge $view $transition $flat $difference $tree_tolerance]
+      }
+    }
   }
 }
 
@@ -242,4 +343,4 @@ if {$open} {
   puts "OPEN: $level LEF and Liberty at [join $corners {, }] match the netlist's [dict size $ports] port bits, but the insertion arcs are listed"
   exit 0
 }
-puts "PASS: $level LEF and Liberty at [join $corners {, }] match the netlist's [dict size $ports] port bits"
+puts "PASS: $level LEF and Liberty at [join $corners {, }] match the netlist's [dict size $ports] port bits, and the clock tree arcs the flat figures at $flat_corner"
