@@ -213,11 +213,81 @@ clock      SS (ps)   TT (ps)   FF (ps)
 =========  ========  ========  ========
 
 Deliver each clock to the registers that face the block that much later
-than to the block's pin, or take the difference from the budget. The
-``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of ``clk`` in the
-top's Liberty views give the earliest and latest sink of both domains,
-with the partition's own tree included (180.3 and 298.8 ps at SS, rising,
-without derate, for run top-20 with enc-17).
+than to the block's pin, or take the difference from the budget.
+
+Clock tree arcs
+~~~~~~~~~~~~~~~
+
+The ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of each clock
+in the Liberty views give its earliest and latest sink, measured from the
+clock pin. They are tables over the transition at the pin, from 0 to 160
+ps, and they carry no derate. The top's ``clk`` arcs cover both domains,
+because the partition's own arcs are looked up at the transition that
+the top delivers to the partition's pin and added to the arrival there.
+Look the arcs up at the transition that your tree gives the pin, and
+apply your own derate.
+
+The insertion table above is measured with the block's own constraints,
+so a ``BUFx2_ASAP7_75t_R`` drives each clock pin and every delay carries
+the 5% derate. The flat figure is then the buffer's own delay plus the
+arc at the buffer's transition, both derated. At SS, in run top-22 with
+enc-19 (rising edge):
+
+===========================================  ========  ========
+figure                                       ``clk``   ``pclk``
+===========================================  ========  ========
+transition at the pin from the buffer        31.4 ps   65.6 ps
+buffer delay to the pin's first loads        12.7 ps   29.6 ps
+``max_clock_tree_path`` at that transition   287.6 ps  71.7 ps
+latest sink, flat, without derate            300.1 ps  98.3 ps
+latest sink, flat, with the 5% derate        315.1 ps  103.2 ps
+===========================================  ========  ========
+
+For ``pclk`` the sum is 3 ps above the flat figure, because the buffer
+drives 2.4 ps of wire before the root buffer, which counts in the flat
+buffer delay and also in the arc. The insertion table gives the earliest
+sink by its late arrival (201.6 ps). The ``min_clock_tree_path`` arc
+is the earliest early arrival, 170.9 ps at the buffer's early transition
+of 24.7 ps. With the buffer and the 0.95 early derate, the flat earliest
+arrival is 171.2 ps.
+
+The arcs of release 1.3 were scalars written at an ideal clock edge, so
+the top's ``max_clock_tree_path`` at SS read 279.7 ps against 315.1 ps
+flat. The buffer's delay took 12.5 ps of the difference, the derate 15.0
+ps, the transition at the pin 3.4 ps, and the partition's pin 4.5 ps,
+where the top delivers 21.2 ps of transition. Rebuilt from the final databases
+of enc-19 and top-22, the rising arcs read:
+
+=========  =====  ======  =================  ==================  ==================
+level      clock  corner  release 1.3        at 0 ps             at 40 ps
+                          min / max (ps)     min / max (ps)      min / max (ps)
+=========  =====  ======  =================  ==================  ==================
+fbc        clk    SS      165.9 / 279.7      165.9 / 284.2       173.1 / 288.1
+fbc        clk    TT      135.1 / 227.6      135.1 / 227.6       140.7 / 233.2
+fbc        clk    FF      119.3 / 202.2      119.3 / 202.2       123.8 / 206.8
+fbc        pclk   SS      50.4 / 61.6        50.4 / 61.6         57.8 / 68.9
+fbc        pclk   TT      40.2 / 50.2        40.2 / 50.2         46.0 / 55.9
+fbc        pclk   FF      35.0 / 44.8        35.0 / 44.8         39.7 / 49.3
+fbc_enc    clk    SS      195.6 / 263.9      195.6 / 263.9       203.0 / 271.3
+fbc_enc    clk    TT      154.9 / 204.2      154.9 / 204.2       160.6 / 209.9
+fbc_enc    clk    FF      133.4 / 175.8      133.4 / 175.8       138.0 / 180.4
+=========  =====  ======  =================  ==================  ==================
+
+``make handoff`` compares the SS arcs of both levels with the flat clock
+check of the same build, and fails on a difference above 2.0 ps. The
+flat figures there are measured with the views constraints and the
+buffer's transition at each clock pin, and with the transition that
+the top delivers at the partition's pin. On this build every arc agrees
+within 0.2 ps. The flat check measures SS only, so the TT and FF arcs
+are not compared.
+
+The partition's other arcs are still written at an ideal clock edge,
+so in the top its outputs come about 4.5 ps later at SS than its view
+says. Timing the top with the new partition views gives the same slack
+as with those of release 1.3 (setup +16.6 ps at SS, hold +4.5 ps at FF in
+``func``, equal to 0.01 ps), because its other arcs are unchanged and
+OpenSTA times no path through the tree arcs. The flat timing check covers
+the partition's real clock.
 
 Both resets are active low, asserted asynchronously and released through
 two synchronizer flops into their own clock. Assert both together at
@@ -267,7 +337,8 @@ The Liberty views are ``fbc_ss.lib`` (0.63 V, 100 C), ``fbc_tt.lib`` (0.70 V,
 25 C) and ``fbc_ff.lib`` (0.77 V, 0 C). They are written from the final
 database with the clocks alone, with no driving cell, derate or
 uncertainty, and with ``clk`` and ``pclk`` asynchronous. Add your own. Their
-clock-to-output arcs hold the tree's insertion. ``scan_en`` and
+clock-to-output arcs hold the tree's insertion, and their clock tree arcs
+are described under Clock tree arcs. ``scan_en`` and
 ``scan_mode`` are left free, so one view serves every mode, and you select
 the mode with case analysis:
 
