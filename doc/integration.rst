@@ -255,8 +255,8 @@ The arcs of release 1.3 were scalars written at an ideal clock edge, so
 the top's ``max_clock_tree_path`` at SS read 279.7 ps against 315.1 ps
 flat. The buffer's delay took 12.5 ps of the difference, the derate 15.0
 ps, the transition at the pin 3.4 ps, and the partition's pin 4.5 ps,
-where the top delivers 21.2 ps of transition. Rebuilt from the final databases
-of enc-19 and top-22, the rising arcs read:
+where the top delivers 21.2 ps of transition. Rebuilt from the final
+databases of enc-19 and top-22, the rising arcs read:
 
 =========  =====  ======  =================  ==================  ==================
 level      clock  corner  release 1.3        at 0 ps             at 40 ps
@@ -277,15 +277,15 @@ fbc_enc    clk    FF      133.4 / 175.8      133.4 / 175.8       138.0 / 180.4
 check of the same build, and fails on a difference above 2.0 ps. The
 flat figures there are measured with the views constraints and the
 buffer's transition at each clock pin, and with the transition that
-the top delivers at the partition's pin. On this build every arc agrees
-within 0.2 ps. The flat check measures SS only, so the TT and FF arcs
+the top delivers at the partition's pin. On the rebuilt views of enc-19
+and top-22 every arc agrees within 0.2 ps. The flat check measures SS only, so the TT and FF arcs
 are not compared.
 
 The partition's other arcs are still written at an ideal clock edge,
 so in the top its outputs come about 4.5 ps later at SS than its view
 says. Timing the top with the new partition views gives the same slack
 as with those of release 1.3 (setup +16.6 ps at SS, hold +4.5 ps at FF in
-``func``, equal to 0.01 ps), because its other arcs are unchanged and
+``func``, identical to 0.01 ps), because its other arcs are unchanged and
 OpenSTA times no path through the tree arcs. The flat timing check covers
 the partition's real clock.
 
