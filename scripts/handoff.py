@@ -2,9 +2,11 @@
 # Hand-off collection and manifest
 
 import argparse
+import concurrent.futures
 import datetime
 import hashlib
 import json
+import os
 import re
 import shutil
 import subprocess
@@ -53,12 +55,51 @@ def supply_nets(level):
     return nets
 
 
-def mode_constraints(level):
-    files = sorted(Path("constraints").glob(f"{level}_*.sdc"))
-    files = [path for path in files if not path.name.endswith("_flow.sdc")]
-    if level == "fbc":
-        files = [path for path in files if not path.name.startswith("fbc_enc_")]
-    return files
+def modes(level):
+    names = [path.stem[len(level) + 1:] for path in sorted(Path("constraints").glob(f"{level}_*.sdc"))]
+    return [name for name in names if name not in ("common", "flow", "views") and not name.startswith("enc_")]
+
+
+# Write each mode's constraints at each corner with the budgets as plain delays
+# The flow's own files count the budgets from the sign-off command's helper,
+# which an integrator does not have, so one OpenSTA session a mode and corner
+# measures the reference arrival on the collected netlist and SPEF.
+def standalone_constraints(build, out, level, run, rc_corner):
+    jobs = []
+    for mode in modes(level):
+        for corner in CORNERS:
+            target = out / level / "constraints" / f"{level}_{mode}_{corner}.sdc"
+            log = build / level / "logs" / f"handoff_sdc_{mode}_{corner}.log"
+            environment = dict(os.environ, LEVEL=level, MODE=mode, CORNER=corner, HANDOFF=str(out),
+                               RC_CORNER=rc_corner, RUN=run, OUT=str(target))
+            jobs.append((mode, corner, target, log, environment))
+
+    def session(job):
+        mode, corner, target, log, environment = job
+        log.parent.mkdir(parents=True, exist_ok=True)
+        with open(log, "w") as handle:
+            try:
+                status = subprocess.run(["sta", "-no_init", "-exit", "scripts/handoff_sdc.tcl"], env=environment,
+                                        stdout=handle, stderr=subprocess.STDOUT, timeout=1800).returncode
+            except subprocess.TimeoutExpired:
+                status = "timed out"
+        return job, status
+
+    written = []
+    failures = []
+    with concurrent.futures.ThreadPoolExecutor(max_workers=4) as pool:
+        for (mode, corner, target, log, _), status in pool.map(session, jobs):
+            lines = log.read_text().splitlines() if log.is_file() else []
+            for line in lines:
+                if line.startswith("handoff_sdc:") and "reference" in line:
+                    print(f"handoff: {level} {mode} {corner} {line.split(':', 1)[1].strip()}")
+            if status != 0 or not target.is_file():
+                reason = next((line for line in lines if line.startswith(("FAIL", "Error"))), f"exit status {status}")
+                failures.append(f"{level} {mode} at {corner}: {reason} (log {log})")
+            else:
+                written.append(target)
+    print(f"handoff: {level} stand-alone constraints, {len(written)} of {len(jobs)} files")
+    return written, failures
 
 
 # Count the shapes of a cell in a GDS, or None if the cell is absent
@@ -235,8 +276,10 @@ def main():
         files.append(copy(build / level / "views" / f"{level}.lef", target / f"{level}.lef"))
         for corner in CORNERS:
             files.append(copy(build / level / "views" / f"{level}_{corner}.lib", target / f"{level}_{corner}.lib"))
-        for sdc in mode_constraints(level):
-            files.append(copy(sdc, target / "constraints" / sdc.name))
+        files.append(copy(f"constraints/{level}_views.sdc", target / "constraints" / f"{level}_views.sdc"))
+        written, failures = standalone_constraints(build, out, level, arguments.run, arguments.rc_corners[0])
+        files.extend(written)
+        missing.extend(f"stand-alone constraints of {item}" for item in failures)
         if level == "fbc":
             files.append(copy("upf/fbc.upf", target / "fbc.upf"))
 
