@@ -3,6 +3,7 @@
 BUILD := build
 PERIOD_PS := 937
 OPENROAD := openroad -no_init -exit -threads 4
+STA := sta -no_init -exit
 YOSYS := yosys -q
 
 RTL := $(sort $(wildcard rtl/*.sv))
@@ -198,7 +199,11 @@ define handoff_collect
 	  --rc-corners $(RC_CORNERS)
 endef
 
-# Read each level's LEF and Liberty back against its netlist, in a session of its own
+# Modes of a level, from its constraints files
+sdc_modes = $(filter-out common flow views enc_%,$(patsubst constraints/$(1)_%.sdc,%,$(wildcard constraints/$(1)_*.sdc)))
+
+# Read each level's LEF and Liberty back against its netlist, in a session of its own,
+# then each mode's stand-alone constraints against the flow's
 define handoff_check
 	@for level in fbc_enc fbc; do \
 	  echo "== handoff read-back of $$level"; \
@@ -208,6 +213,15 @@ define handoff_check
 	    || { grep -E "^(FAIL|Error)" $(BUILD)/$$level/logs/check_views.log || tail -20 $(BUILD)/$$level/logs/check_views.log; exit 1; }; \
 	  grep -E "^(PASS|OPEN)" $(BUILD)/$$level/logs/check_views.log; \
 	done
+	@status=0; \
+	for item in $(foreach level,fbc_enc fbc,$(addprefix $(level):,$(call sdc_modes,$(level)))); do \
+	  level=$${item%%:*}; mode=$${item#*:}; \
+	  echo "== handoff constraints of $$level $$mode"; \
+	  LEVEL=$$level MODE=$$mode HANDOFF=$(HANDOFF) RC_CORNER=$(firstword $(RC_CORNERS)) CHECK_OUT=$(BUILD)/$$level/check_sdc \
+	    $(STA) scripts/check_sdc.tcl > $(BUILD)/$$level/logs/check_sdc_$$mode.log 2>&1 || status=1; \
+	  grep -E "^(PASS|FAIL)" $(BUILD)/$$level/logs/check_sdc_$$mode.log || { tail -20 $(BUILD)/$$level/logs/check_sdc_$$mode.log; status=1; }; \
+	done; \
+	exit $$status
 endef
 
 .PHONY: handoff handoff-collect handoff-check
