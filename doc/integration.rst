@@ -351,10 +351,49 @@ mode              meaning                                    held
 ================  =========================================  ==========================================
 
 Parasitics are extracted at the platform's one RC corner (typical), which
-serves SS, TT and FF alike. The mode constraints in the hand-off are the
-block's own. They source the sign-off command's port-budget procedures to count
-each budget from the mean clock arrival, so outside it you replace that
-offset with the arrivals above.
+serves SS, TT and FF alike.
+
+The hand-off holds the constraints of each mode at each corner in a file
+that reads no other file, ``constraints/<level>_<mode>_<corner>.sdc`` (for
+example ``fbc_func_ss.sdc``). The flow's own constraints find the register
+nearest the mean clock arrival with a procedure of the sign-off command and
+name its clock pin as the reference of every port delay. The hand-off files
+carry that register's arrival as a figure instead. Its late arrival is added
+to every ``-max`` input delay and taken from every ``-max`` output delay, and
+its early arrival is used in the same way for ``-min``, which is how the
+timer treats a reference pin. A comment above the budgets names the
+register, its two arrivals, the mean and the files that they were measured
+on. Figures are given rather than the reference pin because that register
+exists only inside the block's netlist. When you time the block through its
+Liberty view at the chip level, the figure tells you how long after the
+block's clock pin each budget begins. A figure holds for its own corner, so
+read the file of the corner that you time. The files propagate every clock.
+
+``make handoff`` measures the figures in one OpenSTA session a mode and
+corner, on the collected netlist, SPEF and Liberty, and reads each file back
+in a fresh session. Every port delay (per clock, side and edge) and every
+port's worst setup and hold slack must be within 0.1 ps of what the flow's
+own constraints give in the same kind of session. Every other constraint
+must be written back alike, and the file must read without a warning. The
+SS figures of run enc-19/top-22 are:
+
+===========  =========================  =====  ===============  =========  =========  ==========
+level        mode                       clock  registers        mean (ps)  late (ps)  early (ps)
+===========  =========================  =====  ===============  =========  =========  ==========
+``fbc``      ``func``, ``func_encoff``  clk    8,970            237.4      259.5      215.4
+``fbc``      every mode                 pclk   191              91.0       99.2       82.8
+``fbc``      ``scan_shift``             clk    1,261 of 8,970   208.1      225.0      191.1
+``fbc_enc``  ``func``                   clk    11,777           239.9      260.1      219.7
+``fbc_enc``  ``scan_shift``             clk    1,556 of 11,777  244.3      261.7      226.8
+===========  =========================  =====  ===============  =========  =========  ==========
+
+In ``scan_shift`` the mean rests on a few registers. In the kit's Liberty
+the clock gates' arcs from ``CLK`` to ``GCLK`` carry conditions on their
+enables, and with ``scan_en`` held at 1 OpenSTA gives ``GCLK`` no clock
+arrival, so only the registers outside the clock gates are clocked. The
+sign-off run top-22 names the same reference register at SS in ``func`` and
+``scan_shift``. Note that a session on the kit's Liberty does not time the
+gated registers in ``scan_shift``.
 
 Test
 ----
