@@ -313,3 +313,59 @@ partition's tree included. The flat clock check reads the top's latest
 sink at 315.4 ps with the 5% derate, and the two figures were not
 reconciled sink by sink. Both levels of this run give ``SIGNOFF PASS``,
 so these are the views of a signed-off design.
+
+Stand-alone constraints on enc-19/top-22
+----------------------------------------
+
+The hand-off used to ship the flow's mode constraints, which source the
+sign-off command's helper to find each clock's reference register. The
+collection now writes each mode at each corner as a file of its own, with
+that register's late and early arrival folded into the port delays as
+figures (integration guide, Timing). It was run at ``36c4fc3`` on a copy of
+the closing run enc-19/top-22's build (final netlists, GDS, SPEF, views,
+sign-off reports, drop maps and isolation log)::
+
+    make handoff-collect RUN=enc-19+top-22
+    make handoff-check RUN=enc-19+top-22
+
+The collection took 2 min 15 s and wrote 15 constraints files, 6 for the
+partition and 9 for the top, beside each level's views constraints::
+
+    handoff: fbc_enc func ss clk reference g_lane[3].u_lane.g_channel[1].u_channel.delay[8][3]$_DFF_P_/CLK, late 260.054 ps, early 219.719 ps
+    handoff: fbc_enc stand-alone constraints, 6 of 6 files
+    handoff: fbc func ss clk reference u_dec0.g_channel[0].u_channel.next_word[18]$_DFF_P_/CLK, late 259.455 ps, early 215.388 ps
+    handoff: fbc func ss pclk reference reg_hdr_base[36]$_SDFFE_PN0P_/CLK, late 99.172 ps, early 82.843 ps
+    handoff: fbc stand-alone constraints, 9 of 9 files
+    handoff: 52 files in build/handoff/MANIFEST, commit 36c4fc3845b3 (clean)
+    PASS: hand-off collected
+
+The read-back passed for every level, mode and corner, in 6 min 51 s.
+The SS line and the verdict of each mode::
+
+    PASS fbc_enc func ss: 1800 port delays and 904 port slacks within 0.1 ps of the flow's (worst 0.0004 and 0.0006 ps), 462 other constraints alike, read with no message
+    PASS: fbc_enc func hand-off constraints at ss, tt, ff read alone and match the flow's
+    PASS fbc_enc scan_shift ss: 1800 port delays and 150 port slacks within 0.1 ps of the flow's (worst 0.0003 and 0.0002 ps), 462 other constraints alike, read with no message
+    PASS: fbc_enc scan_shift hand-off constraints at ss, tt, ff read alone and match the flow's
+    PASS fbc func ss: 3116 port delays and 1452 port slacks within 0.1 ps of the flow's (worst 0.0006 and 0.0010 ps), 810 other constraints alike, read with no message
+    PASS: fbc func hand-off constraints at ss, tt, ff read alone and match the flow's
+    PASS fbc func_encoff ss: 3116 port delays and 1450 port slacks within 0.1 ps of the flow's (worst 0.0006 and 0.0010 ps), 811 other constraints alike, read with no message
+    PASS: fbc func_encoff hand-off constraints at ss, tt, ff read alone and match the flow's
+    PASS fbc scan_shift ss: 3116 port delays and 318 port slacks within 0.1 ps of the flow's (worst 0.0006 and 0.0020 ps), 810 other constraints alike, read with no message
+    PASS: fbc scan_shift hand-off constraints at ss, tt, ff read alone and match the flow's
+
+The worst differences are the rounding of the written figures. In
+``func`` the OpenSTA sessions give the top's ``clk`` mean as 237.425 ps at
+SS, against 237.5 ps from the sign-off run top-22 in the integration
+guide, which reads its own extraction and names another register
+(``u_dec0.skid_data[23]``).
+
+In ``scan_shift`` only 1,261 of the top's 8,970 ``clk`` registers and
+1,556 of the partition's 11,777 have a clock arrival on the kit's Liberty,
+because with ``scan_en`` at 1 the clock gates' ``GCLK`` gets none, and the
+port slacks fall to 318 and 150 of the 1,452 and 904 in ``func``. The
+figures of that mode are the mean of those registers (208.1 ps at SS at
+the top, against 237.4 ps in ``func``).
+
+``make handoff`` itself was not run, because its prerequisites would
+rebuild every stage. No tool other than OpenSTA read the files, and they
+were not used to time the block at the chip level.
