@@ -81,8 +81,9 @@ for level in fbc_enc fbc; do
 done
 run_check utilization openroad_check scripts/check_utilization.tcl
 
-# Flat timing, clock insertion and drop maps from the sign-off runs
+# Flat and scan capture timing, clock insertion and drop maps from the sign-off runs
 run_check flat_timing sta -no_init -exit scripts/flat_timing.tcl
+run_check capture_timing sta -no_init -exit scripts/capture_timing.tcl
 run_check clock_insertion sta -no_init -exit scripts/check_clock.tcl
 run_check ir_maps python3 scripts/ir_maps.py
 
