@@ -22,6 +22,7 @@ set_logic_dc [get_pins u_pwr.u_enc_clock_gate.u_icg/ENA]
 # The tester pulses clk and pclk in separate capture cycles, never on the
 # same edge, so the common file's bound of one clk period and its hold false
 # paths between the two clocks stand in capture as well. The pclk tree is
-# 110 to 150 ps shorter than the clk tree, and on one shared edge 79 crossing
-# endpoints of the closing run enc-19/top-22 missed hold by up to 79.4 ps.
+# 110 to 150 ps shorter than the clk tree, and on one shared edge up to 79
+# clk endpoints of the crossings in the closing run enc-19/top-22 missed
+# hold, by as much as 79.4 ps.
 source [file join [file dirname [info script]] fbc_common.sdc]
