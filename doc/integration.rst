@@ -348,7 +348,44 @@ mode              meaning                                    held
 ``func``          encode and decode running                  ``scan_en`` = 0, ``scan_mode`` = 0
 ``func_encoff``   encode domain off, clamps closed, decode   as ``func``, clamps held closed
 ``scan_shift``    shift at 100 MHz on both clocks            ``scan_en`` = 1, ``scan_mode`` = 1
+``scan_capture``  capture at 100 MHz, ``clk`` and ``pclk``   ``scan_en`` = 0, ``scan_mode`` = 1
+                  pulsed in separate capture cycles
 ================  =========================================  ==========================================
+
+Capture has constraints of its own at both levels (``fbc_scan_capture.sdc``
+and ``fbc_enc_scan_capture.sdc`` in the hand-off), but it is not a sign-off
+mode. The project's capture timing check times it instead. Your test
+program must pulse ``clk`` and ``pclk`` in separate capture cycles, so that
+no crossing launches and captures on one edge. The ``pclk`` tree is 110 to
+150 ps shorter than the ``clk`` tree. With both clocks on one shared edge,
+75 ``clk`` endpoints of the crossings miss hold at SS (by up to 79.4 ps)
+and 79 at FF (by up to 76.5 ps). Of the 79, 66 are the ``clk`` copies of
+the configuration bases (``cfg_hdr_base``, ``cfg_body_base``), and the rest
+the crossing's request synchronizer and control flops. The crossings
+therefore keep their functional bound and have no hold check in capture.
+The top's file also marks the enable of the encode clock gate don't-care,
+because OpenSTA stops the clock at a gate whose enable is held at 1.
+
+Capture timing of the closing run enc-19/top-22, with the sign-off runs'
+netlists and parasitics, and the partition as its Liberty view when the
+top is timed alone (slack in ps):
+
+================  ========  =======  ========  =======
+design            setup SS  hold SS  setup FF  hold FF
+================  ========  =======  ========  =======
+partition alone   +6,705.3  +20.9    +6,824.8  +2.0
+top alone         +665.8    +26.0    +793.2    +4.5
+flat              +665.8    +20.9    +793.2    +2.0
+================  ========  =======  ========  =======
+
+Hold in capture is the same as in ``func`` at every level, because capture
+times the functional paths on the same trees and hold does not depend on
+the period. The worst hold endpoint is the write data of the partition's
+staging SRAM (``g_lane[0].head_data[57]`` to ``u_bank0`` ``wd_in[57]``),
+and at the top ``u_hdr_cache.write_key[22]`` from ``last_hdr_addr[14]``.
+Setup is set by the one-period bound on the crossings
+(``u_cfg.held_fresh_q`` to ``u_cfg.errors_q[3]``) and, in the partition, by
+the scan-out budget.
 
 Parasitics are extracted at the platform's one RC corner (typical), which
 serves SS, TT and FF alike.
@@ -491,5 +528,11 @@ What was not checked in full, or was estimated:
 - Power comes from activity without cell delays, so glitch power is left
   out.
 - Parasitics come from one RC corner for all three timing corners.
-- No mode times capture with ``scan_mode`` at 1, and the block has not been
-  timed through its own views in a slice.
+- Capture is timed by the project's check and not in sign-off, and only
+  with ``clk`` and ``pclk`` pulsed in separate capture cycles. Its figures
+  are under Timing.
+- In ``scan_shift``, ``scan_en`` holds the test enable of every clock gate
+  at 1, and OpenSTA then stops the clock at the gate. The project's flat
+  timing of that mode therefore covers only the 1,452 of 20,937 register
+  clock pins that the clock still reaches (closing run enc-19/top-22).
+- The block has not been timed through its own views in a slice.
