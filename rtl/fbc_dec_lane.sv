@@ -546,6 +546,7 @@ module fbc_dec_lane (
 
   fbc_sram_256x64 u_buffer (
     .clk(clk),
+    .scan_en(scan_en),
     .ce(read_go | write_go),
     .we(write_go),
     .addr(read_go ? read_addr : write_addr),

@@ -227,6 +227,7 @@ module fbc_enc_lane (
 
   fbc_sram_128x64 u_bank0 (
     .clk(clk),
+    .scan_en(scan_en),
     .ce(bank_fill[0] | bank_code[0] | bank_reread[0]),
     .we(bank_fill[0]),
     .addr({2'b00, bank_addr[0]}),
@@ -236,6 +237,7 @@ module fbc_enc_lane (
 
   fbc_sram_128x64 u_bank1 (
     .clk(clk),
+    .scan_en(scan_en),
     .ce(bank_fill[1] | bank_code[1] | bank_reread[1]),
     .we(bank_fill[1]),
     .addr({2'b00, bank_addr[1]}),

@@ -125,6 +125,7 @@ module fbc_hdr_cache
   // Tag and header memories, always addressed together
   fbc_sram_256x32 u_tag_ram (
     .clk(clk),
+    .scan_en(scan_en),
     .ce(tag_ce_q),
     .we(tag_we_q),
     .addr(ram_addr_q),
@@ -137,6 +138,7 @@ module fbc_hdr_cache
 
   fbc_sram_256x128 u_data_ram (
     .clk(clk),
+    .scan_en(scan_en),
     .ce(data_ce_q),
     .we(data_we_q),
     .addr(ram_addr_q),
