@@ -27,6 +27,14 @@ foreach bterm [$block getBTerms] {
 detailed_placement
 puts "clock: $moved west port buffers beside their pins"
 
+# Give each cluster of a wide gate's registers a gate of its own
+# As in the partition, each gated subtree is kept within a box of 60 um half
+# perimeter and 80 registers, so that the gate drives its branches itself.
+# On run top-21's placement this took the latest register at the clock
+# stage from 358.4 to 308.0 ps, and hold repair placed 181 fewer cells at
+# global routing.
+split_wide_gates $gate_span_um $gate_registers
+
 # Replace the repair buffers of scan_en with a tree by location
 # Repair left a branch of 65 loads whose pins reached 0.326 ns of slew in
 # run top-16's sign-off, against the limit of 0.32 ns.
@@ -43,11 +51,14 @@ set encode_gate_clock [[$block findInst $encode_clock_gate] findITerm CLK]
 $encode_gate_clock disconnect
 
 # Build the tree from SLVT buffers, then hang the banks on it
+# The builder's dummy loads are left out, as in the partition. Run top-22
+# kept 835 of them, which drew 0.58 mW of its 6.29 mW of clock power.
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-  -sink_clustering_enable -repair_clock_nets
+  -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
 set_propagated_clock [all_clocks]
 move_leaf_buffers $leaf_move_um
 buffer_clock_pin clk $clock_pin_buffer
+drop_gate_roots
 
 # Remove the tree's delay buffers
 # They padded the ungated register tree by five buffers (105 ps) to match
@@ -60,23 +71,23 @@ if {[llength $delay_buffers] > 0} {
   remove_buffers {*}[lmap cell $delay_buffers {get_full_name $cell}]
 }
 
-# Give each bank a buffer of its own at its clock pin, fed one level up
-# The nearest net is found from a bank's origin, and the top's banks are 42
-# to 84 um tall with their clock pins at the far end. In run top-21 the
-# header cache's data bank hung on a leaf buffers' input net whose driver
-# stood about 100 um from its pin, with 64 ps of wire and 161 ps of slew,
-# and its clock came about 30 ps after its registers'. Hold repair then
-# put 68 delay cells on its inputs, one of them on the worst setup path
-# (+0.9 ps). With its own buffer the bank's clock came 49 ps earlier at
-# global routing, no delay cell was needed at any bank, and the data
-# bank's worst input slack went from 3.9 to 107.8 ps.
-set bank_clock_buffer BUFx8_ASAP7_75t_SL
-hang_bank_clocks $banks $bank_clock_buffer
+# Hang each bank's own clock gate one level above its nearest leaf net
+# In run top-21 the header cache's data bank hung on a leaf buffers' input
+# net whose driver stood about 100 um from its pin, with 64 ps of wire and
+# 161 ps of slew, and its clock came about 30 ps after its registers'. Hold
+# repair then put 68 delay cells on its inputs, one of them on the worst
+# setup path. Fed one level up, the bank's clock came 49 ps earlier at
+# global routing, and no delay cell was needed at any bank.
+hang_bank_clocks $banks
 
 # Hang the encode clock gate on the port's net, beside the pin buffer
 # Behind the buffer it reached the partition's pin at 52 ps in run top-16,
 # of which the buffer took 25.
 $encode_gate_clock connect [[$block findBTerm clk] getNet]
+
+# Size the tree's cells to their loads
+estimate_parasitics -placement
+size_clock_tree clk $clock_slew_ps
 estimate_parasitics -placement
 report_insertion $banks 4_cts_tree
 

@@ -41,8 +41,11 @@ trim_delay_buffers
 # Give each cluster of a wide leaf-level net its own copy of the net's driver
 split_wide_branches $branch_span_um
 
-set bank_clock_buffer BUFx8_ASAP7_75t_SL
-hang_bank_clocks $banks $bank_clock_buffer
+hang_bank_clocks $banks
+
+# Size the tree's cells to their loads
+estimate_parasitics -placement
+size_clock_tree clk $clock_slew_ps
 estimate_parasitics -placement
 report_insertion $banks 4_cts_tree
 

@@ -1,30 +1,43 @@
 # Clock tree procedures
 
 # Take the banks' clock pins off the tree, which would otherwise put them on a macro tree of their own
+# Each bank is taken off with the clock gate that drives it, whose clock
+# pin is the one to hang. Returns each bank, that pin and its net.
 proc detach_bank_clocks {masters} {
   set banks {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getName] in $masters} {
-      set pin [$inst findITerm clk]
-      lappend banks $inst [$pin getNet]
-      $pin disconnect
+    if {[[$inst getMaster] getName] ni $masters} {
+      continue
     }
+    set pin [$inst findITerm clk]
+    foreach driver [[$pin getNet] getITerms] {
+      if {[$driver isOutputSignal] && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+        set pin [[$driver getInst] findITerm CLK]
+      }
+    }
+    lappend banks $inst $pin [$pin getNet]
+    $pin disconnect
   }
   return $banks
 }
 
-# Hang each bank on the input of the nearest buffer that clocks flops on its own clock net
-# Arriving one buffer before the registers takes most of the 50 ps input hold off the data pins.
-# With a buffer cell given, each bank gets a buffer of its own at its clock
-# pin instead, fed from one level further up. The bank's 25 fF clock pin
-# and its wire then stay off the leaf buffers' input net, which they made
-# up to 32 ps later in run enc-12, and the bank arrives about when its
-# registers do.
-proc hang_bank_clocks {banks {buffer_cell ""}} {
-  set count 0
-  foreach {inst root_net} $banks {
-    lassign [$inst getLocation] bank_x bank_y
-    set nearest ""
+# Hang each bank's clock gate one level above the nearest buffer that clocks flops on its own clock net
+# Each bank has a clock gate of its own, which is placed at the bank's
+# clock pin and fed from the input of the nearest leaf net's driver. The
+# bank then arrives about when its registers do, as a bank buffer did in
+# run enc-12, and its 25 fF clock pin and wire stay off the leaf net. The
+# distance counts from the bank's clock pin, which lies at the far end of
+# the top's tall banks.
+proc hang_bank_clocks {banks} {
+  foreach {inst clock_pin root_net} $banks {
+    set gate [$clock_pin getInst]
+    if {$gate eq $inst} {
+      error "clock: [$inst getName] has no clock gate of its own"
+    }
+    set pin_box [[$inst findITerm clk] getBBox]
+    set bank_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set bank_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set nearest $root_net
     set best_distance 1e12
     set pending [list $root_net]
     while {[llength $pending] > 0} {
@@ -57,16 +70,8 @@ proc hang_bank_clocks {banks {buffer_cell ""}} {
         }
       }
     }
-    if {$nearest eq ""} {
-      set nearest $root_net
-    }
-    if {$buffer_cell eq ""} {
-      [$inst findITerm clk] connect $nearest
-      puts "clock: [$inst getName] on [$nearest getName]"
-      continue
-    }
 
-    # Feed the bank's own buffer from the input of the nearest net's driver
+    # Feed the gate from the input of the nearest net's driver
     set source $nearest
     foreach pin [$nearest getITerms] {
       set driver [$pin getInst]
@@ -74,21 +79,10 @@ proc hang_bank_clocks {banks {buffer_cell ""}} {
         set source [[$driver findITerm A] getNet]
       }
     }
-    set block [ord::get_db_block]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $buffer_cell] clkbuf_bank_$count]
-    set box [[$inst findITerm clk] getBBox]
-    $buffer setLocation [$box xMin] [$box yMin]
-    $buffer setPlacementStatus PLACED
-    set output [odb::dbNet_create $block clknet_bank_$count]
-    $output setSigType CLOCK
-    [$buffer findITerm A] connect $source
-    [$buffer findITerm Y] connect $output
-    [$inst findITerm clk] connect $output
-    incr count
-    puts "clock: [$inst getName] on [$buffer getName] from [$source getName]"
-  }
-  if {$count > 0} {
-    global_connect
+    $gate setLocation [$pin_box xMin] [$pin_box yMin]
+    $gate setPlacementStatus PLACED
+    $clock_pin connect $source
+    puts "clock: [$inst getName] through [$gate getName] from [$source getName]"
   }
 }
 
@@ -107,7 +101,7 @@ proc report_insertion {banks stage} {
   set arrivals [lsort -real $arrivals]
   set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
   puts $handle [format "clock pins %d: insertion min %.1f mean %.1f max %.1f ps" [llength $arrivals] [lindex $arrivals 0] $mean [lindex $arrivals end]]
-  foreach {inst root_net} $banks {
+  foreach {inst clock_pin root_net} $banks {
     set arrival [get_property [get_pins "[$inst getName]/clk"] arrival_max_rise]
     lassign [$inst getLocation] x y
     puts $handle [format "%-40s x %6.1f y %6.1f insertion %6.1f ps" [$inst getName] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] $arrival]
@@ -694,4 +688,92 @@ proc drop_gate_roots {} {
   global_connect
   detailed_placement
   puts "clock: $dropped gate root buffers removed, gates resized [expr {$dropped ? $sizes : {}}]"
+}
+
+# Size the last cell before each set of sinks to the smallest cell that keeps its output slew within target_ps at ss
+# The tree builder used its root buffer, a BUFx16f, for most leaf buffers,
+# even those that clock six registers. In run enc-19 the partition's 1,217
+# BUFx16f buffers drove 7.4 fF each on average and drew 6.4 of its 10.6 mW
+# of clock power. The cells whose outputs drive no buffer (leaf buffers,
+# and the gates of the banks) are sized, and the levels above stay as the
+# builder balanced them: sizing every level for 30 ps on enc-19's tree took
+# the latest register from 310 to 357 ps, and the leaves alone to 311 ps.
+set clock_slew_ps 30
+set clock_buffer_sizes {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx5_ASAP7_75t_SL
+  BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set clock_gate_sizes {ICGx1_ASAP7_75t_SL ICGx2_ASAP7_75t_SL ICGx3_ASAP7_75t_SL ICGx4_ASAP7_75t_SL ICGx5_ASAP7_75t_SL}
+proc size_clock_tree {port target_ps} {
+  global clock_buffer_sizes clock_gate_sizes
+  set block [ord::get_db_block]
+
+  # List the tree's cells with their depth below the port
+  set cells {}
+  set pending [list [list [[$block findBTerm $port] getNet] 0]]
+  while {[llength $pending] > 0} {
+    lassign [lindex $pending 0] net depth
+    set pending [lrange $pending 1 end]
+    foreach pin [$net getITerms] {
+      set inst [$pin getInst]
+      set master [[$inst getMaster] getName]
+      if {![$pin isInputSignal]} {
+        continue
+      } elseif {[string match BUF* $master]} {
+        set output Y
+      } elseif {[string match ICG* $master] && [[$pin getMTerm] getName] eq "CLK"} {
+        set output GCLK
+      } else {
+        continue
+      }
+      set next [[$inst findITerm $output] getNet]
+      if {$next eq "NULL"} {
+        continue
+      }
+      lappend pending [list $next [expr {$depth + 1}]]
+      set last 1
+      foreach load [$next getITerms] {
+        if {[$load isInputSignal] && [string match BUF* [[[$load getInst] getMaster] getName]]} {
+          set last 0
+        }
+      }
+      if {$last} {
+        lappend cells [list [$inst getName] $output [expr {$depth + 1}]]
+      }
+    }
+  }
+
+  # Try each size from the smallest, one level at a time from the leaves
+  # A cell swap drops the estimated wires of the net at its input, so the
+  # wires are estimated again before each level.
+  set resized 0
+  set changes [dict create]
+  set levels [lsort -unique -integer -decreasing [lmap entry $cells {lindex $entry 2}]]
+  foreach level $levels {
+    estimate_parasitics -placement
+    foreach entry $cells {
+      lassign $entry name output depth
+      if {$depth != $level} {
+        continue
+      }
+      set cell [get_cells $name]
+      set original [get_property $cell ref_name]
+      set sizes [expr {$output eq "GCLK" ? $clock_gate_sizes : $clock_buffer_sizes}]
+      set chosen [lindex $sizes end]
+      foreach size $sizes {
+        replace_cell $cell [lindex [get_lib_cells */$size] 0]
+        if {[get_property [get_pins $name/$output] slew_max] <= $target_ps} {
+          set chosen $size
+          break
+        }
+      }
+      replace_cell $cell [lindex [get_lib_cells */$chosen] 0]
+      if {$chosen ne $original} {
+        dict incr changes "$original to $chosen"
+        incr resized
+      }
+    }
+  }
+  puts "clock: $resized of [llength $cells] tree cells resized for $target_ps ps of slew"
+  dict for {change count} $changes {
+    puts "clock:   $count $change"
+  }
 }
