@@ -715,16 +715,32 @@ top's tree keeps no delay buffers: they padded its ungated registers by
 105 ps to match the gated subtrees, and timing repair takes the skew that
 is left (run top-17). SRAM clock pins are taken
 off the macro tree and hung on the register tree up to 40 ps early, so
-their 50 ps input hold needs few delay cells. At the top each bank gets a
-``BUFx8`` SLVT buffer of its own at its clock pin, fed one level above the
-leaf net nearest to the bank. The top's banks are 42 to 84 um tall with
-their clock pins at the far end from their origin, and hung directly on a
-leaf net the header cache's data bank was clocked about 30 ps after its
-registers, through 64 ps of wire (Clock tree trial on the placed top,
+their 50 ps input hold needs few delay cells. Each SRAM wrapper clocks its
+macro through a clock gate of its own, enabled by the macro's ``ce``, so
+that the macro sees a clock edge only in a cycle that accesses it. The
+macros' views charge the internal power of the clock pin on every edge,
+enabled or not, and in the workload the staging banks are enabled in 28%
+of the time, the fetch buffers in 31 to 33% and the header cache in 3 and
+10% (Clock and SRAM power, Baseline). The gate stands at the macro's clock
+pin and is fed one level above the leaf net nearest to that pin, so it
+takes the place of a bank buffer. The top's banks are 42 to 84 um tall
+with their clock pins at the far end from their origin, and hung directly
+on a leaf net the header cache's data bank was clocked about 30 ps after
+its registers, through 64 ps of wire (Clock tree trial on the placed top,
 Bank clock pins). Clock gates
 (``fbc_clock_gate``, an ICG with its test enable on ``scan_en``) sit at each
 pipeline group, and each gate's enable is forced on while its domain is in
-reset.
+reset. The banks' gates are the exception, because a macro holds no state
+that a reset must reach.
+
+The last cell before each set of sinks (a leaf buffer, or a bank's gate)
+is sized after the tree is built, to the smallest SLVT cell that keeps its
+output slew within 30 ps at SS. The tree builder used its root buffer, a
+BUFx16f, for most leaves, and in run enc-19 the partition's 1,217 BUFx16f
+buffers clocked 8.6 registers each and drew 6.4 of its 10.6 mW of clock
+power. The levels above stay as the builder balanced them, because sizing
+them too took the latest register about 47 ps later (Clock and SRAM
+power).
 
 The 350 ps are split at the partition's ``clk`` pin. The top's share,
 from its ``clk`` pin through the encode clock gate to the partition's pin,
@@ -737,12 +753,12 @@ views are written from its routed database with the tree propagated, so
 its clock-to-output and setup arcs carry its insertion, and the top's
 timing sees the partition's registers where they are clocked.
 
-In the partition the tree is also shortened where the builder leaves
-long paths. Each clock gate whose registers spread over a box of more
+The tree is also shortened where the builder leaves long paths. At both
+levels each clock gate whose registers spread over a box of more
 than 60 um half perimeter is copied, before the tree is built, once for
 each cluster of its registers within such a box, so that no gated
-subtree crosses the block (60 of the 202 gates, 74 copies, on run
-enc-14's placement; the copies share the gate's cell, clock, enable and
+subtree crosses the block (60 of the partition's 202 gates, 74 copies,
+on run enc-14's placement; the copies share the gate's cell, clock, enable and
 test enable). A gate of more than 80 registers is cut the same way until
 each part is within 80. Each gate then drives its branch buffers itself,
 resized to ICGx2, ICGx3 or ICGx5 by their count, in place of the root
@@ -750,21 +766,18 @@ buffer that the builder puts beside it. That root added 21 to 23 ps to
 every gated register, and the ungated registers were padded to match.
 On run enc-16's placement the latest register moved from 334.2 to 306.3
 ps at the clock stage (Clock tree trial on the placed partition, Gate
-roots on enc-16's placement). Delay buffers that
-no register needs are removed. Each net that then feeds only leaf buffers
+roots on enc-16's placement). In the partition, delay buffers that
+no register needs are removed, and each net that then feeds only leaf buffers
 and gates over more than 50 um of half perimeter is cut into clusters
 within 50 um, and every cluster but the largest gets a copy of the net's
 driver, fed from the same net as the driver. The global router joins a
 net's pins by a shortest Steiner tree, not from its driver. In run enc-17
 one such net of 14 leaves was routed 160 um long round its driver, and
 its registers were the partition's latest, at 305.9 ps (Clock tree trial
-on the placed partition, Wide leaf-level nets). Each bank hangs on a ``BUFx8`` of its own, fed
-one level above its registers' leaf, so that its 25 fF clock pin stays off
-the leaf nets. The banks then arrive within about 25 ps of their
-registers rather than early, and hold repair adds the delay cells that
-their inputs need. The partition's tree is built without the builder's
-dummy loads at its leaves, which took 122 um2 in run enc-15, 38 um2 of
-it in lane 1, and did not make the tree faster.
+on the placed partition, Wide leaf-level nets). The builder's dummy loads
+are left out at both levels. They took 122 um2 of the partition in run
+enc-15 and did not make its tree faster, and the top's 835 drew 0.58 mW
+in run top-22.
 
 Timing budgets
 ~~~~~~~~~~~~~~
