@@ -157,6 +157,17 @@ top-22   fbc        final and GDS on enc-19's    +16.6     0           +4.5     
                     views, 0 markers, banks on
                     their own clock buffers,
                     SIGNOFF PASS
+enc-20s  fbc_enc    clock stage with SRAM        --        --          --        --        power
+                    gates, every tree cell
+                    sized on stale wire
+                    estimates, stopped
+enc-20t  fbc_enc    synthesis to global route,   +0.1      0           +6.0      11,827    power
+                    SRAM gates, leaf cells
+                    sized for 30 ps
+top-23t  fbc        synthesis to global route    -12.2     -12.2       +6.0      10,011    power
+                    on enc-20t's clock-stage
+                    views, gates cut by
+                    cluster, no dummy loads
 =======  =========  ===========================  ========  ==========  ========  ========  ======================
 
 The partition's area counts its cells and banks, over a core of 14,972

@@ -188,3 +188,17 @@ either level.
 The clock power of both levels falls by about half, well inside the 25%
 that release 1.4 asks, and the SRAMs' internal power by two thirds to
 four fifths. The closing run's sign-off gives the figures that count.
+
+Clock wiring
+~~~~~~~~~~~~
+
+The clock nets route on M5 to M7. On enc-19's final database with its
+extracted TT parasitics, the partition's 1,882 clock nets hold 16.2 pF,
+of which 10.2 pF are pins and 6.0 pF wire, and the leaf nets 10.2 pF, of
+which 4.4 pF are wire. The kit's capacitance per um is 0.185 (M2), 0.154
+(M3), 0.189 (M4), 0.172 (M5), 0.176 (M6) and 0.147 fF (M7), so no lower
+layer carries a clock wire for less than M5 to M7 do, and the leaf nets
+would also crowd the layers that the cells' pins use. The layers and the
+tree builder's spacing rule were left as they are. The leaf wires'
+length is set by the clustering of the registers, which the sizing above
+does not change.
