@@ -140,7 +140,7 @@ input, which is the output net of the level above, so a cell judged after
 its loads had been swapped saw its pin loads only. It chose a BUFx2 for
 the partition's clock pin buffer, which then drove 24.5 fF at 68.6 ps of
 slew at FF, and on the partition's new placement the tree reached its
-registers at 387.3 / 466.6 / 563.6 ps. That run was stopped in its clock
+registers at 387.3 / 466.6 / 563.6 ps. That run was stopped after its clock
 stage. The flow now estimates the wires again before each level.
 
 Partition and top, clock stage and global routing

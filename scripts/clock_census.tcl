@@ -1,8 +1,4 @@
 # Clock network census
-# Lists the clock tree's cells and the hold repair cells of a level's
-# database by master, with their power from a sign-off run's instance
-# table, and each clock gate's registers and enable activity from that
-# run's workload.
 source flow/lib/platform.tcl
 
 set level $::env(LEVEL)
