@@ -202,3 +202,30 @@ would also crowd the layers that the cells' pins use. The layers and the
 tree builder's spacing rule were left as they are. The leaf wires'
 length is set by the clustering of the registers, which the sizing above
 does not change.
+
+Gating coverage
+~~~~~~~~~~~~~~~
+
+Registers that the workload clocks while their value holds were counted
+on enc-19/top-22's final databases: each register on the ungated tree,
+with the share of clock edges at which its output toggles in the
+workload.
+
+=====================  ==========  ==========
+output toggles         fbc_enc     fbc
+=====================  ==========  ==========
+under 1% of edges      1,099       892
+1 to 5%                410         316
+5 to 50%               39          49
+ungated registers      1,548       1,257
+=====================  ==========  ==========
+
+The largest groups under 5% are the SRAM wrappers' read registers
+(``bank_rdata``, 512 in the partition; ``buffer_rdata``, ``data_rdata``
+and ``tag_rdata``, 241 at the top), which load only in the cycle after a
+read, the encoder channels' group costs and parameters (``quad_cost_q``
+and ``quad_k_q``, 320), and at the top the AXI master's source addresses
+(104) and the header writer's known headers (64). A gate on each
+wrapper's read register would stop about 750 of them. At about 1 uW a
+register at the full clock rate, that is under 1 mW over the block, so
+this change was not made for this release.
