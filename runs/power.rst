@@ -226,6 +226,6 @@ and ``tag_rdata``, 241 at the top), which load only in the cycle after a
 read, the encoder channels' group costs and parameters (``quad_cost_q``
 and ``quad_k_q``, 320), and at the top the AXI master's source addresses
 (104) and the header writer's known headers (64). A gate on each
-wrapper's read register would stop about 750 of them. At about 1 uW a
-register at the full clock rate, that is under 1 mW over the block, so
-this change was not made for this release.
+wrapper's read register would stop about 750 of them. These drew 1.16
+uW each in the partition's run and 1.34 uW at the top, about 0.9 mW in
+all, so this change was not made for this release.
