@@ -94,33 +94,6 @@ proc load_level {level corner} {
   check_annotation
 }
 
-# Fail for any register or macro clock pin that either clock edge misses
-# A constant on a clock gate's enable can stop one edge in the timer, and the
-# registers behind the gate would then drop out of every check.
-proc check_clocked {} {
-  set pins [all_registers -clock_pins]
-  set unclocked {}
-  foreach pin $pins {
-    set reached 1
-    foreach edge {rise fall} {
-      set arrival [get_property $pin arrival_max_$edge]
-      if {![string is double -strict $arrival] || abs($arrival) > 1e20} {
-        set reached 0
-      }
-    }
-    if {!$reached} {
-      lappend unclocked [get_full_name $pin]
-    }
-  }
-  if {![llength $pins]} {
-    fail "capture: no register clock pin"
-  }
-  if {[llength $unclocked]} {
-    fail "capture: [llength $unclocked] of [llength $pins] register clock pins without a clock arrival, such as [lrange $unclocked 0 2]"
-  }
-  puts "capture: the clock reaches all [llength $pins] register clock pins"
-}
-
 # Time one design at one corner, in a session of its own
 if {[info exists ::env(FLAT_SESSION)]} {
   lassign $::env(FLAT_SESSION) design corner
@@ -146,7 +119,7 @@ if {[info exists ::env(FLAT_SESSION)]} {
       read_sdc $extra
     }
   }
-  check_clocked
+  check_clocked capture
   set section $out_dir/capture_timing_${design}_$corner.rpt
 
   foreach check {setup hold} {

@@ -426,3 +426,30 @@ proc read_mode {mode} {
     read_sdc $extra
   }
 }
+
+# Fail for any register or macro clock pin that either clock edge misses
+# A constant on a clock gate's enable can stop the clock in the timer, and the
+# registers behind the gate would then drop out of every check.
+proc check_clocked {tag} {
+  set pins [all_registers -clock_pins]
+  set unclocked {}
+  foreach pin $pins {
+    set reached 1
+    foreach edge {rise fall} {
+      set arrival [get_property $pin arrival_max_$edge]
+      if {![string is double -strict $arrival] || abs($arrival) > 1e20} {
+        set reached 0
+      }
+    }
+    if {!$reached} {
+      lappend unclocked [get_full_name $pin]
+    }
+  }
+  if {![llength $pins]} {
+    fail "$tag: no register clock pin"
+  }
+  if {[llength $unclocked]} {
+    fail "$tag: [llength $unclocked] of [llength $pins] register clock pins without a clock arrival, such as [lrange $unclocked 0 2]"
+  }
+  puts "$tag: the clock reaches all [llength $pins] register clock pins"
+}

@@ -9,6 +9,7 @@ if {[info exists ::env(FLAT_SESSION)]} {
   lassign $::env(FLAT_SESSION) mode corner
   load_flat_design $corner
   read_mode $mode
+  check_clocked flat
   set section $out_dir/flat_timing_${mode}_$corner.rpt
 
   foreach check [dict get $checks_by_corner $corner] {
