@@ -425,6 +425,44 @@ proc read_mode {mode} {
     puts "flat: reading $extra as well"
     read_sdc $extra
   }
+  open_held_clock_gates
+}
+
+# Let the clock through every clock gate that case analysis holds open
+# OpenSTA disables the CLK to GCLK arc of an ICG whose enable or test enable
+# is held at 1, which drops the registers behind it from every check, as
+# scan_en does to every gate in scan_shift. The held enables are marked
+# don't-care after the SDC is read, so the port budgets keep the reference
+# register of the top's sign-off. A gate held shut is left to check_clocked.
+proc open_held_clock_gates {} {
+  # Each timing update warns that the propagated 1 differs from the don't-care
+  suppress_msg 1521
+  set gates 0
+  set marked {}
+  foreach inst [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*"] {
+    set held {}
+    set open 0
+    foreach pin [get_pins -of_objects $inst] {
+      if {[get_property $pin lib_pin_name] ni {ENA SE}} {
+        continue
+      }
+      set value [sta::pin_sim_logic_value $pin]
+      if {$value in {0 1}} {
+        lappend held $pin
+      }
+      if {$value eq "1"} {
+        set open 1
+      }
+    }
+    if {$open} {
+      incr gates
+      lappend marked {*}$held
+    }
+  }
+  if {[llength $marked]} {
+    set_logic_dc $marked
+  }
+  puts "flat: $gates clock gates held open, [llength $marked] enable pins marked don't-care"
 }
 
 # Fail for any register or macro clock pin that either clock edge misses
