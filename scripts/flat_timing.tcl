@@ -19,6 +19,13 @@ if {[info exists ::env(FLAT_SESSION)]} {
     set violations [sta::endpoint_violation_count $side]
     puts [format "result %s %s %s %.1f %.1f %d" $mode $corner $check $worst $total $violations]
 
+    # List the three worst endpoints
+    set ends [find_timing_paths -path_delay $side -group_path_count 3 -endpoint_path_count 1 -sort_by_slack]
+    foreach end [lrange $ends 0 2] {
+      puts [format "path %s %s %s %.1f %s %s" $mode $corner $check \
+        [get_property $end slack] [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]]
+    }
+
     # Write the worst paths of each group
     set handle [open $section a]
     puts $handle "\n$mode at $corner, $check\n"
@@ -41,6 +48,7 @@ foreach mode $modes {
 }
 set failures {}
 set rows {}
+set worst_paths {}
 foreach result [run_sessions [info script] $sessions] {
   lassign $result mode corner status log
   set lines [tagged_lines $log result]
@@ -55,6 +63,11 @@ foreach result [run_sessions [info script] $sessions] {
     lassign $line - - - worst total violations
     lappend rows [list $mode $corner $check $worst $total $violations]
     puts [format "flat: %-11s %s %-5s worst %8.1f ps, total %10.1f ps, %d violating endpoints" $mode $corner $check $worst $total $violations]
+    foreach path [lsearch -all -inline [tagged_lines $log path] "$mode $corner $check *"] {
+      lassign $path - - - slack start end
+      puts [format "flat:   %8.1f ps  %s -> %s" $slack $start $end]
+      lappend worst_paths [format "%-12s %-6s %-6s %10.1f  %s -> %s" $mode $corner $check $slack $start $end]
+    }
     if {abs($worst) > 1e20} {
       lappend failures "$mode $corner $check: no constrained path"
     } elseif {$worst < 0 || $violations > 0} {
@@ -76,6 +89,10 @@ puts $handle "           $enc_spef_dir\n"
 puts $handle [format "%-12s %-6s %-6s %12s %14s %10s" mode corner check "worst (ps)" "total (ps)" violating]
 foreach row $rows {
   puts $handle [format "%-12s %-6s %-6s %12s %14s %10s" {*}$row]
+}
+puts $handle "\nWorst endpoints\n"
+foreach path $worst_paths {
+  puts $handle $path
 }
 puts $handle ""
 foreach failure $failures {
