@@ -533,17 +533,14 @@ What was not checked in full, or was estimated:
   are under Timing.
 - In ``scan_shift``, ``scan_en`` holds the test enable of every clock gate
   at 1, and OpenSTA then stops the clock at the gate. An OpenSTA session of
-  either level alone on the ``scan_shift`` constraints reaches only the
-  registers that no gate drives, 1,452 of the top's 9,161 clock pins and
-  1,556 of the partition's 11,777. The project's flat timing marks the held
-  enables don't-care and reaches all 20,937 register clock pins. In the
-  closing run enc-19/top-22 it then reads setup +665.8 ps at SS and
-  +793.2 ps at FF, and hold +20.2 ps at SS and -1.3 ps at FF, where it had
-  read +4.7 ps on the 1,452 pins that it reached before. Hold fails at the
-  ``D`` inputs of ``u_dec1.taken_sub[0]`` and ``u_dec1.taken_tile[8]``, from
-  ``tex1_req_sub[0]`` and ``tex1_req_tile[8]``, so the flat timing check
-  fails on that run. The ``clk`` budgets of ``scan_shift`` count from a
-  register 17.2 ps earlier at FF than in ``func``, because the SDC picks it
-  while the gated registers have no clock. The cause and the constraint
-  change that it calls for are given in Project checks, Flat timing.
+  either level alone on the ``scan_shift`` constraints and the kit's
+  Liberty reaches only the registers that no gate drives, 1,452 of the
+  top's 9,161 clock pins and 1,556 of the partition's 11,777. The
+  project's flat timing marks the held enables don't-care, reads the
+  constraints again so that the port budgets count from every port
+  register as the sign-off runs' do, and reaches all 20,937 register clock
+  pins. In the closing run enc-19/top-22 it then reads setup +665.8 ps at
+  SS and hold +20.9 ps at SS and +2.0 ps at FF (Project checks, Flat
+  timing), where it had read hold +4.7 ps on the 1,452 pins that it
+  reached before.
 - The block has not been timed through its own views in a slice.

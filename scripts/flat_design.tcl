@@ -415,25 +415,35 @@ proc read_mode {mode} {
   global partition
   set ::clock_tree_built 1
   set clock_loads [partition_clock_loads]
-  set_disable_timing $clock_loads
-  puts "flat: reading constraints/fbc_$mode.sdc, $partition clock held off at [llength $clock_loads] pins"
-  read_sdc constraints/fbc_$mode.sdc
-  unset_disable_timing $clock_loads
-  set_propagated_clock [all_clocks]
   set extra [setting FLAT_EXTRA_SDC ""]
-  if {$extra ne ""} {
-    puts "flat: reading $extra as well"
-    read_sdc $extra
+
+  # Read the constraints again once held clock gates are opened
+  # The port budgets count from the mean arrival at the port registers, and
+  # while a held gate stops the clock in the timer, the registers behind it
+  # are left out of that mean. The second reading counts them, as the
+  # top's sign-off does, whose scan_shift budgets use func's reference
+  # registers.
+  foreach reading {first second} {
+    set_disable_timing $clock_loads
+    puts "flat: reading constraints/fbc_$mode.sdc, $partition clock held off at [llength $clock_loads] pins"
+    read_sdc constraints/fbc_$mode.sdc
+    unset_disable_timing $clock_loads
+    set_propagated_clock [all_clocks]
+    if {$extra ne ""} {
+      puts "flat: reading $extra as well"
+      read_sdc $extra
+    }
+    if {$reading eq "second" || [open_held_clock_gates] == 0} {
+      break
+    }
   }
-  open_held_clock_gates
 }
 
 # Let the clock through every clock gate that case analysis holds open
 # OpenSTA disables the CLK to GCLK arc of an ICG whose enable or test enable
 # is held at 1, which drops the registers behind it from every check, as
 # scan_en does to every gate in scan_shift. The held enables are marked
-# don't-care after the SDC is read, so the port budgets keep the reference
-# register of the top's sign-off. A gate held shut is left to check_clocked.
+# don't-care. A gate held shut is left to check_clocked.
 proc open_held_clock_gates {} {
   # Each timing update warns that the propagated 1 differs from the don't-care
   suppress_msg 1521
@@ -463,6 +473,7 @@ proc open_held_clock_gates {} {
     set_logic_dc $marked
   }
   puts "flat: $gates clock gates held open, [llength $marked] enable pins marked don't-care"
+  return $gates
 }
 
 # Fail for any register or macro clock pin that either clock edge misses
