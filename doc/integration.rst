@@ -414,23 +414,23 @@ own constraints give in the same kind of session. Every other constraint
 must be written back alike, and the file must read without a warning. The
 SS figures of run enc-19/top-22 are:
 
-===========  =========================  =====  ===============  =========  =========  ==========
-level        mode                       clock  registers        mean (ps)  late (ps)  early (ps)
-===========  =========================  =====  ===============  =========  =========  ==========
-``fbc``      ``func``, ``func_encoff``  clk    8,970            237.4      259.5      215.4
-``fbc``      every mode                 pclk   191              91.0       99.2       82.8
-``fbc``      ``scan_shift``             clk    1,261 of 8,970   208.1      225.0      191.1
-``fbc_enc``  ``func``                   clk    11,777           239.9      260.1      219.7
-``fbc_enc``  ``scan_shift``             clk    1,556 of 11,777  244.3      261.7      226.8
-===========  =========================  =====  ===============  =========  =========  ==========
+===========  ==========  =====  =========  =========  =========  ==========
+level        mode        clock  registers  mean (ps)  late (ps)  early (ps)
+===========  ==========  =====  =========  =========  =========  ==========
+``fbc``      every mode  clk    8,970      237.4      259.5      215.4
+``fbc``      every mode  pclk   191        91.0       99.2       82.8
+``fbc_enc``  every mode  clk    11,777     239.9      260.1      219.7
+===========  ==========  =====  =========  =========  =========  ==========
 
-In ``scan_shift`` the mean rests on a few registers. In the kit's Liberty
-the clock gates' arcs from ``CLK`` to ``GCLK`` carry conditions on their
-enables, and with ``scan_en`` held at 1 OpenSTA gives ``GCLK`` no clock
-arrival, so only the registers outside the clock gates are clocked. The
-sign-off run top-22 names the same reference register at SS in ``func`` and
-``scan_shift``. Note that a session on the kit's Liberty does not time the
-gated registers in ``scan_shift``.
+In the kit's Liberty the clock gates' arcs from ``CLK`` to ``GCLK`` carry
+conditions on their enables, and OpenSTA gives ``GCLK`` no clock arrival
+while case analysis holds an enable at 1, as ``scan_en`` does in
+``scan_shift``. The session marks every gate's enables don't-care before
+the constraints are read, so each mean counts every register, in
+``scan_shift`` as in ``func``. The sign-off runs of top-22 name the same
+reference registers in both modes. Without the marks, the top's
+``scan_shift`` mean rested on the 1,261 registers that no gate drives
+(208.1 ps at SS) and the partition's on 1,556 (244.3 ps).
 
 Test
 ----

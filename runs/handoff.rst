@@ -366,6 +366,16 @@ port slacks fall to 318 and 150 of the 1,452 and 904 in ``func``. The
 figures of that mode are the mean of those registers (208.1 ps at SS at
 the top, against 237.4 ps in ``func``).
 
+The hand-off session now marks every clock gate's enables don't-care
+before the constraints are read, so the timer passes the clock through
+the gates in every mode. The same collection and read-back on the same
+copy of enc-19/top-22's build then gave ``scan_shift`` the ``func`` figures
+at both levels (the top's ``clk`` mean 237.425 ps over its 8,970
+registers, the partition's 239.888 ps over 11,777), as the sign-off runs
+have, and every level, mode and corner passed again, for example::
+
+    PASS fbc scan_shift ff: 3116 port delays and 1460 port slacks within 0.1 ps of the flow's (worst 0.0005 and 0.0010 ps), 1198 other constraints alike, read with no message
+
 ``make handoff`` itself was not run, because its prerequisites would
 rebuild every stage. No tool other than OpenSTA read the files, and they
 were not used to time the block at the chip level.

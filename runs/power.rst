@@ -117,15 +117,15 @@ Sizing rule
 The tree cells of enc-19's clock stage were sized to the smallest SLVT
 cell that keeps their output slew at SS within a target, leaves first:
 
-================================  ===================  =============
-cells sized, slew target          insertion min /      clock power
-                                  mean / max (ps)      (mW)
-================================  ===================  =============
-none (enc-19 as built)            252.3 / 285.7 / 309.7  11.38
-every level, 30 ps                243.6 / 285.7 / 356.5  5.55
-leaf cells only, 40 ps            247.4 / 284.4 / 316.4  5.74
-leaf cells only, 30 ps            243.3 / 277.9 / 310.8  6.13
-================================  ===================  =============
+================================  =======================  =============
+cells sized, slew target          insertion min / mean /   clock power
+                                  max (ps)                 (mW)
+================================  =======================  =============
+none (enc-19 as built)            252.3 / 285.7 / 309.7    11.38
+every level, 30 ps                243.6 / 285.7 / 356.5    5.55
+leaf cells only, 40 ps            247.4 / 284.4 / 316.4    5.74
+leaf cells only, 30 ps            243.3 / 277.9 / 310.8    6.13
+================================  =======================  =============
 
 Every level sized took the latest register 47 ps later, through chains
 of small buffers in the trunk. The leaves alone keep the insertion and

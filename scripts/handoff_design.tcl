@@ -23,5 +23,27 @@ proc load_handoff_design {handoff level corner rc_corner} {
   read_verilog $netlist
   link_design $level
   read_spef $spef
+  open_clock_gates
   return [concat $netlist $spef $views]
+}
+
+# Mark every clock gate's enables don't-care, so the timer passes the clock through it
+# OpenSTA stops the clock at an ICG whose enable or test enable case
+# analysis holds at 1, as scan_en does in scan_shift, and the registers
+# behind it would then drop out of the mean that the port budgets count
+# from. The sign-off runs count every register in every mode.
+proc open_clock_gates {} {
+  suppress_msg 1521
+  set enables {}
+  foreach gate [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*"] {
+    foreach pin [get_pins -quiet -of_objects $gate] {
+      if {[get_property $pin lib_pin_name] in {ENA SE}} {
+        lappend enables $pin
+      }
+    }
+  }
+  if {[llength $enables]} {
+    set_logic_dc $enables
+  }
+  puts "handoff: [llength $enables] clock gate enables marked don't-care"
 }
