@@ -185,6 +185,11 @@ holds ``scan_en`` at 0, and ``scan_shift`` runs at 10 ns. The next path,
 into the body writer, has +1.1 ps. Global routing left no overflow at
 either level.
 
+The tree stays SLVT. Its leakage is 0.04 mW in the partition's estimate
+at global routing (0.03 mW at the top), so LVT leaves would save at most
+that, and each of the 1,500 sized leaves would be slower and add to the
+insertion of every register below it.
+
 The clock power of both levels falls by about half, well inside the 25%
 that release 1.4 asks, and the SRAMs' internal power by two thirds to
 four fifths. The closing run's sign-off gives the figures that count.
