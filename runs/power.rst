@@ -169,12 +169,20 @@ top, clock stage
 insertion (ps)                 34.6 / 294.8 /       34.1 / 273.9 /
                                358.4                308.5
 hold cells                     560                  523
+port skew, estimate (ps)       26.3                 24.9
 top, global routing
 setup / hold (ps)              -2.9 / +6.3          -12.2 / +6.0
+port skew, estimate (ps)       42.3                 26.4
 area (um2)                     33,160               32,757
 clock power, estimate (mW)     6.45                 3.30
 SRAM power, estimate (mW)      12.01                2.73
 =============================  ===================  ===================
+
+The port skew estimate is the largest distance, at SS, from a port
+register's late clock arrival to the mean over every register on ``clk``,
+with the port registers found through the logic from each port. On
+enc-19/top-22's final databases it reads 40.5 ps at the top, where the
+sign-off run read 39.0 ps over its own 524 port registers.
 
 The top's one setup miss at global routing, in both runs, is ``scan_en``
 into the partition's ``scan_en`` pin. The flow's constraints leave
