@@ -673,3 +673,78 @@ enc-18's table above holds for enc-19 as well. Detailed routing took
 1 h 39 min on eight threads, with the same markers after each pass
 (19,034 at the first, 0 at the eighth), and the ECO made the same 124 setup
 and 5 hold swaps. The routed layout is ``fbc_enc_route.png``.
+
+Run enc-20: the partition with SRAM gates and sized leaves
+----------------------------------------------------------
+
+Run enc-20 is the partition of ``make signoff RUN=enc-20+top-23
+SIGNOFF_ARGS=--record``, started in a fresh clone of commit ``a122197``
+with ``build/`` empty and not touched until it ended. Its RTL clocks each
+staging bank through a clock gate of its own, and its clock stage sizes
+each leaf buffer for 30 ps of slew at SS on the placement's wire estimate
+(Clock and SRAM power). Every stage up to global routing repeated the
+trial enc-20t exactly.
+
+=============================  ===============  ===============
+figure                         enc-19           enc-20
+=============================  ===============  ===============
+clock stage insertion (ps)     252.3 / 285.7    249.8 / 278.9
+  min / mean / max             / 309.7          / 315.9
+clock stage setup / hold (ps)  +0.8 / +5.3      +2.0 / +5.9
+global route setup / hold      +0.1 / +6.0      +0.1 / +6.0
+detailed route markers         19,034 -> 0      19,485 -> 0
+  (first pass, last)           in 8 passes      in 10 passes
+ECO before (ps)                -15.3 / -0.8     -15.0 / -4.8
+ECO changes (setup, hold)      124, 5           75, 35
+final setup / hold (ps)        +0.6 / +2.0      +0.1 / +2.0
+sign-off setup / hold (ps)     +9.1 / +2.0      +16.3 / +2.0
+sign-off clock skew (ps)       55.1             83.2
+sign-off port skew SS (ps)     21.4             23.8
+sign-off clock-pin slew TT     25.8             81.8 (18 pins
+  (ps, limit 60)                                over 60)
+``power_mw``                   56.56            37.41
+``clock_power_mw``             10.61            5.31
+``macro_power_mw``             33.37            19.60
+area (um2)                     12,142           11,827
+=============================  ===============  ===============
+
+The sign-off run failed ``clocks`` and ``goals``::
+
+    FAIL  clocks       8 of 10 items passed, 524 s
+            fail slew/func/TT: 81.751 ps (at most 60), g_lane[1].u_lane.g_channel[2].u_channel.g_slot[1].slot[22]$_DFF_P_/CLK; 18 of 11769 pins over
+    goals | port_skew_ns: 0.023838 (at most 0.02144)
+
+Detailed routing took 1 h 57 min on eight threads, with 3,364, 2,135,
+148, 14, 10, 2, 2, 6 and 0 markers after the later passes. The 18 pins
+over 60 ps sit on five leaf nets of the encoder channels' slot gates. The
+worst, ``clknet_1_0__leaf_..._g_slot[1].slot_clk_c1``, drives eight
+registers within 23 x 14 um from a BUFx6f at their middle. The placement
+estimate gave it 13.9 fF and 29.8 ps at its worst sink at SS, and the
+global route 14 fF. Detailed routing took it 105 um long on M2 to M5, at
+24.1 fF, and its farthest register saw 81.8 ps at TT. In enc-19 the same
+net was 42.5 um long, at 11.1 fF behind a BUFx16f, with 13.5 ps. The
+partition's leaf nets are 11% longer in all (32,631 um against 29,283
+um) with about the same median (14.5 um against 14.8 um), and their
+longest tenth is longer (48.9 um against 38.6 um at the 90th
+percentile).
+
+A larger leaf cell does not cure such a net. The leaf cells of enc-20's
+routed database were sized again on their placement estimates by four
+rules, then timed at TT on its extracted wires:
+
+=================================  ==========================  ============
+rule at the clock stage (SS)       worst routed clock-pin      pins over
+                                   slew at TT (ps)             60 / 50 ps
+=================================  ==========================  ============
+driver pin 30 ps (the flow's)      81.8                        21 / 35
+worst sink 30 ps                   81.8                        18 / 33
+worst sink 25 ps                   76.4                        10 / 30
+driver pin 20 ps                   74.8                        6 / 30
+=================================  ==========================  ============
+
+At 20 ps the rule already puts 217 BUFx10, 137 BUFx12f and 21 BUFx16f
+among the leaves, and the detoured nets still miss, because their own
+wires' resistance sets the slew at their far end. The port skew comes
+from the compressed-data registers, whose latest (``cd_strb[4]``) arrives
+23.8 ps after the mean at SS, where enc-19's worst port register was
+21.4 ps early.

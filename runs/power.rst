@@ -242,3 +242,49 @@ and ``quad_k_q``, 320), and at the top the AXI master's source addresses
 wrapper's read register would stop about 750 of them. These drew 1.16
 uW each in the partition's run and 1.34 uW at the top, about 0.9 mW in
 all, so this change was not made for this release.
+
+Sign-off of the closing attempt enc-20/top-23
+---------------------------------------------
+
+Run enc-20/top-23 was one ``make signoff`` from a fresh clone of commit
+``a122197`` (records in ``fbc_enc_route.rst`` and ``fbc_route.rst``). The
+partition's sign-off run gives:
+
+==========================  =========  =========
+figure (mW)                 enc-19     enc-20
+==========================  =========  =========
+``power_mw``                56.56      37.41
+``clock_power_mw``          10.61      5.31
+``sequential_power_mw``     7.92       7.92
+``combinational_power_mw``  4.65       4.58
+``macro_power_mw``          33.37      19.60
+``leakage_power_mw``        1.23       1.15
+==========================  =========  =========
+
+The staging banks' clock pins now toggle 0.606 times a ns against 1.880
+before, which takes 13.8 mW off their Liberty power, and the clock tree
+draws half as much. The census of enc-20's final database:
+
+=========  ==========================  =====  ========  ========
+level      master                      cells  area      power
+                                              (um2)     (mW)
+=========  ==========================  =====  ========  ========
+fbc_enc    BUFx2_ASAP7_75t_SL          267    19.5      0.582
+fbc_enc    BUFx3_ASAP7_75t_SL          640    56.0      1.565
+fbc_enc    BUFx4_ASAP7_75t_SL          180    18.4      0.413
+fbc_enc    BUFx5_ASAP7_75t_SL          208    24.3      0.619
+fbc_enc    BUFx6f_ASAP7_75t_SL         167    24.3      0.339
+fbc_enc    BUFx8_ASAP7_75t_SL          25     4.4       0.124
+fbc_enc    BUFx10_ASAP7_75t_SL         9      1.8       0.055
+fbc_enc    BUFx12f_ASAP7_75t_SL        63     16.5      0.848
+fbc_enc    BUFx16f_ASAP7_75t_SL        10     3.2       0.154
+fbc_enc    ICGx1/x2/x3/x5_ASAP7_75t_SL 327    94.9      0.614
+fbc_enc    all                         1,896  263.3     5.314
+=========  ==========================  =====  ========  ========
+
+Hold repair placed 912 ``HB4xp67`` cells (93.1 um2, 0.053 mW), against
+937. The clock target of the partition is met by a wide margin, but the
+run is not signed off: 18 register clock pins see more than the kit's 60
+ps of clock slew at TT, behind leaf nets that detailed routing took two
+to three times their estimated length, and the port skew is 23.8 ps
+against the 21.4 ps of release 1.3 (``fbc_enc_route.rst``, run enc-20).
