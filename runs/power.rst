@@ -278,7 +278,7 @@ fbc_enc    BUFx8_ASAP7_75t_SL          25     4.4       0.124
 fbc_enc    BUFx10_ASAP7_75t_SL         9      1.8       0.055
 fbc_enc    BUFx12f_ASAP7_75t_SL        63     16.5      0.848
 fbc_enc    BUFx16f_ASAP7_75t_SL        10     3.2       0.154
-fbc_enc    ICGx1/x2/x3/x5_ASAP7_75t_SL 327    94.9      0.614
+fbc_enc    ICGx1 to ICGx5, SLVT        327    94.9      0.614
 fbc_enc    all                         1,896  263.3     5.314
 =========  ==========================  =====  ========  ========
 
