@@ -168,6 +168,15 @@ top-23t  fbc        synthesis to global route    -12.2     -12.2       +6.0     
                     on enc-20t's clock-stage
                     views, gates cut by
                     cluster, no dummy loads
+enc-20   fbc_enc    final and GDS, 0 markers,    +0.1      0           +2.0      11,827    fbc_enc_route
+                    SRAM gates and sized
+                    leaves, SIGNOFF FAIL
+                    (clock-pin slew at TT,
+                    port skew goal)
+top-23   fbc        final and GDS on enc-20's    +13.2     0           +5.3      9,997     fbc_route
+                    views, 0 markers, every
+                    check but levels passes,
+                    SIGNOFF FAIL (levels)
 =======  =========  ===========================  ========  ==========  ========  ========  ======================
 
 The partition's area counts its cells and banks, over a core of 14,972

@@ -706,3 +706,53 @@ The top's own latest sinks, the body writer's slot registers, are where
 they were, and the step that moves them is recorded as a trial
 (``fbc_clock_trial.rst``, Gated subtrees at the top). The routed layout
 is ``fbc_route.png``.
+
+Run top-23: the top of the closing attempt enc-20/top-23
+--------------------------------------------------------
+
+Run top-23 was built by ``make signoff RUN=enc-20+top-23`` at
+``a122197``, in a fresh clone with ``build/`` empty, on enc-20's final
+views and GDS. Its SRAMs are clocked through their wrappers' own gates,
+and its clock stage cuts the gates by cluster and lets them drive their
+branches, leaves out the builder's dummy loads, hangs each bank's gate
+one level above the leaf net nearest its clock pin, and sizes the leaf
+cells for 30 ps of slew at SS (Clock and SRAM power). Global routing took
+the same course as the trial top-23t, which stood on enc-20t's clock-stage
+views. Detailed routing took 59 min on eight threads with 14,185, 1,525,
+771, 19, 4, 4 and 0 markers.
+
+=============================  ===============  ===============
+figure                         top-22           top-23
+=============================  ===============  ===============
+clock stage insertion (ps)     34.6 / 294.8     34.6 / 274.0
+  min / mean / max             / 358.4          / 304.4
+clock stage setup / hold (ps)  -6.6 / +6.0      +0.2 / +5.4
+global route setup / hold      -2.9 / +6.3      -0.1 / +6.0
+detailed route markers         14,229 -> 0      14,185 -> 0
+ECO before (ps)                +16.6 / +4.5     +13.2 / +1.7
+ECO cells                      none             one hold swap
+final setup / hold (ps)        +16.6 / +4.5     +13.2 / +4.5
+sign-off setup / hold (ps)     +16.6 / +4.5     +13.2 / +5.3
+sign-off port skew SS (ps)     39.0             19.7
+sign-off clock slew TT (ps)    31.3             27.8
+sign-off worst data-pin slew   0.250 ns (SS)    0.234 ns (SS)
+hold repair cells              592              355
+area (um2)                     10,414           9,997
+``power_mw`` (whole block)     90.30            58.76
+``clock_power_mw``             6.29             3.16
+=============================  ===============  ===============
+
+The top's own checks all pass, its three goals of release 1.4 among them
+(``clock_power_mw`` 3.16 against 4.72, ``power_mw`` 58.76 against 85.8,
+``port_skew_ns`` 19.7 against 39.0 ps). It is not signed off, because its
+``levels`` check finds the partition's run failed::
+
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail fbc_enc: build/signoff/fbc_enc/report.json says FAIL
+    SIGNOFF FAIL fbc (not signed off): 27 passed; failed: levels
+
+The port skew halved. Top-22's worst port register was the body writer's
+``g_slot[0].addr_q[11]``, 39.0 ps after the mean at SS, behind one of the
+two gated subtrees of 180 registers that the top's clock stage now cuts
+by cluster. In top-23 the worst port register is the header writer's
+``state_q[1][0]``, 19.7 ps before the mean.

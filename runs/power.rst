@@ -288,3 +288,42 @@ run is not signed off: 18 register clock pins see more than the kit's 60
 ps of clock slew at TT, behind leaf nets that detailed routing took two
 to three times their estimated length, and the port skew is 23.8 ps
 against the 21.4 ps of release 1.3 (``fbc_enc_route.rst``, run enc-20).
+
+The top's sign-off run gives, for the whole block:
+
+==========================  =========  =========  ===========
+figure (mW)                 top-22     top-23     target
+==========================  =========  =========  ===========
+``power_mw``                90.30      58.76      85.8
+``clock_power_mw``          6.29       3.16       4.72
+``sequential_power_mw``     4.00       3.99
+``combinational_power_mw``  3.25       3.27
+``macro_power_mw``          76.76      48.34
+``leakage_power_mw``        0.71       0.60
+==========================  =========  =========  ===========
+
+The top's macro power holds the partition's own 37.41 mW. Its four SRAMs
+fall from 20.20 to 10.93 mW, of which 8.2 mW is the specification's fixed
+figure. The top's tree has 1,545 cells (204.0 um2, 3.163 mW) against
+2,604 (602.1 um2) with its dummy loads, and hold repair placed 355 cells
+(36.2 um2) against 592. Every power target of release 1.4 is met at both
+levels, the partition's clock power by 50% and the block's power by 35%.
+
+A route again of the failing leaf nets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On a copy of enc-20's routed database, the wires of the 11 leaf nets with
+a register over 50 ps at TT were taken up and the nets routed again by
+the ECO's own route step (``flow/lib/eco_route.tcl``), to see whether a
+later route keeps them short. The router stopped in its first pass on a
+pin beside one of them, as the ECO's routes of added cells did in runs
+enc-9 and top-11::
+
+    [ERROR DRT-1231] Pin g_lane\[3\].u_lane.g_channel\[3\].u_channel.g_slot\[3\].slot\[17\]$_DFF_P_/SE does not have access point
+
+The session was stopped there (it had reached 21.5 GB beside the top's
+sign-off run). So the fix is still open. The leaf nets behind the
+encoder channels' slot gates lie in the densest rows of each lane, and
+detailed routing lengthened them after the estimate, so the sizing must
+either keep more drive where a leaf's registers lie in those rows or
+measure its slew on the routed wires and change the cells there.
