@@ -19,35 +19,69 @@ fetch buffers at the east edge.
 
 ## Targets and results
 
-The RTL was frozen at commit `d89d687`. Two RTL changes have landed since,
-each called for by a run: the gate that passes the partition's scan
+The RTL was frozen at commit `d89d687`. Three RTL changes have landed
+since, each called for by a run: the gate that passes the partition's scan
 outputs only in test mode (`994a0a1`, from the isolation simulation of the
-final netlists) and the AXI master's owed-beat sums formed ahead of their
-select (`52a5cf6`, from a 4.9 ps setup miss in sign-off). The outline was
+final netlists), the AXI master's owed-beat sums formed ahead of their
+select (`52a5cf6`, from a 4.9 ps setup miss in sign-off), and a clock gate
+in each SRAM wrapper (`50c71e1`, from release 1.3's power report, for
+release 1.4). The outline was
 then resized from the routed area of each region (`doc/plan.rst`, Sizes).
 
-The figures below come from the closing run, enc-19 (partition) and top-22
-(top), built and signed off by one `make signoff` from a fresh clone of
-commit `fac9069` with an empty `build/` (`runs/signoff.rst`,
-`runs/fbc_enc_route.rst`, `runs/fbc_route.rst`). Later commits change only
-records and documents. Both levels give
-SIGNOFF PASS, every project check passes, and `signoff/pending` is empty.
+The figures below are release 1.3's, from its closing run, enc-19
+(partition) and top-22 (top), built and signed off by one `make signoff`
+from a fresh clone of commit `fac9069` with an empty `build/`
+(`runs/signoff.rst`, `runs/fbc_enc_route.rst`, `runs/fbc_route.rst`). Both
+levels give SIGNOFF PASS, every project check passes, and
+`signoff/pending` is empty. Later commits change the RTL and the flow for
+release 1.4, whose closing attempt is under Power.
 Every SRAM figure rests on typical-only models and is an estimate.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | clock | 0.937 ns (1.067 GHz) at SS, 5% OCV, 28 ps | setup met in sign-off: partition +9.1 ps, top +16.6 ps; flat +9.1 ps | enc-19, top-22 |
-| hold | 8 ps at SS and FF | met in sign-off at FF: partition +2.0 ps, top +4.5 ps; flat +2.0 ps (func), +4.7 ps (scan_shift) | enc-19, top-22 |
+| hold | 8 ps at SS and FF | met in sign-off at FF: partition +2.0 ps, top +4.5 ps; flat +2.0 ps (func and scan_shift, every register reached) | enc-19, top-22 |
 | clock insertion | at most 350 ps in both domains | flat from the `clk` pin at SS: top 202 / 259 / 312 ps, partition 256 / 289 / 315 ps (min / mean / max); `pclk` 96 to 103 ps | top-22 with enc-19 |
 | slew | 0.32 ns on data pins | partition 0.269 ns at worst (FF), top 0.250 ns (SS) | enc-19, top-22 |
 | SLVT share | at most 28% of cells | partition 3.6%, top 5.3% | enc-19, top-22 |
-| static IR drop | 3% at 1.25x workload power (2.4% at the workload) | partition: VDD_ENC 0.34%, VSS 0.34%; top: VDD 1.77%, VSS 1.62%, VDD_ENC 1.44%; sums 1.78% (VDD_ENC) and 1.96% (VSS); maps in `runs/ir_*.png` | enc-19, top-22 |
+| static IR drop | 3% at 1.25x workload power (2.4% at the workload) | partition: VDD_ENC 0.34%, VSS 0.34%; top: VDD 1.77%, VSS 1.62%, VDD_ENC 1.44%; sums of both levels over the partition 1.78% (VDD_ENC) and 1.38% (VSS); maps in `runs/ir_*.png` | enc-19, top-22 |
 | tile rate | at most 64 cycles | 64.00 | bench `workload` |
 | sub-block rate | at most 64 cycles a lane | 64.00 (workload, and frontload at L2 latencies of 10 to 16, 40 to 46 and 54 to 60 cycles) | bench `workload`, `frontload` |
 | size | about 51,000 cells, 12 macros | 56,956 + 42,901 cells after synthesis, 12 macros | enc-19, top-22 |
 | utilization | 54% per region, 2:1 outline | partition 53.2% (lanes 50.7 to 56.6%), top's east region 53.1%; die 43,784.3 um2 (goal 43,785), outline 295.92 x 147.96 um | enc-19, top-22 |
 
+## Power
+
+Release 1.4 aims to cut the clock network's power by a quarter at each
+level and the block's by 5%, without changing function. Its RTL clocks
+each SRAM through a clock gate of its own, and its clock stage sizes each
+leaf cell to its load and cuts the top's clock gates by cluster
+(`runs/power.rst`). The closing attempt enc-20/top-23, one `make signoff`
+from a fresh clone of `a122197`, measured these figures at TT in `func`
+on the bench's workload (mW; SRAM figures are estimates):
+
+| figure | partition, enc-19 | partition, enc-20 | block, top-22 | block, top-23 | target |
+|---|---|---|---|---|---|
+| `power_mw` | 56.56 | 37.41 | 90.30 | 58.76 | block at most 85.8 |
+| `clock_power_mw` | 10.61 | 5.31 | 6.29 | 3.16 | at most 7.96 and 4.72 |
+| `sequential_power_mw` | 7.92 | 7.92 | 4.00 | 3.99 | |
+| `combinational_power_mw` | 4.65 | 4.58 | 3.25 | 3.27 | |
+| `macro_power_mw` | 33.37 | 19.60 | 76.76 | 48.34 | |
+| `leakage_power_mw` | 1.23 | 1.15 | 0.71 | 0.60 | |
+
+Every power target is met, but enc-20 is not signed off: 18 register
+clock pins behind five leaf nets of the encoder channels' slot gates see
+up to 81.8 ps of clock slew at TT against the kit's 60 ps, and its port
+skew is 23.8 ps against release 1.3's 21.4 ps (`runs/fbc_enc_route.rst`,
+run enc-20). The top passes every check but `levels`, which needs the
+partition signed off.
+
 ## Releases
+
+Release 1.3 is the current release. Release 1.4 is not made: its closing
+attempt enc-20/top-23 (above, and `runs/signoff.rst`) gave SIGNOFF FAIL at
+the partition on clock-pin slew and its port skew goal, and at the top on
+`levels` alone.
 
 Release 1.3 is commit `fac9069`, the commit of the closing run
 enc-19/top-22. One `make signoff RUN=enc-19+top-22 SIGNOFF_ARGS=--record`
@@ -144,20 +178,38 @@ Closed:
 - the top's timing views carry the partition's tree in their clock arcs;
 - releases 1.1 (`7b1dc25`), 1.2 (`4f80c24`) and 1.3 (`fac9069`):
   `signoff run --release` passes at both levels on the builds of closing
-  runs enc-17/top-20, enc-18/top-21 and enc-19/top-22.
+  runs enc-17/top-20, enc-18/top-21 and enc-19/top-22;
+- power: a baseline of release 1.3's power by figure, clock tree master,
+  gate and SRAM enable (`scripts/clock_census.tcl`, `runs/power.rst`);
+  each SRAM clocked through a gate of its own; leaf clock cells sized to
+  their loads; the top's gates cut by cluster and its dummy loads left
+  out; release 1.4's power targets as goals in both sign-off
+  configurations, met in run enc-20/top-23 (above);
+- hand-off: the timing views' clock tree arcs are tables over the clock
+  pin's transition and agree with the flat clock figures within 2 ps at
+  SS, which the read-back checks (`runs/clock_views.rst`); each mode's
+  SDC is handed off at each corner with its port budgets as figures,
+  read back alone (`runs/handoff.rst`); the top's VDD_ENC and VSS maps show
+  the partition's drop with the top's added; scan capture is timed at
+  both levels and flat by `scripts/capture_timing.tcl`; flat timing
+  reaches every register in `scan_shift` (hold +2.0 ps at FF on release
+  1.3's build). These were built on release 1.3's build and on copies of
+  it; the closing attempt ran at `a122197`, which has the first three and
+  the capture check but not the last two fixes (`doc/integration.rst`).
 
 Open:
 
+- Release 1.4. The partition's leaf clock cells, sized on the placement's
+  wire estimate, leave 18 register clock pins over the kit's 60 ps of
+  clock slew at TT (81.8 ps at worst), behind five leaf nets in the
+  encoder channels' packer rows that detailed routing took two to three
+  times their estimated length. No leaf size cures them on those wires,
+  and routing them again in the ECO stopped on a pin without access
+  (`runs/power.rst`). The partition's port skew rose from 21.4 to 23.8
+  ps, against release 1.4's goal of no rise. Both need a fix and a new
+  closing run.
 - Thin margins: hold +2.0 ps flat in the functional modes and in the
-  partition, which is the routed ECO's own hold target, and the top's port
-  skew, 39.0 ps against 46.85 ps.
-- The top's latest sinks are the body writer's two gated subtrees of 180
-  registers each. Cutting the top's gates by cluster and letting them drive
-  their branches, as the partition does, took the top's latest sink at the
-  clock stage from 358.4 to 308.0 ps in a trial on top-21's placement, and
-  measuring each bank's nearest net from its clock pin made the
-  partition's banks 2 to 16 ps earlier with 71 fewer hold repair cells
-  (`runs/fbc_clock_trial.rst`). Neither is in the flow yet.
+  partition, which is the routed ECO's own hold target.
 - The decode rate of one pixel a cycle per lane is stated for L2 read
   latencies up to 60 cycles and measured at both ends (`tb/README.rst`).
   A lane that misses the header cache on every request holds it only up
@@ -176,7 +228,9 @@ runs the sign-off command's `lock`, `design`, `bench` and `mutants`
 checks at both levels and `coverage` at the top, the partition's flow through global
 placement and scan stitching with its own checks, `signoff run --early` on
 the partition's placed database and on the top's synthesized netlist, and
-the floorplan check. From a clean clone it took 15.5 minutes at commit
+the floorplan check. From a clean clone it took 16.8 minutes at commit
+`0ad9a20` (1,009 s, beside the closing attempt's partition stages),
+15.5 minutes at commit
 `e0fd192` (927 s, alone), 15.0 minutes at
 `fac9069` (902 s, at low priority beside the closing run's first stages),
 18.6 minutes at commit
