@@ -779,6 +779,34 @@ are left out at both levels. They took 122 um2 of the partition in run
 enc-15 and did not make its tree faster, and the top's 835 drew 0.58 mW
 in run top-22.
 
+Power
+~~~~~
+
+The block's power at the workload is mostly its SRAMs' and its clock
+network's. The macros' views charge the internal power of the clock pin
+on every edge, so each SRAM is clocked through its wrapper's own gate and
+sees an edge only in a cycle with ``ce`` high, which is 28% of the time for
+the staging banks, 31 to 33% for the fetch buffers and 3 and 10% for the
+header cache. The clock tree's leaf cells are sized to their loads, the
+top's gates drive their own branches, and no dummy loads are kept (Clock
+tree above). Registers that hold their value are gated where a group
+loads together; the SRAM wrappers' read registers are the largest group
+still clocked in every cycle (Clock and SRAM power, Gating coverage).
+
+==============================  =================  =================
+power at TT, workload (mW)      release 1.3        enc-20/top-23
+==============================  =================  =================
+partition                       56.56              37.41
+partition clock network         10.61              5.31
+block                           90.30              58.76
+top's clock network             6.29               3.16
+==============================  =================  =================
+
+The enc-20/top-23 figures are not signed off. The partition's sized leaf
+cells left 18 register clock pins over the kit's 60 ps of clock slew at
+TT, behind leaf nets that detailed routing lengthened, and the sizing
+must answer for the routed wires before a release takes it.
+
 Timing budgets
 ~~~~~~~~~~~~~~
 
