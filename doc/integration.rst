@@ -500,6 +500,14 @@ then passed at both levels, so this is release 1.3, at commit
 differs only in the top's clock stage, where each SRAM bank now has a
 clock buffer of its own.
 
+Release 1.4 is not made. Its closing attempt enc-20/top-23, at commit
+``a122197``, clocks each SRAM through its wrapper's own gate and sizes the
+clock tree's leaf cells to their loads, and it takes the block from 90.30
+to 58.76 mW at the workload. The partition's run failed on clock-pin slew
+at TT (18 pins over 60 ps) and on its port skew goal, and the top's on
+``levels`` alone. The hand-off views that match this guide's figures are
+release 1.3's.
+
 Some margins are thin, and you should know them before you change the
 block's surroundings:
 
