@@ -327,3 +327,32 @@ encoder channels' slot gates lie in the densest rows of each lane, and
 detailed routing lengthened them after the estimate, so the sizing must
 either keep more drive where a leaf's registers lie in those rows or
 measure its slew on the routed wires and change the cells there.
+
+Project checks of the attempt
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The project's checks ran on enc-20/top-23 as ``make signoff`` runs them,
+at ``a122197``. Two results bear on release 1.4's targets:
+
+=====================================  ====================  ====================
+check                                  enc-19/top-22         enc-20/top-23
+=====================================  ====================  ====================
+flat insertion, partition, min /       255.9 / 288.7 /       247.3 / 276.8 /
+mean / max (ps, cap 350)               315.1                 336.1
+flat insertion, top (ps)               201.6 / 259.0 /       214.0 / 240.7 /
+                                       312.4                 262.8
+utilization of the whole top           51.2%                 49.5%, under the
+(band 50 to 58%)                                             band, fails
+flat setup / hold (ps)                 +9.1 / +2.0           +13.2 / +2.0
+=====================================  ====================  ====================
+
+The partition's latest sinks are the slot registers behind the same
+packer leaf nets (``g_slot[0].slot[20]`` of lane 3's channel 1 at 336.1
+ps), so the flat insertion keeps 13.9 ps of the 350 ps, short of the 15
+ps that release 1.4 keeps to spare. The top's die holds 732 um2 less
+than in top-22, most of it the smaller clock tree and fewer hold cells,
+so the whole top falls under the floorplan's band of 50 to 58% while
+each region stays inside its own. The outline was sized from the routed
+area at RTL freeze (plan, Sizes), and it must be sized again from the
+new routed area.
+

@@ -206,8 +206,12 @@ Open:
   times their estimated length. No leaf size cures them on those wires,
   and routing them again in the ECO stopped on a pin without access
   (`runs/power.rst`). The partition's port skew rose from 21.4 to 23.8
-  ps, against release 1.4's goal of no rise. Both need a fix and a new
-  closing run.
+  ps, against release 1.4's goal of no rise. The same leaf nets hold the
+  partition's latest sinks, at 336.1 ps flat, 13.9 ps inside the 350 ps
+  where release 1.4 keeps 15 ps. The smaller clock tree and fewer hold
+  cells also take the whole top's utilization to 49.5%, under the
+  floorplan's band of 50 to 58%, so the outline must be sized again from
+  the new routed area. Each needs a fix and a new closing run.
 - Thin margins: hold +2.0 ps flat in the functional modes and in the
   partition, which is the routed ECO's own hold target.
 - The decode rate of one pixel a cycle per lane is stated for L2 read
