@@ -277,6 +277,16 @@ other sessions on the machine), followed by the top's sign-off (about
 25 minutes), the project's checks (about 14 minutes, the top's scan
 shift run the longest at 13 minutes) and the hand-off.
 
+The closing attempt enc-20/top-23 was one ``make signoff`` from a fresh
+clone of ``a122197`` with ``build/`` empty, and took 4 h 46 min (17,159
+s) in all. Synthesis and the partition's stages to its global routing
+took 39 minutes, detailed routing 1 h 57 min on eight threads and the
+ECO to its views 7 minutes. The top's flow then took 1 h 18 min, of which
+59 minutes of detailed routing, beside the partition's sign-off (about 20
+minutes); the top's sign-off took 20 minutes, the project's checks 12
+minutes and the hand-off, now with the stand-alone constraints of every
+mode and corner, 13 minutes.
+
 Layout pictures
 ---------------
 
