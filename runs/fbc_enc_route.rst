@@ -744,7 +744,16 @@ driver pin 20 ps                   74.8                        6 / 30
 
 At 20 ps the rule already puts 217 BUFx10, 137 BUFx12f and 21 BUFx16f
 among the leaves, and the detoured nets still miss, because their own
-wires' resistance sets the slew at their far end. The port skew comes
+wires' resistance sets the slew at their far end. A BUFx16f on each of
+the 11 nets with a pin over 50 ps leaves the worst at 73.4 ps.
+
+The detour starts in global routing. The router gives the clock layers
+(M5 to M7) only to the tree's upper nets and routes leaf nets with the
+signals, and the worst net's guide reaches from y = 54.7 to 86.1 um
+while its registers lie between 71.8 and 85.6 um, 17 um south of them
+and back on M2 and M3, which the partition's flow keeps half and a third
+free. The leaf nets of the packers' slot gates lie in each lane's densest
+rows, where those layers are fullest. The port skew comes
 from the compressed-data registers, whose latest (``cd_strb[4]``) arrives
 23.8 ps after the mean at SS, where enc-19's worst port register was
 21.4 ps early.
