@@ -171,6 +171,14 @@ ci-flow: $(BUILD)/fbc_enc/3_2_stitch.odb
 	  > $(BUILD)/fbc_enc/logs/checks.log 2>&1 \
 	  || { grep -E "FAIL|Error" $(BUILD)/fbc_enc/logs/checks.log; exit 1; }
 	@grep -E "^(PASS|FAIL)" $(BUILD)/fbc_enc/logs/checks.log
+	@echo "== fbc_enc flow checks on constraints that match nothing"
+	@LEVEL=fbc_enc SDC=tests/cases/unmatched.sdc STAGE=3_2_stitch $(OPENROAD) flow/lib/checks.tcl \
+	  > $(BUILD)/fbc_enc/logs/checks_unmatched.log 2>&1 \
+	  && { echo "FAIL: the flow checks passed constraints that match nothing"; exit 1; } || true
+	@grep -q "^FAIL constraints: 4 " $(BUILD)/fbc_enc/logs/checks_unmatched.log \
+	  || { echo "FAIL: the flow checks did not count the four unmatched constraints"; \
+	       grep -E "FAIL|Error|STA-" $(BUILD)/fbc_enc/logs/checks_unmatched.log; exit 1; }
+	@grep -E "^FAIL constraints" $(BUILD)/fbc_enc/logs/checks_unmatched.log
 
 # Hand-off views of each level, with the closing run's drop maps and isolation log
 HANDOFF := $(BUILD)/handoff

@@ -20,7 +20,17 @@ proc verdict {name bad detail} {
 set sdc_messages $out_dir/logs/checks_sdc.txt
 tee -file $sdc_messages -quiet [list read_sdc $sdc_file]
 set_parasitics
-set unmatched [regexp -all -line {STA-(0366|0349|0350|0351|0352|0353|0471).*} [exec cat $sdc_messages]]
+# OpenSTA's messages for an object that is not found (101, 143, 349 to 366) and
+# for a -from, -through or -to left with no object (471 to 473); the text
+# match catches any such message of another number.
+set unmatched 0
+foreach line [split [exec cat $sdc_messages] "\n"] {
+  if {[regexp {STA-(0101|0143|0349|0351|0353|0354|0355|0356|0357|0359|0361|0363|0366|0471|0472|0473)\M} $line]
+      || [regexp -nocase {not found|no valid objects} $line]} {
+    puts "  $line"
+    incr unmatched
+  }
+}
 verdict "constraints" [expr {$unmatched > 0}] "$unmatched constraint warnings of objects not found ([file tail $sdc_file])"
 
 # Count unconstrained endpoints
