@@ -142,8 +142,7 @@ Power sequence
 ``fbc_pwr_ctrl`` owns the clamps, the encode clock gate, the partition reset
 and ``pwr_ack``. ``pwr_req`` is registered once on ``clk`` with no
 synchronizer, so you must drive it from a ``clk`` register within its port
-budget (330 ps), and hold it until ``pwr_ack`` follows. Change ``pwr_req``
-only while ``pwr_ack`` equals it.
+budget (330 ps). Raise ``pwr_req`` only while ``pwr_ack`` is 0.
 
 To power the encoder up, turn VDD_ENC on, wait until it is stable, then
 lower ``pwr_req``. The block starts the encode clock and holds the partition
@@ -157,7 +156,8 @@ progress and then holds ``pix_ready`` low, the lanes drain, and every body
 and header write is answered. The clamps then close, the partition is put
 in reset with its clock gated off, and ``pwr_ack`` rises. Switch VDD_ENC off
 only after that. If you lower ``pwr_req`` before ``pwr_ack`` rises, the
-power-down is abandoned and encoding resumes. Decoding runs throughout.
+power-down is abandoned and encoding resumes. Once the clamps are set,
+``pwr_ack`` rises first and a power-up follows. Decoding runs throughout.
 
 ======================================  ===========  =================  ============  ===========
 state                                   clamps       partition outputs  encode clock  ``pwr_ack``

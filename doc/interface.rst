@@ -29,7 +29,7 @@ port                   dir    width   clock    meaning
 ``texN_req_ready``     out    1       clk      the request is taken when both are 1
 ``texN_req_tile``      in     16      clk      tile index
 ``texN_req_sub``       in     2       clk      sub-block
-``texN_pix_valid``     out    1       clk      a pixel is offered
+``texN_pix_valid``     out    1       clk      a pixel is offered, held with its data until taken
 ``texN_pix_ready``     in     1       clk      the pixel is taken when both are 1
 ``texN_pix_data``      out    32      clk      RGBA8 pixel
 ``axi_*``              both           clk      AXI4 master, below
@@ -73,9 +73,10 @@ with the read started after the tile's last beat was taken, returns the
 tile's new pixels.
 
 Each port returns one pixel a cycle for coded sub-blocks while the L2
-answers reads within 60 cycles, counted from the AR handshake to RVALID and
-including jitter, and while the port misses the header cache on at most
-three requests in four. A port that misses on every request, as when it
+answers reads within 60 cycles, and while the port misses the header cache
+on at most three requests in four. The 60 cycles are the L2's own time from
+the AR handshake to RVALID, jitter included. Cycles that a burst waits
+behind beats that RREADY holds do not count. A port that misses on every request, as when it
 reads one sub-block from each of a run of uncached tiles, keeps that rate
 only up to about 40 cycles.
 
@@ -112,7 +113,8 @@ APB slave
 APB3 with 12-bit addresses and 32-bit data. Every access has exactly one
 wait state: PREADY is 0 in the first cycle of the access phase and 1 in the
 second. While ``presetn`` holds the logic in reset, PREADY is 0. An access to an address not listed below reads 0, writes
-nothing and answers PSLVERR = 1.
+nothing and answers PSLVERR = 1. A write to STATUS or ID changes nothing
+and answers PSLVERR = 1.
 
 Registers
 ---------
@@ -122,7 +124,10 @@ offset      register          access  fields
 ==========  ================  ======  ===============================================================
 ``0x000``   CTRL              RW      bit 0 ENABLE (reset 0): the pixel and texture ports may accept
 ``0x004``   CMD               W       bit 0 INVALIDATE: clear every header cache tag; bit 1
-                                      CLEAR_ERRORS: clear the sticky bits; reads 0
+                                      CLEAR_ERRORS: clear the sticky bits registered on ``clk``
+                                      when the command arrives there, up to 120 ns after the
+                                      write (an error from a response close to the write may or
+                                      may not stay); reads 0
 ``0x008``   STATUS            R       bit 0 ENC_BUSY, bit 1 INVALIDATE_BUSY, bit 2 CLEAR_BUSY,
                                       bit 3 ENC_ON, bit 4 BODY_WRITE_ERR, bit 5 HDR_WRITE_ERR,
                                       bit 6 FILL_ERR, bit 7 FETCH_ERR, bit 8 CFG_SYNCED
@@ -138,7 +143,8 @@ of them, but clears the sticky bits, which live on ``clk``.
 
 STATUS bits:
 
-- ENC_BUSY is 1 from a tile's first beat until its header's B response,
+- ENC_BUSY is 1 from a tile's first beat until its header's B response
+  has updated the header cache, which waits for a running CMD.INVALIDATE,
   while any tile is in progress.
 - INVALIDATE_BUSY and CLEAR_BUSY are 1 from the CMD write until the ``clk``
   side has done the command.
@@ -164,7 +170,9 @@ write to CTRL.ENABLE = 0 inside a tile            the tile finishes; the next ti
 ``rst_n`` alone                                   every tile in progress is lost, the tag RAM is cleared,
                                                   outstanding AXI4 transfers are abandoned (ARESETn)
 ``pwr_req`` rising inside a tile                  the tile finishes, then the domain drains and is clamped
-``pwr_req`` falling before ``pwr_ack`` rises      power-down is abandoned and encoding resumes
+``pwr_req`` falling before ``pwr_ack`` rises      power-down is abandoned and encoding resumes;
+                                                  once the clamps are set, ``pwr_ack`` rises first
+                                                  and a power-up follows
 ``rst_n`` while the encode domain is off          the domain stays off and ``pwr_ack`` stays 1
 header write and a pending fill, same address     the fill's data goes to the lane and is not cached
 miss to a header whose write is outstanding       the miss waits for that write's B response
@@ -185,4 +193,4 @@ Power handshake
 ``pwr_ack`` is 1 after ``rst_n`` (the off state). Lower ``pwr_req`` only with
 VDD_ENC stable, and raise it only while ``pwr_ack`` is 0. The sequences are
 in the block plan (Power sequencing). ``pwr_req`` is sampled
-on ``clk`` and must be held until ``pwr_ack`` follows.
+on ``clk``.

@@ -323,8 +323,10 @@ buffer ports and take more than 64 cycles each.
 Rate and read latency
 ~~~~~~~~~~~~~~~~~~~~~
 
-The rate above holds for L2 read latencies of up to 60 cycles, counted from
-the AR handshake to RVALID of the first beat, jitter included, as long as a
+The rate above holds for L2 read latencies of up to 60 cycles, counted as
+the L2's own time from the AR handshake to RVALID of the first beat, jitter
+included. Cycles that a burst waits behind beats that RREADY holds do not
+count. It holds as long as a
 lane misses the header cache on at most three requests in four. A lane that
 misses on every request keeps it only up to about 40 cycles. No part of the
 lane needs a minimum latency, and the bench checks the range at 10 to 16
@@ -400,6 +402,9 @@ Power-up, from ``pwr_req`` falling with ``pwr_ack`` = 1:
 2. The clamps open while reset still holds, for 4 cycles.
 3. Reset is released, ``pwr_ack`` falls and the pixel port may become ready.
 
+``pwr_ack`` falls 21 cycles after the first ``clk`` edge that samples
+``pwr_req`` at 0.
+
 Power-down, from ``pwr_req`` rising with ``pwr_ack`` = 0:
 
 1. The pixel port finishes the tile in progress and then holds ``pix_ready``
@@ -410,7 +415,8 @@ Power-down, from ``pwr_req`` rising with ``pwr_ack`` = 0:
    clock gated off, then ``pwr_ack`` rises.
 
 If ``pwr_req`` falls again before step 3, the controller returns to running.
-The SoC changes ``pwr_req`` only while ``pwr_ack`` equals it. ``pix_ready`` is
+Once the clamps are set, ``pwr_ack`` rises first and a power-up follows. The
+SoC raises ``pwr_req`` only while ``pwr_ack`` is 0. ``pix_ready`` is
 low whenever the partition is off, clamped or in reset. Decoding runs
 throughout.
 
