@@ -157,7 +157,9 @@ module fbc_cfg_crossing (
     end
   end
 
-  // Copy the configuration
+  // Copy the configuration. A copy with ENABLE 0 keeps the enabled bases,
+  // because it may fall between two base writes, and work taken while the
+  // ports close must still find the enabled set.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       enable_q <= 1'b0;
@@ -165,8 +167,10 @@ module fbc_cfg_crossing (
       hdr_base_q <= '0;
     end else if (copy) begin
       enable_q <= held_enable_q;
-      body_base_q <= held_body_base_q;
-      hdr_base_q <= held_hdr_base_q;
+      if (held_enable_q) begin
+        body_base_q <= held_body_base_q;
+        hdr_base_q <= held_hdr_base_q;
+      end
     end
   end
 
