@@ -176,13 +176,14 @@ module fbc_cfg_crossing (
 
   // Track whether the copy was made after the last reset of either side.
   // A held copy made before presetn can still arrive after it, so it
-  // leaves the flag clear until a copy marked fresh comes.
+  // leaves the flag clear until a copy marked fresh comes. The first copy
+  // after rst_n may predate the reset, so it never sets the flag.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       synced_q <= 1'b0;
       copy_fresh_q <= 1'b0;
     end else if (copy) begin
-      synced_q <= held_fresh_q | ~fresh_sync;
+      synced_q <= ~first_q & (held_fresh_q | ~fresh_sync);
       copy_fresh_q <= held_fresh_q;
     end else begin
       if (fresh_sync && !copy_fresh_q) begin
