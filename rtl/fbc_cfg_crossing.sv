@@ -27,7 +27,7 @@ module fbc_cfg_crossing (
   output logic         invalidate_start
 );
 
-  localparam int STATUS_BITS = 8;
+  localparam int STATUS_BITS = 9;
 
   // pclk side
   logic                   req_q;
@@ -46,6 +46,7 @@ module fbc_cfg_crossing (
   logic                   fresh_sync;
   logic                   ack_q;
   logic                   copy;
+  logic                   ack_fall;
   logic                   first_q;
   logic                   copy_fresh_q;
   logic                   synced_q;
@@ -105,11 +106,13 @@ module fbc_cfg_crossing (
     end
   end
 
-  // Take the status as the acknowledge arrives
+  // Take the status at both edges of the acknowledge. ENC_BUSY rides with
+  // the errors, and two copies a round keep it younger than a tile. The
+  // falling edge waits for a whole round, which loads the held status first.
   always_ff @(posedge pclk) begin
     if (!pclk_rst_n) begin
       status_copy_q <= '0;
-    end else if (req_q && ack_sync) begin
+    end else if ((req_q && ack_sync) || (!req_q && !ack_sync && !fresh_q)) begin
       status_copy_q <= status_held_q;
     end
   end
@@ -119,19 +122,7 @@ module fbc_cfg_crossing (
   assign status_cfg_synced = status_copy_q[5];
   assign status_invalidate_done = status_copy_q[6];
   assign status_clear_done = status_copy_q[7];
-
-  // Synchronize ENC_BUSY on its own. A held copy can be a whole round old,
-  // longer than a tile, so a read just after a tile's last beat could
-  // otherwise miss the tile.
-  fbc_sync #(
-    .WIDTH(1),
-    .RESET_VALUE(1'b0)
-  ) u_busy_sync (
-    .clk(pclk),
-    .rst_n(pclk_rst_n),
-    .async_in(enc_busy_q),
-    .sync_out(status_enc_busy)
-  );
+  assign status_enc_busy = status_copy_q[8];
 
   // Synchronize the request and the fresh flag
   fbc_sync #(
@@ -146,6 +137,7 @@ module fbc_cfg_crossing (
 
   // Run the clk side of the handshake
   assign copy = req_sync & ~ack_q;
+  assign ack_fall = ~req_sync & ack_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -251,12 +243,12 @@ module fbc_cfg_crossing (
     end
   end
 
-  assign status_now = {clear_done_q, invalidate_done_q, synced_q, errors_q, enc_on_q};
+  assign status_now = {enc_busy_q, clear_done_q, invalidate_done_q, synced_q, errors_q, enc_on_q};
 
   // Leave the held status without reset, so rst_n never changes it while
   // the pclk side may be taking it
   always_ff @(posedge clk) begin
-    if (copy) begin
+    if (copy || ack_fall) begin
       status_held_q <= status_now;
     end
   end
