@@ -523,6 +523,7 @@ module fbc
   fbc_axi_master u_axi (
     .clk(clk),
     .rst_n(clk_rst_n),
+    .aresetn(rst_n),
     .scan_en(scan_en),
     .body_wr_valid(body_wr_valid),
     .body_wr_ready(body_wr_ready),

@@ -4,6 +4,7 @@ module fbc_axi_master
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         aresetn,
   input  logic         scan_en,
 
   input  logic         body_wr_valid,
@@ -134,7 +135,11 @@ module fbc_axi_master
     w_strb_q <= grant_hdr ? 16'hFFFF : body_wr_strb;
   end
 
-  assign axi_awvalid = aw_valid_q;
+  // Gate the valids with ARESETn
+  // The valid flops clear only behind the reset synchronizer, up to three
+  // edges after rst_n falls, and AXI4 wants the valids low from the
+  // assertion on. The flops are still clear when the pin is released.
+  assign axi_awvalid = aw_valid_q & aresetn;
   assign axi_awid = aw_id_q ? AXI_ID_HDR : AXI_ID_BODY;
   assign axi_awaddr = {aw_addr_q, 4'd0};
   assign axi_awlen = 8'd0;
@@ -143,7 +148,7 @@ module fbc_axi_master
   assign axi_awlock = 1'b0;
   assign axi_awcache = AXI_CACHE;
   assign axi_awprot = AXI_PROT;
-  assign axi_wvalid = w_valid_q;
+  assign axi_wvalid = w_valid_q & aresetn;
   assign axi_wdata = w_data_q;
   assign axi_wstrb = w_strb_q;
   assign axi_wlast = 1'b1;
@@ -282,7 +287,7 @@ module fbc_axi_master
     end
   end
 
-  assign axi_arvalid = ar_valid_q;
+  assign axi_arvalid = ar_valid_q & aresetn;
   assign axi_arid = {2'd0, ar_id_q};
   assign axi_araddr = {ar_addr_q, 4'd0};
   assign axi_arlen = {6'd0, ar_len_q};
