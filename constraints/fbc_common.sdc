@@ -66,9 +66,10 @@ set_output_delay {*}$pclk_outside -max $pclk_scan_budget [get_ports {scan_out[7]
 set_output_delay {*}$pclk_outside -min 0 [get_ports {scan_out[7]}]
 
 # Resets
-# Both resets are asserted asynchronously and only reach the first stage
-# of their fbc_reset_sync, so they are bounded to one clk period instead
-# of being timed to a clock.
+# Both resets are asserted asynchronously. They reach the first stage of
+# their fbc_reset_sync, and rst_n also the gates that hold the AXI4 valids
+# low, so they are bounded to one clk period instead of being timed to a
+# clock.
 set_max_delay 937 -from [get_ports {rst_n presetn}]
 # The synchronizers resolve whatever the reset pins do near an edge, so
 # they have no hold requirement.

@@ -107,14 +107,20 @@ reason = "the master writes single 16-byte beats and reads bursts of one to four
 
 # Crossings
 [[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["axi_awvalid", "axi_wvalid", "axi_arvalid"]
+reason = "ARESETn holds the AXI4 valids low through an AND gate from its assertion, as AMBA AXI4 asks, since the valid registers clear only behind fbc_reset_sync; they are clear before the pin is released"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_n", "presetn"]
 reason = "both resets are asserted asynchronously at their pins and released through the two flops of their own fbc_reset_sync"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_cfg.req_q", "u_cfg.fresh_q", "u_cfg.ack_q", "u_cfg.enc_busy_q"]
-reason = "the four-phase handshake of the configuration crossing: request and fresh flag into clk, acknowledge into pclk, each through fbc_sync; ENC_BUSY, a level from a clk register, through its own fbc_sync into pclk"
+from = ["u_cfg.req_q", "u_cfg.fresh_q", "u_cfg.ack_q"]
+reason = "the four-phase handshake of the configuration crossing: request and fresh flag into clk, acknowledge into pclk, each through fbc_sync"
 
 [[crossing]]
 scheme = "qualified"
@@ -124,7 +130,7 @@ reason = "the held register set is loaded only while request and acknowledge are
 [[crossing]]
 scheme = "qualified"
 from = ["u_cfg.status_held_q"]
-reason = "the held status changes only as the clk side acknowledges, and pclk takes it only when the synchronized acknowledge arrives"
+reason = "the held status, ENC_BUSY included, changes only as the clk side raises or lowers the acknowledge, and pclk takes it only once the synchronized acknowledge has followed"
 
 # Sub-block rate in every run that measures one, the frontload run's near
 # 64-byte substreams on both lanes included
