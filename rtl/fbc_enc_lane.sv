@@ -593,7 +593,21 @@ module fbc_enc_lane (
     end
   end
 
+  // Hold the packers' words from a raw decision until the last raw word
+  // has gone. Those words belong to later sub-blocks, and with the same
+  // tile index sent again they would write the raw words' addresses first.
+  logic raw_hold;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      raw_hold <= 1'b0;
+    end else begin
+      raw_hold <= (decide_valid & decide_raw) | (bank_raw != 2'b00) | raw_active | raw_word_valid;
+    end
+  end
+
   // Channels
+  logic [3:0] channel_valid;
   logic [1:0] channel_index [4];
   logic [3:0] channel_id [4];
 
@@ -636,7 +650,7 @@ module fbc_enc_lane (
       .stall(channel_stall[c]),
       .overflow(channel_overflow[c]),
       .holding(channel_holding[c]),
-      .word_valid(word_valid[c]),
+      .word_valid(channel_valid[c]),
       .word_urgent(word_urgent[c]),
       .word_data(word_data[c]),
       .word_index(channel_index[c]),
@@ -646,6 +660,7 @@ module fbc_enc_lane (
       .word_grant(word_grant[c])
     );
 
+    assign word_valid[c] = channel_valid[c] & ~raw_hold;
     assign word_offset[c] = {channel_id[c][1:0], 2'(c), channel_index[c]};
     assign word_tag[c] = channel_id[c][3:2];
   end
