@@ -228,8 +228,8 @@ module fbc_enc_channel #(
   end
 
   // A full dword goes straight into the word, or into a two-dword spare
-  // queue while the word waits for the bus. The queue drains as soon as the
-  // word is taken, so the lane runs on for 95 bits before it has to stop. The
+  // queue while the word waits to move out. The queue drains as soon as the
+  // word has moved, so the lane runs on for 95 bits before it has to stop. The
   // next state is formed with and without a step and picked by step last,
   // because step is the lane's latest signal.
   logic        drain;
@@ -278,6 +278,8 @@ module fbc_enc_channel #(
   assign close_word = crossing & (word != 2'd3) & ~pack_raw;
   assign last_dwords = fill + {2'b00, bit_count != 5'd0};
 
+  logic [127:0] slot_data;
+
   for (genvar i = 0; i < 4; i++) begin : g_slot
     logic        slot_clk;
     logic [31:0] slot;
@@ -290,7 +292,7 @@ module fbc_enc_channel #(
     always_ff @(posedge slot_clk) begin
       slot <= chunk;
     end
-    assign word_data[32 * i +: 32] = slot;
+    assign slot_data[32 * i +: 32] = slot;
   end
 
   // Gate the held bits and the spares, so step drives clock gates rather
@@ -372,14 +374,15 @@ module fbc_enc_channel #(
     end
   end
 
-  // Close words and hand them to the arbiter. A last word waits one cycle
-  // for the lane's raw decision, because another channel can overflow on
-  // the sub-block's final code. A waiting word of a raw sub-block is
-  // dropped once the lane has registered the overflow, or at the raw
-  // decision when the overflow came with the final code. The request is
-  // taken from registers only, so a word can still leave in the cycle it
-  // is dropped, which is before any raw word of its sub-block.
+  // Close words and move them to the output register. A last word waits
+  // one cycle for the lane's raw decision, because another channel can
+  // overflow on the sub-block's final code. A waiting word of a raw
+  // sub-block is dropped once the lane has registered the overflow, or at
+  // the raw decision when the overflow came with the final code. The
+  // request is taken from registers only, so a word can still leave in the
+  // cycle it is dropped, which is before any raw word of its sub-block.
   logic cancel;
+  logic move;
 
   assign cancel = word_full & ~word_last_q & (raw_seen | (decide_valid & decide_raw));
 
@@ -392,7 +395,7 @@ module fbc_enc_channel #(
       word_full <= 1'b1;
       word_wait <= close_last;
       word_last_q <= close_last;
-    end else if (word_grant || cancel) begin
+    end else if (move || cancel) begin
       word_full <= 1'b0;
     end else if (word_wait && decide_valid) begin
       word_wait <= 1'b0;
@@ -408,16 +411,76 @@ module fbc_enc_channel #(
     end
   end
 
-  // Stop the lane while a waiting word blocks a flush or a third dword
-  assign stall = ~pack_raw & ((pack_flush & (word_full | spare_valid)) | (pack_valid & held_spill & word_full & spare_full));
+  // Output register. A word moves in only while it is empty, so the move
+  // never waits for the arbiter's grant. A non-last word of a raw sub-block
+  // is dropped here too, by raw_seen while its sub-block is still packed
+  // and by the decision once the flush has passed.
+  logic         out_clk;
+  logic         out_valid;
+  logic         out_current;
+  logic         out_last;
+  logic         out_cancel;
+  logic [1:0]   out_index;
+  logic [2:0]   out_dwords;
+  logic [3:0]   out_id;
+  logic [127:0] out_data;
+
+  assign move = word_full & ~word_wait & ~out_valid & ~cancel;
+  assign out_cancel = out_valid & ~out_last & (out_current ? raw_seen : (decide_valid & decide_raw));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_valid <= 1'b0;
+      out_current <= 1'b0;
+    end else begin
+      if (move) begin
+        out_valid <= 1'b1;
+      end else if (word_grant || out_cancel) begin
+        out_valid <= 1'b0;
+      end
+      if (move) begin
+        out_current <= ~word_last_q & ~(step & pack_flush);
+      end else if (step && pack_flush) begin
+        out_current <= 1'b0;
+      end
+    end
+  end
+
+  fbc_clock_gate u_out_gate (
+    .clk(clk),
+    .enable(move | ~rst_n),
+    .test_enable(scan_en),
+    .gated_clk(out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    out_data <= slot_data;
+    out_index <= word_index_q;
+    out_dwords <= word_dwords_q;
+    out_last <= word_last_q;
+    out_id <= word_id_q;
+  end
+
+  // Stop the lane while a waiting word blocks a flush or a third dword. A
+  // word that moves out in the flush step frees the slots in time for the
+  // last word. A raw flush waits instead for every word of an earlier
+  // sub-block, because the raw decision would drop a non-last one from the
+  // output register and hold a last one behind the raw words.
+  logic earlier_word;
+
+  assign earlier_word = (out_valid & ~out_current) | (word_full & word_last_q);
+  assign stall = pack_raw ? (pack_flush & earlier_word)
+                          : ((pack_flush & ((word_full & (word_wait | out_valid)) | spare_valid))
+                             | (pack_valid & held_spill & word_full & spare_full));
 
   assign overflow = overflow_q;
-  assign holding = word_full | spare_valid;
-  assign word_valid = word_full & ~word_wait;
-  assign word_urgent = spare_valid | pack_ending;
-  assign word_index = word_index_q;
-  assign word_dwords = word_dwords_q;
-  assign word_last = word_last_q;
-  assign word_id = word_id_q;
+  assign holding = word_full | spare_valid | out_valid;
+  assign word_valid = out_valid;
+  assign word_urgent = word_full | pack_ending;
+  assign word_data = out_data;
+  assign word_index = out_index;
+  assign word_dwords = out_dwords;
+  assign word_last = out_last;
+  assign word_id = out_id;
 
 endmodule
