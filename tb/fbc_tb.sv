@@ -1491,6 +1491,59 @@ module fbc_tb;
     join
   endtask
 
+  // Check AXI4 valids in reset
+  int valid_resets = 0;
+  bit valid_reset_seen = 0;
+  realtime rst_fall = 0;
+
+  always @(negedge rst_n)
+    rst_fall = $realtime;
+
+  always @(posedge rst_n)
+    rst_fall = 1.0e18;
+
+  // Skip an edge in the same step as the fall, since the bench may lower
+  // rst_n at a clk edge, before or after this block runs
+  always @(posedge clk) begin
+    if (!rst_n && rst_fall < $realtime) begin
+      if (!valid_reset_seen && (axi_arvalid !== 1'b0 || axi_awvalid !== 1'b0 || axi_wvalid !== 1'b0)) begin
+        valid_reset_seen = 1;
+        valid_resets++;
+        // Report three resets at most, so that later checks of the run still print
+        if (valid_resets <= 3)
+          fail($sformatf("axi: ARVALID %b AWVALID %b WVALID %b at a rising edge with ARESETn low",
+                         axi_arvalid, axi_awvalid, axi_wvalid));
+      end
+    end else
+      valid_reset_seen = 0;
+  end
+
+  // Assert rst_n while a body write, its data and a read wait for their ready
+  task automatic reset_with_valids();
+    longint unsigned limit;
+    int prior;
+
+    prior = valid_resets;
+    u_mem.aw_ready_pct = 0;
+    u_mem.w_ready_pct = 0;
+    u_mem.ar_ready_pct = 0;
+    encode(3100, case_of(WORKLOAD, 40));
+    request(0, 1005, 1);
+    request(1, 1006, 2);
+    limit = cycle + 3000;
+    while (!(axi_awvalid && axi_wvalid && axi_arvalid) && cycle < limit)
+      @(negedge clk);
+    if (!(axi_awvalid && axi_wvalid && axi_arvalid))
+      fail("crossing: AWVALID, WVALID and ARVALID never high together");
+    hold_rst(64);
+    $display("crossing: rst_n with AWVALID, WVALID and ARVALID waiting, %0d resets with a valid high", valid_resets - prior);
+    l2_steady();
+    requeue_lost();
+    wait_ack(1'b0, 2000, "crossing");
+    wait_encode_idle(20000, "crossing");
+    wait_tex_idle(20000, "crossing");
+  endtask
+
   // Each reset alone in mid-traffic, with an access in the first cycle after it
   task automatic test_resets();
     int prior;
@@ -1657,6 +1710,7 @@ module fbc_tb;
       $display("crossing: %s at %0.1f ns after the configuration write done at cycle %0d", reset_names[kind], offset, cycle);
     end
     expect_status(ERRORS | ENC_BUSY, 0, "crossing end");
+    reset_with_valids();
   endtask
 
   // AXI4 error responses and the sticky bits
