@@ -1518,6 +1518,86 @@ module fbc_tb;
       valid_reset_seen = 0;
   end
 
+  function automatic logic [39:0] other_body();
+    return body_base() == BODY_A ? BODY_B : BODY_A;
+  endfunction
+
+  function automatic logic [39:0] other_hdr();
+    return body_base() == BODY_A ? HDR_B : HDR_A;
+  endfunction
+
+  // Write the registers while rst_n holds the clk side, with a tile and
+  // requests offered from the release on. The ports stay not ready until a
+  // copy made after the reset has crossed, and then follow it: closed after
+  // CTRL.ENABLE = 0, or open at the new bases.
+  task automatic configure_in_reset(input bit enable);
+    logic [39:0] body;
+    logic [39:0] hdr;
+    logic [29:0] old_slot;
+    logic [29:0] new_slot;
+    int tile;
+    bit seen;
+    port_mark_t mark;
+    string what;
+
+    what = enable ? "resets new bases during rst_n" : "resets ENABLE cleared during rst_n";
+    body = enable ? other_body() : body_base();
+    hdr = enable ? other_hdr() : hdr_base();
+    tile = 3200 + int'(enable);
+    old_slot = body_base()[39:10] + 30'(tile);
+    new_slot = body[39:10] + 30'(tile);
+    l2_steady();
+
+    rst_n = 0;
+    wait_clk(64);
+    set_enable(0);
+    if (enable) begin
+      program_bases(body, hdr);
+      set_enable(1);
+    end
+    encode(tile, case_of(WORKLOAD, 30 + int'(enable)));
+    request(0, 1000 + 2 * int'(enable), 0);
+    request(1, 1001 + 2 * int'(enable), 3);
+    wait_clk(8);
+    rst_n = 1;
+    mark = mark_ports();
+
+    // Check that the ports stay closed
+    if (!enable) begin
+      seen = 0;
+      /* verilator unroll_disable */
+      for (int i = 0; i < 1000 && !seen; i++) begin
+        @(negedge clk);
+        if (pix_ready || tex0_req_ready || tex1_req_ready) begin
+          fail($sformatf("%s: pix_ready %b tex0_req_ready %b tex1_req_ready %b %0d cycles after rst_n",
+                         what, pix_ready, tex0_req_ready, tex1_req_ready, i));
+          seen = 1;
+        end
+      end
+      mark = mark_ports();
+      set_enable(1);
+      expect_open(mark, 1, 1, 1, 300.0, what);
+    end else begin
+      fork
+        expect_open(mark, 1, 1, 1, 300.0, what);
+        begin
+          // Check the first body write's slot
+          @(negedge clk);
+          /* verilator unroll_disable */
+          for (int i = 0; i < 3000 && !(axi_awvalid && axi_awid == 4'd0); i++)
+            @(negedge clk);
+          if (axi_awvalid && axi_awid == 4'd0 && axi_awaddr[39:10] != new_slot)
+            fail($sformatf("%s: first tile writes %h, in the slot at the %s base", what, axi_awaddr,
+                           axi_awaddr[39:10] == old_slot ? "old" : "no"));
+        end
+      join
+    end
+    wait_encode_idle(20000, what);
+    wait_tex_idle(20000, what);
+    check_registers();
+    $display("%s done at cycle %0d", what, cycle);
+  endtask
+
   // Assert rst_n while a body write, its data and a read wait for their ready
   task automatic reset_with_valids();
     longint unsigned limit;
@@ -1656,6 +1736,8 @@ module fbc_tb;
       $display("resets: random state %0d (%s) done at cycle %0d", i, reset_names[i % 3], cycle);
     end
     expect_status(ERRORS | ENC_BUSY, 0, "resets end");
+    configure_in_reset(1'b0);
+    configure_in_reset(1'b1);
   endtask
 
   // Resets that start in each part of a configuration transfer. presetn steps by about one pclk cycle
