@@ -1518,6 +1518,13 @@ module fbc_tb;
       valid_reset_seen = 0;
   end
 
+  // Record the last body write address
+  logic [35:0] last_body_word = '0;
+
+  always @(posedge clk)
+    if (axi_awvalid && axi_awready && axi_awid == 4'd0)
+      last_body_word = axi_awaddr[39:4];
+
   function automatic logic [39:0] other_body();
     return body_base() == BODY_A ? BODY_B : BODY_A;
   endfunction
@@ -1622,6 +1629,99 @@ module fbc_tb;
     wait_ack(1'b0, 2000, "crossing");
     wait_encode_idle(20000, "crossing");
     wait_tex_idle(20000, "crossing");
+  endtask
+
+  // Read STATUS back to back across a tile's failing B response. Once a read
+  // has shown the tile busy, a read that shows ENC_BUSY 0 must show the error.
+  task automatic status_with_error(input bit header, input logic [1:0] resp, input int trial);
+    logic [35:0] word;
+    logic [31:0] flag;
+    logic [31:0] status;
+    int tile;
+    int k;
+    int started;
+    int ticket;
+    int reads;
+    int idle_reads;
+    bit busy_seen;
+    bit reported;
+    longint unsigned limit;
+    string what;
+
+    what = header ? "errors header B" : "errors last body B";
+    what = {what, resp == 2'b10 ? " SLVERR" : " DECERR"};
+    tile = 6000 + trial;
+    k = case_of(WORKLOAD, 20 + trial);
+    flag = header ? HDR_WRITE_ERR : BODY_WRITE_ERR;
+    command(32'h2);
+    wait_status(CLEAR_BUSY, 0, 3000, what);
+    wait_ns(200);
+    expect_status(ERRORS, 0, what);
+
+    // Find the tile's last body write in a pass without errors
+    if (header)
+      word = hdr_word(tile);
+    else begin
+      encode(tile, k);
+      wait_encode_idle(10000, what);
+      word = last_body_word;
+    end
+    u_mem.write_error[word] = resp;
+
+    started = u_pix.started;
+    encode(tile, k);
+    limit = cycle + 5000;
+    while (u_pix.started == started && cycle < limit)
+      @(posedge clk);
+    wait_ns(real'((9 * trial) % 40));
+
+    // Keep a read queued behind the one in progress
+    ticket = u_apb.submit(1'b0, STATUS, 32'd0);
+    void'(u_apb.submit(1'b0, STATUS, 32'd0));
+    busy_seen = 0;
+    reported = 0;
+    idle_reads = 0;
+    reads = 0;
+    while (idle_reads < 2 && reads < 200) begin
+      while (u_apb.finished <= ticket)
+        @(posedge pclk);
+      void'(u_apb.submit(1'b0, STATUS, 32'd0));
+      status = u_apb.result(ticket);
+      ticket++;
+      reads++;
+      if ((status & ENC_BUSY) != 0)
+        busy_seen = 1;
+      else if (busy_seen) begin
+        idle_reads++;
+        if ((status & flag) == 0 && !reported) begin
+          fail($sformatf("%s: STATUS %h shows the tile done without its error, read %0d", what, status, reads));
+          reported = 1;
+        end
+      end
+    end
+    while (u_apb.finished < u_apb.submitted)
+      @(posedge pclk);
+    while (ticket < u_apb.finished)
+      void'(u_apb.result(ticket++));
+    if (!busy_seen)
+      fail($sformatf("%s: STATUS never showed the tile busy in %0d reads", what, reads));
+    if (!header && last_body_word != word)
+      $display("%s: the failing write was not the tile's last body write", what);
+
+    wait_encode_idle(10000, what);
+    u_mem.write_error.delete(word);
+    $display("%s: %0d STATUS reads done at cycle %0d", what, reads, cycle);
+  endtask
+
+  task automatic status_with_errors();
+    u_mem.aw_ready_pct = 100;
+    u_mem.w_ready_pct = 100;
+    u_mem.b_lat_min = 1;
+    u_mem.b_lat_max = 2;
+    u_mem.reorder = 0;
+    /* verilator unroll_disable */
+    for (int i = 0; i < 12; i++)
+      status_with_error(i % 2 == 0, i % 4 < 2 ? 2'b10 : 2'b11, i);
   endtask
 
   // Each reset alone in mid-traffic, with an access in the first cycle after it
@@ -1906,6 +2006,7 @@ module fbc_tb;
     wait_encode_idle(10000, "errors");
     wait_tex_idle(5000, "errors");
     expect_status(ERRORS | ENC_BUSY, 0, "errors end");
+    status_with_errors();
   endtask
 
   // Corrupt headers still give 64 pixels a request
