@@ -1533,6 +1533,106 @@ module fbc_tb;
     return body_base() == BODY_A ? HDR_B : HDR_A;
   endfunction
 
+  // Wait until started tiles and taken requests are done, leaving waiting ones
+  task automatic wait_taken_work(input int timeout, input string what);
+    longint unsigned limit;
+    limit = cycle + longint'(timeout);
+    while (u_pix.in_tile() || prog_order.size() > 0 || !u_mem.write_idle() || u_tex0.in_flight() > 0 || u_tex1.in_flight() > 0) begin
+      if (cycle > limit) begin
+        fail($sformatf("%s: taken work not done after %0d cycles", what, timeout));
+        return;
+      end
+      @(posedge clk);
+    end
+  endtask
+
+  // Clear CTRL.ENABLE and write new bases back to back while tiles come at
+  // full rate and requests are offered on both ports. Only the old set had
+  // ENABLE 1 in this window, so the scoreboard keeps it until ENABLE is set
+  // again, and a tile or request that took part of the new set writes or
+  // reads outside every tile and request in progress.
+  task automatic switch_bases(input int rounds);
+    logic [11:0] addr [5] = '{CTRL, BODY_BASE_LO, BODY_BASE_HI, HDR_BASE_LO, HDR_BASE_HI};
+    logic [31:0] data [5];
+    logic [39:0] body;
+    logic [39:0] hdr;
+    int first;
+    int tile;
+    longint unsigned limit;
+
+    l2_steady();
+    set_enable(0);
+    wait_ns(300);
+    tile = 5000;
+    /* verilator unroll_disable */
+    for (int i = 0; i < rounds; i++) begin
+      body = other_body();
+      hdr = other_hdr();
+      data = '{32'd0, {body[31:10], 10'd0}, {24'd0, body[39:32]}, {hdr[31:4], 4'd0}, {24'd0, hdr[39:32]}};
+      command(32'h1);
+      wait_status(INVALIDATE_BUSY, 0, 3000, "apb base switch");
+
+      // Open the ports
+      void'(u_apb.submit(1'b1, CTRL, 32'd1));
+      limit = cycle + 2000;
+      while (tex0_req_ready !== 1'b1 && cycle < limit)
+        @(negedge clk);
+      if (tex0_req_ready !== 1'b1)
+        fail("apb base switch: ports not open after CTRL.ENABLE = 1");
+
+      fork
+        begin
+          // Start the tiles 62 to 64 cycles after the opening. A crossing
+          // round takes about 64 cycles and full-rate tiles keep that pace,
+          // so a first beat then meets the copy that clears ENABLE.
+          wait_clk(62 + (i / 7) % 3);
+          /* verilator unroll_disable */
+          for (int j = 0; j < 4; j++) begin
+            encode(tile, case_of(WORKLOAD, tile % set_count[WORKLOAD]));
+            tile++;
+          end
+        end
+        begin
+          // Write the registers back to back, one pclk cycle later each round
+          repeat (2 + i % 7)
+            @(posedge pclk);
+          u_apb.hold_bases = 1;
+          first = u_apb.submit(1'b1, addr[0], data[0]);
+          /* verilator unroll_disable */
+          for (int w = 1; w < 5; w++)
+            void'(u_apb.submit(1'b1, addr[w], data[w]));
+
+          // Offer requests every other cycle over the copies that can still carry ENABLE
+          while (u_apb.finished <= first)
+            @(posedge clk);
+          wait_ns(40.0);
+          /* verilator unroll_disable */
+          for (int r = 0; r < 16; r++) begin
+            request(r % 2, 1000 + (5 * i + r) % 24, (i + r) % 4);
+            wait_clk(2);
+          end
+        end
+      join
+      while (u_apb.finished < first + 5)
+        @(posedge clk);
+
+      // Finish the old set's work, then take the new set
+      wait_ns(400);
+      u_tex0.flush();
+      u_tex1.flush();
+      wait_taken_work(20000, "apb base switch");
+      u_apb.release_bases();
+      check_registers();
+      set_enable(1);
+      wait_encode_idle(20000, "apb base switch");
+      wait_tex_idle(20000, "apb base switch");
+      set_enable(0);
+      wait_ns(300);
+    end
+    set_enable(1);
+    $display("apb: %0d base switches behind CTRL.ENABLE = 0 done at cycle %0d", rounds, cycle);
+  endtask
+
   // Write the registers while rst_n holds the clk side, with a tile and
   // requests offered from the release on. The ports stay not ready until a
   // copy made after the reset has crossed, and then follow it: closed after
@@ -2186,6 +2286,7 @@ module fbc_tb;
     request(0, 1000, 0);
     wait_tex_idle(5000, "apb");
     expect_status(32'hFFFF_FFFF, ENC_ON | CFG_SYNCED, "apb end");
+    switch_bases(21);
   endtask
 
   // Clocks, started once the main sequence has read the period and seed

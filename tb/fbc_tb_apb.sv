@@ -40,6 +40,10 @@ module fbc_tb_apb (
   logic [31:0] reg_hdr_hi = 0;
   realtime closed_from = 0;
 
+  // Base writes that the software copy takes only at release_bases(), while hold_bases is set
+  bit hold_bases = 0;
+  logic [31:0] next_bases [4] = '{default: 0};
+
   // Transfers asked for by the test, and their results
   logic op_write [$];
   logic [11:0] op_addr [$];
@@ -84,6 +88,11 @@ module fbc_tb_apb (
     return data;
   endfunction
 
+  function automatic void release_bases();
+    hold_bases = 0;
+    {reg_body_lo, reg_body_hi, reg_hdr_lo, reg_hdr_hi} = {next_bases[0], next_bases[1], next_bases[2], next_bases[3]};
+  endfunction
+
   // Compare an answer with the register map and update the software copy
   function automatic void check(input logic write, input logic [11:0] addr, input logic [31:0] data,
                                 input logic [31:0] rdata, input logic error);
@@ -102,12 +111,14 @@ module fbc_tb_apb (
               closed_from = $realtime + 300.0;
             reg_ctrl = {31'd0, data[0]};
           end
-          BODY_BASE_LO: reg_body_lo = data & 32'hFFFF_FC00;
-          BODY_BASE_HI: reg_body_hi = data & 32'h0000_00FF;
-          HDR_BASE_LO: reg_hdr_lo = data & 32'hFFFF_FFF0;
-          HDR_BASE_HI: reg_hdr_hi = data & 32'h0000_00FF;
+          BODY_BASE_LO: next_bases[0] = data & 32'hFFFF_FC00;
+          BODY_BASE_HI: next_bases[1] = data & 32'h0000_00FF;
+          HDR_BASE_LO: next_bases[2] = data & 32'hFFFF_FFF0;
+          HDR_BASE_HI: next_bases[3] = data & 32'h0000_00FF;
           default: ;
         endcase
+      if (!hold_bases)
+        release_bases();
     end else begin
       if (error !== !mapped(addr))
         fbc_tb.fail($sformatf("apb: read of %h answered PSLVERR %b", addr, error));
@@ -134,6 +145,7 @@ module fbc_tb_apb (
     reg_body_hi = 0;
     reg_hdr_lo = 0;
     reg_hdr_hi = 0;
+    next_bases = '{default: 0};
     closed_from = 1.0e15;
   end
 
