@@ -55,7 +55,8 @@ tiles while CTRL.ENABLE is 0 or a power-down is pending. A tile that has
 started is always taken to its end. Inside a tile ``pix_ready`` can fall
 for a cycle at any time, and for longer while the lane that the next beat
 needs has no free staging bank, so the source must hold each beat until it
-is taken.
+is taken. The tile rate is the mean spacing of tile starts over a run of
+tiles, these drops included.
 
 Texture ports
 ~~~~~~~~~~~~~
@@ -97,7 +98,8 @@ AR        1       1 to 4 beats  decoder lane 1 body reads
 AR        2       1 beat        header cache fill
 ========  ======  ============  ==================================================
 
-The master keeps AXI4 ordering only per ID: you may reorder responses of
+AWVALID, WVALID and ARVALID are 0 from the assertion of ``rst_n``
+(ARESETn). The master keeps AXI4 ordering only per ID: you may reorder responses of
 different IDs and interleave read data of different IDs. A write's W beat
 is never offered before its AW. A response with SLVERR or DECERR sets the
 matching sticky bit in STATUS, and the transfer is taken as done.
@@ -156,7 +158,9 @@ STATUS bits:
   after the last reset of either domain.
 
 STATUS is a copy made on ``clk`` and carried over the crossing. A read that
-starts at least 200 ns after an event shows it.
+starts at least 200 ns after an event shows it. ENC_BUSY and the error bits
+come from the same copy, so a read that shows a tile done also shows its
+errors.
 
 Requests that meet
 ------------------

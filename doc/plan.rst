@@ -49,7 +49,9 @@ after the always-on clock gate in ``fbc_pwr_ctrl``.
 Both resets are active low and asynchronous at their pins. Each is
 synchronized by a ``fbc_reset_sync`` of two flops into its own clock, and
 every flop of the block is reset synchronously or not at all, because the
-ASAP7 scan flops have no asynchronous reset.
+ASAP7 scan flops have no asynchronous reset. ``rst_n`` also holds AWVALID,
+WVALID and ARVALID low through a gate from its assertion, as ARESETn must,
+because their registers clear only once the synchronized reset arrives.
 
 ===========  ==================  ======================================================
 reset        minimum length      effect
@@ -62,10 +64,13 @@ reset        minimum length      effect
 
 ``rst_n`` alone leaves the APB registers as they are. ``presetn`` alone
 leaves the ``clk`` logic running. In both cases the configuration crossing
-keeps transferring the register set, so the ``clk`` copy equals the APB
-registers again within one transfer (at most 120 ns) after the reset ends,
-and the pixel and texture ports stay not ready until that transfer has
-completed. Because ``presetn`` clears CTRL.ENABLE, the ports then stay not
+keeps transferring the register set, and the pixel and texture ports stay
+not ready until a copy made after the reset has arrived. After ``presetn``
+that is the first transfer (at most 120 ns). After ``rst_n`` the first
+transfer can carry a copy loaded before the reset ended, so the ``clk``
+side does not count it, and the pixel port opens on the second, at most
+69.4 ns after ``rst_n`` rises. The texture ports also wait for the tag RAM
+to be cleared, about 245 ns. Because ``presetn`` clears CTRL.ENABLE, the ports then stay not
 ready until software sets it again. A tile that was in progress when
 ``presetn`` was asserted still finishes at the bases that were captured at
 its first beat.
@@ -205,7 +210,9 @@ AWID 1, so the L2 keeps the order of all body writes.
 If a sub-block turns out raw, some of its coded words may already have
 been written. The lane writes no further coded word of that sub-block, and
 its raw words enter the compressed-data bus only after every coded word of
-the sub-block has left it. With one AWID for the body, the raw words are
+the sub-block has left it. The lane's later coded words wait until its last
+raw word has left, because the next sub-block of a lane can belong to a tile
+with the same index. With one AWID for the body, the raw words are
 therefore written after the coded ones, and memory ends with the raw data.
 
 A tile's body ends with at most 64 beats of data (four raw sub-blocks). A
@@ -245,7 +252,9 @@ code length of the residual for all eight values of ``k`` into eight
 accumulators while it stores the group's residuals, picks ``k`` at the end
 of the row, and codes the stored group in the next eight cycles while the
 next group arrives. Its packer gathers codes into 128-bit words, and each
-full word goes to the arbiter with its slot address and strobes.
+full word moves with its slot address and strobes into the channel's output
+register, which the arbiter serves. A sub-block's flush waits only for a
+word that cannot move in the same step.
 
 A coded sub-block takes 64 cycles in a lane. A raw one also re-reads its
 32 words from the staging bank, which takes 32 more cycles, so 96 in all.
@@ -253,7 +262,7 @@ A coded sub-block takes 64 cycles in a lane. A raw one also re-reads its
 Compressed-data bus
 ~~~~~~~~~~~~~~~~~~~
 
-``fbc_enc_arbiter`` serves the 16 packers and four raw paths, one word a
+``fbc_enc_arbiter`` serves the 16 channels' output registers and four raw paths, one word a
 cycle, round-robin among lanes. Each word carries its 40-bit address
 (bits 39:4), data, strobes, the tile's header address and sequence tag,
 and on the last word of a finished substream (or of a raw sub-block) its
@@ -427,8 +436,13 @@ The APB registers live on ``pclk``. ``fbc_cfg_crossing`` copies the whole
 register set to ``clk`` with a four-phase request/acknowledge handshake,
 over and over: the ``pclk`` side loads a held copy, raises its request, and
 the ``clk`` side takes the held copy and acknowledges. One round takes two
-synchronizer delays each way, under 120 ns. Status (busy bits and sticky
-errors) crosses back to ``pclk`` in the same way. Commands (CMD) travel as
+synchronizer delays each way, under 120 ns. A copy with ENABLE = 0 leaves
+the bases as they were, because it can fall between two base writes, so
+work taken while the ports close still uses the set in which ENABLE was 1.
+Status (ENC_BUSY, the other busy bits and the sticky errors) crosses back
+to ``pclk`` as one copy, taken at both edges of the acknowledge, so a read
+never shows a tile done without its errors. The copy is at most about
+58 ns old when it is read. Commands (CMD) travel as
 toggle bits in the register set, and their busy bits read 1 until the
 ``clk`` side returns the matching toggle.
 
