@@ -59,6 +59,7 @@ module fbc_tb_axi_mem (
   int r_lat_max = 50;
   bit trace = 0;
   bit reorder = 0;
+  bit oldest_first = 0;
   bit interleave = 0;
   logic [3:0] hold_b = '0;
   logic [3:0] hold_r = '0;
@@ -259,11 +260,13 @@ module fbc_tb_axi_mem (
       if (!seen[r_list[i].id[1:0]] && r_list[i].due <= cycle && !hold_r[r_list[i].id[1:0]])
         ready.push_back(i);
       seen[r_list[i].id[1:0]] = 1'b1;
-      if (!reorder)
+      if (!reorder && !oldest_first)
         break;
     end
     if (ready.size() == 0)
       return -1;
+    if (oldest_first)
+      return ready[0];
     return ready[random() % ready.size()];
   endfunction
 
