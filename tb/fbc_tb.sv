@@ -1185,13 +1185,12 @@ module fbc_tb;
     sub0 = mean_spacing(u_tex0.done_cycle, done0 + 8, done0 + 8 * set_count[FRONTLOAD] - 1);
     sub1 = mean_spacing(u_tex1.done_cycle, done1 + 8, done1 + 8 * set_count[FRONTLOAD] - 1);
     $display("frontload: subblock_cycles lane 0 %0.2f lane 1 %0.2f", sub0, sub1);
+    $display("FIGURE subblock_cycles %0.2f", (sub0 > sub1) ? sub0 : sub1);
     if (sub0 == 0.0 || sub1 == 0.0)
       fail("frontload: no sub-block rate was measured");
+    else if (sub0 > 64.0 || sub1 > 64.0)
+      fail($sformatf("frontload: subblock_cycles %0.2f above 64", (sub0 > sub1) ? sub0 : sub1));
 
-    // Report the slower lane as a figure. The sign-off goal on the largest
-    // subblock_cycles of all runs holds it to 64, so a miss shows there and
-    // the run's own checks still gate the mutants.
-    $display("FIGURE subblock_cycles %0.2f", (sub0 > sub1) ? sub0 : sub1);
     expect_status(ERRORS | ENC_BUSY, 0, "frontload end");
   endtask
 
