@@ -1191,7 +1191,126 @@ module fbc_tb;
     else if (sub0 > 64.0 || sub1 > 64.0)
       fail($sformatf("frontload: subblock_cycles %0.2f above 64", (sub0 > sub1) ? sub0 : sub1));
 
+    frontload_misses();
     expect_status(ERRORS | ENC_BUSY, 0, "frontload end");
+  endtask
+
+  // Set the L2's own read latency and order
+  task automatic l2_reads(input int low, input int high, input bit oldest);
+    u_mem.ar_ready_pct = 100;
+    u_mem.r_lat_min = low;
+    u_mem.r_lat_max = high;
+    u_mem.reorder = 0;
+    u_mem.interleave = 0;
+    u_mem.oldest_first = oldest;
+  endtask
+
+  // Pick coded sub-blocks of four-beat substreams
+  function automatic bit four_beat(input int k, input int sub);
+    int end_offset;
+    if (vec_hdr[k][80 + sub])
+      return 0;
+    /* verilator unroll_disable */
+    for (int c = 0; c < 4; c++) begin
+      end_offset = int'(vec_hdr[k][5 * (4 * sub + c) +: 5]);
+      if (end_offset < 13 || end_offset > 16)
+        return 0;
+    end
+    return 1;
+  endfunction
+
+  function automatic int four_beat_sub(input int k, input int n);
+    int subs [$];
+    /* verilator unroll_disable */
+    for (int s = 0; s < 4; s++)
+      if (four_beat(k, s))
+        subs.push_back(s);
+    if (subs.size() == 0)
+      return -1;
+    return subs[n % subs.size()];
+  endfunction
+
+  int miss_phases = 0;
+
+  // Time both ports over fresh tiles, skipping each port's first eight
+  // sub-blocks. With three_in_four set, each group of four requests reads
+  // tiles a, b and c and then a again.
+  task automatic miss_rate(input string what, input int requests, input bit three_in_four);
+    int base;
+    int done0;
+    int done1;
+    int tile;
+    int slot;
+    int k;
+    int sub;
+    int misses;
+    int fresh [$];
+    real sub0;
+    real sub1;
+
+    // Place fresh tiles apart from every cached one
+    base = 4096 + 512 * miss_phases;
+    miss_phases++;
+    done0 = u_tex0.completed;
+    done1 = u_tex1.completed;
+    /* verilator unroll_disable */
+    for (int i = 0; i < requests; i++)
+      for (int port = 0; port < 2; port++) begin
+        slot = three_in_four ? 3 * (i / 4) + (i % 4 == 3 ? 0 : i % 4) : i;
+        tile = base + 128 * port + slot;
+        k = case_of(FRONTLOAD, (slot + 3 * port) % set_count[FRONTLOAD]);
+        sub = four_beat_sub(k, (three_in_four && i % 4 == 3) ? slot + 1 : slot);
+        if (sub < 0) begin
+          fail($sformatf("%s: frontload case %0d has no sub-block of four-beat substreams", what, k));
+          return;
+        end
+        if (!three_in_four || i % 4 != 3) begin
+          preload(tile, k);
+          fresh.push_back(tile);
+        end
+        request(port, tile, sub);
+      end
+    $display("%s: %0d requests a port queued at cycle %0d", what, requests, cycle);
+    wait_tex_idle(300 * requests, what);
+
+    misses = 0;
+    foreach (fresh[i])
+      misses += fills_of(fresh[i]);
+    sub0 = mean_spacing(u_tex0.done_cycle, done0 + 8, done0 + requests - 1);
+    sub1 = mean_spacing(u_tex1.done_cycle, done1 + 8, done1 + requests - 1);
+    $display("%s: subblock_cycles lane 0 %0.2f lane 1 %0.2f, %0d fills for %0d requests", what, sub0, sub1, misses, 2 * requests);
+    if (sub0 == 0.0 || sub1 == 0.0)
+      fail($sformatf("%s: no sub-block rate was measured", what));
+    else if (sub0 > 64.0 || sub1 > 64.0)
+      fail($sformatf("%s: subblock_cycles %0.2f above 64", what, (sub0 > sub1) ? sub0 : sub1));
+  endtask
+
+  // Time header misses at the run's own latency. The 10 to 16 run answers
+  // in order and the others oldest ready first, so both orders that the
+  // plan allows are timed.
+  task automatic frontload_misses();
+    string range;
+    range = $sformatf("L2 %0d to %0d", steady_read_min, steady_read_max);
+    if (steady_read_max <= 16) begin
+      l2_reads(steady_read_min, steady_read_max, 0);
+      miss_rate({"frontload three misses in four, ", range, " in order"}, 96, 1);
+    end else if (steady_read_min >= 54) begin
+      l2_reads(steady_read_min, steady_read_max, 1);
+      miss_rate({"frontload three misses in four, ", range, " oldest first"}, 96, 1);
+      l2_reads(60, 60, 1);
+      miss_rate("frontload three misses in four, L2 60 oldest first", 96, 1);
+    end else begin
+      l2_reads(steady_read_min, steady_read_max, 1);
+      miss_rate({"frontload three misses in four, ", range, " oldest first"}, 96, 1);
+
+      // Sweep fixed latencies with every request a miss
+      /* verilator unroll_disable */
+      for (int latency = 8; latency <= 40; latency += 8) begin
+        l2_reads(latency, latency, 1);
+        miss_rate($sformatf("frontload miss on every request, L2 %0d oldest first", latency), 32, 0);
+      end
+    end
+    u_mem.oldest_first = 0;
   endtask
 
   // Header writes that meet fills, and invalidation
