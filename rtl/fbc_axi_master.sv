@@ -78,8 +78,13 @@ module fbc_axi_master
 );
 
   localparam int READ_SOURCES = 3;
-  localparam int R_DEPTH = 6;
+
+  // Hold eight beats a lane. A lane stores at most a beat every two cycles,
+  // and a full lane drops RREADY, which also stalls a fill beat behind it.
+  localparam int R_DEPTH = 8;
   localparam int R_CREDIT = 24;
+  localparam int R_POINTER_BITS = $clog2(R_DEPTH);
+  localparam int R_COUNT_BITS = $clog2(R_DEPTH + 1);
 
   function automatic logic [1:0] next_source(input logic [1:0] from, input logic [1:0] step);
     logic [2:0] sum;
@@ -389,15 +394,15 @@ module fbc_axi_master
     logic [R_DEPTH-1:0][127:0] data_q;
     logic [R_DEPTH-1:0][1:0]   resp_q;
     logic [R_DEPTH-1:0]        last_q;
-    logic [2:0]                write_ptr_q;
-    logic [2:0]                read_ptr_q;
-    logic [3:0]                count_q;
+    logic [R_POINTER_BITS-1:0] write_ptr_q;
+    logic [R_POINTER_BITS-1:0] read_ptr_q;
+    logic [R_COUNT_BITS-1:0]   count_q;
     logic                      pop;
 
     assign pop = lane_r_valid[lane] & lane_r_ready[lane];
     assign lane_pop[lane] = pop;
-    assign lane_room[lane] = (count_q != 4'(R_DEPTH)) | pop;
-    assign next_room[lane] = (count_q + {3'd0, lane_push[lane]} - {3'd0, pop}) != 4'(R_DEPTH);
+    assign lane_room[lane] = (count_q != R_COUNT_BITS'(R_DEPTH)) | pop;
+    assign next_room[lane] = (count_q + R_COUNT_BITS'(lane_push[lane]) - R_COUNT_BITS'(pop)) != R_COUNT_BITS'(R_DEPTH);
 
     for (genvar entry = 0; entry < R_DEPTH; entry++) begin : g_entry
       logic         entry_clk;
@@ -407,7 +412,7 @@ module fbc_axi_master
 
       fbc_clock_gate u_clock_gate (
         .clk(clk),
-        .enable((lane_push[lane] && write_ptr_q == 3'(entry)) || !rst_n),
+        .enable((lane_push[lane] && write_ptr_q == R_POINTER_BITS'(entry)) || !rst_n),
         .test_enable(scan_en),
         .gated_clk(entry_clk)
       );
@@ -430,12 +435,12 @@ module fbc_axi_master
         count_q <= '0;
       end else begin
         if (lane_push[lane]) begin
-          write_ptr_q <= (write_ptr_q == 3'(R_DEPTH - 1)) ? 3'd0 : write_ptr_q + 3'd1;
+          write_ptr_q <= (write_ptr_q == R_POINTER_BITS'(R_DEPTH - 1)) ? '0 : write_ptr_q + 1'b1;
         end
         if (pop) begin
-          read_ptr_q <= (read_ptr_q == 3'(R_DEPTH - 1)) ? 3'd0 : read_ptr_q + 3'd1;
+          read_ptr_q <= (read_ptr_q == R_POINTER_BITS'(R_DEPTH - 1)) ? '0 : read_ptr_q + 1'b1;
         end
-        count_q <= count_q + {3'd0, lane_push[lane]} - {3'd0, pop};
+        count_q <= count_q + R_COUNT_BITS'(lane_push[lane]) - R_COUNT_BITS'(pop);
       end
     end
 
