@@ -425,6 +425,67 @@ def packer_tile(target, luma, rng):
     return tile_from_subblocks(subblocks)
 
 
+# Late raw sub-blocks
+
+# Rows 0 to 5 carry moderate noise, so every substream has written coded
+# words by row 6. Rows 6 and 7 are colour noise with alpha kept smooth, and
+# the draw is kept when the first substream to pass 512 bits does so in
+# row 7.
+def late_raw_subblock(rng):
+    while True:
+        base = [rng.uniform(60, 195) for _ in range(4)]
+        slope = [rng.uniform(-2, 2) for _ in range(4)]
+        pixels = []
+        for p in range(64):
+            row, col = divmod(p, 8)
+            if row < 6:
+                pixels.append(rgba(*(base[i] + slope[i] * (row + col) + rng.uniform(-20, 20) for i in range(4))))
+            else:
+                pixels.append(rgba(*(base[i] + rng.uniform(-128, 128) for i in range(3)), base[3]))
+        code = fbc.encode_subblock(pixels)
+        if code.raw and late_crossing(code) >= 56:
+            return pixels
+
+
+# First sample whose code takes a substream past 512 bits
+def late_crossing(code):
+    crossings = []
+    for c, channel in enumerate(code.channels):
+        ends = code_ends(channel, fbc.CHANNEL_BITS[c])
+        crossings.extend(p for p, end in enumerate(ends) if end > fbc.STREAM_LIMIT_BITS)
+    return min(crossings, default=fbc.SUB_PIXELS)
+
+
+# Each pair sends one tile index twice: first with sub-block s turning raw
+# late, then smooth with every sub-block coded.
+def repeat_pair(target, rng):
+    first = [gradient_subblock(rng) for _ in range(4)]
+    first[target] = late_raw_subblock(rng)
+    second = [gradient_subblock(rng) for _ in range(4)]
+    return [tile_from_subblocks(first), tile_from_subblocks(second)]
+
+
+# Body size bands
+
+# Gradients under uniform noise in every channel. The spread of each
+# sub-block is drawn again until the tile is coded with exactly the target
+# number of body beats.
+def noisy_subblock(spread, rng):
+    base = [rng.uniform(40, 215) for _ in range(4)]
+    slope = [rng.uniform(-2, 2) for _ in range(4)]
+    return [rgba(*(base[i] + slope[i] * (p // 8 + p % 8) + rng.uniform(-spread, spread) for i in range(4)))
+            for p in range(64)]
+
+
+def band_tile(beats, rng):
+    low = max(0, 1.2 * (beats - 50))
+    while True:
+        tile = tile_from_subblocks([noisy_subblock(rng.uniform(low, low + 10), rng) for _ in range(4)])
+        code = fbc.encode_tile(tile)
+        if len(code.beats) == beats and not any(sub.raw for sub in code.subblocks):
+            return tile
+
+
 # Vector files
 
 def hex_lines(values, digits):
@@ -559,6 +620,30 @@ def main():
         target = code.subblocks[index % 4]
         require(not any(sub.raw for sub in code.subblocks), "raw packer tile")
         require(spare_alignment(code_ends(target.channels[0], 8)), "packer alignment")
+    total += size
+
+    # repeat
+    rng = random.Random(8)
+    tiles = [tile for target in range(4) for tile in repeat_pair(target, rng)]
+    codes, size = write_set("repeat", [800 + i // 2 for i in range(8)], tiles)
+    report("repeat", codes, size)
+    for index, code in enumerate(codes):
+        modes = [sub.raw for sub in code.subblocks]
+        if index % 2:
+            require(not any(modes), "raw sub-block in a second copy")
+        else:
+            require(modes == [s == index // 2 for s in range(4)], "first copy not raw in its target")
+            require(late_crossing(code.subblocks[index // 2]) >= 56, "raw decided early")
+    total += size
+
+    # band
+    rng = random.Random(9)
+    tiles = [band_tile(56 + i % 8, rng) for i in range(48)]
+    tiles += [band_tile(41 + i % 15, rng) for i in range(48)]
+    codes, size = write_set("band", list(range(600, 648)) + list(range(700, 748)), tiles)
+    beats, raw, _, _ = report("band", codes, size)
+    require(raw == 0 and min(beats[:48]) >= 56 and max(beats[:48]) <= RATE_BEATS, "band of 56 to 63 beats")
+    require(min(beats[48:]) >= 41 and max(beats[48:]) <= 55, "band of 41 to 55 beats")
     total += size
 
     print("total %d bytes in %s" % (total, os.path.normpath(CASES_DIR)))
