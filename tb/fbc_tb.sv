@@ -42,6 +42,9 @@ module fbc_tb;
   localparam int EDGE = 4;
   localparam int DECODE = 5;
   localparam int PACKER = 6;
+  localparam int REPEAT = 7;
+  localparam int BAND = 8;
+  localparam int SETS = 9;
 
   // Clocks and resets
   logic clk = 0;
@@ -338,9 +341,9 @@ module fbc_tb;
   logic [15:0] vec_strb [0:MAX_CASES*64-1];
   logic [127:0] vec_hdr [0:MAX_CASES-1];
   logic [15:0] vec_tile [0:MAX_CASES-1];
-  int set_first [7];
-  int set_count [7];
-  string set_name [7] = '{"workload", "mixed", "raw", "frontload", "edge", "decode", "packer"};
+  int set_first [SETS];
+  int set_count [SETS];
+  string set_name [SETS] = '{"workload", "mixed", "raw", "frontload", "edge", "decode", "packer", "repeat", "band"};
 
   task automatic load_vectors();
     logic [31:0] count [0:0];
@@ -348,7 +351,7 @@ module fbc_tb;
     string path;
     first = 0;
     /* verilator unroll_disable */
-    for (int s = 0; s < 7; s++) begin
+    for (int s = 0; s < SETS; s++) begin
       path = {"tests/cases/", set_name[s]};
       count[0] = 0;
       $readmemh({path, "_count.hex"}, count);
@@ -483,6 +486,7 @@ module fbc_tb;
   int headers_checked = 0;
   int body_writes = 0;
   bit reset_seen = 0;
+  bit repeat_on = 0;
 
   function automatic void start_tile(input int tile);
     logic [35:0] hdr;
@@ -585,6 +589,8 @@ module fbc_tb;
 
   // Follow starts and writes between clock edges
   always @(negedge clk) begin
+    if (repeat_on)
+      repeat_events();
     while (u_pix.new_starts.size() > 0)
       start_tile(int'(u_pix.new_starts.pop_front()));
     while (u_mem.log_addr.size() > 0) begin
@@ -1065,6 +1071,124 @@ module fbc_tb;
     $display("packer: %0d tiles written through a held write path, %0d headers checked", set_count[PACKER], headers_checked);
   endtask
 
+  // A tile index sent twice in a row, scored apart from the encode
+  // scoreboard, which holds one copy of a tile at a time. The second copy's
+  // words may land before the first copy's header, so only the final
+  // memory image is compared.
+  int repeat_tile;
+  int repeat_case [2];
+  int repeat_starts;
+  int repeat_headers;
+
+  function automatic void repeat_events();
+    logic [35:0] addr;
+    int w;
+    logic [15:0] allowed;
+    while (u_pix.new_starts.size() > 0) begin
+      if (int'(u_pix.new_starts[0]) != repeat_tile)
+        fail($sformatf("repeat: tile %0d started, only tile %0d was queued", u_pix.new_starts[0], repeat_tile));
+      repeat_starts++;
+      void'(u_pix.new_starts.pop_front());
+    end
+    while (u_mem.log_addr.size() > 0) begin
+      addr = u_mem.log_addr[0];
+      if (u_mem.log_id[0] == 4'd0) begin
+        body_writes++;
+        w = int'(addr[5:0]);
+        allowed = vec_strb[64 * repeat_case[0] + w] | vec_strb[64 * repeat_case[1] + w];
+        if (addr[35:6] != slot_word(repeat_tile)[35:6])
+          fail($sformatf("repeat: body write to %h outside the slot of tile %0d", {addr, 4'h0}, repeat_tile));
+        else if ((u_mem.log_strb[0] & ~allowed) != 0)
+          fail($sformatf("repeat: tile %0d word %0d written with strobes %h, neither copy writes them", repeat_tile, w, u_mem.log_strb[0]));
+      end else if (addr != hdr_word(repeat_tile) || repeat_headers > 1)
+        fail($sformatf("repeat: header write %0d to %h, tile %0d has its header at %h", repeat_headers, {addr, 4'h0}, repeat_tile, {hdr_word(repeat_tile), 4'h0}));
+      else begin
+        if (u_mem.log_data[0] !== vec_hdr[repeat_case[repeat_headers]])
+          fail($sformatf("repeat: tile %0d header %0d is %h, expected %h", repeat_tile, repeat_headers, u_mem.log_data[0], vec_hdr[repeat_case[repeat_headers]]));
+        repeat_headers++;
+      end
+      void'(u_mem.log_addr.pop_front());
+      void'(u_mem.log_data.pop_front());
+      void'(u_mem.log_strb.pop_front());
+      void'(u_mem.log_id.pop_front());
+    end
+  endfunction
+
+  // Compare the header and every byte that the second copy strobes
+  function automatic void repeat_memory();
+    int k;
+    logic [127:0] word;
+    logic [15:0] marks;
+    logic [15:0] strobes;
+    k = repeat_case[1];
+    if (u_mem.peek(hdr_word(repeat_tile)) !== vec_hdr[k])
+      fail($sformatf("repeat: tile %0d header reads %h, the second copy's is %h", repeat_tile, u_mem.peek(hdr_word(repeat_tile)), vec_hdr[k]));
+    /* verilator unroll_disable */
+    for (int w = 0; w < 64; w++) begin
+      word = u_mem.peek(slot_word(repeat_tile) + 36'(w));
+      marks = u_mem.peek_written(slot_word(repeat_tile) + 36'(w));
+      strobes = vec_strb[64 * k + w];
+      /* verilator unroll_disable */
+      for (int b = 0; b < 16; b++)
+        if (strobes[b] && (!marks[b] || word[8 * b +: 8] !== vec_body[64 * k + w][8 * b +: 8])) begin
+          fail($sformatf("repeat: tile %0d body word %0d is %h, the second copy writes %h under strobes %h", repeat_tile, w, word, vec_body[64 * k + w], strobes));
+          return;
+        end
+    end
+  endfunction
+
+  // Send each pair at full rate: sub-block s turns raw late in the first
+  // copy, and the second copy, every sub-block coded, follows at once. Once
+  // STATUS.ENC_BUSY reads 0 after the last beat, memory and the texture
+  // ports must give the second copy.
+  task automatic repeat_tiles();
+    longint unsigned limit;
+
+    l2_steady();
+    u_pix.gap_pct = 0;
+    u_tex0.stall_pct = 0;
+    u_tex1.stall_pct = 0;
+    wait_encode_idle(20000, "repeat");
+    /* verilator unroll_disable */
+    for (int pair = 0; pair < set_count[REPEAT] / 2; pair++) begin
+      repeat_case[0] = case_of(REPEAT, 2 * pair);
+      repeat_case[1] = case_of(REPEAT, 2 * pair + 1);
+      repeat_tile = int'(vec_tile[repeat_case[0]]);
+      if (int'(vec_tile[repeat_case[1]]) != repeat_tile)
+        fail($sformatf("repeat: cases %0d and %0d hold different tiles", 2 * pair, 2 * pair + 1));
+      repeat_starts = 0;
+      repeat_headers = 0;
+      repeat_on = 1;
+      encode(repeat_tile, repeat_case[0]);
+      encode(repeat_tile, repeat_case[1]);
+
+      // Poll STATUS from the second copy's last beat
+      limit = cycle + 2000;
+      while (u_pix.queued() > 0) begin
+        if (cycle > limit) begin
+          fail($sformatf("repeat: tile %0d not taken twice", repeat_tile));
+          break;
+        end
+        @(posedge clk);
+      end
+      wait_status(ENC_BUSY, 0, 5000, "repeat");
+      if (repeat_starts != 2 || repeat_headers != 2)
+        fail($sformatf("repeat: tile %0d had %0d starts and %0d header writes when ENC_BUSY read 0, expected 2 and 2", repeat_tile, repeat_starts, repeat_headers));
+      repeat_memory();
+
+      // Read the tile back on both ports
+      tile_case[repeat_tile] = repeat_case[1];
+      tile_stable[repeat_tile] = 1;
+      /* verilator unroll_disable */
+      for (int s = 0; s < 4; s++)
+        request(s % 2, repeat_tile, s);
+      wait_tex_idle(5000, "repeat");
+      wait_encode_idle(5000, "repeat");
+      repeat_on = 0;
+      $display("repeat: tile %0d sent twice with sub-block %0d raw in the first copy, done at cycle %0d", repeat_tile, pair, cycle);
+    end
+  endtask
+
   // Mixed, edge and raw tiles under random gaps, back-pressure, latency and reordering
   task automatic test_stress();
     logic [39:0] body;
@@ -1144,6 +1268,7 @@ module fbc_tb;
     for (int i = 0; i < 48; i++)
       request(i % 2, 1000 + between(0, 23), between(0, 3));
     wait_tex_idle(200000, "stress slow L2");
+    repeat_tiles();
     expect_status(ERRORS | ENC_BUSY, 0, "stress end");
   endtask
 
