@@ -951,6 +951,8 @@ module fbc_tb;
       for (int s = 0; s < 4; s++)
         request(s % 2, int'(vec_tile[case_of(WORKLOAD, 5 * i)]), s);
     wait_tex_idle(20000, "workload read-back");
+    band_rate(0, 48, 56, 63);
+    band_rate(48, 48, 41, 55);
     expect_status(ERRORS | ENC_BUSY, 0, "workload end");
   endtask
 
@@ -1187,6 +1189,38 @@ module fbc_tb;
       repeat_on = 0;
       $display("repeat: tile %0d sent twice with sub-block %0d raw in the first copy, done at cycle %0d", repeat_tile, pair, cycle);
     end
+  endtask
+
+  // Coded tiles of one body size band at full rate, B responses after 10
+  // to 16 cycles. The first eight tiles fill the pipeline and are not timed.
+  task automatic band_rate(input int first, input int count, input int low, input int high);
+    int tile0;
+    int k;
+    int beats;
+    real tile_cycles;
+
+    l2_steady();
+    u_mem.b_lat_min = 10;
+    u_mem.b_lat_max = 16;
+    u_pix.gap_pct = 0;
+    wait_encode_idle(20000, "band");
+    tile0 = u_pix.started;
+    /* verilator unroll_disable */
+    for (int i = first; i < first + count; i++) begin
+      k = case_of(BAND, i);
+      beats = 0;
+      /* verilator unroll_disable */
+      for (int w = 0; w < 64; w++)
+        beats += int'(vec_strb[64 * k + w] != 16'd0);
+      if (beats < low || beats > high || vec_hdr[k][83:80] != 4'd0)
+        fail($sformatf("band: case %0d has %0d body beats and raw sub-blocks %b, outside %0d to %0d coded", i, beats, vec_hdr[k][83:80], low, high));
+      encode(int'(vec_tile[k]), k);
+    end
+    wait_encode_idle(20000, "band");
+    tile_cycles = mean_spacing(u_pix.start_cycle, tile0 + 8, tile0 + count - 1);
+    $display("band: %0d to %0d body beats, tile_cycles %0.2f", low, high, tile_cycles);
+    if (tile_cycles > 64.0 || tile_cycles == 0.0)
+      fail($sformatf("band: %0d to %0d body beats, tile_cycles %0.2f above 64", low, high, tile_cycles));
   endtask
 
   // Mixed, edge and raw tiles under random gaps, back-pressure, latency and reordering
