@@ -428,9 +428,9 @@ def packer_tile(target, luma, rng):
 # Late raw sub-blocks
 
 # Rows 0 to 5 carry moderate noise, so every substream has written coded
-# words by row 6. Rows 6 and 7 are colour noise with alpha kept smooth, and
+# words by row 6. Rows 6 and 7 are colour noise with alpha kept flat, and
 # the draw is kept when the first substream to pass 512 bits does so in
-# row 7.
+# row 7, with a word of every substream full before it.
 def late_raw_subblock(rng):
     while True:
         base = [rng.uniform(60, 195) for _ in range(4)]
@@ -443,7 +443,7 @@ def late_raw_subblock(rng):
             else:
                 pixels.append(rgba(*(base[i] + rng.uniform(-128, 128) for i in range(3)), base[3]))
         code = fbc.encode_subblock(pixels)
-        if code.raw and late_crossing(code) >= 56:
+        if code.raw and late_crossing(code) >= 56 and min(bits_before_crossing(code)) >= 128:
             return pixels
 
 
@@ -454,6 +454,11 @@ def late_crossing(code):
         ends = code_ends(channel, fbc.CHANNEL_BITS[c])
         crossings.extend(p for p, end in enumerate(ends) if end > fbc.STREAM_LIMIT_BITS)
     return min(crossings, default=fbc.SUB_PIXELS)
+
+
+def bits_before_crossing(code):
+    cross = late_crossing(code)
+    return [code_ends(channel, fbc.CHANNEL_BITS[c])[cross - 1] for c, channel in enumerate(code.channels)]
 
 
 # Each pair sends one tile index twice: first with sub-block s turning raw
@@ -634,6 +639,7 @@ def main():
         else:
             require(modes == [s == index // 2 for s in range(4)], "first copy not raw in its target")
             require(late_crossing(code.subblocks[index // 2]) >= 56, "raw decided early")
+            require(min(bits_before_crossing(code.subblocks[index // 2])) >= 128, "no coded word before the raw decision")
     total += size
 
     # band
