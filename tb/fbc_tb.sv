@@ -951,8 +951,6 @@ module fbc_tb;
       for (int s = 0; s < 4; s++)
         request(s % 2, int'(vec_tile[case_of(WORKLOAD, 5 * i)]), s);
     wait_tex_idle(20000, "workload read-back");
-    band_rate(0, 48, 56, 63);
-    band_rate(48, 48, 41, 55);
     expect_status(ERRORS | ENC_BUSY, 0, "workload end");
   endtask
 
@@ -1302,8 +1300,10 @@ module fbc_tb;
     for (int i = 0; i < 48; i++)
       request(i % 2, 1000 + between(0, 23), between(0, 3));
     wait_tex_idle(200000, "stress slow L2");
-    repeat_tiles();
     expect_status(ERRORS | ENC_BUSY, 0, "stress end");
+    band_rate(0, 48, 56, 63);
+    band_rate(48, 48, 41, 55);
+    repeat_tiles();
   endtask
 
   // Coded tiles of 64 body beats, read back on both lanes
