@@ -1084,12 +1084,16 @@ module fbc_tb;
     logic [35:0] addr;
     int w;
     logic [15:0] allowed;
+
+    // Count the starts
     while (u_pix.new_starts.size() > 0) begin
       if (int'(u_pix.new_starts[0]) != repeat_tile)
         fail($sformatf("repeat: tile %0d started, only tile %0d was queued", u_pix.new_starts[0], repeat_tile));
       repeat_starts++;
       void'(u_pix.new_starts.pop_front());
     end
+
+    // Check body strobes and both headers
     while (u_mem.log_addr.size() > 0) begin
       addr = u_mem.log_addr[0];
       if (u_mem.log_id[0] == 4'd0) begin
@@ -1195,6 +1199,7 @@ module fbc_tb;
     int tile0;
     int k;
     int beats;
+    int misfits;
     real tile_cycles;
 
     l2_steady();
@@ -1203,6 +1208,7 @@ module fbc_tb;
     u_pix.gap_pct = 0;
     wait_encode_idle(20000, "band");
     tile0 = u_pix.started;
+    misfits = 0;
     /* verilator unroll_disable */
     for (int i = first; i < first + count; i++) begin
       k = case_of(BAND, i);
@@ -1211,9 +1217,11 @@ module fbc_tb;
       for (int w = 0; w < 64; w++)
         beats += int'(vec_strb[64 * k + w] != 16'd0);
       if (beats < low || beats > high || vec_hdr[k][83:80] != 4'd0)
-        fail($sformatf("band: case %0d has %0d body beats and raw sub-blocks %b, outside %0d to %0d coded", i, beats, vec_hdr[k][83:80], low, high));
+        misfits++;
       encode(int'(vec_tile[k]), k);
     end
+    if (misfits != 0)
+      fail($sformatf("band: %0d of cases %0d to %0d are raw or outside %0d to %0d body beats", misfits, first, first + count - 1, low, high));
     wait_encode_idle(20000, "band");
     tile_cycles = mean_spacing(u_pix.start_cycle, tile0 + 8, tile0 + count - 1);
     $display("band: %0d to %0d body beats, tile_cycles %0.2f", low, high, tile_cycles);
