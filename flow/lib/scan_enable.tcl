@@ -31,8 +31,19 @@ proc build_scan_enable_tree {port aim_ps {group_size 20} {group_um 30} {repeat_u
   # Keep the port's input buffer as the source when it is the port's only load
   set source [$bterm getNet]
   set port_loads [$source getITerms]
+  set port_buffers {}
   if {[llength $port_loads] == 1 && [scan_enable_is_buffer [[lindex $port_loads 0] getInst]]} {
-    set source [scan_enable_output [[lindex $port_loads 0] getInst]]
+    set port_buffer [[lindex $port_loads 0] getInst]
+    set source [scan_enable_output $port_buffer]
+
+    # Give the port's buffer at least a repeater's strength
+    # buffer_ports can leave a delay cell there (HB3xp67 in a trial of the
+    # top), whose wire to the first repeater and the partition's pin saw 337 ps.
+    set repeater_cell [lindex $scan_enable_cells 2]
+    if {[lsearch -exact [lrange $scan_enable_cells 2 end] [[$port_buffer getMaster] getName]] < 0} {
+      $port_buffer swapMaster [$db findMaster $repeater_cell]
+    }
+    lappend port_buffers $port_buffer
   }
 
   # Walk the buffers below the source, and take every other input as a load
@@ -199,7 +210,7 @@ proc build_scan_enable_tree {port aim_ps {group_size 20} {group_um 30} {repeat_u
   for {set round 1} {$round < [llength $scan_enable_cells]} {incr round} {
     estimate_parasitics -placement
     set resized 0
-    foreach inst $new_buffers {
+    foreach inst [concat $port_buffers $new_buffers] {
       set index [lsearch -exact $scan_enable_cells [[$inst getMaster] getName]]
       if {$index < 0 || $index == [llength $scan_enable_cells] - 1} {
         continue
