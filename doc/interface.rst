@@ -51,12 +51,17 @@ after it, starts a tile.
 
 ``pix_ready`` is 0 while the encode domain is off, clamped or in reset,
 before the configuration has crossed after either reset, and between
-tiles while CTRL.ENABLE is 0 or a power-down is pending. A tile that has
+tiles while CTRL.ENABLE is 0 or a power-down is pending. It can stay 1
+between tiles for up to three cycles after the first ``clk`` edge that
+samples ``pwr_req`` at 1, and a tile that starts then is finished before
+the power-down. It stays 1 for up to three cycles after ``rst_n`` falls,
+and what is taken then is lost with the rest in progress. A tile that has
 started is always taken to its end. Inside a tile ``pix_ready`` can fall
 for a cycle at any time, and for longer while the lane that the next beat
 needs has no free staging bank, so the source must hold each beat until it
-is taken. The tile rate is the mean spacing of tile starts over a run of
-tiles, these drops included.
+is taken. The block takes a tile every 64 cycles while the L2 answers each
+write within 36 cycles of its W handshake. The tile rate is the mean
+spacing of tile starts over a run of tiles, these drops included.
 
 Texture ports
 ~~~~~~~~~~~~~
@@ -66,12 +71,14 @@ in raster order of the sub-block, one per handshake, in request order.
 Ports 0 and 1 are independent. ``texN_req_ready`` is 0 during reset, while
 the tag RAM is cleared after ``rst_n``, before the configuration has
 crossed, while CTRL.ENABLE is 0, and while eight requests are in flight on
-that port.
+that port. It stays 1 for up to three cycles after ``rst_n`` falls, and
+what is taken then is lost with the rest in progress.
 
 A request for a tile whose rewrite has not completed returns 64 pixels of
 unspecified value. A request taken after STATUS.ENC_BUSY was read as 0,
 with the read started after the tile's last beat was taken, returns the
-tile's new pixels.
+tile's new pixels. So does a request taken after the B handshake of the
+tile's header write, as long as no other header write waits for AWREADY.
 
 Each port returns one pixel a cycle for coded sub-blocks while the L2
 answers reads within 60 cycles, and while the port misses the header cache
@@ -79,7 +86,7 @@ on at most three requests in four. The 60 cycles are the L2's own time from
 the AR handshake to RVALID, jitter included. Cycles that a burst waits
 behind beats that RREADY holds do not count. A port that misses on every request, as when it
 reads one sub-block from each of a run of uncached tiles, keeps that rate
-only up to about 40 cycles.
+up to 40 cycles.
 
 AXI4 master
 ~~~~~~~~~~~
@@ -106,8 +113,10 @@ matching sticky bit in STATUS, and the transfer is taken as done.
 
 A decoder lane has at most 24 beats of body reads outstanding. Each beat
 counts from its AR until the lane has stored it, so a lane's AR can wait
-for R data of its earlier bursts even while ARREADY is 1. RREADY can fall
-on a body beat while that lane's R buffer is full.
+for R data of its earlier bursts even while ARREADY is 1. RREADY is 0 only
+while a body beat waits in the master for room in its lane's full R
+buffer, and the beat offered then waits too, whatever its ID. Up to four
+header fills (ARID 2) can be outstanding.
 
 APB slave
 ~~~~~~~~~
@@ -170,7 +179,9 @@ case                                              outcome
 ================================================  ==========================================================
 write to a base register while CTRL.ENABLE is 1   ignored, PSLVERR = 1; clear ENABLE first
 write to CTRL.ENABLE = 0 inside a tile            the tile finishes; the next tile waits for ENABLE = 1
-``presetn`` alone inside a tile                   as ENABLE = 0: the tile finishes at its captured bases
+``presetn`` alone inside a tile                   as ENABLE = 0: the ports stop taking new work within
+                                                  35 ns, and work started before then finishes at
+                                                  the bases held before the reset
 ``rst_n`` alone                                   every tile in progress is lost, the tag RAM is cleared,
                                                   outstanding AXI4 transfers are abandoned (ARESETn)
 ``pwr_req`` rising inside a tile                  the tile finishes, then the domain drains and is clamped

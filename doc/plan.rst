@@ -6,7 +6,8 @@ render-output slice of a mobile GPU. Render output writes 16x16 RGBA8 tiles
 into it, and it stores each tile in memory as a compressed body and a
 128-bit header. Texture reads ask it for 8x8 sub-blocks, and it returns the
 original pixels. The block is built in ASAP7 for 1.067 GHz at the SS corner
-(0.63 V, 100 C). It holds about 51,000 cells and 12 SRAM macros, and its
+(0.63 V, 100 C). It was planned at about 51,000 cells and synthesizes to
+61,470 in the partition and 47,438 at the top, with 12 SRAM macros. Its
 encoder sits in a power domain that the SoC switches off while render
 output idles.
 
@@ -297,7 +298,7 @@ a slot, substream ``c`` sits at words ``8c`` to ``8c+7``; raw data fills
 words 0 to 31 in pixel order.
 
 The buffer's one port serves reads first: a channel's two-word prefetch, or
-the raw path. It writes R data otherwise. The AXI master keeps a six-beat
+the raw path. It writes R data otherwise. The AXI master keeps an eight-beat
 R buffer for each lane, where a lane's beats wait while its port is busy
 reading.
 
@@ -337,7 +338,7 @@ the L2's own time from the AR handshake to RVALID of the first beat, jitter
 included. Cycles that a burst waits behind beats that RREADY holds do not
 count. It holds as long as a
 lane misses the header cache on at most three requests in four. A lane that
-misses on every request keeps it only up to about 40 cycles. No part of the
+misses on every request keeps it up to 40 cycles. No part of the
 lane needs a minimum latency, and the bench checks the range at 10 to 16
 and at 54 to 60 cycles.
 
@@ -354,17 +355,16 @@ L2. An L2 that answers in order holds every read behind a late one, so the
 top of a latency spread counts rather than its mean, and 60 cycles keeps a
 margin of four to six.
 
-The header cache takes one miss per lane at a time. A miss costs the read
-latency plus about 12 cycles before the lane's next fill can go out, and
-more while the fill's beat waits behind body bursts. Three misses in four
-requests therefore fit in 256 cycles up to about the latency that the read
-cap allows, but a miss on every request must fit in 64 cycles, which sets
-the shorter limit above.
+The header cache takes two misses per lane at a time, so a lane's next
+fill goes out while the one before is pending. A fill's beat can still
+wait on the R channel behind body beats that a full R buffer holds, which
+the eight-beat buffer keeps short. With a miss on every request the fills
+alone set the pace, which gives the shorter limit above.
 
-The R buffer's six beats are needed at every latency. A burst arrives at a
-beat a cycle, and the lane stores at most a beat every two cycles, and only
-while its port is not reading, so each burst lands on what is left of the
-one before. The measured rates are in the testbench notes (Fanning-FBC
+The R buffer's eight beats are needed at every latency. A burst arrives at
+a beat a cycle, and the lane stores at most a beat every two cycles, and
+only while its port is not reading, so each burst lands on what is left of
+the one before. The measured rates are in the testbench notes (Fanning-FBC
 testbench, Read latency).
 
 Header cache and coherence
@@ -378,7 +378,10 @@ in turn.
 - After ``rst_n``, and after CMD.INVALIDATE, the cache writes all 256 tags
   invalid (256 cycles). The texture ports are not ready during the first;
   lookups wait during the second.
-- A miss reads the header over AXI4 (ARID 2). A fill that returns SLVERR or
+- A miss reads the header over AXI4 (ARID 2). Each lane has two request
+  slots: the later one looks up while the older one's fill is pending and
+  the addresses differ, and answers wait for the older one, so each lane
+  gets its headers in request order. A fill that returns SLVERR or
   DECERR gives the lane its data but is not installed, and sets
   STATUS.FILL_ERR.
 - The cache is written only by fills and by the block's own header writes.
@@ -596,7 +599,7 @@ six-beat R buffer, which the frontload run needed to reach 64 cycles a
 sub-block. Any later change of ``rtl/`` needs a reason from a report, a
 review or a failing test, and is recorded with it.
 
-Two changes have landed since:
+These changes have landed since:
 
 =============  ==================================================  ==========================================
 commit         change                                              reason
@@ -606,9 +609,25 @@ commit         change                                              reason
 ``52a5cf6``    the AXI master forms both owed-beat sums ahead of   sign-off of run top-13 missed setup by
                ``ar_load``, which only selects between them        4.9 ps from ``axi_arready`` to
                                                                    ``lane_owed_q[9]`` through ten gates
+``50c71e1``    each SRAM wrapper clocks its macro through a clock  release 1.3's power report
+               gate enabled by ``ce``
+``3b56a63``    a configuration copy with ENABLE = 0 keeps the      the ``apb`` run: a tile and a request took
+               bases                                               a half-written base set
+``bcbe302``    the first configuration copy after ``rst_n`` does   the ``resets`` run: the ports opened on a
+               not count as synced                                 copy made before the reset ended
+``fac18ea``    ENC_BUSY crosses in the status copy with the        the ``errors`` run: STATUS showed a tile
+               error bits                                          done without its write error
+``6553c84``    ``rst_n`` gates AWVALID, WVALID and ARVALID         every run: a valid stayed 1 for up to three
+                                                                   edges of ARESETn
+``1759629``    a lane's coded words wait for its last raw word     the ``stress`` run: a tile index sent twice
+                                                                   ended with neither copy in memory
+``9e46ebf``    an output register behind each packer               the ``stress`` run: coded tiles of 56 to 63
+                                                                   beats took 64.31 cycles
+``517e8a4``    an eight-beat R buffer a lane                       the ``frontload`` runs: three header misses
+``b97e881``    two header cache request slots a lane               in four took up to 65.07 cycles a sub-block
 =============  ==================================================  ==========================================
 
-The second keeps the module's function. Yosys's ``equiv_simple`` proved
+The ``52a5cf6`` change keeps the module's function. Yosys's ``equiv_simple`` proved
 the new module equal to the old one, with the clock gate cell as a black
 box, and the bench passes on it.
 
