@@ -485,6 +485,8 @@ module fbc_tb;
   int lost_tiles [$];
   int headers_checked = 0;
   int body_writes = 0;
+  typedef logic [6:0] word_list_t [$];
+  word_list_t prog_writes [int];
   bit reset_seen = 0;
   bit repeat_on = 0;
 
@@ -504,6 +506,7 @@ module fbc_tb;
     prog_case[tile] = queued_case[tile];
     prog_hdr[tile] = hdr;
     prog_slot[tile] = slot;
+    prog_writes[tile] = {};
     hdr_owner[hdr] = tile;
     slot_owner[slot] = tile;
     prog_order.push_back(tile);
@@ -517,6 +520,7 @@ module fbc_tb;
     prog_case.delete(tile);
     prog_hdr.delete(tile);
     prog_slot.delete(tile);
+    prog_writes.delete(tile);
     /* verilator unroll_disable */
     foreach (prog_order[i])
       if (prog_order[i] == tile) begin
@@ -525,7 +529,7 @@ module fbc_tb;
       end
   endfunction
 
-  function automatic void body_write(input logic [35:0] addr, input logic [15:0] strb);
+  function automatic void body_write(input logic [35:0] addr, input logic [127:0] data, input logic [15:0] strb);
     int tile;
     int k;
     int w;
@@ -539,6 +543,73 @@ module fbc_tb;
     w = int'(addr[5:0]);
     if ((strb & ~vec_strb[64 * k + w]) != 0)
       fail($sformatf("encode: tile %0d word %0d written with strobes %h, the model writes %h", tile, w, strb, vec_strb[64 * k + w]));
+
+    // A partial word is a last word, so a raw sub-block never writes one
+    if (vec_hdr[k][80 + w / 16] && strb != 16'hFFFF)
+      fail($sformatf("encode: tile %0d raw sub-block %0d word %0d written with strobes %h", tile, w / 16, w, strb));
+
+    // Mark the model's raw words
+    prog_writes[tile].push_back({vec_hdr[k][80 + w / 16] && strb == 16'hFFFF && data === vec_body[64 * k + w], 6'(w)});
+  endfunction
+
+  // Check the order and count of a tile's body writes, sub-block by sub-block
+  function automatic void check_writes(input int tile, input int k);
+    int coded [64];
+    int raw [64];
+    int raw_seen [4];
+    int beats;
+    int end_offset;
+    int w;
+    string what [4];
+
+    /* verilator unroll_disable */
+    for (int i = 0; i < 64; i++) begin
+      coded[i] = 0;
+      raw[i] = 0;
+    end
+    raw_seen = '{0, 0, 0, 0};
+    what = '{"", "", "", ""};
+
+    // Count coded and raw words in order
+    /* verilator unroll_disable */
+    foreach (prog_writes[tile][i]) begin
+      w = int'(prog_writes[tile][i][5:0]);
+      if (prog_writes[tile][i][6]) begin
+        raw[w]++;
+        raw_seen[w / 16]++;
+      end else begin
+        coded[w]++;
+        if (raw_seen[w / 16] != 0 && what[w / 16] == "")
+          what[w / 16] = $sformatf("word %0d written after %0d raw words", w, raw_seen[w / 16]);
+      end
+    end
+
+    beats = 0;
+    /* verilator unroll_disable */
+    for (int s = 0; s < 4; s++) begin
+      if (vec_hdr[k][80 + s]) begin
+        /* verilator unroll_disable */
+        for (w = 16 * s; w < 16 * s + 16 && what[s] == ""; w++)
+          if (raw[w] != 1 || coded[w] > 1)
+            what[s] = $sformatf("word %0d written %0d times as raw and %0d times as coded", w, raw[w], coded[w]);
+      end else begin
+        /* verilator unroll_disable */
+        for (int c = 0; c < 4; c++) begin
+          end_offset = int'(vec_hdr[k][5 * (4 * s + c) +: 5]);
+          beats += (end_offset + 3) / 4;
+          /* verilator unroll_disable */
+          for (w = 16 * s + 4 * c; w < 16 * s + 4 * c + 4 && what[s] == ""; w++)
+            if (coded[w] != int'(w % 4 < (end_offset + 3) / 4))
+              what[s] = $sformatf("word %0d written %0d times, end offset %0d", w, coded[w], end_offset);
+        end
+      end
+      if (what[s] != "")
+        fail($sformatf("encode: tile %0d %s sub-block %0d, %s", tile, vec_hdr[k][80 + s] ? "raw" : "coded", s, what[s]));
+    end
+
+    // A coded tile writes each of its body beats once
+    if (vec_hdr[k][83:80] == 4'd0 && prog_writes[tile].size() != beats)
+      fail($sformatf("encode: coded tile %0d made %0d body writes for %0d body beats", tile, prog_writes[tile].size(), beats));
   endfunction
 
   // Compare a finished tile with the model: header, every strobed byte, and no other byte
@@ -562,6 +633,7 @@ module fbc_tb;
       fail($sformatf("encode: tile %0d header written with strobes %h", tile, strb));
     if (data !== vec_hdr[k])
       fail($sformatf("encode: tile %0d header %h, expected %h", tile, data, vec_hdr[k]));
+    check_writes(tile, k);
     slot = {prog_slot[tile], 6'd0};
     bad = 0;
     /* verilator unroll_disable */
@@ -595,7 +667,7 @@ module fbc_tb;
       start_tile(int'(u_pix.new_starts.pop_front()));
     while (u_mem.log_addr.size() > 0) begin
       if (u_mem.log_id[0] == 4'd0)
-        body_write(u_mem.log_addr[0], u_mem.log_strb[0]);
+        body_write(u_mem.log_addr[0], u_mem.log_data[0], u_mem.log_strb[0]);
       else
         header_write(u_mem.log_addr[0], u_mem.log_data[0], u_mem.log_strb[0]);
       void'(u_mem.log_addr.pop_front());
