@@ -1125,6 +1125,12 @@ module fbc_tb;
     for (int i = 0; i < set_count[PACKER]; i++) begin
       u_mem.aw_ready_pct = 0;
       u_mem.w_ready_pct = 0;
+
+      // Park one word in each output register ahead of the target
+      encode(int'(vec_tile[case_of(EDGE, 0)]), case_of(EDGE, 0));
+      while (u_pix.queued() > 0)
+        @(posedge clk);
+
       started = u_pix.started;
       encode(int'(vec_tile[case_of(PACKER, i)]), case_of(PACKER, i));
       limit = cycle + 2000;
