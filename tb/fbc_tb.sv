@@ -603,8 +603,10 @@ module fbc_tb;
               what[s] = $sformatf("word %0d written %0d times, end offset %0d", w, coded[w], end_offset);
         end
       end
-      if (what[s] != "")
-        fail($sformatf("encode: tile %0d %s sub-block %0d, %s", tile, vec_hdr[k][80 + s] ? "raw" : "coded", s, what[s]));
+      if (what[s] != "" && vec_hdr[k][80 + s])
+        fail($sformatf("encode: tile %0d raw sub-block %0d, %s", tile, s, what[s]));
+      else if (what[s] != "")
+        fail($sformatf("encode: tile %0d coded sub-block %0d, %s", tile, s, what[s]));
     end
 
     // A coded tile writes each of its body beats once
