@@ -756,3 +756,49 @@ The port skew halved. Top-22's worst port register was the body writer's
 two gated subtrees of 180 registers that the top's clock stage now cuts
 by cluster. In top-23 the worst port register is the header writer's
 ``state_q[1][0]``, 19.7 ps before the mean.
+
+Trial enc-22t/top-24t: the mended RTL at its clock stage
+---------------------------------------------------------
+
+The RTL changed after enc-20/top-23 to mend defects found at the ports
+(block plan, RTL freeze). Both levels were built from synthesis to their
+clock stage on the outline of release 1.3, the partition's views taken from
+its clock stage, to measure the new area before the next closing run.
+
+The top's clock stage stopped on its scan enable tree::
+
+    scan enable: scan_en 10210 loads, 545 buffers in 4 levels (311 before), worst fanout 20 (64 before),
+      worst load slew 337.4 ps at u_enc/scan_en, worst buffer input slew 336.0 ps at scan_enable_buffer_544/A
+    Error: clock.tcl, 42 scan enable: slew of 337.4 ps is over the aim of 150.0 ps
+
+The tree's source is the port's input buffer, which ``buffer_ports`` had
+made an HB3xp67 delay cell. It drove the 143 um wire towards the root's
+first repeater and the partition's pin. The tree builder now gives the
+port's buffer at least a repeater's strength (BUFx8) and sizes it with the
+tree. The stage then passed, with the worst scan enable pin at 87.4 ps.
+
+=============================  ===============  ===============
+figure                         enc-20 / top-23  enc-22t / top-24t
+=============================  ===============  ===============
+synthesized cells              56,653 / 42,983  61,470 / 47,438
+partition area at its clock    --               12,844 um2,
+  stage (OpenROAD)                              56.3% of the core
+partition lanes 0 to 3 at its  --               54.8, 60.4, 55.6,
+  clock stage (%, band 50-58)                   54.3
+top east region at its clock   --               54.2%
+  stage (band 50-58)
+clock stage setup / hold (ps)  +2.0 / +5.9      +0.3 / +5.9
+  partition
+clock stage setup / hold (ps)  +0.2 / +5.4      -11.4 / +5.6
+  top
+=============================  ===============  ===============
+
+Lane 1 of the partition is over the floorplan's band by 2.4 points at the
+clock stage, with the partition as a whole at 56.3%. The new output
+register behind each packer and the raw hold added 2,244 flops to the
+partition (7.6% of its cell area at synthesis). The die cannot grow, since
+the specification's die area goal holds it to 43,785 um2, and the east
+region has no room to give (54.2%). Lane 1's stripe holds about 260 um2
+more than the mean of the four, partly cells of lanes 0, 2 and 3 placed in
+it. The lanes must be balanced, and the split between the partition and the
+east region set again, before the next closing run.
