@@ -470,6 +470,28 @@ def repeat_pair(target, rng):
     return [tile_from_subblocks(first), tile_from_subblocks(second)]
 
 
+# Final-code raw sub-blocks
+
+# Every channel carries colour noise with alpha near flat. Pixels are
+# flattened while a substream passes 512 bits too early and made noise
+# again while none passes, until the first crossing is the final code and
+# luma closes its third word within the last six codes before it.
+def final_raw_subblock(rng):
+    while True:
+        base = [rng.uniform(60, 195) for _ in range(4)]
+        spread = rng.uniform(30, 60)
+        flat = rgba(*base)
+        pixels = [rgba(*(base[i] + rng.uniform(-spread, spread) for i in range(3)), base[3] + rng.uniform(-8, 8))
+                  for _ in range(64)]
+        for _ in range(60):
+            code = fbc.encode_subblock(pixels)
+            cross = late_crossing(code)
+            luma = code_ends(code.channels[0], 8)
+            if cross == 63 and luma[57] < 384 <= luma[62] - 8:
+                return pixels
+            pixels[rng.randrange(64)] = flat if cross < 63 else rng.getrandbits(32)
+
+
 # Body size bands
 
 # Gradients under uniform noise in every channel. The spread of each
@@ -640,6 +662,18 @@ def main():
             require(modes == [s == index // 2 for s in range(4)], "first copy not raw in its target")
             require(late_crossing(code.subblocks[index // 2]) >= 56, "raw decided early")
             require(min(bits_before_crossing(code.subblocks[index // 2])) >= 128, "no coded word before the raw decision")
+    total += size
+
+    # final
+    rng = random.Random(10)
+    tiles = [tile_from_subblocks([final_raw_subblock(rng) for _ in range(4)]) for _ in range(8)]
+    codes, size = write_set("final", range(900, 908), tiles)
+    report("final", codes, size)
+    for code in codes:
+        for sub in code.subblocks:
+            require(sub.raw and late_crossing(sub) == 63, "final sub-block not raw on its final code")
+            luma = code_ends(sub.channels[0], 8)
+            require(luma[57] < 384 <= luma[62] - 8, "final sub-block luma word 2 closed early")
     total += size
 
     # band

@@ -44,7 +44,8 @@ module fbc_tb;
   localparam int PACKER = 6;
   localparam int REPEAT = 7;
   localparam int BAND = 8;
-  localparam int SETS = 9;
+  localparam int FINAL = 9;
+  localparam int SETS = 10;
 
   // Clocks and resets
   logic clk = 0;
@@ -343,7 +344,7 @@ module fbc_tb;
   logic [15:0] vec_tile [0:MAX_CASES-1];
   int set_first [SETS];
   int set_count [SETS];
-  string set_name [SETS] = '{"workload", "mixed", "raw", "frontload", "edge", "decode", "packer", "repeat", "band"};
+  string set_name [SETS] = '{"workload", "mixed", "raw", "frontload", "edge", "decode", "packer", "repeat", "band", "final"};
 
   task automatic load_vectors();
     logic [31:0] count [0:0];
@@ -1151,6 +1152,25 @@ module fbc_tb;
     $display("packer: %0d tiles written through a held write path, %0d headers checked", set_count[PACKER], headers_checked);
   endtask
 
+  // Every sub-block of these tiles turns raw on its final code, so the
+  // decision comes in the flush step while the bus is behind and coded
+  // words of the sub-block still wait in the output registers
+  task automatic final_tiles();
+    int tile0;
+
+    l2_steady();
+    u_mem.aw_ready_pct = 50;
+    u_mem.w_ready_pct = 50;
+    u_pix.gap_pct = 0;
+    wait_encode_idle(20000, "final");
+    tile0 = headers_checked;
+    /* verilator unroll_disable */
+    for (int i = 0; i < set_count[FINAL]; i++)
+      encode(int'(vec_tile[case_of(FINAL, i)]), case_of(FINAL, i));
+    wait_encode_idle(20000, "final");
+    $display("final: %0d tiles raw on the final code of every sub-block, %0d headers checked", set_count[FINAL], headers_checked - tile0);
+  endtask
+
   // A tile index sent twice in a row, scored apart from the encode
   // scoreboard, which holds one copy of a tile at a time. The second copy's
   // words may land before the first copy's header, so only the final
@@ -1362,12 +1382,13 @@ module fbc_tb;
 
     // Packer tiles behind a held write path
     packer_tiles();
+    final_tiles();
 
     // Read back every sub-block that the block wrote
     l2_random(70, 150);
     /* verilator unroll_disable */
-    for (int set = MIXED; set <= PACKER; set++) begin
-      if (set == FRONTLOAD || set == DECODE)
+    for (int set = MIXED; set <= FINAL; set++) begin
+      if (set == FRONTLOAD || set == DECODE || set == REPEAT || set == BAND)
         continue;
       /* verilator unroll_disable */
       for (int i = 0; i < set_count[set]; i++) begin
