@@ -492,6 +492,31 @@ def final_raw_subblock(rng):
             pixels[rng.randrange(64)] = flat if cross < 63 else rng.getrandbits(32)
 
 
+# The same, with luma flat, so that no luma word closes before the flush.
+# Only Co and Cg carry noise, drawn about a fixed Y and kept when the
+# pixel takes them back exactly.
+def flat_luma_raw_subblock(rng):
+    def chroma(y, spread):
+        while True:
+            co = rng.randrange(-spread, spread + 1)
+            cg = rng.randrange(-spread, spread + 1)
+            pixel = fbc.inverse_ycocg(y, co, cg, 255)
+            if fbc.forward_ycocg(pixel)[:3] == (y, co, cg):
+                return pixel
+
+    while True:
+        y = rng.randrange(96, 160)
+        spread = rng.randrange(120, 200)
+        flat = chroma(y, 0)
+        pixels = [chroma(y, spread) for _ in range(64)]
+        for _ in range(60):
+            code = fbc.encode_subblock(pixels)
+            cross = late_crossing(code)
+            if cross == 63:
+                return pixels
+            pixels[rng.randrange(64)] = flat if cross < 63 else chroma(y, spread)
+
+
 # Body size bands
 
 # Gradients under uniform noise in every channel. The spread of each
@@ -674,6 +699,23 @@ def main():
             require(sub.raw and late_crossing(sub) == 63, "final sub-block not raw on its final code")
             luma = code_ends(sub.channels[0], 8)
             require(luma[57] < 384 <= luma[62] - 8, "final sub-block luma word 2 closed early")
+    total += size
+
+    # flip
+    rng = random.Random(11)
+    tiles = []
+    for _ in range(4):
+        tiles.append(band_tile(60, rng))
+        tiles.append(tile_from_subblocks([flat_luma_raw_subblock(rng) for _ in range(4)]))
+    codes, size = write_set("flip", [810 + i // 2 for i in range(8)], tiles)
+    report("flip", codes, size)
+    for index, code in enumerate(codes):
+        if index % 2:
+            for sub in code.subblocks:
+                require(sub.raw and late_crossing(sub) == 63, "flip second copy not raw on its final code")
+                require(sub.lengths[0] <= 128, "flip second copy luma over one word")
+        else:
+            require(not any(sub.raw for sub in code.subblocks), "raw sub-block in a flip first copy")
     total += size
 
     # band

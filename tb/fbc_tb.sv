@@ -45,7 +45,8 @@ module fbc_tb;
   localparam int REPEAT = 7;
   localparam int BAND = 8;
   localparam int FINAL = 9;
-  localparam int SETS = 10;
+  localparam int FLIP = 10;
+  localparam int SETS = 11;
 
   // Clocks and resets
   logic clk = 0;
@@ -344,7 +345,7 @@ module fbc_tb;
   logic [15:0] vec_tile [0:MAX_CASES-1];
   int set_first [SETS];
   int set_count [SETS];
-  string set_name [SETS] = '{"workload", "mixed", "raw", "frontload", "edge", "decode", "packer", "repeat", "band", "final"};
+  string set_name [SETS] = '{"workload", "mixed", "raw", "frontload", "edge", "decode", "packer", "repeat", "band", "final", "flip"};
 
   task automatic load_vectors();
     logic [31:0] count [0:0];
@@ -1241,22 +1242,25 @@ module fbc_tb;
     end
   endfunction
 
-  // Send each pair at full rate: sub-block s turns raw late in the first
-  // copy, and the second copy, every sub-block coded, follows at once. Once
-  // STATUS.ENC_BUSY reads 0 after the last beat, memory and the texture
-  // ports must give the second copy.
-  task automatic repeat_tiles();
+  // Send each pair at full rate, the second copy right behind the first.
+  // A repeat pair turns sub-block s raw late in the first copy and codes the
+  // second, and a flip pair codes the first and turns every sub-block of
+  // the second raw on its final code. Once STATUS.ENC_BUSY reads 0 after the
+  // last beat, memory and the texture ports must give the second copy.
+  task automatic repeat_tiles(input int set, input int ready_pct);
     longint unsigned limit;
 
     l2_steady();
+    u_mem.aw_ready_pct = ready_pct;
+    u_mem.w_ready_pct = ready_pct;
     u_pix.gap_pct = 0;
     u_tex0.stall_pct = 0;
     u_tex1.stall_pct = 0;
     wait_encode_idle(20000, "repeat");
     /* verilator unroll_disable */
-    for (int pair = 0; pair < set_count[REPEAT] / 2; pair++) begin
-      repeat_case[0] = case_of(REPEAT, 2 * pair);
-      repeat_case[1] = case_of(REPEAT, 2 * pair + 1);
+    for (int pair = 0; pair < set_count[set] / 2; pair++) begin
+      repeat_case[0] = case_of(set, 2 * pair);
+      repeat_case[1] = case_of(set, 2 * pair + 1);
       repeat_tile = int'(vec_tile[repeat_case[0]]);
       if (int'(vec_tile[repeat_case[1]]) != repeat_tile)
         fail($sformatf("repeat: cases %0d and %0d hold different tiles", 2 * pair, 2 * pair + 1));
@@ -1289,7 +1293,7 @@ module fbc_tb;
       wait_tex_idle(5000, "repeat");
       wait_encode_idle(5000, "repeat");
       repeat_on = 0;
-      $display("repeat: tile %0d sent twice with sub-block %0d raw in the first copy, done at cycle %0d", repeat_tile, pair, cycle);
+      $display("repeat: %s pair %0d, tile %0d sent twice, done at cycle %0d", set_name[set], pair, repeat_tile, cycle);
     end
   endtask
 
@@ -1412,7 +1416,8 @@ module fbc_tb;
     expect_status(ERRORS | ENC_BUSY, 0, "stress end");
     band_rate(0, 48, 56, 63);
     band_rate(48, 48, 41, 55);
-    repeat_tiles();
+    repeat_tiles(REPEAT, 100);
+    repeat_tiles(FLIP, 50);
   endtask
 
   // Coded tiles of 64 body beats, read back on both lanes
