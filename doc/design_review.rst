@@ -215,5 +215,5 @@ Found by the bench
        cycles of each.
      - The master issues a lane's AR only while the lane owes at most 24
        beats with it, counted until each beat leaves the R buffer, and the
-       R buffer holds six beats a lane.
+       R buffer holds eight beats a lane.
      - ``frontload`` (subblock_cycles of the slower lane, at most 64)

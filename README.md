@@ -19,23 +19,25 @@ fetch buffers at the east edge.
 
 ## Targets and results
 
-The RTL was frozen at commit `d89d687`. Three RTL changes have landed
-since, each called for by a run: the gate that passes the partition's scan
-outputs only in test mode (`994a0a1`, from the isolation simulation of the
-final netlists), the AXI master's owed-beat sums formed ahead of their
-select (`52a5cf6`, from a 4.9 ps setup miss in sign-off), and a clock gate
-in each SRAM wrapper (`50c71e1`, from release 1.3's power report, for
-release 1.4). The outline was
-then resized from the routed area of each region (`doc/plan.rst`, Sizes).
+The RTL was frozen at commit `d89d687`. Every later change was called for
+by a run or a failing test and is listed in `doc/plan.rst` (RTL freeze):
+the scan output gate, the AXI master's owed-beat sums, a clock gate in each
+SRAM wrapper, and eight mends of defects found at the ports, each with a
+bench test (the configuration crossing, ARESETn on
+the AXI4 valids, a lane's raw words ahead of its later coded words, an
+output register behind each packer, eight-beat R buffers and two header
+cache request slots a lane). The outline was then resized from the routed
+area of each region (`doc/plan.rst`, Sizes).
 
-The figures below are release 1.3's, from its closing run, enc-19
-(partition) and top-22 (top), built and signed off by one `make signoff`
-from a fresh clone of commit `fac9069` with an empty `build/`
-(`runs/signoff.rst`, `runs/fbc_enc_route.rst`, `runs/fbc_route.rst`). Both
-levels give SIGNOFF PASS, every project check passes, and
-`signoff/pending` is empty. Later commits change the RTL and the flow for
-release 1.4, whose closing attempt is under Power.
-Every SRAM figure rests on typical-only models and is an estimate.
+The current RTL has not been laid out. The layout figures below are
+release 1.3's, of the RTL at commit `fac9069`, from its closing run,
+enc-19 (partition) and top-22 (top), built and signed off by one `make
+signoff` from a fresh clone of that commit with an empty `build/`
+(`runs/signoff.rst`, `runs/fbc_enc_route.rst`, `runs/fbc_route.rst`).
+Both levels gave SIGNOFF PASS, and every project check passed. The rate
+rows hold for the current RTL, whose bench runs all pass, and the size row
+gives both. Every SRAM figure rests on typical-only models and is an
+estimate.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -45,9 +47,9 @@ Every SRAM figure rests on typical-only models and is an estimate.
 | slew | 0.32 ns on data pins | partition 0.269 ns at worst (FF), top 0.250 ns (SS) | enc-19, top-22 |
 | SLVT share | at most 28% of cells | partition 3.6%, top 5.3% | enc-19, top-22 |
 | static IR drop | 3% at 1.25x workload power (2.4% at the workload) | partition: VDD_ENC 0.34%, VSS 0.34%; top: VDD 1.77%, VSS 1.62%, VDD_ENC 1.44%; sums of both levels over the partition 1.78% (VDD_ENC) and 1.38% (VSS); maps in `runs/ir_*.png` | enc-19, top-22 |
-| tile rate | at most 64 cycles | 64.00 | bench `workload` |
-| sub-block rate | at most 64 cycles a lane | 64.00 (workload, and frontload at L2 latencies of 10 to 16, 40 to 46 and 54 to 60 cycles) | bench `workload`, `frontload` |
-| size | about 51,000 cells, 12 macros | 56,956 + 42,901 cells after synthesis, 12 macros | enc-19, top-22 |
+| tile rate | at most 64 cycles | 64.00 (workload, and coded tiles of 41 to 55 and of 56 to 63 body beats) | bench `workload`, `stress` |
+| sub-block rate | at most 64 cycles a lane | 64.00 (workload, and frontload at L2 latencies of 10 to 16, 40 to 46 and 54 to 60 cycles, also with three header misses in four and with a miss on every request up to 40 cycles) | bench `workload`, `frontload` |
+| size | about 51,000 cells, 12 macros | 56,956 + 42,901 cells after synthesis, 12 macros; the current RTL 61,470 + 47,438 | enc-19, top-22; enc-22t, top-24t |
 | utilization | 54% per region, 2:1 outline | partition 53.2% (lanes 50.7 to 56.6%), top's east region 53.1%; die 43,784.3 um2 (goal 43,785), outline 295.92 x 147.96 um | enc-19, top-22 |
 
 ## Power
@@ -81,7 +83,8 @@ partition signed off.
 Release 1.3 is the current release. Release 1.4 is not made: its closing
 attempt enc-20/top-23 (above, and `runs/signoff.rst`) gave SIGNOFF FAIL at
 the partition on clock-pin slew and its port skew goal, and at the top on
-`levels` alone.
+`levels` alone. It waits until the mends of the defects found at the ports
+are laid out.
 
 Release 1.3 is commit `fac9069`, the commit of the closing run
 enc-19/top-22. One `make signoff RUN=enc-19+top-22 SIGNOFF_ARGS=--record`
@@ -129,7 +132,17 @@ Closed:
 - the block plan, the interface guide and the design review table
   (`doc/`), the reference model and its vectors (`model/`, `tests/cases/`);
 - the full RTL with all 12 macros and `ENC_LANES` = 4; the bench's runs
-  pass on the RTL with the mutant bars met;
+  pass on the RTL;
+- seven defects found at the ports, each mended at its cause with a test
+  in the bench that failed before the mend: a half-written base set after
+  CTRL.ENABLE = 0, the ports opening on a copy made before `rst_n` ended,
+  STATUS showing a tile done before its write errors, AXI4 valids high
+  during ARESETn, a tile index sent twice ending with neither copy, coded
+  tiles of 56 to 63 beats slower than 64 cycles, and the decode rate with
+  three header misses in four; a port that misses on every request is
+  timed too, but that test passed before the mend as well; the CI flow
+  check now fails on every constraint of an object not found
+  (`tests/cases/unmatched.sdc`);
 - constraints for every mode of both levels, the power intent (`upf/`),
   and both sign-off configurations with the locked limits and the bump
   feed points;
