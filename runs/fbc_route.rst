@@ -802,3 +802,23 @@ region has no room to give (54.2%). Lane 1's stripe holds about 260 um2
 more than the mean of the four, partly cells of lanes 0, 2 and 3 placed in
 it. The lanes must be balanced, and the split between the partition and the
 east region set again, before the next closing run.
+
+The lanes were then balanced at the partition's global placement. A
+partial placement blockage over a lane's stripe lowers the density that
+the global placer may put there, and the flow drops it before legalisation,
+as the top does for its channel. Each trial ran from the floorplan to the
+clock stage on enc-22t's netlist:
+
+====================================  ======================  ===============  ============
+stripes held (density the global      lanes 0 to 3 at the     partition at     setup / hold
+placer may use)                       clock stage (%)         its clock stage  (ps)
+====================================  ======================  ===============  ============
+none (enc-22t)                        54.8, 60.4, 55.6, 54.3  56.3%            +0.3 / +5.9
+lane 1 at 94%                         55.5, 58.6, 56.3, 54.9  56.3%            -0.1 / +5.5
+lane 1 at 88%                         56.3, 56.3, 57.3, 55.6  56.4%            +2.0 / +5.7
+lane 1 at 88%, lane 2 at 96%          56.4, 56.6, 56.3, 55.6  56.3%            +0.1 / +5.8
+====================================  ======================  ===============  ============
+
+The last is taken into the flow (``sparse_stripes`` in the partition's
+settings). Every lane then lies inside the band with 1.4 points to spare
+at the clock stage. The outline is left as it is.

@@ -45,6 +45,14 @@ foreach inst [[ord::get_db_block] getInsts] {
 tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
   -halo_width_x $halo -halo_width_y $halo
 
+# Leave part of each sparse stripe to the global placer's neighbours
+foreach stripe $sparse_stripes {
+  lassign $stripe y1 y2 density
+  set blockage [odb::dbBlockage_create [ord::get_db_block] 0 [ord::microns_to_dbu $y1] \
+    [ord::microns_to_dbu $die_width] [ord::microns_to_dbu $y2]]
+  $blockage setMaxDensity $density
+}
+
 # Place the pins by edge, toward the logic on the other side
 foreach {side patterns span layers} $pin_plan {
   spread_pins $side $patterns $span $layers

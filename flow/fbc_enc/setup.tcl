@@ -51,5 +51,13 @@ dict set routing_adjustment M3 0.35
 # routing detoured a leaf clock net by 35 um. A target near the mean spreads
 # the middle lanes outward.
 set place_density 0.55
+
+# Stripes that the global placer fills to less than the density target,
+# each as its y range and a density in percent
+# Lane 1's stripe drew cells of the other lanes and reached 60.4% at the
+# clock stage of run enc-22t, with the partition at 56.3%. Held to 88%, it
+# passed its surplus to lane 2, which the second stripe holds to 96%.
+set sparse_stripes {{71.955 107.933 88} {35.978 71.955 96}}
+
 # Flat timing reads hold inside the block a few ps worse than the block alone, so the block keeps 6 ps.
 set hold_margin_ps 6
