@@ -781,6 +781,13 @@ power. The levels above stay as the builder balanced them, because sizing
 them too took the latest register about 47 ps later (Clock and SRAM
 power).
 
+Leaf nets route with the signals on M2 to M7, and the global router can
+take one far around a full row. After the partition's first global route,
+each leaf net whose route strays more than 5 um beyond its pins is cut
+into clusters within 15 um, each driven by a copy of its buffer, and the
+stage stops if one still strays after repair (Partition to GDS, run
+enc-21).
+
 The 350 ps are split at the partition's ``clk`` pin. The top's share,
 from its ``clk`` pin through the encode clock gate to the partition's pin,
 is at most 35 ps. The partition's share is at most 300 ps from its pin to

@@ -757,3 +757,100 @@ rows, where those layers are fullest. The port skew comes
 from the compressed-data registers, whose latest (``cd_strb[4]``) arrives
 23.8 ps after the mean at SS, where enc-19's worst port register was
 21.4 ps early.
+
+Run enc-21: leaf clock nets cut where global routing strays
+-----------------------------------------------------------
+
+Trial enc-21t judged enc-20's clock-pin slew inside the global routing
+session itself, on enc-20's clock stage rebuilt from ``bf3abb7`` (every
+stage up to the clock tree repeated enc-20's figures: setup +2.0 ps, hold
++5.9 ps, 11,785 um2). The session loaded TT beside SS and FF, estimated
+the parasitics from the global routes and then measured each leaf clock
+net's guides against the box of its pins. The first global route already
+gives the sign-off failure, on the same nets::
+
+    leaf routes: 23 nets reach more than 5 um beyond their pins
+    leaf routes:    16.7 um out, route  103.7 um, box  36.5 um,  9 pins  clknet_1_0__leaf_g_lane\[1\]...g_slot\[1\].slot_clk_c1
+    clock pins: 11777 at tt, 16 over 60 ps, 34 over 50 ps
+    clock pins:     77.9 ps  g_lane[1].u_lane.g_channel[2].u_channel.g_slot[1].slot[22]$_DFF_P_/CLK
+
+The 23 nets that stray more than 5 um (one routing cell of 0.57 um
+aside) are leaf nets of the channels' slot gates and one of lane 3's
+``raw_high`` gate, with 7 to 10 pins each. The next net strays 4.9 um.
+The final congestion report of that route shows no overflow on any layer,
+and M5 to M7 are 18%, 15% and 6% used, against 59% on M2 and 45% on M3,
+so the detours are local to the packers' rows and the upper layers have
+room. The global router's ``-critical_nets_percentage 10`` left the same
+23 nets in place, with the same 103.7 um on the worst.
+
+Sizing cannot repair a net whose wire is three times its box (run
+enc-20), so the fix changes the net instead. After the first global
+route, ``flow/lib/global_route.tcl`` cuts each leaf net that strays more
+than 5 um into clusters within 15 um (half perimeter), with the clock
+stage's own clustering, and gives each cluster a copy of the net's buffer
+at its middle, fed from the buffer's input. The distance is then spanned
+by the net above, which routes on the clock layers. The cut nets are
+routed again incrementally before any repair, so repair sees the new
+tree. The same cut runs once more after the repairs, for any leaf net
+that their reroutes took out, and the stage stops with an error if one
+still strays. The stage reports the worst clock-pin slew at each corner
+it loads.
+
+On the same database the cut adds 61 copies to the 23 nets and leaves no
+leaf net more than 5 um out; the worst is now 4.9 um, a net that was not
+cut::
+
+    leaf routes: 23 leaf nets strayed, 61 driver copies added
+    leaf routes: 0 nets reach more than 5 um beyond their pins
+    clock pins: 11777 at tt, 0 over 60 ps, 0 over 50 ps
+    clock pins:     48.8 ps  g_lane[2].u_lane.raw_high[22]$_DFF_P_/CLK
+
+Run enc-21 is ``make build/fbc_enc/6_final.odb`` at ``786c941`` on
+enc-21t's clock stage. Its global routing stage (SS and FF, as the flow
+runs it) ended with::
+
+    leaf routes: 23 leaf nets strayed, 61 driver copies added
+    leaf routes: 0 leaf nets strayed, 0 driver copies added
+    clock pins: worst slew at ss 54.1 ps, g_lane[2].u_lane.raw_high[22]$_DFF_P_/CLK
+    clock pins: worst slew at ff 46.8 ps, g_lane[2].u_lane.raw_high[22]$_DFF_P_/CLK
+    leaf routes: no leaf clock net strays more than 5 um
+
+=================================  ===============  ===============
+figure                             enc-20 flow      enc-21
+                                   (enc-21t)
+=================================  ===============  ===============
+leaf nets over 5 um out, global    23               0
+worst such net, guide / box (um)   103.7 / 36.5     cut in 4
+leaf nets, guide length (um)       1,419, 28,012    1,480, 26,793
+worst clock-pin slew, global       77.9 (16 / 34)   48.8 (0 / 0)
+  route, TT (ps, pins over 60/50)
+worst clock-pin slew, global       85.2             54.1
+  route, SS (ps)
+global route setup / hold (ps)     +0.1 / +6.0      +0.1 / +5.6
+area after global route (um2)      11,827           11,834
+=================================  ===============  ===============
+
+The TT figures of both columns come from the trial's sessions after the
+first route (the cut one after its incremental route), the SS figure of
+enc-20's flow from a session of the flow's two corners stopped at the same
+point, and enc-21's SS figure from the end of its stage.
+
+Placed right after the first route, in a copy of the stage that leaves
+out the cut, the stage's stop check failed as it should::
+
+    clock pins: worst slew at ss 85.2 ps, g_lane[1].u_lane.g_channel[2].u_channel.g_slot[1].slot[22]$_DFF_P_/CLK
+    Error: global_route.tcl, 132 global route: 23 leaf clock nets stray more than 5 um from their sinks
+
+An incremental route after the cut left 8 routing cell edges over
+capacity by one or two tracks (``5_1_grt_congestion.rpt``), at x = 131 to
+145 um and y = 76 to 92 um, and two of the new leaf nets cross them.
+Enc-20's flow wrote no such report. Global routing passed with them, and
+detailed routing has to clear them.
+
+Detailed routing started at 23:42 on eight threads. Its markers after
+the first passes were 20,122, 3,324 and 2,299 (enc-20: 19,485, 3,364 and
+2,135), and it had not finished when this record was written, so the
+ECO, the final stage, the views and sign-off were not run. The routed
+length of the cut nets and the clock-pin slew at TT on extracted wires
+are therefore unchecked, as is the port skew goal, which this change
+does not address.
