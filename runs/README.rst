@@ -177,11 +177,10 @@ top-23   fbc        final and GDS on enc-20's    +13.2     0           +5.3     
                     views, 0 markers, every
                     check but levels passes,
                     SIGNOFF FAIL (levels)
-enc-21   fbc_enc    global route, leaf clock     +0.1      0           +5.6      11,834    fbc_enc_route
-                    nets cut where they stray
-                    (23 nets, 61 copies);
-                    detailed route unfinished
-                    at the record
+enc-21   fbc_enc    final, 0 markers, leaf       +0.2      0           +2.0      11,834    fbc_enc_route
+                    clock nets cut where global
+                    routing strays (23 nets,
+                    61 copies), not signed off
 enc-22t  fbc_enc    clock stage of the mended    +0.3      0           +5.9      12,844    fbc_route
                     RTL, lane 1 at 60.4%
 top-24t  fbc        clock stage of the mended    -11.4     -11.4       +5.6      10,632    fbc_route

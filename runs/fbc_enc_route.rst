@@ -797,8 +797,8 @@ still strays. The stage reports the worst clock-pin slew at each corner
 it loads.
 
 On the same database the cut adds 61 copies to the 23 nets and leaves no
-leaf net more than 5 um out; the worst is now 4.9 um, a net that was not
-cut::
+leaf net more than 5 um out. The worst is now 4.9 um, on a net that was
+not cut::
 
     leaf routes: 23 leaf nets strayed, 61 driver copies added
     leaf routes: 0 nets reach more than 5 um beyond their pins
@@ -847,10 +847,16 @@ capacity by one or two tracks (``5_1_grt_congestion.rpt``), at x = 131 to
 Enc-20's flow wrote no such report. Global routing passed with them, and
 detailed routing has to clear them.
 
-Detailed routing started at 23:42 on eight threads. Its markers after
-the first passes were 20,122, 3,324 and 2,299 (enc-20: 19,485, 3,364 and
-2,135), and it had not finished when this record was written, so the
-ECO, the final stage, the views and sign-off were not run. The routed
-length of the cut nets and the clock-pin slew at TT on extracted wires
-are therefore unchecked, as is the port skew goal, which this change
-does not address.
+Detailed routing took 1 h 51 min on eight threads (peak 24.6 GB), with
+20,122, 3,324, 2,299, 113, 3, 1, 1 and 0 markers in 8 passes (enc-20:
+19,485 at the first and 0 after 10). The ECO started at setup -11.1 ps and
+hold -4.8 ps, made 69 setup and 29 hold swaps and changed no clock net,
+and the final stage holds setup +0.2 ps and hold +2.0 ps at 11,834 um2.
+
+The GDS, the views and sign-off were not run for lack of time, so the
+clock-pin slew at TT on extracted wires, the routed length of the cut
+nets and the port skew goal are unchecked. A first attempt to measure
+the routed leaf nets at TT in a session of its own read implausible
+figures (every leaf net under 1 um of wire, and 28.8 ps at worst), and
+it was dropped, so the next step is the partition's sign-off run on this
+database.
