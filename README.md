@@ -212,7 +212,17 @@ Closed:
 
 Open:
 
-- Release 1.4. The partition's leaf clock cells, sized on the placement's
+- A layout of the current RTL. The mends of the defects found at the ports
+  need one new closing run, `make signoff` from a clean clone, with SIGNOFF
+  PASS at both levels and every project check. Both levels of the mended
+  RTL were taken to their clock stage on the current outline (trials
+  enc-22t and top-24t, `runs/fbc_route.rst`): the partition holds 56.3% of
+  its core, with its lanes at 55.6 to 56.6% once lanes 1 and 2 are held
+  back in global placement, and the top's east region 54.2%. The die
+  stays at the specification's 43,785 um2. Neither level has been routed
+  on the mended RTL, and the top's global routing with the leaf net cut
+  below has been run only as a trial.
+- Release 1.4, deferred behind that layout. The partition's leaf clock cells, sized on the placement's
   wire estimate, leave 18 register clock pins over the kit's 60 ps of
   clock slew at TT (81.8 ps at worst), behind five leaf nets in the
   encoder channels' packer rows that detailed routing took two to three
@@ -223,18 +233,28 @@ Open:
   partition's latest sinks, at 336.1 ps flat, 13.9 ps inside the 350 ps
   where release 1.4 keeps 15 ps. The smaller clock tree and fewer hold
   cells also take the whole top's utilization to 49.5%, under the
-  floorplan's band of 50 to 58%, so the outline must be sized again from
-  the new routed area. Each needs a fix and a new closing run.
+  floorplan's band of 50 to 58% (the mended RTL's larger area brings it
+  back into the band). The flow now cuts each leaf clock net that global
+  routing takes more than 5 um beyond its registers into clusters with
+  copies of its buffer (run enc-21, `runs/fbc_enc_route.rst`): on enc-20's
+  clock stage this left no straying net and 48.8 ps at TT on the routed
+  estimate, and detailed routing ended with no marker, but the slew on
+  extracted wires has not been signed off. The port skew goal is open.
 - Thin margins: hold +2.0 ps flat in the functional modes and in the
   partition, which is the routed ECO's own hold target.
 - The decode rate of one pixel a cycle per lane is stated for L2 read
-  latencies up to 60 cycles and measured at both ends (`tb/README.rst`).
-  A lane that misses the header cache on every request holds it only up
-  to about 40 cycles, which no bench run covers (a listed miss).
-- Mutants that survive are explained in `tb/README.rst` (partition 86.7%,
-  top 90%, in run enc-19/top-22). The partition's fourth survivor, a
-  packer slot gate's enable not forced on in reset, had been proved
-  equivalent in enc-18's run.
+  latencies up to 60 cycles and measured at both ends, with three header
+  misses in four, and with a miss on every request up to 40 cycles
+  (`tb/README.rst`).
+- A request taken after a rewritten tile's header B returns the new pixels
+  only while no other header write waits for AWREADY. In a probe with
+  AWREADY held, requests taken 24 to 104 cycles after the B returned the
+  old pixels, because the header writer lets a waiting header hold off the
+  cache update. The interface guide states the condition; reading
+  STATUS.ENC_BUSY as 0 first is always safe.
+- Mutants that survive are explained in `tb/README.rst` (partition 86.7%
+  over all and 75% in control logic, top 90% and 95%, in `make ci` at
+  `4bd0a1e`).
 - Both levels are over the planned size. Four lanes were kept, because
   three would miss the 64-cycle tile rate.
 
