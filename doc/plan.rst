@@ -218,7 +218,8 @@ therefore written after the coded ones, and memory ends with the raw data.
 
 A tile's body ends with at most 64 beats of data (four raw sub-blocks). A
 coded tile of ``n`` body beats needs ``n + 1`` write cycles with its header,
-so the 64-cycle tile rate holds for coded tiles of at most 63 body beats. A
+so the 64-cycle tile rate holds for coded tiles of at most 63 body beats,
+while the L2 answers each write within 36 cycles of its W handshake. A
 sub-block of noise passes 512 bits late, after up to 14 coded words have
 been written, so a raw tile can take about 120 body writes and runs slower
 than the rate. The bench counts the final memory image, not the writes.
