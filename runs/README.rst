@@ -180,7 +180,8 @@ top-23   fbc        final and GDS on enc-20's    +13.2     0           +5.3     
 enc-21   fbc_enc    final, 0 markers, leaf       +0.2      0           +2.0      11,834    fbc_enc_route
                     clock nets cut where global
                     routing strays (23 nets,
-                    61 copies), not signed off
+                    61 copies); clocks, slack
+                    and electrical pass
 enc-22t  fbc_enc    clock stage of the mended    +0.3      0           +5.9      12,844    fbc_route
                     RTL, lane 1 at 60.4%
 top-24t  fbc        clock stage of the mended    -11.4     -11.4       +5.6      10,632    fbc_route

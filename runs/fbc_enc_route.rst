@@ -853,10 +853,28 @@ Detailed routing took 1 h 51 min on eight threads (peak 24.6 GB), with
 hold -4.8 ps, made 69 setup and 29 hold swaps and changed no clock net,
 and the final stage holds setup +0.2 ps and hold +2.0 ps at 11,834 um2.
 
-The GDS, the views and sign-off were not run for lack of time, so the
-clock-pin slew at TT on extracted wires, the routed length of the cut
-nets and the port skew goal are unchecked. A first attempt to measure
-the routed leaf nets at TT in a session of its own read implausible
-figures (every leaf net under 1 um of wire, and 28.8 ps at worst), and
-it was dropped, so the next step is the partition's sign-off run on this
-database.
+The GDS and the views were then made from this database with ``make
+build/fbc_enc/6_final.gds views``, and the sign-off's timing checks were
+run on it alone (``signoff run signoff/fbc_enc.toml --only
+clocks,electrical,slack``), which extract the routed wires::
+
+    PASS  electrical   13 of 13 items passed, 191 s
+    PASS  slack        36 of 36 items passed, 192 s
+    PASS  clocks       10 of 10 items passed, 444 s
+    figures: period_ns=0.937 setup_slack_ns=0.013764 hold_slack_ns=0.002017
+
+=============================  ===============  ===============
+sign-off figure                enc-20           enc-21
+=============================  ===============  ===============
+clock-pin slew at TT (ps,      81.8 (18 pins    48.9
+  limit 60)                    over 60)
+setup / hold (ps)              +16.3 / +2.0     +13.8 / +2.0
+clock skew (ps)                83.2             99.8
+port skew SS (ps)              23.8             23.6
+=============================  ===============  ===============
+
+The cut cures the slew on extracted wires. The port skew goal of release
+1.4 (21.44 ps) is still missed, and the other checks were not run on this
+database. A first attempt to measure the routed leaf nets at TT in a
+session of its own read implausible figures (every leaf net under 1 um of
+wire, and 28.8 ps at worst), and it was dropped.

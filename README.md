@@ -238,8 +238,10 @@ Open:
   routing takes more than 5 um beyond its registers into clusters with
   copies of its buffer (run enc-21, `runs/fbc_enc_route.rst`): on enc-20's
   clock stage this left no straying net and 48.8 ps at TT on the routed
-  estimate, and detailed routing ended with no marker, but the slew on
-  extracted wires has not been signed off. The port skew goal is open.
+  estimate, detailed routing ended with no marker, and the sign-off's
+  clocks, slack and electrical checks pass on its extracted wires (48.9 ps
+  of clock-pin slew at TT). The port skew goal (23.6 ps against 21.44) is
+  open.
 - Thin margins: hold +2.0 ps flat in the functional modes and in the
   partition, which is the routed ECO's own hold target.
 - The decode rate of one pixel a cycle per lane is stated for L2 read
