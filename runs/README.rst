@@ -186,7 +186,11 @@ enc-22t  fbc_enc    clock stage of the mended    +0.3      0           +5.9     
                     RTL, lane 1 at 60.4%
 top-24t  fbc        clock stage of the mended    -11.4     -11.4       +5.6      10,632    fbc_route
                     RTL, scan enable source
-                    buffer sized
+                    buffer sized; global route   -3.1      -3.1        +6.0      10,638
+                    with the leaf net cut
+enc-23t  fbc_enc    global route of the mended   -0.8      -1.0        +6.0      12,859    fbc_route
+                    RTL, lanes 1 and 2 held
+                    back, no leaf net strays
 =======  =========  ===========================  ========  ==========  ========  ========  ======================
 
 The partition's area counts its cells and banks, over a core of 14,972

@@ -822,3 +822,27 @@ lane 1 at 88%, lane 2 at 96%          56.4, 56.6, 56.3, 55.6  56.3%            +
 The last is taken into the flow (``sparse_stripes`` in the partition's
 settings). Every lane then lies inside the band with 1.4 points to spare
 at the clock stage. The outline is left as it is.
+
+Both levels were then taken through global routing with the flow as it
+stands after run enc-21, whose global routing stage cuts each leaf clock
+net that strays more than 5 um beyond its registers (run enc-23t: the
+partition from its floorplan with the lanes held back, on enc-22t's
+netlist; the top's stage run on top-24t's clock stage database):
+
+=============================  ===============  ===============
+figure at global routing       enc-23t          top-24t
+=============================  ===============  ===============
+setup / hold (ps)              -0.8 / +6.0      -3.1 / +6.0
+leaf clock nets straying       0                0
+  more than 5 um
+worst clock-pin slew SS / FF   47.3 / 29.8      47.8 / 29.0
+  (ps, routed estimate)
+area (um2)                     12,859           10,638
+lanes 0 to 3 (%)               56.5, 56.7,      --
+                               56.4, 55.7
+=============================  ===============  ===============
+
+No leaf net strayed in the balanced partition, so the cut added no cell.
+Neither level was routed in detail. Detailed routing and the ECO repair
+the last few ps of setup in every earlier run (enc-20 went from +0.1 ps at
+global routing to +16.3 ps in sign-off).
