@@ -143,6 +143,13 @@ Closed:
   timed too, but that test passed before the mend as well; the CI flow
   check now fails on every constraint of an object not found
   (`tests/cases/unmatched.sdc`);
+- flow fixes found on the mended RTL: the scan enable tree sizes the
+  port's input buffer (the top's clock stage had stopped at 337 ps of
+  scan enable slew), partial placement blockages balance the partition's
+  lanes (lane 1 from 60.4% to 56.6% at the clock stage), and global
+  routing cuts leaf clock nets that stray from their registers (release
+  1.4's slew failure: 81.8 ps at TT in enc-20, 48.9 ps in enc-21, whose
+  sign-off clocks, slack and electrical checks pass);
 - constraints for every mode of both levels, the power intent (`upf/`),
   and both sign-off configurations with the locked limits and the bump
   feed points;
@@ -215,13 +222,17 @@ Open:
 - A layout of the current RTL. The mends of the defects found at the ports
   need one new closing run, `make signoff` from a clean clone, with SIGNOFF
   PASS at both levels and every project check. Both levels of the mended
-  RTL were taken to their clock stage on the current outline (trials
-  enc-22t and top-24t, `runs/fbc_route.rst`): the partition holds 56.3% of
-  its core, with its lanes at 55.6 to 56.6% once lanes 1 and 2 are held
-  back in global placement, and the top's east region 54.2%. The die
-  stays at the specification's 43,785 um2. Neither level has been routed
-  on the mended RTL, and the top's global routing with the leaf net cut
-  below has been run only as a trial.
+  RTL were taken through global routing on the current outline (trials
+  enc-22t, enc-23t and top-24t, `runs/fbc_route.rst`): the partition
+  holds 56.4% of its core, with its lanes at 55.7 to 56.7% once lanes 1
+  and 2 are held back in global placement, and the top's east region
+  54.2%; setup is -0.8 ps (partition) and -3.1 ps (top) at global routing,
+  hold +6.0 ps, and no leaf clock net strays. The die stays at the
+  specification's 43,785 um2. Neither level has been routed in detail on
+  the mended RTL. The partition's port skew goal of release 1.4 (21.44 ps)
+  was missed by 2.1 ps in run enc-21 and will fail the closing run's
+  `goals` unless the clock stage brings the early pixel input registers
+  (`in_tile`, `in_valid`) closer to the mean.
 - Release 1.4, deferred behind that layout. The partition's leaf clock cells, sized on the placement's
   wire estimate, leave 18 register clock pins over the kit's 60 ps of
   clock slew at TT (81.8 ps at worst), behind five leaf nets in the
