@@ -244,8 +244,9 @@ Open:
   partition's latest sinks, at 336.1 ps flat, 13.9 ps inside the 350 ps
   where release 1.4 keeps 15 ps. The smaller clock tree and fewer hold
   cells also take the whole top's utilization to 49.5%, under the
-  floorplan's band of 50 to 58% (the mended RTL's larger area brings it
-  back into the band). The flow now cuts each leaf clock net that global
+  floorplan's band of 50 to 58% (at the mended RTL's global routing
+  the cells of both levels fill about 54% of the die, by the stage
+  reports, but the utilization check has not been run on it). The flow now cuts each leaf clock net that global
   routing takes more than 5 um beyond its registers into clusters with
   copies of its buffer (run enc-21, `runs/fbc_enc_route.rst`): on enc-20's
   clock stage this left no straying net and 48.8 ps at TT on the routed
