@@ -302,9 +302,13 @@ reset        minimum length     effect
                                 ``clk`` logic keeps running, a tile in progress finishes
 ===========  =================  ==============================================================
 
-After either reset the pixel and texture ports stay not ready until the
-configuration has crossed again (at most 120 ns), and after ``presetn``
-until software sets CTRL.ENABLE.
+After either reset the pixel and texture ports stay not ready until a
+copy of the configuration made after the reset has crossed: at most
+120 ns after ``presetn``, and at most 69.4 ns after ``rst_n`` rises for the
+pixel port (the texture ports also wait about 245 ns for the tag RAM to be
+cleared). After ``presetn`` they then wait until software sets
+CTRL.ENABLE. AWVALID, WVALID and ARVALID are 0 from the assertion of
+``rst_n``.
 
 Timing
 ------
