@@ -107,12 +107,6 @@ reason = "the master writes single 16-byte beats and reads bursts of one to four
 
 # Crossings
 [[crossing]]
-scheme = "other"
-from = ["rst_n"]
-to = ["axi_awvalid", "axi_wvalid", "axi_arvalid"]
-reason = "ARESETn holds the AXI4 valids low through an AND gate from its assertion, as AMBA AXI4 asks, since the valid registers clear only behind fbc_reset_sync; they are clear before the pin is released"
-
-[[crossing]]
 scheme = "reset"
 from = ["rst_n", "presetn"]
 reason = "both resets are asserted asynchronously at their pins and released through the two flops of their own fbc_reset_sync"
