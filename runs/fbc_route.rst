@@ -873,3 +873,26 @@ gatesim                 20 of 20                24 of 24
 
 The equivalence checks (``equiv``, ``rtl``) were not run, since a
 stand-in database is not the netlist that a closing run proves.
+
+The partition's port skew was estimated on enc-23t's global routing, as
+each port register's clock arrival at SS against the mean of the
+pixel-input and compressed-data registers (362 of the 516 that sign-off
+counts), and compared with enc-21's database by the same script:
+
+=============================  ===============  ===============
+port register arrival (ps)     enc-21           enc-23t
+=============================  ===============  ===============
+mean                           275.0            276.5
+earliest (``in_tile[3]``)      -22.8            -26.9
+latest                         +24.4            +44.0
+                               (``cd_strb[4]``) (``cd_data[79]``)
+=============================  ===============  ===============
+
+The compressed-data registers sit behind the arbiter's bus clock gate.
+On the mended RTL their branch reaches the gate 24 ps later (280.4 against
+256.1 ps), through a deeper balancing buffer, and the gate's cluster
+buffer adds 38 ps for ten registers. The sign-off of enc-21 read 23.6 ps,
+within 2 ps of this estimate. At 44 ps the mended partition would be near
+the specification's 46.85 ps and far over release 1.4's goal of 21.44 ps,
+so the clock stage must bring these registers closer to the mean before
+the closing run.

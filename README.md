@@ -229,10 +229,12 @@ Open:
   54.2%; setup is -0.8 ps (partition) and -3.1 ps (top) at global routing,
   hold +6.0 ps, and no leaf clock net strays. The die stays at the
   specification's 43,785 um2. Neither level has been routed in detail on
-  the mended RTL. The partition's port skew goal of release 1.4 (21.44 ps)
-  was missed by 2.1 ps in run enc-21 and will fail the closing run's
-  `goals` unless the clock stage brings the early pixel input registers
-  (`in_tile`, `in_valid`) closer to the mean.
+  the mended RTL. The partition's port skew is the risk: at enc-23t's
+  global routing the compressed-data registers arrive about 44 ps after
+  the port registers' mean, behind the arbiter's bus clock gate, near the
+  specification's 46.85 ps and far over release 1.4's goal of 21.44 ps
+  (enc-21 signed off at 23.6 ps), so the clock stage must bring them
+  closer before the closing run.
 - Release 1.4, deferred behind that layout. The partition's leaf clock cells, sized on the placement's
   wire estimate, leave 18 register clock pins over the kit's 60 ps of
   clock slew at TT (81.8 ps at worst), behind five leaf nets in the
