@@ -879,14 +879,14 @@ each port register's clock arrival at SS against the mean of the
 pixel-input and compressed-data registers (362 of the 516 that sign-off
 counts), and compared with enc-21's database by the same script:
 
-=============================  ===============  ===============
-port register arrival (ps)     enc-21           enc-23t
-=============================  ===============  ===============
-mean                           275.0            276.5
-earliest (``in_tile[3]``)      -22.8            -26.9
-latest                         +24.4            +44.0
-                               (``cd_strb[4]``) (``cd_data[79]``)
-=============================  ===============  ===============
+=============================  ==================  ===================
+port register arrival (ps)     enc-21              enc-23t
+=============================  ==================  ===================
+mean                           275.0               276.5
+earliest (``in_tile[3]``)      -22.8               -26.9
+latest                         +24.4               +44.0
+                               (``cd_strb[4]``)    (``cd_data[79]``)
+=============================  ==================  ===================
 
 The compressed-data registers sit behind the arbiter's bus clock gate.
 On the mended RTL their branch reaches the gate 24 ps later (280.4 against
