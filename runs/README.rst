@@ -191,6 +191,11 @@ top-24t  fbc        clock stage of the mended    -11.4     -11.4       +5.6     
 enc-23t  fbc_enc    global route of the mended   -0.8      -1.0        +6.0      12,859    fbc_route
                     RTL, lanes 1 and 2 held
                     back, no leaf net strays
+enc-23u  fbc_enc    global route, the bus gate   0.0       0.0         +6.0      12,860    fbc_route
+                    fed one level nearer the
+                    root; port registers 24.9
+                    early to 28.8 ps late, not
+                    taken
 =======  =========  ===========================  ========  ==========  ========  ========  ======================
 
 The partition's area counts its cells and banks, over a core of 14,972

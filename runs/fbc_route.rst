@@ -896,3 +896,14 @@ within 2 ps of this estimate. At 44 ps the mended partition would be near
 the specification's 46.85 ps and far over release 1.4's goal of 21.44 ps,
 so the clock stage must bring these registers closer to the mean before
 the closing run.
+
+A trial (enc-23u) then fed each of the bus gate's six copies from the
+input of the buffer that drove it after the tree was built, one level
+nearer the root, and ran the clock stage and global routing again on
+enc-23t's placement. Setup was 0.0 ps and hold +6.0 ps at global routing,
+but the port registers then spread from 24.9 ps before to 28.8 ps after
+their mean, which fell to 261.2 ps: one level is too coarse, because the
+copies' buffers differ in delay, and ``pix_ready`` became the latest. The
+change was not taken into the flow. A fix must choose, for each gate of
+port registers, the tree net whose arrival brings its registers to the
+mean, and delay the early pixel input gate as well.
