@@ -281,8 +281,9 @@ runs the sign-off command's `lock`, `design`, `bench` and `mutants`
 checks at both levels and `coverage` at the top, the partition's flow through global
 placement and scan stitching with its own checks, `signoff run --early` on
 the partition's placed database and on the top's synthesized netlist, and
-the floorplan check. From a clean clone it took 17.9 minutes at commit
-`4bd0a1e` (1,071 s, beside layout trials and a detailed routing run),
+the floorplan check. From a clean clone it took 24.8 minutes at commit
+`1133771` (1,487 s, beside layout trials), 17.9 minutes at `4bd0a1e`
+(1,071 s, beside layout trials and a detailed routing run),
 13.6 minutes at `63568ea` (816 s, beside the closing attempt's last checks), 16.8 minutes
 at `0ad9a20` (1,009 s, beside the closing attempt's partition stages),
 15.5 minutes at commit
