@@ -196,6 +196,10 @@ enc-23u  fbc_enc    global route, the bus gate   0.0       0.0         +6.0     
                     root; port registers 24.9
                     early to 28.8 ps late, not
                     taken
+enc-23v  fbc_enc    global route, 48 late gates  -0.6      -4.4        +6.0      12,875    fbc_route
+                    fed one level nearer the
+                    root; the late bus gate
+                    copy unchanged, not taken
 =======  =========  ===========================  ========  ==========  ========  ========  ======================
 
 The partition's area counts its cells and banks, over a core of 14,972
