@@ -46,6 +46,9 @@ hang_bank_clocks $banks
 # Size the tree's cells to their loads
 estimate_parasitics -placement
 size_clock_tree clk $clock_slew_ps
+
+# Bring the port registers' gates to the port registers' mean, which sets the port skew
+balance_port_gates $port_skew_ports $port_gate_margin_ps $port_delay_cells
 estimate_parasitics -placement
 report_insertion $banks 4_cts_tree
 

@@ -59,5 +59,13 @@ set place_density 0.55
 # passed its surplus to lane 2, which the second stripe holds to 96%.
 set sparse_stripes {{71.955 107.933 88} {35.978 71.955 96}}
 
+# Port skew balance at the clock stage
+# A gate's registers spread a few ps about their own mean, so a gate is
+# moved once its mean lies 12 ps from the ports' mean, well inside the
+# sign-off goal of 21.44 ps on each register.
+set port_skew_ports {pix_* cd_* idle}
+set port_gate_margin_ps 12
+set port_delay_cells {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R}
+
 # Flat timing reads hold inside the block a few ps worse than the block alone, so the block keeps 6 ps.
 set hold_margin_ps 6

@@ -86,6 +86,162 @@ proc hang_bank_clocks {banks} {
   }
 }
 
+# Clock pins of the registers at the named ports, found through the ports' logic
+# Input ports count the registers that they reach, output ports the
+# registers that reach them.
+proc port_register_clock_pins {patterns} {
+  set pins [dict create]
+  foreach pattern $patterns {
+    foreach port [get_ports -quiet $pattern] {
+      if {[get_property $port direction] eq "input"} {
+        set cells [get_fanout -from $port -endpoints_only -flat -only_cells]
+      } else {
+        set cells [get_fanin -to $port -startpoints_only -flat -only_cells]
+      }
+      foreach cell $cells {
+        set master [get_property $cell ref_name]
+        if {[string match SDF* $master] || [string match DFF* $master]} {
+          dict set pins "[string map {\\ {}} [get_full_name $cell]]/CLK" 1
+        }
+      }
+    }
+  }
+  return [dict keys $pins]
+}
+
+# Mean clock arrival of the given pins
+proc mean_arrival {pins} {
+  set sum 0.0
+  set count 0
+  foreach pin $pins {
+    set arrival [get_property [get_pins $pin] arrival_max_rise]
+    if {[string is double -strict $arrival] && abs($arrival) < 1e6} {
+      set sum [expr {$sum + $arrival}]
+      incr count
+    }
+  }
+  return [expr {$count ? $sum / $count : 0.0}]
+}
+
+# Register clock pins below a clock gate, through the tree's buffers
+proc gate_register_pins {gate} {
+  set registers {}
+  set pending [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach pin [$net getITerms] {
+      if {![$pin isInputSignal]} {
+        continue
+      }
+      set load [$pin getInst]
+      set master [[$load getMaster] getName]
+      if {[string match BUF* $master]} {
+        lappend pending [[$load findITerm Y] getNet]
+      } elseif {[[$pin getMTerm] getName] eq "CLK" && ![string match ICG* $master]} {
+        lappend registers "[string map {\\ {}} [$load getName]]/CLK"
+      }
+    }
+  }
+  return $registers
+}
+
+# Bring each gate of port registers within margin_ps of the port registers' mean
+# The tree builder balances a gate's clock pin with the registers around
+# it, not with the ports, so a gate whose pin lands on a late branch puts
+# all its port registers late. A late gate is fed one level nearer the
+# root. An early one gets up to three cells in front of its clock pin, each
+# the one of delay_cells that brings its registers nearest the mean.
+proc balance_port_gates {patterns margin_ps delay_cells} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set port_pins [port_register_clock_pins $patterns]
+  set is_port [dict create]
+  foreach pin $port_pins {
+    dict set is_port $pin 1
+  }
+  estimate_parasitics -placement
+  set mean [mean_arrival $port_pins]
+  puts [format "clock: %d port registers, mean arrival %.1f ps" [llength $port_pins] $mean]
+
+  # The port registers below each gate, and how far their mean lies from the ports' mean
+  set gates {}
+  foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]]} {
+      continue
+    }
+    set below {}
+    foreach pin [gate_register_pins $gate] {
+      if {[dict exists $is_port $pin]} {
+        lappend below $pin
+      }
+    }
+    if {[llength $below] > 0} {
+      lappend gates $gate $below [expr {[mean_arrival $below] - $mean}]
+    }
+  }
+
+  # Lift each late gate one level
+  set lifted 0
+  foreach {gate below offset} $gates {
+    if {$offset <= $margin_ps} {
+      continue
+    }
+    set clock_pin [$gate findITerm CLK]
+    foreach pin [[$clock_pin getNet] getITerms] {
+      set driver [$pin getInst]
+      if {[$pin isOutputSignal] && [string match BUF* [[$driver getMaster] getName]]} {
+        $clock_pin connect [[$driver findITerm A] getNet]
+        puts [format "clock: %s, %d port registers %+.1f ps from the mean, fed above %s" \
+          [$gate getName] [llength $below] $offset [$driver getName]]
+        incr lifted
+      }
+    }
+  }
+
+  # Delay each early gate, a cell at a time
+  set delayed 0
+  foreach {gate below offset} $gates {
+    if {$offset >= -$margin_ps} {
+      continue
+    }
+    set clock_pin [$gate findITerm CLK]
+    lassign [$gate getLocation] x y
+    for {set count 0} {$count < 3 && $offset < -$margin_ps} {incr count} {
+      set name portdelay_${delayed}_$count
+      set cell [odb::dbInst_create $block [$db findMaster [lindex $delay_cells 0]] $name]
+      set net [odb::dbNet_create $block ${name}_net]
+      $net setSigType CLOCK
+      set source [$clock_pin getNet]
+      $clock_pin disconnect
+      [$cell findITerm A] connect $source
+      [$cell findITerm Y] connect $net
+      $clock_pin connect $net
+      $cell setLocation $x $y
+      $cell setPlacementStatus PLACED
+      set best {}
+      foreach master $delay_cells {
+        replace_cell [get_cells $name] [lindex [get_lib_cells */$master] 0]
+        estimate_parasitics -placement
+        set new_offset [expr {[mean_arrival $below] - [mean_arrival $port_pins]}]
+        if {$best eq {} || abs($new_offset) < abs([lindex $best 1])} {
+          set best [list $master $new_offset]
+        }
+      }
+      lassign $best master offset
+      replace_cell [get_cells $name] [lindex [get_lib_cells */$master] 0]
+      puts [format "clock: %s, %d port registers, %s in front, now %+.1f ps from the mean" \
+        [$gate getName] [llength $below] $master $offset]
+    }
+    incr delayed
+  }
+  estimate_parasitics -placement
+  set arrivals [lsort -real [lmap pin $port_pins {get_property [get_pins $pin] arrival_max_rise}]]
+  set mean [mean_arrival $port_pins]
+  puts [format "clock: %d late gates lifted and %d early gates delayed; port registers %+.1f to %+.1f ps from their mean %.1f ps" \
+    $lifted $delayed [expr {[lindex $arrivals 0] - $mean}] [expr {[lindex $arrivals end] - $mean}] $mean]
+}
+
 # Write the insertion delay at ss to every clocked register and to each bank
 proc report_insertion {banks stage} {
   global out_dir

@@ -156,6 +156,17 @@ split_leaf_nets [stray_leaf_nets $leaf_stray_um] $leaf_cluster_um
 detailed_placement
 global_route -end_incremental
 
+# Repair setup and hold again on the final routes
+# The hold buffers and the reroutes after the first repair move the
+# arbiter's wide select nets, which can lose the setup slack that the
+# repair had won.
+estimate_parasitics -global_routing
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin_ps
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+
 # Check antennas, of which the ASAP7 technology file states no rule
 check_placement -verbose
 check_antennas -report_file $out_dir/5_1_grt_antennas.rpt
