@@ -1507,8 +1507,9 @@ module fbc_tb;
 
   // Time both ports over fresh tiles, skipping each port's first eight
   // sub-blocks. With three_in_four set, each group of four requests reads
-  // tiles a, b and c and then a again.
-  task automatic miss_rate(input string what, input int requests, input bit three_in_four);
+  // tiles a, b and c and then a again. A raw_port of 0 or 1 reads raw
+  // sub-blocks on that port instead.
+  task automatic miss_rate(input string what, input int requests, input bit three_in_four, input int raw_port = -1);
     int base;
     int done0;
     int done1;
@@ -1531,8 +1532,17 @@ module fbc_tb;
       for (int port = 0; port < 2; port++) begin
         slot = three_in_four ? 3 * (i / 4) + (i % 4 == 3 ? 0 : i % 4) : i;
         tile = base + 128 * port + slot;
-        k = case_of(FRONTLOAD, (slot + 3 * port) % set_count[FRONTLOAD]);
-        sub = four_beat_sub(k, (three_in_four && i % 4 == 3) ? slot + 1 : slot);
+        if (port == raw_port) begin
+          k = case_of(RAW, (slot + 3 * port) % set_count[RAW]);
+          sub = slot % 4;
+          if (!vec_hdr[k][80 + sub]) begin
+            fail($sformatf("%s: raw case %0d sub-block %0d is coded", what, k, sub));
+            return;
+          end
+        end else begin
+          k = case_of(FRONTLOAD, (slot + 3 * port) % set_count[FRONTLOAD]);
+          sub = four_beat_sub(k, (three_in_four && i % 4 == 3) ? slot + 1 : slot);
+        end
         if (sub < 0) begin
           fail($sformatf("%s: frontload case %0d has no sub-block of four-beat substreams", what, k));
           return;
@@ -1581,6 +1591,15 @@ module fbc_tb;
       for (int latency = 8; latency <= 40; latency += 8) begin
         l2_reads(latency, latency, 1);
         miss_rate($sformatf("frontload miss on every request, L2 %0d oldest first", latency), 32, 0);
+      end
+
+      // Repeat the sweep with raw sub-blocks on one port, swapping ports each step.
+      // A raw body enters its lane more slowly, and fills on the R channel wait behind it.
+      /* verilator unroll_disable */
+      for (int latency = 8; latency <= 40; latency += 8) begin
+        l2_reads(latency, latency, 1);
+        miss_rate($sformatf("frontload miss on every request, raw on port %0d, L2 %0d oldest first", (latency / 8) % 2, latency),
+                  32, 0, (latency / 8) % 2);
       end
     end
     u_mem.oldest_first = 0;
