@@ -200,6 +200,16 @@ enc-23v  fbc_enc    global route, 48 late gates  -0.6      -4.4        +6.0     
                     fed one level nearer the
                     root; the late bus gate
                     copy unchanged, not taken
+enc-23w  fbc_enc    clock stage with the port    -17.4     -360.4      +6.0      12,856    fbc_route
+                    registers' gates balanced;
+                    global route, one repair
+enc-23x  fbc_enc    global route of enc-23w      +0.4      0           +6.0      12,858    fbc_route
+                    repaired again on its final
+                    routes; port registers
+                    within 14.4 ps of the mean
+top-24u  fbc        global route of top-24t      -3.1      -3.1        +6.0      10,638    fbc_route
+                    repaired again; only the
+                    flow's scan_en path fails
 =======  =========  ===========================  ========  ==========  ========  ========  ======================
 
 The partition's area counts its cells and banks, over a core of 14,972
