@@ -800,6 +800,17 @@ views are written from its routed database with the tree propagated, so
 its clock-to-output and setup arcs carry its insertion, and the top's
 timing sees the partition's registers where they are clocked.
 
+The partition's port skew is judged on each register at its ports
+against the mean of them all. The tree builder balances a gate's clock pin
+with the registers around it, not with the ports, so after the tree is
+sized each gate whose port registers lie more than 12 ps from that mean
+is moved. A late gate is fed from the input of the buffer that drove it,
+and an early one gets up to three delay cells in front of its clock pin.
+On the mended RTL's placement this moved one copy of the arbiter's bus
+gate and one of the pixel input gate, and the port registers came within
+14.4 ps of their mean at global routing, against 28.2 ps early to 42.7 ps
+late before (Top to GDS at the frozen outline, trial enc-23w/enc-23x).
+
 The tree is also shortened where the builder leaves long paths. At both
 levels each clock gate whose registers spread over a box of more
 than 60 um half perimeter is copied, before the tree is built, once for
