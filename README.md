@@ -29,7 +29,13 @@ output register behind each packer, eight-beat R buffers and two header
 cache request slots a lane). The outline was then resized from the routed
 area of each region (`doc/plan.rst`, Sizes).
 
-The current RTL has not been laid out. The layout figures below are
+The current RTL was laid out once, in the closing attempt enc-24/top-25,
+one `make signoff RUN=enc-24+top-25 SIGNOFF_ARGS=--record` from a fresh
+clone of commit `8ecab8f` with an empty `build/` (`runs/signoff.rst`). The
+partition's sign-off passed every check but one of its goals, port skew
+(23.0 ps against the project's 21.44 ps, the specification's limit being
+46.85 ps), so it is not signed off, and the top's verdict follows from it
+(below, Releases). The layout figures in the table are therefore still
 release 1.3's, of the RTL at commit `fac9069`, from its closing run,
 enc-19 (partition) and top-22 (top), built and signed off by one `make
 signoff` from a fresh clone of that commit with an empty `build/`
@@ -133,23 +139,24 @@ Closed:
   (`doc/`), the reference model and its vectors (`model/`, `tests/cases/`);
 - the full RTL with all 12 macros and `ENC_LANES` = 4; the bench's runs
   pass on the RTL;
-- seven defects found at the ports, each mended at its cause with a test
+- eight defects found at the ports, each mended at its cause with a test
   in the bench that failed before the mend: a half-written base set after
   CTRL.ENABLE = 0, the ports opening on a copy made before `rst_n` ended,
   STATUS showing a tile done before its write errors, AXI4 valids high
   during ARESETn, a tile index sent twice ending with neither copy, coded
-  tiles of 56 to 63 beats slower than 64 cycles, and the decode rate with
-  three header misses in four; a port that misses on every request is
-  timed too, but that test passed before the mend as well; the CI flow
-  check now fails on every constraint of an object not found
-  (`tests/cases/unmatched.sdc`);
+  tiles of 56 to 63 beats slower than 64 cycles, the decode rate with
+  three header misses in four, and a port that misses on every request
+  beside a port reading raw sub-blocks (69.00 cycles before the mend,
+  64.00 after); the CI flow check now fails on every constraint of an
+  object not found (`tests/cases/unmatched.sdc`);
 - flow fixes found on the mended RTL: the scan enable tree sizes the
-  port's input buffer (the top's clock stage had stopped at 337 ps of
-  scan enable slew), partial placement blockages balance the partition's
-  lanes (lane 1 from 60.4% to 56.6% at the clock stage), and global
-  routing cuts leaf clock nets that stray from their registers (release
-  1.4's slew failure: 81.8 ps at TT in enc-20, 48.9 ps in enc-21, whose
-  sign-off clocks, slack and electrical checks pass);
+  port's input buffer, partial placement blockages balance the
+  partition's lanes (55.6 to 56.6% at the clock stage), global routing
+  cuts leaf clock nets that stray from their registers (clock-pin slew
+  32.6 ps at TT in enc-24), the partition's clock stage brings the gates
+  of its pixel and compressed-data registers within 12 ps of their mean,
+  and global routing repairs setup and hold again on its final routes
+  (`runs/fbc_route.rst`, trial enc-23w/enc-23x);
 - constraints for every mode of both levels, the power intent (`upf/`),
   and both sign-off configurations with the locked limits and the bump
   feed points;
@@ -219,49 +226,39 @@ Closed:
 
 Open:
 
-- A layout of the current RTL. The mends of the defects found at the ports
-  need one new closing run, `make signoff` from a clean clone, with SIGNOFF
-  PASS at both levels and every project check. Both levels of the mended
-  RTL were taken through global routing on the current outline (trials
-  enc-22t, enc-23t and top-24t, `runs/fbc_route.rst`): the partition
-  holds 56.4% of its core, with its lanes at 55.7 to 56.7% once lanes 1
-  and 2 are held back in global placement, and the top's east region
-  54.2%; setup is -0.8 ps (partition) and -3.1 ps (top) at global routing,
-  hold +6.0 ps, and no leaf clock net strays. The die stays at the
-  specification's 43,785 um2. Neither level has been routed in detail on
-  the mended RTL. The partition's port skew is the risk: at enc-23t's
-  global routing the compressed-data registers arrive about 44 ps after
-  the port registers' mean, behind the arbiter's bus clock gate, near the
-  specification's 46.85 ps and far over release 1.4's goal of 21.44 ps
-  (enc-21 signed off at 23.6 ps), so the clock stage must bring them
-  closer before the closing run.
-- Release 1.4, deferred behind that layout. The partition's leaf clock cells, sized on the placement's
-  wire estimate, leave 18 register clock pins over the kit's 60 ps of
-  clock slew at TT (81.8 ps at worst), behind five leaf nets in the
-  encoder channels' packer rows that detailed routing took two to three
-  times their estimated length. No leaf size cures them on those wires,
-  and routing them again in the ECO stopped on a pin without access
-  (`runs/power.rst`). The partition's port skew rose from 21.4 to 23.8
-  ps, against release 1.4's goal of no rise. The same leaf nets hold the
-  partition's latest sinks, at 336.1 ps flat, 13.9 ps inside the 350 ps
-  where release 1.4 keeps 15 ps. The smaller clock tree and fewer hold
-  cells also take the whole top's utilization to 49.5%, under the
-  floorplan's band of 50 to 58% (at the mended RTL's global routing
-  the cells of both levels fill about 54% of the die, by the stage
-  reports, but the utilization check has not been run on it). The flow now cuts each leaf clock net that global
-  routing takes more than 5 um beyond its registers into clusters with
-  copies of its buffer (run enc-21, `runs/fbc_enc_route.rst`): on enc-20's
-  clock stage this left no straying net and 48.8 ps at TT on the routed
-  estimate, detailed routing ended with no marker, and the sign-off's
-  clocks, slack and electrical checks pass on its extracted wires (48.9 ps
-  of clock-pin slew at TT). The port skew goal (23.6 ps against 21.44) is
-  open.
+- The layout of the current RTL. In the closing attempt enc-24/top-25
+  the partition routed with no marker and passed every sign-off check
+  (setup +16.4 ps at SS, hold +2.1 ps at FF, clock-pin slew 32.6 ps at TT,
+  clock power 5.61 mW) but the goal of port skew: 23.0 ps at SS against
+  21.44 ps. The worst port register is the head of scan chain 3
+  (`g_lane[1].u_lane.g_predict[0].current[1]`, 23.0 ps before the mean of
+  the 500 port registers). The clock stage now brings the gates of the
+  pixel and compressed-data registers to their mean (the compressed-data
+  registers, 44 ps late before, are no longer the worst), but it counts
+  neither the scan ports' registers nor single registers outside a gate
+  (`runs/fbc_enc_route.rst`, run enc-24). That needs a flow change and a
+  new closing run of about 5 hours.
+- Release 1.4, deferred behind that layout. Its power goals are met in
+  enc-24 (partition clock power 5.61 mW against 7.96), and the clock-pin
+  slew that failed its closing attempt (81.8 ps at TT) is 32.6 ps, since
+  global routing cuts the leaf clock nets that stray from their
+  registers. Its port skew goal is the open item above.
+- A lane's coded sub-blocks miss one pixel a cycle while the other port
+  reads raw sub-blocks between coded ones: 66.13 cycles a sub-block at an
+  L2 latency of 8 cycles with every header cached, and 64.22 on the
+  alternating port alone. The block plan (Channel decoders) and the
+  interface guide (Texture ports) promise 64. The AXI master's R input
+  register holds a beat for the other lane's full eight-beat R buffer and
+  stops the R channel. Twelve-beat R buffers (about 1,050 more flops) held
+  64.00 in trials on an uncommitted copy of the RTL. No bench run checks
+  this traffic yet (`tb/README.rst`, Known misses). It was found by a
+  probe after the closing attempt had started, and is not mended.
 - Thin margins: hold +2.0 ps flat in the functional modes and in the
   partition, which is the routed ECO's own hold target.
 - The decode rate of one pixel a cycle per lane is stated for L2 read
   latencies up to 60 cycles and measured at both ends, with three header
-  misses in four, and with a miss on every request up to 40 cycles
-  (`tb/README.rst`).
+  misses in four, and with a miss on every request up to 40 cycles, on
+  coded ports and beside a port reading raw sub-blocks (`tb/README.rst`).
 - A request taken after a rewritten tile's header B returns the new pixels
   only while no other header write waits for AWREADY. In a probe with
   AWREADY held, requests taken 24 to 104 cycles after the B returned the
@@ -270,7 +267,7 @@ Open:
   STATUS.ENC_BUSY as 0 first is always safe.
 - Mutants that survive are explained in `tb/README.rst` (partition 86.7%
   over all and 75% in control logic, top 90% and 95%, in `make ci` at
-  `4bd0a1e`).
+  `8ecab8f`).
 - Both levels are over the planned size. Four lanes were kept, because
   three would miss the 64-cycle tile rate.
 
@@ -281,8 +278,9 @@ runs the sign-off command's `lock`, `design`, `bench` and `mutants`
 checks at both levels and `coverage` at the top, the partition's flow through global
 placement and scan stitching with its own checks, `signoff run --early` on
 the partition's placed database and on the top's synthesized netlist, and
-the floorplan check. From a clean clone it took 24.8 minutes at commit
-`1133771` (1,487 s, beside layout trials), 17.9 minutes at `4bd0a1e`
+the floorplan check. From a clean clone it took 23.0 minutes at commit
+`8ecab8f` (1,380 s, beside the closing attempt's partition stages), 24.8
+minutes at `1133771` (1,487 s, beside layout trials), 17.9 minutes at `4bd0a1e`
 (1,071 s, beside layout trials and a detailed routing run),
 13.6 minutes at `63568ea` (816 s, beside the closing attempt's last checks), 16.8 minutes
 at `0ad9a20` (1,009 s, beside the closing attempt's partition stages),
