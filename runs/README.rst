@@ -210,6 +210,10 @@ enc-23x  fbc_enc    global route of enc-23w      +0.4      0           +6.0     
 top-24u  fbc        global route of top-24t      -3.1      -3.1        +6.0      10,638    fbc_route
                     repaired again; only the
                     flow's scan_en path fails
+enc-24   fbc_enc    final and GDS, 0 markers,    +0.5      0           +2.1      12,858    fbc_enc_route
+                    port gates balanced,
+                    SIGNOFF FAIL (port skew
+                    goal, 23.0 ps)
 =======  =========  ===========================  ========  ==========  ========  ========  ======================
 
 The partition's area counts its cells and banks, over a core of 14,972

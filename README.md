@@ -87,10 +87,11 @@ partition signed off.
 ## Releases
 
 Release 1.3 is the current release. Release 1.4 is not made: its closing
-attempt enc-20/top-23 (above, and `runs/signoff.rst`) gave SIGNOFF FAIL at
-the partition on clock-pin slew and its port skew goal, and at the top on
-`levels` alone. It waits until the mends of the defects found at the ports
-are laid out.
+attempt enc-20/top-23 gave SIGNOFF FAIL at the partition on clock-pin slew
+and its port skew goal, and at the top on `levels` alone. The mends of the
+defects found at the ports were then laid out in the closing attempt
+enc-24/top-25, whose partition failed the port skew goal alone (above), so
+no release was made from it either.
 
 Release 1.3 is commit `fac9069`, the commit of the closing run
 enc-19/top-22. One `make signoff RUN=enc-19+top-22 SIGNOFF_ARGS=--record`
