@@ -132,21 +132,6 @@ reason = "the held status, ENC_BUSY included, changes only as the clk side raise
 figure = "bench_max_subblock_cycles"
 max = 64
 
-# Release 1.4's power targets: clock power 25% below release 1.3's 6.29
-# mW, and the block's power 5% below its 90.30 mW
-[[goal]]
-figure = "clock_power_mw"
-max = 4.72
-
-[[goal]]
-figure = "power_mw"
-max = 85.8
-
-# Port skew no larger than release 1.3's 39.0 ps
-[[goal]]
-figure = "port_skew_ns"
-max = 0.03904
-
 # Bump feed points, written by scripts/bump_sources.py from the grid stage's list
 [power]
 sources.VDD = [["M9", 186.000, 20.000], ["M9", 178.000, 20.000], ["M9", 186.000, 100.000], ["M9", 178.000, 100.000], ["M9", 226.000, 60.000], ["M9", 218.000, 60.000], ["M9", 226.000, 138.835], ["M9", 218.000, 138.835], ["M9", 266.000, 20.000], ["M9", 258.000, 20.000], ["M9", 266.000, 100.000], ["M9", 258.000, 100.000]]

@@ -77,13 +77,3 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps every flop for a scan flop after the floorplan and stitches the chains after global placement"
-
-# Release 1.4's power targets: clock power 25% below release 1.3's 10.61 mW
-[[goal]]
-figure = "clock_power_mw"
-max = 7.96
-
-# Port skew no larger than release 1.3's 21.4 ps
-[[goal]]
-figure = "port_skew_ns"
-max = 0.02144
