@@ -214,6 +214,9 @@ enc-24   fbc_enc    final and GDS, 0 markers,    +0.5      0           +2.1     
                     port gates balanced,
                     SIGNOFF FAIL (port skew
                     goal, 23.0 ps)
+top-25   fbc        final and GDS on enc-24,     +16.9     0           +3.1      10,611    fbc_route
+                    0 markers, SIGNOFF FAIL
+                    (levels)
 =======  =========  ===========================  ========  ==========  ========  ========  ======================
 
 The partition's area counts its cells and banks, over a core of 14,972
