@@ -28,4 +28,22 @@ foreach {line name} [regexp -all -inline -line {^\s*parameter \\(\S+) } $cells] 
 hierarchy -top $top
 yosys proc
 opt_clean
+
+# Map bit-wise muxes to gates
+# read_slang leaves a $bwmux cell in the top, and write_verilog prints it as
+# an instance of a module named $bwmux, which Icarus lacks.
+bwmuxmap
 write_verilog -noattr $::env(OUT)
+
+# Refuse any internal cell left as an instance
+set netlist [open $::env(OUT)]
+set internal [regexp -all -inline -line {^\s*\\(\$\S+)\s+(?:#|\S+\s*\()} [read $netlist]]
+close $netlist
+set types {}
+foreach {line type} $internal {
+  lappend types $type
+}
+if {[llength $types] > 0} {
+  puts stderr "elaborate: $::env(OUT) instantiates [llength $types] internal cells that Icarus lacks ([join [lsort -unique $types] {, }])"
+  exit 1
+}
