@@ -13,3 +13,10 @@ set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports scan_mode]
 
 source [file join [file dirname [info script]] fbc_common.sdc]
+
+# Reset to the AXI4 valids
+# The common bound on rst_n is stated again for the gated valids alone. The
+# timer counts a bound that ends at an output port without the reference
+# pin's arrival, so this path has 394 ps inside the block as the budgets
+# give. The stand-alone files take that arrival from this bound as well.
+set_max_delay 937 -from [get_ports rst_n] -to [get_ports {axi_arvalid axi_awvalid axi_wvalid}]

@@ -87,7 +87,17 @@ if {[info exists ::env(SDC_SESSION)]} {
     proc set_output_delay {args} { record output $args }
     set records {}
   }
+  interp create bounds
+  foreach {command kind} {get_clocks clock get_ports port get_pins pin} {
+    bounds eval [list proc $command {args} "lmap name \[lindex \$args end\] {string cat $kind: \$name}"]
+  }
+  bounds eval {
+    proc set_max_delay {args} {
+      set ::arguments $args
+    }
+  }
   set others {}
+  set bounded {}
   foreach line [split $text "\n"] {
     set line [string trim $line]
     if {$line eq "" || [string match #* $line]} {
@@ -95,9 +105,20 @@ if {[info exists ::env(SDC_SESSION)]} {
     }
     if {[regexp {^set_(input|output)_delay\s} $line]} {
       parser eval $line
-    } else {
-      lappend others [regsub -all {\s+} $line " "]
+      continue
     }
+
+    # Keep a path delay that ends at output ports apart, with its ports and value
+    if {[regexp {^set_max_delay\s} $line]} {
+      bounds eval $line
+      set arguments [bounds eval {set ::arguments}]
+      set to [concat {*}[lindex $arguments [expr {[lsearch -exact $arguments -to] + 1}]]]
+      if {"-to" in $arguments && [llength $to] && [lsearch -not -glob $to port:*] < 0} {
+        lappend bounded $arguments
+        continue
+      }
+    }
+    lappend others [regsub -all {\s+} $line " "]
   }
 
   # Fold each reference pin's arrival into its delay, late for -max and early for -min
@@ -121,6 +142,51 @@ if {[info exists ::env(SDC_SESSION)]} {
         }
       }
     }
+  }
+
+  # Take each reference pin's late arrival from a path delay to its output ports
+  # The timer leaves that arrival out of the output delay at the end of a
+  # set_max_delay path, so the stand-alone value is the flow's less it.
+  set output_references [dict create]
+  foreach record [parser eval {set records}] {
+    lassign $record direction clock flags reference value ports
+    if {$direction eq "output" && "-min" ni $flags} {
+      foreach port $ports {
+        dict lappend output_references $port $reference
+      }
+    }
+  }
+  foreach arguments $bounded {
+    set value ""
+    set ends {}
+    set flags {}
+    for {set index 0} {$index < [llength $arguments]} {incr index} {
+      set word [lindex $arguments $index]
+      if {$word in {-from -to -through}} {
+        lappend ends $word [lsort [concat {*}[lindex $arguments [incr index]]]]
+      } elseif {[string match -* $word] && ![string is double -strict $word]} {
+        lappend flags $word
+      } else {
+        set value $word
+      }
+    }
+    set references {}
+    foreach item [concat {*}[lindex $arguments [expr {[lsearch -exact $arguments -to] + 1}]]] {
+      set port [string range $item 5 end]
+      if {[dict exists $output_references $port]} {
+        lappend references {*}[dict get $output_references $port]
+      }
+    }
+    set references [lsort -unique $references]
+    if {[llength $references] > 1} {
+      fail "set_max_delay $arguments ends at output ports with [llength $references] reference pins"
+    }
+    set late 0.0
+    if {[lindex $references 0] ne ""} {
+      set late [get_property [get_pins [lindex $references 0]] arrival_max_rise]
+    }
+    puts $handle [list delay [list max_delay {*}$ends {*}[lsort $flags]] [expr {$value - $late}]]
+    incr delays
   }
   foreach line $others {
     puts $handle [list other $line]

@@ -41,6 +41,15 @@ foreach command {set_input_delay set_output_delay} {
   } $command]
 }
 
+# Record the path delays that the constraints set
+rename ::set_max_delay ::real_set_max_delay
+proc ::set_max_delay {args} {
+  if {$::recording} {
+    lappend ::path_delays $args
+  }
+  tailcall ::real_set_max_delay {*}$args
+}
+
 # Write a command on a list of ports, a whole bus as name[*]
 proc port_command {prefix ports} {
   set names {}
@@ -147,12 +156,67 @@ proc plain_delays {command arguments} {
   }
   set others [lsearch -all -inline -not -regexp $flags {^-(max|min)$}]
   set sign [expr {$command eq "set_input_delay" ? 1 : -1}]
+  if {$command eq "set_output_delay" && "-max" in $sides} {
+    foreach port $ports {
+      dict set ::output_references [get_full_name $port] $reference
+    }
+  }
   set lines {}
   foreach side $sides {
     set value [expr {$delay + $sign * [arrival $reference [string range $side 1 end]]}]
     lappend lines [port_command [join [concat $command -clock $clock $others $side [number $value]]] $ports]
   }
   return $lines
+}
+
+# Write a path delay that ends at output ports with the reference's late arrival taken off
+# The timer leaves a reference pin's arrival out of an output delay that
+# ends a set_max_delay path, so the flow's bound counts the port's whole
+# budget. Folding the arrival into the port's delay would loosen such a
+# bound by that arrival, so it is taken from the bound as well. A path delay
+# that does not end at output ports is written as it stands.
+proc folded_path_delay {arguments} {
+  set value ""
+  set from {}
+  set to {}
+  set flags {}
+  for {set index 0} {$index < [llength $arguments]} {incr index} {
+    set word [lindex $arguments $index]
+    switch -- $word {
+      -from { set from [lindex $arguments [incr index]] }
+      -to { set to [lindex $arguments [incr index]] }
+      -ignore_clock_latency { lappend flags $word }
+      default {
+        if {[string match -* $word] && ![string is double -strict $word]} {
+          return {}
+        }
+        set value $word
+      }
+    }
+  }
+  if {![llength $to] || [lsearch -not -glob $to *_p_Port] >= 0} {
+    return {}
+  }
+  set references {}
+  foreach port $to {
+    if {[dict exists $::output_references [get_full_name $port]]} {
+      lappend references [dict get $::output_references [get_full_name $port]]
+    }
+  }
+  if {![llength $references]} {
+    return {}
+  }
+  if {[llength $references] != [llength $to] || [llength [lsort -unique $references]] != 1} {
+    fail "set_max_delay $arguments ends at outputs whose delays have different reference pins"
+  }
+  if {![llength $from] || [lsearch -not -glob $from *_p_Port] >= 0} {
+    fail "set_max_delay $arguments ends at output ports but starts elsewhere than at ports"
+  }
+  set late [arrival [lindex $references 0] max]
+  set text [port_command [join [concat set_max_delay [number [expr {$value - $late}]] $flags -from]] $from]
+  set ends [port_command "" $to]
+  return [list [format "# %s ps less the reference's late arrival of %.3f ps, as in the outputs' -max delays" [number $value] $late] \
+    "$text -to [string trim $ends]"]
 }
 
 # Walk a constraints file a statement at a time
@@ -163,6 +227,7 @@ proc plain_delays {command arguments} {
 # comments.
 set output {}
 set references [dict create]
+set output_references [dict create]
 proc walk {file} {
   global helper output
   if {![file readable $file]} {
@@ -219,6 +284,7 @@ proc walk {file} {
     }
 
     set ::recorded {}
+    set ::path_delays {}
     set ::recording 1
     if {[catch {uplevel #0 $command} message]} {
       fail "$file: $command: $message"
@@ -234,6 +300,12 @@ proc walk {file} {
       set pending {}
     } elseif {$first in {set proc}} {
       set dropped 1
+    } elseif {[llength $::path_delays] == 1 && [llength [set folded [folded_path_delay [lindex $::path_delays 0]]]]} {
+      lappend output {*}$pending
+      foreach line $folded {
+        lappend output [list text $line]
+      }
+      set pending {}
     } else {
       if {[catch {uplevel #0 [list subst -nocommands -nobackslashes $command]} plain]} {
         fail "$file: $command: $plain"
