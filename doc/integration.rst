@@ -330,7 +330,12 @@ scan chain 7       ``scan_in/out[7]``     pclk    30% of the period  --
 =================  =====================  ======  =================  ===================
 
 Both resets are bounded to 937 ps from their pins to the first stage of
-their synchronizers, with no hold check. Setup is checked with 28 ps of
+their synchronizers, with no hold check. ``rst_n`` also reaches AWVALID,
+WVALID and ARVALID through the gates that hold them low, and that path is
+bounded to 937 ps with the whole AXI4 budget of 515 ps and the uncertainty
+counted against it. It therefore has 394 ps inside the block, as the
+registered AXI4 outputs do, and took 334.2 ps to ``axi_arvalid`` at SS in
+run enc-24/top-25. Setup is checked with 28 ps of
 uncertainty and hold with 8 ps, with 5% OCV on cells and wires, and 10% on
 the SRAMs. Paths between ``clk`` and
 ``pclk`` are bounded to 937 ps without clock latency and have no hold
@@ -402,7 +407,11 @@ name its clock pin as the reference of every port delay. The hand-off files
 carry that register's arrival as a figure instead. Its late arrival is added
 to every ``-max`` input delay and taken from every ``-max`` output delay, and
 its early arrival is used in the same way for ``-min``, which is how the
-timer treats a reference pin. A comment above the budgets names the
+timer treats a reference pin. A bound that ends at output ports is the
+exception. The timer counts it without the reference pin's arrival, so the
+hand-off file takes the late arrival from the bound as well (937 ps less
+240.9 ps at SS for ``rst_n`` to the AXI4 valids), and the path keeps its
+394 ps. A comment above the budgets names the
 register, its two arrivals, the mean and the files that they were measured
 on. Figures are given rather than the reference pin because that register
 exists only inside the block's netlist. When you time the block through its
