@@ -15,8 +15,7 @@ set_case_analysis 1 [get_ports scan_mode]
 source [file join [file dirname [info script]] fbc_common.sdc]
 
 # Reset to the AXI4 valids
-# The common bound on rst_n is stated again for the gated valids alone. The
-# timer counts a bound that ends at an output port without the reference
-# pin's arrival, so this path has 394 ps inside the block as the budgets
-# give. The stand-alone files take that arrival from this bound as well.
+# Restate the common bound on rst_n for the gated valids alone. The timer
+# leaves the reference pin's arrival out of a bound that ends at an output,
+# so the path keeps the 394 ps inside the block that the budgets give.
 set_max_delay 937 -from [get_ports rst_n] -to [get_ports {axi_arvalid axi_awvalid axi_wvalid}]
