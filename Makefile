@@ -260,10 +260,14 @@ signoff-fbc: fbc-gds $(BUILD)/fbc/views/fbc.lef
 # Every level from its sources to GDS and both sign-off runs whole, the
 # partition's while the top is built, then the project's checks and the
 # hand-off views, which take the checks' drop maps and isolation log
+# The top's run starts only after the partition's has ended, because its
+# levels check reads the partition's verdict. A top already built would
+# otherwise be judged while the partition's run is still going.
 .PHONY: signoff
 signoff:
 	@rm -f $(BUILD)/signoff/fbc_enc.status $(BUILD)/signoff/fbc.status
-	@$(MAKE) -j 2 signoff-fbc_enc signoff-fbc
+	@$(MAKE) -j 2 signoff-fbc_enc fbc-gds $(BUILD)/fbc/views/fbc.lef
+	@$(MAKE) signoff-fbc
 	@status=0; \
 	for level in fbc_enc fbc; do \
 	  verdict=$$(cat $(BUILD)/signoff/$$level.status 2>/dev/null); \
