@@ -9,11 +9,10 @@ the switched supply VDD_ENC, clamped into the always-on top. The block's
 ports, registers and ordering rules are in the interface guide, and its
 function is in the block plan.
 
-Figures are from the closing run, enc-19 (partition) and top-22 (top, on
-enc-19's views), built by one ``make signoff`` from a clean clone of
-commit ``fac9069``, as the run records give them (Sign-off runs), except
-where a table or sentence names another run. The partition of enc-19 is
-enc-18's layout, rebuilt byte for byte from the same inputs.
+Figures are from the closing run, enc-24 (partition) and top-25 (top, on
+enc-24's views), built by one ``make signoff`` at commit ``7eef427``, as
+its sign-off reports, checks and hand-off give them, except where a table
+or sentence names another run.
 
 Outline and placement
 ---------------------
@@ -96,15 +95,15 @@ Supplies and power
 =======  =======  =======================  =============================  =====================  =========================
 rail     voltage  domain                   switched                       power at the workload  static drop
 =======  =======  =======================  =============================  =====================  =========================
-VDD      0.70 V   top, always on           no                             33.75 mW               1.77% (top-22)
-VDD_ENC  0.70 V   ``fbc_enc`` (``u_enc``)  by the SoC, outside the block  56.56 mW (enc-19)      0.34% inside (enc-19) and
-                                                                                                 1.44% at the top (top-22)
-VSS      0 V      both                     no                             90.30 mW (top-22)      0.34% and 1.62%
+VDD      0.70 V   top, always on           no                             21.78 mW               1.14% (top-25)
+VDD_ENC  0.70 V   ``fbc_enc`` (``u_enc``)  by the SoC, outside the block  37.82 mW (enc-24)      0.20% inside (enc-24) and
+                                                                                                 0.96% at the top (top-25)
+VSS      0 V      both                     no                             59.60 mW (top-25)      0.20% and 1.12%
 =======  =======  =======================  =============================  =====================  =========================
 
 Power is at TT, in ``func``, on the bench's ``workload`` run. The top's
-run gives 90.30 mW for the whole block and the partition's own run 56.56
-mW, so VDD is taken as the difference, 33.75 mW. The drop limit is 3% at
+run gives 59.60 mW for the whole block and the partition's own run 37.82
+mW, so VDD is taken as the difference, 21.78 mW. The drop limit is 3% at
 1.25 times the workload's power, which is 2.4% at the workload, and the
 specification gives 1.9% of it to the top and 0.5% to the partition.
 
@@ -115,19 +114,19 @@ drops add, so the top's maps of VDD_ENC and VSS in the hand-off
 (``ir/fbc_VDD_ENC.png`` and ``ir/fbc_VSS.png``) show the partition's own
 run over its outline with the top's drop at ``u_enc`` added to every node.
 Outside the partition, the VSS map shows the top's own nodes. In the
-closing run enc-19/top-22 of release 1.3, the sums are:
+closing run enc-24/top-25, the sums are:
 
-=======  =================  ===================  =================  ==========================================
+=======  =================  ===================  =================  ==================================================
 rail     top, at ``u_enc``  partition, worst     sum, worst         place of the worst sum (um)
-=======  =================  ===================  =================  ==========================================
-VDD_ENC  10.08 mV (1.44%)   2.36 mV (0.34%)      12.44 mV (1.78%)   (39.18, 16.99), staging bank 1 of lane 3
-VSS      7.31 mV (1.04%)    2.37 mV (0.34%)      9.68 mV (1.38%)    (12.39, 135.41), staging bank 0 of lane 0
-=======  =================  ===================  =================  ==========================================
+=======  =================  ===================  =================  ==================================================
+VDD_ENC  6.74 mV (0.96%)    1.39 mV (0.20%)      8.13 mV (1.16%)    (58.63, 83.95), clock buffer ``clkbuf_1_0_0_clk``
+VSS      4.87 mV (0.70%)    1.40 mV (0.20%)      6.27 mV (0.90%)    (12.39, 135.41), staging bank 0 of lane 0
+=======  =================  ===================  =================  ==================================================
 
 Places are in the block's coordinates, and percentages are of the 0.70 V
-supply. The block's worst VSS drop is still the top's own, 11.32 mV
-(1.62%) at the fetch buffer of decoder lane 1 (287.14, 22.94 um). The
-project's ``ir_maps`` check fails when a sum exceeds 2.4%.
+supply. The block's worst VSS drop is the top's own, 7.87 mV (1.12%) at
+the input buffer of ``pix_data[113]`` in the west channel (0.86, 84.51 um).
+The project's ``ir_maps`` check fails when a sum exceeds 2.4%.
 
 The block holds no power switch. You switch VDD_ENC and keep VDD on
 whenever the block is in use. Both rails have the same voltage, so no level
@@ -148,8 +147,8 @@ To power the encoder up, turn VDD_ENC on, wait until it is stable, then
 lower ``pwr_req``. The block starts the encode clock and holds the partition
 in reset for 16 cycles, opens the clamps for 4 more cycles while the reset
 holds, then releases the reset and lowers ``pwr_ack``. In the isolation
-simulation of the final netlists, ``pwr_ack`` fell 21.9 ns after the rail
-returned, with ``pwr_req`` lowered one cycle after the rail.
+simulation of the final netlists of enc-24/top-25, ``pwr_ack`` fell 21.9 ns
+after the rail returned, with ``pwr_req`` lowered one cycle after the rail.
 
 To power it down, raise ``pwr_req``. The pixel port finishes the tile in
 progress and then holds ``pix_ready`` low, the lanes drain, and every body
@@ -191,25 +190,26 @@ both       10 ns     scan shift, from the tester
 
 Each level's tree is built from its own clock pin. Insertion delay is the
 late arrival of the rising edge at every register and SRAM clock pin, flat
-from the ``clk`` pin at SS with the constraints' 5% derate, in runs top-22
-and enc-19:
+from the clock pin at SS with the constraints' 5% derate, in runs top-25
+and enc-24:
 
 ===========  ========  =====  ========  =========  ========
 domain       sinks     SRAMs  min (ps)  mean (ps)  max (ps)
 ===========  ========  =====  ========  =========  ========
-top          8,969     4      201.6     259.0      312.4
-partition    11,777    8      255.9     288.7      315.1
+top, clk     9,749     4      198.9     240.5      262.5
+partition    14,021    8      242.9     282.6      327.3
+top, pclk    190       0      101.6     103.0      106.0
 ===========  ========  =====  ========  =========  ========
 
 The port budgets below count from the mean clock arrival at the block's
 port registers, so that is the figure that your tree must balance against.
-The sign-off run top-22 measures it in ``func`` with the mode constraints:
+The sign-off run top-25 measures it in ``func`` with the mode constraints:
 
 =========  ========  ========  ========
 clock      SS (ps)   TT (ps)   FF (ps)
 =========  ========  ========  ========
-``clk``    237.5     188.0     162.4
-``pclk``   91.0      66.7      54.0
+``clk``    221.4     173.4     147.8
+``pclk``   95.2      70.4      57.2
 =========  ========  ========  ========
 
 Deliver each clock to the registers that face the block that much later
@@ -230,64 +230,65 @@ apply your own derate.
 The insertion table above is measured with the block's own constraints,
 so a ``BUFx2_ASAP7_75t_R`` drives each clock pin and every delay carries
 the 5% derate. The flat figure is then the buffer's own delay plus the
-arc at the buffer's transition, both derated. At SS, in run top-22 with
-enc-19 (rising edge):
+arc at the buffer's transition, both derated. At SS, in run top-25 with
+enc-24 (rising edge):
 
 ===========================================  ========  ========
 figure                                       ``clk``   ``pclk``
 ===========================================  ========  ========
-transition at the pin from the buffer        31.4 ps   65.6 ps
-buffer delay to the pin's first loads        12.7 ps   29.6 ps
-``max_clock_tree_path`` at that transition   287.6 ps  71.7 ps
-latest sink, flat, without derate            300.1 ps  98.3 ps
-latest sink, flat, with the 5% derate        315.1 ps  103.2 ps
+transition at the pin from the buffer        31.4 ps   61.5 ps
+buffer delay to the pin's first loads        12.7 ps   27.6 ps
+``max_clock_tree_path`` at that transition   299.2 ps  76.1 ps
+latest sink, flat, without derate            311.7 ps  100.9 ps
+latest sink, flat, with the 5% derate        327.3 ps  106.0 ps
 ===========================================  ========  ========
 
-For ``pclk`` the sum is 3 ps above the flat figure, because the buffer
-drives 2.4 ps of wire before the root buffer, which counts in the flat
-buffer delay and also in the arc. The insertion table gives the earliest
-sink by its late arrival (201.6 ps). The ``min_clock_tree_path`` arc
-is the earliest early arrival, 170.9 ps at the buffer's early transition
+For ``pclk`` the sum is 2.7 ps above the flat figure, because the wire
+that the buffer drives before the root buffer counts in the flat buffer
+delay and also in the arc. The insertion table gives the earliest ``clk``
+sink by its late arrival (198.9 ps). The ``min_clock_tree_path`` arc
+is the earliest early arrival, 168.8 ps at the buffer's early transition
 of 24.7 ps. With the buffer and the 0.95 early derate, the flat earliest
-arrival is 171.2 ps.
+arrival is 169.2 ps.
 
 The arcs of release 1.3 were scalars written at an ideal clock edge, so
 the top's ``max_clock_tree_path`` at SS read 279.7 ps against 315.1 ps
-flat. The buffer's delay took 12.5 ps of the difference, the derate 15.0
-ps, the transition at the pin 3.4 ps, and the partition's pin 4.5 ps,
-where the top delivers 21.2 ps of transition. Rebuilt from the final
-databases of enc-19 and top-22, the rising arcs read:
+flat in run top-22. The buffer's delay took 12.5 ps of the difference, the
+derate 15.0 ps, the transition at the pin 3.4 ps, and the partition's pin
+4.5 ps, where the top delivers 21.2 ps of transition. The views of enc-24
+and top-25 hold tables, and their rising arcs read:
 
 =========  =====  ======  =================  ==================  ==================
 level      clock  corner  release 1.3        at 0 ps             at 40 ps
                           min / max (ps)     min / max (ps)      min / max (ps)
 =========  =====  ======  =================  ==================  ==================
-fbc        clk    SS      165.9 / 279.7      165.9 / 284.2       173.1 / 288.1
-fbc        clk    TT      135.1 / 227.6      135.1 / 227.6       140.7 / 233.2
-fbc        clk    FF      119.3 / 202.2      119.3 / 202.2       123.8 / 206.8
-fbc        pclk   SS      50.4 / 61.6        50.4 / 61.6         57.8 / 68.9
-fbc        pclk   TT      40.2 / 50.2        40.2 / 50.2         46.0 / 55.9
-fbc        pclk   FF      35.0 / 44.8        35.0 / 44.8         39.7 / 49.3
-fbc_enc    clk    SS      195.6 / 263.9      195.6 / 263.9       203.0 / 271.3
-fbc_enc    clk    TT      154.9 / 204.2      154.9 / 204.2       160.6 / 209.9
-fbc_enc    clk    FF      133.4 / 175.8      133.4 / 175.8       138.0 / 180.4
+fbc        clk    SS      165.9 / 279.7      163.8 / 295.8       171.1 / 299.7
+fbc        clk    TT      135.1 / 227.6      132.4 / 228.2       137.9 / 231.0
+fbc        clk    FF      119.3 / 202.2      116.1 / 192.8       120.7 / 194.9
+fbc        pclk   SS      50.4 / 61.6        58.3 / 66.1         65.9 / 73.6
+fbc        pclk   TT      40.2 / 50.2        46.7 / 53.2         52.7 / 59.0
+fbc        pclk   FF      35.0 / 44.8        40.6 / 46.6         45.5 / 51.4
+fbc_enc    clk    SS      195.6 / 263.9      185.4 / 275.7       192.7 / 283.1
+fbc_enc    clk    TT      154.9 / 204.2      143.9 / 213.8       149.6 / 219.4
+fbc_enc    clk    FF      133.4 / 175.8      122.3 / 181.3       127.0 / 185.9
 =========  =====  ======  =================  ==================  ==================
 
 ``make handoff`` compares the SS arcs of both levels with the flat clock
 check of the same build, and fails on a difference above 2.0 ps. The
 flat figures there are measured with the views constraints and the
 buffer's transition at each clock pin, and with the transition that
-the top delivers at the partition's pin. On the rebuilt views of enc-19
-and top-22 every arc agrees within 0.2 ps. The flat check measures SS only, so the TT and FF arcs
-are not compared.
+the top delivers at the partition's pin. On the views of enc-24 and
+top-25 every arc agrees within 0.2 ps. The flat check measures SS only, so
+the TT and FF arcs are not compared.
 
 The partition's other arcs are still written at an ideal clock edge,
 so in the top its outputs come about 4.5 ps later at SS than its view
-says. Timing the top with the new partition views gives the same slack
-as with those of release 1.3 (setup +16.6 ps at SS, hold +4.5 ps at FF in
-``func``, identical to 0.01 ps), because its other arcs are unchanged and
-OpenSTA times no path through the tree arcs. The flat timing check covers
-the partition's real clock.
+says (top-25 delivers 20.9 ps of transition to the partition's pin). In
+run top-22, timing the top with the new partition views gave the same
+slack as with those of release 1.3 (setup +16.6 ps at SS, hold +4.5 ps at
+FF in ``func``, identical to 0.01 ps), because its other arcs are
+unchanged and OpenSTA times no path through the tree arcs. The flat timing
+check covers the partition's real clock.
 
 Both resets are active low, asserted asynchronously and released through
 two synchronizer flops into their own clock. Assert both together at
@@ -375,26 +376,27 @@ therefore keep their functional bound and have no hold check in capture.
 The top's file also marks the enable of the encode clock gate don't-care,
 because OpenSTA stops the clock at a gate whose enable is held at 1.
 
-Capture timing of the closing run enc-19/top-22, with the sign-off runs'
+Capture timing of the closing run enc-24/top-25, with the sign-off runs'
 netlists and parasitics, and the partition as its Liberty view when the
 top is timed alone (slack in ps):
 
 ================  ========  =======  ========  =======
 design            setup SS  hold SS  setup FF  hold FF
 ================  ========  =======  ========  =======
-partition alone   +6,705.3  +20.9    +6,824.8  +2.0
-top alone         +665.8    +26.0    +793.2    +4.5
-flat              +665.8    +20.9    +793.2    +2.0
+partition alone   +6,709.3  +20.6    +6,824.2  +2.1
+top alone         +59.8     +22.8    +195.8    +3.1
+flat              +59.8     +20.6    +195.8    +2.1
 ================  ========  =======  ========  =======
 
-Hold in capture is the same as in ``func`` at every level, because capture
-times the functional paths on the same trees and hold does not depend on
-the period. The worst hold endpoint is the write data of the partition's
-staging SRAM (``g_lane[0].head_data[57]`` to ``u_bank0`` ``wd_in[57]``),
-and at the top ``u_hdr_cache.write_key[22]`` from ``last_hdr_addr[14]``.
-Setup is set by the one-period bound on the crossings
-(``u_cfg.held_fresh_q`` to ``u_cfg.errors_q[3]``) and, in the partition, by
-the scan-out budget.
+Hold in capture is the same as in ``func`` flat and at the top, because
+capture times the functional paths on the same trees and hold does not
+depend on the period. The partition alone differs at SS, where its
+``func`` constraints give the path from ``scan_in[0]`` +20.3 ps and
+capture gives it +21.2 ps. The worst hold endpoint is the write data of the partition's
+staging SRAM (``in_data[27]`` to ``wd_in[27]`` of lane 1's ``u_bank0``),
+and at the top that of the header cache's data SRAM (``wd_in[73]``, from
+``u_hdr_writer``). Setup is set by the bound from ``rst_n`` to the AXI4
+valids (``axi_arvalid``) and, in the partition, by the scan-out budget.
 
 Parasitics are extracted at the platform's one RC corner (typical), which
 serves SS, TT and FF alike.
@@ -425,14 +427,14 @@ in a fresh session. Every port delay (per clock, side and edge) and every
 port's worst setup and hold slack must be within 0.1 ps of what the flow's
 own constraints give in the same kind of session. Every other constraint
 must be written back alike, and the file must read without a warning. The
-SS figures of run enc-19/top-22 are:
+SS figures of run enc-24/top-25 are:
 
 ===========  ==========  =====  =========  =========  =========  ==========
 level        mode        clock  registers  mean (ps)  late (ps)  early (ps)
 ===========  ==========  =====  =========  =========  =========  ==========
-``fbc``      every mode  clk    8,970      237.4      259.5      215.4
-``fbc``      every mode  pclk   191        91.0       99.2       82.8
-``fbc_enc``  every mode  clk    11,777     239.9      260.1      219.7
+``fbc``      every mode  clk    9,750      221.4      240.9      201.9
+``fbc``      every mode  pclk   190        95.2       103.1      87.4
+``fbc_enc``  every mode  clk    14,021     234.9      253.3      216.5
 ===========  ==========  =====  =========  =========  =========  ==========
 
 In the kit's Liberty the clock gates' arcs from ``CLK`` to ``GCLK`` carry
@@ -440,29 +442,30 @@ conditions on their enables, and OpenSTA gives ``GCLK`` no clock arrival
 while case analysis holds an enable at 1, as ``scan_en`` does in
 ``scan_shift``. The session marks every gate's enables don't-care before
 the constraints are read, so each mean counts every register, in
-``scan_shift`` as in ``func``. The sign-off runs of top-22 name the same
-reference registers in both modes. Without the marks, the top's
-``scan_shift`` mean rested on the 1,261 registers that no gate drives
-(208.1 ps at SS) and the partition's on 1,556 (244.3 ps).
+``scan_shift`` as in ``func``. The hand-off of enc-24/top-25 names the
+same reference registers in every mode. Without the marks, in runs enc-19
+and top-22, the top's ``scan_shift`` mean rested on the 1,261 registers
+that no gate drives (208.1 ps at SS) and the partition's on 1,556
+(244.3 ps).
 
 Test
 ----
 
 Every flop is a scan flop, stitched by location. Each chain lies in one
 domain and on one clock, and none ends on a synchronizer's first stage.
-Lengths are from runs enc-17 and top-20 (the same as in enc-13 to top-19):
+Lengths are from runs enc-24 and top-25:
 
-=======  ===========  ======  ======
+=======  ===========  ======  ==========
 chain    domain       clock   flops
-=======  ===========  ======  ======
-0 to 2   partition    clk     2,942 each
-3        partition    clk     2,943
-4, 5     top          clk     2,988 each
-6        top          clk     2,989
-7        top          pclk    191
-=======  ===========  ======  ======
+=======  ===========  ======  ==========
+0 to 2   partition    clk     3,503 each
+3        partition    clk     3,504
+4, 5     top          clk     3,248 each
+6        top          clk     3,249
+7        top          pclk    190
+=======  ===========  ======  ==========
 
-Shift both clocks at 100 MHz, so the longest chain loads in 29.9 us.
+Shift both clocks at 100 MHz, so the longest chain loads in 35.0 us.
 ``scan_en`` selects the scan inputs of every flop and is also the clock
 gates' test enable. ``scan_mode`` opens the clamps and forces the encode
 clock on, so both domains shift and capture together, and VDD_ENC must be
