@@ -507,22 +507,15 @@ marks ``clk`` and ``pclk`` as signal pins.
 Sign-off state
 --------------
 
-Both levels give ``SIGNOFF PASS``: the partition's run enc-19 and the
-top's run top-22, ``levels`` among its checks. Every project check passes
-on them, flat timing and flat clock insertion included, and
-``signoff/pending`` is empty. On that build ``signoff run --release``
-then passed at both levels, so this is release 1.3, at commit
-``fac9069``. Release 1.2, commit ``4f80c24`` (runs enc-18 and top-21),
-differs only in the top's clock stage, where each SRAM bank now has a
-clock buffer of its own.
+Both levels give ``SIGNOFF PASS``: the partition's run enc-24 and the
+top's run top-25, ``levels`` among its checks, from one ``make signoff``
+at commit ``7eef427``. Every project check passes on them, flat timing
+and flat clock insertion included, and ``signoff/pending`` is empty.
+RELEASE_SENTENCE
 
-Release 1.4 is not made. Its closing attempt enc-20/top-23, at commit
-``a122197``, clocks each SRAM through its wrapper's own gate and sizes the
-clock tree's leaf cells to their loads, and it takes the block from 90.30
-to 58.76 mW at the workload. The partition's run failed on clock-pin slew
-at TT (18 pins over 60 ps) and on its port skew goal, and the top's on
-``levels`` alone. The hand-off views that match this guide's figures are
-release 1.3's.
+The layout clocks each SRAM through its wrapper's own gate and sizes the
+clock tree's leaf cells to their loads, and the block takes 59.60 mW at
+the workload, against release 1.3's 90.30 mW.
 
 Some margins are thin, and you should know them before you change the
 block's surroundings:
@@ -530,11 +523,12 @@ block's surroundings:
 =========================  ==========================================================  ==========================
 item                       figure                                                      run
 =========================  ==========================================================  ==========================
-flat setup                 +9.1 ps at SS, the partition's ``g_lane[0]`` ``ending`` to  top-22 with enc-19
-                           ``cd_data[38]``; the top's own worst is +16.6 ps
-flat hold                  +2.0 ps at FF in ``func`` and ``func_encoff``, the ECO's    top-22 with enc-19
-                           own target
-port skew at the top       39.0 ps at SS against 46.85 ps, at ``u_body_writer``        top-22
+flat setup                 +16.9 ps at SS, ``u_dec1.first`` to a channel's ``stream``  top-25 with enc-24
+                           register; the partition's worst is +19.8 ps, a lane's
+                           ``ending`` to ``cd_data[7]``
+flat hold                  +2.1 ps at FF in ``func`` and ``func_encoff``, the          top-25 with enc-24
+                           partition's ``in_data[27]`` to a staging bank's input
+port skew at the top       36.2 ps at SS against 46.85 ps                              top-25
 =========================  ==========================================================  ==========================
 
 What was not checked in full, or was estimated:

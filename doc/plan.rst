@@ -852,18 +852,17 @@ loads together; the SRAM wrappers' read registers are the largest group
 still clocked in every cycle (Clock and SRAM power, Gating coverage).
 
 ==============================  =================  =================
-power at TT, workload (mW)      release 1.3        enc-20/top-23
+power at TT, workload (mW)      release 1.3        enc-24/top-25
 ==============================  =================  =================
-partition                       56.56              37.41
-partition clock network         10.61              5.31
-block                           90.30              58.76
-top's clock network             6.29               3.16
+partition                       56.56              37.82
+partition clock network         10.61              5.61
+block                           90.30              59.60
+top's clock network             6.29               3.28
 ==============================  =================  =================
 
-The enc-20/top-23 figures are not signed off. The partition's sized leaf
-cells left 18 register clock pins over the kit's 60 ps of clock slew at
-TT, behind leaf nets that detailed routing lengthened, and the sizing
-must answer for the routed wires before a release takes it.
+The enc-24/top-25 figures are from its sign-off runs. Global routing cuts
+each leaf clock net that strays from its registers, so the sized leaf
+cells keep the clock-pin slew at 32.6 ps at TT in the partition.
 
 Timing budgets
 ~~~~~~~~~~~~~~

@@ -1,30 +1,30 @@
 name,figure,value
 fbc,bench_subblock_cycles,64
 fbc,bench_tile_cycles,64
-fbc,cell_area_um2,7132.45
+fbc,cell_area_um2,7330.02
 fbc,core_area_um2,43624.5
 fbc,die_area_um2,43784.3
-fbc,excepted_endpoints,546
-fbc,exceptions,13
-fbc,hold_slack_ns,0.004476
+fbc,excepted_endpoints,573
+fbc,exceptions,16
+fbc,hold_slack_ns,0.003088
 fbc,max_delays_ns,0.937
 fbc,period_ns,0.937
-fbc,power_mw,90.3029
-fbc,setup_slack_ns,0.01663
-fbc,synth_cells,42901
-fbc,timed_endpoints,57606
-fbc,wire_length_um,277198
+fbc,power_mw,59.5975
+fbc,setup_slack_ns,0.016883
+fbc,synth_cells,47433
+fbc,timed_endpoints,62514
+fbc,wire_length_um,301874
 fbc_enc,bench_subblock_cycles,64
 fbc_enc,bench_tile_cycles,64
-fbc_enc,cell_area_um2,9164.75
+fbc_enc,cell_area_um2,9880.31
 fbc_enc,core_area_um2,22660.8
 fbc_enc,die_area_um2,22746.1
 fbc_enc,excepted_endpoints,0
 fbc_enc,exceptions,2
-fbc_enc,hold_slack_ns,0.002032
+fbc_enc,hold_slack_ns,0.002127
 fbc_enc,period_ns,0.937
-fbc_enc,power_mw,56.5559
-fbc_enc,setup_slack_ns,0.009099
-fbc_enc,synth_cells,56956
-fbc_enc,timed_endpoints,49270
-fbc_enc,wire_length_um,413888
+fbc_enc,power_mw,37.8197
+fbc_enc,setup_slack_ns,0.016409
+fbc_enc,synth_cells,61462
+fbc_enc,timed_endpoints,58388
+fbc_enc,wire_length_um,425148
