@@ -10,9 +10,10 @@ ports, registers and ordering rules are in the interface guide, and its
 function is in the block plan.
 
 Figures are from the closing run, enc-24 (partition) and top-25 (top, on
-enc-24's views), built by one ``make signoff`` at commit ``7eef427``, as
-its sign-off reports, checks and hand-off give them, except where a table
-or sentence names another run.
+enc-24's views), laid out from commit ``8ecab8f`` and signed off by one
+``make signoff`` at commit ``7eef427``, as its sign-off reports, checks
+and hand-off give them, except where a table or sentence names another
+run.
 
 Outline and placement
 ---------------------
@@ -511,7 +512,10 @@ Both levels give ``SIGNOFF PASS``: the partition's run enc-24 and the
 top's run top-25, ``levels`` among its checks, from one ``make signoff``
 at commit ``7eef427``. Every project check passes on them, flat timing
 and flat clock insertion included, and ``signoff/pending`` is empty.
-RELEASE_SENTENCE
+On that build ``signoff run --release`` then passed at both levels, so
+this is release 1.5, at commit ``7eef427``. Release 1.3, commit
+``fac9069`` (runs enc-19 and top-22), is the one before it. Release 1.4
+is deferred.
 
 The layout clocks each SRAM through its wrapper's own gate and sizes the
 clock tree's leaf cells to their loads, and the block takes 59.60 mW at
@@ -537,7 +541,7 @@ What was not checked in full, or was estimated:
   at every corner, and their power and drop rest on the specification's
   figures, so every SRAM figure is an estimate.
 - DRC ran on sampled windows, 48 of the partition's 240 and 90 of the
-  top's 450, and 39,849 and 93,056 markers in the rules that stock blocks
+  top's 450, and 41,098 and 92,310 markers in the rules that stock blocks
   break too were not judged. The SRAM macros are black boxes there.
 - The kit has no antenna rules, so no antenna check ran.
 - Equivalence was proved in full at both levels in the closing run, but
