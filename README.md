@@ -270,8 +270,9 @@ runs the sign-off command's `lock`, `design`, `bench` and `mutants`
 checks at both levels and `coverage` at the top, the partition's flow through global
 placement and scan stitching with its own checks, `signoff run --early` on
 the partition's placed database and on the top's synthesized netlist, and
-the floorplan check. From a clean clone it took 19.4 minutes at commit
-`7eef427` (1,166 s, beside the closing run's sign-off), 23.0 minutes at
+the floorplan check. From a clean clone it took 18.1 minutes at commit
+`c48fc30` (1,083 s, alone), 19.4 minutes at `7eef427` (1,166 s, beside
+the closing run's sign-off), 23.0 minutes at
 `8ecab8f` (1,380 s, beside the closing attempt's partition stages), 24.8
 minutes at `1133771` (1,487 s, beside layout trials), 17.9 minutes at `4bd0a1e`
 (1,071 s, beside layout trials and a detailed routing run),
