@@ -1568,6 +1568,96 @@ module fbc_tb;
       fail($sformatf("%s: subblock_cycles %0.2f above 64", what, (sub0 > sub1) ? sub0 : sub1));
   endtask
 
+  // Time one port that alternates raw and coded sub-blocks against one
+  // that reads coded ones only. Tiles come in pairs, a raw tile and a coded
+  // one, read as raw 0, coded 0, raw 1, coded 1 and so on. With cached set,
+  // every header is read once before the timed requests. Otherwise each
+  // tile is fresh, so misses_every_request gives a miss on every request
+  // and its clear value one miss in four.
+  task automatic mixed_rate(input string what, input int mixed_port, input bit cached, input bit misses_every_request);
+    int requests;
+    int base;
+    int done0;
+    int done1;
+    int reads;
+    int number;
+    int tile;
+    int k;
+    int sub;
+    int fresh [$];
+    bit placed [int];
+    int tiles [2][$];
+    int subs [2][$];
+    real sub0;
+    real sub1;
+
+    requests = 96;
+    reads = misses_every_request ? 1 : 4;
+    base = 4096 + 512 * miss_phases;
+    miss_phases++;
+
+    // Pick each port's tiles and sub-blocks
+    /* verilator unroll_disable */
+    for (int i = 0; i < requests; i++)
+      for (int port = 0; port < 2; port++) begin
+        if (port == mixed_port) begin
+          number = (i / 2) / reads;
+          tile = base + 128 * port + 64 * (i % 2) + number;
+          if (i % 2 == 0) begin
+            k = case_of(RAW, (number + 3 * port) % set_count[RAW]);
+            sub = (i / 2) % 4;
+            if (!vec_hdr[k][80 + sub]) begin
+              fail($sformatf("%s: raw case %0d sub-block %0d is coded", what, k, sub));
+              return;
+            end
+          end else begin
+            k = case_of(FRONTLOAD, (number + 3 * port) % set_count[FRONTLOAD]);
+            sub = four_beat_sub(k, i / 2);
+          end
+        end else begin
+          number = i / reads;
+          tile = base + 128 * port + number;
+          k = case_of(FRONTLOAD, (number + 5 * port) % set_count[FRONTLOAD]);
+          sub = four_beat_sub(k, i);
+        end
+        if (sub < 0) begin
+          fail($sformatf("%s: frontload case %0d has no sub-block of four-beat substreams", what, k));
+          return;
+        end
+        if (!placed.exists(tile)) begin
+          placed[tile] = 1;
+          preload(tile, k);
+          fresh.push_back(tile);
+        end
+        tiles[port].push_back(tile);
+        subs[port].push_back(sub);
+      end
+
+    // Read every header once, untimed
+    if (cached) begin
+      foreach (fresh[i])
+        request(i % 2, fresh[i], 0);
+      wait_tex_idle(300 * fresh.size(), what);
+    end
+
+    done0 = u_tex0.completed;
+    done1 = u_tex1.completed;
+    /* verilator unroll_disable */
+    for (int i = 0; i < requests; i++)
+      for (int port = 0; port < 2; port++)
+        request(port, tiles[port][i], subs[port][i]);
+    $display("%s: %0d requests a port queued at cycle %0d", what, requests, cycle);
+    wait_tex_idle(300 * requests, what);
+
+    sub0 = mean_spacing(u_tex0.done_cycle, done0 + 8, done0 + requests - 1);
+    sub1 = mean_spacing(u_tex1.done_cycle, done1 + 8, done1 + requests - 1);
+    $display("%s: subblock_cycles lane 0 %0.2f lane 1 %0.2f", what, sub0, sub1);
+    if (sub0 == 0.0 || sub1 == 0.0)
+      fail($sformatf("%s: no sub-block rate was measured", what));
+    else if (sub0 > 64.0 || sub1 > 64.0)
+      fail($sformatf("%s: subblock_cycles %0.2f above 64", what, (sub0 > sub1) ? sub0 : sub1));
+  endtask
+
   // Time header misses at the run's own latency. The 10 to 16 run answers
   // in order and the others oldest ready first, so both orders that the
   // plan allows are timed.
@@ -1577,11 +1667,29 @@ module fbc_tb;
     if (steady_read_max <= 16) begin
       l2_reads(steady_read_min, steady_read_max, 0);
       miss_rate({"frontload three misses in four, ", range, " in order"}, 96, 1);
+
+      // Sweep fixed latencies with raw and coded sub-blocks on one port and every header cached
+      /* verilator unroll_disable */
+      for (int latency = 8; latency <= 40; latency += 8)
+        for (int port = 0; port < 2; port++) begin
+          l2_reads(latency, latency, 1);
+          mixed_rate($sformatf("frontload mixed on port %0d, headers cached, L2 %0d oldest first", port, latency), port, 1, 0);
+        end
     end else if (steady_read_min >= 54) begin
       l2_reads(steady_read_min, steady_read_max, 1);
       miss_rate({"frontload three misses in four, ", range, " oldest first"}, 96, 1);
       l2_reads(60, 60, 1);
       miss_rate("frontload three misses in four, L2 60 oldest first", 96, 1);
+
+      // Repeat with raw and coded sub-blocks on one port and one miss in four
+      /* verilator unroll_disable */
+      for (int port = 0; port < 2; port++) begin
+        l2_reads(steady_read_min, steady_read_max, 1);
+        mixed_rate({$sformatf("frontload mixed on port %0d, one miss in four, ", port), range, " oldest first"}, port, 0, 0);
+        l2_reads(60, 60, 1);
+        mixed_rate($sformatf("frontload mixed on port %0d, one miss in four, L2 60 oldest first", port), port, 0, 0);
+        mixed_rate($sformatf("frontload mixed on port %0d, headers cached, L2 60 oldest first", port), port, 1, 0);
+      end
     end else begin
       l2_reads(steady_read_min, steady_read_max, 1);
       miss_rate({"frontload three misses in four, ", range, " oldest first"}, 96, 1);
@@ -1601,6 +1709,14 @@ module fbc_tb;
         miss_rate($sformatf("frontload miss on every request, raw on port %0d, L2 %0d oldest first", (latency / 8) % 2, latency),
                   32, 0, (latency / 8) % 2);
       end
+
+      // Sweep again with raw and coded sub-blocks on one port
+      /* verilator unroll_disable */
+      for (int latency = 8; latency <= 40; latency += 8)
+        for (int port = 0; port < 2; port++) begin
+          l2_reads(latency, latency, 1);
+          mixed_rate($sformatf("frontload mixed on port %0d, miss on every request, L2 %0d oldest first", port, latency), port, 0, 1);
+        end
     end
     u_mem.oldest_first = 0;
   endtask
