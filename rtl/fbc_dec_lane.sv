@@ -494,6 +494,9 @@ module fbc_dec_lane (
   end
 
   // Grant the buffer port: raw reads, then channel prefetches in turn, then R data
+  // A raw read ahead into the next request yields to the channels. Its words are not
+  // needed before the head ends, while dense substreams take a word from each channel
+  // every few cycles at the start of a sub-block.
   logic [3:0] ch_eligible;
   logic [1:0] rotate;
   logic [7:0] read_addr;
@@ -507,8 +510,8 @@ module fbc_dec_lane (
 
   always_comb begin
     logic found;
-    raw_grant = raw_request;
-    found = raw_request;
+    raw_grant = raw_request & ~(raw_next & (|ch_eligible));
+    found = raw_grant;
     ch_grant = '0;
     for (int i = 0; i < 4; i++) begin
       logic [1:0] c;
