@@ -79,10 +79,16 @@ module fbc_axi_master
 
   localparam int READ_SOURCES = 3;
 
-  // Hold eight beats a lane. A lane stores at most a beat every two cycles,
-  // and a full lane drops RREADY, which also stalls a fill beat behind it.
-  localparam int R_DEPTH = 8;
-  localparam int R_CREDIT = 24;
+  // Hold eleven beats a lane, and let a lane owe at most 28 beats.
+  // A lane stores at most a beat every two cycles, and none while its four
+  // channels fetch the dense start of a sub-block. A full lane drops RREADY,
+  // which stalls the other lane's beats and fill beats behind it; eleven
+  // beats take up what the L2 returns to a lane in those stretches. The
+  // credit covers a read latency of 60 cycles: 28 beats are 112 cycles of one
+  // lane's data at rate, and less the 44 cycles that a full buffer holds,
+  // 68 cycles of reads are in flight.
+  localparam int R_DEPTH = 11;
+  localparam int R_CREDIT = 28;
   localparam int R_POINTER_BITS = $clog2(R_DEPTH);
   localparam int R_COUNT_BITS = $clog2(R_DEPTH + 1);
 
