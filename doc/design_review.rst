@@ -31,9 +31,9 @@ First review
        a sub-block. A sub-block whose first rows cost 12 bits a sample stalls
        even alone.
      - The fetch buffer's port is given by demand with a two-word prefetch
-       per channel, the AXI4 master keeps a four-beat R buffer per lane, and
-       bursts are at most four beats. Raw sub-blocks on both lanes at once
-       are stated as slower.
+       per channel, the AXI4 master keeps an R buffer per lane (eleven
+       beats, B1), and bursts are at most four beats. Raw sub-blocks on both
+       lanes at once are stated as slower.
      - ``workload`` (subblock_cycles with both lanes busy and an L2 that
        never interleaves IDs), and ``frontload`` after the fix of B1, at
        L2 read latencies of 40 to 46, 10 to 16 and 54 to 60 cycles
@@ -213,7 +213,7 @@ Found by the bench
        then frees no slot and issues no AR. The lanes take turns in long
        runs at 92 cycles a sub-block, with the fetch-buffer port idle for 32
        cycles of each.
-     - The master issues a lane's AR only while the lane owes at most 24
+     - The master issues a lane's AR only while the lane owes at most 28
        beats with it, counted until each beat leaves the R buffer, and the
-       R buffer holds eight beats a lane.
+       R buffer holds eleven beats a lane.
      - ``frontload`` (subblock_cycles of the slower lane, at most 64)

@@ -111,7 +111,7 @@ different IDs and interleave read data of different IDs. A write's W beat
 is never offered before its AW. A response with SLVERR or DECERR sets the
 matching sticky bit in STATUS, and the transfer is taken as done.
 
-A decoder lane has at most 24 beats of body reads outstanding. Each beat
+A decoder lane has at most 28 beats of body reads outstanding. Each beat
 counts from its AR until the lane has stored it, so a lane's AR can wait
 for R data of its earlier bursts even while ARREADY is 1. RREADY is 0 only
 while a body beat waits in the master for room in its lane's full R

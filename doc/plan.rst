@@ -298,18 +298,29 @@ buffer has eight 256-byte slots, so up to eight requests are in flight. In
 a slot, substream ``c`` sits at words ``8c`` to ``8c+7``; raw data fills
 words 0 to 31 in pixel order.
 
-The buffer's one port serves reads first: a channel's two-word prefetch, or
-the raw path. It writes R data otherwise. The AXI master keeps an eight-beat
-R buffer for each lane, where a lane's beats wait while its port is busy
-reading.
+The buffer's one port serves reads first: the raw path of the head
+request, then the channels' two-word prefetches, then the raw path reading
+ahead into the next request. It writes R data otherwise. The AXI master
+keeps an eleven-beat R buffer for each lane, where a lane's beats wait
+while its port is busy reading.
 
-The master issues a lane's AR only while the lane owes at most 24 beats
+The master issues a lane's AR only while the lane owes at most 28 beats
 with that burst. A beat is owed from its AR until it leaves the R buffer.
 The L2 may answer all IDs in order and return each burst whole, so without
 this cap one lane can queue several sub-blocks of reads ahead of the
-other's. A beat for a full R buffer then holds the R channel, the other
-lane's port idles, and its decoder waits for words that are not yet
-written.
+other's. A beat for a full R buffer holds the R channel, because the
+master's R input register keeps it with RREADY at 0, and the other lane's
+beats wait behind it. If the other lane's buffer runs empty meanwhile, its
+port idles, and its decoder waits for words that are not yet written.
+
+A lane fills its R buffer while its port reads in every cycle: at the
+start of a coded sub-block whose substreams carry most of their bits in
+the first rows, the four channels take the port in most cycles for about
+20 cycles, and a raw sub-block reads a word every two cycles. The eleven beats
+take up what the L2 returns to the lane in such a stretch, so that the
+other lane's beats are not held for long. With eight beats and a cap of 24,
+a coded port beside a port that alternates raw and coded sub-blocks took
+up to 66.20 cycles a sub-block (Fanning-FBC testbench, Mixed traffic).
 
 Channel decoders
 ~~~~~~~~~~~~~~~~
@@ -326,10 +337,10 @@ from each word.
 
 A lane returns one pixel a cycle for coded sub-blocks, and for raw
 sub-blocks on one lane. This holds with both lanes busy on substreams that
-are all near 64 bytes, where each lane writes about 30 words and reads
-about 30 in 64 cycles, which leaves the port about four spare cycles a
-sub-block. Raw sub-blocks on both lanes at once need every cycle of both
-buffer ports and take more than 64 cycles each.
+are all near 64 bytes, where each lane writes up to 32 words and reads up
+to 32 in 64 cycles, every cycle of its port, and with one lane reading raw
+sub-blocks between coded ones. Raw sub-blocks on both lanes at once need
+every cycle of both buffer ports and take more than 64 cycles each.
 
 Rate and read latency
 ~~~~~~~~~~~~~~~~~~~~~
@@ -346,27 +357,32 @@ and at 54 to 60 cycles.
 The upper end is set by the read cap, not by the fetch buffer, whose eight
 slots would cover several hundred cycles. At one sub-block in 64 cycles a
 lane takes at most 16 beats, one every four cycles. A four-beat burst is
-issued only while the lane owes at most 20 beats, so about 22 are owed on
-average, and each beat may take about 88 cycles from its AR to leaving the
+issued only while the lane owes at most 24 beats, so about 26 are owed on
+average, and each beat may take about 104 cycles from its AR to leaving the
 R buffer. About 8 cycles of that are fixed: the AR register, the R input
 register, the R buffer, two buffer writes a beat and two cycles for each
-earlier beat of the burst. Less that and the waits for the buffer port,
-which serves the channels' reads first, about 70 cycles are left for the
-L2. An L2 that answers in order holds every read behind a late one, so the
-top of a latency spread counts rather than its mean, and 60 cycles keeps a
-margin of four to six.
+earlier beat of the burst. The rest is the L2's latency, the waits behind
+the other lane's beats and the time a beat spends in a full R buffer,
+which is up to 44 cycles. An L2 that answers in order holds every read
+behind a late one, so the top of a latency spread counts rather than its
+mean. With a cap of 24, trials on copies of the RTL with twelve-beat
+buffers held 64.00 up to 40 cycles and took 64.01 to 64.02 cycles a
+sub-block at 60.
 
 The header cache takes two misses per lane at a time, so a lane's next
 fill goes out while the one before is pending. A fill's beat can still
 wait on the R channel behind body beats that a full R buffer holds, which
-the eight-beat buffer keeps short. With a miss on every request the fills
+the eleven-beat buffer keeps short. With a miss on every request the fills
 alone set the pace, which gives the shorter limit above.
 
-The R buffer's eight beats are needed at every latency. A burst arrives at
-a beat a cycle, and the lane stores at most a beat every two cycles, and
-only while its port is not reading, so each burst lands on what is left of
-the one before. The measured rates are in the testbench notes (Fanning-FBC
-testbench, Read latency).
+The R buffer's depth is needed at every latency. A burst arrives at a beat
+a cycle, and the lane stores at most a beat every two cycles, and only
+while its port is not reading, so each burst lands on what is left of the
+one before. In trials with a cap of 28, nine beats took 64.14 cycles a
+sub-block with one port alternating raw and coded sub-blocks, and ten held
+64.00 with caps of 28 to 30 but not 26 or 27; eleven held 64.00 with caps
+of 26 to 30. The measured rates are in the testbench notes (Fanning-FBC
+testbench, Read latency and Mixed traffic).
 
 Header cache and coherence
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -626,6 +642,11 @@ commit         change                                              reason
                                                                    beats took 64.31 cycles
 ``517e8a4``    an eight-beat R buffer a lane                       the ``frontload`` runs: three header misses
 ``b97e881``    two header cache request slots a lane               in four took up to 65.07 cycles a sub-block
+``ea64105``    a raw read ahead into the next request yields the   the ``frontload`` runs' mixed-traffic
+               buffer port to the channels' prefetches             phases: a lane alternating raw and coded
+                                                                   sub-blocks took 64.40 cycles a sub-block
+``c4a1337``    eleven-beat R buffers and a read cap of 28 beats a  the same phases: beside that lane, a coded
+               lane                                                port took up to 66.20 cycles
 =============  ==================================================  ==========================================
 
 The ``52a5cf6`` change keeps the module's function. Yosys's ``equiv_simple`` proved
