@@ -93,8 +93,8 @@ First review
        clocks are up to 40 ps early, and the split is set from a trial.
      - the clock-tree trials (runs/fbc_enc_clock_trial.rst), then the flat
        insertion check (``scripts/check_clock.tcl``) on each routed pair of
-       levels; the closing run enc-24/top-25 reads 327.3 ps at the latest
-       sink, 22.7 ps inside the cap
+       levels; the closing run enc-24/top-26 reads 327.2 ps at the latest
+       sink, 22.8 ps inside the cap
    * - R8
      - minor
      - ``pwr_ack`` was defined as clamped and idle, but the partition's idle

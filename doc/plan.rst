@@ -873,15 +873,15 @@ loads together; the SRAM wrappers' read registers are the largest group
 still clocked in every cycle (Clock and SRAM power, Gating coverage).
 
 ==============================  =================  =================
-power at TT, workload (mW)      release 1.3        enc-24/top-25
+power at TT, workload (mW)      release 1.3        enc-24/top-26
 ==============================  =================  =================
 partition                       56.56              37.82
 partition clock network         10.61              5.61
-block                           90.30              59.60
-top's clock network             6.29               3.28
+block                           90.30              59.77
+top's clock network             6.29               3.40
 ==============================  =================  =================
 
-The enc-24/top-25 figures are from its sign-off runs. Global routing cuts
+The enc-24/top-26 figures are from its sign-off runs. Global routing cuts
 each leaf clock net that strays from its registers, so the sized leaf
 cells keep the clock-pin slew at 32.6 ps at TT in the partition.
 

@@ -217,6 +217,10 @@ enc-24   fbc_enc    final and GDS, 0 markers,    +0.5      0           +2.1     
 top-25   fbc        final and GDS on enc-24,     +16.9     0           +3.1      10,611    fbc_route
                     0 markers, SIGNOFF FAIL
                     (levels)
+top-26   fbc        eleven-beat R buffers and    +13.6     0           +5.1      11,011    fbc_route
+                    read cap of 28; final and
+                    GDS on enc-24, 0 markers,
+                    SIGNOFF PASS
 =======  =========  ===========================  ========  ==========  ========  ========  ======================
 
 The partition's area counts its cells and banks, over a core of 14,972
@@ -224,7 +228,7 @@ um2 up to enc-4, 23,001 um2 from enc-5 and 22,661 um2 from enc-13. The
 top's counts its own cells and macros, over the 12,685 um2 of core outside
 the partition up to top-5, 18,955 um2 from top-6 and 20,878 um2 from
 top-15. Overflow and DRC count stand in the stage column and in the
-records. Runs enc-24 and top-25, the closing run, are the current ones, and
+records. Runs enc-24 and top-26, the closing run, are the current ones, and
 their sign-off results are in ``signoff.rst`` with the
 earlier ones. The databases of every run before enc-12 were lost when the
 machine was restarted.
