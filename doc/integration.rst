@@ -9,11 +9,11 @@ the switched supply VDD_ENC, clamped into the always-on top. The block's
 ports, registers and ordering rules are in the interface guide, and its
 function is in the block plan.
 
-Figures are from the closing run, enc-24 (partition) and top-25 (top, on
-enc-24's views), laid out from commit ``8ecab8f`` and signed off by one
-``make signoff`` at commit ``7eef427``, as its sign-off reports, checks
-and hand-off give them, except where a table or sentence names another
-run.
+Figures are from the closing run, enc-24 (partition, laid out from commit
+``8ecab8f``) and top-26 (top, on enc-24's views, laid out from commit
+``c4a1337``), signed off by one ``make signoff`` at commit ``c4a1337``, as
+its sign-off reports, checks and hand-off give them, except where a table
+or sentence names another run.
 
 Outline and placement
 ---------------------
@@ -96,15 +96,15 @@ Supplies and power
 =======  =======  =======================  =============================  =====================  =========================
 rail     voltage  domain                   switched                       power at the workload  static drop
 =======  =======  =======================  =============================  =====================  =========================
-VDD      0.70 V   top, always on           no                             21.78 mW               1.14% (top-25)
+VDD      0.70 V   top, always on           no                             21.95 mW               1.14% (top-26)
 VDD_ENC  0.70 V   ``fbc_enc`` (``u_enc``)  by the SoC, outside the block  37.82 mW (enc-24)      0.20% inside (enc-24) and
-                                                                                                 0.96% at the top (top-25)
-VSS      0 V      both                     no                             59.60 mW (top-25)      0.20% and 1.12%
+                                                                                                 0.96% at the top (top-26)
+VSS      0 V      both                     no                             59.77 mW (top-26)      0.20% and 1.14%
 =======  =======  =======================  =============================  =====================  =========================
 
 Power is at TT, in ``func``, on the bench's ``workload`` run. The top's
-run gives 59.60 mW for the whole block and the partition's own run 37.82
-mW, so VDD is taken as the difference, 21.78 mW. The drop limit is 3% at
+run gives 59.77 mW for the whole block and the partition's own run 37.82
+mW, so VDD is taken as the difference, 21.95 mW. The drop limit is 3% at
 1.25 times the workload's power, which is 2.4% at the workload, and the
 specification gives 1.9% of it to the top and 0.5% to the partition.
 
@@ -115,7 +115,7 @@ drops add, so the top's maps of VDD_ENC and VSS in the hand-off
 (``ir/fbc_VDD_ENC.png`` and ``ir/fbc_VSS.png``) show the partition's own
 run over its outline with the top's drop at ``u_enc`` added to every node.
 Outside the partition, the VSS map shows the top's own nodes. In the
-closing run enc-24/top-25, the sums are:
+closing run enc-24/top-26, the sums are:
 
 =======  =================  ===================  =================  ==================================================
 rail     top, at ``u_enc``  partition, worst     sum, worst         place of the worst sum (um)
@@ -125,7 +125,7 @@ VSS      4.87 mV (0.70%)    1.40 mV (0.20%)      6.27 mV (0.90%)    (12.39, 135.
 =======  =================  ===================  =================  ==================================================
 
 Places are in the block's coordinates, and percentages are of the 0.70 V
-supply. The block's worst VSS drop is the top's own, 7.87 mV (1.12%) at
+supply. The block's worst VSS drop is the top's own, 7.99 mV (1.14%) at
 the input buffer of ``pix_data[113]`` in the west channel (0.86, 84.51 um).
 The project's ``ir_maps`` check fails when a sum exceeds 2.4%.
 
@@ -148,7 +148,7 @@ To power the encoder up, turn VDD_ENC on, wait until it is stable, then
 lower ``pwr_req``. The block starts the encode clock and holds the partition
 in reset for 16 cycles, opens the clamps for 4 more cycles while the reset
 holds, then releases the reset and lowers ``pwr_ack``. In the isolation
-simulation of the final netlists of enc-24/top-25, ``pwr_ack`` fell 21.9 ns
+simulation of the final netlists of enc-24/top-26, ``pwr_ack`` fell 21.9 ns
 after the rail returned, with ``pwr_req`` lowered one cycle after the rail.
 
 To power it down, raise ``pwr_req``. The pixel port finishes the tile in
@@ -191,26 +191,26 @@ both       10 ns     scan shift, from the tester
 
 Each level's tree is built from its own clock pin. Insertion delay is the
 late arrival of the rising edge at every register and SRAM clock pin, flat
-from the clock pin at SS with the constraints' 5% derate, in runs top-25
+from the clock pin at SS with the constraints' 5% derate, in runs top-26
 and enc-24:
 
 ===========  ========  =====  ========  =========  ========
 domain       sinks     SRAMs  min (ps)  mean (ps)  max (ps)
 ===========  ========  =====  ========  =========  ========
-top, clk     9,749     4      198.9     240.5      262.5
-partition    14,021    8      242.9     282.6      327.3
-top, pclk    190       0      101.6     103.0      106.0
+top, clk     10,533    4      201.0     243.4      270.7
+partition    14,021    8      242.8     282.6      327.2
+top, pclk    190       0      89.7      93.2       98.5
 ===========  ========  =====  ========  =========  ========
 
 The port budgets below count from the mean clock arrival at the block's
 port registers, so that is the figure that your tree must balance against.
-The sign-off run top-25 measures it in ``func`` with the mode constraints:
+The sign-off run top-26 measures it in ``func`` with the mode constraints:
 
 =========  ========  ========  ========
 clock      SS (ps)   TT (ps)   FF (ps)
 =========  ========  ========  ========
-``clk``    221.4     173.4     147.8
-``pclk``   95.2      70.4      57.2
+``clk``    224.1     174.9     148.8
+``pclk``   85.4      62.8      51.1
 =========  ========  ========  ========
 
 Deliver each clock to the registers that face the block that much later
@@ -231,44 +231,44 @@ apply your own derate.
 The insertion table above is measured with the block's own constraints,
 so a ``BUFx2_ASAP7_75t_R`` drives each clock pin and every delay carries
 the 5% derate. The flat figure is then the buffer's own delay plus the
-arc at the buffer's transition, both derated. At SS, in run top-25 with
+arc at the buffer's transition, both derated. At SS, in run top-26 with
 enc-24 (rising edge):
 
-===========================================  ========  ========
-figure                                       ``clk``   ``pclk``
-===========================================  ========  ========
-transition at the pin from the buffer        31.4 ps   61.5 ps
-buffer delay to the pin's first loads        12.7 ps   27.6 ps
-``max_clock_tree_path`` at that transition   299.2 ps  76.1 ps
-latest sink, flat, without derate            311.7 ps  100.9 ps
-latest sink, flat, with the 5% derate        327.3 ps  106.0 ps
-===========================================  ========  ========
+===========================================  =========  ========
+figure                                       ``clk``    ``pclk``
+===========================================  =========  ========
+transition at the pin from the buffer        31.4 ps    57.6 ps
+buffer delay to the pin's first loads        12.7 ps    25.8 ps
+``max_clock_tree_path`` at that transition   299.1 ps   70.6 ps
+latest sink, flat, without derate            311.65 ps  93.9 ps
+latest sink, flat, with the 5% derate        327.2 ps   98.5 ps
+===========================================  =========  ========
 
-For ``pclk`` the sum is 2.7 ps above the flat figure, because the wire
+For ``pclk`` the sum is 2.5 ps above the flat figure, because the wire
 that the buffer drives before the root buffer counts in the flat buffer
 delay and also in the arc. The insertion table gives the earliest ``clk``
-sink by its late arrival (198.9 ps). The ``min_clock_tree_path`` arc
-is the earliest early arrival, 168.8 ps at the buffer's early transition
-of 24.7 ps. With the buffer and the 0.95 early derate, the flat earliest
-arrival is 169.2 ps.
+sink by its late arrival (201.0 ps). The ``min_clock_tree_path`` arc
+is the earliest early arrival, 170.4 ps at the buffer's early transition
+of 24.6 ps. With the buffer and the 0.95 early derate, the flat earliest
+arrival is 170.8 ps.
 
 The arcs of release 1.3 were scalars written at an ideal clock edge, so
 the top's ``max_clock_tree_path`` at SS read 279.7 ps against 315.1 ps
 flat in run top-22. The buffer's delay took 12.5 ps of the difference, the
 derate 15.0 ps, the transition at the pin 3.4 ps, and the partition's pin
 4.5 ps, where the top delivers 21.2 ps of transition. The views of enc-24
-and top-25 hold tables, and their rising arcs read:
+and top-26 hold tables, and their rising arcs read:
 
 =========  =====  ======  =================  ==================  ==================
 level      clock  corner  release 1.3        at 0 ps             at 40 ps
                           min / max (ps)     min / max (ps)      min / max (ps)
 =========  =====  ======  =================  ==================  ==================
-fbc        clk    SS      165.9 / 279.7      163.8 / 295.8       171.1 / 299.7
-fbc        clk    TT      135.1 / 227.6      132.4 / 228.2       137.9 / 231.0
-fbc        clk    FF      119.3 / 202.2      116.1 / 192.8       120.7 / 194.9
-fbc        pclk   SS      50.4 / 61.6        58.3 / 66.1         65.9 / 73.6
-fbc        pclk   TT      40.2 / 50.2        46.7 / 53.2         52.7 / 59.0
-fbc        pclk   FF      35.0 / 44.8        40.6 / 46.6         45.5 / 51.4
+fbc        clk    SS      165.9 / 279.7      165.5 / 295.7       172.7 / 299.7
+fbc        clk    TT      135.1 / 227.6      133.3 / 228.1       138.9 / 230.9
+fbc        clk    FF      119.3 / 202.2      116.6 / 192.8       121.1 / 194.9
+fbc        pclk   SS      50.4 / 61.6        48.4 / 61.0         56.0 / 68.5
+fbc        pclk   TT      40.2 / 50.2        38.5 / 49.7         44.6 / 55.6
+fbc        pclk   FF      35.0 / 44.8        33.6 / 44.4         38.6 / 49.1
 fbc_enc    clk    SS      195.6 / 263.9      185.4 / 275.7       192.7 / 283.1
 fbc_enc    clk    TT      154.9 / 204.2      143.9 / 213.8       149.6 / 219.4
 fbc_enc    clk    FF      133.4 / 175.8      122.3 / 181.3       127.0 / 185.9
@@ -279,12 +279,12 @@ check of the same build, and fails on a difference above 2.0 ps. The
 flat figures there are measured with the views constraints and the
 buffer's transition at each clock pin, and with the transition that
 the top delivers at the partition's pin. On the views of enc-24 and
-top-25 every arc agrees within 0.2 ps. The flat check measures SS only, so
+top-26 every arc agrees within 0.2 ps. The flat check measures SS only, so
 the TT and FF arcs are not compared.
 
 The partition's other arcs are still written at an ideal clock edge,
 so in the top its outputs come about 4.5 ps later at SS than its view
-says (top-25 delivers 20.9 ps of transition to the partition's pin). In
+says (top-26 delivers 20.8 ps of transition to the partition's pin). In
 run top-22, timing the top with the new partition views gave the same
 slack as with those of release 1.3 (setup +16.6 ps at SS, hold +4.5 ps at
 FF in ``func``, identical to 0.01 ps), because its other arcs are
@@ -336,8 +336,8 @@ their synchronizers, with no hold check. ``rst_n`` also reaches AWVALID,
 WVALID and ARVALID through the gates that hold them low, and that path is
 bounded to 937 ps with the whole AXI4 budget of 515 ps and the uncertainty
 counted against it. It therefore has 394 ps inside the block, as the
-registered AXI4 outputs do, and took 334.2 ps to ``axi_arvalid`` at SS in
-run enc-24/top-25. Setup is checked with 28 ps of
+registered AXI4 outputs do, and took 284.7 ps to ``axi_arvalid`` at SS in
+run top-26. Setup is checked with 28 ps of
 uncertainty and hold with 8 ps, with 5% OCV on cells and wires, and 10% on
 the SRAMs. Paths between ``clk`` and
 ``pclk`` are bounded to 937 ps without clock latency and have no hold
@@ -367,17 +367,18 @@ Capture has constraints of its own at both levels (``fbc_scan_capture.sdc``
 and ``fbc_enc_scan_capture.sdc`` in the hand-off), but it is not a sign-off
 mode. The project's capture timing check times it instead. Your test
 program must pulse ``clk`` and ``pclk`` in separate capture cycles, so that
-no crossing launches and captures on one edge. The ``pclk`` tree is 110 to
-150 ps shorter than the ``clk`` tree. With both clocks on one shared edge,
-75 ``clk`` endpoints of the crossings miss hold at SS (by up to 79.4 ps)
-and 79 at FF (by up to 76.5 ps). Of the 79, 66 are the ``clk`` copies of
-the configuration bases (``cfg_hdr_base``, ``cfg_body_base``), and the rest
-the crossing's request synchronizer and control flops. The crossings
-therefore keep their functional bound and have no hold check in capture.
-The top's file also marks the enable of the encode clock gate don't-care,
-because OpenSTA stops the clock at a gate whose enable is held at 1.
+no crossing launches and captures on one edge. In run top-22 the ``pclk``
+tree was 110 to 150 ps shorter than the ``clk`` tree, and with both clocks
+on one shared edge, 75 ``clk`` endpoints of the crossings missed hold at SS
+(by up to 79.4 ps) and 79 at FF (by up to 76.5 ps). Of the 79, 66 were the
+``clk`` copies of the configuration bases (``cfg_hdr_base``,
+``cfg_body_base``), and the rest the crossing's request synchronizer and
+control flops. The crossings therefore keep their functional bound and have
+no hold check in capture. The top's file also marks the enable of the
+encode clock gate don't-care, because OpenSTA stops the clock at a gate
+whose enable is held at 1.
 
-Capture timing of the closing run enc-24/top-25, with the sign-off runs'
+Capture timing of the closing run enc-24/top-26, with the sign-off runs'
 netlists and parasitics, and the partition as its Liberty view when the
 top is timed alone (slack in ps):
 
@@ -385,19 +386,20 @@ top is timed alone (slack in ps):
 design            setup SS  hold SS  setup FF  hold FF
 ================  ========  =======  ========  =======
 partition alone   +6,709.3  +20.6    +6,824.2  +2.1
-top alone         +59.8     +22.8    +195.8    +3.1
-flat              +59.8     +20.6    +195.8    +2.1
+top alone         +109.3    +23.4    +226.9    +5.1
+flat              +109.3    +20.6    +226.9    +2.1
 ================  ========  =======  ========  =======
 
 Hold in capture is the same as in ``func`` flat and at the top, because
 capture times the functional paths on the same trees and hold does not
 depend on the period. The partition alone differs at SS, where its
 ``func`` constraints give the path from ``scan_in[0]`` +20.3 ps and
-capture gives it +21.2 ps. The worst hold endpoint is the write data of the partition's
-staging SRAM (``in_data[27]`` to ``wd_in[27]`` of lane 1's ``u_bank0``),
-and at the top that of the header cache's data SRAM (``wd_in[73]``, from
-``u_hdr_writer``). Setup is set by the bound from ``rst_n`` to the AXI4
-valids (``axi_arvalid``) and, in the partition, by the scan-out budget.
+capture gives it +21.2 ps. The worst hold endpoint is the write data of
+the partition's staging SRAM (``in_data[27]`` to ``wd_in[27]`` of lane 1's
+``u_bank0``), and at the top that of the header cache's tag SRAM
+(``wd_in[25]``, from ``u_hdr_cache.tag_wdata_q``). Setup is set by the
+bound from ``rst_n`` to the AXI4 valids (``axi_arvalid``) and, in the
+partition, by the scan-out budget.
 
 Parasitics are extracted at the platform's one RC corner (typical), which
 serves SS, TT and FF alike.
@@ -413,7 +415,7 @@ its early arrival is used in the same way for ``-min``, which is how the
 timer treats a reference pin. A bound that ends at output ports is the
 exception. The timer counts it without the reference pin's arrival, so the
 hand-off file takes the late arrival from the bound as well (937 ps less
-240.9 ps at SS for ``rst_n`` to the AXI4 valids), and the path keeps its
+243.1 ps at SS for ``rst_n`` to the AXI4 valids), and the path keeps its
 394 ps. A comment above the budgets names the
 register, its two arrivals, the mean and the files that they were measured
 on. Figures are given rather than the reference pin because that register
@@ -428,13 +430,13 @@ in a fresh session. Every port delay (per clock, side and edge) and every
 port's worst setup and hold slack must be within 0.1 ps of what the flow's
 own constraints give in the same kind of session. Every other constraint
 must be written back alike, and the file must read without a warning. The
-SS figures of run enc-24/top-25 are:
+SS figures of run enc-24/top-26 are:
 
 ===========  ==========  =====  =========  =========  =========  ==========
 level        mode        clock  registers  mean (ps)  late (ps)  early (ps)
 ===========  ==========  =====  =========  =========  =========  ==========
-``fbc``      every mode  clk    9,750      221.4      240.9      201.9
-``fbc``      every mode  pclk   190        95.2       103.1      87.4
+``fbc``      every mode  clk    10,534     224.0      243.1      205.0
+``fbc``      every mode  pclk   190        85.4       93.2       77.7
 ``fbc_enc``  every mode  clk    14,021     234.9      253.3      216.5
 ===========  ==========  =====  =========  =========  =========  ==========
 
@@ -443,7 +445,7 @@ conditions on their enables, and OpenSTA gives ``GCLK`` no clock arrival
 while case analysis holds an enable at 1, as ``scan_en`` does in
 ``scan_shift``. The session marks every gate's enables don't-care before
 the constraints are read, so each mean counts every register, in
-``scan_shift`` as in ``func``. The hand-off of enc-24/top-25 names the
+``scan_shift`` as in ``func``. The hand-off of enc-24/top-26 names the
 same reference registers in every mode. Without the marks, in runs enc-19
 and top-22, the top's ``scan_shift`` mean rested on the 1,261 registers
 that no gate drives (208.1 ps at SS) and the partition's on 1,556
@@ -454,19 +456,19 @@ Test
 
 Every flop is a scan flop, stitched by location. Each chain lies in one
 domain and on one clock, and none ends on a synchronizer's first stage.
-Lengths are from runs enc-24 and top-25:
+Lengths are from runs enc-24 and top-26:
 
 =======  ===========  ======  ==========
 chain    domain       clock   flops
 =======  ===========  ======  ==========
 0 to 2   partition    clk     3,503 each
 3        partition    clk     3,504
-4, 5     top          clk     3,248 each
-6        top          clk     3,249
+4        top          clk     3,509
+5, 6     top          clk     3,510 each
 7        top          pclk    190
 =======  ===========  ======  ==========
 
-Shift both clocks at 100 MHz, so the longest chain loads in 35.0 us.
+Shift both clocks at 100 MHz, so the longest chain loads in 35.1 us.
 ``scan_en`` selects the scan inputs of every flop and is also the clock
 gates' test enable. ``scan_mode`` opens the clamps and forces the encode
 clock on, so both domains shift and capture together, and VDD_ENC must be
@@ -509,16 +511,16 @@ Sign-off state
 --------------
 
 Both levels give ``SIGNOFF PASS``: the partition's run enc-24 and the
-top's run top-25, ``levels`` among its checks, from one ``make signoff``
-at commit ``7eef427``. Every project check passes on them, flat timing
+top's run top-26, ``levels`` among its checks, from one ``make signoff``
+at commit ``c4a1337``. Every project check passes on them, flat timing
 and flat clock insertion included, and ``signoff/pending`` is empty.
-On that build ``signoff run --release`` then passed at both levels, so
-this is release 1.5, at commit ``7eef427``. Release 1.3, commit
-``fac9069`` (runs enc-19 and top-22), is the one before it. Release 1.4
-is deferred.
+These sign-off runs are not release runs. Release 1.5, commit
+``7eef427``, passed ``signoff run --release`` at both levels on the build
+of enc-24 and top-25, and release 1.3, commit ``fac9069`` (runs enc-19 and
+top-22), is the one before it. Release 1.4 is deferred.
 
 The layout clocks each SRAM through its wrapper's own gate and sizes the
-clock tree's leaf cells to their loads, and the block takes 59.60 mW at
+clock tree's leaf cells to their loads, and the block takes 59.77 mW at
 the workload, against release 1.3's 90.30 mW.
 
 Some margins are thin, and you should know them before you change the
@@ -527,12 +529,12 @@ block's surroundings:
 =========================  ==========================================================  ==========================
 item                       figure                                                      run
 =========================  ==========================================================  ==========================
-flat setup                 +16.9 ps at SS, ``u_dec1.first`` to a channel's ``stream``  top-25 with enc-24
-                           register; the partition's worst is +19.8 ps, a lane's
-                           ``ending`` to ``cd_data[7]``
-flat hold                  +2.1 ps at FF in ``func`` and ``func_encoff``, the          top-25 with enc-24
+flat setup                 +13.7 ps at SS, the ``axi_wready`` port to                  top-26 with enc-24
+                           ``u_body_writer.count_q[1]``
+flat setup, partition      +19.8 ps at SS, a lane's ``ending`` to ``cd_data[7]``       top-25 with enc-24
+flat hold                  +2.1 ps at FF in ``func`` and ``func_encoff``, the          top-26 with enc-24
                            partition's ``in_data[27]`` to a staging bank's input
-port skew at the top       36.2 ps at SS against 46.85 ps                              top-25
+port skew at the top       26.6 ps at SS against 46.85 ps                              top-26
 =========================  ==========================================================  ==========================
 
 What was not checked in full, or was estimated:
@@ -541,12 +543,14 @@ What was not checked in full, or was estimated:
   at every corner, and their power and drop rest on the specification's
   figures, so every SRAM figure is an estimate.
 - DRC ran on sampled windows, 48 of the partition's 240 and 90 of the
-  top's 450, and 41,098 and 92,310 markers in the rules that stock blocks
+  top's 450, and 41,098 and 93,191 markers in the rules that stock blocks
   break too were not judged. The SRAM macros are black boxes there.
 - The kit has no antenna rules, so no antenna check ran.
-- Equivalence was proved in full at both levels in the closing run, but
-  with ``scan_en`` at 0 and without the partition's ``scan_out`` outputs,
-  which the scan shift check covers.
+- Equivalence to the synthesized netlist was proved in full at both levels
+  in the closing run, but with ``scan_en`` at 0 (and ``scan_mode`` at 0 at
+  the top) and without the ``scan_out`` outputs, which the scan shift check
+  covers. Against the RTL, 48 of the partition's 43,150 compare points rest
+  on 20,000 random cycles rather than a proof.
 - Power comes from activity without cell delays, so glitch power is left
   out.
 - Parasitics come from one RC corner for all three timing corners.
@@ -556,13 +560,13 @@ What was not checked in full, or was estimated:
 - In ``scan_shift``, ``scan_en`` holds the test enable of every clock gate
   at 1, and OpenSTA then stops the clock at the gate. An OpenSTA session of
   either level alone on the ``scan_shift`` constraints and the kit's
-  Liberty reaches only the registers that no gate drives, 1,452 of the
-  top's 9,161 clock pins and 1,556 of the partition's 11,777. The
-  project's flat timing marks the held enables don't-care, reads the
-  constraints again so that the port budgets count from every port
-  register as the sign-off runs' do, and reaches all 20,937 register clock
-  pins. In the closing run enc-19/top-22 it then reads setup +665.8 ps at
-  SS and hold +20.9 ps at SS and +2.0 ps at FF (Project checks, Flat
-  timing), where it had read hold +4.7 ps on the 1,452 pins that it
-  reached before.
+  Liberty reaches only the registers that no gate drives (in runs enc-19
+  and top-22, 1,452 of the top's 9,161 clock pins and 1,556 of the
+  partition's 11,777). The project's flat timing marks the held enables
+  don't-care, reads the constraints again so that the port budgets count
+  from every port register as the sign-off runs' do, and reaches every
+  register clock pin. In run enc-19/top-22 it had read hold +4.7 ps on the
+  1,452 pins that it reached before. In the closing run it reaches all
+  24,744 and reads setup +109.3 ps at SS and hold +20.6 ps at SS and
+  +2.1 ps at FF (Project checks, Flat timing).
 - The block has not been timed through its own views in a slice.
