@@ -514,10 +514,10 @@ Both levels give ``SIGNOFF PASS``: the partition's run enc-24 and the
 top's run top-26, ``levels`` among its checks, from one ``make signoff``
 at commit ``c4a1337``. Every project check passes on them, flat timing
 and flat clock insertion included, and ``signoff/pending`` is empty.
-These sign-off runs are not release runs. Release 1.5, commit
-``7eef427``, passed ``signoff run --release`` at both levels on the build
-of enc-24 and top-25, and release 1.3, commit ``fac9069`` (runs enc-19 and
-top-22), is the one before it. Release 1.4 is deferred.
+The same build passed ``signoff run --release`` at both levels, so
+commit ``c4a1337`` is release 1.6. Release 1.5, commit ``7eef427``, is the
+one before it, on the same partition and top-25. Release 1.4 is
+deferred.
 
 The layout clocks each SRAM through its wrapper's own gate and sizes the
 clock tree's leaf cells to their loads, and the block takes 59.77 mW at

@@ -13,7 +13,7 @@ always-on top (`fbc`).
 
 ![routed top](runs/layout_small.png)
 
-The routed top (run top-25): the encode partition `fbc_enc` as its
+The routed top (run top-26): the encode partition `fbc_enc` as its
 abstract in the west, the header cache banks in the middle and the two
 fetch buffers at the east edge.
 
@@ -22,38 +22,37 @@ fetch buffers at the east edge.
 The RTL was frozen at commit `d89d687`. Every later change was called for
 by a run or a failing test and is listed in `doc/plan.rst` (RTL freeze):
 the scan output gate, the AXI master's owed-beat sums, a clock gate in each
-SRAM wrapper, and eight mends of defects found at the ports, each with a
+SRAM wrapper, and mends of defects found at the ports, each with a
 bench test (the configuration crossing, ARESETn on
 the AXI4 valids, a lane's raw words ahead of its later coded words, an
-output register behind each packer, eight-beat R buffers and two header
-cache request slots a lane). The outline was then resized from the routed
+output register behind each packer, two header cache request slots a
+lane, a raw look-ahead read that yields the fetch buffer's port to the
+channels, and eleven-beat R buffers with a read cap of 28 beats a lane). The outline was then resized from the routed
 area of each region (`doc/plan.rst`, Sizes).
 
-The current RTL is laid out as run enc-24 (partition) and run top-25
-(top), built to GDS from a fresh clone of commit `8ecab8f` with an empty
-`build/`. The changes since then touch no input of a layout stage: the
-sign-off configurations, the top's mode constraints, the hand-off writer
-and check, the RTL X-after-reset check's elaboration and `make signoff`'s
-order. One `make signoff RUN=enc-24+top-25 SIGNOFF_ARGS=--record` at
-commit `7eef427`, in a fresh clone whose `build/` held those two layouts,
-found every stage current by the content of its inputs, ran both sign-off
-runs, every project check and the hand-off whole, and gave SIGNOFF PASS at
-both levels with every project check passing (`runs/signoff.rst`). The
-table's figures are from that run. Every SRAM figure rests on
-typical-only models and is an estimate.
+The current RTL, commit `c4a1337`, is laid out as run enc-24 (partition)
+and run top-26 (top). One `make signoff RUN=enc-24+top-26
+SIGNOFF_ARGS=--record` at that commit, in a fresh clone whose `build/`
+held only enc-24's partition folder, synthesized both levels, found the
+partition's netlist unchanged (none of its later stages ran), built the
+top from synthesis to GDS, ran both sign-off runs, every project check
+and the hand-off whole, and gave SIGNOFF PASS at both levels with every
+project check passing, in 2 h 24 min (`runs/signoff.rst`). The table's
+figures are from that run. Every SRAM figure rests on typical-only
+models and is an estimate.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock | 0.937 ns (1.067 GHz) at SS, 5% OCV, 28 ps | setup met in sign-off: partition +16.4 ps, top +16.9 ps; flat +16.9 ps | enc-24, top-25 |
-| hold | 8 ps at SS and FF | met in sign-off at FF: partition +2.1 ps, top +3.1 ps; flat +2.1 ps (func and scan_shift, every register reached) | enc-24, top-25 |
-| clock insertion | at most 350 ps in both domains | flat from the `clk` pin at SS: top 198.9 / 240.5 / 262.5 ps, partition 242.9 / 282.6 / 327.3 ps (min / mean / max); `pclk` 101.6 to 106.0 ps | top-25 with enc-24 |
-| slew | 0.32 ns on data pins | partition 0.310 ns at worst (FF), top 0.284 ns (SS) | enc-24, top-25 |
-| SLVT share | at most 28% of cells | partition 3.8%, top 3.5% | enc-24, top-25 |
-| static IR drop | 3% at 1.25x workload power (2.4% at the workload) | partition: VDD_ENC 0.20%, VSS 0.20%; top: VDD 1.14%, VSS 1.12%, VDD_ENC 0.96%; sums of both levels over the partition 0.20% (VDD_ENC) and 0.22% (VSS); maps in `runs/ir_*.png` | enc-24, top-25 |
+| clock | 0.937 ns (1.067 GHz) at SS, 5% OCV, 28 ps | setup met in sign-off: partition +16.4 ps, top +13.6 ps; flat +13.7 ps | enc-24, top-26 |
+| hold | 8 ps at SS and FF | met in sign-off at FF: partition +2.1 ps, top +5.1 ps; flat +2.1 ps (func and scan_shift, every register reached) | enc-24, top-26 |
+| clock insertion | at most 350 ps in both domains | flat from the `clk` pin at SS: top 201.0 / 243.4 / 270.7 ps, partition 242.8 / 282.6 / 327.2 ps (min / mean / max); `pclk` 89.7 to 98.5 ps | top-26 with enc-24 |
+| slew | 0.32 ns on data pins | partition 0.310 ns at worst (FF), top 0.255 ns (SS) | enc-24, top-26 |
+| SLVT share | at most 28% of cells | partition 3.8%, top 3.7% | enc-24, top-26 |
+| static IR drop | 3% at 1.25x workload power (2.4% at the workload) | partition: VDD_ENC 0.20%, VSS 0.20%; top: VDD 1.14%, VSS 1.14%, VDD_ENC 0.96%; sums of both levels over the partition 1.16% (VDD_ENC) and 0.90% (VSS); maps in `runs/ir_*.png` | enc-24, top-26 |
 | tile rate | at most 64 cycles | 64.00 (workload, and coded tiles of 41 to 55 and of 56 to 63 body beats) | bench `workload`, `stress` |
-| sub-block rate | at most 64 cycles a lane | 64.00 (workload, and frontload at L2 latencies of 10 to 16, 40 to 46 and 54 to 60 cycles, also with three header misses in four and with a miss on every request up to 40 cycles); missed beside a port that mixes raw and coded sub-blocks (Open) | bench `workload`, `frontload` |
-| size | about 51,000 cells, 12 macros | 61,462 + 47,433 cells after synthesis, 12 macros | enc-24, top-25 |
-| utilization | 54% per region, 2:1 outline | partition 56.4% (lanes 55.7 to 56.8%), top's east region 54.1%, whole die 53.3%; die 43,784.3 um2 (goal 43,785), outline 295.92 x 147.96 um | enc-24, top-25 |
+| sub-block rate | at most 64 cycles a lane | 64.00 (workload, and frontload at L2 latencies of 10 to 16, 40 to 46 and 54 to 60 cycles, also with three header misses in four, with a miss on every request up to 40 cycles, and with one port alternating raw and coded sub-blocks beside a coded port) | bench `workload`, `frontload` |
+| size | about 51,000 cells, 12 macros | 61,462 + 49,341 cells after synthesis, 12 macros | enc-24, top-26 |
+| utilization | 54% per region, 2:1 outline | partition 56.4% (lanes 55.7 to 56.8%), top's east region 56.2%, whole die 54.2%; die 43,784.3 um2 (goal 43,785), outline 295.92 x 147.96 um | enc-24, top-26 |
 
 ## Power
 
@@ -63,34 +62,35 @@ each SRAM through a clock gate of its own, and its clock stage sizes each
 leaf cell to its load and cuts the top's clock gates by cluster
 (`runs/power.rst`). The current layout keeps all of it. These figures are
 at TT in `func` on the bench's workload (mW; SRAM figures are estimates);
-enc-24 and top-25 are from the run above:
+enc-24 and top-26 are from the run above:
 
-| figure | partition, enc-19 | partition, enc-24 | block, top-22 | block, top-25 | release 1.4's aim |
+| figure | partition, enc-19 | partition, enc-24 | block, top-22 | block, top-26 | release 1.4's aim |
 |---|---|---|---|---|---|
-| `power_mw` | 56.56 | 37.82 | 90.30 | 59.60 | block at most 85.8 |
-| `clock_power_mw` | 10.61 | 5.61 | 6.29 | 3.28 | at most 7.96 and 4.72 |
-| `sequential_power_mw` | 7.92 | 8.05 | 4.00 | 4.16 | |
-| `combinational_power_mw` | 4.65 | 4.57 | 3.25 | 3.41 | |
+| `power_mw` | 56.56 | 37.82 | 90.30 | 59.77 | block at most 85.8 |
+| `clock_power_mw` | 10.61 | 5.61 | 6.29 | 3.40 | at most 7.96 and 4.72 |
+| `sequential_power_mw` | 7.92 | 8.05 | 4.00 | 4.23 | |
+| `combinational_power_mw` | 4.65 | 4.57 | 3.25 | 3.39 | |
 | `macro_power_mw` | 33.37 | 19.60 | 76.76 | 48.75 | |
-| `leakage_power_mw` | 1.23 | 1.17 | 0.71 | 0.61 | |
+| `leakage_power_mw` | 1.23 | 1.17 | 0.71 | 0.62 | |
 
 Every power aim is met. Release 1.4's other goal, port skew no larger
 than release 1.3's, is not: the partition's port registers lie within
 23.0 ps of their mean at SS against release 1.3's 21.4 ps (the
-specification's limit is 46.85 ps), and the top's within 36.2 ps against
+specification's limit is 46.85 ps), and the top's within 26.6 ps against
 39.0 ps. Release 1.4 is deferred, so its goals were taken out of both
 sign-off configurations at commit `b011fbe`.
 
 ## Releases
 
-Release 1.5 is the current release. It is commit `7eef427`, the commit of
-the closing run enc-24/top-25 (above, Targets and results), and it holds
-the mends of the defects found at the ports and the CI flow check that
-fails on a constraint of an object not found. After the closing run's
-`make signoff`, `signoff run --release` ran at each level on the same
-build, side by side, each with an `--out` of its own, so the top's
-`levels` read the closing run's partition report, which was not being
-rewritten:
+Release 1.6 is the current release. It is commit `c4a1337`, the commit of
+the closing run enc-24/top-26 (above, Targets and results), and it adds
+to release 1.5 the mend of the decode rate with one port alternating raw
+and coded sub-blocks (eleven-beat R buffers, a read cap of 28 beats a
+lane and a raw look-ahead read that yields the fetch buffer's port).
+After the closing run's `make signoff`, `signoff run --release` ran at
+each level on the same build, side by side, each with an `--out` of its
+own, so the top's `levels` read the closing run's partition report, which
+was not being rewritten:
 
     SIGNOFF PASS fbc_enc: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults
     SIGNOFF PASS fbc: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
@@ -100,14 +100,14 @@ closing run wrote (`record` passes). The clone had no lock folder beside
 it, so `lock` was not compared there; `signoff run --only lock` passes at
 both levels in the repository.
 
-Release 1.4 is not made. Its closing attempt enc-20/top-23 failed the
-partition's clock-pin slew and port skew goal, and its goals were taken
-out when it was deferred (above, Power). The closing attempt enc-24/top-25
-from `8ecab8f` built the layouts that are now signed off. In that attempt
-the partition failed release 1.4's port skew goal alone, and the top
-failed `levels` only for that reason. The RTL X-after-reset check and the
-top's hand-off constraints failed too, and both were mended before the
-closing run (`runs/signoff.rst`).
+Release 1.5 is commit `7eef427` (closing run enc-24/top-25), with the
+same partition layout. Release 1.4 is not made. Its closing attempt
+enc-20/top-23 failed the partition's clock-pin slew and port skew goal,
+and its goals were taken out when it was deferred (above, Power). The
+closing attempt enc-24/top-25 from `8ecab8f` built the partition layout
+that is signed off now. In that attempt the partition failed release
+1.4's port skew goal alone, and the top failed `levels` only for that
+reason (`runs/signoff.rst`).
 
 Earlier releases are 1.3 (`fac9069`, closing run enc-19/top-22), 1.2
 (`4f80c24`, enc-18/top-21), 1.1 (`7b1dc25`, enc-17/top-20) and 1.0
@@ -136,7 +136,7 @@ Closed:
   (`doc/`), the reference model and its vectors (`model/`, `tests/cases/`);
 - the full RTL with all 12 macros and `ENC_LANES` = 4; the bench's runs
   pass on the RTL;
-- eight defects found at the ports, each mended at its cause with a test
+- nine defects found at the ports, each mended at its cause with a test
   in the bench that failed before the mend: a half-written base set after
   CTRL.ENABLE = 0, the ports opening on a copy made before `rst_n` ended,
   STATUS showing a tile done before its write errors, AXI4 valids high
@@ -144,7 +144,10 @@ Closed:
   tiles of 56 to 63 beats slower than 64 cycles, the decode rate with
   three header misses in four, and a port that misses on every request
   beside a port reading raw sub-blocks (69.00 cycles before the mend,
-  64.00 after); the CI flow check now fails on every constraint of an
+  64.00 after), and a coded port beside a port alternating raw and coded
+  sub-blocks (up to 66.20 cycles before the mend, 64.00 after, with the
+  top at 49,341 synthesized cells against the size limit of 51,000); the
+  CI flow check now fails on every constraint of an
   object not found (`tests/cases/unmatched.sdc`);
 - flow fixes found on the mended RTL: the scan enable tree sizes the
   port's input buffer, partial placement blockages balance the
@@ -168,8 +171,8 @@ Closed:
   (`make handoff`, described in `doc/integration.rst`) and `make signoff`,
   which runs the partition's sign-off beside the top's build, the top's,
   the project's checks side by side and then the hand-off;
-- closure: the closing run enc-24/top-25 gives SIGNOFF PASS at both
-  levels from one `make signoff` at `7eef427`, with both levels routed
+- closure: the closing run enc-24/top-26 gives SIGNOFF PASS at both
+  levels from one `make signoff` at `c4a1337`, with both levels routed
   with no marker, and every project check passes (X after reset on the
   RTL and on the final netlists, the isolation simulation of the final
   netlists, scan shift at both levels, SLVT share, floorplan checks,
@@ -204,15 +207,15 @@ Closed:
   inputs from +0.9 to +101.1 ps (`runs/fbc_clock_trial.rst`, Bank clock
   pins, and `runs/fbc_route.rst`, run top-22);
 - the top's timing views carry the partition's tree in their clock arcs;
-- releases 1.1 (`7b1dc25`), 1.2 (`4f80c24`), 1.3 (`fac9069`) and 1.5
-  (`7eef427`): `signoff run --release` passes at both levels on the
-  builds of closing runs enc-17/top-20, enc-18/top-21, enc-19/top-22 and
-  enc-24/top-25;
+- releases 1.1 (`7b1dc25`), 1.2 (`4f80c24`), 1.3 (`fac9069`), 1.5
+  (`7eef427`) and 1.6 (`c4a1337`): `signoff run --release` passes at
+  both levels on the builds of closing runs enc-17/top-20, enc-18/top-21,
+  enc-19/top-22, enc-24/top-25 and enc-24/top-26;
 - power: a baseline of release 1.3's power by figure, clock tree master,
   gate and SRAM enable (`scripts/clock_census.tcl`, `runs/power.rst`);
   each SRAM clocked through a gate of its own; leaf clock cells sized to
   their loads; the top's gates cut by cluster and its dummy loads left
-  out; release 1.4's power aims met in enc-20/top-23 and enc-24/top-25
+  out; release 1.4's power aims met in enc-20/top-23, enc-24/top-25 and enc-24/top-26
   (above);
 - hand-off: the timing views' clock tree arcs are tables over the clock
   pin's transition and agree with the flat clock figures within 2 ps at
@@ -222,35 +225,22 @@ Closed:
   the partition's drop with the top's added; scan capture is timed at
   both levels and flat by `scripts/capture_timing.tcl`; flat timing
   reaches every register in `scan_shift` (hold +2.1 ps at FF in
-  enc-24/top-25).
+  enc-24/top-26).
 
 Open:
 
-- A port that reads coded sub-blocks misses one pixel a cycle while the
-  other port reads raw sub-blocks between coded ones: 66.13 cycles a
-  sub-block at an L2 latency of 8 cycles with every header cached, and
-  64.22 on the alternating port alone. The block plan (Channel decoders)
-  and the interface guide (Texture ports) promise 64. The AXI master's R
-  input register holds a beat for the other lane's full eight-beat R
-  buffer and stops the R channel, and a lane's single-port buffer is
-  busy in every cycle at the rate (two writes a beat and two reads for
-  each pair of pixels), so a lane that reads raw words stores its beats
-  late. No bench run checks this traffic (`tb/README.rst`, Known
-  misses). A mend that reserves R buffer room at each AR and lets raw
-  read-ahead yield the buffer port held 64.00 in every trial, on the
-  branch `decode-r-buffer-trial`, but it needs 26-beat R buffers: the
-  top's synthesized cells rise from 47,438 to 62,004, over the
-  sign-off's size limit of 51,000 (1.5 times the 34,000 cells that the
-  locked limits plan), and its area by
-  about 23% in a die that is fixed. With 16 to 22 beats the rate is
-  missed at 40 to 60 cycles. The mend is therefore not in the RTL, and
-  the layout above does not have it.
+- The decode rate with one port alternating raw and coded sub-blocks
+  rests on the R buffers' depth and the read cap, with a margin of one
+  beat in the trials (ten beats held every setting with caps of 28 to
+  30). A beat for a full R buffer still drops RREADY and holds the other
+  lane's beats; traffic beyond the bench's mixed-traffic phases and the
+  sweeps in `tb/README.rst` (Mixed traffic, Known misses) was not tried.
 - Release 1.4's port skew goal (above, Power); the partition's clock
   stage balances the gates of its pixel and compressed-data registers but
   not the scan chains' end registers (`runs/fbc_enc_route.rst`, run
   enc-24).
-- Thin margins: hold +2.1 ps flat in the functional modes and in the
-  partition, near the routed ECO's own hold target.
+- Thin margins: hold +2.1 ps flat in every mode and in the partition,
+  near the routed ECO's own hold target.
 - A request taken after a rewritten tile's header B returns the new pixels
   only while no other header write waits for AWREADY. In a probe with
   AWREADY held, requests taken 24 to 104 cycles after the B returned the
@@ -259,7 +249,7 @@ Open:
   STATUS.ENC_BUSY as 0 first is always safe.
 - Mutants that survive are explained in `tb/README.rst` (partition 86.7%
   over all and 75% in control logic, top 90% and 95%, in the closing run
-  at `7eef427`).
+  at `c4a1337`).
 - Both levels are over the planned size. Four lanes were kept, because
   three would miss the 64-cycle tile rate.
 
@@ -270,7 +260,8 @@ runs the sign-off command's `lock`, `design`, `bench` and `mutants`
 checks at both levels and `coverage` at the top, the partition's flow through global
 placement and scan stitching with its own checks, `signoff run --early` on
 the partition's placed database and on the top's synthesized netlist, and
-the floorplan check. From a clean clone it took 18.1 minutes at commit
+the floorplan check. From a clean clone it took 30.6 minutes at commit
+`fccd83c` (1,836 s, beside two release runs), 18.1 minutes at
 `c48fc30` (1,083 s, alone), 19.4 minutes at `7eef427` (1,166 s, beside
 the closing run's sign-off), 23.0 minutes at
 `8ecab8f` (1,380 s, beside the closing attempt's partition stages), 24.8
