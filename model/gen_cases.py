@@ -538,6 +538,34 @@ def band_tile(beats, rng):
             return tile
 
 
+# Dense and sized sub-blocks
+
+# Noise shared by red, green and blue loads Y, and noise of each colour
+# loads Co and Cg. A draw is kept when every substream takes 449 to 512 bits.
+def dense_subblock(rng):
+    while True:
+        base = [rng.uniform(90, 165) for _ in range(4)]
+        pixels = []
+        for _ in range(64):
+            shared = rng.uniform(-40, 40)
+            colour = [base[i] + shared + rng.uniform(-30, 30) for i in range(3)]
+            pixels.append(rgba(*colour, base[3] + rng.uniform(-45, 45)))
+        code = fbc.encode_subblock(pixels)
+        if not code.raw and min(code.lengths) > 448:
+            return pixels
+
+
+# A smooth gradient in one sub-block in four, else noise whose spread is
+# drawn from 4 to 74 again until the sub-block stays coded.
+def sized_subblock(rng):
+    if rng.randrange(4) == 0:
+        return gradient_subblock(rng)
+    while True:
+        pixels = noisy_subblock(rng.uniform(4, 74), rng)
+        if not fbc.encode_subblock(pixels).raw:
+            return pixels
+
+
 # Vector files
 
 def hex_lines(values, digits):
@@ -726,6 +754,26 @@ def main():
     beats, raw, _, _ = report("band", codes, size)
     require(raw == 0 and min(beats[:48]) >= 56 and max(beats[:48]) <= RATE_BEATS, "band of 56 to 63 beats")
     require(min(beats[48:]) >= 41 and max(beats[48:]) <= 55, "band of 41 to 55 beats")
+    total += size
+
+    # dense
+    rng = random.Random(12)
+    tiles = [tile_from_subblocks([dense_subblock(rng) for _ in range(4)]) for _ in range(8)]
+    codes, size = write_set("dense", range(1100, 1108), tiles)
+    report("dense", codes, size)
+    for code in codes:
+        for sub in code.subblocks:
+            require(not sub.raw and min(sub.ends) >= 15, "dense sub-block under 449 bits")
+    total += size
+
+    # sized
+    rng = random.Random(13)
+    tiles = [tile_from_subblocks([sized_subblock(rng) for _ in range(4)]) for _ in range(16)]
+    codes, size = write_set("sized", range(1200, 1216), tiles)
+    report("sized", codes, size)
+    ends = [end for code in codes for sub in code.subblocks for end in sub.ends]
+    require(not any(sub.raw for code in codes for sub in code.subblocks), "raw sized sub-block")
+    require(min(ends) <= 4 and max(ends) >= 15 and len(set(ends)) >= 10, "sized set narrow")
     total += size
 
     print("total %d bytes in %s" % (total, os.path.normpath(CASES_DIR)))

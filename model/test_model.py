@@ -8,7 +8,7 @@ import sys
 import fbc_model as fbc
 import gen_cases
 
-CASE_SETS = ("workload", "mixed", "raw", "frontload", "edge", "decode", "packer", "repeat", "band")
+CASE_SETS = ("workload", "mixed", "raw", "frontload", "edge", "decode", "packer", "repeat", "band", "dense", "sized")
 
 failures = 0
 
