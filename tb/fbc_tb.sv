@@ -3,7 +3,7 @@
 
 module fbc_tb;
 
-  localparam int MAX_CASES = 256;
+  localparam int MAX_CASES = 320;
   localparam int RESET_GRACE = 5;
   localparam int RESET_SYNC = 3;
   localparam int POWER_UP_MIN = 20;
@@ -46,7 +46,9 @@ module fbc_tb;
   localparam int BAND = 8;
   localparam int FINAL = 9;
   localparam int FLIP = 10;
-  localparam int SETS = 11;
+  localparam int DENSE = 11;
+  localparam int SIZED = 12;
+  localparam int SETS = 13;
 
   // Clocks and resets
   logic clk = 0;
@@ -345,7 +347,7 @@ module fbc_tb;
   logic [15:0] vec_tile [0:MAX_CASES-1];
   int set_first [SETS];
   int set_count [SETS];
-  string set_name [SETS] = '{"workload", "mixed", "raw", "frontload", "edge", "decode", "packer", "repeat", "band", "final", "flip"};
+  string set_name [SETS] = '{"workload", "mixed", "raw", "frontload", "edge", "decode", "packer", "repeat", "band", "final", "flip", "dense", "sized"};
 
   task automatic load_vectors();
     logic [31:0] count [0:0];
@@ -1465,6 +1467,7 @@ module fbc_tb;
       fail($sformatf("frontload: subblock_cycles %0.2f above 64", (sub0 > sub1) ? sub0 : sub1));
 
     frontload_misses();
+    decode_rates();
     expect_status(ERRORS | ENC_BUSY, 0, "frontload end");
   endtask
 
@@ -1570,16 +1573,19 @@ module fbc_tb;
 
   // Time one port that alternates raw and coded sub-blocks against one
   // that reads coded ones only. Tiles come in pairs, a raw tile and a coded
-  // one, read as raw 0, coded 0, raw 1, coded 1 and so on. With cached set,
-  // every header is read once before the timed requests. Otherwise each
-  // tile is fresh, so misses_every_request gives a miss on every request
-  // and its clear value one miss in four.
-  task automatic mixed_rate(input string what, input int mixed_port, input bit cached, input bit misses_every_request);
+  // one, read as raw 0, coded 0, raw 1, coded 1 and so on, or in runs of
+  // two or more of each kind. With cached set, every header is read once
+  // before the timed requests. Otherwise each tile is fresh, so
+  // misses_every_request gives a miss on every request and its clear value
+  // one miss in four.
+  task automatic mixed_rate(input string what, input int mixed_port, input bit cached, input bit misses_every_request,
+                            input int run = 1, input int coded_set = FRONTLOAD);
     int requests;
     int base;
     int done0;
     int done1;
     int reads;
+    int position;
     int number;
     int tile;
     int k;
@@ -1588,8 +1594,6 @@ module fbc_tb;
     bit placed [int];
     int tiles [2][$];
     int subs [2][$];
-    real sub0;
-    real sub1;
 
     requests = 96;
     reads = misses_every_request ? 1 : 4;
@@ -1601,27 +1605,28 @@ module fbc_tb;
     for (int i = 0; i < requests; i++)
       for (int port = 0; port < 2; port++) begin
         if (port == mixed_port) begin
-          number = (i / 2) / reads;
-          tile = base + 128 * port + 64 * (i % 2) + number;
-          if (i % 2 == 0) begin
+          position = (i / (2 * run)) * run + i % run;
+          number = position / reads;
+          tile = base + 128 * port + 64 * ((i / run) % 2) + number;
+          if ((i / run) % 2 == 0) begin
             k = case_of(RAW, (number + 3 * port) % set_count[RAW]);
-            sub = (i / 2) % 4;
+            sub = position % 4;
             if (!vec_hdr[k][80 + sub]) begin
               fail($sformatf("%s: raw case %0d sub-block %0d is coded", what, k, sub));
               return;
             end
           end else begin
-            k = case_of(FRONTLOAD, (number + 3 * port) % set_count[FRONTLOAD]);
-            sub = four_beat_sub(k, i / 2);
+            k = case_of(coded_set, (number + 3 * port) % set_count[coded_set]);
+            sub = four_beat_sub(k, position);
           end
         end else begin
           number = i / reads;
           tile = base + 128 * port + number;
-          k = case_of(FRONTLOAD, (number + 5 * port) % set_count[FRONTLOAD]);
+          k = case_of(coded_set, (number + 5 * port) % set_count[coded_set]);
           sub = four_beat_sub(k, i);
         end
         if (sub < 0) begin
-          fail($sformatf("%s: frontload case %0d has no sub-block of four-beat substreams", what, k));
+          fail($sformatf("%s: %s case %0d has no sub-block of four-beat substreams", what, set_name[coded_set], k));
           return;
         end
         if (!placed.exists(tile)) begin
@@ -1647,15 +1652,130 @@ module fbc_tb;
       for (int port = 0; port < 2; port++)
         request(port, tiles[port][i], subs[port][i]);
     $display("%s: %0d requests a port queued at cycle %0d", what, requests, cycle);
+    judge_rate(what, done0, done1, requests);
+  endtask
+
+  // Wait for both ports' requests, then print their rate from the ninth
+  // request on and fail above 64. The L2's longest wait is also taken from
+  // the ninth request on, from an AR to its first beat and without the
+  // cycles in which RREADY held a beat.
+  task automatic judge_rate(input string what, input int done0, input int done1, input int requests);
+    real sub0;
+    real sub1;
+    longint unsigned limit;
+
+    limit = cycle + longint'(300 * requests);
+    while ((u_tex0.completed < done0 + 8 || u_tex1.completed < done1 + 8) && cycle < limit)
+      @(posedge clk);
+    u_mem.r_wait_max = 0;
     wait_tex_idle(300 * requests, what);
 
     sub0 = mean_spacing(u_tex0.done_cycle, done0 + 8, done0 + requests - 1);
     sub1 = mean_spacing(u_tex1.done_cycle, done1 + 8, done1 + requests - 1);
-    $display("%s: subblock_cycles lane 0 %0.2f lane 1 %0.2f", what, sub0, sub1);
+    $display("%s: subblock_cycles lane 0 %0.2f lane 1 %0.2f, L2 wait up to %0d cycles", what, sub0, sub1, u_mem.r_wait_max);
     if (sub0 == 0.0 || sub1 == 0.0)
       fail($sformatf("%s: no sub-block rate was measured", what));
     else if (sub0 > 64.0 || sub1 > 64.0)
       fail($sformatf("%s: subblock_cycles %0.2f above 64", what, (sub0 > sub1) ? sub0 : sub1));
+  endtask
+
+  // Set the L2's latency, picking among the ready reads of different IDs
+  // at random, beat by beat
+  task automatic l2_shuffled(input int low, input int high);
+    l2_reads(low, high, 0);
+    u_mem.reorder = 1;
+    u_mem.interleave = 1;
+  endtask
+
+  // Place tiles drawn from a set for both ports and read each header once, untimed
+  task automatic cache_tiles(input string what, input int set, input int count, ref int tiles [2][$]);
+    int base;
+    int tile;
+    base = 4096 + 512 * miss_phases;
+    miss_phases++;
+    /* verilator unroll_disable */
+    for (int n = 0; n < count; n++)
+      for (int port = 0; port < 2; port++) begin
+        tile = base + 128 * port + n;
+        preload(tile, case_of(set, between(0, set_count[set] - 1)));
+        tiles[port].push_back(tile);
+        request(port, tile, 0);
+      end
+    wait_tex_idle(300 * count, what);
+  endtask
+
+  // Time both ports on dense sub-blocks, four requests a tile at random
+  // sub-blocks, with port 1 starting up to 63 cycles after port 0
+  task automatic dense_rate(input string what, input int requests);
+    int tiles [2][$];
+    int done0;
+    int done1;
+    int delay;
+
+    cache_tiles(what, DENSE, requests / 4, tiles);
+    done0 = u_tex0.completed;
+    done1 = u_tex1.completed;
+    delay = between(0, 63);
+    /* verilator unroll_disable */
+    for (int i = 0; i < requests; i++)
+      request(0, tiles[0][i / 4], between(0, 3));
+    repeat (delay) @(posedge clk);
+    /* verilator unroll_disable */
+    for (int i = 0; i < requests; i++)
+      request(1, tiles[1][i / 4], between(0, 3));
+    $display("%s: %0d requests a port queued, port 1 %0d cycles after port 0", what, requests, delay);
+    judge_rate(what, done0, done1, requests);
+  endtask
+
+  // Time both ports on tiles of every substream size drawn from the sized
+  // set, each tile's four sub-blocks in turn
+  task automatic sized_rate(input string what, input int requests);
+    int tiles [2][$];
+    int done0;
+    int done1;
+
+    cache_tiles(what, SIZED, requests / 4, tiles);
+    done0 = u_tex0.completed;
+    done1 = u_tex1.completed;
+    /* verilator unroll_disable */
+    for (int i = 0; i < requests; i++)
+      for (int port = 0; port < 2; port++)
+        request(port, tiles[port][i / 4], i % 4);
+    $display("%s: %0d requests a port queued at cycle %0d", what, requests, cycle);
+    judge_rate(what, done0, done1, requests);
+  endtask
+
+  // Time dense, mixed and sized traffic. The mixed phases use an L2 that
+  // reorders IDs and interleaves their beats.
+  task automatic decode_rates();
+    string range;
+    range = $sformatf("L2 %0d to %0d", steady_read_min, steady_read_max);
+    if (steady_read_max <= 16) begin
+      // Time dense tiles, alternating traffic and sized tiles at short latencies
+      l2_reads(6, 40, 1);
+      dense_rate("frontload dense, headers cached, L2 6 to 40 oldest first", 64);
+      l2_shuffled(13, 38);
+      mixed_rate("frontload mixed on port 0, headers cached, L2 13 to 38 shuffled", 0, 1, 0, 1, DENSE);
+      l2_reads(8, 8, 1);
+      sized_rate("frontload sized, headers cached, L2 8 oldest first", 64);
+    end else if (steady_read_min >= 54) begin
+      // Time raw and coded pairs with misses and cached, then sized tiles, at long latencies
+      l2_shuffled(47, 47);
+      mixed_rate("frontload mixed on port 1 in twos, one miss in four, L2 47 shuffled", 1, 0, 0, 2, DENSE);
+      l2_shuffled(steady_read_min, steady_read_max);
+      mixed_rate({"frontload mixed on port 0 in twos, headers cached, ", range, " shuffled"}, 0, 1, 0, 2, DENSE);
+      l2_reads(steady_read_min, steady_read_max, 1);
+      sized_rate({"frontload sized, headers cached, ", range, " oldest first"}, 64);
+    end else begin
+      // Time dense tiles up to 60 cycles, misses on every request up to 40, and sized tiles
+      l2_reads(6, 60, 1);
+      dense_rate("frontload dense, headers cached, L2 6 to 60 oldest first", 64);
+      l2_shuffled(8, 40);
+      mixed_rate("frontload mixed on port 1, miss on every request, L2 8 to 40 shuffled", 1, 0, 1, 1, DENSE);
+      l2_reads(steady_read_min, steady_read_max, 1);
+      sized_rate({"frontload sized, headers cached, ", range, " oldest first"}, 64);
+    end
+    l2_reads(steady_read_min, steady_read_max, 0);
   endtask
 
   // Time header misses at the run's own latency. The 10 to 16 run answers

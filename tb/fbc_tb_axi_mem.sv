@@ -78,6 +78,7 @@ module fbc_tb_axi_mem (
   int body_outstanding [logic [29:0]];
   int hdr_outstanding [logic [35:0]];
   logic [29:0] slot_of_hdr [logic [35:0]];
+  int r_wait_max = 0;
 
   logic [35:0] log_addr [$];
   logic [127:0] log_data [$];
@@ -100,6 +101,9 @@ module fbc_tb_axi_mem (
     longint unsigned due;
     logic [511:0] data;
     logic [7:0] resp;
+    longint unsigned taken;
+    longint unsigned held_then;
+    bit offered;
   } rburst_t;
 
   logic [3:0] aw_id_q [$];
@@ -110,6 +114,7 @@ module fbc_tb_axi_mem (
   rburst_t r_list [$];
   int r_current;
   int b_current;
+  longint unsigned r_held = 0;
 
   // Previous cycle, for the stability checks
   int reset_cycles;
@@ -402,6 +407,9 @@ module fbc_tb_axi_mem (
         r.len = int'(arlen);
         r.beat = 0;
         r.due = cycle + longint'(between(r_lat_min, r_lat_max));
+        r.taken = cycle;
+        r.held_then = r_held;
+        r.offered = 0;
         // Read memory now, so that a read overtaken by a write returns the old data
         /* verilator unroll_disable */
         for (int i = 0; i <= r.len; i++) begin
@@ -426,6 +434,10 @@ module fbc_tb_axi_mem (
           hdr_b_count[b.addr] = hdr_b_done(b.addr) + 1;
         end
       end
+
+      // Count cycles in which RREADY holds a beat
+      if (rvalid && !rready)
+        r_held = r_held + 1;
 
       // Retire the read beat
       if (rvalid && rready) begin
@@ -456,6 +468,14 @@ module fbc_tb_axi_mem (
         if (r_current < 0)
           r_current = pick_r();
         if (r_current >= 0) begin
+          // Record the longest wait for a first beat
+          if (!r_list[r_current].offered) begin
+            int wait_cycles;
+            wait_cycles = int'(cycle - r_list[r_current].taken - (r_held - r_list[r_current].held_then));
+            r_list[r_current].offered = 1;
+            if (wait_cycles > r_wait_max)
+              r_wait_max = wait_cycles;
+          end
           rvalid <= 1;
           rid <= r_list[r_current].id;
           rdata <= r_list[r_current].data[128*r_list[r_current].beat +: 128];
