@@ -1759,7 +1759,9 @@ module fbc_tb;
       l2_reads(8, 8, 1);
       sized_rate("frontload sized, headers cached, L2 8 oldest first", 64);
     end else if (steady_read_min >= 54) begin
-      // Time raw and coded pairs with misses and cached, then sized tiles, at long latencies
+      // Time dense tiles with interleaved bursts, then raw and coded pairs and sized tiles at long latencies
+      l2_shuffled(6, 40);
+      dense_rate("frontload dense, headers cached, L2 6 to 40 shuffled", 64);
       l2_shuffled(47, 47);
       mixed_rate("frontload mixed on port 1 in twos, one miss in four, L2 47 shuffled", 1, 0, 0, 2, DENSE);
       l2_shuffled(steady_read_min, steady_read_max);
