@@ -118,9 +118,11 @@ module fbc_dec_channel #(
   end
 
   // Queue the prefetched words: a fill lands in the oldest pending entry, a move takes
-  // the head, and a switch drops the old stream's words. The tail moves up into a free
-  // head a cycle later, which no code can notice because a word under the window
-  // always has the look-ahead bits of that cycle.
+  // the head, and a switch drops the old stream's words. The tail moves up behind a
+  // move at the same edge, so that a switch finds the next stream's first word in the
+  // head and the tail is free for the next request at once. A head that a switch drops
+  // takes the tail a cycle later, which only a header with offsets past the stream's
+  // end can cause, and which then starts the stream a cycle late.
   logic move;
   logic fill_head;
   logic compact;
@@ -142,7 +144,7 @@ module fbc_dec_channel #(
   endfunction
 
   assign fill_head = (next_state == WORD_PENDING) | (next_state == WORD_DISCARD);
-  assign compact = (next_state == WORD_FREE) & (spare_state != WORD_FREE);
+  assign compact = ((next_state == WORD_FREE) | move) & (spare_state != WORD_FREE);
 
   always_comb begin
     logic [1:0] head;
@@ -153,6 +155,9 @@ module fbc_dec_channel #(
     tail = spare_state;
     head_owner = next_owner;
     tail_owner = spare_owner;
+    if (move) begin
+      head = WORD_FREE;
+    end
     if (compact) begin
       head = tail;
       head_owner = tail_owner;
@@ -162,9 +167,6 @@ module fbc_dec_channel #(
       head = fill_word(head);
     end else if (fill_valid) begin
       tail = fill_word(tail);
-    end
-    if (move) begin
-      head = WORD_FREE;
     end
     if (fetch_grant) begin
       tail = WORD_PENDING;
