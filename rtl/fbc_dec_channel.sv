@@ -23,6 +23,7 @@ module fbc_dec_channel #(
   output logic             fetch_request,
   output logic [2:0]       fetch_slot,
   output logic [2:0]       fetch_word,
+  output logic             fetch_urgent,
   input  logic             fetch_grant,
   input  logic             fill_valid,
   input  logic [63:0]      fill_data,
@@ -96,6 +97,10 @@ module fbc_dec_channel #(
   // Ask for the next word while the tail of the queue is free
   assign fetch_request = target_known & (fetch_count < target_words) & (spare_state == WORD_FREE);
   assign fetch_word = fetch_count[2:0];
+
+  // Mark a request whose word is next in line under the window, because the head is
+  // empty or holds the first word of the next stream
+  assign fetch_urgent = (next_state == WORD_FREE) | next_owner;
 
   // Advance the fetch pointer, moving on to the next stream once this one is fetched
   always_ff @(posedge clk) begin

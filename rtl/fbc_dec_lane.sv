@@ -425,6 +425,7 @@ module fbc_dec_lane (
   logic [3:0]       ch_request;
   logic [3:0][2:0]  ch_slot;
   logic [3:0][2:0]  ch_word;
+  logic [3:0]       ch_urgent;
   logic [3:0]       ch_grant;
   logic [3:0]       ch_fill;
   logic [3:0][7:0]  raw_bytes;
@@ -470,6 +471,7 @@ module fbc_dec_lane (
       .fetch_request(ch_request[c]),
       .fetch_slot(ch_slot[c]),
       .fetch_word(ch_word[c]),
+      .fetch_urgent(ch_urgent[c]),
       .fetch_grant(ch_grant[c]),
       .fill_valid(ch_fill[c]),
       .fill_data(buffer_rdata),
@@ -496,7 +498,12 @@ module fbc_dec_lane (
   // Grant the buffer port: raw reads, then channel prefetches in turn, then R data
   // A raw read ahead into the next request yields to the channels. Its words are not
   // needed before the head ends, while dense substreams take a word from each channel
-  // every few cycles at the start of a sub-block.
+  // every few cycles at the start of a sub-block. Among the channels, a word that is
+  // next in line under the window goes first, because the first codes of a stream can
+  // reach it within two samples while any other word has a whole word of slack. Such
+  // words go to Co and Cg first, which need their second word at sample 2 after a
+  // first escape and a 5-bit code, where Y and A need an 8-bit code.
+  localparam logic [3:0][1:0] URGENT_ORDER = {2'd3, 2'd0, 2'd2, 2'd1};
   logic [3:0] ch_eligible;
   logic [1:0] rotate;
   logic [7:0] read_addr;
@@ -515,13 +522,21 @@ module fbc_dec_lane (
     ch_grant = '0;
     for (int i = 0; i < 4; i++) begin
       logic [1:0] c;
+      c = URGENT_ORDER[i];
+      if (!found && ch_eligible[c] && ch_urgent[c]) begin
+        ch_grant[c] = 1'b1;
+        found = 1'b1;
+      end
+    end
+    for (int i = 0; i < 4; i++) begin
+      logic [1:0] c;
       c = rotate + 2'(i);
       if (!found && ch_eligible[c]) begin
         ch_grant[c] = 1'b1;
         found = 1'b1;
       end
     end
-    read_go = found;
+    read_go = raw_grant | (|ch_eligible);
   end
 
   always_comb begin
