@@ -445,8 +445,7 @@ module fbc
   logic [1:0][1:0]   lane_ar_len;
   logic [1:0]        lane_r_valid;
   logic [1:0]        lane_r_ready;
-  logic [1:0]        lane_r_half;
-  logic [1:0][63:0]  lane_r_data;
+  logic [1:0][127:0] lane_r_data;
   logic [1:0][1:0]   lane_r_resp;
   logic [1:0]        lane_r_last;
   logic [1:0]        fetch_error;
@@ -481,7 +480,6 @@ module fbc
     .ar_len(lane_ar_len[0]),
     .r_valid(lane_r_valid[0]),
     .r_ready(lane_r_ready[0]),
-    .r_half(lane_r_half[0]),
     .r_data(lane_r_data[0]),
     .r_resp(lane_r_resp[0]),
     .r_last(lane_r_last[0]),
@@ -514,7 +512,6 @@ module fbc
     .ar_len(lane_ar_len[1]),
     .r_valid(lane_r_valid[1]),
     .r_ready(lane_r_ready[1]),
-    .r_half(lane_r_half[1]),
     .r_data(lane_r_data[1]),
     .r_resp(lane_r_resp[1]),
     .r_last(lane_r_last[1]),
@@ -547,7 +544,6 @@ module fbc
     .lane_ar_len(lane_ar_len),
     .lane_r_valid(lane_r_valid),
     .lane_r_ready(lane_r_ready),
-    .lane_r_half(lane_r_half),
     .lane_r_data(lane_r_data),
     .lane_r_resp(lane_r_resp),
     .lane_r_last(lane_r_last),

@@ -28,8 +28,7 @@ module fbc_axi_master
   input  logic [1:0][1:0]    lane_ar_len,
   output logic [1:0]         lane_r_valid,
   input  logic [1:0]         lane_r_ready,
-  input  logic [1:0]         lane_r_half,
-  output logic [1:0][63:0]   lane_r_data,
+  output logic [1:0][127:0]  lane_r_data,
   output logic [1:0][1:0]    lane_r_resp,
   output logic [1:0]         lane_r_last,
 
@@ -80,17 +79,18 @@ module fbc_axi_master
 
   localparam int READ_SOURCES = 3;
 
-  // Pool 22 beats for both lanes, and let a lane owe at most 28 beats.
+  // Hold eleven beats a lane, and let a lane owe at most 28 beats.
   // A lane stores at most a beat every two cycles, and none while its four
-  // channels fetch the dense start of a sub-block, so the L2 can return one
-  // lane's reads faster than it stores them. Any free entry takes a beat of
-  // either lane, so that lane can borrow what the other does not hold. Only
-  // a full pool drops RREADY. The credit covers a read latency of 60 cycles
-  // with the beats that wait in the pool for their lane's buffer port.
-  localparam int R_POOL = 22;
+  // channels fetch the dense start of a sub-block. A full lane drops RREADY,
+  // which stalls the other lane's beats and fill beats behind it; eleven
+  // beats take up what the L2 returns to a lane in those stretches. The
+  // credit covers a read latency of 60 cycles: 28 beats are 112 cycles of one
+  // lane's data at rate, and less the 44 cycles that a full buffer holds,
+  // 68 cycles of reads are in flight.
+  localparam int R_DEPTH = 11;
   localparam int R_CREDIT = 28;
-  localparam int R_INDEX_BITS = $clog2(R_POOL);
-  localparam int R_COUNT_BITS = $clog2(R_POOL + 1);
+  localparam int R_POINTER_BITS = $clog2(R_DEPTH);
+  localparam int R_COUNT_BITS = $clog2(R_DEPTH + 1);
 
   function automatic logic [1:0] next_source(input logic [1:0] from, input logic [1:0] step);
     logic [2:0] sum;
@@ -309,7 +309,8 @@ module fbc_axi_master
   assign axi_arprot = AXI_PROT;
 
   // Read data input register. The ready is set for the beat that will sit
-  // in it next cycle, so a full pool holds the channel only for lane beats.
+  // in it next cycle: with a beat taken now it follows that beat's lane, so
+  // a full lane holds the channel only for its own beats.
   logic         rready_q;
   logic         r_take;
   logic         r_valid_q;
@@ -321,8 +322,8 @@ module fbc_axi_master
   logic         r_move;
   logic         r_stays;
   logic [1:0]   lane_push;
-  logic         pool_room;
-  logic         next_room;
+  logic [1:0]   lane_room;
+  logic [1:0]   next_room;
   logic         taken_room;
   logic         held_room;
   logic         fill_valid_q;
@@ -344,15 +345,27 @@ module fbc_axi_master
     r_last_q <= axi_rlast;
   end
 
-  // Move a lane beat on when the pool has room; fill beats and beats of other IDs always move
-  assign lane_push[0] = r_valid_q & (r_id_q == AXI_ID_LANE0) & pool_room;
-  assign lane_push[1] = r_valid_q & (r_id_q == AXI_ID_LANE1) & pool_room;
-  assign r_move = r_valid_q & (pool_room | ((r_id_q != AXI_ID_LANE0) & (r_id_q != AXI_ID_LANE1)));
+  // Move the beat on when its lane has room; fill beats and beats of other IDs always move
+  assign lane_push[0] = r_valid_q & (r_id_q == AXI_ID_LANE0) & lane_room[0];
+  assign lane_push[1] = r_valid_q & (r_id_q == AXI_ID_LANE1) & lane_room[1];
+  assign r_move = r_valid_q & ~(((r_id_q == AXI_ID_LANE0) & ~lane_room[0]) | ((r_id_q == AXI_ID_LANE1) & ~lane_room[1]));
   assign r_stays = r_valid_q & ~r_move;
 
-  // Room the pool will have next cycle
-  assign taken_room = next_room | ((axi_rid != AXI_ID_LANE0) & (axi_rid != AXI_ID_LANE1));
-  assign held_room = next_room | ((r_id_q != AXI_ID_LANE0) & (r_id_q != AXI_ID_LANE1));
+  // Room a lane will have next cycle
+  always_comb begin
+    taken_room = 1'b1;
+    if (axi_rid == AXI_ID_LANE0) begin
+      taken_room = next_room[0];
+    end else if (axi_rid == AXI_ID_LANE1) begin
+      taken_room = next_room[1];
+    end
+    held_room = 1'b1;
+    if (r_id_q == AXI_ID_LANE0) begin
+      held_room = next_room[0];
+    end else if (r_id_q == AXI_ID_LANE1) begin
+      held_room = next_room[1];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -382,128 +395,65 @@ module fbc_axi_master
   assign fill_r_valid = fill_valid_q;
   assign fill_r_resp = fill_resp_q;
 
-  // Shared R pool
-  // Each lane keeps its beats in arrival order as a list through the pool.
-  // A freed entry is taken again from the next cycle on.
-  logic [R_POOL-1:0]                   used_q;
-  logic [R_COUNT_BITS-1:0]             used_count_q;
-  logic [R_POOL-1:0][R_INDEX_BITS-1:0] link_q;
-  logic [R_POOL-1:0][127:0]            pool_data;
-  logic [R_POOL-1:0][1:0]              pool_resp;
-  logic [R_POOL-1:0]                   pool_last;
-  logic [1:0][R_INDEX_BITS-1:0]        head_q;
-  logic [1:0][R_INDEX_BITS-1:0]        tail_q;
-  logic [1:0][R_COUNT_BITS-1:0]        count_q;
-  logic [R_POOL-1:0]                   free;
-  logic [R_POOL-1:0]                   alloc;
-  logic [R_INDEX_BITS-1:0]             alloc_index;
-  logic                                push;
-  logic                                push_lane;
-  logic                                link_write;
-  logic [R_INDEX_BITS-1:0]             link_index;
-
-  // Pick the lowest free entry
-  assign free = ~used_q;
-  assign alloc = free & (~free + R_POOL'(1));
-
-  always_comb begin
-    alloc_index = '0;
-    for (int entry = 0; entry < R_POOL; entry++) begin
-      if (alloc[entry]) begin
-        alloc_index = alloc_index | R_INDEX_BITS'(entry);
-      end
-    end
-  end
-
-  assign pool_room = used_count_q != R_COUNT_BITS'(R_POOL);
-  assign next_room = (used_count_q + R_COUNT_BITS'(|lane_push) - R_COUNT_BITS'(lane_pop[0]) - R_COUNT_BITS'(lane_pop[1]))
-                     != R_COUNT_BITS'(R_POOL);
-  assign push = |lane_push;
-  assign push_lane = lane_push[1];
-  assign link_write = push & (count_q[push_lane] != '0);
-  assign link_index = tail_q[push_lane];
-
-  // Store the beat and link it behind its lane's tail
-  for (genvar entry = 0; entry < R_POOL; entry++) begin : g_entry
-    logic         entry_clk;
-    logic         link_clk;
-    logic [127:0] entry_data_q;
-    logic [1:0]   entry_resp_q;
-    logic         entry_last_q;
-    logic [R_INDEX_BITS-1:0] entry_link_q;
-
-    fbc_clock_gate u_clock_gate (
-      .clk(clk),
-      .enable((push & alloc[entry]) | ~rst_n),
-      .test_enable(scan_en),
-      .gated_clk(entry_clk)
-    );
-
-    always_ff @(posedge entry_clk) begin
-      entry_data_q <= r_data_q;
-      entry_resp_q <= r_resp_q;
-      entry_last_q <= r_last_q;
-    end
-
-    fbc_clock_gate u_link_gate (
-      .clk(clk),
-      .enable((link_write & (link_index == R_INDEX_BITS'(entry))) | ~rst_n),
-      .test_enable(scan_en),
-      .gated_clk(link_clk)
-    );
-
-    always_ff @(posedge link_clk) begin
-      entry_link_q <= alloc_index;
-    end
-
-    assign pool_data[entry] = entry_data_q;
-    assign pool_resp[entry] = entry_resp_q;
-    assign pool_last[entry] = entry_last_q;
-    assign link_q[entry] = entry_link_q;
-  end
-
-  // Track the used entries
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      used_q <= '0;
-      used_count_q <= '0;
-    end else begin
-      used_q <= (used_q | (push ? alloc : '0))
-              & ~(lane_pop[0] ? (R_POOL'(1) << head_q[0]) : '0)
-              & ~(lane_pop[1] ? (R_POOL'(1) << head_q[1]) : '0);
-      used_count_q <= used_count_q + R_COUNT_BITS'(push) - R_COUNT_BITS'(lane_pop[0]) - R_COUNT_BITS'(lane_pop[1]);
-    end
-  end
-
-  // Walk each lane's list
+  // Per-lane R buffers
   for (genvar lane = 0; lane < 2; lane++) begin : g_lane
-    logic pop;
+    logic [R_DEPTH-1:0][127:0] data_q;
+    logic [R_DEPTH-1:0][1:0]   resp_q;
+    logic [R_DEPTH-1:0]        last_q;
+    logic [R_POINTER_BITS-1:0] write_ptr_q;
+    logic [R_POINTER_BITS-1:0] read_ptr_q;
+    logic [R_COUNT_BITS-1:0]   count_q;
+    logic                      pop;
 
     assign pop = lane_r_valid[lane] & lane_r_ready[lane];
     assign lane_pop[lane] = pop;
+    assign lane_room[lane] = (count_q != R_COUNT_BITS'(R_DEPTH)) | pop;
+    assign next_room[lane] = (count_q + R_COUNT_BITS'(lane_push[lane]) - R_COUNT_BITS'(pop)) != R_COUNT_BITS'(R_DEPTH);
+
+    for (genvar entry = 0; entry < R_DEPTH; entry++) begin : g_entry
+      logic         entry_clk;
+      logic [127:0] entry_data_q;
+      logic [1:0]   entry_resp_q;
+      logic         entry_last_q;
+
+      fbc_clock_gate u_clock_gate (
+        .clk(clk),
+        .enable((lane_push[lane] && write_ptr_q == R_POINTER_BITS'(entry)) || !rst_n),
+        .test_enable(scan_en),
+        .gated_clk(entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        entry_data_q <= r_data_q;
+        entry_resp_q <= r_resp_q;
+        entry_last_q <= r_last_q;
+      end
+
+      assign data_q[entry] = entry_data_q;
+      assign resp_q[entry] = entry_resp_q;
+      assign last_q[entry] = entry_last_q;
+    end
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        head_q[lane] <= '0;
-        tail_q[lane] <= '0;
-        count_q[lane] <= '0;
+        write_ptr_q <= '0;
+        read_ptr_q <= '0;
+        count_q <= '0;
       end else begin
         if (lane_push[lane]) begin
-          tail_q[lane] <= alloc_index;
+          write_ptr_q <= (write_ptr_q == R_POINTER_BITS'(R_DEPTH - 1)) ? '0 : write_ptr_q + 1'b1;
         end
-        if (lane_push[lane] && (count_q[lane] == '0 || (count_q[lane] == R_COUNT_BITS'(1) && pop))) begin
-          head_q[lane] <= alloc_index;
-        end else if (pop) begin
-          head_q[lane] <= link_q[head_q[lane]];
+        if (pop) begin
+          read_ptr_q <= (read_ptr_q == R_POINTER_BITS'(R_DEPTH - 1)) ? '0 : read_ptr_q + 1'b1;
         end
-        count_q[lane] <= count_q[lane] + R_COUNT_BITS'(lane_push[lane]) - R_COUNT_BITS'(pop);
+        count_q <= count_q + R_COUNT_BITS'(lane_push[lane]) - R_COUNT_BITS'(pop);
       end
     end
 
-    assign lane_r_valid[lane] = count_q[lane] != '0;
-    assign lane_r_data[lane] = lane_r_half[lane] ? pool_data[head_q[lane]][127:64] : pool_data[head_q[lane]][63:0];
-    assign lane_r_resp[lane] = pool_resp[head_q[lane]];
-    assign lane_r_last[lane] = pool_last[head_q[lane]];
+    assign lane_r_valid[lane] = count_q != '0;
+    assign lane_r_data[lane] = data_q[read_ptr_q];
+    assign lane_r_resp[lane] = resp_q[read_ptr_q];
+    assign lane_r_last[lane] = last_q[read_ptr_q];
   end
 
 endmodule

@@ -28,8 +28,7 @@ module fbc_dec_lane (
   output logic [1:0]   ar_len,
   input  logic         r_valid,
   output logic         r_ready,
-  output logic         r_half,
-  input  logic [63:0]  r_data,
+  input  logic [127:0] r_data,
   // EXOKAY is not an error, so only bit 1 of the response is read
   // verilator lint_off UNUSEDSIGNAL
   input  logic [1:0]   r_resp,
@@ -300,7 +299,6 @@ module fbc_dec_lane (
   assign w_skip = w_active & (w_end == 5'd0);
   assign write_go = w_active & (w_end != 5'd0) & r_valid & ~read_go;
   assign r_ready = write_go & w_half;
-  assign r_half = w_half;
   assign w_step = w_skip | (r_ready & r_last);
 
   always_ff @(posedge clk) begin
@@ -570,7 +568,7 @@ module fbc_dec_lane (
     .ce(read_go | write_go),
     .we(write_go),
     .addr(read_go ? read_addr : write_addr),
-    .wdata(r_data),
+    .wdata(w_half ? r_data[127:64] : r_data[63:0]),
     .rdata(buffer_rdata)
   );
 
