@@ -566,6 +566,54 @@ def sized_subblock(rng):
             return pixels
 
 
+# Late word crossings
+
+# Longest code of each channel with its k field, which a channel decoder's
+# window must hold before every step
+WINDOW_BITS = tuple(fbc.ESCAPE_ZEROS + bits + fbc.K_BITS for bits in fbc.CHANNEL_BITS)
+
+
+# Find for each channel the pixel at which its window first reaches the
+# last 64-bit word of the substream, and the pixel at which it first
+# reaches the second. A one-word substream never moves, and counts as 63.
+def word_steps(code):
+    last = []
+    second = []
+    for c, channel in enumerate(code.channels):
+        starts = [0] + code_ends(channel, fbc.CHANNEL_BITS[c])
+        window = WINDOW_BITS[c]
+        words = (code.ends[c] + 1) // 2
+        last.append(next((p for p in range(fbc.SUB_PIXELS) if words > 1 and starts[p + 1] + window >= 64 * (words - 1)), 63))
+        second.append(next((p for p in range(fbc.SUB_PIXELS) if starts[p] + window > 64 - window), fbc.SUB_PIXELS))
+    return last, second
+
+
+def late_switch(code):
+    last, second = word_steps(code)
+    return sum(p >= 60 for p in last) >= 3 and sum(p <= 3 for p in second) >= 3
+
+
+# Gradients with noise of a new spread in every row and the loudest in the
+# last, so that the channels reach their last word in the final codes. A
+# draw is kept when at least three channels do so at pixel 60 or later and
+# at least three need their second word by pixel 3.
+def late_subblock(rng):
+    while True:
+        base = [rng.uniform(40, 215) for _ in range(4)]
+        slope = [rng.uniform(-2, 2) for _ in range(4)]
+        spread = [rng.uniform(2, 30) for _ in range(7)] + [rng.uniform(50, 90)]
+        alpha_spread = rng.choice((0, 0, 4, 20, 60))
+        pixels = []
+        for p in range(64):
+            row, col = divmod(p, 8)
+            colour = [base[i] + slope[i] * (row + col) + rng.uniform(-spread[row], spread[row]) for i in range(3)]
+            alpha = base[3] + rng.uniform(-alpha_spread, alpha_spread) * (3 if row == 7 else 1)
+            pixels.append(rgba(*colour, alpha))
+        code = fbc.encode_subblock(pixels)
+        if not code.raw and late_switch(code):
+            return pixels
+
+
 # Vector files
 
 def hex_lines(values, digits):
@@ -774,6 +822,14 @@ def main():
     ends = [end for code in codes for sub in code.subblocks for end in sub.ends]
     require(not any(sub.raw for code in codes for sub in code.subblocks), "raw sized sub-block")
     require(min(ends) <= 4 and max(ends) >= 15 and len(set(ends)) >= 10, "sized set narrow")
+    total += size
+
+    # late
+    rng = random.Random(14)
+    tiles = [tile_from_subblocks([late_subblock(rng) for _ in range(4)]) for _ in range(16)]
+    codes, size = write_set("late", range(1300, 1316), tiles)
+    report("late", codes, size)
+    require(all(late_switch(sub) for code in codes for sub in code.subblocks), "late sub-block switches early")
     total += size
 
     print("total %d bytes in %s" % (total, os.path.normpath(CASES_DIR)))
