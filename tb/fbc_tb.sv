@@ -48,7 +48,8 @@ module fbc_tb;
   localparam int FLIP = 10;
   localparam int DENSE = 11;
   localparam int SIZED = 12;
-  localparam int SETS = 13;
+  localparam int LATE = 13;
+  localparam int SETS = 14;
 
   // Clocks and resets
   logic clk = 0;
@@ -347,7 +348,7 @@ module fbc_tb;
   logic [15:0] vec_tile [0:MAX_CASES-1];
   int set_first [SETS];
   int set_count [SETS];
-  string set_name [SETS] = '{"workload", "mixed", "raw", "frontload", "edge", "decode", "packer", "repeat", "band", "final", "flip", "dense", "sized"};
+  string set_name [SETS] = '{"workload", "mixed", "raw", "frontload", "edge", "decode", "packer", "repeat", "band", "final", "flip", "dense", "sized", "late"};
 
   task automatic load_vectors();
     logic [31:0] count [0:0];
@@ -1727,14 +1728,14 @@ module fbc_tb;
     judge_rate(what, done0, done1, requests);
   endtask
 
-  // Time both ports on tiles of every substream size drawn from the sized
-  // set, each tile's four sub-blocks in turn
-  task automatic sized_rate(input string what, input int requests);
+  // Time both ports on tiles drawn from the sized or late set, each tile's
+  // four sub-blocks in turn
+  task automatic sized_rate(input string what, input int requests, input int set = SIZED);
     int tiles [2][$];
     int done0;
     int done1;
 
-    cache_tiles(what, SIZED, requests / 4, tiles);
+    cache_tiles(what, set, requests / 4, tiles);
     done0 = u_tex0.completed;
     done1 = u_tex1.completed;
     /* verilator unroll_disable */
@@ -1758,6 +1759,7 @@ module fbc_tb;
       mixed_rate("frontload mixed on port 0, headers cached, L2 13 to 38 shuffled", 0, 1, 0, 1, DENSE);
       l2_reads(8, 8, 1);
       sized_rate("frontload sized, headers cached, L2 8 oldest first", 64);
+      sized_rate("frontload late switches, headers cached, L2 8 oldest first", 64, LATE);
     end else if (steady_read_min >= 54) begin
       // Time dense tiles with interleaved bursts, then raw and coded pairs and sized tiles at long latencies
       l2_shuffled(6, 40);
@@ -1768,6 +1770,7 @@ module fbc_tb;
       mixed_rate({"frontload mixed on port 0 in twos, headers cached, ", range, " shuffled"}, 0, 1, 0, 2, DENSE);
       l2_reads(steady_read_min, steady_read_max, 1);
       sized_rate({"frontload sized, headers cached, ", range, " oldest first"}, 64);
+      sized_rate({"frontload late switches, headers cached, ", range, " oldest first"}, 64, LATE);
     end else begin
       // Time dense tiles up to 60 cycles, misses on every request up to 40, and sized tiles
       l2_reads(6, 60, 1);
