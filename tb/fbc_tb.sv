@@ -1746,13 +1746,13 @@ module fbc_tb;
     judge_rate(what, done0, done1, requests);
   endtask
 
-  // Time dense, mixed and sized traffic. The mixed phases use an L2 that
+  // Time dense, mixed, sized and late traffic. The mixed phases use an L2 that
   // reorders IDs and interleaves their beats.
   task automatic decode_rates();
     string range;
     range = $sformatf("L2 %0d to %0d", steady_read_min, steady_read_max);
     if (steady_read_max <= 16) begin
-      // Time dense tiles, alternating traffic and sized tiles at short latencies
+      // Time dense tiles, alternating traffic, sized and late tiles at short latencies
       l2_reads(6, 40, 1);
       dense_rate("frontload dense, headers cached, L2 6 to 40 oldest first", 64);
       l2_shuffled(13, 38);
@@ -1761,7 +1761,7 @@ module fbc_tb;
       sized_rate("frontload sized, headers cached, L2 8 oldest first", 64);
       sized_rate("frontload late switches, headers cached, L2 8 oldest first", 64, LATE);
     end else if (steady_read_min >= 54) begin
-      // Time dense tiles with interleaved bursts, then raw and coded pairs and sized tiles at long latencies
+      // Time dense tiles with interleaved bursts, then raw and coded pairs, sized and late tiles at long latencies
       l2_shuffled(6, 40);
       dense_rate("frontload dense, headers cached, L2 6 to 40 shuffled", 64);
       l2_shuffled(47, 47);
