@@ -1855,6 +1855,52 @@ module fbc_tb;
     u_mem.oldest_first = 0;
   endtask
 
+  // Time random decode traffic within the L2's stated range: dense tiles
+  // on both ports, or one port alternating runs of raw and coded
+  // sub-blocks with every header cached, one miss in four or a miss on
+  // every request, in order, oldest ready first or with reordered IDs
+  task automatic test_sweep();
+    int kind;
+    int low;
+    int high;
+    int order;
+    int port;
+    int run;
+    int phases;
+    string traffic;
+    string what;
+    string miss_names [3] = '{"headers cached", "one miss in four", "miss on every request"};
+    string order_names [3] = '{"in order", "oldest first", "shuffled"};
+
+    bring_up(BODY_B, HDR_B);
+    l2_steady();
+    if (!$value$plusargs("phases=%d", phases))
+      phases = 4;
+    /* verilator unroll_disable */
+    for (int i = 0; i < phases; i++) begin
+      kind = between(0, 3);
+      high = (kind == 3) ? between(6, 40) : between(6, 60);
+      low = (between(0, 1) == 1) ? high : between(6, high);
+      order = between(0, 2);
+      port = between(0, 1);
+      run = between(1, 3);
+      l2_reads(low, high, order == 1);
+      if (order == 2) begin
+        u_mem.reorder = 1;
+        u_mem.interleave = between(0, 1);
+      end
+      traffic = "dense";
+      if (kind != 0)
+        traffic = $sformatf("mixed on port %0d in runs of %0d, %s", port, run, miss_names[kind - 1]);
+      what = $sformatf("sweep %0d: %s, L2 %0d to %0d, %s", i, traffic, low, high,
+                       (order == 2 && !u_mem.interleave) ? "reordered" : order_names[order]);
+      if (kind == 0)
+        dense_rate(what, 64);
+      else
+        mixed_rate(what, port, kind == 1, kind == 3, run, DENSE);
+    end
+  endtask
+
   // Header writes that meet fills, and invalidation
   task automatic test_race();
     int tile;
@@ -2996,6 +3042,7 @@ module fbc_tb;
       "workload": test_workload();
       "stress": test_stress();
       "frontload": test_frontload();
+      "sweep": test_sweep();
       "race": test_race();
       "power": test_power();
       "resets": test_resets();
