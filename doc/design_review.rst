@@ -36,7 +36,8 @@ First review
        lanes at once are stated as slower.
      - ``workload`` (subblock_cycles with both lanes busy and an L2 that
        never interleaves IDs), and ``frontload`` after the fix of B1, at
-       L2 read latencies of 40 to 46, 10 to 16 and 54 to 60 cycles
+       L2 read latencies of 40 to 46, 10 to 16 and 54 to 60 cycles; an L2
+       that reorders IDs is open (B1)
    * - R2
      - serious
      - A lane misses on tile T and issues the fill. The header writer then
@@ -215,5 +216,11 @@ Found by the bench
        cycles of each.
      - The master issues a lane's AR only while the lane owes at most 28
        beats with it, counted until each beat leaves the R buffer, and the
-       R buffer holds eleven beats a lane.
-     - ``frontload`` (subblock_cycles of the slower lane, at most 64)
+       R buffer holds eleven beats a lane. This covers an L2 that answers
+       in order or oldest ready first. With an L2 that reorders IDs, a beat
+       for a full R buffer still holds the channel and the other lane
+       starves. The cure, room for every owed beat (28 a lane), is over the
+       size limit, so that case stays open.
+     - ``frontload`` (subblock_cycles of the slower lane, at most 64); the
+       open case by its shuffled phases (``+shuffled``) and the ``sweep``
+       test, which miss at up to 68.16 and 77.20 cycles

@@ -84,9 +84,19 @@ Each port returns one pixel a cycle for coded sub-blocks while the L2
 answers reads within 60 cycles, and while the port misses the header cache
 on at most three requests in four. The 60 cycles are the L2's own time from
 the AR handshake to RVALID, jitter included. Cycles that a burst waits
-behind beats that RREADY holds do not count. A port that misses on every request, as when it
-reads one sub-block from each of a run of uncached tiles, keeps that rate
-up to 40 cycles.
+behind beats that RREADY holds do not count. A port that misses on every
+request, as when it reads one sub-block from each of a run of uncached
+tiles, keeps that rate up to 40 cycles.
+
+These rates need an L2 that keeps the order of each ID and answers reads
+of different IDs in order or oldest ready first. An L2 that picks among
+the ready reads of different IDs at random is allowed (AXI4 master, below),
+but the ports then miss the rate. In the testbench's sweep over 40 seeds,
+51 of the 53 phases with such an L2 took more than 64 cycles a sub-block,
+up to 75.73 with dense sub-blocks on both ports and up to 77.20 with raw
+and coded sub-blocks on one port. Two cases of the channel decoders also lose a
+cycle now and then, by up to 0.02 cycles a sub-block in a trial built for
+them (block plan, Channel decoders).
 
 AXI4 master
 ~~~~~~~~~~~
@@ -114,8 +124,9 @@ matching sticky bit in STATUS, and the transfer is taken as done.
 A decoder lane has at most 28 beats of body reads outstanding. Each beat
 counts from its AR until the lane has stored it, so a lane's AR can wait
 for R data of its earlier bursts even while ARREADY is 1. RREADY is 0 only
-while a body beat waits in the master for room in its lane's full R
-buffer, and the beat offered then waits too, whatever its ID. Up to four
+while a body beat waits in the master for room in its lane's full
+eleven-beat R buffer, and the beat offered then waits too, whatever its
+ID. Up to four
 header fills (ARID 2) can be outstanding.
 
 APB slave

@@ -300,7 +300,10 @@ words 0 to 31 in pixel order.
 
 The buffer's one port serves reads first: the raw path of the head
 request, then the channels' two-word prefetches, then the raw path reading
-ahead into the next request. It writes R data otherwise. The AXI master
+ahead into the next request. It writes R data otherwise. Among the
+channels, a prefetch whose word is next under the window (the head of the
+channel's queue is empty or holds the next stream's first word) goes
+first, Co and Cg ahead of Y and A, and the rest take turns. The AXI master
 keeps an eleven-beat R buffer for each lane, where a lane's beats wait
 while its port is busy reading.
 
@@ -308,19 +311,19 @@ The master issues a lane's AR only while the lane owes at most 28 beats
 with that burst. A beat is owed from its AR until it leaves the R buffer.
 The L2 may answer all IDs in order and return each burst whole, so without
 this cap one lane can queue several sub-blocks of reads ahead of the
-other's. A beat for a full R buffer holds the R channel, because the
-master's R input register keeps it with RREADY at 0, and the other lane's
-beats wait behind it. If the other lane's buffer runs empty meanwhile, its
-port idles, and its decoder waits for words that are not yet written.
+other's.
 
-A lane fills its R buffer while its port reads in every cycle: at the
-start of a coded sub-block whose substreams carry most of their bits in
-the first rows, the four channels take the port in most cycles for about
-20 cycles, and a raw sub-block reads a word every two cycles. The eleven beats
-take up what the L2 returns to the lane in such a stretch, so that the
-other lane's beats are not held for long. With eight beats and a cap of 24,
-a coded port beside a port that alternates raw and coded sub-blocks took
-up to 66.20 cycles a sub-block (Fanning-FBC testbench, Mixed traffic).
+A beat for a full R buffer holds the R channel, because the master's R
+input register keeps it with RREADY at 0, and the other lane's beats and
+the header fills wait behind it. A lane stores at most a beat every two
+cycles, and none while its port reads: at the start of a coded sub-block
+whose substreams carry most of their bits in the first rows, the four
+channels take the port in most cycles for about 20 cycles, and a raw
+sub-block reads a word every two cycles. Whenever the L2 returns one
+lane's reads faster than that, its buffer fills. With an L2 that answers
+in order or oldest ready first, eleven beats take up what arrives in such
+a stretch. With an L2 that reorders IDs they do not, and the rate is
+missed (Rate and read latency).
 
 Channel decoders
 ~~~~~~~~~~~~~~~~
@@ -335,6 +338,15 @@ reconstructed the cycle before. ``fbc_inv_ycocg`` turns the four samples
 into RGBA8. A raw sub-block bypasses the decoders and returns two pixels
 from each word.
 
+Each channel queues two prefetched words behind the word under its
+window. When the window moves into the head word, the tail moves up at
+the same edge, so a switch to the next sub-block finds the new stream's
+first word in the head and starts without an idle cycle. The new stream's
+second word is asked for once the old stream's last word is under the
+window, and it goes to the port ahead of other prefetches. The first codes
+of a stream are long (an escape of up to 20 bits, then the group's codes),
+so a channel can need that word at its third sample.
+
 A lane returns one pixel a cycle for coded sub-blocks, and for raw
 sub-blocks on one lane. This holds with both lanes busy on substreams that
 are all near 64 bytes, where each lane writes up to 32 words and reads up
@@ -342,17 +354,35 @@ to 32 in 64 cycles, every cycle of its port, and with one lane reading raw
 sub-blocks between coded ones. Raw sub-blocks on both lanes at once need
 every cycle of both buffer ports and take more than 64 cycles each.
 
+Two cases miss the rate. The first is an L2 that reorders IDs (Rate and
+read latency). The second comes at a switch where three or four channels
+reach their old stream's last word at sample 61 or later: their second
+words then queue at the port, and the third or fourth in line can wait a
+cycle at sample 2 or 3. Tiles built for that case took up to 64.02 cycles
+a sub-block in a trial outside the bench. Removing the wait needs a third
+queued word in every channel, 512 more flops over the eight channels.
+
 Rate and read latency
 ~~~~~~~~~~~~~~~~~~~~~
 
 The rate above holds for L2 read latencies of up to 60 cycles, counted as
 the L2's own time from the AR handshake to RVALID of the first beat, jitter
-included. Cycles that a burst waits behind beats that RREADY holds do not
-count. It holds as long as a
-lane misses the header cache on at most three requests in four. A lane that
-misses on every request keeps it up to 40 cycles. No part of the
-lane needs a minimum latency, and the bench checks the range at 10 to 16
-and at 54 to 60 cycles.
+included, with an L2 that keeps each ID in order and answers in order or
+oldest ready first. Cycles that a burst waits behind beats that RREADY
+holds do not count. It holds as long as a lane misses the header cache on
+at most three requests in four. A lane that misses on every request keeps
+it up to 40 cycles. No part of the lane needs a minimum latency, and the
+bench checks the range at 10 to 16 and at 54 to 60 cycles.
+
+An L2 that picks among the ready reads of different IDs at random, as
+AXI4 allows, misses the rate. It returns one lane's beats in stretches
+faster than the lane stores them, and each hold of a full R buffer starves
+the other lane. The bench's shuffled phases take 64.01 to 68.16 cycles a
+sub-block, and its sweep up to 77.20 (Fanning-FBC testbench, Known
+misses). Holding 64 cycles there
+needs buffer room for every owed beat, so that RREADY never falls: 28
+beats a lane at 60 cycles, where 24 missed. Built from flops, such
+buffers take the top past its size limit of 51,000 cells.
 
 The upper end is set by the read cap, not by the fetch buffer, whose eight
 slots would cover several hundred cycles. At one sub-block in 64 cycles a
@@ -365,9 +395,7 @@ earlier beat of the burst. The rest is the L2's latency, the waits behind
 the other lane's beats and the time a beat spends in a full R buffer,
 which is up to 44 cycles. An L2 that answers in order holds every read
 behind a late one, so the top of a latency spread counts rather than its
-mean. With a cap of 24, trials on copies of the RTL with twelve-beat
-buffers held 64.00 up to 40 cycles and took 64.01 to 64.02 cycles a
-sub-block at 60.
+mean.
 
 The header cache takes two misses per lane at a time, so a lane's next
 fill goes out while the one before is pending. A fill's beat can still
@@ -376,13 +404,11 @@ the eleven-beat buffer keeps short. With a miss on every request the fills
 alone set the pace, which gives the shorter limit above.
 
 The R buffer's depth is needed at every latency. A burst arrives at a beat
-a cycle, and the lane stores at most a beat every two cycles, and only
-while its port is not reading, so each burst lands on what is left of the
-one before. In trials with a cap of 28, nine beats took 64.14 cycles a
-sub-block with one port alternating raw and coded sub-blocks, and ten held
-64.00 with caps of 28 to 30 but not 26 or 27; eleven held 64.00 with caps
-of 26 to 30. The measured rates are in the testbench notes (Fanning-FBC
-testbench, Read latency and Mixed traffic).
+a cycle, and the lane stores at most a beat every two cycles, so each
+burst lands on what is left of the one before. The measured rates are in
+the testbench notes (Fanning-FBC testbench, Read latency, Mixed traffic and
+Decode rate), and the trials behind the depth and the cap in the run
+records (decode-rate trials).
 
 Header cache and coherence
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -647,6 +673,10 @@ commit         change                                              reason
                                                                    sub-blocks took 64.40 cycles a sub-block
 ``c4a1337``    eleven-beat R buffers and a read cap of 28 beats a  the same phases: beside that lane, a coded
                lane                                                port took up to 66.20 cycles
+``3b5cbf8``    a channel's queued tail word moves up at the edge   the ``frontload`` runs' late-switch phases:
+               of every move into the window                       64.05 cycles a sub-block at seed 41
+``ff5f9bb``    prefetches of the word next under the window are    a trial of 96 late-switch tiles outside the
+               granted first, Co and Cg ahead of Y and A           bench: up to 64.01 with ``3b5cbf8`` alone
 =============  ==================================================  ==========================================
 
 The ``52a5cf6`` change keeps the module's function. Yosys's ``equiv_simple`` proved
