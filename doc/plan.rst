@@ -408,7 +408,7 @@ a cycle, and the lane stores at most a beat every two cycles, so each
 burst lands on what is left of the one before. The measured rates are in
 the testbench notes (Fanning-FBC testbench, Read latency, Mixed traffic and
 Decode rate), and the trials behind the depth and the cap in the run
-records (decode-rate trials).
+records (Decode-rate trials).
 
 Header cache and coherence
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
