@@ -51,7 +51,7 @@ module fbc_dec_channel #(
   localparam logic [1:0] WORD_VALID = 2'd2;
   localparam logic [1:0] WORD_DISCARD = 2'd3;
 
-  // Word under the window, and two prefetched words queued behind it; an owner
+  // Word under the window, and three prefetched words queued behind it; an owner
   // bit of 1 marks a word of the stream after this one
   logic [63:0] current_word;
   logic        current_valid;
@@ -61,6 +61,9 @@ module fbc_dec_channel #(
   logic [63:0] spare_word;
   logic [1:0]  spare_state;
   logic        spare_owner;
+  logic [63:0] third_word;
+  logic [1:0]  third_state;
+  logic        third_owner;
   logic        next_ours;
   logic        next_theirs;
 
@@ -95,12 +98,12 @@ module fbc_dec_channel #(
   assign cur_words = cur_raw ? 4'd0 : 4'((cur_end + 5'd1) >> 1);
 
   // Ask for the next word while the tail of the queue is free
-  assign fetch_request = target_known & (fetch_count < target_words) & (spare_state == WORD_FREE);
+  assign fetch_request = target_known & (fetch_count < target_words) & (third_state == WORD_FREE);
   assign fetch_word = fetch_count[2:0];
 
-  // Mark a request whose word is next in line under the window, because the head is
-  // empty or holds the first word of the next stream
-  assign fetch_urgent = (next_state == WORD_FREE) | next_owner;
+  // Mark a request whose word is next in line under the window, because the queue is
+  // empty or holds only the first word of the next stream
+  assign fetch_urgent = (spare_state == WORD_FREE) & ((next_state == WORD_FREE) | next_owner);
 
   // Advance the fetch pointer, moving on to the next stream once this one is fetched
   always_ff @(posedge clk) begin
@@ -122,19 +125,27 @@ module fbc_dec_channel #(
     end
   end
 
-  // Queue the prefetched words: a fill lands in the oldest pending entry, a move takes
-  // the head, and a switch drops the old stream's words. The tail moves up behind a
-  // move at the same edge, so that a switch finds the next stream's first word in the
-  // head and the tail is free for the next request at once. A head that a switch drops
-  // takes the tail a cycle later, which only a header with offsets past the stream's
-  // end can cause, and which then starts the stream a cycle late.
-  logic move;
-  logic fill_head;
-  logic compact;
+  // Queue the prefetched words: a move takes the head, each entry moves up into a free
+  // entry ahead of it, a fill lands in the oldest pending entry, a grant takes the tail,
+  // and a switch drops the old stream's words. Entries move up at the same edge as a
+  // move, so that a switch finds the next stream's first word in the head. A third entry
+  // lets a channel ask for the next stream's second word while the old stream's last
+  // word still waits in the head, because several channels can reach their last word in
+  // the same few samples and share one buffer read a cycle.
+  logic       move;
+  logic       compact_head;
+  logic       compact_spare;
+  logic [1:0] head_moved;
+  logic [1:0] spare_moved;
+  logic       fill_to_head;
+  logic       fill_to_spare;
+  logic       fill_to_third;
   logic [1:0] next_state_new;
   logic       next_owner_new;
   logic [1:0] spare_state_new;
   logic       spare_owner_new;
+  logic [1:0] third_state_new;
+  logic       third_owner_new;
 
   function automatic logic [1:0] drop_word(input logic [1:0] state);
     case (state)
@@ -148,29 +159,48 @@ module fbc_dec_channel #(
     fill_word = state == WORD_PENDING ? WORD_VALID : WORD_FREE;
   endfunction
 
-  assign fill_head = (next_state == WORD_PENDING) | (next_state == WORD_DISCARD);
-  assign compact = ((next_state == WORD_FREE) | move) & (spare_state != WORD_FREE);
+  // Pending and discarded entries both wait for a fill, and both have bit 0 set
+  assign compact_head = ((next_state == WORD_FREE) | move) & (spare_state != WORD_FREE);
+  assign compact_spare = ((spare_state == WORD_FREE) | compact_head) & (third_state != WORD_FREE);
+  assign head_moved = compact_head ? spare_state : next_state;
+  assign spare_moved = compact_spare ? third_state : (compact_head ? WORD_FREE : spare_state);
+  assign fill_to_head = fill_valid & head_moved[0];
+  assign fill_to_spare = fill_valid & ~head_moved[0] & spare_moved[0];
+  assign fill_to_third = fill_valid & ~head_moved[0] & ~spare_moved[0];
 
   always_comb begin
     logic [1:0] head;
+    logic [1:0] middle;
     logic [1:0] tail;
     logic       head_owner;
+    logic       middle_owner;
     logic       tail_owner;
     head = next_state;
-    tail = spare_state;
+    middle = spare_state;
+    tail = third_state;
     head_owner = next_owner;
-    tail_owner = spare_owner;
+    middle_owner = spare_owner;
+    tail_owner = third_owner;
     if (move) begin
       head = WORD_FREE;
     end
-    if (compact) begin
-      head = tail;
-      head_owner = tail_owner;
+    if (compact_head) begin
+      head = middle;
+      head_owner = middle_owner;
+      middle = WORD_FREE;
+    end
+    if (compact_spare) begin
+      middle = tail;
+      middle_owner = tail_owner;
       tail = WORD_FREE;
     end
-    if (fill_valid && (fill_head || compact)) begin
+    if (fill_to_head) begin
       head = fill_word(head);
-    end else if (fill_valid) begin
+    end
+    if (fill_to_spare) begin
+      middle = fill_word(middle);
+    end
+    if (fill_to_third) begin
       tail = fill_word(tail);
     end
     if (fetch_grant) begin
@@ -181,16 +211,22 @@ module fbc_dec_channel #(
       if (!head_owner) begin
         head = drop_word(head);
       end
+      if (!middle_owner) begin
+        middle = drop_word(middle);
+      end
       if (!tail_owner) begin
         tail = drop_word(tail);
       end
       head_owner = 1'b0;
+      middle_owner = 1'b0;
       tail_owner = 1'b0;
     end
     next_state_new = head;
     next_owner_new = head_owner;
-    spare_state_new = tail;
-    spare_owner_new = tail_owner;
+    spare_state_new = middle;
+    spare_owner_new = middle_owner;
+    third_state_new = tail;
+    third_owner_new = tail_owner;
   end
 
   always_ff @(posedge clk) begin
@@ -199,30 +235,32 @@ module fbc_dec_channel #(
       next_owner <= 1'b0;
       spare_state <= WORD_FREE;
       spare_owner <= 1'b0;
+      third_state <= WORD_FREE;
+      third_owner <= 1'b0;
     end else begin
       next_state <= next_state_new;
       next_owner <= next_owner_new;
       spare_state <= spare_state_new;
       spare_owner <= spare_owner_new;
+      third_state <= third_state_new;
+      third_owner <= third_owner_new;
     end
   end
 
-  // Load the head from a fill or from the tail, and the tail from a fill
-  logic next_load;
+  // Load each entry from a fill or from the entry behind it
   logic next_clk;
   logic spare_clk;
-
-  assign next_load = (fill_valid & fill_head) | compact;
+  logic third_clk;
 
   fbc_clock_gate u_next_gate (
     .clk(clk),
-    .enable(next_load | ~rst_n),
+    .enable(fill_to_head | compact_head | ~rst_n),
     .test_enable(scan_en),
     .gated_clk(next_clk)
   );
 
   always_ff @(posedge next_clk) begin
-    if (fill_valid) begin
+    if (fill_to_head) begin
       next_word <= fill_data;
     end else begin
       next_word <= spare_word;
@@ -231,13 +269,28 @@ module fbc_dec_channel #(
 
   fbc_clock_gate u_spare_gate (
     .clk(clk),
-    .enable((fill_valid & ~fill_head) | ~rst_n),
+    .enable(fill_to_spare | compact_spare | ~rst_n),
     .test_enable(scan_en),
     .gated_clk(spare_clk)
   );
 
   always_ff @(posedge spare_clk) begin
-    spare_word <= fill_data;
+    if (fill_to_spare) begin
+      spare_word <= fill_data;
+    end else begin
+      spare_word <= third_word;
+    end
+  end
+
+  fbc_clock_gate u_third_gate (
+    .clk(clk),
+    .enable(fill_to_third | ~rst_n),
+    .test_enable(scan_en),
+    .gated_clk(third_clk)
+  );
+
+  always_ff @(posedge third_clk) begin
+    third_word <= fill_data;
   end
 
   // Look ahead past the window, zero past the end offset
