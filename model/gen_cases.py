@@ -614,6 +614,114 @@ def late_subblock(rng):
             return pixels
 
 
+# Front-loaded dense sub-blocks
+
+FRONT_ROWS = 2
+FRONT_CENTRE = (128, 0, 0, 128)
+FRONT_SWING = (110, 120, 120, 110)
+
+
+def ycocg_pixel(y, co, cg, alpha):
+    y = max(0, min(255, y))
+    t = y - (cg >> 1)
+    blue = t - (co >> 1)
+    return rgba(blue + co, cg + t, blue, alpha)
+
+
+# Each channel is drawn on its own: a checkerboard of far values in the
+# first two rows, then noise whose spread is scaled after each draw until
+# every substream takes 449 to 512 bits. Samples outside RGB are clamped,
+# and the draw is judged on the clamped pixels.
+def front_subblock(rng):
+    spread = [8.0] * fbc.CHANNELS
+    while True:
+        planes = []
+        for c in range(fbc.CHANNELS):
+            base = FRONT_CENTRE[c] + rng.uniform(-10, 10)
+            plane = []
+            for p in range(fbc.SUB_PIXELS):
+                row, col = divmod(p, fbc.SUB_SIDE)
+                if row < FRONT_ROWS:
+                    swing = FRONT_SWING[c] * rng.uniform(0.6, 1.0)
+                    plane.append(int(round(base + (swing if (row + col) % 2 else -swing))))
+                else:
+                    plane.append(int(round(base + rng.uniform(-spread[c], spread[c]))))
+            planes.append(plane)
+        pixels = [ycocg_pixel(*(planes[c][p] for c in range(fbc.CHANNELS))) for p in range(fbc.SUB_PIXELS)]
+        code = fbc.encode_subblock(pixels)
+        if not code.raw and min(code.lengths) > 448:
+            return pixels
+        for c in range(fbc.CHANNELS):
+            if code.lengths[c] > 512:
+                spread[c] *= 0.85
+            elif code.lengths[c] <= 448:
+                spread[c] *= 1.15
+
+
+# Switch sub-blocks
+
+# Y, A and at least one of Co and Cg move their window into the last word at
+# sample 61 or later, and all four channels need their second word by sample
+# 3. A one-word substream counts as late in word_steps, so every substream
+# must take at least two words.
+def switch_rule(code):
+    last, second = word_steps(code)
+    late = [p >= 61 for p in last]
+    return (not code.raw and min(code.ends) >= 3 and late[0] and late[3] and sum(late) >= 3
+            and max(second) <= 3)
+
+
+# Ranges in which any Y, Co, Cg and A map to a pixel and back
+SWITCH_RANGE = ((90, 165), (-40, 40), (-40, 40), (0, 255))
+
+
+def channel_steps(samples, c):
+    channel = fbc.encode_channel(samples, fbc.CHANNEL_BITS[c])
+    starts = [0] + code_ends(channel, fbc.CHANNEL_BITS[c])
+    window = WINDOW_BITS[c]
+    words = (fbc.end_offset(channel.length) + 1) // 2
+    last = next((p for p in range(fbc.SUB_PIXELS) if words > 1 and starts[p + 1] + window >= 64 * (words - 1)), 63)
+    second = next((p for p in range(fbc.SUB_PIXELS) if starts[p] + window > 64 - window), fbc.SUB_PIXELS)
+    return channel.length, words, last, second
+
+
+# Row 0 and samples 61 to 63 swing between the ends of the range, so a
+# channel needs its second word early and takes its last word in the final
+# codes. Samples 56 to 60 repeat the row above. The spread of rows 1 to 6 is
+# drawn again until the stream's length puts the last word's start past
+# sample 60.
+def switch_plane(rng, c, late):
+    low, high = SWITCH_RANGE[c]
+    middle = (low + high) / 2
+    half = (high - low) / 2
+    while True:
+        spread = rng.uniform(0.05, 0.9) * half
+        samples = []
+        for p in range(fbc.SUB_PIXELS):
+            if p < fbc.SUB_SIDE or p >= 61:
+                value = middle + (half if p % 2 else -half) * rng.uniform(0.7, 1.0)
+            elif p >= 56:
+                value = samples[p - fbc.SUB_SIDE]
+            else:
+                value = middle + rng.uniform(-spread, spread)
+            samples.append(int(round(max(low, min(high, value)))))
+        length, words, last, second = channel_steps(samples, c)
+        if length <= 512 and words >= 2 and second <= 3 and (last >= 61 or not late):
+            return samples
+
+
+# One sub-block in four lets Co or Cg reach its last word at any sample, so
+# the set holds switches with three late channels as well as four.
+def switch_subblock(rng):
+    loose = rng.choice((None, None, None, 1, 2))
+    planes = [switch_plane(rng, c, c != loose) for c in range(fbc.CHANNELS)]
+    pixels = [fbc.inverse_ycocg(*(planes[c][p] for c in range(fbc.CHANNELS))) for p in range(fbc.SUB_PIXELS)]
+    require(all(fbc.forward_ycocg(pixels[p]) == tuple(planes[c][p] for c in range(fbc.CHANNELS))
+                for p in range(fbc.SUB_PIXELS)), "switch sample outside RGB")
+    require(switch_rule(fbc.encode_subblock(pixels)), "switch sub-block breaks its rule")
+    return pixels
+
+
 # Vector files
 
 def hex_lines(values, digits):
@@ -830,6 +938,30 @@ def main():
     codes, size = write_set("late", range(1300, 1316), tiles)
     report("late", codes, size)
     require(all(late_switch(sub) for code in codes for sub in code.subblocks), "late sub-block switches early")
+    total += size
+
+    # front
+    rng = random.Random(15)
+    tiles = [tile_from_subblocks([front_subblock(rng) for _ in range(4)]) for _ in range(32)]
+    codes, size = write_set("front", range(1400, 1432), tiles)
+    report("front", codes, size)
+    for code in codes:
+        for sub in code.subblocks:
+            require(not sub.raw and min(sub.ends) >= 15, "front sub-block under 449 bits")
+    share = sum(code_ends(sub.channels[c], fbc.CHANNEL_BITS[c])[15] / sub.lengths[c]
+                for code in codes for sub in code.subblocks for c in range(fbc.CHANNELS)) / (16 * len(codes))
+    print("%-10s rows 0 and 1 hold %.2f of each substream's bits" % ("", share))
+    total += size
+
+    # switch
+    rng = random.Random(16)
+    tiles = [tile_from_subblocks([switch_subblock(rng) for _ in range(4)]) for _ in range(16)]
+    codes, size = write_set("switch", range(1500, 1516), tiles)
+    report("switch", codes, size)
+    subblocks = [sub for code in codes for sub in code.subblocks]
+    require(all(switch_rule(sub) for sub in subblocks), "switch sub-block breaks its rule")
+    four = sum(min(word_steps(sub)[0]) >= 61 for sub in subblocks)
+    print("%-10s %d of %d sub-blocks have four late channels" % ("", four, len(subblocks)))
     total += size
 
     print("total %d bytes in %s" % (total, os.path.normpath(CASES_DIR)))

@@ -8,7 +8,7 @@ import sys
 import fbc_model as fbc
 import gen_cases
 
-CASE_SETS = ("workload", "mixed", "raw", "frontload", "edge", "decode", "packer", "repeat", "band", "dense", "sized", "late")
+CASE_SETS = ("workload", "mixed", "raw", "frontload", "edge", "decode", "packer", "repeat", "band", "dense", "sized", "late", "front", "switch")
 
 failures = 0
 
@@ -415,6 +415,10 @@ def test_cases():
                 code = fbc.encode_tile(tile)
                 if name == "late":
                     early += not all(gen_cases.late_switch(sub) for sub in code.subblocks)
+                if name == "switch":
+                    early += not all(gen_cases.switch_rule(sub) for sub in code.subblocks)
+                if name == "front":
+                    early += not all(not sub.raw and min(sub.ends) >= 15 for sub in code.subblocks)
                 header = int(files["hdr"][n], 16)
                 body = b"".join(int(line, 16).to_bytes(16, "little") for line in files["body"][64 * n:64 * n + 64])
                 mask = bytes(int(line, 16) >> i & 1 for line in files["strb"][64 * n:64 * n + 64] for i in range(16))
@@ -422,7 +426,7 @@ def test_cases():
                 wrong_pixels += fbc.decode_tile(header, body) != tile
             ok = check(mismatches == 0, "%s: %d of %d tiles differ from the model" % (name, mismatches, count))
             ok &= check(wrong_pixels == 0, "%s: %d of %d tiles decode to other pixels" % (name, wrong_pixels, count))
-            ok &= check(early == 0, "%s: %d of %d tiles have a sub-block without late word crossings" % (name, early, count))
+            ok &= check(early == 0, "%s: %d of %d tiles have a sub-block that breaks the set's rule" % (name, early, count))
             if ok:
                 print("  %-10s %3d tiles match the model and decode to their pixels" % (name, count))
 
