@@ -3,7 +3,7 @@
 
 module fbc_tb;
 
-  localparam int MAX_CASES = 320;
+  localparam int MAX_CASES = 352;
   localparam int RESET_GRACE = 5;
   localparam int RESET_SYNC = 3;
   localparam int POWER_UP_MIN = 20;
@@ -49,7 +49,9 @@ module fbc_tb;
   localparam int DENSE = 11;
   localparam int SIZED = 12;
   localparam int LATE = 13;
-  localparam int SETS = 14;
+  localparam int FRONT = 14;
+  localparam int SWITCH = 15;
+  localparam int SETS = 16;
 
   // Clocks and resets
   logic clk = 0;
@@ -348,7 +350,7 @@ module fbc_tb;
   logic [15:0] vec_tile [0:MAX_CASES-1];
   int set_first [SETS];
   int set_count [SETS];
-  string set_name [SETS] = '{"workload", "mixed", "raw", "frontload", "edge", "decode", "packer", "repeat", "band", "final", "flip", "dense", "sized", "late"};
+  string set_name [SETS] = '{"workload", "mixed", "raw", "frontload", "edge", "decode", "packer", "repeat", "band", "final", "flip", "dense", "sized", "late", "front", "switch"};
 
   task automatic load_vectors();
     logic [31:0] count [0:0];
@@ -1480,6 +1482,7 @@ module fbc_tb;
     u_mem.reorder = 0;
     u_mem.interleave = 0;
     u_mem.oldest_first = oldest;
+    u_mem.first_ready = 0;
   endtask
 
   // Pick coded sub-blocks of four-beat substreams
@@ -1746,6 +1749,129 @@ module fbc_tb;
     judge_rate(what, done0, done1, requests);
   endtask
 
+  // Set the L2's latency and answer first, among the heads of its IDs, the
+  // read whose latency ran out first
+  task automatic l2_first_ready(input int low, input int high);
+    l2_reads(low, high, 1);
+    u_mem.first_ready = 1;
+  endtask
+
+  // Wait for both ports' requests, then print their rate over the sub-blocks
+  // from the ninth request on and the L2's longest wait for a first beat
+  // offered after either port's eighth sub-block, counted as in judge_rate. A
+  // phase whose wait passes the stated 60 cycles fails as outside the L2
+  // conditions and is not judged on its rate.
+  localparam int L2_BOUND = 60;
+
+  task automatic judge_bounded(input string what, input int done0, input int done1, input int requests);
+    real sub0;
+    real sub1;
+    longint unsigned limit;
+
+    // Count the waits of first beats from the start of the timed sub-blocks
+    limit = cycle + longint'(300 * requests);
+    while (u_tex0.completed < done0 + 8 && u_tex1.completed < done1 + 8 && cycle < limit)
+      @(posedge clk);
+    u_mem.r_wait_max = 0;
+    wait_tex_idle(300 * requests, what);
+    sub0 = mean_spacing(u_tex0.done_cycle, done0 + 7, done0 + requests - 1);
+    sub1 = mean_spacing(u_tex1.done_cycle, done1 + 7, done1 + requests - 1);
+    $display("%s: subblock_cycles lane 0 %0.3f lane 1 %0.3f over %0d sub-blocks a port, L2 wait up to %0d cycles",
+             what, sub0, sub1, requests - 8, u_mem.r_wait_max);
+    if (u_mem.r_wait_max > L2_BOUND)
+      fail($sformatf("%s: a first beat came %0d cycles after its AR, outside the stated %0d, so the rate is not judged",
+                     what, u_mem.r_wait_max, L2_BOUND));
+    else if (sub0 == 0.0 || sub1 == 0.0)
+      fail($sformatf("%s: no sub-block rate was measured", what));
+    else if (sub0 > 64.0 || sub1 > 64.0)
+      fail($sformatf("%s: subblock_cycles %0.3f above 64", what, (sub0 > sub1) ? sub0 : sub1));
+  endtask
+
+  // Count the header fills of placed tiles, and fail when timed requests missed
+  function automatic int fills_of_all(ref int tiles [2][$], ref int more [$]);
+    int count;
+    count = 0;
+    foreach (tiles[port, i])
+      count += fills_of(tiles[port][i]);
+    foreach (more[i])
+      count += fills_of(more[i]);
+    return count;
+  endfunction
+
+  task automatic expect_hits(input string what, input int prior, input int later);
+    if (later != prior)
+      fail($sformatf("%s: %0d header fills during the timed requests, where every header should hit", what, later - prior));
+  endtask
+
+  // Time both ports on coded tiles of a set, four requests a tile at random
+  // sub-blocks, port 1 starting delay cycles after port 0 (0 to 63 at random
+  // for a negative delay). A raw_port of 0 or 1 reads two raw sub-blocks,
+  // then two coded ones, in turn on that port.
+  task automatic bounded_rate(input string what, input int set, input int requests, input int delay, input int raw_port = -1);
+    int tiles [2][$];
+    int raw_tiles [$];
+    int port_tiles [2][$];
+    int port_subs [2][$];
+    int raw_reads;
+    int fills;
+    int base;
+    int tile;
+    int sub;
+    int done0;
+    int done1;
+
+    cache_tiles(what, set, requests / 4, tiles);
+
+    // Place the raw tiles behind the port's coded ones, on cache entries of their own
+    if (raw_port >= 0) begin
+      base = 4096 + 512 * (miss_phases - 1) + 128 * raw_port + requests / 4;
+      /* verilator unroll_disable */
+      for (int n = 0; n < set_count[RAW]; n++) begin
+        preload(base + n, case_of(RAW, n));
+        raw_tiles.push_back(base + n);
+        request(raw_port, base + n, 0);
+      end
+      wait_tex_idle(300 * set_count[RAW], what);
+    end
+
+    // Pick each port's sub-blocks
+    raw_reads = 0;
+    /* verilator unroll_disable */
+    for (int port = 0; port < 2; port++)
+      for (int i = 0; i < requests; i++) begin
+        if (port == raw_port && (i / 2) % 2 == 0) begin
+          tile = raw_tiles[(raw_reads / 4) % raw_tiles.size()];
+          sub = raw_reads % 4;
+          raw_reads++;
+          if (!vec_hdr[tile_case[tile]][80 + sub]) begin
+            fail($sformatf("%s: raw tile %0d sub-block %0d is coded", what, tile, sub));
+            return;
+          end
+        end else begin
+          tile = tiles[port][i / 4];
+          sub = between(0, 3);
+        end
+        port_tiles[port].push_back(tile);
+        port_subs[port].push_back(sub);
+      end
+
+    if (delay < 0)
+      delay = between(0, 63);
+    fills = fills_of_all(tiles, raw_tiles);
+    done0 = u_tex0.completed;
+    done1 = u_tex1.completed;
+    /* verilator unroll_disable */
+    for (int i = 0; i < requests; i++)
+      request(0, port_tiles[0][i], port_subs[0][i]);
+    repeat (delay) @(posedge clk);
+    /* verilator unroll_disable */
+    for (int i = 0; i < requests; i++)
+      request(1, port_tiles[1][i], port_subs[1][i]);
+    $display("%s: %0d requests a port queued, port 1 %0d cycles after port 0", what, requests, delay);
+    judge_bounded(what, done0, done1, requests);
+    expect_hits(what, fills, fills_of_all(tiles, raw_tiles));
+  endtask
+
   // Time dense, mixed, sized and late traffic. The shuffled phases, with an
   // L2 that reorders IDs and interleaves their beats, run only with
   // +shuffled, because the RTL misses them (testbench notes, Known misses).
@@ -1765,6 +1891,10 @@ module fbc_tb;
       l2_reads(8, 8, 1);
       sized_rate("frontload sized, headers cached, L2 8 oldest first", 64);
       sized_rate("frontload late switches, headers cached, L2 8 oldest first", 64, LATE);
+
+      // Time front-loaded dense tiles with the first ready read answered first
+      l2_first_ready(6, 40);
+      bounded_rate("frontload front, headers cached, L2 6 to 40 first ready", FRONT, 192, -1);
     end else if (steady_read_min >= 54) begin
       // Time dense tiles with interleaved bursts, then raw and coded pairs, sized and late tiles at long latencies
       if (shuffled) begin
@@ -1788,6 +1918,10 @@ module fbc_tb;
       end
       l2_reads(steady_read_min, steady_read_max, 1);
       sized_rate({"frontload sized, headers cached, ", range, " oldest first"}, 64);
+
+      // Time raw and coded pairs beside a dense port with the first ready read answered first
+      l2_first_ready(13, 52);
+      bounded_rate("frontload mixed on port 1 in twos, headers cached, L2 13 to 52 first ready", DENSE, 64, 24, 1);
     end
     l2_reads(steady_read_min, steady_read_max, 0);
   endtask

@@ -60,6 +60,7 @@ module fbc_tb_axi_mem (
   bit trace = 0;
   bit reorder = 0;
   bit oldest_first = 0;
+  bit first_ready = 0;
   bit interleave = 0;
   logic [3:0] hold_b = '0;
   logic [3:0] hold_r = '0;
@@ -270,6 +271,15 @@ module fbc_tb_axi_mem (
     end
     if (ready.size() == 0)
       return -1;
+    // Order by the cycle at which the latency ran out, older AR first on a tie
+    if (oldest_first && first_ready) begin
+      int earliest;
+      earliest = ready[0];
+      foreach (ready[i])
+        if (r_list[ready[i]].due < r_list[earliest].due)
+          earliest = ready[i];
+      return earliest;
+    end
     if (oldest_first)
       return ready[0];
     return ready[random() % ready.size()];
