@@ -1872,6 +1872,27 @@ module fbc_tb;
     expect_hits(what, fills, fills_of_all(tiles, raw_tiles));
   endtask
 
+  // Time both ports on switch tiles, each tile's four sub-blocks in turn
+  task automatic switch_rate(input string what, input int requests);
+    int tiles [2][$];
+    int none [$];
+    int fills;
+    int done0;
+    int done1;
+
+    cache_tiles(what, SWITCH, requests / 4, tiles);
+    fills = fills_of_all(tiles, none);
+    done0 = u_tex0.completed;
+    done1 = u_tex1.completed;
+    /* verilator unroll_disable */
+    for (int i = 0; i < requests; i++)
+      for (int port = 0; port < 2; port++)
+        request(port, tiles[port][i / 4], i % 4);
+    $display("%s: %0d requests a port queued at cycle %0d", what, requests, cycle);
+    judge_bounded(what, done0, done1, requests);
+    expect_hits(what, fills, fills_of_all(tiles, none));
+  endtask
+
   // Time dense, mixed, sized and late traffic. The shuffled phases, with an
   // L2 that reorders IDs and interleaves their beats, run only with
   // +shuffled, because the RTL misses them (testbench notes, Known misses).
@@ -1892,9 +1913,11 @@ module fbc_tb;
       sized_rate("frontload sized, headers cached, L2 8 oldest first", 64);
       sized_rate("frontload late switches, headers cached, L2 8 oldest first", 64, LATE);
 
-      // Time front-loaded dense tiles with the first ready read answered first
+      // Time front-loaded dense tiles with the first ready read answered first, then switch tiles
       l2_first_ready(6, 40);
       bounded_rate("frontload front, headers cached, L2 6 to 40 first ready", FRONT, 192, -1);
+      l2_reads(8, 8, 1);
+      switch_rate("frontload switch, headers cached, L2 8 oldest first", 64);
     end else if (steady_read_min >= 54) begin
       // Time dense tiles with interleaved bursts, then raw and coded pairs, sized and late tiles at long latencies
       if (shuffled) begin
@@ -1919,9 +1942,11 @@ module fbc_tb;
       l2_reads(steady_read_min, steady_read_max, 1);
       sized_rate({"frontload sized, headers cached, ", range, " oldest first"}, 64);
 
-      // Time raw and coded pairs beside a dense port with the first ready read answered first
+      // Time raw and coded pairs beside a dense port with the first ready read answered first, then switch tiles
       l2_first_ready(13, 52);
       bounded_rate("frontload mixed on port 1 in twos, headers cached, L2 13 to 52 first ready", DENSE, 64, 24, 1);
+      l2_reads(6, 40, 1);
+      switch_rate("frontload switch, headers cached, L2 6 to 40 oldest first", 64);
     end
     l2_reads(steady_read_min, steady_read_max, 0);
   endtask
