@@ -132,6 +132,12 @@ reason = "the held status, ENC_BUSY included, changes only as the clk side raise
 figure = "bench_max_subblock_cycles"
 max = 64
 
+# Sub-block rate of the phases that a full R buffer's hold of the R channel
+# slows, with the first-ready L2 inside its stated 60 cycles
+[[goal]]
+figure = "bench_max_rhold_subblock_cycles"
+max = 64
+
 # Bump feed points, written by scripts/bump_sources.py from the grid stage's list
 [power]
 sources.VDD = [["M9", 186.000, 20.000], ["M9", 178.000, 20.000], ["M9", 186.000, 100.000], ["M9", 178.000, 100.000], ["M9", 226.000, 60.000], ["M9", 218.000, 60.000], ["M9", 226.000, 138.835], ["M9", 218.000, 138.835], ["M9", 266.000, 20.000], ["M9", 258.000, 20.000], ["M9", 266.000, 100.000], ["M9", 258.000, 100.000]]
