@@ -82,8 +82,9 @@ module fbc_axi_master
   // Hold eleven beats a lane, and let a lane owe at most 28 beats.
   // A lane stores at most a beat every two cycles, and none while its four
   // channels fetch the dense start of a sub-block. A full lane drops RREADY,
-  // which stalls the other lane's beats and fill beats behind it; eleven
-  // beats take up what the L2 returns to a lane in those stretches. The
+  // which stalls the other lane's beats and fill beats behind it. An L2 that
+  // answers whichever read became ready first can return more of one lane's
+  // beats than eleven take up, and the other lane then starves. The
   // credit covers a read latency of 60 cycles: 28 beats are 112 cycles of one
   // lane's data at rate, and less the 44 cycles that a full buffer holds,
   // 68 cycles of reads are in flight.
