@@ -6,13 +6,15 @@ render-output slice of a mobile GPU. Render output writes 16x16 RGBA8 tiles
 into it, and it stores each tile in memory as a compressed body and a
 128-bit header. Texture reads ask it for 8x8 sub-blocks, and it returns the
 original pixels. The block is built in ASAP7 for 1.067 GHz at the SS corner
-(0.63 V, 100 C). It was planned at about 51,000 cells and synthesizes to
-61,470 in the partition and 47,438 at the top, with 12 SRAM macros. Its
-encoder sits in a power domain that the SoC switches off while render
-output idles.
+(0.63 V, 100 C). It was planned at about 51,000 cells and has 12 SRAM
+macros. The partition synthesizes to 61,470 cells (run enc-22t). The top
+synthesizes to 51,333 at commit ``912a9ef``, which is 47,266 by the
+sign-off's size count (buffers and ties left out) against the limit of
+51,000. Its encoder sits in a power domain that the SoC switches off
+while render output idles.
 
 This plan is the block's specification. The ports, registers and ordering
-rules that a user sees are in the interface guide (doc/interface.rst).
+rules that a user sees are in the Fanning-FBC interface guide.
 
 Levels and domains
 ------------------
@@ -299,13 +301,13 @@ a slot, substream ``c`` sits at words ``8c`` to ``8c+7``; raw data fills
 words 0 to 31 in pixel order.
 
 The buffer's one port serves reads first: the raw path of the head
-request, then the channels' two-word prefetches, then the raw path reading
-ahead into the next request. It writes R data otherwise. Among the
-channels, a prefetch whose word is next under the window (the head of the
-channel's queue is empty or holds the next stream's first word) goes
-first, Co and Cg ahead of Y and A, and the rest take turns. The AXI master
-keeps an eleven-beat R buffer for each lane, where a lane's beats wait
-while its port is busy reading.
+request, then the channels' prefetches, then the raw path reading ahead
+into the next request. It writes R data otherwise. Among the channels, a
+prefetch whose word is next under the window (the channel's queue is empty
+or holds only the next stream's first word) goes first, Co and Cg ahead of
+Y and A, and the rest take turns. The AXI master keeps an eleven-beat R
+buffer for each lane, where a lane's beats wait while its port is busy
+reading.
 
 The master issues a lane's AR only while the lane owes at most 28 beats
 with that burst. A beat is owed from its AR until it leaves the R buffer.
@@ -319,11 +321,17 @@ the header fills wait behind it. A lane stores at most a beat every two
 cycles, and none while its port reads: at the start of a coded sub-block
 whose substreams carry most of their bits in the first rows, the four
 channels take the port in most cycles for about 20 cycles, and a raw
-sub-block reads a word every two cycles. Whenever the L2 returns one
-lane's reads faster than that, its buffer fills. With an L2 that answers
-in order or oldest ready first, eleven beats take up what arrives in such
-a stretch. With an L2 that reorders IDs they do not, and the rate is
-missed (Rate and read latency).
+sub-block reads a word every two cycles. With dense sub-blocks every
+cycle of the port is used (32 words written and 32 read in 64 cycles), so
+only the R buffer can take up a stretch in which the L2 returns one lane's
+beats faster than that.
+
+Eleven beats take up such stretches when the L2 answers in order, or
+answers first the ready read with the oldest AR. They do not when the L2
+answers first the read whose latency ran out first, which returns such a
+stretch whenever one lane's reads drew the shorter latencies, and they do
+not when the L2 reorders IDs. The rate is then missed, even within 60
+cycles (Rate and read latency).
 
 Channel decoders
 ~~~~~~~~~~~~~~~~
@@ -338,14 +346,22 @@ reconstructed the cycle before. ``fbc_inv_ycocg`` turns the four samples
 into RGBA8. A raw sub-block bypasses the decoders and returns two pixels
 from each word.
 
-Each channel queues two prefetched words behind the word under its
-window. When the window moves into the head word, the tail moves up at
-the same edge, so a switch to the next sub-block finds the new stream's
-first word in the head and starts without an idle cycle. The new stream's
-second word is asked for once the old stream's last word is under the
-window, and it goes to the port ahead of other prefetches. The first codes
-of a stream are long (an escape of up to 20 bits, then the group's codes),
-so a channel can need that word at its third sample.
+Each channel queues three prefetched words behind the word under its
+window. When the window moves into the head word, the entries behind it
+move up at the same edge, so a switch to the next sub-block finds the new
+stream's first word in the head and starts without an idle cycle. A
+channel asks for its next word while the last entry is free, so it asks
+for the new stream's second word while the old stream's last word still
+waits in the head. The first codes of a stream are long (an escape of up
+to 20 bits, then the group's codes), so a channel can need that word at
+its third sample.
+
+The third entry is there because three or four channels can reach their
+old stream's last word at sample 61 or later. The four channels share one
+buffer read a cycle, and a word arrives two cycles after its grant. With
+two entries their second-word requests would queue at the port, and the
+third or fourth in line would stall at sample 2 or 3. The third entry
+costs 512 flops over the eight channels.
 
 A lane returns one pixel a cycle for coded sub-blocks, and for raw
 sub-blocks on one lane. This holds with both lanes busy on substreams that
@@ -354,35 +370,61 @@ to 32 in 64 cycles, every cycle of its port, and with one lane reading raw
 sub-blocks between coded ones. Raw sub-blocks on both lanes at once need
 every cycle of both buffer ports and take more than 64 cycles each.
 
-Two cases miss the rate. The first is an L2 that reorders IDs (Rate and
-read latency). The second comes at a switch where three or four channels
-reach their old stream's last word at sample 61 or later: their second
-words then queue at the port, and the third or fourth in line can wait a
-cycle at sample 2 or 3. Tiles built for that case took up to 64.02 cycles
-a sub-block in a trial outside the bench. Removing the wait needs a third
-queued word in every channel, 512 more flops over the eight channels.
+The rate is missed when a beat for a full R buffer holds the R channel,
+with an L2 that answers the first ready read or reorders IDs (Rate and
+read latency).
 
 Rate and read latency
 ~~~~~~~~~~~~~~~~~~~~~
 
 The rate above holds for L2 read latencies of up to 60 cycles, counted as
 the L2's own time from the AR handshake to RVALID of the first beat, jitter
-included, with an L2 that keeps each ID in order and answers in order or
-oldest ready first. Cycles that a burst waits behind beats that RREADY
-holds do not count. It holds as long as a lane misses the header cache on
-at most three requests in four. A lane that misses on every request keeps
-it up to 40 cycles. No part of the lane needs a minimum latency, and the
+included, with an L2 that keeps each ID in order and answers reads of
+different IDs in order, or answers first the ready read with the oldest
+AR. Cycles that a burst waits behind beats that RREADY holds do not
+count. It holds as long as a lane misses the header cache on at most
+three requests in four. A lane that misses on every request keeps it up
+to 40 cycles. No part of the lane needs a minimum latency, and the
 bench checks the range at 10 to 16 and at 54 to 60 cycles.
 
-An L2 that picks among the ready reads of different IDs at random, as
-AXI4 allows, misses the rate. It returns one lane's beats in stretches
-faster than the lane stores them, and each hold of a full R buffer starves
-the other lane. The bench's shuffled phases take 64.01 to 68.16 cycles a
-sub-block, and its sweep up to 77.20 (Fanning-FBC testbench, Known
-misses). Holding 64 cycles there
-needs buffer room for every owed beat, so that RREADY never falls: 28
-beats a lane at 60 cycles, where 24 missed. Built from flops, such
-buffers take the top past its size limit of 51,000 cells.
+Two other orders that AXI4 allows miss the rate. Each returns one lane's
+beats in stretches faster than the lane stores them, and each hold of a
+full R buffer starves the other lane (Requests and fetch). The figures are
+the slower port's cycles a sub-block in the testbench (Fanning-FBC
+testbench, Known misses).
+
+===================================  ===================================  ======================
+L2 order and latency                 traffic                              cycles a sub-block
+===================================  ===================================  ======================
+read ready first, 6 to 40 cycles     dense, bits mostly in the first      64.141 to 64.261
+                                     rows, both ports                     (``7900ea5``)
+read ready first, 13 to 52 cycles    two raw then two coded on one port,  64.750 to 65.232
+                                     dense on the other                   (``7900ea5``)
+IDs at random, 6 to 60 cycles        shuffled phases                      64.01 to 68.16
+                                                                          (``10812a4``)
+IDs at random, up to 60 cycles       sweep                                up to 77.20
+                                                                          (``408ab12``)
+===================================  ===================================  ======================
+
+The first two rows cover seeds 41 and 1 to 4, the shuffled phases seed 41
+and the sweep seeds 1 to 40.
+
+In the first-ready phases the L2's longest first-beat wait was 43 to 48
+cycles, inside the 60 cycles above. Deeper R buffers are not built,
+because the die has no room for them, so the R channel's hold stays a
+known miss. Sixteen beats a lane held 64.000 in
+both first-ready phases at five seeds, but only without the third queued
+word, which the switch needs (Channel decoders). With it, the phase of raw
+and coded pairs missed at seed 3 (64.054). Sixteen beats also take about
+670 um2 more cell area than eleven at synthesis. The die is fixed at
+295.92 x 147.96 um by the specification's die-area goal, and with the
+third queued word the east region reads 57.9% at the clock stage against
+the floorplan check's band of 50 to 58%. Thirteen beats and a cap of 26
+with the third word read 59.3% there. With an L2 that reorders IDs, holding 64 cycles needs room for
+every owed beat, so that RREADY never falls: 28 beats a lane at 60
+cycles, where 24 missed. Built from flops, such buffers take the top past
+its size limit of 51,000 cells. The trials are in the run records
+(Decode-rate trials).
 
 The upper end is set by the read cap, not by the fetch buffer, whose eight
 slots would cover several hundred cycles. At one sub-block in 64 cycles a
@@ -677,6 +719,9 @@ commit         change                                              reason
                of every move into the window                       64.05 cycles a sub-block at seed 41
 ``ff5f9bb``    prefetches of the word next under the window are    a trial of 96 late-switch tiles outside the
                granted first, Co and Cg ahead of Y and A           bench: up to 64.01 with ``3b5cbf8`` alone
+``912a9ef``    a third queued word in every decoder channel; a     the ``frontload`` runs' switch phases:
+               prefetch goes first while the queue is empty or     64.804 to 64.929 cycles a sub-block with
+               holds only the next stream's first word             two queued words (``12231c5``)
 =============  ==================================================  ==========================================
 
 The ``52a5cf6`` change keeps the module's function. Yosys's ``equiv_simple`` proved
