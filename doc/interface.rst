@@ -89,14 +89,22 @@ request, as when it reads one sub-block from each of a run of uncached
 tiles, keeps that rate up to 40 cycles.
 
 These rates need an L2 that keeps the order of each ID and answers reads
-of different IDs in order or oldest ready first. An L2 that picks among
-the ready reads of different IDs at random is allowed (AXI4 master, below),
-but the ports then miss the rate. In the testbench's sweep over 40 seeds,
-51 of the 53 phases with such an L2 took more than 64 cycles a sub-block,
-up to 75.73 with dense sub-blocks on both ports and up to 77.20 with raw
-and coded sub-blocks on one port. Two cases of the channel decoders also lose a
-cycle now and then, by up to 0.02 cycles a sub-block in a trial built for
-them (block plan, Channel decoders).
+of different IDs in order, or answers first the ready read with the
+oldest AR. Other orders are allowed (AXI4 master, below), but two of them
+miss the rate, because a body beat for a full R buffer holds the R
+channel for both lanes. The figures are the slower port's cycles a
+sub-block in the testbench.
+
+- An L2 that answers first the read that became ready first. Within 60
+  cycles the ports took up to 64.26 with dense sub-blocks whose bits lie
+  mostly in their first rows on both ports, and up to 65.23 with one port
+  reading two raw then two coded sub-blocks in turn beside a port of dense
+  coded sub-blocks (commit ``7900ea5``, seeds 41 and 1 to 4).
+- An L2 that picks among the ready reads of different IDs at random. In
+  the testbench's sweep over 40 seeds (commit ``408ab12``), 51 of the 53
+  phases with such an L2 took more than 64 cycles, up to 75.73 with dense
+  sub-blocks on both ports and up to 77.20 with raw and coded sub-blocks
+  on one port.
 
 AXI4 master
 ~~~~~~~~~~~
