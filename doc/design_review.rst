@@ -8,7 +8,7 @@ A second review of the plan added the cases S1 to S5, and the bench's
 frontload run found B1 in the built design. The table keeps the
 failing case, its severity, the fix now in the block plan or the interface
 guide, and the bench run or flow run that covers it. Bench runs are named
-by their ``+test=`` argument (tb/README.rst).
+by their ``+test=`` argument (Fanning-FBC testbench, Runs).
 
 First review
 ------------
@@ -30,14 +30,14 @@ First review
        the shared R channel at that rate, so each lane takes about 72 cycles
        a sub-block. A sub-block whose first rows cost 12 bits a sample stalls
        even alone.
-     - The fetch buffer's port is given by demand with a two-word prefetch
-       per channel, the AXI4 master keeps an R buffer per lane (eleven
-       beats, B1), and bursts are at most four beats. Raw sub-blocks on both
-       lanes at once are stated as slower.
+     - The fetch buffer's port is given by demand with three prefetched
+       words queued per channel, the AXI4 master keeps an R buffer per lane
+       (eleven beats, B1), and bursts are at most four beats. Raw sub-blocks
+       on both lanes at once are stated as slower.
      - ``workload`` (subblock_cycles with both lanes busy and an L2 that
        never interleaves IDs), and ``frontload`` after the fix of B1, at
        L2 read latencies of 40 to 46, 10 to 16 and 54 to 60 cycles; an L2
-       that reorders IDs is open (B1)
+       that answers the first ready read or reorders IDs is open (B1)
    * - R2
      - serious
      - A lane misses on tile T and issues the fill. The header writer then
@@ -217,10 +217,17 @@ Found by the bench
      - The master issues a lane's AR only while the lane owes at most 28
        beats with it, counted until each beat leaves the R buffer, and the
        R buffer holds eleven beats a lane. This covers an L2 that answers
-       in order or oldest ready first. With an L2 that reorders IDs, a beat
-       for a full R buffer still holds the channel and the other lane
-       starves. The cure, room for every owed beat (28 a lane), is over the
-       size limit, so that case stays open.
+       in order or the ready read with the oldest AR first. With an L2 that
+       answers the read that became ready first, even within 60 cycles, or
+       one that reorders IDs, a beat for a full R buffer still holds the
+       channel and the other lane starves. Deeper R buffers do not fit in
+       the east region, and room for every owed beat (28 a lane) is over
+       the size limit, so both cases stay open (block plan, Rate and read
+       latency).
      - ``frontload`` (subblock_cycles of the slower lane, at most 64); the
-       open case by its shuffled phases (``+shuffled``) and the ``sweep``
-       test, which miss at up to 68.16 and 77.20 cycles
+       first-ready case by its front phase and its phase of two raw then
+       two coded sub-blocks beside a dense port, through the sign-off's goal
+       on ``rhold_subblock_cycles``, which is listed as pending at 64.261
+       and 65.000 (seed 41, commit ``7900ea5``); the reordered case by the
+       shuffled phases (``+shuffled``) and the ``sweep`` test, which miss
+       at up to 68.16 and 77.20 cycles
