@@ -4,9 +4,11 @@ Decode-rate trials
 These trials set the AXI master's R buffers and read cap and the channel
 decoders' switch. Each ran the testbench on a copy of the RTL, changed
 only where the table says, with Verilator and the behavioral clock gate
-and AND models of tb/README.rst (Running by hand). Cycles are the slower
+and AND models of the testbench notes (Fanning-FBC testbench, Running by
+hand). Cycles are the slower
 port's mean cycles a sub-block from its ninth request on. A synthesis
-figure is the top's cell count from ``make fbc-synth``.
+figure is the top's cell count from ``make fbc-synth``, and the size count
+beside it leaves out buffers and ties, as the sign-off's size check does.
 
 R buffers and read cap
 ----------------------
@@ -88,7 +90,187 @@ A trace of the worst tiles at seed 1 showed the wait that is left. Three
 channels moved into their last word at pixel 61 and asked for the next
 stream's second word at 62. The grants came at 62, 63 and pixel 0, and
 the third channel in line needed its word at pixel 2. A third queued word
-in every channel (512 flops over the eight channels) would remove it. The
-bench's late phases cover ``3b5cbf8``; ``ff5f9bb`` is covered only by a
-trial of 96 late tiles, which failed at up to 64.01 with ``3b5cbf8``
-alone (testbench notes, Decode rate).
+in every channel (512 flops over the eight channels) would remove it, and
+commit ``912a9ef`` adds it (Third queued word and R buffer depth, below).
+
+The bench's late phases were then run at commit ``10812a4`` and on copies
+of it whose ``fbc_dec_channel.sv`` and ``fbc_dec_lane.sv`` come from commit
+``4de342d`` (before both changes), or whose channel comes from
+``3b5cbf8`` and lane from ``4de342d`` (the channel's part alone). The
+table gives the slower port's cycles a sub-block.
+
+==============  ===============  ==============  ============  ===========
+phase           before, seed 41  before, 1 to 4  channel only  ``10812a4``
+==============  ===============  ==============  ============  ===========
+late, 8         64.05            64.05 to 64.11  64.00         64.00
+late, 54 to 60  64.07            64.04 to 64.09  64.00         64.00
+==============  ===============  ==============  ============  ===========
+
+On the copy before both changes, the late phases were the only phases of
+the two runs that failed. The channel-only column covers seeds 41 and 1 to
+4, so the late phases show the channel's part and not the lane's. Outside
+the bench, 96 late tiles (the same rule and seed) at 384 requests a port
+and 8 cycles failed on a channel-only copy at seeds 41, 2 and 3 (up to
+64.01) and passed at seed 1, and the first 24 of them passed at all four.
+
+Third queued word and R buffer depth
+------------------------------------
+
+The bench of commit ``7900ea5`` adds two phases with an L2 that answers
+first the read whose latency ran out first: front tiles on both ports at
+6 to 40 cycles, and port 1 reading two raw then two dense sub-blocks
+beside a dense port at 13 to 52 cycles. It also adds switch phases, with
+the oldest-first L2 at 8 and at 6 to 40 cycles, on tiles in which three
+or four channels reach their last word at sample 61 or later. These trials
+ran that bench on the RTL of ``12231c5`` (two queued words a channel), of
+``912a9ef`` (three), and on copies of either with another R buffer depth
+and read cap. Figures are at seeds 41, 1 and 2 unless the table says
+otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 9 17 17 17 14 12
+
+   * - R buffer, cap
+     - queued words
+     - front, 6 to 40
+     - mixed in twos, 13 to 52
+     - switch, 8 / 6 to 40
+     - other phases
+     - synthesis, size count
+   * - 11, 28 (``12231c5``)
+     - 2
+     - 64.005 to 64.082, seeds 41 and 1 to 4
+     - 64.446 to 64.893, seeds 41 and 1 to 4
+     - 64.839 to 64.929 / 64.804 to 64.911, seeds 41 and 1 to 4
+     - 64.00
+     - 49,459 / 45,520
+   * - 11, 28 (``912a9ef``)
+     - 3
+     - 64.141 to 64.261, seeds 41 and 1 to 4
+     - 64.750 to 65.232, seeds 41 and 1 to 4
+     - 64.000, seeds 41 and 1 to 4
+     - 64.00, twelve runs pass at seed 41
+     - 51,333 / 47,266
+   * - 12, 24
+     - 3
+     - not recorded
+     - not recorded
+     - not recorded
+     - mixed traffic at 60 cycles missed: 65.60 (one miss in four, 54 to
+       60), 66.32 (one miss in four, 60), 66.36 (headers cached, 60)
+     - not recorded
+   * - 13, 26
+     - 3
+     - 64.000, 64.005, 64.016
+     - 64.071 to 64.339
+     - not recorded
+     - pass at seeds 41 and 1 to 4
+     - 53,234 / 48,963
+   * - 13, 26
+     - 2
+     - 64.011 to 64.022
+     - 64.107 to 64.268
+     - 64.77 to 64.88
+     - not recorded
+     - not recorded
+   * - 14, 28
+     - 2
+     - 64.000, seeds 41 and 1 to 4
+     - 64.071, 64.000, 64.018, 64.000, 64.071 at seeds 41 and 1 to 4
+     - not recorded
+     - not recorded
+     - not recorded
+   * - 14, 28
+     - 3
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - 53,649 / 49,387
+   * - 15
+     - 3
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - 55,120 / 50,706
+   * - 16, 28
+     - 2
+     - 64.000, seeds 41 and 1 to 4
+     - 64.000, seeds 41 and 1 to 4
+     - as with 11 beats
+     - not recorded
+     - 54,302 / 49,949
+   * - 16, 28
+     - 3
+     - not recorded
+     - 64.054 at seed 3
+     - not recorded
+     - twelve runs pass at seed 41
+     - not recorded
+
+"Other phases" are the phases of the twelve runs that came before these
+four. The L2's longest first-beat wait in the first-ready phases was 43 to
+48 cycles on ``912a9ef`` and up to 57 with sixteen beats and two queued
+words, inside the bound of 60.
+
+The room on the die was measured by placing the top through its clock
+stage on the partition's clock-stage views, from the same partition
+database each time. The die is fixed at 295.92 x 147.96 um by the
+specification's die-area goal of 43,785 um2. The east region's figure is
+the floorplan check's utilization, whose band is 50 to 58%. Cell area is
+OpenROAD's design area of the whole top at that stage, the partition
+included. Synthesis area is the chip area of the top's netlist.
+
+=====================================  ===========  ==============  ===============
+RTL                                    east region  cell area at    synthesis area
+                                                    clock (um2)     (um2)
+=====================================  ===========  ==============  ===============
+``12231c5``, 11 beats, 2 words         56.3%        33,817          9,847
+``912a9ef``, 11 beats, 3 words         57.9%        34,153          10,134
+13 beats, cap 26, 2 words              57.8%        34,128          not recorded
+13 beats, cap 26, 3 words              59.3%        34,465          10,413
+14 beats, cap 28, 3 words              not placed   not placed      10,509
+15 beats, 3 words                      not placed   not placed      10,677
+16 beats, cap 28, 2 words              not placed   not placed      10,507
+=====================================  ===========  ==============  ===============
+
+For comparison, run top-26 (RTL ``c4a1337``) read 56.2% in its east
+region on its final database.
+
+The third queued word lets a channel ask for the next stream's second
+word while the old stream's last word still waits in the head, and the
+switch phases went from 64.80 to 64.93 to 64.000. Its earlier prefetches
+take more of the buffer port, where a lane also stores its R beats, and
+both first-ready phases got slightly worse. With dense sub-blocks every
+cycle of a lane's port is used (32 words written and 32 read in 64
+cycles), so only the R buffer can take up a stretch in which the L2
+returns one lane's beats faster. A first-ready L2 returns such a stretch
+whenever one lane's reads drew the shorter latencies. A beat for the full
+buffer then holds the R channel, and the other lane's beats and header
+fills wait behind it. With the oldest-first L2 in their place, both
+phases gave 64.000 on ``12231c5``.
+
+Deeper buffers take up more of those stretches, but no setting held every
+phase. Sixteen beats held both first-ready phases only with two queued
+words, which miss the switch. A cap of 24 was too low for the older mixed
+phases at 60 cycles. The east region has room for the third word or for
+thirteen-beat buffers with a cap of 26, not both, and sixteen beats take
+about 660 um2 more at synthesis than eleven (10,507 against 9,847 um2).
+Commit ``912a9ef`` builds the third word. The R channel's hold with a
+first-ready L2 stays a known miss, which the bench reports as
+``FIGURE rhold_subblock_cycles`` for the sign-off's goal (commit
+``b2e414b``).
+
+Not run or not recorded:
+
+- Of the deeper settings, only thirteen beats with a cap of 26 was placed,
+  with two and with three queued words, and every placement stops at the
+  clock stage. Fourteen, fifteen and sixteen beats have no layout.
+- Fourteen and fifteen beats with the third word have synthesis figures
+  only. Sixteen beats with it have bench figures only at seeds 41 and 3
+  and no synthesis figure.
+- No shuffled-phase or sweep figure was taken on ``912a9ef`` in these
+  trials.
+- The L2's longest wait was recorded only where it is given above.
