@@ -416,7 +416,7 @@ known miss. Sixteen beats a lane held 64.000 in
 both first-ready phases at five seeds, but only without the third queued
 word, which the switch needs (Channel decoders). With it, the phase of raw
 and coded pairs missed at seed 3 (64.054). Sixteen beats also take about
-670 um2 more cell area than eleven at synthesis. The die is fixed at
+660 um2 more cell area than eleven at synthesis. The die is fixed at
 295.92 x 147.96 um by the specification's die-area goal, and with the
 third queued word the east region reads 57.9% at the clock stage against
 the floorplan check's band of 50 to 58%. Thirteen beats and a cap of 26
