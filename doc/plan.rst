@@ -412,19 +412,20 @@ and the sweep seeds 1 to 40.
 In the first-ready phases the L2's longest first-beat wait was 43 to 48
 cycles, inside the 60 cycles above. Deeper R buffers are not built,
 because the die has no room for them, so the R channel's hold stays a
-known miss. Sixteen beats a lane held 64.000 in
-both first-ready phases at five seeds, but only without the third queued
-word, which the switch needs (Channel decoders). With it, the phase of raw
-and coded pairs missed at seed 3 (64.054). Sixteen beats also take about
-660 um2 more cell area than eleven at synthesis. The die is fixed at
-295.92 x 147.96 um by the specification's die-area goal, and with the
-third queued word the east region reads 57.9% at the clock stage against
-the floorplan check's band of 50 to 58%. Thirteen beats and a cap of 26
-with the third word read 59.3% there. With an L2 that reorders IDs, holding 64 cycles needs room for
-every owed beat, so that RREADY never falls: 28 beats a lane at 60
-cycles, where 24 missed. Built from flops, such buffers take the top past
-its size limit of 51,000 cells. The trials are in the run records
-(Decode-rate trials).
+known miss. Sixteen beats a lane held 64.000 in both first-ready phases at
+five seeds, but only without the third queued word, which the switch
+needs (Channel decoders). With it, the phase of raw and coded pairs missed
+at seed 3 (64.054). Sixteen beats also take about 660 um2 more cell area
+than eleven at synthesis. The die is fixed at 295.92 x 147.96 um by the
+specification's die-area goal, and with the third queued word the east
+region reads 57.9% at the clock stage against the floorplan check's band
+of 50 to 58%. Thirteen beats and a cap of 26 with the third word read
+59.3% there.
+
+With an L2 that reorders IDs, holding 64 cycles needs room for every owed
+beat, so that RREADY never falls: 28 beats a lane at 60 cycles, where 24
+missed. Built from flops, such buffers take the top past its size limit
+of 51,000 cells. The trials are in the run records (Decode-rate trials).
 
 The upper end is set by the read cap, not by the fetch buffer, whose eight
 slots would cover several hundred cycles. At one sub-block in 64 cycles a
