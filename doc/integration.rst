@@ -13,7 +13,11 @@ Figures are from the closing run, enc-24 (partition, laid out from commit
 ``8ecab8f``) and top-26 (top, on enc-24's views, laid out from commit
 ``c4a1337``), signed off by one ``make signoff`` at commit ``c4a1337``, as
 its sign-off reports, checks and hand-off give them, except where a table
-or sentence names another run.
+or sentence names another run. That hand-off is release 1.6. The RTL
+after ``c4a1337`` changes the decoder channels (a three-word prefetch
+queue and the order of their fetches), which no hand-off described here
+contains, and the texture ports' rate is missed with some L2 orders that
+the interface guide names (Texture ports).
 
 Outline and placement
 ---------------------
