@@ -32,16 +32,19 @@ channel decoder queue of three words whose entries move up at once, with
 the word next under the window fetched first). The outline was then resized from the
 routed area of each region (`doc/plan.rst`, Sizes).
 
-The current RTL, commit `c4a1337`, is laid out as run enc-24 (partition)
-and run top-26 (top). One `make signoff RUN=enc-24+top-26
+The last finished layout is run enc-24 (partition) with run top-26 (top),
+of commit `c4a1337`. One `make signoff RUN=enc-24+top-26
 SIGNOFF_ARGS=--record` at that commit, in a fresh clone whose `build/`
 held only enc-24's partition folder, synthesized both levels, found the
 partition's netlist unchanged (none of its later stages ran), built the
 top from synthesis to GDS, ran both sign-off runs, every project check
 and the hand-off whole, and gave SIGNOFF PASS at both levels with every
 project check passing, in 2 h 24 min (`runs/signoff.rst`). The table's
-figures are from that run. Every SRAM figure rests on typical-only
-models and is an estimate.
+layout figures are from that run. The RTL changes after it are in no
+finished layout: the channel decoders' switch (`3b5cbf8`, `ff5f9bb`), the
+third queued word in every channel (`912a9ef`) and a comment in the AXI
+master (`7900ea5`). Every SRAM figure rests on typical-only models and is
+an estimate.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -53,7 +56,7 @@ models and is an estimate.
 | static IR drop | 3% at 1.25x workload power (2.4% at the workload) | partition: VDD_ENC 0.20%, VSS 0.20%; top: VDD 1.14%, VSS 1.14%, VDD_ENC 0.96%; sums of both levels over the partition 1.16% (VDD_ENC) and 0.90% (VSS); maps in `runs/ir_*.png` | enc-24, top-26 |
 | tile rate | at most 64 cycles | 64.00 (workload, and coded tiles of 41 to 55 and of 56 to 63 body beats) | bench `workload`, `stress` |
 | sub-block rate | at most 64 cycles a lane | 64.00 (workload, and frontload at L2 latencies of 10 to 16, 40 to 46 and 54 to 60 cycles, also with three header misses in four, with a miss on every request up to 40 cycles, with one port alternating raw and coded sub-blocks beside a coded port, and on dense, sized, late-switch and switch tiles) with an L2 that answers in order or the ready read with the oldest AR first; **missed** with an L2 that answers the read that became ready first, within 60 cycles: 64.261 on front-loaded dense tiles and 65.000 on a port reading two raw then two coded sub-blocks beside a coded port at seed 41 (sign-off goal `bench_max_rhold_subblock_cycles`, pending); **missed** with an L2 that reorders IDs: 64.01 to 68.16 in the shuffled phases, up to 77.20 in the sweep (Open) | bench `workload`, `frontload`; `+shuffled`, `+test=sweep` |
-| size | about 51,000 cells, 12 macros | 61,462 + 49,341 cells after synthesis, 12 macros | enc-24, top-26 |
+| size | about 51,000 cells, 12 macros | 61,462 + 49,341 cells after synthesis, 12 macros; the current RTL's top synthesizes to 51,333 cells, 47,266 by the sign-off's size count (buffers and ties aside) against its limit of 51,000 | enc-24, top-26; synthesis at `912a9ef` |
 | utilization | 54% per region, 2:1 outline | partition 56.4% (lanes 55.7 to 56.8%), top's east region 56.2%, whole die 54.2%; die 43,784.3 um2 (goal 43,785), outline 295.92 x 147.96 um | enc-24, top-26 |
 
 ## Power
