@@ -503,7 +503,7 @@ module fbc_dec_lane (
   // reach it within two samples while any other word has a whole word of slack. Such
   // words go to Co and Cg first, which need their second word at sample 2 after a
   // first escape and a 5-bit code, where Y and A need an 8-bit code.
-  localparam logic [3:0][1:0] URGENT_ORDER = {2'd3, 2'd0, 2'd2, 2'd1};
+  localparam logic [7:0] URGENT_ORDER = {2'd3, 2'd0, 2'd2, 2'd1};
   logic [3:0] ch_eligible;
   logic [1:0] rotate;
   logic [7:0] read_addr;
@@ -522,7 +522,7 @@ module fbc_dec_lane (
     ch_grant = '0;
     for (int i = 0; i < 4; i++) begin
       logic [1:0] c;
-      c = URGENT_ORDER[i];
+      c = URGENT_ORDER[2 * i +: 2];
       if (!found && ch_eligible[c] && ch_urgent[c]) begin
         ch_grant[c] = 1'b1;
         found = 1'b1;
