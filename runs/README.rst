@@ -221,6 +221,14 @@ top-26   fbc        eleven-beat R buffers and    +13.6     0           +5.1     
                     read cap of 28; final and
                     GDS on enc-24, 0 markers,
                     SIGNOFF PASS
+enc-25   fbc_enc    enc-24 built again from its  +16.4     0           +2.1      12,769    signoff
+                    sources; final and GDS, 0
+                    markers, SIGNOFF PASS
+top-27   fbc        three queued words in every  +2.6      0           +3.7      11,385    fbc_route
+                    decoder channel; final and
+                    GDS on enc-25, 0 markers,
+                    SIGNOFF OPEN (decode-rate
+                    goal, pending)
 =======  =========  ===========================  ========  ==========  ========  ========  ======================
 
 The partition's area counts its cells and banks, over a core of 14,972
@@ -228,7 +236,8 @@ um2 up to enc-4, 23,001 um2 from enc-5 and 22,661 um2 from enc-13. The
 top's counts its own cells and macros, over the 12,685 um2 of core outside
 the partition up to top-5, 18,955 um2 from top-6 and 20,878 um2 from
 top-15. Overflow and DRC count stand in the stage column and in the
-records. Runs enc-24 and top-26, the closing run, are the current ones, and
+records. Runs enc-25 and top-27, the closing run, are the current ones
+(enc-24 and top-26 are the last signed off), and
 their sign-off results are in ``signoff.rst`` with the
 earlier ones. The databases of every run before enc-12 were lost when the
 machine was restarted.
@@ -336,10 +345,10 @@ Layout pictures
 
 The pictures are copies of what ``flow/lib/image.tcl`` draws from a final
 database, reduced in size. ``fbc_route.png`` shows the routed top of run
-top-22, with the partition as its abstract, and ``layout_small.png``, the
+top-27, with the partition as its abstract, and ``layout_small.png``, the
 README's picture, is the same at 480 pixels wide. ``fbc_enc_route.png``
 shows the routed partition of run enc-18, whose layout enc-19 repeats.
 ``fbc_enc_place.png`` shows the
 placed partition (run enc-4) and ``fbc_place.png`` the top east of
 x = 100 um (run top-4). The ``ir_*.png`` maps are the IR map script's
-drawings from the drop checks of runs enc-19 and top-22.
+drawings from the drop checks of runs enc-25 and top-27.

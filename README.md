@@ -13,7 +13,7 @@ always-on top (`fbc`).
 
 ![routed top](runs/layout_small.png)
 
-The routed top (run top-26): the encode partition `fbc_enc` as its
+The routed top (run top-27): the encode partition `fbc_enc` as its
 abstract in the west, the header cache banks in the middle and the two
 fetch buffers at the east edge.
 
@@ -32,32 +32,37 @@ channel decoder queue of three words whose entries move up at once, with
 the word next under the window fetched first). The outline was then resized from the
 routed area of each region (`doc/plan.rst`, Sizes).
 
-The last finished layout is run enc-24 (partition) with run top-26 (top),
-of commit `c4a1337`. One `make signoff RUN=enc-24+top-26
+The last finished layout is run enc-25 (partition) with run top-27 (top),
+of commit `9b9a9e0`. One `make signoff RUN=enc-25+top-27
 SIGNOFF_ARGS=--record` at that commit, in a fresh clone whose `build/`
-held only enc-24's partition folder, synthesized both levels, found the
+held only enc-25's partition folder, synthesized both levels, found the
 partition's netlist unchanged (none of its later stages ran), built the
-top from synthesis to GDS, ran both sign-off runs, every project check
-and the hand-off whole, and gave SIGNOFF PASS at both levels with every
-project check passing, in 2 h 24 min (`runs/signoff.rst`). The table's
-layout figures are from that run. The RTL changes after it are in no
-finished layout: the channel decoders' switch (`3b5cbf8`, `ff5f9bb`), the
-third queued word in every channel (`912a9ef`) and a comment in the AXI
-master (`7900ea5`). Every SRAM figure rests on typical-only models and is
-an estimate.
+top from synthesis to GDS, and ran both sign-off runs, every project
+check and the hand-off (`runs/signoff.rst`). It gave SIGNOFF PASS at the
+partition and SIGNOFF OPEN at the top, whose one open item is the
+decode-rate goal with an L2 that answers the first ready read (Open,
+below, and `signoff/pending`). Thirteen of the fourteen project checks
+passed. The X-after-reset check on the RTL failed, because Icarus Verilog
+cannot elaborate a packed-array parameter of `fbc_dec_lane.sv`. Commit
+`42d61a2` writes it as a flat constant, the check passes on it, and the
+top's synthesized netlist is byte for byte the run's, so the layout is
+that of the current RTL, but no `make signoff` ran at `42d61a2`. The
+table's layout figures are from that run. The last layout signed off
+whole is enc-24/top-26 of `c4a1337` (release 1.6). Every SRAM figure
+rests on typical-only models and is an estimate.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock | 0.937 ns (1.067 GHz) at SS, 5% OCV, 28 ps | setup met in sign-off: partition +16.4 ps, top +13.6 ps; flat +13.7 ps | enc-24, top-26 |
-| hold | 8 ps at SS and FF | met in sign-off at FF: partition +2.1 ps, top +5.1 ps; flat +2.1 ps (func and scan_shift, every register reached) | enc-24, top-26 |
-| clock insertion | at most 350 ps in both domains | flat from the `clk` pin at SS: top 201.0 / 243.4 / 270.7 ps, partition 242.8 / 282.6 / 327.2 ps (min / mean / max); `pclk` 89.7 to 98.5 ps | top-26 with enc-24 |
-| slew | 0.32 ns on data pins | partition 0.310 ns at worst (FF), top 0.255 ns (SS) | enc-24, top-26 |
-| SLVT share | at most 28% of cells | partition 3.8%, top 3.7% | enc-24, top-26 |
-| static IR drop | 3% at 1.25x workload power (2.4% at the workload) | partition: VDD_ENC 0.20%, VSS 0.20%; top: VDD 1.14%, VSS 1.14%, VDD_ENC 0.96%; sums of both levels over the partition 1.16% (VDD_ENC) and 0.90% (VSS); maps in `runs/ir_*.png` | enc-24, top-26 |
+| clock | 0.937 ns (1.067 GHz) at SS, 5% OCV, 28 ps | setup met in sign-off: partition +16.4 ps, top +2.6 ps; flat +2.4 ps | enc-25, top-27 |
+| hold | 8 ps at SS and FF | met in sign-off at FF: partition +2.1 ps, top +3.7 ps; flat +2.1 ps (func and scan_shift, every register reached) | enc-25, top-27 |
+| clock insertion | at most 350 ps in both domains | flat from the `clk` pin at SS: top 214.9 / 244.3 / 269.0 ps, partition 242.9 / 282.6 / 327.3 ps (min / mean / max); `pclk` 97.9 to 105.1 ps | top-27 with enc-25 |
+| slew | 0.32 ns on data pins | partition 0.310 ns at worst (FF), top 0.276 ns (SS) | enc-25, top-27 |
+| SLVT share | at most 28% of cells | partition 3.8%, top 3.7% | enc-25, top-27 |
+| static IR drop | 3% at 1.25x workload power (2.4% at the workload) | partition: VDD_ENC 0.20%, VSS 0.20%; top: VDD 1.14%, VSS 1.15%, VDD_ENC 0.96%; sums of both levels over the partition 1.16% (VDD_ENC) and 0.90% (VSS); maps in `runs/ir_*.png` | enc-25, top-27 |
 | tile rate | at most 64 cycles | 64.00 (workload, and coded tiles of 41 to 55 and of 56 to 63 body beats) | bench `workload`, `stress` |
 | sub-block rate | at most 64 cycles a lane | 64.00 (workload, and frontload at L2 latencies of 10 to 16, 40 to 46 and 54 to 60 cycles, also with three header misses in four, with a miss on every request up to 40 cycles, with one port alternating raw and coded sub-blocks beside a coded port, and on dense, sized, late-switch and switch tiles) with an L2 that answers in order or the ready read with the oldest AR first; **missed** with an L2 that answers the read that became ready first, within 60 cycles: 64.261 on front-loaded dense tiles and 65.000 on a port reading two raw then two coded sub-blocks beside a coded port at seed 41 (sign-off goal `bench_max_rhold_subblock_cycles`, pending); **missed** with an L2 that reorders IDs: 64.01 to 68.16 in the shuffled phases, up to 77.20 in the sweep (Open) | bench `workload`, `frontload`; `+shuffled`, `+test=sweep` |
-| size | about 51,000 cells, 12 macros | 61,462 + 49,341 cells after synthesis, 12 macros; the current RTL's top synthesizes to 51,333 cells, 47,266 by the sign-off's size count (buffers and ties aside) against its limit of 51,000 | enc-24, top-26; synthesis at `912a9ef` |
-| utilization | 54% per region, 2:1 outline | partition 56.4% (lanes 55.7 to 56.8%), top's east region 56.2%, whole die 54.2%; die 43,784.3 um2 (goal 43,785), outline 295.92 x 147.96 um | enc-24, top-26 |
+| size | about 51,000 cells, 12 macros | 61,462 + 51,328 cells after synthesis, 57,346 and 47,266 by the sign-off's size count (buffers and ties aside; limits 102,000 and 51,000), 12 macros | enc-25, top-27 |
+| utilization | 54% per region, 2:1 outline | partition 56.4% (lanes 55.7 to 56.8%), top's east region 57.9% (band 50 to 58%), whole die 55.1%; die 43,784.3 um2 (goal 43,785), outline 295.92 x 147.96 um | enc-25, top-27 |
 
 ## Power
 
@@ -67,16 +72,17 @@ each SRAM through a clock gate of its own, and its clock stage sizes each
 leaf cell to its load and cuts the top's clock gates by cluster
 (`runs/power.rst`). The current layout keeps all of it. These figures are
 at TT in `func` on the bench's workload (mW; SRAM figures are estimates);
-enc-24 and top-26 are from the run above:
+enc-24 and top-26 are from release 1.6's closing run, top-27 from the run
+above (enc-25 gave enc-24's figures):
 
-| figure | partition, enc-19 | partition, enc-24 | block, top-22 | block, top-26 | release 1.4's aim |
-|---|---|---|---|---|---|
-| `power_mw` | 56.56 | 37.82 | 90.30 | 59.77 | block at most 85.8 |
-| `clock_power_mw` | 10.61 | 5.61 | 6.29 | 3.40 | at most 7.96 and 4.72 |
-| `sequential_power_mw` | 7.92 | 8.05 | 4.00 | 4.23 | |
-| `combinational_power_mw` | 4.65 | 4.57 | 3.25 | 3.39 | |
-| `macro_power_mw` | 33.37 | 19.60 | 76.76 | 48.75 | |
-| `leakage_power_mw` | 1.23 | 1.17 | 0.71 | 0.62 | |
+| figure | partition, enc-19 | partition, enc-24 | block, top-22 | block, top-26 | block, top-27 | release 1.4's aim |
+|---|---|---|---|---|---|---|
+| `power_mw` | 56.56 | 37.82 | 90.30 | 59.77 | 60.01 | block at most 85.8 |
+| `clock_power_mw` | 10.61 | 5.61 | 6.29 | 3.40 | 3.50 | at most 7.96 and 4.72 |
+| `sequential_power_mw` | 7.92 | 8.05 | 4.00 | 4.23 | 4.31 | |
+| `combinational_power_mw` | 4.65 | 4.57 | 3.25 | 3.39 | 3.45 | |
+| `macro_power_mw` | 33.37 | 19.60 | 76.76 | 48.75 | 48.76 | |
+| `leakage_power_mw` | 1.23 | 1.17 | 0.71 | 0.62 | 0.63 | |
 
 Every power aim is met. Release 1.4's other goal, port skew no larger
 than release 1.3's, is not: the partition's port registers lie within
@@ -181,7 +187,11 @@ Closed:
   (`make handoff`, described in `doc/integration.rst`) and `make signoff`,
   which runs the partition's sign-off beside the top's build, the top's,
   the project's checks side by side and then the hand-off;
-- closure: the closing run enc-24/top-26 gives SIGNOFF PASS at both
+- closure: the closing run enc-25/top-27 at `9b9a9e0` gives SIGNOFF PASS
+  at the partition and SIGNOFF OPEN at the top, on the decode-rate goal
+  alone (Open), and 13 of the 14 project checks passed (the X-after-reset
+  check on the RTL is mended in `42d61a2`, above); the closing run
+  enc-24/top-26 gives SIGNOFF PASS at both
   levels from one `make signoff` at `c4a1337`, with both levels routed
   with no marker, and every project check passes (X after reset on the
   RTL and on the final netlists, the isolation simulation of the final
@@ -276,8 +286,9 @@ Open:
   stage balances the gates of its pixel and compressed-data registers but
   not the scan chains' end registers (`runs/fbc_enc_route.rst`, run
   enc-24).
-- Thin margins: hold +2.1 ps flat in every mode and in the partition,
-  near the routed ECO's own hold target.
+- Thin margins: setup +2.6 ps at the top in sign-off and +2.4 ps flat in
+  top-27, and hold +2.1 ps flat in every mode and in the partition, near
+  the routed ECO's own hold target.
 - A request taken after a rewritten tile's header B returns the new pixels
   only while no other header write waits for AWREADY. In a probe with
   AWREADY held, requests taken 24 to 104 cycles after the B returned the
@@ -285,8 +296,8 @@ Open:
   cache update. The interface guide states the condition; reading
   STATUS.ENC_BUSY as 0 first is always safe.
 - Mutants that survive are explained in `tb/README.rst` (partition 86.7%
-  over all and 75% in control logic, top 90% and 95%, in the closing run
-  at `c4a1337`).
+  over all and 75% in control logic, top 90% and 95%, in the closing runs
+  at `c4a1337` and `9b9a9e0`).
 - Both levels are over the planned size. Four lanes were kept, because
   three would miss the 64-cycle tile rate.
 
