@@ -43,7 +43,9 @@ partition and SIGNOFF OPEN at the top, whose one open item is the
 decode-rate goal with an L2 that answers the first ready read (Open,
 below, and `signoff/pending`). Thirteen of the fourteen project checks
 passed. The X-after-reset check on the RTL failed, because Icarus Verilog
-cannot elaborate a packed-array parameter of `fbc_dec_lane.sv`. Commit
+cannot elaborate a packed-array parameter of `fbc_dec_lane.sv`, so
+`make signoff` ended with exit status 2, after 2 h 34 min; the hand-off
+was collected (58 files) and read back with every check passing. Commit
 `42d61a2` writes it as a flat constant, the check passes on it, and the
 top's synthesized netlist is byte for byte the run's, so the layout is
 that of the current RTL, but no `make signoff` ran at `42d61a2`. The
