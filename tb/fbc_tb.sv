@@ -6,8 +6,7 @@ module fbc_tb;
   localparam int MAX_CASES = 352;
   localparam int RESET_GRACE = 5;
   localparam int RESET_SYNC = 3;
-  localparam int POWER_UP_MIN = 20;
-  localparam int POWER_UP_MAX = 24;
+  localparam int POWER_UP_CYCLES = 21;
 
   localparam logic [11:0] CTRL = 12'h000;
   localparam logic [11:0] CMD = 12'h004;
@@ -704,33 +703,54 @@ module fbc_tb;
     closed = !u_apb.reg_ctrl[0] && $realtime >= u_apb.closed_from;
   end
 
-  // Check the power handshake in every cycle; a power-up after rst_n also waits for the reset synchronizer
+  // Check the power handshake in every cycle. The block plan (Power
+  // sequencing) has pwr_ack fall POWER_UP_CYCLES cycles after the first clk
+  // edge that samples pwr_req at 0 with pwr_ack at 1, or after the edge at
+  // which pwr_ack rises if pwr_req is 0 by then. The monitor reads each
+  // signal as it was before the edge, so it sees pwr_ack low first one edge
+  // after it fell. A power-up that starts within RESET_SYNC edges of rst_n
+  // may end up to RESET_SYNC cycles later, while the reset synchronizer
+  // still holds the controller; none may end earlier.
   int power_reset_cycles = 0;
-  int up_cycles = 0;
+  int since_reset = 0;
+  int up_edges = -1;
+  int up_slack = 0;
   int req_recent = 0;
   logic ack_before = 1;
-  bit up_from_reset = 0;
   int last_power_up = 0;
 
   always @(posedge clk) begin
     if (!rst_n) begin
       power_reset_cycles++;
-      up_cycles = 0;
-      up_from_reset = 1;
+      since_reset = 0;
+      up_edges = -1;
       if (power_reset_cycles >= RESET_GRACE && pwr_ack !== 1'b1)
         fail("power: pwr_ack low during rst_n");
     end else begin
       power_reset_cycles = 0;
-      up_cycles = pwr_req ? 0 : up_cycles + 1;
+      if (since_reset <= RESET_SYNC)
+        since_reset++;
+      if (pwr_req) begin
+        up_edges = -1;
+      end else if (up_edges >= 0) begin
+        up_edges++;
+      end else if (pwr_ack) begin
+        up_edges = ack_before ? 0 : 1;
+        up_slack = since_reset <= RESET_SYNC ? RESET_SYNC : 0;
+      end
       req_recent = pwr_req ? 4 : (req_recent > 0 ? req_recent - 1 : 0);
       if (ack_before && !pwr_ack) begin
-        last_power_up = up_cycles;
-        if (up_cycles < POWER_UP_MIN)
-          fail($sformatf("power: pwr_ack fell %0d cycles into power-up", up_cycles));
-        up_from_reset = 0;
+        last_power_up = up_edges - 1;
+        if (up_edges < 0)
+          fail("power: pwr_ack fell without a power-up");
+        else if (up_edges - 1 < POWER_UP_CYCLES)
+          fail($sformatf("power: pwr_ack fell %0d cycles into power-up, expected %0d",
+                         up_edges - 1, POWER_UP_CYCLES));
+        up_edges = -1;
       end
-      if (pwr_ack && up_cycles > POWER_UP_MAX + (up_from_reset ? RESET_SYNC : 0))
-        fail($sformatf("power: pwr_ack still high %0d cycles into power-up", up_cycles));
+      if (pwr_ack && up_edges > POWER_UP_CYCLES + up_slack)
+        fail($sformatf("power: pwr_ack still high %0d cycles into power-up, expected %0d",
+                       up_edges - 1, POWER_UP_CYCLES));
       if (!ack_before && pwr_ack) begin
         if (req_recent == 0)
           fail("power: pwr_ack rose without pwr_req");

@@ -167,6 +167,10 @@ Closed:
   64.000 after); the
   CI flow check now fails on every constraint of an
   object not found (`tests/cases/unmatched.sdc`);
+- the bench times every power-up against the block plan's 21 cycles from
+  `pwr_req` sampled at 0 to `pwr_ack` falling, early or late; with the
+  clamps opened for three cycles in place of four, every run fails at its
+  first power-up (`tb/README.rst`, Power-up time);
 - flow fixes found on the mended RTL: the scan enable tree sizes the
   port's input buffer, partial placement blockages balance the
   partition's lanes (55.6 to 56.6% at the clock stage), global routing
