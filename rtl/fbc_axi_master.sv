@@ -79,19 +79,24 @@ module fbc_axi_master
 
   localparam int READ_SOURCES = 3;
 
-  // Hold eleven beats a lane, and let a lane owe at most 28 beats.
-  // A lane stores at most a beat every two cycles, and none while its four
-  // channels fetch the dense start of a sub-block. A full lane drops RREADY,
-  // which stalls the other lane's beats and fill beats behind it. An L2 that
-  // answers whichever read became ready first can return more of one lane's
-  // beats than eleven take up, and the other lane then starves. The
-  // credit covers a read latency of 60 cycles: 28 beats are 112 cycles of one
-  // lane's data at rate, and less the 44 cycles that a full buffer holds,
-  // 68 cycles of reads are in flight.
-  localparam int R_DEPTH = 11;
+  // Hold four beats a lane and 14 more in entries that both lanes share,
+  // and let a lane owe at most 28 beats. A lane stores at most a beat every
+  // two cycles, and with dense sub-blocks a beat every four, since its
+  // buffer port then reads and writes in every cycle. An L2 may return one
+  // lane's beats ahead of the other's: in the order of ARs that went out
+  // while the other lane's reads were few, or first where that lane's reads
+  // drew the shorter latencies. Those beats take up shared entries that the
+  // other lane is not using, so the beats behind them reach the other lane.
+  // RREADY falls only while all 14 shared entries are in use. The credit
+  // covers a read latency of 60 cycles: 28 beats are 112 cycles of one
+  // lane's data at rate.
+  localparam int R_OWN = 4;
+  localparam int R_SHARED = 14;
   localparam int R_CREDIT = 28;
-  localparam int R_POINTER_BITS = $clog2(R_DEPTH);
-  localparam int R_COUNT_BITS = $clog2(R_DEPTH + 1);
+  localparam int R_OWN_POINTER_BITS = $clog2(R_OWN);
+  localparam int R_OWN_COUNT_BITS = $clog2(R_OWN + 1);
+  localparam int R_INDEX_BITS = $clog2(R_SHARED);
+  localparam int R_SHARED_COUNT_BITS = $clog2(R_SHARED + 1);
 
   function automatic logic [1:0] next_source(input logic [1:0] from, input logic [1:0] step);
     logic [2:0] sum;
@@ -310,8 +315,8 @@ module fbc_axi_master
   assign axi_arprot = AXI_PROT;
 
   // Read data input register. The ready is set for the beat that will sit
-  // in it next cycle: with a beat taken now it follows that beat's lane, so
-  // a full lane holds the channel only for its own beats.
+  // in it next cycle: a lane's beat moves on while an entry is free, and
+  // fill beats and beats of other IDs always move.
   logic         rready_q;
   logic         r_take;
   logic         r_valid_q;
@@ -322,9 +327,11 @@ module fbc_axi_master
   logic         r_clk;
   logic         r_move;
   logic         r_stays;
+  logic [1:0]   lane_beat;
   logic [1:0]   lane_push;
-  logic [1:0]   lane_room;
-  logic [1:0]   next_room;
+  logic [1:0]   direct;
+  logic [1:0]   to_shared;
+  logic         next_room;
   logic         taken_room;
   logic         held_room;
   logic         fill_valid_q;
@@ -346,27 +353,17 @@ module fbc_axi_master
     r_last_q <= axi_rlast;
   end
 
-  // Move the beat on when its lane has room; fill beats and beats of other IDs always move
-  assign lane_push[0] = r_valid_q & (r_id_q == AXI_ID_LANE0) & lane_room[0];
-  assign lane_push[1] = r_valid_q & (r_id_q == AXI_ID_LANE1) & lane_room[1];
-  assign r_move = r_valid_q & ~(((r_id_q == AXI_ID_LANE0) & ~lane_room[0]) | ((r_id_q == AXI_ID_LANE1) & ~lane_room[1]));
+  // Move a lane's beat on into its own entries while it has none in the
+  // shared entries, its own have room and no shared beat moves on now, or
+  // else into a shared entry, so that each lane's beats keep their order
+  assign lane_beat[0] = r_valid_q & (r_id_q == AXI_ID_LANE0);
+  assign lane_beat[1] = r_valid_q & (r_id_q == AXI_ID_LANE1);
+  assign r_move = r_valid_q & ~(|(lane_beat & ~(direct | to_shared)));
   assign r_stays = r_valid_q & ~r_move;
 
-  // Room a lane will have next cycle
-  always_comb begin
-    taken_room = 1'b1;
-    if (axi_rid == AXI_ID_LANE0) begin
-      taken_room = next_room[0];
-    end else if (axi_rid == AXI_ID_LANE1) begin
-      taken_room = next_room[1];
-    end
-    held_room = 1'b1;
-    if (r_id_q == AXI_ID_LANE0) begin
-      held_room = next_room[0];
-    end else if (r_id_q == AXI_ID_LANE1) begin
-      held_room = next_room[1];
-    end
-  end
+  // A lane's beat can move on next cycle while a shared entry will be free
+  assign taken_room = ((axi_rid != AXI_ID_LANE0) & (axi_rid != AXI_ID_LANE1)) | next_room;
+  assign held_room = ~(|lane_beat) | next_room;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -396,22 +393,162 @@ module fbc_axi_master
   assign fill_r_valid = fill_valid_q;
   assign fill_r_resp = fill_resp_q;
 
-  // Per-lane R buffers
+  // Shared R buffer entries. Each lane's beats there form a list from its
+  // head to its tail, and a new beat takes the lowest free entry. One beat a
+  // cycle moves on from a head into its lane's own entries, taking turns
+  // when both lanes have room; a lane stores at most a beat every two cycles.
+  logic [R_SHARED-1:0][127:0]            shared_data;
+  logic [R_SHARED-1:0][1:0]              shared_resp;
+  logic [R_SHARED-1:0]                   shared_last;
+  logic [R_SHARED-1:0][R_INDEX_BITS-1:0] link_q;
+  logic [R_SHARED-1:0]                   free_q;
+  logic [R_SHARED-1:0]                   take;
+  logic [R_INDEX_BITS-1:0]               take_index;
+  logic [R_SHARED-1:0]                   release_entry;
+  logic                                  shared_push;
+  logic [R_SHARED_COUNT_BITS-1:0]        shared_used_q;
+  logic [R_SHARED_COUNT_BITS-1:0]        shared_used_next;
+  logic [1:0][R_INDEX_BITS-1:0]          head_q;
+  logic [1:0][R_INDEX_BITS-1:0]          tail_q;
+  logic [1:0][R_SHARED_COUNT_BITS-1:0]   shared_count_q;
+  logic [1:0][R_SHARED_COUNT_BITS-1:0]   shared_count_next;
+  logic [1:0]                            shared_held;
+  logic [1:0]                            own_free;
+  logic [1:0]                            move_wanted;
+  logic [1:0]                            move;
+  logic                                  move_lane;
+  logic                                  turn_q;
+  logic [127:0]                          move_data;
+  logic [1:0]                            move_resp;
+  logic                                  move_last;
+  logic [1:0]                            pop;
+
+  assign shared_held[0] = shared_count_q[0] != '0;
+  assign shared_held[1] = shared_count_q[1] != '0;
+  assign direct = lane_beat & ~shared_held & own_free & {2{~(|move)}};
+  assign to_shared = lane_beat & ~direct & {2{shared_used_q != R_SHARED_COUNT_BITS'(R_SHARED)}};
+  assign shared_push = |to_shared;
+
+  // Pick the head that moves on
+  assign move_wanted = shared_held & own_free;
+  assign move_lane = (move_wanted == 2'b11) ? turn_q : move_wanted[1];
+  assign move = move_wanted & (move_lane ? 2'b10 : 2'b01);
+  assign move_data = shared_data[head_q[move_lane]];
+  assign move_resp = shared_resp[head_q[move_lane]];
+  assign move_last = shared_last[head_q[move_lane]];
+
+  always_comb begin
+    take = '0;
+    take_index = '0;
+    for (int entry = R_SHARED - 1; entry >= 0; entry--) begin
+      if (free_q[entry]) begin
+        take = R_SHARED'(1) << entry;
+        take_index = R_INDEX_BITS'(entry);
+      end
+    end
+  end
+
+  always_comb begin
+    release_entry = '0;
+    if (|move) begin
+      release_entry[head_q[move_lane]] = 1'b1;
+    end
+  end
+
+  for (genvar entry = 0; entry < R_SHARED; entry++) begin : g_shared
+    logic         entry_clk;
+    logic [127:0] entry_data_q;
+    logic [1:0]   entry_resp_q;
+    logic         entry_last_q;
+
+    fbc_clock_gate u_clock_gate (
+      .clk(clk),
+      .enable((shared_push && take[entry]) || !rst_n),
+      .test_enable(scan_en),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_data_q <= r_data_q;
+      entry_resp_q <= r_resp_q;
+      entry_last_q <= r_last_q;
+    end
+
+    assign shared_data[entry] = entry_data_q;
+    assign shared_resp[entry] = entry_resp_q;
+    assign shared_last[entry] = entry_last_q;
+  end
+
+  // Shared entries in use next cycle
+  assign shared_used_next = shared_used_q + R_SHARED_COUNT_BITS'(shared_push) - R_SHARED_COUNT_BITS'(|move);
+  assign next_room = shared_used_next != R_SHARED_COUNT_BITS'(R_SHARED);
+
+  for (genvar lane = 0; lane < 2; lane++) begin : g_count
+    assign shared_count_next[lane] = shared_count_q[lane] + R_SHARED_COUNT_BITS'(to_shared[lane])
+                                   - R_SHARED_COUNT_BITS'(move[lane]);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      free_q <= '1;
+      shared_used_q <= '0;
+      head_q <= '0;
+      tail_q <= '0;
+      shared_count_q <= '0;
+      turn_q <= 1'b0;
+    end else begin
+      free_q <= (free_q & ~(shared_push ? take : '0)) | release_entry;
+      shared_used_q <= shared_used_next;
+      shared_count_q <= shared_count_next;
+      if (move_wanted == 2'b11) begin
+        turn_q <= ~turn_q;
+      end
+      for (int lane = 0; lane < 2; lane++) begin
+        if (to_shared[lane]) begin
+          tail_q[lane] <= take_index;
+        end
+        // A lane's new beat becomes its head when its list is empty or loses its last beat now
+        if (to_shared[lane] && (!shared_held[lane] || (shared_count_q[lane] == R_SHARED_COUNT_BITS'(1) && move[lane]))) begin
+          head_q[lane] <= take_index;
+        end else if (move[lane]) begin
+          head_q[lane] <= link_q[head_q[lane]];
+        end
+      end
+    end
+  end
+
+  // Link a lane's new beat behind its tail; a link is read only after it
+  // has been written, so it needs no reset
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < 2; lane++) begin
+      if (to_shared[lane] && shared_held[lane]) begin
+        link_q[tail_q[lane]] <= take_index;
+      end
+    end
+  end
+
+  // Each lane's own entries, filled from the input register or from its
+  // head in the shared entries, one of the two for both lanes in a cycle
   for (genvar lane = 0; lane < 2; lane++) begin : g_lane
-    logic [R_DEPTH-1:0][127:0] data_q;
-    logic [R_DEPTH-1:0][1:0]   resp_q;
-    logic [R_DEPTH-1:0]        last_q;
-    logic [R_POINTER_BITS-1:0] write_ptr_q;
-    logic [R_POINTER_BITS-1:0] read_ptr_q;
-    logic [R_COUNT_BITS-1:0]   count_q;
-    logic                      pop;
+    logic [R_OWN-1:0][127:0]        data_q;
+    logic [R_OWN-1:0][1:0]          resp_q;
+    logic [R_OWN-1:0]               last_q;
+    logic [R_OWN_POINTER_BITS-1:0]  write_ptr_q;
+    logic [R_OWN_POINTER_BITS-1:0]  read_ptr_q;
+    logic [R_OWN_COUNT_BITS-1:0]    count_q;
+    logic [127:0]                   write_data;
+    logic [1:0]                     write_resp;
+    logic                           write_last;
 
-    assign pop = lane_r_valid[lane] & lane_r_ready[lane];
-    assign lane_pop[lane] = pop;
-    assign lane_room[lane] = (count_q != R_COUNT_BITS'(R_DEPTH)) | pop;
-    assign next_room[lane] = (count_q + R_COUNT_BITS'(lane_push[lane]) - R_COUNT_BITS'(pop)) != R_COUNT_BITS'(R_DEPTH);
+    assign pop[lane] = lane_r_valid[lane] & lane_r_ready[lane];
+    assign lane_pop[lane] = pop[lane];
+    assign lane_push[lane] = direct[lane] | move[lane];
+    assign own_free[lane] = count_q != R_OWN_COUNT_BITS'(R_OWN);
+    assign write_data = (|move) ? move_data : r_data_q;
+    assign write_resp = (|move) ? move_resp : r_resp_q;
+    assign write_last = (|move) ? move_last : r_last_q;
 
-    for (genvar entry = 0; entry < R_DEPTH; entry++) begin : g_entry
+    for (genvar entry = 0; entry < R_OWN; entry++) begin : g_entry
       logic         entry_clk;
       logic [127:0] entry_data_q;
       logic [1:0]   entry_resp_q;
@@ -419,15 +556,15 @@ module fbc_axi_master
 
       fbc_clock_gate u_clock_gate (
         .clk(clk),
-        .enable((lane_push[lane] && write_ptr_q == R_POINTER_BITS'(entry)) || !rst_n),
+        .enable((lane_push[lane] && write_ptr_q == R_OWN_POINTER_BITS'(entry)) || !rst_n),
         .test_enable(scan_en),
         .gated_clk(entry_clk)
       );
 
       always_ff @(posedge entry_clk) begin
-        entry_data_q <= r_data_q;
-        entry_resp_q <= r_resp_q;
-        entry_last_q <= r_last_q;
+        entry_data_q <= write_data;
+        entry_resp_q <= write_resp;
+        entry_last_q <= write_last;
       end
 
       assign data_q[entry] = entry_data_q;
@@ -442,12 +579,12 @@ module fbc_axi_master
         count_q <= '0;
       end else begin
         if (lane_push[lane]) begin
-          write_ptr_q <= (write_ptr_q == R_POINTER_BITS'(R_DEPTH - 1)) ? '0 : write_ptr_q + 1'b1;
+          write_ptr_q <= (write_ptr_q == R_OWN_POINTER_BITS'(R_OWN - 1)) ? '0 : write_ptr_q + 1'b1;
         end
-        if (pop) begin
-          read_ptr_q <= (read_ptr_q == R_POINTER_BITS'(R_DEPTH - 1)) ? '0 : read_ptr_q + 1'b1;
+        if (pop[lane]) begin
+          read_ptr_q <= (read_ptr_q == R_OWN_POINTER_BITS'(R_OWN - 1)) ? '0 : read_ptr_q + 1'b1;
         end
-        count_q <= count_q + R_COUNT_BITS'(lane_push[lane]) - R_COUNT_BITS'(pop);
+        count_q <= count_q + R_OWN_COUNT_BITS'(lane_push[lane]) - R_OWN_COUNT_BITS'(pop[lane]);
       end
     end
 

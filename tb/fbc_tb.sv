@@ -1603,7 +1603,7 @@ module fbc_tb;
   // misses_every_request gives a miss on every request and its clear value
   // one miss in four.
   task automatic mixed_rate(input string what, input int mixed_port, input bit cached, input bit misses_every_request,
-                            input int run = 1, input int coded_set = FRONTLOAD);
+                            input int run = 1, input int coded_set = FRONTLOAD, input bit bounded = 0);
     int requests;
     int base;
     int done0;
@@ -1676,7 +1676,10 @@ module fbc_tb;
       for (int port = 0; port < 2; port++)
         request(port, tiles[port][i], subs[port][i]);
     $display("%s: %0d requests a port queued at cycle %0d", what, requests, cycle);
-    judge_rate(what, done0, done1, requests);
+    if (bounded)
+      judge_bounded(what, done0, done1, requests, 1);
+    else
+      judge_rate(what, done0, done1, requests);
   endtask
 
   // Wait for both ports' requests, then print their rate from the ninth
@@ -1780,12 +1783,10 @@ module fbc_tb;
   // from the ninth request on and the L2's longest wait for a first beat
   // offered after either port's eighth sub-block, counted as in judge_rate. A
   // phase whose wait passes the stated 60 cycles fails as outside the L2
-  // conditions and is not judged on its rate.
-  // The phases that a full R buffer's hold of the R channel slows (held = 1)
-  // print their rate as FIGURE rhold_subblock_cycles, which the sign-off holds
-  // to 64 as a goal, instead of failing the run. They miss (testbench notes,
-  // Known misses), and a failing run would also stop the gate-level and
-  // mutant checks that run the bench.
+  // conditions and is not judged on its rate. A rate above 64 fails.
+  // The phases in which the L2 returns one lane's beats ahead of the other's
+  // (held = 1) also print their rate as FIGURE rhold_subblock_cycles, which
+  // the sign-off holds to 64 as a goal.
   localparam int L2_BOUND = 60;
 
   task automatic judge_bounded(input string what, input int done0, input int done1, input int requests, input bit held = 0);
@@ -1808,12 +1809,12 @@ module fbc_tb;
                      what, u_mem.r_wait_max, L2_BOUND));
     else if (sub0 == 0.0 || sub1 == 0.0)
       fail($sformatf("%s: no sub-block rate was measured", what));
-    else if (held) begin
-      $display("FIGURE rhold_subblock_cycles %0.3f", (sub0 > sub1) ? sub0 : sub1);
+    else begin
+      if (held)
+        $display("FIGURE rhold_subblock_cycles %0.3f", (sub0 > sub1) ? sub0 : sub1);
       if (sub0 > 64.0 || sub1 > 64.0)
-        $display("%s: subblock_cycles %0.3f above 64, a known miss left to the sign-off's goal", what, (sub0 > sub1) ? sub0 : sub1);
-    end else if (sub0 > 64.0 || sub1 > 64.0)
-      fail($sformatf("%s: subblock_cycles %0.3f above 64", what, (sub0 > sub1) ? sub0 : sub1));
+        fail($sformatf("%s: subblock_cycles %0.3f above 64", what, (sub0 > sub1) ? sub0 : sub1));
+    end
   endtask
 
   // Count the header fills of placed tiles, and fail when timed requests missed
@@ -1945,6 +1946,7 @@ module fbc_tb;
       // Time front-loaded dense tiles with the first ready read answered first, then switch tiles
       l2_first_ready(6, 40);
       bounded_rate("frontload front, headers cached, L2 6 to 40 first ready", FRONT, 192, -1);
+      bounded_rate("frontload dense, headers cached, L2 6 to 40 first ready", DENSE, 64, -1);
       l2_reads(8, 8, 1);
       switch_rate("frontload switch, headers cached, L2 8 oldest first", 64);
     end else if (steady_read_min >= 54) begin
@@ -1974,6 +1976,13 @@ module fbc_tb;
       // Time raw and coded pairs beside a dense port with the first ready read answered first, then switch tiles
       l2_first_ready(13, 52);
       bounded_rate("frontload mixed on port 1 in twos, headers cached, L2 13 to 52 first ready", DENSE, 64, 24, 1);
+      l2_first_ready(2, 47);
+      mixed_rate("frontload mixed on port 1, headers cached, L2 2 to 47 first ready", 1, 1, 0, 1, DENSE, 1);
+
+      // Pick among the ready reads of different IDs at random, each burst whole
+      l2_reads(44, 44, 0);
+      u_mem.reorder = 1;
+      bounded_rate("frontload mixed on port 0 in twos, headers cached, L2 44 ready IDs at random", DENSE, 64, -1, 0);
       l2_reads(6, 40, 1);
       switch_rate("frontload switch, headers cached, L2 6 to 40 oldest first", 64);
     end
@@ -1996,6 +2005,16 @@ module fbc_tb;
         for (int port = 0; port < 2; port++) begin
           l2_reads(latency, latency, 1);
           mixed_rate($sformatf("frontload mixed on port %0d, headers cached, L2 %0d oldest first", port, latency), port, 1, 0);
+        end
+
+      // Answer every ID in order at 32 and 40 cycles. A lane that the L2 serves
+      // ahead of the other must not hold the R channel until the other runs dry.
+      /* verilator unroll_disable */
+      for (int latency = 32; latency <= 40; latency += 8)
+        for (int port = 0; port < 2; port++) begin
+          l2_reads(latency, latency, 0);
+          mixed_rate($sformatf("frontload mixed on port %0d, headers cached, L2 %0d in order", port, latency), port, 1, 0, 1,
+                     DENSE, 1);
         end
     end else if (steady_read_min >= 54) begin
       l2_reads(steady_read_min, steady_read_max, 1);
@@ -3253,7 +3272,7 @@ module fbc_tb;
   initial begin
     real limit_us;
     if (!$value$plusargs("timeout_us=%f", limit_us))
-      limit_us = 150.0;
+      limit_us = 250.0;
     #(limit_us * 1000.0);
     fail("bench: watchdog expired");
     $display("BENCH FAIL watchdog");
