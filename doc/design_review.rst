@@ -31,13 +31,13 @@ First review
        a sub-block. A sub-block whose first rows cost 12 bits a sample stalls
        even alone.
      - The fetch buffer's port is given by demand with three prefetched
-       words queued per channel, the AXI4 master keeps an R buffer per lane
-       (eleven beats, B1), and bursts are at most four beats. Raw sub-blocks
-       on both lanes at once are stated as slower.
+       words queued per channel, the AXI4 master keeps an R buffer of four
+       beats a lane and 14 shared ones (B1), and bursts are at most four
+       beats. Raw sub-blocks on both lanes at once are stated as slower.
      - ``workload`` (subblock_cycles with both lanes busy and an L2 that
        never interleaves IDs), and ``frontload`` after the fix of B1, at
        L2 read latencies of 40 to 46, 10 to 16 and 54 to 60 cycles; an L2
-       that answers the first ready read or reorders IDs is open (B1)
+       that reorders IDs at random is open (B1)
    * - R2
      - serious
      - A lane misses on tile T and issues the fill. The header writer then
@@ -215,19 +215,21 @@ Found by the bench
        runs at 92 cycles a sub-block, with the fetch-buffer port idle for 32
        cycles of each.
      - The master issues a lane's AR only while the lane owes at most 28
-       beats with it, counted until each beat leaves the R buffer, and the
-       R buffer holds eleven beats a lane. This covers an L2 that answers
-       in order or the ready read with the oldest AR first. With an L2 that
-       answers the read that became ready first, even within 60 cycles, or
-       one that reorders IDs, a beat for a full R buffer still holds the
-       channel and the other lane starves. Deeper R buffers do not fit in
-       the east region, and room for every owed beat (28 a lane) is over
-       the size limit, so both cases stay open (block plan, Rate and read
-       latency).
-     - ``frontload`` (subblock_cycles of the slower lane, at most 64); the
-       first-ready case by its front phase and its phase of two raw then
-       two coded sub-blocks beside a dense port, through the sign-off's goal
-       on ``rhold_subblock_cycles``, which is listed as pending at 64.261
-       and 65.000 (seed 41, commit ``7900ea5``); the reordered case by the
-       shuffled phases (``+shuffled``) and the ``sweep`` test, which miss
-       at up to 68.16 and 77.20 cycles
+       beats with it, counted until each beat leaves the R buffer. The R
+       buffer has four entries a lane and 14 that both lanes share, so a
+       lane that the L2 serves ahead takes up to 18 and the other lane's
+       beats still pass; RREADY falls only while all 14 shared entries are
+       in use. This covers an L2 in order, oldest AR first or first ready,
+       within 60 cycles. With an L2 that picks among ready reads of
+       different IDs at random, a lane can still owe more than 18 beats
+       that arrive first, and some traffic misses; room for every owed
+       beat (28 a lane) is over the size limit, so that case stays open
+       (block plan, Rate and read latency).
+     - ``frontload`` (subblock_cycles of the slower lane, at most 64): one
+       port alternating raw and coded sub-blocks beside a coded port with
+       an L2 in order at 32 and 40 cycles, and the first-ready phases
+       (front and dense tiles, raw and coded in turn and two of each),
+       which also print ``rhold_subblock_cycles`` for the sign-off's goal;
+       the random case by the shuffled phases (``+shuffled``) and the
+       ``sweep`` test, which miss at up to 64.29 and 67.34 cycles within
+       60 cycles (commit ``2572287``)

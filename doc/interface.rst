@@ -88,23 +88,19 @@ behind beats that RREADY holds do not count. A port that misses on every
 request, as when it reads one sub-block from each of a run of uncached
 tiles, keeps that rate up to 40 cycles.
 
-These rates need an L2 that keeps the order of each ID and answers reads
-of different IDs in order, or answers first the ready read with the
-oldest AR. Other orders are allowed (AXI4 master, below), but two of them
-miss the rate, because a body beat for a full R buffer holds the R
-channel for both lanes. The figures are the slower port's cycles a
-sub-block in the testbench.
-
-- An L2 that answers first the read that became ready first. Within 60
-  cycles the ports took up to 64.26 with dense sub-blocks whose bits lie
-  mostly in their first rows on both ports, and up to 65.23 with one port
-  reading two raw then two coded sub-blocks in turn beside a port of dense
-  coded sub-blocks (commit ``7900ea5``, seeds 41 and 1 to 4).
-- An L2 that picks among the ready reads of different IDs at random. In
-  the testbench's sweep over 40 seeds (commit ``408ab12``), 51 of the 53
-  phases with such an L2 took more than 64 cycles, up to 75.73 with dense
-  sub-blocks on both ports and up to 77.20 with raw and coded sub-blocks
-  on one port.
+These rates need an L2 that keeps the order of each ID, returns each
+burst whole and answers reads of different IDs in order, the ready read
+with the oldest AR first, or the read that became ready first. With one
+port reading dense coded sub-blocks and the other alternating raw and
+coded ones, the slower port took 64.000 cycles a sub-block under each of
+these orders in the testbench (commit ``2572287``, seeds 41 and 1 to 4).
+Other orders are allowed (AXI4 master, below), but an L2 that picks among
+the ready reads of different IDs at random can miss the rate in some
+traffic, because it can return more of one lane's beats first than the
+master holds. In the testbench's sweep over 40 seeds (commit
+``2572287``), of its phases with such an L2 whose reads stayed within 60
+cycles, 8 of 14 with whole bursts took more than 64 cycles, up to 64.72,
+and 10 of 20 with interleaved beats, up to 67.34.
 
 AXI4 master
 ~~~~~~~~~~~
@@ -131,11 +127,11 @@ matching sticky bit in STATUS, and the transfer is taken as done.
 
 A decoder lane has at most 28 beats of body reads outstanding. Each beat
 counts from its AR until the lane has stored it, so a lane's AR can wait
-for R data of its earlier bursts even while ARREADY is 1. RREADY is 0 only
-while a body beat waits in the master for room in its lane's full
-eleven-beat R buffer, and the beat offered then waits too, whatever its
-ID. Up to four
-header fills (ARID 2) can be outstanding.
+for R data of its earlier bursts even while ARREADY is 1. The master holds
+four body beats for each lane and 14 more that either lane can take.
+RREADY is 0 only while a body beat waits in the master because all 14 of
+those are in use, and the beat offered then waits too, whatever its ID.
+Up to four header fills (ARID 2) can be outstanding.
 
 APB slave
 ~~~~~~~~~

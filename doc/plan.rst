@@ -305,9 +305,9 @@ request, then the channels' prefetches, then the raw path reading ahead
 into the next request. It writes R data otherwise. Among the channels, a
 prefetch whose word is next under the window (the channel's queue is empty
 or holds only the next stream's first word) goes first, Co and Cg ahead of
-Y and A, and the rest take turns. The AXI master keeps an eleven-beat R
-buffer for each lane, where a lane's beats wait while its port is busy
-reading.
+Y and A, and the rest take turns. The AXI master's R buffer, where a
+lane's beats wait while its port is busy reading, has four entries for
+each lane and 14 that both lanes share.
 
 The master issues a lane's AR only while the lane owes at most 28 beats
 with that burst. A beat is owed from its AR until it leaves the R buffer.
@@ -315,23 +315,24 @@ The L2 may answer all IDs in order and return each burst whole, so without
 this cap one lane can queue several sub-blocks of reads ahead of the
 other's.
 
-A beat for a full R buffer holds the R channel, because the master's R
-input register keeps it with RREADY at 0, and the other lane's beats and
-the header fills wait behind it. A lane stores at most a beat every two
-cycles, and none while its port reads: at the start of a coded sub-block
-whose substreams carry most of their bits in the first rows, the four
-channels take the port in most cycles for about 20 cycles, and a raw
-sub-block reads a word every two cycles. With dense sub-blocks every
-cycle of the port is used (32 words written and 32 read in 64 cycles), so
-only the R buffer can take up a stretch in which the L2 returns one lane's
-beats faster than that.
+A lane stores at most a beat every two cycles, and none while its port
+reads: at the start of a coded sub-block whose substreams carry most of
+their bits in the first rows, the four channels take the port in most
+cycles for about 20 cycles, and a raw sub-block reads a word every two
+cycles. With dense sub-blocks every cycle of the port is used (32 words
+written and 32 read in 64 cycles), so only the R buffer can take up a
+stretch in which the L2 returns one lane's beats faster than that. An L2
+in order does so once one lane's reads went out ahead of the other's, and
+one that answers the first ready read or reorders IDs whenever one lane's
+reads drew the shorter latencies.
 
-Eleven beats take up such stretches when the L2 answers in order, or
-answers first the ready read with the oldest AR. They do not when the L2
-answers first the read whose latency ran out first, which returns such a
-stretch whenever one lane's reads drew the shorter latencies, and they do
-not when the L2 reorders IDs. The rate is then missed, even within 60
-cycles (Rate and read latency).
+A lane's beat goes into its own four entries while it has none in the
+shared ones, and otherwise into the lowest free shared entry, behind the
+lane's last beat there; one beat a cycle moves from the shared entries
+into its lane's own. So a lane that the L2 serves ahead takes up to 18
+entries, and the other lane's beats behind its beats still pass. The
+master's R input register holds a beat, with RREADY at 0, only while all
+14 shared entries are in use, and the header fills wait behind it then.
 
 Channel decoders
 ~~~~~~~~~~~~~~~~
@@ -368,64 +369,48 @@ sub-blocks on one lane. This holds with both lanes busy on substreams that
 are all near 64 bytes, where each lane writes up to 32 words and reads up
 to 32 in 64 cycles, every cycle of its port, and with one lane reading raw
 sub-blocks between coded ones. Raw sub-blocks on both lanes at once need
-every cycle of both buffer ports and take more than 64 cycles each.
-
-The rate is missed when a beat for a full R buffer holds the R channel,
-with an L2 that answers the first ready read or reorders IDs (Rate and
-read latency).
+every cycle of both buffer ports and take more than 64 cycles each. The
+L2 orders under which it holds are under Rate and read latency.
 
 Rate and read latency
 ~~~~~~~~~~~~~~~~~~~~~
 
 The rate above holds for L2 read latencies of up to 60 cycles, counted as
 the L2's own time from the AR handshake to RVALID of the first beat, jitter
-included, with an L2 that keeps each ID in order and answers reads of
-different IDs in order, or answers first the ready read with the oldest
-AR. Cycles that a burst waits behind beats that RREADY holds do not
-count. It holds as long as a lane misses the header cache on at most
-three requests in four. A lane that misses on every request keeps it up
-to 40 cycles. No part of the lane needs a minimum latency, and the
-bench checks the range at 10 to 16 and at 54 to 60 cycles.
+included, with an L2 that keeps each ID in order, returns each burst
+whole and answers reads of different IDs in order, the ready read with
+the oldest AR first or the read that became ready first. Cycles that a
+burst
+waits behind beats that RREADY holds do not count. It holds as long as a
+lane misses the header cache on at most three requests in four. A lane
+that misses on every request keeps it up to 40 cycles. No part of the lane
+needs a minimum latency, and the bench checks the range at 10 to 16 and at
+54 to 60 cycles.
 
-Two other orders that AXI4 allows miss the rate. Each returns one lane's
-beats in stretches faster than the lane stores them, and each hold of a
-full R buffer starves the other lane (Requests and fetch). The figures are
-the slower port's cycles a sub-block in the testbench (Fanning-FBC
-testbench, Known misses).
+The table gives the slower port's cycles a sub-block in the bench's phases
+that return one lane's beats ahead of the other's, at commit ``2572287``
+and seeds 41 and 1 to 4 (Fanning-FBC testbench, Decode rate), with every
+header cached. "Mixed" is one port alternating raw and coded sub-blocks,
+or two of each in turn, beside a coded port.
 
-===================================  ===================================  ======================
-L2 order and latency                 traffic                              cycles a sub-block
-===================================  ===================================  ======================
-read ready first, 6 to 40 cycles     dense, bits mostly in the first      64.141 to 64.261
-                                     rows, both ports                     (``7900ea5``)
-read ready first, 13 to 52 cycles    two raw then two coded on one port,  64.750 to 65.232
-                                     dense on the other                   (``7900ea5``)
-IDs at random, 6 to 60 cycles        shuffled phases                      64.01 to 68.16
-                                                                          (``10812a4``)
-IDs at random, up to 60 cycles       sweep                                up to 77.20
-                                                                          (``408ab12``)
-===================================  ===================================  ======================
+====================================  ===================================  ==================
+L2 order and latency                  traffic                              cycles a sub-block
+====================================  ===================================  ==================
+in order, 32 and 40 cycles            mixed, either port                   64.000
+read ready first, 6 to 40 cycles      dense and front tiles, both ports    64.000
+read ready first, 13 to 52 cycles     mixed in twos on port 1              64.000
+read ready first, 2 to 47 cycles      mixed on port 1                      64.000
+ready IDs at random, 44 cycles        mixed in twos on port 0              64.000
+====================================  ===================================  ==================
 
-The first two rows cover seeds 41 and 1 to 4, the shuffled phases seed 41
-and the sweep seeds 1 to 40.
-
-In the first-ready phases the L2's longest first-beat wait was 43 to 48
-cycles, inside the 60 cycles above. Deeper R buffers are not built,
-because the die has no room for them, so the R channel's hold stays a
-known miss. Sixteen beats a lane held 64.000 in both first-ready phases at
-five seeds, but only without the third queued word, which the switch
-needs (Channel decoders). With it, the phase of raw and coded pairs missed
-at seed 3 (64.054). Sixteen beats also take about 660 um2 more cell area
-than eleven at synthesis. The die is fixed at 295.92 x 147.96 um by the
-specification's die-area goal, and with the third queued word the east
-region reads 57.9% at the clock stage against the floorplan check's band
-of 50 to 58%. Thirteen beats and a cap of 26 with the third word read
-59.3% there.
-
-With an L2 that reorders IDs, holding 64 cycles needs room for every owed
-beat, so that RREADY never falls: 28 beats a lane at 60 cycles, where 24
-missed. Built from flops, such buffers take the top past its size limit
-of 51,000 cells. The trials are in the run records (Decode-rate trials).
+An L2 that picks among the ready reads of different IDs at random can
+still return more than 18 beats of one lane first, and some traffic then
+misses the rate even within 60 cycles. In the testbench's sweep over
+seeds 1 to 40 at ``2572287``, of the phases whose longest wait stayed
+within 60 cycles, 8 of 14 with whole bursts missed (up to 64.72 cycles a
+sub-block) and 10 of 20 with interleaved beats (up to 67.34). Holding the
+rate there needs room for every owed beat, 28 a lane, which is over the
+size limit (Fanning-FBC testbench, Sweep and Known misses).
 
 The upper end is set by the read cap, not by the fetch buffer, whose eight
 slots would cover several hundred cycles. At one sub-block in 64 cycles a
@@ -435,16 +420,15 @@ average, and each beat may take about 104 cycles from its AR to leaving the
 R buffer. About 8 cycles of that are fixed: the AR register, the R input
 register, the R buffer, two buffer writes a beat and two cycles for each
 earlier beat of the burst. The rest is the L2's latency, the waits behind
-the other lane's beats and the time a beat spends in a full R buffer,
-which is up to 44 cycles. An L2 that answers in order holds every read
-behind a late one, so the top of a latency spread counts rather than its
-mean.
+the other lane's beats and the time a beat spends in the R buffer. An L2
+that answers in order holds every read behind a late one, so the top of a
+latency spread counts rather than its mean.
 
 The header cache takes two misses per lane at a time, so a lane's next
 fill goes out while the one before is pending. A fill's beat can still
-wait on the R channel behind body beats that a full R buffer holds, which
-the eleven-beat buffer keeps short. With a miss on every request the fills
-alone set the pace, which gives the shorter limit above.
+wait on the R channel behind a body beat while the 14 shared entries are
+in use. With a miss on every request the fills alone set the pace, which
+gives the shorter limit above.
 
 The R buffer's depth is needed at every latency. A burst arrives at a beat
 a cycle, and the lane stores at most a beat every two cycles, so each
@@ -723,6 +707,10 @@ commit         change                                              reason
 ``912a9ef``    a third queued word in every decoder channel; a     the ``frontload`` runs' switch phases:
                prefetch goes first while the queue is empty or     64.804 to 64.929 cycles a sub-block with
                holds only the next stream's first word             two queued words (``12231c5``)
+``2572287``    R buffer entries: four a lane and 14 shared by      the ``frontload`` runs' phases with an L2
+               both lanes, in place of eleven a lane               in order at 32 and 40 cycles: a coded
+                                                                   port took 64.011 cycles beside a mixed
+                                                                   one
 =============  ==================================================  ==========================================
 
 The ``52a5cf6`` change keeps the module's function. Yosys's ``equiv_simple`` proved

@@ -274,3 +274,58 @@ Not run or not recorded:
 - No shuffled-phase or sweep figure was taken on ``912a9ef`` in these
   trials.
 - The L2's longest wait was recorded only where it is given above.
+
+Shared R buffer entries
+-----------------------
+
+With eleven beats a lane (``62b9af1``), a coded port beside one that
+alternates raw and coded dense sub-blocks took 64.011 cycles a sub-block
+with an L2 that answers every ID in order at a fixed 32 or 40 cycles. A
+lane in a dense or raw sub-block uses every cycle of its buffer port, so
+it stores a beat every four cycles; once the L2 had returned more of its
+beats than eleven, its next beat held the R channel and the other lane's
+buffer ran empty behind it. The same held the first-ready phases.
+
+These trials ran on copies of that RTL with the bench of ``2572287``,
+the three frontload runs at the seeds given (41 and 1 unless stated).
+"Own + shared" is the entries a lane keeps for itself and those that
+both lanes share through a list per lane. Synthesis area is the top's
+chip area from the flow's synthesis script (10,134 um2 at ``62b9af1``).
+
+=================================================  ============================  ==========
+RTL                                                worst phase                   synthesis
+=================================================  ============================  ==========
+hold a lane's AR while its beat holds the channel  64.011, in order at 32        not run
+hold a lane's AR while its buffer is full          72.93, oldest first at 40     not run
+held lane's writes take the buffer port first      64.48, raw on one port        not run
+13, 14, 16 beats a lane                            64.464, 64.375, 64.102        not run
+28 beats a lane (the cap never holds RREADY)       64.000                        not run
+spare of 6 lent to one lane at a time, 8 a lane    65.089, random at 44          10,152
+one pool of 22, read by both lanes                 64.000                        10,750
+own + shared 4 + 14, both may write own at once    64.000                        10,272
+own + shared 4 + 12, 3 + 12, 2 + 14, 2 + 12        64.091 to 67.036              9,831 to
+                                                                                 10,179
+own + shared 2 + 16                                64.057, first ready 2 to 47   10,202
+one write of own entries a cycle, RREADY from      64.091 at seed 2 (64.000 at   10,161 to
+the shared entries alone: 3 + 15                   41, 1 and 5)                  10,172
+the same, 3 + 14                                   64.036, 64.125 at seeds 2, 5  10,088
+the same, 4 + 13                                   64.011 to 64.036 at seeds     not run
+                                                   1, 3, 5
+the same, 3 + 16                                   64.000 at seeds 41, 1, 2, 5   10,259
+the same, 4 + 14 (``2572287``)                     64.000 at seeds 41, 1 to 7    10,175
+=================================================  ============================  ==========
+
+The pool of 22 held every phase, but its two 22-way read multiplexers took
+616 um2 more than eleven beats a lane, and the top's east region was at
+57.9% of its 58% ceiling in the last layout. With four entries of a
+lane's own, the lanes read through four-way multiplexers, and one 14-way
+multiplexer moves a shared head into its lane's entries. Four plus 14
+holds the same 22 beats as before and came to 41 um2 more than eleven a
+lane at synthesis, with 457 fewer cells (50,876). On it the twelve runs
+pass at seed 41. With the shuffled phases added, seed 41 gave 64.00 in
+each; seeds 1 to 4 missed in three of the five (up to 64.29). The sweep
+at seeds 1 to 40 is in the testbench notes (Sweep).
+
+Not run: the twelve runs at seeds other than 41 and 2 (the latter on the
+3 + 14 trial), synthesis of the 4 + 13 trial, and any layout of the
+trials other than ``2572287``.

@@ -132,8 +132,9 @@ reason = "the held status, ENC_BUSY included, changes only as the clk side raise
 figure = "bench_max_subblock_cycles"
 max = 64
 
-# Sub-block rate of the phases that a full R buffer's hold of the R channel
-# slows, with the first-ready L2 inside its stated 60 cycles
+# Sub-block rate of the phases in which the L2 returns one lane's beats
+# ahead of the other's (in order, first ready, ready IDs at random), inside
+# its stated 60 cycles
 [[goal]]
 figure = "bench_max_rhold_subblock_cycles"
 max = 64

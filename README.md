@@ -27,7 +27,8 @@ bench test (the configuration crossing, ARESETn on
 the AXI4 valids, a lane's raw words ahead of its later coded words, an
 output register behind each packer, two header cache request slots a
 lane, a raw look-ahead read that yields the fetch buffer's port to the
-channels, eleven-beat R buffers with a read cap of 28 beats a lane, and a
+channels, a read cap of 28 beats a lane with R buffer entries of which
+four are a lane's own and 14 shared by both lanes, and a
 channel decoder queue of three words whose entries move up at once, with
 the word next under the window fetched first). The outline was then resized from the
 routed area of each region (`doc/plan.rst`, Sizes).
@@ -40,16 +41,17 @@ partition's netlist unchanged (none of its later stages ran), built the
 top from synthesis to GDS, and ran both sign-off runs, every project
 check and the hand-off (`runs/signoff.rst`). It gave SIGNOFF PASS at the
 partition and SIGNOFF OPEN at the top, whose one open item is the
-decode-rate goal with an L2 that answers the first ready read (Open,
-below, and `signoff/pending`). Thirteen of the fourteen project checks
+decode-rate goal with an L2 that answers the first ready read, then
+listed as pending (mended since in `2572287`, which no layout holds). Thirteen of the fourteen project checks
 passed. The X-after-reset check on the RTL failed, because Icarus Verilog
 cannot elaborate a packed-array parameter of `fbc_dec_lane.sv`, so
 `make signoff` ended with exit status 2, after 2 h 34 min; the hand-off
 was collected (58 files) and read back with every check passing. Commit
 `42d61a2` writes it as a flat constant, the check passes on it, and the
 top's synthesized netlist is byte for byte the run's, so the layout is
-that of the current RTL, but no `make signoff` ran at `42d61a2`. The
-table's layout figures are from that run. The last layout signed off
+that of `42d61a2`, but no `make signoff` ran at `42d61a2`. Commit
+`2572287` changes the AXI master's R buffer (Closed, below), and is in
+no finished layout. The table's layout figures are from run top-27. The last layout signed off
 whole is enc-24/top-26 of `c4a1337` (release 1.6). Every SRAM figure
 rests on typical-only models and is an estimate.
 
@@ -62,7 +64,7 @@ rests on typical-only models and is an estimate.
 | SLVT share | at most 28% of cells | partition 3.8%, top 3.7% | enc-25, top-27 |
 | static IR drop | 3% at 1.25x workload power (2.4% at the workload) | partition: VDD_ENC 0.20%, VSS 0.20%; top: VDD 1.14%, VSS 1.15%, VDD_ENC 0.96%; sums of both levels over the partition 1.16% (VDD_ENC) and 0.90% (VSS); maps in `runs/ir_*.png` | enc-25, top-27 |
 | tile rate | at most 64 cycles | 64.00 (workload, and coded tiles of 41 to 55 and of 56 to 63 body beats) | bench `workload`, `stress` |
-| sub-block rate | at most 64 cycles a lane | 64.00 (workload, and frontload at L2 latencies of 10 to 16, 40 to 46 and 54 to 60 cycles, also with three header misses in four, with a miss on every request up to 40 cycles, with one port alternating raw and coded sub-blocks beside a coded port, and on dense, sized, late-switch and switch tiles) with an L2 that answers in order or the ready read with the oldest AR first; **missed** with an L2 that answers the read that became ready first, within 60 cycles: 64.261 on front-loaded dense tiles and 65.000 on a port reading two raw then two coded sub-blocks beside a coded port at seed 41 (sign-off goal `bench_max_rhold_subblock_cycles`, pending); **missed** with an L2 that reorders IDs: 64.01 to 68.16 in the shuffled phases, up to 77.20 in the sweep (Open) | bench `workload`, `frontload`; `+shuffled`, `+test=sweep` |
+| sub-block rate | at most 64 cycles a lane | 64.00 (workload, and frontload at L2 latencies of 10 to 16, 40 to 46 and 54 to 60 cycles, also with three header misses in four, with a miss on every request up to 40 cycles, with one port alternating raw and coded sub-blocks beside a coded port, and on dense, sized, late-switch and switch tiles) with an L2 that answers in order or the ready read with the oldest AR first; 64.000 at seeds 41 and 1 to 4 with the L2's orders that return one lane's beats ahead of the other's: in order at 32 and 40 cycles, the read ready first at 6 to 40, 13 to 52 and 2 to 47 cycles, and ready IDs at random at 44, with raw and coded sub-blocks on one port (goal `bench_max_rhold_subblock_cycles`, 64); **missed** with an L2 that picks ready IDs at random in other traffic: up to 64.29 in the shuffled phases and up to 67.34 in the sweep within 60 cycles (Open) | bench `workload`, `frontload` at `2572287`; `+shuffled`, `+test=sweep` |
 | size | about 51,000 cells, 12 macros | 61,462 + 51,328 cells after synthesis, 57,346 and 47,266 by the sign-off's size count (buffers and ties aside; limits 102,000 and 51,000), 12 macros | enc-25, top-27 |
 | utilization | 54% per region, 2:1 outline | partition 56.4% (lanes 55.7 to 56.8%), top's east region 57.9% (band 50 to 58%), whole die 55.1%; die 43,784.3 um2 (goal 43,785), outline 295.92 x 147.96 um | enc-25, top-27 |
 
@@ -164,7 +166,12 @@ Closed:
   (late-switch tiles at 64.05 cycles before the mend, 64.00 after, and
   switch tiles, where three or four channels reach their last word at
   sample 61 or later, at 64.80 to 64.93 before the third queued word and
-  64.000 after); the
+  64.000 after), and a lane that the L2 served ahead of the other holding
+  the R channel with a beat for its full R buffer (a coded port beside a
+  mixed one at 64.011 with an L2 in order, and 64.109 to 65.920 with a
+  first-ready L2, before `2572287`; 64.000 after, with R buffer entries
+  of which four are a lane's own and 14 shared, the same 22 beats; the
+  RTL is in no finished layout); the
   CI flow check now fails on every constraint of an
   object not found (`tests/cases/unmatched.sdc`);
 - the bench times every power-up against the block plan's 21 cycles from
@@ -255,39 +262,29 @@ Closed:
 
 Open:
 
-- The decode rate is missed with an L2 that answers, among the reads at
-  the head of their IDs, the one that became ready first, inside the
-  stated 60 cycles: the bench's front phase takes 64.141 to 64.261 cycles
-  a sub-block at seeds 41 and 1 to 4, and its phase with two raw then two
-  coded sub-blocks beside a coded port 64.750 to 65.232. A beat for a full
-  R buffer drops RREADY and holds the other lane's beats, and with dense
-  sub-blocks a lane's buffer port has no cycle to spare for storing them
-  faster. Sixteen-beat R buffers held 64.00 there in trials without the
-  third queued word, but they need about 660 um2 more cells in the top's
-  east region, which sits at 57.9% of its 58% ceiling at the clock stage
-  with the third queued word on the fixed 295.92 x 147.96 um die
-  (`runs/decode_rate.rst`, Third queued word and R buffer depth). The two
-  phases print `FIGURE rhold_subblock_cycles` instead of failing their
-  runs, and the sign-off holds it to 64 as a goal, listed in
-  `signoff/pending`, so that the gate-level and mutant checks still run
-  the whole bench. The third queued word made these two phases slower by
-  0.1 to 0.8 cycles a sub-block, since its earlier prefetches take more of
-  the port.
 - The decode rate is missed with an L2 that picks among the ready reads
-  of different IDs at random, which AXI4 allows, for the same cause. The
-  bench's shuffled phases (`+shuffled`) took 64.01 to 68.16 cycles a
-  sub-block at seed 41, and the sweep (`+test=sweep`, seeds 1 to 40)
-  missed in 51 of its 53 phases with reordered IDs, up to 77.20, both at
-  `10812a4` and not run again since. Holding 64 cycles there needs room
-  for every owed beat, 28 a lane, which synthesized to 64,169 cells
-  against the size limit of 51,000. The shuffled phases are left out of
-  the sign-off's runs (`tb/README.rst`, Known misses).
-- With an L2 in order or answering the oldest AR first, the decode rate
-  rests on the R buffers' depth and the read cap, with a margin of one
-  beat in trials before the third queued word (ten beats held every
-  setting with caps of 28 to 30); the margin was not measured again with
-  it. The fetch priority for the next word (`ff5f9bb`) has not been
-  measured apart from the third queued word.
+  of different IDs at random, which AXI4 allows, in some traffic: such an
+  L2 can return more of one lane's beats first than the R buffer holds
+  for it (18), and its next beat then holds the R channel. At `2572287`
+  the bench's shuffled phases (`+shuffled`) gave 64.00 at seed 41 and up
+  to 64.29 at seeds 1 to 4, and the sweep (`+test=sweep`, seeds 1 to 40)
+  missed in 8 of its 14 phases with reordered IDs and whole bursts that
+  stayed within 60 cycles (up to 64.72) and in 10 of 20 with interleaved
+  beats (up to 67.34). Holding 64 cycles there needs room for every owed
+  beat, 28 a lane, which synthesized to 64,169 cells against the size
+  limit of 51,000. The shuffled phases are left out of the sign-off's
+  runs (`tb/README.rst`, Known misses).
+- The R buffer's entries hold the first-ready and mixed rates with a
+  margin of about one entry: trials with 20 or 21 entries missed at some
+  seed (`runs/decode_rate.rst`, Shared R buffer entries). The bench's
+  bound on the L2's wait subtracts cycles in which RREADY held a beat
+  before a read's own latency ran out, so it is looser than the interface
+  guide's rule (`tb/README.rst`, Known misses). The fetch priority for the
+  next word (`ff5f9bb`) has not been measured apart from the third queued
+  word.
+- Commit `2572287` is in no finished layout; its synthesized top is 41
+  um2 larger than `9b9a9e0`'s, against an east region at 57.9% of its 58%
+  band in top-27.
 - Release 1.4's port skew goal (above, Power); the partition's clock
   stage balances the gates of its pixel and compressed-data registers but
   not the scan chains' end registers (`runs/fbc_enc_route.rst`, run
