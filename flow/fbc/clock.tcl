@@ -38,8 +38,14 @@ split_wide_gates $gate_span_um $gate_registers
 # Replace the repair buffers of scan_en with a tree by location
 # Repair left a branch of 65 loads whose pins reached 0.326 ns of slew in
 # run top-16's sign-off, against the limit of 0.32 ns.
+# Spans grow by 25 um a level here, not the partition's 30. On the placed
+# top of commit 2572287, 30 um put six third-level buffers spread over the
+# east region on one fourth-level buffer; upsized to BUFx24, its farthest
+# load still saw 154.6 ps, over the aim. With 25 um that level has two
+# buffers under a fifth, and the worst buffer input saw 108.5 ps (loads
+# 88.9 ps, 624 buffers against 622).
 source flow/lib/scan_enable.tcl
-build_scan_enable_tree scan_en 150
+build_scan_enable_tree scan_en 150 20 25
 estimate_parasitics -placement
 use_slvt_clock_gates
 set banks [detach_bank_clocks $sram_masters]
