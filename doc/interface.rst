@@ -91,9 +91,10 @@ tiles, keeps that rate up to 40 cycles.
 These rates need an L2 that keeps the order of each ID, returns each
 burst whole and answers reads of different IDs in order, the ready read
 with the oldest AR first, or the read that became ready first. With one
-port reading dense coded sub-blocks and the other alternating raw and
-coded ones, the slower port took 64.000 cycles a sub-block under each of
-these orders in the testbench (commit ``2572287``, seeds 41 and 1 to 4).
+port reading coded sub-blocks whose substreams take four beats each and
+the other alternating raw and such coded ones, the slower port took 64.00
+cycles a sub-block under each of these orders in the testbench (commit
+``2572287``, seeds 41 and 1 to 4).
 Other orders are allowed (AXI4 master, below), but an L2 that picks among
 the ready reads of different IDs at random can miss the rate in some
 traffic, because it can return more of one lane's beats first than the
