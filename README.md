@@ -282,9 +282,17 @@ Open:
   guide's rule (`tb/README.rst`, Known misses). The fetch priority for the
   next word (`ff5f9bb`) has not been measured apart from the third queued
   word.
-- Commit `2572287` is in no finished layout; its synthesized top is 41
-  um2 larger than `9b9a9e0`'s, against an east region at 57.9% of its 58%
-  band in top-27.
+- Commits `2572287` (RTL) and `3bbdbfc` (the top's scan enable tree) are
+  in no finished layout; the last finished layout is enc-25/top-27 of
+  `9b9a9e0`. The synthesized top of `2572287` is 41 um2 larger than
+  `9b9a9e0`'s. A trial placement of it on the partition's clock-stage
+  views read 56.7% in the east region (band 50 to 58%), and its clock
+  stage stopped on the scan enable tree's aim (154.6 ps against 150),
+  which `3bbdbfc` mends (108.5 ps in the tree builder alone). The
+  partition was rebuilt from its unchanged sources to views (detailed
+  routing with 0 markers); the top was not built and no `make signoff`
+  ran on the new RTL. Gate-level simulation of the top's synthesized
+  netlist passed (12 of 12 runs; the final netlist's half not run).
 - Release 1.4's port skew goal (above, Power); the partition's clock
   stage balances the gates of its pixel and compressed-data registers but
   not the scan chains' end registers (`runs/fbc_enc_route.rst`, run
