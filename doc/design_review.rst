@@ -92,7 +92,7 @@ First review
      - The clock pin is near the middle of the south edge, the tree uses
        SLVT buffers and gates, the encode clock gate sits beside the pin, SRAM
        clocks are up to 40 ps early, and the split is set from a trial.
-     - the clock-tree trials (runs/fbc_enc_clock_trial.rst), then the flat
+     - the run record "Clock tree trial on the placed partition", then the flat
        insertion check (``scripts/check_clock.tcl``) on each routed pair of
        levels; the closing run enc-24/top-26 reads 327.2 ps at the latest
        sink, 22.8 ps inside the cap
@@ -132,7 +132,8 @@ First review
        at 56.6% against 58% in enc-19 and enc-18, 57.0% in enc-17), the
        hold-buffer count in the run table, and the top's banks on clock
        buffers of their own, which took its hold repair cells from 1,138 to
-       592 at global routing (runs/fbc_clock_trial.rst, Bank clock pins)
+       592 at global routing (run record "Clock tree trial on the placed top",
+       Bank clock pins)
 
 Second review
 -------------
