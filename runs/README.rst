@@ -229,6 +229,15 @@ top-27   fbc        three queued words in every  +2.6      0           +3.7     
                     GDS on enc-25, 0 markers,
                     SIGNOFF OPEN (decode-rate
                     goal, pending)
+enc-26   fbc_enc    enc-24 built again from its  +16.4     0           +2.1      12,858    fbc_enc_route
+                    sources; final and GDS, 0
+                    markers, SIGNOFF PASS
+top-28   fbc        R buffer entries shared by   +2.6      0           +0.9      11,445    fbc_route
+                    both lanes; final and GDS
+                    on enc-26, 0 markers,
+                    SIGNOFF PASS; east region
+                    58.1% (floorplan and
+                    utilization checks fail)
 =======  =========  ===========================  ========  ==========  ========  ========  ======================
 
 The partition's area counts its cells and banks, over a core of 14,972
@@ -236,8 +245,8 @@ um2 up to enc-4, 23,001 um2 from enc-5 and 22,661 um2 from enc-13. The
 top's counts its own cells and macros, over the 12,685 um2 of core outside
 the partition up to top-5, 18,955 um2 from top-6 and 20,878 um2 from
 top-15. Overflow and DRC count stand in the stage column and in the
-records. Runs enc-25 and top-27, the closing run, are the current ones
-(enc-24 and top-26 are the last signed off), and
+records. Runs enc-26 and top-28, the closing run, are the current ones
+(enc-24 and top-26 are the last whose project checks all passed), and
 their sign-off results are in ``signoff.rst`` with the
 earlier ones. The databases of every run before enc-12 were lost when the
 machine was restarted.
@@ -345,10 +354,10 @@ Layout pictures
 
 The pictures are copies of what ``flow/lib/image.tcl`` draws from a final
 database, reduced in size. ``fbc_route.png`` shows the routed top of run
-top-27, with the partition as its abstract, and ``layout_small.png``, the
+top-28, with the partition as its abstract, and ``layout_small.png``, the
 README's picture, is the same at 480 pixels wide. ``fbc_enc_route.png``
 shows the routed partition of run enc-18, whose layout enc-19 repeats.
 ``fbc_enc_place.png`` shows the
 placed partition (run enc-4) and ``fbc_place.png`` the top east of
 x = 100 um (run top-4). The ``ir_*.png`` maps are the IR map script's
-drawings from the drop checks of runs enc-25 and top-27.
+drawings from the drop checks of runs enc-26 and top-28.

@@ -1,21 +1,21 @@
 name,figure,value
-fbc,bench_rhold_subblock_cycles,65
+fbc,bench_rhold_subblock_cycles,64
 fbc,bench_subblock_cycles,64
 fbc,bench_tile_cycles,64
-fbc,cell_area_um2,8103.7
+fbc,cell_area_um2,8163.17
 fbc,core_area_um2,43624.5
 fbc,die_area_um2,43784.3
 fbc,excepted_endpoints,573
 fbc,exceptions,16
-fbc,hold_slack_ns,0.003749
+fbc,hold_slack_ns,0.000942
 fbc,max_delays_ns,0.937
 fbc,period_ns,0.937
-fbc,power_mw,60.0112
-fbc,setup_slack_ns,0.002633
-fbc,synth_cells,51328
-fbc,timed_endpoints,70542
-fbc,wire_length_um,338557
-fbc_enc,bench_rhold_subblock_cycles,65
+fbc,power_mw,60.2506
+fbc,setup_slack_ns,0.002599
+fbc,synth_cells,50871
+fbc,timed_endpoints,71088
+fbc,wire_length_um,340056
+fbc_enc,bench_rhold_subblock_cycles,64
 fbc_enc,bench_subblock_cycles,64
 fbc_enc,bench_tile_cycles,64
 fbc_enc,cell_area_um2,9880.31
