@@ -129,7 +129,9 @@ First review
        and early SRAM clocks cut the hold buffers.
      - the outline resized from the routed areas of runs enc-10 and top-12 (the plan's Sizes
        section), the region utilization check on every routed pair (lane 1
-       at 56.6% against 58% in enc-19 and enc-18, 57.0% in enc-17), the
+       at 56.6% against 58% in enc-19 and enc-18, 57.0% in enc-17; the
+       top's east region at 58.1% in top-28, over the band and listed as
+       a miss), the
        hold-buffer count in the run table, and the top's banks on clock
        buffers of their own, which took its hold repair cells from 1,138 to
        592 at global routing (run record "Clock tree trial on the placed top",

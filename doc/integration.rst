@@ -15,9 +15,13 @@ Figures are from the closing run, enc-24 (partition, laid out from commit
 its sign-off reports, checks and hand-off give them, except where a table
 or sentence names another run. That hand-off is release 1.6. The RTL
 after ``c4a1337`` changes the decoder channels (a three-word prefetch
-queue and the order of their fetches), which no hand-off described here
-contains, and the texture ports' rate is missed with some L2 orders that
-the interface guide names (Texture ports).
+queue and the order of their fetches) and the AXI4 master's R buffer
+(entries shared by both lanes), which no hand-off described here
+contains. The closing run enc-26/top-28, at commit ``c64e486``, lays that
+RTL out and gives SIGNOFF PASS at both levels, but its top's east region
+is over the project's utilization band (58.1% against 58%), so it is not
+a release. The texture ports' rate is missed with some L2 orders that the
+interface guide names (Texture ports).
 
 Outline and placement
 ---------------------

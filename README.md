@@ -13,7 +13,7 @@ always-on top (`fbc`).
 
 ![routed top](runs/layout_small.png)
 
-The routed top (run top-27): the encode partition `fbc_enc` as its
+The routed top (run top-28): the encode partition `fbc_enc` as its
 abstract in the west, the header cache banks in the middle and the two
 fetch buffers at the east edge.
 
@@ -33,40 +33,35 @@ channel decoder queue of three words whose entries move up at once, with
 the word next under the window fetched first). The outline was then resized from the
 routed area of each region (`doc/plan.rst`, Sizes).
 
-The last finished layout is run enc-25 (partition) with run top-27 (top),
-of commit `9b9a9e0`. One `make signoff RUN=enc-25+top-27
-SIGNOFF_ARGS=--record` at that commit, in a fresh clone whose `build/`
-held only enc-25's partition folder, synthesized both levels, found the
-partition's netlist unchanged (none of its later stages ran), built the
-top from synthesis to GDS, and ran both sign-off runs, every project
-check and the hand-off (`runs/signoff.rst`). It gave SIGNOFF PASS at the
-partition and SIGNOFF OPEN at the top, whose one open item is the
-decode-rate goal with an L2 that answers the first ready read, then
-listed as pending (mended since in `2572287`, which no layout holds). Thirteen of the fourteen project checks
-passed. The X-after-reset check on the RTL failed, because Icarus Verilog
-cannot elaborate a packed-array parameter of `fbc_dec_lane.sv`, so
-`make signoff` ended with exit status 2, after 2 h 34 min; the hand-off
-was collected (58 files) and read back with every check passing. Commit
-`42d61a2` writes it as a flat constant, the check passes on it, and the
-top's synthesized netlist is byte for byte the run's, so the layout is
-that of `42d61a2`, but no `make signoff` ran at `42d61a2`. Commit
-`2572287` changes the AXI master's R buffer (Closed, below), and is in
-no finished layout. The table's layout figures are from run top-27. The last layout signed off
-whole is enc-24/top-26 of `c4a1337` (release 1.6). Every SRAM figure
-rests on typical-only models and is an estimate.
+The current layout is run enc-26 (partition) with run top-28 (top), of
+the RTL and flow of commit `3bbdbfc`. The partition's folder, built from
+its unchanged sources, and the top's, built through detailed routing,
+were copied into a fresh clone of `c64e486`, where one `make signoff
+RUN=enc-26+top-28 SIGNOFF_ARGS=--record` found both syntheses and every
+stage up to the top's detailed routing current, ran the top's ECO, final
+stage, streaming and views, both sign-off runs, every project check and
+the hand-off (run record "Sign-off runs", Closing run enc-26/top-28). It
+gave SIGNOFF PASS at both levels. Twelve of the fourteen project checks
+passed; the floorplan check of the top and the utilization check failed
+on the top's east region, at 58.1% against their band's 58%, which is now
+listed in `signoff/pending` (Open). The hand-off was collected (58 files)
+and read back with every check passing. The table's figures are from
+that run. The last layout whose project checks all passed is
+enc-24/top-26 of `c4a1337` (release 1.6). Every SRAM figure rests on
+typical-only models and is an estimate.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock | 0.937 ns (1.067 GHz) at SS, 5% OCV, 28 ps | setup met in sign-off: partition +16.4 ps, top +2.6 ps; flat +2.4 ps | enc-25, top-27 |
-| hold | 8 ps at SS and FF | met in sign-off at FF: partition +2.1 ps, top +3.7 ps; flat +2.1 ps (func and scan_shift, every register reached) | enc-25, top-27 |
-| clock insertion | at most 350 ps in both domains | flat from the `clk` pin at SS: top 214.9 / 244.3 / 269.0 ps, partition 242.9 / 282.6 / 327.3 ps (min / mean / max); `pclk` 97.9 to 105.1 ps | top-27 with enc-25 |
-| slew | 0.32 ns on data pins | partition 0.310 ns at worst (FF), top 0.276 ns (SS) | enc-25, top-27 |
-| SLVT share | at most 28% of cells | partition 3.8%, top 3.7% | enc-25, top-27 |
-| static IR drop | 3% at 1.25x workload power (2.4% at the workload) | partition: VDD_ENC 0.20%, VSS 0.20%; top: VDD 1.14%, VSS 1.15%, VDD_ENC 0.96%; sums of both levels over the partition 1.16% (VDD_ENC) and 0.90% (VSS); maps in `runs/ir_*.png` | enc-25, top-27 |
+| clock | 0.937 ns (1.067 GHz) at SS, 5% OCV, 28 ps | setup met in sign-off: partition +16.4 ps, top +2.6 ps; flat +2.5 ps | enc-26, top-28 |
+| hold | 8 ps at SS and FF | met in sign-off at FF: partition +2.1 ps, top +0.9 ps (`scan_in[6]` to a scan input); flat +1.0 ps on the same path (func and scan_shift, every register reached) | enc-26, top-28 |
+| clock insertion | at most 350 ps in both domains | flat from the `clk` pin at SS: top 213.7 / 246.8 / 273.4 ps, partition 242.8 / 282.5 / 327.2 ps (min / mean / max); `pclk` 97.4 to 104.1 ps | top-28 with enc-26 |
+| slew | 0.32 ns on data pins | partition 0.310 ns at worst (FF), top 0.257 ns (SS) | enc-26, top-28 |
+| SLVT share | at most 28% of cells | partition 3.8%, top 3.8% | enc-26, top-28 |
+| static IR drop | 3% at 1.25x workload power (2.4% at the workload) | partition: VDD_ENC 0.20%, VSS 0.20%; top: VDD 1.15%, VSS 1.16%, VDD_ENC 0.96%; sums of both levels over the partition 1.16% (VDD_ENC) and 0.90% (VSS); maps in `runs/ir_*.png` | enc-26, top-28 |
 | tile rate | at most 64 cycles | 64.00 (workload, and coded tiles of 41 to 55 and of 56 to 63 body beats) | bench `workload`, `stress` |
-| sub-block rate | at most 64 cycles a lane | 64.00 (workload, and frontload at L2 latencies of 10 to 16, 40 to 46 and 54 to 60 cycles, also with three header misses in four, with a miss on every request up to 40 cycles, with one port alternating raw and coded sub-blocks beside a coded port, and on dense, sized, late-switch and switch tiles) with an L2 that answers in order or the ready read with the oldest AR first; 64.000 at seeds 41 and 1 to 4 with the L2's orders that return one lane's beats ahead of the other's: in order at 32 and 40 cycles, the read ready first at 6 to 40, 13 to 52 and 2 to 47 cycles, and ready IDs at random at 44, with raw and coded sub-blocks on one port (goal `bench_max_rhold_subblock_cycles`, 64); **missed** with an L2 that picks ready IDs at random in other traffic: up to 64.29 in the shuffled phases and up to 67.34 in the sweep within 60 cycles (Open) | bench `workload`, `frontload` at `2572287`; `+shuffled`, `+test=sweep` |
-| size | about 51,000 cells, 12 macros | 61,462 + 51,328 cells after synthesis, 57,346 and 47,266 by the sign-off's size count (buffers and ties aside; limits 102,000 and 51,000), 12 macros | enc-25, top-27 |
-| utilization | 54% per region, 2:1 outline | partition 56.4% (lanes 55.7 to 56.8%), top's east region 57.9% (band 50 to 58%), whole die 55.1%; die 43,784.3 um2 (goal 43,785), outline 295.92 x 147.96 um | enc-25, top-27 |
+| sub-block rate | at most 64 cycles a lane | 64.00 (workload, and frontload at L2 latencies of 10 to 16, 40 to 46 and 54 to 60 cycles, also with three header misses in four, with a miss on every request up to 40 cycles, with one port alternating raw and coded sub-blocks beside a coded port, and on dense, sized, late-switch and switch tiles) with an L2 that answers in order or the ready read with the oldest AR first; 64.000 at seeds 41 and 1 to 4 with the L2's orders that return one lane's beats ahead of the other's: in order at 32 and 40 cycles, the read ready first at 6 to 40, 13 to 52 and 2 to 47 cycles, and ready IDs at random at 44, with raw and coded sub-blocks on one port (goal `bench_max_rhold_subblock_cycles`: 64 in run top-28's sign-off); **missed** with an L2 that picks ready IDs at random in other traffic: up to 64.29 in the shuffled phases and up to 67.34 in the sweep within 60 cycles (Open) | bench `workload`, `frontload` at `2572287`; `+shuffled`, `+test=sweep` |
+| size | about 51,000 cells, 12 macros | 61,462 + 50,871 cells after synthesis, 57,346 and 46,709 by the sign-off's size count (buffers and ties aside; limits 102,000 and 51,000), 12 macros | enc-26, top-28 |
+| utilization | 54% per region, 2:1 outline | partition 56.4% (lanes 55.7 to 56.8%), top's east region **58.1%, over the band of 50 to 58%** (Open), whole die 55.2%; die 43,784.3 um2 (goal 43,785), outline 295.92 x 147.96 um | enc-26, top-28 |
 
 ## Power
 
@@ -74,25 +69,25 @@ Release 1.4 aimed to cut the clock network's power by a quarter at each
 level and the block's by 5%, without changing function. Its RTL clocks
 each SRAM through a clock gate of its own, and its clock stage sizes each
 leaf cell to its load and cuts the top's clock gates by cluster
-(`runs/power.rst`). The current layout keeps all of it. These figures are
+(run record "Clock and SRAM power"). The current layout keeps all of it. These figures are
 at TT in `func` on the bench's workload (mW; SRAM figures are estimates);
-enc-24 and top-26 are from release 1.6's closing run, top-27 from the run
-above (enc-25 gave enc-24's figures):
+enc-24 and top-26 are from release 1.6's closing run, top-28 from the
+closing run above (enc-26 gave enc-24's figures):
 
-| figure | partition, enc-19 | partition, enc-24 | block, top-22 | block, top-26 | block, top-27 | release 1.4's aim |
+| figure | partition, enc-19 | partition, enc-24 | block, top-22 | block, top-26 | block, top-28 | release 1.4's aim |
 |---|---|---|---|---|---|---|
-| `power_mw` | 56.56 | 37.82 | 90.30 | 59.77 | 60.01 | block at most 85.8 |
-| `clock_power_mw` | 10.61 | 5.61 | 6.29 | 3.40 | 3.50 | at most 7.96 and 4.72 |
-| `sequential_power_mw` | 7.92 | 8.05 | 4.00 | 4.23 | 4.31 | |
-| `combinational_power_mw` | 4.65 | 4.57 | 3.25 | 3.39 | 3.45 | |
+| `power_mw` | 56.56 | 37.82 | 90.30 | 59.77 | 60.25 | block at most 85.8 |
+| `clock_power_mw` | 10.61 | 5.61 | 6.29 | 3.40 | 3.56 | at most 7.96 and 4.72 |
+| `sequential_power_mw` | 7.92 | 8.05 | 4.00 | 4.23 | 4.47 | |
+| `combinational_power_mw` | 4.65 | 4.57 | 3.25 | 3.39 | 3.46 | |
 | `macro_power_mw` | 33.37 | 19.60 | 76.76 | 48.75 | 48.76 | |
 | `leakage_power_mw` | 1.23 | 1.17 | 0.71 | 0.62 | 0.63 | |
 
 Every power aim is met. Release 1.4's other goal, port skew no larger
-than release 1.3's, is not: the partition's port registers lie within
-23.0 ps of their mean at SS against release 1.3's 21.4 ps (the
-specification's limit is 46.85 ps), and the top's within 26.6 ps against
-39.0 ps. Release 1.4 is deferred, so its goals were taken out of both
+than release 1.3's, is not at the partition: in the closing run
+enc-26/top-28 the partition's port registers lie within 23.0 ps of their
+mean at SS against release 1.3's 21.4 ps (the specification's limit is
+46.85 ps), and the top's within 27.9 ps against 39.0 ps. Release 1.4 is deferred, so its goals were taken out of both
 sign-off configurations at commit `b011fbe`.
 
 ## Releases
@@ -170,8 +165,8 @@ Closed:
   the R channel with a beat for its full R buffer (a coded port beside a
   mixed one at 64.011 with an L2 in order, and 64.109 to 65.920 with a
   first-ready L2, before `2572287`; 64.000 after, with R buffer entries
-  of which four are a lane's own and 14 shared, the same 22 beats; the
-  RTL is in no finished layout); the
+  of which four are a lane's own and 14 shared, the same 22 beats, laid
+  out in enc-26/top-28); the
   CI flow check now fails on every constraint of an
   object not found (`tests/cases/unmatched.sdc`);
 - the bench times every power-up against the block plan's 21 cycles from
@@ -200,10 +195,12 @@ Closed:
   (`make handoff`, described in `doc/integration.rst`) and `make signoff`,
   which runs the partition's sign-off beside the top's build, the top's,
   the project's checks side by side and then the hand-off;
-- closure: the closing run enc-25/top-27 at `9b9a9e0` gives SIGNOFF PASS
-  at the partition and SIGNOFF OPEN at the top, on the decode-rate goal
-  alone (Open), and 13 of the 14 project checks passed (the X-after-reset
-  check on the RTL is mended in `42d61a2`, above); the closing run
+- closure: the closing run enc-26/top-28 at `c64e486` gives SIGNOFF PASS
+  at both levels, with both levels routed with no marker, and 12 of the
+  14 project checks pass (the floorplan check of the top and the
+  utilization check fail on the east region, Open); the closing run
+  enc-25/top-27 at `9b9a9e0` gave SIGNOFF OPEN at the top, on the
+  decode-rate goal that `2572287` mends; the closing run
   enc-24/top-26 gives SIGNOFF PASS at both
   levels from one `make signoff` at `c4a1337`, with both levels routed
   with no marker, and every project check passes (X after reset on the
@@ -282,24 +279,25 @@ Open:
   guide's rule (`tb/README.rst`, Known misses). The fetch priority for the
   next word (`ff5f9bb`) has not been measured apart from the third queued
   word.
-- Commits `2572287` (RTL) and `3bbdbfc` (the top's scan enable tree) are
-  in no finished layout; the last finished layout is enc-25/top-27 of
-  `9b9a9e0`. The synthesized top of `2572287` is 41 um2 larger than
-  `9b9a9e0`'s. A trial placement of it on the partition's clock-stage
-  views read 56.7% in the east region (band 50 to 58%), and its clock
-  stage stopped on the scan enable tree's aim (154.6 ps against 150),
-  which `3bbdbfc` mends (108.5 ps in the tree builder alone). The
-  partition was rebuilt from its unchanged sources to views (detailed
-  routing with 0 markers); the top was not built and no `make signoff`
-  ran on the new RTL. Gate-level simulation of the top's synthesized
-  netlist passed (12 of 12 runs; the final netlist's half not run).
+- The top's east region is at 58.1% in top-28 (11,117 of 19,130 um2),
+  over the band of 50 to 58% that the floorplan and utilization checks
+  hold it to, so both checks failed in the closing run; the item is
+  listed in `signoff/pending`. The synthesized top of `2572287` is 41 um2
+  larger than `9b9a9e0`'s, and its routed cell area 59 um2 larger than
+  top-27's (57.9%). The region has no room for more R buffer entries.
 - Release 1.4's port skew goal (above, Power); the partition's clock
   stage balances the gates of its pixel and compressed-data registers but
   not the scan chains' end registers (`runs/fbc_enc_route.rst`, run
   enc-24).
-- Thin margins: setup +2.6 ps at the top in sign-off and +2.4 ps flat in
-  top-27, and hold +2.1 ps flat in every mode and in the partition, near
-  the routed ECO's own hold target.
+- Thin margins: setup +2.6 ps at the top in sign-off and +2.5 ps flat in
+  top-28; hold +0.9 ps at the top in sign-off and +1.0 ps flat, on the
+  path from `scan_in[6]` through its port buffer to a body writer
+  register's scan input, where the flow's 10 ps margin at the top's own
+  inputs was missed by 8.8 ps and the ECO, which swaps thresholds only,
+  added no delay cell; hold +2.1 ps in the partition, near the routed
+  ECO's own hold target. Detailed routing of top-28 took 2 h 36 min
+  against 1 h 2 min for top-27, alone on the machine; the cause was not
+  looked into.
 - A request taken after a rewritten tile's header B returns the new pixels
   only while no other header write waits for AWREADY. In a probe with
   AWREADY held, requests taken 24 to 104 cycles after the B returned the
@@ -308,7 +306,7 @@ Open:
   STATUS.ENC_BUSY as 0 first is always safe.
 - Mutants that survive are explained in `tb/README.rst` (partition 86.7%
   over all and 75% in control logic, top 90% and 95%, in the closing runs
-  at `c4a1337` and `9b9a9e0`).
+  at `c4a1337`, `9b9a9e0` and `c64e486`).
 - Both levels are over the planned size. Four lanes were kept, because
   three would miss the 64-cycle tile rate.
 
