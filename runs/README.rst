@@ -349,6 +349,17 @@ minutes); the top's sign-off took 20 minutes, the project's checks 12
 minutes and the hand-off, now with the stand-alone constraints of every
 mode and corner, 13 minutes.
 
+For the closing run enc-26/top-28, the partition's stages took about 4 h
+30 min from synthesis to its views, 3 h 16 min of it in detailed routing
+beside simulations and a sign-off run. The top's stages to global
+routing took 40 minutes beside the partition's sign-off, and its detailed
+routing 2 h 36 min alone on eight threads. ``make signoff`` then took 2 h
+16 min from the top's ECO: the ECO, final stage, streaming and views (17
+minutes) beside the partition's sign-off (38 minutes), the top's sign-off
+(40 minutes, its DRC the longest check), the project's checks
+(27 minutes, the top's scan shift run the longest) and the hand-off (about
+30 minutes, beside a CI run).
+
 Layout pictures
 ---------------
 

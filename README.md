@@ -44,8 +44,10 @@ the hand-off (run record "Sign-off runs", Closing run enc-26/top-28). It
 gave SIGNOFF PASS at both levels. Twelve of the fourteen project checks
 passed; the floorplan check of the top and the utilization check failed
 on the top's east region, at 58.1% against their band's 58%, which is now
-listed in `signoff/pending` (Open). The hand-off was collected (58 files)
-and read back with every check passing. The table's figures are from
+listed in `signoff/pending` (Open), so `make signoff` ended with exit
+status 2 after 2 h 16 min; run again alone with that row, both checks
+report the item as open. The hand-off was collected (58 files) and read
+back with every check passing. The table's figures are from
 that run. The last layout whose project checks all passed is
 enc-24/top-26 of `c4a1337` (release 1.6). Every SRAM figure rests on
 typical-only models and is an estimate.
