@@ -20,7 +20,7 @@ fetch buffers at the east edge.
 ## Targets and results
 
 The RTL was frozen at commit `d89d687`. Every later change was called for
-by a run or a failing test and is listed in `doc/plan.rst` (RTL freeze):
+by a run or a failing test and is listed in the block plan (RTL freeze):
 the scan output gate, the AXI master's owed-beat sums, a clock gate in each
 SRAM wrapper, and mends of defects found at the ports, each with a
 bench test (the configuration crossing, ARESETn on
@@ -31,7 +31,7 @@ channels, a read cap of 28 beats a lane with R buffer entries of which
 four are a lane's own and 14 shared by both lanes, and a
 channel decoder queue of three words whose entries move up at once, with
 the word next under the window fetched first). The outline was then resized from the
-routed area of each region (`doc/plan.rst`, Sizes).
+routed area of each region (the block plan, Sizes).
 
 The current layout is run enc-26 (partition) with run top-28 (top), of
 the RTL and flow of commit `3bbdbfc`. The partition's folder, built from
@@ -119,13 +119,13 @@ and its goals were taken out when it was deferred (above, Power). The
 closing attempt enc-24/top-25 from `8ecab8f` built the partition layout
 that is signed off now. In that attempt the partition failed release
 1.4's port skew goal alone, and the top failed `levels` only for that
-reason (`runs/signoff.rst`).
+reason (run record "Sign-off runs").
 
 Earlier releases are 1.3 (`fac9069`, closing run enc-19/top-22), 1.2
 (`4f80c24`, enc-18/top-21), 1.1 (`7b1dc25`, enc-17/top-20) and 1.0
 (`dcfbce2`, enc-16/top-19). From 1.0 to 1.2 only the partition's clock
 stage changed, and from 1.2 to 1.3 only the top's. Their records are in
-`runs/signoff.rst` and `runs/handoff.rst`.
+the run records "Sign-off runs" and "Hand-off of runs enc-13 and top-16".
 
 Signed off: both levels in every mode (`func`, `func_encoff`,
 `scan_shift`) at SS, TT and FF, with both rails inside their limits, and
@@ -138,7 +138,7 @@ below.
 
 To rebuild, point `build/` at an empty scratch folder and run
 `make signoff`; to collect the hand-off views of a build, run
-`make handoff RUN=<name>` (`doc/integration.rst`).
+`make handoff RUN=<name>` (the integration guide).
 
 ## Status
 
@@ -174,7 +174,7 @@ Closed:
 - the bench times every power-up against the block plan's 21 cycles from
   `pwr_req` sampled at 0 to `pwr_ack` falling, early or late; with the
   clamps opened for three cycles in place of four, every run fails at its
-  first power-up (`tb/README.rst`, Power-up time);
+  first power-up (the testbench notes, Power-up time);
 - flow fixes found on the mended RTL: the scan enable tree sizes the
   port's input buffer, partial placement blockages balance the
   partition's lanes (55.6 to 56.6% at the clock stage), global routing
@@ -182,7 +182,7 @@ Closed:
   32.6 ps at TT in enc-24), the partition's clock stage brings the gates
   of its pixel and compressed-data registers within 12 ps of their mean,
   and global routing repairs setup and hold again on its final routes
-  (`runs/fbc_route.rst`, trial enc-23w/enc-23x); `make signoff` starts
+  (run record "Top to GDS at the frozen outline", trial enc-23w/enc-23x); `make signoff` starts
   the top's sign-off run after the partition's, whose verdict the top's
   `levels` check reads;
 - constraints for every mode of both levels, the power intent (`upf/`),
@@ -190,11 +190,11 @@ Closed:
   feed points;
 - the outline, sized again from the routed area of each region to
   295.92 x 147.96 um with the partition at 158.058 x 143.91 um, derived
-  in `doc/plan.rst`;
+  in the block plan;
 - the flow through global and detailed routing, a threshold-swap ECO on
   the routed database that lists its changes by class, fill, extraction,
   streaming, the hand-off views with their manifest and read-back check
-  (`make handoff`, described in `doc/integration.rst`) and `make signoff`,
+  (`make handoff`, described in the integration guide) and `make signoff`,
   which runs the partition's sign-off beside the top's build, the top's,
   the project's checks side by side and then the hand-off;
 - closure: the closing run enc-26/top-28 at `c64e486` gives SIGNOFF PASS
@@ -209,21 +209,21 @@ Closed:
   RTL and on the final netlists, the isolation simulation of the final
   netlists, scan shift at both levels, SLVT share, floorplan checks,
   region utilization, flat timing, capture timing, flat clock insertion,
-  IR maps); `tests/README.rst` says how each check was seen to fail on a
+  IR maps); the project checks' notes say how each check was seen to fail on a
   bad input; the top's hand-off constraints now state the bound from
   `rst_n` to the gated AXI4 valids and match the flow's in every mode;
 - the partition's clock gates drive their own branch buffers, in place of
   the tree builder's root buffer, and are cut to 80 registers: the flat
   insertion of the partition's latest sink fell from 342.4 to 335.1 ps,
   its mean from 308.4 to 286.3 ps, and the top's port skew from 43.4 to
-  33.6 ps (`runs/fbc_enc_clock_trial.rst`, Gate roots);
+  33.6 ps (run record "Clock tree trial on the placed partition", Gate roots);
 - each leaf-level net of the partition's tree that spans more than 50 um
   is cut into clusters, each with its own copy of the net's driver, since
   the router had taken one such net 160 um round its driver: the flat
   insertion fell from 335.1 to 315.4 ps (34.6 ps inside the 350 ps), the
   partition's share from its pin from 305.9 to 285.7 ps, and the
   partition's port skew from 43.8 to 21.4 ps
-  (`runs/fbc_enc_clock_trial.rst`, Wide leaf-level nets);
+  (run record "Clock tree trial on the placed partition", Wide leaf-level nets);
 - the fixes that the run before called for, each at its cause:
   the top's nets over 64 loads split before routing (worst top slew
   0.248 ns, from 0.333 ns), a 10 ps hold margin at the top's own inputs
@@ -236,24 +236,24 @@ Closed:
   had hung 64 ps of wire from its driver, about 30 ps after its registers,
   and hold repair had put 68 delay cells on its inputs, one of them on the
   worst path; top setup went from +0.9 to +16.6 ps and the data bank's
-  inputs from +0.9 to +101.1 ps (`runs/fbc_clock_trial.rst`, Bank clock
-  pins, and `runs/fbc_route.rst`, run top-22);
+  inputs from +0.9 to +101.1 ps (run record "Clock tree trial on the placed top", Bank clock
+  pins, and run record "Top to GDS at the frozen outline", run top-22);
 - the top's timing views carry the partition's tree in their clock arcs;
 - releases 1.1 (`7b1dc25`), 1.2 (`4f80c24`), 1.3 (`fac9069`), 1.5
   (`7eef427`) and 1.6 (`c4a1337`): `signoff run --release` passes at
   both levels on the builds of closing runs enc-17/top-20, enc-18/top-21,
   enc-19/top-22, enc-24/top-25 and enc-24/top-26;
 - power: a baseline of release 1.3's power by figure, clock tree master,
-  gate and SRAM enable (`scripts/clock_census.tcl`, `runs/power.rst`);
+  gate and SRAM enable (`scripts/clock_census.tcl`, run record "Clock and SRAM power");
   each SRAM clocked through a gate of its own; leaf clock cells sized to
   their loads; the top's gates cut by cluster and its dummy loads left
   out; release 1.4's power aims met in enc-20/top-23, enc-24/top-25 and enc-24/top-26
   (above);
 - hand-off: the timing views' clock tree arcs are tables over the clock
   pin's transition and agree with the flat clock figures within 2 ps at
-  SS, which the read-back checks (`runs/clock_views.rst`); each mode's
+  SS, which the read-back checks (run record "Clock tree arcs of the timing views"); each mode's
   SDC is handed off at each corner with its port budgets as figures,
-  read back alone (`runs/handoff.rst`); the top's VDD_ENC and VSS maps show
+  read back alone (run record "Hand-off of runs enc-13 and top-16"); the top's VDD_ENC and VSS maps show
   the partition's drop with the top's added; scan capture is timed at
   both levels and flat by `scripts/capture_timing.tcl`; flat timing
   reaches every register in `scan_shift` (hold +2.1 ps at FF in
@@ -272,13 +272,13 @@ Open:
   beats (up to 67.34). Holding 64 cycles there needs room for every owed
   beat, 28 a lane, which synthesized to 64,169 cells against the size
   limit of 51,000. The shuffled phases are left out of the sign-off's
-  runs (`tb/README.rst`, Known misses).
+  runs (the testbench notes, Known misses).
 - The R buffer's entries hold the first-ready and mixed rates with a
   margin of about one entry: trials with 20 or 21 entries missed at some
-  seed (`runs/decode_rate.rst`, Shared R buffer entries). The bench's
+  seed (run record "Decode-rate trials", Shared R buffer entries). The bench's
   bound on the L2's wait subtracts cycles in which RREADY held a beat
   before a read's own latency ran out, so it is looser than the interface
-  guide's rule (`tb/README.rst`, Known misses). The fetch priority for the
+  guide's rule (the testbench notes, Known misses). The fetch priority for the
   next word (`ff5f9bb`) has not been measured apart from the third queued
   word.
 - The top's east region is at 58.1% in top-28 (11,117 of 19,130 um2),
@@ -289,7 +289,7 @@ Open:
   top-27's (57.9%). The region has no room for more R buffer entries.
 - Release 1.4's port skew goal (above, Power); the partition's clock
   stage balances the gates of its pixel and compressed-data registers but
-  not the scan chains' end registers (`runs/fbc_enc_route.rst`, run
+  not the scan chains' end registers (run record "Partition to GDS at the frozen outline", run
   enc-24).
 - Thin margins: setup +2.6 ps at the top in sign-off and +2.5 ps flat in
   top-28; hold +0.9 ps at the top in sign-off and +1.0 ps flat, on the
@@ -306,7 +306,7 @@ Open:
   old pixels, because the header writer lets a waiting header hold off the
   cache update. The interface guide states the condition; reading
   STATUS.ENC_BUSY as 0 first is always safe.
-- Mutants that survive are explained in `tb/README.rst` (partition 86.7%
+- Mutants that survive are explained in the testbench notes (partition 86.7%
   over all and 75% in control logic, top 90% and 95%, in the closing runs
   at `c4a1337`, `9b9a9e0` and `c64e486`).
 - Both levels are over the planned size. Four lanes were kept, because
