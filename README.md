@@ -319,7 +319,8 @@ runs the sign-off command's `lock`, `design`, `bench` and `mutants`
 checks at both levels and `coverage` at the top, the partition's flow through global
 placement and scan stitching with its own checks, `signoff run --early` on
 the partition's placed database and on the top's synthesized netlist, and
-the floorplan check. From a clean clone it took 30.6 minutes at commit
+the floorplan check. From a clean clone it took 27.0 minutes at commit
+`5b32ca6` (1,621 s, beside the closing run's hand-off), 30.6 minutes at commit
 `fccd83c` (1,836 s, beside two release runs), 18.1 minutes at
 `c48fc30` (1,083 s, alone), 19.4 minutes at `7eef427` (1,166 s, beside
 the closing run's sign-off), 23.0 minutes at
